@@ -1,0 +1,157 @@
+Design review
+=============
+
+The architecture plan was reviewed before any design work by reviewers who had no part in it and
+were given only the requirements and the plan. They worked concrete cases through it by reading
+and arithmetic and reported the faults below, each with its failing case. The plan was fixed as
+shown, and the specification carries the fixes. The last column names the bench run or flow run
+that covers each finding. None of them has been run yet, so every one is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by (status)
+   * - 1
+     - Character replacement came before the 204B scrambler. With scrambling on, /F/ and /A/ are
+       chosen from the scrambled octet (0xFC at a frame end, 0x7C at a multiframe end). Deciding
+       on the unscrambled octet marks the wrong octets, the FPGA restores 0xFC, and its
+       self-synchronous descrambler corrupts that octet and the next two. An all-zero idle stream
+       makes every frame end /F/.
+     - high
+     - Scramble in R5 and replace in R6 on the scrambled octets, with the previous-frame rule when
+       scrambling is off. Latency is unchanged.
+     - Bench runs with scrambling on and off, long enough to meet 0xFC and 0x7C at frame and
+       multiframe ends, with the bench's own 204B receiver restoring and descrambling (open).
+   * - 2
+     - The planned 0.9 ns SRAM clock lead failed write hold once the derates apply. The lead came
+       from high in the tree, so the SRAM's unshared clock branch (1 to 2.5 ns) took the 1.134
+       late derate. Slack was 0.185 - 0.184 times the unshared delay, about -0.28 ns at slow and
+       -0.11 ns at fast. The address pins failed the same way.
+     - high
+     - No lead from high in the tree. The SRAM clock pins hang under the buffer that drives the
+       leaf buffers of their own registers (one unshared stage), and SRAM input hold is met with
+       delay cells. Any later lead is derived with the derates at both corners.
+     - Sign-off hold at slow and fast on the SRAM pins of the first routed partition (open). The
+       Liberty derivation in the specification is done (``scripts/sram_timing.py``).
+   * - 3
+     - ``link_rst_n``, ``scan_en`` and ``scan_mode`` were registered at the partition's north pins.
+       In shift the registered enable lags one edge, so the first shift edge captures and the last
+       capture edge shifts, and as a scan flop it would toggle with chain data and close the clock
+       gates. A registered reset is driven from chain data, clears the chains, and does not assert
+       while ``link_clk`` is stopped.
+     - high
+     - Reset and scan pins are buffered straight to their loads. The partition's reset is the
+       top's synchronizer output, asserted without a clock and released on an edge, with recovery
+       and removal timed across the boundary.
+     - Scan shift simulation through every chain, a bench run that asserts the link reset with
+       ``link_clk`` stopped, and the four-state reset check (all open).
+   * - 4
+     - The top-to-partition budgets (4.5 ns plus 3.0 ns) used the whole 7.5 ns period and set no
+       hold budget. Each level passed alone with 7.05 ns of data, but the unshared clock path
+       between the strip and a partition costs 0.184 times its length in derate, so flat setup
+       missed by about 0.3 to 0.7 ns and flat hold by about 0.2 to 0.5 ns, and no level's repair
+       saw it.
+     - high
+     - Setup budgets of 4.0 ns on the sending level and 2.5 ns on the receiving level, leaving
+       1.0 ns for uncertainty, skew and derate. The receiving level assumes data can change
+       0.3 ns before the mean clock edge.
+     - Flat timing across the hierarchy at slow and fast after the first full pass (open).
+   * - 5
+     - The deskew buffer was addressed as eight multiblocks, but the 204C stream gives a block's
+       position only within the extended multiblock (0 to 32E - 1). If the lanes lock two
+       multiblocks apart at E = 1, one address holds blocks 64 cycles apart. At E = 3 a modulo-256
+       address drifts by 96 per extended multiblock.
+     - medium
+     - The write address and the release pointer wrap at 32E. E is at most 8, the usable skew is
+       under one LEMC period, and the release offset lies between the write latency plus the
+       largest skew and 32E - 1.
+     - Bench runs with lane skew at the limit and beyond it, at E = 1 and E = 3, and a relock of
+       one lane (open).
+   * - 6
+     - A commit applied at the next LEMC changed framing under running traffic, and a change of E,
+       F or K applied at an arbitrary LEMC put the new LEMC or LMFC off the SYSREF grid by 32 or 64
+       cycles, so latency was no longer deterministic. A shadow write during a pending commit could
+       be copied half-changed.
+     - medium
+     - A commit re-initializes the link. The set applies at the next LEMC, or at the next SYSREF
+       when E, F or K change (SYSREF capture re-armed), and then CGS and ILAS restart. Shadow
+       writes during a pending commit complete with ``apb_pslverr``. An APB reset cancels a
+       pending commit.
+     - Bench runs with a commit in mid-traffic, a commit that changes K and E, a shadow write
+       while a commit is pending, and an APB reset during a pending commit, each checking the
+       latency against the model (open).
+   * - 7
+     - Sizing the band at 53% from the synthesized area lands at 57% to 61% on the routed
+       partition, because scan, the clock tree and repair add 15% to 30% to the cell area.
+     - medium
+     - Size the band from the routed area (about 25 um² a cell, or the synthesized area times 1.2
+       with scan flops mapped) and re-derive it from the first placed run.
+     - The project's utilization script on the routed partition, 53% within two points (open).
+   * - 8
+     - The count of 880 TopMetal1 tracks used the platform's 2.28 um tracks, which a 1.64 um wire
+       with 1.64 um spacing cannot use side by side. About 500 tracks remained between the
+       partition straps, against 480 signals.
+     - low
+     - The top's floorplan script makes TopMetal1 tracks at 3.28 um between the partition straps,
+       about 735 usable. The partition keeps to about 100 north pins.
+     - Top global route with no TopMetal1 overflow (open).
+   * - 9
+     - The 0.9 ns SRAM lead would have counted against the 0.7 ns flat skew target if the script
+       measured every clock pin.
+     - low
+     - The lead is gone (finding 2). The skew figure covers registers, and the SRAM clock pins are
+       reported beside it.
+     - The project's skew and insertion script (open).
+
+The reviewers also checked and found sound the throughput of 128 bits per cycle on both sides,
+the interface widths, the write and read latencies, the 1.134 derate, the aged read access, the
+one-level descrambler and the four-deep disparity chain, the band and die arithmetic, the edge pin
+densities, the spine's skew, the IR split and the locked limits against the requirements.
+
+
+Changes awaiting review
+-----------------------
+
+Writing the specification changed the plan in the places below. They have not been reviewed yet
+and must get the same review as the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 48
+
+   * - #
+     - Case
+     - Severity
+     - Change in the specification
+   * - A
+     - The boundary budgets close only if the clock path below the branch point is short and the
+       boundary registers are close in skew. With the whole 5.1 ns insertion below the branch and
+       0.7 ns of skew, flat setup needs 1.86 ns of the 1.0 ns reserve and flat hold misses by
+       1.0 ns at slow.
+     - high
+     - A chain of clock buffers ahead of the root supplies the insertion above 2.0 ns, and the skew
+       between the strip's boundary registers and the partitions' north-pin registers is held to
+       0.2 ns at both corners. Flat setup then uses 0.79 ns of the reserve, and flat hold keeps
+       0.075 ns at slow and 0.045 ns at fast.
+   * - B
+     - The plan's die height of 2,310 um leaves out the 10 um south margin (190 + 4 x 515 + 3 x 20
+       = 2,310).
+     - low
+     - The die is 3,000 x 2,320 um (aspect 1.29).
+   * - C
+     - The read address and read enable come from ``release_ctrl``, which serves all four SRAMs,
+       so their unshared clock path to the SRAMs is longer than one stage. With 1.5 ns of it, two
+       delay cells leave only 0.01 ns of hold at fast.
+     - medium
+     - The derivation counts 0.184 ns of hold per nanosecond of unshared clock on these pins. The
+       read address may need a third delay cell, or a register per lane in the middle channel.
+   * - D
+     - At the SRAM clock transition of 0.19 ns, the slow Liberty hold of ``A_ADDR`` and ``B_ADDR``
+       is 0.97 ns, not 0.85 ns, because that figure came from the table's smallest transitions.
+     - low
+     - Two delay cells on every address pin, as on the data pins.

@@ -1,0 +1,811 @@
+Interface
+=========
+
+This document specifies what is seen at the ports and registers of ``coiba_jbr`` and of its
+partition ``jbr_link``, fully enough to verify from. All cycle numbers are ``link_clk`` cycles.
+Cycle t of a pin is the clock period that ends with rising edge t+1, so a value present in cycle
+t is sampled at that edge. The pipeline and the pin-to-pin latency are derived in the
+`specification <specification.rst>`__ (section Release and latency).
+
+
+Top-level ports
+---------------
+
+Link k (0 to 3) uses 204C lanes 2k and 2k+1 and 204B lanes 4k to 4k+3. Budgets count from the
+mean clock arrival at the registers. Inputs are driven by ``sg13g2_buf_2``. Outputs see 20 fF at
+the PHYs and 30 fF on APB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Clock
+     - Budget in ``func``
+   * - ``link_clk``
+     - in
+     - 1
+     - north
+     -
+     - 133.33 MHz
+   * - ``apb_clk``
+     - in
+     - 1
+     - north
+     -
+     - 50 MHz, asynchronous to ``link_clk``
+   * - ``link_rst_n``
+     - in
+     - 1
+     - north
+     -
+     - asserted low, asynchronously
+   * - ``apb_rst_n``
+     - in
+     - 1
+     - north
+     -
+     - asserted low, asynchronously
+   * - ``rxc_l0_block`` to ``rxc_l7_block``
+     - in
+     - 66 each
+     - west
+     - ``link_clk``
+     - input 2.7 ns
+   * - ``txb_l0_data`` to ``txb_l15_data``
+     - out
+     - 40 each
+     - east
+     - ``link_clk``
+     - output 2.7 ns
+   * - ``sysref``
+     - in
+     - 1
+     - north
+     - ``link_clk``
+     - input 4.1 ns
+   * - ``sync_n[3:0]``
+     - in
+     - 4
+     - north
+     - ``link_clk``
+     - input 4.1 ns, bit k for link k, active low
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - north
+     - ``apb_clk``
+     - input 8 ns
+   * - ``apb_paddr[11:0]``
+     - in
+     - 12
+     - north
+     - ``apb_clk``
+     - input 8 ns, byte address, bits 1:0 ignored
+   * - ``apb_pwdata[31:0]``
+     - in
+     - 32
+     - north
+     - ``apb_clk``
+     - input 8 ns
+   * - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - 34
+     - north
+     - ``apb_clk``
+     - output 8 ns
+   * - ``scan_en``
+     - in
+     - 1
+     - north
+     -
+     - 0 in ``func``, 1 in shift
+   * - ``scan_mode``
+     - in
+     - 1
+     - north
+     -
+     - 0 in ``func``, 1 in shift
+   * - ``scan_in[39:0]``
+     - in
+     - 40
+     - north
+     - shift
+     - half the 40 ns period
+   * - ``scan_out[39:0]``
+     - out
+     - 40
+     - north
+     - shift
+     - half the 40 ns period
+
+Scan chains 0 to 7 are the top's, and chains 8 + 8k to 15 + 8k are partition k's. The RTL drives
+``scan_out`` with 0, and the flow stitches the chains.
+
+
+Partition ports
+---------------
+
+All ``cfg_*``, ``cfg_load``, ``lemc_start``, ``lmfc_start`` and ``sync_n`` are registered once at
+the partition's north pins before use, and every ``sts_*`` output comes from a register. The
+``cfg_*`` inputs are static between ``cfg_load`` pulses and change in the cycle of the pulse.
+``link_rst_n``, ``scan_en`` and ``scan_mode`` are buffered to their loads and never registered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Meaning
+   * - ``link_clk``
+     - in
+     - 1
+     - north, at the corridor
+     - Link clock from the top's spine tap.
+   * - ``link_rst_n``
+     - in
+     - 1
+     - north
+     - The top's synchronized link reset. It asserts without a clock and releases on a
+       ``link_clk`` edge.
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1 each
+     - north
+     - Scan controls.
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - 8 each
+     - north
+     - Scan chains. ``scan_out`` is 0 in the RTL.
+   * - ``rxc_l0_block``, ``rxc_l1_block``
+     - in
+     - 66 each
+     - west
+     - 204C lanes 0 and 1 of the link, within the middle channel's height.
+   * - ``txb_l0_data`` to ``txb_l3_data``
+     - out
+     - 40 each
+     - east
+     - 204B lanes 0 to 3 of the link, from the R8 registers.
+   * - ``cfg_f_minus1``
+     - in
+     - 5
+     - north
+     - F - 1, octets per frame per 204B lane.
+   * - ``cfg_k_minus1``
+     - in
+     - 5
+     - north
+     - K - 1, frames per multiframe.
+   * - ``cfg_e_minus1``
+     - in
+     - 3
+     - north
+     - E - 1, multiblocks per extended multiblock.
+   * - ``cfg_scr``
+     - in
+     - 1
+     - north
+     - 204B scrambling enable.
+   * - ``cfg_offset``
+     - in
+     - 8
+     - north
+     - Release offset R.
+   * - ``cfg_m_minus1``, ``cfg_n_minus1``, ``cfg_np_minus1``, ``cfg_s_minus1``
+     - in
+     - 8, 5, 5, 5
+     - north
+     - M - 1, N - 1, N' - 1 and S - 1, sent in ILAS only.
+   * - ``cfg_did``, ``cfg_bid``, ``cfg_cs``, ``cfg_hd``
+     - in
+     - 8, 4, 2, 1
+     - north
+     - DID, BID, CS and HD, sent in ILAS only.
+   * - ``cfg_load``
+     - in
+     - 1
+     - north
+     - One-cycle pulse when the active set changed or the LEMC was realigned. It
+       re-initializes the link.
+   * - ``lemc_start``
+     - in
+     - 1
+     - north
+     - One-cycle pulse at each LEMC boundary c_L.
+   * - ``lmfc_start``
+     - in
+     - 1
+     - north
+     - One-cycle pulse in cycles c_L + R + m·K·F/4 (the LMFC delayed by R).
+   * - ``sync_n``
+     - in
+     - 1
+     - north
+     - Qualified synchronization request from the top, active low, level.
+   * - ``sts_hdr_lock``, ``sts_emb_lock``
+     - out
+     - 2 each
+     - north
+     - Header lock and EMB lock per lane, levels.
+   * - ``sts_lane_valid``
+     - out
+     - 2
+     - north
+     - Per lane, released data is passed to the crossbar, level.
+   * - ``sts_hdr_error``, ``sts_crc_error``, ``sts_emb_error``
+     - out
+     - 2 each
+     - north
+     - Per lane, one-cycle pulse per invalid sync header, CRC-12 mismatch, and multiblock or
+       EoEMB mismatch.
+   * - ``sts_tx_state``
+     - out
+     - 2
+     - north
+     - 0 CGS, 1 ILAS, 2 DATA.
+
+The partition has 98 north pins. Its boundary budgets are given in the specification (section
+Timing budgets).
+
+
+204C input lanes
+----------------
+
+Each lane delivers one 66-bit block per cycle. Bit 65 was sent first, then bit 64, then payload
+bits 63 down to 0. Payload octet j (j = 0 first) is bits [63-8j -: 8].
+
+The sync header is {bit 65, bit 64}. The value 2'b01 carries sync bit 0 and 2'b10 carries sync
+bit 1. The values 2'b00 and 2'b11 are invalid, give one ``sts_hdr_error`` pulse each, and their
+sync bit is taken as 0.
+
+The payload is scrambled by the transmitter with the self-synchronous polynomial
+1 + x^39 + x^58, over the payload bits in transmit order and continuously across blocks. Headers
+are not scrambled. The receiver descrambles with d[n] = s[n] ^ s[n-39] ^ s[n-58], so it is in
+step after 58 bits. Its history is 0 after a link reset.
+
+A multiblock is 32 blocks. The sync bit of block b within a multiblock is bit b of the 32-bit
+sync word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Blocks b
+     - Sync bits
+   * - 0, 1, 2, 3
+     - CRC[11], CRC[10], CRC[9], 1
+   * - 4, 5, 6, 7
+     - CRC[8], CRC[7], CRC[6], 1
+   * - 8, 9, 10, 11
+     - CRC[5], CRC[4], CRC[3], 1
+   * - 12, 13, 14, 15
+     - CRC[2], CRC[1], CRC[0], 1
+   * - 16, 17, 18, 19
+     - 0, 0, 0, 1
+   * - 20, 21, 22, 23
+     - 0, 0, EoEMB, 1
+   * - 24 to 30, 31
+     - 0 each, 1
+
+The CRC field of multiblock m+1 carries the CRC-12 of multiblock m's 2,048 scrambled payload
+bits, as they are on the wire and in transmit order (block 0 bit 63 first). The polynomial is
+x^12 + x^11 + x^3 + x^2 + x + 1, the initial value is 0, there is no final inversion, and CRC[11]
+is the first bit sent.
+
+An extended multiblock (EMB) is E multiblocks, with E from 1 to 8. EoEMB is 1 in the last
+multiblock of an EMB. A block's EMB position is p = 32·mb + b, with mb from 0 to E - 1, so p runs
+from 0 to 32E - 1.
+
+Each EMB starts with a frame. The 204C frame of a link is 4F octets, where F is the number of
+204B octets per lane per frame. Lane 0 carries frame octets 0 to 2F - 1 and lane 1 carries 2F to
+4F - 1, each as a continuous octet stream of 8 octets per block. Samples (M converters, S samples
+each, N' bits each, M·S·N' = 32F bits per frame) are packed MSB first in frame octet order,
+converter 0 sample 0 first, then converter 0 sample 1, and so on, as in 204B. The bridge never
+inspects sample content or control bits.
+
+Receiver behaviour
+~~~~~~~~~~~~~~~~~~
+
+A lane that is not header-locked looks for the fixed sync bits of a multiblock in the last 32
+sync bits (1 at b = 3, 7, 11, 15, 19, 23 and 31, and 0 at b = 16, 17, 18, 20, 21 and 24 to 30).
+One match sets a candidate. A second match exactly 32 blocks later sets header lock
+(``sts_hdr_lock``), and the block after that second match is block 0.
+
+While header-locked, the fixed bits are compared at each multiblock end (b = 31). A mismatch gives
+one ``sts_emb_error`` pulse. Two consecutive mismatching multiblocks lose header lock and EMB lock
+and restart the search.
+
+After header lock, the first multiblock with EoEMB = 1 makes the next multiblock mb = 0 and sets
+EMB lock (``sts_emb_lock``). While EMB-locked, EoEMB is checked at b = 22 of every multiblock and
+must be 1 exactly when mb = E - 1. A mismatch gives one ``sts_emb_error`` pulse and drops EMB
+lock, while header lock stays, and the lane waits for the next EoEMB = 1. A fixed-bit mismatch
+also drops EMB lock. ``cfg_load`` drops EMB lock but not header lock, because E may have changed.
+
+While header-locked, the CRC field of every multiblock m+1 is compared with the CRC computed over
+multiblock m, when m was received completely while header-locked. A mismatch gives one
+``sts_crc_error`` pulse after b = 14 of m+1. CRC errors never change lock.
+
+Blocks are written to the deskew buffer only while the lane is EMB-locked, at address p.
+
+Lane masking
+~~~~~~~~~~~~
+
+A lane's ``lane_valid`` (``sts_lane_valid``) is set when the read pointer wraps to 0 and the lane
+has been EMB-locked without a break during the whole previous read period (the 32E cycles before
+that wrap). It clears as soon as the lane loses EMB lock, affecting reads from the next address
+cycle, and on ``cfg_load`` and reset. A lane whose ``lane_valid`` is 0 delivers all-zero octets
+into the crossbar.
+
+
+204B output lanes
+-----------------
+
+``txb_l*_data[39:0]`` carries four code groups per cycle. The code group of octet slot k (slot 0
+sent first) is in bits [39-10k -: 10]. Within a code group bit a is the most significant and bit
+j the least (abcdei fghj, a sent first), so the word is sent from bit 39 down to bit 0. Encoding
+follows IEEE 802.3 clause 36 with a running disparity per lane, RD- after reset and continuous
+across all states.
+
+A multiframe is K·F octets per lane, which is K·F/4 cycles, and a frame is F octets per lane.
+Octet position 0 of a multiframe is on the east pins in cycles c_L + R + 12 + m·K·F/4. User data
+octets are placed as derived for the crossbar in the specification (section Remap crossbar).
+
+Link states
+~~~~~~~~~~~
+
+The four lanes of a link share one state, reported as ``sts_tx_state``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Octets sent
+     - Left when
+   * - CGS
+     - /K/ (K28.5) on every octet.
+     - At a multiframe start, when ``sync_n`` is 1, has been 0 at least once since CGS was
+       entered, and at least one whole multiframe of /K/ has been sent since then. The next state
+       is ILAS.
+   * - ILAS
+     - Four multiframes, described below.
+     - After the fourth multiframe, for DATA.
+   * - DATA
+     - User data from the crossbar, scrambled and replaced as described below.
+     - ``sync_n`` at 0 or ``cfg_load``.
+
+The move from CGS to ILAS at a multiframe start is step d. of "JESD204B: How to bring up your
+link", and the ILAS below follows its step e. After reset the link is in CGS. ``sync_n`` at 0 in
+ILAS or DATA returns the link to CGS from the next cycle's octets at the framing stage.
+``cfg_load`` returns it to CGS and clears the record that ``sync_n`` has been 0.
+
+In ILAS, octet position u (0 to K·F - 1) of each multiframe on each lane is /R/ (K28.0) at u = 0
+and /A/ (K28.3) at u = K·F - 1. In the second multiframe u = 1 is /Q/ (K28.4) and u = 2 to 15
+carry configuration octets 0 to 13. Every other ILAS octet is the data octet u mod 256. The rule
+20 <= K·F keeps the configuration octets clear of the closing /A/.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Octet
+     - Content (bit 7 first)
+   * - 0
+     - DID
+   * - 1
+     - {4'b0, BID}
+   * - 2
+     - {3'b0, LID}, where LID is the lane number 0 to 3 within the link
+   * - 3
+     - {SCR, 2'b0, L - 1}, with L - 1 = 3 in 5 bits
+   * - 4
+     - F - 1
+   * - 5
+     - {3'b0, K - 1}
+   * - 6
+     - M - 1
+   * - 7
+     - {CS, 1'b0, N - 1}
+   * - 8
+     - {3'b001, N' - 1}
+   * - 9
+     - {3'b001, S - 1}
+   * - 10
+     - {HD, 7'b0}
+   * - 11, 12
+     - 0
+   * - 13
+     - FCHK, the sum of octets 0 to 12 modulo 256
+
+Scrambling and character replacement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``cfg_scr`` set, DATA octets are scrambled per lane with the self-synchronous polynomial
+1 + x^14 + x^15, octet MSB first, s[n] = d[n] ^ s[n-14] ^ s[n-15]. The 15-bit history is cleared
+to 0 in CGS and ILAS, so the first user data octet is scrambled from a zero history.
+
+Character replacement applies in DATA only, to the octet after scrambling:
+
+* With scrambling on, a frame's last octet equal to 0xFC becomes /F/ (K28.7) unless it is the last
+  octet of a multiframe, and a multiframe's last octet equal to 0x7C becomes /A/ (K28.3).
+* With scrambling off, a frame's last octet equal to the previous frame's last octet (the data
+  value, before any replacement) becomes /F/, or /A/ when it is the last octet of a multiframe.
+  The first frame of DATA has no previous frame and is never replaced.
+
+A receiver restores /F/ as 0xFC and /A/ as 0x7C and then descrambles when scrambling is on, and
+restores either as the previous frame's last octet when it is off.
+
+
+LEMC, LMFC and SYSREF
+---------------------
+
+``sysref_capture`` samples the ``sysref`` pin every cycle. A SYSREF event is a 0-to-1 change
+between two consecutive samples, and its cycle t_s is the cycle in which the pin is 1 after a
+cycle at 0. Aligning a link to an event at t_s puts its LEMC boundaries at c_L = t_s + 6 + n·32E
+(``lemc_start`` high at the partition pins in those cycles) and its ``lmfc_start`` pulses at
+c_L + R + m·K·F/4. If the new grid differs from the old one, or a commit is applied at this event,
+the link is re-initialized with a ``cfg_load`` pulse. An event that matches the current grid
+changes nothing.
+
+In continuous mode (``ONESHOT`` = 0) every event aligns every link, and the SYSREF period must be
+a multiple of every link's LEMC period. In one-shot mode an event aligns only the links that are
+armed. A link is armed by a write of ``ARM``, by a link reset and by a commit that changes E, F
+or K, and aligning disarms it.
+
+After the link reset is released, the LEMC and LMFC counters free-run with a first boundary six
+cycles after the first cycle out of reset, an arbitrary but fixed grid. The first SYSREF event
+always aligns, because one-shot mode starts armed after a link reset. ``SNAP_STATUS`` bit 8 tells
+whether the LEMC has been aligned by SYSREF at least once.
+
+With the pin timing above, the first octet of an output EMB is on the east pins in cycle t_s + 6 +
+R + 12 (modulo 32E), whatever the lane skew. The deskew buffer plays the part of a receiver's
+elastic buffers released at a fixed clock edge ("JESD204B: How to bring up your link", steps g. and
+h.), with the LEMC in place of the LMFC.
+
+
+SYNC~
+-----
+
+``sync_ctrl`` registers each ``sync_n`` pin after the input delay. For a link with frame size F
+let T = ceil((5F + 9) / 4) cycles (8 cycles for F = 4).
+
+* A low level that lasts at least T cycles is a resynchronization request. The partition's
+  ``sync_n`` goes to 0 after T low cycles and returns to 1 after the pin returns high, and
+  ``CNT_RESYNC`` counts 1. [to fill from the RTL: the exact cycles, counted from the first low
+  cycle and the first high cycle at the pin, at which the partition pin changes.]
+* A low level shorter than T is an error report. ``CNT_SYNCERR`` counts 1 when the pin returns
+  high, and the partition's ``sync_n`` stays 1.
+
+These rules hold in every state. An error report does not disturb ILAS or DATA, while a request
+returns the link to CGS. A 204B receiver pulls SYNC~ low to request code group synchronization
+and raises it after it has decoded at least four /K/ ("JESD204B: How to bring up your link",
+steps a. to c.). It must hold SYNC~ low for at least T cycles, or the bridge takes the pulse for an
+error report.
+
+
+Registers
+---------
+
+The APB3 slave decodes 12-bit byte addresses, word aligned. Every access completes with zero wait
+states, except a SNAPSHOT write, which stalls. The per-link registers of link k start at
+B = 0x100·(k+1), so link 0 is at 0x100 and link 3 at 0x400.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+   * - 0x000
+     - ID
+     - RO
+     - 0x4A42_5201
+   * - 0x004
+     - SYSREF_CTRL
+     - RW
+     - [to fill from the RTL: reset value of ONESHOT]
+   * - 0x008
+     - STATUS
+     - RO
+     - reflects the link domain
+   * - B + 0x00
+     - PARAM0
+     - RW, shadow
+     - 0x0000_1F03
+   * - B + 0x04
+     - PARAM1
+     - RW, shadow
+     - 0x000F_0F07
+   * - B + 0x08
+     - PARAM2
+     - RW, shadow
+     - 0x0000_0000
+   * - B + 0x0C
+     - RELEASE
+     - RW, shadow
+     - 0x0000_0010
+   * - B + 0x10
+     - COMMIT
+     - write requests, read returns status
+     - 0x0000_0000
+   * - B + 0x14
+     - SNAPSHOT
+     - W
+     - 0x0000_0000
+   * - B + 0x20
+     - SNAP_STATUS
+     - RO, link bank
+     - 0x0000_0000
+   * - B + 0x24 to B + 0x30
+     - SNAP_PARAM0, SNAP_PARAM1, SNAP_PARAM2, SNAP_RELEASE
+     - RO, link bank
+     - [to fill from the RTL: 0 or the reset set]
+   * - B + 0x40, B + 0x44
+     - CNT_HDR0, CNT_HDR1
+     - RO, link bank
+     - 0x0000_0000
+   * - B + 0x48, B + 0x4C
+     - CNT_CRC0, CNT_CRC1
+     - RO, link bank
+     - 0x0000_0000
+   * - B + 0x50, B + 0x54
+     - CNT_EMB0, CNT_EMB1
+     - RO, link bank
+     - 0x0000_0000
+   * - B + 0x58
+     - CNT_SYNCERR
+     - RO, link bank
+     - 0x0000_0000
+   * - B + 0x5C
+     - CNT_RESYNC
+     - RO, link bank
+     - 0x0000_0000
+
+The reset values of the shadows give the reset parameter set: F = 4, K = 32, E = 1, SCR = 0,
+M = 8, N = 16, N' = 16, S = 1, DID = 0, BID = 0, CS = 0, HD = 0 and R = 16.
+
+Fields
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Field
+     - Meaning
+   * - SYSREF_CTRL
+     - 0
+     - ONESHOT
+     - 1 for one-shot mode, 0 for continuous mode.
+   * - SYSREF_CTRL
+     - 1
+     - ARM
+     - Writing 1 arms every link for one event. Reads 0.
+   * - STATUS
+     - 0
+     - LINK_IN_RESET
+     - The link domain is in reset, as seen in ``apb_clk``.
+   * - STATUS
+     - 7:4
+     - COMMIT_PENDING
+     - Bit 4 + k is link k's PENDING.
+   * - PARAM0
+     - 4:0, 12:8, 18:16, 24
+     - F-1, K-1, E-1, SCR
+     -
+   * - PARAM1
+     - 7:0, 12:8, 20:16, 28:24
+     - M-1, N-1, N'-1, S-1
+     -
+   * - PARAM2
+     - 7:0, 11:8, 17:16, 20
+     - DID, BID, CS, HD
+     -
+   * - RELEASE
+     - 7:0
+     - R
+     - Release offset in cycles.
+   * - COMMIT
+     - 0
+     - PENDING (read), request (write)
+     - Writing 1 requests a commit of the shadow set. Reads 1 while a commit is pending.
+   * - COMMIT
+     - 1
+     - DROPPED
+     - 1 when the last commit was cancelled by a link reset. Any write to COMMIT clears it.
+   * - SNAPSHOT
+     - 0
+     - CAPTURE
+     - Writing 1 copies status, active set and counters into the link bank.
+   * - SNAPSHOT
+     - 1
+     - CLEAR
+     - Writing 1 together with CAPTURE also clears the counters.
+   * - SNAP_STATUS
+     - 1:0, 3:2
+     - header lock, EMB lock
+     - Per lane, lane 0 in the lower bit.
+   * - SNAP_STATUS
+     - 5:4
+     - tx state
+     - 0 CGS, 1 ILAS, 2 DATA.
+   * - SNAP_STATUS
+     - 7:6
+     - lane valid
+     - Per lane.
+   * - SNAP_STATUS
+     - 8
+     - aligned
+     - The LEMC has been aligned by SYSREF at least once since the link reset.
+   * - SNAP_PARAM0 to SNAP_RELEASE
+     - as PARAM0 to RELEASE
+     -
+     - The active set.
+   * - CNT_*
+     - 15:0
+     - count
+     - Saturates at 0xFFFF. CNT_HDR, CNT_CRC and CNT_EMB count ``sts_hdr_error``,
+       ``sts_crc_error`` and ``sts_emb_error`` of lane 0 or 1. CNT_SYNCERR counts SYNC~ error
+       reports and CNT_RESYNC resynchronization requests.
+
+Unused bits read 0 and ignore writes. A read of an unmapped address returns 0 with
+``apb_pslverr``, a write to one is ignored with ``apb_pslverr``, and a write to an RO register is
+ignored with ``apb_pslverr``. [to fill from the RTL: the response to a read of SNAPSHOT.]
+
+Link bank
+~~~~~~~~~
+
+Registers marked "link bank" read a snapshot bank that the link domain holds and changes only at
+a snapshot, so they read consistent values without synchronization. While the link domain is in
+reset they read 0 with ``apb_pslverr``.
+
+A SNAPSHOT write holds ``apb_pready`` low until the link domain has copied status, active set and
+counters into the bank. With CLEAR, the counters are cleared in the same link cycle as the copy.
+[to fill from the RTL: the stall in ``apb_clk`` cycles, at most.] If the link domain is in reset
+when the write starts, or enters reset while the write waits, the write completes with
+``apb_pslverr``.
+
+Commit
+~~~~~~
+
+A parameter set is held in the shadow registers (``apb_clk``) and copied into the active set
+(``link_clk``) by a commit. A COMMIT write with bit 0 set is refused with ``apb_pslverr`` and
+starts no commit when the link domain is in reset, when the shadow set is not supported (see the
+specification, section Parameter sets) or when a commit of that link is already pending.
+Otherwise PENDING becomes 1.
+
+The link domain applies a pending commit at the link's next LEMC boundary. If the new set changes
+E, F or K, it waits instead for the next SYSREF event, re-arming SYSREF capture for that link in
+either mode, and applies at the boundary that the event defines, because only SYSREF puts a new
+LEMC or LMFC period on the converter's grid. Applying means that the active set takes the shadow
+values, ``cfg_load`` pulses, and LEMC and LMFC use the new set from then on. The transmitters
+restart with CGS and ILAS, and the release pointer restarts from the new LEMC. PENDING clears in
+``apb_clk`` a few cycles later. [to fill from the RTL: the cycle of the ``cfg_load`` pulse
+relative to the boundary at which the set applies, and the number of ``apb_clk`` cycles until
+PENDING clears.]
+
+While a commit is pending, a write to that link's PARAM0, PARAM1, PARAM2 or RELEASE completes with
+``apb_pslverr`` and changes nothing, so the link domain never copies a changing shadow.
+
+
+Resets
+------
+
+Each reset port is asserted asynchronously and released through a two-stage ``reset_sync`` in its
+own domain. In shift mode (``scan_mode`` = 1) the synchronizers pass the raw reset through.
+
+Link reset alone
+~~~~~~~~~~~~~~~~
+
+While the link domain is in reset, every ``txb`` output is 0 and the ``rxc`` inputs are ignored.
+The reset clears the partitions, the top's LEMC and LMFC generators, ``sync_ctrl``, the counters,
+the link banks and the active sets, which take the reset set. It arms one-shot SYSREF capture for
+every link. A pending commit is cancelled (PENDING clears and DROPPED becomes 1), and a waiting
+SNAPSHOT write completes with ``apb_pslverr``.
+
+The APB domain keeps running. The shadows and SYSREF_CTRL keep their values, so after a link
+reset the active set and the shadow set may differ until the next commit. STATUS bit 0 reads
+1. Link bank reads return 0 with ``apb_pslverr``, and COMMIT and SNAPSHOT writes are refused with
+``apb_pslverr``.
+
+After the release, a block on the west pins in the first cycle after the releasing edge is
+captured, and the lanes start their header search from it. The LEMC grid free-runs until the
+first SYSREF event. [to fill from the RTL: the first cycle after the release in which the east
+pins carry /K/, and the number of ``apb_clk`` cycles after the release until STATUS bit 0 reads
+0.]
+
+APB reset alone
+~~~~~~~~~~~~~~~
+
+While the APB domain is in reset (raw or synchronized reset asserted), ``apb_pready``,
+``apb_pslverr`` and ``apb_prdata`` are 0, so no transfer completes. The shadows and SYSREF_CTRL
+return to their reset values and DROPPED to 0. A pending commit is cancelled, and the link domain
+does not apply it unless it already did. A waiting SNAPSHOT write is abandoned.
+
+The link domain keeps running with its active set. Traffic, LEMC, LMFC, SYNC~ handling and the
+counters are not disturbed. A transfer whose setup phase falls in the first ``apb_clk`` cycle
+after the synchronized release completes normally, with zero wait states.
+
+
+Requests that meet
+------------------
+
+The table gives the outcome wherever two requests can meet on one address or resource, or states
+that their order is free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Counter clear (SNAPSHOT with CLEAR) and an event for that counter in the same link cycle
+     - The bank holds the count before the clear. The event counts into the cleared counter,
+       which reads 1 at the next snapshot.
+   * - Event for a counter at 0xFFFF
+     - The counter stays at 0xFFFF.
+   * - Shadow write while that link's commit is pending
+     - Completes with ``apb_pslverr`` and changes nothing. Shadow writes to other links are not
+       affected.
+   * - COMMIT write while that link's commit is pending
+     - Refused with ``apb_pslverr``. The pending commit is not affected.
+   * - SNAPSHOT while a commit is pending
+     - Both proceed. The bank holds the active set in force in the link cycle of the copy, old or
+       new, so the order is free.
+   * - Commit applied in the same link cycle as a snapshot copy
+     - [to fill from the RTL: whether the copy takes the old or the new active set.]
+   * - SYNC~ request during ILAS
+     - The link returns to CGS from the next cycle's octets after the partition's ``sync_n`` goes
+       to 0, and ``CNT_RESYNC`` counts 1.
+   * - SYNC~ error report during ILAS or DATA
+     - The link is not disturbed. ``CNT_SYNCERR`` counts 1.
+   * - SYNC~ request during CGS
+     - The link stays in CGS and records that ``sync_n`` has been 0.
+   * - SYSREF event while a commit that changes E, F or K is pending
+     - If the commit has reached the link domain, the event defines the boundary at which it
+       applies. If not, the event aligns the link as usual and the commit waits for the next
+       event. [to fill from the RTL: the number of ``link_clk`` cycles between the COMMIT write and
+       the point from which an event is taken for the commit.]
+   * - SYSREF event that realigns the grid while a commit that keeps E, F and K is pending
+     - The commit applies at the first LEMC boundary of the grid in force. [to fill from the RTL:
+       whether an application and a realignment in the same cycle give one ``cfg_load`` pulse.]
+   * - SYSREF event in one-shot mode with the link not armed
+     - Ignored.
+   * - ARM write and a SYSREF event close together
+     - The event aligns if ARM reached the link domain before the event was captured, otherwise
+       the next event aligns. The order is free within the synchronizer delay.
+   * - APB read of a link bank register while the link domain is in reset
+     - Returns 0 with ``apb_pslverr``. [to fill from the RTL: the number of ``apb_clk`` cycles
+       after ``link_rst_n`` asserts during which a read may still return the old bank value
+       without error.]
+   * - COMMIT or SNAPSHOT write while the link domain is in reset
+     - Refused with ``apb_pslverr``.
+   * - Shadow write or SYSREF_CTRL access while the link domain is in reset
+     - Completes normally.
+   * - APB reset during a pending commit
+     - The commit is cancelled unless the link domain has already applied it. [to fill from the
+       RTL: the window, in ``link_clk`` cycles before the applying boundary, within which an APB
+       reset may still let the commit apply.] Software learns the outcome from SNAP_PARAM0 to
+       SNAP_RELEASE after the next snapshot.
+   * - APB reset during a waiting SNAPSHOT write
+     - The transfer is abandoned. [to fill from the RTL: whether the copy and a requested clear
+       still happen in the link domain.]
+   * - Link reset during a pending commit
+     - The commit is cancelled, PENDING clears and DROPPED becomes 1.
+   * - Link reset during a waiting SNAPSHOT write
+     - The write completes with ``apb_pslverr``. The bank is cleared.
+   * - Link reset and APB reset together
+     - Each domain behaves as when reset alone. The shadows and the active sets both return to the
+       reset set and DROPPED ends at 0.
+   * - ``cfg_load`` during ILAS or DATA
+     - The link returns to CGS, the lanes drop EMB lock and ``lane_valid`` clears.
+   * - A lane loses EMB lock while its data is being released
+     - ``lane_valid`` clears and the lane delivers zeros from the next address cycle. It becomes
+       valid again after a whole read period of unbroken EMB lock.
+   * - The four links
+     - Commits, snapshots, SYNC~ and lane errors of one link never affect another link. SYSREF
+       events and ARM are common to all links.

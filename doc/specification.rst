@@ -1,0 +1,833 @@
+Specification
+=============
+
+Coiba-JBR bridges four JESD204C links to four JESD204B links on IHP SG13G2. Each link arrives
+as two 64b/66b lanes from PHYs that abut the west edge and leaves as four 8b/10b lanes to PHYs
+that abut the east edge. Both sides carry 128 payload bits per ``link_clk`` cycle (17.07 Gb/s
+at 133.33 MHz), so the data path never stalls and has no flow control. One hardened partition,
+``jbr_link``, bridges one link and is placed four times. The top level, ``coiba_jbr``, holds the
+APB3 register file, SYSREF capture, LEMC and LMFC generation, SYNC~ handling and the error
+counters. The ports, registers and framing are specified in the
+`interface document <interface.rst>`__.
+
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Cells (estimate)
+     - Limits file
+   * - Partition
+     - ``jbr_link``
+     - ``u_link0`` (north) to ``u_link3`` (south)
+     - 17,000 each
+     - ``signoff/jbr_link.limits.toml``
+   * - Top
+     - ``coiba_jbr``
+     - one
+     - 10,000 own cells
+     - ``signoff/coiba_jbr.limits.toml``
+
+The design has about 78,000 placed cells and 16 SRAMs. The partition contains these units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Count
+     - Function
+     - Cells (estimate)
+   * - ``rxc_lane``
+     - 2
+     - Block capture, sync header lock, descrambler (1 + x^39 + x^58), CRC-12 check and
+       extended multiblock (EMB) boundary
+     - 1,800 each
+   * - ``deskew_buffer``
+     - 2
+     - Two ``sram_2p_256x32`` per lane, written at the block's EMB position and read at the
+       common release pointer
+     - 300 each
+   * - ``release_ctrl``
+     - 1
+     - Release pointer, started from ``lemc_start`` and the release offset, wrapping at 32E,
+       and lane masking
+     - 200
+   * - ``remap_xbar``
+     - 1
+     - 204C transport demap, nibble window of ``WINDOW_NIBBLES``, select generation and the
+       output register
+     - 9,000 at 64 nibbles
+   * - ``txb_lane``
+     - 4
+     - Scrambler (1 + x^14 + x^15), character replacement, 8b/10b encoder, 40 bits per cycle
+     - 700 each
+   * - ``txb_link_fsm``
+     - 1
+     - Code group synchronization, ILAS and user data sequencing
+     - 400
+
+The top contains ``apb_regfile``, ``param_commit``, ``sysref_capture``, one ``lemc_lmfc_gen``
+and one ``sync_ctrl`` per link, ``err_counters`` and the two reset synchronizers. SRAMs, clock
+gates, synchronizers and reset synchronizers are each behind a wrapper (``sram_2p_256x32``,
+``clock_gate``, ``sync_cell`` and ``reset_sync``).
+
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+     - Domain
+   * - ``link_clk``
+     - ``link_clk``
+     - 7.5 ns (133.33 MHz)
+     - 40 ns
+     - Whole data path, LEMC and LMFC, SYNC~, active parameter sets, counters and snapshot banks
+   * - ``apb_clk``
+     - ``apb_clk``
+     - 20 ns (50 MHz)
+     - 40 ns
+     - APB slave and shadow parameter sets
+
+The two clocks are asynchronous. Uncertainty is 225 ps for setup and 50 ps for hold in every
+mode. Setup is closed at ``slow_1p08V_125C`` with aging, and hold at both ``slow_1p08V_125C`` and
+``fast_1p32V_m40C``. The automotive grade adds a late derate of 1.134 (5% OCV on top of 8%
+aging) and an early derate of 0.95 on cell and net delays in every mode and corner, a maximum
+transition of 1.0 ns on data nets and 0.5 ns on clock nets, and a non-default rule of twice the
+minimum width and spacing on Metal4 and Metal5 for every clock net above the leaf buffers. The
+grade script reads the installed kit at build time to make that rule and its SDC fragment.
+
+Each reset port is asserted asynchronously and released through a ``reset_sync`` in its own domain.
+The partitions receive the top's synchronized link reset, which is buffered to its loads and never
+registered. What a reset of one domain alone does is specified in the `interface document
+<interface.rst>`__.
+
+Scan shift drives both clock ports at 25 MHz from the tester, with ``scan_en`` and
+``scan_mode`` at 1. Full scan uses ``sg13g2_sdfrbpq`` flops. Every clock gate is an
+``sg13g2_slgcp_1`` with ``scan_en`` on its test enable, so every gate is open during shift.
+``scan_mode`` bypasses the reset synchronizers. No chain mixes ``link_clk`` and ``apb_clk``
+registers, so no lockup latches are needed, and no chain ends on the first stage of a
+synchronizer. The partition has 8 chains of about 400 flops and the top has 8 chains.
+
+
+Data path and pipeline
+----------------------
+
+A lane's 66-bit block is written into the deskew buffer at its position within the extended
+multiblock and read back when the common release pointer reaches that position. Because both
+lanes of a link are read with one pointer, they leave aligned, and because the pointer is
+started from the LEMC boundary plus the programmed offset R, the latency from SYSREF to the
+east pins is fixed.
+
+The write side takes three register stages and the SRAM write edge. In the table, t is the cycle
+in which the block is on the west pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Clock edge at the end of
+     - Contents
+   * - W0
+     - t
+     - The 66-bit block is captured in registers at the west pins.
+   * - W1
+     - t+1
+     - Header check and descrambling. The descrambler is self-synchronous, so this is one XOR3
+       level. The EMB position is attached.
+   * - W2
+     - t+2
+     - Write data, address and enable are registered at the SRAM pins.
+   * - SRAM
+     - t+3
+     - The SRAM writes. An address presented in cycle t+4 or later reads the block.
+
+That is four edges from the pins to the buffer write, which is the limit.
+
+The read side starts in the cycle a in which the release pointer presents an address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Data valid in cycle
+     - Contents
+   * - R0
+     - a
+     - Read address and read enable at the SRAM pins.
+   * - R1
+     - a+2
+     - Read data registers placed at the SRAM data pins. A lane that is not valid loads zeros.
+   * - R2
+     - a+3
+     - Window register in ``remap_xbar``. This is the west-to-east transport stage.
+   * - R3
+     - a+4
+     - First crossbar stage.
+   * - R4
+     - a+5
+     - Crossbar output register.
+   * - R5
+     - a+6
+     - Scrambler.
+   * - R6
+     - a+7
+     - Character replacement on the scrambled octets.
+   * - R7
+     - a+8
+     - 8b/10b encoding for both starting disparities.
+   * - R8
+     - a+9
+     - Running disparity selection across the four octets and the output register at the
+       east pins.
+
+The crossbar computes the octets of output EMB position q from the window whose newest block is
+position q+1. The newest block therefore reaches the east pins 9 cycles after its address cycle
+and the block before it 10 cycles after. The limit is 12.
+
+Replacement follows the scrambler because, with scrambling on, /F/ and /A/ are chosen from the
+scrambled octet. The running disparity chain across the four octets of a lane word is only a
+four-deep selection, because each octet's code group has been computed for both starting
+disparities one stage earlier.
+
+
+Release and latency
+~~~~~~~~~~~~~~~~~~~
+
+Let c_L be a cycle in which ``lemc_start`` is high at the partition pins (an LEMC boundary). The
+release pointer presents EMB position p in cycle c_L + 2 + R + p, modulo the LEMC period of 32E
+cycles, and output EMB position q is on the east pins in cycle c_L + R + 12 + q. A block that is
+on the west pins in cycle t and whose octets leave in output position q therefore has a pin to
+pin latency of
+
+::
+
+   latency = (c_L + R + 12 + q) - t
+
+where c_L is the boundary of the LEMC period in which the block is read. A block is read
+correctly exactly when its read falls between the write and the overwrite by the next EMB, that
+is when t + 4 <= c_L + 2 + R + p <= t + 32E + 3.
+
+Let lane i's EMB start (block 0) be on the west pins in cycle c_L + d_i. The window above then
+becomes d_i + 2 <= R + n·32E <= d_i + 32E + 1, and one n must suit both lanes so that they are
+read from the same EMB. A valid R exists when the lane skew is at most 32E - 1 cycles, and the
+chosen R must also satisfy R <= 32E - 1 (see `Parameter sets`_).
+
+Take the reset parameter set as an example (F = 4, K = 32, E = 1, R = 16), so the LEMC period is
+32 cycles and one multiframe is also 32 cycles. A SYSREF event in cycle 100 puts LEMC boundaries
+at 106, 138 and so on. Lane 0 delivers block 0 of an EMB in cycle 109 (d_0 = 3) and lane 1, five
+cycles later, in cycle 114 (d_1 = 5 + 3 = 8).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event (block p)
+     - Lane 0
+     - Lane 1
+   * - On the west pins
+     - 109 + p
+     - 114 + p
+   * - Written at the edge ending
+     - 112 + p
+     - 117 + p
+   * - First cycle it can be read
+     - 113 + p
+     - 118 + p
+   * - Read address cycle (c_L + 2 + R + p)
+     - 124 + p
+     - 124 + p
+   * - Last cycle before it is overwritten
+     - 144 + p
+     - 149 + p
+   * - Its octets on the east pins (c_L + R + 12 + q, q = p)
+     - 134 + p
+     - 134 + p
+   * - Pin-to-pin latency
+     - 25 cycles
+     - 20 cycles
+
+Octets of block p that the crossbar places in output position p - 1 leave one cycle earlier.
+With this skew, R may be anything from 10 to 31. At R = 10 lane 1 is read in the first cycle
+that it can be, and at R = 31 lane 0 is read 5 cycles before it is overwritten.
+
+
+Deskew buffer
+-------------
+
+Each lane writes its 64 payload bits into two ``RM_IHPSG13_2P_256x32_c2_bm_bist`` macros side
+by side (bits 63 to 32 and 31 to 0). Port A writes and port B reads. The 204C stream gives a
+block's position only within the extended multiblock, so the write address and the release
+pointer both wrap at 32E. The buffer depth of 256 therefore supports E up to 8. Blocks are
+written only while the lane is EMB-locked.
+
+A lane's data is passed into the crossbar only while its ``lane_valid`` is set, as the
+`interface document <interface.rst>`__ specifies. Otherwise the R1 registers load zeros, which
+keeps every output known after reset, also in a four-state simulation.
+
+The wrapper ties ``A_DLY`` and ``B_DLY`` to 1, the bit masks to all ones and ``A_REN`` and
+``B_WEN`` to 0, and holds the BIST ports inactive. Memory test is outside this block's scope.
+
+
+Remap crossbar
+--------------
+
+The crossbar demaps the 204C transport and repacks it into the four 204B lanes. For each input
+lane it holds a window of octets by age, where age 0 is the last octet of the newest block in
+the window, age 7 its first octet and age 8 the last octet of the block before. The window spans
+ages 12 - W/8 to 11 + W/8 on each lane, where W is ``WINDOW_NIBBLES``, so it holds W nibbles of
+both lanes together. W is a multiple of 8 from 48 to 96 and is planned at 64.
+
+For output EMB position q, lane l (0 to 3) and octet slot k (0 to 3, slot 0 sent first), the
+source octet is found as follows. With n = 4q + k, the frame is f = n div F and the octet within
+the link's frame is o = l·F + (n mod F). The input lane is o div 2F and the octet index on that
+lane is m = f·2F + (o mod 2F). The octet is number m mod 8 of block m div 8, and its age is
+8·((q + 1) - (m div 8)) + 7 - (m mod 8). Each output nibble selects from every window nibble,
+but with the supported sets the two nibbles of an octet always come from one source octet. The
+select pattern depends only on F and on q modulo P, where P is F divided by the greatest common
+divisor of F and 4.
+
+A larger window supports more values of F at the same throughput. Throughput does not change
+with W, only the set of supported frame sizes does, so W is chosen after trial synthesis to bring
+the partition nearest 17,000 cells.
+
+
+Parameter sets
+~~~~~~~~~~~~~~
+
+A parameter set is supported when every rule below holds. A commit of a set that breaks any of
+them is refused (see the `interface document <interface.rst>`__).
+
+* Every source octet that the crossbar needs for F lies within the window's ages, as computed
+  above for the q of one select period.
+* 1 <= K <= 32 and 1 <= E <= 8.
+* K·F is a multiple of 4 and 20 <= K·F <= 256.
+* 128E is a multiple of F, so that whole frames fill the EMB.
+* 128E is a multiple of K·F, so that the LMFC divides the LEMC.
+* R <= 32E - 1.
+
+One LEMC period of 32E cycles carries 128E octets on each 204B lane, where a frame is F octets and
+a multiframe K·F octets, hence the two divisibility rules. E = 3 and E = 6 are the only values that
+allow F = 3, 6 or 12. M, N, N', S, CS, HD, DID and BID are carried in ILAS only and are not checked
+by the bridge.
+
+The reference model generates the table below (``model/window_table.py``) for the usual frame
+sizes. For each it lists a sample layout that fills the frame, the E and K that pass the other
+rules, and whether each window size holds every source octet. The rules also admit some frame
+sizes that the table leaves out, for example F = 5 (with E = 5) from 64 nibbles, F = 7 (with
+E = 7) from 80 nibbles and F = 10 (with E = 5) at 96 nibbles.
+
+.. include:: ../model/window_table.rst
+
+With the planned window of 64 nibbles the reset set (F = 4, K = 32, E = 1) is supported, as are
+the common 204B frame sizes F = 1, 2, 4 and 8 at any E and F = 3 and 6 at E = 3 or 6.
+
+
+Memories and their timing
+-------------------------
+
+Each partition has four ``RM_IHPSG13_2P_256x32_c2_bm_bist`` macros (702.83 x 136.97 um). All
+signal pins lie on one long edge, with the data pins spread over its whole length and the clock,
+enable and address pins near its middle (``A_CLK`` at x = 366 um, ``B_CLK`` at x = 337 um).
+
+The SRAM read access nearly fills the period, and the SRAM's input hold is long, so both are
+derived here from the Liberty tables with the grade's derates. The figures below are printed by
+``scripts/sram_timing.py``, which reads the installed Liberty files and ``setRC.tcl`` of the
+platform, so they can be regenerated after a kit update.
+
+.. code-block:: console
+
+   $ python3 scripts/sram_timing.py
+
+Clock arrangement
+~~~~~~~~~~~~~~~~~
+
+A deliberate SRAM clock lead taken from high in the tree does not work under the grade, because the
+late derate on the SRAM's long unshared branch costs more than the lead gains (see the `design
+review <design_review.rst>`__). Instead, the two SRAMs of a lane, their W2 registers and their R1
+registers all hang under one clock buffer. The SRAM clock pins are driven directly by that buffer,
+while the registers sit behind leaf buffers that it also drives. The unshared clock path between an
+SRAM and its registers is therefore one leaf buffer on the register side and a short wire on the
+SRAM side. The leaf buffer makes the registers' clock later than the SRAM's, which helps both the
+read setup and the write hold, but we do not count on it below, because it depends on the clock
+tree that the flow builds.
+
+Conditions
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Slow corner
+     - Fast corner
+   * - SRAM view
+     - ``slow_1p08V_125C``
+     - ``fast_1p32V_m55C``
+   * - Standard cell view
+     - ``slow_1p08V_125C``
+     - ``fast_1p32V_m40C``
+   * - Clock transition at the SRAM clock pins
+     - 0.192 ns (table index 4)
+     - 0.112 ns (table index 4)
+   * - Transition at the SRAM inputs
+     - 0.0616 ns (table index 2)
+     - 0.0344 ns (table index 2)
+   * - Clock transition at the registers
+     - 0.174 ns (index 2)
+     - 0.0966 ns (index 1)
+   * - Read register
+     - ``sg13g2_sdfrbpq_1`` within 50 um of the ``B_DOUT`` pin
+     - same
+   * - ``B_DOUT`` load
+     - 11.2 fF (50 um of wire at the platform's signal RC, plus the D pin)
+     - 11.6 fF
+   * - Delay cell
+     - ``sg13g2_dlygate4sd3_1``, 10 um apart
+     - same
+
+The fast SRAM view is characterized at -55 C, while the standard cell fast corner is at -40 C.
+The kit has no SRAM view at -40 C, so the SRAM's fast figures are taken 15 C colder than the
+rest of the path. We do not know the size of that difference, so the fast hold margins below are
+estimates and we keep them positive without the leaf buffer's help. The fast SRAM view is
+characterized at smaller transitions than the slow one, so we use the same index positions in
+both views.
+
+Read path
+~~~~~~~~~
+
+The read path runs from ``B_CLK`` through the access to ``B_DOUT`` and into the R1 register.
+Its slack is the period less the aged access, the wire, the flop setup and the setup
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ns)
+     - Slow
+     - Fast
+     - Source
+   * - ``B_CLK`` to ``B_DOUT``, rise
+     - 5.347
+     - 1.946
+     - ``cell_rise`` at clock index 4, load between index 3 (0.0100 pF) and 4 (0.0339 pF)
+   * - ``B_CLK`` to ``B_DOUT``, fall
+     - 5.232
+     - 1.909
+     - ``cell_fall``, same point
+   * - Access times 1.134
+     - 6.064
+     - 2.206
+     -
+   * - Wire (50 um, Elmore, times 1.134)
+     - 0.001
+     - 0.001
+     - ``set_wire_rc -signal``
+   * - Flop setup
+     - 0.312
+     - 0.125
+     - ``sg13g2_sdfrbpq_1`` D ``setup_rising`` at the ``B_DOUT`` transition (0.085 and 0.034 ns)
+   * - Setup uncertainty
+     - 0.225
+     - 0.225
+     -
+   * - Slack
+     - 0.899
+     - 4.943
+     - 7.5 - 6.064 - 0.001 - 0.312 - 0.225 at slow
+
+At the clock transition limit of 0.5 ns the access rises to 5.433 ns and the slow slack falls to
+about 0.80 ns. The leaf buffer on the read register's clock adds about 0.95 x 0.175 = 0.17 ns
+at slow that we do not count. The R1 registers must be placed within about 50 um of the data
+pins. Each further 100 um of wire adds about 17 fF, which slows the access by about 0.04 ns
+after the derate (the slope of the ``cell_rise`` table is 2.2 ns/pF there).
+
+Write hold and delay cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each SRAM input that a register drives, the hold margin is the early-derated launch (clock
+to Q of the register plus the delay cells) less the late-derated SRAM clock wire, the SRAM's hold
+requirement and the hold uncertainty:
+
+::
+
+   M = 0.95 (t_CQ + sum of t_delay) - 1.134 t_clock_wire - t_hold - 0.05
+
+Here t_CQ is 0.361 ns at slow and 0.152 ns at fast (``sg13g2_sdfrbpq_1``, smaller of rise and
+fall, into one delay cell). One ``sg13g2_dlygate4sd3_1`` adds 0.572 ns at slow and 0.248 ns at
+fast, and the 100 um clock wire to the SRAM pin adds about 3 ps. The hold requirement is the
+larger of ``rise_constraint`` and ``fall_constraint`` of the ``hold_rising`` arc at clock index 4
+and data index 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Hold, slow
+     - M with 0 / 1 / 2 cells, slow
+     - Hold, fast
+     - M with 0 / 1 / 2 cells, fast
+     - Cells
+   * - ``A_DIN``
+     - 1.043
+     - -0.753 / -0.210 / +0.336
+     - 0.394
+     - -0.303 / -0.067 / +0.170
+     - 2
+   * - ``A_ADDR``
+     - 0.970
+     - -0.680 / -0.137 / +0.409
+     - 0.404
+     - -0.312 / -0.077 / +0.160
+     - 2
+   * - ``A_WEN``
+     - 0.497
+     - -0.208 / +0.336 / +0.882
+     - 0.240
+     - -0.148 / +0.087 / +0.324
+     - 1
+   * - ``A_MEN``
+     - 0.497
+     - -0.208 / +0.336 / +0.882
+     - 0.243
+     - -0.152 / +0.083 / +0.320
+     - 1
+   * - ``B_ADDR``
+     - 0.970
+     - -0.680 / -0.137 / +0.409
+     - 0.404
+     - -0.312 / -0.077 / +0.160
+     - 2
+   * - ``B_REN``
+     - 0.532
+     - -0.243 / +0.301 / +0.847
+     - 0.251
+     - -0.160 / +0.076 / +0.312
+     - 1
+   * - ``B_MEN``
+     - 0.497
+     - -0.208 / +0.336 / +0.882
+     - 0.243
+     - -0.152 / +0.083 / +0.320
+     - 1
+
+Data and address pins need two delay cells and the enables one, at both corners, and the slow
+corner decides the count. The leaf buffer would add another 0.17 ns at slow and 0.07 ns at fast.
+An ``sg13g2_dlygate4sd1_1`` in place of the second cell on a data pin is not enough (0.213 ns
+instead of 0.575 ns leaves -0.01 ns at slow). With two cells the setup slack at the SRAM inputs
+stays above 4.9 ns at slow, because the SRAM's setup requirement is small or negative.
+
+The script ends with this summary for the installed kit:
+
+.. code-block:: text
+
+   == delay cells per SRAM input pin (no leaf credit, margin >= 0 at both corners)
+   A_DIN   slow 2 fast 2 placed 2 margin slow +0.336 fast +0.170
+   A_ADDR  slow 2 fast 2 placed 2 margin slow +0.409 fast +0.160
+   A_WEN   slow 1 fast 1 placed 1 margin slow +0.336 fast +0.087
+   A_MEN   slow 1 fast 1 placed 1 margin slow +0.336 fast +0.083
+   B_ADDR  slow 2 fast 2 placed 2 margin slow +0.409 fast +0.160
+   B_REN   slow 1 fast 1 placed 1 margin slow +0.301 fast +0.076
+   B_MEN   slow 1 fast 1 placed 1 margin slow +0.336 fast +0.083
+   == read slack slow 0.899 ns, fast 4.943 ns
+
+With every enable driven, each SRAM has 52 driven inputs and a partition has 208, which take 2 x
+192 + 16 = 400 delay cells (6,500 um², 0.4% of the band). The wrapper drives ``A_MEN`` and
+``A_WEN`` from one write enable and ``B_MEN`` and ``B_REN`` from one read enable, so a shared cell
+before the split may serve both pins. [to fill from the RTL: the final list of driven SRAM inputs
+per wrapper, and whether the delay cells come from the flow's hold repair or are instantiated.]
+
+The read address and read enable come from ``release_ctrl``, which serves all four SRAMs, so
+their register cannot sit under every SRAM's clock buffer. Their unshared clock path is then
+longer than one stage, and every nanosecond of it on both sides costs 1.134 - 0.95 = 0.184 ns of
+hold. With two cells, ``B_ADDR`` keeps +0.225 ns at slow and +0.060 ns at fast for 1.0 ns of
+unshared clock (0.54 ns at fast), and +0.133 and +0.010 ns for 1.5 ns. Any skew between that
+register and the SRAM clock adds directly, so ``B_ADDR`` may need a third cell. [to fill from the
+RTL: whether the read address is registered again per lane in the middle channel, which would
+bring it back to one unshared stage.]
+
+Any clock lead that is added later must be derived the same way, with the late derate on the
+SRAM's branch and the early derate on the register's, at both corners.
+
+
+Floorplan
+---------
+
+The die is 3,000 x 2,320 um. From north to south it holds the top strip (190 um), then
+``u_link0`` to ``u_link3`` as identical bands of 2,980 x 515 um in R0, with 20 um channels between
+the bands and 10 um margins on the west, east and south edges. ``u_link0`` lies directly under
+the strip.
+
+Partition band
+~~~~~~~~~~~~~~
+
+The band is sized from the routed area. Scan, the clock tree and repair add 15% to 30% to the
+synthesized cell area, so we count about 25 um² per routed cell (or the synthesized area times
+1.2 with scan flops already mapped).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Arithmetic
+     - Result
+   * - Cells
+     - 17,000 x 25 um²
+     - 425,000 um²
+   * - SRAMs
+     - 4 x 702.83 x 136.97 um²
+     - 385,066 um²
+   * - Core at 53%
+     - (425,000 + 385,066) / 0.53
+     - 1,528,427 um²
+   * - Height
+     - 35 (pin strip) + 136.97 + 206 (middle channel) + 136.97
+     - 515 um
+   * - Width
+     - 1,528,427 / 515 = 2,968, rounded up so that the die is 3,000 um wide
+     - 2,980 um
+   * - Utilization
+     - 810,066 / (2,980 x 515)
+     - 52.8%
+
+The height follows from the SRAM rows. The north row (R0, pins facing south) sits under a 35 um
+strip that carries the north pins and their registers, and the south row (MX, pins facing north)
+is flush with the south edge, so every SRAM data pin faces the middle channel. The middle
+channel of 206 um (about 196 um between the 5 um keep-outs) holds the W2 and R1 registers of all
+four SRAMs, the 400 delay cells and the 128 read data wires on their way east, and its height
+also takes the 132 west pins at a 1.26 um step. Utilization is standard cells plus SRAMs over the
+partition core, measured on the routed partition, and must be 53% within two points. The band is
+re-derived from the first placed run.
+
+From west to east the band holds these regions. They guide placement and are not fences.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x (um)
+     - Contents
+     - Cell density (estimate)
+   * - RX
+     - 0 to 250
+     - ``rxc_lane`` x2 and ``release_ctrl``, full height, 204C pins on the west edge
+     - 74%, relieved by the west end of the middle channel
+   * - SRAM block
+     - 250 to 1,659
+     - Lane 0 in the west column, lane 1 in the east column (2 x 702.83 + 3.36 um gap),
+       registers and delay cells in the middle channel
+     - about 10% in the channel
+   * - Clock corridor
+     - 1,665 to 1,675
+     - Placement blockage and Metal4 routing blockage for the spine
+     - none
+   * - Crossbar and TX
+     - 1,680 to 2,980
+     - ``remap_xbar`` in the west part, ``txb_lane`` x4 and ``txb_link_fsm`` at the east edge
+     - 46%
+
+The east region takes 12,200 cells x 25 um² = 305,000 um² over 1,300 x 515 = 669,500 um². The
+204B pins are spread over the full height of the east edge. The north pins are spread over the
+parts of the edge where their logic sits, and the reset and scan control pins sit next to the
+corridor.
+
+Die
+~~~
+
+The die width is 10 + 2,980 + 10 = 3,000 um. The height is 190 + 4 x 515 + 3 x 20 + 10 =
+2,320 um, so the aspect ratio is 1.29. The strip takes the top's 10,000 cells at 25 um² in
+2,980 x 190 um, a density of 44%, and holds the APB register file, SYSREF and SYNC~ capture at
+their pins, the four LEMC and LMFC generators and the counters. The tap buffers of ``u_link1`` to
+``u_link3`` sit in the channels.
+
+TopMetal1 over the partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Top signals reach ``u_link1`` to ``u_link3`` on TopMetal1 over the partitions and drop into the
+channel above their partition. The platform's TopMetal1 tracks (2.28 um pitch) are closer than a
+1.64 um wire with 1.64 um spacing allows, so the top's floorplan script makes TopMetal1 tracks at
+3.28 um, offset to fall between the partitions' straps.
+
+The partition grid puts 2.2 um TopMetal1 straps every 37.8 um. Each strap, with the spacing and
+half a wire on either side, removes 2.2 + 2 x (1.64 + 0.82) = 7.12 um of track positions. Over
+the 2,977 um core there are 2,977 / 3.28 = 907 positions and 79 straps, which remove about 170,
+so about 735 tracks are usable. Each partition has 97 north signal pins besides ``link_clk``, so
+291 signals cross ``u_link0``, 194 cross ``u_link1`` and 97 cross ``u_link2``. The partition's
+abstract is written without bloating TopMetal1.
+
+
+Clock structure
+---------------
+
+``link_clk`` enters on the north edge above the corridor. A chain of clock buffers in the strip
+brings the mean insertion delay to the target, and ends in the root buffer at the head of the
+corridor. The root drives a spine that runs down the corridor on Metal4 at double width and
+spacing. One tap buffer in each channel (in the strip for ``u_link0``) drives that partition's
+``link_clk`` pin. The top's own registers get a tree from the same root, balanced to the
+partitions' internal insertion from their Liberty views. Inside a partition the tree starts at
+the corridor, the two SRAMs of each lane hang under the buffer that drives the leaf buffers of
+their W2 and R1 registers, and the leaves are balanced.
+
+The targets are 0.7 ns of skew and 5.1 ns of mean insertion delay at the slow corner, measured flat
+over all registers by the project's own script, with the SRAM clock pins reported beside that
+figure. The spine runs about 1,770 um from the root to the last tap, in the channel above
+``u_link3``. At double width Metal4 has about 0.32 ohm/um and 0.17 fF/um, so the distributed RC to
+the last tap is about 0.08 ns, and the four partitions' clock pins differ by less than 0.1 ns.
+Below the root we expect about 2 ns (root 0.2 ns, spine up to 0.3 ns, tap 0.2 ns, partition tree
+1.1 to 1.3 ns), so the chain ahead of the root supplies the remaining 3 ns or so. That chain is
+common to every register-to-register path, so the derate on it is removed by clock reconvergence
+pessimism removal. [to fill from the first clock tree run: the measured split of the insertion
+delay above and below the root buffer.]
+
+Two rules follow from the boundary budgets below. At most 2.0 ns of insertion may lie below the
+root buffer at the slow corner, and the skew between the strip's registers that talk to a
+partition and that partition's north-pin registers must stay within 0.2 ns at both corners.
+
+The spine and the double-width trunks compete with the Metal5 straps, so the strap pitch leaves
+trunk tracks free. ``apb_clk`` stays in the strip.
+
+
+Power grid and IR drop
+----------------------
+
+The partition grid has Metal1 rails, Metal5 straps of 1.8 um (a VDD and VSS pair every 60.48 um
+across the logic and every 30 um across the SRAMs' Metal4 supply pins), and TopMetal1 straps of 2.2
+um every 37.8 um, alternately VDD and VSS, which are the partition's supply pins. The TopMetal1
+pair pitch of 75.6 um is offset so that the corridor lies midway between two straps and no via
+stack lands on the spine's Metal4. The top grid has TopMetal2 straps, which carry the chip's power
+and are the top's supply pins, joined to the partitions' TopMetal1 pins by a macro grid. TopMetal1
+straps and Metal1 rails serve the strip and the channels.
+
+The static drop limit of 2% per rail is shared out between the levels, because their drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - At 1.2 V
+     - Measured from
+   * - Partition
+     - 1.2%
+     - 14.4 mV
+     - its TopMetal1 pins to every cell and SRAM supply pin
+   * - Top
+     - 0.8%
+     - 9.6 mV
+     - its TopMetal2 pins to the partitions' TopMetal1 pins and the strip's cells
+
+Both figures come from the sign-off IR analysis on the routed level with the activity of the
+sustained bench run. None has been run yet.
+
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - SRAM clock to R1 register
+     - Derived above, 0.90 ns of slack at slow.
+   * - Register to register between the levels, setup
+     - 4.0 ns on the sending level (register to pin, including the wire over the partitions) and
+       2.5 ns on the receiving level (pin to register, including setup). The last 1.0 ns covers
+       uncertainty, the skew between the two registers and the derate on the unshared clock path.
+   * - Register to register between the levels, hold
+     - The receiving level assumes that data can change 0.3 ns before the mean clock edge, and
+       the sending level keeps its data from changing earlier. Each level repairs its own hold.
+   * - West and east pins
+     - The PHY budgets of the `interface document <interface.rst>`__ plus the wire across the
+       10 um margin, held by the partition's own constraints.
+   * - APB to link crossings
+     - ``set_max_delay -ignore_clock_latency`` of 7.5 ns with ``set_false_path -hold``.
+
+Budgets count from the mean clock arrival at the registers. Placed timing at the slow corner,
+with scan flops, clock gates, derates and uncertainty in, must be within 5% of the period before
+the first full pass.
+
+Check of the boundary budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each level closes its budget against the mean clock arrival. A flat analysis adds what neither
+level sees: the skew s between the launching and the capturing register, and the derate on the
+clock path below the branch point (L_launch late at 1.134 and L_capture early at 0.95 for setup,
+the reverse for hold). The part of the clock path above the branch point is common and its
+derate is removed. For setup the reserve must cover
+
+::
+
+   0.225 + s + 0.134 L_launch + 0.05 L_capture <= 1.0
+
+and for hold the sending level's earliest change (clock to Q of its register, early-derated, plus
+the 0.3 ns assumed by the receiver) must cover the skew and the derate:
+
+::
+
+   0.95 t_CQ + 0.3 >= s + 0.05 L_launch + 0.134 L_capture
+
+Clock to Q of ``sg13g2_sdfrbpq_1`` is 0.361 ns at slow and 0.152 ns at fast. The fast corner
+scales clock path delays by about 0.54 (``sg13g2_buf_8`` at 0.174 ns and 0.0234 pF), so 2.0 ns
+at slow is about 1.08 ns at fast. We keep the skew at 0.2 ns at both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Corner
+     - L (ns)
+     - s (ns)
+     - Setup use of the 1.0 ns
+     - Hold margin
+   * - Whole insertion below the branch, skew at the target
+     - slow
+     - 5.1
+     - 0.7
+     - 1.863 (fails by 0.863)
+     - -0.995
+   * - Same
+     - fast
+     - 2.75
+     - 0.7
+     -
+     - -0.762
+   * - Chain ahead of the root, L <= 2.0 ns, s <= 0.2 ns
+     - slow
+     - 2.0
+     - 0.2
+     - 0.793 (0.207 left)
+     - +0.075
+   * - Same
+     - fast
+     - 1.08
+     - 0.2
+     -
+     - +0.045
+
+The budgets therefore hold only with the two clock rules of the previous section. The global
+skew target of 0.7 ns alone does not suffice for the registers at the boundary. Setup is not
+checked at the fast corner.
+
+
+Verification
+------------
+
+The reference model in ``model/`` and one self-checking top-level testbench are written from this
+specification and the `interface document <interface.rst>`__. The testbench drives all four links,
+decodes the 204B lanes and checks samples, latency and register behaviour against the model. Its
+sustained workload run measures the lowest link's payload bits per cycle over the user data window,
+which must be at least 128. The project's own scripts cover scan shift through every chain, a
+four-state reset check in Icarus, flat timing across the hierarchy including the boundary pairs
+above, skew and insertion delay, partition utilization, the trunk rule report and the two latency
+limits. The figures in this document are derived from the Liberty tables and estimates, and none of
+them has been compared with a placed or routed run yet.
