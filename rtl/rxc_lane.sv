@@ -1,0 +1,287 @@
+// One 204C receive lane. The block is registered at the west pins (W0) and
+// descrambled into the W1 registers with one XOR3 level, using the previous
+// block's scrambled payload as history. The sync header stream is tracked in a
+// 32-bit window that finds the multiblock, checks its fixed bits, the CRC-12 of
+// the previous multiblock and the EoEMB bit, and gives each block its position
+// within the extended multiblock.
+module rxc_lane (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [65:0] block,
+  input  logic [2:0]  e_minus1,
+  input  logic        reinit,
+  output logic        wr_valid,
+  output logic [7:0]  wr_pos,
+  output logic [63:0] wr_data,
+  output logic        hdr_lock,
+  output logic        emb_lock,
+  output logic        hdr_error,
+  output logic        crc_error,
+  output logic        emb_error
+);
+
+  // CRC-12 x^12 + x^11 + x^3 + x^2 + x + 1, MSB first
+  localparam logic [11:0] CRC_POLY = 12'h80F;
+
+  function automatic logic [11:0] crc_serial(input logic [11:0] seed, input logic [63:0] payload);
+    logic [11:0] crc;
+    crc = seed;
+    for (int i = 63; i >= 0; i--) begin
+      crc = {crc[10:0], 1'b0} ^ ({12{crc[11] ^ payload[i]}} & CRC_POLY);
+    end
+    return crc;
+  endfunction
+
+  // Bit j of the CRC after one block, split into the payload part and the
+  // part carried from the previous state. Computed at elaboration so that
+  // each bit is a flat XOR of the masked inputs.
+  function automatic logic [767:0] payload_masks();
+    logic [767:0] mask;
+    logic [11:0] crc;
+    for (int i = 0; i < 64; i++) begin
+      crc = crc_serial(12'd0, 64'd1 << i);
+      for (int j = 0; j < 12; j++) begin
+        mask[64 * j + i] = crc[j];
+      end
+    end
+    return mask;
+  endfunction
+
+  function automatic logic [143:0] state_masks();
+    logic [143:0] mask;
+    logic [11:0] crc;
+    for (int i = 0; i < 12; i++) begin
+      crc = crc_serial(12'd1 << i, 64'd0);
+      for (int j = 0; j < 12; j++) begin
+        mask[12 * j + i] = crc[j];
+      end
+    end
+    return mask;
+  endfunction
+
+  localparam logic [767:0] PAYLOAD_MASK = payload_masks();
+  localparam logic [143:0] STATE_MASK = state_masks();
+
+  // W0 capture
+  logic [1:0]  header_q;
+  logic [63:0] payload_q;
+
+  // The header resets to a valid one, so no header error is reported for
+  // the cycle before the first block is captured.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header_q <= 2'b01;
+    end else begin
+      header_q <= block[65:64];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    payload_q <= block[63:0];
+  end
+
+  // Descrambler, d[n] = s[n] ^ s[n-39] ^ s[n-58] in transmit order
+  logic [57:0]  history_q;
+  logic [121:0] history_wide;
+  logic [63:0]  descrambled;
+
+  assign history_wide = {history_q, payload_q};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history_q <= '0;
+    end else begin
+      history_q <= payload_q[57:0];
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      descrambled[i] = payload_q[i] ^ history_wide[i + 39] ^ history_wide[i + 58];
+    end
+  end
+
+  // Sync header window, newest bit in [31]. Bits 2:0 are never looked at.
+  logic        sync_bit;
+  logic        header_bad;
+  logic [31:4] sync_window_q;
+  logic [31:3] sync_window;
+  logic        fixed_match;
+
+  assign sync_bit = header_q[1] & ~header_q[0];
+  assign header_bad = header_q[1] == header_q[0];
+  assign sync_window = {sync_bit, sync_window_q};
+
+  assign fixed_match = sync_window[3] & sync_window[7] & sync_window[11] & sync_window[15]
+                     & sync_window[19] & sync_window[23] & sync_window[31]
+                     & ~(|sync_window[18:16]) & ~(|sync_window[21:20]) & ~(|sync_window[30:24]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sync_window_q <= '0;
+    end else begin
+      sync_window_q <= sync_window[31:4];
+    end
+  end
+
+  // Multiblock position and lock state
+  logic       candidate_q;
+  logic [4:0] block_index_q;
+  logic [2:0] multiblock_q;
+  logic       hdr_lock_q;
+  logic       emb_lock_q;
+  logic       eoemb_seen_q;
+  logic       fixed_miss_q;
+  logic       block_end;
+  logic       block_eoemb;
+  logic       block_crc;
+  logic       last_multiblock;
+  logic       fixed_error;
+  logic       eoemb_error;
+
+  assign block_end = block_index_q == 5'd31;
+  assign block_eoemb = block_index_q == 5'd22;
+  assign block_crc = block_index_q == 5'd14;
+  assign last_multiblock = multiblock_q == e_minus1;
+  assign fixed_error = hdr_lock_q & block_end & ~fixed_match;
+  assign eoemb_error = emb_lock_q & block_eoemb & (sync_bit != last_multiblock);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      candidate_q <= 1'b0;
+      block_index_q <= '0;
+      hdr_lock_q <= 1'b0;
+      fixed_miss_q <= 1'b0;
+    end else if (!hdr_lock_q) begin
+      if (!candidate_q) begin
+        candidate_q <= fixed_match;
+        block_index_q <= '0;
+      end else begin
+        candidate_q <= !block_end;
+        hdr_lock_q <= block_end & fixed_match;
+        block_index_q <= block_index_q + 5'd1;
+      end
+      fixed_miss_q <= 1'b0;
+    end else begin
+      block_index_q <= block_index_q + 5'd1;
+      if (block_end) begin
+        fixed_miss_q <= !fixed_match;
+        if (!fixed_match && fixed_miss_q) begin
+          hdr_lock_q <= 1'b0;
+          candidate_q <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // EMB lock, taken at the end of a multiblock that carried EoEMB
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      multiblock_q <= '0;
+      emb_lock_q <= 1'b0;
+      eoemb_seen_q <= 1'b0;
+    end else if (reinit || !hdr_lock_q || fixed_error || eoemb_error) begin
+      emb_lock_q <= 1'b0;
+      eoemb_seen_q <= 1'b0;
+    end else if (emb_lock_q) begin
+      if (block_end) begin
+        multiblock_q <= last_multiblock ? 3'd0 : multiblock_q + 3'd1;
+      end
+    end else if (block_eoemb) begin
+      eoemb_seen_q <= sync_bit;
+    end else if (block_end && eoemb_seen_q) begin
+      emb_lock_q <= 1'b1;
+      eoemb_seen_q <= 1'b0;
+      multiblock_q <= '0;
+    end
+  end
+
+  // CRC-12 in two stages: the payload part of each block is registered one
+  // cycle after W0, and the running sum takes it one cycle later. The sum of
+  // a whole multiblock is held until block 14 of the next one.
+  logic [11:0] crc_part_q;
+  logic        crc_first_q;
+  logic        crc_last_q;
+  logic [11:0] crc_sum_q;
+  logic [11:0] crc_sum;
+  logic [11:0] crc_done_q;
+  logic        crc_done_valid_q;
+  logic [11:0] crc_received;
+  logic        crc_check;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crc_part_q <= '0;
+      crc_first_q <= 1'b0;
+      crc_last_q <= 1'b0;
+    end else begin
+      for (int j = 0; j < 12; j++) begin
+        crc_part_q[j] <= ^(payload_q & PAYLOAD_MASK[64 * j +: 64]);
+      end
+      crc_first_q <= block_index_q == 5'd0;
+      crc_last_q <= hdr_lock_q & block_end;
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < 12; j++) begin
+      crc_sum[j] = crc_part_q[j] ^ (^(crc_sum_q & STATE_MASK[12 * j +: 12] & {12{!crc_first_q}}));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crc_sum_q <= '0;
+    end else begin
+      crc_sum_q <= crc_sum;
+    end
+  end
+
+  // CRC field of the next multiblock: sync bits of blocks 0-2, 4-6, 8-10, 12-14
+  assign crc_received = {sync_window[17], sync_window[18], sync_window[19],
+                         sync_window[21], sync_window[22], sync_window[23],
+                         sync_window[25], sync_window[26], sync_window[27],
+                         sync_window[29], sync_window[30], sync_window[31]};
+  assign crc_check = hdr_lock_q & crc_done_valid_q & block_crc;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crc_done_q <= '0;
+      crc_done_valid_q <= 1'b0;
+    end else begin
+      if (crc_last_q) begin
+        crc_done_q <= crc_sum;
+      end
+      if (!hdr_lock_q || crc_check) begin
+        crc_done_valid_q <= 1'b0;
+      end else if (crc_last_q) begin
+        crc_done_valid_q <= 1'b1;
+      end
+    end
+  end
+
+  // W1 registers and events
+  always_ff @(posedge clk) begin
+    wr_data <= descrambled;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_valid <= 1'b0;
+      wr_pos <= '0;
+      hdr_error <= 1'b0;
+      crc_error <= 1'b0;
+      emb_error <= 1'b0;
+    end else begin
+      wr_valid <= emb_lock_q;
+      wr_pos <= {multiblock_q, block_index_q};
+      hdr_error <= header_bad;
+      crc_error <= crc_check & (crc_received != crc_done_q);
+      emb_error <= fixed_error | eoemb_error;
+    end
+  end
+
+  assign hdr_lock = hdr_lock_q;
+  assign emb_lock = emb_lock_q;
+
+endmodule

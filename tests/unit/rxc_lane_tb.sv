@@ -1,0 +1,416 @@
+// Unit testbench for rxc_lane: lock, CRC, header and EMB errors, relock, reinit, reset
+//
+// The bench holds its own 204C transmitter and predicts every event pulse and
+// every lock change to the cycle. Run with +silent_fault to corrupt one block
+// without telling the checker; the bench must then fail.
+module rxc_lane_tb;
+
+  localparam int CYCLES = 8192;
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic [65:0] block = {2'b01, 64'd0};
+  logic [2:0]  e_minus1 = 3'd2;
+  logic        reinit = 1'b0;
+  logic        wr_valid;
+  logic [7:0]  wr_pos;
+  logic [63:0] wr_data;
+  logic        hdr_lock;
+  logic        emb_lock;
+  logic        hdr_error;
+  logic        crc_error;
+  logic        emb_error;
+
+  rxc_lane dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .block(block),
+    .e_minus1(e_minus1),
+    .reinit(reinit),
+    .wr_valid(wr_valid),
+    .wr_pos(wr_pos),
+    .wr_data(wr_data),
+    .hdr_lock(hdr_lock),
+    .emb_lock(emb_lock),
+    .hdr_error(hdr_error),
+    .crc_error(crc_error),
+    .emb_error(emb_error)
+  );
+
+  always #5 clk = ~clk;
+
+  // expectations per cycle
+  logic        exp_hdr_error [CYCLES];
+  logic        exp_crc_error [CYCLES];
+  logic        exp_emb_error [CYCLES];
+  logic        exp_hdr_change [CYCLES];
+  logic        exp_emb_change [CYCLES];
+  logic        free_crc [CYCLES];
+  logic        free_lock [CYCLES];
+  logic        skip_data [CYCLES];
+  logic        in_reset [CYCLES];
+  logic        drive_rst_n [CYCLES];
+  logic [7:0]  sent_pos [CYCLES];
+  logic [63:0] sent_data [CYCLES];
+
+  int cycle = 0;
+  int errors = 0;
+  int checked_writes = 0;
+  logic last_hdr_lock = 1'b0;
+  logic last_emb_lock = 1'b0;
+
+  // transmitter
+  int          tx_e = 3;
+  int          tx_pos = 0;
+  logic [57:0] tx_tail;
+  logic [11:0] tx_crc_run = '0;
+  logic [11:0] tx_crc_last = '0;
+  logic [31:0] tx_sync_word = '0;
+  logic        inject_payload_flip = 1'b0;
+  logic        inject_sync_flip = 1'b0;
+  logic [1:0]  inject_header = 2'b00;
+  logic        inject_header_on = 1'b0;
+  logic        next_reinit = 1'b0;
+  logic [2:0]  next_e_minus1 = 3'd2;
+
+  function automatic logic [11:0] crc_step(input logic [11:0] crc, input logic data_bit);
+    return {crc[10:0], 1'b0} ^ ({12{crc[11] ^ data_bit}} & 12'h80F);
+  endfunction
+
+  function automatic logic [31:0] sync_word(input logic [11:0] crc, input logic eoemb);
+    logic [31:0] word;
+    word = '0;
+    word[2:0] = {crc[9], crc[10], crc[11]};
+    word[6:4] = {crc[6], crc[7], crc[8]};
+    word[10:8] = {crc[3], crc[4], crc[5]};
+    word[14:12] = {crc[0], crc[1], crc[2]};
+    word[3] = 1'b1;
+    word[7] = 1'b1;
+    word[11] = 1'b1;
+    word[15] = 1'b1;
+    word[19] = 1'b1;
+    word[22] = eoemb;
+    word[23] = 1'b1;
+    word[31] = 1'b1;
+    return word;
+  endfunction
+
+  function automatic logic [65:0] make_block(input logic [63:0] data);
+    logic [121:0] wire_bits;
+    logic [63:0]  scrambled;
+    logic         sync;
+    logic [1:0]   header;
+    int           b;
+    b = tx_pos % 32;
+    if (b == 0) begin
+      tx_sync_word = sync_word(tx_crc_last, (tx_pos / 32) == tx_e - 1);
+      tx_crc_run = '0;
+    end
+    wire_bits = {tx_tail, 64'd0};
+    for (int i = 63; i >= 0; i--) begin
+      wire_bits[i] = data[i] ^ wire_bits[i + 39] ^ wire_bits[i + 58];
+      tx_crc_run = crc_step(tx_crc_run, wire_bits[i]);
+    end
+    tx_tail = wire_bits[57:0];
+    scrambled = wire_bits[63:0];
+    if (b == 31) begin
+      tx_crc_last = tx_crc_run;
+    end
+    sync = tx_sync_word[b] ^ inject_sync_flip;
+    header = sync ? 2'b10 : 2'b01;
+    if (inject_header_on) begin
+      header = inject_header;
+    end
+    if (inject_payload_flip) begin
+      scrambled[17] = ~scrambled[17];
+    end
+    return {header, scrambled};
+  endfunction
+
+  // one cycle: check the outputs of this cycle, then drive the next block
+  task automatic step();
+    logic [63:0] data;
+    @(negedge clk);
+    if (hdr_error !== exp_hdr_error[cycle]) begin
+      $display("FAIL cycle %0d: hdr_error %b, expected %b", cycle, hdr_error, exp_hdr_error[cycle]);
+      errors++;
+    end
+    if (!free_crc[cycle] && crc_error !== exp_crc_error[cycle]) begin
+      $display("FAIL cycle %0d: crc_error %b, expected %b", cycle, crc_error, exp_crc_error[cycle]);
+      errors++;
+    end
+    if (!free_lock[cycle] && emb_error !== exp_emb_error[cycle]) begin
+      $display("FAIL cycle %0d: emb_error %b, expected %b", cycle, emb_error, exp_emb_error[cycle]);
+      errors++;
+    end
+    if (!free_lock[cycle] && (hdr_lock !== last_hdr_lock) !== exp_hdr_change[cycle]) begin
+      $display("FAIL cycle %0d: hdr_lock %b, change expected %b", cycle, hdr_lock, exp_hdr_change[cycle]);
+      errors++;
+    end
+    if (!free_lock[cycle] && (emb_lock !== last_emb_lock) !== exp_emb_change[cycle]) begin
+      $display("FAIL cycle %0d: emb_lock %b, change expected %b", cycle, emb_lock, exp_emb_change[cycle]);
+      errors++;
+    end
+    if (!in_reset[cycle] && wr_valid !== last_emb_lock) begin
+      $display("FAIL cycle %0d: wr_valid %b while the block was taken with emb_lock %b", cycle, wr_valid, last_emb_lock);
+      errors++;
+    end
+    if (wr_valid === 1'b1 && cycle >= 2 && !skip_data[cycle - 2]) begin
+      checked_writes++;
+      if (wr_pos !== sent_pos[cycle - 2] || wr_data !== sent_data[cycle - 2]) begin
+        $display("FAIL cycle %0d: wrote %h at %0d, expected %h at %0d", cycle, wr_data, wr_pos,
+                 sent_data[cycle - 2], sent_pos[cycle - 2]);
+        errors++;
+      end
+    end
+    last_hdr_lock = hdr_lock;
+    last_emb_lock = emb_lock;
+
+    rst_n = drive_rst_n[cycle];
+    reinit = next_reinit;
+    e_minus1 = next_e_minus1;
+    data = {$urandom, $urandom};
+    sent_pos[cycle] = 8'(tx_pos);
+    sent_data[cycle] = data;
+    block = make_block(data);
+    tx_pos = (tx_pos + 1) % (32 * tx_e);
+    cycle++;
+  endtask
+
+  // send at least one block, until the next one to go out has this position
+  task automatic run_to(input int position);
+    do begin
+      step();
+    end while (tx_pos != position);
+  endtask
+
+  // blocks until the next position p, from the next block to go out
+  function automatic int blocks_to(input int position);
+    return (position - tx_pos + 32 * tx_e) % (32 * tx_e);
+  endfunction
+
+  initial begin
+    logic [11:0] check;
+    logic [71:0] catalog;
+    int at;
+    int fault_at;
+
+    for (int c = 0; c < CYCLES; c++) begin
+      exp_hdr_error[c] = 1'b0;
+      exp_crc_error[c] = 1'b0;
+      exp_emb_error[c] = 1'b0;
+      exp_hdr_change[c] = 1'b0;
+      exp_emb_change[c] = 1'b0;
+      free_crc[c] = 1'b0;
+      free_lock[c] = 1'b0;
+      skip_data[c] = 1'b0;
+      in_reset[c] = 1'b0;
+      drive_rst_n[c] = 1'b1;
+    end
+
+    // the bench CRC against the CRC-12/DECT catalog check value
+    catalog = "123456789";
+    check = '0;
+    for (int i = 71; i >= 0; i--) begin
+      check = crc_step(check, catalog[i]);
+    end
+    if (check !== 12'hF5B) begin
+      $display("FAIL bench CRC-12 of \"123456789\" is %h, expected f5b", check);
+      errors++;
+    end
+
+    // reset, then a stream joined at multiblock 1, block 7 of an EMB of three
+    tx_tail = {$urandom, $urandom};
+    tx_pos = 39;
+    repeat (3) begin
+      @(negedge clk);
+    end
+    rst_n = 1'b1;
+    cycle = 0;
+
+    // lock: first match at the end of multiblock 2, second one 32 blocks later,
+    // EoEMB in multiblock 2 of the next EMB, then writes from position 0
+    at = cycle + blocks_to(95) + 32;
+    exp_hdr_change[at + 2] = 1'b1;
+    at = at + 64;
+    exp_emb_change[at + 2] = 1'b1;
+    run_to(0);
+    run_to(0);
+    run_to(0);
+    repeat (96 * 2) begin
+      step();
+    end
+    if (hdr_lock !== 1'b1 || emb_lock !== 1'b1) begin
+      $display("FAIL no lock after the start");
+      errors++;
+    end
+
+    // CRC: a payload bit flipped in block 5 shows at block 14 of the next multiblock
+    run_to(32 + 5);
+    at = cycle;
+    exp_crc_error[at + 27 + 14 + 2] = 1'b1;
+    skip_data[at] = 1'b1;
+    skip_data[at + 1] = 1'b1;
+    inject_payload_flip = 1'b1;
+    step();
+    inject_payload_flip = 1'b0;
+
+    // CRC: one bit of the received CRC field (CRC[4], block 9)
+    run_to(0);
+    run_to(64 + 9);
+    exp_crc_error[cycle + 5 + 2] = 1'b1;
+    inject_sync_flip = 1'b1;
+    step();
+    inject_sync_flip = 1'b0;
+
+    // header 11 on a zero bit: header error only
+    run_to(25);
+    exp_hdr_error[cycle + 2] = 1'b1;
+    inject_header = 2'b11;
+    inject_header_on = 1'b1;
+    step();
+    inject_header_on = 1'b0;
+
+    // header 00 on the fixed one at block 19: sync bit taken as 0, so the
+    // multiblock end reports an EMB error and drops EMB lock until multiblock 2
+    run_to(96 - 1);
+    run_to(19);
+    at = cycle;
+    exp_hdr_error[at + 2] = 1'b1;
+    exp_emb_error[at + 12 + 2] = 1'b1;
+    exp_emb_change[at + 12 + 2] = 1'b1;
+    exp_emb_change[at + 12 + 64 + 2] = 1'b1;
+    inject_header = 2'b00;
+    inject_header_on = 1'b1;
+    step();
+    inject_header_on = 1'b0;
+
+    // EoEMB in multiblock 0: EMB error, and the lane waits for the next EoEMB
+    run_to(96 - 1);
+    run_to(22);
+    at = cycle;
+    exp_emb_error[at + 2] = 1'b1;
+    exp_emb_change[at + 2] = 1'b1;
+    exp_emb_change[at + 9 + 64 + 2] = 1'b1;
+    inject_sync_flip = 1'b1;
+    step();
+    inject_sync_flip = 1'b0;
+
+    // two multiblocks in a row with a bad fixed bit: header lock is lost,
+    // then found again two multiblocks later
+    run_to(96 - 1);
+    run_to(27);
+    at = cycle;
+    exp_emb_error[at + 4 + 2] = 1'b1;
+    exp_emb_change[at + 4 + 2] = 1'b1;
+    exp_emb_error[at + 36 + 2] = 1'b1;
+    exp_hdr_change[at + 36 + 2] = 1'b1;
+    exp_hdr_change[at + 36 + 64 + 2] = 1'b1;
+    exp_emb_change[at + 36 + 64 + 64 + 2] = 1'b1;
+    inject_sync_flip = 1'b1;
+    step();
+    inject_sync_flip = 1'b0;
+    run_to(32 + 27);
+    inject_sync_flip = 1'b1;
+    step();
+    inject_sync_flip = 1'b0;
+    run_to(0);
+    run_to(0);
+    run_to(0);
+
+    // slip: five blocks go missing. The lane keeps writing at its own count
+    // until the next multiblock end, where the fixed bits fail twice and the
+    // lane relocks on the new boundary. CRC events are not predicted here.
+    run_to(20);
+    at = cycle;
+    tx_pos = 25;
+    for (int c = at; c < at + 12; c++) begin
+      skip_data[c] = 1'b1;
+    end
+    for (int c = at; c < at + 300; c++) begin
+      free_crc[c] = 1'b1;
+    end
+    exp_emb_error[at + 11 + 2] = 1'b1;
+    exp_emb_change[at + 11 + 2] = 1'b1;
+    exp_emb_error[at + 43 + 2] = 1'b1;
+    exp_hdr_change[at + 43 + 2] = 1'b1;
+    exp_hdr_change[at + 102 + 2] = 1'b1;
+    exp_emb_change[at + 166 + 2] = 1'b1;
+    run_to(0);
+    run_to(0);
+    run_to(0);
+    run_to(0);
+    if (hdr_lock !== 1'b1 || emb_lock !== 1'b1) begin
+      $display("FAIL no relock after the slip");
+      errors++;
+    end
+
+    // reinit with E from 3 to 1: EMB lock drops at once and is taken again
+    // from the first EoEMB after the pulse
+    run_to(0);
+    at = cycle;
+    tx_e = 1;
+    repeat (5) begin
+      step();
+    end
+    next_reinit = 1'b1;
+    next_e_minus1 = 3'd0;
+    exp_emb_change[cycle + 1] = 1'b1;
+    exp_emb_change[at + 31 + 2] = 1'b1;
+    step();
+    next_reinit = 1'b0;
+    repeat (32 * 6) begin
+      step();
+    end
+
+    // CRC still checked at E = 1
+    run_to(3);
+    exp_crc_error[cycle + 32 + 11 + 2] = 1'b1;
+    skip_data[cycle] = 1'b1;
+    skip_data[cycle + 1] = 1'b1;
+    inject_payload_flip = 1'b1;
+    step();
+    inject_payload_flip = 1'b0;
+    repeat (32 * 3) begin
+      step();
+    end
+
+    // reset for three cycles in mid-traffic, released before block 1: every
+    // lock drops at once and the lane locks again as after the first reset
+    run_to(30);
+    at = cycle;
+    for (int c = at; c < at + 3; c++) begin
+      drive_rst_n[c] = 1'b0;
+    end
+    in_reset[at + 1] = 1'b1;
+    exp_hdr_change[at + 1] = 1'b1;
+    exp_emb_change[at + 1] = 1'b1;
+    exp_hdr_change[at + 65 + 2] = 1'b1;
+    exp_emb_change[at + 97 + 2] = 1'b1;
+    repeat (32 * 5) begin
+      step();
+    end
+
+    // bad input case: a corrupted block the checker does not know about
+    if ($test$plusargs("silent_fault")) begin
+      inject_payload_flip = 1'b1;
+      step();
+      inject_payload_flip = 1'b0;
+      repeat (64) begin
+        step();
+      end
+    end
+
+    if (checked_writes < 1000) begin
+      $display("FAIL only %0d writes checked", checked_writes);
+      errors++;
+    end
+    if (errors == 0) begin
+      $display("PASS rxc_lane_tb: %0d cycles, %0d writes checked", cycle, checked_writes);
+    end else begin
+      $display("FAIL rxc_lane_tb: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
