@@ -1,0 +1,1 @@
+"""Reference model of one Coiba-JBR link (jbr_link)."""

@@ -1,0 +1,446 @@
+"""Cycle model of jbr_link, from the west pins to the east pins.
+
+Each unit is evaluated once per link_clk cycle. Pipeline registers are not modelled one by one.
+Instead every unit works on the cycle in which its input reaches it and the fixed delays of the
+pipeline are applied as queues, so that each event reaches the pins in the cycle the
+specification gives.
+"""
+
+from collections import deque
+from dataclasses import dataclass, field
+
+from . import coding
+from .params import DEFAULT_WINDOW, ParamSet, check, window_ages
+from .tx204c import descramble, fixed_bits_match, crc12, word_bits, EOEMB_BLOCK
+
+# pins to the SRAM write edge (W0, W1, W2, SRAM)
+WRITE_DELAY = 3
+# read address cycle to R1, R1 to R4, R4 to the east pins
+READ_DELAY = 2
+XBAR_DELAY = 3
+LANE_DELAY = 4
+# lmfc_start at the pins to the multiframe start at R4
+LMFC_TO_R4 = 8
+# sync_n and cfg_load at the pins to the FSM that sets the R4 octets (pin register, FSM register)
+NORTH_TO_FSM = 2
+
+CGS, ILAS, DATA = 0, 1, 2
+
+
+@dataclass
+class LaneEvents:
+    hdr_error: bool = False
+    crc_error: bool = False
+    emb_error: bool = False
+
+
+class LaneReceiver:
+    """Header lock, EMB lock, CRC-12 check and descrambling of one 204C lane."""
+
+    def __init__(self):
+        self.previous = 0
+        self.search = []
+        self.hdr_lock = False
+        self.emb_lock = False
+        self.block = 0
+        self.multiblock = 0
+        self.sync = []
+        self.misses = 0
+        self.eoemb_seen = False
+        self.crc = 0
+        self.last_crc = None
+
+    def reinit(self):
+        self.emb_lock = False
+        self.eoemb_seen = False
+
+    def receive(self, word, e):
+        """Return (write, events); write is (position, data) when the block goes to the buffer."""
+        events = LaneEvents()
+        header = word >> 64
+        payload = word & ((1 << 64) - 1)
+        data = descramble(self.previous, payload)
+        self.previous = payload
+
+        if header in (0b00, 0b11):
+            events.hdr_error = True
+        sync_bit = 1 if header == 0b10 else 0
+
+        # header search over the last two multiblocks of sync bits
+        if not self.hdr_lock:
+            self.search = (self.search + [sync_bit])[-64:]
+            if len(self.search) == 64 and fixed_bits_match(self.search[:32]) and fixed_bits_match(self.search[32:]):
+                self.hdr_lock = True
+                self.block = 0
+                self.sync = []
+                self.crc = 0
+                self.misses = 0
+                self.last_crc = None
+            return None, events
+
+        b = self.block
+        self.sync.append(sync_bit)
+        self.crc = crc12(word_bits(payload), self.crc)
+
+        # CRC of the previous multiblock, complete after block 14
+        if b == 14 and self.last_crc is not None:
+            received = 0
+            for bit in self.sync[0:3] + self.sync[4:7] + self.sync[8:11] + self.sync[12:15]:
+                received = (received << 1) | bit
+            if received != self.last_crc:
+                events.crc_error = True
+
+        # EoEMB
+        if b == EOEMB_BLOCK:
+            self.eoemb_seen = bool(sync_bit)
+            if self.emb_lock and sync_bit != int(self.multiblock == e - 1):
+                events.emb_error = True
+                self.emb_lock = False
+                # relock on a later EoEMB, not on the one that failed
+                self.eoemb_seen = False
+
+        # fixed sync bits at the multiblock end
+        matched = True
+        if b == 31:
+            matched = fixed_bits_match(self.sync)
+            if not matched:
+                events.emb_error = True
+                self.emb_lock = False
+                self.misses += 1
+
+        write = (32 * self.multiblock + b, data) if self.emb_lock else None
+
+        if b == 31:
+            if matched:
+                self.misses = 0
+                if self.emb_lock:
+                    self.multiblock = (self.multiblock + 1) % e
+                elif self.eoemb_seen:
+                    self.emb_lock = True
+                    self.multiblock = 0
+            self.last_crc = self.crc
+            self.crc = 0
+            self.sync = []
+            if self.misses == 2:
+                self.search = []
+                self.hdr_lock = False
+                self.emb_lock = False
+                self.last_crc = None
+        self.block = (b + 1) % 32
+        return write, events
+
+
+class ReleaseControl:
+    """Read pointer from the LEMC and the release offset, and the lane masks."""
+
+    def __init__(self):
+        self.pointer = 0
+        self.lane_valid = [False, False]
+        self.locked_run = [0, 0]
+
+    def step(self, lemc_seen, reinit, params, emb_lock):
+        """Return (address, lane_valid) of this address cycle.
+
+        lemc_seen and reinit are the registered north pins, emb_lock is the lock that the
+        lanes reported in the cycle before.
+        """
+        period = params.emb_blocks
+        if lemc_seen:
+            self.pointer = (-params.offset) % period
+        else:
+            self.pointer = (self.pointer + 1) % period
+
+        for lane in range(2):
+            if reinit or not emb_lock[lane]:
+                self.locked_run[lane] = 0
+                self.lane_valid[lane] = False
+                continue
+            self.locked_run[lane] += 1
+            if self.pointer == 0 and self.locked_run[lane] >= period:
+                self.lane_valid[lane] = True
+        return self.pointer, list(self.lane_valid)
+
+
+def crossbar(params, window_blocks, position, window=DEFAULT_WINDOW):
+    """Octets of output lanes 0..3 for the window whose newest block is at `position`."""
+    f = params.f
+    q = (position - 1) % params.emb_blocks
+    low, high = window_ages(window)
+    lanes = []
+    for lane in range(4):
+        octets = []
+        for slot in range(4):
+            n = 4 * q + slot
+            frame = n // f
+            frame_octet = lane * f + n % f
+            source = frame_octet // (2 * f)
+            lane_octet = frame * 2 * f + frame_octet % (2 * f)
+            age = 8 * ((q + 1) - lane_octet // 8) + 7 - lane_octet % 8
+            if not low <= age <= high:
+                raise ValueError(f"age {age} outside the {window}-nibble window (F={f}, q={q})")
+            block = window_blocks[source][age // 8]
+            octets.append((block >> (8 * (age % 8))) & 0xFF)
+        lanes.append(octets)
+    return lanes
+
+
+def config_octets(params, lane):
+    p = params
+    octets = [
+        p.did & 0xFF,
+        p.bid & 0x0F,
+        lane & 0x1F,
+        (p.scr << 7) | 3,
+        (p.f - 1) & 0xFF,
+        (p.k - 1) & 0x1F,
+        (p.m - 1) & 0xFF,
+        (p.cs << 6) | ((p.n - 1) & 0x1F),
+        0x20 | ((p.n_prime - 1) & 0x1F),
+        0x20 | ((p.s - 1) & 0x1F),
+        p.hd << 7,
+        0,
+        0,
+    ]
+    octets.append(sum(octets) & 0xFF)
+    return octets
+
+
+class LinkFsm:
+    """CGS, ILAS and DATA sequencing, evaluated for the octets at the crossbar output (R4)."""
+
+    def __init__(self):
+        self.state = CGS
+        self.seen_low = False
+        self.multiframes_in_cgs = 0
+        self.ilas_multiframe = 0
+        self.position = 0
+
+    def step(self, mf_start, sync_n, reinit, params):
+        """Return (state, octet cycle within the multiframe) for this R4 cycle.
+
+        sync_n and reinit are as the FSM saw them in the cycle before.
+        """
+        if reinit:
+            self._enter_cgs(mf_start)
+        elif self.state != CGS and sync_n == 0:
+            self._enter_cgs(mf_start)
+            # the request that ended ILAS or DATA counts as the low level seen in CGS
+            self.seen_low = True
+        elif self.state == CGS:
+            if mf_start and sync_n == 1 and self.seen_low and self.multiframes_in_cgs >= 1:
+                self.state = ILAS
+                self.ilas_multiframe = 0
+            elif mf_start:
+                self.multiframes_in_cgs += 1
+            if sync_n == 0:
+                self.seen_low = True
+        elif self.state == ILAS and mf_start:
+            self.ilas_multiframe += 1
+            if self.ilas_multiframe == 4:
+                self.state = DATA
+
+        if mf_start:
+            self.position = 0
+        else:
+            self.position = (self.position + 1) % params.multiframe_cycles
+        return self.state, self.position
+
+    def _enter_cgs(self, mf_start):
+        self.state = CGS
+        self.seen_low = False
+        self.multiframes_in_cgs = 1 if mf_start else 0
+
+
+class LaneTransmitter:
+    """Scrambling, character replacement and 8b/10b of one 204B lane."""
+
+    def __init__(self, lane):
+        self.lane = lane
+        self.history = 0
+        self.previous_last = None
+        self.rd = 0
+
+    def step(self, state, position, ilas_multiframe, octets, params):
+        """Return the 40-bit word for four octets; position counts cycles within the multiframe."""
+        p = params
+        kf = p.k * p.f
+        if state != DATA:
+            self.history = 0
+            self.previous_last = None
+        out = []
+        for slot in range(4):
+            u = 4 * position + slot
+            if state == CGS:
+                out.append((coding.K28_5, True))
+            elif state == ILAS:
+                out.append(self.ilas_octet(p, u, ilas_multiframe))
+            else:
+                out.append(self.data_octet(p, octets[slot], (u + 1) % p.f == 0, u == kf - 1))
+        word, self.rd = coding.encode_word([o for o, _ in out], [c for _, c in out], self.rd)
+        return word
+
+    def ilas_octet(self, p, u, multiframe):
+        kf = p.k * p.f
+        if u == 0:
+            return coding.K28_0, True
+        if u == kf - 1:
+            return coding.K28_3, True
+        if multiframe == 1 and u == 1:
+            return coding.K28_4, True
+        if multiframe == 1 and 2 <= u <= 15:
+            return config_octets(p, self.lane)[u - 2], False
+        return u & 0xFF, False
+
+    def data_octet(self, p, octet, frame_end, mf_end):
+        if p.scr:
+            value = 0
+            for i in range(7, -1, -1):
+                bit = ((octet >> i) & 1) ^ ((self.history >> 13) & 1) ^ ((self.history >> 14) & 1)
+                self.history = ((self.history << 1) | bit) & 0x7FFF
+                value |= bit << i
+            if frame_end and mf_end and value == 0x7C:
+                return coding.K28_3, True
+            if frame_end and not mf_end and value == 0xFC:
+                return coding.K28_7, True
+            return value, False
+
+        if frame_end:
+            previous, self.previous_last = self.previous_last, octet
+            if previous is not None and octet == previous:
+                return (coding.K28_3 if mf_end else coding.K28_7), True
+        return octet, False
+
+
+class Delay:
+    """A fixed number of pipeline registers."""
+
+    def __init__(self, cycles, initial):
+        self.queue = deque([initial] * cycles)
+
+    def push(self, value):
+        self.queue.append(value)
+        return self.queue.popleft()
+
+
+@dataclass
+class PinsIn:
+    rxc: tuple = (0, 0)
+    params: ParamSet = field(default_factory=ParamSet)
+    cfg_load: int = 0
+    lemc_start: int = 0
+    lmfc_start: int = 0
+    sync_n: int = 1
+
+
+@dataclass
+class PinsOut:
+    txb: list
+    hdr_lock: list
+    emb_lock: list
+    lane_valid: list
+    hdr_error: list
+    crc_error: list
+    emb_error: list
+    tx_state: int
+    address: int
+
+
+class Link:
+    """One jbr_link. Cycle 0 is the first cycle after link_rst_n is released.
+
+    The status outputs are given in the cycle of the block or read that caused them. The
+    register stages in front of the status pins are left to the specification.
+    """
+
+    def __init__(self, window=DEFAULT_WINDOW):
+        self.window = window
+        self.cycle = 0
+        self.receivers = [LaneReceiver(), LaneReceiver()]
+        self.buffers = [[0] * 256, [0] * 256]
+        self.pending_writes = []
+        self.collisions = 0
+        self.release = ReleaseControl()
+        self.fsm = LinkFsm()
+        self.transmitters = [LaneTransmitter(lane) for lane in range(4)]
+
+        # release_ctrl sees the north pins two cycles late (pin register, then its own R0
+        # register) and the lane lock three cycles late (W0, W1, then R0)
+        self.north_to_release = Delay(2, PinsIn())
+        self.lock_to_release = Delay(3, [False, False])
+        self.north_to_fsm = Delay(NORTH_TO_FSM, PinsIn())
+        self.lmfc_to_r4 = Delay(LMFC_TO_R4, 0)
+        self.read_to_r1 = Delay(READ_DELAY, None)
+        self.r1_to_r4 = Delay(XBAR_DELAY, [[0] * 4 for _ in range(4)])
+        self.r4_to_pins = Delay(LANE_DELAY, [0, 0, 0, 0])
+        self.window_blocks = [[0, 0, 0], [0, 0, 0]]
+
+    def step(self, pins: PinsIn) -> PinsOut:
+        params = pins.params
+        problems = check(params, self.window)
+        if problems:
+            raise ValueError("unsupported parameter set: " + ", ".join(problems))
+
+        # lane receivers, a block written at the end of cycle t+3
+        events = []
+        for lane, receiver in enumerate(self.receivers):
+            if pins.cfg_load:
+                receiver.reinit()
+            write, lane_events = receiver.receive(pins.rxc[lane], params.e)
+            events.append(lane_events)
+            if write is not None:
+                self.pending_writes.append((self.cycle + WRITE_DELAY, lane, write[0], write[1]))
+        emb_lock = [r.emb_lock for r in self.receivers]
+
+        # release pointer and lane masks of this address cycle
+        north = self.north_to_release.push(pins)
+        lock_seen = self.lock_to_release.push(emb_lock)
+        address, valid = self.release.step(north.lemc_start, north.cfg_load, params, lock_seen)
+        read = []
+        for lane in range(2):
+            for due, write_lane, position, _ in self.pending_writes:
+                if due == self.cycle and write_lane == lane and position == address:
+                    self.collisions += 1
+            read.append(self.buffers[lane][address] if valid[lane] else 0)
+
+        # SRAM writes at the end of the cycle, after the read of the same edge
+        remaining = []
+        for entry in self.pending_writes:
+            due, lane, position, data = entry
+            if due == self.cycle:
+                self.buffers[lane][position] = data
+            else:
+                remaining.append(entry)
+        self.pending_writes = remaining
+
+        # R1 data into the window, crossbar octets at R4
+        r1 = self.read_to_r1.push((read, address))
+        if r1 is None:
+            octets = [[0] * 4 for _ in range(4)]
+        else:
+            for lane in range(2):
+                self.window_blocks[lane] = [r1[0][lane]] + self.window_blocks[lane][:2]
+            octets = crossbar(params, self.window_blocks, r1[1], self.window)
+        tx_data = self.r1_to_r4.push(octets)
+
+        # TX framing at R4, lanes R5 to R8
+        fsm_view = self.north_to_fsm.push(pins)
+        mf_start = self.lmfc_to_r4.push(pins.lmfc_start)
+        state, position = self.fsm.step(mf_start, fsm_view.sync_n, fsm_view.cfg_load, params)
+        words = [
+            transmitter.step(state, position, self.fsm.ilas_multiframe, tx_data[lane], params)
+            for lane, transmitter in enumerate(self.transmitters)
+        ]
+        txb = self.r4_to_pins.push(words)
+
+        self.cycle += 1
+        return PinsOut(
+            txb=list(txb),
+            hdr_lock=[r.hdr_lock for r in self.receivers],
+            emb_lock=emb_lock,
+            lane_valid=valid,
+            hdr_error=[ev.hdr_error for ev in events],
+            crc_error=[ev.crc_error for ev in events],
+            emb_error=[ev.emb_error for ev in events],
+            tx_state=state,
+            address=address,
+        )

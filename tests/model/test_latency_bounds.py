@@ -1,0 +1,98 @@
+import json
+import os
+import subprocess
+import sys
+import tempfile
+import unittest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+SCRIPT = os.path.join(ROOT, "scripts", "latency_bounds.py")
+CASES = os.path.join(ROOT, "tests", "cases")
+
+
+def bounds(path, *extra):
+    done = subprocess.run([sys.executable, SCRIPT, path, "--srams", "1", *extra], capture_output=True, text=True)
+    return done.returncode, done.stdout + done.stderr
+
+
+def row(output, label):
+    """Endpoints, min, max, bound and result of one path class."""
+    for line in output.splitlines():
+        if line.startswith(label):
+            fields = line[len(label):].split()
+            return fields[0], fields[1], fields[2], fields[3], fields[5]
+    return None
+
+
+class LatencyBoundsTest(unittest.TestCase):
+    def edited(self, name, edit):
+        with open(os.path.join(CASES, name)) as handle:
+            netlist = json.load(handle)
+        edit(netlist)
+        handle = tempfile.NamedTemporaryFile("w", suffix=".json", delete=False)
+        json.dump(netlist, handle)
+        handle.close()
+        self.addCleanup(os.unlink, handle.name)
+        return handle.name
+
+    def test_good_netlists_pass(self):
+        for name in ("latency_good.json", "latency_good_ihp.json"):
+            with self.subTest(name):
+                code, output = bounds(os.path.join(CASES, name))
+                self.assertEqual(code, 0, output)
+                self.assertEqual(row(output, "read address -> SRAM -> east pins"), ("40", "9", "9", "12", "PASS"))
+                self.assertEqual(row(output, "west pins -> SRAM A_DIN"), ("32", "4", "4", "4", "PASS"))
+
+    def test_extra_stage_fails(self):
+        code, output = bounds(os.path.join(CASES, "latency_bad.json"))
+        self.assertEqual(code, 1)
+        self.assertEqual(row(output, "west pins -> SRAM A_DIN"), ("32", "5", "5", "4", "FAIL"))
+
+    def test_tight_read_bound_fails(self):
+        code, output = bounds(os.path.join(CASES, "latency_good.json"), "--read-bound", "8")
+        self.assertEqual(code, 1)
+
+    def test_unknown_cell_fails(self):
+        def edit(netlist):
+            cell = next(c for c in netlist["modules"]["latency_good"]["cells"].values() if c["type"] == "$xor")
+            cell["type"] = "$mystery"
+        code, output = bounds(self.edited("latency_good.json", edit))
+        self.assertEqual(code, 1)
+        self.assertIn("unknown cell type $mystery", output)
+
+    def test_missing_sram_fails(self):
+        def edit(netlist):
+            cells = netlist["modules"]["latency_good"]["cells"]
+            for name in [n for n, c in cells.items() if c["type"].startswith("RM_IHPSG13")]:
+                del cells[name]
+        code, output = bounds(self.edited("latency_good.json", edit))
+        self.assertEqual(code, 1)
+        self.assertIn("0 instances", output)
+
+    def test_missing_path_fails(self):
+        def edit(netlist):
+            ports = netlist["modules"]["latency_good"]["ports"]
+            ports["txb_l0_data"]["bits"] = ["0"] * 40
+        code, output = bounds(self.edited("latency_good.json", edit))
+        self.assertEqual(code, 1)
+        self.assertIn("no path found", output)
+
+    def test_unreadable_input_fails(self):
+        code, output = bounds(os.path.join(CASES, "latency_good.sv"))
+        self.assertEqual(code, 1)
+        self.assertIn("FAIL", output)
+
+    def test_scan_data_is_not_a_path(self):
+        # make every flop a scan flop whose SCD comes straight from a west pin
+        def edit(netlist):
+            module = netlist["modules"]["latency_good"]
+            pin = module["ports"]["rxc_l0_block"]["bits"][65]
+            for cell in module["cells"].values():
+                if cell["type"].startswith("sg13g2_dfrbpq"):
+                    cell["type"] = "sg13g2_sdfrbpq_1"
+                    cell["connections"]["SCD"] = [pin]
+                    cell["connections"]["SCE"] = [pin]
+                    cell["port_directions"].update(SCD="input", SCE="input")
+        code, output = bounds(self.edited("latency_good_ihp.json", edit))
+        self.assertEqual(code, 0, output)
+        self.assertEqual(row(output, "west pins -> SRAM A_DIN"), ("32", "4", "4", "4", "PASS"))
