@@ -1,0 +1,11 @@
+# jbr_link, scan shift mode
+
+set mode shift
+set link_period 40.0
+set scan_value 1
+
+set root [file normalize [file join [file dirname [info script]] ../..]]
+if {[info exists ::env(PROJECT_ROOT)]} {
+  set root $::env(PROJECT_ROOT)
+}
+source $root/constraints/jbr_link/partition.tcl
