@@ -1,0 +1,3 @@
+# Verilog of a placed database, for the scan shift simulation
+read_db $::env(SCAN_ODB)
+write_verilog $::env(SCAN_NETLIST)
