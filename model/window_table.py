@@ -5,7 +5,7 @@ import sys
 
 from .params import WINDOWS, select_period, valid_k_e, window_ages, window_supports
 
-F_VALUES = (1, 2, 3, 4, 6, 8, 12, 16)
+F_VALUES = tuple(range(1, 17))
 N_PRIME_VALUES = (12, 16)
 
 

@@ -1,0 +1,60 @@
+# Unit benches of the crossbar and the transmit lane (Verilator)
+
+UNIT_TX_DIR := build/rtl_tx/unit
+UNIT_TX_WINDOWS := 48 64 96
+UNIT_TX_VERILATOR := verilator --binary --timing -Wno-fatal -j 4
+
+.PHONY: unit-tx unit-tx-bad
+
+unit-tx: $(foreach w,$(UNIT_TX_WINDOWS),$(UNIT_TX_DIR)/xbar_$(w).pass) $(UNIT_TX_DIR)/txb_lane.pass unit-tx-bad
+
+$(UNIT_TX_DIR)/xbar_%.pass: rtl/jbr_pkg.sv rtl/remap_xbar.sv tests/unit/remap_xbar_tb.sv
+	mkdir -p $(UNIT_TX_DIR)
+	$(UNIT_TX_VERILATOR) -Mdir $(UNIT_TX_DIR)/xbar_$* -GWINDOW_NIBBLES=$* $^ --top-module remap_xbar_tb > $(UNIT_TX_DIR)/xbar_$*.build.log
+	$(UNIT_TX_DIR)/xbar_$*/Vremap_xbar_tb | tee $(UNIT_TX_DIR)/xbar_$*.log
+	touch $@
+
+$(UNIT_TX_DIR)/txb_lane.pass: rtl/jbr_pkg.sv rtl/txb_lane.sv tests/unit/txb_lane_tb.sv
+	mkdir -p $(UNIT_TX_DIR)
+	$(UNIT_TX_VERILATOR) -Mdir $(UNIT_TX_DIR)/txb_lane $^ --top-module txb_lane_tb > $(UNIT_TX_DIR)/txb_lane.build.log
+	$(UNIT_TX_DIR)/txb_lane/Vtxb_lane_tb | tee $(UNIT_TX_DIR)/txb_lane.log
+	touch $@
+
+# Each bench must fail when its expected values are off by one step.
+unit-tx-bad: rtl/jbr_pkg.sv rtl/remap_xbar.sv rtl/txb_lane.sv tests/unit/remap_xbar_tb.sv tests/unit/txb_lane_tb.sv
+	mkdir -p $(UNIT_TX_DIR)
+	$(UNIT_TX_VERILATOR) -Mdir $(UNIT_TX_DIR)/xbar_bad -GBAD_CASE=1 rtl/jbr_pkg.sv rtl/remap_xbar.sv tests/unit/remap_xbar_tb.sv --top-module remap_xbar_tb > $(UNIT_TX_DIR)/xbar_bad.build.log
+	! $(UNIT_TX_DIR)/xbar_bad/Vremap_xbar_tb > $(UNIT_TX_DIR)/xbar_bad.log 2>&1
+	grep -q "0 passed, 1 failed" $(UNIT_TX_DIR)/xbar_bad.log
+	$(UNIT_TX_VERILATOR) -Mdir $(UNIT_TX_DIR)/txb_lane_bad -GBAD_CASE=1 rtl/jbr_pkg.sv rtl/txb_lane.sv tests/unit/txb_lane_tb.sv --top-module txb_lane_tb > $(UNIT_TX_DIR)/txb_lane_bad.build.log
+	! $(UNIT_TX_DIR)/txb_lane_bad/Vtxb_lane_tb > $(UNIT_TX_DIR)/txb_lane_bad.log 2>&1
+	grep -q "0 passed, 1 failed" $(UNIT_TX_DIR)/txb_lane_bad.log
+	@echo "unit-tx-bad: both benches failed on their bad case, as they must"
+
+# Partition replay of the model's case files (Icarus, with the kit's SRAM and cell models)
+UNIT_TX_LINK_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/jbr_link.json"))["files"]))')
+UNIT_TX_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+UNIT_TX_CELL_MODELS := $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/*.v)
+UNIT_TX_CASES := link_default link_f3_e3 link_scrambled
+UNIT_TX_IVERILOG := iverilog -g2012 -DFUNCTIONAL
+
+.PHONY: unit-tx-replay
+
+unit-tx: unit-tx-replay
+
+unit-tx-replay: $(foreach c,$(UNIT_TX_CASES),$(UNIT_TX_DIR)/replay_$(c).pass)
+	$(UNIT_TX_IVERILOG) -Pjbr_link_replay_tb.BAD_CASE=1 -o $(UNIT_TX_DIR)/replay_bad.vvp \
+		$(UNIT_TX_LINK_FILES) $(UNIT_TX_SRAM_MODELS) $(UNIT_TX_CELL_MODELS) tests/unit/jbr_link_replay_tb.sv 2> $(UNIT_TX_DIR)/replay_bad.build.log
+	! vvp -n $(UNIT_TX_DIR)/replay_bad.vvp > $(UNIT_TX_DIR)/replay_bad.log 2>&1
+	grep -q "0 passed, 1 failed" $(UNIT_TX_DIR)/replay_bad.log
+	@echo "unit-tx-replay: the bad case failed, as it must"
+
+$(UNIT_TX_DIR)/replay_%.pass: tests/cases/%.hex tests/unit/jbr_link_replay_tb.sv $(UNIT_TX_LINK_FILES)
+	mkdir -p $(UNIT_TX_DIR)
+	test -n "$(UNIT_TX_CELL_MODELS)"
+	$(UNIT_TX_IVERILOG) -Pjbr_link_replay_tb.CASE_FILE=\"$<\" -o $(UNIT_TX_DIR)/replay_$*.vvp \
+		$(UNIT_TX_LINK_FILES) $(UNIT_TX_SRAM_MODELS) $(UNIT_TX_CELL_MODELS) tests/unit/jbr_link_replay_tb.sv 2> $(UNIT_TX_DIR)/replay_$*.build.log
+	vvp -n $(UNIT_TX_DIR)/replay_$*.vvp | tee $(UNIT_TX_DIR)/replay_$*.log
+	grep -q "1 passed, 0 failed" $(UNIT_TX_DIR)/replay_$*.log
+	touch $@
