@@ -4,8 +4,15 @@ Design review
 The architecture plan was reviewed before any design work by reviewers who had no part in it and
 were given only the requirements and the plan. They worked concrete cases through it by reading
 and arithmetic and reported the faults below, each with its failing case. The plan was fixed as
-shown, and the specification carries the fixes. The last column names the bench run or flow run
-that covers each finding. None of them has been run yet, so every one is open.
+shown, and the specification carries the fixes. Row 10 was not found by the review but while the
+RTL was written, and it has not been reviewed yet. The last column names the bench run or flow run
+that covers each finding and says whether it has run.
+
+The bench runs are the ten ``+test=`` runs of the top-level testbench listed in ``design.json``.
+All ten have run. So far each has ended with BENCH FAIL for one reason only: after every link
+reset the east pins carried D0.0 code groups in r0 + 2 and r0 + 3 before /K/, which the interface
+does not allow. Their other checks reported no errors, and the workload run printed
+``FIGURE payload_bits_per_cycle 128``. No finding is closed until its runs pass.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +33,8 @@ that covers each finding. None of them has been run yet, so every one is open.
      - Scramble in R5 and replace in R6 on the scrambled octets, with the previous-frame rule when
        scrambling is off. Latency is unchanged.
      - Bench runs with scrambling on and off, long enough to meet 0xFC and 0x7C at frame and
-       multiframe ends, with the bench's own 204B receiver restoring and descrambling (open).
+       multiframe ends, with the bench's own 204B receiver restoring and descrambling:
+       ``+test=scramble`` and ``+test=samples`` (run).
    * - 2
      - The planned 0.9 ns SRAM clock lead failed write hold once the derates apply. The lead came
        from high in the tree, so the SRAM's unshared clock branch (1 to 2.5 ns) took the 1.134
@@ -36,8 +44,9 @@ that covers each finding. None of them has been run yet, so every one is open.
      - No lead from high in the tree. The SRAM clock pins hang under the buffer that drives the
        leaf buffers of their own registers (one unshared stage), and SRAM input hold is met with
        delay cells. Any later lead is derived with the derates at both corners.
-     - Sign-off hold at slow and fast on the SRAM pins of the first routed partition (open). The
-       Liberty derivation in the specification is done (``scripts/sram_timing.py``).
+     - Sign-off hold at slow and fast on the SRAM pins of the first routed partition (not run yet,
+       there is no routed partition). The Liberty derivation in the specification is done
+       (``scripts/sram_timing.py``).
    * - 3
      - ``link_rst_n``, ``scan_en`` and ``scan_mode`` were registered at the partition's north pins.
        In shift the registered enable lags one edge, so the first shift edge captures and the last
@@ -48,8 +57,10 @@ that covers each finding. None of them has been run yet, so every one is open.
      - Reset and scan pins are buffered straight to their loads. The partition's reset is the
        top's synchronizer output, asserted without a clock and released on an edge, with recovery
        and removal timed across the boundary.
-     - Scan shift simulation through every chain, a bench run that asserts the link reset with
-       ``link_clk`` stopped, and the four-state reset check (all open).
+     - Scan shift simulation through every chain (``scripts/scan_shift.py``, run on the placed
+       partition's eight chains, not yet on the top), ``+test=link_reset``, which asserts the link
+       reset with ``link_clk`` stopped (run), and the four-state reset check
+       (``scripts/reset_xcheck.py``, run on the RTL and the synthesized netlists of both levels).
    * - 4
      - The top-to-partition budgets (4.5 ns plus 3.0 ns) used the whole 7.5 ns period and set no
        hold budget. Each level passed alone with 7.05 ns of data, but the unshared clock path
@@ -60,7 +71,7 @@ that covers each finding. None of them has been run yet, so every one is open.
      - Setup budgets of 4.0 ns on the sending level and 2.5 ns on the receiving level, leaving
        1.0 ns for uncertainty, skew and derate. The receiving level assumes data can change
        0.3 ns before the mean clock edge.
-     - Flat timing across the hierarchy at slow and fast after the first full pass (open).
+     - Flat timing across the hierarchy at slow and fast after the first full pass (not run yet).
    * - 5
      - The deskew buffer was addressed as eight multiblocks, but the 204C stream gives a block's
        position only within the extended multiblock (0 to 32E - 1). If the lanes lock two
@@ -70,8 +81,8 @@ that covers each finding. None of them has been run yet, so every one is open.
      - The write address and the release pointer wrap at 32E. E is at most 8, the usable skew is
        under one LEMC period, and the release offset lies between the write latency plus the
        largest skew and 32E - 1.
-     - Bench runs with lane skew at the limit and beyond it, at E = 1 and E = 3, and a relock of
-       one lane (open).
+     - ``+test=skew``: lane skew at the limit and beyond it, at E = 1 and E = 3, and a relock of
+       one lane at E = 3 (run).
    * - 6
      - A commit applied at the next LEMC changed framing under running traffic, and a change of E,
        F or K applied at an arbitrary LEMC put the new LEMC or LMFC off the SYSREF grid by 32 or 64
@@ -82,16 +93,17 @@ that covers each finding. None of them has been run yet, so every one is open.
        when E, F or K change (SYSREF capture re-armed), and then CGS and ILAS restart. Shadow
        writes during a pending commit complete with ``apb_pslverr``. An APB reset cancels a
        pending commit.
-     - Bench runs with a commit in mid-traffic, a commit that changes K and E, a shadow write
-       while a commit is pending, and an APB reset during a pending commit, each checking the
-       latency against the model (open).
+     - ``+test=commit`` and ``+test=apb_reset``: a commit in mid-traffic, a commit that changes
+       K and E, a shadow write while a commit is pending, and an APB reset during a pending
+       commit, each checking the latency against the model (run).
    * - 7
      - Sizing the band at 53% from the synthesized area lands at 57% to 61% on the routed
        partition, because scan, the clock tree and repair add 15% to 30% to the cell area.
      - medium
      - Size the band from the routed area (about 25 um² a cell, or the synthesized area times 1.2
        with scan flops mapped) and re-derive it from the first placed run.
-     - The project's utilization script on the routed partition, 53% within two points (open).
+     - The project's utilization script on the routed partition, 53% within two points (not run
+       yet). The placed partition run exists, and the band is to be re-derived from it.
    * - 8
      - The count of 880 TopMetal1 tracks used the platform's 2.28 um tracks, which a 1.64 um wire
        with 1.64 um spacing cannot use side by side. About 500 tracks remained between the
@@ -99,14 +111,24 @@ that covers each finding. None of them has been run yet, so every one is open.
      - low
      - The top's floorplan script makes TopMetal1 tracks at 3.28 um between the partition straps,
        about 735 usable. The partition keeps to about 100 north pins.
-     - Top global route with no TopMetal1 overflow (open).
+     - Top global route with no TopMetal1 overflow (not run yet).
    * - 9
      - The 0.9 ns SRAM lead would have counted against the 0.7 ns flat skew target if the script
        measured every clock pin.
      - low
      - The lead is gone (finding 2). The skew figure covers registers, and the SRAM clock pins are
        reported beside it.
-     - The project's skew and insertion script (open).
+     - The project's skew and insertion script (not run yet, there is no clock tree).
+   * - 10
+     - Found while writing the RTL. The release window allowed a read in cycle t + 32E + 3, where
+       t is the cycle in which the block was on the west pins. In that cycle the SRAM writes the
+       next EMB's block to the same address on the same edge as the read, and the macro does not
+       define the data read. With E = 1 and a lane whose block 0 arrives 3 cycles after the LEMC
+       boundary, R = 4 put every read of that lane on the write edge.
+     - medium
+     - The window is t + 4 <= c_L + 2 + R + p <= t + 32E + 2, so the usable lane skew is at most
+       32E - 2 cycles. The specification's worked example uses the new bound.
+     - ``+test=skew``, with the lanes at the limit (run).
 
 The reviewers also checked and found sound the throughput of 128 bits per cycle on both sides,
 the interface widths, the write and read latencies, the 1.134 derate, the aged read access, the
@@ -149,7 +171,8 @@ and must get the same review as the plan.
        delay cells leave only 0.01 ns of hold at fast.
      - medium
      - The derivation counts 0.184 ns of hold per nanosecond of unshared clock on these pins. The
-       read address may need a third delay cell, or a register per lane in the middle channel.
+       RTL keeps one read address register for all four SRAMs, so the read address may need a
+       third delay cell.
    * - D
      - At the SRAM clock transition of 0.19 ns, the slow Liberty hold of ``A_ADDR`` and ``B_ADDR``
        is 0.97 ns, not 0.85 ns, because that figure came from the table's smallest transitions.

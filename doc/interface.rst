@@ -129,9 +129,12 @@ Partition ports
 ---------------
 
 All ``cfg_*``, ``cfg_load``, ``lemc_start``, ``lmfc_start`` and ``sync_n`` are registered once at
-the partition's north pins before use, and every ``sts_*`` output comes from a register. The
-``cfg_*`` inputs are static between ``cfg_load`` pulses and change in the cycle of the pulse.
-``link_rst_n``, ``scan_en`` and ``scan_mode`` are buffered to their loads and never registered.
+the partition's north pins before use. In reset these registers hold the reset set, 0 for the
+three pulses and 1 for ``sync_n``. The ``cfg_*`` inputs are static between ``cfg_load`` pulses
+and change in the cycle of the pulse. The units' status is registered once more at the north
+pins, so every ``sts_*`` output shows a unit's state or pulse one cycle after the unit makes it,
+and ``sts_tx_state`` resets to CGS. ``link_rst_n``, ``scan_en`` and ``scan_mode`` are buffered to
+their loads and never registered.
 
 .. list-table::
    :header-rows: 1
@@ -311,36 +314,74 @@ inspects sample content or control bits.
 Receiver behaviour
 ~~~~~~~~~~~~~~~~~~
 
-A lane that is not header-locked looks for the fixed sync bits of a multiblock in the last 32
-sync bits (1 at b = 3, 7, 11, 15, 19, 23 and 31, and 0 at b = 16, 17, 18, 20, 21 and 24 to 30).
-One match sets a candidate. A second match exactly 32 blocks later sets header lock
-(``sts_hdr_lock``), and the block after that second match is block 0.
+In this section t is the cycle in which a block is on the west pins. The block is held in the W0
+register in t+1. Its write request and any change of lock that it causes appear in the lane in
+t+2, and the SRAM writes it at the end of t+3. The ``sts_*`` outputs show its error pulses and lock
+changes in t+3.
 
-While header-locked, the fixed bits are compared at each multiblock end (b = 31). A mismatch gives
-one ``sts_emb_error`` pulse. Two consecutive mismatching multiblocks lose header lock and EMB lock
-and restart the search.
+A block whose sync header is 2'b00 or 2'b11 gives one ``sts_hdr_error`` pulse in every lane
+state, so an idle all-zero input pulses in every cycle. The header register resets to a valid
+header, so the first cycle out of reset gives no pulse.
 
-After header lock, the first multiblock with EoEMB = 1 makes the next multiblock mb = 0 and sets
-EMB lock (``sts_emb_lock``). While EMB-locked, EoEMB is checked at b = 22 of every multiblock and
-must be 1 exactly when mb = E - 1. A mismatch gives one ``sts_emb_error`` pulse and drops EMB
-lock, while header lock stays, and the lane waits for the next EoEMB = 1. A fixed-bit mismatch
-also drops EMB lock. ``cfg_load`` drops EMB lock but not header lock, because E may have changed.
+A lane that is not header-locked checks the fixed sync bits of a multiblock on the 32 sync bits
+that end with the current block (1 at b = 3, 7, 11, 15, 19, 23 and 31, and 0 at b = 16, 17, 18,
+20, 21 and 24 to 30). The first match is taken as block 31, and the check is repeated exactly 32
+blocks later. Matches in between are ignored. If the second check passes, the lane is
+header-locked (``sts_hdr_lock``) and the next block is block 0. If it fails, the candidate is
+dropped and the search resumes with the next block.
 
-While header-locked, the CRC field of every multiblock m+1 is compared with the CRC computed over
-multiblock m, when m was received completely while header-locked. A mismatch gives one
-``sts_crc_error`` pulse after b = 14 of m+1. CRC errors never change lock.
+While header-locked, the fixed bits are checked at every block 31. A miss gives one
+``sts_emb_error`` pulse and drops EMB lock. A second consecutive miss drops header lock as well, in
+the same cycle, and the search restarts with the next block on the sync bits already held, which
+are not cleared. A passing check clears the count of misses.
 
-Blocks are written to the deskew buffer only while the lane is EMB-locked, at address p.
+EMB lock needs EoEMB = 1 at block 22 of a multiblock received while header-locked. EMB lock
+(``sts_emb_lock``) is then set at block 31 of that multiblock, provided that its fixed-bit check
+passes, and the next block is block 0 of multiblock mb = 0. While EMB-locked, EoEMB is checked at
+block 22 of every multiblock and must be 1 exactly when mb = E - 1. A mismatch gives one
+``sts_emb_error`` pulse and drops EMB lock from block 23, so blocks 23 to 31 of that multiblock are
+not written. Header lock stays. An EoEMB = 1 that caused a mismatch is not taken as a new boundary,
+and the lane waits for the next one.
+
+A ``cfg_load`` pulse at the partition pins in cycle x drops EMB lock at the end of cycle x+1,
+because E may have changed, and header lock stays. Blocks on the west pins up to cycle x are still
+written at the positions of the old framing, while the lane compares with the new E from the block
+of cycle x on. The search for the next EoEMB uses the blocks of cycle x+1 and later.
+
+A block is written to the deskew buffer, at address p, when the lane is EMB-locked in the cycle in
+which the block is in W0.
+
+While header-locked, the CRC field of multiblock m+1 is compared with the CRC computed over
+multiblock m. A multiblock is checked only when its block 31 was received while header-locked and
+header lock still holds at block 14 of the next one. The running CRC restarts at every block 0. A
+mismatch gives one ``sts_crc_error`` pulse for block 14 of m+1. CRC errors never change lock.
 
 Lane masking
 ~~~~~~~~~~~~
 
-A lane's ``lane_valid`` (``sts_lane_valid``) is set when the read pointer wraps to 0 and the lane
-has been EMB-locked without a break during the whole previous read period (the 32E cycles before
-that wrap). It clears as soon as the lane loses EMB lock, affecting reads from the next address
-cycle, and on ``cfg_load`` and reset. A lane whose ``lane_valid`` is 0 delivers all-zero octets
+The release pointer (the read address) counts from 0 after reset and wraps after 32E - 1. One cycle
+after ``lemc_start``, in c_L + 1, it is reloaded so that it presents (32E - R) mod 32E in c_L + 2,
+and from then on the address in cycle c is (c - c_L - 2 - R) mod 32E. The reload uses the E and R
+of the same cycle, so a ``cfg_load`` three cycles before the boundary is already taken into account.
+
+Both lanes are read with this one pointer. A lane's ``lane_valid`` is decided in every cycle a in
+which the address is 0 (a wrap). It becomes 1 there when the lane's EMB lock was 1 in every cycle
+from a - 32E to a - 1 and those cycles were one unbroken read period. Between wraps ``lane_valid``
+clears as soon as the lane loses EMB lock, so a loss of lock in cycle a - 1 masks the read of
+cycle a. A ``cfg_load`` at the pins in cycle x masks both lanes from the read of cycle x+2 and
+breaks the period in progress, so the earliest release after a ``cfg_load`` is the second wrap. A
+reload that moves the pointer also breaks the period in progress, and if it moves the pointer onto
+address 0 it clears both lanes, which in legal use happens only together with a ``cfg_load``. EMB
+lock here is the lane's own state, which ``sts_emb_lock`` shows one cycle later, and
+``sts_lane_valid`` likewise shows ``lane_valid`` one cycle later.
+
+While a lane's ``lane_valid`` is 0, nothing is read from its SRAMs and it delivers all-zero octets
 into the crossbar.
 
+The write of a block and the read of the next EMB's block at the same address would meet on one
+edge if the read came in cycle t + 32E + 3. The SRAM macro does not define the result of that
+read, so the release offset must keep every read within t + 4 <= c_L + 2 + R + p <= t + 32E + 2,
+as the specification derives (section Release and latency).
 
 204B output lanes
 -----------------
@@ -352,8 +393,11 @@ follows IEEE 802.3 clause 36 with a running disparity per lane, RD- after reset 
 across all states.
 
 A multiframe is K·F octets per lane, which is K·F/4 cycles, and a frame is F octets per lane.
-Octet position 0 of a multiframe is on the east pins in cycles c_L + R + 12 + m·K·F/4. User data
-octets are placed as derived for the crossbar in the specification (section Remap crossbar).
+Octet position 0 of a multiframe is on the east pins in cycles c_L + R + 12 + m·K·F/4, which is 12
+cycles after each ``lmfc_start`` pulse at the partition pins. Frame and multiframe positions follow
+that grid in every state. User data octets are placed as derived for the crossbar in the
+specification (section Remap crossbar). ``sts_tx_state`` shows the state of the words that reach
+the east pins three cycles later.
 
 Link states
 ~~~~~~~~~~~
@@ -368,20 +412,23 @@ The four lanes of a link share one state, reported as ``sts_tx_state``.
      - Left when
    * - CGS
      - /K/ (K28.5) on every octet.
-     - At a multiframe start, when ``sync_n`` is 1, has been 0 at least once since CGS was
-       entered, and at least one whole multiframe of /K/ has been sent since then. The next state
-       is ILAS.
+     - At a multiframe start, for ILAS, if ``sync_n`` was 1 in cycle x+5 (x is the
+       ``lmfc_start`` pulse of that start, so this is seven cycles before the start reaches the
+       east pins), if it has been 0 in some cycle since the last entry to ILAS, the last
+       ``cfg_load`` or the reset, and if the whole previous multiframe was CGS from its start.
    * - ILAS
      - Four multiframes, described below.
-     - After the fourth multiframe, for DATA.
+     - After the fourth multiframe, for DATA. ``sync_n`` at 0 or ``cfg_load``, for CGS.
    * - DATA
      - User data from the crossbar, scrambled and replaced as described below.
-     - ``sync_n`` at 0 or ``cfg_load``.
+     - ``sync_n`` at 0 or ``cfg_load``, for CGS.
 
 The move from CGS to ILAS at a multiframe start is step d. of "JESD204B: How to bring up your
-link", and the ILAS below follows its step e. After reset the link is in CGS. ``sync_n`` at 0 in
-ILAS or DATA returns the link to CGS from the next cycle's octets at the framing stage.
-``cfg_load`` returns it to CGS and clears the record that ``sync_n`` has been 0.
+link", and the ILAS below follows its step e. After reset the link is in CGS. When ``sync_n`` is 0
+at the partition pins in cycle z during ILAS or DATA, ``sts_tx_state`` shows CGS from z+4 and the
+east pins carry /K/ from z+7. A ``cfg_load`` pulse in cycle x does the same from x+4 and x+7, and
+it also clears the record that ``sync_n`` has been 0. It drops the ``lmfc_start`` pulses of the
+five cycles before it, while a pulse in its own cycle counts.
 
 In ILAS, octet position u (0 to K·F - 1) of each multiframe on each lane is /R/ (K28.0) at u = 0
 and /A/ (K28.3) at u = K·F - 1. In the second multiframe u = 1 is /Q/ (K28.4) and u = 2 to 15
@@ -430,10 +477,13 @@ to 0 in CGS and ILAS, so the first user data octet is scrambled from a zero hist
 Character replacement applies in DATA only, to the octet after scrambling:
 
 * With scrambling on, a frame's last octet equal to 0xFC becomes /F/ (K28.7) unless it is the last
-  octet of a multiframe, and a multiframe's last octet equal to 0x7C becomes /A/ (K28.3).
+  octet of a multiframe, and a multiframe's last octet equal to 0x7C becomes /A/ (K28.3). The
+  octet keeps its value, because 0xFC and 0x7C are the octets of K28.7 and K28.3, and only its K
+  flag is set.
 * With scrambling off, a frame's last octet equal to the previous frame's last octet (the data
   value, before any replacement) becomes /F/, or /A/ when it is the last octet of a multiframe.
-  The first frame of DATA has no previous frame and is never replaced.
+  The previous frame's last octet is carried from word to word and forgotten outside DATA, so the
+  first frame of DATA is never replaced.
 
 A receiver restores /F/ as 0xFC and /A/ as 0x7C and then descrambles when scrambling is on, and
 restores either as the previous frame's last octet when it is off.
@@ -444,21 +494,34 @@ LEMC, LMFC and SYSREF
 
 ``sysref_capture`` samples the ``sysref`` pin every cycle. A SYSREF event is a 0-to-1 change
 between two consecutive samples, and its cycle t_s is the cycle in which the pin is 1 after a
-cycle at 0. Aligning a link to an event at t_s puts its LEMC boundaries at c_L = t_s + 6 + n·32E
-(``lemc_start`` high at the partition pins in those cycles) and its ``lmfc_start`` pulses at
-c_L + R + m·K·F/4. If the new grid differs from the old one, or a commit is applied at this event,
-the link is re-initialized with a ``cfg_load`` pulse. An event that matches the current grid
-changes nothing.
+cycle at 0.
+
+A new grid or a new parameter set starts with a load in cycle A of the link's LEMC and LMFC
+generator. The new LEMC boundaries are c_L = A + 4 + n·32E (``lemc_start`` high at the partition
+pins in those cycles) and the ``lmfc_start`` pulses come in c_L + R + m·K·F/4. ``cfg_load`` is
+high at the partition pins in A + 1 = c_L - 3, and from that cycle the ``cfg_*`` inputs carry the
+new set and ``lemc_start`` and ``lmfc_start`` follow the new grid. For a SYSREF event at t_s the
+load cycle is A = t_s + 2, so ``cfg_load`` is high in t_s + 3 and c_L = t_s + 6. The running grid
+has a load cycle four cycles before each of its boundaries, which is where a commit that keeps
+the grid applies.
+
+An event that aligns a link whose grid already has a boundary at t_s + 6 gives no ``cfg_load``
+and changes nothing, but it still counts as aligning: it disarms the link and sets
+``SNAP_STATUS`` bit 8. An event that moves the grid, or at which a commit is applied, gives the
+``cfg_load`` pulse and so re-initializes the link.
 
 In continuous mode (``ONESHOT`` = 0) every event aligns every link, and the SYSREF period must be
-a multiple of every link's LEMC period. In one-shot mode an event aligns only the links that are
-armed. A link is armed by a write of ``ARM``, by a link reset and by a commit that changes E, F
-or K, and aligning disarms it.
+a multiple of every link's LEMC period. In one-shot mode, which is the reset value, an event
+aligns only the links that are armed. Every link is armed by a link reset and by a write of
+``ARM``, and an ``ARM`` written while the link domain is in reset takes effect once it is ready. A
+commit that changes E, F or K keeps its link armed from the moment its staged set is ready until
+it is applied. Aligning disarms a link.
 
-After the link reset is released, the LEMC and LMFC counters free-run with a first boundary six
-cycles after the first cycle out of reset, an arbitrary but fixed grid. The first SYSREF event
-always aligns, because one-shot mode starts armed after a link reset. ``SNAP_STATUS`` bit 8 tells
-whether the LEMC has been aligned by SYSREF at least once.
+After a link reset the grid free-runs on the reset set, with ``lemc_start`` high in
+r0 + 6 + 32n and ``lmfc_start`` in r0 + 22 + 32m, where r0 is the first cycle in which the
+partition's ``link_rst_n`` is high. No ``cfg_load`` is given after a reset. The first SYSREF event
+always aligns, because every link is armed after a link reset. ``SNAP_STATUS`` bit 8 tells whether
+the LEMC has been aligned by SYSREF at least once.
 
 With the pin timing above, the first octet of an output EMB is on the east pins in cycle t_s + 6 +
 R + 12 (modulo 32E), whatever the lane skew. The deskew buffer plays the part of a receiver's
@@ -469,14 +532,16 @@ h.), with the LEMC in place of the LMFC.
 SYNC~
 -----
 
-``sync_ctrl`` registers each ``sync_n`` pin after the input delay. For a link with frame size F
-let T = ceil((5F + 9) / 4) cycles (8 cycles for F = 4).
+``sync_ctrl`` registers each ``sync_n`` pin once, without a synchronizer, because the pin is a
+timed input. For a link with frame size F let T = ceil((5F + 9) / 4) cycles (8 cycles for
+F = 4). F is taken from the active set, and T follows a new active set one cycle after it changes.
 
-* A low level that lasts at least T cycles is a resynchronization request. The partition's
-  ``sync_n`` goes to 0 after T low cycles and returns to 1 after the pin returns high, and
-  ``CNT_RESYNC`` counts 1. [to fill from the RTL: the exact cycles, counted from the first low
-  cycle and the first high cycle at the pin, at which the partition pin changes.]
-* A low level shorter than T is an error report. ``CNT_SYNCERR`` counts 1 when the pin returns
+The partition's ``sync_n`` is 0 in cycle x exactly when the pin was low in every cycle from
+x - T - 1 to x - 2. For a low level at the pin from cycle a to cycle b - 1:
+
+* When b - a >= T, it is a resynchronization request. The partition's ``sync_n`` falls in
+  a + T + 1 and rises in b + 2, and ``CNT_RESYNC`` counts 1 when it falls.
+* When b - a is 1 to T - 1, it is an error report. ``CNT_SYNCERR`` counts 1 after the pin returns
   high, and the partition's ``sync_n`` stays 1.
 
 These rules hold in every state. An error report does not disturb ILAS or DATA, while a request
@@ -489,9 +554,10 @@ error report.
 Registers
 ---------
 
-The APB3 slave decodes 12-bit byte addresses, word aligned. Every access completes with zero wait
-states, except a SNAPSHOT write, which stalls. The per-link registers of link k start at
-B = 0x100·(k+1), so link 0 is at 0x100 and link 3 at 0x400.
+The APB3 slave decodes 12-bit byte addresses, word aligned. Every transfer is decoded in its setup
+phase and answered from registers in the access phase. Every access completes with zero wait
+states, except a SNAPSHOT write with bit 0 set, which stalls. The per-link registers of link k
+start at B = 0x100·(k+1), so link 0 is at 0x100 and link 3 at 0x400.
 
 .. list-table::
    :header-rows: 1
@@ -507,11 +573,11 @@ B = 0x100·(k+1), so link 0 is at 0x100 and link 3 at 0x400.
    * - 0x004
      - SYSREF_CTRL
      - RW
-     - [to fill from the RTL: reset value of ONESHOT]
+     - 0x0000_0001
    * - 0x008
      - STATUS
      - RO
-     - reflects the link domain
+     - 0x0000_0001 until the link domain is seen ready
    * - B + 0x00
      - PARAM0
      - RW, shadow
@@ -539,34 +605,35 @@ B = 0x100·(k+1), so link 0 is at 0x100 and link 3 at 0x400.
    * - B + 0x20
      - SNAP_STATUS
      - RO, link bank
-     - 0x0000_0000
+     - copy of cycle r0 + 16
    * - B + 0x24 to B + 0x30
      - SNAP_PARAM0, SNAP_PARAM1, SNAP_PARAM2, SNAP_RELEASE
      - RO, link bank
-     - [to fill from the RTL: 0 or the reset set]
+     - the reset set, as PARAM0 to RELEASE
    * - B + 0x40, B + 0x44
      - CNT_HDR0, CNT_HDR1
      - RO, link bank
-     - 0x0000_0000
+     - copy of cycle r0 + 16
    * - B + 0x48, B + 0x4C
      - CNT_CRC0, CNT_CRC1
      - RO, link bank
-     - 0x0000_0000
+     - copy of cycle r0 + 16
    * - B + 0x50, B + 0x54
      - CNT_EMB0, CNT_EMB1
      - RO, link bank
-     - 0x0000_0000
+     - copy of cycle r0 + 16
    * - B + 0x58
      - CNT_SYNCERR
      - RO, link bank
-     - 0x0000_0000
+     - copy of cycle r0 + 16
    * - B + 0x5C
      - CNT_RESYNC
      - RO, link bank
-     - 0x0000_0000
+     - copy of cycle r0 + 16
 
 The reset values of the shadows give the reset parameter set: F = 4, K = 32, E = 1, SCR = 0,
-M = 8, N = 16, N' = 16, S = 1, DID = 0, BID = 0, CS = 0, HD = 0 and R = 16.
+M = 8, N = 16, N' = 16, S = 1, DID = 0, BID = 0, CS = 0, HD = 0 and R = 16. The link bank has no
+reset of its own, and its values after a link reset are given under Link bank below.
 
 Fields
 ~~~~~~
@@ -585,7 +652,8 @@ Fields
    * - SYSREF_CTRL
      - 1
      - ARM
-     - Writing 1 arms every link for one event. Reads 0.
+     - Writing 1 arms every link for one event. Reads 0. Every write to SYSREF_CTRL also writes
+       ONESHOT.
    * - STATUS
      - 0
      - LINK_IN_RESET
@@ -617,11 +685,13 @@ Fields
    * - COMMIT
      - 1
      - DROPPED
-     - 1 when the last commit was cancelled by a link reset. Any write to COMMIT clears it.
+     - 1 when the last commit was cancelled by a link reset. A COMMIT write with bit 0 set clears
+       it, whether the commit is accepted or refused. A link reset that ends a pending commit in
+       the same cycle as such a write leaves it set. An APB reset clears it.
    * - SNAPSHOT
      - 0
      - CAPTURE
-     - Writing 1 copies status, active set and counters into the link bank.
+     - Writing 1 copies status, active set and counters into the link bank. Reads 0.
    * - SNAPSHOT
      - 1
      - CLEAR
@@ -653,22 +723,33 @@ Fields
        ``sts_crc_error`` and ``sts_emb_error`` of lane 0 or 1. CNT_SYNCERR counts SYNC~ error
        reports and CNT_RESYNC resynchronization requests.
 
-Unused bits read 0 and ignore writes. A read of an unmapped address returns 0 with
-``apb_pslverr``, a write to one is ignored with ``apb_pslverr``, and a write to an RO register is
-ignored with ``apb_pslverr``. [to fill from the RTL: the response to a read of SNAPSHOT.]
+Unused bits of the RW registers are not stored and read 0. A read of an unmapped address returns 0
+with ``apb_pslverr``, a write to one is ignored with ``apb_pslverr``, and a write to an RO register
+is ignored with ``apb_pslverr``. A read of SNAPSHOT returns 0 without ``apb_pslverr``. A write to
+SNAPSHOT or COMMIT with bit 0 at 0 does nothing and completes without ``apb_pslverr``.
 
 Link bank
 ~~~~~~~~~
 
 Registers marked "link bank" read a snapshot bank that the link domain holds and changes only at
 a snapshot, so they read consistent values without synchronization. While the link domain is in
-reset they read 0 with ``apb_pslverr``.
+reset, as the APB side sees it (see Resets), they read 0 with ``apb_pslverr``.
 
-A SNAPSHOT write holds ``apb_pready`` low until the link domain has copied status, active set and
-counters into the bank. With CLEAR, the counters are cleared in the same link cycle as the copy.
-[to fill from the RTL: the stall in ``apb_clk`` cycles, at most.] If the link domain is in reset
-when the write starts, or enters reset while the write waits, the write completes with
-``apb_pslverr``.
+The banks have no reset. After a link reset each bank is loaded once, in cycle r0 + 16, with the
+status, the active set (then the reset set) and the counters of that cycle. The counters run from
+r0, so the first bank may already hold counts, for example the header errors of the blocks on the
+west pins in r0 to r0 + 11, or a SYNC~ request from a pin held low since the reset.
+
+A SNAPSHOT write with CAPTURE holds ``apb_pready`` low for 5 to 7 ``apb_clk`` cycles, depending
+on the phase of the two clocks, until the link domain has copied status, active set and counters
+into the bank. The link domain sees the request through a two-stage synchronizer and makes the
+copy at the end of the third cycle after the one in which it first sees it. With CLEAR, the
+counters are cleared at the same edge. The status inputs are registered once in the top, so a
+copy made at the end of cycle X holds the partition's ``sts_*`` of cycle X - 1 and counts the error
+pulses up to cycle X - 2. A pulse in cycle X - 1 counts after the copy, into the cleared counter
+when CLEAR is set. If the link domain is in reset when the write starts, the write completes at
+once with ``apb_pslverr``, and if it enters reset while the write waits, the write completes with
+``apb_pslverr`` as soon as the APB side sees the reset.
 
 Commit
 ~~~~~~
@@ -677,17 +758,24 @@ A parameter set is held in the shadow registers (``apb_clk``) and copied into th
 (``link_clk``) by a commit. A COMMIT write with bit 0 set is refused with ``apb_pslverr`` and
 starts no commit when the link domain is in reset, when the shadow set is not supported (see the
 specification, section Parameter sets) or when a commit of that link is already pending.
-Otherwise PENDING becomes 1.
+Otherwise PENDING becomes 1. The support check is registered from the shadows and is up to date
+in the setup phase of any transfer that follows a shadow write.
 
-The link domain applies a pending commit at the link's next LEMC boundary. If the new set changes
-E, F or K, it waits instead for the next SYSREF event, re-arming SYSREF capture for that link in
-either mode, and applies at the boundary that the event defines, because only SYSREF puts a new
-LEMC or LMFC period on the converter's grid. Applying means that the active set takes the shadow
-values, ``cfg_load`` pulses, and LEMC and LMFC use the new set from then on. The transmitters
-restart with CGS and ILAS, and the release pointer restarts from the new LEMC. PENDING clears in
-``apb_clk`` a few cycles later. [to fill from the RTL: the cycle of the ``cfg_load`` pulse
-relative to the boundary at which the set applies, and the number of ``apb_clk`` cycles until
-PENDING clears.]
+The request reaches the link domain through a two-stage synchronizer, 2 or 3 ``link_clk`` edges
+after the edge at which the COMMIT transfer completes. The link domain copies the shadow set into
+a staged set in the cycle in which it first sees the request, and the staged set is ready 12
+cycles later, once the LMFC reload value has been computed. A ready commit that keeps E, F and K
+applies in the next load cycle, either the running grid's load cycle four cycles before its next
+LEMC boundary or the load cycle of an aligning SYSREF event, whichever comes first. A commit that
+changes E, F or K applies only in the load cycle of an aligning SYSREF event that finds it ready,
+because only SYSREF puts a new LEMC or LMFC period on the converter's grid. In either case it
+applies only if the link domain still sees the request in the load cycle.
+
+Applying means that the active set takes the staged values at the end of the load cycle A,
+``cfg_load`` pulses in A + 1 = c_L - 3, where c_L is the first LEMC boundary of the new set, and
+LEMC and LMFC use the new set from then on. The transmitters restart with CGS and ILAS, and the
+release pointer restarts from the new LEMC. PENDING clears 3 to 4 ``apb_clk`` cycles after the
+apply.
 
 While a commit is pending, a write to that link's PARAM0, PARAM1, PARAM2 or RELEASE completes with
 ``apb_pslverr`` and changes nothing, so the link domain never copies a changing shadow.
@@ -702,30 +790,49 @@ own domain. In shift mode (``scan_mode`` = 1) the synchronizers pass the raw res
 Link reset alone
 ~~~~~~~~~~~~~~~~
 
+Let r0 be the first cycle in which the synchronized link reset is high. It starts at the second
+rising edge of ``link_clk`` after ``link_rst_n`` rises, and it is also the first cycle in which
+the partitions' ``link_rst_n`` is high.
+
 While the link domain is in reset, every ``txb`` output is 0 and the ``rxc`` inputs are ignored.
-The reset clears the partitions, the top's LEMC and LMFC generators, ``sync_ctrl``, the counters,
-the link banks and the active sets, which take the reset set. It arms one-shot SYSREF capture for
-every link. A pending commit is cancelled (PENDING clears and DROPPED becomes 1), and a waiting
-SNAPSHOT write completes with ``apb_pslverr``.
+The reset clears the partitions, the top's LEMC and LMFC generators, ``sync_ctrl``, the counters
+and the link side of the commit, and the active sets take the reset set. It arms one-shot SYSREF
+capture for every link. The snapshot banks have no reset and are loaded once in r0 + 16, as given
+under Link bank.
+
+The APB side sees the link domain in reset from 2 or 3 ``apb_clk`` edges after ``link_rst_n``
+falls until 2 or 3 ``apb_clk`` edges after cycle r0 + 32, because the link domain keeps its ready
+flag low for 32 cycles after every release, however short the reset was. STATUS bit 0 reads 1 in
+that time. Link bank reads return 0 with ``apb_pslverr``, COMMIT and SNAPSHOT writes with bit 0 set
+are refused with ``apb_pslverr``, a pending commit is cancelled (PENDING clears and DROPPED becomes
+1), and a waiting SNAPSHOT write completes with ``apb_pslverr``. Reads whose setup phase ends at
+one of the first two ``apb_clk`` edges after ``link_rst_n`` falls (three, if the synchronizer
+resolves late) still return the old bank contents without an error.
 
 The APB domain keeps running. The shadows and SYSREF_CTRL keep their values, so after a link
-reset the active set and the shadow set may differ until the next commit. STATUS bit 0 reads
-1. Link bank reads return 0 with ``apb_pslverr``, and COMMIT and SNAPSHOT writes are refused with
-``apb_pslverr``.
+reset the active set and the shadow set may differ until the next commit. Shadow writes and
+SYSREF_CTRL accesses complete normally, and an ``ARM`` written while the link domain is in reset is
+delivered once it is ready.
 
-After the release, a block on the west pins in the first cycle after the releasing edge is
-captured, and the lanes start their header search from it. The LEMC grid free-runs until the
-first SYSREF event. [to fill from the RTL: the first cycle after the release in which the east
-pins carry /K/, and the number of ``apb_clk`` cycles after the release until STATUS bit 0 reads
-0.]
+After the release, the block on the west pins in r0 is the first one captured, and the lanes
+start their header search from it. The east pins are 0 in r0 and r0 + 1 and carry /K/ from r0 + 2.
+The LEMC grid free-runs as given in `LEMC, LMFC and SYSREF`_ until the first SYSREF event.
 
 APB reset alone
 ~~~~~~~~~~~~~~~
 
 While the APB domain is in reset (raw or synchronized reset asserted), ``apb_pready``,
 ``apb_pslverr`` and ``apb_prdata`` are 0, so no transfer completes. The shadows and SYSREF_CTRL
-return to their reset values and DROPPED to 0. A pending commit is cancelled, and the link domain
-does not apply it unless it already did. A waiting SNAPSHOT write is abandoned.
+return to their reset values and DROPPED to 0. ONESHOT returns to 1, so SYSREF capture is in
+one-shot mode once the link domain sees it through its synchronizer, and which links are armed
+does not change.
+
+A pending commit is cancelled unless the link domain applies it first. The link domain sees the
+request through a two-stage synchronizer, so a commit whose load cycle is A still applies when the
+APB reset asserts after the ``link_clk`` edge that starts cycle A - 1. A waiting SNAPSHOT write is
+abandoned. The link domain still makes the copy, and the clear if one was requested, when it has
+seen the request for the full three cycles before the drop of the request reaches it. Otherwise
+it makes neither.
 
 The link domain keeps running with its active set. Traffic, LEMC, LMFC, SYNC~ handling and the
 counters are not disturbed. A transfer whose setup phase falls in the first ``apb_clk`` cycle
@@ -743,8 +850,9 @@ that their order is free.
 
    * - Case
      - Outcome
-   * - Counter clear (SNAPSHOT with CLEAR) and an event for that counter in the same link cycle
-     - The bank holds the count before the clear. The event counts into the cleared counter,
+   * - Counter clear (SNAPSHOT with CLEAR) at the end of cycle X and an error pulse for that
+       counter on ``sts_*`` in cycle X - 1
+     - The bank holds the count before the clear. The pulse counts into the cleared counter,
        which reads 1 at the next snapshot.
    * - Event for a counter at 0xFFFF
      - The counter stays at 0xFFFF.
@@ -757,55 +865,69 @@ that their order is free.
      - Both proceed. The bank holds the active set in force in the link cycle of the copy, old or
        new, so the order is free.
    * - Commit applied in the same link cycle as a snapshot copy
-     - [to fill from the RTL: whether the copy takes the old or the new active set.]
+     - The copy takes the old active set, because both happen at the edge that ends the load
+       cycle.
    * - SYNC~ request during ILAS
-     - The link returns to CGS from the next cycle's octets after the partition's ``sync_n`` goes
-       to 0, and ``CNT_RESYNC`` counts 1.
+     - The east pins carry /K/ from seven cycles after the partition's ``sync_n`` goes to 0, and
+       ``CNT_RESYNC`` counts 1.
    * - SYNC~ error report during ILAS or DATA
      - The link is not disturbed. ``CNT_SYNCERR`` counts 1.
    * - SYNC~ request during CGS
      - The link stays in CGS and records that ``sync_n`` has been 0.
    * - SYSREF event while a commit that changes E, F or K is pending
-     - If the commit has reached the link domain, the event defines the boundary at which it
-       applies. If not, the event aligns the link as usual and the commit waits for the next
-       event. [to fill from the RTL: the number of ``link_clk`` cycles between the COMMIT write and
-       the point from which an event is taken for the commit.]
+     - If the staged set is ready in the event's load cycle t_s + 2, the event defines the
+       boundary at which the commit applies. If not, the event aligns the link as usual, if the
+       link is armed, and the commit waits for the next event. The set is ready 12 cycles after
+       the link domain first sees the request, which is 2 or 3 ``link_clk`` edges after the COMMIT
+       transfer completes.
    * - SYSREF event that realigns the grid while a commit that keeps E, F and K is pending
-     - The commit applies at the first LEMC boundary of the grid in force. [to fill from the RTL:
-       whether an application and a realignment in the same cycle give one ``cfg_load`` pulse.]
+     - The commit applies in the first load cycle that finds it ready, of the old grid or of the
+       event. When it applies in the event's load cycle, the link gets one ``cfg_load`` pulse for
+       both.
+   * - SYSREF event on the running grid (t_s + 6 is already a boundary)
+     - The grid does not change and no ``cfg_load`` is given, unless a ready commit applies in the
+       event's load cycle. The event still disarms the link and sets ``SNAP_STATUS`` bit 8.
    * - SYSREF event in one-shot mode with the link not armed
      - Ignored.
    * - ARM write and a SYSREF event close together
      - The event aligns if ARM reached the link domain before the event was captured, otherwise
-       the next event aligns. The order is free within the synchronizer delay.
+       the next event aligns. The order is free within the synchronizer delay. An ARM written
+       while the link domain is in reset is delivered once it is ready.
    * - APB read of a link bank register while the link domain is in reset
-     - Returns 0 with ``apb_pslverr``. [to fill from the RTL: the number of ``apb_clk`` cycles
-       after ``link_rst_n`` asserts during which a read may still return the old bank value
-       without error.]
+     - Returns 0 with ``apb_pslverr``. A read whose setup phase ends at one of the first two
+       ``apb_clk`` edges after ``link_rst_n`` falls (three if the synchronizer resolves late)
+       still returns the old bank value without an error.
    * - COMMIT or SNAPSHOT write while the link domain is in reset
      - Refused with ``apb_pslverr``.
    * - Shadow write or SYSREF_CTRL access while the link domain is in reset
      - Completes normally.
    * - APB reset during a pending commit
-     - The commit is cancelled unless the link domain has already applied it. [to fill from the
-       RTL: the window, in ``link_clk`` cycles before the applying boundary, within which an APB
-       reset may still let the commit apply.] Software learns the outcome from SNAP_PARAM0 to
-       SNAP_RELEASE after the next snapshot.
+     - The commit is cancelled unless the link domain applies it first. It still applies when the
+       reset asserts after the ``link_clk`` edge that starts cycle A - 1 of its load cycle A.
+       Software learns the outcome from SNAP_PARAM0 to SNAP_RELEASE after the next snapshot.
    * - APB reset during a waiting SNAPSHOT write
-     - The transfer is abandoned. [to fill from the RTL: whether the copy and a requested clear
-       still happen in the link domain.]
+     - The transfer is abandoned. The link domain makes the copy, and the clear if requested, only
+       when it has seen the request for the full three cycles before the drop reaches it.
    * - Link reset during a pending commit
      - The commit is cancelled, PENDING clears and DROPPED becomes 1.
    * - Link reset during a waiting SNAPSHOT write
-     - The write completes with ``apb_pslverr``. The bank is cleared.
+     - The write completes with ``apb_pslverr``. The bank keeps its contents until it is loaded
+       in r0 + 16.
+   * - DROPPED set by a link reset in the same cycle as a COMMIT write clears it
+     - DROPPED is 1.
    * - Link reset and APB reset together
      - Each domain behaves as when reset alone. The shadows and the active sets both return to the
        reset set and DROPPED ends at 0.
    * - ``cfg_load`` during ILAS or DATA
-     - The link returns to CGS, the lanes drop EMB lock and ``lane_valid`` clears.
+     - The link returns to CGS, the lanes drop EMB lock and ``lane_valid`` clears. The lanes are
+       released again at the second wrap of the read pointer at the earliest.
    * - A lane loses EMB lock while its data is being released
      - ``lane_valid`` clears and the lane delivers zeros from the next address cycle. It becomes
-       valid again after a whole read period of unbroken EMB lock.
+       valid again at a wrap that ends a whole read period of unbroken EMB lock.
+   * - SRAM write of a block and read of the same address on one edge (read in cycle
+       t + 32E + 3)
+     - Not defined by the macro. The release offset must keep every read within the window of
+       `Lane masking`_, so the case does not arise in legal use.
    * - The four links
      - Commits, snapshots, SYNC~ and lane errors of one link never affect another link. SYSREF
        events and ARM are common to all links.

@@ -21,19 +21,25 @@ Levels and units
      - Module
      - Instances
      - Cells (estimate)
+     - Cells (trial synthesis)
      - Limits file
    * - Partition
      - ``jbr_link``
      - ``u_link0`` (north) to ``u_link3`` (south)
      - 17,000 each
+     - 15,588 each
      - ``signoff/jbr_link.limits.toml``
    * - Top
      - ``coiba_jbr``
      - one
      - 10,000 own cells
+     - 12,922 own cells, 28 of them clock gates
      - ``signoff/coiba_jbr.limits.toml``
 
-The design has about 78,000 placed cells and 16 SRAMs. The partition contains these units:
+The design has about 78,000 placed cells and 16 SRAMs. The trial synthesis figures come from the
+project's Yosys scripts (``flow/synth/jbr_link.tcl`` and ``flow/synth/coiba_jbr.tcl``) at
+``WINDOW_NIBBLES`` = 96, counted without the buffers that ABC inserts, because placement
+buffers the design again. The partition contains these units:
 
 .. list-table::
    :header-rows: 1
@@ -42,34 +48,45 @@ The design has about 78,000 placed cells and 16 SRAMs. The partition contains th
      - Count
      - Function
      - Cells (estimate)
+     - Cells (trial synthesis)
    * - ``rxc_lane``
      - 2
      - Block capture, sync header lock, descrambler (1 + x^39 + x^58), CRC-12 check and
        extended multiblock (EMB) boundary
      - 1,800 each
+     - about 1,050 each
    * - ``deskew_buffer``
      - 2
      - Two ``sram_2p_256x32`` per lane, written at the block's EMB position and read at the
        common release pointer
      - 300 each
+     - about 268 each
    * - ``release_ctrl``
      - 1
      - Release pointer, started from ``lemc_start`` and the release offset, wrapping at 32E,
        and lane masking
      - 200
+     - 177
    * - ``remap_xbar``
      - 1
      - 204C transport demap, nibble window of ``WINDOW_NIBBLES``, select generation and the
        output register
      - 9,000 at 64 nibbles
+     - 6,040 at 96 nibbles
    * - ``txb_lane``
      - 4
      - Scrambler (1 + x^14 + x^15), character replacement, 8b/10b encoder, 40 bits per cycle
      - 700 each
+     - 1,380 each
    * - ``txb_link_fsm``
      - 1
      - Code group synchronization, ILAS and user data sequencing
      - 400
+     - about 1,065
+
+The 127 cells of ``jbr_link`` itself are its north-pin and status registers. The top's 28 clock
+gates serve the 16 shadow registers, the 4 staged sets, the 4 active sets and the 4 snapshot
+banks.
 
 The top contains ``apb_regfile``, ``param_commit``, ``sysref_capture``, one ``lemc_lmfc_gen``
 and one ``sync_ctrl`` per link, ``err_counters`` and the two reset synchronizers. SRAMs, clock
@@ -144,10 +161,11 @@ in which the block is on the west pins.
    * - W1
      - t+1
      - Header check and descrambling. The descrambler is self-synchronous, so this is one XOR3
-       level. The EMB position is attached.
+       level. The EMB position and the write enable (the lane's EMB lock) are attached.
    * - W2
      - t+2
-     - Write data, address and enable are registered at the SRAM pins.
+     - Write data, address and enable are registered at the SRAM pins. ``A_MEN`` and ``A_WEN``
+       both take the enable.
    * - SRAM
      - t+3
      - The SRAM writes. An address presented in cycle t+4 or later reads the block.
@@ -164,19 +182,24 @@ The read side starts in the cycle a in which the release pointer presents an add
      - Contents
    * - R0
      - a
-     - Read address and read enable at the SRAM pins.
+     - Read address and read enable at the SRAM pins, from the registers in ``release_ctrl``.
+       ``B_MEN`` and ``B_REN`` both take the enable, so a masked lane reads nothing.
    * - R1
      - a+2
-     - Read data registers placed at the SRAM data pins. A lane that is not valid loads zeros.
+     - Read data registers placed at the SRAM data pins. The lane mask (the read enable delayed
+       by two cycles) is applied after them, so a lane that is not valid delivers zeros and the
+       SRAM access path has no gate in it.
    * - R2
      - a+3
-     - Window register in ``remap_xbar``. This is the west-to-east transport stage.
+     - Window register in ``remap_xbar``, and the select row for the new block. This is the
+       west-to-east transport stage.
    * - R3
      - a+4
-     - First crossbar stage.
+     - First crossbar stage, which picks one nibble within each group of 16 nibbles of one lane.
    * - R4
      - a+5
-     - Crossbar output register.
+     - Second crossbar stage, which picks among the groups of both lanes, and the crossbar output
+       register.
    * - R5
      - a+6
      - Scrambler.
@@ -194,6 +217,13 @@ The read side starts in the cycle a in which the release pointer presents an add
 The crossbar computes the octets of output EMB position q from the window whose newest block is
 position q+1. The newest block therefore reaches the east pins 9 cycles after its address cycle
 and the block before it 10 cycles after. The limit is 12.
+
+``scripts/latency_bounds.py`` (``make latency``) holds the elaborated partition to both limits by
+counting register stages on its data path. From the west pins to ``A_DIN`` it finds 4 stages,
+the SRAM write edge included, against the limit of 4. From the read address to the east pins it
+finds 9 against 12. The write address and write enable are not part of a block's data. They come
+from the lane's framing state, so the script prints their 5 stages (through the lock and position
+registers) for information only.
 
 Replacement follows the scrambler because, with scrambling on, /F/ and /A/ are chosen from the
 scrambled octet. The running disparity chain across the four octets of a lane word is only a
@@ -214,14 +244,19 @@ pin latency of
 
    latency = (c_L + R + 12 + q) - t
 
-where c_L is the boundary of the LEMC period in which the block is read. A block is read
-correctly exactly when its read falls between the write and the overwrite by the next EMB, that
-is when t + 4 <= c_L + 2 + R + p <= t + 32E + 3.
+where c_L is the boundary of the LEMC period in which the block is read. The block is written at
+the edge that ends cycle t+3, and the block of the next EMB is written to the same address at the
+edge that ends t + 32E + 3. A read in that cycle would meet the write on one edge, and the SRAM
+macro does not define the data it returns. A block is therefore read correctly exactly when
+
+::
+
+   t + 4 <= c_L + 2 + R + p <= t + 32E + 2
 
 Let lane i's EMB start (block 0) be on the west pins in cycle c_L + d_i. The window above then
-becomes d_i + 2 <= R + n·32E <= d_i + 32E + 1, and one n must suit both lanes so that they are
-read from the same EMB. A valid R exists when the lane skew is at most 32E - 1 cycles, and the
-chosen R must also satisfy R <= 32E - 1 (see `Parameter sets`_).
+becomes d_i + 2 <= R + n·32E <= d_i + 32E, and one n must suit both lanes so that they are read
+from the same EMB. A valid R exists when the lane skew is at most 32E - 2 cycles, and the chosen R
+must also satisfy R <= 32E - 1 (see `Parameter sets`_).
 
 Take the reset parameter set as an example (F = 4, K = 32, E = 1, R = 16), so the LEMC period is
 32 cycles and one multiframe is also 32 cycles. A SYSREF event in cycle 100 puts LEMC boundaries
@@ -246,9 +281,9 @@ cycles later, in cycle 114 (d_1 = 5 + 3 = 8).
    * - Read address cycle (c_L + 2 + R + p)
      - 124 + p
      - 124 + p
-   * - Last cycle before it is overwritten
-     - 144 + p
-     - 149 + p
+   * - Last cycle it can be read
+     - 143 + p
+     - 148 + p
    * - Its octets on the east pins (c_L + R + 12 + q, q = p)
      - 134 + p
      - 134 + p
@@ -257,25 +292,32 @@ cycles later, in cycle 114 (d_1 = 5 + 3 = 8).
      - 20 cycles
 
 Octets of block p that the crossbar places in output position p - 1 leave one cycle earlier.
-With this skew, R may be anything from 10 to 31. At R = 10 lane 1 is read in the first cycle
-that it can be, and at R = 31 lane 0 is read 5 cycles before it is overwritten.
+With this skew, R + n·32 must lie between 10 and 35, so R may be 10 to 31, or 0 to 3 with the
+read in the next LEMC period. At R = 10 lane 1 is read in the first cycle in which it can be. At
+R = 3 lane 0 is read in cycle 143 + p, the last cycle before the next EMB overwrites it, and the
+latencies become 44 and 39 cycles.
 
 
 Deskew buffer
 -------------
 
 Each lane writes its 64 payload bits into two ``RM_IHPSG13_2P_256x32_c2_bm_bist`` macros side
-by side (bits 63 to 32 and 31 to 0). Port A writes and port B reads. The 204C stream gives a
-block's position only within the extended multiblock, so the write address and the release
-pointer both wrap at 32E. The buffer depth of 256 therefore supports E up to 8. Blocks are
-written only while the lane is EMB-locked.
+by side, octets 0 to 3 (bits 63 to 32) in ``u_sram_high`` and octets 4 to 7 in ``u_sram_low``.
+Port A writes and port B reads. The 204C stream gives a block's position only within the extended
+multiblock, so the write address and the release pointer both wrap at 32E. The buffer depth of 256
+therefore supports E up to 8. Blocks are written only while the lane is EMB-locked.
 
 A lane's data is passed into the crossbar only while its ``lane_valid`` is set, as the
-`interface document <interface.rst>`__ specifies. Otherwise the R1 registers load zeros, which
-keeps every output known after reset, also in a four-state simulation.
+`interface document <interface.rst>`__ specifies. ``lane_valid`` is also the lane's read enable,
+so a masked lane reads nothing. The mask is applied after the R1 registers, which keeps the SRAM
+access path free of gates, and the lane delivers zeros as if R1 had loaded them. This keeps every
+output known after reset, also in a four-state simulation.
 
-The wrapper ties ``A_DLY`` and ``B_DLY`` to 1, the bit masks to all ones and ``A_REN`` and
-``B_WEN`` to 0, and holds the BIST ports inactive. Memory test is outside this block's scope.
+The wrapper ``sram_2p_256x32`` has the ports ``clk``, ``wr_en``, ``wr_addr``, ``wr_data``,
+``rd_en``, ``rd_addr`` and ``rd_data``. It drives ``A_MEN`` and ``A_WEN`` from ``wr_en`` and
+``B_MEN`` and ``B_REN`` from ``rd_en``, ties ``A_DLY`` and ``B_DLY`` to 1, the bit masks to all
+ones and ``A_REN`` and ``B_WEN`` to 0, and holds the BIST inputs at 0. Memory test is outside this
+block's scope.
 
 
 Remap crossbar
@@ -285,7 +327,7 @@ The crossbar demaps the 204C transport and repacks it into the four 204B lanes. 
 lane it holds a window of octets by age, where age 0 is the last octet of the newest block in
 the window, age 7 its first octet and age 8 the last octet of the block before. The window spans
 ages 12 - W/8 to 11 + W/8 on each lane, where W is ``WINDOW_NIBBLES``, so it holds W nibbles of
-both lanes together. W is a multiple of 8 from 48 to 96 and is planned at 64.
+both lanes together. W is a multiple of 8 from 48 to 96, and the design uses W = 96.
 
 For output EMB position q, lane l (0 to 3) and octet slot k (0 to 3, slot 0 sent first), the
 source octet is found as follows. With n = 4q + k, the frame is f = n div F and the octet within
@@ -296,9 +338,21 @@ but with the supported sets the two nibbles of an octet always come from one sou
 select pattern depends only on F and on q modulo P, where P is F divided by the greatest common
 divisor of F and 4.
 
+The window register holds ages 0 to 11 + W/8 of each lane, that is 8·(12 + W/8) flops per lane.
+The ages below 12 - W/8 only feed the shift, and at W = 96 there are none. Each output nibble is
+selected in two stages. R3 picks one nibble within each group of 16 window nibbles (8 ages) of one
+lane, so it holds one candidate per output nibble and group, and R4 picks among the 2 x ceil(W/32)
+groups of both lanes. The selects come from a table that is built at elaboration from the mapping
+above. It is indexed by F - 1 and by the position of the block in R1 modulo P, and q is one less
+than that position. The periods that occur are 1, 2, 3, 5 and 7. No crossbar flop has a reset, so
+the crossbar output is unknown for three cycles after reset and then follows R1, which delivers
+zeros while the lanes are masked. The transmitters send /K/ in that time and do not use it.
+
 A larger window supports more values of F at the same throughput. Throughput does not change
-with W, only the set of supported frame sizes does, so W is chosen after trial synthesis to bring
-the partition nearest 17,000 cells.
+with W, only the set of supported frame sizes does, so W was chosen by trial synthesis
+(``flow/synth/jbr_link.tcl``) to bring the partition nearest the planned 17,000 cells. Without
+the buffers that ABC inserts, the partition came to 11,876 cells at 48 nibbles, 13,396 at 64 and
+15,588 at 96. The design therefore uses 96 nibbles, which also serves the most frame sizes.
 
 
 Parameter sets
@@ -307,29 +361,34 @@ Parameter sets
 A parameter set is supported when every rule below holds. A commit of a set that breaks any of
 them is refused (see the `interface document <interface.rst>`__).
 
-* Every source octet that the crossbar needs for F lies within the window's ages, as computed
-  above for the q of one select period.
-* 1 <= K <= 32 and 1 <= E <= 8.
+* F is served by the crossbar, that is bit F - 1 of ``jbr_pkg::xbar_f_mask(WINDOW_NIBBLES)`` is
+  set. The mask sets the bit when every source octet that the crossbar needs for F lies within
+  the window's ages, as computed above for the q of one select period, and some E from 1 to 8
+  makes 128E a multiple of F.
+* 1 <= K <= 32 and 1 <= E <= 8, which the register fields give.
 * K·F is a multiple of 4 and 20 <= K·F <= 256.
-* 128E is a multiple of F, so that whole frames fill the EMB.
-* 128E is a multiple of K·F, so that the LMFC divides the LEMC.
+* K·F/4 divides 32E, so that the LMFC divides the LEMC.
 * R <= 32E - 1.
 
-One LEMC period of 32E cycles carries 128E octets on each 204B lane, where a frame is F octets and
-a multiframe K·F octets, hence the two divisibility rules. E = 3 and E = 6 are the only values that
-allow F = 3, 6 or 12. M, N, N', S, CS, HD, DID and BID are carried in ILAS only and are not checked
-by the bridge.
+One LEMC period of 32E cycles carries 128E octets on each 204B lane, where a multiframe is K·F
+octets, hence the divisibility rule. It also makes 128E a multiple of F, so whole frames fill the
+EMB. E = 3 and E = 6 are the only values that allow F = 3, 6 or 12, E = 5 the only one for F = 5
+and 10, and E = 7 the only one for F = 7. M, N, N', S, CS, HD, DID and BID are carried in ILAS only
+and are not checked by the bridge.
 
-The reference model generates the table below (``model/window_table.py``) for the usual frame
-sizes. For each it lists a sample layout that fills the frame, the E and K that pass the other
-rules, and whether each window size holds every source octet. The rules also admit some frame
-sizes that the table leaves out, for example F = 5 (with E = 5) from 64 nibbles, F = 7 (with
-E = 7) from 80 nibbles and F = 10 (with E = 5) at 96 nibbles.
+The reference model generates the table below (``model/window_table.py``) for F = 1 to 16. For
+each F it lists a sample layout that fills the frame, the E and K that pass the other rules, and
+whether each window size holds every source octet. A frame size is usable with a window when its
+row lists some E and K and has "yes" in that window's column.
 
 .. include:: ../model/window_table.rst
 
-With the planned window of 64 nibbles the reset set (F = 4, K = 32, E = 1) is supported, as are
-the common 204B frame sizes F = 1, 2, 4 and 8 at any E and F = 3 and 6 at E = 3 or 6.
+At 96 nibbles the crossbar serves F = 1 to 8, 10 and 12. F = 9 fits the window too, but 128E is
+never a multiple of 9 for E up to 8, so F = 9 has no legal set and its bit in the mask is clear.
+The supported sets therefore include the reset set (F = 4, K = 32, E = 1), F = 1, 2, 4 and 8 at
+any E, F = 3, 6 and 12 at E = 3 or 6, F = 5 and 10 at E = 5, and F = 7 at E = 7. For an F that the
+crossbar does not serve, every output nibble would repeat window nibble 0, which is why such sets
+are refused at commit.
 
 
 Memories and their timing
@@ -543,17 +602,21 @@ The script ends with this summary for the installed kit:
 With every enable driven, each SRAM has 52 driven inputs and a partition has 208, which take 2 x
 192 + 16 = 400 delay cells (6,500 um², 0.4% of the band). The wrapper drives ``A_MEN`` and
 ``A_WEN`` from one write enable and ``B_MEN`` and ``B_REN`` from one read enable, so a shared cell
-before the split may serve both pins. [to fill from the RTL: the final list of driven SRAM inputs
-per wrapper, and whether the delay cells come from the flow's hold repair or are instantiated.]
+before the split may serve both pins. In the RTL each SRAM's driven inputs are ``A_DIN`` (32),
+``A_ADDR`` (8), ``B_ADDR`` (8) and the four enables, which is the 52 counted above. ``A_MEN`` and
+``A_WEN`` share the W2 enable register, and ``B_MEN`` and ``B_REN`` share the lane's read enable.
+The RTL instantiates no delay cells, so they must come from the flow's hold repair, which has not
+been run yet.
 
 The read address and read enable come from ``release_ctrl``, which serves all four SRAMs, so
 their register cannot sit under every SRAM's clock buffer. Their unshared clock path is then
 longer than one stage, and every nanosecond of it on both sides costs 1.134 - 0.95 = 0.184 ns of
 hold. With two cells, ``B_ADDR`` keeps +0.225 ns at slow and +0.060 ns at fast for 1.0 ns of
 unshared clock (0.54 ns at fast), and +0.133 and +0.010 ns for 1.5 ns. Any skew between that
-register and the SRAM clock adds directly, so ``B_ADDR`` may need a third cell. [to fill from the
-RTL: whether the read address is registered again per lane in the middle channel, which would
-bring it back to one unshared stage.]
+register and the SRAM clock adds directly, so ``B_ADDR`` may need a third cell. The RTL does not
+register the read address again per lane. One ``rd_addr`` register in ``release_ctrl`` drives
+``B_ADDR`` of all four SRAMs, and each lane's read enable register drives ``B_MEN`` and ``B_REN``
+of its two SRAMs, so the figures above for a longer unshared path apply to these pins.
 
 Any clock lead that is added later must be derived the same way, with the late derate on the
 SRAM's branch and the early derate on the register's, at both corners.
@@ -685,8 +748,7 @@ the last tap is about 0.08 ns, and the four partitions' clock pins differ by les
 Below the root we expect about 2 ns (root 0.2 ns, spine up to 0.3 ns, tap 0.2 ns, partition tree
 1.1 to 1.3 ns), so the chain ahead of the root supplies the remaining 3 ns or so. That chain is
 common to every register-to-register path, so the derate on it is removed by clock reconvergence
-pessimism removal. [to fill from the first clock tree run: the measured split of the insertion
-delay above and below the root buffer.]
+pessimism removal. The split has not been measured yet, because no clock tree has been built.
 
 Two rules follow from the boundary budgets below. At most 2.0 ns of insertion may lie below the
 root buffer at the slow corner, and the skew between the strip's registers that talk to a
@@ -829,5 +891,6 @@ sustained workload run measures the lowest link's payload bits per cycle over th
 which must be at least 128. The project's own scripts cover scan shift through every chain, a
 four-state reset check in Icarus, flat timing across the hierarchy including the boundary pairs
 above, skew and insertion delay, partition utilization, the trunk rule report and the two latency
-limits. The figures in this document are derived from the Liberty tables and estimates, and none of
-them has been compared with a placed or routed run yet.
+limits. Apart from the trial synthesis counts, the figures in this document are derived from the
+Liberty tables and estimates, and none of them has been compared with the placed partition run or
+a routed run yet.

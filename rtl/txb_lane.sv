@@ -47,8 +47,8 @@ module txb_lane #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scramble_history <= '0;
-      octet_r5 <= '0;
-      k_r5 <= '0;
+      octet_r5 <= {4{K28_5}};
+      k_r5 <= 4'b1111;
       data_r5 <= 1'b0;
       scr_r5 <= 1'b0;
       frame_end_r5 <= '0;
@@ -123,8 +123,9 @@ module txb_lane #(
     if (!rst_n) begin
       last_octet <= '0;
       last_valid <= 1'b0;
-      octet_r6 <= '0;
-      k_r6 <= '0;
+      // reset to /K/ so the first words after reset are CGS, not D0.0
+      octet_r6 <= {4{K28_5}};
+      k_r6 <= 4'b1111;
     end else begin
       last_octet <= prior_octet;
       last_valid <= data_r5 && prior_valid;

@@ -1,0 +1,1849 @@
+`timescale 1ns/1ps
+// Self-checking top-level testbench of coiba_jbr
+module coiba_jbr_tb;
+  import coiba_jbr_tb_pkg::*;
+
+  localparam real APB_PERIOD_NS = 20.0;
+  localparam longint GRID = 192;
+  localparam longint SYSREF_PHASE = GRID - 6;
+
+  typedef enum int {RX_WAIT, RX_CGS, RX_ILAS, RX_DATA} rx_state_t;
+
+  // Clocks and resets
+  real link_period_ns = 7.5;
+  logic link_clk = 0;
+  logic apb_clk = 0;
+  bit link_clock_on = 1;
+  logic link_rst_n = 1;
+  logic apb_rst_n = 1;
+  longint cycle = -1;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", link_period_ns));
+    forever begin
+      #(link_period_ns / 2.0);
+      if (link_clock_on || link_clk) link_clk = !link_clk;
+    end
+  end
+
+  initial forever #(APB_PERIOD_NS / 2.0) apb_clk = !apb_clk;
+
+  always @(posedge link_clk) cycle = cycle + 1;
+
+  // Design
+  logic [65:0] rxc_block [8];
+  wire [39:0] txb_data [16];
+  logic sysref = 0;
+  logic [3:0] sync_n = 4'hF;
+  logic apb_psel = 0;
+  logic apb_penable = 0;
+  logic apb_pwrite = 0;
+  logic [11:0] apb_paddr = 0;
+  logic [31:0] apb_pwdata = 0;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+  wire [39:0] scan_out;
+
+  coiba_jbr dut (
+    .link_clk(link_clk),
+    .apb_clk(apb_clk),
+    .link_rst_n(link_rst_n),
+    .apb_rst_n(apb_rst_n),
+    .rxc_l0_block(rxc_block[0]),
+    .rxc_l1_block(rxc_block[1]),
+    .rxc_l2_block(rxc_block[2]),
+    .rxc_l3_block(rxc_block[3]),
+    .rxc_l4_block(rxc_block[4]),
+    .rxc_l5_block(rxc_block[5]),
+    .rxc_l6_block(rxc_block[6]),
+    .rxc_l7_block(rxc_block[7]),
+    .txb_l0_data(txb_data[0]),
+    .txb_l1_data(txb_data[1]),
+    .txb_l2_data(txb_data[2]),
+    .txb_l3_data(txb_data[3]),
+    .txb_l4_data(txb_data[4]),
+    .txb_l5_data(txb_data[5]),
+    .txb_l6_data(txb_data[6]),
+    .txb_l7_data(txb_data[7]),
+    .txb_l8_data(txb_data[8]),
+    .txb_l9_data(txb_data[9]),
+    .txb_l10_data(txb_data[10]),
+    .txb_l11_data(txb_data[11]),
+    .txb_l12_data(txb_data[12]),
+    .txb_l13_data(txb_data[13]),
+    .txb_l14_data(txb_data[14]),
+    .txb_l15_data(txb_data[15]),
+    .sysref(sysref),
+    .sync_n(sync_n),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_en(1'b0),
+    .scan_mode(1'b0),
+    .scan_in(40'b0),
+    .scan_out(scan_out)
+  );
+
+  // Error reporting
+  int error_count = 0;
+  int error_print_limit = 60;
+  int octet_print_limit = 8;
+  string test_name = "workload";
+  int trace_link = -1;
+  longint trace_from = 0;
+  longint trace_to = 0;
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= error_print_limit) $display("ERROR cycle %0d: %s", cycle, message);
+  endfunction
+
+  // Decode table, index {disparity, code}: {valid, control, disparity after, octet}
+  logic [10:0] decode_table [2048];
+
+  initial begin
+    logic [10:0] coded;
+    for (int i = 0; i < 2048; i++) decode_table[i] = 0;
+    for (int disparity = 0; disparity < 2; disparity++) begin
+      for (int value = 0; value < 256; value++) begin
+        coded = encode_8b10b(8'(value), 0, disparity[0]);
+        decode_table[{disparity[0], coded[9:0]}] = {1'b1, 1'b0, coded[10], 8'(value)};
+      end
+      for (int y = 0; y < 8; y++) begin
+        coded = encode_8b10b({3'(y), 5'd28}, 1, disparity[0]);
+        decode_table[{disparity[0], coded[9:0]}] = {1'b1, 1'b1, coded[10], 3'(y), 5'd28};
+      end
+    end
+  end
+
+  // Bench model of the link domain
+  link_set_t target_set [4];
+  link_set_t active_set [4];
+  link_set_t shadow_set [4];
+  link_set_t commit_set [4];
+  bit commit_waits_sysref [4];
+  bit commit_tx_follow [4];
+  bit commit_pending [4];
+  bit commit_dropped [4];
+  bit armed [4];
+  bit sysref_oneshot = 0;
+  longint grid_origin [4];
+  bit grid_known [4];
+
+  // 204C transmitters
+  int tx_delay [4];
+  int lane_skew [8];
+  longint lane_t0 [8];
+  int lane_e [8];
+  int lane_f [8];
+  int lane_epoch [8];
+  longint lane_switch [8];
+  longint lane_next_t0 [8];
+  int lane_next_e [8];
+  int lane_next_f [8];
+  int lane_next_epoch [8];
+  logic [57:0] lane_history [8];
+  logic [11:0] lane_crc [8];
+  logic [11:0] lane_crc_field [8];
+  int lane_inject [longint];
+  int link_epoch_count [4];
+  int epoch_f [int];
+  int epoch_e [int];
+
+  // Frame store
+  logic [7:0] frame_store [longint];
+  longint generated_frames [int];
+  logic [63:0] random_state [4];
+  bit target_on [4];
+  int target_epoch [4];
+  longint target_start [4];
+  int target_k [4];
+  logic [14:0] target_history [16];
+  int targets_missed [4];
+
+  // 204B receivers
+  rx_state_t rx_state [4];
+  logic rx_sync [4];
+  longint rx_sync_low_from [4];
+  longint rx_release_cycle [4];
+  longint rx_hold_until [4];
+  longint rx_cgs_from [4];
+  longint rx_k_cycles [4];
+  link_set_t rx_set [4];
+  longint rx_origin [4];
+  longint rx_ilas_start [4];
+  bit rx_reinit_allowed [4];
+  bit rx_wait_reported [4];
+  bit reset_seen = 0;
+  longint rx_reinit_deadline [4];
+  longint rx_last_cgs_entry [4];
+  int rx_cgs_entries [4];
+  int rx_ilas_count [4];
+  longint data_check_from [4];
+  logic rx_disparity [16];
+  logic [14:0] rx_descrambler [16];
+  logic [7:0] rx_previous_end [16];
+  bit rx_previous_valid [16];
+  logic [7:0] rx_frame_got [4][48];
+  logic [7:0] rx_frame_expected [4][48];
+  bit rx_frame_known [4];
+
+  // Statistics
+  longint octets_good [4];
+  longint octets_bad [4];
+  longint undefined_octets [4];
+  longint window_good [4];
+  longint window_from = -1;
+  longint window_to = -1;
+  longint samples_good [4];
+  longint samples_bad [4];
+  int replaced_f [4];
+  int replaced_a [4];
+  int kept_fc [4];
+  int kept_7c [4];
+  int code_errors [4];
+
+  // SYNC~ drive and expected counters
+  longint test_sync_from [4];
+  int test_sync_length [4];
+  int sync_low_run [4];
+  int expected_resync [4];
+  int expected_syncerr [4];
+  logic [3:0] sync_pin_previous = 4'hF;
+
+  // SYSREF drive
+  longint sysref_events [$];
+  longint sysref_period = 0;
+  longint sysref_next = -1;
+  int sysref_high_left = 0;
+  logic sysref_previous = 0;
+  int break_expectation = 0;
+
+  function automatic int settle_cycles(int link);
+    int e;
+    e = active_set[link].e;
+    if (lane_e[2 * link] > e) e = lane_e[2 * link];
+    return 192 + 128 * e;
+  endfunction
+
+  function automatic longint max_cycle(longint a, longint b);
+    return (a > b) ? a : b;
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Frame generator
+
+  function automatic longint frame_key(int link, int epoch, longint frame, int octet);
+    return ((((longint'(link) * 64 + epoch) <<< 40) + frame) * 64) + octet;
+  endfunction
+
+  function automatic logic [7:0] next_random(int link);
+    logic [63:0] x;
+    x = random_state[link];
+    x = x ^ (x << 13);
+    x = x ^ (x >> 7);
+    x = x ^ (x << 17);
+    random_state[link] = x;
+    return x[39:32];
+  endfunction
+
+  function automatic logic [7:0] scramble_octet(logic [7:0] data, inout logic [14:0] history);
+    logic [7:0] result;
+    for (int b = 7; b >= 0; b--) begin
+      result[b] = data[b] ^ history[13] ^ history[14];
+      history = {history[13:0], result[b]};
+    end
+    return result;
+  endfunction
+
+  function automatic logic [7:0] descramble_octet(logic [7:0] scrambled, inout logic [14:0] history);
+    logic [7:0] result;
+    for (int b = 7; b >= 0; b--) begin
+      result[b] = scrambled[b] ^ history[13] ^ history[14];
+      history = {history[13:0], scrambled[b]};
+    end
+    return result;
+  endfunction
+
+  function automatic void generate_frame(int link, int epoch, longint frame);
+    int f;
+    int e;
+    longint position;
+    bit multiframe_end;
+    logic [7:0] goal;
+    bit goal_valid;
+    longint key;
+    logic [14:0] history;
+    f = epoch_f[link * 64 + epoch];
+    e = epoch_e[link * 64 + epoch];
+    position = floor_mod(frame, 128 * e / f);
+    for (int o = 0; o < 4 * f; o++) frame_store[frame_key(link, epoch, frame, o)] = next_random(link);
+
+    // Repeated frame ends, replaced when scrambling is off
+    if (frame > 0) begin
+      for (int l = 0; l < 4; l++) begin
+        if ((frame + l) % 3 == 0)
+          frame_store[frame_key(link, epoch, frame, l * f + f - 1)] =
+            frame_store[frame_key(link, epoch, frame - 1, l * f + f - 1)];
+      end
+    end
+
+    // Frame ends that scramble to 0xFC or 0x7C
+    if (target_on[link] && target_epoch[link] == epoch && frame >= target_start[link]) begin
+      multiframe_end = ((position + 1) % target_k[link]) == 0;
+      for (int l = 0; l < 4; l++) begin
+        if (frame == target_start[link]) target_history[4 * link + l] = 0;
+        history = target_history[4 * link + l];
+        for (int j = 0; j < f; j++) begin
+          key = frame_key(link, epoch, frame, l * f + j);
+          goal_valid = 0;
+          goal = 0;
+          if (j == f - 1) begin
+            if (multiframe_end) begin
+              goal_valid = 1;
+              goal = (((frame / target_k[link]) + l) % 2 == 0) ? 8'h7C : 8'hFC;
+            end else if ((frame + l) % 5 == 0) begin
+              goal_valid = 1;
+              goal = 8'hFC;
+            end else if ((frame + l) % 5 == 1) begin
+              goal_valid = 1;
+              goal = 8'h7C;
+            end
+          end
+          if (goal_valid) frame_store[key] = descramble_octet(goal, history);
+          else void'(scramble_octet(frame_store[key], history));
+        end
+        target_history[4 * link + l] = history;
+      end
+    end
+  endfunction
+
+  function automatic logic [7:0] frame_octet(int link, int epoch, longint frame, int octet);
+    int base;
+    base = link * 64 + epoch;
+    if (frame < 0) return 0;
+    if (!generated_frames.exists(base)) generated_frames[base] = 0;
+    while (generated_frames[base] <= frame) begin
+      generate_frame(link, epoch, generated_frames[base]);
+      generated_frames[base] = generated_frames[base] + 1;
+    end
+    return frame_store[frame_key(link, epoch, frame, octet)];
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // 204C lane transmitter
+
+  function automatic logic header_sync_bit(int b, bit last_multiblock, logic [11:0] crc);
+    if (b < 15 && b % 4 != 3) return crc[11 - (b - b / 4)];
+    if (b <= 23 && b % 4 == 3) return 1;
+    if (b == 31) return 1;
+    if (b == 22) return last_multiblock;
+    return 0;
+  endfunction
+
+  function automatic void start_epoch(int link, int e, int f, longint origin, bit immediate);
+    int epoch;
+    longint start;
+    epoch = link_epoch_count[link];
+    link_epoch_count[link] = epoch + 1;
+    epoch_e[link * 64 + epoch] = e;
+    epoch_f[link * 64 + epoch] = f;
+    for (int side = 0; side < 2; side++) begin
+      int lane;
+      lane = 2 * link + side;
+      start = origin + tx_delay[link] + lane_skew[lane];
+      if (immediate) begin
+        lane_t0[lane] = start - 32 * e * 64;
+        lane_e[lane] = e;
+        lane_f[lane] = f;
+        lane_epoch[lane] = epoch;
+        lane_switch[lane] = -1;
+      end else begin
+        lane_switch[lane] = start;
+        lane_next_t0[lane] = start;
+        lane_next_e[lane] = e;
+        lane_next_f[lane] = f;
+        lane_next_epoch[lane] = epoch;
+      end
+    end
+  endfunction
+
+  function automatic longint lane_cycle_at(int lane, longint from, int b);
+    longint current;
+    current = floor_mod(from - lane_t0[lane], 32);
+    return from + floor_mod(b - current, 32);
+  endfunction
+
+  function automatic void drive_lane(int lane);
+    int link;
+    int side;
+    longint g;
+    longint emb;
+    int period;
+    int position;
+    int b;
+    int mb;
+    int f;
+    int e;
+    int per_emb;
+    logic [63:0] payload;
+    logic [63:0] line;
+    logic sync_bit;
+    logic [1:0] header;
+    int inject;
+    link = lane / 2;
+    side = lane % 2;
+    if (lane_switch[lane] >= 0 && cycle >= lane_switch[lane]) begin
+      lane_t0[lane] = lane_next_t0[lane];
+      lane_e[lane] = lane_next_e[lane];
+      lane_f[lane] = lane_next_f[lane];
+      lane_epoch[lane] = lane_next_epoch[lane];
+      lane_switch[lane] = -1;
+    end
+    e = lane_e[lane];
+    f = lane_f[lane];
+    period = 32 * e;
+    per_emb = 128 * e / f;
+    g = cycle - lane_t0[lane];
+    position = int'(floor_mod(g, period));
+    emb = floor_div(g, period);
+    b = position % 32;
+    mb = position / 32;
+    for (int j = 0; j < 8; j++) begin
+      longint m;
+      longint frame_in_emb;
+      int octet;
+      m = 8 * position + j;
+      frame_in_emb = m / (2 * f);
+      octet = side * 2 * f + int'(m % (2 * f));
+      payload[63 - 8 * j -: 8] = frame_octet(link, lane_epoch[lane], emb * per_emb + frame_in_emb, octet);
+    end
+
+    // Scrambler and CRC over the line bits
+    if (b == 0) begin
+      lane_crc_field[lane] = lane_crc[lane];
+      lane_crc[lane] = 0;
+    end
+    for (int i = 63; i >= 0; i--) begin
+      logic s;
+      s = payload[i] ^ lane_history[lane][38] ^ lane_history[lane][57];
+      lane_history[lane] = {lane_history[lane][56:0], s};
+      line[i] = s;
+      lane_crc[lane] = crc12_bit(lane_crc[lane], s);
+    end
+
+    // Sync header and injected faults
+    sync_bit = header_sync_bit(b, mb == e - 1, lane_crc_field[lane]);
+    inject = 0;
+    if (lane_inject.exists(cycle * 8 + lane)) inject = lane_inject[cycle * 8 + lane];
+    if (inject == 3) sync_bit = !sync_bit;
+    header = sync_bit ? 2'b10 : 2'b01;
+    if (inject == 1) header = 2'b00;
+    if (inject == 2) header = 2'b11;
+    rxc_block[lane] = {header, line};
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Expected output
+
+  // Set by expected_source when the read meets a write of the same address
+  bit source_undefined;
+
+  // Source of octet slot k of 204B lane l of a link in cycle c, from the release rule
+  function automatic bit expected_source(int link, longint c, int l, int k,
+                                         output longint frame, output int octet, output int epoch);
+    link_set_t set;
+    int f;
+    int e;
+    int period;
+    longint q;
+    longint n;
+    longint frame_in_emb;
+    int side;
+    longint m;
+    longint pb;
+    longint address_cycle;
+    int lane;
+    longint g;
+    set = rx_set[link];
+    source_undefined = 0;
+    f = set.f;
+    e = set.e;
+    period = 32 * e;
+    frame = 0;
+    octet = 0;
+    epoch = 0;
+    q = floor_mod(c - rx_origin[link] - set.r - 12 - break_expectation, period);
+    n = 4 * q + k;
+    frame_in_emb = n / f;
+    octet = l * f + int'(n % f);
+    side = octet / (2 * f);
+    m = frame_in_emb * 2 * f + octet % (2 * f);
+    pb = m / 8;
+    address_cycle = c - q - 10 + pb;
+    lane = 2 * link + side;
+    if (lane_e[lane] != e || lane_f[lane] != f) return 0;
+    // A read three cycles after the next write of the same address meets it on one
+    // edge, which the macro does not define, so that octet is not judged.
+    if (floor_mod(address_cycle - 4 - lane_t0[lane] - pb, period) == period - 1) begin
+      source_undefined = 1;
+      return 0;
+    end
+    g = pb + period * floor_div(address_cycle - 4 - lane_t0[lane] - pb, period);
+    if (g < 0) return 0;
+    frame = floor_div(g, period) * (128 * e / f) + frame_in_emb;
+    epoch = lane_epoch[lane];
+    return 1;
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // 204B receiver
+
+  function automatic void enter_cgs(int link);
+    $display("cycle %0d: link %0d in CGS", cycle, link);
+    if (rx_sync[link]) rx_sync_low_from[link] = cycle;
+    rx_sync[link] = 0;
+    rx_state[link] = RX_CGS;
+    rx_k_cycles[link] = 1;
+    rx_cgs_from[link] = cycle;
+    rx_last_cgs_entry[link] = cycle;
+    rx_cgs_entries[link]++;
+    rx_reinit_allowed[link] = 0;
+    rx_reinit_deadline[link] = -1;
+  endfunction
+
+  function automatic void receiver_reset(int link);
+    if (rx_sync[link]) rx_sync_low_from[link] = cycle;
+    rx_sync[link] = 0;
+    rx_state[link] = RX_WAIT;
+    rx_wait_reported[link] = 0;
+    rx_reinit_allowed[link] = 0;
+    rx_reinit_deadline[link] = -1;
+    for (int l = 0; l < 4; l++) rx_disparity[4 * link + l] = 0;
+  endfunction
+
+  // The link is re-initialized by the design: allow the return to CGS and hold SYNC~ for the relock
+  function automatic void expect_reinit(int link, longint deadline, bit relock);
+    if (rx_state[link] == RX_ILAS || rx_state[link] == RX_DATA) begin
+      rx_reinit_allowed[link] = 1;
+      rx_reinit_deadline[link] = deadline;
+    end else if (rx_state[link] == RX_CGS && rx_sync[link]) begin
+      rx_sync[link] = 0;
+      rx_sync_low_from[link] = cycle;
+    end
+    // Which set governs the words still in the pipeline when a new set or grid applies is left
+    // open, so user data is not compared until the link has returned to CGS.
+    if (relock) begin
+      rx_hold_until[link] = max_cycle(rx_hold_until[link], cycle + settle_cycles(link));
+      data_check_from[link] = max_cycle(data_check_from[link], deadline);
+    end
+  endfunction
+
+  function automatic void start_ilas(int link);
+    int multiframe;
+    longint data_cycle;
+    longint frame;
+    int octet;
+    int epoch;
+    rx_set[link] = active_set[link];
+    rx_origin[link] = grid_origin[link];
+    multiframe = int'(rx_set[link].k) * int'(rx_set[link].f) / 4;
+    if (!grid_known[link]) fail($sformatf("link %0d: ILAS before any SYSREF alignment", link));
+    if (!rx_sync[link] || rx_release_cycle[link] >= cycle)
+      fail($sformatf("link %0d: ILAS while SYNC~ is asserted", link));
+    if (floor_mod(cycle - rx_origin[link] - rx_set[link].r - 12 - break_expectation, multiframe) != 0)
+      fail($sformatf("link %0d: ILAS starts off the multiframe grid (offset %0d, multiframe %0d cycles)", link,
+                     floor_mod(cycle - rx_origin[link] - rx_set[link].r - 12, multiframe), multiframe));
+    if (rx_k_cycles[link] < multiframe)
+      fail($sformatf("link %0d: ILAS after only %0d cycles of /K/, a multiframe is %0d", link,
+                     rx_k_cycles[link], multiframe));
+    if (cycle > max_cycle(rx_release_cycle[link], rx_cgs_from[link] + multiframe) + multiframe + 16)
+      fail($sformatf("link %0d: ILAS starts %0d cycles after SYNC~ release", link, cycle - rx_release_cycle[link]));
+    rx_ilas_start[link] = cycle;
+    $display("cycle %0d: link %0d ILAS", cycle, link);
+    rx_ilas_count[link]++;
+    rx_state[link] = RX_ILAS;
+
+    // Aim the generator at the first user data frame
+    if (rx_set[link].scr) begin
+      data_cycle = cycle + 4 * multiframe;
+      if (expected_source(link, data_cycle, 0, 0, frame, octet, epoch)) begin
+        if (!generated_frames.exists(link * 64 + epoch) || generated_frames[link * 64 + epoch] <= frame) begin
+          target_on[link] = 1;
+          target_epoch[link] = epoch;
+          target_start[link] = frame;
+          target_k[link] = rx_set[link].k;
+        end else begin
+          target_on[link] = 0;
+          targets_missed[link]++;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void check_ilas_word(int link, logic [7:0] octet [4][4], bit control [4][4]);
+    int multiframe;
+    longint offset;
+    int index;
+    int u;
+    logic [7:0] want;
+    bit want_control;
+    multiframe = int'(rx_set[link].k) * int'(rx_set[link].f) / 4;
+    offset = cycle - rx_ilas_start[link];
+    index = int'(offset / multiframe);
+    for (int l = 0; l < 4; l++) begin
+      for (int k = 0; k < 4; k++) begin
+        u = 4 * int'(offset % multiframe) + k;
+        want_control = 0;
+        want = 8'(u);
+        if (u == 0) begin
+          want_control = 1;
+          want = K28_0;
+        end else if (u == 4 * multiframe - 1) begin
+          want_control = 1;
+          want = K28_3;
+        end else if (index == 1 && u == 1) begin
+          want_control = 1;
+          want = K28_4;
+        end else if (index == 1 && u >= 2 && u <= 15) begin
+          want = ilas_config_octet(rx_set[link], l, u - 2);
+        end
+        if (control[l][k] != want_control || octet[l][k] != want)
+          fail($sformatf("link %0d lane %0d: ILAS multiframe %0d octet %0d is %s%02h, expected %s%02h", link, l,
+                         index, u, control[l][k] ? "K" : "D", octet[l][k], want_control ? "K" : "D", want));
+      end
+    end
+    if (offset == 4 * multiframe - 1) begin
+      rx_state[link] = RX_DATA;
+      for (int l = 0; l < 4; l++) begin
+        rx_descrambler[4 * link + l] = 0;
+        rx_previous_valid[4 * link + l] = 0;
+      end
+      rx_frame_known[link] = 1;
+    end
+  endfunction
+
+  function automatic void compare_samples(int link);
+    int f;
+    int width;
+    int count;
+    logic [383:0] got;
+    logic [383:0] want;
+    logic [383:0] mask;
+    f = rx_set[link].f;
+    width = rx_set[link].np;
+    if (width == 0 || (32 * f) % width != 0) return;
+    count = 32 * f / width;
+    got = 0;
+    want = 0;
+    for (int o = 0; o < 4 * f; o++) begin
+      got[383 - 8 * o -: 8] = rx_frame_got[link][o];
+      want[383 - 8 * o -: 8] = rx_frame_expected[link][o];
+    end
+    mask = (384'(1) << width) - 1;
+    for (int s = 0; s < count; s++) begin
+      if (((got >> (384 - width * (s + 1))) & mask) == ((want >> (384 - width * (s + 1))) & mask)) samples_good[link]++;
+      else samples_bad[link]++;
+    end
+  endfunction
+
+  function automatic void check_data_word(int link, logic [7:0] octet [4][4], bit control [4][4]);
+    link_set_t set;
+    int f;
+    int period;
+    int multiframe_octets;
+    longint q;
+    longint n;
+    int u;
+    int lane;
+    bit frame_end;
+    bit multiframe_end;
+    logic [7:0] value;
+    logic [7:0] want;
+    bit known;
+    longint frame;
+    int frame_octet_index;
+    int epoch;
+    bit checking;
+    logic [14:0] history;
+    set = rx_set[link];
+    f = set.f;
+    period = 32 * set.e;
+    multiframe_octets = int'(set.k) * f;
+    q = floor_mod(cycle - rx_origin[link] - set.r - 12, period);
+    checking = cycle >= data_check_from[link];
+    for (int k = 0; k < 4; k++) begin
+      n = 4 * q + k;
+      u = int'(n % multiframe_octets);
+      frame_end = (u + 1) % f == 0;
+      multiframe_end = u == multiframe_octets - 1;
+      for (int l = 0; l < 4; l++) begin
+        lane = 4 * link + l;
+
+        // Character replacement
+        value = octet[l][k];
+        if (control[l][k]) begin
+          if (octet[l][k] == K28_7) begin
+            if (!frame_end || multiframe_end)
+              fail($sformatf("link %0d lane %0d: /F/ at octet %0d of the multiframe", link, l, u));
+            replaced_f[link]++;
+          end else if (octet[l][k] == K28_3) begin
+            if (!multiframe_end)
+              fail($sformatf("link %0d lane %0d: /A/ at octet %0d of the multiframe", link, l, u));
+            replaced_a[link]++;
+          end else begin
+            fail($sformatf("link %0d lane %0d: control %02h in user data", link, l, octet[l][k]));
+          end
+          if (!set.scr) begin
+            if (!rx_previous_valid[lane])
+              fail($sformatf("link %0d lane %0d: replacement in the first frame of user data", link, l));
+            value = rx_previous_end[lane];
+          end
+        end else if (set.scr) begin
+          if (frame_end && !multiframe_end && value == 8'hFC)
+            fail($sformatf("link %0d lane %0d: scrambled 0xFC at a frame end was not replaced", link, l));
+          if (multiframe_end && value == 8'h7C)
+            fail($sformatf("link %0d lane %0d: scrambled 0x7C at a multiframe end was not replaced", link, l));
+          if (multiframe_end && value == 8'hFC) kept_fc[link]++;
+          if (frame_end && !multiframe_end && value == 8'h7C) kept_7c[link]++;
+        end else if (frame_end && rx_previous_valid[lane] && value == rx_previous_end[lane]) begin
+          fail($sformatf("link %0d lane %0d: repeated frame end %02h was not replaced", link, l, value));
+        end
+        if (set.scr) begin
+          history = rx_descrambler[lane];
+          value = descramble_octet(value, history);
+          rx_descrambler[lane] = history;
+        end
+        if (frame_end) begin
+          rx_previous_end[lane] = value;
+          rx_previous_valid[lane] = 1;
+        end
+
+        // Payload
+        known = expected_source(link, cycle, l, k, frame, frame_octet_index, epoch);
+        want = known ? frame_octet(link, epoch, frame, frame_octet_index) : 8'h00;
+        if (link == trace_link && cycle >= trace_from && cycle <= trace_to)
+          $display("trace %0d link %0d lane %0d slot %0d: line %s%02h data %02h expected %02h frame %0d octet %0d",
+                   cycle, link, l, k, control[l][k] ? "K" : "D", octet[l][k], value, want, frame, frame_octet_index);
+        rx_frame_got[link][l * f + int'(n % f)] = value;
+        rx_frame_expected[link][l * f + int'(n % f)] = want;
+        if (!known || !checking) rx_frame_known[link] = 0;
+        if (source_undefined) begin
+          undefined_octets[link]++;
+        end else if (known && value == want) begin
+          octets_good[link]++;
+          if (window_from >= 0 && cycle >= window_from && (window_to < 0 || cycle < window_to)) window_good[link]++;
+        end else if (checking) begin
+          octets_bad[link]++;
+          if (octets_bad[link] <= octet_print_limit)
+            fail($sformatf("link %0d lane %0d: user octet %0d (EMB position %0d) is %02h, expected %02h%s", link,
+                           l, k, q, value, want, known ? "" : " (no source)"));
+        end
+      end
+      if (n % f == f - 1) begin
+        if (rx_frame_known[link]) compare_samples(link);
+        rx_frame_known[link] = 1;
+      end
+    end
+  endfunction
+
+  function automatic void receive_link(int link);
+    logic [7:0] octet [4][4];
+    bit control [4][4];
+    bit all_zero;
+    bit all_k;
+    bit any_k;
+    bit ilas_start;
+    int lane;
+    logic [9:0] code;
+    logic [10:0] entry;
+    int multiframe;
+
+    if (link == trace_link && cycle >= trace_from && cycle <= trace_to)
+      $display("trace %0d link %0d: %010h %010h %010h %010h sync %b state %0d", cycle, link, txb_data[4 * link],
+               txb_data[4 * link + 1], txb_data[4 * link + 2], txb_data[4 * link + 3], sync_n[link], rx_state[link]);
+    if (!link_rst_n) begin
+      receiver_reset(link);
+      reset_seen = 1;
+      return;
+    end
+    if (!reset_seen) return;
+    all_zero = 1;
+    for (int l = 0; l < 4; l++) if (txb_data[4 * link + l] != 0) all_zero = 0;
+    if (rx_state[link] == RX_WAIT && all_zero) return;
+
+    // Line decoding with disparity check
+    all_k = 1;
+    any_k = 0;
+    for (int l = 0; l < 4; l++) begin
+      lane = 4 * link + l;
+      for (int k = 0; k < 4; k++) begin
+        code = txb_data[lane][39 - 10 * k -: 10];
+        entry = decode_table[{rx_disparity[lane], code}];
+        if (!entry[10]) begin
+          code_errors[link]++;
+          if (code_errors[link] <= 4)
+            fail($sformatf("link %0d lane %0d slot %0d: code group %010b invalid at RD%s", link, l, k, code,
+                           rx_disparity[lane] ? "+" : "-"));
+          if (decode_table[{!rx_disparity[lane], code}][10]) rx_disparity[lane] = decode_table[{!rx_disparity[lane], code}][8];
+        end else begin
+          rx_disparity[lane] = entry[8];
+        end
+        control[l][k] = entry[10] && entry[9];
+        octet[l][k] = entry[7:0];
+        if (!(control[l][k] && octet[l][k] == K28_5)) all_k = 0;
+        else any_k = 1;
+      end
+    end
+    ilas_start = 1;
+    for (int l = 0; l < 4; l++) if (!(control[l][0] && octet[l][0] == K28_0)) ilas_start = 0;
+
+    case (rx_state[link])
+      RX_WAIT: begin
+        if (all_k) enter_cgs(link);
+        else if (!rx_wait_reported[link]) begin
+          fail($sformatf("link %0d: word %010h after reset is neither 0 nor /K/", link, txb_data[4 * link]));
+          rx_wait_reported[link] = 1;
+        end
+      end
+      RX_CGS: begin
+        if (all_k) begin
+          rx_k_cycles[link]++;
+        end else if (ilas_start) begin
+          start_ilas(link);
+          check_ilas_word(link, octet, control);
+        end else begin
+          fail($sformatf("link %0d: unexpected characters during code group synchronization", link));
+        end
+      end
+      default: begin
+        if (any_k) begin
+          if (!all_k) fail($sformatf("link %0d: /K/ in part of a word", link));
+          if (!rx_reinit_allowed[link]) fail($sformatf("link %0d: unexpected return to code group synchronization", link));
+          enter_cgs(link);
+        end else if (rx_state[link] == RX_ILAS) begin
+          check_ilas_word(link, octet, control);
+        end else begin
+          check_data_word(link, octet, control);
+        end
+      end
+    endcase
+
+    // Expected re-initialization that did not come
+    if ((rx_state[link] == RX_ILAS || rx_state[link] == RX_DATA) && rx_reinit_deadline[link] >= 0 &&
+        cycle > rx_reinit_deadline[link]) begin
+      fail($sformatf("link %0d: expected return to code group synchronization did not happen", link));
+      rx_reinit_deadline[link] = -1;
+    end
+
+    // SYNC~ release and time-out
+    multiframe = int'(active_set[link].k) * int'(active_set[link].f) / 4;
+    if (rx_state[link] == RX_CGS && !rx_sync[link] && rx_k_cycles[link] >= 2 &&
+        cycle - rx_sync_low_from[link] >= sync_threshold(active_set[link].f) + 2 &&
+        cycle >= rx_hold_until[link] && grid_known[link]) begin
+      rx_sync[link] = 1;
+      rx_release_cycle[link] = cycle;
+    end
+    if (rx_state[link] == RX_CGS && rx_sync[link] && cycle - rx_release_cycle[link] > 3 * multiframe + 64) begin
+      fail($sformatf("link %0d: no ILAS %0d cycles after SYNC~ release", link, cycle - rx_release_cycle[link]));
+      rx_sync[link] = 0;
+      rx_sync_low_from[link] = cycle;
+    end
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // SYSREF model
+
+  function automatic void sysref_event(longint ts);
+    $display("cycle %0d: SYSREF event, grid phase %0d", ts, floor_mod(ts - SYSREF_PHASE, GRID));
+    for (int link = 0; link < 4; link++) begin
+      if (!link_rst_n) continue;
+      if (!sysref_oneshot || armed[link] || commit_waits_sysref[link]) begin
+        armed[link] = 0;
+        if (commit_waits_sysref[link]) begin
+          $display("cycle %0d: link %0d applies its commit at this SYSREF", ts, link);
+          active_set[link] = commit_set[link];
+          commit_waits_sysref[link] = 0;
+          commit_pending[link] = 0;
+          grid_origin[link] = ts + 6;
+          grid_known[link] = 1;
+          if (commit_tx_follow[link]) start_epoch(link, commit_set[link].e, commit_set[link].f, ts + 6, 0);
+          expect_reinit(link, ts + 48, 1);
+        end else if (!grid_known[link] || floor_mod(ts + 6 - grid_origin[link], 32 * active_set[link].e) != 0) begin
+          $display("cycle %0d: link %0d realigns", ts, link);
+          grid_origin[link] = ts + 6;
+          grid_known[link] = 1;
+          expect_reinit(link, ts + 48, 1);
+        end
+      end
+    end
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Per-cycle activity, at the falling edge so that pins are stable
+
+  always @(negedge link_clk) begin
+    logic level;
+    logic [3:0] pins;
+    int threshold;
+    if (cycle >= 0) begin
+      if (reset_seen && scan_out != 0) fail($sformatf("scan_out is %010h in func mode", scan_out));
+      if (!link_rst_n) begin
+        for (int l = 0; l < 16; l++)
+          if (txb_data[l] != 0) fail($sformatf("txb lane %0d is %010h during link reset", l, txb_data[l]));
+      end
+      for (int link = 0; link < 4; link++) receive_link(link);
+
+      // SYSREF pin
+      if (sysref_events.size() > 0 && sysref_events[0] <= cycle) begin
+        void'(sysref_events.pop_front());
+        sysref_high_left = 4;
+      end
+      if (sysref_period > 0 && cycle == sysref_next) begin
+        sysref_next = sysref_next + sysref_period;
+        sysref_high_left = 4;
+      end
+      level = sysref_high_left > 0;
+      if (sysref_high_left > 0) sysref_high_left--;
+      sysref = level;
+      if (level && !sysref_previous) sysref_event(cycle);
+      sysref_previous = level;
+
+      // SYNC~ pins and the counts they should produce
+      for (int link = 0; link < 4; link++) begin
+        pins[link] = rx_sync[link];
+        if (cycle >= test_sync_from[link] && cycle < test_sync_from[link] + test_sync_length[link]) pins[link] = 0;
+        threshold = sync_threshold(active_set[link].f);
+        if (!link_rst_n) begin
+          sync_low_run[link] = 0;
+        end else if (!pins[link]) begin
+          sync_low_run[link]++;
+          if (sync_low_run[link] == threshold) expected_resync[link]++;
+        end else begin
+          if (sync_low_run[link] > 0 && sync_low_run[link] < threshold) expected_syncerr[link]++;
+          sync_low_run[link] = 0;
+        end
+      end
+      sync_n = pins;
+
+      for (int lane = 0; lane < 8; lane++) drive_lane(lane);
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // APB master
+
+  logic apb_busy = 0;
+
+  task automatic apb_access(bit write, int address, logic [31:0] wdata, output logic [31:0] rdata,
+                            output bit error);
+    int waited;
+    while (apb_busy) @(negedge apb_clk);
+    apb_busy = 1;
+    @(negedge apb_clk);
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = address[11:0];
+    apb_pwdata = write ? wdata : 32'h0;
+    @(negedge apb_clk);
+    apb_penable = 1;
+    waited = 0;
+    forever begin
+      #(APB_PERIOD_NS / 2.0 - 1.0);
+      if (apb_pready === 1'b1) break;
+      @(negedge apb_clk);
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("APB %s of %03h never completed", write ? "write" : "read", address));
+        break;
+      end
+    end
+    rdata = apb_prdata;
+    error = apb_pslverr;
+    @(posedge apb_clk);
+    #1;
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_busy = 0;
+  endtask
+
+  task automatic apb_write(int address, logic [31:0] wdata, int expect_error);
+    logic [31:0] rdata;
+    bit error;
+    apb_access(1, address, wdata, rdata, error);
+    if (expect_error >= 0 && error != expect_error[0])
+      fail($sformatf("APB write %03h <= %08h: pslverr %0d, expected %0d", address, wdata, error, expect_error));
+  endtask
+
+  task automatic apb_read(int address, output logic [31:0] rdata, output bit error);
+    apb_access(0, address, 0, rdata, error);
+  endtask
+
+  task automatic apb_check(int address, logic [31:0] want, logic [31:0] mask, int expect_error);
+    logic [31:0] rdata;
+    bit error;
+    apb_access(0, address, 0, rdata, error);
+    if (expect_error >= 0 && error != expect_error[0])
+      fail($sformatf("APB read %03h: pslverr %0d, expected %0d", address, error, expect_error));
+    if ((rdata & mask) !== (want & mask))
+      fail($sformatf("APB read %03h: %08h, expected %08h (mask %08h)", address, rdata, want, mask));
+  endtask
+
+  // Outputs of the APB port while its domain is in reset
+  always @(negedge apb_clk) begin
+    if (!apb_rst_n && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== 32'h0))
+      fail($sformatf("APB outputs ready %b error %b data %08h during APB reset", apb_pready, apb_pslverr, apb_prdata));
+  end
+
+  //--------------------------------------------------------------------------
+  // Test steps
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge link_clk);
+    #1;
+  endtask
+
+  function automatic longint next_sysref(longint after, longint offset);
+    return after + floor_mod(SYSREF_PHASE + offset - after, GRID);
+  endfunction
+
+  task automatic schedule_sysref(longint at);
+    sysref_events.push_back(at);
+  endtask
+
+  // One SYSREF event at the given phase of the grid; returns after it
+  task automatic sysref_pulse(longint offset);
+    longint at;
+    at = next_sysref(cycle + 12, offset);
+    schedule_sysref(at);
+    wait_cycles(int'(at - cycle) + 12);
+  endtask
+
+  task automatic wait_all_data(int timeout);
+    int waited;
+    waited = 0;
+    while (!(rx_state[0] == RX_DATA && rx_state[1] == RX_DATA && rx_state[2] == RX_DATA && rx_state[3] == RX_DATA)) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("links not in user data after %0d cycles (states %0d %0d %0d %0d)", timeout, rx_state[0],
+                       rx_state[1], rx_state[2], rx_state[3]));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_link_data(int link, int timeout);
+    int waited;
+    waited = 0;
+    while (rx_state[link] != RX_DATA) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("link %0d not in user data after %0d cycles", link, timeout));
+        return;
+      end
+    end
+  endtask
+
+  function automatic bit framing_changes(link_set_t a, link_set_t b);
+    return a.e != b.e || a.f != b.f || a.k != b.k;
+  endfunction
+
+  task automatic write_shadow(int link, link_set_t set, int expect_error);
+    apb_write(link_base(link) + REG_PARAM0, param0_word(set), expect_error);
+    apb_write(link_base(link) + REG_PARAM1, param1_word(set), expect_error);
+    apb_write(link_base(link) + REG_PARAM2, param2_word(set), expect_error);
+    apb_write(link_base(link) + REG_RELEASE, release_word(set), expect_error);
+    if (expect_error == 0) shadow_set[link] = set;
+  endtask
+
+  // Commit of the shadow set; the model follows what the design should do
+  task automatic commit(int link, bit tx_follow);
+    bit refuse;
+    refuse = !link_rst_n || !set_supported(shadow_set[link]) || commit_pending[link];
+    apb_write(link_base(link) + REG_COMMIT, 1, refuse);
+    $display("cycle %0d: link %0d commit%s", cycle, link, refuse ? " refused" : "");
+    if (refuse) return;
+    commit_dropped[link] = 0;
+    if (framing_changes(shadow_set[link], active_set[link])) begin
+      commit_pending[link] = 1;
+      commit_waits_sysref[link] = 1;
+      commit_tx_follow[link] = tx_follow;
+      commit_set[link] = shadow_set[link];
+      armed[link] = 1;
+    end else begin
+      active_set[link] = shadow_set[link];
+      expect_reinit(link, cycle + 32 * active_set[link].e + 48, 1);
+      rx_hold_until[link] = max_cycle(rx_hold_until[link], cycle + settle_cycles(link) + 32 * active_set[link].e);
+    end
+  endtask
+
+  task automatic wait_commit_clear(int link, int timeout);
+    logic [31:0] rdata;
+    bit error;
+    for (int i = 0; i < timeout; i++) begin
+      apb_read(link_base(link) + REG_COMMIT, rdata, error);
+      if (!rdata[0]) return;
+    end
+    fail($sformatf("link %0d: COMMIT PENDING still set", link));
+  endtask
+
+  task automatic snapshot(int link, bit clear, int expect_error);
+    apb_write(link_base(link) + REG_SNAPSHOT, clear ? 3 : 1, expect_error);
+  endtask
+
+  task automatic read_counters(int link, output int counts [8]);
+    logic [31:0] rdata;
+    bit error;
+    for (int i = 0; i < 8; i++) begin
+      apb_read(link_base(link) + REG_CNT_HDR0 + 4 * i, rdata, error);
+      if (error) fail($sformatf("link %0d: counter %0d read gave pslverr", link, i));
+      if (rdata[31:16] != 0) fail($sformatf("link %0d: counter %0d upper bits %08h", link, i, rdata));
+      counts[i] = rdata[15:0];
+    end
+  endtask
+
+  task automatic check_counters(int link, int hdr0, int hdr1, int crc0, int crc1, int emb0, int emb1,
+                                int syncerr, int resync);
+    int counts [8];
+    int want [8];
+    string names [8];
+    names = '{"CNT_HDR0", "CNT_HDR1", "CNT_CRC0", "CNT_CRC1", "CNT_EMB0", "CNT_EMB1", "CNT_SYNCERR", "CNT_RESYNC"};
+    want = '{hdr0, hdr1, crc0, crc1, emb0, emb1, syncerr, resync};
+    snapshot(link, 0, 0);
+    read_counters(link, counts);
+    for (int i = 0; i < 8; i++)
+      if (want[i] >= 0 && counts[i] != want[i])
+        fail($sformatf("link %0d: %s is %0d, expected %0d", link, names[i], counts[i], want[i]));
+  endtask
+
+  task automatic check_snapshot_status(int link);
+    logic [31:0] want;
+    want = {23'b0, 1'b1, 2'b11, 2'd2, 2'b11, 2'b11};
+    snapshot(link, 0, 0);
+    apb_check(link_base(link) + REG_SNAP_STATUS, want, 32'h1FF, 0);
+    apb_check(link_base(link) + REG_SNAP_PARAM0, param0_word(active_set[link]), 32'hFFFF_FFFF, 0);
+    apb_check(link_base(link) + REG_SNAP_PARAM1, param1_word(active_set[link]), 32'hFFFF_FFFF, 0);
+    apb_check(link_base(link) + REG_SNAP_PARAM2, param2_word(active_set[link]), 32'hFFFF_FFFF, 0);
+    apb_check(link_base(link) + REG_SNAP_RELEASE, release_word(active_set[link]), 32'hFFFF_FFFF, 0);
+  endtask
+
+  task automatic clear_counters_all();
+    for (int link = 0; link < 4; link++) begin
+      snapshot(link, 1, 0);
+      expected_resync[link] = 0;
+      expected_syncerr[link] = 0;
+    end
+  endtask
+
+  // Pulse on a SYNC~ pin; a request also allows the return to CGS
+  task automatic sync_pulse(int link, int length);
+    test_sync_from[link] = cycle + 1;
+    test_sync_length[link] = length;
+    if (length >= sync_threshold(active_set[link].f))
+      expect_reinit(link, cycle + length + 40, 0);
+  endtask
+
+  // Link and TX set-up before time zero
+  function automatic void configure(int link, link_set_t set, int delay, int skew0, int skew1);
+    target_set[link] = set;
+    tx_delay[link] = delay;
+    lane_skew[2 * link] = skew0;
+    lane_skew[2 * link + 1] = skew1;
+    start_epoch(link, set.e, set.f, 0, 1);
+  endfunction
+
+  function automatic link_set_t make_set(int f, int k, int e, bit scr, int r, int np, int m, int s);
+    link_set_t set;
+    set = reset_set();
+    set.f = f;
+    set.k = k;
+    set.e = e;
+    set.scr = scr;
+    set.r = r;
+    set.np = np;
+    set.n = np;
+    set.m = m;
+    set.s = s;
+    return set;
+  endfunction
+
+  function automatic void model_link_reset();
+    for (int link = 0; link < 4; link++) begin
+      active_set[link] = reset_set();
+      if (commit_pending[link]) commit_dropped[link] = 1;
+      commit_pending[link] = 0;
+      commit_waits_sysref[link] = 0;
+      armed[link] = 1;
+      grid_known[link] = 0;
+      receiver_reset(link);
+      rx_hold_until[link] = cycle + settle_cycles(link) + 64;
+    end
+  endfunction
+
+  // Reset, first commit and first SYSREF
+  task automatic wait_link_out_of_reset();
+    logic [31:0] rdata;
+    bit error;
+    for (int i = 0; i < 50; i++) begin
+      apb_read(REG_STATUS, rdata, error);
+      if (!rdata[0]) return;
+    end
+    fail("STATUS still shows the link domain in reset");
+  endtask
+
+  task automatic bring_up(bit oneshot);
+    // Released first, so that every reset tree sees a falling edge
+    wait_cycles(6);
+    link_rst_n = 0;
+    apb_rst_n = 0;
+    model_link_reset();
+    repeat (6) @(posedge apb_clk);
+    #3;
+    apb_rst_n = 1;
+    wait_cycles(12);
+    link_rst_n = 1;
+    for (int link = 0; link < 4; link++) rx_hold_until[link] = cycle + settle_cycles(link) + 64;
+
+    apb_check(REG_ID, ID_VALUE, 32'hFFFF_FFFF, 0);
+    wait_link_out_of_reset();
+    apb_write(REG_SYSREF_CTRL, {31'b0, oneshot}, 0);
+    sysref_oneshot = oneshot;
+    for (int link = 0; link < 4; link++) begin
+      if (target_set[link] != reset_set()) begin
+        write_shadow(link, target_set[link], 0);
+        commit(link, 0);
+      end
+    end
+    schedule_sysref(next_sysref(cycle + 24, 0));
+    wait_all_data(6000);
+    for (int link = 0; link < 4; link++) wait_commit_clear(link, 20);
+  endtask
+
+  task automatic finish();
+    for (int link = 0; link < 4; link++)
+      $display("link %0d: octets good %0d bad %0d, samples good %0d bad %0d, /F/ %0d /A/ %0d, kept FC %0d 7C %0d, CGS %0d ILAS %0d",
+               link, octets_good[link], octets_bad[link], samples_good[link], samples_bad[link], replaced_f[link],
+               replaced_a[link], kept_fc[link], kept_7c[link], rx_cgs_entries[link], rx_ilas_count[link]);
+    // No run may place a read on the write edge of the same address: the macro leaves it undefined
+    for (int link = 0; link < 4; link++)
+      if (undefined_octets[link] != 0)
+        fail($sformatf("link %0d: %0d user octets were read on the write edge of their address", link,
+                       undefined_octets[link]));
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", error_count);
+    $finish;
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Tests
+
+  task automatic test_workload();
+    longint bits;
+    longint lowest;
+    real lowest_real;
+    int cycles;
+    configure(0, reset_set(), 1, 0, 3);
+    configure(1, make_set(4, 32, 1, 1, 20, 16, 8, 1), 1, 2, 0);
+    configure(2, make_set(2, 32, 1, 1, 12, 16, 4, 1), 0, 1, 1);
+    configure(3, make_set(8, 16, 2, 0, 40, 16, 16, 1), 2, 5, 0);
+    target_set[1].did = 8'hA5;
+    target_set[2].bid = 4'h9;
+    target_set[3].hd = 1;
+    bring_up(0);
+    wait_cycles(64);
+    clear_counters_all();
+    window_from = cycle + 2;
+    cycles = 3000;
+    wait_cycles(cycles);
+    window_to = cycle;
+    lowest = -1;
+    for (int link = 0; link < 4; link++) begin
+      bits = window_good[link] * 8;
+      if (lowest < 0 || bits < lowest) lowest = bits;
+      $display("link %0d: %0d correct payload bits in %0d cycles", link, bits, window_to - window_from);
+    end
+    lowest_real = real'(lowest) / real'(window_to - window_from);
+    $display("lowest link payload %.3f bits per cycle", lowest_real);
+    $display("FIGURE payload_bits_per_cycle %0d", lowest / (window_to - window_from));
+    for (int link = 0; link < 4; link++) begin
+      check_snapshot_status(link);
+      check_counters(link, 0, 0, 0, 0, 0, 0, 0, 0);
+    end
+  endtask
+
+  task automatic test_commit();
+    link_set_t set;
+    for (int link = 0; link < 4; link++) configure(link, reset_set(), 1, 0, 1);
+    bring_up(1);
+
+    // Register map
+    apb_check(REG_ID, ID_VALUE, 32'hFFFF_FFFF, 0);
+    apb_write(REG_ID, 32'h1234_5678, 1);
+    apb_write(REG_STATUS, 32'hFFFF_FFFF, 1);
+    apb_check(12'h0FC, 0, 32'hFFFF_FFFF, 1);
+    apb_write(12'h0FC, 32'hFFFF_FFFF, 1);
+    apb_check(12'h500, 0, 32'hFFFF_FFFF, 1);
+    apb_check(link_base(0) + 12'h18, 0, 32'hFFFF_FFFF, 1);
+    apb_write(link_base(0) + REG_SNAP_STATUS, 1, 1);
+    apb_write(link_base(0) + REG_CNT_HDR0, 1, 1);
+    apb_check(REG_SYSREF_CTRL, 1, 32'hFFFF_FFFF, 0);
+    apb_write(link_base(2) + REG_PARAM0, 32'hFFFF_FFFF, 0);
+    apb_check(link_base(2) + REG_PARAM0, 32'h0107_1F1F, 32'hFFFF_FFFF, 0);
+    apb_write(link_base(2) + REG_PARAM1, 32'hFFFF_FFFF, 0);
+    apb_check(link_base(2) + REG_PARAM1, 32'h1F1F_1FFF, 32'hFFFF_FFFF, 0);
+    apb_write(link_base(2) + REG_PARAM2, 32'hFFFF_FFFF, 0);
+    apb_check(link_base(2) + REG_PARAM2, 32'h0013_0FFF, 32'hFFFF_FFFF, 0);
+    apb_write(link_base(2) + REG_RELEASE, 32'hFFFF_FFFF, 0);
+    apb_check(link_base(2) + REG_RELEASE, 32'h0000_00FF, 32'hFFFF_FFFF, 0);
+    apb_check(link_base(2) + REG_COMMIT, 0, 32'hFFFF_FFFF, 0);
+
+    // Unsupported sets are refused
+    set = active_set[2];
+    set.f = 5;
+    write_shadow(2, set, 0);
+    commit(2, 0);
+    set = active_set[2];
+    set.k = 7;
+    write_shadow(2, set, 0);
+    commit(2, 0);
+    set = active_set[2];
+    set.r = 32;
+    write_shadow(2, set, 0);
+    commit(2, 0);
+    apb_check(link_base(2) + REG_COMMIT, 0, 32'h1, 0);
+    write_shadow(2, active_set[2], 0);
+    wait_cycles(100);
+
+    // Commit of release offset, scrambling and ILAS fields at the next LEMC boundary
+    set = active_set[0];
+    set.r = 24;
+    set.scr = 1;
+    set.did = 8'h5A;
+    set.bid = 4'h3;
+    set.m = 4;
+    set.hd = 1;
+    write_shadow(0, set, 0);
+    commit(0, 0);
+    wait_commit_clear(0, 20);
+
+    // Commit of E and K waits for SYSREF
+    set = active_set[1];
+    set.e = 2;
+    set.k = 16;
+    write_shadow(1, set, 0);
+    commit(1, 1);
+    apb_check(link_base(1) + REG_COMMIT, 1, 32'h1, 0);
+    apb_check(REG_STATUS, 32'h20, 32'hF0, 0);
+    apb_write(link_base(1) + REG_PARAM0, param0_word(active_set[1]), 1);
+    apb_write(link_base(1) + REG_RELEASE, 32'h10, 1);
+    apb_check(link_base(1) + REG_PARAM0, param0_word(set), 32'hFFFF_FFFF, 0);
+    commit(1, 1);
+
+    // Same set again: applied and re-initialized
+    commit(3, 0);
+    wait_commit_clear(3, 20);
+    wait_cycles(600);
+    if (rx_state[1] != RX_DATA) fail("link 1 left user data before the SYSREF of its commit");
+    apb_check(link_base(1) + REG_COMMIT, 1, 32'h1, 0);
+    sysref_pulse(0);
+    wait_cycles(20);
+    wait_commit_clear(1, 20);
+    apb_check(REG_STATUS, 32'h0, 32'hF0, 0);
+    wait_all_data(4000);
+    wait_cycles(800);
+    for (int link = 0; link < 4; link++) check_snapshot_status(link);
+  endtask
+
+  task automatic test_link_reset();
+    link_set_t set;
+    logic [31:0] rdata;
+    bit error;
+    configure(0, reset_set(), 1, 0, 1);
+    configure(1, make_set(4, 32, 1, 1, 20, 16, 8, 1), 1, 1, 0);
+    configure(2, reset_set(), 0, 2, 2);
+    configure(3, reset_set(), 1, 0, 0);
+    bring_up(1);
+    wait_cycles(300);
+
+    // Pending commit that the link reset drops
+    set = active_set[0];
+    set.e = 2;
+    write_shadow(0, set, 0);
+    commit(0, 0);
+    apb_check(link_base(0) + REG_COMMIT, 1, 32'h3, 0);
+
+    // Link reset with the clock running
+    link_rst_n = 0;
+    model_link_reset();
+    for (int i = 0; i < 20; i++) begin
+      apb_read(REG_STATUS, rdata, error);
+      if (rdata[0]) break;
+    end
+    apb_check(REG_STATUS, 1, 32'h1, 0);
+    apb_check(link_base(1) + REG_SNAP_STATUS, 0, 32'hFFFF_FFFF, 1);
+    apb_check(link_base(2) + REG_CNT_CRC1, 0, 32'hFFFF_FFFF, 1);
+    snapshot(3, 0, 1);
+    apb_write(link_base(2) + REG_COMMIT, 1, 1);
+    apb_write(link_base(2) + REG_PARAM2, 32'h0000_0042, 0);
+    apb_check(link_base(2) + REG_PARAM2, 32'h0000_0042, 32'hFFFF_FFFF, 0);
+    apb_write(link_base(2) + REG_PARAM2, 32'h0000_0000, 0);
+    apb_check(link_base(0) + REG_COMMIT, 2, 32'h3, 0);
+    apb_check(REG_ID, ID_VALUE, 32'hFFFF_FFFF, 0);
+    wait_cycles(10);
+
+    // Release, with an APB access to the link domain at once
+    link_rst_n = 1;
+    for (int link = 0; link < 4; link++) rx_hold_until[link] = cycle + settle_cycles(link) + 64;
+    apb_read(link_base(3) + REG_SNAP_STATUS, rdata, error);
+    snapshot(3, 0, -1);
+
+    // Reset set active, not yet aligned
+    wait_link_out_of_reset();
+    snapshot(1, 0, 0);
+    apb_check(link_base(1) + REG_SNAP_STATUS, 0, 32'h100, 0);
+    apb_check(link_base(1) + REG_SNAP_PARAM0, param0_word(reset_set()), 32'hFFFF_FFFF, 0);
+    apb_check(link_base(1) + REG_SNAP_RELEASE, release_word(reset_set()), 32'hFFFF_FFFF, 0);
+    schedule_sysref(next_sysref(cycle + 20, 0));
+    wait_all_data(5000);
+    wait_cycles(400);
+    apb_check(REG_STATUS, 0, 32'h1, 0);
+    apb_check(link_base(0) + REG_COMMIT, 2, 32'h3, 0);
+    write_shadow(0, reset_set(), 0);
+    commit(0, 0);
+    wait_commit_clear(0, 20);
+    apb_check(link_base(0) + REG_COMMIT, 0, 32'h3, 0);
+    wait_all_data(3000);
+    wait_cycles(200);
+    for (int link = 0; link < 4; link++) check_snapshot_status(link);
+
+    // Link reset while link_clk is stopped
+    link_clock_on = 0;
+    #(3 * link_period_ns);
+    link_rst_n = 0;
+    model_link_reset();
+    #2;
+    for (int l = 0; l < 16; l++)
+      if (txb_data[l] != 0) fail($sformatf("txb lane %0d is %010h in link reset without a clock", l, txb_data[l]));
+    for (int i = 0; i < 20; i++) begin
+      apb_read(REG_STATUS, rdata, error);
+      if (rdata[0]) break;
+    end
+    apb_check(REG_STATUS, 1, 32'h1, 0);
+    apb_check(link_base(0) + REG_SNAP_PARAM0, 0, 32'hFFFF_FFFF, 1);
+    link_clock_on = 1;
+    wait_cycles(8);
+    link_rst_n = 1;
+    for (int link = 0; link < 4; link++) rx_hold_until[link] = cycle + settle_cycles(link) + 64;
+    schedule_sysref(next_sysref(cycle + 40, 0));
+    wait_all_data(5000);
+    wait_cycles(300);
+  endtask
+
+  task automatic test_apb_reset();
+    link_set_t set;
+    logic [31:0] rdata;
+    bit error;
+    configure(0, reset_set(), 1, 0, 1);
+    configure(1, make_set(4, 32, 1, 1, 20, 16, 8, 1), 1, 1, 0);
+    configure(2, make_set(4, 32, 2, 0, 30, 16, 8, 1), 1, 0, 2);
+    configure(3, reset_set(), 1, 0, 0);
+    bring_up(1);
+    wait_cycles(300);
+
+    // Pending commit for link 2 and a refused shadow write
+    set = active_set[2];
+    set.e = 1;
+    set.r = 16;
+    write_shadow(2, set, 0);
+    commit(2, 0);
+    apb_write(link_base(2) + REG_PARAM1, 32'h0, 1);
+    apb_check(REG_STATUS, 32'h40, 32'hF0, 0);
+
+    // APB reset with a transfer on the bus
+    @(negedge apb_clk);
+    apb_psel = 1;
+    apb_paddr = REG_ID;
+    apb_pwrite = 0;
+    @(negedge apb_clk);
+    apb_penable = 1;
+    #2;
+    apb_rst_n = 0;
+    repeat (6) @(negedge apb_clk);
+    apb_psel = 0;
+    apb_penable = 0;
+    for (int link = 0; link < 4; link++) shadow_set[link] = reset_set();
+    commit_pending[2] = 0;
+    commit_waits_sysref[2] = 0;
+    repeat (4) @(negedge apb_clk);
+    apb_rst_n = 1;
+
+    // Setup phase in the first cycle after the two-stage synchronizer releases
+    @(negedge apb_clk);
+    apb_write(link_base(1) + REG_PARAM2, 32'h0010_0377, 0);
+    apb_check(link_base(1) + REG_PARAM2, 32'h0010_0377, 32'hFFFF_FFFF, 0);
+    apb_check(REG_ID, ID_VALUE, 32'hFFFF_FFFF, 0);
+    apb_check(link_base(2) + REG_COMMIT, 0, 32'h3, 0);
+    apb_check(REG_STATUS, 0, 32'hF0, 0);
+    apb_read(REG_SYSREF_CTRL, rdata, error);
+    sysref_oneshot = rdata[0];
+    $display("SYSREF_CTRL after APB reset: %08h", rdata);
+    for (int link = 0; link < 4; link++) begin
+      apb_check(link_base(link) + REG_PARAM0, param0_word(reset_set()), 32'hFFFF_FFFF, 0);
+      apb_check(link_base(link) + REG_RELEASE, release_word(reset_set()), 32'hFFFF_FFFF, 0);
+    end
+
+    // SYSREF on the grid leaves every link alone
+    schedule_sysref(next_sysref(cycle + 10, 0));
+    wait_cycles(600);
+    for (int link = 0; link < 4; link++) check_snapshot_status(link);
+  endtask
+
+  task automatic test_sync();
+    int threshold;
+    longint from;
+    int entries;
+    configure(0, reset_set(), 1, 0, 1);
+    configure(1, reset_set(), 1, 1, 0);
+    configure(2, make_set(2, 32, 1, 1, 16, 16, 4, 1), 1, 0, 0);
+    configure(3, make_set(1, 32, 1, 0, 16, 16, 2, 1), 1, 0, 0);
+    bring_up(1);
+    wait_cycles(100);
+    clear_counters_all();
+    wait_cycles(20);
+
+    // Error reports in user data
+    for (int link = 0; link < 4; link++) sync_pulse(link, sync_threshold(active_set[link].f) - 1);
+    wait_cycles(60);
+    for (int link = 0; link < 4; link++) sync_pulse(link, 1);
+    wait_cycles(200);
+
+    // Requests in user data
+    for (int link = 0; link < 2; link++) begin
+      threshold = sync_threshold(active_set[link].f);
+      entries = rx_cgs_entries[link];
+      from = cycle + 1;
+      sync_pulse(link, threshold + 30);
+      wait_cycles(threshold + 40);
+      if (rx_cgs_entries[link] == entries) fail($sformatf("link %0d: request did not return the link to CGS", link));
+      else begin
+        $display("link %0d: /K/ at the pins %0d cycles after SYNC~ fell (T = %0d)", link,
+                 rx_last_cgs_entry[link] - from, threshold);
+        if (rx_last_cgs_entry[link] - from < threshold || rx_last_cgs_entry[link] - from > threshold + 16)
+          fail($sformatf("link %0d: /K/ %0d cycles after SYNC~ fell, T is %0d", link, rx_last_cgs_entry[link] - from,
+                         threshold));
+      end
+    end
+    wait_all_data(3000);
+
+    // Error report and request during ILAS
+    sync_pulse(2, sync_threshold(active_set[2].f) + 20);
+    wait_cycles(sync_threshold(active_set[2].f) + 24);
+    while (rx_state[2] != RX_ILAS) wait_cycles(1);
+    wait_cycles(3);
+    sync_pulse(2, 2);
+    wait_cycles(20);
+    if (rx_state[2] != RX_ILAS) fail("link 2 left ILAS after an error report");
+    wait_link_data(2, 2000);
+    sync_pulse(3, sync_threshold(active_set[3].f) + 20);
+    wait_cycles(sync_threshold(active_set[3].f) + 24);
+    while (rx_state[3] != RX_ILAS) wait_cycles(1);
+    wait_cycles(2);
+    entries = rx_cgs_entries[3];
+    sync_pulse(3, sync_threshold(active_set[3].f) + 10);
+    wait_cycles(sync_threshold(active_set[3].f) + 20);
+    if (rx_cgs_entries[3] == entries) fail("link 3: request during ILAS did not return the link to CGS");
+    wait_all_data(3000);
+    wait_cycles(200);
+    for (int link = 0; link < 4; link++) begin
+      $display("link %0d: expected %0d error reports and %0d requests", link, expected_syncerr[link], expected_resync[link]);
+      check_counters(link, 0, 0, 0, 0, 0, 0, expected_syncerr[link], expected_resync[link]);
+    end
+  endtask
+
+  task automatic inject(int lane, longint at, int kind, bit relock);
+    lane_inject[at * 8 + lane] = kind;
+    if (relock) data_check_from[lane / 2] = max_cycle(data_check_from[lane / 2], at + 8 * 32 * lane_e[lane] + 192);
+  endtask
+
+  task automatic test_errors();
+    longint at;
+    int total;
+    int sum;
+    int counts [8];
+    configure(0, reset_set(), 1, 0, 1);
+    configure(1, make_set(4, 32, 1, 1, 16, 16, 8, 1), 1, 1, 0);
+    configure(2, make_set(4, 32, 2, 0, 24, 16, 8, 1), 1, 0, 2);
+    configure(3, reset_set(), 1, 2, 0);
+    bring_up(1);
+    wait_cycles(100);
+    clear_counters_all();
+    wait_cycles(10);
+
+    // Faults, each in its own multiblock
+    at = cycle + 40;
+    for (int i = 0; i < 3; i++) inject(0, lane_cycle_at(0, at + 64 * i, 16), 1, 0);
+    inject(1, lane_cycle_at(1, at, 19), 2, 1);
+    inject(2, lane_cycle_at(2, at, 0), 3, 0);
+    inject(3, lane_cycle_at(3, at, 5), 3, 0);
+    inject(3, lane_cycle_at(3, at + 96, 13), 3, 0);
+    inject(4, lane_cycle_at(4, at, 19), 3, 1);
+    inject(4, lane_cycle_at(4, at, 19) + 32, 3, 1);
+    inject(6, lane_cycle_at(6, at, 22), 3, 1);
+    wait_cycles(1200);
+    check_counters(0, 3, 1, 0, 0, 0, 1, 0, 0);
+    check_counters(1, 0, 0, 1, 2, 0, 0, 0, 0);
+    check_counters(2, 0, 0, 0, 0, 2, 0, 0, 0);
+    check_counters(3, 0, 0, 0, 0, 1, 0, 0, 0);
+    for (int link = 0; link < 4; link++) check_snapshot_status(link);
+
+    // Clears while header errors arrive; no event may be lost or counted twice
+    snapshot(0, 1, 0);
+    at = cycle + 20;
+    total = 0;
+    for (int mb = 0; mb < 16; mb++) begin
+      for (int b = 16; b < 31; b++) begin
+        if (b == 19 || b == 22 || b == 23) continue;
+        inject(0, lane_cycle_at(0, at + 32 * mb, b), 1, 0);
+        total++;
+      end
+    end
+    sum = 0;
+    wait_cycles(30);
+    for (int i = 0; i < 10; i++) begin
+      snapshot(0, 1, 0);
+      apb_check(link_base(0) + REG_CNT_HDR1, 0, 32'hFFFF_FFFF, 0);
+      read_counters(0, counts);
+      sum += counts[0];
+      wait_cycles(7 + 3 * i);
+    end
+    wait_cycles(600);
+    snapshot(0, 0, 0);
+    read_counters(0, counts);
+    sum += counts[0];
+    if (sum != total) fail($sformatf("header errors counted across clears: %0d, injected %0d", sum, total));
+    else $display("header errors across 10 clears: %0d of %0d", sum, total);
+    wait_cycles(100);
+  endtask
+
+  task automatic test_skew();
+    // The first lane is read 32E+2 cycles after it arrives, the last cycle of the window,
+    // and the second 4 cycles after (links 0 and 2) or 2 cycles after, one EMB late (1 and 3).
+    configure(0, make_set(4, 32, 1, 0, 31, 16, 8, 1), -1, 0, 30);
+    configure(1, make_set(4, 32, 1, 1, 31, 16, 8, 1), -1, 0, 32);
+    configure(2, make_set(4, 32, 3, 1, 95, 16, 8, 1), -1, 0, 94);
+    configure(3, make_set(4, 32, 3, 0, 95, 16, 8, 1), -1, 0, 96);
+    bring_up(1);
+    clear_counters_all();
+    wait_cycles(1500);
+
+    // Lanes read from one EMB at the limit and from two beyond it
+    for (int link = 0; link < 4; link++) begin
+      longint frame0;
+      longint frame1;
+      int octet;
+      int epoch;
+      bit known0;
+      bit known1;
+      known0 = expected_source(link, cycle, 0, 0, frame0, octet, epoch);
+      known1 = expected_source(link, cycle, 2, 0, frame1, octet, epoch);
+      $display("link %0d: frames %0d and %0d leave together from the two input lanes", link, frame0, frame1);
+      if (!known0 || !known1 || ((link % 2 == 0) != (frame0 == frame1)))
+        fail($sformatf("link %0d: skew case not set up as intended", link));
+    end
+
+    // Relock of one lane at E=3
+    inject(5, lane_cycle_at(5, cycle + 20, 3), 3, 1);
+    wait_cycles(1600);
+    check_counters(2, 0, 0, 0, 0, 0, 1, -1, -1);
+  endtask
+
+  task automatic test_sysref();
+    longint at;
+    configure(0, reset_set(), 1, 0, 1);
+    configure(1, make_set(4, 32, 2, 1, 20, 16, 8, 1), 1, 1, 0);
+    configure(2, make_set(4, 32, 3, 0, 24, 16, 8, 1), 1, 0, 0);
+    configure(3, make_set(3, 32, 3, 1, 20, 12, 8, 1), 1, 0, 2);
+    bring_up(0);
+
+    // Continuous mode on the grid changes nothing
+    sysref_next = next_sysref(cycle + 10, 0);
+    sysref_period = 2 * GRID;
+    wait_cycles(1500);
+    sysref_period = 0;
+
+    // Continuous mode off the grid realigns every link
+    wait_cycles(20);
+    sysref_pulse(8);
+    wait_all_data(4000);
+    sysref_next = next_sysref(cycle + 10, 8);
+    sysref_period = 2 * GRID;
+    wait_cycles(1000);
+    sysref_period = 0;
+    wait_cycles(20);
+
+    // One-shot mode: the armed-ness left over is spent on a grid event
+    apb_write(REG_SYSREF_CTRL, 1, 0);
+    sysref_oneshot = 1;
+    for (int link = 0; link < 4; link++) armed[link] = 0;
+    sysref_pulse(8);
+    wait_cycles(200);
+    sysref_pulse(24);
+    wait_cycles(400);
+    apb_write(REG_SYSREF_CTRL, 3, 0);
+    apb_check(REG_SYSREF_CTRL, 1, 32'hFFFF_FFFF, 0);
+    for (int link = 0; link < 4; link++) armed[link] = 1;
+    wait_cycles(10);
+    sysref_pulse(24);
+    wait_all_data(4000);
+    sysref_pulse(40);
+    wait_cycles(600);
+    for (int link = 0; link < 4; link++) check_snapshot_status(link);
+  endtask
+
+  task automatic test_samples();
+    configure(0, make_set(3, 32, 3, 0, 20, 12, 8, 1), 1, 0, 1);
+    configure(1, make_set(6, 16, 3, 1, 24, 12, 8, 2), 1, 1, 0);
+    configure(2, make_set(8, 16, 1, 0, 16, 16, 16, 1), 1, 0, 0);
+    configure(3, make_set(1, 32, 1, 1, 16, 16, 2, 1), 0, 0, 1);
+    bring_up(1);
+    wait_cycles(2000);
+    for (int link = 0; link < 4; link++) begin
+      if (samples_good[link] == 0 || samples_bad[link] != 0)
+        fail($sformatf("link %0d: samples good %0d bad %0d", link, samples_good[link], samples_bad[link]));
+      check_snapshot_status(link);
+    end
+  endtask
+
+  task automatic test_scramble();
+    configure(0, make_set(4, 32, 1, 1, 16, 16, 8, 1), 1, 0, 1);
+    configure(1, make_set(3, 32, 3, 1, 20, 12, 8, 1), 1, 1, 0);
+    configure(2, make_set(4, 32, 1, 0, 16, 16, 8, 1), 1, 0, 0);
+    configure(3, make_set(8, 16, 1, 0, 16, 16, 16, 1), 1, 0, 1);
+    bring_up(1);
+    wait_cycles(3000);
+    for (int link = 0; link < 4; link++) begin
+      if (replaced_f[link] < 4 || replaced_a[link] < 2)
+        fail($sformatf("link %0d: only %0d /F/ and %0d /A/ replacements seen", link, replaced_f[link],
+                       replaced_a[link]));
+      if (active_set[link].scr && (kept_fc[link] < 2 || kept_7c[link] < 2))
+        fail($sformatf("link %0d: only %0d kept 0xFC and %0d kept 0x7C", link, kept_fc[link], kept_7c[link]));
+      if (targets_missed[link] != 0) fail($sformatf("link %0d: generator could not aim at user data", link));
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Start-up and watchdog
+
+  initial begin
+    int seed;
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("break_expectation=%d", break_expectation));
+    void'($value$plusargs("max_errors=%d", error_print_limit));
+    void'($value$plusargs("max_octet_errors=%d", octet_print_limit));
+    void'($value$plusargs("trace_link=%d", trace_link));
+    void'($value$plusargs("trace_from=%d", trace_from));
+    void'($value$plusargs("trace_to=%d", trace_to));
+    for (int link = 0; link < 4; link++) begin
+      random_state[link] = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) << 8) ^ 64'(link + 1);
+      commit_waits_sysref[link] = 0;
+      commit_tx_follow[link] = 0;
+      commit_pending[link] = 0;
+      commit_dropped[link] = 0;
+      armed[link] = 0;
+      grid_origin[link] = 0;
+      grid_known[link] = 0;
+      link_epoch_count[link] = 0;
+      target_on[link] = 0;
+      target_epoch[link] = 0;
+      target_start[link] = 0;
+      target_k[link] = 1;
+      targets_missed[link] = 0;
+      rx_release_cycle[link] = 0;
+      rx_hold_until[link] = 0;
+      rx_cgs_from[link] = 0;
+      rx_k_cycles[link] = 0;
+      rx_set[link] = reset_set();
+      rx_origin[link] = 0;
+      rx_ilas_start[link] = 0;
+      rx_reinit_allowed[link] = 0;
+      rx_wait_reported[link] = 0;
+      rx_last_cgs_entry[link] = 0;
+      rx_cgs_entries[link] = 0;
+      rx_ilas_count[link] = 0;
+      octets_good[link] = 0;
+      octets_bad[link] = 0;
+      window_good[link] = 0;
+      samples_good[link] = 0;
+      samples_bad[link] = 0;
+      replaced_f[link] = 0;
+      replaced_a[link] = 0;
+      kept_fc[link] = 0;
+      kept_7c[link] = 0;
+      code_errors[link] = 0;
+      sync_low_run[link] = 0;
+      expected_resync[link] = 0;
+      expected_syncerr[link] = 0;
+      active_set[link] = reset_set();
+      shadow_set[link] = reset_set();
+      target_set[link] = reset_set();
+      rx_state[link] = RX_WAIT;
+      rx_sync[link] = 0;
+      rx_sync_low_from[link] = 0;
+      rx_reinit_deadline[link] = -1;
+      test_sync_from[link] = -1;
+      test_sync_length[link] = 0;
+      data_check_from[link] = 0;
+      rx_frame_known[link] = 0;
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_history[lane] = 0;
+      lane_crc[lane] = 0;
+      lane_crc_field[lane] = 0;
+      lane_switch[lane] = -1;
+      rxc_block[lane] = 0;
+      tx_delay[lane / 2] = 0;
+      lane_skew[lane] = 0;
+    end
+    for (int lane = 0; lane < 16; lane++) begin
+      rx_disparity[lane] = 0;
+      rx_descrambler[lane] = 0;
+      rx_previous_end[lane] = 0;
+      rx_previous_valid[lane] = 0;
+      target_history[lane] = 0;
+    end
+    $display("test %s", test_name);
+    case (test_name)
+      "workload": test_workload();
+      "commit": test_commit();
+      "link_reset": test_link_reset();
+      "apb_reset": test_apb_reset();
+      "sync": test_sync();
+      "errors": test_errors();
+      "skew": test_skew();
+      "sysref": test_sysref();
+      "samples": test_samples();
+      "scramble": test_scramble();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish();
+  end
+
+  initial begin
+    #150us;
+    fail("watchdog expired");
+    finish();
+  end
+
+endmodule
