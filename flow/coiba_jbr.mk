@@ -1,0 +1,66 @@
+# coiba_jbr placement through ORFS, on the partition's early views
+# Stages rerun on a change of their inputs' content, as for the partition.
+
+TOP_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+TOP_WORK    := $(TOP_ROOT)/build/flow_top
+TOP_FLOW    := $(TOP_ROOT)/flow/coiba_jbr
+TOP_NETLIST ?= $(patsubst $(CURDIR)/%,%,$(TOP_ROOT)/build/synth/coiba_jbr/coiba_jbr.v)
+TOP_SDC     ?= $(patsubst $(CURDIR)/%,%,$(TOP_ROOT)/constraints/coiba_jbr/coiba_jbr.sdc)
+TOP_GRADE   ?= $(patsubst $(CURDIR)/%,%,$(TOP_ROOT)/build/synth/grade/grade.sdc)
+TOP_VIEWS   := $(TOP_ROOT)/build/flow_link/results/ihp-sg13g2/jbr_link/base
+TOP_ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
+               WORK_HOME=$(TOP_WORK) NUM_CORES=4 TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_SDC=$(abspath $(TOP_SDC))
+
+TOP_SYNTH_INPUTS     = $(TOP_NETLIST) $(TOP_SDC) $(TOP_GRADE) $(wildcard $(TOP_ROOT)/constraints/coiba_jbr/*) \
+                       $(addprefix $(TOP_VIEWS)/,jbr_link.lef jbr_link_slow.lib jbr_link_fast.lib)
+TOP_FLOORPLAN_INPUTS = $(addprefix $(TOP_FLOW)/,config.mk floorplan.tcl tracks.tcl pdn.tcl) \
+                       $(addprefix $(TOP_ROOT)/flow/jbr_link/,scan_replace.tcl strict_sdc.tcl)
+TOP_PLACE_INPUTS     = $(TOP_FLOW)/global_place.tcl \
+                       $(addprefix $(TOP_ROOT)/flow/jbr_link/,scan_stitch.tcl place_checks.tcl report_place.tcl)
+
+# $(call top_hash,FILE,INPUTS)
+define top_hash
+	@mkdir -p $(dir $1)
+	@cat $2 > /dev/null
+	@{ echo "$(abspath $(TOP_NETLIST) $(TOP_SDC))"; cat $2; } | sha256sum > $1.new
+	@if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; echo "coiba_jbr: $(notdir $1) changed"; fi
+endef
+
+.PHONY: top-hash-force
+top-hash-force:
+
+# The partition's views come from jbr_link.mk, which make may read after this file.
+$(TOP_WORK)/synth.hash: top-hash-force $(TOP_NETLIST) $(TOP_SDC) $(TOP_GRADE) $(TOP_ROOT)/build/flow_link/abstract.done
+	$(call top_hash,$@,$(TOP_SYNTH_INPUTS))
+
+$(TOP_WORK)/floorplan.hash: top-hash-force
+	$(call top_hash,$@,$(TOP_FLOORPLAN_INPUTS))
+
+$(TOP_WORK)/place.hash: top-hash-force
+	$(call top_hash,$@,$(TOP_PLACE_INPUTS))
+
+$(TOP_WORK)/synth.done: $(TOP_WORK)/synth.hash
+	$(TOP_ORFS) clean_synth
+	$(TOP_ORFS) synth
+	touch $@
+
+$(TOP_WORK)/floorplan.done: $(TOP_WORK)/synth.done $(TOP_WORK)/floorplan.hash
+	$(TOP_ORFS) clean_floorplan
+	$(TOP_ORFS) floorplan
+	touch $@
+
+$(TOP_WORK)/place.done: $(TOP_WORK)/floorplan.done $(TOP_WORK)/place.hash
+	$(TOP_ORFS) clean_place
+	$(TOP_ORFS) place
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/jbr_link/report_place.tcl RUN_LOG_NAME_STEM=3_7_report_place \
+	  LINK_REPORT_STAGE=3_place LINK_REPORT_ROUTE_ITERATIONS=5
+	touch $@
+
+.PHONY: place-top
+place-top: $(TOP_WORK)/place.done
+
+# Layout picture of the placed top, outside CI
+.PHONY: images-top
+images-top: $(TOP_WORK)/place.done
+	LAYOUT_ODB=$(TOP_WORK)/results/ihp-sg13g2/coiba_jbr/base/3_place.odb LAYOUT_PNG=$(TOP_WORK)/coiba_jbr_placed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit $(TOP_ROOT)/flow/jbr_link/layout_image.tcl

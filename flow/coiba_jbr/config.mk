@@ -1,0 +1,69 @@
+# coiba_jbr top, placed with the partition's early views
+
+export DESIGN_NAME     = coiba_jbr
+export DESIGN_NICKNAME = coiba_jbr
+export PLATFORM        = ihp-sg13g2
+
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+LINK_FLOW_DIR := $(abspath $(TOP_FLOW_DIR)/../jbr_link)
+export PROJECT_ROOT ?= $(abspath $(TOP_FLOW_DIR)/../..)
+
+# Netlist and constraints
+TOP_NETLIST ?= $(PROJECT_ROOT)/build/synth/coiba_jbr/coiba_jbr.v
+TOP_SDC     ?= $(PROJECT_ROOT)/constraints/coiba_jbr/coiba_jbr.sdc
+export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
+export SDC_FILE            = $(TOP_SDC)
+
+# Early views of the placed partition
+LINK_VIEWS ?= $(PROJECT_ROOT)/build/flow_link/results/ihp-sg13g2/jbr_link/base
+export ADDITIONAL_LEFS      = $(LINK_VIEWS)/jbr_link.lef
+export ADDITIONAL_SLOW_LIBS = $(LINK_VIEWS)/jbr_link_slow.lib
+export ADDITIONAL_FAST_LIBS = $(LINK_VIEWS)/jbr_link_fast.lib
+export ADDITIONAL_TYP_LIBS  = $(LINK_VIEWS)/jbr_link_slow.lib
+export CORNERS              = slow fast
+
+# Floorplan (um)
+# From north to south: the top strip, then u_link0 to u_link3 in R0 with 20 um
+# channels between them, and 10 um margins on the west, east and south. The
+# width and height follow from the partition's die in build/flow_link. The core
+# ends at the partitions' west and east edges, since rows in the margins would
+# get no TopMetal1 strap (PDN-0179); the margins carry only the PHY wires.
+export DIE_AREA         = 0 0 2716.80 2331.42
+export CORE_AREA        = 7.68 7.56 2708.64 2324.70
+export TOP_MARGIN       = 10
+export TOP_CHANNEL      = 20
+export TOP_STRIP        = 190
+export LINK_CORRIDOR_X  = 1670
+export LINK_CORRIDOR_WIDTH = 10
+
+export FOOTPRINT_TCL          = $(TOP_FLOW_DIR)/floorplan.tcl
+# The stock floorplan step repairs setup on unplaced cells, which at the top runs
+# through thousands of reset-tree endpoints for nothing. Buffers are taken out
+# there instead and placement rebuilds them.
+export REMOVE_ABC_BUFFERS     = 1
+export MACRO_PLACE_HALO       = 2 2
+export LOAD_ADDITIONAL_FILES  = 0
+export LINK_PIN_LAYERS        = Metal2 Metal3
+export MAKE_TRACKS            = $(TOP_FLOW_DIR)/tracks.tcl
+export POST_FLOORPLAN_TCL     = $(LINK_FLOW_DIR)/scan_replace.tcl
+export PDN_TCL                = $(TOP_FLOW_DIR)/pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# Scan: the top's own eight chains, scan_in[7:0] to scan_out[7:0]
+export LINK_SCAN_CHAINS        = 8
+export LINK_SCAN_ENABLE        = scan_en
+export LINK_SCAN_IN            = scan_in
+export LINK_SCAN_OUT           = scan_out
+export LINK_SYNC_FIRST_STAGE  ?= *meta*
+
+# Every SDC query must match an object.
+export PLATFORM_TCL = $(LINK_FLOW_DIR)/strict_sdc.tcl
+
+# Placement
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/global_place.tcl

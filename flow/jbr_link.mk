@@ -1,0 +1,90 @@
+# jbr_link floorplan and placement through ORFS
+# Each stage reruns when the content of its inputs changes. A stage's .hash file
+# is rewritten only then, so make's timestamps follow content, not edits.
+
+LINK_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+LINK_WORK    := $(LINK_ROOT)/build/flow_link
+LINK_FLOW    := $(LINK_ROOT)/flow/jbr_link
+# Inputs are named as the root Makefile's rules name them, relative to it.
+LINK_NETLIST ?= $(patsubst $(CURDIR)/%,%,$(LINK_ROOT)/build/synth/jbr_link/jbr_link.v)
+LINK_SDC     ?= $(patsubst $(CURDIR)/%,%,$(LINK_ROOT)/constraints/jbr_link/jbr_link.sdc)
+LINK_GRADE   ?= $(patsubst $(CURDIR)/%,%,$(LINK_ROOT)/build/synth/grade/grade.sdc)
+LINK_RESULTS := $(LINK_WORK)/results/ihp-sg13g2/jbr_link/base
+LINK_ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(LINK_FLOW)/config.mk \
+                WORK_HOME=$(LINK_WORK) NUM_CORES=4 LINK_NETLIST=$(abspath $(LINK_NETLIST)) LINK_SDC=$(abspath $(LINK_SDC))
+
+# Stage inputs
+LINK_SYNTH_INPUTS     = $(LINK_NETLIST) $(LINK_SDC) $(LINK_GRADE) $(wildcard $(LINK_ROOT)/constraints/jbr_link/*)
+LINK_FLOORPLAN_INPUTS = $(addprefix $(LINK_FLOW)/,config.mk tracks.tcl pins.tcl floorplan.tcl scan_replace.tcl macros.tcl pdn.tcl strict_sdc.tcl)
+LINK_PLACE_INPUTS     = $(addprefix $(LINK_FLOW)/,place.mk global_place.tcl scan_stitch.tcl place_checks.tcl report_place.tcl)
+
+# $(call link_hash,FILE,INPUTS)
+define link_hash
+	@mkdir -p $(dir $1)
+	@cat $2 > /dev/null
+	@{ echo "$(abspath $(LINK_NETLIST) $(LINK_SDC))"; cat $2; } | sha256sum > $1.new
+	@if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; echo "jbr_link: $(notdir $1) changed"; fi
+endef
+
+.PHONY: link-hash-force
+link-hash-force:
+
+$(LINK_WORK)/synth.hash: link-hash-force $(LINK_NETLIST) $(LINK_SDC) $(LINK_GRADE)
+	$(call link_hash,$@,$(LINK_SYNTH_INPUTS))
+
+$(LINK_WORK)/floorplan.hash: link-hash-force
+	$(call link_hash,$@,$(LINK_FLOORPLAN_INPUTS))
+
+$(LINK_WORK)/place.hash: link-hash-force
+	$(call link_hash,$@,$(LINK_PLACE_INPUTS))
+
+# Stages
+$(LINK_WORK)/synth.done: $(LINK_WORK)/synth.hash
+	$(LINK_ORFS) clean_synth
+	$(LINK_ORFS) synth
+	touch $@
+
+$(LINK_WORK)/floorplan.done: $(LINK_WORK)/synth.done $(LINK_WORK)/floorplan.hash
+	$(LINK_ORFS) clean_floorplan
+	$(LINK_ORFS) floorplan
+	touch $@
+
+$(LINK_WORK)/place.done: $(LINK_WORK)/floorplan.done $(LINK_WORK)/place.hash
+	$(LINK_ORFS) clean_place
+	rm -f $(LINK_RESULTS)/3_6_place_repair_timing.odb
+	$(LINK_ORFS) place
+	$(LINK_ORFS) run RUN_SCRIPT=$(LINK_FLOW)/report_place.tcl RUN_LOG_NAME_STEM=3_7_report_place \
+	  LINK_REPORT_STAGE=3_place
+	$(LINK_ORFS) do-3_6_place_repair_timing
+	$(LINK_ORFS) run RUN_SCRIPT=$(LINK_FLOW)/report_place.tcl RUN_LOG_NAME_STEM=3_8_report_repair \
+	  LINK_REPORT_STAGE=3_6_place_repair_timing
+	touch $@
+
+.PHONY: floorplan-link place-link
+floorplan-link: $(LINK_WORK)/floorplan.done
+place-link: $(LINK_WORK)/place.done
+
+# Early views for the top, one session for each corner
+$(LINK_WORK)/abstract.done: $(LINK_WORK)/place.done $(LINK_FLOW)/abstract.tcl
+	$(LINK_ORFS) run RUN_SCRIPT=$(LINK_FLOW)/abstract.tcl RUN_LOG_NAME_STEM=3_9_abstract_slow CORNERS=slow
+	$(LINK_ORFS) run RUN_SCRIPT=$(LINK_FLOW)/abstract.tcl RUN_LOG_NAME_STEM=3_9_abstract_fast CORNERS=fast
+	touch $@
+
+# Floorplan and scan targets on the placed partition
+LINK_CHECK = openroad -exit -no_splash -no_init -threads 4 -python $(LINK_ROOT)/scripts/check_floorplan.py
+
+.PHONY: check-floorplan check-floorplan-bad
+check-floorplan: $(LINK_WORK)/place.done
+	$(LINK_CHECK) --odb $(LINK_RESULTS)/3_place.odb --config $(LINK_FLOW)/config.mk
+
+# The bad case must fail, which shows that the check can.
+check-floorplan-bad: $(LINK_WORK)/place.done
+	! $(LINK_CHECK) --odb $(LINK_RESULTS)/3_place.odb --config $(LINK_ROOT)/tests/cases/check_floorplan/bad_config.mk
+
+# Layout pictures of the placed partition, outside CI
+.PHONY: images-link
+images-link: $(LINK_WORK)/place.done
+	LAYOUT_ODB=$(LINK_RESULTS)/2_floorplan.odb LAYOUT_PNG=$(LINK_WORK)/jbr_link_floorplan.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -gui -exit $(LINK_FLOW)/layout_image.tcl
+	LAYOUT_ODB=$(LINK_RESULTS)/3_place.odb LAYOUT_PNG=$(LINK_WORK)/jbr_link_placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -gui -exit $(LINK_FLOW)/layout_image.tcl

@@ -1,0 +1,84 @@
+# Early views of jbr_link from the placed database, for the top's placement
+# Run once for each corner, with only that corner loaded (CORNERS=slow, then
+# CORNERS=fast): with several loaded, every view gets the slow clock-to-output.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+estimate_parasitics -placement
+
+# Timing model of the one loaded corner
+set corner [lindex $::env(CORNERS) 0]
+if { [llength $::env(CORNERS)] != 1 } {
+  utl::error FLW 950 "Write one corner a session, not $::env(CORNERS)."
+}
+set_clock_latency -source 0 [all_clocks]
+set lib $::env(RESULTS_DIR)/jbr_link_$corner.lib
+write_timing_model -scene $corner -library_name jbr_link_$corner $lib
+
+# The placed partition has no clock tree yet, so the model's clock tree path runs
+# through one unbuffered net to every register (16 ns at the slow corner). It is
+# set to zero, an ideal clock like the top's own at placement. Views from the
+# partition after its tree carry the real insertion delay.
+set stream [open $lib]
+set lines [split [read $stream] "\n"]
+close $stream
+set stream [open $lib w]
+set pending 0
+foreach line $lines {
+  if { [regexp {timing_type : (min|max)_clock_tree_path;} $line] } {
+    set pending 2
+  } elseif { $pending > 0 && [regsub {values\("[^"]*"\)} $line {values("0.0")} line] } {
+    incr pending -1
+  }
+  puts $stream $line
+}
+close $stream
+
+# Abstract
+# Metal1 to Metal5 are blocked whole, since the partition's signals are not
+# routed yet, except the clock corridor on Metal4, where the top's spine runs.
+# TopMetal1 is blocked only at the supply straps, so that the top can route over
+# the partition between them.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set width [expr {[$die dx] / double($dbu)}]
+set height [expr {[$die dy] / double($dbu)}]
+set corridor_west [expr {$::env(LINK_CORRIDOR_X) - $::env(LINK_CORRIDOR_WIDTH) / 2.0}]
+set corridor_east [expr {$::env(LINK_CORRIDOR_X) + $::env(LINK_CORRIDOR_WIDTH) / 2.0}]
+set lef $::env(RESULTS_DIR)/jbr_link.lef
+write_abstract_lef -bloat_occupied_layers $lef
+
+set obstructions "  OBS\n"
+foreach layer {Metal1 Metal2 Metal3 Metal5} {
+  append obstructions "    LAYER $layer ;\n      RECT 0 0 $width $height ;\n"
+}
+append obstructions "    LAYER Metal4 ;\n"
+append obstructions "      RECT 0 0 $corridor_west $height ;\n"
+append obstructions "      RECT $corridor_east 0 $width $height ;\n"
+append obstructions "    LAYER TopMetal1 ;\n"
+set spacing 1.64
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if { [$box isVia] || [[$box getTechLayer] getName] != "TopMetal1" } {
+        continue
+      }
+      append obstructions [format "      RECT %.3f %.3f %.3f %.3f ;\n" \
+        [expr {[$box xMin] / double($dbu) - $spacing}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu) + $spacing}] [expr {[$box yMax] / double($dbu)}]]
+    }
+  }
+}
+append obstructions "  END\n"
+
+set stream [open $lef]
+set text [read $stream]
+close $stream
+if { ![regsub {  OBS\n.*?  END\n} $text $obstructions text] } {
+  utl::error FLW 951 "The abstract has no obstruction section to replace."
+}
+set stream [open $lef w]
+puts -nonewline $stream $text
+close $stream
+utl::info FLW 952 "Wrote $lef and jbr_link_$corner.lib."
