@@ -10,7 +10,7 @@ LINK_FILES := $(call design_files,designs/jbr_link.json)
 TOP_FILES := $(call design_files,design.json)
 SYNTH_SCRIPTS := flow/synth/map.tcl flow/synth/abc_buffers.v flow/synth/cell_counts.py
 
-.PHONY: synth-link synth-top sdc sdc-bad early early-link early-top
+.PHONY: synth-link synth-top sdc sdc-bad
 
 # Automotive grade set-up
 sdc: $(GRADE_DIR)/grade.sdc
@@ -47,14 +47,6 @@ $(SYNTH_DIR)/coiba_jbr/coiba_jbr.v: $(TOP_FILES) flow/synth/coiba_jbr.tcl $(SYNT
 	python3 flow/synth/cell_counts.py coiba_jbr $(@D)/stat_buffered.json $(@D)/stat.json > $(@D)/counts.txt
 	cat $(SYNTH_DIR)/*/counts.txt > $(SYNTH_DIR)/counts.txt
 
-# Constraints of each level on its synthesized netlist
-early: early-link early-top
-
-early-link: sdc synth-link
-	signoff run signoff/jbr_link.toml --early $(SYNTH_DIR)/jbr_link/jbr_link.v
-
-early-top: sdc synth-top
-	signoff run signoff/coiba_jbr.toml --early $(SYNTH_DIR)/coiba_jbr/coiba_jbr.v
-
 # Flow stages of each level
 -include flow/*.mk
+include tests/unit/unit.mk

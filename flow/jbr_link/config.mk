@@ -24,11 +24,14 @@ export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
 export CORNERS              = slow fast
 
 # Floorplan (um, from the die's lower left corner)
-# The height holds the pin strip, two SRAM rows and a middle channel of about
-# 200 um. The width gives 53% utilization on the routed partition, taking the
-# placed cell area plus 12% for the clock tree and repair.
-export DIE_AREA         = 0 0 2696.64 517.86
-export CORE_AREA        = 1.92 3.78 2694.72 514.08
+# The band is sized from the placed run at 96 nibbles (342,379 um2 of cells) plus
+# 12% for the clock tree and repair, and the four SRAMs (385,067 um2), at 53% on
+# the routed partition: about 1.45 mm2 of core. With four bands, a top strip of
+# 260 um and 20 um channels, a die 1.3 times as wide as tall needs a band of about
+# 2,980 x 491 um. That leaves a middle channel of about 180 um between the SRAM rows.
+# The core is 128 rows of 3.78 um and a whole number of 0.48 um sites.
+export DIE_AREA         = 0 0 2978.88 491.40
+export CORE_AREA        = 1.92 3.78 2976.96 487.62
 export LINK_RX_WIDTH    = 250
 export LINK_SRAM_GAP    = 3.36
 export LINK_SRAM_HALO   = 5

@@ -1,4 +1,4 @@
-# Unit benches of the crossbar and the transmit lane (Verilator)
+# Unit benches of the partition units
 
 UNIT_TX_DIR := build/rtl_tx/unit
 UNIT_TX_WINDOWS := 48 64 96
@@ -12,12 +12,14 @@ $(UNIT_TX_DIR)/xbar_%.pass: rtl/jbr_pkg.sv rtl/remap_xbar.sv tests/unit/remap_xb
 	mkdir -p $(UNIT_TX_DIR)
 	$(UNIT_TX_VERILATOR) -Mdir $(UNIT_TX_DIR)/xbar_$* -GWINDOW_NIBBLES=$* $^ --top-module remap_xbar_tb > $(UNIT_TX_DIR)/xbar_$*.build.log
 	$(UNIT_TX_DIR)/xbar_$*/Vremap_xbar_tb | tee $(UNIT_TX_DIR)/xbar_$*.log
+	grep -q "1 passed, 0 failed" $(UNIT_TX_DIR)/xbar_$*.log
 	touch $@
 
 $(UNIT_TX_DIR)/txb_lane.pass: rtl/jbr_pkg.sv rtl/txb_lane.sv tests/unit/txb_lane_tb.sv
 	mkdir -p $(UNIT_TX_DIR)
 	$(UNIT_TX_VERILATOR) -Mdir $(UNIT_TX_DIR)/txb_lane $^ --top-module txb_lane_tb > $(UNIT_TX_DIR)/txb_lane.build.log
 	$(UNIT_TX_DIR)/txb_lane/Vtxb_lane_tb | tee $(UNIT_TX_DIR)/txb_lane.log
+	grep -q "1 passed, 0 failed" $(UNIT_TX_DIR)/txb_lane.log
 	touch $@
 
 # Each bench must fail when its expected values are off by one step.
@@ -57,4 +59,31 @@ $(UNIT_TX_DIR)/replay_%.pass: tests/cases/%.hex tests/unit/jbr_link_replay_tb.sv
 		$(UNIT_TX_LINK_FILES) $(UNIT_TX_SRAM_MODELS) $(UNIT_TX_CELL_MODELS) tests/unit/jbr_link_replay_tb.sv 2> $(UNIT_TX_DIR)/replay_$*.build.log
 	vvp -n $(UNIT_TX_DIR)/replay_$*.vvp | tee $(UNIT_TX_DIR)/replay_$*.log
 	grep -q "1 passed, 0 failed" $(UNIT_TX_DIR)/replay_$*.log
+	touch $@
+
+# Receive side and link sequencer (Icarus); each bench has a switch that must make it fail
+UNIT_RX_DIR := build/rtl_rx/unit
+UNIT_RX_BENCHES := rxc_lane txb_link_fsm release_ctrl
+UNIT_RX_FILES_rxc_lane := rtl/rxc_lane.sv tests/unit/rxc_lane_tb.sv
+UNIT_RX_FILES_txb_link_fsm := rtl/jbr_pkg.sv rtl/txb_link_fsm.sv tests/unit/txb_link_fsm_tb.sv
+UNIT_RX_FILES_release_ctrl := rtl/release_ctrl.sv rtl/deskew_buffer.sv rtl/sram_2p_256x32.sv $(UNIT_TX_SRAM_MODELS) tests/unit/release_ctrl_tb.sv
+UNIT_RX_BAD_rxc_lane := +silent_fault
+UNIT_RX_BAD_txb_link_fsm := +wrong_checksum
+UNIT_RX_BAD_release_ctrl := +early_release
+
+.PHONY: unit unit-rx
+
+unit: unit-tx unit-rx
+
+unit-rx: $(foreach b,$(UNIT_RX_BENCHES),$(UNIT_RX_DIR)/$(b).pass)
+
+.SECONDEXPANSION:
+$(UNIT_RX_DIR)/%.pass: $$(UNIT_RX_FILES_$$*)
+	mkdir -p $(UNIT_RX_DIR)
+	$(UNIT_TX_IVERILOG) -o $(UNIT_RX_DIR)/$*.vvp $(UNIT_RX_FILES_$*) 2> $(UNIT_RX_DIR)/$*.build.log
+	vvp -n $(UNIT_RX_DIR)/$*.vvp > $(UNIT_RX_DIR)/$*.log 2>&1
+	grep -q "^PASS $*_tb" $(UNIT_RX_DIR)/$*.log
+	vvp -n $(UNIT_RX_DIR)/$*.vvp $(UNIT_RX_BAD_$*) > $(UNIT_RX_DIR)/$*_bad.log 2>&1 || true
+	grep -q "^FAIL" $(UNIT_RX_DIR)/$*_bad.log
+	! grep -q "^PASS" $(UNIT_RX_DIR)/$*_bad.log
 	touch $@
