@@ -178,3 +178,25 @@ and must get the same review as the plan.
        is 0.97 ns, not 0.85 ns, because that figure came from the table's smallest transitions.
      - low
      - Two delay cells on every address pin, as on the data pins.
+   * - E
+     - The partition's band of 2,980 x 515 um assumed 425,000 um2 of cells. At 96 nibbles the placed
+       partition has 343,831 um2 (run r04), and the band that the first placement used
+       (2,697 x 518 um) placed at 52.9%, too dense for 53% once the tree and repair are in.
+     - medium
+     - The band is 2,978.88 x 491.40 um, sized from the placed area plus 12% at 53%, with a
+       260 um top strip for an aspect of 1.3 (run r05, 50.6% placed). The middle channel is about
+       180 um. Covered by the utilization check on the routed partition, not run yet.
+   * - F
+     - Metal1 and Metal5 both run horizontally in this kit, and Metal5 straps over the logic stop
+       pdngen with PDN-0179 where they cross the rails' channels.
+     - medium
+     - The partition's logic is fed from Metal1 rails and TopMetal1 straps, with Metal5 straps
+       only across the SRAMs' Metal4 supply pins. Covered by the partition's IR drop run, not run
+       yet.
+   * - G
+     - The top's TopMetal1 straps cross the partitions at the partitions' strap pitch, on tracks
+       that the plan leaves to top signals. Blocking TopMetal1 over the partitions during grid
+       generation left the partitions unconnected (PSM-0069).
+     - low
+     - Open. The top's floorplan rework must keep TopMetal1 over the partitions for signals and
+       join the partitions from TopMetal2 alone. Covered by the top's global route, not run yet.

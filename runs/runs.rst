@@ -1,0 +1,91 @@
+Runs
+====
+
+One row per run that decided something. Timing is setup at the slow corner
+(1.08 V, 125 C) with the grade derates, 225 ps of uncertainty and ideal clocks
+unless the row says otherwise. "Before" a commit means the working copy whose
+content that commit then added. "Trees" are the reset and scan-enable buffer trees,
+which the partition times with a 4.0 ns budget from its north pins. Overflow is
+the trial global route that ORFS runs during placement. DRC is empty until a run
+reaches detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - r01
+     - before 6fcd04f
+     - jbr_link
+     - synthesis, window sweep
+     - -0.51 (ideal, no wires)
+     -
+     -
+     -
+     -
+     - 11,876 to 15,588 cells
+     - `r01 <r01_window_sweep.rst>`__
+   * - r02
+     - before a4d9b2a
+     - jbr_link, 64 nibbles
+     - placement and post-place repair
+     - -1.230, then -0.032
+     - -517.9, then -0.282
+     - not run
+     - 0
+     -
+     - 18,261 cells, 310,487 um2, 50.6%
+     - `r02 <r02_first_placement.rst>`__
+   * - r03
+     - before a4d9b2a
+     - coiba_jbr, early views
+     - placement
+     - -2.594 data, -6.424 trees
+     - -13.19 data, -6,525 trees
+     - not run
+     - 143,116
+     -
+     - 18,503 cells, 349,071 um2
+     - `r03 <r03_top_first_placement.rst>`__
+   * - r04
+     - a4d9b2a
+     - jbr_link, 96 nibbles
+     - placement and post-place repair
+     - +0.018
+     - 0
+     - not run
+     - 0
+     -
+     - 20,984 cells, 342,379 um2, 52.9%
+     - `r04 <r04_placement_96.rst>`__
+   * - r05
+     - 81b48fa
+     - jbr_link, band re-derived
+     - placement and post-place repair
+     - +0.006
+     - 0
+     - not run
+     - 0
+     -
+     - 21,075 cells, 343,831 um2, 50.6%
+     - `r05 <r05_band_rederived.rst>`__
+   * - b01
+     - ab2f2c7
+     - coiba_jbr
+     - signoff lock, design, bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bench_payload_bits_per_cycle 128
+     - `b01 <b01_bench.rst>`__

@@ -1,0 +1,89 @@
+# Coiba-JBR
+
+Coiba-JBR is a four-link JESD204C-to-JESD204B bridge on IHP SG13G2 at 133.33 MHz.
+Each link takes two 64b/66b lanes from PHYs abutted on the west edge, aligns them in
+a deskew buffer against the LEMC, repacks the samples into the 204B lane set and sends
+them on four 8b/10b lanes to PHYs abutted on the east edge, 128 payload bits per cycle
+each way. One hardened partition, `jbr_link` (four two-port SRAMs), bridges one link
+and is placed four times in the top, `coiba_jbr`, which holds the APB3 register file,
+SYSREF capture, LEMC/LMFC generation, SYNC~ handling and the error counters.
+
+![jbr_link placed, run r05](runs/images/r05_jbr_link_placed.png)
+
+*The placed partition (run r05): the SRAM block in the west half with the middle
+channel between its rows, the clock corridor, and the crossbar and 204B lanes in the
+east half.*
+
+**The design is not signed off.** The figures below come from commit 81b48fa and the
+runs named beside them; the trial netlist is placed, nothing is routed yet.
+
+| Target (specification) | Measured | Run |
+|---|---|---|
+| 128 payload bits per cycle per link, no stalls | 128 on the lowest link | b01 |
+| Link clock 133.33 MHz at slow, aged (setup, jbr_link placed) | WNS +0.006 ns, TNS 0 (ideal clock) | r05 |
+| Hold at slow and fast | not run | |
+| Pins to buffer write at most 4 cycles | 4 (block data) | `make latency` at 81b48fa |
+| Buffer read to east pins at most 12 cycles | 9 | `make latency` at 81b48fa |
+| Partition utilization 53% within two points, routed | 50.6% placed; not routed | r05 |
+| Outline about 1.3 times as wide as tall | band re-derived for 1.30; top not yet re-placed (last top run 1.165) | r05, r03 |
+| Channels at most 30 um | 20 um planned; top not yet re-placed | r03 |
+| Skew 0.7 ns, insertion delay 5.1 ns through the hierarchy | not measured (no clock tree yet) | |
+| Maximum transition 1.0 ns data, 0.5 ns clock | in the SDC; not measured after the tree | |
+| Clock nets above the leaves on Metal4/Metal5 at twice width and spacing | rule written by the grade script; no tree yet | |
+| Static IR drop 2% (1.2% partition, 0.8% top) | not run | |
+| jbr_link about 17,000 cells | 15,588 synthesized, 21,075 placed with scan and repair | r01, r05 |
+| coiba_jbr about 10,000 own cells | 12,922 synthesized | r01 |
+| Sign-off at both levels | SIGNOFF PARTIAL: lock, design and bench pass on the top | b01 |
+
+## What is closed and what is open
+
+Closed: the specification and interface documents, the reference model and its
+vectors, the whole RTL at full size (16 SRAMs), the self-checking top-level bench with
+ten runs that all pass, constraints by mode, the grade set-up, synthesis of both levels,
+and the partition placed within 5% of the period on a floorplan written by script.
+
+Open: mutants and coverage (mutants run in CI from this landing), the partition's clock
+tree, routing, views and GDS, the top's floorplan rework (taller strip, clock spine and
+taps, TopMetal1 tracks, TopMetal2 grid), hold, flat timing across the levels, IR drop,
+DRC and LVS, and the full `signoff run` at both levels. RTL freeze is not declared.
+Known departures from the plan are listed in doc/design_review.rst: the partition grid
+has no Metal5 straps over the logic (in this kit Metal1 and Metal5 both run horizontally
+and pdngen stops with PDN-0179), and the top's TopMetal1 straps still cross the
+partitions.
+
+## Using the repository
+
+Tools that the project needs, all installed on the build machine: the `signoff`
+command (the project's sign-off), OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`),
+Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3, GNU make, and
+the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`).
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: everything CI checks, ending with a passed/failed count |
+| `make synth-link`, `make synth-top` | synthesis of each level, cell counts in build/synth |
+| `make place-link`, `make place-top` | floorplan and placement of each level |
+| `make check-floorplan` | holds the placed partition to the floorplan and scan targets |
+| `make latency` | the two latency bounds on the elaborated partition |
+| `make xcheck`, `make scan-shift` | four-state reset check, scan shift through every chain |
+| `make unit` | unit benches of the partition's units |
+| `python3 -m unittest discover -s tests/model` | the reference model's self-tests |
+| `signoff run signoff/coiba_jbr.toml` | sign-off of the top (and `signoff/jbr_link.toml` for the partition) |
+
+`build/` is where every result goes. Make it a link to a roomy folder if you like; a
+fresh checkout builds every result from the committed files.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| rtl/ | SystemVerilog, one module per file |
+| tb/ | the top-level self-checking testbench |
+| tests/ | unit benches, model self-tests, check harnesses and cases |
+| model/ | Python reference model and the window-support table generator |
+| constraints/ | SDC by level, mode, clock and interface |
+| flow/ | grade set-up, synthesis, and the ORFS settings and hooks of each level |
+| scripts/ | the project's own checks |
+| signoff/ | sign-off configurations and the locked limits |
+| doc/ | specification, interface, integration notes and the review table |
+| runs/ | the table of runs and a record of each |
