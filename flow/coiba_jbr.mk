@@ -7,16 +7,20 @@ TOP_FLOW    := $(TOP_ROOT)/flow/coiba_jbr
 TOP_NETLIST ?= $(patsubst $(CURDIR)/%,%,$(TOP_ROOT)/build/synth/coiba_jbr/coiba_jbr.v)
 TOP_SDC     ?= $(patsubst $(CURDIR)/%,%,$(TOP_ROOT)/constraints/coiba_jbr/coiba_jbr.sdc)
 TOP_GRADE   ?= $(patsubst $(CURDIR)/%,%,$(TOP_ROOT)/build/synth/grade/grade.sdc)
-TOP_VIEWS   := $(TOP_ROOT)/build/flow_link/results/ihp-sg13g2/jbr_link/base
+# The partition's early views by default; TOP_VIEWS=build/flow_link/views takes its routed ones.
+TOP_VIEWS   ?= $(TOP_ROOT)/build/flow_link/results/ihp-sg13g2/jbr_link/base
 TOP_ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
-               WORK_HOME=$(TOP_WORK) NUM_CORES=4 TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_SDC=$(abspath $(TOP_SDC))
+               WORK_HOME=$(TOP_WORK) NUM_CORES=4 TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_SDC=$(abspath $(TOP_SDC)) \
+               LINK_VIEWS=$(abspath $(TOP_VIEWS))
 
 TOP_SYNTH_INPUTS     = $(TOP_NETLIST) $(TOP_SDC) $(TOP_GRADE) $(wildcard $(TOP_ROOT)/constraints/coiba_jbr/*) \
                        $(addprefix $(TOP_VIEWS)/,jbr_link.lef jbr_link_slow.lib jbr_link_fast.lib)
-TOP_FLOORPLAN_INPUTS = $(addprefix $(TOP_FLOW)/,config.mk floorplan.tcl tracks.tcl pdn.tcl) \
+TOP_FLOORPLAN_INPUTS = $(addprefix $(TOP_FLOW)/,config.mk outline.py floorplan.tcl tracks.tcl post_floorplan.tcl \
+                         clock_spine.tcl macros.tcl pdn.tcl) \
+                       $(TOP_ROOT)/build/synth/grade/clock_ndr.tcl \
                        $(addprefix $(TOP_ROOT)/flow/jbr_link/,scan_replace.tcl strict_sdc.tcl)
-TOP_PLACE_INPUTS     = $(TOP_FLOW)/global_place.tcl \
-                       $(addprefix $(TOP_ROOT)/flow/jbr_link/,scan_stitch.tcl place_checks.tcl report_place.tcl)
+TOP_PLACE_INPUTS     = $(addprefix $(TOP_FLOW)/,global_place.tcl report_place.tcl) \
+                       $(addprefix $(TOP_ROOT)/flow/jbr_link/,scan_stitch.tcl place_checks.tcl)
 
 # $(call top_hash,FILE,INPUTS)
 define top_hash
@@ -52,8 +56,7 @@ $(TOP_WORK)/floorplan.done: $(TOP_WORK)/synth.done $(TOP_WORK)/floorplan.hash
 $(TOP_WORK)/place.done: $(TOP_WORK)/floorplan.done $(TOP_WORK)/place.hash
 	$(TOP_ORFS) clean_place
 	$(TOP_ORFS) place
-	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/jbr_link/report_place.tcl RUN_LOG_NAME_STEM=3_7_report_place \
-	  LINK_REPORT_STAGE=3_place LINK_REPORT_ROUTE_ITERATIONS=5
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/report_place.tcl RUN_LOG_NAME_STEM=3_7_report_place
 	touch $@
 
 .PHONY: place-top

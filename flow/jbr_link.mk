@@ -88,3 +88,80 @@ images-link: $(LINK_WORK)/place.done
 	  openroad -no_init -gui -exit $(LINK_FLOW)/layout_image.tcl
 	LAYOUT_ODB=$(LINK_RESULTS)/3_place.odb LAYOUT_PNG=$(LINK_WORK)/jbr_link_placed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -gui -exit $(LINK_FLOW)/layout_image.tcl
+
+# Clock tree, routing, GDS and hand-off views
+# These stages read backend.mk, which adds their settings to config.mk, and run
+# on 8 threads.
+LINK_BACK = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(LINK_FLOW)/backend.mk \
+            WORK_HOME=$(LINK_WORK) NUM_CORES=8 LINK_NETLIST=$(abspath $(LINK_NETLIST)) LINK_SDC=$(abspath $(LINK_SDC))
+LINK_VIEWS := $(LINK_WORK)/views
+
+LINK_CTS_INPUTS    = $(addprefix $(LINK_FLOW)/,backend.mk cts.mk pre_cts.tcl post_cts.tcl clock_nets.tcl report_stage.tcl) \
+                     $(LINK_ROOT)/build/synth/grade/clock_ndr.tcl
+LINK_ROUTE_INPUTS  = $(addprefix $(LINK_FLOW)/,route.mk global_route.tcl)
+LINK_FINISH_INPUTS = $(addprefix $(LINK_FLOW)/,finish.mk)
+LINK_VIEWS_INPUTS  = $(addprefix $(LINK_FLOW)/,views.tcl abstract_lef.tcl)
+
+$(LINK_WORK)/cts.hash: link-hash-force
+	$(call link_hash,$@,$(LINK_CTS_INPUTS))
+
+$(LINK_WORK)/route.hash: link-hash-force
+	$(call link_hash,$@,$(LINK_ROUTE_INPUTS))
+
+$(LINK_WORK)/finish.hash: link-hash-force
+	$(call link_hash,$@,$(LINK_FINISH_INPUTS))
+
+$(LINK_WORK)/views.hash: link-hash-force
+	$(call link_hash,$@,$(LINK_VIEWS_INPUTS))
+
+# $(call link_report,STAGE,LOG STEM,extra variables)
+define link_report
+	$(LINK_BACK) run RUN_SCRIPT=$(LINK_FLOW)/report_stage.tcl RUN_LOG_NAME_STEM=$2_slow LINK_REPORT_STAGE=$1 CORNERS=slow $3
+	$(LINK_BACK) run RUN_SCRIPT=$(LINK_FLOW)/report_stage.tcl RUN_LOG_NAME_STEM=$2_fast LINK_REPORT_STAGE=$1 CORNERS=fast $3
+endef
+
+$(LINK_WORK)/cts.done: $(LINK_WORK)/place.done $(LINK_WORK)/cts.hash
+	$(LINK_BACK) clean_cts
+	$(LINK_BACK) do-cts
+	$(call link_report,4_cts,4_2_report)
+	touch $@
+
+# Global route is judged before detailed routing starts.
+$(LINK_WORK)/grt.done: $(LINK_WORK)/cts.done $(LINK_WORK)/route.hash
+	$(LINK_BACK) clean_route
+	$(LINK_BACK) do-5_1_grt
+	$(call link_report,5_1_grt,5_1_report)
+	touch $@
+
+$(LINK_WORK)/route.done: $(LINK_WORK)/grt.done
+	rm -f $(addprefix $(LINK_RESULTS)/,5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc)
+	$(LINK_BACK) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(LINK_WORK)/gds.done: $(LINK_WORK)/route.done $(LINK_WORK)/finish.hash
+	$(LINK_BACK) clean_finish
+	$(LINK_BACK) do-finish
+	$(LINK_BACK) do-gds
+	touch $@
+
+$(LINK_WORK)/views.done: $(LINK_WORK)/gds.done $(LINK_WORK)/views.hash
+	rm -rf $(LINK_VIEWS)
+	$(LINK_BACK) run RUN_SCRIPT=$(LINK_FLOW)/views.tcl RUN_LOG_NAME_STEM=6_views_slow CORNERS=slow
+	$(LINK_BACK) run RUN_SCRIPT=$(LINK_FLOW)/views.tcl RUN_LOG_NAME_STEM=6_views_typ CORNERS=typ
+	$(LINK_BACK) run RUN_SCRIPT=$(LINK_FLOW)/views.tcl RUN_LOG_NAME_STEM=6_views_fast CORNERS=fast
+	cp $(LINK_RESULTS)/6_final.v $(LINK_VIEWS)/jbr_link.v
+	cp $(LINK_RESULTS)/6_final.sdc $(LINK_VIEWS)/jbr_link.sdc
+	$(call link_report,6_final,6_2_report,LINK_REPORT_SPEF_DIR=$(LINK_VIEWS))
+	touch $@
+
+.PHONY: cts-link grt-link route-link gds-link views-link images-routed-link
+cts-link: $(LINK_WORK)/cts.done
+grt-link: $(LINK_WORK)/grt.done
+route-link: $(LINK_WORK)/route.done
+gds-link: $(LINK_WORK)/gds.done
+views-link: $(LINK_WORK)/views.done
+
+# Picture of the routed partition, outside CI
+images-routed-link: $(LINK_WORK)/gds.done
+	LAYOUT_ODB=$(LINK_RESULTS)/6_final.odb LAYOUT_PNG=$(LINK_WORK)/jbr_link_routed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -gui -exit $(LINK_FLOW)/layout_image.tcl

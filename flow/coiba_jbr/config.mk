@@ -1,4 +1,4 @@
-# coiba_jbr top, placed with the partition's early views
+# coiba_jbr top, placed with the partition's views
 
 export DESIGN_NAME     = coiba_jbr
 export DESIGN_NICKNAME = coiba_jbr
@@ -14,26 +14,37 @@ TOP_SDC     ?= $(PROJECT_ROOT)/constraints/coiba_jbr/coiba_jbr.sdc
 export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
 export SDC_FILE            = $(TOP_SDC)
 
-# Early views of the placed partition
+# Partition views: the early abstract of the placed partition by default, the
+# routed views once LINK_VIEWS names them
 LINK_VIEWS ?= $(PROJECT_ROOT)/build/flow_link/results/ihp-sg13g2/jbr_link/base
+export LINK_VIEWS
 export ADDITIONAL_LEFS      = $(LINK_VIEWS)/jbr_link.lef
 export ADDITIONAL_SLOW_LIBS = $(LINK_VIEWS)/jbr_link_slow.lib
 export ADDITIONAL_FAST_LIBS = $(LINK_VIEWS)/jbr_link_fast.lib
-export ADDITIONAL_TYP_LIBS  = $(LINK_VIEWS)/jbr_link_slow.lib
+export ADDITIONAL_TYP_LIBS  = $(firstword $(wildcard $(LINK_VIEWS)/jbr_link_typ.lib) $(LINK_VIEWS)/jbr_link_slow.lib)
 export CORNERS              = slow fast
 
 # Floorplan (um)
-# From north to south: the top strip, then u_link0 to u_link3 in R0 with 20 um
-# channels between them, and 10 um margins on the west, east and south. The
-# width and height follow from the partition's die in build/flow_link. The core
-# ends at the partitions' west and east edges, since rows in the margins would
-# get no TopMetal1 strap (PDN-0179); the margins carry only the PHY wires.
-export DIE_AREA         = 0 0 2716.80 2331.42
-export CORE_AREA        = 7.68 7.56 2708.64 2324.70
-export TOP_MARGIN       = 10
-export TOP_CHANNEL      = 20
-export TOP_STRIP        = 190
-export LINK_CORRIDOR_X  = 1670
+# From north to south: the top strip, then u_link0 to u_link3 in R0 with
+# channels of five rows (18.9 um) between them, and margins of about 10 um
+# (whole sites and rows) on every side. Whole rows keep the four bands on one
+# row and track grid, so every west and east pin lies on a track level with its
+# partition pin. The strip holds the top's own cells (349,071 um2 in the last
+# placed run) at 45%. The core spans the partitions' west and east edges, since
+# rows in the margins would get no TopMetal1 strap (PDN-0179). The margins carry
+# only the PHY wires.
+export TOP_MARGIN        = 10
+export TOP_CHANNEL_ROWS  = 5
+export TOP_CELL_AREA     = 349071
+export TOP_STRIP_UTILIZATION = 0.45
+TOP_OUTLINE = python3 $(TOP_FLOW_DIR)/outline.py --lef $(LINK_VIEWS)/jbr_link.lef \
+              --site-lef $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef --margin $(TOP_MARGIN) \
+              --channel-rows $(TOP_CHANNEL_ROWS) --cell-area $(TOP_CELL_AREA) \
+              --strip-utilization $(TOP_STRIP_UTILIZATION)
+export DIE_AREA  := $(shell $(TOP_OUTLINE) --print die)
+export CORE_AREA := $(shell $(TOP_OUTLINE) --print core)
+
+export LINK_CORRIDOR_X     = 1670
 export LINK_CORRIDOR_WIDTH = 10
 
 export FOOTPRINT_TCL          = $(TOP_FLOW_DIR)/floorplan.tcl
@@ -41,12 +52,13 @@ export FOOTPRINT_TCL          = $(TOP_FLOW_DIR)/floorplan.tcl
 # through thousands of reset-tree endpoints for nothing. Buffers are taken out
 # there instead and placement rebuilds them.
 export REMOVE_ABC_BUFFERS     = 1
-export MACRO_PLACE_HALO       = 2 2
+export MACRO_PLACEMENT_TCL    = $(TOP_FLOW_DIR)/macros.tcl
 export LOAD_ADDITIONAL_FILES  = 0
 export LINK_PIN_LAYERS        = Metal2 Metal3
 export MAKE_TRACKS            = $(TOP_FLOW_DIR)/tracks.tcl
-export POST_FLOORPLAN_TCL     = $(LINK_FLOW_DIR)/scan_replace.tcl
+export POST_FLOORPLAN_TCL     = $(TOP_FLOW_DIR)/post_floorplan.tcl
 export PDN_TCL                = $(TOP_FLOW_DIR)/pdn.tcl
+export TOP_CLOCK_NDR          = $(PROJECT_ROOT)/build/synth/grade/clock_ndr.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER = Metal2

@@ -1,7 +1,7 @@
 // Unit bench of the top's own units: reset grid, SYSREF alignment, commits,
 // the set check, SYNC~ qualification, snapshots and single-domain resets.
 // It watches the partition pins of link 0 inside the top, so any jbr_link
-// that keeps the contract's ports can stand behind it.
+// that keeps the specified partition ports can stand behind it.
 `timescale 1ps/1ps
 module top_units_tb;
 
