@@ -2,7 +2,7 @@
 
 from dataclasses import dataclass, replace
 
-DEFAULT_WINDOW = 64
+DEFAULT_WINDOW = 96
 WINDOWS = tuple(range(48, 97, 8))
 LANES_IN = 2
 LANES_OUT = 4

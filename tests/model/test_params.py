@@ -21,7 +21,7 @@ class ParamsTest(unittest.TestCase):
         self.assertTrue(check(ParamSet(f=3, e=1, k=32, m=6)))
         self.assertTrue(check(ParamSet(f=4, k=4)))
         self.assertTrue(check(ParamSet(offset=32)))
-        self.assertTrue(check(ParamSet(f=12, e=3, k=8, m=24)))
+        self.assertTrue(check(ParamSet(f=12, e=3, k=8, m=24), window=64))
         self.assertEqual(check(ParamSet(f=12, e=3, k=8, m=24), window=96), [])
         self.assertTrue(check(ParamSet(f=4, k=24, e=1)))
 
