@@ -89,3 +89,14 @@ reaches detailed routing.
      - -
      - bench_payload_bits_per_cycle 128
      - `b01 <b01_bench.rst>`__
+   * - b02
+     - 307e0c0
+     - coiba_jbr
+     - signoff mutants, coverage
+     - -
+     - -
+     - -
+     - -
+     - -
+     - mutants 20 of 30 and 14 of 20; lines 97.9%, branches 96.3%
+     - `b02 <b02_mutants_coverage.rst>`__
