@@ -10,7 +10,7 @@ LINK_NETLIST ?= $(patsubst $(CURDIR)/%,%,$(LINK_ROOT)/build/synth/jbr_link/jbr_l
 LINK_SDC     ?= $(patsubst $(CURDIR)/%,%,$(LINK_ROOT)/constraints/jbr_link/jbr_link.sdc)
 LINK_GRADE   ?= $(patsubst $(CURDIR)/%,%,$(LINK_ROOT)/build/synth/grade/grade.sdc)
 LINK_RESULTS := $(LINK_WORK)/results/ihp-sg13g2/jbr_link/base
-LINK_ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(LINK_FLOW)/config.mk \
+LINK_ORFS     = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(LINK_FLOW)/config.mk \
                 WORK_HOME=$(LINK_WORK) NUM_CORES=4 LINK_NETLIST=$(abspath $(LINK_NETLIST)) LINK_SDC=$(abspath $(LINK_SDC))
 
 # Stage inputs
@@ -154,12 +154,17 @@ $(LINK_WORK)/views.done: $(LINK_WORK)/gds.done $(LINK_WORK)/views.hash
 	$(call link_report,6_final,6_2_report,LINK_REPORT_SPEF_DIR=$(LINK_VIEWS))
 	touch $@
 
-.PHONY: cts-link grt-link route-link gds-link views-link images-routed-link
+.PHONY: cts-link grt-link route-link gds-link views-link images-routed-link check-trunk-link
 cts-link: $(LINK_WORK)/cts.done
 grt-link: $(LINK_WORK)/grt.done
 route-link: $(LINK_WORK)/route.done
 gds-link: $(LINK_WORK)/gds.done
 views-link: $(LINK_WORK)/views.done
+
+# Every clock net above the leaf buffers on the trunk rule and layers
+check-trunk-link: $(LINK_WORK)/gds.done
+	python3 $(LINK_FLOW)/trunk_rule.py $(LINK_RESULTS)/6_final.def > $(LINK_WORK)/trunk_rule.rpt; \
+	  status=$$?; cat $(LINK_WORK)/trunk_rule.rpt; exit $$status
 
 # Picture of the routed partition, outside CI
 images-routed-link: $(LINK_WORK)/gds.done
