@@ -1,0 +1,144 @@
+# Clock tree, trunk rule, utilization and flat timing checks of our own
+# They only read databases and views, never run a flow stage, and take their inputs
+# from variables, for example
+#   make clock-report-link REPORT_LINK_ODB=build/flow_link/results/ihp-sg13g2/jbr_link/base/4_cts.odb
+
+REPORTS_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+REPORTS_WORK    := $(REPORTS_ROOT)/build/reports
+REPORTS_CASES   := $(REPORTS_ROOT)/tests/cases/reports
+REPORTS_OPENROAD = openroad -exit -no_splash -no_init -threads 4
+
+# Targets of the specification
+LINK_SKEW_TARGET_NS      := 0.7
+LINK_INSERTION_TARGET_NS := 5.1
+LINK_UTILIZATION_PCT     := 53
+LINK_UTILIZATION_WINDOW  := 2
+
+# Corners: Liberty of the cells and the SRAM, extraction rules
+REPORTS_CELLS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
+REPORTS_SRAM  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
+REPORTS_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2
+REPORTS_LIBERTY_slow := $(REPORTS_CELLS)_slow_1p08V_125C.lib $(REPORTS_SRAM)_slow_1p08V_125C.lib
+REPORTS_LIBERTY_fast := $(REPORTS_CELLS)_fast_1p32V_m40C.lib $(REPORTS_SRAM)_fast_1p32V_m55C.lib
+REPORTS_RCX_slow     := $(REPORTS_RULES).max.magic.rules
+REPORTS_RCX_fast     := $(REPORTS_RULES).min.magic.rules
+
+# Partition inputs: the final database by default, SPEF optional (extracted here when routed)
+REPORT_LINK_ODB    ?= $(REPORTS_ROOT)/build/flow_link/results/ihp-sg13g2/jbr_link/base/6_final.odb
+REPORT_LINK_SDC    ?= $(REPORTS_ROOT)/constraints/jbr_link/jbr_link.sdc $(REPORTS_ROOT)/build/synth/grade/grade.sdc
+REPORT_LINK_SPEF_slow ?=
+REPORT_LINK_SPEF_fast ?=
+REPORT_TRUNK_RULE  ?= clock_trunk
+# A trunk net may leave Metal4 and Metal5 only this close to one of its pins (um)
+REPORT_TRUNK_PIN_ACCESS_UM ?= 2.0
+
+.PHONY: clock-report-link trunk-report-link utilization-link flat-timing reports-bad
+
+# $(call clock_report,ODB,CORNER,SDC,SPEF,FOLDER): one corner's session, its log kept
+# The session runs in FOLDER because the extractor leaves a file in the working folder.
+define clock_report
+( mkdir -p $(strip $5) && cd $(strip $5) && \
+  CLOCK_REPORT_ODB="$(abspath $1)" CLOCK_REPORT_CORNER=$(strip $2) CLOCK_REPORT_SDC="$(abspath $3)" \
+  CLOCK_REPORT_SPEF="$(abspath $4)" CLOCK_REPORT_LIBERTY="$(REPORTS_LIBERTY_$(strip $2))" \
+  CLOCK_REPORT_RCX="$(REPORTS_RCX_$(strip $2))" \
+  CLOCK_REPORT_SKEW_NS=$(LINK_SKEW_TARGET_NS) CLOCK_REPORT_INSERTION_NS=$(LINK_INSERTION_TARGET_NS) \
+  $(REPORTS_OPENROAD) $(REPORTS_ROOT)/scripts/clock_tree_report.tcl > clock_$(strip $2).log 2>&1; \
+  status=$$?; grep -v "^\[INFO\|^\[WARNING" clock_$(strip $2).log; exit $$status )
+endef
+
+# Skew and insertion delay, slow and fast each in its own session
+clock-report-link:
+	@status=0; \
+	$(call clock_report,$(REPORT_LINK_ODB),slow,$(REPORT_LINK_SDC),$(REPORT_LINK_SPEF_slow),$(REPORTS_WORK)) || status=1; \
+	$(call clock_report,$(REPORT_LINK_ODB),fast,$(REPORT_LINK_SDC),$(REPORT_LINK_SPEF_fast),$(REPORTS_WORK)) || status=1; \
+	exit $$status
+
+# Trunk rule: one line a net of the tree above the leaf buffers
+trunk-report-link:
+	@mkdir -p $(REPORTS_WORK)
+	$(REPORTS_OPENROAD) -python $(REPORTS_ROOT)/scripts/trunk_report.py --odb $(REPORT_LINK_ODB) \
+	  --clock link_clk --rule $(REPORT_TRUNK_RULE) --layers Metal4 Metal5 --factor 2 \
+	  --pin-access $(REPORT_TRUNK_PIN_ACCESS_UM) 2>&1 | grep -v "ORD-00" | tee $(REPORTS_WORK)/trunk.log; exit $${PIPESTATUS[0]}
+
+# Standard cells and SRAMs over the core of the routed partition
+utilization-link:
+	@mkdir -p $(REPORTS_WORK)
+	$(REPORTS_OPENROAD) -python $(REPORTS_ROOT)/scripts/utilization.py --odb $(REPORT_LINK_ODB) \
+	  --target $(LINK_UTILIZATION_PCT) --window $(LINK_UTILIZATION_WINDOW) --srams 4 \
+	  2>&1 | grep -v "ORD-00" | tee $(REPORTS_WORK)/utilization.log; exit $${PIPESTATUS[0]}
+
+# Bad cases
+# bad_tree has a trunk net on Metal2 without the rule, a register that link_clk
+# never reaches and a core at about 20%; each check must fail on it for its own reason.
+# The clock report also fails on a SPEF that leaves nets out.
+REPORTS_BAD_TREE := $(REPORTS_WORK)/cases/bad_tree.odb
+
+# $(call reports_must_fail,COMMAND,MESSAGE,LOG)
+define reports_must_fail
+	@if ( $1 ) > $3 2>&1; then cat $3; echo 'bad case passed: $(strip $1)'; exit 1; fi
+	@grep -F -- "$(strip $2)" $3 || { cat $3; echo 'bad case failed for another reason: $(strip $1)'; exit 1; }
+endef
+
+$(REPORTS_BAD_TREE): $(REPORTS_CASES)/bad_tree.def $(REPORTS_CASES)/bad_tree.tcl
+	@mkdir -p $(@D)
+	BAD_TREE_ODB=$@ $(REPORTS_OPENROAD) $(REPORTS_CASES)/bad_tree.tcl > $(@D)/bad_tree.log 2>&1 \
+	  || { tail -5 $(@D)/bad_tree.log; exit 1; }
+
+# Flat timing across the hierarchy: every level's final netlist and SPEF, the top
+# linked, each partition copy annotated with read_spef -path
+FLAT_TOP_NAME     ?= coiba_jbr
+FLAT_TOP_NETLIST  ?= $(REPORTS_ROOT)/build/flow_top/views/coiba_jbr.v
+FLAT_TOP_SPEF_slow ?= $(REPORTS_ROOT)/build/flow_top/views/coiba_jbr_slow.spef
+FLAT_TOP_SPEF_fast ?= $(REPORTS_ROOT)/build/flow_top/views/coiba_jbr_fast.spef
+FLAT_LINK_NETLIST ?= $(REPORTS_ROOT)/build/flow_link/views/jbr_link.v
+FLAT_LINK_SPEF_slow ?= $(REPORTS_ROOT)/build/flow_link/views/jbr_link_slow.spef
+FLAT_LINK_SPEF_fast ?= $(REPORTS_ROOT)/build/flow_link/views/jbr_link_fast.spef
+FLAT_INSTANCES    ?= u_link0 u_link1 u_link2 u_link3
+FLAT_SDC          ?= $(REPORTS_ROOT)/constraints/coiba_jbr/func.sdc $(REPORTS_ROOT)/build/synth/grade/grade.sdc
+FLAT_WORK         ?= $(REPORTS_WORK)/flat
+
+# $(call flat_timing,CORNER,TOP,NETLISTS,TOP SPEF,BLOCK SPEF,INSTANCES,SDC,FOLDER)
+define flat_timing
+( FLAT_CORNER=$(strip $1) FLAT_TOP=$(strip $2) FLAT_NETLISTS="$(strip $3)" FLAT_TOP_SPEF="$(strip $4)" \
+  FLAT_BLOCK_SPEF="$(strip $5)" FLAT_INSTANCES="$(strip $6)" FLAT_SDC="$(strip $7)" FLAT_REPORTS=$(strip $8) \
+  FLAT_LIBERTY="$(REPORTS_LIBERTY_$(strip $1))" \
+  sta -no_init -no_splash -exit -threads 4 $(REPORTS_ROOT)/scripts/flat_timing.tcl > $(strip $8)/flat_$(strip $1).log 2>&1; \
+  status=$$?; grep -v "^Warning" $(strip $8)/flat_$(strip $1).log; exit $$status )
+endef
+
+FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_LINK_NETLIST) $(FLAT_TOP_SPEF_slow) $(FLAT_TOP_SPEF_fast) \
+              $(FLAT_LINK_SPEF_slow) $(FLAT_LINK_SPEF_fast) $(FLAT_SDC)
+
+flat-timing:
+	@missing=0; for file in $(FLAT_INPUTS); do \
+	  if [ ! -r $$file ]; then echo "flat-timing: missing input $$file"; missing=1; fi; done; \
+	if [ $$missing = 1 ]; then echo "FLAT FAIL: inputs are missing, the top and every partition need their final netlist and SPEF"; exit 1; fi
+	@mkdir -p $(FLAT_WORK)
+	@status=0; \
+	$(call flat_timing,slow,$(FLAT_TOP_NAME),$(FLAT_TOP_NETLIST) $(FLAT_LINK_NETLIST),$(FLAT_TOP_SPEF_slow),$(FLAT_LINK_SPEF_slow),$(FLAT_INSTANCES),$(FLAT_SDC),$(FLAT_WORK)) || status=1; \
+	$(call flat_timing,fast,$(FLAT_TOP_NAME),$(FLAT_TOP_NETLIST) $(FLAT_LINK_NETLIST),$(FLAT_TOP_SPEF_fast),$(FLAT_LINK_SPEF_fast),$(FLAT_INSTANCES),$(FLAT_SDC),$(FLAT_WORK)) || status=1; \
+	exit $$status
+
+# Bad case of flat timing: one partition net without parasitics
+REPORTS_FLAT_CASE := $(REPORTS_ROOT)/tests/cases/flat_timing
+
+reports-bad: $(REPORTS_BAD_TREE)
+	$(call reports_must_fail,$(call clock_report,$(REPORTS_BAD_TREE),slow,$(REPORTS_CASES)/bad_tree.sdc,\
+	  $(REPORTS_CASES)/bad_tree.spef,$(REPORTS_WORK)/cases),\
+	  does not reach 1 clock pins,$(REPORTS_WORK)/cases/clock.log)
+	$(call reports_must_fail,$(call clock_report,$(REPORTS_BAD_TREE),slow,$(REPORTS_CASES)/bad_tree.sdc,\
+	  $(REPORTS_CASES)/bad_tree_short.spef,$(REPORTS_WORK)/cases),\
+	  CLOCK FAIL: 3 driven nets have no parasitics,$(REPORTS_WORK)/cases/clock_short.log)
+	$(call reports_must_fail,$(REPORTS_OPENROAD) -python $(REPORTS_ROOT)/scripts/trunk_report.py --odb $(REPORTS_BAD_TREE) \
+	  --clock link_clk --rule $(REPORT_TRUNK_RULE) --layers Metal4 Metal5 --factor 2 \
+	  --pin-access $(REPORT_TRUNK_PIN_ACCESS_UM),\
+	  VIOLATION rule default; 4.2 um on Metal2,$(REPORTS_WORK)/cases/trunk.log)
+	$(call reports_must_fail,$(REPORTS_OPENROAD) -python $(REPORTS_ROOT)/scripts/utilization.py --odb $(REPORTS_BAD_TREE) \
+	  --target $(LINK_UTILIZATION_PCT) --window $(LINK_UTILIZATION_WINDOW) --srams 0,\
+	  utilization 21.00% is outside 51% to 55%,$(REPORTS_WORK)/cases/utilization.log)
+	@mkdir -p $(REPORTS_WORK)/cases/flat
+	$(call reports_must_fail,$(call flat_timing,slow,pair_top,$(REPORTS_FLAT_CASE)/pair_top.v $(REPORTS_FLAT_CASE)/pair_link.v,\
+	  $(REPORTS_FLAT_CASE)/pair_top.spef,$(REPORTS_FLAT_CASE)/pair_link_short.spef,u_link0 u_link1,\
+	  $(REPORTS_FLAT_CASE)/pair_top.sdc $(REPORTS_ROOT)/build/synth/grade/grade.sdc,$(REPORTS_WORK)/cases/flat),\
+	  FLAT FAIL: 2 driven nets have no parasitics,$(REPORTS_WORK)/cases/flat.log)
+	@echo "reports-bad: every check failed on its bad case"
