@@ -3,7 +3,7 @@
 # logged under build/ci. A step that can't run fails like any other.
 
 CI_DIR := build/ci
-CI_FUNCTION_STEPS := model-test unit latency xcheck function-top function-link early-top
+CI_FUNCTION_STEPS := model-test unit latency xcheck reports-bad function-top function-link early-top
 CI_FLOW_STEPS := place-link check-floorplan check-floorplan-bad early-link scan-shift
 
 .PHONY: ci ci-function ci-flow model-test function-top function-link early early-link early-top
