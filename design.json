@@ -63,7 +63,8 @@
       "+test=skew",
       "+test=sysref",
       "+test=samples",
-      "+test=scramble"
+      "+test=scramble",
+      "+test=frames"
     ]
   },
   "spec": "doc/specification.rst",

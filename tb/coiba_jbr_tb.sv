@@ -208,6 +208,23 @@ module coiba_jbr_tb;
   int kept_fc [4];
   int kept_7c [4];
   int code_errors [4];
+  longint masked_octets [4];
+
+  // 204C lane receiver model, for the EMB lock that gates the release
+  localparam int UNLOCK_SLOTS = 16;
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+  bit model_hdr_lock [8];
+  bit model_candidate [8];
+  bit model_emb_lock [8];
+  bit model_eoemb_seen [8];
+  bit model_miss [8];
+  int model_index [8];
+  int model_mb [8];
+  logic [31:0] model_window [8];
+  longint unlock_from [8][UNLOCK_SLOTS];
+  longint unlock_to [8][UNLOCK_SLOTS];
+  int unlock_count [8];
+  int link_high_cycles = 0;
 
   // SYNC~ drive and expected counters
   longint test_sync_from [4];
@@ -215,6 +232,22 @@ module coiba_jbr_tb;
   int sync_low_run [4];
   int expected_resync [4];
   int expected_syncerr [4];
+  longint request_k_cycle [4];
+  longint reinit_mark [4];
+
+  // Partition sync_n of each cycle, 0 in x when the pin was low from x - T - 1 to x - 2
+  localparam int SYNC_HISTORY = 8192;
+  bit partition_sync_history [4][SYNC_HISTORY];
+
+  function automatic bit partition_sync_n(int link, longint x);
+    return partition_sync_history[link][int'(floor_mod(x, SYNC_HISTORY))];
+  endfunction
+
+  function automatic bit partition_sync_low_seen(int link, longint from, longint to);
+    for (longint x = max_cycle(from, to - SYNC_HISTORY + 4); x <= to; x++)
+      if (!partition_sync_n(link, x)) return 1;
+    return 0;
+  endfunction
   logic [3:0] sync_pin_previous = 4'hF;
 
   // SYSREF drive
@@ -447,6 +480,122 @@ module coiba_jbr_tb;
     if (inject == 1) header = 2'b00;
     if (inject == 2) header = 2'b11;
     rxc_block[lane] = {header, line};
+    if (link_high_cycles >= 3) model_lane_block(lane, header);
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Lane lock model, from the receiver rules; a change caused by the block on the
+  // pins in cycle t is the lane's state from t+2
+
+  function automatic bit fixed_bits_match(logic [31:0] window);
+    return window[3] && window[7] && window[11] && window[15] && window[19] && window[23] && window[31] &&
+           window[18:16] == 0 && window[21:20] == 0 && window[30:24] == 0;
+  endfunction
+
+  function automatic void set_model_lock(int lane, bit lock, longint at);
+    int slot;
+    int last;
+    last = (unlock_count[lane] + UNLOCK_SLOTS - 1) % UNLOCK_SLOTS;
+    if (!lock && (unlock_count[lane] == 0 || unlock_to[lane][last] != NEVER)) begin
+      slot = unlock_count[lane] % UNLOCK_SLOTS;
+      unlock_from[lane][slot] = at;
+      unlock_to[lane][slot] = NEVER;
+      unlock_count[lane]++;
+    end else if (lock && unlock_count[lane] > 0 && unlock_to[lane][last] == NEVER) begin
+      unlock_to[lane][last] = at;
+    end
+    model_emb_lock[lane] = lock;
+  endfunction
+
+  function automatic void model_lane_reset(int lane);
+    set_model_lock(lane, 0, cycle);
+    model_hdr_lock[lane] = 0;
+    model_candidate[lane] = 0;
+    model_eoemb_seen[lane] = 0;
+    model_miss[lane] = 0;
+    model_index[lane] = 0;
+    model_mb[lane] = 0;
+    model_window[lane] = 0;
+  endfunction
+
+  // A cfg_load drops EMB lock; the bench knows its cycle only roughly, which is
+  // harmless because user data is not compared until the link has been through ILAS again.
+  function automatic void model_link_reinit(int link);
+    for (int side = 0; side < 2; side++) begin
+      set_model_lock(2 * link + side, 0, cycle);
+      model_eoemb_seen[2 * link + side] = 0;
+    end
+  endfunction
+
+  function automatic void model_lane_block(int lane, logic [1:0] header);
+    logic sync_bit;
+    bit match;
+    bit fixed_error;
+    bit eoemb_error;
+    bit last_multiblock;
+    bit header_locked;
+    int index;
+    int e;
+    sync_bit = header == 2'b10;
+    model_window[lane] = {sync_bit, model_window[lane][31:1]};
+    match = fixed_bits_match(model_window[lane]);
+    e = active_set[lane / 2].e;
+    index = model_index[lane];
+    header_locked = model_hdr_lock[lane];
+    last_multiblock = model_mb[lane] == e - 1;
+    fixed_error = header_locked && index == 31 && !match;
+    eoemb_error = model_emb_lock[lane] && index == 22 && (sync_bit != last_multiblock);
+
+    // EMB lock
+    if (!header_locked || fixed_error || eoemb_error) begin
+      if (model_emb_lock[lane]) set_model_lock(lane, 0, cycle + 2);
+      model_eoemb_seen[lane] = 0;
+    end else if (model_emb_lock[lane]) begin
+      if (index == 31) model_mb[lane] = last_multiblock ? 0 : model_mb[lane] + 1;
+    end else if (index == 22) begin
+      model_eoemb_seen[lane] = sync_bit;
+    end else if (index == 31 && model_eoemb_seen[lane]) begin
+      set_model_lock(lane, 1, cycle + 2);
+      model_eoemb_seen[lane] = 0;
+      model_mb[lane] = 0;
+    end
+
+    // Header lock
+    if (!header_locked) begin
+      if (!model_candidate[lane]) begin
+        model_candidate[lane] = match;
+        model_index[lane] = 0;
+      end else begin
+        if (index == 31) begin
+          model_candidate[lane] = 0;
+          model_hdr_lock[lane] = match;
+        end
+        model_index[lane] = (index + 1) % 32;
+      end
+      model_miss[lane] = 0;
+    end else begin
+      if (index == 31) begin
+        if (!match && model_miss[lane]) begin
+          model_hdr_lock[lane] = 0;
+          model_candidate[lane] = 0;
+        end
+        model_miss[lane] = !match;
+      end
+      model_index[lane] = (index + 1) % 32;
+    end
+  endfunction
+
+  // Masked read: the lane lost EMB lock between the start of the read period
+  // before the last wrap and the cycle before the read
+  function automatic bit lane_masked(int lane, longint address_cycle, longint wrap_cycle, int period);
+    int first;
+    int slot;
+    first = (unlock_count[lane] > UNLOCK_SLOTS) ? unlock_count[lane] - UNLOCK_SLOTS : 0;
+    for (int i = first; i < unlock_count[lane]; i++) begin
+      slot = i % UNLOCK_SLOTS;
+      if (unlock_from[lane][slot] <= address_cycle - 1 && unlock_to[lane][slot] > wrap_cycle - period) return 1;
+    end
+    return 0;
   endfunction
 
   //--------------------------------------------------------------------------
@@ -454,6 +603,8 @@ module coiba_jbr_tb;
 
   // Set by expected_source when the read meets a write of the same address
   bit source_undefined;
+  // Set by expected_source when the lane was masked for that read, so the octet is 0
+  bit source_masked;
 
   // Source of octet slot k of 204B lane l of a link in cycle c, from the release rule
   function automatic bit expected_source(int link, longint c, int l, int k,
@@ -473,6 +624,7 @@ module coiba_jbr_tb;
     longint g;
     set = rx_set[link];
     source_undefined = 0;
+    source_masked = 0;
     f = set.f;
     e = set.e;
     period = 32 * e;
@@ -488,6 +640,11 @@ module coiba_jbr_tb;
     pb = m / 8;
     address_cycle = c - q - 10 + pb;
     lane = 2 * link + side;
+    if (lane_masked(lane, address_cycle, address_cycle - floor_mod(address_cycle - rx_origin[link] - 2 - set.r, period),
+                    period)) begin
+      source_masked = 1;
+      return 1;
+    end
     if (lane_e[lane] != e || lane_f[lane] != f) return 0;
     // A read three cycles after the next write of the same address meets it on one
     // edge, which the macro does not define, so that octet is not judged.
@@ -540,6 +697,8 @@ module coiba_jbr_tb;
     // Which set governs the words still in the pipeline when a new set or grid applies is left
     // open, so user data is not compared until the link has returned to CGS.
     if (relock) begin
+      reinit_mark[link] = cycle;
+      model_link_reinit(link);
       rx_hold_until[link] = max_cycle(rx_hold_until[link], cycle + settle_cycles(link));
       data_check_from[link] = max_cycle(data_check_from[link], deadline);
     end
@@ -547,6 +706,7 @@ module coiba_jbr_tb;
 
   function automatic void start_ilas(int link);
     int multiframe;
+    longint earlier;
     longint data_cycle;
     longint frame;
     int octet;
@@ -563,8 +723,16 @@ module coiba_jbr_tb;
     if (rx_k_cycles[link] < multiframe)
       fail($sformatf("link %0d: ILAS after only %0d cycles of /K/, a multiframe is %0d", link,
                      rx_k_cycles[link], multiframe));
-    if (cycle > max_cycle(rx_release_cycle[link], rx_cgs_from[link] + multiframe) + multiframe + 16)
-      fail($sformatf("link %0d: ILAS starts %0d cycles after SYNC~ release", link, cycle - rx_release_cycle[link]));
+    // The start is decided seven cycles ahead on the partition's sync_n, and the start one
+    // multiframe earlier must have failed a condition
+    if (!partition_sync_n(link, cycle - 7))
+      fail($sformatf("link %0d: ILAS starts in cycle %0d, but the partition's sync_n was 0 in cycle %0d", link, cycle,
+                     cycle - 7));
+    earlier = cycle - multiframe;
+    if (earlier - multiframe >= rx_cgs_from[link] && partition_sync_n(link, earlier - 7) &&
+        partition_sync_low_seen(link, max_cycle(rx_cgs_from[link] - 7, reinit_mark[link]), earlier - 7))
+      fail($sformatf("link %0d: ILAS starts in cycle %0d, one multiframe later than it could (/K/ from %0d)", link,
+                     cycle, rx_cgs_from[link]));
     rx_ilas_start[link] = cycle;
     $display("cycle %0d: link %0d ILAS", cycle, link);
     rx_ilas_count[link]++;
@@ -573,7 +741,7 @@ module coiba_jbr_tb;
     // Aim the generator at the first user data frame
     if (rx_set[link].scr) begin
       data_cycle = cycle + 4 * multiframe;
-      if (expected_source(link, data_cycle, 0, 0, frame, octet, epoch)) begin
+      if (expected_source(link, data_cycle, 0, 0, frame, octet, epoch) && !source_masked) begin
         if (!generated_frames.exists(link * 64 + epoch) || generated_frames[link * 64 + epoch] <= frame) begin
           target_on[link] = 1;
           target_epoch[link] = epoch;
@@ -727,7 +895,8 @@ module coiba_jbr_tb;
 
         // Payload
         known = expected_source(link, cycle, l, k, frame, frame_octet_index, epoch);
-        want = known ? frame_octet(link, epoch, frame, frame_octet_index) : 8'h00;
+        want = (known && !source_masked) ? frame_octet(link, epoch, frame, frame_octet_index) : 8'h00;
+        if (source_masked) masked_octets[link]++;
         if (link == trace_link && cycle >= trace_from && cycle <= trace_to)
           $display("trace %0d link %0d lane %0d slot %0d: line %s%02h data %02h expected %02h frame %0d octet %0d",
                    cycle, link, l, k, control[l][k] ? "K" : "D", octet[l][k], value, want, frame, frame_octet_index);
@@ -825,7 +994,8 @@ module coiba_jbr_tb;
       default: begin
         if (any_k) begin
           if (!all_k) fail($sformatf("link %0d: /K/ in part of a word", link));
-          if (!rx_reinit_allowed[link]) fail($sformatf("link %0d: unexpected return to code group synchronization", link));
+          if (!rx_reinit_allowed[link] && cycle != request_k_cycle[link])
+            fail($sformatf("link %0d: unexpected return to code group synchronization", link));
           enter_cgs(link);
         end else if (rx_state[link] == RX_ILAS) begin
           check_ilas_word(link, octet, control);
@@ -897,6 +1067,10 @@ module coiba_jbr_tb;
       if (!link_rst_n) begin
         for (int l = 0; l < 16; l++)
           if (txb_data[l] != 0) fail($sformatf("txb lane %0d is %010h during link reset", l, txb_data[l]));
+        for (int lane = 0; lane < 8; lane++) model_lane_reset(lane);
+        link_high_cycles = 0;
+      end else if (link_high_cycles < 3) begin
+        link_high_cycles++;
       end
       for (int link = 0; link < 4; link++) receive_link(link);
 
@@ -924,13 +1098,20 @@ module coiba_jbr_tb;
           sync_low_run[link] = 0;
         end else if (!pins[link]) begin
           sync_low_run[link]++;
-          if (sync_low_run[link] == threshold) expected_resync[link]++;
+          // A request returns ILAS or DATA to /K/ at the pins in a + T + 8
+          if (sync_low_run[link] == threshold) begin
+            expected_resync[link]++;
+            request_k_cycle[link] = cycle + 9;
+          end
         end else begin
           if (sync_low_run[link] > 0 && sync_low_run[link] < threshold) expected_syncerr[link]++;
           sync_low_run[link] = 0;
         end
       end
       sync_n = pins;
+      for (int link = 0; link < 4; link++)
+        partition_sync_history[link][int'(floor_mod(cycle + 2, SYNC_HISTORY))] =
+          !(sync_low_run[link] >= sync_threshold(active_set[link].f));
 
       for (int lane = 0; lane < 8; lane++) drive_lane(lane);
     end
@@ -940,6 +1121,7 @@ module coiba_jbr_tb;
   // APB master
 
   logic apb_busy = 0;
+  int apb_wait_states = 0;
 
   task automatic apb_access(bit write, int address, logic [31:0] wdata, output logic [31:0] rdata,
                             output bit error);
@@ -967,6 +1149,7 @@ module coiba_jbr_tb;
     end
     rdata = apb_prdata;
     error = apb_pslverr;
+    apb_wait_states = waited;
     @(posedge apb_clk);
     #1;
     apb_psel = 0;
@@ -1098,7 +1281,13 @@ module coiba_jbr_tb;
   endtask
 
   task automatic snapshot(int link, bit clear, int expect_error);
-    apb_write(link_base(link) + REG_SNAPSHOT, clear ? 3 : 1, expect_error);
+    logic [31:0] rdata;
+    bit error;
+    apb_access(1, link_base(link) + REG_SNAPSHOT, clear ? 3 : 1, rdata, error);
+    if (expect_error >= 0 && error != expect_error[0])
+      fail($sformatf("SNAPSHOT of link %0d: pslverr %0d, expected %0d", link, error, expect_error));
+    if (!error && (apb_wait_states < 5 || apb_wait_states > 7))
+      fail($sformatf("SNAPSHOT of link %0d held pready low for %0d cycles, expected 5 to 7", link, apb_wait_states));
   endtask
 
   task automatic read_counters(int link, output int counts [8]);
@@ -1231,9 +1420,9 @@ module coiba_jbr_tb;
 
   task automatic finish();
     for (int link = 0; link < 4; link++)
-      $display("link %0d: octets good %0d bad %0d, samples good %0d bad %0d, /F/ %0d /A/ %0d, kept FC %0d 7C %0d, CGS %0d ILAS %0d",
-               link, octets_good[link], octets_bad[link], samples_good[link], samples_bad[link], replaced_f[link],
-               replaced_a[link], kept_fc[link], kept_7c[link], rx_cgs_entries[link], rx_ilas_count[link]);
+      $display("link %0d: octets good %0d bad %0d masked %0d, samples good %0d bad %0d, /F/ %0d /A/ %0d, kept FC %0d 7C %0d, CGS %0d ILAS %0d",
+               link, octets_good[link], octets_bad[link], masked_octets[link], samples_good[link], samples_bad[link],
+               replaced_f[link], replaced_a[link], kept_fc[link], kept_7c[link], rx_cgs_entries[link], rx_ilas_count[link]);
     // No run may place a read on the write edge of the same address: the macro leaves it undefined
     for (int link = 0; link < 4; link++)
       if (undefined_octets[link] != 0)
@@ -1306,6 +1495,12 @@ module coiba_jbr_tb;
     apb_write(link_base(2) + REG_RELEASE, 32'hFFFF_FFFF, 0);
     apb_check(link_base(2) + REG_RELEASE, 32'h0000_00FF, 32'hFFFF_FFFF, 0);
     apb_check(link_base(2) + REG_COMMIT, 0, 32'hFFFF_FFFF, 0);
+    apb_check(link_base(2) + REG_SNAPSHOT, 0, 32'hFFFF_FFFF, 0);
+
+    // Back-to-back snapshots of one link
+    snapshot(0, 0, 0);
+    snapshot(0, 0, 0);
+    apb_check(link_base(0) + REG_SNAP_RELEASE, release_word(active_set[0]), 32'hFFFF_FFFF, 0);
 
     // Unsupported sets are refused
     set = active_set[2];
@@ -1352,6 +1547,14 @@ module coiba_jbr_tb;
     // Same set again: applied and re-initialized
     commit(3, 0);
     wait_commit_clear(3, 20);
+
+    // A second commit on the same link must derive its own LMFC phase
+    wait_cycles(40);
+    set = active_set[3];
+    set.r = 29;
+    write_shadow(3, set, 0);
+    commit(3, 0);
+    wait_commit_clear(3, 20);
     wait_cycles(600);
     if (rx_state[1] != RX_DATA) fail("link 1 left user data before the SYSREF of its commit");
     apb_check(link_base(1) + REG_COMMIT, 1, 32'h1, 0);
@@ -1392,6 +1595,7 @@ module coiba_jbr_tb;
     apb_check(REG_STATUS, 1, 32'h1, 0);
     apb_check(link_base(1) + REG_SNAP_STATUS, 0, 32'hFFFF_FFFF, 1);
     apb_check(link_base(2) + REG_CNT_CRC1, 0, 32'hFFFF_FFFF, 1);
+    for (int i = 0; i < 4; i++) apb_check(link_base(3) + REG_SNAP_PARAM0 + 4 * i, 0, 32'hFFFF_FFFF, 1);
     snapshot(3, 0, 1);
     apb_write(link_base(2) + REG_COMMIT, 1, 1);
     apb_write(link_base(2) + REG_PARAM2, 32'h0000_0042, 0);
@@ -1409,10 +1613,12 @@ module coiba_jbr_tb;
 
     // Reset set active, not yet aligned
     wait_link_out_of_reset();
-    snapshot(1, 0, 0);
-    apb_check(link_base(1) + REG_SNAP_STATUS, 0, 32'h100, 0);
-    apb_check(link_base(1) + REG_SNAP_PARAM0, param0_word(reset_set()), 32'hFFFF_FFFF, 0);
-    apb_check(link_base(1) + REG_SNAP_RELEASE, release_word(reset_set()), 32'hFFFF_FFFF, 0);
+    for (int link = 0; link < 4; link++) begin
+      snapshot(link, 0, 0);
+      apb_check(link_base(link) + REG_SNAP_STATUS, 0, 32'h100, 0);
+      apb_check(link_base(link) + REG_SNAP_PARAM0, param0_word(reset_set()), 32'hFFFF_FFFF, 0);
+      apb_check(link_base(link) + REG_SNAP_RELEASE, release_word(reset_set()), 32'hFFFF_FFFF, 0);
+    end
     schedule_sysref(next_sysref(cycle + 20, 0));
     wait_all_data(5000);
     wait_cycles(400);
@@ -1451,6 +1657,7 @@ module coiba_jbr_tb;
 
   task automatic test_apb_reset();
     link_set_t set;
+    longint at;
     logic [31:0] rdata;
     bit error;
     configure(0, reset_set(), 1, 0, 1);
@@ -1468,6 +1675,12 @@ module coiba_jbr_tb;
     commit(2, 0);
     apb_write(link_base(2) + REG_PARAM1, 32'h0, 1);
     apb_check(REG_STATUS, 32'h40, 32'hF0, 0);
+
+    // Commit for link 3 that the APB reset below cancels while its set is still being staged
+    set = active_set[3];
+    set.r = 24;
+    write_shadow(3, set, 0);
+    apb_write(link_base(3) + REG_COMMIT, 1, 0);
 
     // APB reset with a transfer on the bus
     @(negedge apb_clk);
@@ -1506,12 +1719,49 @@ module coiba_jbr_tb;
     schedule_sysref(next_sysref(cycle + 10, 0));
     wait_cycles(600);
     for (int link = 0; link < 4; link++) check_snapshot_status(link);
+
+    // Three header errors in the bank, two more in the counter
+    snapshot(0, 1, 0);
+    at = cycle + 20;
+    for (int b = 16; b < 19; b++) inject(0, lane_cycle_at(0, at, b), 1);
+    wait_cycles(100);
+    snapshot(0, 0, 0);
+    apb_check(link_base(0) + REG_CNT_HDR0, 3, 32'hFFFF_FFFF, 0);
+    at = cycle + 20;
+    for (int b = 24; b < 26; b++) inject(0, lane_cycle_at(0, at, b), 1);
+    wait_cycles(100);
+
+    // APB reset 10 ns after the snapshot request rises: the link domain sees the request for
+    // fewer than three cycles, so it makes neither the copy nor the clear
+    @(negedge apb_clk);
+    apb_psel = 1;
+    apb_paddr = 12'(link_base(0) + REG_SNAPSHOT);
+    apb_pwrite = 1;
+    apb_pwdata = 3;
+    @(negedge apb_clk);
+    apb_penable = 1;
+    @(posedge apb_clk);
+    #10;
+    apb_rst_n = 0;
+    repeat (4) @(negedge apb_clk);
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_pwdata = 0;
+    apb_rst_n = 1;
+    for (int link = 0; link < 4; link++) shadow_set[link] = reset_set();
+    repeat (3) @(negedge apb_clk);
+    apb_check(link_base(0) + REG_CNT_HDR0, 3, 32'hFFFF_FFFF, 0);
+    snapshot(0, 0, 0);
+    apb_check(link_base(0) + REG_CNT_HDR0, 5, 32'hFFFF_FFFF, 0);
   endtask
 
   task automatic test_sync();
     int threshold;
-    longint from;
     int entries;
+    longint request_from [4];
+    int request_entries [4];
+    link_set_t set;
     configure(0, reset_set(), 1, 0, 1);
     configure(1, reset_set(), 1, 1, 0);
     configure(2, make_set(2, 32, 1, 1, 16, 16, 4, 1), 1, 0, 0);
@@ -1527,23 +1777,45 @@ module coiba_jbr_tb;
     for (int link = 0; link < 4; link++) sync_pulse(link, 1);
     wait_cycles(200);
 
-    // Requests in user data
-    for (int link = 0; link < 2; link++) begin
-      threshold = sync_threshold(active_set[link].f);
-      entries = rx_cgs_entries[link];
-      from = cycle + 1;
-      sync_pulse(link, threshold + 30);
-      wait_cycles(threshold + 40);
-      if (rx_cgs_entries[link] == entries) fail($sformatf("link %0d: request did not return the link to CGS", link));
-      else begin
-        $display("link %0d: /K/ at the pins %0d cycles after SYNC~ fell (T = %0d)", link,
-                 rx_last_cgs_entry[link] - from, threshold);
-        if (rx_last_cgs_entry[link] - from < threshold || rx_last_cgs_entry[link] - from > threshold + 16)
-          fail($sformatf("link %0d: /K/ %0d cycles after SYNC~ fell, T is %0d", link, rx_last_cgs_entry[link] - from,
-                         threshold));
+    // Shadow writes without a commit must not reach the ILAS configuration octets
+    set = active_set[0];
+    set.did = 8'h3C;
+    set.bid = 4'h6;
+    set.m = 3;
+    set.hd = 1;
+    set.scr = 1;
+    set.r = 20;
+    write_shadow(0, set, 0);
+    set = active_set[2];
+    set.k = 16;
+    set.did = 8'hC3;
+    set.cs = 2;
+    write_shadow(2, set, 0);
+
+    // Requests in user data, exactly T cycles long and then longer. The partition's
+    // sync_n falls in a + T + 1 and /K/ reaches the pins seven cycles later.
+    for (int round = 0; round < 2; round++) begin
+      for (int link = 0; link < 4; link++) begin
+        request_from[link] = cycle + 1;
+        request_entries[link] = rx_cgs_entries[link];
+        sync_pulse(link, sync_threshold(active_set[link].f) + 30 * round);
       end
+
+      // Checked before the receiver's own SYNC~ can cause a second return to CGS
+      wait_cycles(18);
+      for (int link = 0; link < 4; link++) begin
+        threshold = sync_threshold(active_set[link].f);
+        if (rx_cgs_entries[link] == request_entries[link]) begin
+          fail($sformatf("link %0d: request of %0d cycles did not return the link to CGS", link,
+                         threshold + 30 * round));
+        end else if (rx_last_cgs_entry[link] - request_from[link] != threshold + 8) begin
+          fail($sformatf("link %0d: /K/ %0d cycles after SYNC~ fell, expected T + 8 = %0d", link,
+                         rx_last_cgs_entry[link] - request_from[link], threshold + 8));
+        end
+      end
+      wait_cycles(60);
+      wait_all_data(3000);
     end
-    wait_all_data(3000);
 
     // Error report and request during ILAS
     sync_pulse(2, sync_threshold(active_set[2].f) + 20);
@@ -1559,20 +1831,24 @@ module coiba_jbr_tb;
     while (rx_state[3] != RX_ILAS) wait_cycles(1);
     wait_cycles(2);
     entries = rx_cgs_entries[3];
+    request_from[3] = cycle + 1;
     sync_pulse(3, sync_threshold(active_set[3].f) + 10);
     wait_cycles(sync_threshold(active_set[3].f) + 20);
     if (rx_cgs_entries[3] == entries) fail("link 3: request during ILAS did not return the link to CGS");
+    else if (rx_last_cgs_entry[3] - request_from[3] != sync_threshold(active_set[3].f) + 8)
+      fail($sformatf("link 3: /K/ %0d cycles after SYNC~ fell in ILAS, expected T + 8", rx_last_cgs_entry[3] - request_from[3]));
     wait_all_data(3000);
     wait_cycles(200);
     for (int link = 0; link < 4; link++) begin
       $display("link %0d: expected %0d error reports and %0d requests", link, expected_syncerr[link], expected_resync[link]);
       check_counters(link, 0, 0, 0, 0, 0, 0, expected_syncerr[link], expected_resync[link]);
+      check_snapshot_status(link);
     end
   endtask
 
-  task automatic inject(int lane, longint at, int kind, bit relock);
+  // Kinds: 1 header 2'b00, 2 header 2'b11, 3 inverted sync bit
+  task automatic inject(int lane, longint at, int kind);
     lane_inject[at * 8 + lane] = kind;
-    if (relock) data_check_from[lane / 2] = max_cycle(data_check_from[lane / 2], at + 8 * 32 * lane_e[lane] + 192);
   endtask
 
   task automatic test_errors();
@@ -1591,19 +1867,29 @@ module coiba_jbr_tb;
 
     // Faults, each in its own multiblock
     at = cycle + 40;
-    for (int i = 0; i < 3; i++) inject(0, lane_cycle_at(0, at + 64 * i, 16), 1, 0);
-    inject(1, lane_cycle_at(1, at, 19), 2, 1);
-    inject(2, lane_cycle_at(2, at, 0), 3, 0);
-    inject(3, lane_cycle_at(3, at, 5), 3, 0);
-    inject(3, lane_cycle_at(3, at + 96, 13), 3, 0);
-    inject(4, lane_cycle_at(4, at, 19), 3, 1);
-    inject(4, lane_cycle_at(4, at, 19) + 32, 3, 1);
-    inject(6, lane_cycle_at(6, at, 22), 3, 1);
+    for (int i = 0; i < 3; i++) inject(0, lane_cycle_at(0, at + 64 * i, 16), 1);
+    inject(1, lane_cycle_at(1, at, 19), 2);
+    inject(2, lane_cycle_at(2, at, 0), 3);
+    inject(3, lane_cycle_at(3, at, 5), 3);
+    inject(3, lane_cycle_at(3, at + 96, 13), 3);
+    inject(4, lane_cycle_at(4, at, 19), 3);
+    inject(4, lane_cycle_at(4, at, 19) + 32, 3);
+    inject(6, lane_cycle_at(6, at, 22), 3);
+
+    // Fixed zeros 20 and 21, invalid headers on fixed ones, and a second header lock loss
+    inject(5, lane_cycle_at(5, at, 20), 3);
+    inject(5, lane_cycle_at(5, at + 128, 21), 3);
+    inject(7, lane_cycle_at(7, at + 64, 31), 1);
+    inject(6, lane_cycle_at(6, at + 192, 7), 2);
+    inject(6, lane_cycle_at(6, at + 384, 19), 3);
+    inject(6, lane_cycle_at(6, at + 384, 19) + 32, 3);
     wait_cycles(1200);
     check_counters(0, 3, 1, 0, 0, 0, 1, 0, 0);
     check_counters(1, 0, 0, 1, 2, 0, 0, 0, 0);
-    check_counters(2, 0, 0, 0, 0, 2, 0, 0, 0);
-    check_counters(3, 0, 0, 0, 0, 1, 0, 0, 0);
+    check_counters(2, 0, 0, 0, 0, 2, 2, 0, 0);
+    check_counters(3, 1, 1, 0, 0, 4, 1, 0, 0);
+    for (int link = 0; link < 4; link++)
+      if (link != 1 && masked_octets[link] == 0) fail($sformatf("link %0d: no masked octets after the relocks", link));
     for (int link = 0; link < 4; link++) check_snapshot_status(link);
 
     // Clears while header errors arrive; no event may be lost or counted twice
@@ -1613,7 +1899,7 @@ module coiba_jbr_tb;
     for (int mb = 0; mb < 16; mb++) begin
       for (int b = 16; b < 31; b++) begin
         if (b == 19 || b == 22 || b == 23) continue;
-        inject(0, lane_cycle_at(0, at + 32 * mb, b), 1, 0);
+        inject(0, lane_cycle_at(0, at + 32 * mb, b), 1);
         total++;
       end
     end
@@ -1662,14 +1948,15 @@ module coiba_jbr_tb;
     end
 
     // Relock of one lane at E=3
-    inject(5, lane_cycle_at(5, cycle + 20, 3), 3, 1);
+    inject(5, lane_cycle_at(5, cycle + 20, 3), 3);
     wait_cycles(1600);
     check_counters(2, 0, 0, 0, 0, 0, 1, -1, -1);
   endtask
 
   task automatic test_sysref();
     longint at;
-    configure(0, reset_set(), 1, 0, 1);
+    // R = 20 gives link 0 an LMFC reload value (9) unlike the reset set's (13)
+    configure(0, make_set(4, 32, 1, 0, 20, 16, 8, 1), 1, 0, 1);
     configure(1, make_set(4, 32, 2, 1, 20, 16, 8, 1), 1, 1, 0);
     configure(2, make_set(4, 32, 3, 0, 24, 16, 8, 1), 1, 0, 0);
     configure(3, make_set(3, 32, 3, 1, 20, 12, 8, 1), 1, 0, 2);
@@ -1720,6 +2007,24 @@ module coiba_jbr_tb;
     for (int link = 0; link < 4; link++) begin
       if (samples_good[link] == 0 || samples_bad[link] != 0)
         fail($sformatf("link %0d: samples good %0d bad %0d", link, samples_good[link], samples_bad[link]));
+      check_snapshot_status(link);
+    end
+  endtask
+
+  // Frame sizes that need E = 5, 7 or 3 and the wide window, with F = 7 on link 2
+  task automatic test_frames();
+    configure(0, make_set(5, 16, 5, 1, 20, 16, 10, 1), 1, 0, 1);
+    configure(1, make_set(10, 8, 5, 0, 24, 16, 10, 2), 1, 1, 0);
+    configure(2, make_set(7, 32, 7, 0, 20, 16, 14, 1), 1, 0, 2);
+    configure(3, make_set(12, 16, 3, 1, 24, 12, 16, 2), 0, 2, 0);
+    bring_up(1);
+    wait_cycles(2400);
+    for (int link = 0; link < 4; link++) begin
+      if (samples_good[link] == 0 || samples_bad[link] != 0)
+        fail($sformatf("link %0d: samples good %0d bad %0d", link, samples_good[link], samples_bad[link]));
+      if (replaced_f[link] < 4 || (!active_set[link].scr && replaced_a[link] < 2))
+        fail($sformatf("link %0d: only %0d /F/ and %0d /A/ replacements seen", link, replaced_f[link],
+                       replaced_a[link]));
       check_snapshot_status(link);
     end
   endtask
@@ -1792,9 +2097,13 @@ module coiba_jbr_tb;
       kept_fc[link] = 0;
       kept_7c[link] = 0;
       code_errors[link] = 0;
+      masked_octets[link] = 0;
       sync_low_run[link] = 0;
       expected_resync[link] = 0;
       expected_syncerr[link] = 0;
+      request_k_cycle[link] = -1;
+      reinit_mark[link] = 0;
+      for (int i = 0; i < SYNC_HISTORY; i++) partition_sync_history[link][i] = 1;
       active_set[link] = reset_set();
       shadow_set[link] = reset_set();
       target_set[link] = reset_set();
@@ -1808,6 +2117,9 @@ module coiba_jbr_tb;
       rx_frame_known[link] = 0;
     end
     for (int lane = 0; lane < 8; lane++) begin
+      unlock_count[lane] = 0;
+      model_emb_lock[lane] = 0;
+      model_lane_reset(lane);
       lane_history[lane] = 0;
       lane_crc[lane] = 0;
       lane_crc_field[lane] = 0;
@@ -1835,6 +2147,7 @@ module coiba_jbr_tb;
       "sysref": test_sysref();
       "samples": test_samples();
       "scramble": test_scramble();
+      "frames": test_frames();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish();

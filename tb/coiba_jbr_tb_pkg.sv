@@ -106,11 +106,11 @@ package coiba_jbr_tb_pkg;
     return {24'b0, set.r};
   endfunction
 
-  // Supported with the default window of 64 nibbles
+  // Supported with the window of 96 nibbles
   function automatic bit set_supported(link_set_t set);
     int kf;
     kf = int'(set.k) * int'(set.f);
-    if (!(set.f inside {1, 2, 3, 4, 6, 8})) return 0;
+    if (!(set.f inside {1, 2, 3, 4, 5, 6, 7, 8, 10, 12})) return 0;
     if (set.k < 1 || set.k > 32) return 0;
     if (set.e < 1 || set.e > 8) return 0;
     if (kf % 4 != 0) return 0;
