@@ -8,11 +8,11 @@ shown, and the specification carries the fixes. Row 10 was not found by the revi
 RTL was written, and it has not been reviewed yet. The last column names the bench run or flow run
 that covers each finding and says whether it has run.
 
-The bench runs are the ten ``+test=`` runs of the top-level testbench listed in ``design.json``.
-All ten have run. So far each has ended with BENCH FAIL for one reason only: after every link
-reset the east pins carried D0.0 code groups in r0 + 2 and r0 + 3 before /K/, which the interface
-does not allow. Their other checks reported no errors, and the workload run printed
-``FIGURE payload_bits_per_cycle 128``. No finding is closed until its runs pass.
+The bench runs are the eleven ``+test=`` runs of the top-level testbench listed in ``design.json``.
+All eleven pass on commit 0ed5bae, and the workload run prints
+``FIGURE payload_bits_per_cycle 128`` (records b01 and b03 in runs/). Their first runs failed for one
+reason only: after every link reset the east pins carried D0.0 code groups before /K/, which the
+interface does not allow. The 204B lanes now reset to /K/.
 
 .. list-table::
    :header-rows: 1

@@ -100,3 +100,14 @@ reaches detailed routing.
      - -
      - mutants 20 of 30 and 14 of 20; lines 97.9%, branches 96.3%
      - `b02 <b02_mutants_coverage.rst>`__
+   * - b03
+     - 0ed5bae
+     - coiba_jbr
+     - signoff mutants, coverage
+     - -
+     - -
+     - -
+     - -
+     - -
+     - mutants 25 of 30 and 18 of 20; lines 99.8%, branches 99.0%
+     - `b03 <b03_bench_sharpened.rst>`__

@@ -33,13 +33,15 @@ runs named beside them; the trial netlist is placed, nothing is routed yet.
 | Static IR drop 2% (1.2% partition, 0.8% top) | not run | |
 | jbr_link about 17,000 cells | 15,588 synthesized, 21,075 placed with scan and repair | r01, r05 |
 | coiba_jbr about 10,000 own cells | 12,922 synthesized | r01 |
+| Bench coverage 90% of lines and branches | 99.8% of lines, 99.0% of branches | b03 |
+| Mutants 26 of 30 and 14 of 20 caught | 25 of 30 and 18 of 20 (pending, see b03) | b03 |
 | Sign-off at both levels | SIGNOFF PARTIAL: lock, design and bench pass on the top | b01 |
 
 ## What is closed and what is open
 
 Closed: the specification and interface documents, the reference model and its
 vectors, the whole RTL at full size (16 SRAMs), the self-checking top-level bench with
-ten runs that all pass, constraints by mode, the grade set-up, synthesis of both levels,
+eleven runs that all pass, constraints by mode, the grade set-up, synthesis of both levels,
 and the partition placed within 5% of the period on a floorplan written by script.
 
 Open: mutants and coverage (mutants run in CI from this landing), the partition's clock
