@@ -96,9 +96,9 @@ LINK_BACK = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(LINK_FL
             WORK_HOME=$(LINK_WORK) NUM_CORES=8 LINK_NETLIST=$(abspath $(LINK_NETLIST)) LINK_SDC=$(abspath $(LINK_SDC))
 LINK_VIEWS := $(LINK_WORK)/views
 
-LINK_CTS_INPUTS    = $(addprefix $(LINK_FLOW)/,backend.mk cts.mk pre_cts.tcl post_cts.tcl clock_nets.tcl report_stage.tcl) \
+LINK_CTS_INPUTS    = $(addprefix $(LINK_FLOW)/,backend.mk cts.mk pre_cts.tcl post_cts.tcl clock_nets.tcl hold_repair.tcl report_stage.tcl) \
                      $(LINK_ROOT)/build/synth/grade/clock_ndr.tcl
-LINK_ROUTE_INPUTS  = $(addprefix $(LINK_FLOW)/,route.mk global_route.tcl)
+LINK_ROUTE_INPUTS  = $(addprefix $(LINK_FLOW)/,route.mk global_route.tcl global_route_repair.tcl hold_repair.tcl)
 LINK_FINISH_INPUTS = $(addprefix $(LINK_FLOW)/,finish.mk)
 LINK_VIEWS_INPUTS  = $(addprefix $(LINK_FLOW)/,views.tcl abstract_lef.tcl)
 
