@@ -111,3 +111,14 @@ reaches detailed routing.
      - -
      - mutants 25 of 30 and 18 of 20; lines 99.8%, branches 99.0%
      - `b03 <b03_bench_sharpened.rst>`__
+   * - r06
+     - 32be9cb
+     - jbr_link
+     - routed, GDS and views
+     - +0.022 (slow, extracted)
+     - 0
+     - -0.050 (fast, 4 endpoints)
+     - 0
+     - 0
+     - 22,340 cells, 379,044 um2, 53.1%
+     - `r06 <r06_link_routed.rst>`__
