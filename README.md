@@ -8,30 +8,31 @@ each way. One hardened partition, `jbr_link` (four two-port SRAMs), bridges one 
 and is placed four times in the top, `coiba_jbr`, which holds the APB3 register file,
 SYSREF capture, LEMC/LMFC generation, SYNC~ handling and the error counters.
 
-![jbr_link placed, run r05](runs/images/r05_jbr_link_placed.png)
+![jbr_link routed, run r06](runs/images/r06_jbr_link_routed.png)
 
-*The placed partition (run r05): the SRAM block in the west half with the middle
+*The routed partition (run r06): the SRAM block in the west half with the middle
 channel between its rows, the clock corridor, and the crossbar and 204B lanes in the
 east half.*
 
-**The design is not signed off.** The figures below come from commit 81b48fa and the
-runs named beside them; the trial netlist is placed, nothing is routed yet.
+**The design is not signed off.** The figures below come from the runs named beside
+them (runs/runs.rst gives each run's commit); the partition is routed to GDS, the top
+is placed only.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
 | 128 payload bits per cycle per link, no stalls | 128 on the lowest link | b01 |
-| Link clock 133.33 MHz at slow, aged (setup, jbr_link placed) | WNS +0.006 ns, TNS 0 (ideal clock) | r05 |
-| Hold at slow and fast | not run | |
+| Link clock 133.33 MHz at slow, aged (setup, jbr_link routed and extracted) | WNS +0.022 ns, TNS 0 | r06 |
+| Hold at slow and fast (jbr_link) | +0.178 ns at slow; -0.050 ns at fast on 4 endpoints of the flow's merged mode | r06 |
 | Pins to buffer write at most 4 cycles | 4 (block data) | `make latency` at 81b48fa |
 | Buffer read to east pins at most 12 cycles | 9 | `make latency` at 81b48fa |
-| Partition utilization 53% within two points, routed | 50.6% placed; not routed | r05 |
+| Partition utilization 53% within two points, routed | 53.1% | r06 |
 | Outline about 1.3 times as wide as tall | band re-derived for 1.30; top not yet re-placed (last top run 1.165) | r05, r03 |
 | Channels at most 30 um | 20 um planned; top not yet re-placed | r03 |
-| Skew 0.7 ns, insertion delay 5.1 ns through the hierarchy | not measured (no clock tree yet) | |
+| Skew 0.7 ns, insertion delay 5.1 ns through the hierarchy | partition alone: skew 0.391 ns, insertion up to 2.403 ns at slow; top not built | r06 |
 | Maximum transition 1.0 ns data, 0.5 ns clock | in the SDC; not measured after the tree | |
-| Clock nets above the leaves on Metal4/Metal5 at twice width and spacing | rule written by the grade script; no tree yet | |
+| Clock nets above the leaves on Metal4/Metal5 at twice width and spacing | partition: all 181 nets on the rule; top not built | r06 |
 | Static IR drop 2% (1.2% partition, 0.8% top) | not run | |
-| jbr_link about 17,000 cells | 15,588 synthesized, 21,075 placed with scan and repair | r01, r05 |
+| jbr_link about 17,000 cells | 15,588 synthesized, 22,340 routed with scan, tree and repair | r01, r06 |
 | coiba_jbr about 10,000 own cells | 12,922 synthesized | r01 |
 | Bench coverage 90% of lines and branches | 99.8% of lines, 99.0% of branches | b03 |
 | Mutants 26 of 30 and 14 of 20 caught | 25 of 30 and 18 of 20 (pending, see b03) | b03 |
@@ -42,12 +43,15 @@ runs named beside them; the trial netlist is placed, nothing is routed yet.
 Closed: the specification and interface documents, the reference model and its
 vectors, the whole RTL at full size (16 SRAMs), the self-checking top-level bench with
 eleven runs that all pass, constraints by mode, the grade set-up, synthesis of both levels,
-and the partition placed within 5% of the period on a floorplan written by script.
+the partition placed within 5% of the period on a floorplan written by script, and the
+partition routed to GDS with its hand-off views.
 
-Open: mutants and coverage (mutants run in CI from this landing), the partition's clock
-tree, routing, views and GDS, the top's floorplan rework (taller strip, clock spine and
-taps, TopMetal1 tracks, TopMetal2 grid), hold, flat timing across the levels, IR drop,
-DRC and LVS, and the full `signoff run` at both levels. RTL freeze is not declared.
+Open: the mutant bar (25 of 30 against 26, see runs/b03), the partition's hold at the
+fast corner in the flow's merged mode, the partition's full `signoff run` (started on
+the routed database, not yet recorded), the top's floorplan rework (taller strip, clock
+spine and taps, TopMetal1 tracks, TopMetal2 grid), its routing and GDS, flat timing
+across the levels, IR drop, DRC and LVS with the kit's decks, and the full `signoff run`
+of the top. RTL freeze is not declared.
 Known departures from the plan are listed in doc/design_review.rst: the partition grid
 has no Metal5 straps over the logic (in this kit Metal1 and Metal5 both run horizontally
 and pdngen stops with PDN-0179), and the top's TopMetal1 straps still cross the
