@@ -163,8 +163,7 @@ views-link: $(LINK_WORK)/views.done
 
 # Every clock net above the leaf buffers on the trunk rule and layers
 check-trunk-link: $(LINK_WORK)/gds.done
-	python3 $(LINK_FLOW)/trunk_rule.py $(LINK_RESULTS)/6_final.def > $(LINK_WORK)/trunk_rule.rpt; \
-	  status=$$?; cat $(LINK_WORK)/trunk_rule.rpt; exit $$status
+	$(MAKE) --no-print-directory trunk-report-link REPORT_LINK_ODB=$(LINK_RESULTS)/6_final.odb
 
 # Picture of the routed partition, outside CI
 images-routed-link: $(LINK_WORK)/gds.done
