@@ -47,8 +47,17 @@ which the router then treated as leaf nets and routed on Metal2 and Metal3 for u
 pass). Each SRAM clock pin now has a leaf buffer of its own under the branch buffer
 that drives its registers' leaf buffers, so the unshared path is still one stage. The
 fanout limit of 8 puts only 10 to 17 of each pin's 32 to 41 registers under the same
-branch. On the final pass the trunk check finds all 181 nets above the leaves on
-clock_trunk, with 38,803 um on Metal4 and Metal5 and 871 um of pin-access jogs below.
+branch. On the final pass the flow's first trunk check, which allowed 10 um of lower
+layers at each pin, passed. The project's check (scripts/trunk_report.py, which allows
+2 um at a pin and counts every net that drives a clock buffer as a trunk) does not::
+
+  184 trunk nets, 370 leaf nets, 72 trunk nets in violation
+  clknet_5_14_1_link_clk  buffer 2  clock_trunk  Metal3 17.1 Metal4 161.2 Metal5 645.1  VIOLATION 17.1 um on Metal3
+
+The runs below Metal4 are 2 to 18 um long, where the router climbs from a buffer pin
+to the trunk layers away from the pin, and 3 nets drive leaf buffers and one register
+directly, so the tree hook took them for leaves and left them on the default rule.
+Both stand in signoff/pending; the flow now uses the project's check only.
 
 Open. The 4 hold misses at fast exist in the merged flow mode only
 (scan_in[1] to offset_q[7]/SCD at -0.05 ns, scan_en to three north registers at

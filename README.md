@@ -30,7 +30,7 @@ is placed only.
 | Channels at most 30 um | 20 um planned; top not yet re-placed | r03 |
 | Skew 0.7 ns, insertion delay 5.1 ns through the hierarchy | partition alone: skew 0.391 ns, insertion up to 2.403 ns at slow; top not built | r06 |
 | Maximum transition 1.0 ns data, 0.5 ns clock | in the SDC; not measured after the tree | |
-| Clock nets above the leaves on Metal4/Metal5 at twice width and spacing | partition: all 181 nets on the rule; top not built | r06 |
+| Clock nets above the leaves on Metal4/Metal5 at twice width and spacing | partition: 72 of 184 nets have 2 to 18 um on Metal2/Metal3, 3 lack the rule (pending); top not built | r06 |
 | Static IR drop 2% (1.2% partition, 0.8% top) | not run | |
 | jbr_link about 17,000 cells | 15,588 synthesized, 22,340 routed with scan, tree and repair | r01, r06 |
 | coiba_jbr about 10,000 own cells | 12,922 synthesized | r01 |
