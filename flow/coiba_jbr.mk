@@ -1,4 +1,4 @@
-# coiba_jbr placement through ORFS, on the partition's early views
+# coiba_jbr floorplan, placement and clock trees through ORFS, on the partition's views
 # Stages rerun on a change of their inputs' content, as for the partition.
 
 TOP_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
@@ -7,20 +7,23 @@ TOP_FLOW    := $(TOP_ROOT)/flow/coiba_jbr
 TOP_NETLIST ?= $(patsubst $(CURDIR)/%,%,$(TOP_ROOT)/build/synth/coiba_jbr/coiba_jbr.v)
 TOP_SDC     ?= $(patsubst $(CURDIR)/%,%,$(TOP_ROOT)/constraints/coiba_jbr/coiba_jbr.sdc)
 TOP_GRADE   ?= $(patsubst $(CURDIR)/%,%,$(TOP_ROOT)/build/synth/grade/grade.sdc)
-# The partition's early views by default; TOP_VIEWS=build/flow_link/views takes its routed ones.
+# The partition's early views by default. TOP_VIEWS=FOLDER takes its routed ones: give it a copy
+# of build/flow_link/views, which the partition's flow rewrites while it runs.
 TOP_VIEWS   ?= $(TOP_ROOT)/build/flow_link/results/ihp-sg13g2/jbr_link/base
 TOP_ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
                WORK_HOME=$(TOP_WORK) NUM_CORES=4 TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_SDC=$(abspath $(TOP_SDC)) \
                LINK_VIEWS=$(abspath $(TOP_VIEWS))
 
 TOP_SYNTH_INPUTS     = $(TOP_NETLIST) $(TOP_SDC) $(TOP_GRADE) $(wildcard $(TOP_ROOT)/constraints/coiba_jbr/*) \
-                       $(addprefix $(TOP_VIEWS)/,jbr_link.lef jbr_link_slow.lib jbr_link_fast.lib)
-TOP_FLOORPLAN_INPUTS = $(addprefix $(TOP_FLOW)/,config.mk outline.py floorplan.tcl tracks.tcl post_floorplan.tcl \
-                         clock_spine.tcl macros.tcl pdn.tcl) \
+                       $(addprefix $(TOP_VIEWS)/,jbr_link.lef jbr_link_slow.lib jbr_link_fast.lib) \
+                       $(TOP_WORK)/views/jbr_link.lef
+TOP_FLOORPLAN_INPUTS = $(addprefix $(TOP_FLOW)/,config.mk outline.py floorplan.tcl tracks.tcl macros.tcl \
+                         corridor.tcl pdn.tcl) \
                        $(TOP_ROOT)/build/synth/grade/clock_ndr.tcl \
                        $(addprefix $(TOP_ROOT)/flow/jbr_link/,scan_replace.tcl strict_sdc.tcl)
-TOP_PLACE_INPUTS     = $(addprefix $(TOP_FLOW)/,global_place.tcl report_place.tcl) \
+TOP_PLACE_INPUTS     = $(TOP_FLOW)/global_place.tcl \
                        $(addprefix $(TOP_ROOT)/flow/jbr_link/,scan_stitch.tcl place_checks.tcl)
+TOP_CTS_INPUTS       = $(addprefix $(TOP_FLOW)/,cts.mk clock_tree.tcl clock_balance.tcl)
 
 # $(call top_hash,FILE,INPUTS)
 define top_hash
@@ -34,8 +37,14 @@ endef
 top-hash-force:
 
 # The partition's views come from jbr_link.mk, which make may read after this file.
-$(TOP_WORK)/synth.hash: top-hash-force $(TOP_NETLIST) $(TOP_SDC) $(TOP_GRADE) $(TOP_ROOT)/build/flow_link/abstract.done
+$(TOP_WORK)/synth.hash: top-hash-force $(TOP_NETLIST) $(TOP_SDC) $(TOP_GRADE) $(TOP_ROOT)/build/flow_link/abstract.done \
+                        $(TOP_WORK)/views/jbr_link.lef
 	$(call top_hash,$@,$(TOP_SYNTH_INPUTS))
+
+# The top's copy of the partition abstract, see LINK_OBS_TO_TOP in config.mk
+$(TOP_WORK)/views/jbr_link.lef: $(TOP_VIEWS)/jbr_link.lef $(TOP_FLOW)/link_view.py $(TOP_FLOW)/config.mk
+	mkdir -p $(@D)
+	python3 $(TOP_FLOW)/link_view.py $< $@ --layers $(shell sed -n 's/^export LINK_OBS_TO_TOP *= *//p' $(TOP_FLOW)/config.mk)
 
 $(TOP_WORK)/floorplan.hash: top-hash-force
 	$(call top_hash,$@,$(TOP_FLOORPLAN_INPUTS))
@@ -43,27 +52,53 @@ $(TOP_WORK)/floorplan.hash: top-hash-force
 $(TOP_WORK)/place.hash: top-hash-force
 	$(call top_hash,$@,$(TOP_PLACE_INPUTS))
 
+$(TOP_WORK)/cts.hash: top-hash-force
+	$(call top_hash,$@,$(TOP_CTS_INPUTS))
+
 $(TOP_WORK)/synth.done: $(TOP_WORK)/synth.hash
 	$(TOP_ORFS) clean_synth
 	$(TOP_ORFS) synth
 	touch $@
 
+# Later stages use ORFS's do- targets. Its own rules find the netlist copy, which
+# keeps its date from build/synth, older than the partition's views, and would
+# rerun every earlier stage.
 $(TOP_WORK)/floorplan.done: $(TOP_WORK)/synth.done $(TOP_WORK)/floorplan.hash
 	$(TOP_ORFS) clean_floorplan
-	$(TOP_ORFS) floorplan
+	$(TOP_ORFS) do-floorplan
 	touch $@
 
 $(TOP_WORK)/place.done: $(TOP_WORK)/floorplan.done $(TOP_WORK)/place.hash
 	$(TOP_ORFS) clean_place
-	$(TOP_ORFS) place
-	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/report_place.tcl RUN_LOG_NAME_STEM=3_7_report_place
+	$(TOP_ORFS) do-place
 	touch $@
 
-.PHONY: place-top
-place-top: $(TOP_WORK)/place.done
+# Timing at slow in the flow's and the functional constraints, and a trial global route
+$(TOP_WORK)/place_report.done: $(TOP_WORK)/place.done $(TOP_FLOW)/report_place.tcl
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/report_place.tcl RUN_LOG_NAME_STEM=3_7_report_func TOP_REPORT_MODE=func
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/report_place.tcl RUN_LOG_NAME_STEM=3_8_report_place
+	touch $@
+
+# Trees of the strip under the spine, outside CI
+$(TOP_WORK)/cts.done: $(TOP_WORK)/place.done $(TOP_WORK)/cts.hash
+	$(TOP_ORFS) clean_cts
+	$(TOP_ORFS) do-cts
+	touch $@
+
+$(TOP_WORK)/cts_report.done: $(TOP_WORK)/cts.done $(TOP_FLOW)/report_place.tcl
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/report_place.tcl RUN_LOG_NAME_STEM=4_2_report_func \
+	  TOP_REPORT_MODE=func TOP_REPORT_STAGE=4_cts
+	touch $@
+
+.PHONY: place-top cts-top
+place-top: $(TOP_WORK)/place_report.done
+cts-top: $(TOP_WORK)/cts_report.done
 
 # Layout picture of the placed top, outside CI
 .PHONY: images-top
 images-top: $(TOP_WORK)/place.done
 	LAYOUT_ODB=$(TOP_WORK)/results/ihp-sg13g2/coiba_jbr/base/3_place.odb LAYOUT_PNG=$(TOP_WORK)/coiba_jbr_placed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit $(TOP_ROOT)/flow/jbr_link/layout_image.tcl
+	LAYOUT_ODB=$(TOP_WORK)/results/ihp-sg13g2/coiba_jbr/base/3_place.odb LAYOUT_PNG=$(TOP_WORK)/coiba_jbr_corridor.png \
+	  LAYOUT_AREA="1560 1480 1800 2120" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit $(TOP_ROOT)/flow/jbr_link/layout_image.tcl

@@ -18,7 +18,15 @@ export SDC_FILE            = $(TOP_SDC)
 # routed views once LINK_VIEWS names them
 LINK_VIEWS ?= $(PROJECT_ROOT)/build/flow_link/results/ihp-sg13g2/jbr_link/base
 export LINK_VIEWS
-export ADDITIONAL_LEFS      = $(LINK_VIEWS)/jbr_link.lef
+
+# The global router blocks a macro's whole area on the layer above its highest
+# obstruction, so the abstract's Metal5 obstruction closed TopMetal1 over the
+# partitions, where the top's signals run. The top reads a copy of the abstract
+# without it (made by link_view.py) and blocks Metal5 over each partition with
+# a routing obstruction of its own instead.
+export LINK_OBS_TO_TOP      = Metal5
+export LINK_TOP_LEF         = $(PROJECT_ROOT)/build/flow_top/views/jbr_link.lef
+export ADDITIONAL_LEFS      = $(LINK_TOP_LEF)
 export ADDITIONAL_SLOW_LIBS = $(LINK_VIEWS)/jbr_link_slow.lib
 export ADDITIONAL_FAST_LIBS = $(LINK_VIEWS)/jbr_link_fast.lib
 export ADDITIONAL_TYP_LIBS  = $(firstword $(wildcard $(LINK_VIEWS)/jbr_link_typ.lib) $(LINK_VIEWS)/jbr_link_slow.lib)
@@ -52,11 +60,17 @@ export FOOTPRINT_TCL          = $(TOP_FLOW_DIR)/floorplan.tcl
 # through thousands of reset-tree endpoints for nothing. Buffers are taken out
 # there instead and placement rebuilds them.
 export REMOVE_ABC_BUFFERS     = 1
+# find_macros checks that each macro fits in the core with its halo, and the
+# partitions span the core from west to east.
+export MACRO_PLACE_HALO       = 0 0
 export MACRO_PLACEMENT_TCL    = $(TOP_FLOW_DIR)/macros.tcl
+# The corridor's buffers are fixed cells, which the macro step refuses, so they
+# are placed after it.
+export POST_MACRO_PLACE_TCL   = $(TOP_FLOW_DIR)/corridor.tcl
 export LOAD_ADDITIONAL_FILES  = 0
 export LINK_PIN_LAYERS        = Metal2 Metal3
 export MAKE_TRACKS            = $(TOP_FLOW_DIR)/tracks.tcl
-export POST_FLOORPLAN_TCL     = $(TOP_FLOW_DIR)/post_floorplan.tcl
+export POST_FLOORPLAN_TCL     = $(LINK_FLOW_DIR)/scan_replace.tcl
 export PDN_TCL                = $(TOP_FLOW_DIR)/pdn.tcl
 export TOP_CLOCK_NDR          = $(PROJECT_ROOT)/build/synth/grade/clock_ndr.tcl
 
@@ -79,3 +93,6 @@ export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/global_place.tcl
+
+# Clock tree settings are kept apart, so that a change there reruns that stage only.
+include $(TOP_FLOW_DIR)/cts.mk

@@ -1,47 +1,59 @@
-# coiba_jbr after global placement: scan chains, partition feeds, then the
-# checks that stop the flow
+# coiba_jbr after global placement: scan chains, the strip's branch of each
+# partition feed, then the checks that stop the flow
 
 set link_flow $::env(PROJECT_ROOT)/flow/jbr_link
 source $link_flow/scan_stitch.tcl
 
-# Reset and scan controls into the partitions
-# link_rst_n, scan_en and scan_mode reach every partition at pins beside the
-# corridor. Each gets a chain of buffers down the corridor: one in the strip's
-# lowest row for u_link0 and one in each channel for the partition below it,
-# each driving its partition's pin and the next buffer. The strip's own loads
-# stay on the original net, for repair_design to buffer.
+# Strip branches of the partition feeds
+# Each feed chain (corridor.tcl) must start at the root of its net, so that the
+# partitions see one buffer a band. Global placement may have buffered the root
+# since, and scan stitching has put every scan enable on it, so the first feed
+# is moved back to the root and the strip's loads get a buffer of their own
+# there, under which repair_design builds the strip's tree.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set links {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] == "jbr_link" } {
-    lappend links $inst
-  }
-}
-set links [lsort -command {apply {{a b} {expr {[[$b getBBox] yMin] - [[$a getBBox] yMin]}}}} $links]
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+estimate_parasitics -placement
+
+proc driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
 
 foreach pin {link_rst_n scan_en scan_mode} {
-  set net [[[lindex $links 0] findITerm $pin] getNet]
-  if { $net == "NULL" } {
-    utl::error FLW 942 "[[lindex $links 0] getName]/$pin is not connected."
-  }
-  set net_name [$net getName]
-  for {set k 0} {$k < [llength $links]} {incr k} {
-    set loads {}
-    foreach link [lrange $links $k end] {
-      lappend loads [get_pins [$link getName]/$pin]
+  set feed [$block findInst ${pin}_feed0]
+  set net [[$feed findITerm A] getNet]
+  while { 1 } {
+    set source [driver $net]
+    if { $source == "NULL" || ![string match sg13g2_buf* [[$source getMaster] getName]] ||
+         [string match input* [$source getName]] } {
+      break
     }
-    set link [lindex $links $k]
-    set box [[$link findITerm $pin] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {[[$link getBBox] yMax] / double($dbu) + 1.5 * $row_height}]
-    set name ${pin}_feed$k
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net_name] -load_pins $loads -location [list $x $y] \
-      -buffer_name $name -net_name $name
-    set net_name [[[$link findITerm $pin] getNet] getName]
+    set net [[$source findITerm A] getNet]
   }
-  utl::info FLW 943 "$pin: [llength $links] feed buffers down the corridor."
+  $net setDoNotTouch 0
+  set input [$feed findITerm A]
+  if { [$input getNet] != $net } {
+    $input disconnect
+    $input connect $net
+  }
+
+  set loads {}
+  foreach load [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    if { [get_full_name $load] != "${pin}_feed0/A" } {
+      lappend loads $load
+    }
+  }
+  lassign [$feed getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -load_pins $loads \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 10 * $row_height}]] \
+    -buffer_name ${pin}_strip
+  $net setDoNotTouch 1
+  utl::info FLW 944 "$pin: feeds and [llength $loads] strip loads at the root net [$net getName]."
 }
 
 source $link_flow/place_checks.tcl

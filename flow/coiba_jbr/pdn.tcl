@@ -71,6 +71,12 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
   -spacing [expr {$strap_pitch / 2 - $strap_width}] -offset [expr {$first_x0 - $core_x}] \
   -starts_with $first_type
+# A TopMetal1 pair every sixteen partition straps runs over the partitions,
+# midway between their straps, and ties the strip and the channels into one grid.
+# Without them each channel would hang on its own TopMetal2 pair, and the grid
+# check sees islands.
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch [expr {8 * $strap_pitch}] \
+  -spacing [expr {$strap_pitch / 2 - $strap_width}] -offset [expr {$first_x0 - $core_x + $strap_pitch / 4}]
 add_pdn_stripe -grid core -layer TopMetal2 -width $pair_width -pitch $pair_pitch -spacing $pair_spacing \
   -offset $pair_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}

@@ -1,0 +1,210 @@
+# coiba_jbr after the tree builder: the strip's branches balanced to the
+# partitions, and the trunk rule above the leaves
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+[$block findNet link_clk_spine] setDoNotTouch 1
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+# Internal insertion delay of the partition at slow, from its Liberty view
+proc link_insertion { } {
+  set lib [lindex $::env(ADDITIONAL_SLOW_LIBS) 0]
+  set stream [open $lib]
+  set text [read $stream]
+  close $stream
+  set values {}
+  foreach type {min max} {
+    if { ![regexp "timing_type : ${type}_clock_tree_path;\[^\}\]*values\\(\"(\[-0-9.eE\]+)\"\\)" $text -> value] } {
+      utl::error FLW 949 "$lib has no ${type}_clock_tree_path."
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
+}
+
+proc mean_arrival { pins } {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if { $arrival != "" && abs($arrival) < 1e6 } {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$count > 0 ? $total / $count : 0.0}]
+}
+
+proc arrivals { } {
+  report_checks -path_delay max -group_path_count 1 > /dev/null
+  set strip [mean_arrival [all_registers -clock link_clk -edge_triggered -clock_pins]]
+  set links [expr {[mean_arrival [get_pins u_link*/link_clk]] + [link_insertion]}]
+  return [list $strip $links]
+}
+
+proc clock_cell { inst } {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_buf* $master] || [string match sg13g2_inv* $master] ||
+                [string match sg13g2_dly* $master] || [string match sg13g2_slgcp* $master]}]
+}
+
+# Clock arrival of each register of the strip, by database instance
+proc register_arrivals { } {
+  report_checks -path_delay max -group_path_count 1 > /dev/null
+  set arrivals [dict create]
+  foreach pin [all_registers -clock link_clk -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if { $arrival != "" && abs($arrival) < 1e6 } {
+      dict set arrivals [sta::sta_to_db_inst [get_cells -of_objects $pin]] $arrival
+    }
+  }
+  return $arrivals
+}
+
+# Mean arrival of the registers below a clock cell
+proc branch_mean { root arrivals } {
+  set pending [list $root]
+  set total 0.0
+  set count 0
+  while { [llength $pending] > 0 } {
+    set inst [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach output [$inst getITerms] {
+      if { ![$output isOutputSignal] || [$output getNet] == "NULL" } {
+        continue
+      }
+      foreach iterm [[$output getNet] getITerms] {
+        set load [$iterm getInst]
+        if { ![$iterm isInputSignal] || $load == $inst } {
+          continue
+        }
+        if { [dict exists $arrivals $load] } {
+          set total [expr {$total + [dict get $arrivals $load]}]
+          incr count
+        } elseif { [clock_cell $load] } {
+          lappend pending $load
+        }
+      }
+    }
+  }
+  return [expr {$count > 0 ? $total / $count : ""}]
+}
+
+# A delay cell at the clock input of a branch root, and its removal
+proc delay_branch { root name } {
+  set block [ord::get_db_block]
+  set input [$root findITerm A]
+  if { $input == "NULL" } {
+    set input [$root findITerm CLK]
+  }
+  set net [$input getNet]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] $name]
+  lassign [$root getLocation] x y
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  set delayed [odb::dbNet_create $block $name]
+  $delayed setSigType CLOCK
+  $input disconnect
+  $input connect $delayed
+  [$cell findITerm A] connect $net
+  [$cell findITerm X] connect $delayed
+  [$cell findITerm VDD] connect [$block findNet VDD]
+  [$cell findITerm VSS] connect [$block findNet VSS]
+  estimate_parasitics -placement
+  return [list $cell $input $net $delayed]
+}
+proc undo_delay { record } {
+  lassign $record cell input net delayed
+  $input disconnect
+  $input connect $net
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $delayed
+  estimate_parasitics -placement
+}
+
+# Branch delay
+# The tree builder balances the registers under each clock gate and the ungated
+# registers apart. Each branch below the strip root whose registers arrive early
+# against the partitions' mean gets delay cells at its input, one at a time,
+# while each cell brings it closer; a cell that overshoots further than the
+# branch was early is taken out again.
+lassign [arrivals] strip links
+utl::info FLW 947 [format "link_clk mean arrival at slow: strip %.3f ns, partitions %.3f ns (%.3f ns inside)." \
+  $strip $links [link_insertion]]
+set net [$block findNet link_clk_strip]
+while { 1 } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if { [llength $loads] != 1 || ![string match sg13g2_buf* [[[lindex $loads 0] getMaster] getName]] } {
+    break
+  }
+  set net [[[lindex $loads 0] findITerm X] getNet]
+}
+set stages 0
+foreach root $loads {
+  if { ![clock_cell $root] } {
+    continue
+  }
+  set mean [branch_mean $root [register_arrivals]]
+  while { $mean != "" && $mean < $links && $stages < 16 } {
+    set record [delay_branch $root link_clk_delay$stages]
+    set after [branch_mean $root [register_arrivals]]
+    if { abs($links - $after) > abs($links - $mean) } {
+      undo_delay $record
+      break
+    }
+    incr stages
+    set mean $after
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+lassign [arrivals] strip links
+utl::info FLW 948 [format "%d delay cells: strip %.3f ns, partitions %.3f ns at slow." $stages $strip $links]
+
+# Timing repair
+# Port budgets count from the mean clock arrival once the tree is built, so the
+# functional constraints are read again before setup and hold are repaired.
+# The flow's own constraints would also time scan_en and scan_mode at the link
+# period, which no repair can meet.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_REPAIR_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+
+# Trunk rule on every clock net that drives another clock cell
+# The nets are found by walking the trees down from the clock ports. The
+# builder's own rule is off (-apply_ndr none), since the grade's rule is twice
+# the width and spacing on Metal4 and Metal5.
+set pending {}
+foreach port {link_clk apb_clk} {
+  lappend pending [[$block findBTerm $port] getNet]
+}
+set trunks 0
+while { [llength $pending] > 0 } {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set drives_cells 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [clock_cell [$iterm getInst]] } {
+      set drives_cells 1
+      foreach output [[$iterm getInst] getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  if { $drives_cells && [$net getNonDefaultRule] == "NULL" } {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunks
+  }
+}
+utl::info FLW 946 "Trunk rule added on $trunks clock nets above the leaves."
