@@ -122,3 +122,14 @@ reaches detailed routing.
      - 0
      - 22,340 cells, 379,044 um2, 53.1%
      - `r06 <r06_link_routed.rst>`__
+   * - r07
+     - 1a40489
+     - coiba_jbr, routed partition views
+     - placement and the strip's clock tree
+     - +0.224 (slow, func, after the tree)
+     - 0
+     - -0.222 (fast, 89 endpoints)
+     - 0
+     -
+     - 19,177 strip cells, 379,988 um2, strip 48.4%
+     - `r07 <r07_top_floorplan.rst>`__
