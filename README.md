@@ -16,7 +16,7 @@ east half.*
 
 **The design is not signed off.** The figures below come from the runs named beside
 them (runs/runs.rst gives each run's commit); the partition is routed to GDS, the top
-is placed only.
+is placed with its clock tree.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -26,8 +26,9 @@ is placed only.
 | Pins to buffer write at most 4 cycles | 4 (block data) | `make latency` at 81b48fa |
 | Buffer read to east pins at most 12 cycles | 9 | `make latency` at 81b48fa |
 | Partition utilization 53% within two points, routed | 53.1% | r06 |
-| Outline about 1.3 times as wide as tall | band re-derived for 1.30; top not yet re-placed (last top run 1.165) | r05, r03 |
-| Channels at most 30 um | 20 um planned; top not yet re-placed | r03 |
+| Outline about 1.3 times as wide as tall | 2,999.04 x 2,305.80 um, 1.30 | r07 |
+| Channels at most 30 um | 18.90 um | r07 |
+| Top routable (global route, TopMetal1 over the partitions) | no overflow on any layer | r07 |
 | Skew 0.7 ns, insertion delay 5.1 ns through the hierarchy | partition alone: skew 0.391 ns, insertion up to 2.403 ns at slow; top not built | r06 |
 | Maximum transition 1.0 ns data, 0.5 ns clock | in the SDC; not measured after the tree | |
 | Clock nets above the leaves on Metal4/Metal5 at twice width and spacing | partition: 72 of 184 nets have 2 to 18 um on Metal2/Metal3, 3 lack the rule (pending); top not built | r06 |
@@ -48,13 +49,14 @@ partition routed to GDS with its hand-off views.
 
 Open: the mutant bar (25 of 30 against 26, see runs/b03), the partition's hold at the
 fast corner in the flow's merged mode, the partition's full `signoff run` (started on
-the routed database, not yet recorded), the top's floorplan rework (taller strip, clock
-spine and taps, TopMetal1 tracks, TopMetal2 grid), its routing and GDS, flat timing
+the routed database, not yet recorded), the balance of the top's own clock tree (2.13 ns of
+spread), the top's hold at fast (89 endpoints), its routing and GDS, flat timing
 across the levels, IR drop, DRC and LVS with the kit's decks, and the full `signoff run`
 of the top. RTL freeze is not declared.
 Known departures from the plan are listed in doc/design_review.rst: the partition grid
 has no Metal5 straps over the logic (in this kit Metal1 and Metal5 both run horizontally
-and pdngen stops with PDN-0179), and the top's TopMetal1 straps still cross the
+and pdngen stops with PDN-0179), and the top reads its own copy of the partition
+abstract, without the Metal5 obstruction, so that TopMetal1 stays open over the
 partitions.
 
 ## Using the repository
