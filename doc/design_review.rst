@@ -198,5 +198,8 @@ and must get the same review as the plan.
        that the plan leaves to top signals. Blocking TopMetal1 over the partitions during grid
        generation left the partitions unconnected (PSM-0069).
      - low
-     - Open. The top's floorplan rework must keep TopMetal1 over the partitions for signals and
-       join the partitions from TopMetal2 alone. Covered by the top's global route, not run yet.
+     - The top's TopMetal1 straps now sit on the partitions' strap positions and are cut at the
+       partitions, so they take no signal track there. The abstract's full-area Metal5
+       obstruction also closed TopMetal1 to the global router, so the top reads its own copy
+       without it and draws a Metal5 obstruction of its own. Covered by the top's global route
+       in run r07: no overflow on any layer, TopMetal1 26.8% used.

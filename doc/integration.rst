@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Coiba-JBR is delivered as one hard macro, ``coiba_jbr``, of 3,000 x 2,320 um, with the 204C PHYs
+Coiba-JBR is delivered as one hard macro, ``coiba_jbr``, of 2,999.04 x 2,305.80 um, with the 204C PHYs
 abutted on its west edge and the 204B PHYs on its east edge. Everything else (clocks, resets,
 SYSREF, SYNC~, APB and scan) enters on the north edge. The four partitions inside are hardened
 once and placed four times, so the chip sees a single block. Ports, registers and framing are
@@ -51,9 +51,9 @@ receives them.]
 Pins by edge
 ------------
 
-The die's lower left corner is the origin. The bands lie at y = 1,615 to 2,130 um (``u_link0``),
-1,080 to 1,595 (``u_link1``), 545 to 1,060 (``u_link2``) and 10 to 525 (``u_link3``), and the top
-strip at y = 2,130 to 2,320 um.
+The die's lower left corner is the origin. The bands lie at y = 1,542.24 to 2,033.64 um
+(``u_link0``), 1,031.94 to 1,523.34 (``u_link1``), 521.64 to 1,013.04 (``u_link2``) and 11.34 to
+502.74 (``u_link3``), and the top strip at y = 2,033.64 to 2,294.46 um (run r07).
 
 .. list-table::
    :header-rows: 1

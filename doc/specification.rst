@@ -625,17 +625,19 @@ SRAM's branch and the early derate on the register's, at both corners.
 Floorplan
 ---------
 
-The die is 3,000 x 2,320 um. From north to south it holds the top strip (190 um), then
-``u_link0`` to ``u_link3`` as identical bands of 2,980 x 515 um in R0, with 20 um channels between
-the bands and 10 um margins on the west, east and south edges. ``u_link0`` lies directly under
-the strip.
+The die is 2,999.04 x 2,305.80 um (aspect 1.30). From north to south it holds the top strip
+(260.82 um), then ``u_link0`` to ``u_link3`` as identical bands of 2,978.88 x 491.40 um in R0, with
+channels of 18.90 um between the bands and margins of 10.08 um on the west and east and 11.34 um
+on the north and south. ``u_link0`` lies directly under the strip. These figures come from runs
+r05 and r07 in runs/. The plan's first estimate was a band of 2,980 x 515 um and a die of
+3,000 x 2,320 um, from 17,000 cells at 25 um² each.
 
 Partition band
 ~~~~~~~~~~~~~~
 
-The band is sized from the routed area. Scan, the clock tree and repair add 15% to 30% to the
-synthesized cell area, so we count about 25 um² per routed cell (or the synthesized area times
-1.2 with scan flops already mapped).
+The band is sized from the placed area of the real netlist, because scan, the clock tree and
+repair add to the synthesized area. At 96 nibbles the placed partition has 343,831 um² of cells
+(run r04), and we add 12% for the tree and repair.
 
 .. list-table::
    :header-rows: 1
@@ -643,31 +645,28 @@ synthesized cell area, so we count about 25 um² per routed cell (or the synthes
    * - Item
      - Arithmetic
      - Result
-   * - Cells
-     - 17,000 x 25 um²
-     - 425,000 um²
+   * - Cells, routed (estimate)
+     - 343,831 x 1.12 um²
+     - 385,091 um²
    * - SRAMs
      - 4 x 702.83 x 136.97 um²
      - 385,066 um²
    * - Core at 53%
-     - (425,000 + 385,066) / 0.53
-     - 1,528,427 um²
-   * - Height
-     - 35 (pin strip) + 136.97 + 206 (middle channel) + 136.97
-     - 515 um
-   * - Width
-     - 1,528,427 / 515 = 2,968, rounded up so that the die is 3,000 um wide
-     - 2,980 um
-   * - Utilization
-     - 810,066 / (2,980 x 515)
-     - 52.8%
+     - (385,091 + 385,066) / 0.53
+     - 1,453,000 um²
+   * - Band for a die of aspect 1.3
+     - width = 1.3 x (4 x height + strip + channels + margins), width x core height = core area
+     - 2,978.88 x 491.40 um (core 2,975.04 x 483.84 um, 128 rows)
+   * - Utilization, routed
+     - (379,044 + 385,067) / 1,439,443 (run r06)
+     - 53.1%
 
 The height follows from the SRAM rows. The north row (R0, pins facing south) sits under a 35 um
 strip that carries the north pins and their registers, and the south row (MX, pins facing north)
 is flush with the south edge, so every SRAM data pin faces the middle channel. The middle
-channel of 206 um (about 196 um between the 5 um keep-outs) holds the W2 and R1 registers of all
+channel of about 180 um (about 170 um between the 5 um keep-outs) holds the W2 and R1 registers of all
 four SRAMs, the 400 delay cells and the 128 read data wires on their way east, and its height
-also takes the 132 west pins at a 1.26 um step. Utilization is standard cells plus SRAMs over the
+also takes the 132 west pins. Utilization is standard cells plus SRAMs over the
 partition core, measured on the routed partition, and must be 53% within two points. The band is
 re-derived from the first placed run.
 
@@ -706,11 +705,22 @@ corridor.
 Die
 ~~~
 
-The die width is 10 + 2,980 + 10 = 3,000 um. The height is 190 + 4 x 515 + 3 x 20 + 10 =
-2,320 um, so the aspect ratio is 1.29. The strip takes the top's 10,000 cells at 25 um² in
-2,980 x 190 um, a density of 44%, and holds the APB register file, SYSREF and SYNC~ capture at
-their pins, the four LEMC and LMFC generators and the counters. The tap buffers of ``u_link1`` to
-``u_link3`` sit in the channels.
+The die is derived by the top's floorplan script from the partition's abstract, 2,978.88 x
+491.40 um (130 rows). Rows and sites start at the die origin, so the margins are whole sites and
+rows, 10.08 um (21 sites) west and east and 11.34 um (3 rows) south and north. The bands are
+stacked with channels of five rows (18.90 um), so every band starts on the same row and track
+phase and each PHY pin lies on a Metal3 track level with its partition pin. The strip holds the
+top's own cells: 349,071 um² from the first placed top at 45% of a band-wide strip needs
+260.4 um, rounded up to 69 rows (260.82 um).
+
+* Width: 10.08 + 2,978.88 + 10.08 = 2,999.04 um
+* Height: 11.34 + 4 x 491.40 + 3 x 18.90 + 260.82 + 11.34 = 2,305.80 um, aspect 1.30
+
+Rows that touch a partition are cut, so each channel keeps three rows for taps, feed buffers and
+repeaters. The strip was 42% full after placement and 48% after its clock tree and repair (run
+r07). It holds the APB register file, SYSREF and SYNC~ capture at their pins, the four LEMC and
+LMFC generators and the counters. The tap buffers of ``u_link1`` to ``u_link3`` sit in the
+channels over the corridor.
 
 TopMetal1 over the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
