@@ -57,23 +57,59 @@ module remap_xbar #(
     return codes;
   endfunction
 
-  // Rows indexed by {F-1, residue}; rows of unusable F and residues are zero
-  function automatic logic [256*ROW_BITS-1:0] select_table();
-    logic [256*ROW_BITS-1:0] rows;
-    for (int index = 0; index < 256; index++) begin
-      rows[ROW_BITS*index +: ROW_BITS] = '0;
+  // Only the usable {F, residue} pairs get a row, so that the table stays small
+  // enough for a generic shift to map in reasonable time. The last row is all zeros
+  // and serves every unusable pair.
+  function automatic int used_rows();
+    int count;
+    count = 0;
+    for (int f = 1; f <= 32; f++) begin
+      if (F_MASK[f-1]) begin
+        count += jbr_pkg::pattern_period(f);
+      end
     end
+    return count;
+  endfunction
+
+  localparam int ROWS = used_rows() + 1;
+  localparam int INDEX_BITS = $clog2(ROWS);
+
+  function automatic logic [256*INDEX_BITS-1:0] row_index_table();
+    logic [256*INDEX_BITS-1:0] indices;
+    int next;
+    for (int index = 0; index < 256; index++) begin
+      indices[INDEX_BITS*index +: INDEX_BITS] = INDEX_BITS'(ROWS - 1);
+    end
+    next = 0;
     for (int f = 1; f <= 32; f++) begin
       if (F_MASK[f-1]) begin
         for (int r = 0; r < jbr_pkg::pattern_period(f); r++) begin
-          rows[ROW_BITS*(8*(f-1)+r) +: ROW_BITS] = select_row(f, r);
+          indices[INDEX_BITS*(8*(f-1)+r) +: INDEX_BITS] = INDEX_BITS'(next);
+          next++;
+        end
+      end
+    end
+    return indices;
+  endfunction
+
+  function automatic logic [ROWS*ROW_BITS-1:0] select_table();
+    logic [ROWS*ROW_BITS-1:0] rows;
+    int next;
+    rows = '0;
+    next = 0;
+    for (int f = 1; f <= 32; f++) begin
+      if (F_MASK[f-1]) begin
+        for (int r = 0; r < jbr_pkg::pattern_period(f); r++) begin
+          rows[ROW_BITS*next +: ROW_BITS] = select_row(f, r);
+          next++;
         end
       end
     end
     return rows;
   endfunction
 
-  localparam logic [256*ROW_BITS-1:0] SELECT_TABLE = select_table();
+  localparam logic [256*INDEX_BITS-1:0] ROW_INDEX = row_index_table();
+  localparam logic [ROWS*ROW_BITS-1:0] SELECT_TABLE = select_table();
 
   // Period of each F, 0 where F is not usable
   function automatic logic [95:0] period_table();
@@ -139,9 +175,11 @@ module remap_xbar #(
     endcase
   end
 
+  logic [INDEX_BITS-1:0] row_index;
   row_t row;
 
-  assign row = SELECT_TABLE[ROW_BITS*{f_minus1, residue} +: ROW_BITS];
+  assign row_index = ROW_INDEX[INDEX_BITS*{f_minus1, residue} +: INDEX_BITS];
+  assign row = SELECT_TABLE[ROW_BITS*row_index +: ROW_BITS];
 
   // R2 window and stage 1 selects
   logic [HISTORY_BITS-1:0] history0;
