@@ -122,7 +122,8 @@ the PHYs and 30 fF on APB.
      - half the 40 ns period
 
 Scan chains 0 to 7 are the top's, and chains 8 + 8k to 15 + 8k are partition k's. The RTL drives
-``scan_out`` with 0, and the flow stitches the chains.
+``scan_out`` with 0, and the flow stitches the chains, so in the layout each ``scan_out`` bit is the
+last register of its chain. Its value in ``func`` is therefore not specified.
 
 
 Partition ports

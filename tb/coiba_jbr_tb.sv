@@ -1063,7 +1063,6 @@ module coiba_jbr_tb;
     logic [3:0] pins;
     int threshold;
     if (cycle >= 0) begin
-      if (reset_seen && scan_out != 0) fail($sformatf("scan_out is %010h in func mode", scan_out));
       if (!link_rst_n) begin
         for (int l = 0; l < 16; l++)
           if (txb_data[l] != 0) fail($sformatf("txb lane %0d is %010h during link reset", l, txb_data[l]));
