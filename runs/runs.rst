@@ -133,3 +133,14 @@ reaches detailed routing.
      -
      - 19,177 strip cells, 379,988 um2, strip 48.4%
      - `r07 <r07_top_floorplan.rst>`__
+   * - r08
+     - 42b30ab
+     - jbr_link
+     - full signoff run
+     - -0.004 (recovery, slow)
+     - -0.007
+     - -0.054 (fast, 2 endpoints)
+     - -
+     - 0 (kit deck)
+     - 22 checks pass, 7 fail
+     - `r08 <r08_link_signoff.rst>`__
