@@ -10,8 +10,9 @@ TOP_GRADE   ?= $(patsubst $(CURDIR)/%,%,$(TOP_ROOT)/build/synth/grade/grade.sdc)
 # The partition's early views by default. TOP_VIEWS=FOLDER takes its routed ones: give it a copy
 # of build/flow_link/views, which the partition's flow rewrites while it runs.
 TOP_VIEWS   ?= $(TOP_ROOT)/build/flow_link/results/ihp-sg13g2/jbr_link/base
+TOP_CORES   ?= 4
 TOP_ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
-               WORK_HOME=$(TOP_WORK) NUM_CORES=4 TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_SDC=$(abspath $(TOP_SDC)) \
+               WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES) TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_SDC=$(abspath $(TOP_SDC)) \
                LINK_VIEWS=$(abspath $(TOP_VIEWS))
 
 TOP_SYNTH_INPUTS     = $(TOP_NETLIST) $(TOP_SDC) $(TOP_GRADE) $(wildcard $(TOP_ROOT)/constraints/coiba_jbr/*) \
@@ -24,6 +25,7 @@ TOP_FLOORPLAN_INPUTS = $(addprefix $(TOP_FLOW)/,config.mk outline.py floorplan.t
 TOP_PLACE_INPUTS     = $(TOP_FLOW)/global_place.tcl \
                        $(addprefix $(TOP_ROOT)/flow/jbr_link/,scan_stitch.tcl place_checks.tcl)
 TOP_CTS_INPUTS       = $(addprefix $(TOP_FLOW)/,cts.mk clock_tree.tcl clock_balance.tcl)
+TOP_ROUTE_INPUTS     = $(addprefix $(TOP_FLOW)/,route.mk global_route.tcl global_route_repair.tcl)
 
 # $(call top_hash,FILE,INPUTS)
 define top_hash
@@ -54,6 +56,9 @@ $(TOP_WORK)/place.hash: top-hash-force
 
 $(TOP_WORK)/cts.hash: top-hash-force
 	$(call top_hash,$@,$(TOP_CTS_INPUTS))
+
+$(TOP_WORK)/route.hash: top-hash-force
+	$(call top_hash,$@,$(TOP_ROUTE_INPUTS))
 
 $(TOP_WORK)/synth.done: $(TOP_WORK)/synth.hash
 	$(TOP_ORFS) clean_synth
@@ -90,9 +95,31 @@ $(TOP_WORK)/cts_report.done: $(TOP_WORK)/cts.done $(TOP_FLOW)/report_place.tcl
 	  TOP_REPORT_MODE=func TOP_REPORT_STAGE=4_cts
 	touch $@
 
-.PHONY: place-top cts-top
+# Global route is judged before detailed routing starts.
+$(TOP_WORK)/grt.done: $(TOP_WORK)/cts.done $(TOP_WORK)/route.hash
+	$(TOP_ORFS) clean_route
+	$(TOP_ORFS) do-5_1_grt
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/report_place.tcl RUN_LOG_NAME_STEM=5_1_report_func \
+	  TOP_REPORT_MODE=func TOP_REPORT_STAGE=5_1_grt
+	touch $@
+
+$(TOP_WORK)/route.done: $(TOP_WORK)/grt.done
+	rm -f $(addprefix $(TOP_WORK)/results/ihp-sg13g2/coiba_jbr/base/,5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc)
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(TOP_WORK)/gds.done: $(TOP_WORK)/route.done
+	$(TOP_ORFS) clean_finish
+	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) do-gds
+	touch $@
+
+.PHONY: place-top cts-top grt-top route-top gds-top
 place-top: $(TOP_WORK)/place_report.done
 cts-top: $(TOP_WORK)/cts_report.done
+grt-top: $(TOP_WORK)/grt.done
+route-top: $(TOP_WORK)/route.done
+gds-top: $(TOP_WORK)/gds.done
 
 # Layout picture of the placed top, outside CI
 .PHONY: images-top

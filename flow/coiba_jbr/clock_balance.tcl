@@ -91,15 +91,15 @@ proc branch_mean { root arrivals } {
   return [expr {$count > 0 ? $total / $count : ""}]
 }
 
-# A delay cell at the clock input of a branch root, and its removal
-proc delay_branch { root name } {
+# A delay cell at the clock input of a clock buffer, and its removal
+proc delay_branch { root name { master sg13g2_dlygate4sd3_1 } } {
   set block [ord::get_db_block]
   set input [$root findITerm A]
   if { $input == "NULL" } {
     set input [$root findITerm CLK]
   }
   set net [$input getNet]
-  set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] $name]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   lassign [$root getLocation] x y
   $cell setLocation $x $y
   $cell setPlacementStatus PLACED
@@ -123,45 +123,94 @@ proc undo_delay { record } {
   estimate_parasitics -placement
 }
 
+# Partition taps
+# The spine is one net down the corridor, so the taps arrive later the further
+# south their partition lies (0.48 ns at u_link0 to 1.04 ns at u_link3 at slow).
+# Each earlier tap gets delay cells at its input, the largest that does not
+# overshoot first, until it is within 40 ps of the latest.
+proc tap_arrival { index } {
+  report_checks -path_delay max -group_path_count 1 > /dev/null
+  return [get_property [get_pins u_link$index/link_clk] arrival_max_rise]
+}
+set taps {}
+foreach index {0 1 2 3} {
+  lappend taps [tap_arrival $index]
+}
+set latest [tcl::mathfunc::max {*}$taps]
+set tap_cells 0
+[$block findNet link_clk_spine] setDoNotTouch 0
+foreach index {0 1 2 3} {
+  set tap [$block findInst link_clk_tap$index]
+  foreach master {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
+    while { $latest - [tap_arrival $index] > 0.04 && $tap_cells < 16 } {
+      set record [delay_branch $tap link_clk_tap${index}_delay$tap_cells $master]
+      if { [tap_arrival $index] - $latest > 0.04 } {
+        undo_delay $record
+        break
+      }
+      incr tap_cells
+    }
+  }
+}
+[$block findNet link_clk_spine] setDoNotTouch 1
+set arrivals {}
+foreach index {0 1 2 3} {
+  lappend arrivals [format %.3f [tap_arrival $index]]
+}
+utl::info FLW 943 "$tap_cells delay cells at the partition taps, link_clk at their pins $arrivals ns at slow."
+
 # Branch delay
-# The tree builder balances the registers under each clock gate and the ungated
-# registers apart. Each branch below the strip root whose registers arrive early
-# against the partitions' mean gets delay cells at its input, one at a time,
-# while each cell brings it closer; a cell that overshoots further than the
-# branch was early is taken out again.
+# The builder puts the ungated registers and the clock gates on branches of
+# their own below the strip root, and does not balance them against each other.
+# The earlier branches get delay cells up to the latest one's mean.
+set branches {}
+foreach iterm [[$block findNet link_clk_strip] getITerms] {
+  if { [$iterm isInputSignal] && [clock_cell [$iterm getInst]] } {
+    lappend branches [$iterm getInst]
+  }
+}
+set means {}
+foreach branch $branches {
+  lappend means [branch_mean $branch [register_arrivals]]
+}
+set latest [tcl::mathfunc::max {*}$means]
+set branch_cells 0
+foreach branch $branches {
+  foreach master {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
+    while { $latest - [branch_mean $branch [register_arrivals]] > 0.04 && $branch_cells < 16 } {
+      set record [delay_branch $branch link_clk_branch_delay$branch_cells $master]
+      if { [branch_mean $branch [register_arrivals]] - $latest > 0.04 } {
+        undo_delay $record
+        break
+      }
+      incr branch_cells
+    }
+  }
+}
+utl::info FLW 942 [format "%d delay cells on %d branches of the strip, up to %.3f ns." $branch_cells \
+  [llength $branches] $latest]
+
+# Strip delay
+# The strip's registers arrive together but earlier than the partitions' mean,
+# so delay cells go at the strip root's input, the largest that does not
+# overshoot first. Delay on single branches only spread the strip again.
 lassign [arrivals] strip links
 utl::info FLW 947 [format "link_clk mean arrival at slow: strip %.3f ns, partitions %.3f ns (%.3f ns inside)." \
   $strip $links [link_insertion]]
-set net [$block findNet link_clk_strip]
-while { 1 } {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
-      lappend loads [$iterm getInst]
-    }
-  }
-  if { [llength $loads] != 1 || ![string match sg13g2_buf* [[[lindex $loads 0] getMaster] getName]] } {
-    break
-  }
-  set net [[[lindex $loads 0] findITerm X] getNet]
-}
+set root [[[$block findNet link_clk_strip] getFirstOutput] getInst]
 set stages 0
-foreach root $loads {
-  if { ![clock_cell $root] } {
-    continue
-  }
-  set mean [branch_mean $root [register_arrivals]]
-  while { $mean != "" && $mean < $links && $stages < 16 } {
-    set record [delay_branch $root link_clk_delay$stages]
-    set after [branch_mean $root [register_arrivals]]
-    if { abs($links - $after) > abs($links - $mean) } {
+[$block findNet link_clk_spine] setDoNotTouch 0
+foreach master {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
+  while { $links - [lindex [arrivals] 0] > 0.04 && $stages < 16 } {
+    set record [delay_branch $root link_clk_delay$stages $master]
+    if { [lindex [arrivals] 0] - $links > 0.04 } {
       undo_delay $record
       break
     }
     incr stages
-    set mean $after
   }
 }
+[$block findNet link_clk_spine] setDoNotTouch 1
 detailed_placement
 estimate_parasitics -placement
 lassign [arrivals] strip links

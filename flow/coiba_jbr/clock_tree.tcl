@@ -4,6 +4,79 @@
 # of every clock gate. A gated net that is left out of the list gets no tree.
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Gate clones
+# The error counter banks and the commit registers spread over most of the
+# strip's width under one gate each, and the builder does not balance gated
+# nets against each other, so their subtrees arrived up to 0.4 ns after the
+# rest. A gate whose registers span more than 800 um is split into
+# groups of registers by x, each with its own copy of the gate at the group's
+# centroid. The copies share the gate's enable and clock.
+set span_limit 800
+set group_span 700
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![string match sg13g2_slgcp* [$master getName]] } {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if { $gated == "NULL" } {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $x $y $iterm]
+    }
+  }
+  set sinks [lsort -integer -index 0 $sinks]
+  set span [expr {([lindex $sinks end 0] - [lindex $sinks 0 0]) / double($dbu)}]
+  if { $span <= $span_limit } {
+    continue
+  }
+  set groups [expr {int(round($span / $group_span))}]
+  set size [expr {int(ceil([llength $sinks] / double($groups)))}]
+  for { set group 1 } { $group < $groups } { incr group } {
+    set members [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    if { [llength $members] == 0 } {
+      continue
+    }
+    set name "[$inst getName]_copy$group"
+    set copy [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block "[$gated getName]_copy$group"]
+    $net setSigType CLOCK
+    foreach pin {GATE SCE CLK} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    [$copy findITerm GCLK] connect $net
+    [$copy findITerm VDD] connect [$block findNet VDD]
+    [$copy findITerm VSS] connect [$block findNet VSS]
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign $member x y iterm
+      $iterm disconnect
+      $iterm connect $net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $copy setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $copy setPlacementStatus PLACED
+  }
+  set members [lrange $sinks 0 [expr {$size - 1}]]
+  set sum_x 0
+  set sum_y 0
+  foreach member $members {
+    incr sum_x [lindex $member 0]
+    incr sum_y [lindex $member 1]
+  }
+  $inst setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+  utl::info FLW 944 [format "%s: %d registers over %.0f um, %d gates." [$inst getName] [llength $sinks] $span $groups]
+}
+detailed_placement
+
 set nets [list link_clk_strip [[[$block findBTerm apb_clk] getNet] getName]]
 foreach inst [$block getInsts] {
   if { [string match sg13g2_slgcp* [[$inst getMaster] getName]] } {

@@ -96,3 +96,4 @@ export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/global_place.tcl
 
 # Clock tree settings are kept apart, so that a change there reruns that stage only.
 include $(TOP_FLOW_DIR)/cts.mk
+include $(TOP_FLOW_DIR)/route.mk

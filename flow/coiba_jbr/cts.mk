@@ -7,3 +7,4 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 # Timing repair after the tree, in the functional mode (clock_balance.tcl)
 export TOP_REPAIR_SDC         = $(PROJECT_ROOT)/constraints/coiba_jbr/func.sdc
+export HOLD_SLACK_MARGIN      = 0.05

@@ -1,0 +1,59 @@
+# coiba_jbr before global routing: layer capacities, trunk layers and diodes at the partitions
+
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.05
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(TOP_TRUNK_LAYERS)
+
+# Partition diodes
+# The partition's abstract has no antenna values, so the router cannot see what
+# the top's wires add to the gates behind its inputs, nor to the top's gates
+# that its outputs drive. A diode goes beside each input pin that a top cell
+# drives, and beside each top gate that a partition drives.
+set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster $::env(TOP_LINK_DIODE)]
+set count 0
+proc add_diode { block diode net x y count } {
+  set inst [odb::dbInst_create $block $diode link_diode_$count]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  # The feed nets are dont_touch, which odb also applies to new connections.
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  [$inst findITerm A] connect $net
+  $net setDoNotTouch $held
+}
+foreach link [$block getInsts] {
+  if { ![[$link getMaster] isBlock] } {
+    continue
+  }
+  foreach iterm [$link getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net getSigType] != "SIGNAL" } {
+      continue
+    }
+    if { [$iterm getIoType] == "INPUT" } {
+      set driven 0
+      foreach other [$net getITerms] {
+        if { [$other getIoType] == "OUTPUT" && ![[[$other getInst] getMaster] isBlock] } {
+          set driven 1
+        }
+      }
+      if { $driven } {
+        set box [$iterm getBBox]
+        add_diode $block $diode $net [$box xMin] [expr {[$box yMax] + 2000}] $count
+        incr count
+      }
+    } elseif { [$iterm getIoType] == "OUTPUT" } {
+      foreach other [$net getITerms] {
+        if { [$other getIoType] == "INPUT" && ![[[$other getInst] getMaster] isBlock] } {
+          add_diode $block $diode $net {*}[[$other getInst] getLocation] $count
+          incr count
+        }
+      }
+    }
+  }
+}
+global_connect
+detailed_placement
+check_placement -verbose
+utl::info FLW 950 "Placed $count diodes at the partitions' pins."
