@@ -144,3 +144,14 @@ reaches detailed routing.
      - 0 (kit deck)
      - 22 checks pass, 7 fail
      - `r08 <r08_link_signoff.rst>`__
+   * - r09
+     - e847777
+     - coiba_jbr
+     - strip clock tree, global route
+     - +0.088 (slow, func)
+     - 0
+     - -0.109 (fast, 22 endpoints)
+     - 0
+     -
+     - 19,276 strip cells, 390,582 um2, strip 49.8%
+     - `r09 <r09_top_tree_balance.rst>`__
