@@ -16,7 +16,7 @@ east half.*
 
 **The design is not signed off.** The figures below come from the runs named beside
 them (runs/runs.rst gives each run's commit); the partition is routed to GDS, the top
-is placed with its clock tree.
+is placed with its clock tree and globally routed.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -29,7 +29,7 @@ is placed with its clock tree.
 | Outline about 1.3 times as wide as tall | 2,999.04 x 2,305.80 um, 1.30 | r07 |
 | Channels at most 30 um | 18.90 um | r07 |
 | Top routable (global route, TopMetal1 over the partitions) | no overflow on any layer | r07 |
-| Skew 0.7 ns, insertion delay 5.1 ns through the hierarchy | partition alone: skew 0.391 ns, insertion up to 2.403 ns at slow; top not built | r06 |
+| Skew 0.7 ns, insertion delay 5.1 ns through the hierarchy | partition alone: skew 0.391 ns, insertion up to 2.403 ns at slow; top strip 0.76 ns (2.57 to 3.33 ns, placement parasitics); flat figure not measured | r06, r09 |
 | Maximum transition 1.0 ns data, 0.5 ns clock | in the SDC; not measured after the tree | |
 | Clock nets above the leaves on Metal4/Metal5 at twice width and spacing | partition: 72 of 184 nets have 2 to 18 um on Metal2/Metal3, 3 lack the rule (pending); top not built | r06 |
 | Static IR drop 2% (1.2% partition, 0.8% top) | not run | |
@@ -50,8 +50,9 @@ partition routed to GDS with its hand-off views.
 
 Open: the mutant bar (25 of 30 against 26, see runs/b03), the partition's signoff
 misses listed in signoff/pending (scan_out port buffers, three small slack misses for an
-ECO, the trunk rule's short Metal2 and Metal3 runs), the balance of the top's own clock tree (2.13 ns of
-spread), the top's hold at fast (89 endpoints), its routing and GDS, flat timing
+ECO, the trunk rule's short Metal2 and Metal3 runs), the balance of the top's own clock tree (0.76 ns of
+spread at slow), the top's hold at fast (22 endpoints, 15 of them a budget that the
+partition's rxc inputs should own), the top's detailed routing and GDS, flat timing
 across the levels, IR drop, DRC and LVS with the kit's decks, and the full `signoff run`
 of the top. RTL freeze is not declared.
 Known departures from the plan are listed in doc/design_review.rst: the partition grid
