@@ -155,3 +155,14 @@ reaches detailed routing.
      -
      - 19,276 strip cells, 390,582 um2, strip 49.8%
      - `r09 <r09_top_tree_balance.rst>`__
+   * - b04
+     - ec45b78
+     - both
+     - make ci in a fresh clone
+     - -
+     - -
+     - -
+     - -
+     - -
+     - mutants 28 of 30 and 20 of 20; all other steps pass
+     - `b04 <b04_ci_clone.rst>`__

@@ -36,7 +36,7 @@ is placed with its clock tree and globally routed.
 | jbr_link about 17,000 cells | 15,588 synthesized, 22,340 routed with scan, tree and repair | r01, r06 |
 | coiba_jbr about 10,000 own cells | 12,922 synthesized | r01 |
 | Bench coverage 90% of lines and branches | 99.8% of lines, 99.0% of branches | b03 |
-| Mutants 26 of 30 and 14 of 20 caught | 25 of 30 and 18 of 20 (pending, see b03) | b03 |
+| Mutants 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20 | b04 |
 | DRC (kit deck) and LVS, jbr_link | both pass; SRAMs as the kit's black boxes, density not checked | r08 |
 | Sign-off at both levels | jbr_link: 22 checks pass, 7 fail (scan_out port buffers, 4 ps recovery and removal, 54 ps hold on a scan input, and errors since answered); top: lock, design, bench pass, the rest not run | r08, b01 |
 
@@ -48,7 +48,7 @@ eleven runs that all pass, constraints by mode, the grade set-up, synthesis of b
 the partition placed within 5% of the period on a floorplan written by script, and the
 partition routed to GDS with its hand-off views.
 
-Open: the mutant bar (25 of 30 against 26, see runs/b03), the partition's signoff
+Open: the partition's signoff
 misses listed in signoff/pending (scan_out port buffers, three small slack misses for an
 ECO, the trunk rule's short Metal2 and Metal3 runs), the balance of the top's own clock tree (0.76 ns of
 spread at slow), the top's hold at fast (22 endpoints, 15 of them a budget that the
