@@ -166,3 +166,14 @@ reaches detailed routing.
      - -
      - mutants 28 of 30 and 20 of 20; all other steps pass
      - `b04 <b04_ci_clone.rst>`__
+   * - r10
+     - 42b30ab with r08's answers
+     - jbr_link
+     - full signoff run, recorded
+     - -0.004 (recovery, slow)
+     - -0.007
+     - -0.054 (fast, 2 endpoints)
+     - -
+     - 0 (kit deck)
+     - 26 checks pass, 2 fail; IR 0.13%
+     - `r10 <r10_link_signoff_record.rst>`__

@@ -32,13 +32,13 @@ is placed with its clock tree and globally routed.
 | Skew 0.7 ns, insertion delay 5.1 ns through the hierarchy | partition alone: skew 0.391 ns, insertion up to 2.403 ns at slow; top strip 0.76 ns (2.57 to 3.33 ns, placement parasitics); flat figure not measured | r06, r09 |
 | Maximum transition 1.0 ns data, 0.5 ns clock | in the SDC; not measured after the tree | |
 | Clock nets above the leaves on Metal4/Metal5 at twice width and spacing | partition: 72 of 184 nets have 2 to 18 um on Metal2/Metal3, 3 lack the rule (pending); top not built | r06 |
-| Static IR drop 2% (1.2% partition, 0.8% top) | not run | |
+| Static IR drop 2% (1.2% partition, 0.8% top) | partition 0.13%; top not run | r10 |
 | jbr_link about 17,000 cells | 15,588 synthesized, 22,340 routed with scan, tree and repair | r01, r06 |
 | coiba_jbr about 10,000 own cells | 12,922 synthesized | r01 |
 | Bench coverage 90% of lines and branches | 99.8% of lines, 99.0% of branches | b03 |
 | Mutants 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20 | b04 |
-| DRC (kit deck) and LVS, jbr_link | both pass; SRAMs as the kit's black boxes, density not checked | r08 |
-| Sign-off at both levels | jbr_link: 22 checks pass, 7 fail (scan_out port buffers, 4 ps recovery and removal, 54 ps hold on a scan input, and errors since answered); top: lock, design, bench pass, the rest not run | r08, b01 |
+| DRC (kit deck) and LVS, jbr_link | both pass; SRAMs as the kit's black boxes, density not checked | r08, r10 |
+| Sign-off at both levels | jbr_link: 26 checks pass, 2 fail (scan_out port buffers; 4 ps recovery and removal, 54 ps hold on a scan input), both pending; top: lock, design, bench and mutants pass, the rest not run | r10, b04 |
 
 ## What is closed and what is open
 
