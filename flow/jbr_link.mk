@@ -65,7 +65,7 @@ floorplan-link: $(LINK_WORK)/floorplan.done
 place-link: $(LINK_WORK)/place.done
 
 # Early views for the top, one session for each corner
-$(LINK_WORK)/abstract.done: $(LINK_WORK)/place.done $(LINK_FLOW)/abstract.tcl
+$(LINK_WORK)/abstract.done: $(LINK_WORK)/place.done $(LINK_FLOW)/abstract.tcl $(LINK_FLOW)/abstract_lef.tcl
 	$(LINK_ORFS) run RUN_SCRIPT=$(LINK_FLOW)/abstract.tcl RUN_LOG_NAME_STEM=3_9_abstract_slow CORNERS=slow
 	$(LINK_ORFS) run RUN_SCRIPT=$(LINK_FLOW)/abstract.tcl RUN_LOG_NAME_STEM=3_9_abstract_fast CORNERS=fast
 	touch $@
