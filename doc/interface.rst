@@ -232,11 +232,16 @@ their loads and never registered.
      - 1
      - north
      - Qualified synchronization request from the top, active low, level.
-   * - ``sts_hdr_lock``, ``sts_emb_lock``
+   * - ``sts_blk_lock``, ``sts_hdr_lock``, ``sts_emb_lock``
      - out
      - 2 each
      - north
-     - Header lock and EMB lock per lane, levels.
+     - Block lock, header lock and EMB lock per lane, levels.
+   * - ``sts_emb_start``
+     - out
+     - 2
+     - north
+     - Per lane, one-cycle pulse for each block written at EMB position 0.
    * - ``sts_lane_valid``
      - out
      - 2
@@ -254,19 +259,20 @@ their loads and never registered.
      - north
      - 0 CGS, 1 ILAS, 2 DATA.
 
-The partition has 98 north pins. Its boundary budgets are given in the specification (section
+The partition has 102 north pins. Its boundary budgets are given in the specification (section
 Timing budgets).
 
 
 204C input lanes
 ----------------
 
-Each lane delivers one 66-bit block per cycle. Bit 65 was sent first, then bit 64, then payload
-bits 63 down to 0. Payload octet j (j = 0 first) is bits [63-8j -: 8].
+Each lane delivers one 66-bit word per cycle, bit 65 first. The PHY need not align its words to
+the 66-bit blocks: a block may start at any bit of a word, and the lane finds the boundary itself
+(see Block lock below). Within a block, bit 65 was sent first, then bit 64, then payload bits 63
+down to 0. Payload octet j (j = 0 first) is bits [63-8j -: 8].
 
 The sync header is {bit 65, bit 64}. The value 2'b01 carries sync bit 0 and 2'b10 carries sync
-bit 1. The values 2'b00 and 2'b11 are invalid, give one ``sts_hdr_error`` pulse each, and their
-sync bit is taken as 0.
+bit 1. The values 2'b00 and 2'b11 are invalid, and their sync bit is taken as 0.
 
 The payload is scrambled by the transmitter with the self-synchronous polynomial
 1 + x^39 + x^58, over the payload bits in transmit order and continuously across blocks. Headers
@@ -315,16 +321,40 @@ inspects sample content or control bits.
 Receiver behaviour
 ~~~~~~~~~~~~~~~~~~
 
-In this section t is the cycle in which a block is on the west pins. The block is held in the W0
-register in t+1. Its write request and any change of lock that it causes appear in the lane in
-t+2, and the SRAM writes it at the end of t+3. The ``sts_*`` outputs show its error pulses and lock
+In this section t is the cycle in which the word that holds a block's last bit is on the west
+pins. In t+1 the lane holds that word (W0) and the word before it, and forms the block from them.
+The block's write request and any change of lock that it causes appear in the lane in t+2, and
+the SRAM writes it at the end of t+3. The ``sts_*`` outputs show its error pulses and lock
 changes in t+3.
 
-A block whose sync header is 2'b00 or 2'b11 gives one ``sts_hdr_error`` pulse in every lane
-state, so an idle all-zero input pulses in every cycle. The header register resets to a valid
-header, so the first cycle out of reset gives no pulse.
+Block lock
+~~~~~~~~~~
 
-A lane that is not header-locked checks the fixed sync bits of a multiblock on the 32 sync bits
+The lane forms each block from the two latest words with a slip offset s from 0 to 65: in transmit
+order, the block is the last s bits of the previous word followed by the first 66 - s bits of the
+current one, so s = 0 takes the current word as it is. s is 0 after reset. The lane checks the
+sync header of every block, except the first block after each slip, and finds the boundary as
+follows:
+
+* While not block-locked, a valid header (2'b01 or 2'b10) counts one, and 64 valid headers in a row
+  give block lock (``sts_blk_lock``). An invalid header clears the count and slips the boundary by
+  one bit (s becomes s + 1, modulo 66).
+* While block-locked, the lane counts the headers of 64 blocks at a time. When 16 of them are
+  invalid, the lane loses block lock, slips by one bit and starts counting again. When 64 blocks
+  pass with fewer than 16 invalid headers, both counts restart.
+
+From a random boundary the lane locks within a few hundred cycles. ``cfg_load`` does not affect
+block lock. Every header and EMB search described below runs on block-locked blocks only, and a
+loss of block lock drops header lock and EMB lock in the same cycle.
+
+While block-locked, a block whose sync header is 2'b00 or 2'b11 gives one ``sts_hdr_error``
+pulse. Headers are not reported while the lane is not block-locked, so an idle all-zero input gives
+no pulses.
+
+Header and EMB lock
+~~~~~~~~~~~~~~~~~~~
+
+A block-locked lane that is not header-locked checks the fixed sync bits of a multiblock on the 32 sync bits
 that end with the current block (1 at b = 3, 7, 11, 15, 19, 23 and 31, and 0 at b = 16, 17, 18,
 20, 21 and 24 to 30). The first match is taken as block 31, and the check is repeated exactly 32
 blocks later. Matches in between are ignored. If the second check passes, the lane is
@@ -350,7 +380,8 @@ written at the positions of the old framing, while the lane compares with the ne
 of cycle x on. The search for the next EoEMB uses the blocks of cycle x+1 and later.
 
 A block is written to the deskew buffer, at address p, when the lane is EMB-locked in the cycle in
-which the block is in W0.
+which the block is formed (t+1). For every block written at position 0, ``sts_emb_start`` of the
+lane pulses in t+3.
 
 While header-locked, the CRC field of multiblock m+1 is compared with the CRC computed over
 multiblock m. A multiblock is checked only when its block 31 was received while header-locked and
@@ -377,12 +408,15 @@ lock here is the lane's own state, which ``sts_emb_lock`` shows one cycle later,
 ``sts_lane_valid`` likewise shows ``lane_valid`` one cycle later.
 
 While a lane's ``lane_valid`` is 0, nothing is read from its SRAMs and it delivers all-zero octets
-into the crossbar.
+into the crossbar. The link is then held in CGS (see Link states), so these octets never leave as
+user data.
 
 The write of a block and the read of the next EMB's block at the same address would meet on one
 edge if the read came in cycle t + 32E + 3. The SRAM macro does not define the result of that
 read, so the release offset must keep every read within t + 4 <= c_L + 2 + R + p <= t + 32E + 2,
-as the specification derives (section Release and latency).
+as the specification derives (section Release and latency). Both lanes must also be read from the
+same EMB. The top measures each lane's write phase and flags an offset that breaks either rule
+(``SNAP_PHASE``).
 
 204B output lanes
 -----------------
@@ -413,21 +447,30 @@ The four lanes of a link share one state, reported as ``sts_tx_state``.
      - Left when
    * - CGS
      - /K/ (K28.5) on every octet.
-     - At a multiframe start, for ILAS, if ``sync_n`` was 1 in cycle x+5 (x is the
+     - At a multiframe start, for ILAS, if the link was ready in cycle x+5 (x is the
        ``lmfc_start`` pulse of that start, so this is seven cycles before the start reaches the
-       east pins), if it has been 0 in some cycle since the last entry to ILAS, the last
+       east pins), if it has not been ready in some cycle since the last entry to ILAS, the last
        ``cfg_load`` or the reset, and if the whole previous multiframe was CGS from its start.
    * - ILAS
      - Four multiframes, described below.
-     - After the fourth multiframe, for DATA. ``sync_n`` at 0 or ``cfg_load``, for CGS.
+     - After the fourth multiframe, for DATA. Link not ready, or ``cfg_load``, for CGS.
    * - DATA
      - User data from the crossbar, scrambled and replaced as described below.
-     - ``sync_n`` at 0 or ``cfg_load``, for CGS.
+     - Link not ready, or ``cfg_load``, for CGS.
+
+The link is ready in a cycle when ``sync_n`` is 1 at the partition pins in that cycle and both
+lanes have ``lane_valid`` at 1 one cycle later. A SYNC~ request and a lane mask therefore act
+alike. After reset, and after every ``cfg_load``, the link stays in CGS until both lanes have
+been released, whatever the receiver does with SYNC~. When a lane loses EMB lock during ILAS or
+DATA, the link returns to CGS before the lane's zero octets can reach the east pins, and it
+starts ILAS again by itself once both lanes are released and ``sync_n`` is 1. A receiver that has
+lost synchronization holds SYNC~ low and so keeps the link in CGS as usual.
 
 The move from CGS to ILAS at a multiframe start is step d. of "JESD204B: How to bring up your
-link", and the ILAS below follows its step e. After reset the link is in CGS. When ``sync_n`` is 0
-at the partition pins in cycle z during ILAS or DATA, ``sts_tx_state`` shows CGS from z+4 and the
-east pins carry /K/ from z+7. A ``cfg_load`` pulse in cycle x does the same from x+4 and x+7, and
+link", and the ILAS below follows its step e. After reset the link is in CGS. When the link is not
+ready in cycle z during ILAS or DATA, ``sts_tx_state`` shows CGS from z+4 and the east pins carry
+/K/ from z+7. A lane whose ``lane_valid`` clears in cycle a (the first masked read) thus gives /K/
+from a+6, while the zero octets of that read would reach the east pins in a+10. A ``cfg_load`` pulse in cycle x does the same from x+4 and x+7, and
 it also clears the record that ``sync_n`` has been 0. It drops the ``lmfc_start`` pulses of the
 five cycles before it, while a pulse in its own cycle counts.
 
@@ -515,14 +558,16 @@ In continuous mode (``ONESHOT`` = 0) every event aligns every link, and the SYSR
 a multiple of every link's LEMC period. In one-shot mode, which is the reset value, an event
 aligns only the links that are armed. Every link is armed by a link reset and by a write of
 ``ARM``, and an ``ARM`` written while the link domain is in reset takes effect once it is ready. A
-commit that changes E, F or K keeps its link armed from the moment its staged set is ready until
-it is applied. Aligning disarms a link.
+commit that changes E, F or K, and any commit while the link is not yet aligned, keeps its link
+armed from the moment its staged set is ready until it is applied. Aligning disarms a link.
 
 After a link reset the grid free-runs on the reset set, with ``lemc_start`` high in
 r0 + 6 + 32n and ``lmfc_start`` in r0 + 22 + 32m, where r0 is the first cycle in which the
 partition's ``link_rst_n`` is high. No ``cfg_load`` is given after a reset. The first SYSREF event
 always aligns, because every link is armed after a link reset. ``SNAP_STATUS`` bit 8 tells whether
-the LEMC has been aligned by SYSREF at least once.
+the LEMC has been aligned by SYSREF at least once. Until it has, the link carries data on the
+free-running grid, whose latency is not deterministic, and commits wait for an event (see
+Commit).
 
 With the pin timing above, the first octet of an output EMB is on the east pins in cycle t_s + 6 +
 R + 12 (modulo 32E), whatever the lane skew. The deskew buffer plays the part of a receiver's
@@ -611,6 +656,10 @@ start at B = 0x100·(k+1), so link 0 is at 0x100 and link 3 at 0x400.
      - SNAP_PARAM0, SNAP_PARAM1, SNAP_PARAM2, SNAP_RELEASE
      - RO, link bank
      - the reset set, as PARAM0 to RELEASE
+   * - B + 0x34
+     - SNAP_PHASE
+     - RO, link bank
+     - copy of cycle r0 + 16
    * - B + 0x40, B + 0x44
      - CNT_HDR0, CNT_HDR1
      - RO, link bank
@@ -713,6 +762,23 @@ Fields
      - 8
      - aligned
      - The LEMC has been aligned by SYSREF at least once since the link reset.
+   * - SNAP_STATUS
+     - 10:9
+     - block lock
+     - Per lane, lane 0 in bit 9.
+   * - SNAP_PHASE
+     - 7:0, 15:8
+     - PHASE0, PHASE1
+     - Write phase of lane 0 and lane 1, in cycles after the LEMC boundary (see Write phase).
+   * - SNAP_PHASE
+     - 17:16
+     - VALID
+     - Per lane, lane 0 in bit 16. The phase has been measured since the lane last gained EMB lock.
+   * - SNAP_PHASE
+     - 24
+     - OFFSET_FAULT
+     - Both phases are valid and the active R reads the lanes from different EMBs or outside the
+       read window.
    * - SNAP_PARAM0 to SNAP_RELEASE
      - as PARAM0 to RELEASE
      -
@@ -738,8 +804,8 @@ reset, as the APB side sees it (see Resets), they read 0 with ``apb_pslverr``.
 
 The banks have no reset. After a link reset each bank is loaded once, in cycle r0 + 16, with the
 status, the active set (then the reset set) and the counters of that cycle. The counters run from
-r0, so the first bank may already hold counts, for example the header errors of the blocks on the
-west pins in r0 to r0 + 11, or a SYNC~ request from a pin held low since the reset.
+r0, so the first bank may already hold counts, for example a SYNC~ request from a pin held low
+since the reset.
 
 A SNAPSHOT write with CAPTURE holds ``apb_pready`` low for 5 to 7 ``apb_clk`` cycles, depending
 on the phase of the two clocks, until the link domain has copied status, active set and counters
@@ -752,10 +818,27 @@ when CLEAR is set. If the link domain is in reset when the write starts, the wri
 once with ``apb_pslverr``, and if it enters reset while the write waits, the write completes with
 ``apb_pslverr`` as soon as the APB side sees the reset.
 
-Commit
-~~~~~~
+Write phase
+~~~~~~~~~~~
 
-A parameter set is held in the shadow registers (``apb_clk``) and copied into the active set
+For each lane the top measures PHASE = (t_0 - c_L) mod 32E, where t_0 is the cycle in which the
+word holding the last bit of the lane's block at EMB position 0 is on the partition's west pins,
+and c_L is an LEMC boundary of the running grid. It takes the phase from the lane's
+``sts_emb_start`` pulse, which comes in t_0 + 3, with the E of the active set. VALID clears while
+the lane's ``sts_emb_lock`` is 0 and sets at the first pulse after it rises.
+
+OFFSET_FAULT is computed from the two phases and the active R and E. Let the early lane e be lane
+0 when s = (PHASE1 - PHASE0) mod 32E is at most 16E, and lane 1 otherwise, in which case s becomes
+32E - s. With a = (R - PHASE_e - 2) mod 32E, the offset is good exactly when s <= a <= 32E - 2. The
+safe offsets are therefore R = PHASE_e + 2 + s to PHASE_e + 32E, modulo 32E, which is 32E - 1 - s
+values. With both phases valid and R outside that range, OFFSET_FAULT is 1.
+
+For example, with E = 1, lane 0 at phase 10 and lane 1 at phase 14, s = 4 and the safe offsets
+are 16 to 31 and 0 to 10. At R = 14 lane 0 would be read from the current EMB and lane 1 from the
+previous one, and at R = 15 lane 1's read would meet its write, so OFFSET_FAULT is 1 for both.
+
+Commit
+~~~~~~ is held in the shadow registers (``apb_clk``) and copied into the active set
 (``link_clk``) by a commit. A COMMIT write with bit 0 set is refused with ``apb_pslverr`` and
 starts no commit when the link domain is in reset, when the shadow set is not supported (see the
 specification, section Parameter sets) or when a commit of that link is already pending.
@@ -769,7 +852,9 @@ cycles later, once the LMFC reload value has been computed. A ready commit that 
 applies in the next load cycle, either the running grid's load cycle four cycles before its next
 LEMC boundary or the load cycle of an aligning SYSREF event, whichever comes first. A commit that
 changes E, F or K applies only in the load cycle of an aligning SYSREF event that finds it ready,
-because only SYSREF puts a new LEMC or LMFC period on the converter's grid. In either case it
+because only SYSREF puts a new LEMC or LMFC period on the converter's grid. Until the link's LEMC
+has been aligned by SYSREF after a link reset (``SNAP_STATUS`` bit 8), every commit is treated as
+one that changes E, F or K, because the free-running grid has no fixed phase to the converter. In either case it
 applies only if the link domain still sees the request in the load cycle.
 
 Applying means that the active set takes the staged values at the end of the load cycle A,
@@ -815,8 +900,8 @@ reset the active set and the shadow set may differ until the next commit. Shadow
 SYSREF_CTRL accesses complete normally, and an ``ARM`` written while the link domain is in reset is
 delivered once it is ready.
 
-After the release, the block on the west pins in r0 is the first one captured, and the lanes
-start their header search from it. The east pins are 0 in r0 and r0 + 1 and carry /K/ from r0 + 2.
+After the release, the word on the west pins in r0 is the first one captured, and the lanes
+start their search for the block boundary from it, with s = 0. The east pins are 0 in r0 and r0 + 1 and carry /K/ from r0 + 2.
 The LEMC grid free-runs as given in `LEMC, LMFC and SYSREF`_ until the first SYSREF event.
 
 APB reset alone
@@ -923,8 +1008,13 @@ that their order is free.
      - The link returns to CGS, the lanes drop EMB lock and ``lane_valid`` clears. The lanes are
        released again at the second wrap of the read pointer at the earliest.
    * - A lane loses EMB lock while its data is being released
-     - ``lane_valid`` clears and the lane delivers zeros from the next address cycle. It becomes
-       valid again at a wrap that ends a whole read period of unbroken EMB lock.
+     - ``lane_valid`` clears and the lane delivers zeros from the next address cycle, and the link
+       returns to CGS before they reach the east pins. The lane becomes valid again at a wrap that
+       ends a whole read period of unbroken EMB lock, and ILAS follows at the next multiframe
+       start at which the link is ready.
+   * - Commit that keeps E, F and K before the first SYSREF event after a link reset
+     - It waits for an aligning event and applies in its load cycle, as a commit that changes E,
+       F or K does.
    * - SRAM write of a block and read of the same address on one edge (read in cycle
        t + 32E + 3)
      - Not defined by the macro. The release offset must keep every read within the window of

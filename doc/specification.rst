@@ -147,7 +147,7 @@ started from the LEMC boundary plus the programmed offset R, the latency from SY
 east pins is fixed.
 
 The write side takes three register stages and the SRAM write edge. In the table, t is the cycle
-in which the block is on the west pins.
+in which the word that holds the block's last bit is on the west pins.
 
 .. list-table::
    :header-rows: 1
@@ -157,11 +157,14 @@ in which the block is on the west pins.
      - Contents
    * - W0
      - t
-     - The 66-bit block is captured in registers at the west pins.
+     - The 66-bit word is captured in registers at the west pins, and the previous word moves to
+       a second register.
    * - W1
      - t+1
-     - Header check and descrambling. The descrambler is self-synchronous, so this is one XOR3
-       level. The EMB position and the write enable (the lane's EMB lock) are attached.
+     - Block alignment, header check and descrambling. A 66-way shifter picks the block from the
+       two words, which is seven levels of 2-to-1 multiplexers, and the descrambler is
+       self-synchronous, so it adds one XOR3 level. The EMB position and the write enable (the
+       lane's EMB lock) are attached.
    * - W2
      - t+2
      - Write data, address and enable are registered at the SRAM pins. ``A_MEN`` and ``A_WEN``
@@ -257,6 +260,16 @@ Let lane i's EMB start (block 0) be on the west pins in cycle c_L + d_i. The win
 becomes d_i + 2 <= R + n·32E <= d_i + 32E, and one n must suit both lanes so that they are read
 from the same EMB. A valid R exists when the lane skew is at most 32E - 2 cycles, and the chosen R
 must also satisfy R <= 32E - 1 (see `Parameter sets`_).
+
+The skew between the lanes is not enough to choose R, because each lane's window depends on its
+own arrival after the LEMC. With E = 1, d_0 = 10 and d_1 = 14, the window of lane 0 is R = 12 to
+42 and that of lane 1 is R = 16 to 46, so only R = 16 to 31 or, with the read in the next period,
+0 to 10 suit both. At R = 14 lane 0 is read 6 cycles after its block arrived and lane 1 reads the
+previous EMB, so every output frame joins samples 32 blocks apart, and no CRC, lock or 204B check
+sees it. At R = 15 lane 1's read meets its write on one edge. The top therefore measures d_0 and d_1 from the lanes' ``sts_emb_start``
+pulses and reports them with a fault bit for the active R (``SNAP_PHASE`` in the interface).
+Software can read the phases after the first lock, choose R in the middle of the safe range, and
+commit it.
 
 Take the reset parameter set as an example (F = 4, K = 32, E = 1, R = 16), so the LEMC period is
 32 cycles and one multiframe is also 32 cycles. A SYSREF event in cycle 100 puts LEMC boundaries

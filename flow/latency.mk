@@ -6,7 +6,7 @@ LATENCY_STUB := build/model/sram_stub.v
 .PHONY: latency latency-bad
 
 $(LATENCY_STUB): model/make_cases.py
-	python3 -m model.make_cases --netlists > /dev/null
+	python3 -m model.make_cases --stub > /dev/null
 
 $(LATENCY_DIR)/jbr_link.json: $(LINK_FILES) $(LATENCY_STUB)
 	mkdir -p $(@D)
@@ -15,7 +15,9 @@ $(LATENCY_DIR)/jbr_link.json: $(LINK_FILES) $(LATENCY_STUB)
 latency: $(LATENCY_DIR)/jbr_link.json latency-bad
 	python3 scripts/latency_bounds.py $(LATENCY_DIR)/jbr_link.json | tee $(LATENCY_DIR)/latency.txt
 
-# The script must fail on a netlist with one register too many before the buffer.
+# The script must fail on the write bound of a netlist with one register too
+# many before the buffer (5 stages to A_DIN against the bound of 4).
 latency-bad:
-	! python3 scripts/latency_bounds.py tests/cases/latency_bad.json > $(LATENCY_DIR)-bad.txt 2>&1
-	grep -q "latency_bounds: FAIL" $(LATENCY_DIR)-bad.txt
+	mkdir -p $(LATENCY_DIR)
+	! python3 scripts/latency_bounds.py --srams 1 tests/cases/latency_bad.json > $(LATENCY_DIR)/latency_bad.txt 2>&1
+	grep -Eq "^west pins -> SRAM A_DIN +[0-9]+ +5 +5 +4 .*FAIL" $(LATENCY_DIR)/latency_bad.txt

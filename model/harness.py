@@ -6,7 +6,7 @@ from .link import Link, PinsIn
 from .latency import input_emb_start, output_position
 from .params import ParamSet, DEFAULT_WINDOW
 from .rx204b import receive
-from .tx204c import Frames, lane_blocks
+from .tx204c import Frames, lane_blocks, phy_words
 
 
 @dataclass
@@ -16,12 +16,14 @@ class Scenario:
     cycles: int = 600
     # first LEMC boundary c_L; lemc_start is high in every cycle lemc + n*32E >= 0
     lemc: int = 6
-    # cycles from a LEMC boundary to block 0 of the same EMB on the west pins, per lane
+    # cycles from a LEMC boundary to the word that holds the last bit of block 0 of the same EMB, per lane
     arrival: tuple = (0, 0)
     # partition sync_n is low in [start, end) of each pair
     sync_low: tuple = ((0, 200),)
     # per lane: global block number -> set of channel faults (see lane_blocks)
     errors: tuple = ({}, {})
+    # per lane, the PHY words start this many bits into a block (0 to 65)
+    word_offset: tuple = (0, 0)
     seed: int = 1
     pattern: str = "random"
 
@@ -42,7 +44,7 @@ class Run:
         return cycle + self.first_block[lane]
 
     def lane_start(self, lane):
-        """A cycle in which a block 0 of the lane is on the west pins."""
+        """A cycle in which the last bit of a block 0 of the lane is on the west pins."""
         s = self.scenario
         return s.lemc + s.arrival[lane]
 
@@ -63,7 +65,8 @@ def run(scenario, frames=None):
     p = s.params
     frames = frames or Frames(p, seed=s.seed, pattern=s.pattern)
     firsts = first_blocks(p, s.lemc, s.arrival)
-    blocks = [lane_blocks(p, frames, lane, firsts[lane], s.cycles, s.errors[lane]) for lane in range(2)]
+    blocks = [phy_words(lane_blocks(p, frames, lane, firsts[lane], s.cycles + 1, s.errors[lane]), s.word_offset[lane])
+              for lane in range(2)]
     link = Link(window=s.window)
     pins_in = []
     pins_out = []
@@ -91,13 +94,7 @@ def check_frames(result):
         problems.append("no user data on the east pins")
         return decoded, problems
 
-    # the input EMB and frame that the first data octet carries, for each input lane
-    q = output_position(p.e, p.offset, s.lemc, decoded.data_cycle)
-    first_frames = []
-    for lane in range(2):
-        start = input_emb_start(p.e, p.offset, s.lemc, result.lane_start(lane), decoded.data_cycle)
-        emb = result.block_at(lane, start) // p.emb_blocks
-        first_frames.append(emb * p.frames_per_emb + 4 * q // p.f)
+    first_frames = [first_source_frame(result, decoded, lane) for lane in range(2)]
     if first_frames[0] != first_frames[1]:
         problems.append(f"input lanes released from different EMBs (frames {first_frames})")
     for index, frame in enumerate(decoded.frames):
@@ -107,3 +104,13 @@ def check_frames(result):
             if len(problems) > 8:
                 break
     return decoded, problems
+
+
+def first_source_frame(result, decoded, lane=0):
+    """Source frame that the first data octet on the east pins carries, through input lane `lane`."""
+    s = result.scenario
+    p = s.params
+    q = output_position(p.e, p.offset, s.lemc, decoded.data_cycle)
+    start = input_emb_start(p.e, p.offset, s.lemc, result.lane_start(lane), decoded.data_cycle)
+    emb = result.block_at(lane, start) // p.emb_blocks
+    return emb * p.frames_per_emb + 4 * q // p.f

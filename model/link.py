@@ -1,9 +1,9 @@
 """Cycle model of jbr_link, from the west pins to the east pins.
 
-Each unit is evaluated once per link_clk cycle. Pipeline registers are not modelled one by one.
-Instead every unit works on the cycle in which its input reaches it and the fixed delays of the
-pipeline are applied as queues, so that each event reaches the pins in the cycle the
-specification gives.
+Each unit is evaluated once per link_clk cycle. The lane front end (W0, W0P and the aligner) is
+modelled register by register, because block alignment depends on it. Elsewhere every unit works
+on the cycle in which its input reaches it and the fixed delays of the pipeline are applied as
+queues, so that each event reaches the pins in the cycle the specification gives.
 """
 
 from collections import deque
@@ -13,18 +13,35 @@ from . import coding
 from .params import DEFAULT_WINDOW, ParamSet, check, window_ages
 from .tx204c import descramble, fixed_bits_match, crc12, word_bits, EOEMB_BLOCK
 
-# pins to the SRAM write edge (W0, W1, W2, SRAM)
-WRITE_DELAY = 3
+# lane evaluation of the aligned block to its SRAM write edge (request register, SRAM pin register)
+WRITE_DELAY = 2
+# lane evaluation to the release unit (lane lock register, lane mask register)
+LOCK_TO_RELEASE = 2
+# lane evaluation to the north pins (lane register, pin register)
+LANE_TO_STATUS = 2
 # read address cycle to R1, R1 to R4, R4 to the east pins
 READ_DELAY = 2
 XBAR_DELAY = 3
 LANE_DELAY = 4
 # lmfc_start at the pins to the multiframe start at R4
 LMFC_TO_R4 = 8
-# sync_n and cfg_load at the pins to the FSM that sets the R4 octets (pin register, FSM register)
-NORTH_TO_FSM = 2
+# sync_n and cfg_load at the pins to the R4 state (pin register, framing state, R4 register)
+NORTH_TO_FSM = 3
+# lane_valid of an address cycle to the R4 state (framing state, R4 register)
+VALID_TO_FSM = 2
 
 CGS, ILAS, DATA = 0, 1, 2
+
+
+MASK66 = (1 << 66) - 1
+VALID_HEADERS = (0b01, 0b10)
+# block lock: valid headers to lock, window of blocks and invalid headers to lose it
+LOCK_HEADERS = 64
+LOCK_WINDOW = 64
+LOCK_INVALID = 16
+SLIPS = 66
+# W0 resets to a valid header and a zero payload
+RESET_BLOCK = 0b01 << 64
 
 
 @dataclass
@@ -32,14 +49,78 @@ class LaneEvents:
     hdr_error: bool = False
     crc_error: bool = False
     emb_error: bool = False
+    emb_start: bool = False
+
+
+class BlockAligner:
+    """W0, W0P and the slip offset; the aligned block is formed from them without a register."""
+
+    def __init__(self):
+        self.word = RESET_BLOCK
+        self.previous_word = 0
+        self.slip = 0
+
+    def step(self, word):
+        """Return the aligned block of this cycle, then clock in the pin word."""
+        block = (((self.previous_word << 66) | self.word) >> self.slip) & MASK66
+        self.previous_word, self.word = self.word, word
+        return block
+
+
+class BlockLock:
+    """64b/66b block lock on the headers of the aligned blocks."""
+
+    def __init__(self):
+        self.locked = False
+        self.valid_count = 0
+        self.block_count = 0
+        self.invalid_count = 0
+        self.after_slip = False
+
+    def step(self, header):
+        """Return (slip, hdr_error) for the header of the aligned block."""
+        valid = header in VALID_HEADERS
+        if self.after_slip:
+            self.after_slip = False
+            return False, False
+        if not self.locked:
+            if not valid:
+                self.valid_count = 0
+                self.after_slip = True
+                return True, False
+            self.valid_count += 1
+            if self.valid_count == LOCK_HEADERS:
+                self.locked = True
+                self.valid_count = 0
+            return False, False
+
+        self.block_count += 1
+        if not valid:
+            self.invalid_count += 1
+        if self.invalid_count == LOCK_INVALID:
+            self.locked = False
+            self.block_count = 0
+            self.invalid_count = 0
+            self.after_slip = True
+            return True, True
+        if self.block_count == LOCK_WINDOW:
+            self.block_count = 0
+            self.invalid_count = 0
+        return False, not valid
 
 
 class LaneReceiver:
-    """Header lock, EMB lock, CRC-12 check and descrambling of one 204C lane."""
+    """Block alignment, header lock, EMB lock, CRC-12 check and descrambling of one 204C lane.
+
+    step() is one link_clk cycle of the lane, on the block aligned from W0P and W0 in that cycle.
+    """
 
     def __init__(self):
+        self.aligner = BlockAligner()
+        self.block_lock = BlockLock()
         self.previous = 0
-        self.search = []
+        self.window = [0] * 32
+        self.candidate = False
         self.hdr_lock = False
         self.emb_lock = False
         self.block = 0
@@ -50,35 +131,71 @@ class LaneReceiver:
         self.crc = 0
         self.last_crc = None
 
+    @property
+    def blk_lock(self):
+        return self.block_lock.locked
+
+    @property
+    def slip(self):
+        return self.aligner.slip
+
     def reinit(self):
         self.emb_lock = False
         self.eoemb_seen = False
 
-    def receive(self, word, e):
-        """Return (write, events); write is (position, data) when the block goes to the buffer."""
+    def step(self, word, e):
+        """Return (write, events) of the aligned block; write is (position, data) or None."""
+        block = self.aligner.step(word)
+        locked = self.block_lock.locked
+        slip, hdr_error = self.block_lock.step(block >> 64)
+        if slip:
+            self.aligner.slip = (self.aligner.slip + 1) % SLIPS
+        write, events = self.frame(block, e, locked)
+        events.hdr_error = hdr_error
+        if not self.block_lock.locked:
+            self.drop_header_lock()
+        return write, events
+
+    def drop_header_lock(self):
+        self.candidate = False
+        self.hdr_lock = False
+        self.emb_lock = False
+        self.eoemb_seen = False
+        self.last_crc = None
+
+    def frame(self, block, e, locked):
         events = LaneEvents()
-        header = word >> 64
-        payload = word & ((1 << 64) - 1)
+        header = block >> 64
+        payload = block & ((1 << 64) - 1)
         data = descramble(self.previous, payload)
         self.previous = payload
-
-        if header in (0b00, 0b11):
-            events.hdr_error = True
         sync_bit = 1 if header == 0b10 else 0
+        self.window = self.window[1:] + [sync_bit]
+        if not locked:
+            return None, events
 
-        # header search over the last two multiblocks of sync bits
+        # search: a match is taken as block 31 and must repeat 32 blocks later
         if not self.hdr_lock:
-            self.search = (self.search + [sync_bit])[-64:]
-            if len(self.search) == 64 and fixed_bits_match(self.search[:32]) and fixed_bits_match(self.search[32:]):
-                self.hdr_lock = True
+            matched = fixed_bits_match(self.window)
+            if not self.candidate:
+                self.candidate = matched
                 self.block = 0
-                self.sync = []
-                self.crc = 0
-                self.misses = 0
-                self.last_crc = None
+            elif self.block == 31:
+                self.candidate = False
+                self.block = 0
+                if matched:
+                    self.hdr_lock = True
+                    self.sync = []
+                    self.crc = 0
+                    self.misses = 0
+                    self.last_crc = None
+            else:
+                self.block += 1
             return None, events
 
         b = self.block
+        write = (32 * self.multiblock + b, data) if self.emb_lock else None
+        events.emb_start = write is not None and write[0] == 0
         self.sync.append(sync_bit)
         self.crc = crc12(word_bits(payload), self.crc)
 
@@ -108,8 +225,6 @@ class LaneReceiver:
                 self.emb_lock = False
                 self.misses += 1
 
-        write = (32 * self.multiblock + b, data) if self.emb_lock else None
-
         if b == 31:
             if matched:
                 self.misses = 0
@@ -122,7 +237,7 @@ class LaneReceiver:
             self.crc = 0
             self.sync = []
             if self.misses == 2:
-                self.search = []
+                self.candidate = False
                 self.hdr_lock = False
                 self.emb_lock = False
                 self.last_crc = None
@@ -215,11 +330,13 @@ class LinkFsm:
         self.ilas_multiframe = 0
         self.position = 0
 
-    def step(self, mf_start, sync_n, reinit, params):
+    def step(self, mf_start, sync_n, reinit, params, lanes_ready=True):
         """Return (state, octet cycle within the multiframe) for this R4 cycle.
 
-        sync_n and reinit are as the FSM saw them in the cycle before.
+        sync_n, reinit and lanes_ready are as the framing stage saw them two cycles before.
+        A lane mask acts exactly like a low sync_n.
         """
+        sync_n = int(sync_n and lanes_ready)
         if reinit:
             self._enter_cgs(mf_start)
         elif self.state != CGS and sync_n == 0:
@@ -332,24 +449,44 @@ class PinsIn:
     sync_n: int = 1
 
 
+STATUS_FIELDS = ("blk_lock", "hdr_lock", "emb_lock", "lane_valid", "hdr_error", "crc_error", "emb_error",
+                 "emb_start")
+
+
 @dataclass
 class PinsOut:
+    """East pins and sts_* pins of one cycle; address and slip are internal, for the tests."""
+
     txb: list
+    blk_lock: list
     hdr_lock: list
     emb_lock: list
     lane_valid: list
     hdr_error: list
     crc_error: list
     emb_error: list
+    emb_start: list
     tx_state: int
     address: int
+    slip: list
+
+
+def lane_status(receivers, events):
+    return {
+        "blk_lock": [r.blk_lock for r in receivers],
+        "hdr_lock": [r.hdr_lock for r in receivers],
+        "emb_lock": [r.emb_lock for r in receivers],
+        "hdr_error": [ev.hdr_error for ev in events],
+        "crc_error": [ev.crc_error for ev in events],
+        "emb_error": [ev.emb_error for ev in events],
+        "emb_start": [ev.emb_start for ev in events],
+    }
 
 
 class Link:
     """One jbr_link. Cycle 0 is the first cycle after link_rst_n is released.
 
-    The status outputs are given in the cycle of the block or read that caused them. The
-    register stages in front of the status pins are left to the specification.
+    Every output is given in the cycle in which it is on the partition pins.
     """
 
     def __init__(self, window=DEFAULT_WINDOW):
@@ -363,15 +500,20 @@ class Link:
         self.fsm = LinkFsm()
         self.transmitters = [LaneTransmitter(lane) for lane in range(4)]
 
-        # release_ctrl sees the north pins two cycles late (pin register, then its own R0
-        # register) and the lane lock three cycles late (W0, W1, then R0)
+        # the lanes take cfg_load and E from the pin registers; release_ctrl sees the north
+        # pins two cycles late (pin register, then its own R0 register)
+        self.north_to_lanes = Delay(1, PinsIn())
         self.north_to_release = Delay(2, PinsIn())
-        self.lock_to_release = Delay(3, [False, False])
+        self.lock_to_release = Delay(LOCK_TO_RELEASE, [False, False])
         self.north_to_fsm = Delay(NORTH_TO_FSM, PinsIn())
+        self.valid_to_fsm = Delay(VALID_TO_FSM, [False, False])
         self.lmfc_to_r4 = Delay(LMFC_TO_R4, 0)
         self.read_to_r1 = Delay(READ_DELAY, None)
         self.r1_to_r4 = Delay(XBAR_DELAY, [[0] * 4 for _ in range(4)])
         self.r4_to_pins = Delay(LANE_DELAY, [0, 0, 0, 0])
+        self.lanes_to_status = Delay(LANE_TO_STATUS, lane_status(self.receivers, [LaneEvents(), LaneEvents()]))
+        self.valid_to_status = Delay(1, [False, False])
+        self.state_to_status = Delay(1, CGS)
         self.window_blocks = [[0, 0, 0], [0, 0, 0]]
 
     def step(self, pins: PinsIn) -> PinsOut:
@@ -380,16 +522,18 @@ class Link:
         if problems:
             raise ValueError("unsupported parameter set: " + ", ".join(problems))
 
-        # lane receivers, a block written at the end of cycle t+3
+        # lane receivers on the aligned blocks, written at the end of the next cycle but one
+        lane_view = self.north_to_lanes.push(pins)
         events = []
         for lane, receiver in enumerate(self.receivers):
-            if pins.cfg_load:
+            if lane_view.cfg_load:
                 receiver.reinit()
-            write, lane_events = receiver.receive(pins.rxc[lane], params.e)
+            write, lane_events = receiver.step(pins.rxc[lane], lane_view.params.e)
             events.append(lane_events)
             if write is not None:
                 self.pending_writes.append((self.cycle + WRITE_DELAY, lane, write[0], write[1]))
         emb_lock = [r.emb_lock for r in self.receivers]
+        status = self.lanes_to_status.push(lane_status(self.receivers, events))
 
         # release pointer and lane masks of this address cycle
         north = self.north_to_release.push(pins)
@@ -424,8 +568,9 @@ class Link:
 
         # TX framing at R4, lanes R5 to R8
         fsm_view = self.north_to_fsm.push(pins)
+        ready = self.valid_to_fsm.push(valid)
         mf_start = self.lmfc_to_r4.push(pins.lmfc_start)
-        state, position = self.fsm.step(mf_start, fsm_view.sync_n, fsm_view.cfg_load, params)
+        state, position = self.fsm.step(mf_start, fsm_view.sync_n, fsm_view.cfg_load, params, all(ready))
         words = [
             transmitter.step(state, position, self.fsm.ilas_multiframe, tx_data[lane], params)
             for lane, transmitter in enumerate(self.transmitters)
@@ -435,12 +580,9 @@ class Link:
         self.cycle += 1
         return PinsOut(
             txb=list(txb),
-            hdr_lock=[r.hdr_lock for r in self.receivers],
-            emb_lock=emb_lock,
-            lane_valid=valid,
-            hdr_error=[ev.hdr_error for ev in events],
-            crc_error=[ev.crc_error for ev in events],
-            emb_error=[ev.emb_error for ev in events],
-            tx_state=state,
+            lane_valid=self.valid_to_status.push(list(valid)),
+            tx_state=self.state_to_status.push(state),
             address=address,
+            slip=[r.slip for r in self.receivers],
+            **status,
         )

@@ -10,6 +10,7 @@ import sys
 
 from .harness import Scenario, check_frames, run
 from .latency import input_emb_start, output_position
+from .link import STATUS_FIELDS
 from .params import ParamSet
 from .tx204c import Frames
 
@@ -21,14 +22,22 @@ SRAM = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 SCENARIOS = {
     "link_default": Scenario(
-        params=ParamSet(), cycles=420, arrival=(3, 9), sync_low=((0, 150),), seed=11),
+        params=ParamSet(), cycles=460, arrival=(3, 9), sync_low=((0, 150),), seed=11),
     "link_f3_e3": Scenario(
         params=ParamSet(f=3, k=32, e=3, m=6, n=16, n_prime=16, s=1, offset=40),
         cycles=640, arrival=(10, 27), sync_low=((0, 380),), seed=12),
     "link_scrambled": Scenario(
-        params=ParamSet(scr=1), cycles=420, arrival=(3, 9), sync_low=((0, 150),), seed=13),
+        params=ParamSet(scr=1), cycles=460, arrival=(3, 9), sync_low=((0, 150),), seed=13),
+    # PHY words off the block boundary, lane 1 takes block lock about 80 cycles after lane 0
+    "link_offset": Scenario(
+        params=ParamSet(f=3, k=32, e=3, m=8, n=12, n_prime=12, s=1, offset=41),
+        cycles=900, arrival=(5, 20), word_offset=(17, 40), sync_low=((0, 10),), seed=14),
+    # invalid header and CRC bit on lane 0, an EoEMB miss that masks lane 1 in DATA, and after the
+    # automatic ILAS a SYNC~ request
+    "link_mask": Scenario(
+        params=ParamSet(), cycles=820, arrival=(3, 9), word_offset=(5, 0), sync_low=((0, 150), (720, 728)), seed=15,
+        errors=({300: {"header11"}, 352: {"sync"}}, {470: {"sync"}})),
 }
-
 
 def force_replacements(scenario):
     """Frames whose scrambled 204B octets hit 0xFC and 0x7C at chosen frame and multiframe ends.
@@ -115,16 +124,20 @@ def vector_text(name, scenario, frames=None):
         f"# set F={p.f} K={p.k} E={p.e} SCR={p.scr} M={p.m} N={p.n} N'={p.n_prime} S={p.s} "
         f"DID={p.did} BID={p.bid} CS={p.cs} HD={p.hd} R={p.offset} WINDOW_NIBBLES={scenario.window}",
         f"# cfg_* static at this set from cycle 0, cfg_load 0; lemc_start at {scenario.lemc} + n*{p.emb_blocks}; "
-        f"block 0 of lane 0 and lane 1 at c_L + {scenario.arrival[0]} and c_L + {scenario.arrival[1]}",
+        f"the last bit of block 0 of lane 0 and lane 1 at c_L + {scenario.arrival[0]} and c_L + {scenario.arrival[1]}; "
+        f"PHY words start {scenario.word_offset[0]} and {scenario.word_offset[1]} bits into a block",
         f"# cycle 0 is the first cycle after link_rst_n is released; txb words of cycles 0..3 come from the "
-        f"pipeline's reset state and are not defined, compare from cycle 4; ILAS from cycle {decoded.ilas_cycle}, "
-        f"user data from cycle {decoded.data_cycle}",
-        "# cycle lemc_start lmfc_start sync_n rxc_l0_block rxc_l1_block txb_l0_data txb_l1_data txb_l2_data txb_l3_data",
+        f"pipeline's reset state and are not defined, compare from cycle 4; sts_* are defined from cycle 0; "
+        f"ILAS from cycle {decoded.ilas_cycle}, user data from cycle {decoded.data_cycle}",
+        "# cycle lemc_start lmfc_start sync_n rxc_l0_block rxc_l1_block txb_l0_data txb_l1_data txb_l2_data "
+        "txb_l3_data sts_" + " sts_".join(STATUS_FIELDS) + " sts_tx_state (2-bit sts in binary, lane 1 first)",
     ]
     for cycle, (pins, out) in enumerate(zip(result.pins_in, result.pins_out)):
+        status = " ".join(f"{int(getattr(out, name)[1])}{int(getattr(out, name)[0])}" for name in STATUS_FIELDS)
         lines.append(
             f"{cycle:04d} {pins.lemc_start} {pins.lmfc_start} {pins.sync_n} "
-            f"{pins.rxc[0]:017x} {pins.rxc[1]:017x} " + " ".join(f"{w:010x}" for w in out.txb))
+            f"{pins.rxc[0]:017x} {pins.rxc[1]:017x} " + " ".join(f"{w:010x}" for w in out.txb)
+            + f" {status} {out.tx_state}")
     return "\n".join(lines) + "\n", decoded
 
 
@@ -193,10 +206,20 @@ def write_netlists():
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--netlists", action="store_true", help="also write the latency netlists (needs yosys)")
+    parser.add_argument("--netlists", action="store_true",
+                        help="write only the latency netlists and the SRAM stub (needs yosys)")
+    parser.add_argument("--stub", action="store_true", help="write only the SRAM stub under build/model")
     args = parser.parse_args()
-    os.makedirs(CASES, exist_ok=True)
 
+    if args.stub:
+        print(sram_stub())
+        return 0
+    if args.netlists:
+        for path in write_netlists():
+            print(path)
+        return 0
+
+    os.makedirs(CASES, exist_ok=True)
     for name, scenario in SCENARIOS.items():
         text, decoded = vector_text(name, scenario, case_frames(scenario))
         path = os.path.join(CASES, name + ".hex")
@@ -204,9 +227,6 @@ def main():
             handle.write(text)
         print(f"{path}: {scenario.cycles} cycles, {len(decoded.frames)} frames checked, "
               f"data from cycle {decoded.data_cycle}")
-    if args.netlists:
-        for path in write_netlists():
-            print(path)
     return 0
 
 

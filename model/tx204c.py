@@ -175,3 +175,15 @@ def lane_blocks(params, frames, lane, first, count, errors=None):
             header = 0b11
         blocks.append((header << 64) | payload)
     return blocks
+
+
+def phy_words(blocks, offset):
+    """PHY words that start `offset` bits into a block (0 to 65), one fewer than blocks.
+
+    Word c ends with the first `offset` bits of blocks[c + 1], so the last bit of blocks[c]
+    is in word c whatever the offset.
+    """
+    if not 0 <= offset <= 65:
+        raise ValueError("word offset outside 0..65")
+    mask = (1 << 66) - 1
+    return [(((first << 66) | second) >> (66 - offset)) & mask for first, second in zip(blocks, blocks[1:])]

@@ -37,12 +37,14 @@ module jbr_link #(
   input  logic        lemc_start,
   input  logic        lmfc_start,
   input  logic        sync_n,
+  output logic [1:0]  sts_blk_lock,
   output logic [1:0]  sts_hdr_lock,
   output logic [1:0]  sts_emb_lock,
   output logic [1:0]  sts_lane_valid,
   output logic [1:0]  sts_hdr_error,
   output logic [1:0]  sts_crc_error,
   output logic [1:0]  sts_emb_error,
+  output logic [1:0]  sts_emb_start,
   output logic [1:0]  sts_tx_state
 );
 
@@ -113,6 +115,7 @@ module jbr_link #(
   logic [1:0] wr_valid;
   logic [7:0] wr_pos [2];
   logic [63:0] wr_data [2];
+  logic [1:0] blk_lock;
   logic [1:0] hdr_lock;
   logic [1:0] emb_lock;
   logic [1:0] hdr_error;
@@ -128,6 +131,7 @@ module jbr_link #(
     .wr_valid  (wr_valid[0]),
     .wr_pos    (wr_pos[0]),
     .wr_data   (wr_data[0]),
+    .blk_lock  (blk_lock[0]),
     .hdr_lock  (hdr_lock[0]),
     .emb_lock  (emb_lock[0]),
     .hdr_error (hdr_error[0]),
@@ -144,6 +148,7 @@ module jbr_link #(
     .wr_valid  (wr_valid[1]),
     .wr_pos    (wr_pos[1]),
     .wr_data   (wr_data[1]),
+    .blk_lock  (blk_lock[1]),
     .hdr_lock  (hdr_lock[1]),
     .emb_lock  (emb_lock[1]),
     .hdr_error (hdr_error[1]),
@@ -212,34 +217,38 @@ module jbr_link #(
   );
 
   // link sequencer
+  logic lanes_ready;
   logic [1:0] tx_state;
   logic [3:0] frame_end;
   logic [3:0] mf_end;
   logic [127:0] ilas_data;
   logic [15:0] ilas_k;
 
+  assign lanes_ready = lane_valid[0] & lane_valid[1];
+
   txb_link_fsm u_link_fsm (
-    .clk        (link_clk),
-    .rst_n      (link_rst_n),
-    .lmfc_start (lmfc_start_q),
-    .sync_n     (sync_n_q),
-    .reinit     (cfg_load_q),
-    .f_minus1   (f_minus1_q),
-    .k_minus1   (k_minus1_q),
-    .scr        (scr_q),
-    .m_minus1   (m_minus1_q),
-    .n_minus1   (n_minus1_q),
-    .np_minus1  (np_minus1_q),
-    .s_minus1   (s_minus1_q),
-    .did        (did_q),
-    .bid        (bid_q),
-    .cs         (cs_q),
-    .hd         (hd_q),
-    .tx_state   (tx_state),
-    .frame_end  (frame_end),
-    .mf_end     (mf_end),
-    .ilas_data  (ilas_data),
-    .ilas_k     (ilas_k)
+    .clk         (link_clk),
+    .rst_n       (link_rst_n),
+    .lmfc_start  (lmfc_start_q),
+    .sync_n      (sync_n_q),
+    .lanes_ready (lanes_ready),
+    .reinit      (cfg_load_q),
+    .f_minus1    (f_minus1_q),
+    .k_minus1    (k_minus1_q),
+    .scr         (scr_q),
+    .m_minus1    (m_minus1_q),
+    .n_minus1    (n_minus1_q),
+    .np_minus1   (np_minus1_q),
+    .s_minus1    (s_minus1_q),
+    .did         (did_q),
+    .bid         (bid_q),
+    .cs          (cs_q),
+    .hd          (hd_q),
+    .tx_state    (tx_state),
+    .frame_end   (frame_end),
+    .mf_end      (mf_end),
+    .ilas_data   (ilas_data),
+    .ilas_k      (ilas_k)
   );
 
   // transmit lanes
@@ -304,22 +313,31 @@ module jbr_link #(
   );
 
   // status registers at the north pins
+  logic [1:0] emb_start;
+
+  assign emb_start[0] = wr_valid[0] & (wr_pos[0] == 8'd0);
+  assign emb_start[1] = wr_valid[1] & (wr_pos[1] == 8'd0);
+
   always_ff @(posedge link_clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
+      sts_blk_lock <= '0;
       sts_hdr_lock <= '0;
       sts_emb_lock <= '0;
       sts_lane_valid <= '0;
       sts_hdr_error <= '0;
       sts_crc_error <= '0;
       sts_emb_error <= '0;
+      sts_emb_start <= '0;
       sts_tx_state <= TX_CGS;
     end else begin
+      sts_blk_lock <= blk_lock;
       sts_hdr_lock <= hdr_lock;
       sts_emb_lock <= emb_lock;
       sts_lane_valid <= lane_valid;
       sts_hdr_error <= hdr_error;
       sts_crc_error <= crc_error;
       sts_emb_error <= emb_error;
+      sts_emb_start <= emb_start;
       sts_tx_state <= tx_state;
     end
   end

@@ -1,9 +1,9 @@
-// One 204C receive lane. The block is registered at the west pins (W0) and
-// descrambled into the W1 registers with one XOR3 level, using the previous
-// block's scrambled payload as history. The sync header stream is tracked in a
-// 32-bit window that finds the multiblock, checks its fixed bits, the CRC-12 of
-// the previous multiblock and the EoEMB bit, and gives each block its position
-// within the extended multiblock.
+// One 204C receive lane. The PHY word is registered at the west pins (W0) next
+// to the word before it (W0P), and the 66-bit block is cut out of the two at the
+// slip offset that the block lock state machine finds from the sync headers. The
+// aligned block is descrambled into the W1 registers, and a 32-bit sync header
+// window finds the multiblock, checks its fixed bits, the CRC-12 and the EoEMB
+// bit, and gives each block its position within the extended multiblock.
 module rxc_lane (
   input  logic        clk,
   input  logic        rst_n,
@@ -13,6 +13,7 @@ module rxc_lane (
   output logic        wr_valid,
   output logic [7:0]  wr_pos,
   output logic [63:0] wr_data,
+  output logic        blk_lock,
   output logic        hdr_lock,
   output logic        emb_lock,
   output logic        hdr_error,
@@ -62,22 +63,106 @@ module rxc_lane (
   localparam logic [767:0] PAYLOAD_MASK = payload_masks();
   localparam logic [143:0] STATE_MASK = state_masks();
 
-  // W0 capture
-  logic [1:0]  header_q;
-  logic [63:0] payload_q;
+  // W0 and W0P capture. Bit 65 of the previous word is never part of a block
+  // (the offset is at most 65), so W0P keeps bits 64:0 only.
+  logic [1:0]  word_header_q;
+  logic [63:0] word_payload_q;
+  logic [64:0] previous_q;
 
-  // The header resets to a valid one, so no header error is reported for
-  // the cycle before the first block is captured.
+  // With offset 0 after reset the aligned header is W0[65:64], so those two
+  // bits reset to a valid header, which keeps X out of the lock state.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      header_q <= 2'b01;
+      word_header_q <= 2'b01;
     end else begin
-      header_q <= block[65:64];
+      word_header_q <= block[65:64];
     end
   end
 
   always_ff @(posedge clk) begin
-    payload_q <= block[63:0];
+    word_payload_q <= block[63:0];
+    previous_q <= {word_header_q[0], word_payload_q};
+  end
+
+  // Aligner, {W0P, W0}[65+s -: 66] as a shift right by s in seven mux levels,
+  // widest first. Each level keeps only the bits that an offset of at most 65
+  // can still select, which also bounds the 64 level. No register follows the
+  // aligner, because one there would add a cycle to the pins to buffer
+  // latency, so the W1 logic below sits behind the seven mux levels.
+  logic [6:0]   slip_q;
+  logic [130:0] stream;
+  logic [128:0] shift_64;
+  logic [96:0]  shift_32;
+  logic [80:0]  shift_16;
+  logic [72:0]  shift_8;
+  logic [68:0]  shift_4;
+  logic [66:0]  shift_2;
+  logic [65:0]  aligned;
+  logic [1:0]   header;
+  logic [63:0]  payload;
+
+  assign stream = {previous_q, word_header_q, word_payload_q};
+
+  always_comb begin
+    shift_64 = stream[128:0];
+    if (slip_q[6]) begin
+      shift_64[66:0] = stream[130:64];
+    end
+    shift_32 = slip_q[5] ? shift_64[128:32] : shift_64[96:0];
+    shift_16 = slip_q[4] ? shift_32[96:16] : shift_32[80:0];
+    shift_8 = slip_q[3] ? shift_16[80:8] : shift_16[72:0];
+    shift_4 = slip_q[2] ? shift_8[72:4] : shift_8[68:0];
+    shift_2 = slip_q[1] ? shift_4[68:2] : shift_4[66:0];
+    aligned = slip_q[0] ? shift_2[66:1] : shift_2[65:0];
+  end
+
+  assign header = aligned[65:64];
+  assign payload = aligned[63:0];
+
+  // Block lock on the aligned header: 64 valid headers in a row to lock, 16
+  // invalid in a window of 64 blocks to lose it. The block after a slip is
+  // already cut at the new offset but is not counted.
+  logic       header_bad;
+  logic       blk_lock_q;
+  logic       skip_q;
+  logic [5:0] block_count_q;
+  logic [3:0] invalid_count_q;
+  logic       window_end;
+  logic       lock_found;
+  logic       lock_lost;
+  logic       slip;
+
+  assign header_bad = header[1] == header[0];
+  assign window_end = block_count_q == 6'd63;
+  assign lock_found = !blk_lock_q & !skip_q & !header_bad & window_end;
+  assign lock_lost = blk_lock_q & header_bad & (invalid_count_q == 4'd15);
+  assign slip = (!blk_lock_q & !skip_q & header_bad) | lock_lost;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      blk_lock_q <= 1'b0;
+      skip_q <= 1'b0;
+      slip_q <= '0;
+      block_count_q <= '0;
+      invalid_count_q <= '0;
+    end else begin
+      skip_q <= slip;
+      if (slip) begin
+        slip_q <= (slip_q == 7'd65) ? 7'd0 : slip_q + 7'd1;
+      end
+      if (lock_found) begin
+        blk_lock_q <= 1'b1;
+      end else if (lock_lost) begin
+        blk_lock_q <= 1'b0;
+      end
+      if (slip || lock_found || (blk_lock_q && window_end)) begin
+        block_count_q <= '0;
+        invalid_count_q <= '0;
+      end else if (blk_lock_q || !skip_q) begin
+        block_count_q <= block_count_q + 6'd1;
+        invalid_count_q <= invalid_count_q + {3'd0, header_bad};
+      end
+    end
   end
 
   // Descrambler, d[n] = s[n] ^ s[n-39] ^ s[n-58] in transmit order
@@ -85,31 +170,29 @@ module rxc_lane (
   logic [121:0] history_wide;
   logic [63:0]  descrambled;
 
-  assign history_wide = {history_q, payload_q};
+  assign history_wide = {history_q, payload};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       history_q <= '0;
     end else begin
-      history_q <= payload_q[57:0];
+      history_q <= payload[57:0];
     end
   end
 
   always_comb begin
     for (int i = 0; i < 64; i++) begin
-      descrambled[i] = payload_q[i] ^ history_wide[i + 39] ^ history_wide[i + 58];
+      descrambled[i] = payload[i] ^ history_wide[i + 39] ^ history_wide[i + 58];
     end
   end
 
   // Sync header window, newest bit in [31]. Bits 2:0 are never looked at.
   logic        sync_bit;
-  logic        header_bad;
   logic [31:4] sync_window_q;
   logic [31:3] sync_window;
   logic        fixed_match;
 
-  assign sync_bit = header_q[1] & ~header_q[0];
-  assign header_bad = header_q[1] == header_q[0];
+  assign sync_bit = header[1] & ~header[0];
   assign sync_window = {sync_bit, sync_window_q};
 
   assign fixed_match = sync_window[3] & sync_window[7] & sync_window[11] & sync_window[15]
@@ -124,7 +207,8 @@ module rxc_lane (
     end
   end
 
-  // Multiblock position and lock state
+  // Multiblock position and lock state. Both locks run only while the lane
+  // is block-locked and drop in the same cycle as block lock.
   logic       candidate_q;
   logic [4:0] block_index_q;
   logic [2:0] multiblock_q;
@@ -148,6 +232,11 @@ module rxc_lane (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      candidate_q <= 1'b0;
+      block_index_q <= '0;
+      hdr_lock_q <= 1'b0;
+      fixed_miss_q <= 1'b0;
+    end else if (!blk_lock_q || lock_lost) begin
       candidate_q <= 1'b0;
       block_index_q <= '0;
       hdr_lock_q <= 1'b0;
@@ -180,7 +269,7 @@ module rxc_lane (
       multiblock_q <= '0;
       emb_lock_q <= 1'b0;
       eoemb_seen_q <= 1'b0;
-    end else if (reinit || !hdr_lock_q || fixed_error || eoemb_error) begin
+    end else if (reinit || lock_lost || !hdr_lock_q || fixed_error || eoemb_error) begin
       emb_lock_q <= 1'b0;
       eoemb_seen_q <= 1'b0;
     end else if (emb_lock_q) begin
@@ -216,7 +305,7 @@ module rxc_lane (
       crc_last_q <= 1'b0;
     end else begin
       for (int j = 0; j < 12; j++) begin
-        crc_part_q[j] <= ^(payload_q & PAYLOAD_MASK[64 * j +: 64]);
+        crc_part_q[j] <= ^(payload & PAYLOAD_MASK[64 * j +: 64]);
       end
       crc_first_q <= block_index_q == 5'd0;
       crc_last_q <= hdr_lock_q & block_end;
@@ -275,12 +364,13 @@ module rxc_lane (
     end else begin
       wr_valid <= emb_lock_q;
       wr_pos <= {multiblock_q, block_index_q};
-      hdr_error <= header_bad;
+      hdr_error <= blk_lock_q & header_bad;
       crc_error <= crc_check & (crc_received != crc_done_q);
       emb_error <= fixed_error | eoemb_error;
     end
   end
 
+  assign blk_lock = blk_lock_q;
   assign hdr_lock = hdr_lock_q;
   assign emb_lock = emb_lock_q;
 

@@ -10,6 +10,7 @@ module txb_link_fsm
   input  logic         rst_n,
   input  logic         lmfc_start,
   input  logic         sync_n,
+  input  logic         lanes_ready,
   input  logic         reinit,
   input  logic [4:0]   f_minus1,
   input  logic [4:0]   k_minus1,
@@ -46,7 +47,10 @@ module txb_link_fsm
 
   assign mf_last = lmfc_delay_q[4];
 
-  // Framing stage, one cycle ahead of the outputs
+  // Framing stage, one cycle ahead of the outputs. A masked lane counts as a
+  // SYNC~ request, so no masked word is sent in DATA and the link waits in
+  // CGS until both lanes are released.
+  logic       sync_ready;
   logic [1:0] state_q;
   logic [1:0] ilas_count_q;
   logic       seen_low_q;
@@ -56,7 +60,8 @@ module txb_link_fsm
   logic       go_ilas;
   logic [1:0] next_state;
 
-  assign go_ilas = mf_last & (state_q == TX_CGS) & cgs_whole_q & seen_low_q & sync_n;
+  assign sync_ready = sync_n & lanes_ready;
+  assign go_ilas = mf_last & (state_q == TX_CGS) & cgs_whole_q & seen_low_q & sync_ready;
 
   always_comb begin
     next_state = state_q;
@@ -66,7 +71,7 @@ module txb_link_fsm
       if (go_ilas) begin
         next_state = TX_ILAS;
       end
-    end else if (!sync_n) begin
+    end else if (!sync_ready) begin
       next_state = TX_CGS;
     end else if (state_q == TX_ILAS && mf_last && ilas_count_q == 2'd3) begin
       next_state = TX_DATA;
@@ -86,7 +91,7 @@ module txb_link_fsm
       end else if (mf_last) begin
         ilas_count_q <= ilas_count_q + 2'd1;
       end
-      seen_low_q <= (seen_low_q | !sync_n) & !go_ilas & !reinit;
+      seen_low_q <= (seen_low_q | !sync_ready) & !go_ilas & !reinit;
       cgs_whole_q <= (next_state == TX_CGS) & !reinit & (mf_last | ((state_q == TX_CGS) & cgs_whole_q));
     end
   end

@@ -2,11 +2,12 @@ import os
 import unittest
 
 from model import coding
-from model.harness import Scenario, check_frames, run
+from model.harness import Scenario, check_frames, first_source_frame, run
 from model.link import CGS, DATA, ILAS, Link, PinsIn
 from model.make_cases import CASES, SCENARIOS, case_frames, vector_text
 from model.params import ParamSet
 from model.rx204b import decode_lane, expected_config
+from model.tx204c import unpack_samples
 
 SETS = {
     "default": (ParamSet(), 64, 450, 200),
@@ -45,30 +46,50 @@ class LinkTest(unittest.TestCase):
             {611: {"sync"}, 643: {"sync"}}))
         result = run(scenario)
         out = result.pins_out
-        first = result.first_block
+
+        # a block on the west pins in cycle t shows at the sts_* pins in t+3
+        def pins(block, lane):
+            return block - result.first_block[lane] + 3
 
         def cycles(flag, lane):
             return [c for c, o in enumerate(out) if getattr(o, flag)[lane]]
 
-        self.assertEqual(cycles("hdr_error", 0), [200 - first[0]])
-        self.assertEqual(cycles("crc_error", 0), [334 - first[0]])
+        self.assertEqual(cycles("hdr_error", 0), [pins(200, 0)])
+        self.assertEqual(cycles("crc_error", 0), [pins(334, 0)])
         # EoEMB is checked at block 22, the fixed bits at block 31
-        self.assertEqual(cycles("emb_error", 0), [406 - first[0], 511 - first[0]])
-        self.assertFalse(out[406 - first[0]].emb_lock[0])
-        self.assertTrue(out[406 - first[0]].hdr_lock[0])
-        self.assertTrue(out[470 - first[0]].emb_lock[0])
-        self.assertFalse(out[520 - first[0]].emb_lock[0])
-        self.assertTrue(out[560 - first[0]].emb_lock[0])
-        self.assertEqual(cycles("emb_error", 1), [639 - first[1], 671 - first[1]])
-        self.assertTrue(out[670 - first[1]].hdr_lock[1])
-        self.assertFalse(out[671 - first[1]].hdr_lock[1])
+        self.assertEqual(cycles("emb_error", 0), [pins(406, 0), pins(511, 0)])
+        self.assertTrue(out[pins(406, 0) - 1].emb_lock[0])
+        self.assertFalse(out[pins(406, 0)].emb_lock[0])
+        self.assertTrue(out[pins(406, 0)].hdr_lock[0])
+        self.assertTrue(out[pins(470, 0)].emb_lock[0])
+        self.assertFalse(out[pins(520, 0)].emb_lock[0])
+        self.assertTrue(out[pins(560, 0)].emb_lock[0])
+        self.assertEqual(cycles("emb_error", 1), [pins(639, 1), pins(671, 1)])
+        self.assertTrue(out[pins(670, 1)].hdr_lock[1])
+        self.assertFalse(out[pins(671, 1)].hdr_lock[1])
+        self.assertTrue(all(o.blk_lock[1] for o in out[pins(200, 1):]))
+
+    def test_emb_start_marks_position_zero(self):
+        params = ParamSet(f=3, k=32, e=3, m=6, offset=40)
+        result = run(Scenario(params=params, cycles=600, arrival=(10, 27), word_offset=(17, 40)))
+        for lane in range(2):
+            starts = [c for c, o in enumerate(result.pins_out) if o.emb_start[lane]]
+            self.assertGreater(len(starts), 1)
+            # block 0 of an EMB is on the pins in c_L + arrival (mod 32E), the pulse is in t+3
+            for cycle in starts:
+                self.assertEqual((cycle - 3 - result.scenario.lemc - result.scenario.arrival[lane]) % 96, 0)
+            # EMB lock is taken at a block 31, so the next block is position 0
+            self.assertEqual(starts[0], next(c for c, o in enumerate(result.pins_out) if o.emb_lock[lane]) + 1)
+            self.assertEqual(starts[1] - starts[0], 96)
 
     def test_mask_after_lock_loss(self):
+        # EoEMB of lane 1 inverted in block 406, evaluated in t+1, lock register low in t+2,
+        # lane mask in t+3 and sts_lane_valid low from t+4
         scenario = Scenario(cycles=600, errors=({}, {406: {"sync"}}))
         result = run(scenario)
         lost = 406 - result.first_block[1]
         valid = [o.lane_valid[1] for o in result.pins_out]
-        self.assertTrue(valid[lost])
+        self.assertTrue(valid[lost + 3])
         self.assertFalse(any(valid[lost + 4:lost + 64]))
         self.assertTrue(valid[-1])
         self.assertTrue(all(o.lane_valid[0] for o in result.pins_out[200:]))
@@ -77,26 +98,78 @@ class LinkTest(unittest.TestCase):
         scenario = Scenario(cycles=520, sync_low=((0, 150), (400, 405)))
         result = run(scenario)
         states = [o.tx_state for o in result.pins_out]
-        self.assertEqual(states[401], DATA)
-        self.assertEqual(states[402], CGS)
+        # sync_n low at the pins in z: sts_tx_state CGS from z+4, /K/ from z+7
+        self.assertEqual(states[403], DATA)
+        self.assertEqual(states[404], CGS)
         characters, errors = decode_lane([o.txb[0] for o in result.pins_out])
         self.assertEqual(errors, [])
         idle = [c.cycle for c in characters if c.cycle >= 300 and c.control and c.octet == coding.K28_5]
-        self.assertEqual(idle[0], 406)
-        # a whole multiframe of /K/ from R4 cycle 414, then ILAS again at 446
-        self.assertEqual(states[445], CGS)
-        self.assertEqual(states[446], ILAS)
+        self.assertEqual(idle[0], 407)
+        # a whole multiframe of /K/ from R4 cycle 414, then ILAS again at R4 cycle 446
+        self.assertEqual(states[446], CGS)
+        self.assertEqual(states[447], ILAS)
 
-    def test_ilas_waits_for_sync_and_multiframe(self):
-        scenario = Scenario(cycles=400, sync_low=((0, 10),))
+    def test_cgs_until_both_lanes_valid(self):
+        # SYNC~ is released at once, lane 1 locks late from word offset 65
+        scenario = Scenario(cycles=800, sync_low=((0, 10),), word_offset=(0, 65))
         result = run(scenario)
-        first_ilas = next(c for c, o in enumerate(result.pins_out) if o.tx_state != CGS)
-        # the first LMFC edge at R4 is cycle 30 and no whole multiframe of /K/ precedes it
-        self.assertEqual(first_ilas, 62)
-        characters, errors = decode_lane([o.txb[2] for o in result.pins_out])
+        out = result.pins_out
+        first_ilas = next(c for c, o in enumerate(out) if o.tx_state != CGS)
+        both = next(c for c, o in enumerate(out) if all(o.lane_valid))
+        self.assertGreater(both, next(c for c, o in enumerate(out) if o.lane_valid[0]) + 96)
+        # the first lmfc_start x whose lane_valid (unit, x+6) finds both lanes released
+        pulses = [c for c, pin in enumerate(result.pins_in) if pin.lmfc_start]
+        x = next(c for c in pulses if c + 7 >= both)
+        self.assertEqual(first_ilas, x + 9)
+        self.assertTrue(all(o.tx_state == CGS for o in out[:first_ilas]))
+        _, problems = check_frames(result)
+        self.assertEqual(problems, [])
+
+    def test_lane_mask_returns_to_cgs(self):
+        # EoEMB of lane 1 inverted in DATA, no SYNC~ request
+        scenario = Scenario(cycles=800, sync_low=((0, 150),), errors=({}, {470: {"sync"}}))
+        result = run(scenario)
+        out = result.pins_out
+        states = [o.tx_state for o in out]
+        masked = next(c for c in range(300, 800) if not out[c].lane_valid[1]) - 1
+        self.assertEqual(states[masked + 2], DATA)
+        self.assertEqual(states[masked + 3], CGS)
+        characters, errors = decode_lane([o.txb[1] for o in out])
         self.assertEqual(errors, [])
-        ilas = [c for c in characters if c.cycle >= first_ilas + 4]
-        self.assertTrue(ilas[0].control and ilas[0].octet == coding.K28_0)
+        after = [c for c in characters if c.cycle >= masked]
+        self.assertTrue(all(not c.control for c in after if c.cycle < masked + 6))
+        self.assertTrue(all(c.control and c.octet == coding.K28_5 for c in after if masked + 6 <= c.cycle < masked + 30))
+
+        # ILAS again at the first multiframe start that finds both lanes valid, then DATA
+        released = next(c for c in range(masked + 1, 800) if all(out[c].lane_valid))
+        x = next(c for c, pin in enumerate(result.pins_in) if pin.lmfc_start and c + 7 >= released)
+        self.assertEqual(states[x + 8], CGS)
+        self.assertEqual(states[x + 9], ILAS)
+        self.assertEqual(states[x + 9 + 4 * 32], DATA)
+
+    def test_frames_follow_release_offset(self):
+        # L=4 M=8 N=N'=12 S=1 F=3 K=32 E=3, released at R = 40, 41 and 42
+        runs = {}
+        for offset in (40, 41, 42):
+            params = ParamSet(f=3, k=32, e=3, m=8, n=12, n_prime=12, s=1, offset=offset)
+            result = run(Scenario(params=params, cycles=700, arrival=(10, 27), sync_low=((0, 380),), seed=21))
+            decoded, problems = check_frames(result)
+            self.assertEqual(problems, [])
+            self.assertEqual(result.link.collisions, 0)
+            runs[offset] = (decoded, first_source_frame(result, decoded))
+        data = {offset: decoded.data_cycle for offset, (decoded, _) in runs.items()}
+        self.assertEqual(data[41] - data[40], 1)
+        self.assertEqual(data[42] - data[40], 2)
+        first = {offset: frame for offset, (_, frame) in runs.items()}
+        self.assertEqual(len(set(first.values())), 1)
+        # data starts on a multiframe of the source grid, K frames per multiframe
+        self.assertEqual(first[40] % 32, 0)
+        length = min(len(decoded.frames) for decoded, _ in runs.values())
+        self.assertGreater(length, 32)
+        streams = [[unpack_samples(ParamSet(f=3, k=32, e=3, m=8, n=12, n_prime=12, s=1), frame)
+                    for frame in decoded.frames[:length]] for decoded, _ in runs.values()]
+        self.assertEqual(streams[0], streams[1])
+        self.assertEqual(streams[0], streams[2])
 
     def test_committed_vectors_match(self):
         for name, scenario in SCENARIOS.items():

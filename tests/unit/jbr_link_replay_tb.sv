@@ -1,7 +1,8 @@
-// Unit bench: replays a case file of the link model on jbr_link and compares the east pins
+// Unit bench: replays a case file of the link model on jbr_link and compares the east and sts pins
 module jbr_link_replay_tb;
   parameter string CASE_FILE = "tests/cases/link_default.hex";
-  parameter bit BAD_CASE = 1'b0;
+  // 1 inverts one expected txb bit, 2 one expected sts_blk_lock bit
+  parameter int BAD_CASE = 0;
 
   logic link_clk = 1'b0;
   logic link_rst_n = 1'b0;
@@ -39,6 +40,8 @@ module jbr_link_replay_tb;
   logic [1:0] sts_crc_error;
   logic [1:0] sts_emb_error;
   logic [1:0] sts_tx_state;
+  logic [1:0] sts_blk_lock;
+  logic [1:0] sts_emb_start;
 
   jbr_link dut (.*);
 
@@ -49,6 +52,7 @@ module jbr_link_replay_tb;
   int cycle;
   int errors = 0;
   int checked = 0;
+  int sts_checked = 0;
   int header = 0;
   int f, k, e, scr, m, n, np, s, did, bid, cs, hd, r, window;
   logic lemc;
@@ -58,7 +62,23 @@ module jbr_link_replay_tb;
   logic [65:0] block1;
   logic [39:0] word [4];
   logic [159:0] expected;
+  logic [1:0] want [9];
+  logic [1:0] seen [9];
   string line;
+
+  function automatic string status_name(int index);
+    case (index)
+      0: return "sts_blk_lock";
+      1: return "sts_hdr_lock";
+      2: return "sts_emb_lock";
+      3: return "sts_lane_valid";
+      4: return "sts_hdr_error";
+      5: return "sts_crc_error";
+      6: return "sts_emb_error";
+      7: return "sts_emb_start";
+      default: return "sts_tx_state";
+    endcase
+  endfunction
 
   initial begin
     fd = $fopen(CASE_FILE, "r");
@@ -98,17 +118,36 @@ module jbr_link_replay_tb;
       count = $fgets(line, fd);
       if (count == 0) break;
       if (line.substr(0, 0) == "#") continue;
-      count = $sscanf(line, "%d %b %b %b %h %h %h %h %h %h", cycle, lemc, lmfc, sync, block0, block1, word[0], word[1], word[2], word[3]);
-      if (count != 10) continue;
+      count = $sscanf(line, "%d %b %b %b %h %h %h %h %h %h %b %b %b %b %b %b %b %b %d", cycle, lemc, lmfc, sync,
+                      block0, block1, word[0], word[1], word[2], word[3], want[0], want[1], want[2], want[3],
+                      want[4], want[5], want[6], want[7], want[8]);
+      if (count != 19) $fatal(1, "bad line in %s: %s", CASE_FILE, line);
       expected = {word[0], word[1], word[2], word[3]};
-      if (BAD_CASE && cycle == 300) expected[0] = ~expected[0];
+      if (BAD_CASE == 1 && cycle == 300) expected[0] = ~expected[0];
+      if (BAD_CASE == 2 && cycle == 300) want[0][0] = ~want[0][0];
 
       // pins of this cycle, then the inputs of this cycle
       if (cycle >= 4) begin
         checked++;
         if ({txb_l0_data, txb_l1_data, txb_l2_data, txb_l3_data} !== expected) begin
           errors++;
-          if (errors < 6) $display("cycle %0d: got %h %h %h %h expected %h", cycle, txb_l0_data, txb_l1_data, txb_l2_data, txb_l3_data, expected);
+          if (errors < 12) $display("cycle %0d: txb got %h %h %h %h expected %h", cycle, txb_l0_data, txb_l1_data, txb_l2_data, txb_l3_data, expected);
+        end
+      end
+      seen[0] = sts_blk_lock;
+      seen[1] = sts_hdr_lock;
+      seen[2] = sts_emb_lock;
+      seen[3] = sts_lane_valid;
+      seen[4] = sts_hdr_error;
+      seen[5] = sts_crc_error;
+      seen[6] = sts_emb_error;
+      seen[7] = sts_emb_start;
+      seen[8] = sts_tx_state;
+      sts_checked++;
+      for (int i = 0; i < 9; i++) begin
+        if (seen[i] !== want[i]) begin
+          errors++;
+          if (errors < 12) $display("cycle %0d: %s got %b expected %b", cycle, status_name(i), seen[i], want[i]);
         end
       end
       lemc_start = lemc;
@@ -120,7 +159,7 @@ module jbr_link_replay_tb;
       #1;
     end
 
-    $display("%s: %0d cycles checked, %0d mismatches", CASE_FILE, checked, errors);
+    $display("%s: txb checked in %0d cycles, sts in %0d cycles, %0d mismatches", CASE_FILE, checked, sts_checked, errors);
     if (errors == 0 && checked > 100) $display("1 passed, 0 failed");
     else $fatal(1, "0 passed, 1 failed");
     $finish;

@@ -1,11 +1,16 @@
-// Unit testbench for rxc_lane: lock, CRC, header and EMB errors, relock, reinit, reset
+// Unit testbench for rxc_lane: block lock, lock, CRC, header and EMB errors, relock, reinit, reset
 //
-// The bench holds its own 204C transmitter and predicts every event pulse and
-// every lock change to the cycle. Run with +silent_fault to corrupt one block
-// without telling the checker; the bench must then fail.
+// The bench holds its own 204C transmitter, which cuts the bit stream into PHY
+// words at a chosen offset, and predicts every event pulse and lock change to
+// the cycle. Where block lock depends on the data (a search from a wrong
+// offset) the bench waits for it and predicts header and EMB lock from the
+// cycle it came. Run with +silent_fault to corrupt one block without telling
+// the checker, or with +early_block_lock to expect the first block lock one
+// cycle early; the bench must then fail.
 module rxc_lane_tb;
 
-  localparam int CYCLES = 8192;
+  localparam int CYCLES = 16384;
+  localparam int LOCK_WAIT = 2000;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -14,6 +19,7 @@ module rxc_lane_tb;
   logic        reinit = 1'b0;
   logic        wr_valid;
   logic [7:0]  wr_pos;
+  logic        blk_lock;
   logic [63:0] wr_data;
   logic        hdr_lock;
   logic        emb_lock;
@@ -30,6 +36,7 @@ module rxc_lane_tb;
     .wr_valid(wr_valid),
     .wr_pos(wr_pos),
     .wr_data(wr_data),
+    .blk_lock(blk_lock),
     .hdr_lock(hdr_lock),
     .emb_lock(emb_lock),
     .hdr_error(hdr_error),
@@ -45,6 +52,8 @@ module rxc_lane_tb;
   logic        exp_emb_error [CYCLES];
   logic        exp_hdr_change [CYCLES];
   logic        exp_emb_change [CYCLES];
+  logic        exp_blk_change [CYCLES];
+  logic        inject_invalid [CYCLES];
   logic        free_crc [CYCLES];
   logic        free_lock [CYCLES];
   logic        skip_data [CYCLES];
@@ -52,12 +61,29 @@ module rxc_lane_tb;
   logic        drive_rst_n [CYCLES];
   logic [7:0]  sent_pos [CYCLES];
   logic [63:0] sent_data [CYCLES];
+  logic [65:0] word_at [CYCLES];
 
   int cycle = 0;
   int errors = 0;
   int checked_writes = 0;
   logic last_hdr_lock = 1'b0;
   logic last_emb_lock = 1'b0;
+  logic last_blk_lock = 1'b0;
+  logic await_lock = 1'b0;
+  int   await_deadline = 0;
+  int   lock_cycle = -1;
+  int   block_locks = 0;
+
+  // Reference of the block lock search, on the aligned header rebuilt from
+  // the words sent. The first functional edge ends cycle -1 and counts the W0
+  // reset header. Up to ref_reset_end the header in W0 is a valid one that the
+  // bench did not send (the reset value, or the idle block of cycle -1).
+  int         ref_reset_end = 0;
+  int         ref_offset = 0;
+  int         ref_count = 1;
+  int         ref_invalid = 0;
+  logic       ref_lock = 1'b0;
+  logic       ref_skip = 1'b0;
 
   // transmitter
   int          tx_e = 3;
@@ -72,6 +98,9 @@ module rxc_lane_tb;
   logic        inject_header_on = 1'b0;
   logic        next_reinit = 1'b0;
   logic [2:0]  next_e_minus1 = 3'd2;
+  int          tx_offset = 0;
+  logic        idle_words = 1'b0;
+  logic [65:0] last_block = {2'b01, 64'd0};
 
   function automatic logic [11:0] crc_step(input logic [11:0] crc, input logic data_bit);
     return {crc[10:0], 1'b0} ^ ({12{crc[11] ^ data_bit}} & 12'h80F);
@@ -121,15 +150,97 @@ module rxc_lane_tb;
     if (inject_header_on) begin
       header = inject_header;
     end
+    if (inject_invalid[cycle]) begin
+      header = 2'b11;
+    end
     if (inject_payload_flip) begin
       scrambled[17] = ~scrambled[17];
     end
     return {header, scrambled};
   endfunction
 
+  // Header and EMB lock after block lock in cycle locked. The first block
+  // evaluated with lock (made two steps earlier) starts the search, the first
+  // block 31 gives the candidate and the next one the header lock. EMB lock
+  // follows at the end of the next multiblock E-1.
+  task automatic predict_locks(input int locked);
+    int position;
+    int to_end;
+    int header_at;
+    int multiblock;
+    int wait_blocks;
+    position = sent_pos[locked - 2];
+    to_end = (31 - position % 32 + 32) % 32;
+    header_at = locked + to_end + 33;
+    multiblock = ((position + to_end + 33) % (32 * tx_e)) / 32;
+    wait_blocks = 32 * ((tx_e - 1 - multiblock + tx_e) % tx_e) + 32;
+    if (header_at + wait_blocks < CYCLES) begin
+      exp_hdr_change[header_at] = 1'b1;
+      exp_emb_change[header_at + wait_blocks] = 1'b1;
+    end
+  endtask
+
+  // reference state for the next cycle from the aligned header of this one
+  task automatic reference_step();
+    logic [131:0] pair;
+    logic [1:0]   header;
+    logic         bad;
+    logic         slip;
+    int           next_offset;
+    if (!drive_rst_n[cycle]) begin
+      ref_reset_end = cycle + 1;
+      ref_offset = 0;
+      ref_count = 0;
+      ref_invalid = 0;
+      ref_lock = 1'b0;
+      ref_skip = 1'b0;
+      return;
+    end
+    if (cycle <= ref_reset_end) begin
+      header = 2'b01;
+    end else begin
+      pair = {word_at[cycle - 2], word_at[cycle - 1]};
+      header = pair[65 + ref_offset -: 2];
+    end
+    bad = header[1] == header[0];
+    slip = 1'b0;
+    if (ref_lock) begin
+      ref_count++;
+      ref_invalid += bad;
+      if (ref_invalid == 16) begin
+        ref_lock = 1'b0;
+        slip = 1'b1;
+      end else if (ref_count == 64) begin
+        ref_count = 0;
+        ref_invalid = 0;
+      end
+    end else if (!ref_skip) begin
+      if (bad) begin
+        slip = 1'b1;
+      end else begin
+        ref_count++;
+        if (ref_count == 64) begin
+          ref_lock = 1'b1;
+          ref_count = 0;
+        end
+      end
+    end
+    next_offset = ref_offset;
+    if (slip) begin
+      ref_count = 0;
+      ref_invalid = 0;
+      next_offset = (ref_offset + 1) % 66;
+    end
+    ref_skip = slip;
+    ref_offset = next_offset;
+  endtask
+
   // one cycle: check the outputs of this cycle, then drive the next block
   task automatic step();
-    logic [63:0] data;
+    logic [63:0]  data;
+    logic [65:0]  made;
+    logic [131:0] pair;
+    logic         rose;
     @(negedge clk);
     if (hdr_error !== exp_hdr_error[cycle]) begin
       $display("FAIL cycle %0d: hdr_error %b, expected %b", cycle, hdr_error, exp_hdr_error[cycle]);
@@ -143,6 +254,29 @@ module rxc_lane_tb;
       $display("FAIL cycle %0d: emb_error %b, expected %b", cycle, emb_error, exp_emb_error[cycle]);
       errors++;
     end
+    rose = blk_lock === 1'b1 && last_blk_lock === 1'b0;
+    if (rose && await_lock) begin
+      await_lock = 1'b0;
+    end else if (!free_lock[cycle] && (blk_lock !== last_blk_lock) !== exp_blk_change[cycle]) begin
+      $display("FAIL cycle %0d: blk_lock %b, change expected %b", cycle, blk_lock, exp_blk_change[cycle]);
+      errors++;
+    end
+    if (rose) begin
+      $display("cycle %0d: block lock", cycle);
+      lock_cycle = cycle;
+      block_locks++;
+      predict_locks(cycle);
+    end
+    if (await_lock && cycle > await_deadline) begin
+      $display("FAIL cycle %0d: no block lock within %0d cycles", cycle, LOCK_WAIT);
+      errors++;
+      await_lock = 1'b0;
+    end
+    if (blk_lock !== ref_lock) begin
+      $display("FAIL cycle %0d: blk_lock %b, the reference search gives %b", cycle, blk_lock, ref_lock);
+      errors++;
+    end
+    reference_step();
     if (!free_lock[cycle] && (hdr_lock !== last_hdr_lock) !== exp_hdr_change[cycle]) begin
       $display("FAIL cycle %0d: hdr_lock %b, change expected %b", cycle, hdr_lock, exp_hdr_change[cycle]);
       errors++;
@@ -151,29 +285,48 @@ module rxc_lane_tb;
       $display("FAIL cycle %0d: emb_lock %b, change expected %b", cycle, emb_lock, exp_emb_change[cycle]);
       errors++;
     end
+    if (blk_lock !== 1'b1 && (hdr_lock !== 1'b0 || emb_lock !== 1'b0)) begin
+      $display("FAIL cycle %0d: hdr_lock %b emb_lock %b without block lock", cycle, hdr_lock, emb_lock);
+      errors++;
+    end
     if (!in_reset[cycle] && wr_valid !== last_emb_lock) begin
       $display("FAIL cycle %0d: wr_valid %b while the block was taken with emb_lock %b", cycle, wr_valid, last_emb_lock);
       errors++;
     end
-    if (wr_valid === 1'b1 && cycle >= 2 && !skip_data[cycle - 2]) begin
+    if (wr_valid === 1'b1 && cycle >= 3 && !skip_data[cycle - 3]) begin
       checked_writes++;
-      if (wr_pos !== sent_pos[cycle - 2] || wr_data !== sent_data[cycle - 2]) begin
+      if (wr_pos !== sent_pos[cycle - 3] || wr_data !== sent_data[cycle - 3]) begin
         $display("FAIL cycle %0d: wrote %h at %0d, expected %h at %0d", cycle, wr_data, wr_pos,
-                 sent_data[cycle - 2], sent_pos[cycle - 2]);
+                 sent_data[cycle - 3], sent_pos[cycle - 3]);
         errors++;
       end
     end
+    last_blk_lock = blk_lock;
     last_hdr_lock = hdr_lock;
     last_emb_lock = emb_lock;
 
+    // The word of this step carries the end of the block made one step
+    // earlier and the start of this one, so a block made in step k has its
+    // last bit on the pins in k + 1 at every offset.
     rst_n = drive_rst_n[cycle];
     reinit = next_reinit;
     e_minus1 = next_e_minus1;
-    data = {$urandom, $urandom};
-    sent_pos[cycle] = 8'(tx_pos);
-    sent_data[cycle] = data;
-    block = make_block(data);
-    tx_pos = (tx_pos + 1) % (32 * tx_e);
+    if (idle_words) begin
+      skip_data[cycle] = 1'b1;
+      block = '0;
+      last_block = '0;
+      word_at[cycle] = block;
+    end else begin
+      data = {$urandom, $urandom};
+      sent_pos[cycle] = 8'(tx_pos);
+      sent_data[cycle] = data;
+      made = make_block(data);
+      pair = {last_block, made};
+      block = pair[131 - tx_offset -: 66];
+      word_at[cycle] = block;
+      last_block = made;
+      tx_pos = (tx_pos + 1) % (32 * tx_e);
+    end
     cycle++;
   endtask
 
@@ -189,6 +342,54 @@ module rxc_lane_tb;
     return (position - tx_pos + 32 * tx_e) % (32 * tx_e);
   endfunction
 
+  // Invalid headers on count blocks with a fixed zero sync bit, evaluated
+  // from cycle first on in direction step and never after limit (0: none).
+  // Returns the cycle in which the last one is evaluated.
+  function automatic int invalid_headers(input int first, input int direction, input int count, input int limit);
+    int evaluated;
+    int made;
+    int block_index;
+    evaluated = first;
+    while (count > 0) begin
+      made = evaluated - 2;
+      block_index = ((tx_pos + made - cycle) % (32 * tx_e)) % 32;
+      if (made < cycle || (limit > 0 && evaluated > limit)) begin
+        $display("FAIL bench: no room for the invalid headers at %0d", evaluated);
+        errors++;
+        return evaluated;
+      end
+      if ((block_index >= 16 && block_index <= 18) || block_index == 20 || block_index == 21
+          || (block_index >= 24 && block_index <= 30)) begin
+        inject_invalid[made] = 1'b1;
+        exp_hdr_error[evaluated + 1] = 1'b1;
+        count--;
+        if (count == 0) begin
+          return evaluated;
+        end
+      end
+      evaluated += direction;
+    end
+    return evaluated;
+  endfunction
+
+  // wait for a block lock found from the data, then for EMB lock and three EMBs of writes
+  task automatic wait_for_lock();
+    int locks;
+    locks = block_locks;
+    await_lock = 1'b1;
+    await_deadline = cycle + LOCK_WAIT;
+    while (block_locks == locks && await_lock) begin
+      step();
+    end
+    repeat (32 * 3 * 4) begin
+      step();
+    end
+    if (blk_lock !== 1'b1 || emb_lock !== 1'b1) begin
+      $display("FAIL cycle %0d: not locked after the search", cycle);
+      errors++;
+    end
+  endtask
+
   initial begin
     logic [11:0] check;
     logic [71:0] catalog;
@@ -201,6 +402,8 @@ module rxc_lane_tb;
       exp_emb_error[c] = 1'b0;
       exp_hdr_change[c] = 1'b0;
       exp_emb_change[c] = 1'b0;
+      exp_blk_change[c] = 1'b0;
+      inject_invalid[c] = 1'b0;
       free_crc[c] = 1'b0;
       free_lock[c] = 1'b0;
       skip_data[c] = 1'b0;
@@ -228,12 +431,15 @@ module rxc_lane_tb;
     rst_n = 1'b1;
     cycle = 0;
 
-    // lock: first match at the end of multiblock 2, second one 32 blocks later,
-    // EoEMB in multiblock 2 of the next EMB, then writes from position 0
-    at = cycle + blocks_to(95) + 32;
-    exp_hdr_change[at + 2] = 1'b1;
-    at = at + 64;
-    exp_emb_change[at + 2] = 1'b1;
+    // Block lock at offset 0: the W0 header comes out of reset valid and the
+    // idle block is on the pins before step 0 and again in step 0, so the
+    // 64th valid header is evaluated in cycle 62. Header and EMB lock are
+    // predicted when block lock is seen.
+    if ($test$plusargs("early_block_lock")) begin
+      exp_blk_change[62] = 1'b1;
+    end else begin
+      exp_blk_change[63] = 1'b1;
+    end
     run_to(0);
     run_to(0);
     run_to(0);
@@ -248,7 +454,7 @@ module rxc_lane_tb;
     // CRC: a payload bit flipped in block 5 shows at block 14 of the next multiblock
     run_to(32 + 5);
     at = cycle;
-    exp_crc_error[at + 27 + 14 + 2] = 1'b1;
+    exp_crc_error[at + 27 + 14 + 3] = 1'b1;
     skip_data[at] = 1'b1;
     skip_data[at + 1] = 1'b1;
     inject_payload_flip = 1'b1;
@@ -258,14 +464,14 @@ module rxc_lane_tb;
     // CRC: one bit of the received CRC field (CRC[4], block 9)
     run_to(0);
     run_to(64 + 9);
-    exp_crc_error[cycle + 5 + 2] = 1'b1;
+    exp_crc_error[cycle + 5 + 3] = 1'b1;
     inject_sync_flip = 1'b1;
     step();
     inject_sync_flip = 1'b0;
 
     // header 11 on a zero bit: header error only
     run_to(25);
-    exp_hdr_error[cycle + 2] = 1'b1;
+    exp_hdr_error[cycle + 3] = 1'b1;
     inject_header = 2'b11;
     inject_header_on = 1'b1;
     step();
@@ -276,10 +482,10 @@ module rxc_lane_tb;
     run_to(96 - 1);
     run_to(19);
     at = cycle;
-    exp_hdr_error[at + 2] = 1'b1;
-    exp_emb_error[at + 12 + 2] = 1'b1;
-    exp_emb_change[at + 12 + 2] = 1'b1;
-    exp_emb_change[at + 12 + 64 + 2] = 1'b1;
+    exp_hdr_error[at + 3] = 1'b1;
+    exp_emb_error[at + 12 + 3] = 1'b1;
+    exp_emb_change[at + 12 + 3] = 1'b1;
+    exp_emb_change[at + 12 + 64 + 3] = 1'b1;
     inject_header = 2'b00;
     inject_header_on = 1'b1;
     step();
@@ -289,9 +495,9 @@ module rxc_lane_tb;
     run_to(96 - 1);
     run_to(22);
     at = cycle;
-    exp_emb_error[at + 2] = 1'b1;
-    exp_emb_change[at + 2] = 1'b1;
-    exp_emb_change[at + 9 + 64 + 2] = 1'b1;
+    exp_emb_error[at + 3] = 1'b1;
+    exp_emb_change[at + 3] = 1'b1;
+    exp_emb_change[at + 9 + 64 + 3] = 1'b1;
     inject_sync_flip = 1'b1;
     step();
     inject_sync_flip = 1'b0;
@@ -301,12 +507,12 @@ module rxc_lane_tb;
     run_to(96 - 1);
     run_to(27);
     at = cycle;
-    exp_emb_error[at + 4 + 2] = 1'b1;
-    exp_emb_change[at + 4 + 2] = 1'b1;
-    exp_emb_error[at + 36 + 2] = 1'b1;
-    exp_hdr_change[at + 36 + 2] = 1'b1;
-    exp_hdr_change[at + 36 + 64 + 2] = 1'b1;
-    exp_emb_change[at + 36 + 64 + 64 + 2] = 1'b1;
+    exp_emb_error[at + 4 + 3] = 1'b1;
+    exp_emb_change[at + 4 + 3] = 1'b1;
+    exp_emb_error[at + 36 + 3] = 1'b1;
+    exp_hdr_change[at + 36 + 3] = 1'b1;
+    exp_hdr_change[at + 36 + 64 + 3] = 1'b1;
+    exp_emb_change[at + 36 + 64 + 64 + 3] = 1'b1;
     inject_sync_flip = 1'b1;
     step();
     inject_sync_flip = 1'b0;
@@ -330,12 +536,12 @@ module rxc_lane_tb;
     for (int c = at; c < at + 300; c++) begin
       free_crc[c] = 1'b1;
     end
-    exp_emb_error[at + 11 + 2] = 1'b1;
-    exp_emb_change[at + 11 + 2] = 1'b1;
-    exp_emb_error[at + 43 + 2] = 1'b1;
-    exp_hdr_change[at + 43 + 2] = 1'b1;
-    exp_hdr_change[at + 102 + 2] = 1'b1;
-    exp_emb_change[at + 166 + 2] = 1'b1;
+    exp_emb_error[at + 11 + 3] = 1'b1;
+    exp_emb_change[at + 11 + 3] = 1'b1;
+    exp_emb_error[at + 43 + 3] = 1'b1;
+    exp_hdr_change[at + 43 + 3] = 1'b1;
+    exp_hdr_change[at + 102 + 3] = 1'b1;
+    exp_emb_change[at + 166 + 3] = 1'b1;
     run_to(0);
     run_to(0);
     run_to(0);
@@ -356,7 +562,7 @@ module rxc_lane_tb;
     next_reinit = 1'b1;
     next_e_minus1 = 3'd0;
     exp_emb_change[cycle + 1] = 1'b1;
-    exp_emb_change[at + 31 + 2] = 1'b1;
+    exp_emb_change[at + 31 + 3] = 1'b1;
     step();
     next_reinit = 1'b0;
     repeat (32 * 6) begin
@@ -365,7 +571,7 @@ module rxc_lane_tb;
 
     // CRC still checked at E = 1
     run_to(3);
-    exp_crc_error[cycle + 32 + 11 + 2] = 1'b1;
+    exp_crc_error[cycle + 32 + 11 + 3] = 1'b1;
     skip_data[cycle] = 1'b1;
     skip_data[cycle + 1] = 1'b1;
     inject_payload_flip = 1'b1;
@@ -383,13 +589,77 @@ module rxc_lane_tb;
       drive_rst_n[c] = 1'b0;
     end
     in_reset[at + 1] = 1'b1;
+    exp_blk_change[at + 1] = 1'b1;
     exp_hdr_change[at + 1] = 1'b1;
     exp_emb_change[at + 1] = 1'b1;
-    exp_hdr_change[at + 65 + 2] = 1'b1;
-    exp_emb_change[at + 97 + 2] = 1'b1;
+    exp_blk_change[at + 3 + 64] = 1'b1;
     repeat (32 * 5) begin
       step();
     end
+    if (emb_lock !== 1'b1) begin
+      $display("FAIL no relock after the reset");
+      errors++;
+    end
+
+    // Reset, then all-zero words: every header is invalid, so the lane slips
+    // on and never reports a header error. Then the stream comes at offset 17
+    // and the lane must find it.
+    at = cycle;
+    for (int c = at; c < at + 3; c++) begin
+      drive_rst_n[c] = 1'b0;
+    end
+    in_reset[at + 1] = 1'b1;
+    exp_blk_change[at + 1] = 1'b1;
+    exp_hdr_change[at + 1] = 1'b1;
+    exp_emb_change[at + 1] = 1'b1;
+    idle_words = 1'b1;
+    repeat (300) begin
+      step();
+    end
+    idle_words = 1'b0;
+    tx_offset = 17;
+    wait_for_lock();
+
+    // 8 invalid headers at the end of one block count window and 8 at the
+    // start of the next: no loss. Only blocks with a fixed zero sync bit get
+    // them, so header and EMB lock see nothing.
+    at = lock_cycle + 64 * ((cycle - lock_cycle) / 64 + 2);
+    void'(invalid_headers(at - 1, -1, 8, 0));
+    void'(invalid_headers(at, 1, 8, at + 63));
+    repeat (at + 128 - cycle) begin
+      step();
+    end
+
+    // 16 invalid headers in one window: block lock is lost at the 16th, with
+    // header and EMB lock in the same cycle, and the lane slips its way back
+    at = lock_cycle + 64 * ((cycle - lock_cycle) / 64 + 1);
+    if (emb_lock !== 1'b1) begin
+      $display("FAIL not EMB-locked before the invalid headers");
+      errors++;
+    end
+    fault_at = invalid_headers(at, 1, 16, at + 63);
+    exp_blk_change[fault_at + 1] = 1'b1;
+    exp_hdr_change[fault_at + 1] = 1'b1;
+    exp_emb_change[fault_at + 1] = 1'b1;
+    repeat (fault_at + 1 - cycle) begin
+      step();
+    end
+    wait_for_lock();
+
+    // offset 65 from reset
+    at = cycle;
+    for (int c = at; c < at + 3; c++) begin
+      drive_rst_n[c] = 1'b0;
+    end
+    in_reset[at + 1] = 1'b1;
+    exp_blk_change[at + 1] = 1'b1;
+    exp_hdr_change[at + 1] = 1'b1;
+    exp_emb_change[at + 1] = 1'b1;
+    tx_offset = 65;
+    repeat (4) begin
+      step();
+    end
+    wait_for_lock();
 
     // bad input case: a corrupted block the checker does not know about
     if ($test$plusargs("silent_fault")) begin

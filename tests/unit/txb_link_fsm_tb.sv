@@ -4,7 +4,8 @@
 // output register (lmfc_start plus 7 cycles): frame and multiframe ends, the
 // ILAS octets with the configuration multiframe, and /K/ in CGS. State changes
 // are predicted by the scenario to the cycle. Run with +wrong_checksum to give
-// the checker a wrong FCHK; the bench must then fail.
+// the checker a wrong FCHK, or with +late_release to let it expect ILAS one
+// multiframe after the lanes are released; the bench must then fail.
 module txb_link_fsm_tb;
   import jbr_pkg::*;
 
@@ -14,6 +15,7 @@ module txb_link_fsm_tb;
   logic         rst_n = 1'b0;
   logic         lmfc_start = 1'b0;
   logic         sync_n = 1'b1;
+  logic         lanes_ready = 1'b1;
   logic         reinit = 1'b0;
   logic [4:0]   f_minus1 = 5'd3;
   logic [4:0]   k_minus1 = 5'd31;
@@ -37,6 +39,7 @@ module txb_link_fsm_tb;
     .rst_n(rst_n),
     .lmfc_start(lmfc_start),
     .sync_n(sync_n),
+    .lanes_ready(lanes_ready),
     .reinit(reinit),
     .f_minus1(f_minus1),
     .k_minus1(k_minus1),
@@ -61,6 +64,7 @@ module txb_link_fsm_tb;
   // scenario inputs and predictions
   logic       drive_lmfc [CYCLES];
   logic       drive_sync_n [CYCLES];
+  logic       drive_lanes_ready [CYCLES];
   logic       drive_reinit [CYCLES];
   logic       mf_start [CYCLES];
   logic       state_change [CYCLES];
@@ -226,6 +230,7 @@ module txb_link_fsm_tb;
     configure();
     lmfc_start = drive_lmfc[cycle];
     sync_n = drive_sync_n[cycle];
+    lanes_ready = drive_lanes_ready[cycle];
     reinit = drive_reinit[cycle];
     cycle++;
   endtask
@@ -248,6 +253,7 @@ module txb_link_fsm_tb;
     for (int c = 0; c < CYCLES; c++) begin
       drive_lmfc[c] = 1'b0;
       drive_sync_n[c] = 1'b1;
+      drive_lanes_ready[c] = 1'b1;
       drive_reinit[c] = 1'b0;
       mf_start[c] = 1'b0;
       state_change[c] = 1'b0;
@@ -312,7 +318,7 @@ module txb_link_fsm_tb;
     expect_state(1099, TX_CGS);
     grid_unknown[1098] = 1'b1;
     mf_start[1100] = 1'b0;
-    grid(1097, 5, 1600);
+    grid(1097, 5, 2100);
     for (int c = 1098; c < 1100; c++) begin
       drive_sync_n[c] = 1'b0;
     end
@@ -335,13 +341,61 @@ module txb_link_fsm_tb;
     expect_state(1319, TX_ILAS);
     expect_state(1319 + 4 * 5, TX_DATA);
 
+    // Lanes masked in DATA with SYNC~ high: CGS two cycles later, as for a
+    // SYNC~ request. The mask counts as a low SYNC~, so the link goes to ILAS
+    // on its own at the first start (1464, starts at 4 mod 5) that finds both
+    // lanes valid two cycles before it.
+    for (int c = 1420; c < 1462; c++) begin
+      drive_lanes_ready[c] = 1'b0;
+    end
+    expect_state(1422, TX_CGS);
+    if ($test$plusargs("late_release")) begin
+      expect_state(1469, TX_ILAS);
+      expect_state(1469 + 4 * 5, TX_DATA);
+    end else begin
+      expect_state(1464, TX_ILAS);
+      expect_state(1464 + 4 * 5, TX_DATA);
+    end
+
+    // one masked cycle in DATA, then one in ILAS
+    drive_lanes_ready[1500] = 1'b0;
+    expect_state(1502, TX_CGS);
+    expect_state(1509, TX_ILAS);
+    drive_lanes_ready[1515] = 1'b0;
+    expect_state(1517, TX_CGS);
+    expect_state(1524, TX_ILAS);
+    expect_state(1524 + 4 * 5, TX_DATA);
+
+    // A SYNC~ request while the lanes are masked does not start ILAS. The
+    // lanes come back one cycle too late for the start at 1704.
+    for (int c = 1600; c < 1703; c++) begin
+      drive_lanes_ready[c] = 1'b0;
+    end
+    for (int c = 1620; c < 1630; c++) begin
+      drive_sync_n[c] = 1'b0;
+    end
+    expect_state(1602, TX_CGS);
+    expect_state(1709, TX_ILAS);
+    expect_state(1709 + 4 * 5, TX_DATA);
+
+    // SYNC~ still low when the lanes come back keeps the link in CGS
+    for (int c = 1800; c < 1851; c++) begin
+      drive_lanes_ready[c] = 1'b0;
+    end
+    for (int c = 1840; c < 1871; c++) begin
+      drive_sync_n[c] = 1'b0;
+    end
+    expect_state(1802, TX_CGS);
+    expect_state(1874, TX_ILAS);
+    expect_state(1874 + 4 * 5, TX_DATA);
+
     // reset
     repeat (2) begin
       @(negedge clk);
     end
     rst_n = 1'b1;
 
-    while (cycle < 1400) begin
+    while (cycle < 2000) begin
       step();
     end
 

@@ -38,19 +38,23 @@ UNIT_TX_LINK_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(
 UNIT_TX_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 UNIT_TX_CELL_MODELS := $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/*.v)
-UNIT_TX_CASES := link_default link_f3_e3 link_scrambled
+UNIT_TX_CASES := link_default link_f3_e3 link_scrambled link_offset link_mask
 UNIT_TX_IVERILOG := iverilog -g2012 -DFUNCTIONAL
 
 .PHONY: unit-tx-replay
 
 unit-tx: unit-tx-replay
 
+# The bad runs invert one expected east-pin bit (1) and one expected sts bit (2); both must fail.
 unit-tx-replay: $(foreach c,$(UNIT_TX_CASES),$(UNIT_TX_DIR)/replay_$(c).pass)
-	$(UNIT_TX_IVERILOG) -Pjbr_link_replay_tb.BAD_CASE=1 -o $(UNIT_TX_DIR)/replay_bad.vvp \
-		$(UNIT_TX_LINK_FILES) $(UNIT_TX_SRAM_MODELS) $(UNIT_TX_CELL_MODELS) tests/unit/jbr_link_replay_tb.sv 2> $(UNIT_TX_DIR)/replay_bad.build.log
-	! vvp -n $(UNIT_TX_DIR)/replay_bad.vvp > $(UNIT_TX_DIR)/replay_bad.log 2>&1
-	grep -q "0 passed, 1 failed" $(UNIT_TX_DIR)/replay_bad.log
-	@echo "unit-tx-replay: the bad case failed, as it must"
+	for bad in 1 2; do \
+		$(UNIT_TX_IVERILOG) -Pjbr_link_replay_tb.BAD_CASE=$$bad -o $(UNIT_TX_DIR)/replay_bad$$bad.vvp \
+			$(UNIT_TX_LINK_FILES) $(UNIT_TX_SRAM_MODELS) $(UNIT_TX_CELL_MODELS) tests/unit/jbr_link_replay_tb.sv \
+			2> $(UNIT_TX_DIR)/replay_bad$$bad.build.log || exit 1; \
+		! vvp -n $(UNIT_TX_DIR)/replay_bad$$bad.vvp > $(UNIT_TX_DIR)/replay_bad$$bad.log 2>&1 || exit 1; \
+		grep -q "0 passed, 1 failed" $(UNIT_TX_DIR)/replay_bad$$bad.log || exit 1; \
+	done
+	@echo "unit-tx-replay: both bad cases failed, as they must"
 
 $(UNIT_TX_DIR)/replay_%.pass: tests/cases/%.hex tests/unit/jbr_link_replay_tb.sv $(UNIT_TX_LINK_FILES)
 	mkdir -p $(UNIT_TX_DIR)
@@ -67,8 +71,8 @@ UNIT_RX_BENCHES := rxc_lane txb_link_fsm release_ctrl
 UNIT_RX_FILES_rxc_lane := rtl/rxc_lane.sv tests/unit/rxc_lane_tb.sv
 UNIT_RX_FILES_txb_link_fsm := rtl/jbr_pkg.sv rtl/txb_link_fsm.sv tests/unit/txb_link_fsm_tb.sv
 UNIT_RX_FILES_release_ctrl := rtl/release_ctrl.sv rtl/deskew_buffer.sv rtl/sram_2p_256x32.sv $(UNIT_TX_SRAM_MODELS) tests/unit/release_ctrl_tb.sv
-UNIT_RX_BAD_rxc_lane := +silent_fault
-UNIT_RX_BAD_txb_link_fsm := +wrong_checksum
+UNIT_RX_BAD_rxc_lane := +silent_fault +early_block_lock
+UNIT_RX_BAD_txb_link_fsm := +wrong_checksum +late_release
 UNIT_RX_BAD_release_ctrl := +early_release
 
 .PHONY: unit unit-rx
@@ -83,7 +87,9 @@ $(UNIT_RX_DIR)/%.pass: $$(UNIT_RX_FILES_$$*)
 	$(UNIT_TX_IVERILOG) -o $(UNIT_RX_DIR)/$*.vvp $(UNIT_RX_FILES_$*) 2> $(UNIT_RX_DIR)/$*.build.log
 	vvp -n $(UNIT_RX_DIR)/$*.vvp > $(UNIT_RX_DIR)/$*.log 2>&1
 	grep -q "^PASS $*_tb" $(UNIT_RX_DIR)/$*.log
-	vvp -n $(UNIT_RX_DIR)/$*.vvp $(UNIT_RX_BAD_$*) > $(UNIT_RX_DIR)/$*_bad.log 2>&1 || true
-	grep -q "^FAIL" $(UNIT_RX_DIR)/$*_bad.log
-	! grep -q "^PASS" $(UNIT_RX_DIR)/$*_bad.log
+	for bad in $(UNIT_RX_BAD_$*); do \
+	  log=$(UNIT_RX_DIR)/$*_bad_$${bad#+}.log; \
+	  vvp -n $(UNIT_RX_DIR)/$*.vvp $$bad > $$log 2>&1 || true; \
+	  grep -q "^FAIL" $$log && ! grep -q "^PASS" $$log || exit 1; \
+	done
 	touch $@
