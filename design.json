@@ -62,9 +62,10 @@
       "+test=errors",
       "+test=skew",
       "+test=sysref",
-      "+test=samples",
-      "+test=scramble",
-      "+test=frames"
+      "+test=frames",
+      "+test=align",
+      "+test=lane_loss",
+      "+test=phase"
     ]
   },
   "spec": "doc/specification.rst",

@@ -833,12 +833,18 @@ OFFSET_FAULT is computed from the two phases and the active R and E. Let the ear
 safe offsets are therefore R = PHASE_e + 2 + s to PHASE_e + 32E, modulo 32E, which is 32E - 1 - s
 values. With both phases valid and R outside that range, OFFSET_FAULT is 1.
 
+The phases are known only modulo 32E, so the bit assumes that the lanes arrive less than 16E
+cycles apart. With a larger skew it takes the later lane for the earlier one, and it can then flag
+a good offset and pass a bad one. At E = 1 the limit is 16 cycles, or 120 ns.
+
 For example, with E = 1, lane 0 at phase 10 and lane 1 at phase 14, s = 4 and the safe offsets
 are 16 to 31 and 0 to 10. At R = 14 lane 0 would be read from the current EMB and lane 1 from the
 previous one, and at R = 15 lane 1's read would meet its write, so OFFSET_FAULT is 1 for both.
 
 Commit
-~~~~~~ is held in the shadow registers (``apb_clk``) and copied into the active set
+~~~~~~
+
+A parameter set is held in the shadow registers (``apb_clk``) and copied into the active set
 (``link_clk``) by a commit. A COMMIT write with bit 0 set is refused with ``apb_pslverr`` and
 starts no commit when the link domain is in reset, when the shadow set is not supported (see the
 specification, section Parameter sets) or when a commit of that link is already pending.

@@ -37,11 +37,12 @@ module apb_regfile #(
   output logic [LINKS-1:0][31:0]      shadow_param2,
   output logic [LINKS-1:0][31:0]      shadow_release,
   // snapshot banks, link domain
-  input  logic [LINKS-1:0][8:0]       bank_status,
+  input  logic [LINKS-1:0][10:0]      bank_status,
   input  logic [LINKS-1:0][31:0]      bank_param0,
   input  logic [LINKS-1:0][31:0]      bank_param1,
   input  logic [LINKS-1:0][31:0]      bank_param2,
   input  logic [LINKS-1:0][31:0]      bank_release,
+  input  logic [LINKS-1:0][31:0]      bank_phase,
   input  logic [LINKS-1:0][7:0][15:0] bank_count
 );
 
@@ -75,6 +76,7 @@ module apb_regfile #(
   localparam logic [5:0] W_SNAP_PARAM1 = 6'h0A;
   localparam logic [5:0] W_SNAP_PARAM2 = 6'h0B;
   localparam logic [5:0] W_SNAP_RELEASE = 6'h0C;
+  localparam logic [5:0] W_SNAP_PHASE = 6'h0D;
   localparam logic [5:0] W_COUNT_FIRST = 6'h10;
   localparam logic [5:0] W_COUNT_LAST = 6'h17;
 
@@ -182,11 +184,12 @@ module apb_regfile #(
   logic             link_pending;
   logic             link_dropped;
   logic             link_supported;
-  logic [8:0]       link_bank_status;
+  logic [10:0]      link_bank_status;
   logic [31:0]      link_bank_param0;
   logic [31:0]      link_bank_param1;
   logic [31:0]      link_bank_param2;
   logic [31:0]      link_bank_release;
+  logic [31:0]      link_bank_phase;
   logic [7:0][15:0] link_bank_counts;
   logic [15:0]      link_bank_count;
 
@@ -202,6 +205,7 @@ module apb_regfile #(
   assign link_bank_param1  = bank_param1[link];
   assign link_bank_param2  = bank_param2[link];
   assign link_bank_release = bank_release[link];
+  assign link_bank_phase   = bank_phase[link];
   assign link_bank_counts  = bank_count[link];
   assign link_bank_count   = link_bank_counts[word[2:0]];
 
@@ -291,6 +295,9 @@ module apb_regfile #(
         end
         W_SNAP_RELEASE: begin
           read_value = link_ready ? link_bank_release : '0;
+        end
+        W_SNAP_PHASE: begin
+          read_value = link_ready ? link_bank_phase : '0;
         end
         default: begin
           if (word >= W_COUNT_FIRST && word <= W_COUNT_LAST) begin

@@ -118,11 +118,12 @@ module coiba_jbr (
   logic [LINKS-1:0][31:0]      shadow_param1;
   logic [LINKS-1:0][31:0]      shadow_param2;
   logic [LINKS-1:0][31:0]      shadow_release;
-  logic [LINKS-1:0][8:0]       bank_status;
+  logic [LINKS-1:0][10:0]      bank_status;
   logic [LINKS-1:0][31:0]      bank_param0;
   logic [LINKS-1:0][31:0]      bank_param1;
   logic [LINKS-1:0][31:0]      bank_param2;
   logic [LINKS-1:0][31:0]      bank_release;
+  logic [LINKS-1:0][31:0]      bank_phase;
   logic [LINKS-1:0][7:0][15:0] bank_count;
 
   apb_regfile #(
@@ -157,6 +158,7 @@ module coiba_jbr (
     .bank_param1     (bank_param1),
     .bank_param2     (bank_param2),
     .bank_release    (bank_release),
+    .bank_phase      (bank_phase),
     .bank_count      (bank_count)
   );
 
@@ -166,6 +168,7 @@ module coiba_jbr (
   logic [LINKS-1:0]            apply;
   logic [LINKS-1:0]            wait_align;
   logic [LINKS-1:0]            aligned;
+  logic [LINKS-1:0][7:0]       lemc_phase;
   logic [LINKS-1:0][2:0]       staged_e_minus1;
   logic [LINKS-1:0][5:0]       staged_lmfc_load;
   logic [LINKS-1:0][5:0]       active_lmfc_last;
@@ -176,12 +179,14 @@ module coiba_jbr (
   logic [LINKS-1:0][31:0]      active_release;
   logic [LINKS-1:0]            sync_error;
   logic [LINKS-1:0]            resync;
+  logic [LINKS-1:0][1:0]       blk_lock;
   logic [LINKS-1:0][1:0]       hdr_lock;
   logic [LINKS-1:0][1:0]       emb_lock;
   logic [LINKS-1:0][1:0]       lane_valid;
   logic [LINKS-1:0][1:0]       hdr_error;
   logic [LINKS-1:0][1:0]       crc_error;
   logic [LINKS-1:0][1:0]       emb_error;
+  logic [LINKS-1:0][1:0]       emb_start;
   logic [LINKS-1:0][1:0]       tx_state;
   logic [LINKS-1:0]            lemc_start;
   logic [LINKS-1:0]            lmfc_start;
@@ -204,6 +209,7 @@ module coiba_jbr (
     .bank_refresh     (bank_refresh),
     .align            (align),
     .load_cycle       (load_cycle),
+    .aligned          (aligned),
     .apply            (apply),
     .wait_align       (wait_align),
     .staged_e_minus1  (staged_e_minus1),
@@ -239,11 +245,14 @@ module coiba_jbr (
     .hdr_error      (hdr_error),
     .crc_error      (crc_error),
     .emb_error      (emb_error),
+    .emb_start      (emb_start),
+    .blk_lock       (blk_lock),
     .hdr_lock       (hdr_lock),
     .emb_lock       (emb_lock),
     .lane_valid     (lane_valid),
     .tx_state       (tx_state),
     .aligned        (aligned),
+    .lemc_phase     (lemc_phase),
     .sync_error     (sync_error),
     .resync         (resync),
     .active_param0  (active_param0),
@@ -260,6 +269,7 @@ module coiba_jbr (
     .bank_param1    (bank_param1),
     .bank_param2    (bank_param2),
     .bank_release   (bank_release),
+    .bank_phase     (bank_phase),
     .bank_count     (bank_count)
   );
 
@@ -276,6 +286,7 @@ module coiba_jbr (
       .staged_e_minus1  (staged_e_minus1[k]),
       .staged_lmfc_load (staged_lmfc_load[k]),
       .load_cycle       (load_cycle[k]),
+      .lemc_phase       (lemc_phase[k]),
       .aligned          (aligned[k]),
       .lemc_start       (lemc_start[k]),
       .lmfc_start       (lmfc_start[k]),
@@ -324,13 +335,15 @@ module coiba_jbr (
     .lemc_start     (lemc_start[0]),
     .lmfc_start     (lmfc_start[0]),
     .sync_n         (link_sync_n[0]),
+    .sts_blk_lock   (blk_lock[0]),
     .sts_hdr_lock   (hdr_lock[0]),
     .sts_emb_lock   (emb_lock[0]),
     .sts_lane_valid (lane_valid[0]),
     .sts_hdr_error  (hdr_error[0]),
     .sts_crc_error  (crc_error[0]),
     .sts_emb_error  (emb_error[0]),
-    .sts_tx_state   (tx_state[0])
+    .sts_tx_state   (tx_state[0]),
+    .sts_emb_start  (emb_start[0])
   );
 
   jbr_link u_link1 (
@@ -363,13 +376,15 @@ module coiba_jbr (
     .lemc_start     (lemc_start[1]),
     .lmfc_start     (lmfc_start[1]),
     .sync_n         (link_sync_n[1]),
+    .sts_blk_lock   (blk_lock[1]),
     .sts_hdr_lock   (hdr_lock[1]),
     .sts_emb_lock   (emb_lock[1]),
     .sts_lane_valid (lane_valid[1]),
     .sts_hdr_error  (hdr_error[1]),
     .sts_crc_error  (crc_error[1]),
     .sts_emb_error  (emb_error[1]),
-    .sts_tx_state   (tx_state[1])
+    .sts_tx_state   (tx_state[1]),
+    .sts_emb_start  (emb_start[1])
   );
 
   jbr_link u_link2 (
@@ -402,13 +417,15 @@ module coiba_jbr (
     .lemc_start     (lemc_start[2]),
     .lmfc_start     (lmfc_start[2]),
     .sync_n         (link_sync_n[2]),
+    .sts_blk_lock   (blk_lock[2]),
     .sts_hdr_lock   (hdr_lock[2]),
     .sts_emb_lock   (emb_lock[2]),
     .sts_lane_valid (lane_valid[2]),
     .sts_hdr_error  (hdr_error[2]),
     .sts_crc_error  (crc_error[2]),
     .sts_emb_error  (emb_error[2]),
-    .sts_tx_state   (tx_state[2])
+    .sts_tx_state   (tx_state[2]),
+    .sts_emb_start  (emb_start[2])
   );
 
   jbr_link u_link3 (
@@ -441,13 +458,15 @@ module coiba_jbr (
     .lemc_start     (lemc_start[3]),
     .lmfc_start     (lmfc_start[3]),
     .sync_n         (link_sync_n[3]),
+    .sts_blk_lock   (blk_lock[3]),
     .sts_hdr_lock   (hdr_lock[3]),
     .sts_emb_lock   (emb_lock[3]),
     .sts_lane_valid (lane_valid[3]),
     .sts_hdr_error  (hdr_error[3]),
     .sts_crc_error  (crc_error[3]),
     .sts_emb_error  (emb_error[3]),
-    .sts_tx_state   (tx_state[3])
+    .sts_tx_state   (tx_state[3]),
+    .sts_emb_start  (emb_start[3])
   );
 
 endmodule

@@ -15,6 +15,7 @@ module lemc_lmfc_gen (
   input  logic [2:0] staged_e_minus1,
   input  logic [5:0] staged_lmfc_load,
   output logic       load_cycle,
+  output logic [7:0] lemc_phase,
   output logic       aligned,
   output logic       lemc_start,
   output logic       lmfc_start,
@@ -29,7 +30,6 @@ module lemc_lmfc_gen (
   localparam logic [7:0] LEMC_RESET = 8'(RESET_EMB_CYCLES - 6);
   localparam logic [5:0] LMFC_RESET = 6'((RESET_LMFC_CYCLES - (6 + RESET_OFFSET) % RESET_LMFC_CYCLES) % RESET_LMFC_CYCLES);
 
-  logic [7:0] lemc_phase;
   logic [7:0] lemc_next;
   logic [5:0] lmfc_phase;
   logic [5:0] lmfc_next;

@@ -5,6 +5,8 @@
 // staged set becomes the active set in a load cycle chosen by the LEMC
 // generator, and the acknowledge goes back to the APB side. The request must
 // stay high until the apply, so an APB reset cancels a commit not yet applied.
+// Until the LEMC has been aligned by SYSREF, every commit waits for an
+// aligning event, as one that changes E, F or K does.
 module param_commit #(
   parameter int LINKS = 4
 ) (
@@ -24,6 +26,7 @@ module param_commit #(
   // LEMC and LMFC generators
   input  logic [LINKS-1:0]      align,
   input  logic [LINKS-1:0]      load_cycle,
+  input  logic [LINKS-1:0]      aligned,
   output logic [LINKS-1:0]      apply,
   output logic [LINKS-1:0]      wait_align,
   output logic [LINKS-1:0][2:0] staged_e_minus1,
@@ -88,6 +91,7 @@ module param_commit #(
     logic [8:0]  dividend;
     logic [5:0]  remainder;
     logic [6:0]  partial;
+    logic        frame_change;
     logic        needs_sysref;
     logic [5:0]  staged_lmfc_last;
     logic [5:0]  staged_load;
@@ -136,7 +140,7 @@ module param_commit #(
         lmfc_cycles      <= '0;
         dividend         <= '0;
         remainder        <= '0;
-        needs_sysref     <= 1'b0;
+        frame_change     <= 1'b0;
         staged_lmfc_last <= '0;
         staged_load      <= '0;
         acknowledge      <= 1'b0;
@@ -168,7 +172,7 @@ module param_commit #(
               end else begin
                 staged_load <= 6'(lmfc_cycles - 7'(remainder));
               end
-              needs_sysref <= staged_param0[18:16] != active_word0[18:16] ||
+              frame_change <= staged_param0[18:16] != active_word0[18:16] ||
                               staged_param0[12:8] != active_word0[12:8] ||
                               staged_param0[4:0] != active_word0[4:0];
               state <= READY;
@@ -196,6 +200,12 @@ module param_commit #(
     end
 
     // apply at an aligning event, or at the next boundary if the grid stays
+    // The aligned flag is taken live rather than with the E, F, K compare, so
+    // a commit that becomes ready just after the first aligning event applies
+    // at the next boundary. The flag only rises together with align, which
+    // applies any ready commit anyway.
+    assign needs_sysref = frame_change || !aligned[k];
+
     assign apply_now = state == READY && request && (align[k] || (load_cycle[k] && !needs_sysref));
 
     assign apply[k]            = apply_now;

@@ -6,6 +6,8 @@ module coiba_jbr_tb;
   localparam real APB_PERIOD_NS = 20.0;
   localparam longint GRID = 192;
   localparam longint SYSREF_PHASE = GRID - 6;
+  // Bit offset of every lane's block stream in its PHY words, 0 and 65 included
+  localparam int DEFAULT_OFFSET [8] = '{17, 40, 0, 65, 33, 1, 64, 6};
 
   typedef enum int {RX_WAIT, RX_CGS, RX_ILAS, RX_DATA} rx_state_t;
 
@@ -28,7 +30,12 @@ module coiba_jbr_tb;
 
   initial forever #(APB_PERIOD_NS / 2.0) apb_clk = !apb_clk;
 
-  always @(posedge link_clk) cycle = cycle + 1;
+  realtime cycle_time = 0;
+
+  always @(posedge link_clk) begin
+    cycle = cycle + 1;
+    cycle_time = $realtime;
+  end
 
   // Design
   logic [65:0] rxc_block [8];
@@ -131,6 +138,7 @@ module coiba_jbr_tb;
   bit commit_tx_follow [4];
   bit commit_pending [4];
   bit commit_dropped [4];
+  longint commit_applied_at [4];
   bit armed [4];
   bit sysref_oneshot = 0;
   longint grid_origin [4];
@@ -139,6 +147,10 @@ module coiba_jbr_tb;
   // 204C transmitters
   int tx_delay [4];
   int lane_skew [8];
+  int lane_offset [8];
+  logic [65:0] lane_block [8];
+  longint lane_idle_from [8];
+  longint lane_idle_to [8];
   longint lane_t0 [8];
   int lane_e [8];
   int lane_f [8];
@@ -193,6 +205,11 @@ module coiba_jbr_tb;
   logic [7:0] rx_frame_got [4][48];
   logic [7:0] rx_frame_expected [4][48];
   bit rx_frame_known [4];
+  bit rx_keep_sync [4];
+  bit rx_quick [4];
+  longint rx_ready_since [4];
+  longint lane_loss_k_cycle [4];
+  int lane_loss_entries [4];
 
   // Statistics
   longint octets_good [4];
@@ -221,10 +238,29 @@ module coiba_jbr_tb;
   int model_index [8];
   int model_mb [8];
   logic [31:0] model_window [8];
+  int model_e [4];
+  longint model_reinit_at [4];
+  int model_reinit_e [4];
+
+  // Block alignment model
+  bit model_blk_lock [8];
+  int model_slip [8];
+  bit model_skip [8];
+  int model_blk_count [8];
+  int model_bad_count [8];
+  logic [65:0] model_prev_word [8];
+  int model_hdr_errors [8];
+  int blk_lock_gains [8];
+  int blk_lock_losses [8];
+  longint blk_lock_first [8];
   longint unlock_from [8][UNLOCK_SLOTS];
   longint unlock_to [8][UNLOCK_SLOTS];
   int unlock_count [8];
   int link_high_cycles = 0;
+  longint r0_cycle = -1;
+  int model_emb_errors [8];
+  longint model_last_block [8];
+  longint sync_pin_low_last [4];
 
   // SYNC~ drive and expected counters
   longint test_sync_from [4];
@@ -243,9 +279,10 @@ module coiba_jbr_tb;
     return partition_sync_history[link][int'(floor_mod(x, SYNC_HISTORY))];
   endfunction
 
+  // A lane mask counts as a low sync_n, seen one cycle earlier at the pins
   function automatic bit partition_sync_low_seen(int link, longint from, longint to);
     for (longint x = max_cycle(from, to - SYNC_HISTORY + 4); x <= to; x++)
-      if (!partition_sync_n(link, x)) return 1;
+      if (!partition_sync_n(link, x) || !lanes_ready(link, x + 1)) return 1;
     return 0;
   endfunction
   logic [3:0] sync_pin_previous = 4'hF;
@@ -257,6 +294,7 @@ module coiba_jbr_tb;
   int sysref_high_left = 0;
   logic sysref_previous = 0;
   int break_expectation = 0;
+  real watchdog_us = 150.0;
 
   function automatic int settle_cycles(int link);
     int e;
@@ -413,7 +451,8 @@ module coiba_jbr_tb;
     return from + floor_mod(b - current, 32);
   endfunction
 
-  function automatic void drive_lane(int lane);
+  // Block whose last bit is on the pins in cycle t
+  function automatic logic [65:0] lane_next_block(int lane, longint t);
     int link;
     int side;
     longint g;
@@ -432,7 +471,7 @@ module coiba_jbr_tb;
     int inject;
     link = lane / 2;
     side = lane % 2;
-    if (lane_switch[lane] >= 0 && cycle >= lane_switch[lane]) begin
+    if (lane_switch[lane] >= 0 && t >= lane_switch[lane]) begin
       lane_t0[lane] = lane_next_t0[lane];
       lane_e[lane] = lane_next_e[lane];
       lane_f[lane] = lane_next_f[lane];
@@ -443,7 +482,7 @@ module coiba_jbr_tb;
     f = lane_f[lane];
     period = 32 * e;
     per_emb = 128 * e / f;
-    g = cycle - lane_t0[lane];
+    g = t - lane_t0[lane];
     position = int'(floor_mod(g, period));
     emb = floor_div(g, period);
     b = position % 32;
@@ -474,29 +513,45 @@ module coiba_jbr_tb;
     // Sync header and injected faults
     sync_bit = header_sync_bit(b, mb == e - 1, lane_crc_field[lane]);
     inject = 0;
-    if (lane_inject.exists(cycle * 8 + lane)) inject = lane_inject[cycle * 8 + lane];
+    if (lane_inject.exists(t * 8 + lane)) inject = lane_inject[t * 8 + lane];
     if (inject == 3) sync_bit = !sync_bit;
     header = sync_bit ? 2'b10 : 2'b01;
     if (inject == 1) header = 2'b00;
     if (inject == 2) header = 2'b11;
-    rxc_block[lane] = {header, line};
-    if (link_high_cycles >= 3) model_lane_block(lane, header);
+    return {header, line};
+  endfunction
+
+  // The PHY word of cycle c ends with the block of c and starts the block of c+1,
+  // so that lane_offset bits of every block travel in the word before
+  function automatic void drive_lane(int lane);
+    logic [65:0] block;
+    logic [131:0] pair;
+    logic [65:0] word;
+    block = lane_next_block(lane, cycle + 1);
+    pair = {lane_block[lane], block};
+    word = (lane_offset[lane] == 0) ? lane_block[lane] : pair[131 - lane_offset[lane] -: 66];
+    if (cycle >= lane_idle_from[lane] && cycle < lane_idle_to[lane]) word = 0;
+    lane_block[lane] = block;
+    rxc_block[lane] = word;
+    if (link_high_cycles >= 3) model_lane_word(lane, word);
   endfunction
 
   //--------------------------------------------------------------------------
-  // Lane lock model, from the receiver rules; a change caused by the block on the
-  // pins in cycle t is the lane's state from t+2
+  // Lane lock model, from the receiver rules. The block whose last bit is on the
+  // pins in cycle t is cut from W0P and W0 in t+1, and a lock change it causes is
+  // the lane's state from t+2 and shows on sts_* in t+3.
 
   function automatic bit fixed_bits_match(logic [31:0] window);
     return window[3] && window[7] && window[11] && window[15] && window[19] && window[23] && window[31] &&
            window[18:16] == 0 && window[21:20] == 0 && window[30:24] == 0;
   endfunction
 
-  function automatic void set_model_lock(int lane, bit lock, longint at);
+  function automatic void set_model_lock(int lane, bit lock, longint at, bit lane_fault);
     int slot;
     int last;
     last = (unlock_count[lane] + UNLOCK_SLOTS - 1) % UNLOCK_SLOTS;
     if (!lock && (unlock_count[lane] == 0 || unlock_to[lane][last] != NEVER)) begin
+      if (lane_fault) note_lane_loss(lane, at);
       slot = unlock_count[lane] % UNLOCK_SLOTS;
       unlock_from[lane][slot] = at;
       unlock_to[lane][slot] = NEVER;
@@ -508,7 +563,7 @@ module coiba_jbr_tb;
   endfunction
 
   function automatic void model_lane_reset(int lane);
-    set_model_lock(lane, 0, cycle);
+    set_model_lock(lane, 0, cycle, 0);
     model_hdr_lock[lane] = 0;
     model_candidate[lane] = 0;
     model_eoemb_seen[lane] = 0;
@@ -516,46 +571,125 @@ module coiba_jbr_tb;
     model_index[lane] = 0;
     model_mb[lane] = 0;
     model_window[lane] = 0;
+    model_blk_lock[lane] = 0;
+    model_slip[lane] = 0;
+    model_skip[lane] = 0;
+    // W0 resets to a valid header, which is judged in r0 before the word of r0
+    model_blk_count[lane] = 1;
+    model_bad_count[lane] = 0;
+    model_prev_word[lane] = 0;
+    model_e[lane / 2] = 1;
+    model_reinit_at[lane / 2] = -1;
   endfunction
 
-  // A cfg_load drops EMB lock; the bench knows its cycle only roughly, which is
-  // harmless because user data is not compared until the link has been through ILAS again.
-  function automatic void model_link_reinit(int link);
-    for (int side = 0; side < 2; side++) begin
-      set_model_lock(2 * link + side, 0, cycle);
-      model_eoemb_seen[2 * link + side] = 0;
+  // The cfg_load of cycle x masks both lanes from the read of x+2 and drops EMB lock; the
+  // EoEMB search restarts with the block of x+1, and blocks from x on are compared with the new E.
+  function automatic void model_link_reinit(int link, longint x, int e);
+    model_reinit_at[link] = x;
+    model_reinit_e[link] = e;
+    reinit_mark[link] = x;
+  endfunction
+
+  function automatic void model_lane_word(int lane, logic [65:0] word);
+    logic [65:0] block;
+    int slip;
+    bit valid;
+    bit locked_before;
+    // A slip takes effect on the very next block, which is then skipped
+    slip = model_slip[lane];
+    block = (slip == 0) ? word : 66'({model_prev_word[lane], word} >> slip);
+    model_prev_word[lane] = word;
+    model_last_block[lane] = cycle;
+    locked_before = model_blk_lock[lane];
+    valid = block[65] ^ block[64];
+
+    // Block lock
+    if (model_skip[lane]) begin
+      model_skip[lane] = 0;
+    end else if (!locked_before) begin
+      if (valid) begin
+        model_blk_count[lane]++;
+        if (model_blk_count[lane] == 64) begin
+          model_blk_lock[lane] = 1;
+          model_blk_count[lane] = 0;
+          model_bad_count[lane] = 0;
+          blk_lock_gains[lane]++;
+          // Seen on sts_blk_lock in t+3
+          if (blk_lock_first[lane] < 0) blk_lock_first[lane] = cycle + 3;
+        end
+      end else begin
+        model_slip[lane] = (model_slip[lane] + 1) % 66;
+        model_blk_count[lane] = 0;
+        model_skip[lane] = 1;
+      end
+    end else begin
+      model_blk_count[lane]++;
+      if (!valid) begin
+        model_bad_count[lane]++;
+        model_hdr_errors[lane]++;
+      end
+      if (model_bad_count[lane] == 16) begin
+        model_blk_lock[lane] = 0;
+        model_slip[lane] = (model_slip[lane] + 1) % 66;
+        model_blk_count[lane] = 0;
+        model_bad_count[lane] = 0;
+        model_skip[lane] = 1;
+        blk_lock_losses[lane]++;
+      end else if (model_blk_count[lane] == 64) begin
+        model_blk_count[lane] = 0;
+        model_bad_count[lane] = 0;
+      end
+    end
+
+    model_lane_block(lane, block[65:64], locked_before);
+    if (locked_before && !model_blk_lock[lane]) begin
+      if (model_emb_lock[lane]) set_model_lock(lane, 0, cycle + 2, 1);
+      model_hdr_lock[lane] = 0;
+      model_candidate[lane] = 0;
+      model_eoemb_seen[lane] = 0;
+      model_miss[lane] = 0;
     end
   endfunction
 
-  function automatic void model_lane_block(int lane, logic [1:0] header);
+  function automatic void model_lane_block(int lane, logic [1:0] header, bit block_locked);
     logic sync_bit;
     bit match;
     bit fixed_error;
     bit eoemb_error;
     bit last_multiblock;
     bit header_locked;
+    bit reinit;
     int index;
     int e;
+    int link;
+    link = lane / 2;
     sync_bit = header == 2'b10;
     model_window[lane] = {sync_bit, model_window[lane][31:1]};
+    reinit = model_reinit_at[link] == cycle;
+    if (reinit) model_e[link] = model_reinit_e[link];
+    if (!block_locked) return;
     match = fixed_bits_match(model_window[lane]);
-    e = active_set[lane / 2].e;
+    e = model_e[link];
     index = model_index[lane];
     header_locked = model_hdr_lock[lane];
     last_multiblock = model_mb[lane] == e - 1;
     fixed_error = header_locked && index == 31 && !match;
     eoemb_error = model_emb_lock[lane] && index == 22 && (sync_bit != last_multiblock);
+    if (!reinit && (fixed_error || eoemb_error)) model_emb_errors[lane]++;
 
     // EMB lock
-    if (!header_locked || fixed_error || eoemb_error) begin
-      if (model_emb_lock[lane]) set_model_lock(lane, 0, cycle + 2);
+    if (reinit) begin
+      set_model_lock(lane, 0, cycle + 1, 0);
+      model_eoemb_seen[lane] = 0;
+    end else if (!header_locked || fixed_error || eoemb_error) begin
+      if (model_emb_lock[lane]) set_model_lock(lane, 0, cycle + 2, 1);
       model_eoemb_seen[lane] = 0;
     end else if (model_emb_lock[lane]) begin
       if (index == 31) model_mb[lane] = last_multiblock ? 0 : model_mb[lane] + 1;
     end else if (index == 22) begin
       model_eoemb_seen[lane] = sync_bit;
     end else if (index == 31 && model_eoemb_seen[lane]) begin
-      set_model_lock(lane, 1, cycle + 2);
+      set_model_lock(lane, 1, cycle + 2, 0);
       model_eoemb_seen[lane] = 0;
       model_mb[lane] = 0;
     end
@@ -596,6 +730,32 @@ module coiba_jbr_tb;
       if (unlock_from[lane][slot] <= address_cycle - 1 && unlock_to[lane][slot] > wrap_cycle - period) return 1;
     end
     return 0;
+  endfunction
+
+  // lane_valid of the lane unit in cycle a, on the link's current grid
+  function automatic bit lane_valid_at(int lane, longint a);
+    int link;
+    int period;
+    longint wrap;
+    link = lane / 2;
+    period = 32 * model_e[link];
+    wrap = a - floor_mod(a - grid_origin[link] - 2 - active_set[link].r, period);
+    return !lane_masked(lane, a, wrap, period);
+  endfunction
+
+  function automatic bit lanes_ready(int link, longint a);
+    return lane_valid_at(2 * link, a) && lane_valid_at(2 * link + 1, a);
+  endfunction
+
+  // A released lane that loses EMB lock in cycle at clears lane_valid in at+1, and the
+  // link sends /K/ six cycles later if it is in ILAS or DATA
+  function automatic void note_lane_loss(int lane, longint at);
+    int link;
+    link = lane / 2;
+    if (model_reinit_at[link] >= 0 && at <= model_reinit_at[link] + 2) return;
+    if (!lanes_ready(link, at)) return;
+    if (lane_loss_k_cycle[link] < 0 || lane_loss_k_cycle[link] > at + 7) lane_loss_k_cycle[link] = at + 7;
+    $display("cycle %0d: lane %0d loses EMB lock in %0d, link %0d expects /K/ from %0d", cycle, lane, at, link, at + 7);
   endfunction
 
   //--------------------------------------------------------------------------
@@ -646,8 +806,9 @@ module coiba_jbr_tb;
       return 1;
     end
     if (lane_e[lane] != e || lane_f[lane] != f) return 0;
-    // A read three cycles after the next write of the same address meets it on one
-    // edge, which the macro does not define, so that octet is not judged.
+    // The block of t is written at the end of t+3, so a read in t + 32E + 3 meets the
+    // next EMB's write of the same address on one edge, which the macro does not define,
+    // and that octet is not judged.
     if (floor_mod(address_cycle - 4 - lane_t0[lane] - pb, period) == period - 1) begin
       source_undefined = 1;
       return 0;
@@ -664,8 +825,12 @@ module coiba_jbr_tb;
 
   function automatic void enter_cgs(int link);
     $display("cycle %0d: link %0d in CGS", cycle, link);
-    if (rx_sync[link]) rx_sync_low_from[link] = cycle;
-    rx_sync[link] = 0;
+    if (cycle == lane_loss_k_cycle[link]) lane_loss_entries[link]++;
+    lane_loss_k_cycle[link] = -1;
+    if (!(rx_keep_sync[link] && rx_state[link] != RX_WAIT)) begin
+      if (rx_sync[link]) rx_sync_low_from[link] = cycle;
+      rx_sync[link] = 0;
+    end
     rx_state[link] = RX_CGS;
     rx_k_cycles[link] = 1;
     rx_cgs_from[link] = cycle;
@@ -690,15 +855,13 @@ module coiba_jbr_tb;
     if (rx_state[link] == RX_ILAS || rx_state[link] == RX_DATA) begin
       rx_reinit_allowed[link] = 1;
       rx_reinit_deadline[link] = deadline;
-    end else if (rx_state[link] == RX_CGS && rx_sync[link]) begin
+    end else if (rx_state[link] == RX_CGS && rx_sync[link] && !rx_keep_sync[link]) begin
       rx_sync[link] = 0;
       rx_sync_low_from[link] = cycle;
     end
     // Which set governs the words still in the pipeline when a new set or grid applies is left
     // open, so user data is not compared until the link has returned to CGS.
     if (relock) begin
-      reinit_mark[link] = cycle;
-      model_link_reinit(link);
       rx_hold_until[link] = max_cycle(rx_hold_until[link], cycle + settle_cycles(link));
       data_check_from[link] = max_cycle(data_check_from[link], deadline);
     end
@@ -728,8 +891,11 @@ module coiba_jbr_tb;
     if (!partition_sync_n(link, cycle - 7))
       fail($sformatf("link %0d: ILAS starts in cycle %0d, but the partition's sync_n was 0 in cycle %0d", link, cycle,
                      cycle - 7));
+    if (!lanes_ready(link, cycle - 6))
+      fail($sformatf("link %0d: ILAS starts in cycle %0d, but lane_valid was %b%b in cycle %0d", link, cycle,
+                     lane_valid_at(2 * link + 1, cycle - 6), lane_valid_at(2 * link, cycle - 6), cycle - 6));
     earlier = cycle - multiframe;
-    if (earlier - multiframe >= rx_cgs_from[link] && partition_sync_n(link, earlier - 7) &&
+    if (earlier - multiframe >= rx_cgs_from[link] && partition_sync_n(link, earlier - 7) && lanes_ready(link, earlier - 6) &&
         partition_sync_low_seen(link, max_cycle(rx_cgs_from[link] - 7, reinit_mark[link]), earlier - 7))
       fail($sformatf("link %0d: ILAS starts in cycle %0d, one multiframe later than it could (/K/ from %0d)", link,
                      cycle, rx_cgs_from[link]));
@@ -896,7 +1062,12 @@ module coiba_jbr_tb;
         // Payload
         known = expected_source(link, cycle, l, k, frame, frame_octet_index, epoch);
         want = (known && !source_masked) ? frame_octet(link, epoch, frame, frame_octet_index) : 8'h00;
-        if (source_masked) masked_octets[link]++;
+        if (source_masked) begin
+          masked_octets[link]++;
+          if (checking && masked_octets[link] <= octet_print_limit)
+            fail($sformatf("link %0d lane %0d: user octet %0d (EMB position %0d) comes from a masked read", link, l,
+                           k, q));
+        end
         if (link == trace_link && cycle >= trace_from && cycle <= trace_to)
           $display("trace %0d link %0d lane %0d slot %0d: line %s%02h data %02h expected %02h frame %0d octet %0d",
                    cycle, link, l, k, control[l][k] ? "K" : "D", octet[l][k], value, want, frame, frame_octet_index);
@@ -994,7 +1165,7 @@ module coiba_jbr_tb;
       default: begin
         if (any_k) begin
           if (!all_k) fail($sformatf("link %0d: /K/ in part of a word", link));
-          if (!rx_reinit_allowed[link] && cycle != request_k_cycle[link])
+          if (!rx_reinit_allowed[link] && cycle != request_k_cycle[link] && cycle != lane_loss_k_cycle[link])
             fail($sformatf("link %0d: unexpected return to code group synchronization", link));
           enter_cgs(link);
         end else if (rx_state[link] == RX_ILAS) begin
@@ -1011,16 +1182,24 @@ module coiba_jbr_tb;
       fail($sformatf("link %0d: expected return to code group synchronization did not happen", link));
       rx_reinit_deadline[link] = -1;
     end
+    if (lane_loss_k_cycle[link] >= 0 && cycle >= lane_loss_k_cycle[link]) begin
+      if ((rx_state[link] == RX_ILAS || rx_state[link] == RX_DATA) && !rx_reinit_allowed[link])
+        fail($sformatf("link %0d: no /K/ in cycle %0d after a lane lost EMB lock", link, lane_loss_k_cycle[link]));
+      lane_loss_k_cycle[link] = -1;
+    end
 
     // SYNC~ release and time-out
     multiframe = int'(active_set[link].k) * int'(active_set[link].f) / 4;
     if (rx_state[link] == RX_CGS && !rx_sync[link] && rx_k_cycles[link] >= 2 &&
         cycle - rx_sync_low_from[link] >= sync_threshold(active_set[link].f) + 2 &&
-        cycle >= rx_hold_until[link] && grid_known[link]) begin
+        (cycle >= rx_hold_until[link] || rx_quick[link]) && grid_known[link]) begin
       rx_sync[link] = 1;
       rx_release_cycle[link] = cycle;
     end
-    if (rx_state[link] == RX_CGS && rx_sync[link] && cycle - rx_release_cycle[link] > 3 * multiframe + 64) begin
+    if (!lanes_ready(link, cycle)) rx_ready_since[link] = cycle;
+    if (rx_state[link] == RX_CGS && rx_sync[link] &&
+        cycle - max_cycle(max_cycle(rx_release_cycle[link], rx_ready_since[link]), sync_pin_low_last[link]) >
+        3 * multiframe + 64) begin
       fail($sformatf("link %0d: no ILAS %0d cycles after SYNC~ release", link, cycle - rx_release_cycle[link]));
       rx_sync[link] = 0;
       rx_sync_low_from[link] = cycle;
@@ -1043,12 +1222,15 @@ module coiba_jbr_tb;
           commit_pending[link] = 0;
           grid_origin[link] = ts + 6;
           grid_known[link] = 1;
+          commit_applied_at[link] = ts + 2;
           if (commit_tx_follow[link]) start_epoch(link, commit_set[link].e, commit_set[link].f, ts + 6, 0);
+          model_link_reinit(link, ts + 3, active_set[link].e);
           expect_reinit(link, ts + 48, 1);
         end else if (!grid_known[link] || floor_mod(ts + 6 - grid_origin[link], 32 * active_set[link].e) != 0) begin
           $display("cycle %0d: link %0d realigns", ts, link);
           grid_origin[link] = ts + 6;
           grid_known[link] = 1;
+          model_link_reinit(link, ts + 3, active_set[link].e);
           expect_reinit(link, ts + 48, 1);
         end
       end
@@ -1070,6 +1252,11 @@ module coiba_jbr_tb;
         link_high_cycles = 0;
       end else if (link_high_cycles < 3) begin
         link_high_cycles++;
+        // Free-running grid of the reset set from r0
+        if (link_high_cycles == 3) begin
+          r0_cycle = cycle;
+          for (int link = 0; link < 4; link++) if (!grid_known[link]) grid_origin[link] = cycle + 6;
+        end
       end
       for (int link = 0; link < 4; link++) receive_link(link);
 
@@ -1108,6 +1295,7 @@ module coiba_jbr_tb;
         end
       end
       sync_n = pins;
+      for (int link = 0; link < 4; link++) if (!pins[link]) sync_pin_low_last[link] = cycle;
       for (int link = 0; link < 4; link++)
         partition_sync_history[link][int'(floor_mod(cycle + 2, SYNC_HISTORY))] =
           !(sync_low_run[link] >= sync_threshold(active_set[link].f));
@@ -1251,23 +1439,35 @@ module coiba_jbr_tb;
   // Commit of the shadow set; the model follows what the design should do
   task automatic commit(int link, bit tx_follow);
     bit refuse;
+    longint load;
     refuse = !link_rst_n || !set_supported(shadow_set[link]) || commit_pending[link];
     apb_write(link_base(link) + REG_COMMIT, 1, refuse);
     $display("cycle %0d: link %0d commit%s", cycle, link, refuse ? " refused" : "");
     if (refuse) return;
     commit_dropped[link] = 0;
-    if (framing_changes(shadow_set[link], active_set[link])) begin
+    // Until the first aligning SYSREF every commit waits for an event
+    if (framing_changes(shadow_set[link], active_set[link]) || !grid_known[link]) begin
       commit_pending[link] = 1;
       commit_waits_sysref[link] = 1;
       commit_tx_follow[link] = tx_follow;
       commit_set[link] = shadow_set[link];
       armed[link] = 1;
     end else begin
+      load = next_load_cycle(link, cycle + 14);
+      if (load == cycle + 14) $display("cycle %0d: link %0d commit is ready at a load cycle", cycle, link);
+      commit_applied_at[link] = load;
       active_set[link] = shadow_set[link];
+      model_link_reinit(link, load + 1, active_set[link].e);
       expect_reinit(link, cycle + 32 * active_set[link].e + 48, 1);
       rx_hold_until[link] = max_cycle(rx_hold_until[link], cycle + settle_cycles(link) + 32 * active_set[link].e);
     end
   endtask
+
+  // The request is first seen two link edges after the COMMIT transfer completes, and the
+  // staged set is ready 12 cycles later; the running grid loads four cycles before a boundary
+  function automatic longint next_load_cycle(int link, longint ready);
+    return ready + floor_mod(grid_origin[link] - 4 - ready, 32 * active_set[link].e);
+  endfunction
 
   task automatic wait_commit_clear(int link, int timeout);
     logic [31:0] rdata;
@@ -1314,11 +1514,37 @@ module coiba_jbr_tb;
         fail($sformatf("link %0d: %s is %0d, expected %0d", link, names[i], counts[i], want[i]));
   endtask
 
+  // SNAP_PHASE of a link whose lanes are locked and send the bench's current epoch.
+  // PHASE is (t_0 - c_L) mod 32E, which the top takes from the sts_emb_start pulse of
+  // t_0 + 3. OFFSET_FAULT follows the interface's formula even where it is wrong: the
+  // phases are known only modulo 32E, so a skew of more than 16E makes it take the
+  // later lane for the earlier one and flag a good offset or pass a bad one.
+  function automatic logic [31:0] expected_phase_word(int link);
+    int period;
+    int phase [2];
+    int skew;
+    int early;
+    int after;
+    bit fault;
+    period = 32 * active_set[link].e;
+    for (int side = 0; side < 2; side++) phase[side] = int'(floor_mod(lane_t0[2 * link + side] - grid_origin[link], period));
+    skew = int'(floor_mod(phase[1] - phase[0], period));
+    early = 0;
+    if (skew > 16 * active_set[link].e) begin
+      early = 1;
+      skew = period - skew;
+    end
+    after = int'(floor_mod(int'(active_set[link].r) - phase[early] - 2, period));
+    fault = !(skew <= after && after <= period - 2);
+    return {7'b0, fault, 6'b0, 2'b11, 8'(phase[1]), 8'(phase[0])};
+  endfunction
+
   task automatic check_snapshot_status(int link);
     logic [31:0] want;
-    want = {23'b0, 1'b1, 2'b11, 2'd2, 2'b11, 2'b11};
+    want = {21'b0, 2'b11, 1'b1, 2'b11, 2'd2, 2'b11, 2'b11};
     snapshot(link, 0, 0);
-    apb_check(link_base(link) + REG_SNAP_STATUS, want, 32'h1FF, 0);
+    apb_check(link_base(link) + REG_SNAP_STATUS, want, 32'h7FF, 0);
+    apb_check(link_base(link) + REG_SNAP_PHASE, expected_phase_word(link), 32'h0103_FFFF, 0);
     apb_check(link_base(link) + REG_SNAP_PARAM0, param0_word(active_set[link]), 32'hFFFF_FFFF, 0);
     apb_check(link_base(link) + REG_SNAP_PARAM1, param1_word(active_set[link]), 32'hFFFF_FFFF, 0);
     apb_check(link_base(link) + REG_SNAP_PARAM2, param2_word(active_set[link]), 32'hFFFF_FFFF, 0);
@@ -1467,10 +1693,23 @@ module coiba_jbr_tb;
       check_snapshot_status(link);
       check_counters(link, 0, 0, 0, 0, 0, 0, 0, 0);
     end
+
+    // Character replacement, with frame ends aimed at 0xFC and 0x7C on the scrambled links
+    for (int link = 0; link < 4; link++) begin
+      if (replaced_f[link] < 4 || replaced_a[link] < 2)
+        fail($sformatf("link %0d: only %0d /F/ and %0d /A/ replacements seen", link, replaced_f[link],
+                       replaced_a[link]));
+      if (active_set[link].scr && (kept_fc[link] < 2 || kept_7c[link] < 2))
+        fail($sformatf("link %0d: only %0d kept 0xFC and %0d kept 0x7C", link, kept_fc[link], kept_7c[link]));
+      if (targets_missed[link] != 0) fail($sformatf("link %0d: generator could not aim at user data", link));
+      if (samples_good[link] == 0 || samples_bad[link] != 0)
+        fail($sformatf("link %0d: samples good %0d bad %0d", link, samples_good[link], samples_bad[link]));
+    end
   endtask
 
   task automatic test_commit();
     link_set_t set;
+    int shape [4][3];
     for (int link = 0; link < 4; link++) configure(link, reset_set(), 1, 0, 1);
     bring_up(1);
 
@@ -1515,6 +1754,20 @@ module coiba_jbr_tb;
     write_shadow(2, set, 0);
     commit(2, 0);
     apb_check(link_base(2) + REG_COMMIT, 0, 32'h1, 0);
+
+    // Sets that only the K*F rule refuses: K*F = 15, 21, 16 and 384 as F, K, E
+    shape = '{'{3, 5, 3}, '{3, 7, 5}, '{4, 4, 1}, '{12, 32, 3}};
+    for (int i = 0; i < 4; i++) begin
+      set = active_set[2];
+      set.f = shape[i][0];
+      set.k = shape[i][1];
+      set.e = shape[i][2];
+      if (set_supported(set)) fail($sformatf("bench takes F = %0d, K = %0d as supported", set.f, set.k));
+      write_shadow(2, set, 0);
+      apb_write(link_base(2) + REG_COMMIT, 1, 1);
+      apb_check(link_base(2) + REG_COMMIT, 0, 32'h1, 0);
+      apb_check(REG_STATUS, 0, 32'h40, 0);
+    end
     write_shadow(2, active_set[2], 0);
     wait_cycles(100);
 
@@ -1617,8 +1870,32 @@ module coiba_jbr_tb;
       apb_check(link_base(link) + REG_SNAP_STATUS, 0, 32'h100, 0);
       apb_check(link_base(link) + REG_SNAP_PARAM0, param0_word(reset_set()), 32'hFFFF_FFFF, 0);
       apb_check(link_base(link) + REG_SNAP_RELEASE, release_word(reset_set()), 32'hFFFF_FFFF, 0);
+      // Link 0 is copied too early for any lane to hold EMB lock
+      if (link == 0) apb_check(link_base(link) + REG_SNAP_PHASE, 0, 32'h0103_0000, 0);
     end
+
+    // A commit that keeps E, F and K waits for the first SYSREF after the reset
+    set = reset_set();
+    set.r = 24;
+    set.did = 8'h6B;
+    set.scr = 1;
+    write_shadow(1, set, 0);
+    commit(1, 0);
+    wait_cycles(8 * 32);
+    apb_check(link_base(1) + REG_COMMIT, 1, 32'h3, 0);
+    snapshot(1, 0, 0);
+    apb_check(link_base(1) + REG_SNAP_STATUS, 0, 32'h100, 0);
+    apb_check(link_base(1) + REG_SNAP_PARAM0, param0_word(reset_set()), 32'hFFFF_FFFF, 0);
+    apb_check(link_base(1) + REG_SNAP_PARAM2, param2_word(reset_set()), 32'hFFFF_FFFF, 0);
+    apb_check(link_base(1) + REG_SNAP_RELEASE, release_word(reset_set()), 32'hFFFF_FFFF, 0);
     schedule_sysref(next_sysref(cycle + 20, 0));
+    wait_cycles(40);
+    wait_commit_clear(1, 20);
+    snapshot(1, 0, 0);
+    apb_check(link_base(1) + REG_SNAP_STATUS, 32'h100, 32'h100, 0);
+    apb_check(link_base(1) + REG_SNAP_PARAM0, param0_word(set), 32'hFFFF_FFFF, 0);
+    apb_check(link_base(1) + REG_SNAP_PARAM2, param2_word(set), 32'hFFFF_FFFF, 0);
+    apb_check(link_base(1) + REG_SNAP_RELEASE, release_word(set), 32'hFFFF_FFFF, 0);
     wait_all_data(5000);
     wait_cycles(400);
     apb_check(REG_STATUS, 0, 32'h1, 0);
@@ -1753,6 +2030,113 @@ module coiba_jbr_tb;
     apb_check(link_base(0) + REG_CNT_HDR0, 3, 32'hFFFF_FFFF, 0);
     snapshot(0, 0, 0);
     apb_check(link_base(0) + REG_CNT_HDR0, 5, 32'hFFFF_FFFF, 0);
+    apb_reset_sweep();
+  endtask
+
+  // APB reset over a pending commit of link 0, one APB cycle later on every step and at two
+  // phases within the APB cycle, from just after the COMMIT transfer to beyond the load cycle
+  task automatic apb_reset_sweep();
+    link_set_t old_set;
+    link_set_t new_set;
+    longint done_cycle;
+    realtime done_time;
+    realtime done_edge;
+    realtime assert_time;
+    longint load;
+    longint assert_cycle;
+    bit applies;
+    bit applied_before;
+    bit is_old;
+    bit is_new;
+    int applied_count;
+    int ilas_before;
+    logic [31:0] got [4];
+    logic [31:0] old_words [4];
+    logic [31:0] new_words [4];
+    bit error;
+    applied_count = 0;
+    rx_keep_sync[0] = 1;
+    wait_all_data(3000);
+    for (int phase = 0; phase < 2; phase++) begin
+      applied_before = 0;
+      for (int step = 0; step < 12; step++) begin
+        old_set = active_set[0];
+        new_set = old_set;
+        new_set.r = (old_set.r == 20) ? 24 : 20;
+        new_set.did = old_set.did + 8'h11;
+        new_set.scr = !old_set.scr;
+        old_words[0] = param0_word(old_set);
+        old_words[1] = param1_word(old_set);
+        old_words[2] = param2_word(old_set);
+        old_words[3] = release_word(old_set);
+        new_words[0] = param0_word(new_set);
+        new_words[1] = param1_word(new_set);
+        new_words[2] = param2_word(new_set);
+        new_words[3] = release_word(new_set);
+        write_shadow(0, new_set, 0);
+
+        // Commit about 20 link cycles ahead of a load cycle
+        while (floor_mod(grid_origin[0] - 4 - (cycle + 25), 32) > 5) @(negedge apb_clk);
+        apb_write(link_base(0) + REG_COMMIT, 1, 0);
+        done_cycle = cycle;
+        done_time = $realtime;
+        done_edge = cycle_time;
+        load = next_load_cycle(0, done_cycle + 14);
+        if (load == done_cycle + 14) fail("APB reset sweep: the commit is ready in a load cycle, the bench cannot tell A");
+        assert_time = done_time + 20.0 * step + 0.6 + 10.0 * phase;
+        assert_cycle = done_cycle + longint'($floor((assert_time - done_edge) / link_period_ns));
+        applies = assert_cycle >= load - 1;
+        if (applies) begin
+          active_set[0] = new_set;
+          commit_applied_at[0] = load;
+          model_link_reinit(0, load + 1, new_set.e);
+          expect_reinit(0, load + 60, 1);
+        end
+
+        #(assert_time - $realtime);
+        if (cycle != assert_cycle) fail($sformatf("APB reset sweep: reset in cycle %0d, the bench planned %0d", cycle, assert_cycle));
+        apb_rst_n = 0;
+        repeat (3) @(negedge apb_clk);
+        apb_rst_n = 1;
+        // No transfer starts before the synchronized release
+        repeat (2) @(negedge apb_clk);
+        for (int link = 0; link < 4; link++) shadow_set[link] = reset_set();
+        commit_pending[0] = 0;
+        commit_dropped[0] = 0;
+        sysref_oneshot = 1;
+        while (cycle < load + 12) @(negedge apb_clk);
+
+        apb_check(link_base(0) + REG_COMMIT, 0, 32'h3, 0);
+        snapshot(0, 0, 0);
+        for (int i = 0; i < 4; i++) apb_read(link_base(0) + REG_SNAP_PARAM0 + 4 * i, got[i], error);
+        is_old = 1;
+        is_new = 1;
+        for (int i = 0; i < 4; i++) begin
+          if (got[i] != old_words[i]) is_old = 0;
+          if (got[i] != new_words[i]) is_new = 0;
+        end
+        $display("APB reset sweep phase %0d step %0d: reset in cycle %0d, load cycle %0d, applied %0d old %0d", phase,
+                 step, assert_cycle, load, is_new, is_old);
+        if (!is_old && !is_new)
+          fail($sformatf("APB reset sweep: active set %08h %08h %08h %08h is neither the old (%08h %08h %08h %08h) nor the committed set (%08h %08h %08h %08h)",
+                         got[0], got[1], got[2], got[3], old_words[0], old_words[1], old_words[2], old_words[3],
+                         new_words[0], new_words[1], new_words[2], new_words[3]));
+        else if (is_new != applies)
+          fail($sformatf("APB reset sweep: reset asserted in cycle %0d, load cycle %0d: the commit was %s", assert_cycle,
+                         load, is_new ? "applied" : "cancelled"));
+        if (applied_before && !applies) fail("APB reset sweep: a later reset cancelled the commit");
+        applied_before = applies;
+        if (applies) applied_count++;
+
+        // The ILAS that follows shows the configuration octets of the active set
+        ilas_before = rx_ilas_count[0];
+        if (!applies) sync_pulse(0, sync_threshold(active_set[0].f) + 4);
+        wait_cycles(sync_threshold(active_set[0].f) + 20);
+        wait_link_data(0, 2000);
+        if (rx_ilas_count[0] == ilas_before) fail("APB reset sweep: no ILAS after the step");
+      end
+    end
+    if (applied_count == 0 || applied_count == 24) fail("APB reset sweep did not cross the load cycle");
   endtask
 
   task automatic test_sync();
@@ -1883,20 +2267,25 @@ module coiba_jbr_tb;
     inject(6, lane_cycle_at(6, at + 384, 19), 3);
     inject(6, lane_cycle_at(6, at + 384, 19) + 32, 3);
     wait_cycles(1200);
-    check_counters(0, 3, 1, 0, 0, 0, 1, 0, 0);
-    check_counters(1, 0, 0, 1, 2, 0, 0, 0, 0);
-    check_counters(2, 0, 0, 0, 0, 2, 2, 0, 0);
-    check_counters(3, 1, 1, 0, 0, 4, 1, 0, 0);
-    for (int link = 0; link < 4; link++)
-      if (link != 1 && masked_octets[link] == 0) fail($sformatf("link %0d: no masked octets after the relocks", link));
+    check_counters(0, 3, 1, 0, 0, 0, 1, 0, expected_resync[0]);
+    check_counters(1, 0, 0, 1, 2, 0, 0, 0, expected_resync[1]);
+    check_counters(2, 0, 0, 0, 0, 2, 2, 0, expected_resync[2]);
+    check_counters(3, 1, 1, 0, 0, 4, 1, 0, expected_resync[3]);
+    for (int link = 0; link < 4; link++) begin
+      if (link != 1 && lane_loss_entries[link] == 0)
+        fail($sformatf("link %0d: the lane relocks did not return the link to CGS", link));
+      if (masked_octets[link] != 0) fail($sformatf("link %0d: %0d masked octets in user data", link, masked_octets[link]));
+    end
+    wait_all_data(3000);
     for (int link = 0; link < 4; link++) check_snapshot_status(link);
 
-    // Clears while header errors arrive; no event may be lost or counted twice
+    // Clears while header errors arrive; no event may be lost or counted twice. Seven per
+    // multiblock keep every 64-block window below the 16 that break block lock.
     snapshot(0, 1, 0);
     at = cycle + 20;
     total = 0;
     for (int mb = 0; mb < 16; mb++) begin
-      for (int b = 16; b < 31; b++) begin
+      for (int b = 16; b < 26; b++) begin
         if (b == 19 || b == 22 || b == 23) continue;
         inject(0, lane_cycle_at(0, at + 32 * mb, b), 1);
         total++;
@@ -1921,12 +2310,15 @@ module coiba_jbr_tb;
   endtask
 
   task automatic test_skew();
-    // The first lane is read 32E+2 cycles after it arrives, the last cycle of the window,
-    // and the second 4 cycles after (links 0 and 2) or 2 cycles after, one EMB late (1 and 3).
-    configure(0, make_set(4, 32, 1, 0, 31, 16, 8, 1), -1, 0, 30);
-    configure(1, make_set(4, 32, 1, 1, 31, 16, 8, 1), -1, 0, 32);
-    configure(2, make_set(4, 32, 3, 1, 95, 16, 8, 1), -1, 0, 94);
-    configure(3, make_set(4, 32, 3, 0, 95, 16, 8, 1), -1, 0, 96);
+    // The first lane is read 32E+2 cycles after its last word, the last cycle of the window,
+    // and the second 4 cycles after, the first cycle (links 0 and 2), or 2 cycles after, one
+    // EMB late (links 1 and 3). OFFSET_FAULT assumes lanes less than 16E cycles apart. Links
+    // 0 and 2 (skews 30 and 94) break that, so the bit is 1 although both lanes are read from
+    // one EMB, and links 1 and 3 (skew 32E) show a skew of 0 and no fault.
+    configure(0, make_set(4, 32, 1, 0, 30, 16, 8, 1), -2, 0, 30);
+    configure(1, make_set(4, 32, 1, 1, 30, 16, 8, 1), -2, 0, 32);
+    configure(2, make_set(4, 32, 3, 1, 94, 16, 8, 1), -2, 0, 94);
+    configure(3, make_set(4, 32, 3, 0, 94, 16, 8, 1), -2, 0, 96);
     bring_up(1);
     clear_counters_all();
     wait_cycles(1500);
@@ -1942,7 +2334,8 @@ module coiba_jbr_tb;
       known0 = expected_source(link, cycle, 0, 0, frame0, octet, epoch);
       known1 = expected_source(link, cycle, 2, 0, frame1, octet, epoch);
       $display("link %0d: frames %0d and %0d leave together from the two input lanes", link, frame0, frame1);
-      if (!known0 || !known1 || ((link % 2 == 0) != (frame0 == frame1)))
+      if (!known0 || !known1 || ((link % 2 == 0) != (frame0 == frame1)) ||
+          ((link % 2 == 0) != expected_phase_word(link)[24]))
         fail($sformatf("link %0d: skew case not set up as intended", link));
     end
 
@@ -1950,6 +2343,9 @@ module coiba_jbr_tb;
     inject(5, lane_cycle_at(5, cycle + 20, 3), 3);
     wait_cycles(1600);
     check_counters(2, 0, 0, 0, 0, 0, 1, -1, -1);
+    if (lane_loss_entries[2] != 1) fail("link 2: the lane relock did not return the link to CGS once");
+    wait_all_data(3000);
+    for (int link = 0; link < 4; link++) check_snapshot_status(link);
   endtask
 
   task automatic test_sysref();
@@ -1996,20 +2392,6 @@ module coiba_jbr_tb;
     for (int link = 0; link < 4; link++) check_snapshot_status(link);
   endtask
 
-  task automatic test_samples();
-    configure(0, make_set(3, 32, 3, 0, 20, 12, 8, 1), 1, 0, 1);
-    configure(1, make_set(6, 16, 3, 1, 24, 12, 8, 2), 1, 1, 0);
-    configure(2, make_set(8, 16, 1, 0, 16, 16, 16, 1), 1, 0, 0);
-    configure(3, make_set(1, 32, 1, 1, 16, 16, 2, 1), 0, 0, 1);
-    bring_up(1);
-    wait_cycles(2000);
-    for (int link = 0; link < 4; link++) begin
-      if (samples_good[link] == 0 || samples_bad[link] != 0)
-        fail($sformatf("link %0d: samples good %0d bad %0d", link, samples_good[link], samples_bad[link]));
-      check_snapshot_status(link);
-    end
-  endtask
-
   // Frame sizes that need E = 5, 7 or 3 and the wide window, with F = 7 on link 2
   task automatic test_frames();
     configure(0, make_set(5, 16, 5, 1, 20, 16, 10, 1), 1, 0, 1);
@@ -2028,23 +2410,224 @@ module coiba_jbr_tb;
     end
   endtask
 
-  task automatic test_scramble();
-    configure(0, make_set(4, 32, 1, 1, 16, 16, 8, 1), 1, 0, 1);
-    configure(1, make_set(3, 32, 3, 1, 20, 12, 8, 1), 1, 1, 0);
-    configure(2, make_set(4, 32, 1, 0, 16, 16, 8, 1), 1, 0, 0);
-    configure(3, make_set(8, 16, 1, 0, 16, 16, 16, 1), 1, 0, 1);
+  // Block alignment from every offset, a directed loss of block lock and an idle lane
+  task automatic test_align();
+    int hdr_base [8];
+    int emb_base [8];
+    longint window_start;
+    int placed;
+    int losses;
+    int b;
+    configure(0, reset_set(), 1, 0, 1);
+    configure(1, make_set(4, 32, 1, 1, 20, 16, 8, 1), 1, 1, 0);
+    configure(2, make_set(4, 32, 2, 0, 24, 16, 8, 1), 1, 0, 2);
+    configure(3, reset_set(), 1, 2, 0);
+    lane_offset = '{40, 17, 65, 0, 2, 63, 50, 9};
     bring_up(1);
-    wait_cycles(3000);
+    wait_cycles(100);
+
+    // Lock from reset, with no header error counted while the lanes slipped
+    for (int lane = 0; lane < 8; lane++) begin
+      $display("lane %0d: offset %0d, block lock %0d cycles after r0", lane, lane_offset[lane],
+               blk_lock_first[lane] - r0_cycle);
+      if (!model_blk_lock[lane] || model_slip[lane] != lane_offset[lane])
+        fail($sformatf("lane %0d: lock model at slip %0d, the lane sends offset %0d", lane, model_slip[lane],
+                       lane_offset[lane]));
+      if (blk_lock_first[lane] - r0_cycle > 2000)
+        fail($sformatf("lane %0d: block lock took %0d cycles", lane, blk_lock_first[lane] - r0_cycle));
+    end
     for (int link = 0; link < 4; link++) begin
-      if (replaced_f[link] < 4 || replaced_a[link] < 2)
-        fail($sformatf("link %0d: only %0d /F/ and %0d /A/ replacements seen", link, replaced_f[link],
-                       replaced_a[link]));
-      if (active_set[link].scr && (kept_fc[link] < 2 || kept_7c[link] < 2))
-        fail($sformatf("link %0d: only %0d kept 0xFC and %0d kept 0x7C", link, kept_fc[link], kept_7c[link]));
-      if (targets_missed[link] != 0) fail($sformatf("link %0d: generator could not aim at user data", link));
+      check_counters(link, 0, 0, 0, 0, 0, 0, 0, -1);
+      check_snapshot_status(link);
+    end
+
+    // Sixteen invalid headers inside one 64-block count window of lane 0, all on blocks whose
+    // sync bit is 0, so that only block lock is hit
+    clear_counters_all();
+    for (int lane = 0; lane < 8; lane++) begin
+      hdr_base[lane] = model_hdr_errors[lane];
+      emb_base[lane] = model_emb_errors[lane];
+    end
+    window_start = model_last_block[0] + 65 - model_blk_count[0];
+    while (window_start < cycle + 4) window_start += 64;
+    placed = 0;
+    for (longint t = window_start; t < window_start + 64 && placed < 16; t++) begin
+      b = int'(floor_mod(t - lane_t0[0], 32));
+      if (b inside {16, 17, 18, 20, 21, [24:30]}) begin
+        inject(0, t, 1);
+        placed++;
+      end
+    end
+    $display("lane 0: invalid headers in the count window from block %0d", window_start);
+    losses = blk_lock_losses[0];
+    wait_cycles(int'(window_start + 64 - cycle) + 4);
+    if (blk_lock_losses[0] != losses + 1) fail("lane 0: the bench did not break block lock as planned");
+
+    // Lane 0 out of block, header and EMB lock and not valid, the link in CGS
+    snapshot(0, 0, 0);
+    apb_check(link_base(0) + REG_SNAP_STATUS, 32'h58A, 32'h7FF, 0);
+    wait_all_data(4000);
+    if (lane_loss_entries[0] != 1) fail("link 0: the loss of block lock did not return the link to CGS once");
+    if (!model_blk_lock[0] || model_slip[0] != lane_offset[0]) fail("lane 0: no block relock");
+    check_counters(0, model_hdr_errors[0] - hdr_base[0], model_hdr_errors[1] - hdr_base[1], 0, 0, 0, 0, 0,
+                   expected_resync[0]);
+    if (model_hdr_errors[0] - hdr_base[0] != 16) fail("lane 0: bench expects other than 16 header errors");
+
+    // All-zero words on lane 7 from the end of block 14, after the CRC check, for 300 cycles
+    clear_counters_all();
+    for (int lane = 0; lane < 8; lane++) begin
+      hdr_base[lane] = model_hdr_errors[lane];
+      emb_base[lane] = model_emb_errors[lane];
+    end
+    // Blocks cut by the first zero word may reach user data before the link drops to CGS
+    lane_idle_from[7] = lane_cycle_at(7, cycle + 8, 14);
+    lane_idle_to[7] = lane_idle_from[7] + 300;
+    data_check_from[3] = lane_idle_to[7] + 800;
+    wait_cycles(int'(lane_idle_to[7] - cycle));
+    wait_all_data(4000);
+    $display("lane 7: %0d header errors and %0d EMB errors while idle", model_hdr_errors[7] - hdr_base[7],
+             model_emb_errors[7] - emb_base[7]);
+    if (model_hdr_errors[7] - hdr_base[7] < 16 || model_hdr_errors[7] - hdr_base[7] > 31)
+      fail("lane 7: bench expects an unlikely number of header errors");
+    if (lane_loss_entries[3] != 1) fail("link 3: the idle lane did not return the link to CGS once");
+    wait_cycles(int'(max_cycle(200, data_check_from[3] + 200 - cycle)));
+    for (int link = 0; link < 4; link++) begin
+      check_counters(link, model_hdr_errors[2 * link] - hdr_base[2 * link],
+                     model_hdr_errors[2 * link + 1] - hdr_base[2 * link + 1], 0, 0,
+                     model_emb_errors[2 * link] - emb_base[2 * link], model_emb_errors[2 * link + 1] - emb_base[2 * link + 1],
+                     0, expected_resync[link]);
+      check_snapshot_status(link);
+      if (samples_good[link] == 0 || samples_bad[link] != 0)
+        fail($sformatf("link %0d: samples good %0d bad %0d", link, samples_good[link], samples_bad[link]));
     end
   endtask
 
+  // A link whose lane loses EMB lock in ILAS or DATA returns to CGS and comes back by itself
+  task automatic test_lane_loss();
+    longint t;
+    configure(0, reset_set(), 1, 0, 3);
+    configure(1, make_set(4, 32, 1, 1, 20, 16, 8, 1), 1, 1, 0);
+    configure(2, reset_set(), 1, 0, 2);
+    configure(3, make_set(4, 32, 2, 0, 40, 16, 8, 1), 1, 2, 0);
+    lane_offset[0] = 65;
+    lane_offset[1] = 64;
+    rx_quick[0] = 1;
+    rx_keep_sync[1] = 1;
+    rx_keep_sync[3] = 1;
+    bring_up(1);
+
+    // Link 0's receiver raised SYNC~ before its lanes were released
+    $display("link 0: SYNC~ raised in %0d, ILAS from %0d", rx_release_cycle[0], rx_ilas_start[0]);
+    if (lanes_ready(0, rx_release_cycle[0] + 8)) fail("link 0: the lanes were already released when SYNC~ rose");
+    wait_cycles(200);
+    clear_counters_all();
+
+    // Link 1: EoEMB mismatch on its lane 0 in user data, with SYNC~ kept high.
+    // Link 2: two fixed-bit misses in a row on its lane 1, and its receiver asks for a resync.
+    inject(2, lane_cycle_at(2, cycle + 20, 22), 3);
+    t = lane_cycle_at(5, cycle + 20, 19);
+    inject(5, t, 3);
+    inject(5, t + 32, 3);
+    wait_cycles(120);
+    if (lane_loss_entries[1] != 1) fail("link 1: the lane loss did not return the link to CGS once");
+    if (lane_loss_entries[2] != 1) fail("link 2: the lane loss did not return the link to CGS once");
+    wait_all_data(3000);
+
+    // Link 3: its lane 0 loses EMB lock during the ILAS that follows a SYNC~ request
+    sync_pulse(3, sync_threshold(active_set[3].f) + 20);
+    while (rx_state[3] != RX_ILAS) wait_cycles(1);
+    inject(6, lane_cycle_at(6, cycle + 4, 22), 3);
+    wait_cycles(60);
+    if (lane_loss_entries[3] != 1) fail("link 3: the lane loss in ILAS did not return the link to CGS once");
+    wait_all_data(3000);
+    wait_cycles(300);
+
+    check_counters(0, 0, 0, 0, 0, 0, 0, 0, 0);
+    check_counters(1, 0, 0, 0, 0, 1, 0, 0, 0);
+    check_counters(2, 0, 0, 0, 0, 0, 2, 0, expected_resync[2]);
+    check_counters(3, 0, 0, 0, 0, 1, 0, 0, 1);
+    if (expected_resync[2] != 1) fail($sformatf("link 2: receiver made %0d requests", expected_resync[2]));
+    for (int link = 0; link < 4; link++) begin
+      check_snapshot_status(link);
+      if (samples_good[link] == 0 || samples_bad[link] != 0)
+        fail($sformatf("link %0d: samples good %0d bad %0d", link, samples_good[link], samples_bad[link]));
+    end
+  endtask
+
+  // Lanes of link 0 and 1 read from one EMB or not, as SNAP_PHASE reports
+  task automatic check_lane_pairing(int link);
+    longint frame0;
+    longint frame1;
+    int octet;
+    int epoch;
+    bit known0;
+    bit known1;
+    bit fault;
+    fault = expected_phase_word(link) >> 24;
+    known0 = expected_source(link, cycle, 0, 0, frame0, octet, epoch);
+    known1 = expected_source(link, cycle, 2, 0, frame1, octet, epoch);
+    $display("link %0d at R = %0d: frames %0d and %0d leave together, offset fault %0d", link, active_set[link].r,
+             frame0, frame1, fault);
+    if (!known0 || !known1) fail($sformatf("link %0d: no source for the pairing check", link));
+    else if (!fault && frame1 != frame0)
+      fail($sformatf("link %0d: no fault, but the lanes are read from different EMBs", link));
+    else if (fault && frame1 != frame0 - 128 * active_set[link].e / active_set[link].f)
+      fail($sformatf("link %0d: fault, but lane 1 is not read one EMB behind lane 0", link));
+  endtask
+
+  // SNAP_PHASE and OFFSET_FAULT on link 0 with phases 10 and 14 at E = 1, whose safe offsets
+  // are 16 to 31 and 0 to 10. R = 11 and 15 would read a lane on its write edge, so the faults
+  // are taken at 12 to 14. Link 1 has F = 3, E = 3 at R = 40, 41 and 42.
+  task automatic test_phase();
+    int offsets0 [5];
+    int offsets1 [5];
+    link_set_t set;
+    offsets0 = '{14, 13, 12, 16, 10};
+    offsets1 = '{41, 42, 0, 0, 0};
+    configure(0, make_set(4, 32, 1, 0, 24, 16, 8, 1), 10, 0, 4);
+    configure(1, make_set(3, 32, 3, 0, 40, 12, 8, 1), 20, 0, 4);
+    configure(2, make_set(6, 16, 3, 1, 24, 12, 8, 2), 1, 1, 0);
+    configure(3, make_set(1, 32, 1, 1, 16, 16, 2, 1), 0, 0, 1);
+    rx_keep_sync[0] = 1;
+    rx_keep_sync[1] = 1;
+    bring_up(1);
+    wait_cycles(400);
+    for (int link = 0; link < 4; link++) check_snapshot_status(link);
+    check_lane_pairing(0);
+    check_lane_pairing(1);
+
+    for (int step = 0; step < 5; step++) begin
+      set = active_set[0];
+      set.r = offsets0[step];
+      write_shadow(0, set, 0);
+      commit(0, 0);
+      if (offsets1[step] != 0) begin
+        set = active_set[1];
+        set.r = offsets1[step];
+        write_shadow(1, set, 0);
+        commit(1, 0);
+      end
+      wait_commit_clear(0, 20);
+      wait_commit_clear(1, 20);
+      wait_cycles(60);
+      wait_link_data(0, 3000);
+      wait_link_data(1, 3000);
+      wait_cycles(300);
+      check_snapshot_status(0);
+      check_lane_pairing(0);
+      if (offsets1[step] != 0) begin
+        check_snapshot_status(1);
+        check_lane_pairing(1);
+      end
+    end
+    for (int link = 0; link < 4; link++) begin
+      if (samples_good[link] == 0 || samples_bad[link] != 0)
+        fail($sformatf("link %0d: samples good %0d bad %0d", link, samples_good[link], samples_bad[link]));
+      if (masked_octets[link] != 0) fail($sformatf("link %0d: %0d masked octets in user data", link, masked_octets[link]));
+    end
+    check_snapshot_status(2);
+    check_snapshot_status(3);
+  endtask
   //--------------------------------------------------------------------------
   // Start-up and watchdog
 
@@ -2114,11 +2697,27 @@ module coiba_jbr_tb;
       test_sync_length[link] = 0;
       data_check_from[link] = 0;
       rx_frame_known[link] = 0;
+      rx_keep_sync[link] = 0;
+      rx_quick[link] = 0;
+      rx_ready_since[link] = 0;
+      lane_loss_k_cycle[link] = -1;
+      lane_loss_entries[link] = 0;
+      commit_applied_at[link] = -1;
+      sync_pin_low_last[link] = 0;
     end
     for (int lane = 0; lane < 8; lane++) begin
       unlock_count[lane] = 0;
       model_emb_lock[lane] = 0;
       model_lane_reset(lane);
+      model_hdr_errors[lane] = 0;
+      model_emb_errors[lane] = 0;
+      blk_lock_gains[lane] = 0;
+      blk_lock_losses[lane] = 0;
+      blk_lock_first[lane] = -1;
+      lane_offset[lane] = DEFAULT_OFFSET[lane];
+      lane_block[lane] = 0;
+      lane_idle_from[lane] = -1;
+      lane_idle_to[lane] = -1;
       lane_history[lane] = 0;
       lane_crc[lane] = 0;
       lane_crc_field[lane] = 0;
@@ -2144,18 +2743,24 @@ module coiba_jbr_tb;
       "errors": test_errors();
       "skew": test_skew();
       "sysref": test_sysref();
-      "samples": test_samples();
-      "scramble": test_scramble();
       "frames": test_frames();
+      "align": test_align();
+      "lane_loss": test_lane_loss();
+      "phase": test_phase();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish();
   end
 
+  // Long runs raise the limit before they start
   initial begin
-    #150us;
-    fail("watchdog expired");
-    finish();
+    forever begin
+      #1us;
+      if ($realtime >= watchdog_us * 1000.0) begin
+        fail("watchdog expired");
+        finish();
+      end
+    end
   end
 
 endmodule

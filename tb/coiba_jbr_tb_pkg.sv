@@ -34,6 +34,7 @@ package coiba_jbr_tb_pkg;
   localparam int REG_SNAP_PARAM1 = 12'h28;
   localparam int REG_SNAP_PARAM2 = 12'h2C;
   localparam int REG_SNAP_RELEASE = 12'h30;
+  localparam int REG_SNAP_PHASE = 12'h34;
   localparam int REG_CNT_HDR0 = 12'h40;
   localparam int REG_CNT_HDR1 = 12'h44;
   localparam int REG_CNT_CRC0 = 12'h48;

@@ -1,7 +1,9 @@
 // Unit bench of the top's own units: reset grid, SYSREF alignment, commits,
-// the set check, SYNC~ qualification, snapshots and single-domain resets.
-// It watches the partition pins of link 0 inside the top, so any jbr_link
-// that keeps the specified partition ports can stand behind it.
+// the set check, SYNC~ qualification, snapshots, write phases and
+// single-domain resets. It watches the partition pins of link 0 inside the
+// top and forces the lock and EMB start pins of the partitions, so any
+// jbr_link that keeps the specified partition ports can stand behind it.
+// +bad_case expects no offset fault where there is one, and must fail.
 `timescale 1ps/1ps
 module top_units_tb;
 
@@ -26,6 +28,7 @@ module top_units_tb;
   logic [39:0] txb [16];
   int          errors = 0;
   int          cycle = 0;
+  bit          bad_case = 1'b0;
 
   always #LINK_HALF link_clk = ~link_clk;
   always #APB_HALF apb_clk = ~apb_clk;
@@ -136,6 +139,28 @@ module top_units_tb;
     sync_prev <= dut.link_sync_n[0];
   end
 
+  // lock and EMB start pins of link 0, forced at the partition outputs
+  logic [1:0] bench_blk_lock = '0;
+  logic [1:0] bench_emb_lock = '0;
+  logic [1:0] bench_emb_start;
+  bit         bench_pulses = 1'b0;
+  int         bench_grid = 0;
+  int         bench_period = 32;
+  int         bench_phase [2] = '{0, 0};
+
+  // A lane at phase P pulses at the pins four cycles after the block's last
+  // word, so in c_L + 4 + P. The force is repeated every cycle, because a
+  // continuous force from a variable reaches the design a cycle late in
+  // the Verilator build.
+  always @(negedge link_clk) begin
+    for (int i = 0; i < 2; i++) begin
+      bench_emb_start[i] = bench_pulses && (((cycle - bench_grid - 3 - bench_phase[i]) % bench_period + bench_period) % bench_period == 0);
+    end
+    force dut.emb_start = {6'd0, bench_emb_start};
+    force dut.emb_lock = {6'd0, bench_emb_lock};
+    force dut.blk_lock = {6'd0, bench_blk_lock};
+  end
+
   // every pulse in [from, to) must be on the grid base + n*period, and every grid point present
   task automatic check_grid(input int kind, input int from, input int to, input int base, input int period, input string name);
     int expected;
@@ -175,6 +200,27 @@ module top_units_tb;
            (128 * e) % (k * f) == 0 && r <= 32 * e - 1;
   endfunction
 
+  // commit a new R on an aligned link and wait for the apply
+  task automatic commit_release(input int offset);
+    logic [31:0] status;
+    apb_write(12'h10C, 32'(offset), 1'b0);
+    apb_write(12'h110, 32'h1, 1'b0);
+    status = 32'h1;
+    while (status[0]) begin
+      apb_read(12'h110, status, 1'b0);
+    end
+  endtask
+
+  // snapshot of link 0, then SNAP_PHASE
+  task automatic read_phase(output logic [31:0] phase_word);
+    apb_write(12'h114, 32'h1, 1'b0);
+    apb_read(12'h134, phase_word, 1'b0);
+  endtask
+
+  function automatic logic [31:0] phase_word(input bit fault, input logic [1:0] valid, input int phase0, input int phase1);
+    return {7'd0, fault, 6'd0, valid, 8'(phase1), 8'(phase0)};
+  endfunction
+
   logic [31:0] data;
   int          release_cycle;
   int          t_s;
@@ -186,6 +232,8 @@ module top_units_tb;
   int          mismatches;
 
   initial begin
+    bad_case = $test$plusargs("bad_case");
+
     // reset grid: first boundary six cycles after the release
     #(50 * LINK_HALF);
     apb_rst_n = 1'b1;
@@ -212,6 +260,9 @@ module top_units_tb;
     check(data == 32'h0000_1F03, $sformatf("SNAP_PARAM0 after reset %08h", data));
     apb_read(12'h130, data, 1'b0);
     check(data == 32'h10, $sformatf("SNAP_RELEASE after reset %08h", data));
+    apb_read(12'h134, data, 1'b0);
+    check(data == 32'h0, $sformatf("SNAP_PHASE after reset %08h", data));
+    apb_read(12'h138, data, 1'b1);
     apb_read(12'h018, data, 1'b1);
     apb_read(12'h118, data, 1'b1);
     apb_read(12'h500, data, 1'b1);
@@ -241,11 +292,71 @@ module top_units_tb;
     check_grid(LEMC, t_s, t_s + 100, c_l, 32, "LEMC after an unarmed event");
     check(load_cycles.size() == 0, "cfg_load after an unarmed event");
 
+    // write phases at E = 1: lane 0 at 10, lane 1 at 14, so s = 4 and the
+    // safe offsets are R = 16 to 31 and 0 to 10
+    bench_grid = c_l;
+    bench_period = 32;
+    bench_phase = '{10, 14};
+    bench_blk_lock = 2'b10;
+    bench_emb_lock = 2'b11;
+    link_cycles(2);
+    bench_pulses = 1'b1;
+    link_cycles(80);
+    read_phase(data);
+    check(data == phase_word(1'b0, 2'b11, 10, 14), $sformatf("SNAP_PHASE %08h at R = 16", data));
+    apb_read(12'h120, data, 1'b0);
+    check(data[10:9] == 2'b10 && data[3:2] == 2'b11, $sformatf("SNAP_STATUS %08h with lane 1 block-locked", data));
+    commit_release(15);
+    link_cycles(10);
+    read_phase(data);
+    check(data[24] == !bad_case, $sformatf("OFFSET_FAULT %0d at R = 15", data[24]));
+    commit_release(17);
+    link_cycles(10);
+    read_phase(data);
+    check(data == phase_word(1'b0, 2'b11, 10, 14), $sformatf("SNAP_PHASE %08h at R = 17", data));
+    commit_release(30);
+    link_cycles(10);
+    read_phase(data);
+    check(data[24] == 1'b0, $sformatf("OFFSET_FAULT %0d at R = 30", data[24]));
+    commit_release(10);
+    link_cycles(10);
+    read_phase(data);
+    check(data[24] == 1'b0, $sformatf("OFFSET_FAULT %0d at R = 10", data[24]));
+    commit_release(11);
+    link_cycles(10);
+    read_phase(data);
+    check(data[24] == 1'b1, $sformatf("OFFSET_FAULT %0d at R = 11", data[24]));
+
+    // lanes swapped: lane 1 early by 4, R = 11 is still outside the range
+    bench_phase = '{14, 10};
+    link_cycles(40);
+    read_phase(data);
+    check(data == phase_word(1'b1, 2'b11, 14, 10), $sformatf("SNAP_PHASE %08h swapped at R = 11", data));
+
+    // VALID clears with EMB lock and waits for the next pulse after it returns
+    bench_emb_lock = 2'b01;
+    link_cycles(4);
+    read_phase(data);
+    check(data[17:16] == 2'b01 && data[24] == 1'b0, $sformatf("SNAP_PHASE %08h with lane 1 unlocked", data));
+    bench_pulses = 1'b0;
+    bench_emb_lock = 2'b11;
+    link_cycles(40);
+    read_phase(data);
+    check(data[17:16] == 2'b01, $sformatf("SNAP_PHASE %08h before lane 1 pulses again", data));
+    bench_pulses = 1'b1;
+    link_cycles(40);
+    read_phase(data);
+    check(data[17:16] == 2'b11, $sformatf("SNAP_PHASE %08h after lane 1 pulses again", data));
+    bench_pulses = 1'b0;
+    bench_emb_lock = 2'b00;
+    bench_blk_lock = 2'b00;
+
     // commit of R only: applied at the next boundary
+    load_cycles.delete();
     apb_write(12'h10C, 32'd20, 1'b0);
     apb_write(12'h110, 32'h1, 1'b0);
     apb_write(12'h10C, 32'd21, 1'b1);
-    link_cycles(120);
+    link_cycles(170);
     check(load_cycles.size() == 1, $sformatf("%0d cfg_load for an R commit", load_cycles.size()));
     if (load_cycles.size() == 1) begin
       check(((load_cycles[0] + 3 - c_l) % 32) == 0, $sformatf("R commit cfg_load at %0d, boundary grid %0d", load_cycles[0], c_l));
@@ -275,6 +386,25 @@ module top_units_tb;
     check_grid(LEMC, t_s + 3, t_s + 400, c_l, 96, "LEMC after F/K/E commit");
     check_grid(LMFC, t_s + 3, t_s + 400, c_l + 20, 24, "LMFC after F/K/E commit");
     check(dut.active_param0[0][4:0] == 5'd2 && dut.active_param0[0][18:16] == 3'd2, "active F/E");
+
+    // write phases at E = 3 and R = 20: lane 0 at 93 (its pulse follows the
+    // next boundary) and lane 1 at 7 are 10 apart, which R = 20 covers, while
+    // lane 1 at 40 is 43 behind and is not covered
+    bench_grid = c_l;
+    bench_period = 96;
+    bench_phase = '{93, 7};
+    bench_emb_lock = 2'b11;
+    link_cycles(2);
+    bench_pulses = 1'b1;
+    link_cycles(200);
+    read_phase(data);
+    check(data == phase_word(1'b0, 2'b11, 93, 7), $sformatf("SNAP_PHASE %08h at E = 3", data));
+    bench_phase = '{93, 40};
+    link_cycles(100);
+    read_phase(data);
+    check(data == phase_word(1'b1, 2'b11, 93, 40), $sformatf("SNAP_PHASE %08h at E = 3, lane 1 late", data));
+    bench_pulses = 1'b0;
+    bench_emb_lock = 2'b00;
 
     // SYNC~: T = ceil((5*3+9)/4) = 6
     @(negedge link_clk);
@@ -425,7 +555,35 @@ module top_units_tb;
     wait (dut.u_apb_regfile.link_ready === 1'b1);
     @(posedge apb_clk);
     apb_read(12'h120, data, 1'b0);
+    check(data[8] == 1'b0, "aligned flag after a link reset");
+
+    // Before the first aligning event a commit of R alone waits for SYSREF
+    // and keeps the link armed, as an E, F or K commit does.
+    load_cycles.delete();
+    apb_write(12'h10C, 32'd24, 1'b0);
     apb_write(12'h110, 32'h1, 1'b0);
+    link_cycles(200);
+    check(load_cycles.size() == 0, "commit applied before the LEMC was aligned");
+    check(dut.wait_align[0] === 1'b1, "unaligned commit does not keep the link armed");
+    apb_read(12'h110, data, 1'b0);
+    check(data[0] == 1'b1, "unaligned commit no longer pending");
+    sysref_pulse(t_s);
+    link_cycles(100);
+    c_l = t_s + 6;
+    check(load_cycles.size() == 1 && load_cycles[0] == t_s + 3, "unaligned commit at the event");
+    check(dut.active_release[0][7:0] == 8'd24, "active R after the unaligned commit");
+    check_grid(LMFC, t_s + 3, t_s + 100, c_l + 24, 32, "LMFC after the unaligned commit");
+    data = 32'h1;
+    while (data[0]) begin
+      apb_read(12'h110, data, 1'b0);
+    end
+
+    // once aligned, the next commit of R applies at the next boundary
+    load_cycles.delete();
+    apb_write(12'h10C, 32'd16, 1'b0);
+    apb_write(12'h110, 32'h1, 1'b0);
+    link_cycles(60);
+    check(load_cycles.size() == 1 && ((load_cycles[0] + 3 - c_l) % 32) == 0, "aligned commit of R at the boundary");
     data = 32'h1;
     while (data[0]) begin
       apb_read(12'h110, data, 1'b0);

@@ -93,3 +93,26 @@ $(UNIT_RX_DIR)/%.pass: $$(UNIT_RX_FILES_$$*)
 	  grep -q "^FAIL" $$log && ! grep -q "^PASS" $$log || exit 1; \
 	done
 	touch $@
+
+# Top units with the partitions behind them (Verilator); +bad_case must make the bench fail
+UNIT_TOP_DIR := build/rtl_top/unit
+UNIT_TOP_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+UNIT_TOP_VERILATOR := verilator --binary --timing -Wno-fatal -j 4 -DFUNCTIONAL -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1"
+
+.PHONY: unit-top
+
+unit: unit-top
+
+unit-top: $(UNIT_TOP_DIR)/top_units.pass
+
+$(UNIT_TOP_DIR)/top_units.pass: $(UNIT_TOP_FILES) tests/unit/top_units_tb.sv
+	mkdir -p $(UNIT_TOP_DIR)
+	test -n "$(UNIT_TX_CELL_MODELS)"
+	$(UNIT_TOP_VERILATOR) -Mdir $(UNIT_TOP_DIR)/obj $(UNIT_TOP_FILES) $(UNIT_TX_CELL_MODELS) $(UNIT_TX_SRAM_MODELS) \
+		tests/unit/top_units_tb.sv --top-module top_units_tb > $(UNIT_TOP_DIR)/build.log 2>&1
+	$(UNIT_TOP_DIR)/obj/Vtop_units_tb > $(UNIT_TOP_DIR)/top_units.log 2>&1
+	grep -q "^PASS top_units_tb" $(UNIT_TOP_DIR)/top_units.log
+	$(UNIT_TOP_DIR)/obj/Vtop_units_tb +bad_case > $(UNIT_TOP_DIR)/top_units_bad.log 2>&1
+	grep -q "^FAIL top_units_tb" $(UNIT_TOP_DIR)/top_units_bad.log
+	! grep -q "^PASS" $(UNIT_TOP_DIR)/top_units_bad.log
+	touch $@
