@@ -10,8 +10,11 @@ LINK_NETLIST ?= $(patsubst $(CURDIR)/%,%,$(LINK_ROOT)/build/synth/jbr_link/jbr_l
 LINK_SDC     ?= $(patsubst $(CURDIR)/%,%,$(LINK_ROOT)/constraints/jbr_link/jbr_link.sdc)
 LINK_GRADE   ?= $(patsubst $(CURDIR)/%,%,$(LINK_ROOT)/build/synth/grade/grade.sdc)
 LINK_RESULTS := $(LINK_WORK)/results/ihp-sg13g2/jbr_link/base
+# Floorplan and placement, also run in CI, on a fixed count of threads, since
+# results repeat exactly only at a fixed count.
+LINK_CORES   ?= 4
 LINK_ORFS     = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(LINK_FLOW)/config.mk \
-                WORK_HOME=$(LINK_WORK) NUM_CORES=4 LINK_NETLIST=$(abspath $(LINK_NETLIST)) LINK_SDC=$(abspath $(LINK_SDC))
+                WORK_HOME=$(LINK_WORK) NUM_CORES=$(LINK_CORES) LINK_NETLIST=$(abspath $(LINK_NETLIST)) LINK_SDC=$(abspath $(LINK_SDC))
 
 # Stage inputs
 LINK_SYNTH_INPUTS     = $(LINK_NETLIST) $(LINK_SDC) $(LINK_GRADE) $(wildcard $(LINK_ROOT)/constraints/jbr_link/*)
@@ -98,8 +101,11 @@ LINK_VIEWS := $(LINK_WORK)/views
 
 LINK_CTS_INPUTS    = $(addprefix $(LINK_FLOW)/,backend.mk cts.mk pre_cts.tcl post_cts.tcl clock_nets.tcl hold_repair.tcl report_stage.tcl) \
                      $(LINK_ROOT)/build/synth/grade/clock_ndr.tcl
-LINK_ROUTE_INPUTS  = $(addprefix $(LINK_FLOW)/,route.mk global_route.tcl global_route_repair.tcl hold_repair.tcl)
+LINK_ROUTE_INPUTS  = $(addprefix $(LINK_FLOW)/,route.mk global_route.tcl global_route_repair.tcl hold_repair.tcl \
+                       trunk_guides.tcl clock_nets.tcl)
 LINK_FINISH_INPUTS = $(addprefix $(LINK_FLOW)/,finish.mk)
+LINK_ECO_INPUTS    = $(addprefix $(LINK_FLOW)/,eco.mk eco.tcl clock_nets.tcl hold_repair.tcl trunk_guides.tcl) \
+                     $(LINK_ROOT)/build/synth/grade/clock_ndr.tcl
 LINK_VIEWS_INPUTS  = $(addprefix $(LINK_FLOW)/,views.tcl abstract_lef.tcl)
 
 $(LINK_WORK)/cts.hash: link-hash-force
@@ -110,6 +116,9 @@ $(LINK_WORK)/route.hash: link-hash-force
 
 $(LINK_WORK)/finish.hash: link-hash-force
 	$(call link_hash,$@,$(LINK_FINISH_INPUTS))
+
+$(LINK_WORK)/eco.hash: link-hash-force
+	$(call link_hash,$@,$(LINK_ECO_INPUTS))
 
 $(LINK_WORK)/views.hash: link-hash-force
 	$(call link_hash,$@,$(LINK_VIEWS_INPUTS))
@@ -144,6 +153,20 @@ $(LINK_WORK)/gds.done: $(LINK_WORK)/route.done $(LINK_WORK)/finish.hash
 	$(LINK_BACK) do-gds
 	touch $@
 
+# ECO on the routed database, written as the variant eco with its own final
+# report and GDS. The hand-off views and checks below still read the base
+# variant, because the ECO's edits are timed without wire parasitics and its
+# first result was worse than its input.
+LINK_ECO       = $(LINK_BACK) FLOW_VARIANT=eco
+LINK_ECO_WORK  = $(addsuffix /ihp-sg13g2/jbr_link/eco,$(addprefix $(LINK_WORK)/,results logs reports objects))
+
+$(LINK_WORK)/eco.done: $(LINK_WORK)/gds.done $(LINK_WORK)/eco.hash
+	rm -rf $(LINK_ECO_WORK)
+	$(LINK_ECO) run RUN_SCRIPT=$(LINK_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco LINK_ECO_SOURCE=$(LINK_RESULTS)/6_final.odb
+	$(LINK_ECO) do-6_report
+	$(LINK_ECO) do-gds
+	touch $@
+
 $(LINK_WORK)/views.done: $(LINK_WORK)/gds.done $(LINK_WORK)/views.hash
 	rm -rf $(LINK_VIEWS)
 	$(LINK_BACK) run RUN_SCRIPT=$(LINK_FLOW)/views.tcl RUN_LOG_NAME_STEM=6_views_slow CORNERS=slow
@@ -154,11 +177,12 @@ $(LINK_WORK)/views.done: $(LINK_WORK)/gds.done $(LINK_WORK)/views.hash
 	$(call link_report,6_final,6_2_report,LINK_REPORT_SPEF_DIR=$(LINK_VIEWS))
 	touch $@
 
-.PHONY: cts-link grt-link route-link gds-link views-link images-routed-link check-trunk-link
+.PHONY: cts-link grt-link route-link gds-link eco-link views-link images-routed-link check-trunk-link
 cts-link: $(LINK_WORK)/cts.done
 grt-link: $(LINK_WORK)/grt.done
 route-link: $(LINK_WORK)/route.done
 gds-link: $(LINK_WORK)/gds.done
+eco-link: $(LINK_WORK)/eco.done
 views-link: $(LINK_WORK)/views.done
 
 # Every clock net above the leaf buffers on the trunk rule and layers

@@ -6,3 +6,4 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 include $(LINK_FLOW_DIR)/cts.mk
 include $(LINK_FLOW_DIR)/route.mk
 include $(LINK_FLOW_DIR)/finish.mk
+include $(LINK_FLOW_DIR)/eco.mk

@@ -115,8 +115,9 @@ proc ::link_load_count { net } {
   return $count
 }
 
-# Clock nets from the port down: {trunk leaves}. A leaf net drives register or
-# SRAM clock pins; every other net of the tree is a trunk net.
+# Clock nets from the port down: {trunk leaves}. A net that drives a buffer or
+# an inverter of the tree is a trunk net, whatever else it drives; every other
+# net of the tree is a leaf net.
 proc ::link_clock_nets { } {
   set block [ord::get_db_block]
   set trunk {}
@@ -124,28 +125,82 @@ proc ::link_clock_nets { } {
   set pending [list [[$block findBTerm link_clk] getNet]]
   while { [llength $pending] } {
     set pending [lassign $pending net]
-    set leaf 0
+    set stages 0
     foreach load [$net getITerms] {
       if { [$load getIoType] != "INPUT" } {
         continue
       }
       set inst [$load getInst]
       if { [::link_is_register $inst] || [[$inst getMaster] isBlock] } {
-        set leaf 1
-      } elseif { [::link_is_buffer $inst] || [string match {sg13g2_inv_*} [[$inst getMaster] getName]] } {
+        continue
+      }
+      if { [::link_is_buffer $inst] || [string match {sg13g2_inv_*} [[$inst getMaster] getName]] } {
         set output [::link_driver_of_inst $inst]
         if { $output != "NULL" && [$output getNet] != "NULL" } {
           lappend pending [$output getNet]
+          incr stages
         }
       }
     }
-    if { $leaf } {
-      lappend leaves $net
-    } else {
+    if { $stages } {
       lappend trunk $net
+    } else {
+      lappend leaves $net
     }
   }
   return [list $trunk $leaves]
+}
+
+# Register and SRAM clock pins on a trunk net move to a leaf buffer of their
+# own at their centre. The global router takes any net with a register clock
+# pin for a leaf and routes it on the signal layers. Returns the number of
+# buffers added.
+proc ::link_buffer_trunk_sinks { } {
+  set block [ord::get_db_block]
+  lassign [::link_clock_nets] trunk leaves
+  set index 0
+  foreach net $trunk {
+    set sinks {}
+    set master NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm getIoType] != "INPUT" } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [::link_is_register $inst] || [[$inst getMaster] isBlock] } {
+        lappend sinks $iterm
+      } elseif { [::link_is_buffer $inst] && [::link_driver_of_inst $inst] != "NULL" } {
+        set master [$inst getMaster]
+      }
+    }
+    if { ![llength $sinks] } {
+      continue
+    }
+    if { $master == "NULL" } {
+      set master [[[::link_driver $net] getInst] getMaster]
+    }
+    set xs {}
+    set ys {}
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set buffer [odb::dbInst_create $block $master clkbuf_sinks_$index]
+    $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+      [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $buffer setPlacementStatus PLACED
+    set leaf [odb::dbNet_create $block clknet_sinks_$index]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    incr index
+  }
+  return $index
 }
 
 proc ::link_driver_of_inst { inst } {

@@ -24,14 +24,14 @@ export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
 export CORNERS              = slow fast
 
 # Floorplan (um, from the die's lower left corner)
-# The band is sized from the placed run at 96 nibbles (342,379 um2 of cells) plus
-# 12% for the clock tree and repair, and the four SRAMs (385,067 um2), at 53% on
-# the routed partition: about 1.45 mm2 of core. With four bands, a top strip of
-# 260 um and 20 um channels, a die 1.3 times as wide as tall needs a band of about
-# 2,980 x 491 um. That leaves a middle channel of about 180 um between the SRAM rows.
-# The core is 128 rows of 3.78 um and a whole number of 0.48 um sites.
-export DIE_AREA         = 0 0 2978.88 491.40
-export CORE_AREA        = 1.92 3.78 2976.96 487.62
+# The band is sized from the routed cell area, which run r06 gave as 1.47 times
+# the synthesized logic area (379,044 over 258,460 um2). The block aligners bring
+# the synthesized logic to 287,628 um2, so about 421,800 um2 routed, and with the
+# four SRAMs (385,067 um2) at 53% the core needs about 1.52 mm2. Width and height
+# grow together so that the die stays about 1.3 times as wide as tall with a top
+# strip of about 280 um: 3,042.72 x 498.96 um of core (6,339 sites, 132 rows).
+export DIE_AREA         = 0 0 3046.56 506.52
+export CORE_AREA        = 1.92 3.78 3044.64 502.74
 export LINK_RX_WIDTH    = 250
 export LINK_SRAM_GAP    = 3.36
 export LINK_SRAM_HALO   = 5

@@ -24,7 +24,11 @@ export LINK_TRUNK_RULE = clock_trunk
 # The flow has unset SDC_FILE by then, so the constraints go under a name of their own.
 export SKIP_CTS_REPAIR_TIMING = 1
 export LINK_TIMING_SDC        = $(LINK_SDC)
-# Hold on the reset tree's removal checks lost 0.07 ns from global route to the
-# extracted layout, so repair keeps 0.08 ns.
-export HOLD_SLACK_MARGIN      = 0.08
-export SETUP_SLACK_MARGIN     = 0.0
+# The flow times both corners with the platform's nominal RC, while sign-off
+# extracts with the kit's rules and scales the capacitance by 1.12 at the slow
+# corner and 0.88 at the fast one. Removal on the reset tree lost 0.07 ns from
+# global route to the routed layout and another 0.015 ns at sign-off, and
+# recovery lost 0.026 ns at sign-off, so repair keeps 0.12 ns of hold and
+# 0.05 ns of setup.
+export HOLD_SLACK_MARGIN      = 0.12
+export SETUP_SLACK_MARGIN     = 0.05

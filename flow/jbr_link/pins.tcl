@@ -66,7 +66,7 @@ set rx_east [expr {$core_x + $::env(LINK_RX_WIDTH)}]
 set corridor $::env(LINK_CORRIDOR_X)
 set tx_west $::env(LINK_TX_X)
 set north_groups [list \
-  {sts_hdr_* sts_emb_* sts_crc_* cfg_e_minus1*} [list [expr {$core_x + 10}] [expr {$rx_east - 10}]] \
+  {sts_blk_* sts_hdr_* sts_emb_* sts_crc_* cfg_e_minus1*} [list [expr {$core_x + 10}] [expr {$rx_east - 10}]] \
   {cfg_offset* lemc_start sts_lane_valid*} [list [expr {$rx_east + 200}] [expr {$corridor - 400}]] \
   {link_rst_n scan_mode scan_en cfg_load} [list [expr {$corridor - 60}] [expr {$corridor - 20}]] \
   {cfg_f_minus1* cfg_k_minus1* cfg_scr lmfc_start sync_n sts_tx_state*} [list [expr {$tx_west + 40}] [expr {$tx_west + 500}]] \

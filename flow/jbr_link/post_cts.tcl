@@ -3,6 +3,11 @@
 source [file dirname [info script]]/clock_nets.tcl
 set block [ord::get_db_block]
 
+# Registers on trunk nets
+# The tree builder leaves a few registers on nets that also drive leaf buffers.
+set added [::link_buffer_trunk_sinks]
+utl::info FLW 968 "Added $added leaf buffers for registers on trunk nets."
+
 # Branch and leaf buffers
 # The tree builder fills the branch nets of the dense crossbar and sends the
 # overflow to branch buffers up to 1,100 um away. Those long wires made the

@@ -4,9 +4,16 @@ export PRE_GLOBAL_ROUTE_TCL = $(LINK_FLOW_DIR)/global_route.tcl
 export LINK_TRUNK_LAYERS    = Metal4-Metal5
 export POST_GLOBAL_ROUTE_TCL = $(LINK_FLOW_DIR)/global_route_repair.tcl
 
-# Slews repaired at global route to 1.0 ns reached 1.06 ns once extracted, so
-# repair aims 20% below the limit.
-export SLEW_MARGIN = 20
+# Trunk nets may leave Metal4 and Metal5 only this close to a pin (um). The
+# project's trunk check allows 2 um, and a wire's width and end extension count.
+export PRE_DETAIL_ROUTE_TCL  = $(LINK_FLOW_DIR)/trunk_guides.tcl
+export LINK_TRUNK_PIN_ACCESS = 1.2
+
+# Slews repaired at global route to 1.0 ns reached 1.19 ns at sign-off, whose
+# extraction gives 1.12 times the flow's capacitance at slow, so repair aims 30%
+# below the slew limit and 20% below the capacitance limits.
+export SLEW_MARGIN = 30
+export CAP_MARGIN  = 20
 
 # Input diodes at the partition's pins, for the top's wires that reach them
 export LINK_PIN_DIODE = sg13g2_antennanp

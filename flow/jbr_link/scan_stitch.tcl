@@ -200,6 +200,38 @@ foreach clock [lsort [dict keys $domains]] {
   }
 }
 
+# Port buffer between the tail flop and a scan_out pin
+# buffer_ports ran while the port was tied, so it left this port out. The buffer
+# takes the master of the other output buffers and stands at the pin, where
+# detailed placement legalizes it.
+proc port_buffer { bterm net } {
+  set block [ord::get_db_block]
+  set master NULL
+  foreach inst [$block getInsts] {
+    if { [string match "output*" [$inst getName]] && [[$inst getMaster] isCoreAutoPlaceable] } {
+      set master [$inst getMaster]
+      break
+    }
+  }
+  if { $master == "NULL" } {
+    set master [[ord::get_db] findMaster sg13g2_buf_1]
+  }
+  set name [string map {[ _ ] ""} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $master "output_$name"]
+  set port_net [odb::dbNet_create $block "${name}_port"]
+  $bterm connect $port_net
+  [$buffer findITerm X] connect $port_net
+  [$buffer findITerm A] connect $net
+
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 # Stitching
 for {set k 0} {$k < $chains} {incr k} {
   set previous [port_net "$::env(LINK_SCAN_IN)\[$k\]"]
@@ -213,7 +245,7 @@ for {set k 0} {$k < $chains} {incr k} {
     }
   }
 
-  # The RTL ties scan_out low. The tie goes and the tail flop drives the port.
+  # The RTL ties scan_out low. The tie goes and the tail flop drives the port through a buffer.
   set bterm [$block findBTerm "$::env(LINK_SCAN_OUT)\[$k\]"]
   set out_net [$bterm getNet]
   set driver "NULL"
@@ -230,7 +262,7 @@ for {set k 0} {$k < $chains} {incr k} {
   } else {
     set tie_net $out_net
     $bterm disconnect
-    $bterm connect $previous
+    port_buffer $bterm $previous
   }
   if { $tie_net != "NULL" && [llength [$tie_net getBTerms]] == 0 } {
     set loads 0
