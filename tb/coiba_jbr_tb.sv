@@ -1260,6 +1260,12 @@ module coiba_jbr_tb;
       end
       for (int link = 0; link < 4; link++) receive_link(link);
 
+      // East pins after a link reset: 0 in r0 and r0 + 1, /K/ from r0 + 2
+      if (reset_seen && link_rst_n && r0_cycle >= 0 && cycle <= r0_cycle + 2)
+        for (int link = 0; link < 4; link++)
+          if ((rx_state[link] == RX_WAIT) != (cycle < r0_cycle + 2))
+            fail($sformatf("link %0d: east pins in cycle r0 + %0d not as after a link reset", link, cycle - r0_cycle));
+
       // SYSREF pin
       if (sysref_events.size() > 0 && sysref_events[0] <= cycle) begin
         void'(sysref_events.pop_front());
@@ -1807,12 +1813,35 @@ module coiba_jbr_tb;
     write_shadow(3, set, 0);
     commit(3, 0);
     wait_commit_clear(3, 20);
+
+    // Commits of F on link 0, K on link 2 and E on link 3 wait for SYSREF as well
+    wait_all_data(4000);
+    set = active_set[0];
+    set.f = 2;
+    set.m = 4;
+    write_shadow(0, set, 0);
+    commit(0, 1);
+    set = active_set[2];
+    set.k = 16;
+    write_shadow(2, set, 0);
+    commit(2, 1);
+    set = active_set[3];
+    set.e = 2;
+    write_shadow(3, set, 0);
+    commit(3, 1);
+
+    // Several LEMC boundaries pass with every link in user data on its old set
     wait_cycles(600);
-    if (rx_state[1] != RX_DATA) fail("link 1 left user data before the SYSREF of its commit");
-    apb_check(link_base(1) + REG_COMMIT, 1, 32'h1, 0);
+    for (int link = 0; link < 4; link++) begin
+      if (rx_state[link] != RX_DATA) fail($sformatf("link %0d left user data before the SYSREF of its commit", link));
+      apb_check(link_base(link) + REG_COMMIT, 1, 32'h1, 0);
+      snapshot(link, 0, 0);
+      apb_check(link_base(link) + REG_SNAP_PARAM0, param0_word(active_set[link]), 32'hFFFF_FFFF, 0);
+    end
+    apb_check(REG_STATUS, 32'hF0, 32'hF0, 0);
     sysref_pulse(0);
     wait_cycles(20);
-    wait_commit_clear(1, 20);
+    for (int link = 0; link < 4; link++) wait_commit_clear(link, 20);
     apb_check(REG_STATUS, 32'h0, 32'hF0, 0);
     wait_all_data(4000);
     wait_cycles(800);
@@ -2410,14 +2439,36 @@ module coiba_jbr_tb;
     end
   endtask
 
-  // Block alignment from every offset, a directed loss of block lock and an idle lane
-  task automatic test_align();
-    int hdr_base [8];
-    int emb_base [8];
+  // Sixteen invalid headers inside one 64-block count window of a lane, all on blocks whose
+  // sync bit is 0, so that only block lock is hit; returns four cycles after the window
+  task automatic break_block_lock(int lane);
     longint window_start;
     int placed;
     int losses;
     int b;
+    window_start = model_last_block[lane] + 65 - model_blk_count[lane];
+    while (window_start < cycle + 4) window_start += 64;
+    placed = 0;
+    for (longint t = window_start; t < window_start + 64 && placed < 16; t++) begin
+      b = int'(floor_mod(t - lane_t0[lane], 32));
+      if (b inside {16, 17, 18, 20, 21, [24:30]}) begin
+        inject(lane, t, 1);
+        placed++;
+      end
+    end
+    $display("lane %0d: invalid headers in the count window from block %0d", lane, window_start);
+    losses = blk_lock_losses[lane];
+    wait_cycles(int'(window_start + 64 - cycle) + 4);
+    if (blk_lock_losses[lane] != losses + 1)
+      fail($sformatf("lane %0d: the bench did not break block lock as planned", lane));
+  endtask
+
+  // Block alignment from every offset, a directed loss of block lock on every lane and an idle lane
+  task automatic test_align();
+    int hdr_base [8];
+    int emb_base [8];
+    int entries_base [4];
+    int lane;
     configure(0, reset_set(), 1, 0, 1);
     configure(1, make_set(4, 32, 1, 1, 20, 16, 8, 1), 1, 1, 0);
     configure(2, make_set(4, 32, 2, 0, 24, 16, 8, 1), 1, 0, 2);
@@ -2441,37 +2492,35 @@ module coiba_jbr_tb;
       check_snapshot_status(link);
     end
 
-    // Sixteen invalid headers inside one 64-block count window of lane 0, all on blocks whose
-    // sync bit is 0, so that only block lock is hit
-    clear_counters_all();
-    for (int lane = 0; lane < 8; lane++) begin
-      hdr_base[lane] = model_hdr_errors[lane];
-      emb_base[lane] = model_emb_errors[lane];
-    end
-    window_start = model_last_block[0] + 65 - model_blk_count[0];
-    while (window_start < cycle + 4) window_start += 64;
-    placed = 0;
-    for (longint t = window_start; t < window_start + 64 && placed < 16; t++) begin
-      b = int'(floor_mod(t - lane_t0[0], 32));
-      if (b inside {16, 17, 18, 20, 21, [24:30]}) begin
-        inject(0, t, 1);
-        placed++;
+    // Block lock broken on every lane, lanes 0, 2, 4 and 6 first and then their partners,
+    // so that each lane alone takes its link back to CGS
+    for (int side = 0; side < 2; side++) begin
+      clear_counters_all();
+      for (int lane = 0; lane < 8; lane++) hdr_base[lane] = model_hdr_errors[lane];
+      for (int link = 0; link < 4; link++) begin
+        lane = 2 * link + side;
+        entries_base[link] = lane_loss_entries[link];
+        break_block_lock(lane);
+
+        // Broken lane out of block, header and EMB lock and not valid, the link in CGS
+        snapshot(link, 0, 0);
+        apb_check(link_base(link) + REG_SNAP_STATUS, side ? 32'h345 : 32'h58A, 32'h7FF, 0);
+      end
+      wait_all_data(4000);
+      for (int link = 0; link < 4; link++) begin
+        lane = 2 * link + side;
+        if (lane_loss_entries[link] != entries_base[link] + 1)
+          fail($sformatf("link %0d: the loss of block lock on lane %0d did not return the link to CGS once", link,
+                         lane));
+        if (!model_blk_lock[lane] || model_slip[lane] != lane_offset[lane])
+          fail($sformatf("lane %0d: no block relock", lane));
+        if (model_hdr_errors[lane] - hdr_base[lane] != 16)
+          fail($sformatf("lane %0d: bench expects other than 16 header errors", lane));
+        check_counters(link, model_hdr_errors[2 * link] - hdr_base[2 * link],
+                       model_hdr_errors[2 * link + 1] - hdr_base[2 * link + 1], 0, 0, 0, 0, 0, expected_resync[link]);
+        check_snapshot_status(link);
       end
     end
-    $display("lane 0: invalid headers in the count window from block %0d", window_start);
-    losses = blk_lock_losses[0];
-    wait_cycles(int'(window_start + 64 - cycle) + 4);
-    if (blk_lock_losses[0] != losses + 1) fail("lane 0: the bench did not break block lock as planned");
-
-    // Lane 0 out of block, header and EMB lock and not valid, the link in CGS
-    snapshot(0, 0, 0);
-    apb_check(link_base(0) + REG_SNAP_STATUS, 32'h58A, 32'h7FF, 0);
-    wait_all_data(4000);
-    if (lane_loss_entries[0] != 1) fail("link 0: the loss of block lock did not return the link to CGS once");
-    if (!model_blk_lock[0] || model_slip[0] != lane_offset[0]) fail("lane 0: no block relock");
-    check_counters(0, model_hdr_errors[0] - hdr_base[0], model_hdr_errors[1] - hdr_base[1], 0, 0, 0, 0, 0,
-                   expected_resync[0]);
-    if (model_hdr_errors[0] - hdr_base[0] != 16) fail("lane 0: bench expects other than 16 header errors");
 
     // All-zero words on lane 7 from the end of block 14, after the CRC check, for 300 cycles
     clear_counters_all();
@@ -2479,6 +2528,7 @@ module coiba_jbr_tb;
       hdr_base[lane] = model_hdr_errors[lane];
       emb_base[lane] = model_emb_errors[lane];
     end
+    entries_base[3] = lane_loss_entries[3];
     // Blocks cut by the first zero word may reach user data before the link drops to CGS
     lane_idle_from[7] = lane_cycle_at(7, cycle + 8, 14);
     lane_idle_to[7] = lane_idle_from[7] + 300;
@@ -2489,7 +2539,7 @@ module coiba_jbr_tb;
              model_emb_errors[7] - emb_base[7]);
     if (model_hdr_errors[7] - hdr_base[7] < 16 || model_hdr_errors[7] - hdr_base[7] > 31)
       fail("lane 7: bench expects an unlikely number of header errors");
-    if (lane_loss_entries[3] != 1) fail("link 3: the idle lane did not return the link to CGS once");
+    if (lane_loss_entries[3] != entries_base[3] + 1) fail("link 3: the idle lane did not return the link to CGS once");
     wait_cycles(int'(max_cycle(200, data_check_from[3] + 200 - cycle)));
     for (int link = 0; link < 4; link++) begin
       check_counters(link, model_hdr_errors[2 * link] - hdr_base[2 * link],
