@@ -203,3 +203,92 @@ and must get the same review as the plan.
        obstruction also closed TopMetal1 to the global router, so the top reads its own copy
        without it and draws a Metal5 obstruction of its own. Covered by the top's global route
        in run r07: no overflow on any layer, TopMetal1 26.8% used.
+
+
+Second review of the plan
+-------------------------
+
+A second reading of the plan against the requirements gave the six cases below. Cases 11 and 13
+were run as directed tests on the design as it stood, passed, and left the design alone. Cases 12,
+14, 15 and 16 were confirmed by reading the RTL (the design had no aligner, no phase report, no
+lane condition in the link sequencer and no alignment condition in the commit), so the design was
+changed first and the tests were run on the changed design. The bench runs below are those of
+``design.json`` at commit eb5b203 and later, all passing in ``signoff run --only bench``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by (status)
+   * - 11
+     - With F = 3, K = 32 and E = 3, a frame starts on a lane word only every third cycle. If the
+       204B multiframe followed the LEMC alone, offsets 41 and 42 would start user data inside a
+       frame, and the receiver would split every sample without seeing an error.
+     - high
+     - None needed. ``lmfc_start`` already comes R cycles after each LEMC boundary, and EMB
+       position 0 is a frame start read in c_L + 2 + R, so frames and multiframes agree at every R.
+     - ``+test=phase``, link 1: F = 3, K = 32, E = 3, N = N' = 12 at R = 40, 41 and 42 with
+       every sample compared by the bench's 204B receiver (run, passes). The model's test gives
+       identical sample streams at the three offsets.
+   * - 12
+     - The plan's range for R used only the skew between the lanes. With E = 1 and the lanes'
+       block 0 arriving 10 and 14 cycles after the LEMC, R = 14 reads lane 0 from the current EMB
+       and lane 1 from the previous one, and no CRC, lock or 204B check sees it.
+     - high
+     - The top measures each lane's write phase from a new ``sts_emb_start`` pulse and reports both
+       phases with a fault bit for the active R in ``SNAP_PHASE``. The specification gives the
+       safe range from the phases.
+     - ``+test=phase``, link 0: E = 1 with the lanes at phases 10 and 14. R = 10, 16 and 24 read
+       one EMB with the fault bit 0, and R = 12 to 15 set it, with lane 1 read one EMB behind
+       (run, passes). ``make unit-top`` checks the phase capture and the bit at the range edges
+       (run, passes).
+   * - 13
+     - An APB reset just before the load cycle of a pending commit clears the shadows at once,
+       while the link domain sees the cancellation only through a synchronizer, so it might load
+       cleared or mixed parameters.
+     - high
+     - None needed. The link domain copies the shadows into its staged set when it first sees the
+       request and applies the set only if it still sees the request in the load cycle, at least
+       12 cycles later, so a copy of clearing shadows is never applied.
+     - ``+test=apb_reset``: APB resets at 12 times, one ``apb_clk`` cycle apart and at two clock
+       phases, over a pending commit. The active set is always exactly the old or the committed
+       one, and the committed one exactly when the reset asserts in cycle A - 1 or later (run on
+       the design as it stood, passes).
+   * - 14
+     - Nothing aligned the 66-bit words to the block boundary, and no port asked the PHY to slip.
+       With the PHY's word boundary 17 bits off, the header check fails for ever and the lane
+       never locks. A bench that drives whole blocks passes either way.
+     - high
+     - Each lane finds the boundary from the sync headers with a 66-way shifter and a block lock
+       state machine (64 valid headers to lock, 16 invalid of 64 to lose it). The shifter sits in
+       the existing W1 stage, so the write latency stays at 4 cycles.
+     - ``+test=align`` and every other run drive the lanes at word offsets from 0 to 65, and
+       ``align`` breaks block lock on all eight lanes with 16 invalid headers and checks the
+       relock (run, passes). The ``rxc_lane`` unit bench locks from offsets 0, 17 and 65, and the
+       model's ``link_offset`` case is replayed on the partition (run, pass).
+   * - 15
+     - The transmitter followed only SYNC~ and the LMFC, so it could complete ILAS before the
+       204C lanes were locked, and after a loss of lock it sent the buffer's zeros as user data in
+       valid 204B frames.
+     - medium
+     - The link is ready only when SYNC~ is high and both lanes are released. It stays in CGS
+       until then, returns to CGS when a lane is masked, before the zeros reach the east pins,
+       and restarts ILAS once both lanes are released again.
+     - ``+test=lane_loss``: SYNC~ raised before the lanes are released, an EoEMB error and a
+       fixed-bit loss in DATA, and a loss during ILAS, with no masked word accepted as user data
+       (run, passes). The model's ``link_mask`` case and the ``txb_link_fsm`` unit bench (run,
+       pass).
+   * - 16
+     - After a link reset the LEMC free-runs at an arbitrary phase. A commit that keeps E, F and K
+       applied at the next LEMC boundary without waiting for SYSREF, so the link carried data
+       with a latency that depended on when the reset ended.
+     - medium
+     - Until the link has been aligned by SYSREF after a link reset, every commit waits for an
+       aligning event, as a change of E, F or K does.
+     - ``+test=link_reset``: after a link reset in mid-traffic, a commit that keeps E, F and K is
+       still pending 256 cycles later and applies at the SYSREF event (run, passes), and
+       ``make unit-top`` checks the same on the commit unit (run, passes).
