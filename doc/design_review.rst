@@ -243,8 +243,8 @@ changed first and the tests were run on the changed design. The bench runs below
        phases with a fault bit for the active R in ``SNAP_PHASE``. The specification gives the
        safe range from the phases.
      - ``+test=phase``, link 0: E = 1 with the lanes at phases 10 and 14. R = 10, 16 and 24 read
-       one EMB with the fault bit 0, and R = 12 to 15 set it, with lane 1 read one EMB behind
-       (run, passes). ``make unit-top`` checks the phase capture and the bit at the range edges
+       one EMB with the fault bit 0, and R = 12 to 14 set it, with lane 1 read one EMB behind
+       (run, passes). R = 11 and 15 are left out, since they put a read on the write edge. ``make unit-top`` checks the phase capture and the bit at the range edges
        (run, passes).
    * - 13
      - An APB reset just before the load cycle of a pending commit clears the shadows at once,
