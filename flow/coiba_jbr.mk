@@ -2,7 +2,7 @@
 # Stages rerun on a change of their inputs' content, as for the partition.
 
 TOP_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
-TOP_WORK    := $(TOP_ROOT)/build/flow_top
+TOP_WORK    ?= $(TOP_ROOT)/build/flow_top
 TOP_FLOW    := $(TOP_ROOT)/flow/coiba_jbr
 TOP_NETLIST ?= $(patsubst $(CURDIR)/%,%,$(TOP_ROOT)/build/synth/coiba_jbr/coiba_jbr.v)
 TOP_SDC     ?= $(patsubst $(CURDIR)/%,%,$(TOP_ROOT)/constraints/coiba_jbr/coiba_jbr.sdc)
@@ -10,10 +10,13 @@ TOP_GRADE   ?= $(patsubst $(CURDIR)/%,%,$(TOP_ROOT)/build/synth/grade/grade.sdc)
 # The partition's early views by default. TOP_VIEWS=FOLDER takes its routed ones: give it a copy
 # of build/flow_link/views, which the partition's flow rewrites while it runs.
 TOP_VIEWS   ?= $(TOP_ROOT)/build/flow_link/results/ihp-sg13g2/jbr_link/base
+# The partition's routed GDS, merged in place of its abstract
+TOP_LINK_GDS ?= $(TOP_ROOT)/build/flow_link/results/ihp-sg13g2/jbr_link/base/6_final.gds
 TOP_CORES   ?= 4
+TOP_RESULTS  = $(TOP_WORK)/results/ihp-sg13g2/coiba_jbr/base
 TOP_ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
                WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES) TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_SDC=$(abspath $(TOP_SDC)) \
-               LINK_VIEWS=$(abspath $(TOP_VIEWS))
+               LINK_VIEWS=$(abspath $(TOP_VIEWS)) LINK_GDS=$(abspath $(TOP_LINK_GDS))
 
 TOP_SYNTH_INPUTS     = $(TOP_NETLIST) $(TOP_SDC) $(TOP_GRADE) $(wildcard $(TOP_ROOT)/constraints/coiba_jbr/*) \
                        $(addprefix $(TOP_VIEWS)/,jbr_link.lef jbr_link_slow.lib jbr_link_fast.lib) \
@@ -26,6 +29,8 @@ TOP_PLACE_INPUTS     = $(TOP_FLOW)/global_place.tcl \
                        $(addprefix $(TOP_ROOT)/flow/jbr_link/,scan_stitch.tcl place_checks.tcl)
 TOP_CTS_INPUTS       = $(addprefix $(TOP_FLOW)/,cts.mk clock_tree.tcl clock_balance.tcl)
 TOP_ROUTE_INPUTS     = $(addprefix $(TOP_FLOW)/,route.mk global_route.tcl global_route_repair.tcl)
+TOP_FINISH_INPUTS    = $(addprefix $(TOP_FLOW)/,finish.mk gds_check.py) $(TOP_LINK_GDS)
+TOP_VIEWS_INPUTS     = $(TOP_FLOW)/views.tcl
 
 # $(call top_hash,FILE,INPUTS)
 define top_hash
@@ -59,6 +64,12 @@ $(TOP_WORK)/cts.hash: top-hash-force
 
 $(TOP_WORK)/route.hash: top-hash-force
 	$(call top_hash,$@,$(TOP_ROUTE_INPUTS))
+
+$(TOP_WORK)/finish.hash: top-hash-force
+	$(call top_hash,$@,$(TOP_FINISH_INPUTS))
+
+$(TOP_WORK)/views.hash: top-hash-force
+	$(call top_hash,$@,$(TOP_VIEWS_INPUTS))
 
 $(TOP_WORK)/synth.done: $(TOP_WORK)/synth.hash
 	$(TOP_ORFS) clean_synth
@@ -108,18 +119,93 @@ $(TOP_WORK)/route.done: $(TOP_WORK)/grt.done
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-$(TOP_WORK)/gds.done: $(TOP_WORK)/route.done
+# The merge must hold each partition's routed GDS, with its SRAMs.
+TOP_GDS_CHECK = klayout -b -r $(TOP_FLOW)/gds_check.py -rd top=coiba_jbr -rd block=jbr_link \
+                -rd block_lef=$(TOP_VIEWS)/jbr_link.lef -rd memory=RM_IHPSG13_2P_256x32_c2_bm_bist -rd memories=4 \
+                -rd allow_empty='$(shell sed -n 's/^export GDS_ALLOW_EMPTY *= *//p' $(FLOW_HOME)/platforms/ihp-sg13g2/config.mk)'
+
+$(TOP_WORK)/gds.done: $(TOP_WORK)/route.done $(TOP_WORK)/finish.hash
 	$(TOP_ORFS) clean_finish
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) do-gds
+	set -o pipefail; $(TOP_GDS_CHECK) -rd layout=$(TOP_RESULTS)/6_final.gds | tee $(TOP_WORK)/gds_check.log
 	touch $@
 
-.PHONY: place-top cts-top grt-top route-top gds-top
+# Netlist, constraints and parasitics of the routed top, one corner a session
+$(TOP_WORK)/views.done: $(TOP_WORK)/gds.done $(TOP_WORK)/views.hash
+	rm -f $(addprefix $(TOP_WORK)/views/coiba_jbr,.v .sdc _slow.spef _fast.spef)
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/views.tcl RUN_LOG_NAME_STEM=6_views_slow CORNERS=slow
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/views.tcl RUN_LOG_NAME_STEM=6_views_fast CORNERS=fast
+	cp $(TOP_RESULTS)/6_final.v $(TOP_WORK)/views/coiba_jbr.v
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_WORK)/views/coiba_jbr.sdc
+	touch $@
+
+.PHONY: place-top cts-top grt-top route-top gds-top views-top
 place-top: $(TOP_WORK)/place_report.done
 cts-top: $(TOP_WORK)/cts_report.done
 grt-top: $(TOP_WORK)/grt.done
 route-top: $(TOP_WORK)/route.done
 gds-top: $(TOP_WORK)/gds.done
+views-top: $(TOP_WORK)/views.done
+
+# Checks of the routed top
+# flat-timing (flow/reports.mk) and scan-shift-top (flow/checks.mk) read the
+# top's views and final netlist, which these rules build first.
+FLAT_TOP_NETLIST   ?= $(TOP_WORK)/views/coiba_jbr.v
+FLAT_TOP_SPEF_slow ?= $(TOP_WORK)/views/coiba_jbr_slow.spef
+FLAT_TOP_SPEF_fast ?= $(TOP_WORK)/views/coiba_jbr_fast.spef
+flat-timing: $(TOP_WORK)/views.done
+scan-shift-top: $(TOP_WORK)/gds.done
+
+TOP_LINK_HANDOFF ?= $(TOP_ROOT)/build/flow_link/views
+TOP_CHECKS        = $(TOP_WORK)/checks
+TOP_CELLS_LIB     = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
+TOP_SRAM_LIB      = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
+TOP_LIBERTY_slow  = $(TOP_CELLS_LIB)_slow_1p08V_125C.lib $(TOP_SRAM_LIB)_slow_1p08V_125C.lib
+TOP_LIBERTY_fast  = $(TOP_CELLS_LIB)_fast_1p32V_m40C.lib $(TOP_SRAM_LIB)_fast_1p32V_m55C.lib
+TOP_CLOCK_SDC     = $(TOP_ROOT)/constraints/coiba_jbr/func.sdc $(abspath $(TOP_GRADE))
+
+# $(call top_clock_report,CORNER,NETLISTS,TOP,INSTANCES,TOP SPEF,BLOCK SPEF,SDC,LOG)
+define top_clock_report
+( CLOCK_REPORT_CORNER=$1 CLOCK_REPORT_NETLISTS="$2" CLOCK_REPORT_TOP=$3 CLOCK_REPORT_INSTANCES="$4" \
+  CLOCK_REPORT_TOP_SPEF=$5 CLOCK_REPORT_BLOCK_SPEF=$6 CLOCK_REPORT_SDC="$7" CLOCK_REPORT_LIBERTY="$(TOP_LIBERTY_$1)" \
+  CLOCK_REPORT_SKEW_NS=0.7 CLOCK_REPORT_INSERTION_NS=5.1 \
+  sta -no_init -no_splash -exit -threads 4 $(TOP_ROOT)/scripts/clock_tree_report.tcl > $8 2>&1; \
+  status=$$?; grep -v "^Warning" $8; exit $$status )
+endef
+
+# link_clk skew and insertion delay over every register of the top and the partitions, flat
+.PHONY: clock-report-top trunk-report-top checks-top-bad
+clock-report-top: $(TOP_WORK)/views.done
+	@mkdir -p $(TOP_CHECKS)
+	@status=0; for corner in slow fast; do \
+	  $(call top_clock_report,$$corner,$(TOP_WORK)/views/coiba_jbr.v $(TOP_LINK_HANDOFF)/jbr_link.v,coiba_jbr,\
+	    u_link0 u_link1 u_link2 u_link3,$(TOP_WORK)/views/coiba_jbr_$$corner.spef,$(TOP_LINK_HANDOFF)/jbr_link_$$corner.spef,\
+	    $(TOP_CLOCK_SDC),$(TOP_CHECKS)/clock_$$corner.log) || status=1; done; exit $$status
+
+# Trunk rule on the top's own clock nets above the leaves (scripts/trunk_report.py)
+trunk-report-top: $(TOP_WORK)/gds.done
+	@mkdir -p $(TOP_CHECKS)
+	@status=0; for clock in link_clk apb_clk; do \
+	  openroad -exit -no_splash -no_init -threads 4 -python $(TOP_ROOT)/scripts/trunk_report.py \
+	    --odb $(TOP_RESULTS)/6_final.odb --clock $$clock --rule clock_trunk --layers Metal4 Metal5 --factor 2 \
+	    --pin-access 2.0 2>&1 | grep -v "ORD-00" | tee $(TOP_CHECKS)/trunk_$$clock.log; \
+	  [ $${PIPESTATUS[0]} = 0 ] || status=1; done; exit $$status
+
+# Bad cases: a merge that left a partition empty, and a partition copy without parasitics
+TOP_CASES = $(TOP_ROOT)/tests/cases
+checks-top-bad:
+	@mkdir -p $(TOP_CHECKS)/bad
+	@if $(TOP_GDS_CHECK) -rd layout=$(TOP_CASES)/gds/abstract_only.def \
+	  -rd lefs="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(abspath $(TOP_VIEWS))/jbr_link.lef" \
+	  > $(TOP_CHECKS)/bad/gds.log 2>&1; then cat $(TOP_CHECKS)/bad/gds.log; echo "bad case passed: gds_check"; exit 1; fi
+	@grep -F "GDS FAIL: 1 placed cells have no layout, for example ['jbr_link']" $(TOP_CHECKS)/bad/gds.log
+	@if $(call top_clock_report,slow,$(TOP_CASES)/flat_timing/pair_top.v $(TOP_CASES)/flat_timing/pair_link.v,pair_top,\
+	  u_link0 u_link1,$(TOP_CASES)/flat_timing/pair_top.spef,$(TOP_CASES)/flat_timing/pair_link_short.spef,\
+	  $(TOP_CASES)/flat_timing/pair_top.sdc $(abspath $(TOP_GRADE)),$(TOP_CHECKS)/bad/clock.log) > /dev/null; then \
+	  echo "bad case passed: clock_tree_report.tcl"; exit 1; fi
+	@grep -F "CLOCK FAIL: 2 driven nets have no parasitics" $(TOP_CHECKS)/bad/clock.log
+	@echo "checks-top-bad: each check failed on its bad case"
 
 # Layout picture of the placed top, outside CI
 .PHONY: images-top

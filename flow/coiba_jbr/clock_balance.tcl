@@ -49,50 +49,8 @@ proc clock_cell { inst } {
                 [string match sg13g2_dly* $master] || [string match sg13g2_slgcp* $master]}]
 }
 
-# Clock arrival of each register of the strip, by database instance
-proc register_arrivals { } {
-  report_checks -path_delay max -group_path_count 1 > /dev/null
-  set arrivals [dict create]
-  foreach pin [all_registers -clock link_clk -edge_triggered -clock_pins] {
-    set arrival [get_property $pin arrival_max_rise]
-    if { $arrival != "" && abs($arrival) < 1e6 } {
-      dict set arrivals [sta::sta_to_db_inst [get_cells -of_objects $pin]] $arrival
-    }
-  }
-  return $arrivals
-}
-
-# Mean arrival of the registers below a clock cell
-proc branch_mean { root arrivals } {
-  set pending [list $root]
-  set total 0.0
-  set count 0
-  while { [llength $pending] > 0 } {
-    set inst [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach output [$inst getITerms] {
-      if { ![$output isOutputSignal] || [$output getNet] == "NULL" } {
-        continue
-      }
-      foreach iterm [[$output getNet] getITerms] {
-        set load [$iterm getInst]
-        if { ![$iterm isInputSignal] || $load == $inst } {
-          continue
-        }
-        if { [dict exists $arrivals $load] } {
-          set total [expr {$total + [dict get $arrivals $load]}]
-          incr count
-        } elseif { [clock_cell $load] } {
-          lappend pending $load
-        }
-      }
-    }
-  }
-  return [expr {$count > 0 ? $total / $count : ""}]
-}
-
-# A delay cell at the clock input of a clock buffer, and its removal
-proc delay_branch { root name { master sg13g2_dlygate4sd3_1 } } {
+# A delay cell at the clock input of a clock buffer or gate, and its removal
+proc insert_delay { root name master } {
   set block [ord::get_db_block]
   set input [$root findITerm A]
   if { $input == "NULL" } {
@@ -111,8 +69,12 @@ proc delay_branch { root name { master sg13g2_dlygate4sd3_1 } } {
   [$cell findITerm X] connect $delayed
   [$cell findITerm VDD] connect [$block findNet VDD]
   [$cell findITerm VSS] connect [$block findNet VSS]
-  estimate_parasitics -placement
   return [list $cell $input $net $delayed]
+}
+proc delay_branch { root name { master sg13g2_dlygate4sd3_1 } } {
+  set record [insert_delay $root $name $master]
+  estimate_parasitics -placement
+  return $record
 }
 proc undo_delay { record } {
   lassign $record cell input net delayed
@@ -159,36 +121,106 @@ foreach index {0 1 2 3} {
 }
 utl::info FLW 943 "$tap_cells delay cells at the partition taps, link_clk at their pins $arrivals ns at slow."
 
-# Branch delay
-# The builder puts the ungated registers and the clock gates on branches of
-# their own below the strip root, and does not balance them against each other.
-# The earlier branches get delay cells up to the latest one's mean.
-set branches {}
-foreach iterm [[$block findNet link_clk_strip] getITerms] {
-  if { [$iterm isInputSignal] && [clock_cell [$iterm getInst]] } {
-    lappend branches [$iterm getInst]
-  }
-}
-set means {}
-foreach branch $branches {
-  lappend means [branch_mean $branch [register_arrivals]]
-}
-set latest [tcl::mathfunc::max {*}$means]
-set branch_cells 0
-foreach branch $branches {
-  foreach master {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
-    while { $latest - [branch_mean $branch [register_arrivals]] > 0.04 && $branch_cells < 16 } {
-      set record [delay_branch $branch link_clk_branch_delay$branch_cells $master]
-      if { [branch_mean $branch [register_arrivals]] - $latest > 0.04 } {
-        undo_delay $record
-        break
-      }
-      incr branch_cells
+# Leaf delay
+# The builder balances neither gated against free branches nor one gate's tree
+# against another's. At slow, apb_clk reached its free registers at 2.20 ns and
+# the gated ones at up to 2.67 ns, which broke hold on apb_prdata against the
+# mean, and link_clk's leaves in the strip spread from 1.68 to 2.45 ns.
+# Every leaf driver whose registers arrive more than 40 ps before the latest
+# leaf of the clock gets delay cells at its input, in rounds, each cell the
+# largest whose delay so far measured fits. Only drivers that clock registers
+# alone take delay, since delay above another clock cell adds to its leaves too.
+proc pure_leaf { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [clock_cell [$iterm getInst]] } {
+      return 0
     }
   }
+  return 1
 }
-utl::info FLW 942 [format "%d delay cells on %d branches of the strip, up to %.3f ns." $branch_cells \
-  [llength $branches] $latest]
+
+proc leaf_means { clock } {
+  report_checks -path_delay max -group_path_count 1 > /dev/null
+  set sums [dict create]
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if { $arrival == "" || abs($arrival) > 1e6 } {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if { [[$inst getMaster] isBlock] } {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if { $net == "NULL" || [$net getFirstOutput] == "NULL" } {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    if { ![pure_leaf $net] } {
+      continue
+    }
+    if { [dict exists $sums $driver] } {
+      lassign [dict get $sums $driver] total count
+    } else {
+      lassign {0.0 0} total count
+    }
+    dict set sums $driver [list [expr {$total + $arrival}] [expr {$count + 1}]]
+  }
+  set means [dict create]
+  dict for {driver sum} $sums {
+    lassign $sum total count
+    dict set means $driver [expr {$total / $count}]
+  }
+  return $means
+}
+
+set leaf_masters {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+set leaf_cells 0
+foreach clock {link_clk apb_clk} {
+  set stage_delay [dict create sg13g2_dlygate4sd3_1 0.95 sg13g2_dlygate4sd2_1 0.60 sg13g2_dlygate4sd1_1 0.40 \
+    sg13g2_buf_2 0.15]
+  set means [leaf_means $clock]
+  set values [dict values $means]
+  set latest [tcl::mathfunc::max {*}$values]
+  utl::info FLW 940 [format "%s: %d leaves from %.3f to %.3f ns at slow." $clock [llength $values] \
+    [tcl::mathfunc::min {*}$values] $latest]
+  for { set round 0 } { $round < 6 } { incr round } {
+    set added [dict create]
+    dict for {driver mean} $means {
+      set short [expr {$latest - $mean}]
+      foreach master $leaf_masters {
+        if { $short > 0.04 && [dict get $stage_delay $master] <= $short } {
+          insert_delay $driver ${clock}_leaf_delay$leaf_cells $master
+          dict set added $driver [list $master $mean]
+          incr leaf_cells
+          break
+        }
+      }
+    }
+    if { [dict size $added] == 0 } {
+      break
+    }
+    estimate_parasitics -placement
+    set means [leaf_means $clock]
+
+    # Delay that each master added, for the next round
+    set gains [dict create]
+    dict for {driver record} $added {
+      lassign $record master before
+      if { [dict exists $means $driver] } {
+        dict lappend gains $master [expr {[dict get $means $driver] - $before}]
+      }
+    }
+    dict for {master list} $gains {
+      dict set stage_delay $master [expr {max(0.02, [tcl::mathfunc::max {*}$list])}]
+    }
+  }
+  set values [dict values $means]
+  utl::info FLW 941 [format "%s: leaves from %.3f to %.3f ns at slow after %d delay cells in all." $clock \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $leaf_cells]
+}
+detailed_placement
+estimate_parasitics -placement
 
 # Strip delay
 # The strip's registers arrive together but earlier than the partitions' mean,
@@ -215,6 +247,34 @@ detailed_placement
 estimate_parasitics -placement
 lassign [arrivals] strip links
 utl::info FLW 948 [format "%d delay cells: strip %.3f ns, partitions %.3f ns at slow." $stages $strip $links]
+
+# Tap delay
+# With its leaves brought up to the latest one, the strip can end up after the
+# partitions. Each tap then gets the same delay, found as for the taps above.
+set gap [expr {$strip - $links}]
+if { $gap > 0.04 } {
+  [$block findNet link_clk_spine] setDoNotTouch 0
+  foreach index {0 1 2 3} {
+    set goal [expr {[tap_arrival $index] + $gap}]
+    set tap [$block findInst link_clk_tap$index]
+    foreach master {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
+      while { $goal - [tap_arrival $index] > 0.04 && $tap_cells < 48 } {
+        set record [delay_branch $tap link_clk_tap${index}_delay$tap_cells $master]
+        if { [tap_arrival $index] - $goal > 0.04 } {
+          undo_delay $record
+          break
+        }
+        incr tap_cells
+      }
+    }
+  }
+  [$block findNet link_clk_spine] setDoNotTouch 1
+  detailed_placement
+  estimate_parasitics -placement
+  lassign [arrivals] strip links
+  utl::info FLW 939 [format "%d delay cells at the taps in all: strip %.3f ns, partitions %.3f ns at slow." \
+    $tap_cells $strip $links]
+}
 
 # Timing repair
 # Port budgets count from the mean clock arrival once the tree is built, so the

@@ -10,11 +10,13 @@ set dbu [$block getDbUnitsPerMicron]
 # The error counter banks and the commit registers spread over most of the
 # strip's width under one gate each, and the builder does not balance gated
 # nets against each other, so their subtrees arrived up to 0.4 ns after the
-# rest. A gate whose registers span more than 800 um is split into
-# groups of registers by x, each with its own copy of the gate at the group's
-# centroid. The copies share the gate's enable and clock.
+# rest. A gate whose registers span more than span_limit um is split into
+# groups of equal span in x, each with its own copy of the gate at the group's
+# centroid. Groups of equal register count were up to 1,000 um wide in the
+# middle of the strip, where the registers are sparse. The copies share the
+# gate's enable and clock.
 set span_limit 800
-set group_span 700
+set group_span 600
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { ![string match sg13g2_slgcp* [$master getName]] } {
@@ -31,49 +33,53 @@ foreach inst [$block getInsts] {
       lappend sinks [list $x $y $iterm]
     }
   }
+  if { [llength $sinks] == 0 } {
+    continue
+  }
   set sinks [lsort -integer -index 0 $sinks]
-  set span [expr {([lindex $sinks end 0] - [lindex $sinks 0 0]) / double($dbu)}]
+  set west [lindex $sinks 0 0]
+  set span [expr {([lindex $sinks end 0] - $west) / double($dbu)}]
   if { $span <= $span_limit } {
     continue
   }
-  set groups [expr {int(round($span / $group_span))}]
-  set size [expr {int(ceil([llength $sinks] / double($groups)))}]
-  for { set group 1 } { $group < $groups } { incr group } {
-    set members [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-    if { [llength $members] == 0 } {
-      continue
+  set groups [expr {int(ceil($span / $group_span))}]
+  set members [dict create]
+  foreach sink $sinks {
+    set group [expr {min($groups - 1, int(([lindex $sink 0] - $west) / ($span * $dbu / $groups)))}]
+    dict lappend members $group $sink
+  }
+  set made 0
+  dict for {group list} $members {
+    if { $group == [lindex [dict keys $members] 0] } {
+      set target $inst
+    } else {
+      set target [odb::dbInst_create $block $master "[$inst getName]_copy$group"]
+      set net [odb::dbNet_create $block "[$gated getName]_copy$group"]
+      $net setSigType CLOCK
+      foreach pin {GATE SCE CLK} {
+        [$target findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      [$target findITerm GCLK] connect $net
+      [$target findITerm VDD] connect [$block findNet VDD]
+      [$target findITerm VSS] connect [$block findNet VSS]
+      foreach member $list {
+        set iterm [lindex $member 2]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr made
     }
-    set name "[$inst getName]_copy$group"
-    set copy [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block "[$gated getName]_copy$group"]
-    $net setSigType CLOCK
-    foreach pin {GATE SCE CLK} {
-      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
-    }
-    [$copy findITerm GCLK] connect $net
-    [$copy findITerm VDD] connect [$block findNet VDD]
-    [$copy findITerm VSS] connect [$block findNet VSS]
     set sum_x 0
     set sum_y 0
-    foreach member $members {
-      lassign $member x y iterm
-      $iterm disconnect
-      $iterm connect $net
-      incr sum_x $x
-      incr sum_y $y
+    foreach member $list {
+      incr sum_x [lindex $member 0]
+      incr sum_y [lindex $member 1]
     }
-    $copy setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
-    $copy setPlacementStatus PLACED
+    $target setLocation [expr {$sum_x / [llength $list]}] [expr {$sum_y / [llength $list]}]
+    $target setPlacementStatus PLACED
   }
-  set members [lrange $sinks 0 [expr {$size - 1}]]
-  set sum_x 0
-  set sum_y 0
-  foreach member $members {
-    incr sum_x [lindex $member 0]
-    incr sum_y [lindex $member 1]
-  }
-  $inst setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
-  utl::info FLW 944 [format "%s: %d registers over %.0f um, %d gates." [$inst getName] [llength $sinks] $span $groups]
+  utl::info FLW 944 [format "%s: %d registers over %.0f um, %d gates." [$inst getName] [llength $sinks] $span \
+    [expr {$made + 1}]]
 }
 detailed_placement
 

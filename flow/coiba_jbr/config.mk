@@ -25,7 +25,7 @@ export LINK_VIEWS
 # without it (made by link_view.py) and blocks Metal5 over each partition with
 # a routing obstruction of its own instead.
 export LINK_OBS_TO_TOP      = Metal5
-export LINK_TOP_LEF         = $(PROJECT_ROOT)/build/flow_top/views/jbr_link.lef
+export LINK_TOP_LEF         = $(WORK_HOME)/views/jbr_link.lef
 export ADDITIONAL_LEFS      = $(LINK_TOP_LEF)
 export ADDITIONAL_SLOW_LIBS = $(LINK_VIEWS)/jbr_link_slow.lib
 export ADDITIONAL_FAST_LIBS = $(LINK_VIEWS)/jbr_link_fast.lib
@@ -97,3 +97,4 @@ export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/global_place.tcl
 # Clock tree settings are kept apart, so that a change there reruns that stage only.
 include $(TOP_FLOW_DIR)/cts.mk
 include $(TOP_FLOW_DIR)/route.mk
+include $(TOP_FLOW_DIR)/finish.mk

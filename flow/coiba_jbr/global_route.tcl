@@ -1,6 +1,8 @@
 # coiba_jbr before global routing: layer capacities, trunk layers and diodes at the partitions
 
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.05
+# TopMetal1 has its own sparse tracks (tracks.tcl), which the router can fill.
+set_global_routing_layer_adjustment TopMetal1 0.0
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(TOP_TRUNK_LAYERS)
 
@@ -57,3 +59,6 @@ global_connect
 detailed_placement
 check_placement -verbose
 utl::info FLW 950 "Placed $count diodes at the partitions' pins."
+
+# Functional mode for the repair that follows global routing
+set_case_analysis 0 [get_ports {scan_en scan_mode}]

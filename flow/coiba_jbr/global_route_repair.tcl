@@ -1,13 +1,11 @@
-# coiba_jbr after global routing: repair in the functional mode, and antennas again
+# coiba_jbr after global routing and its repair: scan controls free again
 
-set ::clock_tree_built 1
-read_sdc $::env(TOP_REPAIR_SDC)
-set_propagated_clock [all_clocks]
-global_route -start_incremental
-repair_timing_helper
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
-repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
-check_placement -verbose
-check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_post_repair.log
+# The repair ran with scan_en and scan_mode held at 0 (global_route.tcl). A
+# repair from this hook instead stopped with EST-0104 (inconsistent parasitics
+# state): repair_design fails once the router's incremental session and the
+# antenna repair have run, which the flow does ahead of this hook.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 estimate_parasitics -global_routing
+report_tns
+report_wns
+report_worst_slack -min

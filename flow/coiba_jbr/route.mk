@@ -5,10 +5,18 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route_repair.tcl
 export TOP_TRUNK_LAYERS      = Metal4-Metal5
 export TOP_LINK_DIODE        = sg13g2_antennanp
 
-# The stock repair after global routing would read the flow's merged
-# constraints, in which scan_en and scan_mode miss by the whole input delay.
-# global_route_repair.tcl repairs in the functional mode instead.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Every signal to u_link1 to u_link3 crosses the partitions above it on
+# TopMetal1 alone. With the strip's balanced trees and hold buffers, global
+# route left 822 overflows over the east of u_link0 until TopMetal1's layer
+# adjustment went to 0 (global_route.tcl), since its tracks are already the
+# sparse ones of tracks.tcl. The iteration limit is only a margin.
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
+
+# The stock repair after global routing runs in the functional mode: the flow's
+# constraints leave scan_en and scan_mode free with the pad budget, where they
+# miss by the whole budget, so global_route.tcl holds both at 0 for the repair
+# and global_route_repair.tcl frees them again.
+export SKIP_INCREMENTAL_REPAIR = 0
 export SLEW_MARGIN             = 20
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
