@@ -104,8 +104,7 @@ LINK_CTS_INPUTS    = $(addprefix $(LINK_FLOW)/,backend.mk cts.mk pre_cts.tcl pos
 LINK_ROUTE_INPUTS  = $(addprefix $(LINK_FLOW)/,route.mk global_route.tcl global_route_repair.tcl hold_repair.tcl \
                        trunk_guides.tcl clock_nets.tcl)
 LINK_FINISH_INPUTS = $(addprefix $(LINK_FLOW)/,finish.mk)
-LINK_ECO_INPUTS    = $(addprefix $(LINK_FLOW)/,eco.mk eco.tcl clock_nets.tcl hold_repair.tcl trunk_guides.tcl) \
-                     $(LINK_ROOT)/build/synth/grade/clock_ndr.tcl
+LINK_ECO_INPUTS    = $(addprefix $(LINK_FLOW)/,eco.mk eco.tcl clock_nets.tcl trunk_guides.tcl)
 LINK_VIEWS_INPUTS  = $(addprefix $(LINK_FLOW)/,views.tcl abstract_lef.tcl)
 
 $(LINK_WORK)/cts.hash: link-hash-force
@@ -154,9 +153,9 @@ $(LINK_WORK)/gds.done: $(LINK_WORK)/route.done $(LINK_WORK)/finish.hash
 	touch $@
 
 # ECO on the routed database, written as the variant eco with its own final
-# report and GDS. The hand-off views and checks below still read the base
-# variant, because the ECO's edits are timed without wire parasitics and its
-# first result was worse than its input.
+# report and GDS. The ECO times its edits on the layout's own extraction. The
+# hand-off views and checks below still read the base variant until an ECO
+# result has passed sign-off.
 LINK_ECO       = $(LINK_BACK) FLOW_VARIANT=eco
 LINK_ECO_WORK  = $(addsuffix /ihp-sg13g2/jbr_link/eco,$(addprefix $(LINK_WORK)/,results logs reports objects))
 

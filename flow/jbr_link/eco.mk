@@ -6,12 +6,20 @@ export LINK_ECO_RCX_RULES  = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 export LINK_ECO_VIA_OHMS   = Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
 export LINK_ECO_CAP_SCALE  = slow 1.12 fast 0.88
 
-# The ECO times the layout as sign-off does, so its margins are small. They cover
-# the reference register that one session with both corners picks for the port
-# budgets, where sign-off picks one for each corner. The second hold pass, with
-# the shorter delay cells only, aims at the flow's HOLD_SLACK_MARGIN.
+# The ECO times the layout as sign-off does, so its margins are small. The
+# hold cells are tried from the shortest up.
 export LINK_ECO_SETUP_MARGIN = 0.02
-export LINK_ECO_HOLD_MARGIN  = 0.03
+export LINK_ECO_HOLD_MARGIN  = 0.02
+export LINK_ECO_HOLD_CELLS   = sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 
-# Same cell as the flow's other output buffers
-export LINK_PORT_BUFFER = sg13g2_buf_1
+# Nets over the slew limit are repaired to 10% below it.
+export LINK_ECO_SLEW_TARGET = 0.9
+export LINK_ECO_SLEW_BUFFER = sg13g2_buf_4
+
+# Trunk nets whose Metal2 or Metal3 reaches further than this from a pin (um),
+# as the trunk check counts it, are routed again.
+export LINK_ECO_TRUNK_REROUTE   = 1
+export LINK_TRUNK_CHECK_ACCESS = 2.0
+
+# Every signal wire is routed again: see eco.tcl.
+export LINK_ECO_REROUTE_ALL = 1

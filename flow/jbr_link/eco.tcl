@@ -1,10 +1,9 @@
-# jbr_link ECO on the routed partition: port buffers, clock trunk, slew, hold, recovery and removal
+# jbr_link ECO on the routed partition: hold, slew and clock trunk wires
 # Reads LINK_ECO_SOURCE (a routed 6_final.odb) and writes 6_1_fill.odb and 6_1_fill.sdc
 # to this variant's results.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file dirname [info script]]/clock_nets.tcl
-source [file dirname [info script]]/hold_repair.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(LINK_ECO_SOURCE)
@@ -13,13 +12,15 @@ if { [file exists $::env(PLATFORM_DIR)/derate.tcl] } {
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
-# Parasitics, then the constraints
-# Extracted as sign-off extracts them: the kit's pattern rules with its via
-# resistances, and the capacitance scaled for each corner. The SDC is read once
-# the clock network is annotated, so that its port budgets count from the
-# routed tree's mean arrival.
-proc ::link_eco_extract { } {
+# Parasitics
+# Every net is extracted as sign-off extracts it: the kit's pattern rules with
+# its via resistances, and the capacitance scaled for each corner. Before the
+# edits the SPEF is read again over an estimate from the global routes, so that
+# the nets that the edits touch are estimated afresh, while every other net
+# keeps its extracted values.
+proc ::link_eco_extract { label } {
   cd $::env(OBJECTS_DIR)
   set tech [[ord::get_db] getTech]
   foreach {layer ohms} $::env(LINK_ECO_VIA_OHMS) {
@@ -27,11 +28,11 @@ proc ::link_eco_extract { } {
   }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(LINK_ECO_RCX_RULES)
-  set nominal $::env(OBJECTS_DIR)/eco_nominal.spef
+  set nominal $::env(OBJECTS_DIR)/eco_${label}_nominal.spef
   write_spef $nominal
   foreach {corner scale} $::env(LINK_ECO_CAP_SCALE) {
     set in [open $nominal]
-    set out [open $::env(OBJECTS_DIR)/eco_$corner.spef w]
+    set out [open $::env(OBJECTS_DIR)/eco_${label}_$corner.spef w]
     while { [gets $in line] >= 0 } {
       if { [string match {\*C_UNIT *} $line] } {
         set line "*C_UNIT $scale PF"
@@ -40,110 +41,231 @@ proc ::link_eco_extract { } {
     }
     close $in
     close $out
-    read_spef -corner $corner $::env(OBJECTS_DIR)/eco_$corner.spef
   }
 }
-::link_eco_extract
+
+proc ::link_eco_read_spef { label } {
+  foreach {corner scale} $::env(LINK_ECO_CAP_SCALE) {
+    read_spef -corner $corner $::env(OBJECTS_DIR)/eco_${label}_$corner.spef
+  }
+}
+
+# The SDC counts port budgets from the tree's mean arrival, so it is read once
+# the clock nets are annotated, and the SPEF again after its loads.
+::link_eco_extract before
+::link_eco_read_spef before
 set ::clock_tree_built 1
 read_sdc $::env(LINK_TIMING_SDC)
 set_propagated_clock [all_clocks]
+::link_eco_read_spef before
 
-proc ::link_eco_slack { label } {
+# Figures to hold against sign-off's
+proc ::link_eco_slew_violators { } {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 4
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if { [regexp {^(\S+)\s+\S+\s+(\S+)\s+\S+\s+\(VIOLATED\)} $line -> pin slew] } {
+      lappend pins [list $pin $slew]
+    }
+  }
+  return [lsort -unique -index 0 $pins]
+}
+
+proc ::link_eco_report { label } {
   set report [open $::env(REPORTS_DIR)/6_eco.rpt a]
-  puts $report [format "%-8s setup %8.3f ns  hold %8.3f ns  (%s)" $label \
-    [expr {[sta::worst_slack_cmd max] / 1e-9}] [expr {[sta::worst_slack_cmd min] / 1e-9}] \
-    [join $::env(CORNERS)]]
+  foreach {corner scale} $::env(LINK_ECO_CAP_SCALE) {
+    foreach {side check} {max setup min hold} {
+      set ends [find_timing_paths -path_delay $side -scenes $corner -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max 0]
+      set worst [lindex [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack] 0]
+      puts $report [format "%-8s %-5s %-5s worst %8.4f ns at %s, %d endpoints below 0" $label $check $corner \
+        [expr {[$worst slack] / 1e-9}] [get_full_name [$worst pin]] [llength $ends]]
+    }
+  }
+  set slews [lsort -real -decreasing -index 1 [::link_eco_slew_violators]]
+  puts $report [format "%-8s slew  %d pins over the limit, worst %s" $label [llength $slews] [lindex $slews 0]]
   close $report
 }
 file delete $::env(REPORTS_DIR)/6_eco.rpt
-::link_eco_slack before
-report_checks -path_delay min -group_path_count 5 > $::env(REPORTS_DIR)/6_eco_hold_before.rpt
-report_checks -path_delay max -group_path_count 5 > $::env(REPORTS_DIR)/6_eco_setup_before.rpt
+::link_eco_report before
+report_checks -path_delay min -group_path_count 10 -fields {slew cap} -digits 4 > $::env(REPORTS_DIR)/6_eco_hold_before.rpt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap} -digits 4 > $::env(REPORTS_DIR)/6_eco_setup_before.rpt
 
 # Cells before the edits
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-set rerouted {}
-
-# Routing layers and capacities, as for the flow's global route
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(LINK_TRUNK_LAYERS)
-
-remove_fillers
-global_route -start_incremental
-
-# Port buffers
-# A scan_out port that its chain's last flop drives directly gets a buffer at the pin.
-foreach bterm [$block getBTerms] {
-  if { ![string match "$::env(LINK_SCAN_OUT)*" [$bterm getName]] } {
-    continue
-  }
-  set net [$bterm getNet]
-  set driver [::link_driver $net]
-  if { $driver == "NULL" || ![::link_is_register [$driver getInst]] } {
-    continue
-  }
-  set name [string map {[ _ ] ""} [$bterm getName]]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(LINK_PORT_BUFFER)] output_$name]
-  set port_net [odb::dbNet_create $block ${name}_port]
-  $bterm disconnect
-  $bterm connect $port_net
-  [$buffer findITerm X] connect $port_net
-  [$buffer findITerm A] connect $net
-  set pin [$bterm getBBox]
-  $buffer setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {min([$pin yMin], [[$block getCoreArea] yMax] - [[$buffer getMaster] getHeight])}]
-  $buffer setPlacementStatus PLACED
-  lappend rerouted $net
-  utl::info FLW 982 "Buffered port [$bterm getName]."
-}
-
-# Clock trunk
-# Registers on trunk nets go below a leaf buffer, and every trunk net takes the trunk rule.
-set added [::link_buffer_trunk_sinks]
-if { [$block findNonDefaultRule $::env(LINK_TRUNK_RULE)] == "NULL" } {
-  source $::env(LINK_CLOCK_NDR)
-}
-lassign [::link_clock_nets] trunk leaves
-set ruled 0
-foreach net $trunk {
-  set rule [$net getNonDefaultRule]
-  if { $rule == "NULL" || [$rule getName] != $::env(LINK_TRUNK_RULE) } {
-    assign_ndr -ndr $::env(LINK_TRUNK_RULE) -net [$net getName]
-    lappend rerouted $net
-    incr ruled
-  }
-}
-utl::info FLW 983 "$added leaf buffers added; $ruled trunk nets take $::env(LINK_TRUNK_RULE)."
-
-# Slew and capacitance, then timing, recovery and removal included
-repair_design -slew_margin $::env(SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(LINK_ECO_SETUP_MARGIN) -skip_last_gasp -verbose
-repair_timing -hold -hold_margin $::env(LINK_ECO_HOLD_MARGIN) -verbose
-::link_repair_hold_short
-
-# Legalize only the new and resized cells
-set moved {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name] && [lindex [dict get $before $name] 0] == [[$inst getMaster] getName] } {
-    if { [$inst getPlacementStatus] == "PLACED" } {
+# Cells that are unchanged stay where they are through legalization.
+proc ::link_eco_legalize { before } {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { [dict exists $before $name] && [lindex [dict get $before $name] 0] == [[$inst getMaster] getName]
+         && [$inst getPlacementStatus] == "PLACED" } {
       $inst setPlacementStatus LOCKED
-      lappend moved $inst
+      lappend locked $inst
     }
   }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 }
-detailed_placement
-foreach inst $moved {
-  $inst setPlacementStatus PLACED
+
+# The resizer legalizes each new cell as it goes, which needs the placer's
+# grid, so the placer runs once before the edits, on locked cells only.
+remove_fillers
+::link_eco_legalize $before
+global_route -start_incremental
+estimate_parasitics -global_routing
+::link_eco_read_spef before
+
+proc ::link_eco_slack { pin side } {
+  set paths [find_timing_paths -path_delay $side -to $pin]
+  if { ![llength $paths] } {
+    return 1.0
+  }
+  return [expr {[[lindex $paths 0] slack] / 1e-9}]
 }
+
+# Hold
+# Each endpoint below the margin gets its own delay cell at the pin. The
+# cell grows until hold is met or the endpoint's setup slack would fall below
+# its margin.
+set hold_margin $::env(LINK_ECO_HOLD_MARGIN)
+set setup_margin $::env(LINK_ECO_SETUP_MARGIN)
+set hold_cells $::env(LINK_ECO_HOLD_CELLS)
+set hold_ends {}
+proc ::link_eco_iterm { pin } {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  return [$inst findITerm [get_property $pin lib_pin_name]]
+}
+foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+               -slack_max $hold_margin] {
+  lappend hold_ends [get_full_name [$end pin]]
+}
+set index 0
+foreach name [lsort -unique $hold_ends] {
+  set pin [get_pins $name]
+  set iterm [::link_eco_iterm $pin]
+  set hold [::link_eco_slack $pin min]
+  set setup [::link_eco_slack $pin max]
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins $pin \
+    -buffer_name eco_hold_$index -net_name eco_hold_net_$index -location [list $x $y]
+  set cell [[::link_driver [$iterm getNet]] getInst]
+  set chosen NULL
+  foreach master $hold_cells {
+    if { [[$cell getMaster] getName] != $master } {
+      replace_cell [$cell getName] $master
+    }
+    set new_setup [::link_eco_slack $pin max]
+    if { $new_setup < $setup_margin && $chosen != "NULL" } {
+      replace_cell [$cell getName] $chosen
+      break
+    }
+    set chosen $master
+    if { [::link_eco_slack $pin min] >= $hold_margin } {
+      break
+    }
+  }
+  utl::info FLW 987 [format "Hold %s: %s, hold %.4f to %.4f ns, setup %.4f to %.4f ns." \
+    $name [[$cell getMaster] getName] $hold [::link_eco_slack $pin min] $setup [::link_eco_slack $pin max]]
+  incr index
+}
+
+# Slew
+# The driver of each net over the limit grows until the net's slews are below
+# the target. Where that is not enough, a buffer at the middle of the loads
+# takes them over.
+proc ::link_eco_net_slew { net } {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set pin [get_pins -quiet [$iterm getName]]
+    if { $pin == "" } {
+      continue
+    }
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+proc ::link_eco_larger { master } {
+  if { ![regexp {^(.*_)(\d+)$} $master -> stem size] } {
+    return {}
+  }
+  set larger {}
+  foreach step {2 4 8 16} {
+    if { $step > $size && [[ord::get_db] findMaster $stem$step] != "NULL" } {
+      lappend larger $stem$step
+    }
+  }
+  return $larger
+}
+
+set slew_target $::env(LINK_ECO_SLEW_TARGET)
+set slew_nets {}
+foreach entry [::link_eco_slew_violators] {
+  set pin [get_pins -quiet [lindex $entry 0]]
+  if { $pin == "" } {
+    continue
+  }
+  set iterm [::link_eco_iterm $pin]
+  if { [$iterm getNet] != "NULL" } {
+    lappend slew_nets [[$iterm getNet] getName]
+  }
+}
+set index 0
+foreach name [lsort -unique $slew_nets] {
+  set net [$block findNet $name]
+  set driver [::link_driver $net]
+  if { $driver == "NULL" } {
+    continue
+  }
+  set inst [$driver getInst]
+  set original [[$inst getMaster] getName]
+  set slew [::link_eco_net_slew $net]
+  foreach master [::link_eco_larger $original] {
+    if { [::link_eco_net_slew $net] <= $slew_target } {
+      break
+    }
+    replace_cell [$inst getName] $master
+  }
+  if { [::link_eco_net_slew $net] > $slew_target } {
+    set xs {}
+    set ys {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm getIoType] != "INPUT" } {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+      lappend loads [get_pins [$iterm getName]]
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+    insert_buffer -buffer_cell $::env(LINK_ECO_SLEW_BUFFER) -load_pins $loads \
+      -buffer_name eco_slew_$index -net_name eco_slew_net_$index -location [list $x $y]
+    incr index
+  }
+  utl::info FLW 988 [format "Slew %s: driver %s to %s, %.4f to %.4f ns." $name $original \
+    [[$inst getMaster] getName] $slew [::link_eco_net_slew $net]]
+}
+::link_eco_report edited
+
+# Legalize only the new and resized cells
+::link_eco_legalize $before
 check_placement -verbose
 
 # Wires of every net at a new, resized or moved cell
+set rerouted {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [dict exists $before $name] && [dict get $before $name] == [list [[$inst getMaster] getName] [$inst getLocation]] } {
@@ -156,6 +278,63 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Trunk nets
+# A trunk net with Metal2 or Metal3 further than LINK_TRUNK_CHECK_ACCESS from
+# its pins loses its wire, and its lower guides are cut to the pins again, so
+# that it is routed afresh on Metal4 and Metal5.
+proc ::link_eco_low_trunk { net lowest margin } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [$iterm getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getBBox]
+  }
+  set wire [$net getWire]
+  if { $wire == "NULL" } {
+    return 0
+  }
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set step [odb::dbWirePathShape]
+  while { [$paths getNextPath $path] } {
+    while { [$paths getNextShape $step] } {
+      set shape [$step cget -shape]
+      if { ![$shape isSegment] || [[$shape getTechLayer] getRoutingLevel] >= $lowest } {
+        continue
+      }
+      set near 0
+      foreach pin $pins {
+        if { [$shape xMin] >= [$pin xMin] - $margin && [$shape xMax] <= [$pin xMax] + $margin
+             && [$shape yMin] >= [$pin yMin] - $margin && [$shape yMax] <= [$pin yMax] + $margin } {
+          set near 1
+          break
+        }
+      }
+      if { !$near } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set lowest [[[[ord::get_db] getTech] findLayer [lindex [split $::env(LINK_TRUNK_LAYERS) -] 0]] getRoutingLevel]
+set margin [expr {round($::env(LINK_TRUNK_CHECK_ACCESS) * $dbu)}]
+lassign [::link_clock_nets] trunk leaves
+set low_trunk {}
+if { $::env(LINK_ECO_TRUNK_REROUTE) } {
+  foreach net $trunk {
+    if { [::link_eco_low_trunk $net $lowest $margin] } {
+      lappend low_trunk $net
+      lappend rerouted $net
+    }
+  }
+}
+utl::info FLW 989 "[llength $low_trunk] of [llength $trunk] trunk nets are routed again."
+
 set count 0
 foreach net [lsort -unique $rerouted] {
   set wire [$net getWire]
@@ -167,23 +346,31 @@ foreach net [lsort -unique $rerouted] {
 utl::info FLW 984 "Routing $count nets again."
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# The detailed router refuses some wires that it wrote itself on this database,
-# at the SRAM and port pins (DRT-1010), once it runs on a routed partition. Every
-# signal wire therefore goes, and the partition is routed again on its guides.
-foreach net [$block getNets] {
-  if { ![$net isSpecial] && [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
+# On this partition the detailed router stops (DRT-1010) on its own wires at
+# the SRAM pins and ports, and with those nets also cleared it reported about
+# 150,000 violations that did not fall. Every signal wire therefore goes, and
+# the partition is routed again on its guides.
+if { $::env(LINK_ECO_REROUTE_ALL) } {
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 }
+if { [llength $low_trunk] } {
+  source [file dirname [info script]]/trunk_guides.tcl
+}
 
-# Trunk guides, as in the flow
-source [file dirname [info script]]/trunk_guides.tcl
-
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+# Detailed route, then antennas
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
+if { [env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$route_args
 set iteration 0
 while { [check_antennas] && $iteration < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
   repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+  detailed_route {*}$route_args
   incr iteration
 }
 if { ![design_is_routed] } {
@@ -192,7 +379,13 @@ if { ![design_is_routed] } {
 
 filler_placement $::env(FILL_CELLS)
 global_connect
-::link_eco_slack edited
+
+# The result on its own extraction
+::link_eco_extract after
+::link_eco_read_spef after
+::link_eco_report after
+report_checks -path_delay min -group_path_count 10 -fields {slew cap} -digits 4 > $::env(REPORTS_DIR)/6_eco_hold_after.rpt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap} -digits 4 > $::env(REPORTS_DIR)/6_eco_setup_after.rpt
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
