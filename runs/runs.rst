@@ -166,6 +166,17 @@ reaches detailed routing.
      - -
      - mutants 28 of 30 and 20 of 20; all other steps pass
      - `b04 <b04_ci_clone.rst>`__
+   * - b05
+     - fa867ed
+     - top bench
+     - bench, mutants, coverage after the second review
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 12 of 12 runs; mutants 29 of 30 and 20 of 20; 99.6% lines, 98.6% branches
+     - `b05 <b05_second_review.rst>`__
    * - r10
      - 42b30ab with r08's answers
      - jbr_link
