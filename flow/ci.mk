@@ -3,7 +3,7 @@
 # logged under build/ci. A step that can't run fails like any other.
 
 CI_DIR := build/ci
-CI_FUNCTION_STEPS := model-test unit latency xcheck reports-bad function-top function-link early-top
+CI_FUNCTION_STEPS := model-test unit-tx unit-rx latency xcheck reports-bad function-top function-link early-top
 CI_FLOW_STEPS := place-link check-floorplan check-floorplan-bad early-link scan-shift
 
 .PHONY: ci ci-function ci-flow model-test function-top function-link early early-link early-top
@@ -39,9 +39,10 @@ ci-flow:
 model-test:
 	python3 -m unittest discover -s tests/model
 
-# signoff's function checks of the top (the partitions are tested where they stand)
+# signoff's function checks of the top (the partitions are tested where they stand),
+# with coverage from RTL freeze on
 function-top:
-	signoff run signoff/coiba_jbr.toml --only lock,design,bench,mutants -j 4 --out $(CI_DIR)/signoff-top
+	signoff run signoff/coiba_jbr.toml --only lock,design,bench,mutants,coverage -j 6 --out $(CI_DIR)/signoff-top
 
 function-link:
 	signoff run signoff/jbr_link.toml --only lock,design -j 2 --out $(CI_DIR)/signoff-link

@@ -99,6 +99,7 @@ UNIT_TOP_DIR := build/rtl_top/unit
 UNIT_TOP_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 UNIT_TOP_VERILATOR := verilator --binary --timing -Wno-fatal -j 4 -DFUNCTIONAL -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1"
 
+# Its build takes about 12 minutes, so CI runs the bench's phase and commit runs instead.
 .PHONY: unit-top
 
 unit: unit-top
