@@ -12,7 +12,8 @@ TOP_GRADE   ?= $(patsubst $(CURDIR)/%,%,$(TOP_ROOT)/build/synth/grade/grade.sdc)
 TOP_VIEWS   ?= $(TOP_ROOT)/build/flow_link/results/ihp-sg13g2/jbr_link/base
 # The partition's routed GDS, merged in place of its abstract
 TOP_LINK_GDS ?= $(TOP_ROOT)/build/flow_link/results/ihp-sg13g2/jbr_link/base/6_final.gds
-TOP_CORES   ?= 4
+# Detailed routing of the top takes most of its run time, so it gets eight threads.
+TOP_CORES    = 8
 TOP_RESULTS  = $(TOP_WORK)/results/ihp-sg13g2/coiba_jbr/base
 TOP_ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
                WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES) TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_SDC=$(abspath $(TOP_SDC)) \
@@ -25,9 +26,9 @@ TOP_FLOORPLAN_INPUTS = $(addprefix $(TOP_FLOW)/,config.mk outline.py floorplan.t
                          corridor.tcl pdn.tcl) \
                        $(TOP_ROOT)/build/synth/grade/clock_ndr.tcl \
                        $(addprefix $(TOP_ROOT)/flow/jbr_link/,scan_replace.tcl strict_sdc.tcl)
-TOP_PLACE_INPUTS     = $(TOP_FLOW)/global_place.tcl \
+TOP_PLACE_INPUTS     = $(addprefix $(TOP_FLOW)/,global_place.tcl scan_tail.tcl) \
                        $(addprefix $(TOP_ROOT)/flow/jbr_link/,scan_stitch.tcl place_checks.tcl)
-TOP_CTS_INPUTS       = $(addprefix $(TOP_FLOW)/,cts.mk clock_tree.tcl clock_balance.tcl)
+TOP_CTS_INPUTS       = $(addprefix $(TOP_FLOW)/,cts.mk clock_rc.tcl clock_tree.tcl clock_balance.tcl)
 TOP_ROUTE_INPUTS     = $(addprefix $(TOP_FLOW)/,route.mk global_route.tcl global_route_repair.tcl)
 TOP_FINISH_INPUTS    = $(addprefix $(TOP_FLOW)/,finish.mk gds_check.py) $(TOP_LINK_GDS)
 TOP_VIEWS_INPUTS     = $(TOP_FLOW)/views.tcl

@@ -49,6 +49,40 @@ proc clock_cell { inst } {
                 [string match sg13g2_dly* $master] || [string match sg13g2_slgcp* $master]}]
 }
 
+# Trunk rule on every clock net that drives another clock cell
+# The nets are found by walking the trees down from the clock ports. The
+# builder's own rule is off (-apply_ndr none), since the grade's rule is twice
+# the width and spacing on Metal4 and Metal5. The rule goes on before the
+# branches are balanced, and again at the end for any net that repair added.
+proc trunk_rule { } {
+  set block [ord::get_db_block]
+  set pending {}
+  foreach port {link_clk apb_clk} {
+    lappend pending [[$block findBTerm $port] getNet]
+  }
+  set trunks 0
+  while { [llength $pending] > 0 } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set drives_cells 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] && [clock_cell [$iterm getInst]] } {
+        set drives_cells 1
+        foreach output [[$iterm getInst] getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+    if { $drives_cells && [$net getNonDefaultRule] == "NULL" } {
+      assign_ndr -ndr clock_trunk -net [$net getName]
+      incr trunks
+    }
+  }
+  return $trunks
+}
+
 # A delay cell at the clock input of a clock buffer or gate, and its removal
 proc insert_delay { root name master } {
   set block [ord::get_db_block]
@@ -69,6 +103,7 @@ proc insert_delay { root name master } {
   [$cell findITerm X] connect $delayed
   [$cell findITerm VDD] connect [$block findNet VDD]
   [$cell findITerm VSS] connect [$block findNet VSS]
+  assign_ndr -ndr clock_trunk -net $name
   return [list $cell $input $net $delayed]
 }
 proc delay_branch { root name { master sg13g2_dlygate4sd3_1 } } {
@@ -85,41 +120,140 @@ proc undo_delay { record } {
   estimate_parasitics -placement
 }
 
+set trunks [trunk_rule]
+utl::info FLW 958 "Trunk rule on $trunks clock nets of the trees above the leaves."
+estimate_parasitics -placement
+
 # Partition taps
-# The spine is one net down the corridor, so the taps arrive later the further
-# south their partition lies (0.48 ns at u_link0 to 1.04 ns at u_link3 at slow).
-# Each earlier tap gets delay cells at its input, the largest that does not
-# overshoot first, until it is within 40 ps of the latest.
+# The spine is one net down the corridor, so the taps arrived later the further
+# south their partition lies. Delay cells at the early taps evened them out at
+# slow only: they shrink at fast while the spine wire does not, and the taps
+# spread again by 0.15 ns there. Instead the spine gets a repeater at each
+# channel, and each tap as many buffers in front of it as it has repeaters
+# fewer than u_link3, so that every tap is reached through the same number of
+# buffers and one short spine segment. The buffers in front of the early taps
+# drive less than the repeaters do, so those taps may still lead. Their
+# buffers are then made smaller, one step at a time, while that does not
+# overshoot.
 proc tap_arrival { index } {
   report_checks -path_delay max -group_path_count 1 > /dev/null
   return [get_property [get_pins u_link$index/link_clk] arrival_max_rise]
 }
+
+proc spine_buffer { name master x y net } {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+  [$inst findITerm VDD] connect [$block findNet VDD]
+  [$inst findITerm VSS] connect [$block findNet VSS]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$inst findITerm X] connect $output
+  assign_ndr -ndr clock_trunk -net $name
+  return $output
+}
+
+[$block findNet link_clk_spine] setDoNotTouch 0
+set segment [$block findNet link_clk_spine]
+set repeater_master [[[$block findInst link_clk_root] getMaster] getName]
+set repeater_width [[[ord::get_db] findMaster $repeater_master] getWidth]
+for {set index 1} {$index < 4} {incr index} {
+  lassign [[$block findInst link_clk_tap$index] getLocation] x y
+  set next [spine_buffer link_clk_repeater$index $repeater_master [expr {$x - $repeater_width}] $y $segment]
+  for {set later $index} {$later < 4} {incr later} {
+    set input [[$block findInst link_clk_tap$later] findITerm A]
+    $input disconnect
+    $input connect $next
+  }
+  set segment $next
+}
+
+# The builder's clock net repair may have buffered the long spine before. Such
+# buffers are left without loads now.
+set removed 1
+while { $removed } {
+  set removed 0
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm X]
+    if { ![string match sg13g2_buf* [[$inst getMaster] getName]] || $output == "NULL" } {
+      continue
+    }
+    set net [$output getNet]
+    if { $net == "NULL" || [$net getSigType] != "CLOCK" || [llength [$net getBTerms]] > 0 } {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        incr loads
+      }
+    }
+    if { $loads == 0 } {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      set removed 1
+    }
+  }
+}
+
+set pads {}
+foreach index {0 1 2} {
+  set tap [$block findInst link_clk_tap$index]
+  set master [[$tap getMaster] getName]
+  for {set count $index} {$count < 3} {incr count} {
+    lappend pads [list $index [lindex [insert_delay $tap link_clk_tap${index}_pad$count $master] 0]]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
 set taps {}
 foreach index {0 1 2 3} {
   lappend taps [tap_arrival $index]
 }
-set latest [tcl::mathfunc::max {*}$taps]
-set tap_cells 0
-[$block findNet link_clk_spine] setDoNotTouch 0
-foreach index {0 1 2 3} {
-  set tap [$block findInst link_clk_tap$index]
-  foreach master {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
-    while { $latest - [tap_arrival $index] > 0.04 && $tap_cells < 16 } {
-      set record [delay_branch $tap link_clk_tap${index}_delay$tap_cells $master]
-      if { [tap_arrival $index] - $latest > 0.04 } {
-        undo_delay $record
+utl::info FLW 951 "Spine repeated at three channels, link_clk at the taps [lmap value $taps {format %.3f $value}] ns at slow."
+
+set sizes {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+for {set round 0} {$round < 4} {incr round} {
+  set latest [tcl::mathfunc::max {*}[lmap index {0 1 2 3} {tap_arrival $index}]]
+  set changed 0
+  foreach index {0 1 2} {
+    if { $latest - [tap_arrival $index] <= 0.02 } {
+      continue
+    }
+    foreach pad $pads {
+      lassign $pad owner cell
+      set master [$cell getMaster]
+      set step [lsearch $sizes [$master getName]]
+      if { $owner != $index || $step < 0 || $step == [llength $sizes] - 1 } {
+        continue
+      }
+      $cell swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$step + 1}]]]
+      estimate_parasitics -placement
+      if { [tap_arrival $index] - $latest > 0.02 } {
+        $cell swapMaster $master
+        estimate_parasitics -placement
+      } else {
+        set changed 1
         break
       }
-      incr tap_cells
     }
   }
+  if { !$changed } {
+    break
+  }
 }
-[$block findNet link_clk_spine] setDoNotTouch 1
+foreach name {link_clk_spine link_clk_repeater1 link_clk_repeater2 link_clk_repeater3} {
+  [$block findNet $name] setDoNotTouch 1
+}
 set arrivals {}
 foreach index {0 1 2 3} {
   lappend arrivals [format %.3f [tap_arrival $index]]
 }
-utl::info FLW 943 "$tap_cells delay cells at the partition taps, link_clk at their pins $arrivals ns at slow."
+set tap_cells 0
+utl::info FLW 943 "[llength $pads] buffers at the partition taps, link_clk at their pins $arrivals ns at slow."
 
 # Leaf delay
 # The builder balances neither gated against free branches nor one gate's tree
@@ -288,32 +422,5 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 
-# Trunk rule on every clock net that drives another clock cell
-# The nets are found by walking the trees down from the clock ports. The
-# builder's own rule is off (-apply_ndr none), since the grade's rule is twice
-# the width and spacing on Metal4 and Metal5.
-set pending {}
-foreach port {link_clk apb_clk} {
-  lappend pending [[$block findBTerm $port] getNet]
-}
-set trunks 0
-while { [llength $pending] > 0 } {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  set drives_cells 0
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] && [clock_cell [$iterm getInst]] } {
-      set drives_cells 1
-      foreach output [[$iterm getInst] getITerms] {
-        if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
-          lappend pending [$output getNet]
-        }
-      }
-    }
-  }
-  if { $drives_cells && [$net getNonDefaultRule] == "NULL" } {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-    incr trunks
-  }
-}
-utl::info FLW 946 "Trunk rule added on $trunks clock nets above the leaves."
+set trunks [trunk_rule]
+utl::info FLW 946 "Trunk rule added on $trunks more clock nets above the leaves."

@@ -6,6 +6,8 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+source $::env(PROJECT_ROOT)/flow/coiba_jbr/clock_rc.tcl
+
 # Gate clones
 # The error counter banks and the commit registers spread over most of the
 # strip's width under one gate each, and the builder does not balance gated

@@ -37,13 +37,15 @@ export CORNERS              = slow fast
 # channels of five rows (18.9 um) between them, and margins of about 10 um
 # (whole sites and rows) on every side. Whole rows keep the four bands on one
 # row and track grid, so every west and east pin lies on a track level with its
-# partition pin. The strip holds the top's own cells (349,071 um2 in the last
-# placed run) at 45%. The core spans the partitions' west and east edges, since
-# rows in the margins would get no TopMetal1 strap (PDN-0179). The margins carry
-# only the PHY wires.
+# partition pin. The strip holds the top's own cells at 45%. Their placed area
+# is taken as the synthesized area (273,888 um2 for 14,443 cells) times the
+# placed to synthesized ratio of the last placed run (331,756 over 249,602 um2,
+# 1.329), since placement adds the repair and corridor buffers. The core spans
+# the partitions' west and east edges, since rows in the margins would get no
+# TopMetal1 strap (PDN-0179). The margins carry only the PHY wires.
 export TOP_MARGIN        = 10
 export TOP_CHANNEL_ROWS  = 5
-export TOP_CELL_AREA     = 349071
+export TOP_CELL_AREA     = 364035
 export TOP_STRIP_UTILIZATION = 0.45
 TOP_OUTLINE = python3 $(TOP_FLOW_DIR)/outline.py --lef $(LINK_VIEWS)/jbr_link.lef \
               --site-lef $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef --margin $(TOP_MARGIN) \

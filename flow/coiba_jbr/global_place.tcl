@@ -1,8 +1,9 @@
-# coiba_jbr after global placement: scan chains, the strip's branch of each
-# partition feed, then the checks that stop the flow
+# coiba_jbr after global placement: scan chains and their tails, the strip's
+# branch of each partition feed, then the checks that stop the flow
 
 set link_flow $::env(PROJECT_ROOT)/flow/jbr_link
 source $link_flow/scan_stitch.tcl
+source $::env(PROJECT_ROOT)/flow/coiba_jbr/scan_tail.tcl
 
 # Strip branches of the partition feeds
 # Each feed chain (corridor.tcl) must start at the root of its net, so that the

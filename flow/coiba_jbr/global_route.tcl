@@ -1,6 +1,16 @@
 # coiba_jbr before global routing: layer capacities, trunk layers and diodes at the partitions
 
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.05
+# Layer capacities
+# At 0.05 on every layer, global routing packed the strip's Metal2 and Metal3
+# and left Metal4 and Metal5 nearly empty (5% and 10%). The detailed router's
+# first pass then met 11,176 violations, 7,300 of them shorts and spacing on
+# Metal2 and Metal3, and had not finished after 45 minutes on four threads.
+# Metal2 and Metal3 now keep 30% of their tracks for the detailed router, and
+# Metal4 and Metal5, which also carry the clock trunks and the grid, 15%.
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
 # TopMetal1 has its own sparse tracks (tracks.tcl), which the router can fill.
 set_global_routing_layer_adjustment TopMetal1 0.0
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \

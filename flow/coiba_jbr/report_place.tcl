@@ -28,6 +28,7 @@ if { $stage != "3_place" } {
 load_design $stage.odb $sdc
 if { $stage != "3_place" } {
   set_propagated_clock [all_clocks]
+  source $::env(PROJECT_ROOT)/flow/coiba_jbr/clock_rc.tcl
 }
 estimate_parasitics -placement
 
