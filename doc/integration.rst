@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Coiba-JBR is delivered as one hard macro, ``coiba_jbr``, of 2,999.04 x 2,305.80 um, with the 204C PHYs
+Coiba-JBR is delivered as one hard macro, ``coiba_jbr``, of 3,066.72 x 2,373.84 um, with the 204C PHYs
 abutted on its west edge and the 204B PHYs on its east edge. Everything else (clocks, resets,
 SYSREF, SYNC~, APB and scan) enters on the north edge. The four partitions inside are hardened
 once and placed four times, so the chip sees a single block. Ports, registers and framing are

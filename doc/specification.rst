@@ -27,16 +27,16 @@ Levels and units
      - ``jbr_link``
      - ``u_link0`` (north) to ``u_link3`` (south)
      - 17,000 each
-     - 15,588 each
+     - 18,118 each
      - ``signoff/jbr_link.limits.toml``
    * - Top
      - ``coiba_jbr``
      - one
      - 10,000 own cells
-     - 12,922 own cells, 28 of them clock gates
+     - 14,298 own cells, 28 of them clock gates
      - ``signoff/coiba_jbr.limits.toml``
 
-The design has about 78,000 placed cells and 16 SRAMs. The trial synthesis figures come from the
+The design has about 125,000 placed cells (runs r11 and r12) and 16 SRAMs. The trial synthesis figures come from the
 project's Yosys scripts (``flow/synth/jbr_link.tcl`` and ``flow/synth/coiba_jbr.tcl``) at
 ``WINDOW_NIBBLES`` = 96, counted without the buffers that ABC inserts, because placement
 buffers the design again. The partition contains these units:
@@ -54,7 +54,7 @@ buffers the design again. The partition contains these units:
      - Block capture, sync header lock, descrambler (1 + x^39 + x^58), CRC-12 check and
        extended multiblock (EMB) boundary
      - 1,800 each
-     - about 1,050 each
+     - about 2,370 each
    * - ``deskew_buffer``
      - 2
      - Two ``sram_2p_256x32`` per lane, written at the block's EMB position and read at the
@@ -365,7 +365,9 @@ A larger window supports more values of F at the same throughput. Throughput doe
 with W, only the set of supported frame sizes does, so W was chosen by trial synthesis
 (``flow/synth/jbr_link.tcl``) to bring the partition nearest the planned 17,000 cells. Without
 the buffers that ABC inserts, the partition came to 11,876 cells at 48 nibbles, 13,396 at 64 and
-15,588 at 96. The design therefore uses 96 nibbles, which also serves the most frame sizes.
+15,588 at 96. The design therefore uses 96 nibbles, which also serves the most frame sizes. The
+block aligners added later (second review) brought it to 18,118 cells at 96 nibbles, which is
+still the window nearest 17,000, since 64 nibbles would now give about 16,000 (an estimate from the aligners' growth).
 
 
 Parameter sets
@@ -638,19 +640,20 @@ SRAM's branch and the early derate on the register's, at both corners.
 Floorplan
 ---------
 
-The die is 2,999.04 x 2,305.80 um (aspect 1.30). From north to south it holds the top strip
-(260.82 um), then ``u_link0`` to ``u_link3`` as identical bands of 2,978.88 x 491.40 um in R0, with
+The die is 3,066.72 x 2,373.84 um (aspect 1.29). From north to south it holds the top strip
+(268.38 um), then ``u_link0`` to ``u_link3`` as identical bands of 3,046.56 x 506.52 um in R0, with
 channels of 18.90 um between the bands and margins of 10.08 um on the west and east and 11.34 um
 on the north and south. ``u_link0`` lies directly under the strip. These figures come from runs
-r05 and r07 in runs/. The plan's first estimate was a band of 2,980 x 515 um and a die of
+r11 and r12 in runs/. The plan's first estimate was a band of 2,980 x 515 um and a die of
 3,000 x 2,320 um, from 17,000 cells at 25 um² each.
 
 Partition band
 ~~~~~~~~~~~~~~
 
-The band is sized from the placed area of the real netlist, because scan, the clock tree and
-repair add to the synthesized area. At 96 nibbles the placed partition has 343,831 um² of cells
-(run r04), and we add 12% for the tree and repair.
+The band is sized from the routed area of the real netlist, because scan, the clock tree and
+repair add to the synthesized area. Run r06 routed 379,044 um² of cells from 258,460 um² of
+synthesized logic, a ratio of 1.47. The block aligners of the second review brought the
+synthesized logic to 287,628 um², and the band was sized again from that (run r11).
 
 .. list-table::
    :header-rows: 1
@@ -659,20 +662,20 @@ repair add to the synthesized area. At 96 nibbles the placed partition has 343,8
      - Arithmetic
      - Result
    * - Cells, routed (estimate)
-     - 343,831 x 1.12 um²
-     - 385,091 um²
+     - 287,628 x 1.47 um²
+     - 422,800 um²
    * - SRAMs
      - 4 x 702.83 x 136.97 um²
      - 385,066 um²
    * - Core at 53%
-     - (385,091 + 385,066) / 0.53
-     - 1,453,000 um²
+     - (422,800 + 385,066) / 0.53
+     - 1,524,000 um²
    * - Band for a die of aspect 1.3
      - width = 1.3 x (4 x height + strip + channels + margins), width x core height = core area
-     - 2,978.88 x 491.40 um (core 2,975.04 x 483.84 um, 128 rows)
+     - 3,046.56 x 506.52 um (core 3,042.72 x 498.96 um, 132 rows)
    * - Utilization, routed
-     - (379,044 + 385,067) / 1,439,443 (run r06)
-     - 53.1%
+     - (421,955 + 385,067) / 1,518,196 (run r11)
+     - 53.2%
 
 The height follows from the SRAM rows. The north row (R0, pins facing south) sits under a 35 um
 strip that carries the north pins and their registers, and the south row (MX, pins facing north)
@@ -706,7 +709,7 @@ From west to east the band holds these regions. They guide placement and are not
      - Placement blockage and Metal4 routing blockage for the spine
      - none
    * - Crossbar and TX
-     - 1,680 to 2,980
+     - 1,680 to 3,045
      - ``remap_xbar`` in the west part, ``txb_lane`` x4 and ``txb_link_fsm`` at the east edge
      - 46%
 
@@ -718,16 +721,17 @@ corridor.
 Die
 ~~~
 
-The die is derived by the top's floorplan script from the partition's abstract, 2,978.88 x
-491.40 um (130 rows). Rows and sites start at the die origin, so the margins are whole sites and
+The die is derived by the top's floorplan script from the partition's abstract, 3,046.56 x
+506.52 um (134 rows). Rows and sites start at the die origin, so the margins are whole sites and
 rows, 10.08 um (21 sites) west and east and 11.34 um (3 rows) south and north. The bands are
 stacked with channels of five rows (18.90 um), so every band starts on the same row and track
 phase and each PHY pin lies on a Metal3 track level with its partition pin. The strip holds the
-top's own cells: 349,071 um² from the first placed top at 45% of a band-wide strip needs
-260.4 um, rounded up to 69 rows (260.82 um).
+top's own cells: 273,888 um² synthesized times 1.33, the placed-to-synthesized ratio of the last
+placed top, is 364,035 um², which at 45% of a band-wide strip needs 265.6 um, rounded up to 71
+rows (268.38 um).
 
-* Width: 10.08 + 2,978.88 + 10.08 = 2,999.04 um
-* Height: 11.34 + 4 x 491.40 + 3 x 18.90 + 260.82 + 11.34 = 2,305.80 um, aspect 1.30
+* Width: 10.08 + 3,046.56 + 10.08 = 3,066.72 um
+* Height: 11.34 + 4 x 506.52 + 3 x 18.90 + 268.38 + 11.34 = 2,373.84 um, aspect 1.29
 
 Rows that touch a partition are cut, so each channel keeps three rows for taps, feed buffers and
 repeaters. The strip was 42% full after placement and 48% after its clock tree and repair (run
