@@ -177,6 +177,17 @@ reaches detailed routing.
      - -
      - 12 of 12 runs; mutants 29 of 30 and 20 of 20; 99.6% lines, 98.6% branches
      - `b05 <b05_second_review.rst>`__
+   * - r11
+     - 61f4c00 (RTL eb5b203)
+     - jbr_link
+     - GDS and views, block aligners, band 3,046.56 x 506.52 um
+     - +0.077 (extracted)
+     - 0
+     - -0.116 at fast
+     - 0
+     - 0
+     - 53.2%, 25,897 cells
+     - `r11 <r11_link_rebuilt.rst>`__
    * - r10
      - 42b30ab with r08's answers
      - jbr_link
