@@ -51,8 +51,10 @@
       "+test=errors",
       "+test=skew",
       "+test=sysref",
-      "+test=samples",
-      "+test=scramble"
+      "+test=frames",
+      "+test=align",
+      "+test=lane_loss",
+      "+test=phase"
     ]
   },
   "spec": "doc/specification.rst",
