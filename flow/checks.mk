@@ -49,7 +49,7 @@ SCAN_LINK_NETLIST ?= $(CHECKS_WORK)/scan/jbr_link_place.v
 scan-shift: scan-shift-link scan-shift-cases
 
 # The placed database is the one that place-link left; this target never runs the flow.
-$(CHECKS_WORK)/scan/jbr_link_place.v: $(SCAN_LINK_ODB) $(CHECKS_ROOT)/tests/scan/write_netlist.tcl
+$(SCAN_LINK_NETLIST): $(SCAN_LINK_ODB) $(CHECKS_ROOT)/tests/scan/write_netlist.tcl
 	mkdir -p $(@D)
 	SCAN_ODB=$(SCAN_LINK_ODB) SCAN_NETLIST=$@ openroad -exit -no_splash -no_init -threads 4 \
 		$(CHECKS_ROOT)/tests/scan/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 \

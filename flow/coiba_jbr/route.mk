@@ -2,6 +2,7 @@
 
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route_repair.tcl
+export PRE_DETAIL_ROUTE_TCL  = $(TOP_FLOW_DIR)/detail_route.tcl
 export TOP_TRUNK_LAYERS      = Metal4-Metal5
 export TOP_LINK_DIODE        = sg13g2_antennanp
 

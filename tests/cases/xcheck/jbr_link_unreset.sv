@@ -12,12 +12,14 @@ module jbr_link (
   output logic [39:0] txb_l1_data,
   output logic [39:0] txb_l2_data,
   output logic [39:0] txb_l3_data,
+  output logic [1:0]  sts_blk_lock,
   output logic [1:0]  sts_hdr_lock,
   output logic [1:0]  sts_emb_lock,
   output logic [1:0]  sts_lane_valid,
   output logic [1:0]  sts_hdr_error,
   output logic [1:0]  sts_crc_error,
   output logic [1:0]  sts_emb_error,
+  output logic [1:0]  sts_emb_start,
   output logic [1:0]  sts_tx_state
 );
 
@@ -32,12 +34,14 @@ module jbr_link (
   assign txb_l1_data = '0;
   assign txb_l2_data = link_rst_n ? count : '0;
   assign txb_l3_data = '0;
+  assign sts_blk_lock = '0;
   assign sts_hdr_lock = '0;
   assign sts_emb_lock = '0;
   assign sts_lane_valid = '0;
   assign sts_hdr_error = '0;
   assign sts_crc_error = '0;
   assign sts_emb_error = '0;
+  assign sts_emb_start = '0;
   assign sts_tx_state = '0;
 
 endmodule
