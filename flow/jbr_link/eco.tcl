@@ -20,16 +20,27 @@ set dbu [$block getDbUnitsPerMicron]
 # edits the SPEF is read again over an estimate from the global routes, so that
 # the nets that the edits touch are estimated afresh, while every other net
 # keeps its extracted values.
-proc ::link_eco_extract { label } {
-  cd $::env(OBJECTS_DIR)
-  set tech [[ord::get_db] getTech]
-  foreach {layer ohms} $::env(LINK_ECO_VIA_OHMS) {
-    [$tech findLayer $layer] setResistance $ohms
-  }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(LINK_ECO_RCX_RULES)
+# extract_parasitics rewrites every wire and drops the detailed router's
+# patches, so each database is extracted in a session of its own. Extracted
+# here, the kept wires stopped the router (DRT-1010), and the written result
+# failed minimum area at sign-off.
+proc ::link_eco_extract { odb label } {
   set nominal $::env(OBJECTS_DIR)/eco_${label}_nominal.spef
-  write_spef $nominal
+  set script $::env(OBJECTS_DIR)/eco_extract_${label}.tcl
+  set out [open $script w]
+  puts $out [list cd $::env(OBJECTS_DIR)]
+  puts $out [list read_db $odb]
+  puts $out {set tech [[ord::get_db] getTech]}
+  foreach {layer ohms} $::env(LINK_ECO_VIA_OHMS) {
+    puts $out "\[\$tech findLayer $layer\] setResistance $ohms"
+  }
+  puts $out "define_process_corner -ext_model_index 0 X"
+  puts $out [list extract_parasitics -ext_model_file $::env(LINK_ECO_RCX_RULES)]
+  puts $out [list write_spef $nominal]
+  close $out
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) $script \
+    >& $::env(LOG_DIR)/6_0_eco_extract_${label}.log
+
   foreach {corner scale} $::env(LINK_ECO_CAP_SCALE) {
     set in [open $nominal]
     set out [open $::env(OBJECTS_DIR)/eco_${label}_$corner.spef w]
@@ -52,7 +63,7 @@ proc ::link_eco_read_spef { label } {
 
 # The SDC counts port budgets from the tree's mean arrival, so it is read once
 # the clock nets are annotated, and the SPEF again after its loads.
-::link_eco_extract before
+::link_eco_extract $::env(LINK_ECO_SOURCE) before
 ::link_eco_read_spef before
 set ::clock_tree_built 1
 read_sdc $::env(LINK_TIMING_SDC)
@@ -346,10 +357,10 @@ foreach net [lsort -unique $rerouted] {
 utl::info FLW 984 "Routing $count nets again."
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# On this partition the detailed router stops (DRT-1010) on its own wires at
-# the SRAM pins and ports, and with those nets also cleared it reported about
-# 150,000 violations that did not fall. Every signal wire therefore goes, and
-# the partition is routed again on its guides.
+# In an incremental detailed route, the router rips up kept clock trunk wires
+# on Metal4 and Metal5 and leaves about 40 of those nets open, with or without
+# the trunk reroute. Every signal wire therefore goes by default, and the
+# partition is routed again on its guides.
 if { $::env(LINK_ECO_REROUTE_ALL) } {
   foreach net [$block getNets] {
     if { ![$net isSpecial] && [$net getWire] != "NULL" } {
@@ -379,13 +390,12 @@ if { ![design_is_routed] } {
 
 filler_placement $::env(FILL_CELLS)
 global_connect
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 
 # The result on its own extraction
-::link_eco_extract after
+::link_eco_extract $::env(RESULTS_DIR)/6_1_fill.odb after
 ::link_eco_read_spef after
 ::link_eco_report after
 report_checks -path_delay min -group_path_count 10 -fields {slew cap} -digits 4 > $::env(REPORTS_DIR)/6_eco_hold_after.rpt
 report_checks -path_delay max -group_path_count 10 -fields {slew cap} -digits 4 > $::env(REPORTS_DIR)/6_eco_setup_after.rpt
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
