@@ -30,7 +30,7 @@ TOP_PLACE_INPUTS     = $(addprefix $(TOP_FLOW)/,global_place.tcl scan_tail.tcl) 
                        $(addprefix $(TOP_ROOT)/flow/jbr_link/,scan_stitch.tcl place_checks.tcl)
 TOP_CTS_INPUTS       = $(addprefix $(TOP_FLOW)/,cts.mk clock_rc.tcl clock_tree.tcl clock_balance.tcl)
 TOP_ROUTE_INPUTS     = $(addprefix $(TOP_FLOW)/,route.mk global_route.tcl global_route_repair.tcl detail_route.tcl)
-TOP_FINISH_INPUTS    = $(addprefix $(TOP_FLOW)/,finish.mk gds_check.py) $(TOP_LINK_GDS)
+TOP_FINISH_INPUTS    = $(addprefix $(TOP_FLOW)/,finish.mk gds_check.py net_names.tcl) $(TOP_LINK_GDS)
 TOP_VIEWS_INPUTS     = $(TOP_FLOW)/views.tcl
 
 # $(call top_hash,FILE,INPUTS)
@@ -179,10 +179,14 @@ endef
 .PHONY: clock-report-top trunk-report-top checks-top-bad
 clock-report-top: $(TOP_WORK)/views.done
 	@mkdir -p $(TOP_CHECKS)
-	@status=0; for corner in slow fast; do \
-	  $(call top_clock_report,$$corner,$(TOP_WORK)/views/coiba_jbr.v $(TOP_LINK_HANDOFF)/jbr_link.v,coiba_jbr,\
-	    u_link0 u_link1 u_link2 u_link3,$(TOP_WORK)/views/coiba_jbr_$$corner.spef,$(TOP_LINK_HANDOFF)/jbr_link_$$corner.spef,\
-	    $(TOP_CLOCK_SDC),$(TOP_CHECKS)/clock_$$corner.log) || status=1; done; exit $$status
+	@status=0; \
+	$(call top_clock_report,slow,$(TOP_WORK)/views/coiba_jbr.v $(TOP_LINK_HANDOFF)/jbr_link.v,coiba_jbr,\
+	  u_link0 u_link1 u_link2 u_link3,$(TOP_WORK)/views/coiba_jbr_slow.spef,$(TOP_LINK_HANDOFF)/jbr_link_slow.spef,\
+	  $(TOP_CLOCK_SDC),$(TOP_CHECKS)/clock_slow.log) || status=1; \
+	$(call top_clock_report,fast,$(TOP_WORK)/views/coiba_jbr.v $(TOP_LINK_HANDOFF)/jbr_link.v,coiba_jbr,\
+	  u_link0 u_link1 u_link2 u_link3,$(TOP_WORK)/views/coiba_jbr_fast.spef,$(TOP_LINK_HANDOFF)/jbr_link_fast.spef,\
+	  $(TOP_CLOCK_SDC),$(TOP_CHECKS)/clock_fast.log) || status=1; \
+	exit $$status
 
 # Trunk rule on the top's own clock nets above the leaves (scripts/trunk_report.py)
 trunk-report-top: $(TOP_WORK)/gds.done
