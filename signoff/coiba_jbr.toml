@@ -119,3 +119,29 @@ driver = "sg13g2_buf_2"
 [[timing.port]]
 name = "apb_clk"
 driver = "sg13g2_buf_2"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "addresses are word aligned, so bits 1:0 are ignored, and no register field lies in write data bits 13 to 15, 21 to 23 or 29 to 31 (interface, Registers)"
+
+# APB to link domain and back
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regfile.arm_req", "u_apb_regfile.g_link[*].request_link", "u_apb_regfile.oneshot", "u_apb_regfile.snap_req", "u_err_counters.g_link[*].acknowledge", "u_param_commit.g_link[*].acknowledge", "u_param_commit.link_ready", "u_sysref_capture.arm_ack"]
+reason = "request, acknowledge, ready and level bits, each through a two-stage sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regfile.shadow_param0", "u_apb_regfile.shadow_param1", "u_apb_regfile.shadow_param2", "u_apb_regfile.shadow_release"]
+reason = "the shadow set is copied into the staged set in the cycle in which the synchronized commit request is first seen, and shadow writes are refused while a commit is pending, so the shadows are held"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regfile.snap_clear"]
+reason = "the clear bit is held with the snapshot request and sampled only when the synchronized request has been seen for three cycles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_err_counters.bank_count", "u_err_counters.bank_param0", "u_err_counters.bank_param1", "u_err_counters.bank_param2", "u_err_counters.bank_phase", "u_err_counters.bank_release", "u_err_counters.bank_status"]
+reason = "the link bank changes only at a snapshot, which the APB side waits for through the synchronized acknowledge, and is read only while the link domain is seen ready"
