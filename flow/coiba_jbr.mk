@@ -177,13 +177,19 @@ endef
 
 # link_clk skew and insertion delay over every register of the top and the partitions, flat
 .PHONY: clock-report-top trunk-report-top checks-top-bad
+# The SPEFs route wires through the antenna diodes, so the netlists here keep them
+# (diode_netlist in flow/reports.mk) and are written from the final databases.
+TOP_CLOCK_NETLISTS = $(TOP_CHECKS)/netlists/coiba_jbr.v $(TOP_CHECKS)/netlists/jbr_link.v
+TOP_LINK_ODB      ?= $(TOP_ROOT)/build/flow_link/results/ihp-sg13g2/jbr_link/base/6_final.odb
 clock-report-top: $(TOP_WORK)/views.done
 	@mkdir -p $(TOP_CHECKS)
+	@$(call diode_netlist,$(TOP_RESULTS)/6_final.odb,$(TOP_CHECKS)/netlists/coiba_jbr.v)
+	@$(call diode_netlist,$(TOP_LINK_ODB),$(TOP_CHECKS)/netlists/jbr_link.v)
 	@status=0; \
-	$(call top_clock_report,slow,$(TOP_WORK)/views/coiba_jbr.v $(TOP_LINK_HANDOFF)/jbr_link.v,coiba_jbr,\
+	$(call top_clock_report,slow,$(TOP_CLOCK_NETLISTS),coiba_jbr,\
 	  u_link0 u_link1 u_link2 u_link3,$(TOP_WORK)/views/coiba_jbr_slow.spef,$(TOP_LINK_HANDOFF)/jbr_link_slow.spef,\
 	  $(TOP_CLOCK_SDC),$(TOP_CHECKS)/clock_slow.log) || status=1; \
-	$(call top_clock_report,fast,$(TOP_WORK)/views/coiba_jbr.v $(TOP_LINK_HANDOFF)/jbr_link.v,coiba_jbr,\
+	$(call top_clock_report,fast,$(TOP_CLOCK_NETLISTS),coiba_jbr,\
 	  u_link0 u_link1 u_link2 u_link3,$(TOP_WORK)/views/coiba_jbr_fast.spef,$(TOP_LINK_HANDOFF)/jbr_link_fast.spef,\
 	  $(TOP_CLOCK_SDC),$(TOP_CHECKS)/clock_fast.log) || status=1; \
 	exit $$status

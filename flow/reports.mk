@@ -87,10 +87,10 @@ $(REPORTS_BAD_TREE): $(REPORTS_CASES)/bad_tree.def $(REPORTS_CASES)/bad_tree.tcl
 # Flat timing across the hierarchy: every level's final netlist and SPEF, the top
 # linked, each partition copy annotated with read_spef -path
 FLAT_TOP_NAME     ?= coiba_jbr
-FLAT_TOP_NETLIST  ?= $(REPORTS_ROOT)/build/flow_top/views/coiba_jbr.v
 FLAT_TOP_SPEF_slow ?= $(REPORTS_ROOT)/build/flow_top/views/coiba_jbr_slow.spef
 FLAT_TOP_SPEF_fast ?= $(REPORTS_ROOT)/build/flow_top/views/coiba_jbr_fast.spef
-FLAT_LINK_NETLIST ?= $(REPORTS_ROOT)/build/flow_link/views/jbr_link.v
+FLAT_TOP_ODB      ?= $(REPORTS_ROOT)/build/flow_top/results/ihp-sg13g2/coiba_jbr/base/6_final.odb
+FLAT_LINK_ODB     ?= $(REPORTS_ROOT)/build/flow_link/results/ihp-sg13g2/jbr_link/base/6_final.odb
 FLAT_LINK_SPEF_slow ?= $(REPORTS_ROOT)/build/flow_link/views/jbr_link_slow.spef
 FLAT_LINK_SPEF_fast ?= $(REPORTS_ROOT)/build/flow_link/views/jbr_link_fast.spef
 FLAT_INSTANCES    ?= u_link0 u_link1 u_link2 u_link3
@@ -106,17 +106,30 @@ define flat_timing
   status=$$?; grep -v "^Warning" $(strip $8)/flat_$(strip $1).log; exit $$status )
 endef
 
-FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_LINK_NETLIST) $(FLAT_TOP_SPEF_slow) $(FLAT_TOP_SPEF_fast) \
+FLAT_INPUTS = $(FLAT_TOP_ODB) $(FLAT_LINK_ODB) $(FLAT_TOP_SPEF_slow) $(FLAT_TOP_SPEF_fast) \
               $(FLAT_LINK_SPEF_slow) $(FLAT_LINK_SPEF_fast) $(FLAT_SDC)
+
+# $(call diode_netlist,ODB,NETLIST): a final netlist that keeps the antenna diodes
+# The views' netlists leave the diodes out, but the SPEFs route wires through the
+# diode pins, so without them the RC trees break and the loads past a diode lose
+# their parasitics. Filler and decap cells are still left out.
+DIODE_NETLIST_DROP = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2_decap_4 sg13g2_decap_8
+define diode_netlist
+( mkdir -p $(dir $2) && \
+  printf 'read_db %s\nwrite_verilog -remove_cells {%s} %s\n' $1 "$(DIODE_NETLIST_DROP)" $2 > $(basename $2).tcl && \
+  $(REPORTS_OPENROAD) $(basename $2).tcl > $(basename $2).log 2>&1 || { cat $(basename $2).log; exit 1; } )
+endef
 
 flat-timing:
 	@missing=0; for file in $(FLAT_INPUTS); do \
 	  if [ ! -r $$file ]; then echo "flat-timing: missing input $$file"; missing=1; fi; done; \
-	if [ $$missing = 1 ]; then echo "FLAT FAIL: inputs are missing, the top and every partition need their final netlist and SPEF"; exit 1; fi
+	if [ $$missing = 1 ]; then echo "FLAT FAIL: inputs are missing, the top and every partition need their final database and SPEF"; exit 1; fi
 	@mkdir -p $(FLAT_WORK)
+	@$(call diode_netlist,$(FLAT_TOP_ODB),$(FLAT_WORK)/netlists/$(FLAT_TOP_NAME).v)
+	@$(call diode_netlist,$(FLAT_LINK_ODB),$(FLAT_WORK)/netlists/jbr_link.v)
 	@status=0; \
-	$(call flat_timing,slow,$(FLAT_TOP_NAME),$(FLAT_TOP_NETLIST) $(FLAT_LINK_NETLIST),$(FLAT_TOP_SPEF_slow),$(FLAT_LINK_SPEF_slow),$(FLAT_INSTANCES),$(FLAT_SDC),$(FLAT_WORK)) || status=1; \
-	$(call flat_timing,fast,$(FLAT_TOP_NAME),$(FLAT_TOP_NETLIST) $(FLAT_LINK_NETLIST),$(FLAT_TOP_SPEF_fast),$(FLAT_LINK_SPEF_fast),$(FLAT_INSTANCES),$(FLAT_SDC),$(FLAT_WORK)) || status=1; \
+	$(call flat_timing,slow,$(FLAT_TOP_NAME),$(FLAT_WORK)/netlists/$(FLAT_TOP_NAME).v $(FLAT_WORK)/netlists/jbr_link.v,$(FLAT_TOP_SPEF_slow),$(FLAT_LINK_SPEF_slow),$(FLAT_INSTANCES),$(FLAT_SDC),$(FLAT_WORK)) || status=1; \
+	$(call flat_timing,fast,$(FLAT_TOP_NAME),$(FLAT_WORK)/netlists/$(FLAT_TOP_NAME).v $(FLAT_WORK)/netlists/jbr_link.v,$(FLAT_TOP_SPEF_fast),$(FLAT_LINK_SPEF_fast),$(FLAT_INSTANCES),$(FLAT_SDC),$(FLAT_WORK)) || status=1; \
 	exit $$status
 
 # Bad case of flat timing: one partition net without parasitics

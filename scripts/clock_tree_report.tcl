@@ -114,6 +114,17 @@ if { [info exists unannotated] && [llength $unannotated] } {
   fail "[llength $unannotated] driven nets have no parasitics, for example [lrange $unannotated 0 4]"
 }
 
+# Hierarchy: the top's budgets at the partition pins are left out while reading.
+# Those pins are hierarchical here, and OpenSTA segfaults on an output delay there.
+if { $flat } {
+  rename ::sta::set_output_delay_cmd ::sta::set_output_delay_leaf
+  proc ::sta::set_output_delay_cmd { pin args } {
+    if { [$pin is_hierarchical] && [lsearch -exact $::instances [sta::get_full_name [$pin instance]]] >= 0 } {
+      return
+    }
+    ::sta::set_output_delay_leaf $pin {*}$args
+  }
+}
 set ::clock_tree_built 1
 foreach file $::env(CLOCK_REPORT_SDC) {
   read_sdc $file

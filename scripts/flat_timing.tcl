@@ -45,20 +45,25 @@ foreach instance $instances {
 }
 
 # The top's constraints
-# The top budgets its share of a path at the partition pins. Flat, those pins
-# are inside the path, so the budgets are taken off again.
+# The top budgets its share of a path at the partition pins with set_output_delay.
+# Flat, those pins are hierarchical and inside the path, and OpenSTA segfaults on an
+# output delay at a hierarchical pin, so the budgets on the partition copies are
+# dropped as the constraints are read rather than unset afterwards.
+rename ::sta::set_output_delay_cmd ::sta::set_output_delay_leaf
+proc ::sta::set_output_delay_cmd { pin args } {
+  if { [$pin is_hierarchical] && [lsearch -exact $::instances [sta::get_full_name [$pin instance]]] >= 0 } {
+    incr ::dropped_budgets
+    return
+  }
+  ::sta::set_output_delay_leaf $pin {*}$args
+}
+set dropped_budgets 0
 set ::clock_tree_built 1
 foreach file $::env(FLAT_SDC) {
   read_sdc $file
 }
 set_propagated_clock [all_clocks]
-foreach instance $instances {
-  set pins [get_pins $instance/*]
-  foreach clock [all_clocks] {
-    unset_output_delay -clock $clock $pins
-    unset_input_delay -clock $clock $pins
-  }
-}
+puts "$dropped_budgets output delays at partition pins left out"
 
 # Every driven net must be annotated, or the slack would rest on no wire at all
 set unannotated [unannotated_drivers]
@@ -76,8 +81,9 @@ foreach {side check} {max setup min hold} {
     fail "no $check check is constrained"
   }
   set total [sta::total_negative_slack_cmd $side]
-  puts [format "%-5s worst slack %8.3f ns, total negative slack %10.3f ns" $check [expr {$worst * 1e9}] \
-    [expr {$total * 1e9}]]
+  set failing [sta::endpoint_violation_count $side]
+  puts [format "%-5s worst slack %8.3f ns, total negative slack %10.3f ns, %d failing endpoints" $check \
+    [expr {$worst * 1e9}] [expr {$total * 1e9}] $failing]
   report_checks -path_delay $side -group_path_count 10 -format full_clock_expanded \
     > $reports/flat_${corner}_$check.rpt
   if { $worst < 0 } {
