@@ -44,8 +44,9 @@ interface does not allow. The 204B lanes now reset to /K/.
      - No lead from high in the tree. The SRAM clock pins hang under the buffer that drives the
        leaf buffers of their own registers (one unshared stage), and SRAM input hold is met with
        delay cells. Any later lead is derived with the derates at both corners.
-     - Sign-off hold at slow and fast on the SRAM pins of the first routed partition (not run yet,
-       there is no routed partition). The Liberty derivation in the specification is done
+     - Sign-off hold at slow and fast on the routed partition (run r13 on layout r11): every SRAM
+       pin meets hold at both corners, and the only hold misses are 17 north-pin input registers
+       at fast (-0.101 ns, pending). The Liberty derivation in the specification is done
        (``scripts/sram_timing.py``).
    * - 3
      - ``link_rst_n``, ``scan_en`` and ``scan_mode`` were registered at the partition's north pins.
@@ -57,10 +58,11 @@ interface does not allow. The 204B lanes now reset to /K/.
      - Reset and scan pins are buffered straight to their loads. The partition's reset is the
        top's synchronizer output, asserted without a clock and released on an edge, with recovery
        and removal timed across the boundary.
-     - Scan shift simulation through every chain (``scripts/scan_shift.py``, run on the placed
-       partition's eight chains, not yet on the top), ``+test=link_reset``, which asserts the link
-       reset with ``link_clk`` stopped (run), and the four-state reset check
-       (``scripts/reset_xcheck.py``, run on the RTL and the synthesized netlists of both levels).
+     - Scan shift simulation through every chain (``scripts/scan_shift.py``: the routed
+       partition's 8 chains and the routed top's 40 chains with 15,772 scan flops pass, runs r11
+       and r12), ``+test=link_reset``, which asserts the link reset with ``link_clk`` stopped (run),
+       and the four-state reset check (``scripts/reset_xcheck.py``, run on the RTL and the
+       synthesized netlists of both levels, passes).
    * - 4
      - The top-to-partition budgets (4.5 ns plus 3.0 ns) used the whole 7.5 ns period and set no
        hold budget. Each level passed alone with 7.05 ns of data, but the unshared clock path
@@ -71,7 +73,10 @@ interface does not allow. The 204B lanes now reset to /K/.
      - Setup budgets of 4.0 ns on the sending level and 2.5 ns on the receiving level, leaving
        1.0 ns for uncertainty, skew and derate. The receiving level assumes data can change
        0.3 ns before the mean clock edge.
-     - Flat timing across the hierarchy at slow and fast after the first full pass (not run yet).
+     - Flat timing across the hierarchy at slow and fast (``make flat-timing`` on r11 and r12):
+       setup -0.168 ns at slow on one path from the top's ``scan_in[33]`` into a partition's
+       chain, timed under the functional constraints, and hold -0.018 ns at fast on 14 paths
+       inside the strip (pending).
    * - 5
      - The deskew buffer was addressed as eight multiblocks, but the 204C stream gives a block's
        position only within the extended multiblock (0 to 32E - 1). If the lanes lock two
@@ -102,8 +107,8 @@ interface does not allow. The 204B lanes now reset to /K/.
      - medium
      - Size the band from the routed area (about 25 um² a cell, or the synthesized area times 1.2
        with scan flops mapped) and re-derive it from the first placed run.
-     - The project's utilization script on the routed partition, 53% within two points (not run
-       yet). The placed partition run exists, and the band is to be re-derived from it.
+     - The project's utilization script on the routed partition: 53.1% on r06 and 53.16% on r11,
+       after the band was derived again for the block aligners (pass).
    * - 8
      - The count of 880 TopMetal1 tracks used the platform's 2.28 um tracks, which a 1.64 um wire
        with 1.64 um spacing cannot use side by side. About 500 tracks remained between the
@@ -111,14 +116,17 @@ interface does not allow. The 204B lanes now reset to /K/.
      - low
      - The top's floorplan script makes TopMetal1 tracks at 3.28 um between the partition straps,
        about 735 usable. The partition keeps to about 100 north pins.
-     - Top global route with no TopMetal1 overflow (not run yet).
+     - Top global route with no TopMetal1 overflow: r07, and r12 with TopMetal1 at 18.3% and no
+       overflow on any layer (pass).
    * - 9
      - The 0.9 ns SRAM lead would have counted against the 0.7 ns flat skew target if the script
        measured every clock pin.
      - low
      - The lead is gone (finding 2). The skew figure covers registers, and the SRAM clock pins are
        reported beside it.
-     - The project's skew and insertion script (not run yet, there is no clock tree).
+     - The project's skew and insertion script in hierarchy mode (r11 and r12): skew 1.114 ns at
+       slow (target 0.7, pending) and 0.645 ns at fast, insertion 3.062 ns, SRAM clock pins
+       -0.010 to +0.116 ns from the mean, reported beside.
    * - 10
      - Found while writing the RTL. The release window allowed a read in cycle t + 32E + 3, where
        t is the cycle in which the block was on the west pins. In that cycle the SRAM writes the
@@ -185,7 +193,8 @@ and must get the same review as the plan.
      - medium
      - The band is 2,978.88 x 491.40 um, sized from the placed area plus 12% at 53%, with a
        260 um top strip for an aspect of 1.3 (run r05, 50.6% placed). The middle channel is about
-       180 um. Covered by the utilization check on the routed partition, not run yet.
+       180 um. Covered by the utilization check on the routed partition: 53.1% (r06). The block
+       aligners of the second review then grew the band to 3,046.56 x 506.52 um, 53.16% (r11).
    * - F
      - Metal1 and Metal5 both run horizontally in this kit, and Metal5 straps over the logic stop
        pdngen with PDN-0179 where they cross the rails' channels.
