@@ -22,7 +22,10 @@ crossings, macros, routing, power (80.9 mW), lvs, parasitics, corners, exception
 constrained, clocks, sdc, IR drop (0.147%, limit 1.2%), bench, coverage, gatesim (24 of 24),
 rtl, mutants and DRC with the kit's deck (SRAMs as the kit's black boxes, density not checked).
 ``record`` compares the run with runs/signoff.csv, which still held r10's figures from before
-the block aligners, so the run was repeated with ``--record`` to write the new ones.
+the block aligners, so the run was repeated with ``--record`` to write the new ones (runs/signoff.csv
+at the commit of this record). The repeated run gave the same figures and::
+
+  SIGNOFF OPEN jbr_link (not signed off): 26 passed; open: slack, electrical
 
 .. list-table::
    :header-rows: 1

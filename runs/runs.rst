@@ -188,6 +188,28 @@ reaches detailed routing.
      - 0
      - 53.2%, 25,897 cells
      - `r11 <r11_link_rebuilt.rst>`__
+   * - r12
+     - 6cceb7a to ab02bcf (RTL eb5b203)
+     - coiba_jbr
+     - GDS and views on r11's views
+     - +0.167 (global route)
+     - 0
+     - +0.047 at fast (global route)
+     - 0
+     - 0
+     - strip 50.5%, 21,448 cells
+     - `r12 <r12_top_routed.rst>`__
+   * - r13
+     - 0db9327 (layout r11)
+     - jbr_link
+     - full sign-off, recorded
+     - +0.038
+     - 0
+     - -0.101 at fast
+     - -
+     - 0 (kit deck)
+     - 53.16%
+     - `r13 <r13_link_signoff.rst>`__
    * - r10
      - 42b30ab with r08's answers
      - jbr_link
