@@ -9,6 +9,9 @@ SIGNOFF_ALL_DIR := build/signoff_all
 # The top is built on a copy of the partition's final views, since the partition's
 # flow rewrites its own folder while it runs.
 SIGNOFF_TOP_VIEWS := $(abspath build/flow_top/link_views)
+# Scan shift reads the routed partition, not the placed one that CI reads.
+SIGNOFF_SCAN := SCAN_LINK_ODB=$(abspath build/flow_link/results/ihp-sg13g2/jbr_link/base/6_final.odb) \
+                SCAN_LINK_NETLIST=$(abspath build/checks/scan/jbr_link_final.v)
 
 # Builds first, so that every check below reads the final databases
 SIGNOFF_BUILD_STEPS := synth-link synth-top views-link eco-link top-link-views views-top
@@ -27,7 +30,7 @@ signoff:
 	@mkdir -p $(SIGNOFF_ALL_DIR)
 	@for step in $(SIGNOFF_BUILD_STEPS) $(SIGNOFF_RUN_STEPS) $(SIGNOFF_OWN_STEPS); do \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step TOP_VIEWS=$(SIGNOFF_TOP_VIEWS) > $(SIGNOFF_ALL_DIR)/$$step.log 2>&1; \
+	  if $(MAKE) --no-print-directory $$step TOP_VIEWS=$(SIGNOFF_TOP_VIEWS) $(SIGNOFF_SCAN) > $(SIGNOFF_ALL_DIR)/$$step.log 2>&1; \
 	  then verdict=PASS; else verdict=FAIL; fi; \
 	  echo "$$verdict $$step $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_ALL_DIR)/summary.txt; \
 	done
