@@ -210,6 +210,17 @@ reaches detailed routing.
      - 0 (kit deck)
      - 53.16%
      - `r13 <r13_link_signoff.rst>`__
+   * - r14
+     - ab02bcf (layout r12)
+     - coiba_jbr
+     - full sign-off, then power, ir, levels again (r14b)
+     - +0.263
+     - 0
+     - -0.015 at fast
+     - -
+     - 0 (kit deck)
+     - IR 0.314%, 337.7 mW
+     - `r14 <r14_top_signoff.rst>`__
    * - r10
      - 42b30ab with r08's answers
      - jbr_link
