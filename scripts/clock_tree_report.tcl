@@ -47,20 +47,9 @@ foreach file $::env(CLOCK_REPORT_LIBERTY) {
 
 # Hierarchy: every level's netlist, the top's SPEF and the partition's on each copy
 if { $flat } {
-  foreach file $::env(CLOCK_REPORT_NETLISTS) {
-    read_verilog $file
-  }
-  link_design $::env(CLOCK_REPORT_TOP)
   set instances $::env(CLOCK_REPORT_INSTANCES)
-  foreach instance $instances {
-    if { [get_cells -quiet $instance] == "" } {
-      fail "the top has no instance $instance"
-    }
-  }
-  read_spef $::env(CLOCK_REPORT_TOP_SPEF)
-  foreach instance $instances {
-    read_spef -path $instance $::env(CLOCK_REPORT_BLOCK_SPEF)
-  }
+  read_flat_design $::env(CLOCK_REPORT_NETLISTS) $::env(CLOCK_REPORT_TOP) $instances \
+    $::env(CLOCK_REPORT_TOP_SPEF) $::env(CLOCK_REPORT_BLOCK_SPEF)
   set source "$::env(CLOCK_REPORT_TOP) with [llength $instances] partition copies, flat"
   set parasitics "SPEF $::env(CLOCK_REPORT_TOP_SPEF) and $::env(CLOCK_REPORT_BLOCK_SPEF)"
   set unannotated [unannotated_drivers]
@@ -114,16 +103,9 @@ if { [info exists unannotated] && [llength $unannotated] } {
   fail "[llength $unannotated] driven nets have no parasitics, for example [lrange $unannotated 0 4]"
 }
 
-# Hierarchy: the top's budgets at the partition pins are left out while reading.
-# Those pins are hierarchical here, and OpenSTA segfaults on an output delay there.
+# Hierarchy: the top's budgets at the partition pins are left out while reading
 if { $flat } {
-  rename ::sta::set_output_delay_cmd ::sta::set_output_delay_leaf
-  proc ::sta::set_output_delay_cmd { pin args } {
-    if { [$pin is_hierarchical] && [lsearch -exact $::instances [sta::get_full_name [$pin instance]]] >= 0 } {
-      return
-    }
-    ::sta::set_output_delay_leaf $pin {*}$args
-  }
+  skip_partition_budgets $instances
 }
 set ::clock_tree_built 1
 foreach file $::env(CLOCK_REPORT_SDC) {

@@ -24,40 +24,14 @@ foreach file [concat $::env(FLAT_LIBERTY) $::env(FLAT_NETLISTS) $::env(FLAT_TOP_
   }
 }
 
-# Netlists of every level, linked from the top
+# Netlists and parasitics of every level, linked from the top
 foreach file $::env(FLAT_LIBERTY) {
   read_liberty $file
 }
-foreach file $::env(FLAT_NETLISTS) {
-  read_verilog $file
-}
-link_design $::env(FLAT_TOP)
-foreach instance $instances {
-  if { [get_cells -quiet $instance] == "" } {
-    fail "the top has no instance $instance"
-  }
-}
+read_flat_design $::env(FLAT_NETLISTS) $::env(FLAT_TOP) $instances $::env(FLAT_TOP_SPEF) $::env(FLAT_BLOCK_SPEF)
 
-# Parasitics of the top, then of each copy of the partition
-read_spef $::env(FLAT_TOP_SPEF)
-foreach instance $instances {
-  read_spef -path $instance $::env(FLAT_BLOCK_SPEF)
-}
-
-# The top's constraints
-# The top budgets its share of a path at the partition pins with set_output_delay.
-# Flat, those pins are hierarchical and inside the path, and OpenSTA segfaults on an
-# output delay at a hierarchical pin, so the budgets on the partition copies are
-# dropped as the constraints are read rather than unset afterwards.
-rename ::sta::set_output_delay_cmd ::sta::set_output_delay_leaf
-proc ::sta::set_output_delay_cmd { pin args } {
-  if { [$pin is_hierarchical] && [lsearch -exact $::instances [sta::get_full_name [$pin instance]]] >= 0 } {
-    incr ::dropped_budgets
-    return
-  }
-  ::sta::set_output_delay_leaf $pin {*}$args
-}
-set dropped_budgets 0
+# The top's constraints, without its budgets at the partition pins
+skip_partition_budgets $instances
 set ::clock_tree_built 1
 foreach file $::env(FLAT_SDC) {
   read_sdc $file
