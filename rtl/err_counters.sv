@@ -130,8 +130,10 @@ module err_counters #(
     end
 
     // offset check
-    // slack[i] = (R - 2 - PHASE_i) mod 32E counts the cycles by which lane i's
-    // read of position 0 follows its earliest legal read. The two lanes read
+    // slack[i] = (R - 1 - PHASE_i) mod 32E counts the cycles by which lane i's
+    // read of position 0 follows its earliest legal read (a block on the west
+    // pins in cycle t is written at the edge that ends t + 2). The partition's
+    // link sequencer makes the same check from its read pointer. The two lanes read
     // the same EMB inside the window exactly when the early lane's slack is at
     // most 32E - 2 and exceeds the late lane's by their phase distance, which
     // is at most 16E. At a distance of exactly 16E lane 0 counts as early.
@@ -152,10 +154,10 @@ module err_counters #(
         slack_valid  <= 1'b0;
         offset_fault <= 1'b0;
       end else begin
-        if (active_release[k][7:0] >= 8'd2) begin
-          offset_early <= active_release[k][7:0] - 8'd2;
+        if (active_release[k][7:0] >= 8'd1) begin
+          offset_early <= active_release[k][7:0] - 8'd1;
         end else begin
-          offset_early <= 8'(9'(active_release[k][7:0]) + emb_cycles - 9'd2);
+          offset_early <= 8'(9'(active_release[k][7:0]) + emb_cycles - 9'd1);
         end
         for (int i = 0; i < 2; i++) begin
           if (offset_early >= phase[i]) begin

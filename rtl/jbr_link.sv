@@ -161,19 +161,26 @@ module jbr_link #(
   logic [1:0] rd_en;
   logic [7:0] r1_pos;
   logic [1:0] lane_valid;
+  logic       offset_fault;
+  logic [1:0] emb_start;
+
+  assign emb_start[0] = wr_valid[0] & (wr_pos[0] == 8'd0);
+  assign emb_start[1] = wr_valid[1] & (wr_pos[1] == 8'd0);
 
   release_ctrl u_release (
-    .clk        (link_clk),
-    .rst_n      (link_rst_n),
-    .lemc_start (lemc_start_q),
-    .reinit     (cfg_load_q),
-    .e_minus1   (e_minus1_q),
-    .offset     (offset_q),
-    .emb_lock   (emb_lock),
-    .rd_addr    (rd_addr),
-    .rd_en      (rd_en),
-    .r1_pos     (r1_pos),
-    .lane_valid (lane_valid)
+    .clk          (link_clk),
+    .rst_n        (link_rst_n),
+    .lemc_start   (lemc_start_q),
+    .reinit       (cfg_load_q),
+    .e_minus1     (e_minus1_q),
+    .offset       (offset_q),
+    .emb_lock     (emb_lock),
+    .emb_start    (emb_start),
+    .rd_addr      (rd_addr),
+    .rd_en        (rd_en),
+    .r1_pos       (r1_pos),
+    .lane_valid   (lane_valid),
+    .offset_fault (offset_fault)
   );
 
   // deskew buffers
@@ -224,7 +231,8 @@ module jbr_link #(
   logic [127:0] ilas_data;
   logic [15:0] ilas_k;
 
-  assign lanes_ready = lane_valid[0] & lane_valid[1];
+  // The link leaves CGS only with both lanes released and read from one EMB
+  assign lanes_ready = lane_valid[0] & lane_valid[1] & !offset_fault;
 
   txb_link_fsm u_link_fsm (
     .clk         (link_clk),
@@ -312,11 +320,10 @@ module jbr_link #(
     .code      (txb_l3_data)
   );
 
-  // status registers at the north pins
-  logic [1:0] emb_start;
-
-  assign emb_start[0] = wr_valid[0] & (wr_pos[0] == 8'd0);
-  assign emb_start[1] = wr_valid[1] & (wr_pos[1] == 8'd0);
+  // status registers at the north pins. emb_start passes one register more
+  // than the other status bits, so that a start pulse on the pins in cycle u
+  // still belongs to the block whose last bit was on the west pins in u - 3.
+  logic [1:0] emb_start_q;
 
   always_ff @(posedge link_clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
@@ -328,6 +335,7 @@ module jbr_link #(
       sts_crc_error <= '0;
       sts_emb_error <= '0;
       sts_emb_start <= '0;
+      emb_start_q <= '0;
       sts_tx_state <= TX_CGS;
     end else begin
       sts_blk_lock <= blk_lock;
@@ -337,7 +345,8 @@ module jbr_link #(
       sts_hdr_error <= hdr_error;
       sts_crc_error <= crc_error;
       sts_emb_error <= emb_error;
-      sts_emb_start <= emb_start;
+      emb_start_q <= emb_start;
+      sts_emb_start <= emb_start_q;
       sts_tx_state <= tx_state;
     end
   end

@@ -4,6 +4,10 @@
 // released at a pointer wrap only after it has been EMB-locked through the whole
 // read period before, and it is masked from the next read once it loses lock.
 // A reload that moves the pointer cuts the period short, so it does not count.
+// The pointer also judges R against the lanes' arrival: at each lane's EMB start
+// it records how long position 0 will wait in the buffer before it is read,
+// and with both lanes timed an R that reads them from different EMBs, or one
+// on its write edge, is an offset fault, which holds the link in CGS.
 module release_ctrl (
   input  logic       clk,
   input  logic       rst_n,
@@ -12,10 +16,12 @@ module release_ctrl (
   input  logic [2:0] e_minus1,
   input  logic [7:0] offset,
   input  logic [1:0] emb_lock,
+  input  logic [1:0] emb_start,
   output logic [7:0] rd_addr,
   output logic [1:0] rd_en,
   output logic [7:0] r1_pos,
-  output logic [1:0] lane_valid
+  output logic [1:0] lane_valid,
+  output logic       offset_fault
 );
 
   // Read pointer
@@ -78,5 +84,53 @@ module release_ctrl (
   end
 
   assign lane_valid = rd_en;
+
+  // Offset check. emb_start is high in the cycle in which a lane's block 0 is
+  // in W0 and W0P; it is written at the end of the next cycle and is read when
+  // rd_addr next shows 0, that is last_pos - rd_addr cycles after its write
+  // edge. slack[i] is that wait less one, modulo 32E, and a slack of 32E - 1
+  // (a wait of 0) is a read on the write edge. The lanes are read from the same
+  // EMB when the early lane's slack is at most 32E - 2 and exceeds the late
+  // lane's by at most 16E, the specified lane skew; at exactly 16E lane 0
+  // counts as early. The same arithmetic as the top's SNAP_PHASE fault, taken
+  // here from the read pointer itself.
+  logic [7:0] slack [2];
+  logic [1:0] slack_valid;
+  logic [7:0] half_emb;
+  logic [7:0] lead01;
+  logic [7:0] lead10;
+  logic       lane0_early;
+  logic       offset_good;
+
+  assign half_emb = {1'b0, e_minus1, 4'd0} + 8'd16;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slack[0] <= '0;
+      slack[1] <= '0;
+      slack_valid <= '0;
+      offset_fault <= 1'b0;
+    end else begin
+      for (int i = 0; i < 2; i++) begin
+        if (emb_start[i]) begin
+          slack[i] <= (rd_addr == last_pos) ? last_pos : last_pos - 8'd1 - rd_addr;
+        end
+      end
+      slack_valid <= emb_lock & (slack_valid | emb_start) & {2{!reinit}};
+      offset_fault <= (&slack_valid) & !offset_good;
+    end
+  end
+
+  assign lead01 = slack[0] - slack[1];
+  assign lead10 = slack[1] - slack[0];
+  assign lane0_early = slack[0] >= slack[1];
+
+  always_comb begin
+    if (lane0_early) begin
+      offset_good = lead01 <= half_emb && slack[0] != last_pos;
+    end else begin
+      offset_good = lead10 < half_emb && slack[1] != last_pos;
+    end
+  end
 
 endmodule

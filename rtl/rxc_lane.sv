@@ -1,9 +1,12 @@
 // One 204C receive lane. The PHY word is registered at the west pins (W0) next
 // to the word before it (W0P), and the 66-bit block is cut out of the two at the
 // slip offset that the block lock state machine finds from the sync headers. The
-// aligned block is descrambled into the W1 registers, and a 32-bit sync header
-// window finds the multiblock, checks its fixed bits, the CRC-12 and the EoEMB
-// bit, and gives each block its position within the extended multiblock.
+// aligned block is descrambled and leaves on wr_data without a register of its
+// own: the deskew buffer's W2 registers at the SRAM pins take it directly, so
+// that a bit held in W0P is written at the fourth edge after its cycle on the
+// pins. A 32-bit sync header window finds the multiblock, checks its fixed bits,
+// the CRC-12 and the EoEMB bit, and gives each block its position within the
+// extended multiblock.
 module rxc_lane (
   input  logic        clk,
   input  logic        rst_n,
@@ -88,7 +91,8 @@ module rxc_lane (
   // widest first. Each level keeps only the bits that an offset of at most 65
   // can still select, which also bounds the 64 level. No register follows the
   // aligner, because one there would add a cycle to the pins to buffer
-  // latency, so the W1 logic below sits behind the seven mux levels.
+  // latency, so the descrambler and the W2 registers sit behind the seven mux
+  // levels.
   logic [6:0]   slip_q;
   logic [130:0] stream;
   logic [128:0] shift_64;
@@ -349,21 +353,19 @@ module rxc_lane (
     end
   end
 
-  // W1 registers and events
-  always_ff @(posedge clk) begin
-    wr_data <= descrambled;
-  end
+  // Write port of the block in the same cycle as its W0 and W0P bits. The
+  // position and the write enable come from the framing state of this block.
+  assign wr_data = descrambled;
+  assign wr_valid = emb_lock_q;
+  assign wr_pos = {multiblock_q, block_index_q};
 
+  // Event registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      wr_valid <= 1'b0;
-      wr_pos <= '0;
       hdr_error <= 1'b0;
       crc_error <= 1'b0;
       emb_error <= 1'b0;
     end else begin
-      wr_valid <= emb_lock_q;
-      wr_pos <= {multiblock_q, block_index_q};
       hdr_error <= blk_lock_q & header_bad;
       crc_error <= crc_check & (crc_received != crc_done_q);
       emb_error <= fixed_error | eoemb_error;
