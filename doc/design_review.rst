@@ -135,7 +135,8 @@ interface does not allow. The 204B lanes now reset to /K/.
        boundary, R = 4 put every read of that lane on the write edge.
      - medium
      - The window is t + 4 <= c_L + 2 + R + p <= t + 32E + 2, so the usable lane skew is at most
-       32E - 2 cycles. The specification's worked example uses the new bound.
+       32E - 2 cycles. The specification's worked example uses the new bound. Row 17 later moved
+       the window one cycle earlier, to t + 3 and t + 32E + 1, with the same usable skew.
      - ``+test=skew``, with the lanes at the limit (run).
 
 The reviewers also checked and found sound the throughput of 128 bits per cycle on both sides,
@@ -144,20 +145,22 @@ one-level descrambler and the four-deep disparity chain, the band and die arithm
 densities, the spine's skew, the IR split and the locked limits against the requirements.
 
 
-Changes awaiting review
------------------------
+Changes after the plan
+----------------------
 
-Writing the specification changed the plan in the places below. They have not been reviewed yet
-and must get the same review as the plan.
+Writing the specification changed the plan in the places below. They were reviewed later in the
+same way as the plan, together with the fixes of the second review (see `Review of the changes
+after the plan`_), and the last column gives the outcome.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 40 8 48
+   :widths: 4 34 8 36 18
 
    * - #
      - Case
      - Severity
      - Change in the specification
+     - Review outcome
    * - A
      - The boundary budgets close only if the clock path below the branch point is short and the
        boundary registers are close in skew. With the whole 5.1 ns insertion below the branch and
@@ -168,11 +171,13 @@ and must get the same review as the plan.
        between the strip's boundary registers and the partitions' north-pin registers is held to
        0.2 ns at both corners. Flat setup then uses 0.79 ns of the reserve, and flat hold keeps
        0.075 ns at slow and 0.045 ns at fast.
+     - Sound: the clock chain ahead of the root and the 0.2 ns boundary skew.
    * - B
      - The plan's die height of 2,310 um leaves out the 10 um south margin (190 + 4 x 515 + 3 x 20
        = 2,310).
      - low
      - The die is 3,000 x 2,320 um (aspect 1.29).
+     - Sound, with E: the die and band arithmetic.
    * - C
      - The read address and read enable come from ``release_ctrl``, which serves all four SRAMs,
        so their unshared clock path to the SRAMs is longer than one stage. With 1.5 ns of it, two
@@ -181,11 +186,13 @@ and must get the same review as the plan.
      - The derivation counts 0.184 ns of hold per nanosecond of unshared clock on these pins. The
        RTL keeps one read address register for all four SRAMs, so the read address may need a
        third delay cell.
+     - Incomplete. The read enables need the same charge (row 19).
    * - D
      - At the SRAM clock transition of 0.19 ns, the slow Liberty hold of ``A_ADDR`` and ``B_ADDR``
        is 0.97 ns, not 0.85 ns, because that figure came from the table's smallest transitions.
      - low
      - Two delay cells on every address pin, as on the data pins.
+     - Sound.
    * - E
      - The partition's band of 2,980 x 515 um assumed 425,000 um2 of cells. At 96 nibbles the placed
        partition has 343,831 um2 (run r04), and the band that the first placement used
@@ -195,13 +202,15 @@ and must get the same review as the plan.
        260 um top strip for an aspect of 1.3 (run r05, 50.6% placed). The middle channel is about
        180 um. Covered by the utilization check on the routed partition: 53.1% (r06). The block
        aligners of the second review then grew the band to 3,046.56 x 506.52 um, 53.16% (r11).
+     - Sound, with B: the band arithmetic and 53.2% routed.
    * - F
      - Metal1 and Metal5 both run horizontally in this kit, and Metal5 straps over the logic stop
        pdngen with PDN-0179 where they cross the rails' channels.
      - medium
      - The partition's logic is fed from Metal1 rails and TopMetal1 straps, with Metal5 straps
-       only across the SRAMs' Metal4 supply pins. Covered by the partition's IR drop run, not run
-       yet.
+       only across the SRAMs' Metal4 supply pins. Covered by the partition's IR drop in sign-off
+       run r13: 0.147% against its share of 1.2%.
+     - Sound: without Metal5 straps over the logic the rail drop stays far inside the share.
    * - G
      - The top's TopMetal1 straps cross the partitions at the partitions' strap pitch, on tracks
        that the plan leaves to top signals. Blocking TopMetal1 over the partitions during grid
@@ -212,6 +221,8 @@ and must get the same review as the plan.
        obstruction also closed TopMetal1 to the global router, so the top reads its own copy
        without it and draws a Metal5 obstruction of its own. Covered by the top's global route
        in run r07: no overflow on any layer, TopMetal1 26.8% used.
+     - Sound as an electrical and routing matter, since the top blocks Metal5 over the
+       partitions itself. The top's own copy of the abstract is row 21.
 
 
 Second review of the plan
@@ -273,8 +284,9 @@ changed first and the tests were run on the changed design. The bench runs below
        never locks. A bench that drives whole blocks passes either way.
      - high
      - Each lane finds the boundary from the sync headers with a 66-way shifter and a block lock
-       state machine (64 valid headers to lock, 16 invalid of 64 to lose it). The shifter sits in
-       the existing W1 stage, so the write latency stays at 4 cycles.
+       state machine (64 valid headers to lock, 16 invalid of 64 to lose it). The shifter was
+       placed in an existing register stage, which row 17 showed to cost the older word's bits a
+       fifth edge. It now feeds the SRAM write registers directly.
      - ``+test=align`` and every other run drive the lanes at word offsets from 0 to 65, and
        ``align`` breaks block lock on all eight lanes with 16 invalid headers and checks the
        relock (run, passes). The ``rxc_lane`` unit bench locks from offsets 0, 17 and 65, and the
@@ -301,3 +313,101 @@ changed first and the tests were run on the changed design. The bench runs below
      - ``+test=link_reset``: after a link reset in mid-traffic, a commit that keeps E, F and K is
        still pending 256 cycles later and applies at the SYSREF event (run, passes), and
        ``make unit-top`` checks the same on the commit unit (run, passes).
+
+
+Review of the changes after the plan
+------------------------------------
+
+The changes after the plan (rows A to G) and the fixes of the second review were reviewed with
+the requirements and the plan by reading and arithmetic, in the same way as the plan. The
+outcome for rows A to G is in their table above. Rows 11, 12, 13, 15 and 16 were found sound on
+their own. The review found rows 17 to 20 below. Rows 21 and 22 were found afterwards, from
+reading what had landed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by (status)
+   * - 17
+     - Bits of an unaligned block took five edges from the west pins to the SRAM write, against
+       the limit of 4. At slip 65 the header and payload bits 63 to 1 arrive in word t - 1 and
+       bit 0 in word t. Word t - 1 was captured at the end of t - 1, moved to the previous-word
+       register at the end of t, was shifted into an alignment register at t + 1, registered at
+       the SRAM pins at t + 2 and written at the end of t + 3. Every slip from 1 to 65 has such
+       bits. The latency script found 4 because it counted the shortest register path, and on
+       the read side it found 9 where octets at window ages 16 to 23 (F = 3) leave 11 cycles
+       after their read.
+     - high (a stated latency bound failed)
+     - The alignment register is gone. The shifted, descrambled block and its EMB position go
+       from the west-pin registers straight into the write registers at the SRAM pins, so every
+       bit is written within 4 edges and a block on the pins in t is written at the end of
+       t + 2. The read window moves one cycle earlier (t + 3 to t + 32E + 1), and the top's
+       fault arithmetic takes R - 1 in place of R - 2. ``sts_emb_start`` keeps its pin timing
+       through one added register, so ``SNAP_PHASE`` reads the same phases, and the pin-to-pin
+       latency for a given R is unchanged. The latency script counts the longest register path
+       on both sides and fails on a netlist with one stage added.
+     - ``make latency`` by the longest path on the changed RTL, a bench check of the write edge
+       at slips 0, 17 and 65 in ``+test=align``, and placed timing of the changed path at slow
+       (not run yet).
+   * - 18
+     - After a link reset the link could send the lanes one extended multiblock apart as user
+       data until SYSREF came. Reset restores R = 16 and E = 1 and the LEMC free-runs. With the
+       lanes' EMB starts at phases 13 and 17, R = 16 reads lane 0 from the current EMB and lane 1
+       from the one before. Both lanes hold EMB lock, so the link went through ILAS into DATA
+       and every frame joined samples 32 blocks apart. A lane at phase 16 is read on its own
+       write edge (phase 15 before row 17). With the lanes 4 cycles apart, about one reset in six
+       fails, and OFFSET_FAULT showed it only after a snapshot. Holding commits for SYSREF
+       (row 16) does not cover it, since the reset set is never committed.
+     - high
+     - ``release_ctrl`` times each lane's block 0 against the read pointer and, once both lanes
+       are timed, decides the offset fault with the rule of ``SNAP_PHASE``. The link is ready
+       only without an offset fault, so the link sequencer stays in CGS, or returns to it, while
+       the fault stands, for the reset set as for a committed R. The fault is known two cycles
+       after a lane's block 0, long before the lanes are released. The interface states it under
+       Link states.
+     - A bench case: a link reset in mid-traffic with the lanes at phases 13 and 17 and the reset
+       R = 16 at E = 1, the link held in CGS until R is moved into the safe range or SYSREF
+       aligns it, and the model giving the same (not run yet).
+   * - 19
+     - The read enables from ``release_ctrl`` were one delay cell short at fast. Change C charged
+       0.184 ns of hold per ns of unshared clock to ``B_ADDR`` only, but ``B_REN`` and ``B_MEN``
+       also come from ``release_ctrl`` with one delay cell. At 1.0 ns of unshared clock
+       ``B_REN`` keeps -0.023 ns and ``B_MEN`` -0.016 ns at fast.
+     - low (sign-off's hold repair covers these pins in the routed partition)
+     - The specification derives the delay cells of every SRAM input from the unshared clock
+       measured on the routed partition at both corners, and its count is corrected.
+     - Sign-off hold at fast on the SRAM pins of the rebuilt partition (not run yet).
+   * - 20
+     - Figures left stale by the changes: the grid paragraph still had Metal5 pairs across the
+       logic, which change F removed; 97 north signal pins against 101 in the interface's port
+       table; the RX region given as 74% full, where the grown lanes fill about 98% of
+       250 x 499 um; a masked read's zeros given at a + 10, where the newest block leaves at
+       a + 9.
+     - low
+     - The four figures are corrected from the current design.
+     - Reading.
+   * - 21
+     - The top is built on its own copy of the partition's abstract, without the full-area Metal5
+       obstruction, and that copy differs from the abstract that is handed off. Sign-off's
+       macros check fails on the top, and chip integration would use a view that the top was
+       never built on.
+     - high (a sign-off check fails)
+     - One abstract, whose obstructions match what the partition draws, is used unchanged by the
+       top and delivered.
+     - Sign-off's macros check on the top (open, work in progress).
+   * - 22
+     - ``func`` times scan data into SCD pins, because the kit's scan flop has unconditional
+       setup and hold on SCD, and the scan-port budgets do not add up across the levels. The top
+       gives ``scan_in*`` 4.1 ns, the partition assumes 5.0 ns at its pin, and flat setup misses
+       by 0.168 ns from ``scan_in[33]`` to a partition's deskew read register.
+     - medium (flat timing fails)
+     - The specification settles once how ``func`` treats scan data, either by an exception for
+       ``func`` alone with its written reason from the cell's function, or by budgets that hold
+       flat.
+     - Flat timing at slow and fast, and sign-off setup and hold in ``func`` at both levels
+       (open, work in progress).

@@ -12,5 +12,5 @@ bits per cycle in both directions.
   meet.
 * `Integration notes <integration.rst>`__: pins by edge, clocks, resets, scan, the abutted PHYs,
   power and the hand-off views.
-* `Design review <design_review.rst>`__: the findings of the review of the plan, their fixes and
-  the runs that cover them.
+* `Design review <design_review.rst>`__: the findings of the reviews of the plan and of the
+  changes after it, their fixes and the runs that cover them.

@@ -134,7 +134,8 @@ the partition's north pins before use. In reset these registers hold the reset s
 three pulses and 1 for ``sync_n``. The ``cfg_*`` inputs are static between ``cfg_load`` pulses
 and change in the cycle of the pulse. The units' status is registered once more at the north
 pins, so every ``sts_*`` output shows a unit's state or pulse one cycle after the unit makes it,
-and ``sts_tx_state`` resets to CGS. ``link_rst_n``, ``scan_en`` and ``scan_mode`` are buffered to
+and ``sts_tx_state`` resets to CGS. ``sts_emb_start`` is the exception. It passes two registers,
+so that it keeps its place three cycles after the block's last word on the west pins. ``link_rst_n``, ``scan_en`` and ``scan_mode`` are buffered to
 their loads and never registered.
 
 .. list-table::
@@ -322,10 +323,10 @@ Receiver behaviour
 ~~~~~~~~~~~~~~~~~~
 
 In this section t is the cycle in which the word that holds a block's last bit is on the west
-pins. In t+1 the lane holds that word (W0) and the word before it, and forms the block from them.
-The block's write request and any change of lock that it causes appear in the lane in t+2, and
-the SRAM writes it at the end of t+3. The ``sts_*`` outputs show its error pulses and lock
-changes in t+3.
+pins. In t+1 the lane holds that word (W0) and the word before it (W0P), forms the block from them
+and presents it for writing. The W2 registers at the SRAM pins take it at the end of t+1, and the
+SRAM writes it at the end of t+2. Any change of lock that the block causes appears in the lane in
+t+2. The ``sts_*`` outputs show its error pulses and lock changes in t+3.
 
 Block lock
 ~~~~~~~~~~
@@ -412,11 +413,12 @@ into the crossbar. The link is then held in CGS (see Link states), so these octe
 user data.
 
 The write of a block and the read of the next EMB's block at the same address would meet on one
-edge if the read came in cycle t + 32E + 3. The SRAM macro does not define the result of that
-read, so the release offset must keep every read within t + 4 <= c_L + 2 + R + p <= t + 32E + 2,
+edge if the read came in cycle t + 32E + 2. The SRAM macro does not define the result of that
+read, so the release offset must keep every read within t + 3 <= c_L + 2 + R + p <= t + 32E + 1,
 as the specification derives (section Release and latency). Both lanes must also be read from the
 same EMB. The top measures each lane's write phase and flags an offset that breaks either rule
-(``SNAP_PHASE``).
+(``SNAP_PHASE``), and the partition holds the link in CGS while the offset breaks one (see Link
+states).
 
 204B output lanes
 -----------------
@@ -458,10 +460,24 @@ The four lanes of a link share one state, reported as ``sts_tx_state``.
      - User data from the crossbar, scrambled and replaced as described below.
      - Link not ready, or ``cfg_load``, for CGS.
 
-The link is ready in a cycle when ``sync_n`` is 1 at the partition pins in that cycle and both
-lanes have ``lane_valid`` at 1 one cycle later. A SYNC~ request and a lane mask therefore act
-alike. After reset, and after every ``cfg_load``, the link stays in CGS until both lanes have
-been released, whatever the receiver does with SYNC~. When a lane loses EMB lock during ILAS or
+The link is ready in a cycle when ``sync_n`` is 1 at the partition pins in that cycle and, one
+cycle later, both lanes have ``lane_valid`` at 1 and the partition has no offset fault. A SYNC~
+request, a lane mask and an offset fault therefore act alike. After reset, and after every
+``cfg_load``, the link stays in CGS until both lanes have been released, whatever the receiver
+does with SYNC~.
+
+The partition's offset fault applies the rule of OFFSET_FAULT (see Write phase) to the R and E at
+its own pins. For each lane it notes, at every block written at EMB position 0, the slack
+(R - 1 - PHASE) mod 32E, which it takes from the release pointer rather than from a phase. A
+lane's slack is valid from its first block 0 after it gains EMB lock until it loses EMB lock or
+a ``cfg_load`` arrives. With both slacks valid, the fault is decided in the cycle in which the
+lane's ``sts_emb_start`` pulses (t+3 for a block 0 on the west pins in t), and it is 0 while
+either slack is not valid. A lane is released no earlier than 32E cycles after it gains EMB lock,
+so a bad R holds the link in CGS before any of its octets can leave as user data. This holds for
+a committed R and for the reset set's R = 16 after a link reset alike. For example, a link reset
+in mid-traffic with the lanes at phases 13 and 17 (E = 1) gives an offset fault at R = 16, and
+the link stays in CGS until a commit brings R into 18 to 31 or 0 to 12, or a SYSREF event moves
+the grid to phases that suit R. When a lane loses EMB lock during ILAS or
 DATA, the link returns to CGS before the lane's zero octets can reach the east pins, and it
 starts ILAS again by itself once both lanes are released and ``sync_n`` is 1. A receiver that has
 lost synchronization holds SYNC~ low and so keeps the link in CGS as usual.
@@ -470,8 +486,9 @@ The move from CGS to ILAS at a multiframe start is step d. of "JESD204B: How to 
 link", and the ILAS below follows its step e. After reset the link is in CGS. When the link is not
 ready in cycle z during ILAS or DATA, ``sts_tx_state`` shows CGS from z+4 and the east pins carry
 /K/ from z+7. A lane whose ``lane_valid`` clears in cycle a (the first masked read) thus gives /K/
-from a+6, while the zero octets of that read would reach the east pins in a+10. A ``cfg_load`` pulse in cycle x does the same from x+4 and x+7, and
-it also clears the record that ``sync_n`` has been 0. It drops the ``lmfc_start`` pulses of the
+from a+6, while the first zero octets of that read would reach the east pins in a+9. A
+``cfg_load`` pulse in cycle x does the same from x+4 and x+7, and it also clears the record that
+``sync_n`` has been 0. It drops the ``lmfc_start`` pulses of the
 five cycles before it, while a pulse in its own cycle counts.
 
 In ILAS, octet position u (0 to K·F - 1) of each multiframe on each lane is /R/ (K28.0) at u = 0
@@ -829,17 +846,20 @@ the lane's ``sts_emb_lock`` is 0 and sets at the first pulse after it rises.
 
 OFFSET_FAULT is computed from the two phases and the active R and E. Let the early lane e be lane
 0 when s = (PHASE1 - PHASE0) mod 32E is at most 16E, and lane 1 otherwise, in which case s becomes
-32E - s. With a = (R - PHASE_e - 2) mod 32E, the offset is good exactly when s <= a <= 32E - 2. The
-safe offsets are therefore R = PHASE_e + 2 + s to PHASE_e + 32E, modulo 32E, which is 32E - 1 - s
-values. With both phases valid and R outside that range, OFFSET_FAULT is 1.
+32E - s. The slack of the early lane, a = (R - 1 - PHASE_e) mod 32E, counts the cycles by which
+its read of position 0 follows the earliest read that finds the block written. The offset is
+good exactly when s <= a <= 32E - 2. The safe offsets are therefore R = PHASE_e + 1 + s to
+PHASE_e + 32E - 1, modulo 32E, which is 32E - 1 - s values. With both phases valid and R outside
+that range, OFFSET_FAULT is 1. The partition applies the same rule and holds the link in CGS
+while it stands (see Link states).
 
 The phases are known only modulo 32E, so the bit assumes that the lanes arrive less than 16E
 cycles apart. With a larger skew it takes the later lane for the earlier one, and it can then flag
 a good offset and pass a bad one. At E = 1 the limit is 16 cycles, or 120 ns.
 
 For example, with E = 1, lane 0 at phase 10 and lane 1 at phase 14, s = 4 and the safe offsets
-are 16 to 31 and 0 to 10. At R = 14 lane 0 would be read from the current EMB and lane 1 from the
-previous one, and at R = 15 lane 1's read would meet its write, so OFFSET_FAULT is 1 for both.
+are 15 to 31 and 0 to 9. At R = 14 lane 0 would be read from the current EMB and lane 1 from the
+previous one, and at R = 10 lane 0's read would meet its write, so OFFSET_FAULT is 1 for both.
 
 Commit
 ~~~~~~
@@ -1022,9 +1042,10 @@ that their order is free.
      - It waits for an aligning event and applies in its load cycle, as a commit that changes E,
        F or K does.
    * - SRAM write of a block and read of the same address on one edge (read in cycle
-       t + 32E + 3)
+       t + 32E + 2)
      - Not defined by the macro. The release offset must keep every read within the window of
-       `Lane masking`_, so the case does not arise in legal use.
+       `Lane masking`_. An offset that reads a lane's position 0 on its write edge is an offset
+       fault, so the link stays in CGS and the data read is never sent as user data.
    * - The four links
      - Commits, snapshots, SYNC~ and lane errors of one link never affect another link. SYSREF
        events and ARM are common to all links.

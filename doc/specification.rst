@@ -146,7 +146,7 @@ lanes of a link are read with one pointer, they leave aligned, and because the p
 started from the LEMC boundary plus the programmed offset R, the latency from SYSREF to the
 east pins is fixed.
 
-The write side takes three register stages and the SRAM write edge. In the table, t is the cycle
+The write side takes two register stages and the SRAM write edge. In the table, t is the cycle
 in which the word that holds the block's last bit is on the west pins.
 
 .. list-table::
@@ -157,23 +157,24 @@ in which the word that holds the block's last bit is on the west pins.
      - Contents
    * - W0
      - t
-     - The 66-bit word is captured in registers at the west pins, and the previous word moves to
-       a second register.
-   * - W1
-     - t+1
-     - Block alignment, header check and descrambling. A 66-way shifter picks the block from the
-       two words, which is seven levels of 2-to-1 multiplexers, and the descrambler is
-       self-synchronous, so it adds one XOR3 level. The EMB position and the write enable (the
-       lane's EMB lock) are attached.
+     - The 66-bit word is captured in registers at the west pins (W0), and the previous word
+       moves to a second register (W0P).
    * - W2
-     - t+2
+     - t+1
      - Write data, address and enable are registered at the SRAM pins. ``A_MEN`` and ``A_WEN``
        both take the enable.
    * - SRAM
-     - t+3
-     - The SRAM writes. An address presented in cycle t+4 or later reads the block.
+     - t+2
+     - The SRAM writes. An address presented in cycle t+3 or later reads the block.
 
-That is four edges from the pins to the buffer write, which is the limit.
+Between W0 and W2 the lane cuts the block out of W0 and W0P and descrambles it. The 66-way
+shifter is seven levels of 2-to-1 multiplexers, and the descrambler is self-synchronous, so it
+adds one XOR3 level. The write address is the block's EMB position and the write enable is the
+lane's EMB lock, both from the lane's framing registers. The stage has no register of its own,
+because one there would give the older word's bits a fifth edge. A bit of the word in W0 reaches
+the buffer write at the third edge after its cycle on the pins, and a bit of the word in W0P at
+the fourth, which is the limit. At slip 0 the whole block is in W0, and at every slip from 1 to
+65 some of its bits are in W0P.
 
 The read side starts in the cycle a in which the release pointer presents an address.
 
@@ -248,28 +249,43 @@ pin latency of
    latency = (c_L + R + 12 + q) - t
 
 where c_L is the boundary of the LEMC period in which the block is read. The block is written at
-the edge that ends cycle t+3, and the block of the next EMB is written to the same address at the
-edge that ends t + 32E + 3. A read in that cycle would meet the write on one edge, and the SRAM
+the edge that ends cycle t+2, and the block of the next EMB is written to the same address at the
+edge that ends t + 32E + 2. A read in that cycle would meet the write on one edge, and the SRAM
 macro does not define the data it returns. A block is therefore read correctly exactly when
 
 ::
 
-   t + 4 <= c_L + 2 + R + p <= t + 32E + 2
+   t + 3 <= c_L + 2 + R + p <= t + 32E + 1
 
 Let lane i's EMB start (block 0) be on the west pins in cycle c_L + d_i. The window above then
-becomes d_i + 2 <= R + n·32E <= d_i + 32E, and one n must suit both lanes so that they are read
-from the same EMB. A valid R exists when the lane skew is at most 32E - 2 cycles, and the chosen R
-must also satisfy R <= 32E - 1 (see `Parameter sets`_).
+becomes d_i + 1 <= R + n·32E <= d_i + 32E - 1, and one n must suit both lanes so that they are
+read from the same EMB. A valid R exists when the lane skew is at most 32E - 2 cycles, and the
+chosen R must also satisfy R <= 32E - 1 (see `Parameter sets`_).
 
 The skew between the lanes is not enough to choose R, because each lane's window depends on its
-own arrival after the LEMC. With E = 1, d_0 = 10 and d_1 = 14, the window of lane 0 is R = 12 to
-42 and that of lane 1 is R = 16 to 46, so only R = 16 to 31 or, with the read in the next period,
-0 to 10 suit both. At R = 14 lane 0 is read 6 cycles after its block arrived and lane 1 reads the
+own arrival after the LEMC. With E = 1, d_0 = 10 and d_1 = 14, the window of lane 0 is R = 11 to
+41 and that of lane 1 is R = 15 to 45, so only R = 15 to 31 or, with the read in the next period,
+0 to 9 suit both. At R = 14 lane 0 is read 6 cycles after its block arrived and lane 1 reads the
 previous EMB, so every output frame joins samples 32 blocks apart, and no CRC, lock or 204B check
-sees it. At R = 15 lane 1's read meets its write on one edge. The top therefore measures d_0 and d_1 from the lanes' ``sts_emb_start``
-pulses and reports them with a fault bit for the active R (``SNAP_PHASE`` in the interface).
-Software can read the phases after the first lock, choose R in the middle of the safe range, and
-commit it.
+sees it. At R = 10 lane 0's read meets its write on one edge. The top therefore measures d_0 and
+d_1 from the lanes' ``sts_emb_start`` pulses and reports them with a fault bit for the active R
+(``SNAP_PHASE`` in the interface). Software can read the phases after the first lock, choose R in
+the middle of the safe range, and commit it.
+
+The partition makes the same check itself, so that a bad R never reaches the east pins as user
+data. ``release_ctrl`` sees each lane's block 0 in the cycle in which it is formed (t+1) and
+notes how many cycles it will wait in the buffer before the pointer reads position 0. That wait
+is (R - d_i) mod 32E, and a wait of 0 is a read on the write edge. Once both lanes have been
+timed since their last EMB lock, R is good when the lane that waits longer waits at least one
+cycle and no more than 16E cycles longer than the other. Otherwise the offset fault holds the
+link sequencer in CGS, whether R came with a commit or is the reset set's R = 16 after a link
+reset. The rule is the one that ``SNAP_PHASE`` reports (see the interface, section Write phase).
+A lane is released no earlier than 32E cycles after it gains EMB lock, and the fault is known
+two cycles after its block 0, so it always stands before the lanes are released. Take a link
+reset in mid-traffic that leaves the lanes at d_0 = 13 and d_1 = 17 with R = 16 and E = 1. Lane 0
+would be read from the current EMB and lane 1 from the one before, so the link stays in CGS until
+a commit moves R into 18 to 31 or 0 to 12, or a SYSREF event moves the grid to phases that suit
+R = 16.
 
 Take the reset parameter set as an example (F = 4, K = 32, E = 1, R = 16), so the LEMC period is
 32 cycles and one multiframe is also 32 cycles. A SYSREF event in cycle 100 puts LEMC boundaries
@@ -286,17 +302,17 @@ cycles later, in cycle 114 (d_1 = 5 + 3 = 8).
      - 109 + p
      - 114 + p
    * - Written at the edge ending
+     - 111 + p
+     - 116 + p
+   * - First cycle it can be read
      - 112 + p
      - 117 + p
-   * - First cycle it can be read
-     - 113 + p
-     - 118 + p
    * - Read address cycle (c_L + 2 + R + p)
      - 124 + p
      - 124 + p
    * - Last cycle it can be read
-     - 143 + p
-     - 148 + p
+     - 142 + p
+     - 147 + p
    * - Its octets on the east pins (c_L + R + 12 + q, q = p)
      - 134 + p
      - 134 + p
@@ -305,10 +321,10 @@ cycles later, in cycle 114 (d_1 = 5 + 3 = 8).
      - 20 cycles
 
 Octets of block p that the crossbar places in output position p - 1 leave one cycle earlier.
-With this skew, R + n·32 must lie between 10 and 35, so R may be 10 to 31, or 0 to 3 with the
-read in the next LEMC period. At R = 10 lane 1 is read in the first cycle in which it can be. At
-R = 3 lane 0 is read in cycle 143 + p, the last cycle before the next EMB overwrites it, and the
-latencies become 44 and 39 cycles.
+With this skew, R + n·32 must lie between 9 and 34, so R may be 9 to 31, or 0 to 2 with the
+read in the next LEMC period. At R = 9 lane 1 is read in the first cycle in which it can be. At
+R = 2 lane 0 is read in cycle 142 + p, the last cycle before the next EMB overwrites it, and the
+latencies become 43 and 38 cycles.
 
 
 Deskew buffer
@@ -750,8 +766,9 @@ channel above their partition. The platform's TopMetal1 tracks (2.28 um pitch) a
 The partition grid puts 2.2 um TopMetal1 straps every 37.8 um. Each strap, with the spacing and
 half a wire on either side, removes 2.2 + 2 x (1.64 + 0.82) = 7.12 um of track positions. Over
 the 2,977 um core there are 2,977 / 3.28 = 907 positions and 79 straps, which remove about 170,
-so about 735 tracks are usable. Each partition has 97 north signal pins besides ``link_clk``, so
-291 signals cross ``u_link0``, 194 cross ``u_link1`` and 97 cross ``u_link2``. The partition's
+so about 735 tracks are usable. Each partition has 101 north signal pins besides ``link_clk``
+(the ports of the `interface document <interface.rst>`__ other than the 204C and 204B lanes), so
+303 signals cross ``u_link0``, 202 cross ``u_link1`` and 101 cross ``u_link2``. The partition's
 abstract is written without bloating TopMetal1.
 
 
@@ -781,18 +798,21 @@ Two rules follow from the boundary budgets below. At most 2.0 ns of insertion ma
 root buffer at the slow corner, and the skew between the strip's registers that talk to a
 partition and that partition's north-pin registers must stay within 0.2 ns at both corners.
 
-The spine and the double-width trunks compete with the Metal5 straps, so the strap pitch leaves
-trunk tracks free. ``apb_clk`` stays in the strip.
+The double-width trunks meet Metal5 straps only over the SRAMs, where the 30 um strap pitch
+leaves trunk tracks free. Over the logic Metal4 and Metal5 carry no straps. ``apb_clk`` stays in
+the strip.
 
 
 Power grid and IR drop
 ----------------------
 
-The partition grid has Metal1 rails, Metal5 straps of 1.8 um (a VDD and VSS pair every 60.48 um
-across the logic and every 30 um across the SRAMs' Metal4 supply pins), and TopMetal1 straps of 2.2
-um every 37.8 um, alternately VDD and VSS, which are the partition's supply pins. The TopMetal1
-pair pitch of 75.6 um is offset so that the corridor lies midway between two straps and no via
-stack lands on the spine's Metal4. The top grid has TopMetal2 straps, which carry the chip's power
+The partition's logic is fed from Metal1 rails that connect straight to TopMetal1 straps of
+2.2 um every 37.8 um, alternately VDD and VSS, which are the partition's supply pins. Metal5 runs
+parallel to Metal1 in this kit, and Metal5 straps over the logic stopped the grid generator where
+they crossed the rails' channels (PDN-0179), so the logic has no Metal5 straps. Each SRAM has its
+own Metal5 straps of 1.8 um, a VDD and VSS pair every 30 um, across its Metal4 supply pins and up
+to TopMetal1. The TopMetal1 pair pitch of 75.6 um is offset so that the corridor lies midway
+between two straps and no via stack lands on the spine's Metal4. The top grid has TopMetal2 straps, which carry the chip's power
 and are the top's supply pins, joined to the partitions' TopMetal1 pins by a macro grid. TopMetal1
 straps and Metal1 rails serve the strip and the channels.
 
