@@ -152,10 +152,17 @@ def build_graph(module, submodules):
 
         if kind == "flop":
             pins = flop_data_pins(cell["type"])
-            missing = [pin for pin in pins if pin not in inputs]
-            if "D" in missing:
+            if "D" not in inputs:
                 raise NetlistError(f"flip-flop {name} ({cell['type']}) has no D pin")
-            for pin in pins:
+            data = inputs["D"]
+            if len(data) == 1:
+                connect(data, outputs, 1)
+            elif len(data) == len(outputs):
+                for index, target in enumerate(outputs):
+                    connect([data[index]], [target], 1)
+            else:
+                raise NetlistError(f"flip-flop {name} ({cell['type']}) has {len(data)} D and {len(outputs)} Q bits")
+            for pin in pins[1:]:
                 connect(inputs.get(pin, []), outputs, 1)
         elif kind == "bitwise":
             y = connections.get("Y", [])
@@ -181,48 +188,35 @@ def build_graph(module, submodules):
     return edges, srams
 
 
-def shortest_stages(edges, sources):
-    """Fewest flip-flops from any (bit, start count) source to every reachable bit."""
-    distance = {}
-    parent = {}
-    queue = deque()
-    for bit, start in sources:
-        if distance.get(bit, start + 1) > start:
-            distance[bit] = start
-            queue.append(bit)
-    # sources may start at different counts, so settle them in order
-    queue = deque(sorted(queue, key=lambda b: distance[b]))
-    while queue:
-        bit = queue.popleft()
-        for target, weight, cell in edges.get(bit, ()):
-            candidate = distance[bit] + weight
-            if candidate < distance.get(target, candidate + 1):
-                distance[target] = candidate
-                parent[target] = (bit, weight, cell)
-                if weight == 0:
-                    queue.appendleft(target)
-                else:
-                    queue.append(target)
-    return distance, parent
+def bit_names(module):
+    """One net name for every bit, preferring public register names (name_q, name_r5)."""
+    best = {}
+    for name, net in module.get("netnames", {}).items():
+        base = name.split(".")[-1]
+        rank = (name.startswith("$"), not re.search(r"_(q|r\d+)$", base), len(name), name)
+        for index, bit in enumerate(net.get("bits", [])):
+            if isinstance(bit, int) and (bit not in best or rank < best[bit][0]):
+                best[bit] = (rank, name if len(net["bits"]) == 1 else f"{name}[{index}]")
+    return {bit: label for bit, (_, label) in best.items()}
 
 
-def feedback_registers(edges):
-    """Register output bits that lie on a register-to-register loop (counters, state machines)."""
-    outputs = {t for outs in edges.values() for t, weight, _ in outs if weight}
+def components(edges):
+    """Strongly connected components of the bit graph, each listed before the ones it feeds."""
     index = {}
     low = {}
     on_stack = set()
     stack = []
-    state = set()
+    found = []
     counter = 0
-    for root in list(edges):
+    nodes = set(edges) | {t for outs in edges.values() for t, _, _ in outs}
+    for root in sorted(nodes):
         if root in index:
             continue
-        work = [(root, iter(edges.get(root, ())))]
         index[root] = low[root] = counter
         counter += 1
         stack.append(root)
         on_stack.add(root)
+        work = [(root, iter(edges.get(root, ())))]
         while work:
             node, children = work[-1]
             advanced = False
@@ -251,9 +245,19 @@ def feedback_registers(edges):
                     component.append(member)
                     if member == node:
                         break
-                looped = len(component) > 1 or any(t == node for t, _, _ in edges.get(node, ()))
-                if looped:
-                    state.update(b for b in component if b in outputs)
+                found.append(component)
+    found.reverse()
+    return found
+
+
+def feedback_registers(edges, groups):
+    """Register output bits that lie on a loop (counters, state machines, scrambler history)."""
+    outputs = {t for outs in edges.values() for t, weight, _ in outs if weight}
+    state = set()
+    for group in groups:
+        looped = len(group) > 1 or any(t == group[0] for t, _, _ in edges.get(group[0], ()))
+        if looped:
+            state.update(b for b in group if b in outputs)
     return state
 
 
@@ -262,14 +266,83 @@ def without_state(edges, state):
             for source, outs in edges.items()}
 
 
-def trace(parent, bit):
-    """Registers on one shortest path to bit, first to last."""
-    cells = []
+def shortest_stages(edges, sources):
+    """Fewest register stages from any (bit, start count) source to every reachable bit."""
+    distance = {}
+    parent = {}
+    for bit, start in sources:
+        if distance.get(bit, start + 1) > start:
+            distance[bit] = start
+    # sources may start at different counts, so settle them in order
+    queue = deque(sorted(distance, key=lambda b: distance[b]))
+    while queue:
+        bit = queue.popleft()
+        for target, weight, cell in edges.get(bit, ()):
+            candidate = distance[bit] + weight
+            if candidate < distance.get(target, candidate + 1):
+                distance[target] = candidate
+                parent[target] = (bit, weight)
+                if weight == 0:
+                    queue.appendleft(target)
+                else:
+                    queue.append(target)
+    return distance, parent
+
+
+def longest_stages(edges, groups, sources):
+    """Most register stages from the sources to every reachable bit.
+
+    Every loop has weight 0 here (see without_state), so a component is one
+    node of a DAG and the groups are already in topological order.
+    """
+    group_of = {bit: number for number, group in enumerate(groups) for bit in group}
+    most = {}
+    parent = {}
+    entry = {}
+    for bit, start in sources:
+        if bit not in group_of:
+            continue
+        if most.get(group_of[bit], -1) < start:
+            most[group_of[bit]] = start
+    for number, group in enumerate(groups):
+        if number not in most:
+            continue
+        for bit in group:
+            for target, weight, _ in edges.get(bit, ()):
+                other = group_of[target]
+                if other == number:
+                    if weight:
+                        raise NetlistError(f"register loop through bit {target} kept its weight")
+                    continue
+                if most[number] + weight > most.get(other, -1):
+                    most[other] = most[number] + weight
+                    parent[target] = (bit, weight)
+                    entry[other] = target
+    distance = {bit: most[group_of[bit]] for bit in group_of if group_of[bit] in most}
+    return distance, (parent, entry, group_of)
+
+
+def shortest_path(parent, bit, names):
+    registers = []
     while bit in parent:
-        bit, weight, cell = parent[bit]
+        source, weight = parent[bit]
         if weight:
-            cells.append(cell)
-    return list(reversed(cells))
+            registers.append(names.get(bit, str(bit)))
+        bit = source
+    return list(reversed(registers))
+
+
+def longest_path(links, bit, names):
+    parent, entry, group_of = links
+    registers = []
+    group = group_of.get(bit)
+    while group in entry:
+        target = entry[group]
+        source, weight = parent[target]
+        if weight:
+            registers.append(names.get(target, str(target)))
+        group = group_of[source]
+    return list(reversed(registers))
 
 
 def port_bits(module, pattern, direction):
@@ -318,12 +391,18 @@ def measure(args):
     if not east:
         raise NetlistError(f"no output port matches {args.east}")
 
+    # A register on a loop holds state, not a pipeline stage of the data, so it
+    # counts as no stage. That keeps the longest path finite and stops a counter
+    # or the scrambler history from adding a cycle per trip round its loop.
+    groups = components(edges)
+    state = feedback_registers(edges, groups)
+    plain = without_state(edges, state)
+    names = bit_names(module)
     results = []
-    plain = without_state(edges, feedback_registers(edges))
 
     # write side: pins to the SRAM write edge, which counts as one stage
     write_sources = [(b, 0) for bits in west.values() for b in bits if isinstance(b, int)]
-    write, write_parent = shortest_stages(edges, write_sources)
+    write = shortest_stages(plain, write_sources), longest_stages(plain, groups, write_sources)
     # The bound is on the block itself. The address and enable come from the lane's framing
     # state, which earlier blocks set, so their paths from the pins run through the lock and
     # position registers; we print them but do not hold them to the bound.
@@ -334,48 +413,56 @@ def measure(args):
     )
     for label, pins, bounded in write_classes:
         endpoints = [b for _, cell in srams for pin in pins for b in cell["connections"].get(pin, [])]
-        result = summarize(label, endpoints, write, 1, args.write_bound, write_parent)
-        if not bounded and result[5] == "FAIL" and result[2] is not None and "without a path" not in result[6]:
-            result = result[:5] + ("INFO",) + result[6:]
-        results.append(result + (span(endpoints, shortest_stages(plain, write_sources)[0], 1),))
+        result = summarize(label, endpoints, write, 1, args.write_bound, names)
+        result["path"].append("SRAM write")
+        if not bounded and result["verdict"] == "FAIL" and not result["missing"]:
+            result["verdict"] = "INFO"
+        results.append(result)
 
     # read side: from the address cycle, the SRAM read edge is the first stage
     address_bits = [b for _, cell in srams for b in cell["connections"].get("B_ADDR", [])]
     address_flops = fan_in_flops(edges, address_bits)
     read_sources = [(b, 1) for _, cell in srams for b in bits_of(cell, "B_DOUT")]
-    read, read_parent = shortest_stages(edges, read_sources)
+    read = shortest_stages(plain, read_sources), longest_stages(plain, groups, read_sources)
     endpoints = [b for bits in east.values() for b in bits]
-    results.append(summarize("read address -> SRAM -> east pins", endpoints, read, 0, args.read_bound, read_parent))
-    results[-1] += (span(endpoints, shortest_stages(plain, read_sources)[0], 0),)
+    results.append(summarize("read address -> SRAM -> east pins", endpoints, read, 0, args.read_bound, names))
     if not address_flops:
-        results.append(("read address registers at B_ADDR", 0, None, None, args.read_bound,
-                        "FAIL", "no register drives B_ADDR", [], "-"))
+        results.append({"label": "read address registers at B_ADDR", "count": 0, "shortest": None,
+                        "longest": None, "bound": args.read_bound, "over": 0, "verdict": "FAIL",
+                        "note": "no register drives B_ADDR", "missing": True, "path": []})
 
-    return top, srams, west, east, address_flops, results
+    loops = {}
+    for bit in state:
+        name = re.sub(r"\[\d+\]$", "", names.get(bit, str(bit)))
+        loops[name] = loops.get(name, 0) + 1
+    return top, srams, west, east, address_flops, loops, results
 
 
-def summarize(label, endpoints, distance, extra, bound, parent):
+def summarize(label, endpoints, measured, extra, bound, names):
+    (near, near_parent), (far, far_links) = measured
     constant = [b for b in endpoints if not isinstance(b, int)]
     live = [b for b in endpoints if isinstance(b, int)]
-    unreached = [b for b in live if b not in distance]
-    stages = [distance[b] + extra for b in live if b in distance]
-    note = ""
-    if constant:
-        note = f"{len(constant)} tied"
-    if not stages:
-        return (label, len(endpoints), None, None, bound, "FAIL", (note + ", " if note else "") + "no path found", [])
-    worst = max((b for b in live if b in distance), key=lambda b: distance[b])
-    path = trace(parent, worst)
+    reached = [b for b in live if b in far]
+    unreached = len(live) - len(reached)
+    notes = [f"{len(constant)} tied"] if constant else []
+    result = {"label": label, "count": len(endpoints), "shortest": None, "longest": None, "bound": bound,
+              "over": 0, "verdict": "FAIL", "note": "", "missing": True, "path": []}
+    if not reached:
+        result["note"] = ", ".join(notes + ["no path found"])
+        return result
+    worst = max(reached, key=lambda b: far[b])
+    result["shortest"] = min(near[b] for b in reached) + extra
+    result["longest"] = far[worst] + extra
+    result["over"] = sum(1 for b in reached if far[b] + extra > bound)
+    result["path"] = longest_path(far_links, worst, names)
+    result["short_path"] = shortest_path(near_parent, min(reached, key=lambda b: near[b]), names)
     if unreached:
-        return (label, len(endpoints), min(stages), max(stages), bound, "FAIL",
-                (note + ", " if note else "") + f"{len(unreached)} endpoints without a path", path)
-    verdict = "PASS" if max(stages) <= bound else "FAIL"
-    return (label, len(endpoints), min(stages), max(stages), bound, verdict, note, path)
-
-
-def span(endpoints, distance, extra):
-    stages = [distance[b] + extra for b in endpoints if isinstance(b, int) and b in distance]
-    return f"{min(stages)}..{max(stages)}" if stages else "-"
+        notes.append(f"{unreached} endpoints without a path")
+    else:
+        result["missing"] = False
+        result["verdict"] = "PASS" if result["longest"] <= bound else "FAIL"
+    result["note"] = ", ".join(notes)
+    return result
 
 
 def main():
@@ -387,11 +474,12 @@ def main():
     parser.add_argument("--east", default=r"txb_l\d+_data")
     parser.add_argument("--write-bound", type=int, default=4)
     parser.add_argument("--read-bound", type=int, default=12)
-    parser.add_argument("--trace", action="store_true", help="print the registers of the worst endpoint's path")
+    parser.add_argument("--trace", action="store_true",
+                        help="print the longest and the shortest path of every class, not only of the bounded ones")
     args = parser.parse_args()
 
     try:
-        top, srams, west, east, address_flops, results = measure(args)
+        top, srams, west, east, address_flops, loops, results = measure(args)
     except NetlistError as error:
         print(f"latency_bounds: FAIL: {error}")
         return 1
@@ -402,18 +490,30 @@ def main():
     print(f"netlist {args.netlist}, top {top}, {len(srams)} SRAMs, "
           f"{sum(len(b) for b in west.values())} west and {sum(len(b) for b in east.values())} east pin bits, "
           f"{len(address_flops)} read address register bits")
-    print("stages of an endpoint = fewest registers on any path from the start, SRAM edge included;")
-    print("the 'no loop' column leaves out registers on a feedback loop and is for information only")
-    print(f"{'path class':38s} {'endpoints':>9s} {'min':>4s} {'max':>4s} {'bound':>5s} {'no loop':>7s}  result")
+    print("stages = registers on a path from the start, the SRAM edge included; the bound holds the longest path")
+    print(f"feedback: the {sum(loops.values())} register bits on a loop (counters, state machines, scrambler history)")
+    print("count as no stage, so a loop adds nothing to a path and every path is finite:")
+    line = " "
+    for name in sorted(loops):
+        item = f" {name} ({loops[name]})"
+        if len(line) + len(item) > 100:
+            print(line)
+            line = " "
+        line += item
+    if loops:
+        print(line)
+    print(f"{'path class':38s} {'endpoints':>9s} {'shortest':>8s} {'longest':>7s} {'bound':>5s} {'over':>4s}  result")
     failed = False
-    for label, count, low, high, bound, verdict, note, path, loop_free in results:
-        low_text = "-" if low is None else str(low)
-        high_text = "-" if high is None else str(high)
-        print(f"{label:38s} {count:9d} {low_text:>4s} {high_text:>4s} {bound:5d} {loop_free:>7s}  {verdict}"
-              + (f"  ({note})" if note else ""))
-        if args.trace and path:
-            print("    " + " -> ".join(path))
-        failed |= verdict not in ("PASS", "INFO")
+    for result in results:
+        shortest = "-" if result["shortest"] is None else str(result["shortest"])
+        longest = "-" if result["longest"] is None else str(result["longest"])
+        print(f"{result['label']:38s} {result['count']:9d} {shortest:>8s} {longest:>7s} {result['bound']:5d} "
+              f"{result['over']:4d}  {result['verdict']}" + (f"  ({result['note']})" if result["note"] else ""))
+        if result["path"] and (args.trace or result["verdict"] != "INFO"):
+            print("    longest:  " + " -> ".join(result["path"]))
+        if result.get("short_path") and args.trace:
+            print("    shortest: " + " -> ".join(result["short_path"]))
+        failed |= result["verdict"] not in ("PASS", "INFO")
     print("latency_bounds: " + ("FAIL" if failed else "PASS"))
     return 1 if failed else 0
 

@@ -16,12 +16,19 @@ def bounds(path, *extra):
 
 
 def row(output, label):
-    """Endpoints, min, max, bound and result of one path class."""
+    """Endpoints, shortest, longest, bound, endpoints over the bound and result of one path class."""
     for line in output.splitlines():
         if line.startswith(label):
-            fields = line[len(label):].split()
-            return fields[0], fields[1], fields[2], fields[3], fields[5]
+            return tuple(line[len(label):].split()[:6])
     return None
+
+
+def longest_path(output, label):
+    lines = output.splitlines()
+    for index, line in enumerate(lines[:-1]):
+        if line.startswith(label) and lines[index + 1].strip().startswith("longest:"):
+            return lines[index + 1].split(":", 1)[1].split(" -> ")
+    return []
 
 
 class LatencyBoundsTest(unittest.TestCase):
@@ -40,17 +47,36 @@ class LatencyBoundsTest(unittest.TestCase):
             with self.subTest(name):
                 code, output = bounds(os.path.join(CASES, name))
                 self.assertEqual(code, 0, output)
-                self.assertEqual(row(output, "read address -> SRAM -> east pins"), ("40", "9", "9", "12", "PASS"))
-                self.assertEqual(row(output, "west pins -> SRAM A_DIN"), ("32", "4", "4", "4", "PASS"))
+                self.assertEqual(row(output, "west pins -> SRAM A_DIN"), ("32", "3", "4", "4", "0", "PASS"))
+                self.assertEqual(row(output, "read address -> SRAM -> east pins"),
+                                 ("40", "9", "11", "12", "0", "PASS"))
 
     def test_extra_stage_fails(self):
         code, output = bounds(os.path.join(CASES, "latency_bad.json"))
         self.assertEqual(code, 1)
-        self.assertEqual(row(output, "west pins -> SRAM A_DIN"), ("32", "5", "5", "4", "FAIL"))
+        self.assertEqual(row(output, "west pins -> SRAM A_DIN"), ("32", "4", "5", "4", "2", "FAIL"))
+        self.assertIn("aligned_q[2]", longest_path(output, "west pins -> SRAM A_DIN"))
 
-    def test_tight_read_bound_fails(self):
-        code, output = bounds(os.path.join(CASES, "latency_good.json"), "--read-bound", "8")
+    def test_older_word_stage_fails(self):
+        # only the bits taken from the older word are late, so the shortest path still meets the bound
+        code, output = bounds(os.path.join(CASES, "latency_bad_previous.json"))
         self.assertEqual(code, 1)
+        self.assertEqual(row(output, "west pins -> SRAM A_DIN"), ("32", "3", "5", "4", "2", "FAIL"))
+        self.assertEqual(longest_path(output, "west pins -> SRAM A_DIN")[1:3], ["previous_q[0]", "previous_late_q[0]"])
+
+    def test_read_bound_holds_the_longest_path(self):
+        code, output = bounds(os.path.join(CASES, "latency_good.json"), "--read-bound", "10")
+        self.assertEqual(code, 1)
+        self.assertEqual(row(output, "read address -> SRAM -> east pins"), ("40", "9", "11", "10", "40", "FAIL"))
+
+    def test_loops_count_no_stage(self):
+        # the scrambler history and the disparity would add two stages if their loops counted
+        code, output = bounds(os.path.join(CASES, "latency_good.json"))
+        self.assertEqual(code, 0, output)
+        self.assertIn("history_q (4)", output)
+        self.assertIn("disparity_q (1)", output)
+        self.assertNotIn("window_q (", output)
+        self.assertNotIn("history_q", " ".join(longest_path(output, "read address -> SRAM -> east pins")))
 
     def test_unknown_cell_fails(self):
         def edit(netlist):
@@ -95,4 +121,4 @@ class LatencyBoundsTest(unittest.TestCase):
                     cell["port_directions"].update(SCD="input", SCE="input")
         code, output = bounds(self.edited("latency_good_ihp.json", edit))
         self.assertEqual(code, 0, output)
-        self.assertEqual(row(output, "west pins -> SRAM A_DIN"), ("32", "4", "4", "4", "PASS"))
+        self.assertEqual(row(output, "west pins -> SRAM A_DIN"), ("32", "3", "4", "4", "0", "PASS"))
