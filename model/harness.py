@@ -26,6 +26,20 @@ class Scenario:
     word_offset: tuple = (0, 0)
     seed: int = 1
     pattern: str = "random"
+    # (cycle, ParamSet): cfg_load in that cycle and the new set on the cfg_* pins from then on
+    commit: tuple = ()
+    # (cycle, lemc): cfg_load in that cycle and LEMC boundaries at lemc + n*32E from then on
+    realign: tuple = ()
+
+    def params_at(self, cycle):
+        if self.commit and cycle >= self.commit[0]:
+            return self.commit[1]
+        return self.params
+
+    def lemc_at(self, cycle):
+        if self.realign and cycle >= self.realign[0]:
+            return self.realign[1]
+        return self.lemc
 
 
 @dataclass
@@ -47,6 +61,11 @@ class Run:
         """A cycle in which the last bit of a block 0 of the lane is on the west pins."""
         s = self.scenario
         return s.lemc + s.arrival[lane]
+
+    def final(self):
+        """Parameter set and LEMC origin that the user data is sent with."""
+        s = self.scenario
+        return s.params_at(s.cycles), s.lemc_at(s.cycles)
 
 
 def first_blocks(params, lemc, arrivals):
@@ -72,11 +91,14 @@ def run(scenario, frames=None):
     pins_out = []
     for cycle in range(s.cycles):
         sync_n = 0 if any(start <= cycle < end for start, end in s.sync_low) else 1
+        now = s.params_at(cycle)
+        lemc = s.lemc_at(cycle)
         pins = PinsIn(
             rxc=(blocks[0][cycle], blocks[1][cycle]),
-            params=p,
-            lemc_start=int((cycle - s.lemc) % p.emb_blocks == 0),
-            lmfc_start=int((cycle - s.lemc - p.offset) % p.multiframe_cycles == 0),
+            params=now,
+            cfg_load=int(cycle in (s.commit[:1] + s.realign[:1])),
+            lemc_start=int((cycle - lemc) % now.emb_blocks == 0),
+            lmfc_start=int((cycle - lemc - now.offset) % now.multiframe_cycles == 0),
             sync_n=sync_n,
         )
         pins_in.append(pins)
@@ -86,8 +108,7 @@ def run(scenario, frames=None):
 
 def check_frames(result):
     """Decode the east pins and compare the frames with the source; return (decoded, problems)."""
-    s = result.scenario
-    p = s.params
+    p, _ = result.final()
     decoded = receive(result.lane_words(), p.f, p.scr)
     problems = list(decoded.errors)
     if decoded.data_cycle < 0 or not decoded.frames:
@@ -108,9 +129,8 @@ def check_frames(result):
 
 def first_source_frame(result, decoded, lane=0):
     """Source frame that the first data octet on the east pins carries, through input lane `lane`."""
-    s = result.scenario
-    p = s.params
-    q = output_position(p.e, p.offset, s.lemc, decoded.data_cycle)
-    start = input_emb_start(p.e, p.offset, s.lemc, result.lane_start(lane), decoded.data_cycle)
+    p, lemc = result.final()
+    q = output_position(p.e, p.offset, lemc, decoded.data_cycle)
+    start = input_emb_start(p.e, p.offset, lemc, result.lane_start(lane), decoded.data_cycle)
     emb = result.block_at(lane, start) // p.emb_blocks
     return emb * p.frames_per_emb + 4 * q // p.f

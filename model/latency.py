@@ -2,7 +2,8 @@
 
 from dataclasses import dataclass
 
-WRITE_CYCLES = 4
+# west pins (cycle t) to the first cycle in which an address can read the block (t+3)
+WRITE_CYCLES = 3
 READ_TO_PINS = 10
 ADDRESS_LEAD = 2
 
@@ -48,6 +49,41 @@ def write_margin(e, offset, arrival):
     """Cycles of slack on both sides of the read window (first: early reads, second: overwrite)."""
     rel = release(e, offset, arrival)
     earliest = arrival + WRITE_CYCLES
-    latest = arrival + 32 * e + WRITE_CYCLES - 1
+    # the next EMB's write of the same address ends the cycle after this one
+    latest = arrival + 32 * e + WRITE_CYCLES - 2
     read = rel.first_read
     return read - earliest, latest - read
+
+
+def read_slack(e, offset, phase):
+    """Cycles by which a lane's read of position 0 follows its earliest legal read, modulo 32E.
+
+    phase is (t_0 - c_L) mod 32E of the lane's block 0. 32E - 1 is a read on the write edge.
+    """
+    return (offset + ADDRESS_LEAD - WRITE_CYCLES - phase) % (32 * e)
+
+
+def pointer_slack(e, address):
+    """read_slack of a block 0 that is in W0 while the pointer shows `address`.
+
+    The block is written at the end of the next cycle and read when the pointer next shows 0.
+    """
+    period = 32 * e
+    wait = (period - 1 - address) % period
+    return (wait - 1) % period
+
+
+def offset_fault(e, slacks):
+    """True when one R cannot read both lanes from the same EMB inside the window.
+
+    The lane with the larger slack arrived first, by the difference of the slacks, unless that
+    difference exceeds 16E, in which case the other lane did (lane 0 at exactly 16E). The offset is
+    good when the early lane's slack covers that lead and is not a read on the write edge.
+    """
+    period = 32 * e
+    lead = (slacks[0] - slacks[1]) % period
+    early = 0
+    if lead > 16 * e:
+        early = 1
+        lead = period - lead
+    return not lead <= slacks[early] <= period - 2

@@ -10,11 +10,12 @@ from collections import deque
 from dataclasses import dataclass, field
 
 from . import coding
+from .latency import offset_fault, pointer_slack
 from .params import DEFAULT_WINDOW, ParamSet, check, window_ages
 from .tx204c import descramble, fixed_bits_match, crc12, word_bits, EOEMB_BLOCK
 
-# lane evaluation of the aligned block to its SRAM write edge (request register, SRAM pin register)
-WRITE_DELAY = 2
+# lane evaluation of the aligned block to its SRAM write edge (SRAM pin register)
+WRITE_DELAY = 1
 # lane evaluation to the release unit (lane lock register, lane mask register)
 LOCK_TO_RELEASE = 2
 # lane evaluation to the north pins (lane register, pin register)
@@ -27,7 +28,8 @@ LANE_DELAY = 4
 LMFC_TO_R4 = 8
 # sync_n and cfg_load at the pins to the R4 state (pin register, framing state, R4 register)
 NORTH_TO_FSM = 3
-# lane_valid of an address cycle to the R4 state (framing state, R4 register)
+# lanes ready (both lane_valid, no offset fault) of an address cycle to the R4 state
+# (framing state, R4 register)
 VALID_TO_FSM = 2
 
 CGS, ILAS, DATA = 0, 1, 2
@@ -246,12 +248,29 @@ class LaneReceiver:
 
 
 class ReleaseControl:
-    """Read pointer from the LEMC and the release offset, and the lane masks."""
+    """Read pointer from the LEMC and the release offset, the lane masks and the offset fault."""
 
     def __init__(self):
         self.pointer = 0
         self.lane_valid = [False, False]
         self.locked_run = [0, 0]
+        self.slack = [0, 0]
+        self.timed = [False, False]
+        self.offset_fault = False
+
+    def time_lanes(self, params, address, emb_start, emb_lock, reinit):
+        """Return the offset fault of this cycle, then time the lanes whose block 0 is in W0.
+
+        address is the read address of this cycle, emb_lock and reinit are the lanes' lock and
+        cfg_load as the pointer sees them in this cycle.
+        """
+        fault = self.offset_fault
+        self.offset_fault = all(self.timed) and offset_fault(params.e, self.slack)
+        for lane in range(2):
+            if emb_start[lane]:
+                self.slack[lane] = pointer_slack(params.e, address)
+            self.timed[lane] = emb_lock[lane] and (self.timed[lane] or emb_start[lane]) and not reinit
+        return fault
 
     def step(self, lemc_seen, reinit, params, emb_lock):
         """Return (address, lane_valid) of this address cycle.
@@ -455,7 +474,7 @@ STATUS_FIELDS = ("blk_lock", "hdr_lock", "emb_lock", "lane_valid", "hdr_error", 
 
 @dataclass
 class PinsOut:
-    """East pins and sts_* pins of one cycle; address and slip are internal, for the tests."""
+    """East pins and sts_* pins of one cycle; address, slip and offset_fault are internal, for the tests."""
 
     txb: list
     blk_lock: list
@@ -469,6 +488,7 @@ class PinsOut:
     tx_state: int
     address: int
     slip: list
+    offset_fault: bool
 
 
 def lane_status(receivers, events):
@@ -506,7 +526,7 @@ class Link:
         self.north_to_release = Delay(2, PinsIn())
         self.lock_to_release = Delay(LOCK_TO_RELEASE, [False, False])
         self.north_to_fsm = Delay(NORTH_TO_FSM, PinsIn())
-        self.valid_to_fsm = Delay(VALID_TO_FSM, [False, False])
+        self.valid_to_fsm = Delay(VALID_TO_FSM, False)
         self.lmfc_to_r4 = Delay(LMFC_TO_R4, 0)
         self.read_to_r1 = Delay(READ_DELAY, None)
         self.r1_to_r4 = Delay(XBAR_DELAY, [[0] * 4 for _ in range(4)])
@@ -522,8 +542,9 @@ class Link:
         if problems:
             raise ValueError("unsupported parameter set: " + ", ".join(problems))
 
-        # lane receivers on the aligned blocks, written at the end of the next cycle but one
+        # lane receivers on the aligned blocks, written at the end of the next cycle
         lane_view = self.north_to_lanes.push(pins)
+        locked = [r.emb_lock for r in self.receivers]
         events = []
         for lane, receiver in enumerate(self.receivers):
             if lane_view.cfg_load:
@@ -539,6 +560,8 @@ class Link:
         north = self.north_to_release.push(pins)
         lock_seen = self.lock_to_release.push(emb_lock)
         address, valid = self.release.step(north.lemc_start, north.cfg_load, params, lock_seen)
+        fault = self.release.time_lanes(params, address, [ev.emb_start for ev in events], locked,
+                                        lane_view.cfg_load)
         read = []
         for lane in range(2):
             for due, write_lane, position, _ in self.pending_writes:
@@ -568,9 +591,9 @@ class Link:
 
         # TX framing at R4, lanes R5 to R8
         fsm_view = self.north_to_fsm.push(pins)
-        ready = self.valid_to_fsm.push(valid)
+        ready = self.valid_to_fsm.push(all(valid) and not fault)
         mf_start = self.lmfc_to_r4.push(pins.lmfc_start)
-        state, position = self.fsm.step(mf_start, fsm_view.sync_n, fsm_view.cfg_load, params, all(ready))
+        state, position = self.fsm.step(mf_start, fsm_view.sync_n, fsm_view.cfg_load, params, ready)
         words = [
             transmitter.step(state, position, self.fsm.ilas_multiframe, tx_data[lane], params)
             for lane, transmitter in enumerate(self.transmitters)
@@ -584,5 +607,6 @@ class Link:
             tx_state=self.state_to_status.push(state),
             address=address,
             slip=[r.slip for r in self.receivers],
+            offset_fault=fault,
             **status,
         )

@@ -3,6 +3,7 @@ import unittest
 
 from model import coding
 from model.harness import Scenario, check_frames, first_source_frame, run
+from model.latency import offset_fault, read_slack
 from model.link import CGS, DATA, ILAS, Link, PinsIn
 from model.make_cases import CASES, SCENARIOS, case_frames, vector_text
 from model.params import ParamSet
@@ -177,3 +178,72 @@ class LinkTest(unittest.TestCase):
                 text, _ = vector_text(name, scenario, case_frames(scenario))
                 with open(os.path.join(CASES, name + ".hex")) as handle:
                     self.assertEqual(handle.read(), text)
+
+
+class OffsetFaultTest(unittest.TestCase):
+    """Lanes at phases 13 and 17 after a link reset, with the reset R = 16 and E = 1.
+
+    R = 16 reads lane 0 from the current EMB and lane 1 from the one before, so the link must
+    stay in CGS until a commit moves R to 18..31 or 0..12, or the grid moves under the lanes.
+    """
+
+    ARRIVAL = (13, 17)
+
+    def held(self, result, until):
+        out = result.pins_out
+        self.assertTrue(all(o.tx_state == CGS for o in out[:until]))
+        characters, errors = decode_lane([o.txb[0] for o in out[:until]])
+        self.assertEqual(errors, [])
+        self.assertTrue(all(c.control and c.octet == coding.K28_5 for c in characters if c.cycle >= 4))
+
+    def test_reset_set_holds_cgs(self):
+        result = run(Scenario(cycles=700, arrival=self.ARRIVAL, sync_low=((0, 10),)))
+        out = result.pins_out
+        both = next(c for c, o in enumerate(out) if all(o.lane_valid))
+        self.assertLess(both, 300)
+        self.assertTrue(all(o.offset_fault for o in out[both:]))
+        self.held(result, len(out))
+
+    def test_commit_into_safe_range(self):
+        for offset in (20, 11, 0):
+            with self.subTest(offset=offset):
+                params = ParamSet(offset=offset)
+                result = run(Scenario(cycles=900, arrival=self.ARRIVAL, sync_low=((0, 10),), commit=(400, params)))
+                self.held(result, 400)
+                self.assertFalse(result.pins_out[-1].offset_fault)
+                decoded, problems = check_frames(result)
+                self.assertEqual(problems, [])
+                self.assertGreater(decoded.ilas_cycle, 400)
+                self.assertGreater(len(decoded.frames), 16)
+                self.assertEqual(result.link.collisions, 0)
+
+    def test_realign_moves_the_phases(self):
+        # new boundaries 10 cycles later: phases 3 and 7, which R = 16 reads from one EMB
+        result = run(Scenario(cycles=900, arrival=self.ARRIVAL, sync_low=((0, 10),), realign=(406, 416)))
+        self.held(result, 406)
+        self.assertFalse(result.pins_out[-1].offset_fault)
+        decoded, problems = check_frames(result)
+        self.assertEqual(problems, [])
+        self.assertGreater(decoded.ilas_cycle, 406)
+        self.assertGreater(len(decoded.frames), 16)
+
+    def test_bad_commit_in_data(self):
+        # the link runs at R = 20, then R = 14 is committed: lane 0 on its earliest read,
+        # lane 1 four cycles later, so the link returns to CGS and stays there
+        params = ParamSet(offset=20)
+        result = run(Scenario(params=params, cycles=900, arrival=self.ARRIVAL, sync_low=((0, 10),),
+                              commit=(500, ParamSet(offset=14))))
+        out = result.pins_out
+        self.assertEqual(out[499].tx_state, DATA)
+        self.assertTrue(all(o.tx_state == CGS for o in out[505:]))
+        self.assertTrue(all(o.offset_fault for o in out[700:]))
+
+    def test_pointer_agrees_with_phases(self):
+        # the partition times the lanes from its read pointer; the top uses the interface's phases
+        for e, arrival, offset in ((1, (13, 17), 16), (1, (13, 17), 20), (1, (10, 14), 10), (1, (10, 14), 15),
+                                   (3, (5, 50), 40), (3, (50, 5), 40), (3, (70, 90), 60), (3, (70, 90), 72)):
+            with self.subTest(e=e, arrival=arrival, offset=offset):
+                params = ParamSet(f=3, k=32, e=3, m=6, offset=offset) if e == 3 else ParamSet(offset=offset)
+                result = run(Scenario(params=params, cycles=250 + 128 * e, arrival=arrival))
+                slacks = [read_slack(e, offset, a % (32 * e)) for a in arrival]
+                self.assertEqual(result.pins_out[-1].offset_fault, offset_fault(e, slacks))
