@@ -222,12 +222,22 @@ The crossbar computes the octets of output EMB position q from the window whose 
 position q+1. The newest block therefore reaches the east pins 9 cycles after its address cycle
 and the block before it 10 cycles after. The limit is 12.
 
-``scripts/latency_bounds.py`` (``make latency``) holds the elaborated partition to both limits by
-counting register stages on its data path. From the west pins to ``A_DIN`` it finds 4 stages,
-the SRAM write edge included, against the limit of 4. From the read address to the east pins it
-finds 9 against 12. The write address and write enable are not part of a block's data. They come
-from the lane's framing state, so the script prints their 5 stages (through the lock and position
-registers) for information only.
+``scripts/latency_bounds.py`` (``make latency``) counts the register stages on every path of
+the elaborated partition and holds the longest path to each limit. Every register on a path is
+one stage and the SRAM edge is one more. Registers on a loop (lock and framing state, counters,
+the scrambler chain and the running disparity) count as no stage, so a loop adds nothing to a
+path, and the script lists them. From the west pins to ``A_DIN`` the shortest path has 3 stages
+(W0, W2 and the write) and the longest has 4 (W0, W0P, W2 and the write), against the limit
+of 4. From the read address to the east pins the shortest has 9 stages and the longest 11,
+against 12. The longest is taken by octets at window ages 16 to 23, which pass two more window
+registers.
+
+The descrambler's seed register (``history_q``) is left out of the write bound. It holds the
+last 58 bits of the previous block, which were written with their own block, and through it they
+only unscramble the next one. At a slip above 8 some of them arrived in the word before that
+block's first word, so the script prints their 5 stages for information. The write address and
+write enable come from the lane's framing state, which earlier blocks set, so their paths (up to
+32 stages through the sync header window) are printed for information as well.
 
 Replacement follows the scrambler because, with scrambling on, /F/ and /A/ are chosen from the
 scrambled octet. The running disparity chain across the four octets of a lane word is only a

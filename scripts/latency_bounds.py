@@ -261,6 +261,10 @@ def feedback_registers(edges, groups):
     return state
 
 
+def registers_of(edges):
+    return {t for outs in edges.values() for t, weight, _ in outs if weight}
+
+
 def without_state(edges, state):
     return {source: [(t, weight if t not in state else 0, cell) for t, weight, cell in outs]
             for source, outs in edges.items()}
@@ -400,20 +404,30 @@ def measure(args):
     names = bit_names(module)
     results = []
 
+    # The descrambler's seed register holds the previous block's last 58 bits, which
+    # reached their own block's write already. Through the seed they only unscramble
+    # the next block, so the bound on A_DIN is taken without the seed's outputs and
+    # the seed's paths are printed beside it.
+    seed = {b for b, label in names.items()
+            if re.search(args.seed, re.sub(r"\[\d+\]$", "", label)) and b in registers_of(edges)}
+    unseeded = {source: outs for source, outs in plain.items() if source not in seed}
+
     # write side: pins to the SRAM write edge, which counts as one stage
     write_sources = [(b, 0) for bits in west.values() for b in bits if isinstance(b, int)]
-    write = shortest_stages(plain, write_sources), longest_stages(plain, groups, write_sources)
+    write = shortest_stages(unseeded, write_sources), longest_stages(unseeded, groups, write_sources)
+    seeded = shortest_stages(plain, write_sources), longest_stages(plain, groups, write_sources)
     # The bound is on the block itself. The address and enable come from the lane's framing
     # state, which earlier blocks set, so their paths from the pins run through the lock and
     # position registers; we print them but do not hold them to the bound.
     write_classes = (
-        ("west pins -> SRAM A_DIN", ("A_DIN",), True),
-        ("west pins -> SRAM A_ADDR", ("A_ADDR",), False),
-        ("west pins -> SRAM A_WEN/A_MEN", ("A_WEN", "A_MEN"), False),
+        ("west pins -> SRAM A_DIN", ("A_DIN",), True, write),
+        ("west pins -> seed -> SRAM A_DIN", ("A_DIN",), False, seeded),
+        ("west pins -> SRAM A_ADDR", ("A_ADDR",), False, write),
+        ("west pins -> SRAM A_WEN/A_MEN", ("A_WEN", "A_MEN"), False, write),
     )
-    for label, pins, bounded in write_classes:
+    for label, pins, bounded, measured in write_classes:
         endpoints = [b for _, cell in srams for pin in pins for b in cell["connections"].get(pin, [])]
-        result = summarize(label, endpoints, write, 1, args.write_bound, names)
+        result = summarize(label, endpoints, measured, 1, args.write_bound, names)
         result["path"].append("SRAM write")
         if not bounded and result["verdict"] == "FAIL" and not result["missing"]:
             result["verdict"] = "INFO"
@@ -435,7 +449,7 @@ def measure(args):
     for bit in state:
         name = re.sub(r"\[\d+\]$", "", names.get(bit, str(bit)))
         loops[name] = loops.get(name, 0) + 1
-    return top, srams, west, east, address_flops, loops, results
+    return top, srams, west, east, address_flops, loops, results, len(seed)
 
 
 def summarize(label, endpoints, measured, extra, bound, names):
@@ -473,13 +487,15 @@ def main():
     parser.add_argument("--west", default=r"rxc_l\d+_block")
     parser.add_argument("--east", default=r"txb_l\d+_data")
     parser.add_argument("--write-bound", type=int, default=4)
+    parser.add_argument("--seed", default=r"(^|\.)history_q$",
+                        help="descrambler seed registers, whose paths to A_DIN are printed but not bounded")
     parser.add_argument("--read-bound", type=int, default=12)
     parser.add_argument("--trace", action="store_true",
                         help="print the longest and the shortest path of every class, not only of the bounded ones")
     args = parser.parse_args()
 
     try:
-        top, srams, west, east, address_flops, loops, results = measure(args)
+        top, srams, west, east, address_flops, loops, results, seed_bits = measure(args)
     except NetlistError as error:
         print(f"latency_bounds: FAIL: {error}")
         return 1
@@ -502,6 +518,7 @@ def main():
         line += item
     if loops:
         print(line)
+    print(f"descrambler seed: {seed_bits} register bits match {args.seed!r}; their paths to A_DIN are printed, not bounded")
     print(f"{'path class':38s} {'endpoints':>9s} {'shortest':>8s} {'longest':>7s} {'bound':>5s} {'over':>4s}  result")
     failed = False
     for result in results:
