@@ -1,22 +1,312 @@
 Integration notes
 =================
 
-Coiba-JBR is delivered as one hard macro, ``coiba_jbr``, of 3,066.72 x 2,373.84 um, with the 204C PHYs
-abutted on its west edge and the 204B PHYs on its east edge. Everything else (clocks, resets,
-SYSREF, SYNC~, APB and scan) enters on the north edge. The four partitions inside are hardened
-once and placed four times, so the chip sees a single block. Ports, registers and framing are
-specified in the `interface document <interface.rst>`__, and the floorplan and clocking in the
-`specification <specification.rst>`__.
+``coiba_jbr`` is delivered as one hard macro of 3,066.72 x 2,373.84 um. The 204C PHYs abut its
+west edge and the 204B PHYs its east edge, and everything else (clocks, resets, SYSREF, SYNC~,
+APB and scan) enters on the north edge. Inside, the partition ``jbr_link`` is hardened once and
+placed four times as ``u_link0`` (north) to ``u_link3`` (south), under a strip that holds the
+top's own logic. Link k uses 204C lanes 2k and 2k+1 and 204B lanes 4k to 4k+3. The ports,
+framing and registers are specified in *Interface*, and the floorplan, clocking and budgets
+between the levels in *Specification*.
 
-The design is not signed off. None of the runs behind the figures in these notes has been made
-yet, so every figure below is a target or an estimate.
+**The block is not signed off.** The figures in these notes come from the runs named beside
+them. Both levels have been routed to GDS and run through the full sign-off, and every miss
+stands in ``signoff/pending`` (see `Measured figures`_). Those layouts were built from the RTL
+of commit eb5b203. The RTL has changed since (commit cb9ddb7: the lane's write side and the
+offset fault of the link sequencer), and the pins, budgets and registers below are the same
+for both.
+
+
+Outline and pins
+----------------
+
+The die's lower left corner is the origin. The partitions are identical bands of 3,046.56 x
+506.52 um in R0, with 10.08 um margins on the west and east, 11.34 um on the south and north,
+and channels of 18.90 um between the bands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - y (um)
+   * - Top strip
+     - 2,094.12 to 2,362.50
+   * - ``u_link0``
+     - 1,587.60 to 2,094.12
+   * - ``u_link1``
+     - 1,062.18 to 1,568.70
+   * - ``u_link2``
+     - 536.76 to 1,043.28
+   * - ``u_link3``
+     - 11.34 to 517.86
+
+Every partition spans x = 10.08 to 3,056.64 um. The clock corridor, which carries the
+``link_clk`` spine down through all four bands, is the column x = 1,675.08 to 1,685.08 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Placement
+   * - West
+     - ``rxc_l0_block`` to ``rxc_l7_block``
+     - 528
+     - Metal3
+     - Link k's 132 pins are 1.26 um apart between y0 + 153.30 and y0 + 318.36 um, where y0 is
+       the lower edge of its band. Lane 2k lies above lane 2k+1, bit 65 at the top of each lane.
+   * - East
+     - ``txb_l0_data`` to ``txb_l15_data``
+     - 640
+     - Metal3
+     - Link k's 160 pins are 2.94 um apart between y0 + 19.74 and y0 + 487.20 um. Lane 4k lies
+       at the top, bit 39 at the top of each lane.
+   * - North
+     - clocks, resets, ``sysref``, ``sync_n[3:0]``, APB, scan
+     - 172
+     - Metal2
+     - ``link_clk`` at x = 1,680.00 um, over the corridor. APB with ``apb_clk`` and
+       ``apb_rst_n`` between x = 350 and 1,540 um, ``link_rst_n`` at 1,580 um, and ``sysref`` and
+       ``sync_n`` between 1,720 and 2,080 um. The partitions' scan pins, ``scan_en`` and
+       ``scan_mode`` sit over the partition pins that they feed, and the top's own chain k over
+       the k-th eighth of the strip.
+
+Each west or east pin lies at exactly the height of the partition pin on its net, 10.08 um
+inside, and the net crosses the margin straight on Metal3 without a buffer. The partition
+captures each west pin in its W0 register and drives each east pin from its R8 register, with
+only the flow's port buffers and hold delay cells in between, so a PHY that abuts the block sees
+one register per pin behind a short wire.
+
+At the west edge the PHY delivers one 66-bit word per lane per cycle and need not align it to
+the 64b/66b blocks, because each lane finds the block boundary itself. Bit 65 of a word is the
+first bit on the serial line. At the east edge each lane carries four 8b/10b code groups per
+cycle, and bit 39 is the first bit on the line. The framing on both sides is given in
+*Interface*, sections 204C input lanes and 204B output lanes.
+
+Every layer up to TopMetal1 belongs to the block. TopMetal2 carries only the supply straps
+(see `Power`_).
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Domain
+   * - ``link_clk``
+     - 7.5 ns (133.33 MHz)
+     - 40 ns
+     - Whole data path, both PHY interfaces, SYSREF, SYNC~, LEMC and LMFC, counters
+   * - ``apb_clk``
+     - 20 ns (50 MHz)
+     - 40 ns
+     - APB slave and the shadow parameter sets
+
+The two clocks are asynchronous, and every crossing between them goes through a synchronizer or
+a held word qualified by one, inside the block. The chip need not relate their phases. Setup is
+timed with 225 ps of uncertainty and hold with 50 ps, at ``slow_1p08V_125C`` with the aging
+derate for setup and at both ``slow_1p08V_125C`` and ``fast_1p32V_m40C`` for hold.
+
+``link_clk`` enters over the corridor. A tree in the strip brings it to a root at the head of the
+corridor, a spine runs down the corridor on Metal4 at double width, and one tap buffer per band
+drives the partition's ``link_clk`` pin. Every port budget below counts from the mean arrival of
+the clock at the registers, so the PHYs' parallel clocks must be aligned to that mean arrival and
+not to the pin. The specification's targets are 5.1 ns of insertion and 0.7 ns of skew over every
+register of both levels at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``link_clk``, from the pin
+     - Slow
+     - Fast
+     - Run
+   * - Registers of both levels, flat
+     - 1.948 to 3.062 ns, skew 1.114 ns
+     - skew 0.645 ns
+     - clock report on r11 and r12
+   * - Mean arrival at the top's own registers (the reference of the SDC budgets)
+     - 2.466 ns
+     - not recorded
+     - r14
+   * - Partition registers, from the partition's ``link_clk`` pin
+     - 2.133 to 2.413 ns
+     - 0.978 to 1.179 ns
+     - r11
+
+The insertion, at most 3.062 ns at slow, is within 5.1 ns. The skew at slow misses its target by 0.414 ns,
+because 169 of the top's registers are clocked more than 0.7 ns ahead of the latest partition
+register. Until that is mended, note that the registers behind the west and east pins sit inside
+the partitions, whose insertion is larger than the top's mean that the SDC counts from.
+``apb_clk`` stays in the strip.
+
+
+Port budgets
+------------
+
+The budgets below are those of ``constraints/coiba_jbr/func.sdc`` and ``shift.sdc``. Every
+delay is set relative to the mean clock arrival at the registers of the port's clock. Inputs are
+driven by ``sg13g2_buf_2``, and outputs see 20 fF, or 30 fF on APB.
+
+.. list-table:: Functional mode (``func``)
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input delay min / max (ns)
+     - Output delay min / max (ns)
+     - The chip must meet
+   * - 204C PHYs, west
+     - ``rxc_l*_block`` (528)
+     - ``link_clk``
+     - 0.0 / 2.7
+     -
+     - Data valid at most 2.7 ns after the mean clock edge, and held until that edge.
+   * - 204B PHYs, east
+     - ``txb_l*_data`` (640)
+     - ``link_clk``
+     -
+     - 0.0 / 2.7
+     - The PHY's setup plus wire at most 2.7 ns, its hold at most 0 ns after the mean edge, and
+       at most 20 fF on each pin. Data is valid 4.8 ns after the mean edge.
+   * - SYSREF and SYNC~, from the north pads
+     - ``sysref``, ``sync_n[3:0]``
+     - ``link_clk``
+     - 0.0 / 4.1
+     -
+     - Pad and route at most 4.1 ns after the mean clock edge, held until it.
+   * - APB requests
+     - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``
+     - ``apb_clk``
+     - 0.0 / 8.0
+     -
+     - Valid at most 8 ns after the mean ``apb_clk`` edge.
+   * - APB responses
+     - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+     - ``apb_clk``
+     -
+     - 0.0 / 8.0
+     - The master's setup plus wire at most 8 ns, at most 30 fF on each pin.
+   * - Scan data
+     - ``scan_in[39:0]``, ``scan_out[39:0]``
+     - the chain's own clock
+     - 0.0 / 4.1
+     - 0.0 / 4.1
+     - Static in ``func``. Each chain shifts on one clock, ``link_clk`` or ``apb_clk``.
+   * - Scan control
+     - ``scan_en``, ``scan_mode``
+     -
+     - held at 0
+     -
+     - Both 0 in ``func``.
+   * - Resets
+     - ``link_rst_n``, ``apb_rst_n``
+     -
+     - asynchronous
+     -
+     - None beyond a clean edge. Each goes only to its reset synchronizer, bounded to 7.5 ns
+       inside the block, with no hold relation.
+
+In ``shift`` both clocks run at 40 ns, ``scan_en`` and ``scan_mode`` are held at 1 and both
+resets at 1. ``scan_in`` and ``scan_out`` then get a quarter of the period, 10 ns as input and
+output delay (minimum 0.0 ns), and every other port keeps its ``func`` delay.
+
+The budgets at the PHYs are counted from the mean clock edge and not from the pin, so the PHY's
+parallel clock must be derived from the same ``link_clk`` with its own insertion matched to the
+block's mean arrival at each corner. A PHY clock that leads or lags that mean by d ns moves the
+available window by d at both ends.
+
+
+Resets
+------
+
+``link_rst_n`` and ``apb_rst_n`` are active low. Each may be asserted at any time, with or
+without a running clock, and is released inside the block through a two-stage ``reset_sync`` in
+its own domain, so the clock must run for a release to take effect. The partitions get the top's
+synchronized link reset. Either reset can be used alone while the other domain runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - What it does
+   * - ``link_rst_n``
+     - Clears the partitions, LEMC and LMFC, SYNC~ handling, the counters and the link side of a
+       commit, and loads the reset parameter set. The west pins are ignored, and the east pins
+       are 0 until two cycles after the synchronized release and carry /K/ from then on. The
+       LEMC free-runs until the first SYSREF event, which always aligns it. The APB side keeps
+       running and reports the link domain in reset (STATUS bit 0) until about 32 link cycles
+       after the release. Meanwhile it refuses commit and snapshot requests and link bank reads
+       with ``apb_pslverr``.
+   * - ``apb_rst_n``
+     - Holds ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` at 0, so no transfer completes,
+       and returns the shadow registers and SYSREF_CTRL to their reset values. A pending commit is
+       cancelled unless the link domain applies it first. Traffic, LEMC, LMFC, SYNC~ and the
+       counters carry on with the active set. A transfer whose setup phase falls in the first
+       ``apb_clk`` cycle after the release completes with no wait state.
+
+The cycle-exact outcome of each, and of requests that meet a reset, is given in *Interface*,
+sections Resets and Requests that meet. After a link reset the chip must send a SYSREF event to
+give the link its deterministic latency.
+
+
+Registers
+---------
+
+The APB3 slave decodes 12-bit byte addresses. The global registers start at 0x000 and link k's
+registers at 0x100·(k+1). The map, the fields, the commit and snapshot protocols and the outcome
+of every access are given in *Interface*, section Registers. Software writes the parameter set
+and the release offset R into the shadow registers and commits them, and the commit applies at a
+SYSREF event. The lanes' write phases in ``SNAP_PHASE`` then show whether R lies in their safe
+range.
+
+
+Scan
+----
+
+The block has 40 scan chains of ``sg13g2_sdfrbpq`` flops. Chains 0 to 7 are the top's own and
+chains 8 + 8k to 15 + 8k are those of ``u_linkk``, on ``scan_in[39:0]`` and ``scan_out[39:0]``.
+Each partition chain has 377 or 378 flops (r11), and the 40 chains hold 15,772 scan flops in all
+(r12). No chain mixes ``link_clk`` and ``apb_clk`` registers, and no chain ends on the first stage
+of a synchronizer, so no lockup latch is needed.
+
+To shift, hold ``scan_en`` and ``scan_mode`` at 1 and both resets at 1, and run both clock pins at
+25 MHz (40 ns). ``scan_en`` opens every clock gate, and ``scan_mode`` passes the raw resets
+through the reset synchronizers. In the RTL ``scan_out`` is tied to 0, and the flow stitches the
+chains, so in the layout each ``scan_out`` bit is driven by the last flop of its chain and its
+value in ``func`` is not specified.
+
+The SRAMs' BIST ports are held inactive. Memory test is outside this block.
+
+
+Power
+-----
+
+The supply pins are the top's TopMetal2 straps, VDD and VSS, in pairs of 3.0 um straps 3.0 um
+apart every 58.38 um, running west to east. The kit has no layer above TopMetal2, so the chip's
+grid must reach the straps on TopMetal2. Inside, TopMetal1 straps join them to the partitions'
+own TopMetal1 supply pins, and the SRAMs' array supply is tied to VDD.
+
+The static IR drop limit of 2% per rail (24 mV at 1.2 V) is counted from the TopMetal2 pins. The
+specification shares it out between the levels, because their drops add: 1.2% (14.4 mV) inside
+each partition and 0.8% (9.6 mV) in the top grid. The whole 2% is therefore taken by the block,
+and any drop in the chip's grid ahead of the TopMetal2 pins must be budgeted by the chip on its
+own. The drops measured so far are 0.147% in the partition (r13) and 0.314% in the top (r14),
+with 337.7 mW for the whole block at the typical corner under the bench's workload run (r14).
 
 
 Hand-off views
 --------------
 
 Each level is handed off with the views below. The top's views are the ones the chip uses, and
-the partition's are kept for the top's own build and for debug.
+the partition's are those the top is built on.
 
 .. list-table::
    :header-rows: 1
@@ -25,123 +315,82 @@ the partition's are kept for the top's own build and for debug.
      - ``coiba_jbr``
      - ``jbr_link``
    * - GDS
-     - full layout with the partitions merged
-     - partition layout
+     - the top merged with the four partitions and their SRAMs
+     - partition layout with its SRAMs
    * - LEF
-     - abstract with pins on the north, west and east edges, TopMetal2 supply pins
-     - abstract with TopMetal1 supply pins, Metal4 left free over the clock corridor, TopMetal1
-       not bloated
+     - core abstract with pins on the west, east and north edges and TopMetal2 supply pins
+     - abstract with TopMetal1 supply pins, the file the top is built on
    * - Liberty
-     - timing model at ``slow_1p08V_125C`` and ``fast_1p32V_m40C``
-     - timing model at the same corners, used by the top
+     - timing models at slow, typical and fast
+     - timing models at slow, typical and fast
    * - Netlist
-     - Verilog, with scan stitched
-     - Verilog, with scan stitched
+     - Verilog with scan stitched, with and without supply pins
+     - the same
    * - SPEF
-     - extracted parasitics of the routed top
-     - extracted parasitics of the routed partition
+     - one per corner
+     - one per corner
    * - SDC
-     - constraints for ``func`` and ``shift``
-     - constraints for ``func`` and ``shift``
+     - ``func`` and ``shift``, standing alone
+     - ``func`` and ``shift``, standing alone
 
-[to fill from the Makefile: the make target that builds the hand-off views and the folder that
-receives them.]
+The folder is built by ``make handoff``.
 
 
-Pins by edge
-------------
+Measured figures
+----------------
 
-The die's lower left corner is the origin. The bands lie at y = 1,542.24 to 2,033.64 um
-(``u_link0``), 1,031.94 to 1,523.34 (``u_link1``), 521.64 to 1,013.04 (``u_link2``) and 11.34 to
-502.74 (``u_link3``), and the top strip at y = 2,033.64 to 2,294.46 um (run r07).
+The table gives the figures against the specification's targets, each from the run named beside
+it. Runs r11 and r13 are the partition, routed and signed off, and runs r12 and r14 the top,
+routed on r11's views and signed off. "Flat" means both levels timed together from their
+netlists and parasitics by the project's own scripts.
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Pins
-     - Count
-     - Placement
-   * - West
-     - ``rxc_l0_block`` to ``rxc_l7_block``
-     - 528
-     - Link k's 132 pins lie within its band's middle channel, about y0 + 142 to y0 + 338 um,
-       where y0 is the band's lower edge. Lane 2k is above lane 2k+1.
-   * - East
-     - ``txb_l0_data`` to ``txb_l15_data``
-     - 640
-     - Link k's 160 pins are spread over its band's height, lane 4k at the top.
-   * - North
-     - ``link_clk``, ``apb_clk``, ``link_rst_n``, ``apb_rst_n``, ``sysref``, ``sync_n[3:0]``,
-       APB (47 in, 34 out), ``scan_en``, ``scan_mode``, ``scan_in[39:0]``, ``scan_out[39:0]``
-     - 172
-     - ``link_clk`` above the clock corridor at x of about 1,680 um, the rest over the strip.
+   * - Target
+     - Measured
+     - Run
+   * - Setup at slow, aged, 7.5 ns
+     - ``jbr_link`` +0.038 ns, ``coiba_jbr`` +0.263 ns with the partitions' timing models, flat
+       -0.168 ns on one path from ``scan_in[33]`` into a partition chain
+     - r13, r14, r11 and r12
+   * - Hold at slow and fast
+     - ``jbr_link`` -0.101 ns at fast on 17 north-pin input registers, ``coiba_jbr`` -0.015 ns at
+       fast on 7 scan data paths, flat -0.018 ns at fast on 14 paths
+     - r13, r14, r11 and r12
+   * - Skew 0.7 ns and insertion 5.1 ns through the hierarchy
+     - 1.114 ns at slow, 0.645 ns at fast, insertion 3.062 ns
+     - r11 and r12
+   * - Port skew 0.5 ns
+     - 0.627 ns on one register (``lmfc_start`` of link 2)
+     - r14
+   * - Maximum transition 1.0 ns data, 0.5 ns clock
+     - ``jbr_link`` 2 pins at 1.051 ns, ``coiba_jbr`` 91 pins up to 2.075 ns on the scan enable of
+       cloned clock gates
+     - r13, r14
+   * - Fanout 8
+     - ``coiba_jbr`` one clock buffer with 16
+     - r14
+   * - Clock nets above the leaves on Metal4 and Metal5 at twice width and spacing
+     - 33 of 184 partition nets and 34 of 67 top nets have short runs on Metal2 or Metal3
+     - r11, r12
+   * - Static IR drop 1.2% partition, 0.8% top
+     - 0.147%, 0.314%
+     - r13, r14
+   * - DRC and LVS
+     - pass at both levels with the kit's deck (density not checked)
+     - r13, r14
+   * - Outline about 1.3 times as wide as tall, channels at most 30 um
+     - 3,066.72 x 2,373.84 um (1.29), channels 18.90 um
+     - r12
+   * - Partition utilization 53% within two points
+     - 53.16%
+     - r11
+   * - Scan shift through every chain
+     - 40 chains, 15,772 flops, pass
+     - r11 and r12
 
-[to fill from the top's pin script: pin layers and exact positions.] The west and east pins of the
-top line up with the partitions' pins across the 10 um margin, so the PHY wires cross the margin
-straight.
-
-
-Clocks
-------
-
-``link_clk`` (133.33 MHz) clocks every data path register, and ``apb_clk`` (50 MHz) clocks only
-the APB slave and the shadow parameter sets. The two are asynchronous, and every crossing between
-them goes through a synchronizer or a handshake inside the block.
-
-The mean insertion delay from the ``link_clk`` pin to the registers is built to 5.1 ns at the slow
-corner, with a skew of 0.7 ns over all registers. The PHY budgets (2.7 ns on the west inputs and on
-the east outputs) count from that mean arrival, so the PHYs' parallel clocks must be aligned to it.
-At the fast corner the same tree gives about 0.54 of the slow figure. [to fill from the routed top:
-the measured mean insertion delay and skew at both corners.]
-
-In shift both clock pins run at 25 MHz from the tester.
-
-
-Resets
-------
-
-``link_rst_n`` and ``apb_rst_n`` are active low, may be asserted at any time without a clock,
-and are released inside the block through a two-stage synchronizer in their own domain. Each
-domain leaves reset two of its clock edges after its pin is released, so the clock must run for
-the release to take effect. Either reset may be used alone while the other domain runs. The
-outcome of each is given in the interface document (section Resets).
-
-The link reset also clears the SYSREF alignment, so the system must send a SYSREF event after
-releasing it. In shift, ``scan_mode`` at 1 passes both resets straight through.
-
-
-Scan
-----
-
-The block has 40 scan chains. Chains 0 to 7 are the top's, and chains 8 + 8k to 15 + 8k are
-partition k's (about 400 flops each). In shift, ``scan_en`` and ``scan_mode`` are 1 and both
-clock pins run at 25 MHz. Every clock gate is open during shift, no chain mixes the two clock
-domains, and the reset synchronizers are bypassed. [to fill from the scan stitching run: the
-length of each top chain.] Only the ``func`` and shift modes are constrained.
-
-The SRAMs' BIST ports are held inactive, and memory test is outside this block's scope.
-
-
-Power
------
-
-The supply pins are the top's TopMetal2 straps, VDD and VSS, at 1.2 V nominal. The SRAMs'
-``VDDARRAY`` is tied to VDD inside the block. Inside, TopMetal1 carries the partitions' supply to
-their own grids.
-
-The static IR drop limit of 2% per rail (24 mV) is measured from the TopMetal2 pins. It is shared
-out as 0.8% (9.6 mV) for the top grid and 1.2% (14.4 mV) inside each partition. Any drop in the
-chip's grid before the TopMetal2 pins is outside that budget. [to fill from the IR analysis of
-the sustained bench run: the block's average current and the measured drop at each level.]
-
-
-Abutted PHYs
-------------
-
-The west PHYs deliver one 66-bit block per lane per cycle into flops at the west pins, with an
-input budget of 2.7 ns after the mean clock arrival, driven by the equivalent of
-``sg13g2_buf_2``. The east PHYs receive 40 bits per lane per cycle from flops at the east pins,
-valid at most 4.8 ns after the mean clock arrival (an output budget of 2.7 ns), and present 20 fF
-on each pin. Bit 65 of a 204C block and bit 39 of a 204B word are the first bits on the serial
-line.
+The partition's sign-off verdict is OPEN (hold and slew pending) and the top's is FAIL, with
+slew, fanout, hold, port skew and the difference between the partition's abstract and the copy
+the top is placed on still open. The top has no recorded sign-off row yet. Each open item stands
+in ``signoff/pending`` with its figure and cause.
