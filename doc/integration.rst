@@ -12,9 +12,9 @@ between the levels in *Specification*.
 **The block is not signed off.** The figures in these notes come from the runs named beside
 them. Both levels have been routed to GDS and run through the full sign-off, and every miss
 stands in ``signoff/pending`` (see `Measured figures`_). Those layouts were built from the RTL
-of commit eb5b203. The RTL has changed since (commit cb9ddb7: the lane's write side and the
-offset fault of the link sequencer), and the pins, budgets and registers below are the same
-for both.
+of commit eb5b203. The RTL has changed since in the lane's write side and in the offset fault
+of the link sequencer (commit cb9ddb7), which leaves the pins, the budgets and the register map
+as they were.
 
 
 Outline and pins
@@ -289,14 +289,17 @@ The SRAMs' BIST ports are held inactive. Memory test is outside this block.
 Power
 -----
 
-The supply pins are the top's TopMetal2 straps, VDD and VSS, in pairs of 3.0 um straps 3.0 um
-apart every 58.38 um, running west to east. The kit has no layer above TopMetal2, so the chip's
-grid must reach the straps on TopMetal2. Inside, TopMetal1 straps join them to the partitions'
+The supply pins are the top's TopMetal2 straps. They run west to east over the core (x = 10.08
+to 3,056.64 um) in 40 pairs, each a VSS and a VDD strap of 3.0 um with 3.0 um between them, every
+58.38 um from the VSS strap at y = 54.27 um to the VDD strap at y = 2,337.09 um. Nine pairs fall
+on each band and channel, with one pair in the middle of every channel. The kit has no layer
+above TopMetal2, so the chip's grid must meet the straps on TopMetal2 itself. Inside, TopMetal1 straps join them to the partitions'
 own TopMetal1 supply pins, and the SRAMs' array supply is tied to VDD.
 
 The static IR drop limit of 2% per rail (24 mV at 1.2 V) is counted from the TopMetal2 pins. The
-specification shares it out between the levels, because their drops add: 1.2% (14.4 mV) inside
-each partition and 0.8% (9.6 mV) in the top grid. The whole 2% is therefore taken by the block,
+specification shares it out between the levels, because their drops add. Each partition may
+drop 1.2% (14.4 mV) from its TopMetal1 pins, and the top grid 0.8% (9.6 mV) from its TopMetal2
+pins. The whole 2% is therefore taken by the block,
 and any drop in the chip's grid ahead of the TopMetal2 pins must be budgeted by the chip on its
 own. The drops measured so far are 0.147% in the partition (r13) and 0.314% in the top (r14),
 with 337.7 mW for the whole block at the typical corner under the bench's workload run (r14).
