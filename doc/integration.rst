@@ -308,35 +308,61 @@ with 337.7 mW for the whole block at the typical corner under the bench's worklo
 Hand-off views
 --------------
 
-Each level is handed off with the views below. The top's views are the ones the chip uses, and
-the partition's are those the top is built on.
+``make handoff`` builds the views of both levels into ``build/handoff`` from the final databases.
+It runs the flows' final stages first, so in a fresh checkout it builds both levels from the
+committed files and the installed tools, which takes hours. The folder is made afresh every
+time, so it never holds a view of an earlier database.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - ``coiba_jbr``
-     - ``jbr_link``
-   * - GDS
-     - the top merged with the four partitions and their SRAMs
-     - partition layout with its SRAMs
-   * - LEF
-     - core abstract with pins on the west, east and north edges and TopMetal2 supply pins
-     - abstract with TopMetal1 supply pins, the file the top is built on
-   * - Liberty
-     - timing models at slow, typical and fast
-     - timing models at slow, typical and fast
-   * - Netlist
-     - Verilog with scan stitched, with and without supply pins
-     - the same
-   * - SPEF
-     - one per corner
-     - one per corner
-   * - SDC
-     - ``func`` and ``shift``, standing alone
-     - ``func`` and ``shift``, standing alone
+   * - Folder
+     - Files
+     - Contents
+   * - ``gds``
+     - ``jbr_link.gds``, ``coiba_jbr.gds``
+     - The partition with its SRAMs, and the top merged with the four partitions and their SRAMs.
+   * - ``lef``
+     - ``jbr_link.lef``, ``coiba_jbr.lef``
+     - The partition's abstract, which is the file the top is built on, and the top's core
+       abstract with signal pins on the west, east and north edges and TopMetal2 supply pins.
+   * - ``lib``
+     - ``LEVEL_CORNER.lib``
+     - Timing models at ``slow``, ``typ`` and ``fast``, each corner written in a session of its
+       own. The top's model holds the partitions through their models.
+   * - ``verilog``
+     - ``LEVEL.v``, ``LEVEL_supply.v``
+     - Netlists with scan stitched, without and with supply pins. Antenna diodes are kept, because
+       the SPEF routes wires through their pins, and fillers and decaps are left out.
+   * - ``spef``
+     - ``LEVEL_CORNER.spef``
+     - Parasitics at each corner. The top's file holds the top's own wires only.
+   * - ``sdc``
+     - ``LEVEL_MODE_CORNER.sdc``
+     - Constraints for ``func`` and ``shift`` at each corner, standing alone.
+   * - ``grade``
+     - ``grade.tcl``, ``grade.sdc``, ``clock_ndr.tcl``, ``grade.log``
+     - The automotive grade set-up script and what it generated from the installed kit (derates,
+       transition limits and the clock trunk rule).
+   * - ``trunk``
+     - ``jbr_link_link_clk.txt``, ``coiba_jbr_link_clk.txt``, ``coiba_jbr_apb_clk.txt``
+     - The trunk-rule reports of both levels in full.
 
-The folder is built by ``make handoff``.
+``MANIFEST.csv`` lists every file with what it is, the command that made it, the database or run
+it was made from, the commit, whether the checkout was clean, and its SHA-256. ``CHECKS.txt`` holds
+the hand-off checks: each level's LEF read back against its GDS (outline and pins), the partition's
+abstract against the copy the top was placed on, every Liberty read by OpenSTA, every SDC read on
+the delivered netlist and SPEF with no unmatched name, and the netlists against the layout by the
+LVS and equivalence verdicts of the level's sign-off run.
+
+The project's own constraints count every port delay from the register nearest the mean clock
+arrival. A delivered SDC has no such reference. Its port delays count from the ideal clock edge
+at the clock pin and already include the mean arrival at that corner, which the file's header
+lists, so the files differ from corner to corner. With a mean arrival of 2.466 ns, for example,
+the west inputs' 2.7 ns becomes an input delay of 5.166 ns and the east outputs' 2.7 ns an output
+delay of 0.234 ns. To time the block in the chip, read the top's model at each corner. For a flat
+analysis, read both netlists, link ``coiba_jbr``, and read the top's SPEF and the partition's SPEF
+once for each of ``u_link0`` to ``u_link3``.
 
 
 Measured figures
