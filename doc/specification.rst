@@ -146,8 +146,8 @@ lanes of a link are read with one pointer, they leave aligned, and because the p
 started from the LEMC boundary plus the programmed offset R, the latency from SYSREF to the
 east pins is fixed.
 
-The write side takes two register stages and the SRAM write edge. In the table, t is the cycle
-in which the word that holds the block's last bit is on the west pins.
+The write side has two register stages, W0 and W2, ahead of the SRAM write edge. In the table,
+t is the cycle in which the word that holds the block's last bit is on the west pins.
 
 .. list-table::
    :header-rows: 1
@@ -291,7 +291,8 @@ cycle and no more than 16E cycles longer than the other. Otherwise the offset fa
 link sequencer in CGS, whether R came with a commit or is the reset set's R = 16 after a link
 reset. The rule is the one that ``SNAP_PHASE`` reports (see the interface, section Write phase).
 A lane is released no earlier than 32E cycles after it gains EMB lock, and the fault is known
-two cycles after its block 0, so it always stands before the lanes are released. Take a link
+two cycles after the later lane's block 0 is formed, so it always stands before the lanes are
+released. Take a link
 reset in mid-traffic that leaves the lanes at d_0 = 13 and d_1 = 17 with R = 16 and E = 1. Lane 0
 would be read from the current EMB and lane 1 from the one before, so the link stays in CGS until
 a commit moves R into 18 to 31 or 0 to 12, or a SYSREF event moves the grid to phases that suit
