@@ -115,9 +115,7 @@ derate for setup and at both ``slow_1p08V_125C`` and ``fast_1p32V_m40C`` for hol
 
 ``link_clk`` enters over the corridor. A tree in the strip brings it to a root at the head of the
 corridor, a spine runs down the corridor on Metal4 at double width, and one tap buffer per band
-drives the partition's ``link_clk`` pin. Every port budget below counts from the mean arrival of
-the clock at the registers, so the PHYs' parallel clocks must be aligned to that mean arrival and
-not to the pin. The specification's targets are 5.1 ns of insertion and 0.7 ns of skew over every
+drives the partition's ``link_clk`` pin. The specification's targets are 5.1 ns of insertion and 0.7 ns of skew over every
 register of both levels at the slow corner.
 
 .. list-table::
@@ -140,10 +138,12 @@ register of both levels at the slow corner.
      - 0.978 to 1.179 ns
      - r11
 
-The insertion, at most 3.062 ns at slow, is within 5.1 ns. The skew at slow misses its target by 0.414 ns,
-because 169 of the top's registers are clocked more than 0.7 ns ahead of the latest partition
-register. Until that is mended, note that the registers behind the west and east pins sit inside
-the partitions, whose insertion is larger than the top's mean that the SDC counts from.
+The insertion, at most 3.062 ns at slow, is within 5.1 ns. The skew at slow misses its target
+by 0.414 ns, because 169 of the top's registers are clocked more than 0.7 ns ahead of the latest
+partition register. The mean that the budgets count from is taken over the top's own registers,
+while the registers behind the west and east pins sit in the partitions and are clocked later.
+The top's timing reaches them through the partitions' models against that same mean, so the chip
+needs only the one mean arrival per corner that the delivered SDC gives (see `Hand-off views`_).
 ``apb_clk`` stays in the strip.
 
 
