@@ -10,7 +10,7 @@ import sys
 
 from .harness import Scenario, check_frames, run
 from .latency import input_emb_start, output_position
-from .link import STATUS_FIELDS
+from .link import CGS, STATUS_FIELDS
 from .params import ParamSet
 from .tx204c import Frames
 
@@ -37,7 +37,14 @@ SCENARIOS = {
     "link_mask": Scenario(
         params=ParamSet(), cycles=820, arrival=(3, 9), word_offset=(5, 0), sync_low=((0, 150), (720, 728)), seed=15,
         errors=({300: {"header11"}, 352: {"sync"}}, {470: {"sync"}})),
+    # lanes at phases 13 and 17 with R = 16: both lanes released and SYNC~ high, but the offset
+    # fault holds the link in CGS for the whole case
+    "link_fault": Scenario(
+        params=ParamSet(), cycles=600, arrival=(13, 17), sync_low=((0, 10),), seed=16),
 }
+
+# cases in which the link must never leave CGS
+HELD = ("link_fault",)
 
 def force_replacements(scenario):
     """Frames whose scrambled 204B octets hit 0xFC and 0x7C at chosen frame and multiframe ends.
@@ -116,7 +123,12 @@ def force_repeats(scenario):
 def vector_text(name, scenario, frames=None):
     result = run(scenario, frames)
     decoded, problems = check_frames(result)
-    if problems:
+    if name in HELD:
+        out = result.pins_out
+        released = [c for c, o in enumerate(out) if all(o.lane_valid)]
+        if not released or any(o.tx_state != CGS for o in out) or not out[-1].offset_fault:
+            raise RuntimeError(f"{name}: the model does not hold the link in CGS with both lanes released")
+    elif problems:
         raise RuntimeError(f"{name}: model run fails its own check: {problems[:3]}")
     p = scenario.params
     lines = [
@@ -128,7 +140,8 @@ def vector_text(name, scenario, frames=None):
         f"PHY words start {scenario.word_offset[0]} and {scenario.word_offset[1]} bits into a block",
         f"# cycle 0 is the first cycle after link_rst_n is released; txb words of cycles 0..3 come from the "
         f"pipeline's reset state and are not defined, compare from cycle 4; sts_* are defined from cycle 0; "
-        f"ILAS from cycle {decoded.ilas_cycle}, user data from cycle {decoded.data_cycle}",
+        + (f"both lanes released from cycle {released[0]}, held in CGS by the offset fault" if name in HELD else
+           f"ILAS from cycle {decoded.ilas_cycle}, user data from cycle {decoded.data_cycle}"),
         "# cycle lemc_start lmfc_start sync_n rxc_l0_block rxc_l1_block txb_l0_data txb_l1_data txb_l2_data "
         "txb_l3_data sts_" + " sts_".join(STATUS_FIELDS) + " sts_tx_state (2-bit sts in binary, lane 1 first)",
     ]
@@ -142,6 +155,8 @@ def vector_text(name, scenario, frames=None):
 
 
 def case_frames(scenario):
+    if scenario in (SCENARIOS[name] for name in HELD):
+        return None
     return force_replacements(scenario) if scenario.params.scr else force_repeats(scenario)
 
 
@@ -225,8 +240,11 @@ def main():
         path = os.path.join(CASES, name + ".hex")
         with open(path, "w") as handle:
             handle.write(text)
-        print(f"{path}: {scenario.cycles} cycles, {len(decoded.frames)} frames checked, "
-              f"data from cycle {decoded.data_cycle}")
+        if name in HELD:
+            print(f"{path}: {scenario.cycles} cycles, held in CGS")
+        else:
+            print(f"{path}: {scenario.cycles} cycles, {len(decoded.frames)} frames checked, "
+                  f"data from cycle {decoded.data_cycle}")
     return 0
 
 

@@ -38,7 +38,7 @@ UNIT_TX_LINK_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(
 UNIT_TX_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 UNIT_TX_CELL_MODELS := $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/*.v)
-UNIT_TX_CASES := link_default link_f3_e3 link_scrambled link_offset link_mask
+UNIT_TX_CASES := link_default link_f3_e3 link_scrambled link_offset link_mask link_fault
 UNIT_TX_IVERILOG := iverilog -g2012 -DFUNCTIONAL
 
 .PHONY: unit-tx-replay
@@ -68,12 +68,12 @@ $(UNIT_TX_DIR)/replay_%.pass: tests/cases/%.hex tests/unit/jbr_link_replay_tb.sv
 # Receive side and link sequencer (Icarus); each bench has a switch that must make it fail
 UNIT_RX_DIR := build/rtl_rx/unit
 UNIT_RX_BENCHES := rxc_lane txb_link_fsm release_ctrl
-UNIT_RX_FILES_rxc_lane := rtl/rxc_lane.sv tests/unit/rxc_lane_tb.sv
+UNIT_RX_FILES_rxc_lane := rtl/rxc_lane.sv rtl/deskew_buffer.sv rtl/sram_2p_256x32.sv $(UNIT_TX_SRAM_MODELS) tests/unit/rxc_lane_tb.sv
 UNIT_RX_FILES_txb_link_fsm := rtl/jbr_pkg.sv rtl/txb_link_fsm.sv tests/unit/txb_link_fsm_tb.sv
 UNIT_RX_FILES_release_ctrl := rtl/release_ctrl.sv rtl/deskew_buffer.sv rtl/sram_2p_256x32.sv $(UNIT_TX_SRAM_MODELS) tests/unit/release_ctrl_tb.sv
-UNIT_RX_BAD_rxc_lane := +silent_fault +early_block_lock
+UNIT_RX_BAD_rxc_lane := +silent_fault +early_block_lock +late_write
 UNIT_RX_BAD_txb_link_fsm := +wrong_checksum +late_release
-UNIT_RX_BAD_release_ctrl := +early_release
+UNIT_RX_BAD_release_ctrl := +early_release +blind_fault
 
 .PHONY: unit unit-rx
 
