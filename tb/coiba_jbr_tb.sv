@@ -207,6 +207,10 @@ module coiba_jbr_tb;
   bit rx_frame_known [4];
   bit rx_keep_sync [4];
   bit rx_quick [4];
+  // The receiver releases SYNC~ on the free-running grid, before any SYSREF alignment
+  bit rx_free [4];
+  // The bench expects the link to stay in CGS, held by its offset fault
+  bit rx_held [4];
   longint rx_ready_since [4];
   longint lane_loss_k_cycle [4];
   int lane_loss_entries [4];
@@ -743,8 +747,59 @@ module coiba_jbr_tb;
     return !lane_masked(lane, a, wrap, period);
   endfunction
 
+  // Offset fault of the active R on the link's current grid, by the rule of OFFSET_FAULT: the
+  // early lane's slack (R - 1 - PHASE) mod 32E must cover the lead of the early lane and stay
+  // below 32E - 1, a read on the write edge. The lanes' skew is taken modulo 32E, lane 0 early
+  // up to 16E, which is how the design sees it.
+  function automatic bit offset_fault_expected(int link);
+    int period;
+    int phase [2];
+    int lead;
+    int early;
+    int slack;
+    period = 32 * active_set[link].e;
+    for (int side = 0; side < 2; side++) phase[side] = int'(floor_mod(lane_t0[2 * link + side] - grid_origin[link], period));
+    lead = int'(floor_mod(phase[1] - phase[0], period));
+    early = 0;
+    if (lead > 16 * active_set[link].e) begin
+      early = 1;
+      lead = period - lead;
+    end
+    slack = int'(floor_mod(int'(active_set[link].r) - 1 - phase[early], period));
+    return !(lead <= slack && slack <= period - 2);
+  endfunction
+
+  // Cycles by which a lane's read of EMB position 0 follows the first cycle that finds it written
+  function automatic int read_slack(int lane);
+    int period;
+    period = 32 * active_set[lane / 2].e;
+    return int'(floor_mod(int'(active_set[lane / 2].r) - 1 - (lane_t0[lane] - grid_origin[lane / 2]), period));
+  endfunction
+
+  // One R + n*32E inside both lanes' read windows of the same EMB, from the real skew
+  function automatic bit one_emb(int link);
+    int period;
+    longint first;
+    longint d [2];
+    bit fits;
+    period = 32 * active_set[link].e;
+    d[0] = floor_mod(lane_t0[2 * link] - grid_origin[link], period);
+    d[1] = d[0] + lane_t0[2 * link + 1] - lane_t0[2 * link];
+    for (int n = -2; n <= 3; n++) begin
+      fits = 1;
+      for (int side = 0; side < 2; side++) begin
+        first = active_set[link].r + n * period;
+        if (first < d[side] + 1 || first > d[side] + period - 1) fits = 0;
+      end
+      if (fits) return 1;
+    end
+    return 0;
+  endfunction
+
+  // Both lanes released and no offset fault. The fault is known two cycles after each lane's
+  // first block 0, long before a lane is released, so it is taken as standing whenever both are.
   function automatic bit lanes_ready(int link, longint a);
-    return lane_valid_at(2 * link, a) && lane_valid_at(2 * link + 1, a);
+    return lane_valid_at(2 * link, a) && lane_valid_at(2 * link + 1, a) && !offset_fault_expected(link);
   endfunction
 
   // A released lane that loses EMB lock in cycle at clears lane_valid in at+1, and the
@@ -806,14 +861,14 @@ module coiba_jbr_tb;
       return 1;
     end
     if (lane_e[lane] != e || lane_f[lane] != f) return 0;
-    // The block of t is written at the end of t+3, so a read in t + 32E + 3 meets the
+    // The block of t is written at the end of t+2, so a read in t + 32E + 2 meets the
     // next EMB's write of the same address on one edge, which the macro does not define,
     // and that octet is not judged.
-    if (floor_mod(address_cycle - 4 - lane_t0[lane] - pb, period) == period - 1) begin
+    if (floor_mod(address_cycle - 3 - lane_t0[lane] - pb, period) == period - 1) begin
       source_undefined = 1;
       return 0;
     end
-    g = pb + period * floor_div(address_cycle - 4 - lane_t0[lane] - pb, period);
+    g = pb + period * floor_div(address_cycle - 3 - lane_t0[lane] - pb, period);
     if (g < 0) return 0;
     frame = floor_div(g, period) * (128 * e / f) + frame_in_emb;
     epoch = lane_epoch[lane];
@@ -877,7 +932,7 @@ module coiba_jbr_tb;
     rx_set[link] = active_set[link];
     rx_origin[link] = grid_origin[link];
     multiframe = int'(rx_set[link].k) * int'(rx_set[link].f) / 4;
-    if (!grid_known[link]) fail($sformatf("link %0d: ILAS before any SYSREF alignment", link));
+    if (!grid_known[link] && !rx_free[link]) fail($sformatf("link %0d: ILAS before any SYSREF alignment", link));
     if (!rx_sync[link] || rx_release_cycle[link] >= cycle)
       fail($sformatf("link %0d: ILAS while SYNC~ is asserted", link));
     if (floor_mod(cycle - rx_origin[link] - rx_set[link].r - 12 - break_expectation, multiframe) != 0)
@@ -892,8 +947,9 @@ module coiba_jbr_tb;
       fail($sformatf("link %0d: ILAS starts in cycle %0d, but the partition's sync_n was 0 in cycle %0d", link, cycle,
                      cycle - 7));
     if (!lanes_ready(link, cycle - 6))
-      fail($sformatf("link %0d: ILAS starts in cycle %0d, but lane_valid was %b%b in cycle %0d", link, cycle,
-                     lane_valid_at(2 * link + 1, cycle - 6), lane_valid_at(2 * link, cycle - 6), cycle - 6));
+      fail($sformatf("link %0d: ILAS starts in cycle %0d, but lane_valid was %b%b and the offset fault %b in cycle %0d",
+                     link, cycle, lane_valid_at(2 * link + 1, cycle - 6), lane_valid_at(2 * link, cycle - 6),
+                     offset_fault_expected(link), cycle - 6));
     earlier = cycle - multiframe;
     if (earlier - multiframe >= rx_cgs_from[link] && partition_sync_n(link, earlier - 7) && lanes_ready(link, earlier - 6) &&
         partition_sync_low_seen(link, max_cycle(rx_cgs_from[link] - 7, reinit_mark[link]), earlier - 7))
@@ -1192,7 +1248,7 @@ module coiba_jbr_tb;
     multiframe = int'(active_set[link].k) * int'(active_set[link].f) / 4;
     if (rx_state[link] == RX_CGS && !rx_sync[link] && rx_k_cycles[link] >= 2 &&
         cycle - rx_sync_low_from[link] >= sync_threshold(active_set[link].f) + 2 &&
-        (cycle >= rx_hold_until[link] || rx_quick[link]) && grid_known[link]) begin
+        (cycle >= rx_hold_until[link] || rx_quick[link]) && (grid_known[link] || rx_free[link])) begin
       rx_sync[link] = 1;
       rx_release_cycle[link] = cycle;
     end
@@ -1403,10 +1459,16 @@ module coiba_jbr_tb;
     wait_cycles(int'(at - cycle) + 12);
   endtask
 
+  // Links that an offset fault holds in CGS are left out
+  function automatic bit all_data();
+    for (int link = 0; link < 4; link++) if (rx_state[link] != RX_DATA && !rx_held[link]) return 0;
+    return 1;
+  endfunction
+
   task automatic wait_all_data(int timeout);
     int waited;
     waited = 0;
-    while (!(rx_state[0] == RX_DATA && rx_state[1] == RX_DATA && rx_state[2] == RX_DATA && rx_state[3] == RX_DATA)) begin
+    while (!all_data()) begin
       wait_cycles(1);
       waited++;
       if (waited > timeout) begin
@@ -1528,26 +1590,15 @@ module coiba_jbr_tb;
   function automatic logic [31:0] expected_phase_word(int link);
     int period;
     int phase [2];
-    int skew;
-    int early;
-    int after;
-    bit fault;
     period = 32 * active_set[link].e;
     for (int side = 0; side < 2; side++) phase[side] = int'(floor_mod(lane_t0[2 * link + side] - grid_origin[link], period));
-    skew = int'(floor_mod(phase[1] - phase[0], period));
-    early = 0;
-    if (skew > 16 * active_set[link].e) begin
-      early = 1;
-      skew = period - skew;
-    end
-    after = int'(floor_mod(int'(active_set[link].r) - phase[early] - 2, period));
-    fault = !(skew <= after && after <= period - 2);
-    return {7'b0, fault, 6'b0, 2'b11, 8'(phase[1]), 8'(phase[0])};
+    return {7'b0, offset_fault_expected(link), 6'b0, 2'b11, 8'(phase[1]), 8'(phase[0])};
   endfunction
 
+  // Status of a locked link, in user data or held in CGS by an offset fault
   task automatic check_snapshot_status(int link);
     logic [31:0] want;
-    want = {21'b0, 2'b11, 1'b1, 2'b11, 2'd2, 2'b11, 2'b11};
+    want = {21'b0, 2'b11, 1'b1, 2'b11, (rx_state[link] == RX_DATA) ? 2'd2 : 2'd0, 2'b11, 2'b11};
     snapshot(link, 0, 0);
     apb_check(link_base(link) + REG_SNAP_STATUS, want, 32'h7FF, 0);
     apb_check(link_base(link) + REG_SNAP_PHASE, expected_phase_word(link), 32'h0103_FFFF, 0);
@@ -1852,12 +1903,21 @@ module coiba_jbr_tb;
     link_set_t set;
     logic [31:0] rdata;
     bit error;
+    int phase [2];
+    int ilas_count;
     configure(0, reset_set(), 1, 0, 1);
     configure(1, make_set(4, 32, 1, 1, 20, 16, 8, 1), 1, 1, 0);
     configure(2, reset_set(), 0, 2, 2);
-    configure(3, reset_set(), 1, 0, 0);
+    configure(3, reset_set(), 1, 0, 4);
     bring_up(1);
     wait_cycles(300);
+
+    // Link 3's receiver releases SYNC~ without waiting for SYSREF, so only the offset fault
+    // can keep it from sending the reset set's R = 16 as user data
+    rx_free[3] = 1;
+    rx_quick[3] = 1;
+
+    ilas_count = rx_ilas_count[3];
 
     // Pending commit that the link reset drops
     set = active_set[0];
@@ -1885,6 +1945,10 @@ module coiba_jbr_tb;
     apb_check(link_base(0) + REG_COMMIT, 2, 32'h3, 0);
     apb_check(REG_ID, ID_VALUE, 32'hFFFF_FFFF, 0);
     wait_cycles(10);
+
+    // The free-running grid starts at r0 + 6, two cycles after the release; it is chosen to put
+    // link 3's lanes at phases 13 and 17
+    while (floor_mod(lane_t0[6] - (cycle + 2 + 6), 32) != 13) wait_cycles(1);
 
     // Release, with an APB access to the link domain at once
     link_rst_n = 1;
@@ -1917,6 +1981,25 @@ module coiba_jbr_tb;
     apb_check(link_base(1) + REG_SNAP_PARAM0, param0_word(reset_set()), 32'hFFFF_FFFF, 0);
     apb_check(link_base(1) + REG_SNAP_PARAM2, param2_word(reset_set()), 32'hFFFF_FFFF, 0);
     apb_check(link_base(1) + REG_SNAP_RELEASE, release_word(reset_set()), 32'hFFFF_FFFF, 0);
+
+    // Link 3 after the reset: both lanes released and SYNC~ high, but R = 16 would read lane 0
+    // from the current EMB and lane 1 from the one before, so the link stays in CGS
+    for (int side = 0; side < 2; side++) phase[side] = int'(floor_mod(lane_t0[6 + side] - grid_origin[3], 32));
+    if (phase[0] != 13 || phase[1] != 17 || !offset_fault_expected(3))
+      fail($sformatf("link 3: phases %0d and %0d after the reset, the case needs 13 and 17", phase[0], phase[1]));
+    rx_held[3] = 1;
+    for (int i = 0; i < 2000 && !(lane_valid_at(6, cycle) && lane_valid_at(7, cycle)); i++) wait_cycles(1);
+    wait_cycles(4 * 32 + 16);
+    $display("link 3: lanes released, SYNC~ %b since %0d, state %0d, ILAS %0d", rx_sync[3], rx_release_cycle[3],
+             rx_state[3], rx_ilas_count[3]);
+    if (!rx_sync[3] || rx_state[3] != RX_CGS || rx_ilas_count[3] != ilas_count)
+      fail("link 3: not held in CGS with SYNC~ high after the reset");
+    snapshot(3, 0, 0);
+    apb_check(link_base(3) + REG_SNAP_STATUS, {21'b0, 2'b11, 1'b0, 2'b11, 2'd0, 2'b11, 2'b11}, 32'h7FF, 0);
+    apb_check(link_base(3) + REG_SNAP_PHASE, expected_phase_word(3), 32'h0103_FFFF, 0);
+    rx_held[3] = 0;
+
+    // SYSREF aligns link 3 to phases 1 and 5, which R = 16 reads from one EMB
     schedule_sysref(next_sysref(cycle + 20, 0));
     wait_cycles(40);
     wait_commit_clear(1, 20);
@@ -1936,6 +2019,10 @@ module coiba_jbr_tb;
     wait_all_data(3000);
     wait_cycles(200);
     for (int link = 0; link < 4; link++) check_snapshot_status(link);
+    if (samples_good[3] == 0 || samples_bad[3] != 0)
+      fail($sformatf("link 3: samples good %0d bad %0d after the offset fault", samples_good[3], samples_bad[3]));
+    rx_free[3] = 0;
+    rx_quick[3] = 0;
 
     // Link reset while link_clk is stopped
     link_clock_on = 0;
@@ -2339,20 +2426,21 @@ module coiba_jbr_tb;
   endtask
 
   task automatic test_skew();
-    // The first lane is read 32E+2 cycles after its last word, the last cycle of the window,
-    // and the second 4 cycles after, the first cycle (links 0 and 2), or 2 cycles after, one
-    // EMB late (links 1 and 3). OFFSET_FAULT assumes lanes less than 16E cycles apart. Links
-    // 0 and 2 (skews 30 and 94) break that, so the bit is 1 although both lanes are read from
-    // one EMB, and links 1 and 3 (skew 32E) show a skew of 0 and no fault.
-    configure(0, make_set(4, 32, 1, 0, 30, 16, 8, 1), -2, 0, 30);
-    configure(1, make_set(4, 32, 1, 1, 30, 16, 8, 1), -2, 0, 32);
-    configure(2, make_set(4, 32, 3, 1, 94, 16, 8, 1), -2, 0, 94);
-    configure(3, make_set(4, 32, 3, 0, 94, 16, 8, 1), -2, 0, 96);
+    // Skew at the limit of the offset rule, 16E with lane 0 early: link 0 reads lane 1 in its
+    // first cycle, link 2 reads lane 0 in its last. Link 1 (skew 30) could read both lanes
+    // from one EMB at R = 30, lane 0 in its last cycle and lane 1 in its first, but the rule
+    // takes lane 1 for the early lane, so the offset fault holds the link in CGS. Link 3
+    // (skew 32E) shows a skew of 0 and no fault, and sends lane 1 one EMB late.
+    configure(0, make_set(4, 32, 1, 0, 16, 16, 8, 1), -1, 0, 16);
+    configure(1, make_set(4, 32, 1, 1, 30, 16, 8, 1), -1, 0, 30);
+    configure(2, make_set(4, 32, 3, 1, 94, 16, 8, 1), -1, 0, 48);
+    configure(3, make_set(4, 32, 3, 0, 94, 16, 8, 1), -1, 0, 96);
+    rx_held[1] = 1;
     bring_up(1);
     clear_counters_all();
     wait_cycles(1500);
 
-    // Lanes read from one EMB at the limit and from two beyond it
+    // Lanes read from one EMB at the limit, and from two beyond it
     for (int link = 0; link < 4; link++) begin
       longint frame0;
       longint frame1;
@@ -2362,11 +2450,14 @@ module coiba_jbr_tb;
       bit known1;
       known0 = expected_source(link, cycle, 0, 0, frame0, octet, epoch);
       known1 = expected_source(link, cycle, 2, 0, frame1, octet, epoch);
-      $display("link %0d: frames %0d and %0d leave together from the two input lanes", link, frame0, frame1);
-      if (!known0 || !known1 || ((link % 2 == 0) != (frame0 == frame1)) ||
-          ((link % 2 == 0) != expected_phase_word(link)[24]))
+      $display("link %0d: frames %0d and %0d leave together from the two input lanes, offset fault %0d", link, frame0,
+               frame1, offset_fault_expected(link));
+      if ((link == 3) == one_emb(link) || (link == 1) != offset_fault_expected(link) ||
+          (link != 1 && (!known0 || !known1 || (link == 3) == (frame0 == frame1))))
         fail($sformatf("link %0d: skew case not set up as intended", link));
     end
+    if (rx_state[1] != RX_CGS || rx_ilas_count[1] != 0) fail("link 1: left CGS with an offset fault");
+    check_snapshot_status(1);
 
     // Relock of one lane at E=3
     inject(5, lane_cycle_at(5, cycle + 20, 3), 3);
@@ -2375,6 +2466,7 @@ module coiba_jbr_tb;
     if (lane_loss_entries[2] != 1) fail("link 2: the lane relock did not return the link to CGS once");
     wait_all_data(3000);
     for (int link = 0; link < 4; link++) check_snapshot_status(link);
+    if (rx_ilas_count[1] != 0) fail("link 1: left CGS with an offset fault");
   endtask
 
   task automatic test_sysref();
@@ -2463,19 +2555,33 @@ module coiba_jbr_tb;
       fail($sformatf("lane %0d: the bench did not break block lock as planned", lane));
   endtask
 
-  // Block alignment from every offset, a directed loss of block lock on every lane and an idle lane
+  // Block alignment from every offset, a directed loss of block lock on every lane and an idle lane.
+  // Links 0 and 1 (slips 40, 17, 65 and 0) read every lane in the first cycle after its write
+  // edge, t+3, and at the end in the last cycle before the next EMB's write, t + 32E + 1, so a
+  // block written one edge late or early is read wrong.
   task automatic test_align();
     int hdr_base [8];
     int emb_base [8];
     int entries_base [4];
     int lane;
-    configure(0, reset_set(), 1, 0, 1);
-    configure(1, make_set(4, 32, 1, 1, 20, 16, 8, 1), 1, 1, 0);
+    longint good_base [2];
+    link_set_t set;
+    configure(0, reset_set(), 15, 0, 0);
+    configure(1, make_set(4, 32, 1, 1, 20, 16, 8, 1), 19, 0, 0);
     configure(2, make_set(4, 32, 2, 0, 24, 16, 8, 1), 1, 0, 2);
     configure(3, reset_set(), 1, 2, 0);
     lane_offset = '{40, 17, 65, 0, 2, 63, 50, 9};
     bring_up(1);
     wait_cycles(100);
+
+    // Links 0 and 1 read every lane in the first cycle after its write edge
+    for (int link = 0; link < 2; link++) begin
+      if (read_slack(2 * link) != 0 || read_slack(2 * link + 1) != 0)
+        fail($sformatf("link %0d: write edge case not set up as intended", link));
+      if (octets_good[link] < 16 * 80 || octets_bad[link] != 0)
+        fail($sformatf("link %0d: %0d good and %0d bad octets read in the first cycle", link, octets_good[link],
+                       octets_bad[link]));
+    end
 
     // Lock from reset, with no header error counted while the lanes slipped
     for (int lane = 0; lane < 8; lane++) begin
@@ -2550,6 +2656,29 @@ module coiba_jbr_tb;
       if (samples_good[link] == 0 || samples_bad[link] != 0)
         fail($sformatf("link %0d: samples good %0d bad %0d", link, samples_good[link], samples_bad[link]));
     end
+
+    // Write edge: R = 14 and 18 read links 0 and 1 in the last cycle of the window
+    for (int link = 0; link < 2; link++) begin
+      set = active_set[link];
+      set.r = (link == 0) ? 14 : 18;
+      write_shadow(link, set, 0);
+      commit(link, 0);
+    end
+    for (int link = 0; link < 2; link++) begin
+      wait_commit_clear(link, 20);
+      if (read_slack(2 * link) != 30 || read_slack(2 * link + 1) != 30)
+        fail($sformatf("link %0d: write edge case not set up as intended", link));
+    end
+    wait_all_data(3000);
+    for (int link = 0; link < 2; link++) good_base[link] = octets_good[link];
+    wait_cycles(400);
+    for (int link = 0; link < 2; link++) begin
+      $display("link %0d: %0d octets read in the last cycle of their window", link, octets_good[link] - good_base[link]);
+      if (octets_good[link] - good_base[link] < 16 * 300)
+        fail($sformatf("link %0d: only %0d octets at R = %0d", link, octets_good[link] - good_base[link],
+                       active_set[link].r));
+      if (samples_bad[link] != 0) fail($sformatf("link %0d: %0d bad samples", link, samples_bad[link]));
+    end
   endtask
 
   // A link whose lane loses EMB lock in ILAS or DATA returns to CGS and comes back by itself
@@ -2604,8 +2733,9 @@ module coiba_jbr_tb;
     end
   endtask
 
-  // Lanes of link 0 and 1 read from one EMB or not, as SNAP_PHASE reports
-  task automatic check_lane_pairing(int link);
+  // Lanes read from one EMB at a good R. At a bad one the link has stayed in CGS since the
+  // commit, with both lanes released, so nothing it read left as user data.
+  task automatic check_lane_pairing(int link, int ilas_before);
     longint frame0;
     longint frame1;
     int octet;
@@ -2613,61 +2743,74 @@ module coiba_jbr_tb;
     bit known0;
     bit known1;
     bit fault;
-    fault = expected_phase_word(link) >> 24;
+    fault = offset_fault_expected(link);
     known0 = expected_source(link, cycle, 0, 0, frame0, octet, epoch);
     known1 = expected_source(link, cycle, 2, 0, frame1, octet, epoch);
-    $display("link %0d at R = %0d: frames %0d and %0d leave together, offset fault %0d", link, active_set[link].r,
-             frame0, frame1, fault);
-    if (!known0 || !known1) fail($sformatf("link %0d: no source for the pairing check", link));
-    else if (!fault && frame1 != frame0)
+    $display("link %0d at R = %0d: frames %0d and %0d would leave together, offset fault %0d", link,
+             active_set[link].r, frame0, frame1, fault);
+    if (fault) begin
+      if (rx_state[link] != RX_CGS || rx_ilas_count[link] != ilas_before)
+        fail($sformatf("link %0d: offset fault at R = %0d, but the link left CGS", link, active_set[link].r));
+    end else if (!known0 || !known1) begin
+      fail($sformatf("link %0d: no source for the pairing check", link));
+    end else if (frame1 != frame0) begin
       fail($sformatf("link %0d: no fault, but the lanes are read from different EMBs", link));
-    else if (fault && frame1 != frame0 - 128 * active_set[link].e / active_set[link].f)
-      fail($sformatf("link %0d: fault, but lane 1 is not read one EMB behind lane 0", link));
+    end
   endtask
 
   // SNAP_PHASE and OFFSET_FAULT on link 0 with phases 10 and 14 at E = 1, whose safe offsets
-  // are 16 to 31 and 0 to 10. R = 11 and 15 would read a lane on its write edge, so the faults
-  // are taken at 12 to 14. Link 1 has F = 3, E = 3 at R = 40, 41 and 42.
+  // are 15 to 31 and 0 to 9. R = 14 reads lane 1 on its write edge, R = 10 lane 0, and R = 13
+  // reads lane 1 from the EMB before, so each returns the link to CGS and holds it there.
+  // R = 15 and 9 read a lane in its first and last cycle. Link 1 has F = 3, E = 3 and phases
+  // 20 and 24, with R = 24 on lane 1's write edge. Links 0 and 3 send the configuration
+  // octet DID = 0xFC with F = 1 and scrambling on, which must stay a data character in ILAS.
   task automatic test_phase();
     int offsets0 [5];
     int offsets1 [5];
+    int ilas_before [2];
     link_set_t set;
-    offsets0 = '{14, 13, 12, 16, 10};
-    offsets1 = '{41, 42, 0, 0, 0};
-    configure(0, make_set(4, 32, 1, 0, 24, 16, 8, 1), 10, 0, 4);
+    offsets0 = '{14, 10, 13, 15, 9};
+    offsets1 = '{41, 24, 25, 0, 0};
+    configure(0, make_set(1, 32, 1, 1, 24, 16, 2, 1), 10, 0, 4);
     configure(1, make_set(3, 32, 3, 0, 40, 12, 8, 1), 20, 0, 4);
     configure(2, make_set(6, 16, 3, 1, 24, 12, 8, 2), 1, 1, 0);
     configure(3, make_set(1, 32, 1, 1, 16, 16, 2, 1), 0, 0, 1);
+    target_set[0].did = 8'hFC;
+    target_set[3].did = 8'hFC;
     rx_keep_sync[0] = 1;
     rx_keep_sync[1] = 1;
     bring_up(1);
     wait_cycles(400);
     for (int link = 0; link < 4; link++) check_snapshot_status(link);
-    check_lane_pairing(0);
-    check_lane_pairing(1);
+    check_lane_pairing(0, rx_ilas_count[0]);
+    check_lane_pairing(1, rx_ilas_count[1]);
 
     for (int step = 0; step < 5; step++) begin
       set = active_set[0];
       set.r = offsets0[step];
       write_shadow(0, set, 0);
       commit(0, 0);
+      ilas_before[0] = rx_ilas_count[0];
       if (offsets1[step] != 0) begin
         set = active_set[1];
         set.r = offsets1[step];
         write_shadow(1, set, 0);
         commit(1, 0);
+        ilas_before[1] = rx_ilas_count[1];
       end
+      rx_held[0] = offset_fault_expected(0);
+      rx_held[1] = offset_fault_expected(1);
       wait_commit_clear(0, 20);
       wait_commit_clear(1, 20);
       wait_cycles(60);
-      wait_link_data(0, 3000);
-      wait_link_data(1, 3000);
+      if (!rx_held[0]) wait_link_data(0, 3000);
+      if (!rx_held[1]) wait_link_data(1, 3000);
       wait_cycles(300);
       check_snapshot_status(0);
-      check_lane_pairing(0);
+      check_lane_pairing(0, ilas_before[0]);
       if (offsets1[step] != 0) begin
         check_snapshot_status(1);
-        check_lane_pairing(1);
+        check_lane_pairing(1, ilas_before[1]);
       end
     end
     for (int link = 0; link < 4; link++) begin
@@ -2749,6 +2892,8 @@ module coiba_jbr_tb;
       rx_frame_known[link] = 0;
       rx_keep_sync[link] = 0;
       rx_quick[link] = 0;
+      rx_free[link] = 0;
+      rx_held[link] = 0;
       rx_ready_since[link] = 0;
       lane_loss_k_cycle[link] = -1;
       lane_loss_entries[link] = 0;

@@ -1,12 +1,14 @@
-// Unit testbench for rxc_lane: block lock, lock, CRC, header and EMB errors, relock, reinit, reset
+// Unit testbench for rxc_lane and its deskew buffer's write port: block lock, lock, CRC, header
+// and EMB errors, relock, reinit, reset, and the SRAM write edge of every block
 //
 // The bench holds its own 204C transmitter, which cuts the bit stream into PHY
 // words at a chosen offset, and predicts every event pulse and lock change to
 // the cycle. Where block lock depends on the data (a search from a wrong
 // offset) the bench waits for it and predicts header and EMB lock from the
 // cycle it came. Run with +silent_fault to corrupt one block without telling
-// the checker, or with +early_block_lock to expect the first block lock one
-// cycle early; the bench must then fail.
+// the checker, with +early_block_lock to expect the first block lock one
+// cycle early, or with +late_write to expect each SRAM write one edge late;
+// the bench must then fail.
 module rxc_lane_tb;
 
   localparam int CYCLES = 16384;
@@ -44,7 +46,28 @@ module rxc_lane_tb;
     .emb_error(emb_error)
   );
 
+  deskew_buffer buffer (
+    .clk(clk),
+    .rst_n(rst_n),
+    .wr_valid(wr_valid),
+    .wr_pos(wr_pos),
+    .wr_data(wr_data),
+    .rd_addr(8'd0),
+    .rd_en(1'b0),
+    .rd_data()
+  );
+
   always #5 clk = ~clk;
+
+  // SRAM port A of the buffer, and its array, for the write edge
+  wire        port_write = buffer.u_sram_high.wr_en;
+  wire [7:0]  port_address = buffer.u_sram_high.wr_addr;
+  wire [63:0] port_data = {buffer.u_sram_high.wr_data, buffer.u_sram_low.wr_data};
+
+  function automatic logic [63:0] stored(input logic [7:0] address);
+    return {buffer.u_sram_high.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address],
+            buffer.u_sram_low.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address]};
+  endfunction
 
   // expectations per cycle
   logic        exp_hdr_error [CYCLES];
@@ -61,11 +84,24 @@ module rxc_lane_tb;
   logic        drive_rst_n [CYCLES];
   logic [7:0]  sent_pos [CYCLES];
   logic [63:0] sent_data [CYCLES];
+  int          sent_offset [CYCLES];
   logic [65:0] word_at [CYCLES];
 
   int cycle = 0;
   int errors = 0;
   int checked_writes = 0;
+
+  // Write edge. A block made in step k has its older bits (the first `slip`) on the pins in
+  // step k and the rest in k + 1, and must be written at the edge that ends step k + 3, the
+  // fourth and third edge after them. seen_edge counts, per tested slip and payload bit, the
+  // blocks in which that bit changed in the array at exactly that edge.
+  int          write_lag = 3;
+  int          edge_writes = 0;
+  logic        pending_write = 1'b0;
+  logic [7:0]  pending_address;
+  logic [63:0] pending_data;
+  int          seen_edge [3][64];
+  int          tested_slips [3] = '{0, 17, 65};
   logic last_hdr_lock = 1'b0;
   logic last_emb_lock = 1'b0;
   logic last_blk_lock = 1'b0;
@@ -235,6 +271,39 @@ module rxc_lane_tb;
     ref_offset = next_offset;
   endtask
 
+  // The write seen on port A in the step before must now be in the array, and the one on
+  // port A now must be the block made write_lag steps ago, not yet in the array
+  task automatic check_write_edge();
+    logic [63:0] old_content;
+    int          made;
+    int          slot;
+    if (pending_write && stored(pending_address) !== pending_data) begin
+      $display("FAIL cycle %0d: array holds %h at %0d after the write edge of %h", cycle, stored(pending_address),
+               pending_address, pending_data);
+      errors++;
+    end
+    pending_write = 1'b0;
+    // a reset driven after this check clears the write enable before the edge
+    if (port_write !== 1'b1 || in_reset[cycle] || !drive_rst_n[cycle]) return;
+    made = cycle - write_lag;
+    if (made < 0 || skip_data[made]) return;
+    if (port_address !== sent_pos[made] || port_data !== sent_data[made]) begin
+      $display("FAIL cycle %0d: port A writes %h at %0d, expected the block made in step %0d, %h at %0d", cycle,
+               port_data, port_address, made, sent_data[made], sent_pos[made]);
+      errors++;
+      return;
+    end
+    old_content = stored(port_address);
+    pending_write = 1'b1;
+    pending_address = port_address;
+    pending_data = port_data;
+    edge_writes++;
+    slot = -1;
+    for (int i = 0; i < 3; i++) if (tested_slips[i] == sent_offset[made]) slot = i;
+    if (slot < 0) return;
+    for (int i = 0; i < 64; i++) if (old_content[i] !== port_data[i]) seen_edge[slot][i]++;
+  endtask
+
   // one cycle: check the outputs of this cycle, then drive the next block
   task automatic step();
     logic [63:0]  data;
@@ -289,18 +358,19 @@ module rxc_lane_tb;
       $display("FAIL cycle %0d: hdr_lock %b emb_lock %b without block lock", cycle, hdr_lock, emb_lock);
       errors++;
     end
-    if (!in_reset[cycle] && wr_valid !== last_emb_lock) begin
-      $display("FAIL cycle %0d: wr_valid %b while the block was taken with emb_lock %b", cycle, wr_valid, last_emb_lock);
+    if (!in_reset[cycle] && wr_valid !== emb_lock) begin
+      $display("FAIL cycle %0d: wr_valid %b while the block is taken with emb_lock %b", cycle, wr_valid, emb_lock);
       errors++;
     end
-    if (wr_valid === 1'b1 && cycle >= 3 && !skip_data[cycle - 3]) begin
+    if (wr_valid === 1'b1 && cycle >= 2 && !skip_data[cycle - 2]) begin
       checked_writes++;
-      if (wr_pos !== sent_pos[cycle - 3] || wr_data !== sent_data[cycle - 3]) begin
+      if (wr_pos !== sent_pos[cycle - 2] || wr_data !== sent_data[cycle - 2]) begin
         $display("FAIL cycle %0d: wrote %h at %0d, expected %h at %0d", cycle, wr_data, wr_pos,
-                 sent_data[cycle - 3], sent_pos[cycle - 3]);
+                 sent_data[cycle - 2], sent_pos[cycle - 2]);
         errors++;
       end
     end
+    check_write_edge();
     last_blk_lock = blk_lock;
     last_hdr_lock = hdr_lock;
     last_emb_lock = emb_lock;
@@ -320,6 +390,7 @@ module rxc_lane_tb;
       data = {$urandom, $urandom};
       sent_pos[cycle] = 8'(tx_pos);
       sent_data[cycle] = data;
+      sent_offset[cycle] = tx_offset;
       made = make_block(data);
       pair = {last_block, made};
       block = pair[131 - tx_offset -: 66];
@@ -409,6 +480,15 @@ module rxc_lane_tb;
       skip_data[c] = 1'b0;
       in_reset[c] = 1'b0;
       drive_rst_n[c] = 1'b1;
+      sent_offset[c] = -1;
+    end
+    for (int i = 0; i < 3; i++) begin
+      for (int b = 0; b < 64; b++) begin
+        seen_edge[i][b] = 0;
+      end
+    end
+    if ($test$plusargs("late_write")) begin
+      write_lag = 4;
     end
 
     // the bench CRC against the CRC-12/DECT catalog check value
@@ -673,6 +753,30 @@ module rxc_lane_tb;
 
     if (checked_writes < 1000) begin
       $display("FAIL only %0d writes checked", checked_writes);
+      errors++;
+    end
+
+    // every payload bit seen changing at its write edge at each tested slip
+    for (int i = 0; i < 3; i++) begin
+      int fewest;
+      fewest = seen_edge[i][0];
+      for (int b = 0; b < 64; b++) begin
+        if (seen_edge[i][b] < fewest) fewest = seen_edge[i][b];
+      end
+      if (tested_slips[i] == 0) begin
+        $display("slip 0: every bit from W0, written at the 3rd edge; each seen at its edge in at least %0d blocks",
+                 fewest);
+      end else begin
+        $display("slip %0d: bits 63 to %0d from W0P written at the 4th edge, the rest at the 3rd; each seen at its edge in at least %0d blocks",
+                 tested_slips[i], 66 - tested_slips[i], fewest);
+      end
+      if (fewest < 20) begin
+        $display("FAIL slip %0d: some bit changed at its write edge in only %0d blocks", tested_slips[i], fewest);
+        errors++;
+      end
+    end
+    if (edge_writes < 1000) begin
+      $display("FAIL only %0d write edges checked", edge_writes);
       errors++;
     end
     if (errors == 0) begin

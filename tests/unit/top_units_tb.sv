@@ -293,7 +293,7 @@ module top_units_tb;
     check(load_cycles.size() == 0, "cfg_load after an unarmed event");
 
     // write phases at E = 1: lane 0 at 10, lane 1 at 14, so s = 4 and the
-    // safe offsets are R = 16 to 31 and 0 to 10
+    // safe offsets are R = 15 to 31 and 0 to 9
     bench_grid = c_l;
     bench_period = 32;
     bench_phase = '{10, 14};
@@ -306,10 +306,14 @@ module top_units_tb;
     check(data == phase_word(1'b0, 2'b11, 10, 14), $sformatf("SNAP_PHASE %08h at R = 16", data));
     apb_read(12'h120, data, 1'b0);
     check(data[10:9] == 2'b10 && data[3:2] == 2'b11, $sformatf("SNAP_STATUS %08h with lane 1 block-locked", data));
+    commit_release(14);
+    link_cycles(10);
+    read_phase(data);
+    check(data[24] == !bad_case, $sformatf("OFFSET_FAULT %0d at R = 14", data[24]));
     commit_release(15);
     link_cycles(10);
     read_phase(data);
-    check(data[24] == !bad_case, $sformatf("OFFSET_FAULT %0d at R = 15", data[24]));
+    check(data[24] == 1'b0, $sformatf("OFFSET_FAULT %0d at R = 15", data[24]));
     commit_release(17);
     link_cycles(10);
     read_phase(data);
@@ -318,20 +322,20 @@ module top_units_tb;
     link_cycles(10);
     read_phase(data);
     check(data[24] == 1'b0, $sformatf("OFFSET_FAULT %0d at R = 30", data[24]));
+    commit_release(9);
+    link_cycles(10);
+    read_phase(data);
+    check(data[24] == 1'b0, $sformatf("OFFSET_FAULT %0d at R = 9", data[24]));
     commit_release(10);
     link_cycles(10);
     read_phase(data);
-    check(data[24] == 1'b0, $sformatf("OFFSET_FAULT %0d at R = 10", data[24]));
-    commit_release(11);
-    link_cycles(10);
-    read_phase(data);
-    check(data[24] == 1'b1, $sformatf("OFFSET_FAULT %0d at R = 11", data[24]));
+    check(data[24] == 1'b1, $sformatf("OFFSET_FAULT %0d at R = 10", data[24]));
 
-    // lanes swapped: lane 1 early by 4, R = 11 is still outside the range
+    // lanes swapped: lane 1 early by 4, R = 10 is still outside the range
     bench_phase = '{14, 10};
     link_cycles(40);
     read_phase(data);
-    check(data == phase_word(1'b1, 2'b11, 14, 10), $sformatf("SNAP_PHASE %08h swapped at R = 11", data));
+    check(data == phase_word(1'b1, 2'b11, 14, 10), $sformatf("SNAP_PHASE %08h swapped at R = 10", data));
 
     // VALID clears with EMB lock and waits for the next pulse after it returns
     bench_emb_lock = 2'b01;
