@@ -454,13 +454,16 @@ Clock arrangement
 
 A deliberate SRAM clock lead taken from high in the tree does not work under the grade, because the
 late derate on the SRAM's long unshared branch costs more than the lead gains (see the `design
-review <design_review.rst>`__). Instead, the two SRAMs of a lane, their W2 registers and their R1
-registers all hang under one clock buffer. The SRAM clock pins are driven directly by that buffer,
-while the registers sit behind leaf buffers that it also drives. The unshared clock path between an
-SRAM and its registers is therefore one leaf buffer on the register side and a short wire on the
-SRAM side. The leaf buffer makes the registers' clock later than the SRAM's, which helps both the
-read setup and the write hold, but we do not count on it below, because it depends on the clock
-tree that the flow builds.
+review <design_review.rst>`__). No SRAM clock pin gets a lead, and SRAM input hold is met with
+delay cells. The flow takes the SRAM clock pins off the clock net before the tree is built, and
+then gives each pin a leaf buffer of its own on the branch net that drives the leaf buffers of most
+of its registers (the W2 registers for ``A_CLK`` and the R1 registers for ``B_CLK``), so that the
+pin and those registers part at one buffer. In the partition rebuilt at commit cb9ddb7 that
+branch serves 7 to 15 of each pin's 32 or 41 registers (``4_sram_clock.rpt``). The other
+registers, and the read address and read enable registers in ``release_ctrl``, part from the SRAM
+clock higher in the tree, so their unshared clock path reaches about 1.35 ns at slow and 0.6 ns at
+fast on each side. The delay cells are therefore derived from the measured paths (see `Delay cells
+from the measured clock tree`_).
 
 Conditions
 ~~~~~~~~~~
@@ -621,8 +624,8 @@ and data index 2.
      - -0.152 / +0.083 / +0.320
      - 1
 
-Data and address pins need two delay cells and the enables one, at both corners, and the slow
-corner decides the count. The leaf buffer would add another 0.17 ns at slow and 0.07 ns at fast.
+Without unshared clock, data and address pins need two delay cells and the enables one, at both
+corners, and the slow corner decides the count. The leaf buffer would add another 0.17 ns at slow and 0.07 ns at fast.
 An ``sg13g2_dlygate4sd1_1`` in place of the second cell on a data pin is not enough (0.213 ns
 instead of 0.575 ns leaves -0.01 ns at slow). With two cells the setup slack at the SRAM inputs
 stays above 4.9 ns at slow, because the SRAM's setup requirement is small or negative.
@@ -641,24 +644,84 @@ The script ends with this summary for the installed kit:
    B_MEN   slow 1 fast 1 placed 1 margin slow +0.336 fast +0.083
    == read slack slow 0.899 ns, fast 4.943 ns
 
-With every enable driven, each SRAM has 52 driven inputs and a partition has 208, which take 2 x
-192 + 16 = 400 delay cells (6,500 um², 0.4% of the band). The wrapper drives ``A_MEN`` and
-``A_WEN`` from one write enable and ``B_MEN`` and ``B_REN`` from one read enable, so a shared cell
-before the split may serve both pins. In the RTL each SRAM's driven inputs are ``A_DIN`` (32),
-``A_ADDR`` (8), ``B_ADDR`` (8) and the four enables, which is the 52 counted above. ``A_MEN`` and
-``A_WEN`` share the W2 enable register, and ``B_MEN`` and ``B_REN`` share the lane's read enable.
-The RTL instantiates no delay cells, so they must come from the flow's hold repair, which has not
-been run yet.
+Delay cells from the measured clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The read address and read enable come from ``release_ctrl``, which serves all four SRAMs, so
-their register cannot sit under every SRAM's clock buffer. Their unshared clock path is then
-longer than one stage, and every nanosecond of it on both sides costs 1.134 - 0.95 = 0.184 ns of
-hold. With two cells, ``B_ADDR`` keeps +0.225 ns at slow and +0.060 ns at fast for 1.0 ns of
-unshared clock (0.54 ns at fast), and +0.133 and +0.010 ns for 1.5 ns. Any skew between that
-register and the SRAM clock adds directly, so ``B_ADDR`` may need a third cell. The RTL does not
-register the read address again per lane. One ``rd_addr`` register in ``release_ctrl`` drives
-``B_ADDR`` of all four SRAMs, and each lane's read enable register drives ``B_MEN`` and ``B_REN``
-of its two SRAMs, so the figures above for a longer unshared path apply to these pins.
+Each SRAM has 52 driven inputs, ``A_DIN`` (32), ``A_ADDR`` (8), ``B_ADDR`` (8) and the four
+enables, so a partition has 208. The W2 address register and the W2 enable register of a lane
+serve both of its SRAMs, and the wrapper drives ``A_MEN`` and ``A_WEN`` from one enable. One
+``rd_addr`` register in ``release_ctrl`` drives ``B_ADDR`` of all four SRAMs, and each lane's read
+enable register drives ``B_MEN`` and ``B_REN`` of its two SRAMs. The RTL instantiates no delay
+cells, so they come from the flow's hold repair.
+
+When the register and the SRAM clock pin part below the root, the margin of the table above
+becomes
+
+::
+
+   M = M_0 + L - C
+
+where M_0 is the margin with the same number of cells and no unshared clock, L is the register's
+clock arrival after the last buffer that it shares with the SRAM clock pin, early-derated, and C
+is the SRAM clock pin's arrival after that buffer, late-derated. With equal branches C - L is
+0.184 ns per nanosecond of branch, and any skew between the branches adds to it. We took L and C
+for all 208 inputs from their hold paths in the routed partition (rebuilt at commit cb9ddb7,
+``6_final.odb`` extracted with the kit's rules at each corner, ``func`` constraints with the
+grade's derates). The table gives the pin of each kind with the largest C - L.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - L / C at slow (ns)
+     - L / C at fast (ns)
+     - Cells for M >= 0, slow / fast
+     - Cells in the routed partition
+     - Worst hold slack, slow / fast (ns)
+   * - ``A_DIN``
+     - 1.059 / 1.527
+     - 0.477 / 0.692
+     - 3 / 3
+     - 1 to 3
+     - +0.279 / +0.111
+   * - ``A_ADDR``
+     - 1.186 / 1.480
+     - 0.523 / 0.656
+     - 2 / 2
+     - 1 to 3
+     - +0.782 / +0.240
+   * - ``A_WEN``, ``A_MEN``
+     - 1.192 / 1.480
+     - 0.493 / 0.629
+     - 1 / 2
+     - 1, shared
+     - +1.087 / +0.336
+   * - ``B_ADDR``
+     - 1.171 / 1.469
+     - 0.522 / 0.659
+     - 2 / 2
+     - 1
+     - +1.029 / +0.347
+   * - ``B_REN``, ``B_MEN``
+     - 1.181 / 1.414
+     - 0.313 / 0.418
+     - 1 / 2
+     - 1, shared
+     - +1.945 / +0.643
+
+Data and address pins need two cells, and 5 of the 128 ``A_DIN`` pins need three, because their
+W2 registers part from the SRAM clock near the root (``clkbuf_1_0_4_link_clk``). The enables need
+two cells, and here the fast corner decides, because one cell keeps only +0.08 ns at fast before
+the 0.10 to 0.14 ns that their branches cost. Counted per pin, that is 415 cells. A cell ahead of
+a register's fan-out serves every pin that the register drives, so 317 cells are enough (261 on
+``A_DIN``, 32 on ``A_ADDR``, 16 on ``B_ADDR`` and 4 on each pair of enables), about 5,200 um² or
+0.3% of the band.
+
+The hold repair placed 304 delay cells on these paths, one to three a pin, and every SRAM input
+meets hold at both corners in the timing above. On 61 of the 208 inputs it uses fewer cells than
+the derivation asks, because it also counts the buffers and wire on the path, which the
+derivation leaves out. The figures hold for this tree only. A change to the tree or to the hold
+repair changes L, C and the placed cells, and the table must then be measured again.
 
 Any clock lead that is added later must be derived the same way, with the late derate on the
 SRAM's branch and the early derate on the register's, at both corners.
@@ -721,16 +784,16 @@ From west to east the band holds these regions. They guide placement and are not
    * - Region
      - x (um)
      - Contents
-     - Cell density (estimate)
+     - Cell density
    * - RX
      - 0 to 250
      - ``rxc_lane`` x2 and ``release_ctrl``, full height, 204C pins on the west edge
-     - 74%, relieved by the west end of the middle channel
+     - 73.5% for its units if held inside (routed), relieved by the middle channel
    * - SRAM block
      - 250 to 1,659
      - Lane 0 in the west column, lane 1 in the east column (2 x 702.83 + 3.36 um gap),
        registers and delay cells in the middle channel
-     - about 10% in the channel
+     - about 10% in the channel (estimate), before the receive lanes spread into it
    * - Clock corridor
      - 1,665 to 1,675
      - Placement blockage and Metal4 routing blockage for the spine
@@ -738,9 +801,14 @@ From west to east the band holds these regions. They guide placement and are not
    * - Crossbar and TX
      - 1,680 to 3,045
      - ``remap_xbar`` in the west part, ``txb_lane`` x4 and ``txb_link_fsm`` at the east edge
-     - 46%
+     - 46% (estimate)
 
-The east region takes 12,200 cells x 25 um² = 305,000 um² over 1,300 x 515 = 669,500 um². The
+The receive units take 91,702 um² of routed cells (2,816 and 2,851 cells in the two lanes and
+406 in ``release_ctrl``), which is 73.5% of the RX region's 250 x 498.96 um. These figures come
+from the partition rebuilt at commit cb9ddb7. Because the region is only a guide, placement
+spreads the lanes into the west half of the middle channel, toward their SRAMs. Only 31% of
+their area lies inside x < 250 um, and the region holds 36,564 um² of cells in all (29%). The
+east region takes 12,200 cells x 25 um² = 305,000 um² over 1,300 x 515 = 669,500 um². The
 204B pins are spread over the full height of the east edge. The north pins are spread over the
 parts of the edge where their logic sits, and the reset and scan control pins sit next to the
 corridor.
@@ -949,6 +1017,5 @@ sustained workload run measures the lowest link's payload bits per cycle over th
 which must be at least 128. The project's own scripts cover scan shift through every chain, a
 four-state reset check in Icarus, flat timing across the hierarchy including the boundary pairs
 above, skew and insertion delay, partition utilization, the trunk rule report and the two latency
-limits. Apart from the trial synthesis counts, the figures in this document are derived from the
-Liberty tables and estimates, and none of them has been compared with the placed partition run or
-a routed run yet.
+limits. Figures that name a run or a commit were measured there. The others are derived from the
+Liberty tables or are estimates.
