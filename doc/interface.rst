@@ -464,7 +464,10 @@ The link is ready in a cycle when ``sync_n`` is 1 at the partition pins in that 
 cycle later, both lanes have ``lane_valid`` at 1 and the partition has no offset fault. A SYNC~
 request, a lane mask and an offset fault therefore act alike. After reset, and after every
 ``cfg_load``, the link stays in CGS until both lanes have been released, whatever the receiver
-does with SYNC~.
+does with SYNC~. When a lane loses EMB lock during ILAS or DATA, the link returns to CGS before the
+lane's zero octets can reach the east pins, and it starts ILAS again by itself once both lanes are
+released and ``sync_n`` is 1. A receiver that has lost synchronization holds SYNC~ low and so
+keeps the link in CGS as usual.
 
 The partition's offset fault applies the rule of OFFSET_FAULT (see Write phase) to the R and E at
 its own pins. For each lane it notes, at every block written at EMB position 0, the slack
@@ -475,12 +478,11 @@ lane's ``sts_emb_start`` pulses (t+3 for a block 0 on the west pins in t), and i
 either slack is not valid. A lane is released no earlier than 32E cycles after it gains EMB lock,
 so a bad R holds the link in CGS before any of its octets can leave as user data. This holds for
 a committed R and for the reset set's R = 16 after a link reset alike. For example, a link reset
-in mid-traffic with the lanes at phases 13 and 17 (E = 1) gives an offset fault at R = 16, and
-the link stays in CGS until a commit brings R into 18 to 31 or 0 to 12, or a SYSREF event moves
-the grid to phases that suit R. When a lane loses EMB lock during ILAS or
-DATA, the link returns to CGS before the lane's zero octets can reach the east pins, and it
-starts ILAS again by itself once both lanes are released and ``sync_n`` is 1. A receiver that has
-lost synchronization holds SYNC~ low and so keeps the link in CGS as usual.
+in mid-traffic with the lanes at phases 13 and 17 (E = 1) gives an offset fault at R = 16, whose
+safe range is 18 to 31 and 0 to 12. Commits after a link reset wait for SYSREF (see Commit), so
+the link stays in CGS until a SYSREF event moves the grid, with ``cfg_load``, and the lanes are
+timed again on the new grid. In normal operation a committed R that faults holds the link in CGS
+until a commit moves R into the safe range.
 
 The move from CGS to ILAS at a multiframe start is step d. of "JESD204B: How to bring up your
 link", and the ILAS below follows its step e. After reset the link is in CGS. When the link is not

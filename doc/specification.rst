@@ -292,11 +292,11 @@ link sequencer in CGS, whether R came with a commit or is the reset set's R = 16
 reset. The rule is the one that ``SNAP_PHASE`` reports (see the interface, section Write phase).
 A lane is released no earlier than 32E cycles after it gains EMB lock, and the fault is known
 two cycles after the later lane's block 0 is formed, so it always stands before the lanes are
-released. Take a link
-reset in mid-traffic that leaves the lanes at d_0 = 13 and d_1 = 17 with R = 16 and E = 1. Lane 0
-would be read from the current EMB and lane 1 from the one before, so the link stays in CGS until
-a commit moves R into 18 to 31 or 0 to 12, or a SYSREF event moves the grid to phases that suit
-R = 16.
+released. Take a link reset in mid-traffic that leaves the lanes at d_0 = 13 and d_1 = 17 with
+R = 16 and E = 1. Lane 0 would be read from the current EMB and lane 1 from the one before, so the
+link stays in CGS. The safe range is 18 to 31 and 0 to 12, but commits after a link reset wait for
+SYSREF, so the link can leave CGS only after a SYSREF event has moved the grid and the lanes,
+timed again on it, suit the R then in force.
 
 Take the reset parameter set as an example (F = 4, K = 32, E = 1, R = 16), so the LEMC period is
 32 cycles and one multiframe is also 32 cycles. A SYSREF event in cycle 100 puts LEMC boundaries
@@ -677,37 +677,37 @@ grade's derates). The table gives the pin of each kind with the largest C - L.
      - L / C at fast (ns)
      - Cells for M >= 0, slow / fast
      - Cells in the routed partition
-     - Worst hold slack, slow / fast (ns)
+     - Sign-off hold slack, slow / fast (ns)
    * - ``A_DIN``
      - 1.059 / 1.527
      - 0.477 / 0.692
      - 3 / 3
      - 1 to 3
-     - +0.279 / +0.111
+     - +0.215 / +0.060
    * - ``A_ADDR``
      - 1.186 / 1.480
      - 0.523 / 0.656
      - 2 / 2
      - 1 to 3
-     - +0.782 / +0.240
+     - +0.389 / +0.093
    * - ``A_WEN``, ``A_MEN``
      - 1.192 / 1.480
      - 0.493 / 0.629
      - 1 / 2
      - 1, shared
-     - +1.087 / +0.336
+     - +0.657 / +0.194
    * - ``B_ADDR``
      - 1.171 / 1.469
      - 0.522 / 0.659
      - 2 / 2
      - 1
-     - +1.029 / +0.347
+     - +0.407 / +0.133
    * - ``B_REN``, ``B_MEN``
      - 1.181 / 1.414
      - 0.313 / 0.418
      - 1 / 2
      - 1, shared
-     - +1.945 / +0.643
+     - +0.954 / +0.321
 
 Data and address pins need two cells, and 5 of the 128 ``A_DIN`` pins need three, because their
 W2 registers part from the SRAM clock near the root (``clkbuf_1_0_4_link_clk``). The enables need
@@ -717,10 +717,14 @@ a register's fan-out serves every pin that the register drives, so 317 cells are
 ``A_DIN``, 32 on ``A_ADDR``, 16 on ``B_ADDR`` and 4 on each pair of enables), about 5,200 um² or
 0.3% of the band.
 
-The hold repair placed 304 delay cells on these paths, one to three a pin, and every SRAM input
-meets hold at both corners in the timing above. On 61 of the 208 inputs it uses fewer cells than
-the derivation asks, because it also counts the buffers and wire on the path, which the
-derivation leaves out. The figures hold for this tree only. A change to the tree or to the hold
+The hold repair placed 304 delay cells on these paths, one to three a pin. Sign-off's timing of
+the same database (``signoff run signoff/jbr_link.toml --only slack``) meets hold on every SRAM
+input at both corners in ``func`` and in shift, with the worst slack +0.060 ns at fast on an
+``A_DIN`` pin. On 61 of the 208 inputs the repair uses fewer cells than the derivation asks,
+because it also counts the buffers and wire on the path, which the derivation leaves out. Our own
+timing, which gave L and C, finds larger hold slacks on these pins than sign-off (by up to
+0.32 ns on the read enables at fast). Sign-off also scales the extracted capacitance, but we have
+not traced the whole difference, so the slack column is sign-off's. The figures hold for this tree only. A change to the tree or to the hold
 repair changes L, C and the placed cells, and the table must then be measured again.
 
 Any clock lead that is added later must be derived the same way, with the late derate on the
