@@ -8,8 +8,8 @@ shown, and the specification carries the fixes. Row 10 was not found by the revi
 RTL was written, and it has not been reviewed yet. The last column names the bench run or flow run
 that covers each finding and says whether it has run.
 
-The bench runs are the eleven ``+test=`` runs of the top-level testbench listed in ``design.json``.
-All eleven pass on commit 0ed5bae, and the workload run prints
+The bench runs are the twelve ``+test=`` runs of the top-level testbench listed in ``design.json``.
+The first eleven passed on commit 0ed5bae, and the workload run prints
 ``FIGURE payload_bits_per_cycle 128`` (records b01 and b03 in runs/). Their first runs failed for one
 reason only: after every link reset the east pins carried D0.0 code groups before /K/, which the
 interface does not allow. The 204B lanes now reset to /K/.
@@ -351,9 +351,16 @@ reading what had landed.
        through one added register, so ``SNAP_PHASE`` reads the same phases, and the pin-to-pin
        latency for a given R is unchanged. The latency script counts the longest register path
        on both sides and fails on a netlist with one stage added.
-     - ``make latency`` by the longest path on the changed RTL, a bench check of the write edge
-       at slips 0, 17 and 65 in ``+test=align``, and placed timing of the changed path at slow
-       (not run yet).
+     - ``make latency`` on the RTL of commit cb9ddb7, by the longest path: 4 stages from the west
+       pins to ``A_DIN`` against 4 and 11 from the read address to the east pins against 12, and
+       both bad netlists with one late stage fail (run, passes). The descrambler seed's bits,
+       written with the block before, reach the next block's write in 5 stages and are printed
+       for information only. The ``rxc_lane`` unit bench
+       checks the write edge of every block at slips 0, 17 and 65 and fails with
+       ``+late_write`` (``make unit-rx``, run, passes). ``+test=align`` reads links 0 and 1, at
+       slips 40, 17, 65 and 0, in the first and the last cycle of their window (run, passes, at
+       commit 56d79e1). Placed timing of the changed path at slow in the partition rebuilt at
+       cb9ddb7: +1.235 ns on the worst W2 input, ideal clock (run).
    * - 18
      - After a link reset the link could send the lanes one extended multiblock apart as user
        data until SYSREF came. Reset restores R = 16 and E = 1 and the LEMC free-runs. With the
@@ -370,9 +377,12 @@ reading what had landed.
        the fault stands, for the reset set as for a committed R. The fault is known two cycles
        after a lane's block 0, long before the lanes are released. The interface states it under
        Link states.
-     - A bench case: a link reset in mid-traffic with the lanes at phases 13 and 17 and the reset
-       R = 16 at E = 1, the link held in CGS until R is moved into the safe range or SYSREF
-       aligns it, and the model giving the same (not run yet).
+     - ``+test=link_reset``: link 3 at phases 13 and 17 after a link reset in mid-traffic, with
+       R = 16, E = 1 and a receiver that releases SYNC~ at once, stays in CGS until SYSREF aligns
+       it. ``+test=phase`` commits R = 14, 10 and 13, which fault and return the link to CGS,
+       and R = 15 and 9 at the window edges (both run, pass, at commit 56d79e1). The model's
+       ``link_fault`` case replayed on ``jbr_link`` and the ``release_ctrl`` unit bench, which
+       fails with ``+blind_fault`` (run, pass).
    * - 19
      - The read enables from ``release_ctrl`` were one delay cell short at fast. Change C charged
        0.184 ns of hold per ns of unshared clock to ``B_ADDR`` only, but ``B_REN`` and ``B_MEN``
@@ -381,7 +391,10 @@ reading what had landed.
      - low (sign-off's hold repair covers these pins in the routed partition)
      - The specification derives the delay cells of every SRAM input from the unshared clock
        measured on the routed partition at both corners, and its count is corrected.
-     - Sign-off hold at fast on the SRAM pins of the rebuilt partition (not run yet).
+     - Sign-off's hold on the partition rebuilt at commit cb9ddb7 (``--only slack``): all 208
+       SRAM inputs meet hold at both corners, worst +0.060 ns at fast on ``A_DIN`` (run, passes
+       on these pins). The level still misses hold on 12 north-pin input registers
+       (-0.067 ns at fast).
    * - 20
      - Figures left stale by the changes: the grid paragraph still had Metal5 pairs across the
        logic, which change F removed; 97 north signal pins against 101 in the interface's port
@@ -390,7 +403,9 @@ reading what had landed.
        a + 9.
      - low
      - The four figures are corrected from the current design.
-     - Reading.
+     - Reading. The figures now come from the port list and the pin plan (101), the grid
+       script, the stage table (a + 9) and the partition rebuilt at commit cb9ddb7, in which the
+       receive units fill 73.5% of the region.
    * - 21
      - The top is built on its own copy of the partition's abstract, without the full-area Metal5
        obstruction, and that copy differs from the abstract that is handed off. Sign-off's
