@@ -930,7 +930,9 @@ delivered once it is ready.
 
 After the release, the word on the west pins in r0 is the first one captured, and the lanes
 start their search for the block boundary from it, with s = 0. The east pins are 0 in r0 and r0 + 1 and carry /K/ from r0 + 2.
-The LEMC grid free-runs as given in `LEMC, LMFC and SYSREF`_ until the first SYSREF event.
+The LEMC grid free-runs as given in `LEMC, LMFC and SYSREF`_ until the first SYSREF event. On
+that grid the link leaves CGS only if the reset set's R = 16 gives no offset fault with the lanes'
+phases (see Link states).
 
 APB reset alone
 ~~~~~~~~~~~~~~~
