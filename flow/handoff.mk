@@ -44,7 +44,8 @@ HANDOFF_KLAYOUT  = klayout -b -r
 # The extractor leaves a file in the working folder, so sessions run in their own.
 define handoff_session
 	@mkdir -p $(HANDOFF_WORK)/logs $(HANDOFF_WORK)/session
-	( cd $(HANDOFF_WORK)/session && $2 ) > $(HANDOFF_WORK)/logs/$1.log 2>&1 \
+	@echo "handoff: $1"
+	@( cd $(HANDOFF_WORK)/session && $2 ) > $(HANDOFF_WORK)/logs/$1.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/logs/$1.log; echo "handoff: $1 failed, see $(HANDOFF_WORK)/logs/$1.log"; exit 1; }
 endef
 
@@ -63,9 +64,12 @@ HANDOFF_FILES = \
 .PHONY: handoff handoff-views handoff-check handoff-manifest handoff-bad
 
 # The flows and the grade set-up run first. A second make then reads the dates
-# of the databases that they left.
+# of the databases that they left. The folder is made afresh each time, so that
+# no view of an earlier database stays in it. Its sessions run one at a time, on
+# two threads each.
 handoff: $(HANDOFF_FLOWS) sdc
-	$(MAKE) --no-print-directory handoff-views
+	rm -rf $(HANDOFF_DIR)
+	$(MAKE) -j1 --no-print-directory handoff-views
 	status=0; $(MAKE) --no-print-directory handoff-check || status=1; \
 	  $(MAKE) --no-print-directory handoff-manifest && exit $$status
 
@@ -158,7 +162,7 @@ HANDOFF_TRUNK_DONE = grep -q "^TRUNK \(PASS\|FAIL\) /"
 $(HANDOFF_DIR)/trunk/jbr_link_link_clk.txt: $(HANDOFF_LINK_ODB)
 	@mkdir -p $(@D)
 	$(MAKE) -s --no-print-directory trunk-report-link REPORT_LINK_ODB=$(HANDOFF_LINK_ODB) \
-	  REPORTS_WORK=$(HANDOFF_WORK)/trunk_link > $@.new 2>&1 || true
+	  REPORTS_WORK=$(HANDOFF_WORK)/trunk_link REPORTS_OPENROAD="$(HANDOFF_OPENROAD)" > $@.new 2>&1 || true
 	$(HANDOFF_TRUNK_DONE) $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	mv $@.new $@
 
@@ -173,7 +177,8 @@ $(HANDOFF_DIR)/trunk/coiba_jbr_link_clk.txt $(HANDOFF_DIR)/trunk/coiba_jbr_apb_c
 
 # Checks of the folder, written to CHECKS.txt
 HANDOFF_CHECK = python3 $(HANDOFF_SCRIPTS)/run_checks.py --folder $(HANDOFF_DIR) --work $(HANDOFF_WORK) \
-  --root $(HANDOFF_ROOT) --signoff $(HANDOFF_SIGNOFF) --top-copy $(HANDOFF_TOP_WORK)/views/jbr_link.lef \
+  --root $(HANDOFF_ROOT) --signoff $(HANDOFF_SIGNOFF) --link-odb $(HANDOFF_LINK_ODB) --top-odb $(HANDOFF_TOP_ODB) \
+  --top-copy $(HANDOFF_TOP_WORK)/views/jbr_link.lef \
   --link-view $(HANDOFF_ROOT)/flow/coiba_jbr/link_view.py \
   --obs-layers $(shell sed -n 's/^export LINK_OBS_TO_TOP *= *//p' $(HANDOFF_ROOT)/flow/coiba_jbr/config.mk) \
   --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map --strict $(HANDOFF_STRICT) \

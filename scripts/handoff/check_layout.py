@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Netlists against the layout, by sign-off's own LVS and equivalence verdicts on the delivered GDS"""
+"""Netlists against the layout, by sign-off's own LVS and equivalence verdicts on the delivered GDS and its database"""
 
 import argparse
 import datetime
@@ -27,7 +27,7 @@ def main():
     parser.add_argument("--run", required=True, help="sign-off's run folder of the level")
     parser.add_argument("--name", required=True)
     parser.add_argument("--files", nargs="+", required=True,
-                        help="delivered files that sign-off must have read, as KIND=PATH (gds, odb)")
+                        help="files that sign-off must have read, as KIND=PATH (gds, odb)")
     parser.add_argument("--checks", nargs="+", default=["lvs", "equiv"])
     args = parser.parse_args()
 
@@ -65,7 +65,7 @@ def main():
     for entry in args.files:
         kind, _, path = entry.partition("=")
         if not os.path.isfile(path):
-            problems.append(f"no delivered {kind} {path}")
+            problems.append(f"no {kind} file {path}")
             continue
         read = [(name, value) for name, value in inputs.items() if name.endswith("." + kind)]
         if not read:

@@ -64,17 +64,38 @@ class Checks:
                          "HANDOFF_VOLTAGE": self.args.voltage[corner]})
 
     def sdc(self, level, mode, corner, path, folder):
+        """Strict reading of a delivered SDC, whose port slacks must then equal the project SDC's"""
         liberty = self.args.liberty[corner]
         if level == "coiba_jbr":
             liberty = f"{liberty} {folder}/lib/jbr_link_{corner}.lib"
-        return self.run(f"sdc_{level}_{mode}_{corner}", STA + [os.path.join(self.scripts, "check_sdc.tcl")],
-                        {"HANDOFF_SDC": path, "HANDOFF_NETLIST": f"{folder}/verilog/{level}.v",
-                         "HANDOFF_DESIGN": level, "HANDOFF_LIBERTY": liberty,
-                         "HANDOFF_SPEF": f"{folder}/spef/{level}_{corner}.spef", "HANDOFF_STRICT": self.args.strict})
+        name = f"sdc_{level}_{mode}_{corner}"
+        env = {"HANDOFF_SDC": path, "HANDOFF_NETLIST": f"{folder}/verilog/{level}.v", "HANDOFF_DESIGN": level,
+               "HANDOFF_LIBERTY": liberty, "HANDOFF_SPEF": f"{folder}/spef/{level}_{corner}.spef",
+               "HANDOFF_STRICT": self.args.strict}
+        command = STA + [os.path.join(self.scripts, "check_sdc.tcl")]
+        passed, output = self.run(name, command, env)
+        if not passed:
+            return passed, output
+        project = dict(env, HANDOFF_SDC=os.path.join(self.args.root, f"constraints/{level}/{mode}.sdc"),
+                       HANDOFF_PROJECT="1", PROJECT_ROOT=self.args.root)
+        same, reference = self.run(f"{name}_project", command, project)
+        ours, theirs = port_slacks(output), port_slacks(reference)
+        lines = [f"port slack {key}: {ours.get(key)} here, {theirs.get(key)} with the project's SDC"
+                 for key in sorted(set(ours) | set(theirs))]
+        differ = [key for key in set(ours) | set(theirs)
+                  if ours.get(key) is None or theirs.get(key) is None or
+                  (ours[key] != theirs[key] and ("none" in (ours[key], theirs[key]) or
+                                                 abs(float(ours[key]) - float(theirs[key])) > 0.001))]
+        output += "\n".join(lines) + "\n"
+        if not same or not ours or differ:
+            return False, output + (f"SDC FAIL: {path}: the port slacks differ from the project's SDC's "
+                                    f"({', '.join(sorted(differ)) or 'it could not be timed'})\n")
+        return True, output + f"SDC PASS: {path} times the ports as the project's SDC does\n"
 
     def layout(self, level, run, gds):
+        odb = self.args.link_odb if level == "jbr_link" else self.args.top_odb
         return self.run(f"layout_{level}", [sys.executable, os.path.join(self.scripts, "check_layout.py"),
-                                            "--run", run, "--name", level, "--files", f"gds={gds}"])
+                                            "--run", run, "--name", level, "--files", f"gds={gds}", f"odb={odb}"])
 
     def good(self):
         folder = self.args.folder
@@ -135,6 +156,9 @@ class Checks:
         reference = derive(f"{folder}/sdc/coiba_jbr_func_slow.sdc", "reference.sdc",
                            lambda text: text + "set_input_delay 1.0 -clock [get_clocks {link_clk}] -reference_pin "
                                                "[get_pins {no_pin/CLK}] [get_ports {sysref}]\n")
+        shifted = derive(f"{folder}/sdc/jbr_link_func_slow.sdc", "shifted.sdc",
+                         lambda text: re.sub(r"^set_input_delay (\S+)",
+                                             lambda m: f"set_input_delay {float(m.group(1)) + 0.5:.4f}", text, flags=re.M))
         missing = os.path.join(cases, "no_run")
         shutil.rmtree(missing, ignore_errors=True)
         os.makedirs(missing)
@@ -160,6 +184,8 @@ class Checks:
             ("liberty corner", self.liberty("coiba_jbr", "fast", corner), "LIBERTY FAIL", "nom_voltage 1.08 V"),
             ("sdc unmatched", self.sdc("jbr_link", "func", "slow", unmatched, folder), "SDC FAIL", "no_such_port"),
             ("sdc reference pin", self.sdc("coiba_jbr", "func", "slow", reference, folder), "SDC FAIL", "uses -reference_pin"),
+            ("sdc shifted delays", self.sdc("jbr_link", "func", "slow", shifted, folder), "SDC FAIL",
+             "the port slacks differ"),
             ("sdc project file", self.sdc("jbr_link", "func", "slow", os.path.join(self.args.root, "constraints/jbr_link/func.sdc"),
                                           folder), "SDC FAIL", "uses source"),
             ("layout no report", self.layout("jbr_link", missing, f"{folder}/gds/jbr_link.gds"), "LAYOUT FAIL",
@@ -183,13 +209,18 @@ class Checks:
         return True
 
 
+def port_slacks(output):
+    return {f"{words[1]} {words[2]}": words[3] for words in
+            (line.split() for line in output.splitlines() if line.startswith("PORT "))}
+
+
 def move_first_signal_pin(text):
     """The first signal pin's shapes moved 5 um along its edge"""
     match = re.search(r"^\s*PIN (\S+)\n(?:(?!^\s*END \1).)*?USE SIGNAL.*?^\s*END \1\s*$", text, re.M | re.S)
     if not match:
         return text
     block = match.group(0)
-    moved = re.sub(r"RECT ([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+)",
+    moved = re.sub(r"RECT\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)",
                    lambda m: "RECT " + " ".join(f"{float(value) + 5 * (index % 2):.3f}"
                                                 for index, value in enumerate(m.groups())), block)
     return text.replace(block, moved)
@@ -201,6 +232,8 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--root", required=True)
     parser.add_argument("--signoff", required=True, help="sign-off's run folders, one a level")
+    parser.add_argument("--link-odb", required=True, help="the database that the partition's views come from")
+    parser.add_argument("--top-odb", required=True)
     parser.add_argument("--top-copy", required=True, help="the partition abstract that the top read")
     parser.add_argument("--link-view", required=True)
     parser.add_argument("--obs-layers", nargs="+", required=True)
