@@ -355,12 +355,14 @@ abstract against the copy the top was placed on, every Liberty read by OpenSTA, 
 the delivered netlist and SPEF with no unmatched name, and the netlists against the layout by the
 LVS and equivalence verdicts of the level's sign-off run.
 
-The project's own constraints count every port delay from the register nearest the mean clock
-arrival. A delivered SDC has no such reference. Its port delays count from the ideal clock edge
-at the clock pin and already include the mean arrival at that corner, which the file's header
-lists, so the files differ from corner to corner. With a mean arrival of 2.466 ns, for example,
-the west inputs' 2.7 ns becomes an input delay of 5.166 ns and the east outputs' 2.7 ns an output
-delay of 0.234 ns. To time the block in the chip, read the top's model at each corner. For a flat
+The project's own constraints count every port delay from the clock pin of the register nearest
+the mean clock arrival. A delivered SDC has no such reference. Its port delays count from the
+ideal clock edge at the clock pin and already include the clock arrival at that register at the
+file's corner (the late arrival for a maximum delay and the early one for a minimum), so the files
+differ from corner to corner and time the ports exactly as the project's SDC does. The header of
+each file lists those arrivals and each clock's mean arrival. With the register at 2.466 ns, for
+example, the west inputs' 2.7 ns becomes an input delay of 5.166 ns and the east outputs' 2.7 ns
+an output delay of 0.234 ns. To time the block in the chip, read the top's model at each corner. For a flat
 analysis, read both netlists, link ``coiba_jbr``, and read the top's SPEF and the partition's SPEF
 once for each of ``u_link0`` to ``u_link3``.
 
