@@ -164,7 +164,8 @@ $(HANDOFF_DIR)/trunk/jbr_link_link_clk.txt: $(HANDOFF_LINK_ODB)
 	$(MAKE) -s --no-print-directory trunk-report-link REPORT_LINK_ODB=$(HANDOFF_LINK_ODB) \
 	  REPORTS_WORK=$(HANDOFF_WORK)/trunk_link REPORTS_OPENROAD="$(HANDOFF_OPENROAD)" > $@.new 2>&1 || true
 	$(HANDOFF_TRUNK_DONE) $@.new || { cat $@.new; rm -f $@.new; exit 1; }
-	mv $@.new $@
+	grep -v "^make\(\[[0-9]*\]\)\?: " $@.new > $@
+	rm $@.new
 
 $(HANDOFF_DIR)/trunk/coiba_jbr_link_clk.txt $(HANDOFF_DIR)/trunk/coiba_jbr_apb_clk.txt &: $(HANDOFF_TOP_ODB)
 	@mkdir -p $(HANDOFF_DIR)/trunk

@@ -1,8 +1,8 @@
 # A delivered SDC on the delivered netlist: it stands alone and every name matches
 # Run: sta -no_init -exit check_sdc.tcl, with HANDOFF_SDC, HANDOFF_NETLIST,
 # HANDOFF_DESIGN, HANDOFF_LIBERTY, HANDOFF_SPEF and HANDOFF_STRICT set.
-# With HANDOFF_PROJECT=1 it reads the project's SDC instead and gives the same
-# port slacks, to compare with.
+# With HANDOFF_PROJECT=1 and HANDOFF_ODB, in OpenROAD, it reads the project's SDC
+# on the final database instead and gives the same port slacks, to compare with.
 
 proc fail { message } {
   puts "SDC FAIL: $::env(HANDOFF_SDC): $message"
@@ -33,14 +33,20 @@ foreach line $lines {
 }
 
 # Netlist and parasitics
+# The project's SDC is read on the database in OpenROAD, as the flows and sign-off
+# read it, since its helper leaves the macros' clock pins out only there.
 foreach liberty $::env(HANDOFF_LIBERTY) {
   read_liberty $liberty
 }
-if { [catch {read_verilog $::env(HANDOFF_NETLIST)} message] } {
-  fail "netlist: $message"
-}
-if { [catch {link_design $::env(HANDOFF_DESIGN)} message] } {
-  fail "link: $message"
+if { $project } {
+  read_db $::env(HANDOFF_ODB)
+} else {
+  if { [catch {read_verilog $::env(HANDOFF_NETLIST)} message] } {
+    fail "netlist: $message"
+  }
+  if { [catch {link_design $::env(HANDOFF_DESIGN)} message] } {
+    fail "link: $message"
+  }
 }
 if { [catch {read_spef $::env(HANDOFF_SPEF)} message] } {
   fail "parasitics: $message"
@@ -77,4 +83,4 @@ foreach side {max min} {
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 puts [format "SDC PASS: %s on %s: %d clocks, worst setup %.3f ns, worst hold %.3f ns" \
-  $sdc [file tail $::env(HANDOFF_NETLIST)] $clocks [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
+  $sdc [file tail [expr {$project ? $::env(HANDOFF_ODB) : $::env(HANDOFF_NETLIST)}]] $clocks [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]

@@ -14,6 +14,7 @@ CORNERS = ("slow", "typ", "fast")
 MODES = ("func", "shift")
 SUPPLY_LAYERS = {"jbr_link": "TopMetal1", "coiba_jbr": "TopMetal2"}
 STA = ["sta", "-no_init", "-no_splash", "-exit", "-threads", "2"]
+OPENROAD = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", "2"]
 
 
 class Checks:
@@ -77,8 +78,9 @@ class Checks:
         if not passed:
             return passed, output
         project = dict(env, HANDOFF_SDC=os.path.join(self.args.root, f"constraints/{level}/{mode}.sdc"),
-                       HANDOFF_PROJECT="1", PROJECT_ROOT=self.args.root)
-        same, reference = self.run(f"{name}_project", command, project)
+                       HANDOFF_PROJECT="1", PROJECT_ROOT=self.args.root,
+                       HANDOFF_ODB=self.args.link_odb if level == "jbr_link" else self.args.top_odb)
+        same, reference = self.run(f"{name}_project", OPENROAD + [os.path.join(self.scripts, "check_sdc.tcl")], project)
         ours, theirs = port_slacks(output), port_slacks(reference)
         lines = [f"port slack {key}: {ours.get(key)} here, {theirs.get(key)} with the project's SDC"
                  for key in sorted(set(ours) | set(theirs))]
