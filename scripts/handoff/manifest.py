@@ -123,6 +123,7 @@ def main():
     folder, commit, tree = checkout(args.root)
     now = datetime.datetime.now(datetime.timezone.utc)
     runs["project"] = (f"make handoff in {folder}, {now:%Y-%m-%d %H:%M} UTC", commit, tree)
+    print(f"MANIFEST: partition from {runs['link'][0]}; top from {runs['top'][0]}")
 
     files = []
     for base, _, names in os.walk(args.folder):
@@ -140,11 +141,10 @@ def main():
         pattern, text, command, source = entry
         if source == "level":
             source = "link" if os.path.basename(name).startswith("jbr_link") else "top"
-            command = command.replace("make handoff", "make handoff, from the final database")
         run, commit, tree = runs[source]
-        if command.startswith("make handoff"):
-            _, commit, tree = runs["project"]
-            run = f"{runs['project'][0]}, reading {run}"
+        if source != "project" and command.startswith("make handoff"):
+            project_run, commit, tree = runs["project"]
+            run = f"{project_run}, from {run}"
         rows.append([name, describe(text, name), command, run, commit, tree, digest(os.path.join(args.folder, name))])
     missing = sorted(set(expected()) - set(files))
     if unknown or missing:
