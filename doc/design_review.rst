@@ -262,10 +262,11 @@ changed first and the tests were run on the changed design. The bench runs below
      - The top measures each lane's write phase from a new ``sts_emb_start`` pulse and reports both
        phases with a fault bit for the active R in ``SNAP_PHASE``. The specification gives the
        safe range from the phases.
-     - ``+test=phase``, link 0: E = 1 with the lanes at phases 10 and 14. R = 10, 16 and 24 read
-       one EMB with the fault bit 0, and R = 12 to 14 set it, with lane 1 read one EMB behind
-       (run, passes). R = 11 and 15 are left out, since they put a read on the write edge. ``make unit-top`` checks the phase capture and the bit at the range edges
-       (run, passes).
+     - ``+test=phase``, link 0: E = 1 with the lanes at phases 10 and 14. With the read window of
+       row 17, R = 14, 10 and 13 set the fault bit and the link returns to CGS and stays there,
+       and R = 15 and 9, the edges of the safe range, read one EMB (run, passes, at commit
+       56d79e1). ``make unit-top`` checks the phase capture and the bit at the range edges,
+       R = 14 and 15 and R = 9 and 10, and fails with ``+bad_case`` (run, passes).
    * - 13
      - An APB reset just before the load cycle of a pending commit clears the shadows at once,
        while the link domain sees the cancellation only through a synchronizer, so it might load
@@ -355,8 +356,7 @@ reading what had landed.
        pins to ``A_DIN`` against 4 and 11 from the read address to the east pins against 12, and
        both bad netlists with one late stage fail (run, passes). The descrambler seed's bits,
        written with the block before, reach the next block's write in 5 stages and are printed
-       for information only. The ``rxc_lane`` unit bench
-       checks the write edge of every block at slips 0, 17 and 65 and fails with
+       for information only. The ``rxc_lane`` unit bench checks the write edge of every block at slips 0, 17 and 65 and fails with
        ``+late_write`` (``make unit-rx``, run, passes). ``+test=align`` reads links 0 and 1, at
        slips 40, 17, 65 and 0, in the first and the last cycle of their window (run, passes, at
        commit 56d79e1). Placed timing of the changed path at slow in the partition rebuilt at
@@ -375,7 +375,7 @@ reading what had landed.
        are timed, decides the offset fault with the rule of ``SNAP_PHASE``. The link is ready
        only without an offset fault, so the link sequencer stays in CGS, or returns to it, while
        the fault stands, for the reset set as for a committed R. The fault is known two cycles
-       after a lane's block 0, long before the lanes are released. The interface states it under
+       after the later lane's block 0, long before the lanes are released. The interface states it under
        Link states.
      - ``+test=link_reset``: link 3 at phases 13 and 17 after a link reset in mid-traffic, with
        R = 16, E = 1 and a receiver that releases SYNC~ at once, stays in CGS until SYSREF aligns
@@ -390,7 +390,9 @@ reading what had landed.
        ``B_REN`` keeps -0.023 ns and ``B_MEN`` -0.016 ns at fast.
      - low (sign-off's hold repair covers these pins in the routed partition)
      - The specification derives the delay cells of every SRAM input from the unshared clock
-       measured on the routed partition at both corners, and its count is corrected.
+       measured on the routed partition at both corners. Every enable needs two cells, with the
+       fast corner deciding, and 5 of the 128 ``A_DIN`` pins need three. The count is 317 cells
+       with one chain ahead of each register's fan-out, or 415 counted per pin.
      - Sign-off's hold on the partition rebuilt at commit cb9ddb7 (``--only slack``): all 208
        SRAM inputs meet hold at both corners, worst +0.060 ns at fast on ``A_DIN`` (run, passes
        on these pins). The level still misses hold on 12 north-pin input registers
