@@ -398,11 +398,11 @@ reading what had landed.
        on these pins). The level still misses hold on 12 north-pin input registers
        (-0.067 ns at fast).
    * - 20
-     - Figures left stale by the changes: the grid paragraph still had Metal5 pairs across the
-       logic, which change F removed; 97 north signal pins against 101 in the interface's port
-       table; the RX region given as 74% full, where the grown lanes fill about 98% of
-       250 x 499 um; a masked read's zeros given at a + 10, where the newest block leaves at
-       a + 9.
+     - Four figures were left stale by the changes. The grid paragraph still had Metal5 pairs
+       across the logic, which change F removed. The specification counted 97 north signal
+       pins against 101 in the interface's port table. The RX region was given as 74% full,
+       where the grown lanes fill about 98% of 250 x 499 um. A masked read's zeros were given at
+       a + 10, where the newest block leaves at a + 9.
      - low
      - The four figures are corrected from the current design.
      - Reading. The figures now come from the port list and the pin plan (101), the grid
