@@ -134,9 +134,9 @@ the partition's north pins before use. In reset these registers hold the reset s
 three pulses and 1 for ``sync_n``. The ``cfg_*`` inputs are static between ``cfg_load`` pulses
 and change in the cycle of the pulse. The units' status is registered once more at the north
 pins, so every ``sts_*`` output shows a unit's state or pulse one cycle after the unit makes it,
-and ``sts_tx_state`` resets to CGS. ``sts_emb_start`` is the exception. It passes two registers,
-so that it keeps its place three cycles after the block's last word on the west pins. ``link_rst_n``, ``scan_en`` and ``scan_mode`` are buffered to
-their loads and never registered.
+and ``sts_tx_state`` resets to CGS. ``sts_emb_start`` is the exception. It passes two registers, so
+that it keeps its place three cycles after the block's last word on the west pins. ``link_rst_n``,
+``scan_en`` and ``scan_mode`` are buffered to their loads and never registered.
 
 .. list-table::
    :header-rows: 1
