@@ -864,8 +864,8 @@ corridor. The root drives a spine that runs down the corridor on Metal4 at doubl
 spacing. One tap buffer in each channel (in the strip for ``u_link0``) drives that partition's
 ``link_clk`` pin. The top's own registers get a tree from the same root, balanced to the
 partitions' internal insertion from their Liberty views. Inside a partition the tree starts at
-the corridor, the two SRAMs of each lane hang under the buffer that drives the leaf buffers of
-their W2 and R1 registers, and the leaves are balanced.
+the corridor, each SRAM clock pin hangs on the branch that drives the leaf buffers of most of its
+registers (see `Clock arrangement`_), and the leaves are balanced.
 
 The targets are 0.7 ns of skew and 5.1 ns of mean insertion delay at the slow corner, measured flat
 over all registers by the project's own script, with the SRAM clock pins reported beside that
@@ -875,7 +875,11 @@ the last tap is about 0.08 ns, and the four partitions' clock pins differ by les
 Below the root we expect about 2 ns (root 0.2 ns, spine up to 0.3 ns, tap 0.2 ns, partition tree
 1.1 to 1.3 ns), so the chain ahead of the root supplies the remaining 3 ns or so. That chain is
 common to every register-to-register path, so the derate on it is removed by clock reconvergence
-pessimism removal. The split has not been measured yet, because no clock tree has been built.
+pessimism removal. The partition's own tree turned out longer than expected. In the partition
+rebuilt at commit cb9ddb7 its registers' late arrival, with the grade's derates, is 2.52 to
+3.10 ns at slow and 1.09 to 1.35 ns at fast from the partition's clock pin (``make
+clock-report-link``), so the tree alone exceeds the 2.0 ns that the next paragraph allows below
+the root.
 
 Two rules follow from the boundary budgets below. At most 2.0 ns of insertion may lie below the
 root buffer at the slow corner, and the skew between the strip's registers that talk to a
@@ -918,7 +922,8 @@ The static drop limit of 2% per rail is shared out between the levels, because t
      - its TopMetal2 pins to the partitions' TopMetal1 pins and the strip's cells
 
 Both figures come from the sign-off IR analysis on the routed level with the activity of the
-sustained bench run. None has been run yet.
+sustained bench run. Sign-off measured 0.147% on the partition (run r13 on layout r11) and
+0.314% on the top (run r14).
 
 
 Timing budgets
