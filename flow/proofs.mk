@@ -7,7 +7,7 @@ PROOF_IVERILOG := iverilog -g2012 -DFUNCTIONAL
 
 .PHONY: proofs proofs-bad
 
-proofs: $(PROOF_DIR)/deskew_wr_en.pass $(PROOF_DIR)/deskew_read_valid.pass \
+proofs: $(PROOF_DIR)/deskew_wr_en.pass $(PROOF_DIR)/deskew_read_valid.pass $(PROOF_DIR)/link_read_valid.pass \
 	$(PROOF_DIR)/deskew_reset_tb.pass $(PROOF_DIR)/link_fsm_reinit_tb.pass
 
 # Mutated copies of the committed RTL
@@ -34,6 +34,28 @@ $(PROOF_DIR)/deskew_read_valid.pass: tests/proofs/deskew_read_valid.sby tests/pr
 	sby -f --prefix $(PROOF_DIR)/deskew_read_valid $< proof > $(PROOF_DIR)/deskew_read_valid.log \
 		|| { tail -20 $(PROOF_DIR)/deskew_read_valid.log; exit 1; }
 	grep -q "DONE (PASS, rc=0)" $(PROOF_DIR)/deskew_read_valid.log
+	touch $@
+
+# Partition proof of the read_valid_q mutant in u_deskew1: a Yosys miter of
+# two jbr_link copies, proved by ABC's dprove
+$(PROOF_DIR)/jbr_link_read_valid_reset.sv: tests/proofs/mutate.py rtl/jbr_link.sv
+	mkdir -p $(@D)
+	python3 tests/proofs/mutate.py read_valid_reset $@ --instance u_deskew1
+
+$(PROOF_DIR)/jbr_link_blk_lock_reset.sv: tests/proofs/mutate.py rtl/jbr_link.sv
+	mkdir -p $(@D)
+	python3 tests/proofs/mutate.py blk_lock_reset $@
+
+$(PROOF_DIR)/link_%.aig: $(LINK_FILES) tests/proofs/macro_blackbox.sv tests/proofs/link_read_valid_proof.sv \
+		tests/proofs/link_miter.ys $(PROOF_DIR)/deskew_buffer_read_valid_reset.sv $(PROOF_DIR)/jbr_link_%.sv
+	yosys -q -l $(PROOF_DIR)/link_$*.yosys.log -p "read_slang --blackboxed-module rxc_lane -DMUTANT_LINK=jbr_link_$* \
+		--top link_read_valid_proof tests/proofs/macro_blackbox.sv $(LINK_FILES) \
+		$(PROOF_DIR)/deskew_buffer_read_valid_reset.sv $(PROOF_DIR)/jbr_link_$*.sv tests/proofs/link_read_valid_proof.sv; \
+		script tests/proofs/link_miter.ys; write_aiger -zinit $@"
+
+$(PROOF_DIR)/link_read_valid.pass: $(PROOF_DIR)/link_read_valid_reset.aig
+	timeout 1800 yosys-abc -c "read_aiger $<; strash; orpos; dprove" > $(PROOF_DIR)/link_read_valid.log
+	grep -q "Networks are equivalent" $(PROOF_DIR)/link_read_valid.log
 	touch $@
 
 # Unit benches. Each must pass on the RTL and fail on every mutant it kills.
@@ -66,14 +88,18 @@ $(PROOF_DIR)/link_fsm_reinit_tb.pass: tests/proofs/link_fsm_reinit_tb.sv rtl/jbr
 	! grep -q "^PASS" $(PROOF_DIR)/txb_link_fsm_cgs_whole_reinit.log
 	touch $@
 
-# Each proof must fail with a counterexample, not an error, once its
-# environment lets the mutant show: a write in flight when the reset asserts,
-# and rd_data compared while the reset is asserted.
-proofs-bad: $(PROOF_DESKEW_FILES) $(foreach m,$(PROOF_DESKEW_MUTANTS),$(PROOF_DIR)/deskew_buffer_$(m).sv)
+# Each proof must fail with a counterexample, not an error, on a bad input: a
+# write in flight when the reset asserts, rd_data compared while the reset is
+# asserted, and a partition copy whose sts_blk_lock register is unreset.
+proofs-bad: $(PROOF_DESKEW_FILES) $(foreach m,$(PROOF_DESKEW_MUTANTS),$(PROOF_DIR)/deskew_buffer_$(m).sv) \
+		$(PROOF_DIR)/link_blk_lock_reset.aig
 	sby -f --prefix $(PROOF_DIR)/deskew_wr_en tests/proofs/deskew_wr_en.sby write_at_reset \
 		> $(PROOF_DIR)/deskew_wr_en_bad.log; test $$? -eq 2
 	grep -q "DONE (FAIL, rc=2)" $(PROOF_DIR)/deskew_wr_en_bad.log
 	sby -f --prefix $(PROOF_DIR)/deskew_read_valid tests/proofs/deskew_read_valid.sby in_reset \
 		> $(PROOF_DIR)/deskew_read_valid_bad.log; test $$? -eq 2
 	grep -q "DONE (FAIL, rc=2)" $(PROOF_DIR)/deskew_read_valid_bad.log
-	@echo "proofs-bad: both proofs failed with a counterexample, as they must"
+	timeout 1800 yosys-abc -c "read_aiger $(PROOF_DIR)/link_blk_lock_reset.aig; strash; orpos; dprove" \
+		> $(PROOF_DIR)/link_blk_lock_bad.log
+	grep -q "Networks are not equivalent" $(PROOF_DIR)/link_blk_lock_bad.log
+	@echo "proofs-bad: all three proofs failed with a counterexample, as they must"

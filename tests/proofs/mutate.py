@@ -20,6 +20,13 @@ MUTANTS = {
         "register": "read_valid_q",
         "parent": {"file": "rtl/jbr_link.sv", "module": "jbr_link"},
     },
+    "blk_lock_reset": {
+        "file": "rtl/jbr_link.sv",
+        "module": "jbr_link",
+        "kind": "lost_reset",
+        "register": "sts_blk_lock",
+        "clock": "link_clk",
+    },
     "cgs_whole_reinit": {
         "file": "rtl/txb_link_fsm.sv",
         "module": "txb_link_fsm",
@@ -42,7 +49,7 @@ def only_match(pattern, text, what):
     return matches[0]
 
 
-def lost_reset(text, register):
+def lost_reset(text, register, clock):
     # Drop the reset assignment and move the clocked one into a block of its
     # own without the reset, as a flip-flop that loads at every edge.
     reset_line = only_match(rf"^\s*{register}\s*<=\s*[^;]+;\n(?=(?:\s*\w+\s*<=[^;]+;\n)*\s*end else begin)",
@@ -51,7 +58,7 @@ def lost_reset(text, register):
     load_line = only_match(rf"^(\s*){register}\s*<=\s*([^;]+);\n", text, f"clocked assignment of {register}")
     load_value = load_line.group(2)
     text = text[:load_line.start()] + text[load_line.end():]
-    block = f"  always_ff @(posedge clk) begin\n    {register} <= {load_value};\n  end\n\n"
+    block = f"  always_ff @(posedge {clock}) begin\n    {register} <= {load_value};\n  end\n\n"
     end = only_match(r"^endmodule", text, "endmodule")
     return text[:end.start()] + block + text[end.start():]
 
@@ -99,7 +106,7 @@ def main():
         text = source.read()
 
     if mutant["kind"] == "lost_reset":
-        mutated = lost_reset(text, mutant["register"])
+        mutated = lost_reset(text, mutant["register"], mutant.get("clock", "clk"))
     else:
         mutated = stuck(text, mutant["target"], mutant["operand"], mutant["value"])
 
