@@ -2762,8 +2762,10 @@ module coiba_jbr_tb;
   // are 15 to 31 and 0 to 9. R = 14 reads lane 1 on its write edge, R = 10 lane 0, and R = 13
   // reads lane 1 from the EMB before, so each returns the link to CGS and holds it there.
   // R = 15 and 9 read a lane in its first and last cycle. Link 1 has F = 3, E = 3 and phases
-  // 20 and 24, with R = 24 on lane 1's write edge. Links 0 and 3 send the configuration
-  // octet DID = 0xFC with F = 1 and scrambling on, which must stay a data character in ILAS.
+  // 20 and 24, with R = 24 on lane 1's write edge. Links 0 and 3 send DID = 0xFC and
+  // M - 1 = 0xFC with F = 1 and scrambling on, which must stay data characters in the ILAS.
+  // M - 1 is the first octet of its lane word, where only the link state tells it from user
+  // data, and no set rule ties M to F, so M = 253 is accepted.
   task automatic test_phase();
     int offsets0 [5];
     int offsets1 [5];
@@ -2777,6 +2779,8 @@ module coiba_jbr_tb;
     configure(3, make_set(1, 32, 1, 1, 16, 16, 2, 1), 0, 0, 1);
     target_set[0].did = 8'hFC;
     target_set[3].did = 8'hFC;
+    target_set[0].m = 253;
+    target_set[3].m = 253;
     rx_keep_sync[0] = 1;
     rx_keep_sync[1] = 1;
     bring_up(1);
