@@ -6,7 +6,7 @@ HANDOFF_WORK    ?= $(HANDOFF_ROOT)/build/handoff_work
 HANDOFF_SCRIPTS := $(HANDOFF_ROOT)/scripts/handoff
 
 # Inputs: the main build folders by default. Another checkout's folders can be
-# named for a trial, and the flows are then left alone.
+# named for a trial, and the flows are then left alone, as with HANDOFF_FLOWS=.
 HANDOFF_LINK_WORK    ?= $(HANDOFF_ROOT)/build/flow_link
 HANDOFF_TOP_WORK     ?= $(HANDOFF_ROOT)/build/flow_top
 HANDOFF_LINK_VARIANT ?= base
@@ -37,8 +37,6 @@ HANDOFF_RCX_RULES    := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 HANDOFF_STRICT       := $(HANDOFF_ROOT)/flow/jbr_link/strict_sdc.tcl
 
 HANDOFF_OPENROAD = openroad -exit -no_init -no_splash -threads 2
-HANDOFF_STA      = sta -no_init -no_splash -exit -threads 2
-HANDOFF_KLAYOUT  = klayout -b -r
 
 # $(call handoff_session,LOG,COMMAND): one tool session in the work folder, its log kept
 # The extractor leaves a file in the working folder, so sessions run in their own.
