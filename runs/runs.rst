@@ -232,3 +232,14 @@ reaches detailed routing.
      - 0 (kit deck)
      - 26 checks pass, 2 fail; IR 0.13%
      - `r10 <r10_link_signoff_record.rst>`__
+   * - b07
+     - 347d59b (mutant runs), 76695c7 (proofs)
+     - jbr_link, coiba_jbr
+     - signoff mutants, make proofs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - survivors 94, 102 and top 4 killed by unit benches; top 4 proved equal at the partition ports
+     - `b07 <b07_mutant_proofs.rst>`__
