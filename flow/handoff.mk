@@ -177,9 +177,7 @@ $(HANDOFF_DIR)/trunk/coiba_jbr_link_clk.txt $(HANDOFF_DIR)/trunk/coiba_jbr_apb_c
 # Checks of the folder, written to CHECKS.txt
 HANDOFF_CHECK = python3 $(HANDOFF_SCRIPTS)/run_checks.py --folder $(HANDOFF_DIR) --work $(HANDOFF_WORK) \
   --root $(HANDOFF_ROOT) --signoff $(HANDOFF_SIGNOFF) --link-odb $(HANDOFF_LINK_ODB) --top-odb $(HANDOFF_TOP_ODB) \
-  --top-copy $(HANDOFF_TOP_WORK)/views/jbr_link.lef \
-  --link-view $(HANDOFF_ROOT)/flow/coiba_jbr/link_view.py \
-  --obs-layers $(shell sed -n 's/^export LINK_OBS_TO_TOP *= *//p' $(HANDOFF_ROOT)/flow/coiba_jbr/config.mk) \
+  --top-logs $(HANDOFF_TOP_WORK)/logs/ihp-sg13g2/coiba_jbr/base --link-view $(HANDOFF_ROOT)/flow/coiba_jbr/link_view.py \
   --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map --strict $(HANDOFF_STRICT) \
   --liberty "$(HANDOFF_LIBERTY_slow)" "$(HANDOFF_LIBERTY_typ)" "$(HANDOFF_LIBERTY_fast)" \
   --voltage $(HANDOFF_VOLTAGE_slow) $(HANDOFF_VOLTAGE_typ) $(HANDOFF_VOLTAGE_fast)

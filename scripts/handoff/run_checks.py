@@ -54,10 +54,10 @@ class Checks:
                                              "-rd", f"lef={lef}", "-rd", f"gds={gds}", "-rd", f"map={self.args.map}",
                                              "-rd", f"supply_layer={SUPPLY_LAYERS[level]}"])
 
-    def abstract(self, delivered, top_copy):
+    def abstract(self, delivered):
         return self.run("abstract_jbr_link", [sys.executable, os.path.join(self.scripts, "check_abstract.py"),
-                                              "--delivered", delivered, "--top-copy", top_copy,
-                                              "--link-view", self.args.link_view, "--layers", *self.args.obs_layers])
+                                              "--delivered", delivered, "--top-logs", self.args.top_logs,
+                                              "--link-view", self.args.link_view])
 
     def liberty(self, level, corner, path):
         return self.run(f"liberty_{level}_{corner}", STA + [os.path.join(self.scripts, "check_liberty.tcl")],
@@ -103,7 +103,7 @@ class Checks:
         folder = self.args.folder
         for level in LEVELS:
             self.record(f"lef_gds_{level}", *self.lef_gds(level, f"{folder}/lef/{level}.lef", f"{folder}/gds/{level}.gds"))
-        self.record("abstract_jbr_link", *self.abstract(f"{folder}/lef/jbr_link.lef", self.args.top_copy))
+        self.record("abstract_jbr_link", *self.abstract(f"{folder}/lef/jbr_link.lef"))
         for level in LEVELS:
             for corner in CORNERS:
                 self.record(f"liberty_{level}_{corner}", *self.liberty(level, corner, f"{folder}/lib/{level}_{corner}.lib"))
@@ -181,7 +181,7 @@ class Checks:
         expectations = [
             ("lef_gds outline", self.lef_gds("coiba_jbr", outline, top_gds), "LEF FAIL", "outline: LEF coiba_jbr"),
             ("lef_gds moved pin", self.lef_gds("coiba_jbr", moved, top_gds), "LEF FAIL", "is not all pin shape in the GDS"),
-            ("abstract changed", self.abstract(changed, self.args.top_copy), "ABSTRACT FAIL", "differs from"),
+            ("abstract changed", self.abstract(changed), "ABSTRACT FAIL", "differs from"),
             ("liberty syntax", self.liberty("jbr_link", "slow", syntax), "LIBERTY FAIL", "syntax error"),
             ("liberty corner", self.liberty("coiba_jbr", "fast", corner), "LIBERTY FAIL", "nom_voltage 1.08 V"),
             ("sdc unmatched", self.sdc("jbr_link", "func", "slow", unmatched, folder), "SDC FAIL", "no_such_port"),
@@ -236,9 +236,8 @@ def main():
     parser.add_argument("--signoff", required=True, help="sign-off's run folders, one a level")
     parser.add_argument("--link-odb", required=True, help="the database that the partition's views come from")
     parser.add_argument("--top-odb", required=True)
-    parser.add_argument("--top-copy", required=True, help="the partition abstract that the top read")
+    parser.add_argument("--top-logs", required=True, help="the top flow's logs, which name the abstract it read")
     parser.add_argument("--link-view", required=True)
-    parser.add_argument("--obs-layers", nargs="+", required=True)
     parser.add_argument("--map", required=True)
     parser.add_argument("--strict", required=True)
     parser.add_argument("--liberty", nargs=3, metavar=("SLOW", "TYP", "FAST"), required=True)
