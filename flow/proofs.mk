@@ -42,19 +42,21 @@ $(PROOF_DIR)/jbr_link_read_valid_reset.sv: tests/proofs/mutate.py rtl/jbr_link.s
 	mkdir -p $(@D)
 	python3 tests/proofs/mutate.py read_valid_reset $@ --instance u_deskew1
 
-$(PROOF_DIR)/jbr_link_blk_lock_reset.sv: tests/proofs/mutate.py rtl/jbr_link.sv
+$(PROOF_DIR)/jbr_link_read_valid_stuck.sv: tests/proofs/mutate.py rtl/jbr_link.sv
 	mkdir -p $(@D)
-	python3 tests/proofs/mutate.py blk_lock_reset $@
+	python3 tests/proofs/mutate.py read_valid_stuck $@ --instance u_deskew1
+
+PROOF_LINK_DEFINES_read_valid_stuck := -DPORTS_ONLY
 
 $(PROOF_DIR)/link_%.aig: $(LINK_FILES) tests/proofs/macro_blackbox.sv tests/proofs/link_read_valid_proof.sv \
-		tests/proofs/link_miter.ys $(PROOF_DIR)/deskew_buffer_read_valid_reset.sv $(PROOF_DIR)/jbr_link_%.sv
+		tests/proofs/link_miter.ys $(PROOF_DIR)/deskew_buffer_%.sv $(PROOF_DIR)/jbr_link_%.sv
 	yosys -q -l $(PROOF_DIR)/link_$*.yosys.log -p "read_slang --blackboxed-module rxc_lane -DMUTANT_LINK=jbr_link_$* \
-		--top link_read_valid_proof tests/proofs/macro_blackbox.sv $(LINK_FILES) \
-		$(PROOF_DIR)/deskew_buffer_read_valid_reset.sv $(PROOF_DIR)/jbr_link_$*.sv tests/proofs/link_read_valid_proof.sv; \
+		$(PROOF_LINK_DEFINES_$*) --top link_read_valid_proof tests/proofs/macro_blackbox.sv $(LINK_FILES) \
+		$(PROOF_DIR)/deskew_buffer_$*.sv $(PROOF_DIR)/jbr_link_$*.sv tests/proofs/link_read_valid_proof.sv; \
 		script tests/proofs/link_miter.ys; write_aiger -zinit $@"
 
 $(PROOF_DIR)/link_read_valid.pass: $(PROOF_DIR)/link_read_valid_reset.aig
-	timeout 1800 yosys-abc -c "read_aiger $<; strash; orpos; dprove" > $(PROOF_DIR)/link_read_valid.log
+	cd $(PROOF_DIR) && timeout 1800 yosys-abc -c "read_aiger $(<F); strash; orpos; dprove" > link_read_valid.log
 	grep -q "Networks are equivalent" $(PROOF_DIR)/link_read_valid.log
 	touch $@
 
@@ -90,16 +92,21 @@ $(PROOF_DIR)/link_fsm_reinit_tb.pass: tests/proofs/link_fsm_reinit_tb.sv rtl/jbr
 
 # Each proof must fail with a counterexample, not an error, on a bad input: a
 # write in flight when the reset asserts, rd_data compared while the reset is
-# asserted, and a partition copy whose sts_blk_lock register is unreset.
+# asserted, and a partition copy whose u_deskew1.read_valid_q is stuck at 0.
+# dprove gives up on the last, because its counterexample is 44 cycles long, and
+# bmc3 finds it after the register correspondence.
 proofs-bad: $(PROOF_DESKEW_FILES) $(foreach m,$(PROOF_DESKEW_MUTANTS),$(PROOF_DIR)/deskew_buffer_$(m).sv) \
-		$(PROOF_DIR)/link_blk_lock_reset.aig
+		$(PROOF_DIR)/link_read_valid_stuck.aig
 	sby -f --prefix $(PROOF_DIR)/deskew_wr_en tests/proofs/deskew_wr_en.sby write_at_reset \
 		> $(PROOF_DIR)/deskew_wr_en_bad.log; test $$? -eq 2
 	grep -q "DONE (FAIL, rc=2)" $(PROOF_DIR)/deskew_wr_en_bad.log
 	sby -f --prefix $(PROOF_DIR)/deskew_read_valid tests/proofs/deskew_read_valid.sby in_reset \
 		> $(PROOF_DIR)/deskew_read_valid_bad.log; test $$? -eq 2
 	grep -q "DONE (FAIL, rc=2)" $(PROOF_DIR)/deskew_read_valid_bad.log
-	timeout 1800 yosys-abc -c "read_aiger $(PROOF_DIR)/link_blk_lock_reset.aig; strash; orpos; dprove" \
-		> $(PROOF_DIR)/link_blk_lock_bad.log
-	grep -q "Networks are not equivalent" $(PROOF_DIR)/link_blk_lock_bad.log
+	cd $(PROOF_DIR) && timeout 1800 yosys-abc -c "read_aiger link_read_valid_stuck.aig; strash; orpos; dprove" \
+		> link_read_valid_bad.log
+	! grep -q "Networks are equivalent" $(PROOF_DIR)/link_read_valid_bad.log
+	cd $(PROOF_DIR) && timeout 1800 yosys-abc -c "read_aiger link_read_valid_stuck.aig; strash; orpos; scorr; bmc3 -F 60" \
+		> link_read_valid_bad_bmc.log
+	grep -q "was asserted in frame" $(PROOF_DIR)/link_read_valid_bad_bmc.log
 	@echo "proofs-bad: all three proofs failed with a counterexample, as they must"

@@ -8,8 +8,8 @@
 // The mutant differs only in the first cycle of a reset. The crossbar flushes
 // the stale word within six cycles, and the link sequencer stays in CGS for at
 // least 34 cycles after the reset, so the word never reaches a transmitter.
-// The lemmas below state that bound. MUTANT_LINK selects another mutated copy
-// for the bad case.
+// The lemmas below state that bound. For the bad case, MUTANT_LINK selects
+// another mutated copy and PORTS_ONLY leaves only the port and cut checks.
 `ifndef MUTANT_LINK
 `define MUTANT_LINK jbr_link_read_valid_reset
 `endif
@@ -151,6 +151,7 @@ module link_read_valid_proof (
 
   assign since_reset = link_rst_n ? since_reset_q : 8'd0;
 
+`ifndef PORTS_ONLY
   // Lemmas. A lane is released at a wrap that ends a whole period counted
   // from 0, so never within 32 cycles of the reset, and the sequencer leaves
   // CGS only with both lanes released.
@@ -276,5 +277,6 @@ module link_read_valid_proof (
       end
     end
   end
+`endif
 
 endmodule

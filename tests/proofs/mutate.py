@@ -20,12 +20,14 @@ MUTANTS = {
         "register": "read_valid_q",
         "parent": {"file": "rtl/jbr_link.sv", "module": "jbr_link"},
     },
-    "blk_lock_reset": {
-        "file": "rtl/jbr_link.sv",
-        "module": "jbr_link",
-        "kind": "lost_reset",
-        "register": "sts_blk_lock",
-        "clock": "link_clk",
+    "read_valid_stuck": {
+        "file": "rtl/deskew_buffer.sv",
+        "module": "deskew_buffer",
+        "kind": "stuck",
+        "target": "read_valid_q",
+        "operand": "read_enable_q",
+        "value": "1'b0",
+        "parent": {"file": "rtl/jbr_link.sv", "module": "jbr_link"},
     },
     "cgs_whole_reinit": {
         "file": "rtl/txb_link_fsm.sv",
@@ -49,7 +51,7 @@ def only_match(pattern, text, what):
     return matches[0]
 
 
-def lost_reset(text, register, clock):
+def lost_reset(text, register):
     # Drop the reset assignment and move the clocked one into a block of its
     # own without the reset, as a flip-flop that loads at every edge.
     reset_line = only_match(rf"^\s*{register}\s*<=\s*[^;]+;\n(?=(?:\s*\w+\s*<=[^;]+;\n)*\s*end else begin)",
@@ -58,7 +60,7 @@ def lost_reset(text, register, clock):
     load_line = only_match(rf"^(\s*){register}\s*<=\s*([^;]+);\n", text, f"clocked assignment of {register}")
     load_value = load_line.group(2)
     text = text[:load_line.start()] + text[load_line.end():]
-    block = f"  always_ff @(posedge {clock}) begin\n    {register} <= {load_value};\n  end\n\n"
+    block = f"  always_ff @(posedge clk) begin\n    {register} <= {load_value};\n  end\n\n"
     end = only_match(r"^endmodule", text, "endmodule")
     return text[:end.start()] + block + text[end.start():]
 
@@ -106,7 +108,7 @@ def main():
         text = source.read()
 
     if mutant["kind"] == "lost_reset":
-        mutated = lost_reset(text, mutant["register"], mutant.get("clock", "clk"))
+        mutated = lost_reset(text, mutant["register"])
     else:
         mutated = stuck(text, mutant["target"], mutant["operand"], mutant["value"])
 
