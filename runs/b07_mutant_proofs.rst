@@ -98,13 +98,18 @@ counterexample rather than an error::
 
   deskew_wr_en_write_at_reset  failed assertion ... deskew_wr_en_proof.sv:69 step 1     DONE (FAIL, rc=2)
   deskew_read_valid_in_reset   failed assertion ... deskew_read_valid_proof.sv:52 step 2 DONE (FAIL, rc=2)
-  link_blk_lock_reset          Output 0 of miter was asserted in frame 1. Networks are not equivalent.
+  link_read_valid_stuck        Networks are UNDECIDED.   Time =   115.27 sec
+                               Output 0 of miter "link_read_valid_stuck" was asserted in frame 44. Time =    45.01 sec
 
 The first is survivor 94 with only ``wr_valid`` held low during the reset. The second
-compares ``rd_data`` also while the reset is asserted. The third is a copy of
-``jbr_link`` with ``sts_blk_lock`` unreset, which shows on its pin in the first reset
-cycle. ``make proofs`` took 8 min 11 s and ``make proofs-bad`` 4 min 33 s from an empty
-``build/proofs``, most of it in Yosys building the two partition miters.
+compares ``rd_data`` also while the reset is asserted. The third is a partition copy with
+``read_valid_q`` of ``u_deskew1`` stuck at 0 and only the port and cut checks left in the
+wrapper. ``dprove`` must not report it equivalent, and after the register
+correspondence ``bmc3`` finds the difference on the east pins 44 cycles after a start
+of zeros, once both lanes are released and the link is in DATA. That shows that the
+cuts leave the miter's data path live. ``make proofs`` took 8 min 11 s from an empty
+``build/proofs``, and both targets together 16 min 50 s, most of it in Yosys building
+the two partition miters (4.5 to 5 min each).
 
 What was not proved
 -------------------
