@@ -233,7 +233,7 @@ reaches detailed routing.
      - 26 checks pass, 2 fail; IR 0.13%
      - `r10 <r10_link_signoff_record.rst>`__
    * - b07
-     - 347d59b (mutant runs), 76695c7 (proofs)
+     - 347d59b (mutant runs), 8b1c957 (proofs)
      - jbr_link, coiba_jbr
      - signoff mutants, make proofs
      - -
