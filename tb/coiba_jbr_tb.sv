@@ -2762,17 +2762,17 @@ module coiba_jbr_tb;
   // are 15 to 31 and 0 to 9. R = 14 reads lane 1 on its write edge, R = 10 lane 0, and R = 13
   // reads lane 1 from the EMB before, so each returns the link to CGS and holds it there.
   // R = 15 and 9 read a lane in its first and last cycle. Link 1 has F = 3, E = 3 and phases
-  // 20 and 24, with R = 24 on lane 1's write edge. Links 0 and 3 send DID = 0xFC and
-  // M - 1 = 0xFC with F = 1 and scrambling on, which must stay data characters in the ILAS.
-  // M - 1 is the first octet of its lane word, where only the link state tells it from user
-  // data, and no set rule ties M to F, so M = 253 is accepted.
+  // 20 and 24, with R = 24 on lane 1's write edge. Link 2 (E = 3) has lane 1 early by one
+  // cycle, so R = 1 reads the early lane on its write edge, R = 0 reads it in its last cycle
+  // and R = 3 reads lane 0 in its first. Links 0 and 3 send DID = 0xFC and M - 1 = 0xFC with
+  // F = 1 and scrambling on, which must stay data characters in the ILAS. M - 1 is the first
+  // octet of its lane word, where only the link state tells it from user data, and no set
+  // rule ties M to F, so M = 253 is accepted. A step of -1 leaves the link alone.
   task automatic test_phase();
-    int offsets0 [5];
-    int offsets1 [5];
-    int ilas_before [2];
+    int offsets [3][5];
+    int ilas_before [3];
     link_set_t set;
-    offsets0 = '{14, 10, 13, 15, 9};
-    offsets1 = '{41, 24, 25, 0, 0};
+    offsets = '{'{14, 10, 13, 15, 9}, '{41, 24, 25, -1, -1}, '{1, 0, 3, -1, -1}};
     configure(0, make_set(1, 32, 1, 1, 24, 16, 2, 1), 10, 0, 4);
     configure(1, make_set(3, 32, 3, 0, 40, 12, 8, 1), 20, 0, 4);
     configure(2, make_set(6, 16, 3, 1, 24, 12, 8, 2), 1, 1, 0);
@@ -2781,40 +2781,30 @@ module coiba_jbr_tb;
     target_set[3].did = 8'hFC;
     target_set[0].m = 253;
     target_set[3].m = 253;
-    rx_keep_sync[0] = 1;
-    rx_keep_sync[1] = 1;
+    for (int link = 0; link < 3; link++) rx_keep_sync[link] = 1;
     bring_up(1);
     wait_cycles(400);
     for (int link = 0; link < 4; link++) check_snapshot_status(link);
-    check_lane_pairing(0, rx_ilas_count[0]);
-    check_lane_pairing(1, rx_ilas_count[1]);
+    for (int link = 0; link < 3; link++) check_lane_pairing(link, rx_ilas_count[link]);
 
     for (int step = 0; step < 5; step++) begin
-      set = active_set[0];
-      set.r = offsets0[step];
-      write_shadow(0, set, 0);
-      commit(0, 0);
-      ilas_before[0] = rx_ilas_count[0];
-      if (offsets1[step] != 0) begin
-        set = active_set[1];
-        set.r = offsets1[step];
-        write_shadow(1, set, 0);
-        commit(1, 0);
-        ilas_before[1] = rx_ilas_count[1];
+      for (int link = 0; link < 3; link++) begin
+        if (offsets[link][step] < 0) continue;
+        set = active_set[link];
+        set.r = offsets[link][step];
+        write_shadow(link, set, 0);
+        commit(link, 0);
+        ilas_before[link] = rx_ilas_count[link];
+        rx_held[link] = offset_fault_expected(link);
       end
-      rx_held[0] = offset_fault_expected(0);
-      rx_held[1] = offset_fault_expected(1);
-      wait_commit_clear(0, 20);
-      wait_commit_clear(1, 20);
+      for (int link = 0; link < 3; link++) wait_commit_clear(link, 20);
       wait_cycles(60);
-      if (!rx_held[0]) wait_link_data(0, 3000);
-      if (!rx_held[1]) wait_link_data(1, 3000);
+      for (int link = 0; link < 3; link++) if (!rx_held[link]) wait_link_data(link, 3000);
       wait_cycles(300);
-      check_snapshot_status(0);
-      check_lane_pairing(0, ilas_before[0]);
-      if (offsets1[step] != 0) begin
-        check_snapshot_status(1);
-        check_lane_pairing(1, ilas_before[1]);
+      for (int link = 0; link < 3; link++) begin
+        if (offsets[link][step] < 0) continue;
+        check_snapshot_status(link);
+        check_lane_pairing(link, ilas_before[link]);
       end
     end
     for (int link = 0; link < 4; link++) begin
