@@ -177,6 +177,17 @@ reaches detailed routing.
      - -
      - 12 of 12 runs; mutants 29 of 30 and 20 of 20; 99.6% lines, 98.6% branches
      - `b05 <b05_second_review.rst>`__
+   * - b06
+     - c2187a9
+     - top bench
+     - bench, unit benches, model, mutants, coverage after review rows 17 and 18
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 12 of 12 runs; partition mutants 30 of 30 and 18 of 20, top 29 of 30 and 20 of 20; lines 100% and 99.8%, branches 100% and 98.9%
+     - `b06 <b06_review_rows.rst>`__
    * - r11
      - 61f4c00 (RTL eb5b203)
      - jbr_link
