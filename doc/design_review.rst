@@ -264,8 +264,7 @@ changed first and the tests were run on the changed design. The bench runs below
        safe range from the phases.
      - ``+test=phase``, link 0: E = 1 with the lanes at phases 10 and 14. With the read window of
        row 17, R = 14, 10 and 13 set the fault bit and the link returns to CGS and stays there,
-       and R = 15 and 9, the edges of the safe range, read one EMB (run, passes, at commit
-       56d79e1). ``make unit-top`` checks the phase capture and the bit at the range edges,
+       and R = 15 and 9, the edges of the safe range, read one EMB (run, passes, record b06). ``make unit-top`` checks the phase capture and the bit at the range edges,
        R = 14 and 15 and R = 9 and 10, and fails with ``+bad_case`` (run, passes).
    * - 13
      - An APB reset just before the load cycle of a pending commit clears the shadows at once,
@@ -358,8 +357,8 @@ reading what had landed.
        written with the block before, reach the next block's write in 5 stages and are printed
        for information only. The ``rxc_lane`` unit bench checks the write edge of every block at slips 0, 17 and 65 and fails with
        ``+late_write`` (``make unit-rx``, run, passes). ``+test=align`` reads links 0 and 1, at
-       slips 40, 17, 65 and 0, in the first and the last cycle of their window (run, passes, at
-       commit 56d79e1). Placed timing of the changed path at slow in the partition rebuilt at
+       slips 40, 17, 65 and 0, in the first and the last cycle of their window (run, passes,
+       record b06). Placed timing of the changed path at slow in the partition rebuilt at
        cb9ddb7: +1.235 ns on the worst W2 input, ideal clock (run).
    * - 18
      - After a link reset the link could send the lanes one extended multiblock apart as user
@@ -375,14 +374,16 @@ reading what had landed.
        are timed, decides the offset fault with the rule of ``SNAP_PHASE``. The link is ready
        only without an offset fault, so the link sequencer stays in CGS, or returns to it, while
        the fault stands, for the reset set as for a committed R. The fault is known two cycles
-       after the later lane's block 0, long before the lanes are released. The interface states it under
-       Link states.
+       after the later lane's block 0, long before the lanes are released. The interface states
+       it under Link states. The rule tells the early lane only within 16E cycles, so the usable
+       lane skew is now 16E rather than the 32E - 2 of row 10.
      - ``+test=link_reset``: link 3 at phases 13 and 17 after a link reset in mid-traffic, with
        R = 16, E = 1 and a receiver that releases SYNC~ at once, stays in CGS until SYSREF aligns
        it. ``+test=phase`` commits R = 14, 10 and 13, which fault and return the link to CGS,
-       and R = 15 and 9 at the window edges (both run, pass, at commit 56d79e1). The model's
-       ``link_fault`` case replayed on ``jbr_link`` and the ``release_ctrl`` unit bench, which
-       fails with ``+blind_fault`` (run, pass).
+       and R = 15 and 9 at the window edges. ``+test=skew`` keeps the lanes 16E apart at E = 1
+       and 3 and shows a skew of 30 held in CGS by the fault. All run and pass (record b06). The
+       model's ``link_fault`` case replayed on ``jbr_link`` and the ``release_ctrl`` unit bench,
+       which fails with ``+blind_fault`` (run, pass).
    * - 19
      - The read enables from ``release_ctrl`` were one delay cell short at fast. Change C charged
        0.184 ns of hold per ns of unshared clock to ``B_ADDR`` only, but ``B_REN`` and ``B_MEN``

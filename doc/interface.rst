@@ -857,11 +857,14 @@ while it stands (see Link states).
 
 The phases are known only modulo 32E, so the bit assumes that the lanes arrive less than 16E
 cycles apart. With a larger skew it takes the later lane for the earlier one, and it can then flag
-a good offset and pass a bad one. At E = 1 the limit is 16 cycles, or 120 ns.
+a good offset and pass a bad one. At E = 1 the limit is 16 cycles, or 120 ns. The partition's
+offset fault follows the same rule (see Link states), so the lanes of a link must arrive within
+16E cycles of each other to carry user data.
 
 For example, with E = 1, lane 0 at phase 10 and lane 1 at phase 14, s = 4 and the safe offsets
-are 15 to 31 and 0 to 9. At R = 14 lane 0 would be read from the current EMB and lane 1 from the
-previous one, and at R = 10 lane 0's read would meet its write, so OFFSET_FAULT is 1 for both.
+are 15 to 31 and 0 to 9. At R = 13 lane 0 would be read from the current EMB and lane 1 from the
+previous one, at R = 14 lane 1's read would meet its write and at R = 10 lane 0's would, so
+OFFSET_FAULT is 1 at all three.
 
 Commit
 ~~~~~~

@@ -269,15 +269,18 @@ macro does not define the data it returns. A block is therefore read correctly e
 
 Let lane i's EMB start (block 0) be on the west pins in cycle c_L + d_i. The window above then
 becomes d_i + 1 <= R + n·32E <= d_i + 32E - 1, and one n must suit both lanes so that they are
-read from the same EMB. A valid R exists when the lane skew is at most 32E - 2 cycles, and the
-chosen R must also satisfy R <= 32E - 1 (see `Parameter sets`_).
+read from the same EMB. The two windows share an R when the lane skew is at most 32E - 2 cycles,
+but the offset check below tells the early lane from the late one only when the lanes arrive at
+most 16E cycles apart (lane 0 early at exactly 16E). With a larger skew it rejects every R that
+reads both lanes from one EMB and may accept one that does not, so the usable lane skew is 16E
+cycles. The chosen R must also satisfy R <= 32E - 1 (see `Parameter sets`_).
 
 The skew between the lanes is not enough to choose R, because each lane's window depends on its
 own arrival after the LEMC. With E = 1, d_0 = 10 and d_1 = 14, the window of lane 0 is R = 11 to
 41 and that of lane 1 is R = 15 to 45, so only R = 15 to 31 or, with the read in the next period,
-0 to 9 suit both. At R = 14 lane 0 is read 6 cycles after its block arrived and lane 1 reads the
+0 to 9 suit both. At R = 13 lane 0 is read 5 cycles after its block arrived and lane 1 reads the
 previous EMB, so every output frame joins samples 32 blocks apart, and no CRC, lock or 204B check
-sees it. At R = 10 lane 0's read meets its write on one edge. The top therefore measures d_0 and
+sees it. At R = 14 lane 1's read meets its write on one edge, and at R = 10 lane 0's does. The top therefore measures d_0 and
 d_1 from the lanes' ``sts_emb_start`` pulses and reports them with a fault bit for the active R
 (``SNAP_PHASE`` in the interface). Software can read the phases after the first lock, choose R in
 the middle of the safe range, and commit it.
