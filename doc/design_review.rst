@@ -257,7 +257,8 @@ changed first and the tests were run on the changed design. The bench runs below
    * - 12
      - The plan's range for R used only the skew between the lanes. With E = 1 and the lanes'
        block 0 arriving 10 and 14 cycles after the LEMC, R = 14 reads lane 0 from the current EMB
-       and lane 1 from the previous one, and no CRC, lock or 204B check sees it.
+       and lane 1 from the previous one (R = 13 since row 17), and no CRC, lock or 204B check
+       sees it.
      - high
      - The top measures each lane's write phase from a new ``sts_emb_start`` pulse and reports both
        phases with a fault bit for the active R in ``SNAP_PHASE``. The specification gives the
