@@ -275,15 +275,15 @@ most 16E cycles apart (lane 0 early at exactly 16E). With a larger skew it rejec
 reads both lanes from one EMB and may accept one that does not, so the usable lane skew is 16E
 cycles. The chosen R must also satisfy R <= 32E - 1 (see `Parameter sets`_).
 
-The skew between the lanes is not enough to choose R, because each lane's window depends on its
-own arrival after the LEMC. With E = 1, d_0 = 10 and d_1 = 14, the window of lane 0 is R = 11 to
-41 and that of lane 1 is R = 15 to 45, so only R = 15 to 31 or, with the read in the next period,
-0 to 9 suit both. At R = 13 lane 0 is read 5 cycles after its block arrived and lane 1 reads the
-previous EMB, so every output frame joins samples 32 blocks apart, and no CRC, lock or 204B check
-sees it. At R = 14 lane 1's read meets its write on one edge, and at R = 10 lane 0's does. The top therefore measures d_0 and
-d_1 from the lanes' ``sts_emb_start`` pulses and reports them with a fault bit for the active R
-(``SNAP_PHASE`` in the interface). Software can read the phases after the first lock, choose R in
-the middle of the safe range, and commit it.
+The skew between the lanes is not enough to choose R, because each lane's window depends on its own
+arrival after the LEMC. With E = 1, d_0 = 10 and d_1 = 14, the window of lane 0 is R = 11 to 41 and
+that of lane 1 is R = 15 to 45, so only R = 15 to 31 or, with the read in the next period, 0 to 9
+suit both. At R = 13 lane 0 is read 5 cycles after its block arrived and lane 1 reads the previous
+EMB, so every output frame joins samples 32 blocks apart, and no CRC, lock or 204B check sees it.
+At R = 14 lane 1's read meets its write on one edge, and at R = 10 lane 0's does. The top therefore
+measures d_0 and d_1 from the lanes' ``sts_emb_start`` pulses and reports them with a fault bit for
+the active R (``SNAP_PHASE`` in the interface). Software can read the phases after the first lock,
+choose R in the middle of the safe range, and commit it.
 
 The partition makes the same check itself, so that a bad R never reaches the east pins as user
 data. ``release_ctrl`` sees each lane's block 0 in the cycle in which it is formed (t+1) and
