@@ -93,13 +93,14 @@ images-link: $(LINK_WORK)/place.done
 	  openroad -no_init -gui -exit $(LINK_FLOW)/layout_image.tcl
 
 # Clock tree, routing, GDS and hand-off views
-# These stages read backend.mk, which adds their settings to config.mk, and run
-# on 8 threads.
+# These stages read backend.mk, which adds their settings to config.mk.
+LINK_BACK_CORES ?= 8
 LINK_BACK = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(LINK_FLOW)/backend.mk \
-            WORK_HOME=$(LINK_WORK) NUM_CORES=8 LINK_NETLIST=$(abspath $(LINK_NETLIST)) LINK_SDC=$(abspath $(LINK_SDC))
+            WORK_HOME=$(LINK_WORK) NUM_CORES=$(LINK_BACK_CORES) LINK_NETLIST=$(abspath $(LINK_NETLIST)) LINK_SDC=$(abspath $(LINK_SDC))
 LINK_VIEWS := $(LINK_WORK)/views
 
-LINK_CTS_INPUTS    = $(addprefix $(LINK_FLOW)/,backend.mk cts.mk pre_cts.tcl post_cts.tcl clock_nets.tcl hold_repair.tcl report_stage.tcl) \
+LINK_CTS_INPUTS    = $(addprefix $(LINK_FLOW)/,backend.mk cts.mk parasitics.tcl pre_cts.tcl post_cts.tcl clock_nets.tcl \
+                       hold_repair.tcl report_stage.tcl) \
                      $(LINK_ROOT)/build/synth/grade/clock_ndr.tcl
 LINK_ROUTE_INPUTS  = $(addprefix $(LINK_FLOW)/,route.mk global_route.tcl global_route_repair.tcl hold_repair.tcl \
                        trunk_guides.tcl clock_nets.tcl)

@@ -378,3 +378,47 @@ proc ::link_center_branches { max_distance } {
   }
   return $moved
 }
+
+# Cells of one trunk net that stand within one routing cell of each other move
+# apart. The detailed router joins such pins on Metal2 and Metal3, around the
+# cut guides, rather than over Metal4. Loads move, never the net's driver, to
+# the free side of the cell they crowd. Returns the number moved.
+proc ::link_spread_trunk_cells { cell_um } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set step [expr {round($cell_um * $dbu)}]
+  set core [$block getCoreArea]
+  lassign [::link_clock_nets] trunk leaves
+  set moved 0
+  foreach net $trunk {
+    set driver [::link_driver $net]
+    set placed {}
+    if { $driver != "NULL" } {
+      lappend placed [$driver getInst]
+    }
+    foreach iterm [$net getITerms] {
+      if { [$iterm getIoType] != "INPUT" } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [::link_is_register $inst] || [[$inst getMaster] isBlock] || [[$inst getMaster] getType] == "CORE_ANTENNACELL" } {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      foreach other $placed {
+        lassign [$other getLocation] ox oy
+        if { abs($x - $ox) >= $step || abs($y - $oy) >= $step } {
+          continue
+        }
+        set x [expr {$x >= $ox ? $ox + $step : $ox - $step}]
+        if { $x < [$core xMin] || $x + [[$inst getMaster] getWidth] > [$core xMax] } {
+          set x [expr {2 * $ox - $x}]
+        }
+        $inst setLocation $x $y
+        incr moved
+      }
+      lappend placed $inst
+    }
+  }
+  return $moved
+}

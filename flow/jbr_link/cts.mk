@@ -6,9 +6,14 @@
 # out of the SRAM block to x = 1,700 to 1,830 um, 1,000 um from its leaves (0.98 ns
 # of skew at slow). Without it, detailed placement moves those buffers only to
 # the nearest rows beside the SRAMs.
+# Port budgets count from the mean arrival, and the derates act on the whole
+# insertion delay of a port register's clock, since no path is shared with the
+# reference register there. Repeaters every 200 um rather than 100 take the mean
+# insertion from 2.18 to 1.69 ns at slow and widen the window between setup at
+# slow and hold at fast of the north pin registers by about 0.07 ns.
 export CTS_CLUSTER_SIZE     = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE     = 100
+export CTS_BUF_DISTANCE     = 200
 export CTS_BUF_LIST         = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -distance_between_buffers $(CTS_BUF_DISTANCE) \
@@ -19,16 +24,20 @@ export PRE_CTS_TCL  = $(LINK_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(LINK_FLOW_DIR)/post_cts.tcl
 export LINK_CLOCK_NDR = $(PROJECT_ROOT)/build/synth/grade/clock_ndr.tcl
 export LINK_TRUNK_RULE = clock_trunk
+# Cells of one trunk net stand at least a global routing cell (7.2 um) apart.
+export LINK_TRUNK_CELL_SPACING = 8
 
 # Repair runs in POST_CTS_TCL, once the port budgets follow the built tree.
 # The flow has unset SDC_FILE by then, so the constraints go under a name of their own.
 export SKIP_CTS_REPAIR_TIMING = 1
 export LINK_TIMING_SDC        = $(LINK_SDC)
-# The flow times both corners with the platform's nominal RC, while sign-off
-# extracts with the kit's rules and scales the capacitance by 1.12 at the slow
-# corner and 0.88 at the fast one. Removal on the reset tree lost 0.07 ns from
-# global route to the routed layout and another 0.015 ns at sign-off, and
-# recovery lost 0.026 ns at sign-off, so repair keeps 0.12 ns of hold and
-# 0.05 ns of setup.
-export HOLD_SLACK_MARGIN      = 0.12
+# Estimates from here on use the wire parasitics of parasitics.tcl, fitted to
+# sign-off's extraction and scaled for each corner as sign-off scales them. With
+# the platform's values, the north pin registers passed hold at global route by
+# 0.007 ns and missed it at sign-off by 0.067 ns (r15); with the fitted ones the
+# same database reads -0.063 ns. The margins cover what detailed routing adds.
+export LAYER_PARASITICS_FILE  = $(LINK_FLOW_DIR)/parasitics.tcl
+export LINK_RC_SCALE          = slow 1.12 fast 0.88
+export LINK_VIA_OHMS          = Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
+export HOLD_SLACK_MARGIN      = 0.06
 export SETUP_SLACK_MARGIN     = 0.05

@@ -71,6 +71,10 @@ foreach entry $::link_sram_clock_pins {
   utl::info FLW 965 "$inst_name/$pin_name under [$chosen getName]: $shared of [llength $registers] registers share it."
 }
 close $report
+
+# Trunk cells a routing cell apart
+set spread [::link_spread_trunk_cells $::env(LINK_TRUNK_CELL_SPACING)]
+utl::info FLW 969 "Moved $spread clock buffers a routing cell away from cells of their trunk net."
 estimate_parasitics -placement
 
 # Constraints again, now that the port budgets can follow the built tree
