@@ -15,6 +15,9 @@ set layers {
 # Units: ohm and fF per um, ohm a cut. Layers left out keep the platform's.
 source $::env(PLATFORM_DIR)/setRC.tcl
 foreach {corner scale} $::env(LINK_RC_SCALE) {
+  if { [lsearch -exact $::env(CORNERS) $corner] < 0 } {
+    continue
+  }
   foreach {layer ohms farads} $layers {
     set_layer_rc -corner $corner -layer $layer -resistance [expr {$ohms / 1000.0}] \
       -capacitance [expr {$farads * $scale / 1000.0}]
