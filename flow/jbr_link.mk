@@ -154,9 +154,9 @@ $(LINK_WORK)/gds.done: $(LINK_WORK)/route.done $(LINK_WORK)/finish.hash
 	touch $@
 
 # ECO on the routed database, written as the variant eco with its own final
-# report and GDS. The ECO times its edits on the layout's own extraction. The
-# hand-off views and checks below still read the base variant until an ECO
-# result has passed sign-off.
+# report and GDS. The ECO times its edits on the layout's own extraction. Since
+# the main flow meets hold and slew at sign-off (r15), the hand-off views and
+# checks below read the base variant, and views-link does not wait for the ECO.
 LINK_ECO       = $(LINK_BACK) FLOW_VARIANT=eco
 LINK_ECO_WORK  = $(addsuffix /ihp-sg13g2/jbr_link/eco,$(addprefix $(LINK_WORK)/,results logs reports objects))
 

@@ -232,3 +232,14 @@ reaches detailed routing.
      - 0 (kit deck)
      - 26 checks pass, 2 fail; IR 0.13%
      - `r10 <r10_link_signoff_record.rst>`__
+   * - r15
+     - 9e56665 (RTL cb9ddb7)
+     - jbr_link
+     - routed, views; sign-off timing
+     - +0.061 (sign-off)
+     - 0
+     - +0.006 at fast (sign-off)
+     - -
+     - 0 (router)
+     - 25,481 cells, 52.11%
+     - `r15 <r15_link_closure.rst>`__

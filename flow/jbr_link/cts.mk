@@ -9,8 +9,8 @@
 # Port budgets count from the mean arrival, and the derates act on the whole
 # insertion delay of a port register's clock, since no path is shared with the
 # reference register there. Repeaters every 200 um rather than 100 take the mean
-# insertion from 2.18 to 1.69 ns at slow and widen the window between setup at
-# slow and hold at fast of the north pin registers by about 0.07 ns.
+# insertion from 2.19 to 1.68 ns at slow and widen the window between setup at
+# slow and hold at fast of the north pin registers by about 0.05 ns.
 export CTS_CLUSTER_SIZE     = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE     = 200
