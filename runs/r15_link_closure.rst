@@ -74,7 +74,7 @@ From the tree on, the flow's estimates use the fitted values with sign-off's via
 and corner scaling (flow/jbr_link/parasitics.tcl through LAYER_PARASITICS_FILE, placement
 unchanged). On the reference's global-route database the fitted model reads hold -0.063 ns
 at fast (sign-off -0.067 ns) and setup -0.082 ns at slow (sign-off -0.045 ns), where the
-platform's read +0.007 and +0.008 ns. Since the model now covers what the old margins stood
+platform's read +0.007 and +0.010 ns. Since the model now covers what the old margins stood
 for, the hold margin went from 0.12 to 0.06 ns.
 
 The north pin registers sit in a narrow window: the derates act on their whole clock path,
