@@ -136,6 +136,23 @@ run and the project's checks on ``6_final.odb``::
 The sign-off run also flags the two pending rows for partition hold and slew, since nothing
 fails under them any more.
 
+A full ``signoff run signoff/jbr_link.toml -j 6`` on this layout ended::
+
+  PASS  drc          3 of 3 items passed, 2247 s
+  PASS  lvs          10 of 10 items passed
+  PASS  routing      6 of 6 items passed
+  FAIL  bench        13 of 15 items passed
+        fail run/test=skew: BENCH FAIL (286 errors), after: ERROR cycle 859: link 0: no ILAS 161 cycles after SYNC~ release
+        fail run/test=phase: BENCH FAIL (88 errors), after: ERROR cycle 1968: link 0: no ILAS 1270 cycles after SYNC~ release
+  FAIL  record       11 of 15 items passed
+  SIGNOFF FAIL jbr_link (not signed off): 23 passed; failed: bench, coverage, mutants, gatesim, slack, electrical, record
+
+The two bench runs fail on the RTL itself, so coverage, mutants and gatesim, which run the same
+bench, fail with them; none of these depends on the layout. Slack and electrical fail only on
+the stale pending rows. Record compares cell area (406,100 um2), power (77.6 mW), timed
+endpoints (13,822) and wire length (1.31 m) with the figures of r13, which are no longer
+those of this RTL. The other checks passed, IR drop and the die-area goal among them.
+
 The ECO stage is not needed for hold or slew on this layout, so views-link does not depend on
 it. Its incremental reroute was not run here.
 
