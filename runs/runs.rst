@@ -254,3 +254,14 @@ reaches detailed routing.
      - -
      - survivors 94, 102 and top 4 killed by unit benches; top 4 proved equal at the partition ports
      - `b07 <b07_mutant_proofs.rst>`__
+   * - r15
+     - 9e56665 (RTL cb9ddb7)
+     - jbr_link
+     - routed, views; sign-off timing
+     - +0.061 (sign-off)
+     - 0
+     - +0.006 at fast (sign-off)
+     - -
+     - 0 (router)
+     - 25,481 cells, 52.11%
+     - `r15 <r15_link_closure.rst>`__
