@@ -20,10 +20,9 @@ TOP_ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_
                LINK_VIEWS=$(abspath $(TOP_VIEWS)) LINK_GDS=$(abspath $(TOP_LINK_GDS))
 
 TOP_SYNTH_INPUTS     = $(TOP_NETLIST) $(TOP_SDC) $(TOP_GRADE) $(wildcard $(TOP_ROOT)/constraints/coiba_jbr/*) \
-                       $(addprefix $(TOP_VIEWS)/,jbr_link.lef jbr_link_slow.lib jbr_link_fast.lib) \
-                       $(TOP_WORK)/views/jbr_link.lef
+                       $(addprefix $(TOP_VIEWS)/,jbr_link.lef jbr_link_slow.lib jbr_link_fast.lib)
 TOP_FLOORPLAN_INPUTS = $(addprefix $(TOP_FLOW)/,config.mk outline.py floorplan.tcl tracks.tcl macros.tcl \
-                         corridor.tcl pdn.tcl) \
+                         corridor.tcl pdn.tcl fastroute.tcl) \
                        $(TOP_ROOT)/build/synth/grade/clock_ndr.tcl \
                        $(addprefix $(TOP_ROOT)/flow/jbr_link/,scan_replace.tcl strict_sdc.tcl)
 TOP_PLACE_INPUTS     = $(addprefix $(TOP_FLOW)/,global_place.tcl scan_tail.tcl) \
@@ -45,14 +44,8 @@ endef
 top-hash-force:
 
 # The partition's views come from jbr_link.mk, which make may read after this file.
-$(TOP_WORK)/synth.hash: top-hash-force $(TOP_NETLIST) $(TOP_SDC) $(TOP_GRADE) $(TOP_ROOT)/build/flow_link/abstract.done \
-                        $(TOP_WORK)/views/jbr_link.lef
+$(TOP_WORK)/synth.hash: top-hash-force $(TOP_NETLIST) $(TOP_SDC) $(TOP_GRADE) $(TOP_ROOT)/build/flow_link/abstract.done
 	$(call top_hash,$@,$(TOP_SYNTH_INPUTS))
-
-# The top's copy of the partition abstract, see LINK_OBS_TO_TOP in config.mk
-$(TOP_WORK)/views/jbr_link.lef: $(TOP_VIEWS)/jbr_link.lef $(TOP_FLOW)/link_view.py $(TOP_FLOW)/config.mk
-	mkdir -p $(@D)
-	python3 $(TOP_FLOW)/link_view.py $< $@ --layers $(shell sed -n 's/^export LINK_OBS_TO_TOP *= *//p' $(TOP_FLOW)/config.mk)
 
 $(TOP_WORK)/floorplan.hash: top-hash-force
 	$(call top_hash,$@,$(TOP_FLOORPLAN_INPUTS))

@@ -19,14 +19,7 @@ export SDC_FILE            = $(TOP_SDC)
 LINK_VIEWS ?= $(PROJECT_ROOT)/build/flow_link/results/ihp-sg13g2/jbr_link/base
 export LINK_VIEWS
 
-# The global router blocks a macro's whole area on the layer above its highest
-# obstruction, so the abstract's Metal5 obstruction closed TopMetal1 over the
-# partitions, where the top's signals run. The top reads a copy of the abstract
-# without it (made by link_view.py) and blocks Metal5 over each partition with
-# a routing obstruction of its own instead.
-export LINK_OBS_TO_TOP      = Metal5
-export LINK_TOP_LEF         = $(WORK_HOME)/views/jbr_link.lef
-export ADDITIONAL_LEFS      = $(LINK_TOP_LEF)
+export ADDITIONAL_LEFS      = $(LINK_VIEWS)/jbr_link.lef
 export ADDITIONAL_SLOW_LIBS = $(LINK_VIEWS)/jbr_link_slow.lib
 export ADDITIONAL_FAST_LIBS = $(LINK_VIEWS)/jbr_link_fast.lib
 export ADDITIONAL_TYP_LIBS  = $(firstword $(wildcard $(LINK_VIEWS)/jbr_link_typ.lib) $(LINK_VIEWS)/jbr_link_slow.lib)
@@ -79,6 +72,8 @@ export TOP_CLOCK_NDR          = $(PROJECT_ROOT)/build/synth/grade/clock_ndr.tcl
 # Routing layers
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+export TOP_SUPPLY_LAYER  = TopMetal2
+export FASTROUTE_TCL     = $(TOP_FLOW_DIR)/fastroute.tcl
 
 # Scan: the top's own eight chains, scan_in[7:0] to scan_out[7:0]
 export LINK_SCAN_CHAINS        = 8

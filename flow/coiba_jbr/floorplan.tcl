@@ -37,16 +37,6 @@ set corridor_x [expr {$core_x + $::env(LINK_CORRIDOR_X)}]
 utl::info FLW 963 [format "Partitions at x = %.2f, channels %.2f um, strip %.2f um high." \
   $core_x $channel [expr {$core_top - $strip_bottom}]]
 
-# Partition layers that the top's copy of the abstract leaves open are blocked
-# here, over each partition, as routing obstructions of the top.
-foreach name $links {
-  set box [[$block findInst $name] getBBox]
-  foreach layer $::env(LINK_OBS_TO_TOP) {
-    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-      [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-  }
-}
-
 # Clock corridor
 # The spine runs down the corridor on Metal4. Standard cells stay out of its
 # column in the strip and in every channel, so that pin access leaves the

@@ -12,9 +12,11 @@ set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 # TopMetal1 has its own sparse tracks (tracks.tcl), which the router can fill.
-set_global_routing_layer_adjustment TopMetal1 0.0
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+# TopMetal2 stays in the router's range without capacity (fastroute.tcl).
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(TOP_SUPPLY_LAYER) \
   -clock $::env(TOP_TRUNK_LAYERS)
+set_global_routing_layer_adjustment TopMetal1 0.0
+set_global_routing_layer_adjustment $::env(TOP_SUPPLY_LAYER) 1.0
 
 # Partition diodes
 # The partition's abstract has no antenna values, so the router cannot see what

@@ -67,6 +67,28 @@ dict for {class figures} $totals {
   puts $report [format "%-6s %9.3f %11.3f %8d  %s" $class $worst $total $count $path]
 }
 puts $report ""
+
+# Slew and capacitance, and fanout against the kit's limit of 8, clock nets
+# included. The timer's own fanout check crashed here, so nets are counted.
+set crowded {}
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] != "CORE_ANTENNACELL" } {
+      incr loads
+    }
+  }
+  if { $loads > 8 } {
+    lappend crowded "[$net getName] $loads"
+  }
+}
+puts $report [format "electrical: %d slew, %d capacitance violations, %d nets over a fanout of 8 %s" \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [llength $crowded] [lrange $crowded 0 2]]
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/${stage}_${mode}_electrical.rpt
+puts $report ""
 set paths $::env(REPORTS_DIR)/${stage}_${mode}_paths.rpt
 report_checks -scenes slow -path_delay max -group_path_count 5 -fields {slew cap fanout} > $paths
 foreach pin {link_rst_n scan_en scan_mode} {
@@ -130,7 +152,7 @@ puts [exec cat $::env(REPORTS_DIR)/${stage}_${mode}_summary.rpt]
 
 # Trial global route, which is not saved
 if { $mode == "flow" && $stage == "3_place" } {
-  source $::env(PLATFORM_DIR)/fastroute.tcl
+  source $::env(FASTROUTE_TCL)
   global_route -allow_congestion -congestion_iterations 20 -verbose \
     -congestion_report_file $::env(REPORTS_DIR)/3_place_congestion.rpt
 }

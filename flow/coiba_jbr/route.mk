@@ -20,6 +20,11 @@ export GLOBAL_ROUTE_ARGS     = -congestion_iterations 100 -congestion_report_ite
 export SKIP_INCREMENTAL_REPAIR = 0
 export SLEW_MARGIN             = 20
 
+# The global router's range reaches TopMetal2 (fastroute.tcl), and the detailed
+# router would take its top layer from there.
+export DETAILED_ROUTE_ARGS = -bottom_routing_layer $(MIN_ROUTING_LAYER) -top_routing_layer $(MAX_ROUTING_LAYER) \
+                             -drc_report_iter_step 5 -verbose 1
+
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
