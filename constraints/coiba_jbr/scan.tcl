@@ -40,3 +40,15 @@ dict for {clock ports} $chains {
     set_output_delay {*}$outside -min 0.0 $outputs
   }
 }
+
+# Scan data carries no function in func. scan_en is held at 0 there, so every
+# scan flop has SCE low and Q follows D alone. A scan_in bit reaches only SCD
+# pins, at this level and in the partitions, so a late one changes no Q, and
+# scan_out is sampled by the tester in shift alone. Setup from scan_in and to
+# scan_out is therefore false in func. Hold stays, and shift mode times every
+# scan path for setup and hold at both corners on the same clock trees.
+if {$mode eq "func"} {
+  set_false_path -setup -from [get_ports scan_in*]
+  # scan_out, as above: read by the tester in shift only
+  set_false_path -setup -to [get_ports scan_out*]
+}

@@ -30,7 +30,7 @@ if {[llength $trees]} {
   set_input_delay {*}$outside -min [expr {-$early_change}] [get_ports $trees]
 }
 
-# Scan data takes the north budgets in func. In shift the tester and the top take half the period.
+# Scan data takes the north budgets in the flow and in func. In shift the tester and the top take half the period.
 set scan_in [get_ports scan_in*]
 set scan_out [get_ports scan_out*]
 if {$mode ne "shift"} {
@@ -43,4 +43,16 @@ if {$mode ne "shift"} {
   set_input_delay {*}$outside -min 0.0 $scan_in
   set_output_delay {*}$outside -max [expr {$link_period / 2}] $scan_out
   set_output_delay {*}$outside -min 0.0 $scan_out
+}
+
+# Scan data carries no function in func. scan_en is held at 0 there, so every
+# scan flop has SCE low and Q follows D alone. scan_in reaches only SCD pins,
+# so a late bit changes no Q, and scan_out is sampled by the tester in shift
+# alone. Setup from scan_in and to scan_out is therefore false in func, which
+# the top does alike. Hold stays, and shift mode times every scan path for
+# setup and hold at both corners.
+if {$mode eq "func"} {
+  set_false_path -setup -from $scan_in
+  # scan_out, as above: read by the tester in shift only
+  set_false_path -setup -to $scan_out
 }
