@@ -7,9 +7,9 @@ set dbu [$block getDbUnitsPerMicron]
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 
-# Internal insertion delay of the partition at slow, from its Liberty view
-proc link_insertion { } {
-  set lib [lindex $::env(ADDITIONAL_SLOW_LIBS) 0]
+# Internal insertion delay of the partition at a corner, from its Liberty view
+proc link_insertion { corner } {
+  set lib [lindex $::env(ADDITIONAL_[string toupper $corner]_LIBS) 0]
   set stream [open $lib]
   set text [read $stream]
   close $stream
@@ -23,12 +23,41 @@ proc link_insertion { } {
   return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
 }
 
-proc mean_arrival { pins } {
+# Late arrival (ns) of the rising clock edge at a pin in one corner
+# Both corners are loaded, and a pin's arrival property gives the worst of
+# them, so the paths at the pin's vertex are read by their scene.
+set ::corners {slow fast}
+proc corner_arrival { pin corner } {
+  set arrival ""
+  foreach vertex [$pin vertices] {
+    set paths [$vertex path_iterator rise max]
+    while { [$paths has_next] } {
+      set path [$paths next]
+      if { [lindex [split [$path tag] " "] 1] == $corner } {
+        set value [$path arrival]
+        if { $arrival == "" || $value > $arrival } {
+          set arrival $value
+        }
+      }
+    }
+    $paths finish
+  }
+  if { $arrival == "" || abs($arrival) > 1e-3 } {
+    return ""
+  }
+  return [expr {$arrival * 1e9}]
+}
+
+proc update_arrivals { } {
+  report_checks -path_delay max -group_path_count 1 > /dev/null
+}
+
+proc mean_arrival { pins corner } {
   set total 0.0
   set count 0
   foreach pin $pins {
-    set arrival [get_property $pin arrival_max_rise]
-    if { $arrival != "" && abs($arrival) < 1e6 } {
+    set arrival [corner_arrival $pin $corner]
+    if { $arrival != "" } {
       set total [expr {$total + $arrival}]
       incr count
     }
@@ -36,11 +65,16 @@ proc mean_arrival { pins } {
   return [expr {$count > 0 ? $total / $count : 0.0}]
 }
 
+# Mean arrival of the strip's link_clk registers and of the partitions' registers, a pair for each corner
 proc arrivals { } {
-  report_checks -path_delay max -group_path_count 1 > /dev/null
-  set strip [mean_arrival [all_registers -clock link_clk -edge_triggered -clock_pins]]
-  set links [expr {[mean_arrival [get_pins u_link*/link_clk]] + [link_insertion]}]
-  return [list $strip $links]
+  update_arrivals
+  set result {}
+  foreach corner $::corners {
+    set strip [mean_arrival [all_registers -clock link_clk -edge_triggered -clock_pins] $corner]
+    set links [expr {[mean_arrival [get_pins u_link*/link_clk] $corner] + [link_insertion $corner]}]
+    lappend result $strip $links
+  }
+  return $result
 }
 
 proc clock_cell { inst } {
@@ -49,25 +83,20 @@ proc clock_cell { inst } {
                 [string match sg13g2_dly* $master] || [string match sg13g2_slgcp* $master]}]
 }
 
-# Trunk rule on every clock net that drives another clock cell
-# The nets are found by walking the trees down from the clock ports. The
-# builder's own rule is off (-apply_ndr none), since the grade's rule is twice
-# the width and spacing on Metal4 and Metal5. The rule goes on before the
-# branches are balanced, and again at the end for any net that repair added.
-proc trunk_rule { } {
+# Nets of the clock trees, walked down from the clock ports
+proc tree_nets { } {
   set block [ord::get_db_block]
   set pending {}
   foreach port {link_clk apb_clk} {
     lappend pending [[$block findBTerm $port] getNet]
   }
-  set trunks 0
+  set nets {}
   while { [llength $pending] > 0 } {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
-    set drives_cells 0
+    lappend nets $net
     foreach iterm [$net getITerms] {
       if { [$iterm isInputSignal] && [clock_cell [$iterm getInst]] } {
-        set drives_cells 1
         foreach output [[$iterm getInst] getITerms] {
           if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
             lappend pending [$output getNet]
@@ -75,7 +104,27 @@ proc trunk_rule { } {
         }
       }
     }
-    if { $drives_cells && [$net getNonDefaultRule] == "NULL" } {
+  }
+  return $nets
+}
+
+proc drives_clock_cells { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [clock_cell [$iterm getInst]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Trunk rule on every clock net that drives another clock cell
+# The builder's own rule is off (-apply_ndr none), since the grade's rule is
+# twice the width and spacing on Metal4 and Metal5. The rule goes on before the
+# branches are balanced, and again at the end for any net that repair added.
+proc trunk_rule { } {
+  set trunks 0
+  foreach net [tree_nets] {
+    if { [drives_clock_cells $net] && [$net getNonDefaultRule] == "NULL" } {
       assign_ndr -ndr clock_trunk -net [$net getName]
       incr trunks
     }
@@ -83,7 +132,7 @@ proc trunk_rule { } {
   return $trunks
 }
 
-# A delay cell at the clock input of a clock buffer or gate, and its removal
+# A delay cell at the clock input of a clock buffer or gate
 proc insert_delay { root name master } {
   set block [ord::get_db_block]
   set input [$root findITerm A]
@@ -106,19 +155,112 @@ proc insert_delay { root name master } {
   assign_ndr -ndr clock_trunk -net $name
   return [list $cell $input $net $delayed]
 }
-proc delay_branch { root name { master sg13g2_dlygate4sd3_1 } } {
-  set record [insert_delay $root $name $master]
-  estimate_parasitics -placement
-  return $record
+# Tree repair
+# Two things of the builder's trees are mended before anything is balanced.
+# Registers that share a net with clock cells (lmfc_start beside a clock gate)
+# sit on no pure leaf, so the leaf balance below never reached them and they
+# stayed 0.6 ns early. They go behind a buffer of their own. And a root drove
+# 16 stages of its tree, against the kit's fanout limit of 8, which holds on
+# clock nets too. Such a net gets all its loads behind new buffers, at most
+# eight to one, so that every load keeps the same number of stages.
+proc tree_loads { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] != "CORE_ANTENNACELL" } {
+      lappend loads $iterm
+    }
+  }
+  return $loads
 }
-proc undo_delay { record } {
-  lassign $record cell input net delayed
-  $input disconnect
-  $input connect $net
-  odb::dbInst_destroy $cell
-  odb::dbNet_destroy $delayed
-  estimate_parasitics -placement
+
+# Groups of at most limit loads, halved along the wider side until they fit
+proc location_groups { iterms limit } {
+  set items {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend items [list $x $y $iterm]
+  }
+  set pending [list $items]
+  set groups {}
+  while { [llength $pending] > 0 } {
+    set group [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if { [llength $group] <= $limit } {
+      lappend groups [lmap item $group {lindex $item 2}]
+      continue
+    }
+    set xs [lmap item $group {lindex $item 0}]
+    set ys [lmap item $group {lindex $item 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set group [lsort -integer -index $axis $group]
+    set half [expr {([llength $group] + 1) / 2}]
+    lappend pending [lrange $group 0 [expr {$half - 1}]] [lrange $group $half end]
+  }
+  return $groups
 }
+
+set ::tree_buffers 0
+proc buffer_loads { net iterms master } {
+  set block [ord::get_db_block]
+  set name clock_split$::tree_buffers
+  incr ::tree_buffers
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $cell setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+  $cell setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$cell findITerm A] connect $net
+  [$cell findITerm X] connect $output
+  [$cell findITerm VDD] connect [$block findNet VDD]
+  [$cell findITerm VSS] connect [$block findNet VSS]
+}
+
+set fanout_limit 8
+set split_nets 0
+set leaf_nets 0
+foreach net [tree_nets] {
+  if { [$net isDoNotTouch] } {
+    continue
+  }
+  set registers {}
+  set stages 0
+  foreach iterm [tree_loads $net] {
+    set inst [$iterm getInst]
+    if { [clock_cell $inst] } {
+      incr stages
+    } elseif { ![[$inst getMaster] isBlock] } {
+      lappend registers $iterm
+    }
+  }
+  if { $stages > 0 && [llength $registers] > 0 } {
+    foreach group [location_groups $registers $fanout_limit] {
+      buffer_loads $net $group sg13g2_buf_4
+    }
+    incr leaf_nets
+  }
+  while { [llength [tree_loads $net]] > $fanout_limit } {
+    foreach group [location_groups [tree_loads $net] $fanout_limit] {
+      buffer_loads $net $group sg13g2_buf_8
+    }
+    incr split_nets
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+utl::info FLW 957 "Registers moved off $leaf_nets branch nets and $split_nets nets split to a fanout of $fanout_limit,\
+  $::tree_buffers buffers."
 
 set trunks [trunk_rule]
 utl::info FLW 958 "Trunk rule on $trunks clock nets of the trees above the leaves."
@@ -248,22 +390,28 @@ for {set round 0} {$round < 4} {incr round} {
 foreach name {link_clk_spine link_clk_repeater1 link_clk_repeater2 link_clk_repeater3} {
   [$block findNet $name] setDoNotTouch 1
 }
-set arrivals {}
-foreach index {0 1 2 3} {
-  lappend arrivals [format %.3f [tap_arrival $index]]
+update_arrivals
+foreach corner $::corners {
+  set arrivals [lmap index {0 1 2 3} {format %.3f [corner_arrival [get_pins u_link$index/link_clk] $corner]}]
+  utl::info FLW 943 "[llength $pads] buffers at the partition taps, link_clk at their pins $arrivals ns at $corner."
 }
-set tap_cells 0
-utl::info FLW 943 "[llength $pads] buffers at the partition taps, link_clk at their pins $arrivals ns at slow."
 
 # Leaf delay
 # The builder balances neither gated against free branches nor one gate's tree
 # against another's. At slow, apb_clk reached its free registers at 2.20 ns and
 # the gated ones at up to 2.67 ns, which broke hold on apb_prdata against the
 # mean, and link_clk's leaves in the strip spread from 1.68 to 2.45 ns.
-# Every leaf driver whose registers arrive more than 40 ps before the latest
-# leaf of the clock gets delay cells at its input, in rounds, each cell the
-# largest whose delay so far measured fits. Only drivers that clock registers
+# Every leaf driver whose registers arrive before the latest leaf of the clock
+# gets delay cells at its input, in rounds. Only drivers that clock registers
 # alone take delay, since delay above another clock cell adds to its leaves too.
+# Delay cells and buffers scale differently from slow to fast, and a leaf
+# matched at slow with delay cells alone came out early or late at fast. So
+# each round picks, for each leaf, the cell that brings it closest to the
+# latest leaf at both corners, from each cell's delay measured so far, and
+# passes it by 40 ps at most at either corner. The latest leaf at each corner
+# is taken once, before the first round. With a target that followed the
+# latest leaf, and overshoot allowed, the leaves that overshot at one corner
+# pulled the others after them, and the strip grew by 0.34 ns and 2,956 cells.
 proc pure_leaf { net } {
   foreach iterm [$net getITerms] {
     if { [$iterm isInputSignal] && [clock_cell [$iterm getInst]] } {
@@ -273,12 +421,12 @@ proc pure_leaf { net } {
   return 1
 }
 
-proc leaf_means { clock } {
-  report_checks -path_delay max -group_path_count 1 > /dev/null
+# Mean arrival at each pure leaf driver's registers, at one corner
+proc leaf_means { clock corner } {
   set sums [dict create]
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-    set arrival [get_property $pin arrival_max_rise]
-    if { $arrival == "" || abs($arrival) > 1e6 } {
+    set arrival [corner_arrival $pin $corner]
+    if { $arrival == "" } {
       continue
     }
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
@@ -293,122 +441,282 @@ proc leaf_means { clock } {
     if { ![pure_leaf $net] } {
       continue
     }
-    if { [dict exists $sums $driver] } {
-      lassign [dict get $sums $driver] total count
-    } else {
-      lassign {0.0 0} total count
-    }
-    dict set sums $driver [list [expr {$total + $arrival}] [expr {$count + 1}]]
+    dict lappend sums $driver $arrival
   }
   set means [dict create]
-  dict for {driver sum} $sums {
-    lassign $sum total count
-    dict set means $driver [expr {$total / $count}]
+  dict for {driver values} $sums {
+    set total 0.0
+    foreach value $values {
+      set total [expr {$total + $value}]
+    }
+    dict set means $driver [expr {$total / [llength $values]}]
   }
   return $means
 }
 
-set leaf_masters {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+# Leaf means at both corners, {driver {slow fast}}, for drivers seen at both
+proc leaf_pairs { clock } {
+  update_arrivals
+  set slow [leaf_means $clock slow]
+  set fast [leaf_means $clock fast]
+  set pairs [dict create]
+  dict for {driver mean} $slow {
+    if { [dict exists $fast $driver] } {
+      dict set pairs $driver [list $mean [dict get $fast $driver]]
+    }
+  }
+  return $pairs
+}
+
+proc spread { pairs index } {
+  set values [lmap pair [dict values $pairs] {lindex $pair $index}]
+  return [format "%.3f to %.3f" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# Cell that brings a shortfall {slow fast} closest, or "" if none improves it
+# by 10 ps. With overshoot given, no cell may pass the target by more at
+# either corner.
+proc best_delay { short delays { overshoot 1e3 } } {
+  lassign $short short_slow short_fast
+  set best ""
+  set best_cost [expr {max(abs($short_slow), abs($short_fast)) - 0.01}]
+  dict for {master delay} $delays {
+    lassign $delay slow fast
+    if { $slow > $short_slow + $overshoot || $fast > $short_fast + $overshoot } {
+      continue
+    }
+    set cost [expr {max(abs($short_slow - $slow), abs($short_fast - $fast))}]
+    if { $cost < $best_cost } {
+      set best $master
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+# Branch delay
+# Delay at each leaf alone took 1,870 cells, each with a trunk net of its own,
+# and those crowded Metal4 and Metal5 in the strip. So the delay goes as high
+# up the tree as it can first: each clock cell gets, ahead of its input, the
+# shortfall that every leaf below it shares, less what its ancestors got
+# already. The rounds after that mend each leaf alone.
+proc parent_cell { inst } {
+  set input [$inst findITerm A]
+  if { $input == "NULL" } {
+    set input [$inst findITerm CLK]
+  }
+  set net [$input getNet]
+  if { $net == "NULL" || [$net getFirstOutput] == "NULL" } {
+    return "NULL"
+  }
+  set parent [[$net getFirstOutput] getInst]
+  return [expr {[clock_cell $parent] ? $parent : "NULL"}]
+}
+
+# Cells ahead of node for the shortfall that all its leaves share, then the same below it
+proc branch_delay { node added prefix } {
+  set below [dict get $::branch_short $node]
+  set short [list [expr {[lindex $below 0] - [lindex $added 0]}] [expr {[lindex $below 1] - [lindex $added 1]}]]
+  if { [dict exists $::branch_children $node] } {
+    while { min([lindex $short 0], [lindex $short 1]) > 0.08 } {
+      set master [best_delay $short $::stage_delay 0.0]
+      if { $master == "" } {
+        break
+      }
+      insert_delay $node ${prefix}$::branch_cells $master
+      incr ::branch_cells
+      lassign [dict get $::stage_delay $master] slow fast
+      set short [list [expr {[lindex $short 0] - $slow}] [expr {[lindex $short 1] - $fast}]]
+      set added [list [expr {[lindex $added 0] + $slow}] [expr {[lindex $added 1] + $fast}]]
+    }
+    foreach child [dict get $::branch_children $node] {
+      branch_delay $child $added $prefix
+    }
+  }
+}
+
+# Delay of each candidate cell at slow and fast, as measured at the strip's
+# leaves in an earlier run, then from each round here
+set ::stage_delay [dict create sg13g2_dlygate4sd3_1 {0.68 0.29} sg13g2_dlygate4sd2_1 {0.43 0.18} \
+  sg13g2_dlygate4sd1_1 {0.34 0.14} sg13g2_buf_2 {0.16 0.07}]
 set leaf_cells 0
+set ::branch_cells 0
 foreach clock {link_clk apb_clk} {
-  set stage_delay [dict create sg13g2_dlygate4sd3_1 0.95 sg13g2_dlygate4sd2_1 0.60 sg13g2_dlygate4sd1_1 0.40 \
-    sg13g2_buf_2 0.15]
-  set means [leaf_means $clock]
-  set values [dict values $means]
-  set latest [tcl::mathfunc::max {*}$values]
-  utl::info FLW 940 [format "%s: %d leaves from %.3f to %.3f ns at slow." $clock [llength $values] \
-    [tcl::mathfunc::min {*}$values] $latest]
+  set pairs [leaf_pairs $clock]
+  utl::info FLW 940 "$clock: [dict size $pairs] leaves from [spread $pairs 0] ns at slow, [spread $pairs 1] ns at fast."
+  set latest [list [tcl::mathfunc::max {*}[lmap pair [dict values $pairs] {lindex $pair 0}]] \
+                   [tcl::mathfunc::max {*}[lmap pair [dict values $pairs] {lindex $pair 1}]]]
+
+  set ::branch_short [dict create]
+  set ::branch_children [dict create]
+  set tops {}
+  dict for {leaf pair} $pairs {
+    set short [list [expr {[lindex $latest 0] - [lindex $pair 0]}] [expr {[lindex $latest 1] - [lindex $pair 1]}]]
+    set node $leaf
+    while { $node != "NULL" } {
+      set parent [parent_cell $node]
+      if { [dict exists $::branch_short $node] } {
+        set known [dict get $::branch_short $node]
+        dict set ::branch_short $node [list [expr {min([lindex $known 0], [lindex $short 0])}] \
+          [expr {min([lindex $known 1], [lindex $short 1])}]]
+      } else {
+        dict set ::branch_short $node $short
+        if { $parent == "NULL" } {
+          lappend tops $node
+        } else {
+          dict lappend ::branch_children $parent $node
+        }
+      }
+      set node $parent
+    }
+  }
+  foreach top $tops {
+    branch_delay $top {0.0 0.0} ${clock}_branch_delay
+  }
+  estimate_parasitics -placement
+  set pairs [leaf_pairs $clock]
+  utl::info FLW 938 "$clock: leaves from [spread $pairs 0] ns at slow, [spread $pairs 1] ns at fast after\
+    $::branch_cells branch delay cells in all."
+
   for { set round 0 } { $round < 6 } { incr round } {
     set added [dict create]
-    dict for {driver mean} $means {
-      set short [expr {$latest - $mean}]
-      foreach master $leaf_masters {
-        if { $short > 0.04 && [dict get $stage_delay $master] <= $short } {
-          insert_delay $driver ${clock}_leaf_delay$leaf_cells $master
-          dict set added $driver [list $master $mean]
-          incr leaf_cells
-          break
-        }
+    dict for {driver pair} $pairs {
+      set short [list [expr {[lindex $latest 0] - [lindex $pair 0]}] [expr {[lindex $latest 1] - [lindex $pair 1]}]]
+      if { max(abs([lindex $short 0]), abs([lindex $short 1])) <= 0.04 } {
+        continue
+      }
+      set master [best_delay $short $::stage_delay 0.04]
+      if { $master != "" } {
+        insert_delay $driver ${clock}_leaf_delay$leaf_cells $master
+        dict set added $driver [list $master $pair]
+        incr leaf_cells
       }
     }
     if { [dict size $added] == 0 } {
       break
     }
     estimate_parasitics -placement
-    set means [leaf_means $clock]
+    set pairs [leaf_pairs $clock]
 
-    # Delay that each master added, for the next round
+    # Delay that each cell added at each corner, for the next round
     set gains [dict create]
     dict for {driver record} $added {
       lassign $record master before
-      if { [dict exists $means $driver] } {
-        dict lappend gains $master [expr {[dict get $means $driver] - $before}]
+      if { [dict exists $pairs $driver] } {
+        set after [dict get $pairs $driver]
+        dict lappend gains $master [list [expr {[lindex $after 0] - [lindex $before 0]}] \
+          [expr {[lindex $after 1] - [lindex $before 1]}]]
       }
     }
     dict for {master list} $gains {
-      dict set stage_delay $master [expr {max(0.02, [tcl::mathfunc::max {*}$list])}]
+      set slow [tcl::mathfunc::max {*}[lmap gain $list {lindex $gain 0}]]
+      set fast [tcl::mathfunc::max {*}[lmap gain $list {lindex $gain 1}]]
+      dict set ::stage_delay $master [list [expr {max(0.02, $slow)}] [expr {max(0.01, $fast)}]]
     }
   }
-  set values [dict values $means]
-  utl::info FLW 941 [format "%s: leaves from %.3f to %.3f ns at slow after %d delay cells in all." $clock \
-    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $leaf_cells]
+  utl::info FLW 941 "$clock: leaves from [spread $pairs 0] ns at slow, [spread $pairs 1] ns at fast,\
+    $leaf_cells delay cells in all."
+}
+dict for {master delay} $::stage_delay {
+  utl::info FLW 942 [format "%s: %.3f ns at slow, %.3f ns at fast." $master {*}$delay]
 }
 detailed_placement
 estimate_parasitics -placement
 
 # Strip delay
 # The strip's registers arrive together but earlier than the partitions' mean,
-# so delay cells go at the strip root's input, the largest that does not
-# overshoot first. Delay on single branches only spread the strip again.
-lassign [arrivals] strip links
-utl::info FLW 947 [format "link_clk mean arrival at slow: strip %.3f ns, partitions %.3f ns (%.3f ns inside)." \
-  $strip $links [link_insertion]]
-set root [[[$block findNet link_clk_strip] getFirstOutput] getInst]
-set stages 0
-[$block findNet link_clk_spine] setDoNotTouch 0
-foreach master {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
-  while { $links - [lindex [arrivals] 0] > 0.04 && $stages < 16 } {
-    set record [delay_branch $root link_clk_delay$stages $master]
-    if { [lindex [arrivals] 0] - $links > 0.04 } {
-      undo_delay $record
+# so delay cells go at the strip root's input. Each step tries every candidate
+# cell and keeps the one that brings the strip closest to the partitions at
+# both corners, since the partitions' trees carry more wire delay, which
+# shrinks less from slow to fast than the delay cells do. Delay on single
+# branches only spread the strip again.
+proc gap_cost { } {
+  lassign [arrivals] strip_slow links_slow strip_fast links_fast
+  return [list [expr {max(abs($links_slow - $strip_slow), abs($links_fast - $strip_fast))}] \
+    [expr {$links_slow - $strip_slow}] [expr {$links_fast - $strip_fast}]]
+}
+
+proc report_gap { id what } {
+  lassign [arrivals] strip_slow links_slow strip_fast links_fast
+  utl::info FLW $id [format "%s: link_clk mean arrival of the strip %.3f and %.3f ns, of the partitions %.3f\
+    and %.3f ns at slow and fast (%.3f and %.3f ns inside)." $what $strip_slow $strip_fast $links_slow $links_fast \
+    [link_insertion slow] [link_insertion fast]]
+}
+
+# Delay cells in front of the given cells, one a step, while the strip moves
+# closer to the partitions at both corners. Each step takes the candidate that
+# the delays measured so far place best, and drops it if it does not help.
+# sign is 1 for cells ahead of the strip and -1 for cells ahead of the taps.
+proc delay_steps { roots prefix limit sign } {
+  set count 0
+  set candidates $::stage_delay
+  lassign [gap_cost] cost gap_slow gap_fast
+  while { $count < $limit && [dict size $candidates] > 0 } {
+    set master [best_delay [list [expr {$sign * $gap_slow}] [expr {$sign * $gap_fast}]] $candidates]
+    if { $master == "" } {
       break
     }
-    incr stages
+    set records {}
+    foreach root $roots {
+      lappend records [insert_delay $root ${prefix}${count}_[llength $records] $master]
+    }
+    estimate_parasitics -placement
+    lassign [gap_cost] trial trial_slow trial_fast
+    if { $trial < $cost - 0.01 } {
+      dict set ::stage_delay $master [list [expr {max(0.02, $sign * ($gap_slow - $trial_slow))}] \
+        [expr {max(0.01, $sign * ($gap_fast - $trial_fast))}]]
+      dict set candidates $master [dict get $::stage_delay $master]
+      lassign [list $trial $trial_slow $trial_fast] cost gap_slow gap_fast
+      incr count
+      continue
+    }
+    foreach record $records {
+      lassign $record cell input net delayed
+      $input disconnect
+      $input connect $net
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $delayed
+    }
+    estimate_parasitics -placement
+    dict unset candidates $master
   }
+  return $count
 }
-[$block findNet link_clk_spine] setDoNotTouch 1
+
+set spine_nets {link_clk_spine link_clk_repeater1 link_clk_repeater2 link_clk_repeater3}
+foreach name $spine_nets {
+  [$block findNet $name] setDoNotTouch 0
+}
+report_gap 947 "Before the strip delay"
+set root [[[$block findNet link_clk_strip] getFirstOutput] getInst]
+set stages [delay_steps [list $root] link_clk_delay 16 1]
 detailed_placement
 estimate_parasitics -placement
-lassign [arrivals] strip links
-utl::info FLW 948 [format "%d delay cells: strip %.3f ns, partitions %.3f ns at slow." $stages $strip $links]
+report_gap 948 "$stages delay cells at the strip root"
 
 # Tap delay
 # With its leaves brought up to the latest one, the strip can end up after the
-# partitions. Each tap then gets the same delay, found as for the taps above.
-set gap [expr {$strip - $links}]
-if { $gap > 0.04 } {
-  [$block findNet link_clk_spine] setDoNotTouch 0
-  foreach index {0 1 2 3} {
-    set goal [expr {[tap_arrival $index] + $gap}]
-    set tap [$block findInst link_clk_tap$index]
-    foreach master {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
-      while { $goal - [tap_arrival $index] > 0.04 && $tap_cells < 48 } {
-        set record [delay_branch $tap link_clk_tap${index}_delay$tap_cells $master]
-        if { [tap_arrival $index] - $goal > 0.04 } {
-          undo_delay $record
-          break
-        }
-        incr tap_cells
-      }
-    }
-  }
-  [$block findNet link_clk_spine] setDoNotTouch 1
+# partitions. The four taps then get the same delay cells, found as above.
+lassign [gap_cost] cost gap_slow gap_fast
+if { $gap_slow < -0.04 && $gap_fast < -0.04 } {
+  set taps [lmap index {0 1 2 3} {$block findInst link_clk_tap$index}]
+  set steps [delay_steps $taps link_clk_tap_delay 12 -1]
   detailed_placement
   estimate_parasitics -placement
-  lassign [arrivals] strip links
-  utl::info FLW 939 [format "%d delay cells at the taps in all: strip %.3f ns, partitions %.3f ns at slow." \
-    $tap_cells $strip $links]
+  report_gap 939 "$steps delay cells at each tap"
 }
+foreach name $spine_nets {
+  [$block findNet $name] setDoNotTouch 1
+}
+
+# Enables after the tree
+# Clock cells moved while the trees were built and balanced: an APB register
+# bank's gate ended 850 um from the logic that drives its GATE pin, with 2.4 ns
+# of slew there. Slew and fanout are repaired once more under the flow's
+# constraints, in which scan_en is free, so the SCE nets are repaired too.
+estimate_parasitics -placement
+repair_design_helper
+detailed_placement
 
 # Timing repair
 # Port budgets count from the mean clock arrival once the tree is built, so the

@@ -85,6 +85,15 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
+# Enables of the copies
+# Each copy joins its gate's GATE and SCE nets up to 600 um from their other
+# loads. Placement's repair has run by now, and the repair after global routing
+# holds scan_en at 0, so the scan enable nets to the copies would stay as they
+# are (2.08 ns of slew at slow). They are repaired here, before the trees.
+estimate_parasitics -placement
+repair_design_helper
+detailed_placement
+
 set nets [list link_clk_strip [[[$block findBTerm apb_clk] getNet] getName]]
 foreach inst [$block getInsts] {
   if { [string match sg13g2_slgcp* [[$inst getMaster] getName]] } {
