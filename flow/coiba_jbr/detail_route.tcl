@@ -22,13 +22,19 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 # The global router gives each pin of a trunk net its whole routing cell on
 # Metal1 to Metal3, and lays short connections between nearby tree pins there
 # too, so the detailed router ran 2 to 14 um of Metal2 and Metal3 on 34 of the
-# 67 trunk nets (r12). On every net with the trunk rule, each lower guide is
-# cut down to the pins it holds, plus a margin inside the trunk rule's pin
-# allowance, and the same box is given on Metal4 and Metal5 instead, so the
-# route between the pins must run on the trunk layers.
+# 67 trunk nets (r12). On every net with the trunk rule, the lower guides go,
+# and each of their boxes is given on Metal4 and Metal5 instead. Each pin keeps
+# a stack of guides on every layer up to Metal5 over its own box plus a margin
+# inside the trunk rule's pin allowance, so that it is reached by vias in place.
 set tech [[ord::get_db] getTech]
 set trunk_layers [lmap name [split $::env(TOP_TRUNK_LAYERS) -] {$tech findLayer $name}]
 set lowest [[lindex $trunk_layers 0] getRoutingLevel]
+set stack {}
+foreach layer [$tech getLayers] {
+  if { [$layer getType] == "ROUTING" && [$layer getRoutingLevel] <= [[lindex $trunk_layers 1] getRoutingLevel] } {
+    lappend stack $layer
+  }
+}
 set margin [expr {round($::env(TOP_TRUNK_PIN_MARGIN) * [$block getDbUnitsPerMicron])}]
 set rule [$block findNonDefaultRule clock_trunk]
 proc add_guide { net layer via_layer box to_term } {
@@ -43,6 +49,19 @@ foreach net [$block getNets] {
   if { [$net getNonDefaultRule] != $rule } {
     continue
   }
+  set boxes [dict create]
+  foreach guide [$net getGuides] {
+    if { [[$guide getLayer] getRoutingLevel] < $lowest } {
+      set box [$guide getBox]
+      dict set boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
+      odb::dbGuide_destroy $guide
+      incr cut
+    }
+  }
+  foreach box [dict keys $boxes] {
+    add_guide $net [lindex $trunk_layers 0] [lindex $trunk_layers 1] $box 0
+    add_guide $net [lindex $trunk_layers 1] [lindex $trunk_layers 1] $box 0
+  }
   set pins {}
   foreach iterm [$net getITerms] {
     lappend pins [$iterm getBBox]
@@ -50,33 +69,14 @@ foreach net [$block getNets] {
   foreach bterm [$net getBTerms] {
     lappend pins [$bterm getBBox]
   }
-  set lower {}
-  foreach guide [$net getGuides] {
-    if { [[$guide getLayer] getRoutingLevel] < $lowest } {
-      set box [$guide getBox]
-      lappend lower [list [$guide getLayer] [$guide getViaLayer] [$guide isConnectedToTerm] \
-        [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
-      odb::dbGuide_destroy $guide
+  foreach pin $pins {
+    set box [list [expr {[$pin xMin] - $margin}] [expr {[$pin yMin] - $margin}] \
+                  [expr {[$pin xMax] + $margin}] [expr {[$pin yMax] + $margin}]]
+    foreach layer $stack {
+      set above [lindex $stack [expr {min([lsearch $stack $layer] + 1, [llength $stack] - 1)}]]
+      add_guide $net $layer $above $box [expr {[$layer getRoutingLevel] == 1}]
     }
-  }
-  set covered [dict create]
-  foreach entry $lower {
-    lassign $entry layer via_layer to_term box
-    lassign $box x0 y0 x1 y1
-    foreach pin $pins {
-      set piece [list [expr {max($x0, [$pin xMin] - $margin)}] [expr {max($y0, [$pin yMin] - $margin)}] \
-                      [expr {min($x1, [$pin xMax] + $margin)}] [expr {min($y1, [$pin yMax] + $margin)}]]
-      if { [lindex $piece 0] < [lindex $piece 2] && [lindex $piece 1] < [lindex $piece 3] } {
-        add_guide $net $layer $via_layer $piece $to_term
-      }
-    }
-    if { ![dict exists $covered $box] } {
-      dict set covered $box 1
-      add_guide $net [lindex $trunk_layers 0] [lindex $trunk_layers 1] $box 0
-      add_guide $net [lindex $trunk_layers 1] [lindex $trunk_layers 1] $box 0
-    }
-    incr cut
   }
   incr trunks
 }
-utl::info FLW 961 "Cut $cut lower guides of $trunks trunk nets to their pins, with Metal4 and Metal5 over them."
+utl::info FLW 961 "Replaced $cut lower guides of $trunks trunk nets by Metal4 and Metal5, with a stack at each pin."
