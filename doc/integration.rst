@@ -10,11 +10,11 @@ framing and registers are specified in *Interface*, and the floorplan, clocking 
 between the levels in *Specification*.
 
 **The block is not signed off.** The figures in these notes come from the runs named beside
-them. Both levels have been routed to GDS and run through the full sign-off, and every miss
-stands in ``signoff/pending`` (see `Measured figures`_). Those layouts were built from the RTL
-of commit eb5b203. The RTL has changed since in the lane's write side and in the offset fault
-of the link sequencer (commit cb9ddb7), which leaves the pins, the budgets and the register map
-as they were.
+them, and every miss stands in ``signoff/pending`` (see `Measured figures`_). The partition was
+last rebuilt from the current RTL (commit cb9ddb7) in run r15. The top's last routed layout and
+sign-off run (r12 and r14) were built from the RTL of commit eb5b203, which differs from the
+current one in the lane's write side and in the offset fault of the link sequencer. That change
+leaves the pins, the budgets and the register map as they were.
 
 
 Outline and pins
@@ -134,9 +134,9 @@ register of both levels at the slow corner.
      - not recorded
      - r14
    * - Partition registers, from the partition's ``link_clk`` pin
-     - 2.133 to 2.413 ns
-     - 0.978 to 1.179 ns
-     - r11
+     - 1.599 to 1.826 ns
+     - 0.741 to 0.886 ns
+     - r15
 
 The insertion, at most 3.062 ns at slow, is within 5.1 ns. The skew at slow misses its target
 by 0.414 ns, because 169 of the top's registers are clocked more than 0.7 ns ahead of the latest
@@ -199,7 +199,9 @@ driven by ``sg13g2_buf_2``, and outputs see 20 fF, or 30 fF on APB.
      - the chain's own clock
      - 0.0 / 4.1
      - 0.0 / 4.1
-     - Static in ``func``. Each chain shifts on one clock, ``link_clk`` or ``apb_clk``.
+     - Hold only. With ``scan_en`` at 0 a scan input reaches only the flops' scan data pins and
+       changes no register, so setup from ``scan_in`` and to ``scan_out`` is a false path in
+       ``func``.
    * - Scan control
      - ``scan_en``, ``scan_mode``
      -
@@ -351,7 +353,7 @@ time, so it never holds a view of an earlier database.
 ``MANIFEST.csv`` lists every file with what it is, the command that made it, the database or run
 it was made from, the commit, whether the checkout was clean, and its SHA-256. ``CHECKS.txt`` holds
 the hand-off checks: each level's LEF read back against its GDS (outline and pins), the partition's
-abstract against the copy the top was placed on, every Liberty read by OpenSTA, every SDC read on
+abstract compared byte for byte with the one that the top's flow read, every Liberty read by OpenSTA, every SDC read on
 the delivered netlist and SPEF with no unmatched name, and the netlists against the layout by the
 LVS and equivalence verdicts of the level's sign-off run.
 
@@ -370,58 +372,71 @@ once for each of ``u_link0`` to ``u_link3``.
 Measured figures
 ----------------
 
-The table gives the figures against the specification's targets, each from the run named beside
-it. Runs r11 and r13 are the partition, routed and signed off, and runs r12 and r14 the top,
-routed on r11's views and signed off. "Flat" means both levels timed together from their
-netlists and parasitics by the project's own scripts.
+The table gives the figures against the specification's targets, each with the run that made it.
+The partition's figures come from run r15, the partition rebuilt from the current RTL and judged
+by sign-off. The top's come from runs r12 (routed) and r14 (sign-off), which were built from the
+RTL of commit eb5b203 on the partition of run r11. "Both levels" means the two timed together
+from their netlists and parasitics by the project's own scripts, on runs r11 and r12.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
-     - Measured
-     - Run
+     - ``jbr_link``
+     - ``coiba_jbr``
+     - Both levels
    * - Setup at slow, aged, 7.5 ns
-     - ``jbr_link`` +0.038 ns, ``coiba_jbr`` +0.263 ns with the partitions' timing models, flat
-       -0.168 ns on one path from ``scan_in[33]`` into a partition chain
-     - r13, r14, r11 and r12
+     - +0.061 ns (r15)
+     - +0.263 ns with the partitions' models (r14)
+     - -0.168 ns on one path from ``scan_in[33]`` into a partition chain
    * - Hold at slow and fast
-     - ``jbr_link`` -0.101 ns at fast on 17 north-pin input registers, ``coiba_jbr`` -0.015 ns at
-       fast on 7 scan data paths, flat -0.018 ns at fast on 14 paths
-     - r13, r14, r11 and r12
+     - +0.006 ns at fast (r15)
+     - -0.015 ns at fast on 7 scan data paths (r14)
+     - -0.018 ns at fast on 14 paths in the strip
    * - Skew 0.7 ns and insertion 5.1 ns through the hierarchy
-     - 1.114 ns at slow, 0.645 ns at fast, insertion 3.062 ns
-     - r11 and r12
+     - registers within the partition 1.599 to 1.826 ns at slow and 0.741 to 0.886 ns at fast
+       from its ``link_clk`` pin (r15)
+     -
+     - 1.114 ns at slow, 0.645 ns at fast, insertion at most 3.062 ns
    * - Port skew 0.5 ns
-     - 0.627 ns on one register (``lmfc_start`` of link 2)
-     - r14
-   * - Maximum transition 1.0 ns data, 0.5 ns clock
-     - ``jbr_link`` 2 pins at 1.051 ns, ``coiba_jbr`` 91 pins up to 2.075 ns on the scan enable of
-       cloned clock gates
-     - r13, r14
-   * - Fanout 8
-     - ``coiba_jbr`` one clock buffer with 16
-     - r14
+     - met (r15)
+     - 0.627 ns on one register, ``lmfc_start`` of link 2 (r14)
+     -
+   * - Maximum transition 1.0 ns on data, 0.5 ns on clocks, fanout 8
+     - met (r15)
+     - 91 pins up to 2.075 ns on the scan enable of cloned clock gates, one clock buffer with a
+       fanout of 16 (r14)
+     -
    * - Clock nets above the leaves on Metal4 and Metal5 at twice width and spacing
-     - 33 of 184 partition nets and 34 of 67 top nets have short runs on Metal2 or Metal3
-     - r11, r12
-   * - Static IR drop 1.2% partition, 0.8% top
-     - 0.147%, 0.314%
-     - r13, r14
-   * - DRC and LVS
-     - pass at both levels with the kit's deck (density not checked)
-     - r13, r14
-   * - Outline about 1.3 times as wide as tall, channels at most 30 um
-     - 3,066.72 x 2,373.84 um (1.29), channels 18.90 um
-     - r12
+     - 18 of 122 nets have short runs on Metal2 or Metal3 (r15)
+     - 34 of 67 nets (r12)
+     -
+   * - Static IR drop, 1.2% in the partition and 0.8% in the top
+     - 0.147% (r13, on layout r11)
+     - 0.314% (r14)
+     -
+   * - DRC with the kit's deck, and LVS
+     - pass (r15)
+     - pass, partitions as black boxes, density not checked (r14)
+     -
    * - Partition utilization 53% within two points
-     - 53.16%
-     - r11
+     - 52.11% (r15)
+     -
+     -
+   * - Outline about 1.3 times as wide as tall, channels at most 30 um
+     -
+     - 3,066.72 x 2,373.84 um (1.29), channels 18.90 um (r12)
+     -
    * - Scan shift through every chain
-     - 40 chains, 15,772 flops, pass
-     - r11 and r12
+     - 8 chains of 377 or 378 flops (r11)
+     - 40 chains, 15,772 flops, pass (r12)
+     -
 
-The partition's sign-off verdict is OPEN (hold and slew pending) and the top's is FAIL, with
-slew, fanout, hold, port skew and the difference between the partition's abstract and the copy
-the top is placed on still open. The top has no recorded sign-off row yet. Each open item stands
-in ``signoff/pending`` with its figure and cause.
+Neither level is signed off. The partition's last full sign-off run (r15) passed DRC, LVS,
+routing, timing and electrical on the layout. It failed on two bench runs whose expectations
+still followed the old write timing (with them coverage, mutants and gate simulation, which run
+the same bench), on the rows of ``signoff/pending`` that r15 had met, and on ``record``, whose
+figures are still those of r13. The bench runs pass since record b06 (12 of 12).
+The top's last full run (r14) failed on slew, fanout, hold, port skew, the abstract it was placed
+on and the missing record row. Every open item stands in ``signoff/pending`` with its figure and
+cause.
