@@ -359,8 +359,8 @@ reading what had landed.
        for information only. The ``rxc_lane`` unit bench checks the write edge of every block at slips 0, 17 and 65 and fails with
        ``+late_write`` (``make unit-rx``, run, passes). ``+test=align`` reads links 0 and 1, at
        slips 40, 17, 65 and 0, in the first and the last cycle of their window (run, passes,
-       record b06). Placed timing of the changed path at slow in the partition rebuilt at
-       cb9ddb7: +1.235 ns on the worst W2 input, ideal clock (run).
+       record b06). Placed timing of the changed path at slow in the build of commit cb9ddb7:
+       +1.235 ns on the worst W2 input, ideal clock (run, record r15).
    * - 18
      - After a link reset the link could send the lanes one extended multiblock apart as user
        data until SYSREF came. Reset restores R = 16 and E = 1 and the LEMC free-runs. With the
@@ -392,13 +392,13 @@ reading what had landed.
        ``B_REN`` keeps -0.023 ns and ``B_MEN`` -0.016 ns at fast.
      - low (sign-off's hold repair covers these pins in the routed partition)
      - The specification derives the delay cells of every SRAM input from the unshared clock
-       measured on the routed partition at both corners. Every enable needs two cells, with the
-       fast corner deciding, and 5 of the 128 ``A_DIN`` pins need three. The count is 317 cells
-       with one chain ahead of each register's fan-out, or 415 counted per pin.
-     - Sign-off's hold on the partition rebuilt at commit cb9ddb7 (``--only slack``): all 208
-       SRAM inputs meet hold at both corners, worst +0.060 ns at fast on ``A_DIN`` (run, passes
-       on these pins). The level still misses hold on 12 north-pin input registers
-       (-0.067 ns at fast).
+       measured on the routed partition (layout r15) at both corners. Every enable needs two
+       cells at fast, and 2 of the 128 ``A_DIN`` pins need three. The count is 314 cells with
+       one chain ahead of each register's fan-out, or 411 counted per pin.
+     - Sign-off's hold on layout r15 (``--only slack``, 36 of 36 items pass): all 208 SRAM
+       inputs meet hold at both corners, worst +0.027 ns at fast on ``B_ADDR`` (run, passes).
+       On the build of commit cb9ddb7 before it, the SRAM inputs met hold too (worst
+       +0.060 ns), and the level missed it on 12 north-pin input registers.
    * - 20
      - Four figures were left stale by the changes. The grid paragraph still had Metal5 pairs
        across the logic, which change F removed. The specification counted 97 north signal
@@ -408,8 +408,8 @@ reading what had landed.
      - low
      - The four figures are corrected from the current design.
      - Reading. The figures now come from the port list and the pin plan (101), the grid
-       script, the stage table (a + 9) and the partition rebuilt at commit cb9ddb7, in which the
-       receive units fill 73.5% of the region.
+       script, the stage table (a + 9) and layout r15, in which the receive units fill 72.9% of
+       the region.
    * - 21
      - The top is built on its own copy of the partition's abstract, without the full-area Metal5
        obstruction, and that copy differs from the abstract that is handed off. Sign-off's

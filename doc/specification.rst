@@ -461,11 +461,10 @@ review <design_review.rst>`__). No SRAM clock pin gets a lead, and SRAM input ho
 delay cells. The flow takes the SRAM clock pins off the clock net before the tree is built, and
 then gives each pin a leaf buffer of its own on the branch net that drives the leaf buffers of most
 of its registers (the W2 registers for ``A_CLK`` and the R1 registers for ``B_CLK``), so that the
-pin and those registers part at one buffer. In the partition rebuilt at commit cb9ddb7 that
-branch serves 7 to 15 of each pin's 32 or 41 registers (``4_sram_clock.rpt``). The other
-registers, and the read address and read enable registers in ``release_ctrl``, part from the SRAM
-clock higher in the tree, so their unshared clock path reaches about 1.35 ns at slow and 0.6 ns at
-fast on each side. The delay cells are therefore derived from the measured paths (see `Delay cells
+pin and those registers part at one buffer. In layout r15 that branch serves 7 to 15 of each
+pin's 32 or 41 registers (``4_sram_clock.rpt``). The other registers, and the read address and
+read enable registers in ``release_ctrl``, part from the SRAM clock higher in the tree, so their
+unshared clock path reaches about 1.0 ns at slow and 0.45 ns at fast on each side. The delay cells are therefore derived from the measured paths (see `Delay cells
 from the measured clock tree`_).
 
 Conditions
@@ -668,9 +667,8 @@ where M_0 is the margin with the same number of cells and no unshared clock, L i
 clock arrival after the last buffer that it shares with the SRAM clock pin, early-derated, and C
 is the SRAM clock pin's arrival after that buffer, late-derated. With equal branches C - L is
 0.184 ns per nanosecond of branch, and any skew between the branches adds to it. We took L and C
-for all 208 inputs from their hold paths in the routed partition (rebuilt at commit cb9ddb7,
-``6_final.odb`` extracted with the kit's rules at each corner, ``func`` constraints with the
-grade's derates). The table gives the pin of each kind with the largest C - L.
+for all 208 inputs from their hold paths in the routed partition (layout r15, ``6_final.odb``
+extracted with the kit's rules at each corner, ``func`` constraints with the grade's derates). The table gives the pin of each kind with the largest C - L.
 
 .. list-table::
    :header-rows: 1
@@ -682,51 +680,51 @@ grade's derates). The table gives the pin of each kind with the largest C - L.
      - Cells in the routed partition
      - Sign-off hold slack, slow / fast (ns)
    * - ``A_DIN``
-     - 1.059 / 1.527
-     - 0.477 / 0.692
+     - 0.677 / 1.071
+     - 0.307 / 0.497
      - 3 / 3
-     - 1 to 3
-     - +0.215 / +0.060
+     - 1 or 2
+     - +0.165 / +0.031
    * - ``A_ADDR``
-     - 1.186 / 1.480
-     - 0.523 / 0.656
+     - 0.739 / 0.993
+     - 0.370 / 0.497
      - 2 / 2
-     - 1 to 3
-     - +0.389 / +0.093
+     - 1 or 2
+     - +0.244 / +0.048
    * - ``A_WEN``, ``A_MEN``
-     - 1.192 / 1.480
-     - 0.493 / 0.629
+     - 0.824 / 1.071
+     - 0.366 / 0.497
      - 1 / 2
      - 1, shared
-     - +0.657 / +0.194
+     - +0.676 / +0.205
    * - ``B_ADDR``
-     - 1.171 / 1.469
-     - 0.522 / 0.659
+     - 0.786 / 1.101
+     - 0.345 / 0.502
      - 2 / 2
-     - 1
-     - +0.407 / +0.133
+     - 0 or 1
+     - +0.333 / +0.027
    * - ``B_REN``, ``B_MEN``
-     - 1.181 / 1.414
-     - 0.313 / 0.418
-     - 1 / 2
-     - 1, shared
-     - +0.954 / +0.321
+     - 0.792 / 1.101
+     - 0.348 / 0.502
+     - 2 and 1 / 2
+     - 0 or 1, shared
+     - +0.445 / +0.097
 
-Data and address pins need two cells, and 5 of the 128 ``A_DIN`` pins need three, because their
-W2 registers part from the SRAM clock near the root (``clkbuf_1_0_4_link_clk``). The enables need
-two cells, and here the fast corner decides, because one cell keeps only +0.08 ns at fast before
-the 0.10 to 0.14 ns that their branches cost. Counted per pin, that is 415 cells. A cell ahead of
-a register's fan-out serves every pin that the register drives, so 317 cells are enough (261 on
-``A_DIN``, 32 on ``A_ADDR``, 16 on ``B_ADDR`` and 4 on each pair of enables), about 5,200 um² or
-0.3% of the band.
+Data and address pins need two cells, and 2 of the 128 ``A_DIN`` pins need three, because their
+W2 registers part from the SRAM clock near the root (``clkbuf_1_0_3_link_clk``). The enables need
+two cells at fast, because one cell keeps only about +0.08 ns there before the 0.13 to 0.15 ns
+that their branches cost, and ``B_REN`` needs two at slow as well. Counted per pin, that is 411
+cells. A cell ahead of a register's fan-out serves every pin that the register drives, so 314
+cells are enough (258 on ``A_DIN``, 32 on ``A_ADDR``, 16 on ``B_ADDR`` and 4 on each pair of
+enables), about 5,100 um² or 0.3% of the band.
 
-The hold repair placed 304 delay cells on these paths, one to three a pin. Sign-off's timing of
+The hold repair placed 278 delay cells on these paths, none to two a pin. Sign-off's timing of
 the same database (``signoff run signoff/jbr_link.toml --only slack``) meets hold on every SRAM
-input at both corners in ``func`` and in shift, with the worst slack +0.060 ns at fast on an
-``A_DIN`` pin. On 61 of the 208 inputs the repair uses fewer cells than the derivation asks,
+input at both corners in ``func`` and in shift, with the worst slack +0.027 ns at fast on a
+``B_ADDR`` pin. On 79 of the 208 inputs the repair uses fewer cells than the derivation asks,
 because it also counts the buffers and wire on the path, which the derivation leaves out. Our own
 timing, which gave L and C, finds larger hold slacks on these pins than sign-off (by up to
-0.32 ns on the read enables at fast). Sign-off also scales the extracted capacitance, but we have
+0.26 ns on the read enables at fast). Sign-off also scales the extracted capacitance, but we have
 not traced the whole difference, so the slack column is sign-off's. The figures hold for this tree only. A change to the tree or to the hold
 repair changes L, C and the placed cells, and the table must then be measured again.
 
@@ -795,7 +793,7 @@ From west to east the band holds these regions. They guide placement and are not
    * - RX
      - 0 to 250
      - ``rxc_lane`` x2 and ``release_ctrl``, full height, 204C pins on the west edge
-     - 73.5% for its units if held inside (routed), relieved by the middle channel
+     - 72.9% for its units if held inside (routed), relieved by the middle channel
    * - SRAM block
      - 250 to 1,659
      - Lane 0 in the west column, lane 1 in the east column (2 x 702.83 + 3.36 um gap),
@@ -810,11 +808,11 @@ From west to east the band holds these regions. They guide placement and are not
      - ``remap_xbar`` in the west part, ``txb_lane`` x4 and ``txb_link_fsm`` at the east edge
      - 46% (estimate)
 
-The receive units take 91,702 um² of routed cells (2,816 and 2,851 cells in the two lanes and
-406 in ``release_ctrl``), which is 73.5% of the RX region's 250 x 498.96 um. These figures come
-from the partition rebuilt at commit cb9ddb7. Because the region is only a guide, placement
-spreads the lanes into the west half of the middle channel, toward their SRAMs. Only 31% of
-their area lies inside x < 250 um, and the region holds 36,564 um² of cells in all (29%). The
+The receive units take 90,918 um² of routed cells (2,805 and 2,823 cells in the two lanes and
+397 in ``release_ctrl``), which is 72.9% of the RX region's 250 x 498.96 um. These figures come
+from layout r15. Because the region is only a guide, placement spreads the lanes into the west
+half of the middle channel, toward their SRAMs. Only 32% of their area lies inside x < 250 um,
+and the region holds 35,221 um² of cells in all (28%). The
 east region takes 12,200 cells x 25 um² = 305,000 um² over 1,300 x 515 = 669,500 um². The
 204B pins are spread over the full height of the east edge. The north pins are spread over the
 parts of the edge where their logic sits, and the reset and scan control pins sit next to the
@@ -878,11 +876,10 @@ the last tap is about 0.08 ns, and the four partitions' clock pins differ by les
 Below the root we expect about 2 ns (root 0.2 ns, spine up to 0.3 ns, tap 0.2 ns, partition tree
 1.1 to 1.3 ns), so the chain ahead of the root supplies the remaining 3 ns or so. That chain is
 common to every register-to-register path, so the derate on it is removed by clock reconvergence
-pessimism removal. The partition's own tree turned out longer than expected. In the partition
-rebuilt at commit cb9ddb7 its registers' late arrival, with the grade's derates, is 2.52 to
-3.10 ns at slow and 1.09 to 1.35 ns at fast from the partition's clock pin (``make
-clock-report-link``), so the tree alone exceeds the 2.0 ns that the next paragraph allows below
-the root.
+pessimism removal. The partition's own tree turned out longer than expected. In layout r15 its
+registers' late arrival, with the grade's derates, is 1.97 to 2.51 ns at slow and 0.84 to
+1.09 ns at fast from the partition's clock pin (``make clock-report-link``), so the tree alone
+uses about the 2.0 ns that the next paragraph allows below the root.
 
 Two rules follow from the boundary budgets below. At most 2.0 ns of insertion may lie below the
 root buffer at the slow corner, and the skew between the strip's registers that talk to a
