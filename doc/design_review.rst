@@ -417,16 +417,22 @@ reading what had landed.
        never built on.
      - high (a sign-off check fails)
      - One abstract, whose obstructions match what the partition draws, is used unchanged by the
-       top and delivered.
-     - Sign-off's macros check on the top (open, work in progress).
+       top and delivered. The top's flow now reads the delivered abstract. Its global router
+       ends at TopMetal2 with no capacity there, so the partitions' Metal5 obstruction no longer
+       closes TopMetal1, and the top's own copy and Metal5 obstructions are gone.
+     - Sign-off's macros check on a top built on the delivered abstract (open, work in
+       progress: the change has landed, and the top has not yet been rebuilt and checked with
+       it).
    * - 22
      - ``func`` times scan data into SCD pins, because the kit's scan flop has unconditional
        setup and hold on SCD, and the scan-port budgets do not add up across the levels. The top
        gives ``scan_in*`` 4.1 ns, the partition assumes 5.0 ns at its pin, and flat setup misses
        by 0.168 ns from ``scan_in[33]`` to a partition's deskew read register.
      - medium (flat timing fails)
-     - The specification settles once how ``func`` treats scan data, either by an exception for
-       ``func`` alone with its written reason from the cell's function, or by budgets that hold
-       flat.
-     - Flat timing at slow and fast, and sign-off setup and hold in ``func`` at both levels
-       (open, work in progress).
+     - The specification settles once how ``func`` treats scan data (section Timing budgets).
+       ``func`` has no setup from ``scan_in`` or to ``scan_out`` at either level and keeps
+       hold, because with ``scan_en`` at 0 a scan bit reaches only SCD pins and changes no
+       register, and shift mode times every scan path at both corners.
+     - Flat timing at slow and fast, and sign-off setup and hold in ``func`` at both levels.
+       The partition's sign-off slack passes on layout r15 with these constraints (run). Flat
+       timing and the top's sign-off have not been run on them (open, work in progress).

@@ -948,6 +948,12 @@ Timing budgets
        10 um margin, held by the partition's own constraints.
    * - APB to link crossings
      - ``set_max_delay -ignore_clock_latency`` of 7.5 ns with ``set_false_path -hold``.
+   * - Scan ports in ``func``
+     - No setup from ``scan_in`` or to ``scan_out`` at either level (``set_false_path
+       -setup``), and hold as for the other north pins. With ``scan_en`` at 0 every scan flop
+       has SCE low, so Q follows D alone, and ``scan_in`` reaches only SCD pins, so a late scan
+       bit changes no register. ``scan_out`` is read by the tester in shift only. Shift mode
+       times every scan path for setup and hold at both corners on the same clock trees.
 
 Budgets count from the mean clock arrival at the registers. Placed timing at the slow corner,
 with scan flops, clock gates, derates and uncertainty in, must be within 5% of the period before
