@@ -156,6 +156,13 @@ those of this RTL. The other checks passed, IR drop and the die-area goal among 
 The ECO stage is not needed for hold or slew on this layout, so views-link does not depend on
 it. Its incremental reroute was not run here.
 
+A trial build from the same placement (tree and global route on 2 threads, routing on 6) also
+moved trunk cells 2.5 um clear of the TopMetal1 strap via columns (253 cells) and pulled leaf
+buffers within 120 um of their branch buffer instead of 200 um (45 leaves). At sign-off it
+gave hold +0.017 ns and setup +0.068 ns, but 27 trunk nets in violation and two SRAM outputs
+over their 64 fF limit (u_deskew1/u_sram_high B_DOUT[3] at 67.1 fF), so it was not kept. In
+r15 the most loaded SRAM output has 58.3 fF.
+
 Write side of row 17
 --------------------
 

@@ -243,3 +243,14 @@ reaches detailed routing.
      - 0 (router)
      - 25,481 cells, 52.11%
      - `r15 <r15_link_closure.rst>`__
+   * - r15 trial
+     - 0b4cc72 with strap clearance and 120 um leaf reach
+     - jbr_link
+     - routed, sign-off timing; not kept
+     - +0.068 (sign-off)
+     - 0
+     - +0.017 at fast (sign-off)
+     - -
+     - 0 (router)
+     - 25,491 cells, 52.1%; 2 SRAM outputs over 64 fF
+     - `r15 <r15_link_closure.rst>`__
