@@ -1,6 +1,5 @@
 # Full rebuild and sign-off of both levels, outside CI
-# `make signoff` builds every level from the committed files to GDS, the
-# partition's ECO included, runs the sign-off command on each level and then the
+# `make signoff` builds every level from the committed files to GDS, runs the sign-off command on each level and then the
 # project's own checks. Each step is logged under build/signoff_all, a failed step
 # does not stop the later ones, and the summary ends with a passed/failed count.
 # The run takes hours, and its failures are the next work.
@@ -14,7 +13,7 @@ SIGNOFF_SCAN := SCAN_LINK_ODB=$(abspath build/flow_link/results/ihp-sg13g2/jbr_l
                 SCAN_LINK_NETLIST=$(abspath build/checks/scan/jbr_link_final.v)
 
 # Builds first, so that every check below reads the final databases
-SIGNOFF_BUILD_STEPS := synth-link synth-top views-link eco-link top-link-views views-top
+SIGNOFF_BUILD_STEPS := synth-link synth-top views-link top-link-views views-top
 SIGNOFF_RUN_STEPS   := signoff-link signoff-top
 SIGNOFF_OWN_STEPS   := latency xcheck xcheck-netlist scan-shift-link scan-shift-top utilization-link \
                        check-trunk-link trunk-report-top clock-report-top flat-timing checks-top-bad reports-bad
