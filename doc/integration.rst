@@ -115,8 +115,8 @@ derate for setup and at both ``slow_1p08V_125C`` and ``fast_1p32V_m40C`` for hol
 
 ``link_clk`` enters over the corridor. A tree in the strip brings it to a root at the head of the
 corridor, a spine runs down the corridor on Metal4 at double width, and one tap buffer per band
-drives the partition's ``link_clk`` pin. The specification's targets are 5.1 ns of insertion and 0.7 ns of skew over every
-register of both levels at the slow corner.
+drives the partition's ``link_clk`` pin. The specification's targets are 5.1 ns of insertion
+and 0.7 ns of skew over every register of both levels at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -295,16 +295,17 @@ The supply pins are the top's TopMetal2 straps. They run west to east over the c
 to 3,056.64 um) in 40 pairs, each a VSS and a VDD strap of 3.0 um with 3.0 um between them, every
 58.38 um from the VSS strap at y = 54.27 um to the VDD strap at y = 2,337.09 um. Nine pairs fall
 on each band and channel, with one pair in the middle of every channel. The kit has no layer
-above TopMetal2, so the chip's grid must meet the straps on TopMetal2 itself. Inside, TopMetal1 straps join them to the partitions'
-own TopMetal1 supply pins, and the SRAMs' array supply is tied to VDD.
+above TopMetal2, so the chip's grid must meet the straps on TopMetal2 itself. Inside, TopMetal1
+straps join them to the partitions' own TopMetal1 supply pins, and the SRAMs' array supply is
+tied to VDD.
 
 The static IR drop limit of 2% per rail (24 mV at 1.2 V) is counted from the TopMetal2 pins. The
 specification shares it out between the levels, because their drops add. Each partition may
 drop 1.2% (14.4 mV) from its TopMetal1 pins, and the top grid 0.8% (9.6 mV) from its TopMetal2
-pins. The whole 2% is therefore taken by the block,
-and any drop in the chip's grid ahead of the TopMetal2 pins must be budgeted by the chip on its
-own. The drops measured so far are 0.147% in the partition (r13) and 0.314% in the top (r14),
-with 337.7 mW for the whole block at the typical corner under the bench's workload run (r14).
+pins. The whole 2% is therefore taken by the block, and any drop in the chip's grid ahead of the
+TopMetal2 pins must be budgeted by the chip on its own. The top's drop was 0.314% in run r14,
+with 337.7 mW for the whole block at the typical corner under the bench's workload run. The
+partition's was 0.147% on layout r11 (run r13), and its layout r15 is within its share.
 
 
 Hand-off views
@@ -351,11 +352,16 @@ time, so it never holds a view of an earlier database.
      - The trunk-rule reports of both levels in full.
 
 ``MANIFEST.csv`` lists every file with what it is, the command that made it, the database or run
-it was made from, the commit, whether the checkout was clean, and its SHA-256. ``CHECKS.txt`` holds
-the hand-off checks: each level's LEF read back against its GDS (outline and pins), the partition's
-abstract compared byte for byte with the one that the top's flow read, every Liberty read by OpenSTA, every SDC read on
-the delivered netlist and SPEF with no unmatched name, and the netlists against the layout by the
-LVS and equivalence verdicts of the level's sign-off run.
+it was made from, the commit, whether the checkout was clean, and its SHA-256. ``CHECKS.txt``
+holds the results of the hand-off checks:
+
+* each level's LEF read back against its GDS (outline and pins),
+* the partition's abstract compared byte for byte with the one that the top's flow read,
+* every Liberty file read by OpenSTA,
+* every SDC read on the delivered netlist and SPEF with no unmatched name, giving the same port
+  slacks as the project's SDC on the final database,
+* the netlists against the layout, by the LVS and equivalence verdicts of the level's sign-off
+  run.
 
 The project's own constraints count every port delay from the clock pin of the register nearest
 the mean clock arrival. A delivered SDC has no such reference. Its port delays count from the
@@ -364,9 +370,9 @@ file's corner (the late arrival for a maximum delay and the early one for a mini
 differ from corner to corner and time the ports exactly as the project's SDC does. The header of
 each file lists those arrivals and each clock's mean arrival. With the register at 2.466 ns, for
 example, the west inputs' 2.7 ns becomes an input delay of 5.166 ns and the east outputs' 2.7 ns
-an output delay of 0.234 ns. To time the block in the chip, read the top's model at each corner. For a flat
-analysis, read both netlists, link ``coiba_jbr``, and read the top's SPEF and the partition's SPEF
-once for each of ``u_link0`` to ``u_link3``.
+an output delay of 0.234 ns. To time the block in the chip, read the top's model at each
+corner. For a flat analysis, read both netlists, link ``coiba_jbr``, and read the top's SPEF and
+the partition's SPEF once for each of ``u_link0`` to ``u_link3``.
 
 
 Measured figures
@@ -412,7 +418,7 @@ from their netlists and parasitics by the project's own scripts, on runs r11 and
      - 34 of 67 nets (r12)
      -
    * - Static IR drop, 1.2% in the partition and 0.8% in the top
-     - 0.147% (r13, on layout r11)
+     - within 1.2% (r15), 0.147% on layout r11 (r13)
      - 0.314% (r14)
      -
    * - DRC with the kit's deck, and LVS
@@ -432,11 +438,12 @@ from their netlists and parasitics by the project's own scripts, on runs r11 and
      - 40 chains, 15,772 flops, pass (r12)
      -
 
-Neither level is signed off. The partition's last full sign-off run (r15) passed DRC, LVS,
-routing, timing and electrical on the layout. It failed on two bench runs whose expectations
-still followed the old write timing (with them coverage, mutants and gate simulation, which run
-the same bench), on the rows of ``signoff/pending`` that r15 had met, and on ``record``, whose
-figures are still those of r13. The bench runs pass since record b06 (12 of 12).
-The top's last full run (r14) failed on slew, fanout, hold, port skew, the abstract it was placed
-on and the missing record row. Every open item stands in ``signoff/pending`` with its figure and
-cause.
+Neither level is signed off. The partition's last full sign-off run (r15) passed DRC, LVS and
+routing and met every timing and electrical limit on the layout. Its verdict was FAIL for three
+reasons. Two bench runs still expected the old write timing, which also failed coverage,
+mutants and gate simulation, since they run the same bench. The hold and slew rows of
+``signoff/pending`` that r15 had met were still listed. And ``record`` compared the run with the
+figures of r13. The bench passes since record b06 (12 of 12 runs), and the two rows have been
+removed. The top's last full run (r14) failed on slew, fanout, hold, port skew, the abstract it
+was placed on and the missing record row. Every open item stands in ``signoff/pending`` with its
+figure and cause.
