@@ -276,3 +276,14 @@ reaches detailed routing.
      - 0 (router)
      - 25,491 cells, 52.1%; 2 SRAM outputs over 64 fF
      - `r15 <r15_link_closure.rst>`__
+   * - r17
+     - a024602 (layout r15)
+     - jbr_link
+     - full sign-off with --record
+     - +0.061 (sign-off)
+     - 0
+     - +0.006 at fast (sign-off)
+     - -
+     - 0 (kit deck)
+     - SIGNOFF PASS, 29 checks
+     - `r17 <r17_link_signoff_record.rst>`__
