@@ -9,12 +9,14 @@ top's own logic. Link k uses 204C lanes 2k and 2k+1 and 204B lanes 4k to 4k+3. T
 framing and registers are specified in *Interface*, and the floorplan, clocking and budgets
 between the levels in *Specification*.
 
-**The block is not signed off.** The figures in these notes come from the runs named beside
-them, and every miss stands in ``signoff/pending`` (see `Measured figures`_). The partition was
-last rebuilt from the current RTL (commit cb9ddb7) in run r15. The top's last routed layout and
-sign-off run (r12 and r14) were built from the RTL of commit eb5b203, which differs from the
-current one in the lane's write side and in the offset fault of the link sequencer. That change
-leaves the pins, the budgets and the register map as they were.
+**The block is not signed off.** The partition passes the sign-off command on its layout r15,
+built from the current RTL (commit cb9ddb7), in run r17, while the trunk rule, which the
+project's own script checks, is still open there. The top's last routed layout and sign-off run
+(r12 and r14) were built from the RTL of commit eb5b203 on the partition of run r11, and they
+miss several limits. The current RTL differs from eb5b203 in the lane's write side and in the
+offset fault of the link sequencer, which leaves the pins, the budgets and the register map as
+they were. The figures in these notes come from the runs named beside them, and every miss stands
+in ``signoff/pending`` (see `Measured figures`_).
 
 
 Outline and pins
@@ -134,9 +136,9 @@ and 0.7 ns of skew over every register of both levels at the slow corner.
      - not recorded
      - r14
    * - Partition registers, from the partition's ``link_clk`` pin
-     - 1.599 to 1.826 ns
+     - 1.599 to 1.826 ns, mean 1.581 ns in sign-off's timing
      - 0.741 to 0.886 ns
-     - r15
+     - r15, r17
 
 The insertion, at most 3.062 ns at slow, is within 5.1 ns. The skew at slow misses its target
 by 0.414 ns, because 169 of the top's registers are clocked more than 0.7 ns ahead of the latest
@@ -275,8 +277,8 @@ Scan
 
 The block has 40 scan chains of ``sg13g2_sdfrbpq`` flops. Chains 0 to 7 are the top's own and
 chains 8 + 8k to 15 + 8k are those of ``u_linkk``, on ``scan_in[39:0]`` and ``scan_out[39:0]``.
-Each partition chain has 377 or 378 flops (r11), and the 40 chains hold 15,772 scan flops in all
-(r12). No chain mixes ``link_clk`` and ``apb_clk`` registers, and no chain ends on the first stage
+Each partition has 2,894 scan flops in its 8 chains (r17). The top of run r12, built on the
+earlier partition, had 15,772 scan flops in its 40 chains. No chain mixes ``link_clk`` and ``apb_clk`` registers, and no chain ends on the first stage
 of a synchronizer, so no lockup latch is needed.
 
 To shift, hold ``scan_en`` and ``scan_mode`` at 1 and both resets at 1, and run both clock pins at
@@ -305,7 +307,7 @@ drop 1.2% (14.4 mV) from its TopMetal1 pins, and the top grid 0.8% (9.6 mV) from
 pins. The whole 2% is therefore taken by the block, and any drop in the chip's grid ahead of the
 TopMetal2 pins must be budgeted by the chip on its own. The top's drop was 0.314% in run r14,
 with 337.7 mW for the whole block at the typical corner under the bench's workload run. The
-partition's was 0.147% on layout r11 (run r13), and its layout r15 is within its share.
+partition's is 0.136% at 77.6 mW (run r17).
 
 
 Hand-off views
@@ -379,9 +381,9 @@ Measured figures
 ----------------
 
 The table gives the figures against the specification's targets, each with the run that made it.
-The partition's figures come from run r15, the partition rebuilt from the current RTL and judged
-by sign-off. The top's come from runs r12 (routed) and r14 (sign-off), which were built from the
-RTL of commit eb5b203 on the partition of run r11. "Both levels" means the two timed together
+The partition's figures come from its layout r15, built from the current RTL, and its recorded
+sign-off run r17. The top's come from runs r12 (routed) and r14 (sign-off), which were built from
+the RTL of commit eb5b203 on the partition of run r11. "Both levels" means the two timed together
 from their netlists and parasitics by the project's own scripts, on runs r11 and r12.
 
 .. list-table::
@@ -392,41 +394,44 @@ from their netlists and parasitics by the project's own scripts, on runs r11 and
      - ``coiba_jbr``
      - Both levels
    * - Setup at slow, aged, 7.5 ns
-     - +0.061 ns (r15)
+     - +0.061 ns (r17)
      - +0.263 ns with the partitions' models (r14)
      - -0.168 ns on one path from ``scan_in[33]`` into a partition chain
    * - Hold at slow and fast
-     - +0.006 ns at fast (r15)
+     - +0.006 ns at fast (r17)
      - -0.015 ns at fast on 7 scan data paths (r14)
      - -0.018 ns at fast on 14 paths in the strip
    * - Skew 0.7 ns and insertion 5.1 ns through the hierarchy
-     - registers within the partition 1.599 to 1.826 ns at slow and 0.741 to 0.886 ns at fast
-       from its ``link_clk`` pin (r15)
+     - 0.227 ns, mean insertion 1.581 ns at slow, from the partition's pin (r17)
      -
      - 1.114 ns at slow, 0.645 ns at fast, insertion at most 3.062 ns
    * - Port skew 0.5 ns
-     - met (r15)
+     - 0.148 ns (r17)
      - 0.627 ns on one register, ``lmfc_start`` of link 2 (r14)
      -
    * - Maximum transition 1.0 ns on data, 0.5 ns on clocks, fanout 8
-     - met (r15)
+     - met (r17)
      - 91 pins up to 2.075 ns on the scan enable of cloned clock gates, one clock buffer with a
        fanout of 16 (r14)
      -
    * - Clock nets above the leaves on Metal4 and Metal5 at twice width and spacing
-     - 18 of 122 nets have short runs on Metal2 or Metal3 (r15)
+     - 18 of 122 nets have short runs on Metal2 or Metal3 (r17)
      - 34 of 67 nets (r12)
      -
    * - Static IR drop, 1.2% in the partition and 0.8% in the top
-     - within 1.2% (r15), 0.147% on layout r11 (r13)
+     - 0.136% (r17)
      - 0.314% (r14)
      -
+   * - Power, bench workload at typical
+     - 77.6 mW (r17)
+     - 337.7 mW with the partitions (r14)
+     -
    * - DRC with the kit's deck, and LVS
-     - pass (r15)
+     - pass (r17)
      - pass, partitions as black boxes, density not checked (r14)
      -
    * - Partition utilization 53% within two points
-     - 52.11% (r15)
+     - 52.11% (r17)
      -
      -
    * - Outline about 1.3 times as wide as tall, channels at most 30 um
@@ -434,16 +439,17 @@ from their netlists and parasitics by the project's own scripts, on runs r11 and
      - 3,066.72 x 2,373.84 um (1.29), channels 18.90 um (r12)
      -
    * - Scan shift through every chain
-     - 8 chains of 377 or 378 flops (r11)
+     - 8 chains, 2,894 flops, pass (r17)
      - 40 chains, 15,772 flops, pass (r12)
      -
+   * - Sign-off command
+     - SIGNOFF PASS, 29 checks (r17)
+     - SIGNOFF FAIL, 21 checks pass (r14)
+     -
 
-Neither level is signed off. The partition's last full sign-off run (r15) passed DRC, LVS and
-routing and met every timing and electrical limit on the layout. Its verdict was FAIL for three
-reasons. Two bench runs still expected the old write timing, which also failed coverage,
-mutants and gate simulation, since they run the same bench. The hold and slew rows of
-``signoff/pending`` that r15 had met were still listed. And ``record`` compared the run with the
-figures of r13. The bench passes since record b06 (12 of 12 runs), and the two rows have been
-removed. The top's last full run (r14) failed on slew, fanout, hold, port skew, the abstract it
-was placed on and the missing record row. Every open item stands in ``signoff/pending`` with its
-figure and cause.
+The partition passes every check of the sign-off command, and its figures are the ``jbr_link``
+rows of ``runs/signoff.csv``. What keeps it from being signed off is the trunk rule, which 18 of
+its 122 clock nets above the leaves still miss. The top's last full run (r14) failed on slew,
+fanout, hold, port skew, the partition abstract it was placed on and its missing record row, and
+the skew through the hierarchy and the flat timing of both levels miss as well. Every open item
+stands in ``signoff/pending`` with its figure and cause.
