@@ -278,8 +278,9 @@ Scan
 The block has 40 scan chains of ``sg13g2_sdfrbpq`` flops. Chains 0 to 7 are the top's own and
 chains 8 + 8k to 15 + 8k are those of ``u_linkk``, on ``scan_in[39:0]`` and ``scan_out[39:0]``.
 Each partition has 2,894 scan flops in its 8 chains (r17). The top of run r12, built on the
-earlier partition, had 15,772 scan flops in its 40 chains. No chain mixes ``link_clk`` and ``apb_clk`` registers, and no chain ends on the first stage
-of a synchronizer, so no lockup latch is needed.
+earlier partition, had 15,772 scan flops in its 40 chains. No chain mixes ``link_clk`` and
+``apb_clk`` registers, and no chain ends on the first stage of a synchronizer, so no lockup latch
+is needed.
 
 To shift, hold ``scan_en`` and ``scan_mode`` at 1 and both resets at 1, and run both clock pins at
 25 MHz (40 ns). ``scan_en`` opens every clock gate, and ``scan_mode`` passes the raw resets
