@@ -4,7 +4,7 @@
 
 CI_DIR := build/ci
 CI_FUNCTION_STEPS := model-test unit-tx unit-rx latency xcheck reports-bad function-top function-link early-top
-CI_FLOW_STEPS := place-link check-floorplan check-floorplan-bad early-link scan-shift
+CI_FLOW_STEPS := place-link check-floorplan check-floorplan-bad early-link scan-shift proofs proofs-bad
 
 .PHONY: ci ci-function ci-flow model-test function-top function-link early early-link early-top
 
