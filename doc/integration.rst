@@ -267,9 +267,10 @@ Registers
 The APB3 slave decodes 12-bit byte addresses. The global registers start at 0x000 and link k's
 registers at 0x100·(k+1). The map, the fields, the commit and snapshot protocols and the outcome
 of every access are given in *Interface*, section Registers. Software writes the parameter set
-and the release offset R into the shadow registers and commits them, and the commit applies at a
-SYSREF event. The lanes' write phases in ``SNAP_PHASE`` then show whether R lies in their safe
-range.
+and the release offset R into the shadow registers and commits them. The commit applies at the
+next LEMC boundary, or at a SYSREF event when it changes E, F or K or when the link has not been
+aligned since its reset. The lanes' write phases in ``SNAP_PHASE`` then show whether R lies in
+their safe range, and while it does not, the link stays in CGS.
 
 
 Scan
@@ -317,7 +318,8 @@ Hand-off views
 ``make handoff`` builds the views of both levels into ``build/handoff`` from the final databases.
 It runs the flows' final stages first, so in a fresh checkout it builds both levels from the
 committed files and the installed tools, which takes hours. The folder is made afresh every
-time, so it never holds a view of an earlier database.
+time, so it never holds a view of an earlier database. No hand-off run has been recorded in
+runs/ yet.
 
 .. list-table::
    :header-rows: 1
@@ -385,7 +387,10 @@ The table gives the figures against the specification's targets, each with the r
 The partition's figures come from its layout r15, built from the current RTL, and its recorded
 sign-off run r17. The top's come from runs r12 (routed) and r14 (sign-off), which were built from
 the RTL of commit eb5b203 on the partition of run r11. "Both levels" means the two timed together
-from their netlists and parasitics by the project's own scripts, on runs r11 and r12.
+from their netlists and parasitics by the project's own scripts, on runs r11 and r12. The top's
+flow has changed since r12 (clock trees and their balance through the hierarchy, trunk routing,
+and the partition's abstract read as delivered), and no top built on the signed-off partition
+has been recorded yet.
 
 .. list-table::
    :header-rows: 1
@@ -397,7 +402,8 @@ from their netlists and parasitics by the project's own scripts, on runs r11 and
    * - Setup at slow, aged, 7.5 ns
      - +0.061 ns (r17)
      - +0.263 ns with the partitions' models (r14)
-     - -0.168 ns on one path from ``scan_in[33]`` into a partition chain
+     - -0.168 ns on one path from ``scan_in[33]`` into a partition chain, a scan data path that
+       ``func`` no longer times for setup
    * - Hold at slow and fast
      - +0.006 ns at fast (r17)
      - -0.015 ns at fast on 7 scan data paths (r14)
