@@ -177,7 +177,7 @@ driven by ``sg13g2_buf_2``, and outputs see 20 fF, or 30 fF on APB.
      -
      - 0.0 / 2.7
      - The PHY's setup plus wire at most 2.7 ns, its hold at most 0 ns after the mean edge, and
-       at most 20 fF on each pin. Data is valid 4.8 ns after the mean edge.
+       at most 20 fF on each pin. The block's data is valid at most 4.8 ns after the mean edge.
    * - SYSREF and SYNC~, from the north pads
      - ``sysref``, ``sync_n[3:0]``
      - ``link_clk``
