@@ -113,13 +113,13 @@ the PHYs and 30 fF on APB.
      - 40
      - north
      - shift
-     - half the 40 ns period
+     - 10 ns outside (a quarter of the 40 ns period)
    * - ``scan_out[39:0]``
      - out
      - 40
      - north
      - shift
-     - half the 40 ns period
+     - 10 ns outside (a quarter of the 40 ns period)
 
 Scan chains 0 to 7 are the top's, and chains 8 + 8k to 15 + 8k are partition k's. The RTL drives
 ``scan_out`` with 0, and the flow stitches the chains, so in the layout each ``scan_out`` bit is the
