@@ -287,3 +287,14 @@ reaches detailed routing.
      - 0 (kit deck)
      - SIGNOFF PASS, 29 checks
      - `r17 <r17_link_signoff_record.rst>`__
+   * - h01
+     - 810381c (layouts of the top's work area)
+     - jbr_link, coiba_jbr
+     - make handoff trial, not the final databases
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 22 of 23 hand-off checks pass; the top's netlist check fails for want of a sign-off report
+     - `h01 <h01_handoff_trial.rst>`__
