@@ -39,6 +39,13 @@ from = ["link_rst_n", "apb_rst_n"]
 modes = ["func"]
 reason = "board resets, asserted without a clock and released through reset_sync"
 
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_link*.scan_in"]
+modes = ["func"]
+reason = "scan data into the partitions, which func does not time for setup because scan_en is held at 0 there and no scan flop then follows SCD; shift mode times these paths against link_clk"
+
 # Shift mode and the ports that the specification gives no budget
 [[timing.port]]
 name = "rxc_*"
