@@ -232,6 +232,17 @@ reaches detailed routing.
      - 0 (kit deck)
      - IR 0.314%, 337.7 mW
      - `r14 <r14_top_signoff.rst>`__
+   * - r16
+     - b025228 to 9bca9cb (RTL cb9ddb7), 6 threads
+     - coiba_jbr
+     - GDS and views, own checks, sign-off without drc, lvs and the function checks
+     - -0.235 (two clock-gating checks)
+     - -0.368
+     - -0.007 at fast
+     - 0
+     - 0 (router)
+     - strip 52.5%, 22,764 cells
+     - `r16 <r16_top_closure.rst>`__
    * - r10
      - 42b30ab with r08's answers
      - jbr_link
