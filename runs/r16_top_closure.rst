@@ -12,8 +12,12 @@ antenna rounds and ended with 0 violations. Commit 7207536 came after this run a
 
 Sign-off ran with ``--only`` on the checks that judge this work (``macros, placement, grid,
 routing, antenna, corners, parasitics, slack, clocks, electrical, sdc, constrained,
-exceptions``), not on drc, lvs, power, ir or the function checks. ``levels`` was not run, since
-it reads the partition's sign-off folder, which this worktree does not have.
+exceptions``), then on ``lvs, equiv, structure, crossings``, and not on drc, power, ir or the
+function checks. ``levels`` was not run, and ``lvs`` stopped at its third item, since both read
+the partition's sign-off folder, which this worktree does not have. ``equiv`` and ``structure``
+passed. ``crossings`` listed the 32 scan_in paths into the partitions as unlisted, because the
+func exception makes scan_in asynchronous to that check. They now have a ``[[crossing]]`` entry
+of scheme other with its reason (commit 5991bef), and ``crossings`` passed again (8 of 8).
 
 Causes and fixes
 ----------------
