@@ -420,9 +420,9 @@ reading what had landed.
        top and delivered. The top's flow now reads the delivered abstract. Its global router
        ends at TopMetal2 with no capacity there, so the partitions' Metal5 obstruction no longer
        closes TopMetal1, and the top's own copy and Metal5 obstructions are gone.
-     - Sign-off's macros check on a top built on the delivered abstract (open, work in
-       progress: the change has landed, and the top has not yet been rebuilt and checked with
-       it).
+     - Sign-off's macros check on a top built on the delivered abstract: passes in run r16
+       (``signoff run --only``, the top on the partition build of cb9ddb7). Not yet run on a
+       top routed on the signed-off layout r15.
    * - 22
      - ``func`` times scan data into SCD pins, because the kit's scan flop has unconditional
        setup and hold on SCD, and the scan-port budgets do not add up across the levels. The top
@@ -434,5 +434,7 @@ reading what had landed.
        hold, because with ``scan_en`` at 0 a scan bit reaches only SCD pins and changes no
        register, and shift mode times every scan path at both corners.
      - Flat timing at slow and fast, and sign-off setup and hold in ``func`` at both levels.
-       The partition's sign-off slack passes on layout r15 with these constraints (run). Flat
-       timing and the top's sign-off have not been run on them (open, work in progress).
+       The partition's sign-off slack passes on layout r15 with these constraints (run r17).
+       Flat setup at slow passes in run r16 (+0.079 ns). Flat hold at fast misses by 0.016 ns on
+       8 paths between ``u_param_commit`` and ``u_err_counters``, which are not scan paths
+       (open, in signoff/pending).

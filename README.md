@@ -9,68 +9,59 @@ the east edge, 128 payload bits per cycle each way. One hardened partition, `jbr
 `coiba_jbr`, which holds the APB3 register file, SYSREF capture, LEMC/LMFC generation,
 SYNC~ handling and the error counters.
 
-![jbr_link routed, run r11](runs/images/r11_jbr_link_routed.png)
+<img src="runs/images/r16_coiba_jbr_routed.png" width="480" alt="coiba_jbr routed, run r16">
 
-*The routed partition (run r11): the SRAM block in the west half with the middle
-channel between its rows, the clock corridor, and the crossbar and 204B lanes in the
-east half.*
+*The routed top (run r16): the strip of top logic along the north edge, the four partition
+bands below it, and the clock corridor down the middle.*
 
-**The design is not signed off.** The figures below come from the runs named beside
-them (runs/runs.rst gives each run's commit). Both levels are routed to GDS with hand-off views and have a full `signoff run`
-report. The RTL is that of commit eb5b203, the partition's layout is run r11 and the top's r12,
-signed off in runs r13 and r14 from commit ab02bcf on. Every miss stands in signoff/pending.
+**`jbr_link` is signed off; `coiba_jbr` is not.** The partition's layout r15 ended SIGNOFF PASS
+in run r17 (`signoff run signoff/jbr_link.toml --record`, commit a024602, its row in
+runs/signoff.csv). The top has not yet been routed on that partition: its latest layout is run
+r16, built on the partition build of the same RTL (cb9ddb7) before r15's back-end changes, and
+judged by `signoff run --only` without DRC, LVS, power and the function checks. Figures below
+come from the runs named beside them (runs/runs.rst gives each run's commit); this README
+describes commit CURRENT_COMMIT and later edits of the README only.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| 128 payload bits per cycle per link, no stalls | 128 on the lowest link | b05 |
-| Link clock 133.33 MHz at slow, aged (setup, sign-off extraction) | jbr_link: met, worst +0.038 ns; coiba_jbr: met, worst +0.263 ns with the partitions' timing views; flat across both levels -0.168 ns on one path from a top scan input into a partition chain (pending) | r13, r12, r14 |
-| Hold at slow and fast | jbr_link: -0.101 ns at fast on 17 north-pin input registers (pending); coiba_jbr: -0.015 ns at fast on 7 scan data paths in the strip (pending); flat across the levels -0.018 ns at fast on 14 paths (pending) | r13, r12, r14 |
-| Pins to buffer write at most 4 cycles | 4 (block data) | `make latency` at eb5b203 |
-| Buffer read to east pins at most 12 cycles | 9 | `make latency` at eb5b203 |
-| Partition utilization 53% within two points, routed | 53.16% | r11 |
-| Outline about 1.3 times as wide as tall | 3,066.72 x 2,373.84 um, 1.29 | r12 |
-| Channels at most 30 um | 18.90 um | r12 |
-| Skew 0.7 ns, insertion delay 5.1 ns through the hierarchy | 1.114 ns at slow (pending) and 0.645 ns at fast over 15,444 registers flat, insertion 3.062 ns; SRAM clock pins -0.010 to +0.116 ns from the mean | r12, r14 |
-| Maximum transition 1.0 ns data, 0.5 ns clock | jbr_link: 2 pins at 1.051 ns (pending); coiba_jbr: 91 pins at slow, worst 2.075 ns on the scan enable of cloned clock gates (pending) | r13, r12, r14 |
-| Clock nets above the leaves on Metal4/Metal5 at twice width and spacing | jbr_link: 33 of 184 nets have 2 to 14 um on Metal2/Metal3 (pending); top: 34 of 67 nets (pending) | r11, r12, r14 |
-| Static IR drop 2% (1.2% partition, 0.8% top) | jbr_link: 0.147%; coiba_jbr: 0.314% | r13, r12, r14 |
-| jbr_link about 17,000 cells | 18,118 synthesized, 25,897 routed with scan, tree and repair | b05, r11 |
-| coiba_jbr about 10,000 own cells | 14,298 synthesized | r12 |
-| Bench coverage 90% of lines and branches | 99.6% of lines, 98.6% of branches | b05 |
-| Mutants 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 | b05 |
-| DRC (kit deck) and LVS | jbr_link: DRC with the kit deck and LVS pass (SRAMs as the kit's black boxes, density not checked); coiba_jbr: DRC with the kit deck and LVS pass (partitions as black boxes, passed in their own report; density not checked) | r13, r12, r14 |
-| Sign-off at both levels | jbr_link: SIGNOFF OPEN, 26 checks pass, slack and electrical open; coiba_jbr: SIGNOFF FAIL in its first full run, 21 checks pass; structure and crossings pass since on the same layout after the configuration listed the APB crossings, power, ir and levels were run again after the partition's report was written (power 337.7 mW, levels OPEN through the partition), and slew, fanout, hold, port skew, the abstract's Metal5 obstruction and the missing record stay open | r13, r12, r14 |
+| 128 payload bits per cycle per link, no stalls | 128 on the lowest link | r17 |
+| Link clock 133.33 MHz at slow, aged (setup, sign-off extraction) | jbr_link +0.061 ns; coiba_jbr -0.235 ns on 2 clock-gating checks (pending); flat across the levels +0.079 ns | r17, r16 |
+| Hold at slow and fast | jbr_link +0.006 ns at fast; coiba_jbr -0.007 ns at fast on 3 paths (pending); flat -0.016 ns on 8 paths (pending) | r17, r16 |
+| Pins to buffer write at most 4 cycles (longest path) | 4 for the block's own bits; the descrambler seed's paths (5) are printed and left out, with the reason in the specification | `make latency` at c5d1f9c |
+| Buffer read to east pins at most 12 cycles (longest path) | 11 | `make latency` at c5d1f9c |
+| Partition utilization 53% within two points, routed | 52.11% | r17 |
+| Outline at 53% utilization (goal) | jbr_link 3,046.56 x 506.52 um, 1,543,144 um2 (at most 1,566,000); coiba_jbr 3,066.72 x 2,373.84 um, 7,279,903 um2 (at most 7,390,000) | r17, r16 |
+| Channels at most 30 um | 18.90 um | r12, r16 |
+| Skew 0.7 ns, insertion delay 5.1 ns through the hierarchy | 0.485 ns at slow and 0.362 ns at fast, insertion 2.958 ns (top on the partition build of cb9ddb7) | r16 |
+| Maximum transition 1.0 ns data, 0.5 ns clock | jbr_link: none over; coiba_jbr: 12 data pins up to 1.143 ns at slow (pending) | r17, r16 |
+| Clock nets above the leaves on Metal4/Metal5 at twice width and spacing | jbr_link: 18 of 122 nets with short Metal2/Metal3 runs (pending); top: 881 of 1,729 and 65 of 170 (pending) | r17, r16 |
+| Static IR drop 2% (1.2% partition, 0.8% top) | jbr_link 0.136%; coiba_jbr 0.314% (layout r12) | r17, r14 |
+| jbr_link about 17,000 cells | 18,267 synthesized, 25,481 placed with scan, tree and repair | r17 |
+| coiba_jbr about 10,000 own cells | 14,329 synthesized | r16 |
+| Bench coverage 90% of lines and branches | partition bench 100% and 100%; top 99.79% and 98.87% | r17, b06 |
+| Mutants 26 of 30 and 14 of 20 caught | jbr_link 30 of 30 and 18 of 20; coiba_jbr 29 of 30 and 20 of 20; the 3 survivors are killed by unit benches, one also proved equal at the partition ports | r17, b06, b07 |
+| DRC (kit deck) and LVS | jbr_link pass (SRAMs as the kit's black boxes); coiba_jbr pass on layout r12, not run on r16 | r17, r14 |
+| Sign-off at both levels | jbr_link SIGNOFF PASS, 29 checks; coiba_jbr not run in full since r14 (SIGNOFF FAIL) | r17, r14, r16 |
 
 ## What is closed and what is open
 
-RTL freeze is declared at commit eb5b203. Later RTL changes need a reason from a
-report, a review or a failing test.
+RTL freeze was declared at eb5b203. The RTL changed once since, at cb9ddb7, for the design
+review's rows 17 (every bit of an unaligned block written within 4 edges) and 18 (an offset
+fault holds the link in CGS); doc/design_review.rst gives the reasons and the tests.
 
-Closed: the specification and interface documents, the reference model and its
-vectors, the whole RTL at full size (16 SRAMs), including the six cases of the second
-plan review (block alignment, the link held in CGS until both lanes are released, the
-lanes' write phase with an offset fault bit, commits held for SYSREF until the link is
-aligned), the self-checking top-level bench with twelve runs that all pass, coverage and
-mutants above their bars, constraints by mode, the grade set-up, synthesis of both
-levels, the partition routed to GDS with its hand-off views at 53.16% utilization, and
-the top routed to a merged GDS with its views, its global route without overflow and 0 router violations, its 40 scan chains shifting through, and the project's own checks all run (flat timing, skew and insertion through the hierarchy, utilization, trunk rule, scan shift, four-state reset check, latency bounds).
+Closed: the specification and interface, the reference model, the RTL with the review's rows 1
+to 20, the self-checking bench (12 runs) with coverage and mutants above their bars, the
+mutant proofs (`make proofs`), the latency bounds by the longest path, constraints by mode with
+scan data settled for func, the partition signed off (r17) with its own checks (utilization,
+scan shift), the top's fanout, port skew, skew through the hierarchy and partition abstract (r16),
+and `make handoff` with its checks, tried on databases that are not final (h01).
 
-Open, with figures in signoff/pending: the partition's hold at fast on 17 north-pin input registers (-0.101 ns) and 2 slew pins
-(1.051 ns), which the ECO stage mends but whose routing is not clean yet at sign-off (41 open
-trunk nets after an incremental reroute); the top's slew on the scan enable of cloned clock
-gates (91 pins, 2.075 ns), a clock buffer with a fanout of 16, hold at fast on 7 scan data
-paths (-0.015 ns), port skew 0.627 ns on one register, and the Metal5 difference between the
-partition's abstract and the copy the top is built on; flat timing (setup -0.168 ns on one path,
-hold -0.018 ns on 14); skew through the hierarchy 1.114 ns at slow against 0.7 ns; the trunk
-rule (33 of 184 partition nets, 34 of 67 top nets with short Metal2 or Metal3 runs); the top's
-record row. Three mutants of the partition's control draw survive (17 of 20, bar 14), one of
-which (an ILAS configuration octet of 0xFC with scrambling on) wants a bench run. `make signoff`
-exists but has not been run end to end; the figures here come from the stage targets and
-sign-off runs named in the table. Known departures from the plan are listed in
-doc/design_review.rst: the partition grid has no Metal5 straps over the logic (in this kit
-Metal1 and Metal5 both run horizontally and pdngen stops with PDN-0179), and the top reads its
-own copy of the partition abstract, without the Metal5 obstruction, so that TopMetal1 stays open
-over the partitions.
+Open, each in signoff/pending with its figure: the top routed on the signed-off partition and
+its full sign-off with `--record` (the rebuild's global route did not converge in time); the
+top's clock-gating setup (-0.235 ns), hold (-0.007 ns), 12 slew pins and port buffers; flat hold
+(-0.016 ns); the trunk rule at both levels; a one-period window after a pointer reload in which
+the offset fault can lag (found by reading); the hand-off folder on final databases; `make
+signoff` end to end from a clean checkout; release 1.0, which waits for those.
 
 ## Using the repository
 
@@ -85,10 +76,12 @@ the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`).
 | `make signoff` | rebuilds both levels to GDS, runs `signoff run` on each and the project's own checks (hours) |
 | `make synth-link`, `make synth-top` | synthesis of each level, cell counts in build/synth |
 | `make place-link`, `make views-link` | the partition to placement, and on to GDS and hand-off views |
-| `make eco-link` | the partition's ECO stage on the routed database (not in the hand-off chain yet) |
+| `make eco-link` | the partition's ECO stage on the routed database (not in the chain: the main flow meets hold and slew) |
+| `make handoff` | the hand-off folder build/handoff with both levels' views, its checks and manifest |
+| `make proofs` | the mutant proofs and the unit benches that kill the surviving mutants |
 | `make views-top TOP_VIEWS=FOLDER` | the top to GDS and views on a copy of the partition's views |
 | `make check-floorplan` | holds the placed partition to the floorplan and scan targets |
-| `make latency` | the two latency bounds on the elaborated partition |
+| `make latency` | the two latency bounds on the elaborated partition, by the longest register path |
 | `make xcheck`, `make xcheck-netlist` | four-state reset check on the RTL and on the netlists |
 | `make scan-shift-link`, `make scan-shift-top` | scan shift through every chain |
 | `make utilization-link`, `make check-trunk-link`, `make trunk-report-top` | utilization and trunk rule reports |
