@@ -323,7 +323,7 @@ The changes after the plan (rows A to G) and the fixes of the second review were
 the requirements and the plan by reading and arithmetic, in the same way as the plan. The
 outcome for rows A to G is in their table above. Rows 11, 12, 13, 15 and 16 were found sound on
 their own. The review found rows 17 to 20 below. Rows 21 and 22 were found afterwards, from
-reading what had landed.
+reading what had landed, and row 23 from reading the RTL while its benches were written.
 
 .. list-table::
    :header-rows: 1
@@ -438,3 +438,14 @@ reading what had landed.
        Flat setup at slow passes in run r16 (+0.079 ns). Flat hold at fast misses by 0.016 ns on
        8 paths between ``u_param_commit`` and ``u_err_counters``, which are not scan paths
        (open, in signoff/pending).
+   * - 23
+     - After a pointer reload the offset fault can lag by one period. ``release_ctrl`` takes a
+       lane's wait at its block 0, and a block 0 in the cycle of a reload is timed against the
+       old pointer. That value stands until the lane's next block 0, 32E cycles later. With R = 0
+       the lanes are released at the wrap 32E cycles after the reload, one or two cycles before
+       the corrected fault is registered, and a multiframe end in those cycles would start ILAS,
+       which the fault then stops.
+     - low (found by reading the RTL, not simulated)
+     - Not fixed. Clearing the lanes' timing at a pointer jump and holding the link until both
+       are timed again would close it, at the cost of a change to the partition.
+     - Open, in signoff/pending. No bench run reaches it.
