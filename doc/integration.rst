@@ -11,8 +11,10 @@ between the levels in *Specification*.
 
 **The block is not signed off.** The partition passes the sign-off command on its layout r15,
 built from the current RTL (commit cb9ddb7), in run r17, while the trunk rule, which the
-project's own script checks, is still open there. The top's last routed layout and sign-off run
-(r12 and r14) were built from the RTL of commit eb5b203 on the partition of run r11, and they
+project's own script checks, is still open there. The top's latest layout (r16) was built from the
+current RTL on the partition build of the same commit before r15's back-end changes, and judged
+by the sign-off command without DRC, LVS, power and the function checks. Its last full sign-off
+run (r14, on layout r12) was made from the RTL of commit eb5b203 on the partition of run r11. Both
 miss several limits. The current RTL differs from eb5b203 in the lane's write side and in the
 offset fault of the link sequencer, which leaves the pins, the budgets and the register map as
 they were. The figures in these notes come from the runs named beside them, and every miss stands
@@ -128,21 +130,21 @@ and 0.7 ns of skew over every register of both levels at the slow corner.
      - Fast
      - Run
    * - Registers of both levels, flat
-     - 1.948 to 3.062 ns, skew 1.114 ns
-     - skew 0.645 ns
-     - clock report on r11 and r12
+     - insertion at most 2.958 ns, skew 0.485 ns
+     - insertion at most 1.430 ns, skew 0.362 ns
+     - clock report on r16
    * - Mean arrival at the top's own registers (the reference of the SDC budgets)
-     - 2.466 ns
-     - not recorded
-     - r14
+     - 2.603 ns after the tree was built, 2.466 ns in sign-off's timing of layout r12
+     - 1.101 ns after the tree was built
+     - r16, r14
    * - Partition registers, from the partition's ``link_clk`` pin
      - 1.599 to 1.826 ns, mean 1.581 ns in sign-off's timing
      - 0.741 to 0.886 ns
      - r15, r17
 
-The insertion, at most 3.062 ns at slow, is within 5.1 ns. The skew at slow misses its target
-by 0.414 ns, because 169 of the top's registers are clocked more than 0.7 ns ahead of the latest
-partition register. The mean that the budgets count from is taken over the top's own registers,
+The insertion, at most 2.958 ns at slow, is within 5.1 ns, and the skew meets 0.7 ns at both
+corners, since the strip's leaves are balanced to the partitions' insertion at slow and fast
+together (r16). On layout r12 the skew at slow was 1.114 ns. The mean that the budgets count from is taken over the top's own registers,
 while the registers behind the west and east pins sit in the partitions and are clocked later.
 The top's timing reaches them through the partitions' models against that same mean, so the chip
 needs only the one mean arrival per corner that the delivered SDC gives (see `Hand-off views`_).
@@ -385,12 +387,11 @@ Measured figures
 
 The table gives the figures against the specification's targets, each with the run that made it.
 The partition's figures come from its layout r15, built from the current RTL, and its recorded
-sign-off run r17. The top's come from runs r12 (routed) and r14 (sign-off), which were built from
-the RTL of commit eb5b203 on the partition of run r11. "Both levels" means the two timed together
-from their netlists and parasitics by the project's own scripts, on runs r11 and r12. The top's
-flow has changed since r12 (clock trees and their balance through the hierarchy, trunk routing,
-and the partition's abstract read as delivered), and no top built on the signed-off partition
-has been recorded yet.
+sign-off run r17. The top's come from run r16 (routed, and judged by ``signoff run --only``
+without DRC, LVS, power and the function checks) and, where r16 did not measure them, from runs
+r12 and r14 on the RTL of commit eb5b203. "Both levels" means the two timed together from their
+netlists and parasitics by the project's own scripts, on run r16. No top built on the
+signed-off partition has been recorded yet.
 
 .. list-table::
    :header-rows: 1
@@ -401,29 +402,28 @@ has been recorded yet.
      - Both levels
    * - Setup at slow, aged, 7.5 ns
      - +0.061 ns (r17)
-     - +0.263 ns with the partitions' models (r14)
-     - -0.168 ns on one path from ``scan_in[33]`` into a partition chain, a scan data path that
-       ``func`` no longer times for setup
+     - -0.235 ns on 2 clock-gating checks of the commit gates' copies (r16)
+     - +0.079 ns (r16)
    * - Hold at slow and fast
      - +0.006 ns at fast (r17)
-     - -0.015 ns at fast on 7 scan data paths (r14)
-     - -0.018 ns at fast on 14 paths in the strip
+     - -0.007 ns at fast on 3 paths from ``u_param_commit`` to ``u_err_counters`` (r16)
+     - -0.016 ns at fast on 8 such paths (r16)
    * - Skew 0.7 ns and insertion 5.1 ns through the hierarchy
      - 0.227 ns, mean insertion 1.581 ns at slow, from the partition's pin (r17)
      -
-     - 1.114 ns at slow, 0.645 ns at fast, insertion at most 3.062 ns
+     - 0.485 ns at slow, 0.362 ns at fast, insertion at most 2.958 ns (r16)
    * - Port skew 0.5 ns
      - 0.148 ns (r17)
-     - 0.627 ns on one register, ``lmfc_start`` of link 2 (r14)
+     - 0.131 ns (r16)
      -
    * - Maximum transition 1.0 ns on data, 0.5 ns on clocks, fanout 8
      - met (r17)
-     - 91 pins up to 2.075 ns on the scan enable of cloned clock gates, one clock buffer with a
-       fanout of 16 (r14)
+     - 12 data pins up to 1.143 ns at slow, fanout met (r16)
      -
    * - Clock nets above the leaves on Metal4 and Metal5 at twice width and spacing
      - 18 of 122 nets have short runs on Metal2 or Metal3 (r17)
-     - 34 of 67 nets (r12)
+     - 881 of 1,729 ``link_clk`` nets and 65 of 170 ``apb_clk`` nets, most of them delay-chain
+       nets of the strip's balance (r16)
      -
    * - Static IR drop, 1.2% in the partition and 0.8% in the top
      - 0.136% (r17)
@@ -447,16 +447,18 @@ has been recorded yet.
      -
    * - Scan shift through every chain
      - 8 chains, 2,894 flops, pass (r17)
-     - 40 chains, 15,772 flops, pass (r12)
+     - 40 chains, 15,272 flops, pass (r16)
      -
    * - Sign-off command
      - SIGNOFF PASS, 29 checks (r17)
-     - SIGNOFF FAIL, 21 checks pass (r14)
+     - SIGNOFF FAIL, 21 checks pass (r14); on r16 setup, hold, slew and port buffers fail
      -
 
 The partition passes every check of the sign-off command, and its figures are the ``jbr_link``
 rows of ``runs/signoff.csv``. What keeps it from being signed off is the trunk rule, which 18 of
-its 122 clock nets above the leaves still miss. The top's last full run (r14) failed on slew,
-fanout, hold, port skew, the partition abstract it was placed on and its missing record row, and
-the skew through the hierarchy and the flat timing of both levels miss as well. Every open item
+its 122 clock nets above the leaves still miss. On the top's latest layout (r16) setup misses on
+two clock-gating checks, hold on three paths, twelve data pins exceed the slew limit, the west and
+east ports have no port buffers (the PHYs abut), flat hold misses on eight paths and the trunk
+rule on most of the strip's tree. The top has no record row, since it has not been routed on the
+signed-off partition. Every open item
 stands in ``signoff/pending`` with its figure and cause.
