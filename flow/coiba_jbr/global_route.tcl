@@ -10,10 +10,9 @@
 # On the r15 partition views the route ended with 251 overflows, 233 of them
 # on Metal4, where the router narrows the corridor under the partitions' Metal5
 # obstruction while Metal4 as a whole is 11% used, so Metal4 keeps only 5%.
-# TOP_METAL4_ADJUSTMENT overrides it for a trial route.
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4 [expr {[info exists ::env(TOP_METAL4_ADJUSTMENT)] ? $::env(TOP_METAL4_ADJUSTMENT) : 0.05}]
+set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment Metal5 0.15
 # TopMetal1 has its own sparse tracks (tracks.tcl), which the router can fill.
 # TopMetal2 stays in the router's range without capacity (fastroute.tcl).
