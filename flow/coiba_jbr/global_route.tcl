@@ -7,12 +7,9 @@
 # Metal2 and Metal3, and had not finished after 45 minutes on four threads.
 # Metal2 and Metal3 now keep 30% of their tracks for the detailed router, and
 # Metal4 and Metal5, which also carry the clock trunks and the grid, 15%.
-# On the r15 partition views the route ended with 251 overflows, 233 of them
-# on Metal4, where the router narrows the corridor under the partitions' Metal5
-# obstruction while Metal4 as a whole is 11% used, so Metal4 keeps only 5%.
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 # TopMetal1 has its own sparse tracks (tracks.tcl), which the router can fill.
 # TopMetal2 stays in the router's range without capacity (fastroute.tcl).
@@ -77,17 +74,3 @@ utl::info FLW 950 "Placed $count diodes at the partitions' pins."
 
 # Functional mode for the repair that follows global routing
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
-
-# Incremental routes after repair
-# The stock script's incremental routes take no -allow_congestion, so an
-# overflow that the first route leaves to the detailed router stopped the step
-# at the first repair. They get the flag here.
-if { [info commands ::grt_global_route_stock] eq "" } {
-  rename ::global_route ::grt_global_route_stock
-  proc ::global_route { args } {
-    if { "-end_incremental" in $args && "-allow_congestion" ni $args } {
-      lappend args -allow_congestion
-    }
-    return [::grt_global_route_stock {*}$args]
-  }
-}
