@@ -21,10 +21,7 @@ export TOP_LINK_DIODE        = sg13g2_antennanp
 # the router drops the rule on the most congested nets (GRT-0273: the spine
 # and a dozen of the strip's trunks) and ends clean. The nets keep their rule
 # in the database, so the detailed router routes them at double width.
-# On the partition views of layout r15 the same route ended with 251 overflows,
-# 233 of them on Metal4 in the corridor, whose real tracks are open. Those are
-# left to the detailed router, which sees the corridor as drawn.
-export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose -allow_congestion
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose
 
 # The stock repair after global routing runs in the functional mode: the flow's
 # constraints leave scan_en and scan_mode free with the pad budget, where they
