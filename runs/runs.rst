@@ -309,3 +309,14 @@ reaches detailed routing.
      - -
      - 22 of 23 hand-off checks pass; the top's netlist check fails for want of a sign-off report
      - `h01 <h01_handoff_trial.rst>`__
+   * - r18
+     - 8428f71 to 8b9b545 (reverted)
+     - coiba_jbr on layout r15's views
+     - clock trees; global route did not finish in three attempts
+     - -
+     - -
+     - -
+     - 251 (233 on Metal4)
+     - -
+     - 1,101 and 1,178 strip delay cells
+     - `r18 <r18_top_on_r15_attempts.rst>`__
