@@ -57,7 +57,8 @@ scan shift), the top's fanout, port skew, skew through the hierarchy and partiti
 and `make handoff` with its checks, tried on databases that are not final (h01).
 
 Open, each in signoff/pending with its figure: the top routed on the signed-off partition and
-its full sign-off with `--record` (the rebuild's global route did not converge in time); the
+its full sign-off with `--record` (three global routes on its views left the clock corridor's
+Metal4 overflowed, run r18); the
 top's clock-gating setup (-0.235 ns), hold (-0.007 ns), 12 slew pins and port buffers; flat hold
 (-0.016 ns); the trunk rule at both levels; a one-period window after a pointer reload in which
 the offset fault can lag (found by reading); the hand-off folder on final databases; `make
