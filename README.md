@@ -19,8 +19,8 @@ in run r17 (`signoff run signoff/jbr_link.toml --record`, commit a024602, its ro
 runs/signoff.csv). The top has not yet been routed on that partition: its latest layout is run
 r16, built on the partition build of the same RTL (cb9ddb7) before r15's back-end changes, and
 judged by `signoff run --only` without DRC, LVS, power and the function checks. Figures below
-come from the runs named beside them (runs/runs.rst gives each run's commit); this README
-describes commit CURRENT_COMMIT and later edits of the README only.
+come from the runs named beside them (runs/runs.rst gives each run's commit), and stand as of
+commit 56d70f0.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
