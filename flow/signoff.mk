@@ -1,7 +1,8 @@
 # Full rebuild and sign-off of both levels, outside CI
 # `make signoff` builds every level from the committed files to GDS, runs the
-# sign-off command on each level and then the project's own checks. Each step is logged under build/signoff_all, a failed step
-# does not stop the later ones, and the summary ends with a passed/failed count.
+# sign-off command on each level and then the project's own checks. Each step
+# is logged under build/signoff_all, a failed step does not stop the later ones,
+# and the summary ends with a passed/failed count.
 # The run takes hours, and its failures are the next work.
 
 SIGNOFF_ALL_DIR := build/signoff_all

@@ -19,8 +19,9 @@ export TOP_LINK_DIODE        = sg13g2_antennanp
 # and the partition draws nothing there. The spine at twice width and spacing
 # then overflowed the corridor through the first 23 of 100 iterations. After 30
 # the router drops the rule on the most congested nets (GRT-0273: the spine
-# and a dozen of the strip's trunks) and ends clean. The nets keep their rule
-# in the database, so the detailed router routes them at double width.
+# and a dozen of the strip's trunks) and ended clean in r16. On the views of
+# layout r15 it still left 251 overflows (r18). The nets keep their rule in the
+# database, so the detailed router routes them at double width.
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose
 
 # The stock repair after global routing runs in the functional mode: the flow's
