@@ -132,26 +132,31 @@ proc trunk_rule { } {
   return $trunks
 }
 
+# A placed buffer or delay cell fed from net, driving a new clock net
+proc new_clock_cell { name master x y net output_name } {
+  set block [ord::get_db_block]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  set output [odb::dbNet_create $block $output_name]
+  $output setSigType CLOCK
+  [$cell findITerm A] connect $net
+  [$cell findITerm X] connect $output
+  [$cell findITerm VDD] connect [$block findNet VDD]
+  [$cell findITerm VSS] connect [$block findNet VSS]
+  return [list $cell $output]
+}
+
 # A delay cell at the clock input of a clock buffer or gate
 proc insert_delay { root name master } {
-  set block [ord::get_db_block]
   set input [$root findITerm A]
   if { $input == "NULL" } {
     set input [$root findITerm CLK]
   }
   set net [$input getNet]
-  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  lassign [$root getLocation] x y
-  $cell setLocation $x $y
-  $cell setPlacementStatus PLACED
-  set delayed [odb::dbNet_create $block $name]
-  $delayed setSigType CLOCK
+  lassign [new_clock_cell $name $master {*}[$root getLocation] $net $name] cell delayed
   $input disconnect
   $input connect $delayed
-  [$cell findITerm A] connect $net
-  [$cell findITerm X] connect $delayed
-  [$cell findITerm VDD] connect [$block findNet VDD]
-  [$cell findITerm VSS] connect [$block findNet VSS]
   assign_ndr -ndr clock_trunk -net $name
   return [list $cell $input $net $delayed]
 }
@@ -202,10 +207,8 @@ proc location_groups { iterms limit } {
 
 set ::tree_buffers 0
 proc buffer_loads { net iterms master } {
-  set block [ord::get_db_block]
   set name clock_split$::tree_buffers
   incr ::tree_buffers
-  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set sum_x 0
   set sum_y 0
   foreach iterm $iterms {
@@ -213,18 +216,13 @@ proc buffer_loads { net iterms master } {
     incr sum_x $x
     incr sum_y $y
   }
-  $cell setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
-  $cell setPlacementStatus PLACED
-  set output [odb::dbNet_create $block ${name}_net]
-  $output setSigType CLOCK
+  set count [llength $iterms]
+  lassign [new_clock_cell $name $master [expr {$sum_x / $count}] [expr {$sum_y / $count}] \
+             $net ${name}_net] cell output
   foreach iterm $iterms {
     $iterm disconnect
     $iterm connect $output
   }
-  [$cell findITerm A] connect $net
-  [$cell findITerm X] connect $output
-  [$cell findITerm VDD] connect [$block findNet VDD]
-  [$cell findITerm VSS] connect [$block findNet VSS]
 }
 
 set fanout_limit 8
@@ -283,16 +281,7 @@ proc tap_arrival { index } {
 }
 
 proc spine_buffer { name master x y net } {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $net
-  [$inst findITerm VDD] connect [$block findNet VDD]
-  [$inst findITerm VSS] connect [$block findNet VSS]
-  set output [odb::dbNet_create $block $name]
-  $output setSigType CLOCK
-  [$inst findITerm X] connect $output
+  lassign [new_clock_cell $name $master $x $y $net $name] inst output
   assign_ndr -ndr clock_trunk -net $name
   return $output
 }
