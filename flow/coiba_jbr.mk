@@ -28,7 +28,8 @@ TOP_FLOORPLAN_INPUTS = $(addprefix $(TOP_FLOW)/,config.mk outline.py floorplan.t
 TOP_PLACE_INPUTS     = $(addprefix $(TOP_FLOW)/,global_place.tcl scan_tail.tcl) \
                        $(addprefix $(TOP_ROOT)/flow/jbr_link/,scan_stitch.tcl place_checks.tcl)
 TOP_CTS_INPUTS       = $(addprefix $(TOP_FLOW)/,cts.mk clock_rc.tcl clock_tree.tcl clock_balance.tcl)
-TOP_ROUTE_INPUTS     = $(addprefix $(TOP_FLOW)/,route.mk global_route.tcl global_route_repair.tcl detail_route.tcl)
+TOP_ROUTE_INPUTS     = $(addprefix $(TOP_FLOW)/,route.mk global_route.tcl global_route_repair.tcl detail_route.tcl) \
+                       $(TOP_ROOT)/flow/jbr_link/parasitics.tcl
 TOP_FINISH_INPUTS    = $(addprefix $(TOP_FLOW)/,finish.mk gds_check.py net_names.tcl) $(TOP_LINK_GDS)
 TOP_VIEWS_INPUTS     = $(TOP_FLOW)/views.tcl
 

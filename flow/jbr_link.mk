@@ -93,8 +93,9 @@ images-link: $(LINK_WORK)/place.done
 	  openroad -no_init -gui -exit $(LINK_FLOW)/layout_image.tcl
 
 # Clock tree, routing, GDS and hand-off views
-# These stages read backend.mk, which adds their settings to config.mk.
-LINK_BACK_CORES ?= 8
+# These stages read backend.mk, which adds their settings to config.mk. Results
+# repeat only at a fixed thread count: the signed-off layout r15 was built on 6.
+LINK_BACK_CORES ?= 6
 LINK_BACK = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(LINK_FLOW)/backend.mk \
             WORK_HOME=$(LINK_WORK) NUM_CORES=$(LINK_BACK_CORES) LINK_NETLIST=$(abspath $(LINK_NETLIST)) LINK_SDC=$(abspath $(LINK_SDC))
 LINK_VIEWS := $(LINK_WORK)/views

@@ -2,8 +2,11 @@
 # `make signoff` builds every level from the committed files to GDS, runs the
 # sign-off command on each level and then the project's own checks. Each step
 # is logged under build/signoff_all, a failed step does not stop the later ones,
-# and the summary ends with a passed/failed count.
-# The run takes hours, and its failures are the next work.
+# and the summary ends with a passed/failed count (flow/signoff_all.sh).
+# The steps that build run one after another, since they share the stage
+# hashes; each sign-off run starts in the background as soon as its level is
+# built, the top's after the partition's, whose folder its levels check reads.
+# The run takes about four hours, and its failures are the next work.
 
 SIGNOFF_ALL_DIR := build/signoff_all
 # The top is built on a copy of the partition's final views, since the partition's
@@ -14,10 +17,10 @@ SIGNOFF_SCAN := SCAN_LINK_ODB=$(abspath build/flow_link/results/ihp-sg13g2/jbr_l
                 SCAN_LINK_NETLIST=$(abspath build/checks/scan/jbr_link_final.v)
 
 # Builds first, so that every check below reads the final databases
-SIGNOFF_BUILD_STEPS := synth-link synth-top views-link top-link-views views-top
-SIGNOFF_RUN_STEPS   := signoff-link signoff-top
-SIGNOFF_OWN_STEPS   := latency xcheck xcheck-netlist scan-shift-link scan-shift-top utilization-link \
-                       check-trunk-link trunk-report-top clock-report-top flat-timing checks-top-bad reports-bad
+SIGNOFF_LINK_STEPS := synth-link synth-top views-link top-link-views
+SIGNOFF_TOP_STEPS  := views-top
+SIGNOFF_OWN_STEPS  := latency xcheck xcheck-netlist scan-shift-link scan-shift-top utilization-link \
+                      check-trunk-link trunk-report-top clock-report-top flat-timing checks-top-bad reports-bad
 
 .PHONY: signoff signoff-link signoff-top top-link-views
 
@@ -26,17 +29,9 @@ top-link-views: views-link
 	cp -r $(LINK_VIEWS) $(SIGNOFF_TOP_VIEWS)
 
 signoff:
-	@rm -rf $(SIGNOFF_ALL_DIR)
-	@mkdir -p $(SIGNOFF_ALL_DIR)
-	@for step in $(SIGNOFF_BUILD_STEPS) $(SIGNOFF_RUN_STEPS) $(SIGNOFF_OWN_STEPS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step TOP_VIEWS=$(SIGNOFF_TOP_VIEWS) $(SIGNOFF_SCAN) > $(SIGNOFF_ALL_DIR)/$$step.log 2>&1; \
-	  then verdict=PASS; else verdict=FAIL; fi; \
-	  echo "$$verdict $$step $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_ALL_DIR)/summary.txt; \
-	done
-	@grep -h "^SIGNOFF" $(SIGNOFF_ALL_DIR)/signoff-link.log $(SIGNOFF_ALL_DIR)/signoff-top.log || true
-	@passed=$$(grep -c "^PASS" $(SIGNOFF_ALL_DIR)/summary.txt); failed=$$(grep -c "^FAIL" $(SIGNOFF_ALL_DIR)/summary.txt); \
-	  echo "$$passed passed, $$failed failed"; test "$$failed" -eq 0
+	SIGNOFF_ALL_DIR=$(SIGNOFF_ALL_DIR) MAKE_ARGS="TOP_VIEWS=$(SIGNOFF_TOP_VIEWS) $(SIGNOFF_SCAN)" \
+	  SIGNOFF_LINK_STEPS="$(SIGNOFF_LINK_STEPS)" SIGNOFF_TOP_STEPS="$(SIGNOFF_TOP_STEPS)" \
+	  SIGNOFF_OWN_STEPS="$(SIGNOFF_OWN_STEPS)" bash flow/signoff_all.sh
 
 # The command's own verdict decides: only SIGNOFF PASS passes the step. Each level
 # writes build/signoff/NAME, which the top's levels check reads for the partition.

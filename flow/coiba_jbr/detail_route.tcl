@@ -43,6 +43,50 @@ proc add_guide { net layer via_layer box to_term } {
   set guide [odb::dbGuide_create $net $layer $via_layer $rect 0]
   $guide setIsConnectedToTerm $to_term
 }
+
+# Spine guides
+# The spine's nets were routed globally without their rule, wherever the global
+# router found room (global_route.tcl). They get the rule back, and guides that
+# follow the floorplan: Metal4 down the corridor from the highest of the net's
+# pins to the lowest, and at each pin a Metal4 and Metal5 band across to the
+# corridor. The pin stacks below reach the pins.
+set dbu [$block getDbUnitsPerMicron]
+set corridor_x [expr {[[$block getCoreArea] xMin] + round($::env(LINK_CORRIDOR_X) * $dbu)}]
+set corridor_half [expr {round($::env(LINK_CORRIDOR_WIDTH) / 2.0 * $dbu)}]
+set corridor_x0 [expr {$corridor_x - $corridor_half}]
+set corridor_x1 [expr {$corridor_x + $corridor_half}]
+set spine_guides 0
+foreach name $::env(TOP_SPINE_NETS) {
+  set net [$block findNet $name]
+  if { $net == "NULL" } {
+    utl::error FLW 908 "Spine net $name is missing."
+  }
+  $net setNonDefaultRule $rule
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [$iterm getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getBBox]
+  }
+  set low [tcl::mathfunc::min {*}[lmap pin $pins {$pin yMin}]]
+  set high [tcl::mathfunc::max {*}[lmap pin $pins {$pin yMax}]]
+  add_guide $net [lindex $trunk_layers 0] [lindex $trunk_layers 1] \
+    [list $corridor_x0 [expr {$low - $margin}] $corridor_x1 [expr {$high + $margin}]] 0
+  incr spine_guides
+  foreach pin $pins {
+    set box [list [expr {min([$pin xMin] - $margin, $corridor_x0)}] [expr {[$pin yMin] - $margin}] \
+                  [expr {max([$pin xMax] + $margin, $corridor_x1)}] [expr {[$pin yMax] + $margin}]]
+    add_guide $net [lindex $trunk_layers 0] [lindex $trunk_layers 1] $box 0
+    add_guide $net [lindex $trunk_layers 1] [lindex $trunk_layers 1] $box 0
+    incr spine_guides 2
+  }
+}
+utl::info FLW 909 "[llength $::env(TOP_SPINE_NETS)] spine nets take the trunk rule again, with $spine_guides guides down the corridor."
+
 set trunks 0
 set cut 0
 foreach net [$block getNets] {

@@ -6,10 +6,15 @@
 # first pass then met 11,176 violations, 7,300 of them shorts and spacing on
 # Metal2 and Metal3, and had not finished after 45 minutes on four threads.
 # Metal2 and Metal3 now keep 30% of their tracks for the detailed router, and
-# Metal4 and Metal5, which also carry the clock trunks and the grid, 15%.
+# Metal5, which also carries the clock trunks and the grid, 15%. Metal4 keeps
+# 5%: at 15%, on the trees of layout r15's views, the strip's double-width
+# trunks overflowed it after 30 passes even with the spine set aside below, and
+# the router dropped their rule one net at a time (7 minutes each). At 5% the
+# same trees routed with no overflow and no rule dropped, in 3 minutes, with
+# Metal4 9% used.
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment Metal5 0.15
 # TopMetal1 has its own sparse tracks (tracks.tcl), which the router can fill.
 # TopMetal2 stays in the router's range without capacity (fastroute.tcl).
@@ -18,12 +23,37 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(TOP_SUPPLY_LAYER) \
 set_global_routing_layer_adjustment TopMetal1 0.0
 set_global_routing_layer_adjustment $::env(TOP_SUPPLY_LAYER) 1.0
 
+# Spine nets
+# The spine runs down the clock corridor on Metal4, 10 um wide inside the
+# partitions. The global router never routes there: its routing cells are
+# 7.2 um wide, and no cell lies clear of the abstract's Metal4 obstruction on
+# both sides of the corridor. With the double-width rule the spine overflowed
+# wherever it went (200 of 2 or 3 tracks a cell at the first pass), and in r16,
+# after the router had dropped the rule, it took the spine over u_link0 on
+# TopMetal1 60 um west of the corridor (514 um of TopMetal1 in the routed
+# spine). The spine's nets therefore route here without their rule, and
+# detail_route.tcl puts the rule back and gives them guides down the corridor.
+set block [ord::get_db_block]
+foreach name $::env(TOP_SPINE_NETS) {
+  set net [$block findNet $name]
+  if { $net == "NULL" || [$net getNonDefaultRule] == "NULL" } {
+    utl::error FLW 907 "Spine net $name is missing or has no trunk rule."
+  }
+  $net setNonDefaultRule NULL
+}
+
+# Wire parasitics for the repair after global routing
+# The partition's per-layer values, fitted to sign-off's extraction
+# (parasitics.tcl), which brought the partition's repair in line with sign-off
+# (r15). With the platform's values, the top's report at global route read
+# +0.250 ns on a clock-gating check that sign-off found at -0.235 ns (r16).
+source $::env(TOP_PARASITICS)
+
 # Partition diodes
 # The partition's abstract has no antenna values, so the router cannot see what
 # the top's wires add to the gates behind its inputs, nor to the top's gates
 # that its outputs drive. A diode goes beside each input pin that a top cell
 # drives, and beside each top gate that a partition drives.
-set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster $::env(TOP_LINK_DIODE)]
 set count 0
 proc add_diode { block diode net x y count } {

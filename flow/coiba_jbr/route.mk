@@ -8,20 +8,28 @@ export TOP_TRUNK_LAYERS      = Metal4-Metal5
 # trunk rule's allowance of 2 um (detail_route.tcl)
 export TOP_TRUNK_PIN_MARGIN  = 1.2
 export TOP_LINK_DIODE        = sg13g2_antennanp
+# The spine down the clock corridor (corridor.tcl, clock_balance.tcl), routed
+# globally without its rule and guided down the corridor (global_route.tcl,
+# detail_route.tcl)
+export TOP_SPINE_NETS        = link_clk_spine link_clk_repeater1 link_clk_repeater2 link_clk_repeater3
+
+# Wire parasitics from global routing on: the partition's, fitted to sign-off's
+# extraction of the same layers, with sign-off's scaling by corner and the
+# kit's via resistance (flow/jbr_link/cts.mk)
+export TOP_PARASITICS        = $(LINK_FLOW_DIR)/parasitics.tcl
+export LINK_RC_SCALE         = slow 1.12 fast 0.88
+export LINK_VIA_OHMS         = Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
 
 # Every signal to u_link1 to u_link3 crosses the partitions above it on
 # TopMetal1 alone. With the strip's balanced trees and hold buffers, global
 # route left 822 overflows over the east of u_link0 until TopMetal1's layer
 # adjustment went to 0 (global_route.tcl), since its tracks are already the
 # sparse ones of tracks.tcl.
-# The global router also narrows the clock corridor's Metal4 under the
-# partitions' Metal5 obstruction, although the abstract leaves that Metal4 open
-# and the partition draws nothing there. The spine at twice width and spacing
-# then overflowed the corridor through the first 23 of 100 iterations. After 30
-# the router drops the rule on the most congested nets (GRT-0273: the spine
-# and a dozen of the strip's trunks) and ended clean in r16. On the views of
-# layout r15 it still left 251 overflows (r18). The nets keep their rule in the
-# database, so the detailed router routes them at double width.
+# The global router does not route in the clock corridor (global_route.tcl), so
+# the spine's nets go without their rule there and get their guides down the
+# corridor before detailed routing. After 30 passes the router drops the rule
+# on the most congested nets (GRT-0273), which keep it in the database, so the
+# detailed router routes them at double width.
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose
 
 # The stock repair after global routing runs in the functional mode: the flow's
