@@ -26,6 +26,7 @@ SIGNOFF_OWN_STEPS  := latency xcheck xcheck-netlist scan-shift-link scan-shift-t
 
 top-link-views: views-link
 	rm -rf $(SIGNOFF_TOP_VIEWS)
+	mkdir -p $(dir $(SIGNOFF_TOP_VIEWS))
 	cp -r $(LINK_VIEWS) $(SIGNOFF_TOP_VIEWS)
 
 signoff:
