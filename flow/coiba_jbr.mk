@@ -15,9 +15,12 @@ TOP_LINK_GDS ?= $(TOP_ROOT)/build/flow_link/results/ihp-sg13g2/jbr_link/base/6_f
 # Detailed routing of the top takes most of its run time, so it gets eight threads.
 TOP_CORES    = 8
 TOP_RESULTS  = $(TOP_WORK)/results/ihp-sg13g2/coiba_jbr/base
-TOP_ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
-               WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES) TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_SDC=$(abspath $(TOP_SDC)) \
-               LINK_VIEWS=$(abspath $(TOP_VIEWS)) LINK_GDS=$(abspath $(TOP_LINK_GDS))
+# The routed top after its ECO stage (eco-top), which is not in the chain
+TOP_FINAL    = $(TOP_WORK)/results/ihp-sg13g2/coiba_jbr/eco
+TOP_ORFS_ARGS = WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES) TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_SDC=$(abspath $(TOP_SDC)) \
+                LINK_VIEWS=$(abspath $(TOP_VIEWS)) LINK_GDS=$(abspath $(TOP_LINK_GDS))
+TOP_ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW)/config.mk $(TOP_ORFS_ARGS)
+TOP_ECO      = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW)/eco.mk FLOW_VARIANT=eco $(TOP_ORFS_ARGS)
 
 TOP_SYNTH_INPUTS     = $(TOP_NETLIST) $(TOP_SDC) $(TOP_GRADE) $(wildcard $(TOP_ROOT)/constraints/coiba_jbr/*) \
                        $(addprefix $(TOP_VIEWS)/,jbr_link.lef jbr_link_slow.lib jbr_link_fast.lib)
@@ -32,6 +35,7 @@ TOP_ROUTE_INPUTS     = $(addprefix $(TOP_FLOW)/,route.mk global_route.tcl global
                        $(TOP_ROOT)/flow/jbr_link/parasitics.tcl
 TOP_FINISH_INPUTS    = $(addprefix $(TOP_FLOW)/,finish.mk gds_check.py net_names.tcl) $(TOP_LINK_GDS)
 TOP_VIEWS_INPUTS     = $(TOP_FLOW)/views.tcl
+TOP_ECO_INPUTS       = $(TOP_FLOW)/eco.mk $(addprefix $(TOP_ROOT)/flow/jbr_link/,eco.tcl clock_nets.tcl)
 
 # $(call top_hash,FILE,INPUTS)
 define top_hash
@@ -65,6 +69,9 @@ $(TOP_WORK)/finish.hash: top-hash-force
 
 $(TOP_WORK)/views.hash: top-hash-force
 	$(call top_hash,$@,$(TOP_VIEWS_INPUTS))
+
+$(TOP_WORK)/eco.hash: top-hash-force
+	$(call top_hash,$@,$(TOP_ECO_INPUTS))
 
 $(TOP_WORK)/synth.done: $(TOP_WORK)/synth.hash
 	$(TOP_ORFS) clean_synth
@@ -126,6 +133,20 @@ $(TOP_WORK)/gds.done: $(TOP_WORK)/route.done $(TOP_WORK)/finish.hash
 	set -o pipefail; $(TOP_GDS_CHECK) -rd layout=$(TOP_RESULTS)/6_final.gds | tee $(TOP_WORK)/gds_check.log
 	touch $@
 
+# ECO on the routed top (eco.mk), written as the variant eco with its own final
+# report and GDS. It is not in the chain: its incremental reroute left 146 clock
+# nets partly open at sign-off (run r19, ECO stage), so the views and checks
+# below read the base variant.
+$(TOP_WORK)/eco.done: $(TOP_WORK)/gds.done $(TOP_WORK)/eco.hash
+	rm -rf $(addsuffix /ihp-sg13g2/coiba_jbr/eco,$(addprefix $(TOP_WORK)/,results logs reports objects))
+	$(TOP_ECO) run RUN_SCRIPT=$(TOP_ROOT)/flow/jbr_link/eco.tcl RUN_LOG_NAME_STEM=6_0_eco LINK_ECO_SOURCE=$(TOP_RESULTS)/6_final.odb
+	# The ECO's session wrote the functional mode's constraints; the final SDC stays the flow's.
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL)/6_final.sdc
+	$(TOP_ECO) do-6_report
+	$(TOP_ECO) do-gds
+	set -o pipefail; $(TOP_GDS_CHECK) -rd layout=$(TOP_FINAL)/6_final.gds | tee $(TOP_WORK)/gds_check_eco.log
+	touch $@
+
 # Netlist, constraints and parasitics of the routed top, one corner a session
 $(TOP_WORK)/views.done: $(TOP_WORK)/gds.done $(TOP_WORK)/views.hash
 	rm -f $(addprefix $(TOP_WORK)/views/coiba_jbr,.v .sdc _slow.spef _fast.spef)
@@ -135,7 +156,8 @@ $(TOP_WORK)/views.done: $(TOP_WORK)/gds.done $(TOP_WORK)/views.hash
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_WORK)/views/coiba_jbr.sdc
 	touch $@
 
-.PHONY: place-top cts-top grt-top route-top gds-top views-top
+.PHONY: place-top cts-top grt-top route-top gds-top eco-top views-top
+eco-top: $(TOP_WORK)/eco.done
 place-top: $(TOP_WORK)/place_report.done
 cts-top: $(TOP_WORK)/cts_report.done
 grt-top: $(TOP_WORK)/grt.done
@@ -218,5 +240,14 @@ images-top: $(TOP_WORK)/place.done
 	LAYOUT_ODB=$(TOP_WORK)/results/ihp-sg13g2/coiba_jbr/base/3_place.odb LAYOUT_PNG=$(TOP_WORK)/coiba_jbr_placed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit $(TOP_ROOT)/flow/jbr_link/layout_image.tcl
 	LAYOUT_ODB=$(TOP_WORK)/results/ihp-sg13g2/coiba_jbr/base/3_place.odb LAYOUT_PNG=$(TOP_WORK)/coiba_jbr_corridor.png \
+	  LAYOUT_AREA="1560 1480 1800 2120" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit $(TOP_ROOT)/flow/jbr_link/layout_image.tcl
+
+# Pictures of the routed top and of its clock corridor, outside CI
+.PHONY: images-routed-top
+images-routed-top: $(TOP_WORK)/gds.done
+	LAYOUT_ODB=$(TOP_RESULTS)/6_final.odb LAYOUT_PNG=$(TOP_WORK)/coiba_jbr_routed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit $(TOP_ROOT)/flow/jbr_link/layout_image.tcl
+	LAYOUT_ODB=$(TOP_RESULTS)/6_final.odb LAYOUT_PNG=$(TOP_WORK)/coiba_jbr_corridor_routed.png \
 	  LAYOUT_AREA="1560 1480 1800 2120" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit $(TOP_ROOT)/flow/jbr_link/layout_image.tcl

@@ -1,6 +1,8 @@
-# jbr_link ECO on the routed partition: hold, slew and clock trunk wires
+# ECO on a routed level: hold, slew and clock trunk wires
 # Reads LINK_ECO_SOURCE (a routed 6_final.odb) and writes 6_1_fill.odb and 6_1_fill.sdc
-# to this variant's results.
+# to this variant's results. jbr_link runs it with eco.mk, coiba_jbr with
+# flow/coiba_jbr/eco.mk, which also names its routing layers (LINK_ECO_GRT_TCL,
+# LINK_ECO_DRT_LAYERS).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file dirname [info script]]/clock_nets.tcl
@@ -130,6 +132,9 @@ proc ::link_eco_legalize { before } {
 # grid, so the placer runs once before the edits, on locked cells only.
 remove_fillers
 ::link_eco_legalize $before
+if { [env_var_exists_and_non_empty LINK_ECO_GRT_TCL] } {
+  source $::env(LINK_ECO_GRT_TCL)
+}
 global_route -start_incremental
 estimate_parasitics -global_routing
 ::link_eco_read_spef before
@@ -373,6 +378,9 @@ if { [llength $low_trunk] } {
 }
 
 # Detailed route, then antennas
+if { [env_var_exists_and_non_empty LINK_ECO_DRT_LAYERS] } {
+  set_routing_layers {*}$::env(LINK_ECO_DRT_LAYERS)
+}
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
 if { [env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
