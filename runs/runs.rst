@@ -320,3 +320,47 @@ reaches detailed routing.
      - -
      - 1,101 and 1,178 strip delay cells
      - `r18 <r18_top_on_r15_attempts.rst>`__
+   * - r19
+     - cf1c519, a5b1003
+     - coiba_jbr on layout r15's views
+     - routed, GDS and views; ECO stage tried, left out of the chain
+     - +0.655 (global route, func)
+     - 0
+     - +0.047 at fast (global route)
+     - 0 (6 rules dropped inside the router)
+     - 0 after routing and antenna repair
+     - strip 52.9%, 23,085 cells
+     - `r19 <r19_top_on_r15.rst>`__
+   * - r20
+     - cf1c519 (r20a), a5b1003 (r20)
+     - coiba_jbr, layout r19
+     - full sign-off with --record
+     - +0.447 (sign-off)
+     - 0
+     - -0.035 at fast, 1 endpoint (sign-off)
+     - -
+     - 0 (kit deck)
+     - SIGNOFF OPEN, 28 checks; hold, slew and port buffers open (r20a: FAIL on stale pending rows)
+     - `r20 <r20_top_signoff.rst>`__
+   * - r21
+     - cf1c519, 4e9ab3c
+     - both, clean checkouts
+     - make signoff from an empty build folder
+     - -
+     - -
+     - -
+     - -
+     - -
+     - run 1 stopped at top-link-views (fixed); run 2: partition unlike r15, its sign-off FAIL on one SRAM output load; top still running at the commit of this row
+     - `r21 <r21_make_signoff.rst>`__
+   * - h02
+     - a5b1003 (working copy with uncommitted documents)
+     - jbr_link r15, coiba_jbr r19
+     - make handoff on the final databases, flows left alone
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 23 of 23 hand-off checks pass, 40 files
+     - `h02 <h02_handoff_final.rst>`__

@@ -1,9 +1,8 @@
 # coiba_jbr ECO on the routed database: config.mk with the ECO's settings
 # The ECO (flow/jbr_link/eco.tcl) times the layout on sign-off's extraction and
 # mends what is left below its margins: a delay cell at each hold endpoint, and
-# a larger driver or a buffer on each net over the slew limit. Only the nets at
-# new, resized or moved cells are routed again, so the spine keeps its wires down
-# the corridor (detail_route.tcl).
+# a larger driver or a buffer on each net over the slew limit, then routes every
+# signal net again on the top's guides (detail_route.tcl).
 
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
@@ -27,11 +26,19 @@ export LINK_ECO_HOLD_CELLS   = sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4
 export LINK_ECO_SLEW_TARGET  = 0.9
 export LINK_ECO_SLEW_BUFFER  = sg13g2_buf_4
 
-# The trunks stay as routed: the trunk reroute and the full reroute of the
-# partition's ECO would give the spine the global router's guides again.
+# Every signal wire is routed again, as in the partition's ECO: routing only
+# the nets at new, resized or moved cells left 146 clock nets partly open at
+# sign-off (run r19), since the detailed router rips up kept trunk wires on
+# Metal4 and Metal5. The top's own step before detailed routing
+# (detail_route.tcl) then gives the spine its corridor guides and the trunks
+# theirs again. The trunk-only reroute of the partition's ECO stays off.
 export LINK_ECO_TRUNK_REROUTE  = 0
 export LINK_TRUNK_CHECK_ACCESS = 2.0
-export LINK_ECO_REROUTE_ALL    = 0
+export LINK_ECO_REROUTE_ALL    = 1
+export LINK_ECO_PRE_DRT_TCL    = $(TOP_FLOW_DIR)/detail_route.tcl
+# The final database names a net after its driver with _net where the driver
+# has the net's name (net_names.tcl), as the spine's repeater nets do.
+export TOP_SPINE_NETS          = link_clk_spine link_clk_repeater1_net link_clk_repeater2_net link_clk_repeater3_net
 
 # The top's routing layers: the global router's range to TopMetal2 without
 # capacity there (fastroute.tcl), the detailed router's to TopMetal1

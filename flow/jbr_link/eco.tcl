@@ -376,6 +376,10 @@ if { $::env(LINK_ECO_REROUTE_ALL) } {
 if { [llength $low_trunk] } {
   source [file dirname [info script]]/trunk_guides.tcl
 }
+# The level's own step before detailed routing, if it names one (LINK_ECO_PRE_DRT_TCL)
+if { [env_var_exists_and_non_empty LINK_ECO_PRE_DRT_TCL] } {
+  source $::env(LINK_ECO_PRE_DRT_TCL)
+}
 
 # Detailed route, then antennas
 if { [env_var_exists_and_non_empty LINK_ECO_DRT_LAYERS] } {
