@@ -11,10 +11,10 @@ between the levels in *Specification*.
 
 **The block is not signed off.** The partition passes the sign-off command on its layout r15,
 built from the current RTL (commit cb9ddb7), in run r17, while the trunk rule, which the
-project's own script checks, is still open there. The top is routed on that partition (layout
-r19) and went through the full sign-off command, DRC and LVS included (run r20); hold misses on
-one endpoint, 18 data pins exceed the slew limit, and the west and east ports have no port
-buffers in the top. The current RTL differs from the frozen RTL of commit eb5b203 in the lane's
+project's own script checks, is still open there. The top is routed on that partition and mended
+by its ECO stage (layout r22), and went through the full sign-off command, DRC and LVS included
+(run r22): six data pins exceed the slew limit, and the west and east ports have no port buffers
+in the top. The current RTL differs from the frozen RTL of commit eb5b203 in the lane's
 write side and in the offset fault of the link sequencer, which leaves the pins, the budgets and
 the register map as they were. The figures in these notes come from the runs named beside them,
 and every miss stands in ``signoff/pending`` (see `Measured figures`_).
@@ -129,13 +129,13 @@ and 0.7 ns of skew over every register of both levels at the slow corner.
      - Fast
      - Run
    * - Registers of both levels, flat
-     - insertion at most 2.891 ns, skew 0.435 ns
-     - insertion at most 1.399 ns, skew 0.330 ns
-     - clock report on r19
+     - insertion at most 2.891 ns, skew 0.452 ns
+     - insertion at most 1.399 ns, skew 0.346 ns
+     - clock report on r22
    * - Mean arrival at the top's own registers (the reference of the SDC budgets)
-     - 2.594 ns after the tree was built, 2.469 ns in sign-off's timing of layout r19
-     - 1.095 ns after the tree was built, 1.028 ns in sign-off's timing
-     - r19, r20
+     - 2.594 ns after the tree was built, 2.456 ns in sign-off's timing of layout r22
+     - 1.095 ns after the tree was built, 1.018 ns in sign-off's timing
+     - r19, r22
    * - Partition registers, from the partition's ``link_clk`` pin
      - 1.599 to 1.826 ns, mean 1.581 ns in sign-off's timing
      - 0.741 to 0.886 ns
@@ -143,7 +143,7 @@ and 0.7 ns of skew over every register of both levels at the slow corner.
 
 The insertion, at most 2.891 ns at slow, is within 5.1 ns, and the skew meets 0.7 ns at both
 corners, since the strip's leaves are balanced to the partitions' insertion at slow and fast
-together (r19). On layout r12 the skew at slow was 1.114 ns. The mean that the budgets count from is taken over the top's own registers,
+together (r19, r22). On layout r12 the skew at slow was 1.114 ns. The mean that the budgets count from is taken over the top's own registers,
 while the registers behind the west and east pins sit in the partitions and are clocked later.
 The top's timing reaches them through the partitions' models against that same mean, so the chip
 needs only the one mean arrival per corner that the delivered SDC gives (see `Hand-off views`_).
@@ -308,7 +308,7 @@ The static IR drop limit of 2% per rail (24 mV at 1.2 V) is counted from the Top
 specification shares it out between the levels, because their drops add. Each partition may
 drop 1.2% (14.4 mV) from its TopMetal1 pins, and the top grid 0.8% (9.6 mV) from its TopMetal2
 pins. The whole 2% is therefore taken by the block, and any drop in the chip's grid ahead of the
-TopMetal2 pins must be budgeted by the chip on its own. The top's drop was 0.243% in run r20,
+TopMetal2 pins must be budgeted by the chip on its own. The top's drop was 0.243% in run r22,
 with 325.8 mW for the whole block at the typical corner under the bench's workload run. The
 partition's is 0.136% at 77.6 mW (run r17).
 
@@ -320,8 +320,8 @@ Hand-off views
 It runs the flows' final stages first, so in a fresh checkout it builds both levels from the
 committed files and the installed tools, which takes hours. In a checkout whose flows have
 already run, ``make handoff HANDOFF_FLOWS=`` takes the databases as they are. The folder is made
-afresh every time, so it never holds a view of an earlier database. Run h02 built it from the
-final databases (layouts r15 and r19) with all 23 checks passing.
+afresh every time, so it never holds a view of an earlier database. Run h03 built it from the
+final databases (layouts r15 and r22) with all 23 checks passing (h02 did so on layout r19).
 
 .. list-table::
    :header-rows: 1
@@ -387,9 +387,9 @@ Measured figures
 
 The table gives the figures against the specification's targets, each with the run that made it.
 The partition's figures come from its layout r15, built from the current RTL, and its recorded
-sign-off run r17. The top's come from its layout r19, built on layout r15, and its recorded
-sign-off run r20. "Both levels" means the two timed together from their netlists and parasitics
-by the project's own scripts, on run r19.
+sign-off run r17. The top's come from its layout r22 (layout r19, built on layout r15, mended by
+the ECO stage) and its recorded sign-off run r22. "Both levels" means the two timed together from
+their netlists and parasitics by the project's own scripts, on layout r22.
 
 .. list-table::
    :header-rows: 1
@@ -400,40 +400,40 @@ by the project's own scripts, on run r19.
      - Both levels
    * - Setup at slow, aged, 7.5 ns
      - +0.061 ns (r17)
-     - +0.447 ns (r20)
-     - +0.492 ns (r19)
+     - +0.412 ns (r22)
+     - +0.492 ns (r22)
    * - Hold at slow and fast
      - +0.006 ns at fast (r17)
-     - -0.035 ns at fast on 1 endpoint, a scan input in ``u_apb_regfile`` (r20)
-     - -0.050 ns at fast on 2 endpoints, the same path among them (r19)
+     - +0.041 ns at fast (r22)
+     - +0.041 ns at fast (r22)
    * - Skew 0.7 ns and insertion 5.1 ns through the hierarchy
      - 0.227 ns, mean insertion 1.581 ns at slow, from the partition's pin (r17)
      -
-     - 0.435 ns at slow, 0.330 ns at fast, insertion at most 2.891 ns (r19)
+     - 0.452 ns at slow, 0.346 ns at fast, insertion at most 2.891 ns (r22)
    * - Port skew 0.5 ns
      - 0.148 ns (r17)
-     - 0.133 ns on ``link_clk``, 0.163 ns on ``apb_clk`` (r20)
+     - 0.120 ns on ``link_clk``, 0.126 ns on ``apb_clk`` (r22)
      -
    * - Maximum transition 1.0 ns on data, 0.5 ns on clocks, fanout 8
      - met (r17)
-     - 18 data pins up to 1.100 ns at slow, fanout met (r20)
+     - 6 data pins up to 1.127 ns at slow, fanout met (r22)
      -
    * - Clock nets above the leaves on Metal4 and Metal5 at twice width and spacing
      - 18 of 122 nets have short runs on Metal2 or Metal3 (r17)
-     - 908 of 1,756 ``link_clk`` nets and 69 of 161 ``apb_clk`` nets, most of them delay-chain
-       nets of the strip's balance; the spine meets the rule down the corridor (r19)
+     - 893 of 1,756 ``link_clk`` nets and 68 of 161 ``apb_clk`` nets, most of them delay-chain
+       nets of the strip's balance; the spine meets the rule down the corridor (r22)
      -
    * - Static IR drop, 1.2% in the partition and 0.8% in the top
      - 0.136% (r17)
-     - 0.243% (r20)
+     - 0.243% (r22)
      -
    * - Power, bench workload at typical
      - 77.6 mW (r17)
-     - 325.8 mW with the partitions (r20)
+     - 325.8 mW with the partitions (r22)
      -
    * - DRC with the kit's deck, and LVS
      - pass (r17)
-     - pass, partitions from their own GDS, SRAMs as the kit's black boxes (r20)
+     - pass, partitions from their own GDS, SRAMs as the kit's black boxes (r22)
      -
    * - Partition utilization 53% within two points
      - 52.11% (r17)
@@ -441,24 +441,23 @@ by the project's own scripts, on run r19.
      -
    * - Outline about 1.3 times as wide as tall, channels at most 30 um
      -
-     - 3,066.72 x 2,373.84 um (1.29), channels 18.90 um (r19)
+     - 3,066.72 x 2,373.84 um (1.29), channels 18.90 um (r22)
      -
    * - Scan shift through every chain
      - 8 chains, 2,894 flops, pass (r17)
-     - 40 chains, 15,272 flops, pass (r19)
+     - 40 chains, 15,272 flops, pass (r22)
      -
    * - Sign-off command
      - SIGNOFF PASS, 29 checks (r17)
-     - SIGNOFF OPEN, 28 checks pass; hold, slew and port buffers open (r20)
+     - SIGNOFF OPEN, 29 checks pass; slew and port buffers open (r22)
      -
 
 The partition passes every check of the sign-off command, and its figures are the ``jbr_link``
 rows of ``runs/signoff.csv``. What keeps it from being signed off is the trunk rule, which 18 of
-its 122 clock nets above the leaves still miss. The top, routed on that partition (layout r19),
-passes 28 of the command's checks, DRC, LVS and the levels check among them, and its figures are
-the ``coiba_jbr`` rows of ``runs/signoff.csv`` (run r20). Open there: hold at fast on one scan
-input in ``u_apb_regfile`` (-0.035 ns), 18 data pins over the slew limit (up to 1.100 ns), and the
-west and east ports, which have no port buffer in the top (the PHYs abut, and each port meets a
-partition pin with its own port buffer behind it). Flat hold misses on two such scan inputs
-(-0.050 ns), and the trunk rule on most of the strip's delay chains. Every open item
+its 122 clock nets above the leaves still miss. The top, routed on that partition and mended by
+its ECO stage (layout r22), passes 29 of the command's checks, setup, hold, DRC, LVS and the
+levels check among them, and its figures are the ``coiba_jbr`` rows of ``runs/signoff.csv`` (run
+r22). Open there: 6 data pins over the slew limit (up to 1.127 ns) and the west and east ports,
+which have no port buffer in the top (the PHYs abut, and each port meets a partition pin with its
+own port buffer behind it). The trunk rule misses on most of the strip's delay chains. Every open item
 stands in ``signoff/pending`` with its figure and cause.

@@ -59,7 +59,7 @@ scan-shift-link: $(SCAN_LINK_NETLIST)
 	$(SCAN_SHIFT) $(SCAN_LINK_NETLIST) --top jbr_link --name jbr_link
 
 # The top's chains run through the partitions, so the partition netlist is read too.
-SCAN_TOP_NETLIST ?= $(CHECKS_ROOT)/build/flow_top/results/ihp-sg13g2/coiba_jbr/base/6_final.v
+SCAN_TOP_NETLIST ?= $(CHECKS_ROOT)/build/flow_top/results/ihp-sg13g2/coiba_jbr/eco/6_final.v
 
 scan-shift-top: $(SCAN_LINK_NETLIST)
 	$(SCAN_SHIFT) $(SCAN_TOP_NETLIST) $(SCAN_LINK_NETLIST) --top coiba_jbr --name coiba_jbr

@@ -15,7 +15,7 @@ TOP_LINK_GDS ?= $(TOP_ROOT)/build/flow_link/results/ihp-sg13g2/jbr_link/base/6_f
 # Detailed routing of the top takes most of its run time, so it gets eight threads.
 TOP_CORES    = 8
 TOP_RESULTS  = $(TOP_WORK)/results/ihp-sg13g2/coiba_jbr/base
-# The routed top after its ECO stage (eco-top), which is not in the chain
+# The routed top after its ECO stage, which every view and check reads
 TOP_FINAL    = $(TOP_WORK)/results/ihp-sg13g2/coiba_jbr/eco
 TOP_ORFS_ARGS = WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES) TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_SDC=$(abspath $(TOP_SDC)) \
                 LINK_VIEWS=$(abspath $(TOP_VIEWS)) LINK_GDS=$(abspath $(TOP_LINK_GDS))
@@ -134,9 +134,7 @@ $(TOP_WORK)/gds.done: $(TOP_WORK)/route.done $(TOP_WORK)/finish.hash
 	touch $@
 
 # ECO on the routed top (eco.mk), written as the variant eco with its own final
-# report and GDS. It is not in the chain: its incremental reroute left 146 clock
-# nets partly open at sign-off (run r19, ECO stage), so the views and checks
-# below read the base variant.
+# report and GDS, which the views and checks below read
 $(TOP_WORK)/eco.done: $(TOP_WORK)/gds.done $(TOP_WORK)/eco.hash
 	rm -rf $(addsuffix /ihp-sg13g2/coiba_jbr/eco,$(addprefix $(TOP_WORK)/,results logs reports objects))
 	$(TOP_ECO) run RUN_SCRIPT=$(TOP_ROOT)/flow/jbr_link/eco.tcl RUN_LOG_NAME_STEM=6_0_eco LINK_ECO_SOURCE=$(TOP_RESULTS)/6_final.odb
@@ -148,12 +146,12 @@ $(TOP_WORK)/eco.done: $(TOP_WORK)/gds.done $(TOP_WORK)/eco.hash
 	touch $@
 
 # Netlist, constraints and parasitics of the routed top, one corner a session
-$(TOP_WORK)/views.done: $(TOP_WORK)/gds.done $(TOP_WORK)/views.hash
+$(TOP_WORK)/views.done: $(TOP_WORK)/eco.done $(TOP_WORK)/views.hash
 	rm -f $(addprefix $(TOP_WORK)/views/coiba_jbr,.v .sdc _slow.spef _fast.spef)
-	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/views.tcl RUN_LOG_NAME_STEM=6_views_slow CORNERS=slow
-	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/views.tcl RUN_LOG_NAME_STEM=6_views_fast CORNERS=fast
-	cp $(TOP_RESULTS)/6_final.v $(TOP_WORK)/views/coiba_jbr.v
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_WORK)/views/coiba_jbr.sdc
+	$(TOP_ECO) run RUN_SCRIPT=$(TOP_FLOW)/views.tcl RUN_LOG_NAME_STEM=6_views_slow CORNERS=slow
+	$(TOP_ECO) run RUN_SCRIPT=$(TOP_FLOW)/views.tcl RUN_LOG_NAME_STEM=6_views_fast CORNERS=fast
+	cp $(TOP_FINAL)/6_final.v $(TOP_WORK)/views/coiba_jbr.v
+	cp $(TOP_FINAL)/6_final.sdc $(TOP_WORK)/views/coiba_jbr.sdc
 	touch $@
 
 .PHONY: place-top cts-top grt-top route-top gds-top eco-top views-top
@@ -172,7 +170,7 @@ FLAT_TOP_NETLIST   ?= $(TOP_WORK)/views/coiba_jbr.v
 FLAT_TOP_SPEF_slow ?= $(TOP_WORK)/views/coiba_jbr_slow.spef
 FLAT_TOP_SPEF_fast ?= $(TOP_WORK)/views/coiba_jbr_fast.spef
 flat-timing: $(TOP_WORK)/views.done
-scan-shift-top: $(TOP_WORK)/gds.done
+scan-shift-top: $(TOP_WORK)/eco.done
 
 TOP_LINK_HANDOFF ?= $(TOP_ROOT)/build/flow_link/views
 TOP_CHECKS        = $(TOP_WORK)/checks
@@ -199,7 +197,7 @@ TOP_CLOCK_NETLISTS = $(TOP_CHECKS)/netlists/coiba_jbr.v $(TOP_CHECKS)/netlists/j
 TOP_LINK_ODB      ?= $(TOP_ROOT)/build/flow_link/results/ihp-sg13g2/jbr_link/base/6_final.odb
 clock-report-top: $(TOP_WORK)/views.done
 	@mkdir -p $(TOP_CHECKS)
-	@$(call diode_netlist,$(TOP_RESULTS)/6_final.odb,$(TOP_CHECKS)/netlists/coiba_jbr.v)
+	@$(call diode_netlist,$(TOP_FINAL)/6_final.odb,$(TOP_CHECKS)/netlists/coiba_jbr.v)
 	@$(call diode_netlist,$(TOP_LINK_ODB),$(TOP_CHECKS)/netlists/jbr_link.v)
 	@status=0; \
 	$(call top_clock_report,slow,$(TOP_CLOCK_NETLISTS),coiba_jbr,\
@@ -211,11 +209,11 @@ clock-report-top: $(TOP_WORK)/views.done
 	exit $$status
 
 # Trunk rule on the top's own clock nets above the leaves (scripts/trunk_report.py)
-trunk-report-top: $(TOP_WORK)/gds.done
+trunk-report-top: $(TOP_WORK)/eco.done
 	@mkdir -p $(TOP_CHECKS)
 	@status=0; for clock in link_clk apb_clk; do \
 	  openroad -exit -no_splash -no_init -threads 4 -python $(TOP_ROOT)/scripts/trunk_report.py \
-	    --odb $(TOP_RESULTS)/6_final.odb --clock $$clock --rule clock_trunk --layers Metal4 Metal5 --factor 2 \
+	    --odb $(TOP_FINAL)/6_final.odb --clock $$clock --rule clock_trunk --layers Metal4 Metal5 --factor 2 \
 	    --pin-access 2.0 2>&1 | grep -v "ORD-00" | tee $(TOP_CHECKS)/trunk_$$clock.log; \
 	  [ $${PIPESTATUS[0]} = 0 ] || status=1; done; exit $$status
 
@@ -245,9 +243,9 @@ images-top: $(TOP_WORK)/place.done
 
 # Pictures of the routed top and of its clock corridor, outside CI
 .PHONY: images-routed-top
-images-routed-top: $(TOP_WORK)/gds.done
-	LAYOUT_ODB=$(TOP_RESULTS)/6_final.odb LAYOUT_PNG=$(TOP_WORK)/coiba_jbr_routed.png \
+images-routed-top: $(TOP_WORK)/eco.done
+	LAYOUT_ODB=$(TOP_FINAL)/6_final.odb LAYOUT_PNG=$(TOP_WORK)/coiba_jbr_routed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit $(TOP_ROOT)/flow/jbr_link/layout_image.tcl
-	LAYOUT_ODB=$(TOP_RESULTS)/6_final.odb LAYOUT_PNG=$(TOP_WORK)/coiba_jbr_corridor_routed.png \
+	LAYOUT_ODB=$(TOP_FINAL)/6_final.odb LAYOUT_PNG=$(TOP_WORK)/coiba_jbr_corridor_routed.png \
 	  LAYOUT_AREA="1560 1480 1800 2120" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit $(TOP_ROOT)/flow/jbr_link/layout_image.tcl

@@ -89,7 +89,7 @@ $(REPORTS_BAD_TREE): $(REPORTS_CASES)/bad_tree.def $(REPORTS_CASES)/bad_tree.tcl
 FLAT_TOP_NAME     ?= coiba_jbr
 FLAT_TOP_SPEF_slow ?= $(REPORTS_ROOT)/build/flow_top/views/coiba_jbr_slow.spef
 FLAT_TOP_SPEF_fast ?= $(REPORTS_ROOT)/build/flow_top/views/coiba_jbr_fast.spef
-FLAT_TOP_ODB      ?= $(REPORTS_ROOT)/build/flow_top/results/ihp-sg13g2/coiba_jbr/base/6_final.odb
+FLAT_TOP_ODB      ?= $(REPORTS_ROOT)/build/flow_top/results/ihp-sg13g2/coiba_jbr/eco/6_final.odb
 FLAT_LINK_ODB     ?= $(REPORTS_ROOT)/build/flow_link/results/ihp-sg13g2/jbr_link/base/6_final.odb
 FLAT_LINK_SPEF_slow ?= $(REPORTS_ROOT)/build/flow_link/views/jbr_link_slow.spef
 FLAT_LINK_SPEF_fast ?= $(REPORTS_ROOT)/build/flow_link/views/jbr_link_fast.spef

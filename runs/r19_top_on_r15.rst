@@ -125,3 +125,6 @@ reroute would give the spine the global router's guides, so the ECO routes only 
 touched. The ECO therefore stays out of the chain: the views, checks, hand-off and sign-off read
 the base variant, layout r19 as routed. Making the ECO route the trunk nets whole, with the
 spine's guides, comes next.
+
+The second version of the ECO stage routes every signal net again on the top's own guides; it
+left no net open, met hold, and is in the chain (run r22).

@@ -364,3 +364,25 @@ reaches detailed routing.
      - -
      - 23 of 23 hand-off checks pass, 40 files
      - `h02 <h02_handoff_final.rst>`__
+   * - r22
+     - 6a0e593
+     - coiba_jbr, layout r19 with the ECO stage
+     - ECO with a full reroute; full sign-off with --record
+     - +0.412 (sign-off)
+     - 0
+     - +0.041 at fast (sign-off)
+     - -
+     - 0 (kit deck)
+     - SIGNOFF OPEN, 29 checks; 6 slew pins and the port buffers open
+     - `r22 <r22_top_eco.rst>`__
+   * - h03
+     - 6a0e593 (working copy with the switch to the ECO's variant)
+     - jbr_link r15, coiba_jbr r22
+     - make handoff on the final databases, flows left alone
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 23 of 23 hand-off checks pass, 40 files
+     - `h03 <h03_handoff_r22.rst>`__

@@ -6,8 +6,8 @@ link_views = "build/flow_link/views"
 
 [files]
 synth = "build/synth/coiba_jbr/coiba_jbr.v"
-odb = "build/flow_top/results/ihp-sg13g2/coiba_jbr/base/6_final.odb"
-gds = "build/flow_top/results/ihp-sg13g2/coiba_jbr/base/6_final.gds"
+odb = "build/flow_top/results/ihp-sg13g2/coiba_jbr/eco/6_final.odb"
+gds = "build/flow_top/results/ihp-sg13g2/coiba_jbr/eco/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -9,38 +9,39 @@ the east edge, 128 payload bits per cycle each way. One hardened partition, `jbr
 `coiba_jbr`, which holds the APB3 register file, SYSREF capture, LEMC/LMFC generation,
 SYNC~ handling and the error counters.
 
-<img src="runs/images/r19_coiba_jbr_routed.png" width="480" alt="coiba_jbr routed, run r19">
+<img src="runs/images/r22_coiba_jbr_routed.png" width="480" alt="coiba_jbr routed, run r22">
 
-*The routed top (run r19): the strip of top logic along the north edge, the four partition
+*The routed top after its ECO stage (run r22): the strip of top logic along the north edge, the four partition
 bands below it, and the clock corridor down the middle.*
 
 **`jbr_link` is signed off; `coiba_jbr` is not.** The partition's layout r15 ended SIGNOFF PASS
 in run r17 (`signoff run signoff/jbr_link.toml --record`). The top is routed on that partition
-(layout r19, run r19) and went through the full sign-off with `--record`, DRC and LVS included
-(run r20): SIGNOFF OPEN, 28 checks passed, with hold (-0.035 ns on one endpoint), 18 slew pins
-and the port buffers open. Release 1.0 is not cut (see below). Figures below come from the runs named
-beside them (runs/runs.rst gives each run's commit) and stand as of commit a5b1003, with which layout r19 was judged.
+(layout r19) and mended by its ECO stage (run r22), and its full sign-off with `--record`, DRC and
+LVS included, ends SIGNOFF OPEN: 6 slew pins up to 1.127 ns and the 1,168 port buffers are open, hold
+and setup are met. Release 1.0 is not cut (see below). Figures below come from the runs named
+beside them (runs/runs.rst gives each run's commit) and stand as of commit 6a0e593, with which the
+ECO ran and layout r22 was judged.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| 128 payload bits per cycle per link, no stalls | 128 on the lowest link | r17, r20 |
-| Link clock 133.33 MHz at slow, aged (setup, sign-off extraction) | jbr_link +0.061 ns; coiba_jbr +0.447 ns; flat across the levels +0.492 ns | r17, r20, r19 |
-| Hold at slow and fast | jbr_link +0.006 ns at fast; coiba_jbr -0.035 ns at fast on 1 endpoint (pending); flat -0.050 ns on 2 endpoints (pending) | r17, r20, r19 |
+| 128 payload bits per cycle per link, no stalls | 128 on the lowest link | r17, r22 |
+| Link clock 133.33 MHz at slow, aged (setup, sign-off extraction) | jbr_link +0.061 ns; coiba_jbr +0.412 ns; flat across the levels +0.492 ns | r17, r22 |
+| Hold at slow and fast | jbr_link +0.006 ns at fast; coiba_jbr +0.041 ns at fast; flat +0.041 ns at fast | r17, r22 |
 | Pins to buffer write at most 4 cycles (longest path) | 4 for the block's own bits; the descrambler seed's paths (5) are printed and left out, with the reason in the specification | `make latency` at c5d1f9c |
 | Buffer read to east pins at most 12 cycles (longest path) | 11 | `make latency` at c5d1f9c |
 | Partition utilization 53% within two points, routed | 52.11% | r17 |
-| Outline at 53% utilization (goal) | jbr_link 3,046.56 x 506.52 um, 1,543,144 um2 (at most 1,566,000); coiba_jbr 3,066.72 x 2,373.84 um, 7,279,903 um2 (at most 7,390,000) | r17, r20 |
+| Outline at 53% utilization (goal) | jbr_link 3,046.56 x 506.52 um, 1,543,144 um2 (at most 1,566,000); coiba_jbr 3,066.72 x 2,373.84 um, 7,279,903 um2 (at most 7,390,000) | r17, r22 |
 | Channels at most 30 um | 18.90 um | r19 |
-| Skew 0.7 ns, insertion delay 5.1 ns through the hierarchy | 0.435 ns at slow and 0.330 ns at fast, insertion 2.891 ns | r19 |
-| Maximum transition 1.0 ns data, 0.5 ns clock | jbr_link: none over; coiba_jbr: 18 data pins up to 1.100 ns at slow (pending); clock pins 133.5 ps at typical | r17, r20 |
-| Clock nets above the leaves on Metal4/Metal5 at twice width and spacing | jbr_link: 18 of 122 nets with short Metal2/Metal3 runs (pending); top: 908 of 1,756 and 69 of 161 (pending), the spine down the corridor on Metal4 | r17, r19 |
-| Static IR drop 2% (1.2% partition, 0.8% top) | jbr_link 0.136%; coiba_jbr 0.243% | r17, r20 |
+| Skew 0.7 ns, insertion delay 5.1 ns through the hierarchy | 0.452 ns at slow and 0.346 ns at fast, insertion 2.891 ns | r22 |
+| Maximum transition 1.0 ns data, 0.5 ns clock | jbr_link: none over; coiba_jbr: 6 data pins up to 1.127 ns at slow (pending); clock pins 129.8 ps at typical | r17, r22 |
+| Clock nets above the leaves on Metal4/Metal5 at twice width and spacing | jbr_link: 18 of 122 nets with short Metal2/Metal3 runs (pending); top: 893 of 1,756 and 68 of 161 (pending), the spine down the corridor on Metal4 | r17, r22 |
+| Static IR drop 2% (1.2% partition, 0.8% top) | jbr_link 0.136%; coiba_jbr 0.243% | r17, r22 |
 | jbr_link about 17,000 cells | 18,267 synthesized, 25,481 placed with scan, tree and repair | r17 |
-| coiba_jbr about 10,000 own cells | 14,325 synthesized, 23,085 placed | r20 |
-| Bench coverage 90% of lines and branches | partition bench 100% and 100%; top 99.79% and 98.87% | r17, r20 |
-| Mutants 26 of 30 and 14 of 20 caught | jbr_link 30 of 30 and 18 of 20; coiba_jbr 29 of 30 and 20 of 20; the 3 survivors are killed by unit benches, one also proved equal at the partition ports | r17, r20, b07 |
-| DRC (kit deck) and LVS | pass at both levels (SRAMs as the kit's black boxes) | r17, r20 |
-| Sign-off at both levels | jbr_link SIGNOFF PASS, 29 checks; coiba_jbr SIGNOFF OPEN, 28 checks passed; open: slack (hold), electrical (slew, port buffers) | r17, r20 |
+| coiba_jbr about 10,000 own cells | 14,325 synthesized, 23,386 placed with the ECO's cells | r22 |
+| Bench coverage 90% of lines and branches | partition bench 100% and 100%; top 99.79% and 98.87% | r17, r22 |
+| Mutants 26 of 30 and 14 of 20 caught | jbr_link 30 of 30 and 18 of 20; coiba_jbr 29 of 30 and 20 of 20; the 3 survivors are killed by unit benches, one also proved equal at the partition ports | r17, r22, b07 |
+| DRC (kit deck) and LVS | pass at both levels (SRAMs as the kit's black boxes) | r17, r22 |
+| Sign-off at both levels | jbr_link SIGNOFF PASS, 29 checks; coiba_jbr SIGNOFF OPEN, open: electrical (slew, port buffers) | r17, r22 |
 
 ## What is closed and what is open
 
@@ -52,15 +53,14 @@ Closed: the specification and interface, the reference model, the RTL with the r
 to 20, the self-checking bench (12 runs) with coverage and mutants above their bars, the
 mutant proofs (`make proofs`), the latency bounds by the longest path, constraints by mode with
 scan data settled for func, the partition signed off (r17) with its own checks (utilization,
-scan shift), and the top routed on it (r19) with setup, DRC, LVS, power, IR, clocks, port skew,
-the skew through the hierarchy and the partition abstract passing at sign-off (r20).
+scan shift), and the top routed on it (r19) and mended by its ECO stage (r22), with setup, hold,
+DRC, LVS, power, IR, clocks, port skew and the partition abstract passing at sign-off, and flat
+timing, the skew through the hierarchy and scan shift passing the project's own checks.
 
-Open, each in signoff/pending with its figure: the top's hold (-0.035 ns on 1 endpoint), 18 slew
-pins (up to 1.100 ns) and 1,168 port buffers; flat hold (-0.050 ns on 2 endpoints); the trunk rule
-at both levels (mostly the strip's delay chains); the top's ECO stage, which mends hold and slew
-but leaves clock nets partly open (r19), so it is not in the chain; a one-period window after a
+Open, each in signoff/pending with its figure: 6 slew pins of the top (up to 1.127 ns) and its
+1,168 port buffers; the trunk rule at both levels (mostly the strip's delay chains); a one-period window after a
 pointer reload in which the offset fault can lag (found by reading); `make handoff` from a clean
-checkout (h02 built the folder from the final databases with all 23 checks passing, but with the
+checkout (h03 built the folder from the final databases with all 23 checks passing, but with the
 flows left alone); `make signoff` from a clean checkout, which ran (r21) but rebuilt a partition
 that differs from layout r15 and fails one SRAM output load, and whose top was still running at
 this commit; release 1.0, which waits for those.
@@ -78,10 +78,10 @@ the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`).
 | `make signoff` | rebuilds both levels to GDS, runs `signoff run` on each and the project's own checks (hours) |
 | `make synth-link`, `make synth-top` | synthesis of each level, cell counts in build/synth |
 | `make place-link`, `make views-link` | the partition to placement, and on to GDS and hand-off views |
-| `make eco-link`, `make eco-top` | each level's ECO stage on its routed database (neither in the chain: see runs r15 and r19) |
+| `make eco-link`, `make eco-top` | each level's ECO stage on its routed database (the top's is in its chain since r22, the partition's is not: see r15) |
 | `make handoff` | the hand-off folder build/handoff with both levels' views, its checks and manifest |
 | `make proofs` | the mutant proofs and the unit benches that kill the surviving mutants |
-| `make views-top TOP_VIEWS=FOLDER` | the top to GDS and views on a copy of the partition's views |
+| `make views-top TOP_VIEWS=FOLDER` | the top to GDS, its ECO stage and views, on a copy of the partition's views |
 | `make check-floorplan` | holds the placed partition to the floorplan and scan targets |
 | `make latency` | the two latency bounds on the elaborated partition, by the longest register path |
 | `make xcheck`, `make xcheck-netlist` | four-state reset check on the RTL and on the netlists |
