@@ -55,8 +55,13 @@ $(PROOF_DIR)/link_%.aig: $(LINK_FILES) tests/proofs/macro_blackbox.sv tests/proo
 		$(PROOF_DIR)/deskew_buffer_$*.sv $(PROOF_DIR)/jbr_link_$*.sv tests/proofs/link_read_valid_proof.sv; \
 		script tests/proofs/link_miter.ys; write_aiger -zinit $@"
 
+# dprove's last engine (property directed reachability) stops at 60 s by
+# default. It needed 41 s in a CI run and ran out at its 15th frame in another
+# on a loaded machine (undecided, so the proof failed); 600 s leaves room.
+PROOF_DPROVE := dprove -T 600
+
 $(PROOF_DIR)/link_read_valid.pass: $(PROOF_DIR)/link_read_valid_reset.aig
-	cd $(PROOF_DIR) && timeout 1800 yosys-abc -c "read_aiger $(<F); strash; orpos; dprove" > link_read_valid.log
+	cd $(PROOF_DIR) && timeout 1800 yosys-abc -c "read_aiger $(<F); strash; orpos; $(PROOF_DPROVE)" > link_read_valid.log
 	grep -q "Networks are equivalent" $(PROOF_DIR)/link_read_valid.log
 	touch $@
 
@@ -103,7 +108,7 @@ proofs-bad: $(PROOF_DESKEW_FILES) $(foreach m,$(PROOF_DESKEW_MUTANTS),$(PROOF_DI
 	sby -f --prefix $(PROOF_DIR)/deskew_read_valid tests/proofs/deskew_read_valid.sby in_reset \
 		> $(PROOF_DIR)/deskew_read_valid_bad.log; test $$? -eq 2
 	grep -q "DONE (FAIL, rc=2)" $(PROOF_DIR)/deskew_read_valid_bad.log
-	cd $(PROOF_DIR) && timeout 1800 yosys-abc -c "read_aiger link_read_valid_stuck.aig; strash; orpos; dprove" \
+	cd $(PROOF_DIR) && timeout 1800 yosys-abc -c "read_aiger link_read_valid_stuck.aig; strash; orpos; $(PROOF_DPROVE)" \
 		> link_read_valid_bad.log
 	! grep -q "Networks are equivalent" $(PROOF_DIR)/link_read_valid_bad.log
 	cd $(PROOF_DIR) && timeout 1800 yosys-abc -c "read_aiger link_read_valid_stuck.aig; strash; orpos; scorr; bmc3 -F 60" \

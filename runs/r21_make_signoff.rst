@@ -61,7 +61,11 @@ The partition again came out unlike layout r15, and its sign-off failed on one i
   SIGNOFF FAIL jbr_link (not signed off): 27 passed; failed: electrical
 
 Layout r15 met that limit; why the rebuild's net at B_DOUT[20] carries more was not looked into
-in this session. The top was built on this partition
-in the same run and was still being routed when this record was written (its detailed router
-stood at a handful of violations through its 55th pass); the run's outcome goes into this record
-when it ends.
+in this session.
+
+The top was built on this partition in the same run, with the flow of commit 4e9ab3c, which has
+no ECO stage yet. Its global route ended clean in 2 minutes with no rule dropped (on layout r15's
+views it took 26.5 minutes and six dropped rules), but detailed routing did not converge: 8
+violations left after its 64 passes, 17 after the first antenna round's reroute, and 26 at the
+29th pass of the second. The run was still in that reroute when this session ended, so its top
+sign-off and own checks had not run; make signoff from a clean checkout has therefore not ended.

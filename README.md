@@ -61,9 +61,9 @@ Open, each in signoff/pending with its figure: 6 slew pins of the top (up to 1.1
 1,168 port buffers; the trunk rule at both levels (mostly the strip's delay chains); a one-period window after a
 pointer reload in which the offset fault can lag (found by reading); `make handoff` from a clean
 checkout (h03 built the folder from the final databases with all 23 checks passing, but with the
-flows left alone); `make signoff` from a clean checkout, which ran (r21) but rebuilt a partition
-that differs from layout r15 and fails one SRAM output load, and whose top was still running at
-this commit; release 1.0, which waits for those.
+flows left alone); `make signoff` from a clean checkout, which has not ended (r21): it rebuilt a
+partition that differs from layout r15 and fails one SRAM output load, and the top's detailed
+routing on it had not converged when the session ended; release 1.0, which waits for those.
 
 ## Using the repository
 
