@@ -66,6 +66,14 @@ in this session.
 The top was built on this partition in the same run, with the flow of commit 4e9ab3c, which has
 no ECO stage yet. Its global route ended clean in 2 minutes with no rule dropped (on layout r15's
 views it took 26.5 minutes and six dropped rules), but detailed routing did not converge: 8
-violations left after its 64 passes, 17 after the first antenna round's reroute, and 26 at the
-29th pass of the second. The run was still in that reroute when this session ended, so its top
-sign-off and own checks had not run; make signoff from a clean checkout has therefore not ended.
+violations left after its 64 passes, 17 after the first antenna round's reroute, and 20 after the
+64 passes of the second, which ended with no antenna violation. GDS (GDS check pass) and views
+followed::
+
+  PASS views-top 15448 s
+  PASS latency 19 s
+
+The top's sign-off had just started, beside the own checks, when the run was stopped by hand,
+about 4 hours 45 minutes in, since the session was near its end; neither the top's sign-off nor
+the own checks after ``latency`` ran. make signoff from a clean checkout has therefore not ended;
+a top with 20 routing violations left would not have passed its DRC and routing checks.

@@ -351,7 +351,7 @@ reaches detailed routing.
      - -
      - -
      - -
-     - run 1 stopped at top-link-views (fixed); run 2: partition unlike r15, its sign-off FAIL on one SRAM output load; the top's detailed routing had not converged when the session ended
+     - run 1 stopped at top-link-views (fixed); run 2: partition unlike r15, its sign-off FAIL on one SRAM output load; top built with 20 routing violations left; stopped by hand as the top's sign-off began
      - `r21 <r21_make_signoff.rst>`__
    * - h02
      - a5b1003 (working copy with uncommitted documents)

@@ -62,8 +62,9 @@ Open, each in signoff/pending with its figure: 6 slew pins of the top (up to 1.1
 pointer reload in which the offset fault can lag (found by reading); `make handoff` from a clean
 checkout (h03 built the folder from the final databases with all 23 checks passing, but with the
 flows left alone); `make signoff` from a clean checkout, which has not ended (r21): it rebuilt a
-partition that differs from layout r15 and fails one SRAM output load, and the top's detailed
-routing on it had not converged when the session ended; release 1.0, which waits for those.
+partition that differs from layout r15 and fails one SRAM output load, built the top on it with
+20 routing violations left, and was stopped by hand as the top's sign-off began; release 1.0,
+which waits for those.
 
 ## Using the repository
 
