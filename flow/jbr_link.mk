@@ -19,7 +19,7 @@ LINK_ORFS     = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$
 # Stage inputs
 LINK_SYNTH_INPUTS     = $(LINK_NETLIST) $(LINK_SDC) $(LINK_GRADE) $(wildcard $(LINK_ROOT)/constraints/jbr_link/*)
 LINK_FLOORPLAN_INPUTS = $(addprefix $(LINK_FLOW)/,config.mk tracks.tcl pins.tcl floorplan.tcl scan_replace.tcl macros.tcl pdn.tcl strict_sdc.tcl)
-LINK_PLACE_INPUTS     = $(addprefix $(LINK_FLOW)/,place.mk global_place.tcl scan_stitch.tcl place_checks.tcl report_place.tcl)
+LINK_PLACE_INPUTS     = $(addprefix $(LINK_FLOW)/,place.mk read_registers.tcl global_place.tcl scan_stitch.tcl place_checks.tcl report_place.tcl)
 
 # $(call link_hash,FILE,INPUTS)
 define link_hash

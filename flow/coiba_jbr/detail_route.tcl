@@ -56,11 +56,26 @@ set corridor_half [expr {round($::env(LINK_CORRIDOR_WIDTH) / 2.0 * $dbu)}]
 set corridor_x0 [expr {$corridor_x - $corridor_half}]
 set corridor_x1 [expr {$corridor_x + $corridor_half}]
 set spine_guides 0
-foreach name $::env(TOP_SPINE_NETS) {
+# A spine net renamed after its driver (net_names.tcl) is found from the driver.
+proc spine_net { name } {
+  set block [ord::get_db_block]
   set net [$block findNet $name]
+  set driver [$block findInst $name]
+  if { $net == "NULL" && $driver != "NULL" } {
+    foreach iterm [$driver getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set net [$iterm getNet]
+      }
+    }
+  }
   if { $net == "NULL" } {
     utl::error FLW 908 "Spine net $name is missing."
   }
+  return $net
+}
+
+foreach name $::env(TOP_SPINE_NETS) {
+  set net [spine_net $name]
   $net setNonDefaultRule $rule
   foreach guide [$net getGuides] {
     odb::dbGuide_destroy $guide

@@ -39,6 +39,12 @@ export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter
 export SKIP_INCREMENTAL_REPAIR = 0
 export SLEW_MARGIN             = 20
 
+# The ECO stage routes every signal net again (eco.mk), so this route only has
+# to be complete. From a clean checkout it came to about 20 violations in 8
+# passes and then spent over three hours in the last passes and antenna rounds
+# without clearing them (run r21), so its passes stop at 20.
+export DETAILED_ROUTE_END_ITERATION = 20
+
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

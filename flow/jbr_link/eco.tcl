@@ -1,8 +1,8 @@
 # ECO on a routed level: hold, slew and clock trunk wires
 # Reads LINK_ECO_SOURCE (a routed 6_final.odb) and writes 6_1_fill.odb and 6_1_fill.sdc
 # to this variant's results. jbr_link runs it with eco.mk, coiba_jbr with
-# flow/coiba_jbr/eco.mk, which also names its routing layers (LINK_ECO_GRT_TCL,
-# LINK_ECO_DRT_LAYERS).
+# flow/coiba_jbr/eco.mk, which adds its own steps before global and detailed
+# routing (LINK_ECO_GRT_TCL, LINK_ECO_PRE_DRT_TCL).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file dirname [info script]]/clock_nets.tcl
@@ -224,10 +224,25 @@ proc ::link_eco_larger { master } {
   return $larger
 }
 
+# A net is taken when a load is over the limit, or over LINK_ECO_SLEW_SELECT
+# where that is set: the routes that follow the ECO can move a slew by a tenth.
+proc ::link_eco_slew_over { threshold } {
+  set pins {}
+  foreach pin [get_pins -hierarchical -filter "direction == input" *] {
+    if { [get_property $pin slew_max] > $threshold } {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
 set slew_target $::env(LINK_ECO_SLEW_TARGET)
+set slew_pins [lmap entry [::link_eco_slew_violators] {get_pins -quiet [lindex $entry 0]}]
+if { [env_var_exists_and_non_empty LINK_ECO_SLEW_SELECT] } {
+  lappend slew_pins {*}[::link_eco_slew_over $::env(LINK_ECO_SLEW_SELECT)]
+}
 set slew_nets {}
-foreach entry [::link_eco_slew_violators] {
-  set pin [get_pins -quiet [lindex $entry 0]]
+foreach pin $slew_pins {
   if { $pin == "" } {
     continue
   }
@@ -382,9 +397,6 @@ if { [env_var_exists_and_non_empty LINK_ECO_PRE_DRT_TCL] } {
 }
 
 # Detailed route, then antennas
-if { [env_var_exists_and_non_empty LINK_ECO_DRT_LAYERS] } {
-  set_routing_layers {*}$::env(LINK_ECO_DRT_LAYERS)
-}
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
 if { [env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
