@@ -67,13 +67,15 @@ $(UNIT_TX_DIR)/replay_%.pass: tests/cases/%.hex tests/unit/jbr_link_replay_tb.sv
 
 # Receive side and link sequencer (Icarus); each bench has a switch that must make it fail
 UNIT_RX_DIR := build/rtl_rx/unit
-UNIT_RX_BENCHES := rxc_lane txb_link_fsm release_ctrl
+UNIT_RX_BENCHES := rxc_lane txb_link_fsm release_ctrl release_reload
 UNIT_RX_FILES_rxc_lane := rtl/rxc_lane.sv rtl/deskew_buffer.sv rtl/sram_2p_256x32.sv $(UNIT_TX_SRAM_MODELS) tests/unit/rxc_lane_tb.sv
 UNIT_RX_FILES_txb_link_fsm := rtl/jbr_pkg.sv rtl/txb_link_fsm.sv tests/unit/txb_link_fsm_tb.sv
 UNIT_RX_FILES_release_ctrl := rtl/release_ctrl.sv rtl/deskew_buffer.sv rtl/sram_2p_256x32.sv $(UNIT_TX_SRAM_MODELS) tests/unit/release_ctrl_tb.sv
+UNIT_RX_FILES_release_reload := rtl/release_ctrl.sv tests/unit/release_reload_tb.sv
 UNIT_RX_BAD_rxc_lane := +silent_fault +early_block_lock +late_write
 UNIT_RX_BAD_txb_link_fsm := +wrong_checksum +late_release
 UNIT_RX_BAD_release_ctrl := +early_release +blind_fault
+UNIT_RX_BAD_release_reload := +held_lock
 
 .PHONY: unit unit-rx
 
