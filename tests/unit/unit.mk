@@ -96,6 +96,27 @@ $(UNIT_RX_DIR)/%.pass: $$(UNIT_RX_FILES_$$*)
 	done
 	touch $@
 
+# The partition across a commit that moves the release pointer (Icarus), on pins written by the
+# link model. R = 12 is a good offset for the case, so the bench must fail on it.
+UNIT_RX_RELOAD_FILES := $(UNIT_TX_LINK_FILES) $(UNIT_TX_SRAM_MODELS) $(UNIT_TX_CELL_MODELS) tests/unit/jbr_link_reload_tb.sv
+
+unit-rx: $(UNIT_RX_DIR)/jbr_link_reload.pass
+
+$(UNIT_RX_DIR)/jbr_link_reload.pass: $(UNIT_RX_RELOAD_FILES) tests/unit/reload_case.py $(wildcard model/*.py)
+	mkdir -p $(UNIT_RX_DIR)
+	test -n "$(UNIT_TX_CELL_MODELS)"
+	for offset in 0 12; do \
+	  PYTHONPATH=. python3 tests/unit/reload_case.py $$offset $(UNIT_RX_DIR)/reload_r$$offset.hex || exit 1; \
+	  $(UNIT_TX_IVERILOG) -Pjbr_link_reload_tb.CASE_FILE=\"$(UNIT_RX_DIR)/reload_r$$offset.hex\" \
+	    -o $(UNIT_RX_DIR)/jbr_link_reload_r$$offset.vvp $(UNIT_RX_RELOAD_FILES) \
+	    2> $(UNIT_RX_DIR)/jbr_link_reload_r$$offset.build.log || exit 1; \
+	  vvp -n $(UNIT_RX_DIR)/jbr_link_reload_r$$offset.vvp > $(UNIT_RX_DIR)/jbr_link_reload_r$$offset.log 2>&1; \
+	done
+	grep -q "^PASS jbr_link_reload_tb" $(UNIT_RX_DIR)/jbr_link_reload_r0.log
+	grep -q "^FAIL" $(UNIT_RX_DIR)/jbr_link_reload_r12.log
+	! grep -q "^PASS" $(UNIT_RX_DIR)/jbr_link_reload_r12.log
+	touch $@
+
 # Top units with the partitions behind them (Verilator); +bad_case must make the bench fail
 UNIT_TOP_DIR := build/rtl_top/unit
 UNIT_TOP_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
