@@ -439,13 +439,24 @@ reading what had landed, and row 23 from reading the RTL while its benches were 
        8 paths between ``u_param_commit`` and ``u_err_counters``, which are not scan paths
        (open, in signoff/pending).
    * - 23
-     - After a pointer reload the offset fault can lag by one period. ``release_ctrl`` takes a
-       lane's wait at its block 0, and a block 0 in the cycle of a reload is timed against the
-       old pointer. That value stands until the lane's next block 0, 32E cycles later. With R = 0
-       the lanes are released at the wrap 32E cycles after the reload, one or two cycles before
-       the corrected fault is registered, and a multiframe end in those cycles would start ILAS,
-       which the fault then stops.
-     - low (found by reading the RTL, not simulated)
-     - Not fixed. Clearing the lanes' timing at a pointer jump and holding the link until both
-       are timed again would close it, at the cost of a change to the partition.
-     - Open, in signoff/pending. No bench run reaches it.
+     - After a pointer reload the offset fault was thought to lag by one period. ``release_ctrl``
+       takes a lane's wait at its block 0, and a block 0 in the cycle of a reload is timed against
+       the old pointer. That value would stand until the lane's next block 0, 32E cycles later, and
+       with R = 0 the lanes would be released at the wrap 32E cycles after the reload, one or two
+       cycles before the corrected fault is registered.
+     - none (found by reading the RTL, not reachable in simulation)
+     - No fix is needed. The pointer moves only at a reload three cycles after a ``cfg_load`` (a
+       commit, or a SYSREF event that moves the grid), or at the first reload after a link reset,
+       long before any lane can lock. The ``cfg_load`` clears both slacks and both lanes' EMB lock,
+       and a lane locks again only at the first EMB start after an EoEMB that follows it, so a
+       block 0 in the reload cycle is never timed. The reading holds for ``release_ctrl`` alone but
+       missed the lock loss in ``rxc_lane``.
+     - ``release_reload_tb`` drives the case at the unit with E = 1, lanes at phases 0 and 4 and a
+       commit from R = 16 to R = 0 with its reload in cycle L. The fault is 1 from L + 38, the lanes
+       are released in L + 65 and L + 97, and the link's ready condition is 0 in every cycle from
+       L - 2 (passes). With EMB lock held through the ``cfg_load`` (``+held_lock``) both lanes are
+       ready in L + 33 and the fault follows in L + 34, so the bench fails, as it must. A copy of
+       ``release_ctrl`` that loads the fault only at a wrap fails it from L + 38.
+       ``jbr_link_reload_tb`` runs the same commit on the partition against the link model. The link
+       stays in CGS in all 309 cycles after the commit, with both lanes valid in 211 of them
+       (passes), and the bench fails with R = 12. Both run in ``make unit-rx`` (commit 2218b3c).
