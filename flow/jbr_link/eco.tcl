@@ -165,33 +165,44 @@ foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoin
 }
 set index 0
 foreach name [lsort -unique $hold_ends] {
-  set pin [get_pins $name]
-  set iterm [::link_eco_iterm $pin]
-  set hold [::link_eco_slack $pin min]
-  set setup [::link_eco_slack $pin max]
-  set box [$iterm getBBox]
+  # An output port's delay cell goes beside the port.
+  set bterm [$block findBTerm $name]
+  if { $bterm == "NULL" } {
+    set end [get_pins $name]
+    set iterm [::link_eco_iterm $end]
+    set box [$iterm getBBox]
+  } else {
+    set end [get_ports $name]
+    set box [$bterm getBBox]
+  }
+  set hold [::link_eco_slack $end min]
+  set setup [::link_eco_slack $end max]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins $pin \
+  insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins $end \
     -buffer_name eco_hold_$index -net_name eco_hold_net_$index -location [list $x $y]
-  set cell [[::link_driver [$iterm getNet]] getInst]
+  if { $bterm == "NULL" } {
+    set cell [[::link_driver [$iterm getNet]] getInst]
+  } else {
+    set cell [[::link_driver [$bterm getNet]] getInst]
+  }
   set chosen NULL
   foreach master $hold_cells {
     if { [[$cell getMaster] getName] != $master } {
       replace_cell [$cell getName] $master
     }
-    set new_setup [::link_eco_slack $pin max]
+    set new_setup [::link_eco_slack $end max]
     if { $new_setup < $setup_margin && $chosen != "NULL" } {
       replace_cell [$cell getName] $chosen
       break
     }
     set chosen $master
-    if { [::link_eco_slack $pin min] >= $hold_margin } {
+    if { [::link_eco_slack $end min] >= $hold_margin } {
       break
     }
   }
   utl::info FLW 987 [format "Hold %s: %s, hold %.4f to %.4f ns, setup %.4f to %.4f ns." \
-    $name [[$cell getMaster] getName] $hold [::link_eco_slack $pin min] $setup [::link_eco_slack $pin max]]
+    $name [[$cell getMaster] getName] $hold [::link_eco_slack $end min] $setup [::link_eco_slack $end max]]
   incr index
 }
 
@@ -236,19 +247,26 @@ proc ::link_eco_slew_over { threshold } {
   return $pins
 }
 
+# A port over the limit (an output's load) counts for its net.
 set slew_target $::env(LINK_ECO_SLEW_TARGET)
-set slew_pins [lmap entry [::link_eco_slew_violators] {get_pins -quiet [lindex $entry 0]}]
-if { [env_var_exists_and_non_empty LINK_ECO_SLEW_SELECT] } {
-  lappend slew_pins {*}[::link_eco_slew_over $::env(LINK_ECO_SLEW_SELECT)]
-}
 set slew_nets {}
-foreach pin $slew_pins {
-  if { $pin == "" } {
-    continue
+foreach entry [::link_eco_slew_violators] {
+  set name [lindex $entry 0]
+  if { [$block findBTerm $name] != "NULL" } {
+    set net [[$block findBTerm $name] getNet]
+  } else {
+    set net [[::link_eco_iterm [get_pins $name]] getNet]
   }
-  set iterm [::link_eco_iterm $pin]
-  if { [$iterm getNet] != "NULL" } {
-    lappend slew_nets [[$iterm getNet] getName]
+  if { $net != "NULL" } {
+    lappend slew_nets [$net getName]
+  }
+}
+if { [env_var_exists_and_non_empty LINK_ECO_SLEW_SELECT] } {
+  foreach pin [::link_eco_slew_over $::env(LINK_ECO_SLEW_SELECT)] {
+    set net [[::link_eco_iterm $pin] getNet]
+    if { $net != "NULL" } {
+      lappend slew_nets [$net getName]
+    }
   }
 }
 set index 0
