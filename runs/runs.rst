@@ -386,3 +386,14 @@ reaches detailed routing.
      - -
      - 23 of 23 hand-off checks pass, 40 files
      - `h03 <h03_handoff_r22.rst>`__
+   * - r24
+     - 5a2efdf (branch port-buffers)
+     - coiba_jbr on layout r15's views, port buffers in the margins
+     - global route, failed in three attempts
+     - -
+     - -
+     - -
+     - 259, 259, 283
+     - -
+     - 1,168 port buffers (sg13g2_buf_1), each within 10 um of its port
+     - `r24 <r24_port_buffers_trial.rst>`__
