@@ -1,0 +1,79 @@
+r23: make signoff from a clean checkout, end to end
+===================================================
+
+``make signoff`` (flow/signoff.mk, flow/signoff_all.sh) was run in a fresh clone of the repository
+at commit 8f6714c, with no build folder and the installed tools only. It builds both levels from
+the committed files, runs ``signoff run --record`` on each level (the partition's in the
+background once the partition is built, the top's once the top is built and the partition's has
+ended) and the project's own checks one after another. Commit 8f6714c carries two fixes for what
+stopped run r21: the partition's read registers are held at their SRAM data pins through global
+placement, and the top's first detailed route stops at 20 passes, since its ECO stage routes every
+net again.
+
+First invocation, commit 8f6714c
+--------------------------------
+
+It ran to its end in 3 hours 9 minutes::
+
+  PASS synth-link 52 s
+  PASS synth-top 39 s
+  PASS views-link 3491 s
+  PASS top-link-views 2 s
+  PASS signoff-link 1783 s
+  FAIL views-top 6703 s
+  PASS latency 21 s
+  PASS xcheck 38 s
+  PASS xcheck-netlist 79 s
+  PASS scan-shift-link 39 s
+  FAIL scan-shift-top 161 s
+  PASS utilization-link 6 s
+  FAIL check-trunk-link 11 s
+  FAIL trunk-report-top 160 s
+  FAIL clock-report-top 149 s
+  FAIL flat-timing 149 s
+  PASS checks-top-bad 7 s
+  PASS reports-bad 6 s
+  FAIL signoff-top 1068 s
+  12 passed, 7 failed
+
+The partition was built and signed off. Its placement is the same at every run at four threads,
+and its read registers now lie within 32 um of their SRAM pins (r21: up to 250 um), so the SRAM
+outputs drive at most 8.0 fF against their limit of 64 fF (r21: 66.93 fF)::
+
+  electrical capacitance/func/slow_1p08V_125C: 0 pins over; worst u_deskew0/u_sram_low/u_macro/B_DOUT[31] 7.996 fF (at most 64)
+  figures: ... power_mw=77.593 period_ns=7.5 setup_slack_ns=0.06002 hold_slack_ns=0.015406 timed_endpoints=13806 ...
+  SIGNOFF PASS jbr_link: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The partition's release run beside it (``signoff run signoff/jbr_link.toml --release``, out
+folder build/signoff_release/jbr_link) ended the same way::
+
+  SIGNOFF PASS jbr_link: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Its own checks: utilization 52.10% (pass), scan shift through 8 chains and 2,894 flops (pass),
+latency bounds 4 and 11 cycles by the longest path (pass), the four-state reset check on the RTL
+and on the netlists (pass), and the trunk rule 22 of 122 nets with lower runs (fail; layout r15
+had 18).
+
+The top's global route ended clean in 8 minutes with no rule dropped, setup +0.746 ns and hold
++0.036 ns by the flow's own report. Its first detailed route (83 minutes) stopped at its 20 passes with 17
+violations and ended, after one antenna round, with 31, which the ECO stage was to route again.
+The ECO stage then stopped at its first edit::
+
+  before   hold  fast  worst  -0.1178 ns at u_apb_regfile/shadow_release[101]$_DFF_PN0_/SCD, 2 endpoints below 0
+  [ERROR STA-0363] pin 'apb_prdata[10]' not found. (a constraint that matches nothing)
+  Error: eco.tcl, 196 STA-0363
+
+Eleven APB output ports had less hold slack than the ECO's margin of 0.06 ns, and the ECO looked
+every hold endpoint up as a pin. Without the ECO's database every later top step failed, and
+the top's sign-off failed on its missing files. Commit 366401b handles a port among the hold
+endpoints and the slew violators as a port (a delay cell beside the port).
+
+Second invocation, commit 366401b
+---------------------------------
+
+``make signoff`` was run again in the same clone after a fast-forward to 366401b, with the build
+folder of the first invocation kept, so this invocation is not from an empty build folder. Every
+stage reruns when its inputs' content changes: the partition's stages and the top's stages up to
+its first route were not rerun, and the top's ECO stage and everything after it were.
+
+The second invocation is running as this record is written.
