@@ -72,8 +72,28 @@ Second invocation, commit 366401b
 ---------------------------------
 
 ``make signoff`` was run again in the same clone after a fast-forward to 366401b, with the build
-folder of the first invocation kept, so this invocation is not from an empty build folder. Every
-stage reruns when its inputs' content changes: the partition's stages and the top's stages up to
-its first route were not rerun, and the top's ECO stage and everything after it were.
+folder of the first invocation kept, so the later invocations are not from an empty build folder.
+Every stage reruns when its inputs' content changes: the partition's stages and the top's stages
+up to its first route were not rerun, and the top's ECO stage and everything after it were.
 
-The second invocation is running as this record is written.
+The ECO's edits ran through (11 APB output ports got a delay cell beside the port), and its
+route was stopped by hand in its second pass, 28 minutes in. The first route's 31 remaining
+violations were all shorts on TopMetal1, between neighbouring tracks and against a partition's
+VSS strap, where the strip's nets cross u_link0 and u_link1 at x = 2,460 to 2,520 um::
+
+  violation type: Short  srcs: net:VSS net:net5662  bbox = (2471.6800, 1633.1800) - (2471.7200, 1998.8200) on Layer TopMetal1
+  violation type: Short  srcs: net:active_param1\[73\] net:net5662  bbox = (2460.2400, 2049.1800) - (2465.1600, 2050.8200) on Layer TopMetal1
+
+tracks.tcl lays TopMetal1 at one pitch of 3.28 um, and the track at 2,470.90 um puts a wire's
+edge 40 nm into the strap. 222 of the 935 tracks lie closer to a partition's or the top's
+TopMetal1 strap than a wire and its spacing allow (the floorplan's own count, which looks at the
+partitions' straps only, is 172). The ECO routes every net again on the same guides, so it would
+have met the same shorts. Commit ba5df1f gives the ECO's route only the 713 clear tracks
+(eco_detail_route.tcl) and stops it at 20 passes, like the first route. The global router still
+counts every track, so this mends the detailed route only; the floorplan's tracks are left for a
+later run, since changing them reruns the whole top.
+
+Third invocation, commit ba5df1f
+--------------------------------
+
+Started in the same clone at 06:55 UTC. It is running as this record is written.
