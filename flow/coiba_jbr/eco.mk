@@ -28,11 +28,11 @@ export LINK_ECO_SLEW_TARGET  = 0.8
 # the nets at new, resized or moved cells left 146 clock nets partly open at
 # sign-off (run r19), since the detailed router rips up kept trunk wires on
 # Metal4 and Metal5. The top's own step before detailed routing
-# (detail_route.tcl, through eco_detail_route.tcl) then gives the spine its
-# corridor guides and the trunks theirs again, and sets the routing layers. The trunk-only reroute of the
+# (detail_route.tcl) then gives the spine its corridor guides and the trunks
+# theirs again, and sets the routing layers. The trunk-only reroute of the
 # partition's ECO stays off.
 export LINK_ECO_TRUNK_REROUTE  = 0
-export LINK_ECO_PRE_DRT_TCL    = $(TOP_FLOW_DIR)/eco_detail_route.tcl
+export LINK_ECO_PRE_DRT_TCL    = $(TOP_FLOW_DIR)/detail_route.tcl
 
 # The ECO's route stops at 20 passes too: on the clean rebuild of r23 the first
 # route kept 17 TopMetal1 shorts from its 8th pass to its 20th, and r22's ECO
