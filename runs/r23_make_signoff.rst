@@ -87,7 +87,7 @@ VSS strap, where the strip's nets cross u_link0 and u_link1 at x = 2,460 to 2,52
 tracks.tcl lays TopMetal1 at one pitch of 3.28 um, and the track at 2,470.90 um puts a wire's
 edge 40 nm into the strap. 222 of the 935 tracks lie closer to a partition's or the top's
 TopMetal1 strap than a wire and its spacing allow (the floorplan's own count, which looks at the
-partitions' straps only, is 172). The ECO routes every net again on the same guides, so it would
+partitions' straps only, is 171). The ECO routes every net again on the same guides, so it would
 have met the same shorts. Commit ba5df1f gives the ECO's route only the 713 clear tracks
 (eco_detail_route.tcl) and stops it at 20 passes, like the first route. The global router still
 counts every track, so this mends the detailed route only; the floorplan's tracks are left for a
@@ -96,4 +96,22 @@ later run, since changing them reruns the whole top.
 Third invocation, commit ba5df1f
 --------------------------------
 
-Started in the same clone at 06:55 UTC. It is running as this record is written.
+Started in the same clone at 06:55 UTC, it ended at 07:30 with 12 passed and 7 failed, the same
+steps as the first. The ECO's edits ran as before, and its detailed route then stopped in track
+assignment::
+
+  [INFO FLW-0910] TopMetal1: 713 of 935 tracks clear of 650 supply straps, in 91 patterns.
+  [ERROR DRT-0406] No vertical tracks found in (2469.6, 2476.799) for layer TopMetal1
+
+Both tracks of that routing cell lie too close to a strap. The global router counts such tracks
+as capacity, so the detailed router cannot be given fewer tracks than the global router planned
+with. The tracks have to be mended in the floorplan (tracks.tcl) together with the global
+router's capacity, which reruns the whole top. Commit 1623e1d goes back to the full grid and keeps
+the ECO's stop at 20 passes, so that the run ends in a bounded time.
+
+Fourth invocation, commit 1623e1d
+---------------------------------
+
+Started in the same clone at 07:35 UTC. It is running as this record is written. With the full
+track grid the ECO's route is expected to keep TopMetal1 shorts like the first route's, which
+the top's DRC and LVS would then fail.
