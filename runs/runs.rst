@@ -386,6 +386,17 @@ reaches detailed routing.
      - -
      - 23 of 23 hand-off checks pass, 40 files
      - `h03 <h03_handoff_r22.rst>`__
+   * - r23
+     - 8f6714c, 366401b, ba5df1f, 1623e1d
+     - both, a clean checkout
+     - make signoff end to end; partition signed off, top stopped in its ECO stage
+     - +0.060 (jbr_link)
+     - 0
+     - +0.015 (jbr_link)
+     - 0 (top global route)
+     - 0 (jbr_link)
+     - 52.10% (jbr_link)
+     - `r23 <r23_make_signoff.rst>`__
    * - r24
      - 5a2efdf (branch port-buffers)
      - coiba_jbr on layout r15's views, port buffers in the margins
