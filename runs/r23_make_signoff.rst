@@ -49,6 +49,11 @@ folder build/signoff_release/jbr_link) ended the same way::
 
   SIGNOFF PASS jbr_link: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
+.. image:: images/r23_jbr_link_routed.png
+
+*The rebuilt partition, routed (layout r23): the read registers in a row along each SRAM's data
+pins in the middle channel.*
+
 Its own checks: utilization 52.10% (pass), scan shift through 8 chains and 2,894 flops (pass),
 latency bounds 4 and 11 cycles by the longest path (pass), the four-state reset check on the RTL
 and on the netlists (pass), and the trunk rule 22 of 122 nets with lower runs (fail; layout r15
