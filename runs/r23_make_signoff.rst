@@ -51,8 +51,8 @@ folder build/signoff_release/jbr_link) ended the same way::
 
 .. image:: images/r23_jbr_link_routed.png
 
-*The rebuilt partition, routed (layout r23): the read registers in a row along each SRAM's data
-pins in the middle channel.*
+*The rebuilt partition, routed (layout r23): the four SRAMs west of the clock corridor, the
+middle channel between their rows, the crossbar and the TX region to the east.*
 
 Its own checks: utilization 52.10% (pass), scan shift through 8 chains and 2,894 flops (pass),
 latency bounds 4 and 11 cycles by the longest path (pass), the four-state reset check on the RTL
