@@ -117,6 +117,18 @@ the ECO's stop at 20 passes, so that the run ends in a bounded time.
 Fourth invocation, commit 1623e1d
 ---------------------------------
 
-Started in the same clone at 07:35 UTC. It is running as this record is written. With the full
-track grid the ECO's route is expected to keep TopMetal1 shorts like the first route's, which
-the top's DRC and LVS would then fail.
+Started in the same clone at 07:35 UTC. The top's ECO stage ran through in 73 minutes: 215
+delay cells for hold (11 of them beside APB output ports), 13 nets repaired for slew, every
+signal net routed again, 20 passes and one antenna round. Its own timing on sign-off's
+extraction::
+
+  after    setup slow  worst   0.5250 ns at u_param_commit/g_link[1].u_active_gate/u_cell_copy2/GATE, 0 endpoints below 0
+  after    hold  fast  worst   0.0361 ns at u_param_commit/active_param0[106]$_DFF_PN1_/SCD, 0 endpoints below 0
+  after    slew  13 pins over the limit, worst eco_slew_38852/A 1.1683
+
+Its route ended with the first route's 31 TopMetal1 shorts, at the same places. The merged GDS
+passed the GDS check (4 partitions, each with its 4 SRAMs), and the views were written::
+
+  PASS views-top 4381 s
+
+The top's sign-off and the own checks were running when this record was last written.
