@@ -131,4 +131,38 @@ passed the GDS check (4 partitions, each with its 4 SRAMs), and the views were w
 
   PASS views-top 4381 s
 
-The top's sign-off and the own checks were running when this record was last written.
+The own checks that read the rebuilt top, run beside its sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rebuilt top (r23)
+     - Layout r22
+   * - Flat timing, setup and hold at slow
+     - +0.685 and +0.144 ns, pass
+     - +0.492 ns setup, pass
+   * - Flat timing, setup and hold at fast
+     - +2.261 and +0.037 ns, pass
+     - +0.041 ns hold, pass
+   * - Skew and insertion through the hierarchy, slow
+     - 0.338 ns, 2.657 ns, pass
+     - 0.452 ns, 2.891 ns, pass
+   * - Skew through the hierarchy, fast
+     - 0.287 ns, pass
+     - 0.346 ns, pass
+   * - Scan shift
+     - 40 chains, 15,272 flops, pass
+     - 40 chains, 15,272 flops, pass
+   * - Trunk rule, ``link_clk`` and ``apb_clk``
+     - 763 of 1,634 and 68 of 164 nets, fail
+     - 893 of 1,756 and 68 of 161 nets, fail
+
+.. image:: images/r23_coiba_jbr_topmetal1.png
+   :width: 200
+
+*The rebuilt top's TopMetal1 over u_link0 at x = 2,400 to 2,560 um after the ECO: the strip's
+wires (cyan) and the jogs between tracks where the 31 shorts are reported.*
+
+The top's sign-off was running when this record was last written; its first groups had ended
+with slack, clocks, power, IR and the bench passing, and routing and LVS failing on the shorts.
