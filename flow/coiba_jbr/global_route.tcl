@@ -23,6 +23,61 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(TOP_SUPPLY_LAYER) \
 set_global_routing_layer_adjustment TopMetal1 0.0
 set_global_routing_layer_adjustment $::env(TOP_SUPPLY_LAYER) 1.0
 
+# TopMetal1 tracks too close to a strap
+# tracks.tcl lays TopMetal1 at one pitch between the partitions' straps, but
+# 222 of its 935 tracks lie closer to a partition's or the top's strap than a
+# wire and its spacing allow. The global router counted them, and the detailed
+# router kept 17 to 31 shorts on them where the strip's nets cross the
+# partitions (run r23). Each such track gets an obstruction the width of a
+# wire over the die's height, which takes it out of both routers' capacity.
+set block [ord::get_db_block]
+set layer [[[ord::get_db] getTech] findLayer TopMetal1]
+lassign [[$block findTrackGrid $layer] getGridPatternX 0] x_origin x_count x_step
+set straps {}
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  set origin [lindex [$inst getOrigin] 0]
+  foreach iterm [$inst getITerms] {
+    if { [lsearch {POWER GROUND} [[$iterm getMTerm] getSigType]] < 0 } {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if { [$box getTechLayer] == $layer } {
+          lappend straps [list [expr {$origin + [$box xMin]}] [expr {$origin + [$box xMax]}]]
+        }
+      }
+    }
+  }
+}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if { [$box getTechLayer] == $layer && [$box getDY] > [$box getDX] } {
+        lappend straps [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+set half_wire [expr {[$layer getWidth] / 2}]
+set clearance [expr {$half_wire + [$layer getSpacing]}]
+set die [$block getDieArea]
+set closed 0
+for {set index 0} {$index < $x_count} {incr index} {
+  set x [expr {$x_origin + $index * $x_step}]
+  foreach strap $straps {
+    if { $x > [lindex $strap 0] - $clearance && $x < [lindex $strap 1] + $clearance } {
+      odb::dbObstruction_create $block $layer [expr {$x - $half_wire}] [$die yMin] \
+        [expr {$x + $half_wire}] [$die yMax]
+      incr closed
+      break
+    }
+  }
+}
+utl::info FLW 906 "TopMetal1: $closed of $x_count tracks closed beside [llength $straps] supply straps."
+
 # Spine nets
 # The spine runs down the clock corridor on Metal4, 10 um wide inside the
 # partitions. The global router never routes there: its routing cells are
