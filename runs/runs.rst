@@ -408,3 +408,14 @@ reaches detailed routing.
      - -
      - 1,168 port buffers (sg13g2_buf_1), each within 10 um of its port
      - `r24 <r24_port_buffers_trial.rst>`__
+   * - r25
+     - cc85fcd (trial on r23's tree database)
+     - coiba_jbr, TopMetal1 tracks beside the straps closed
+     - detailed route, first pass set
+     - -
+     - -
+     - -
+     - 0
+     - 0 after 5 passes (r23: 17 after 20)
+     - -
+     - `r25 <r25_topmetal1_tracks.rst>`__
