@@ -33,8 +33,9 @@ each such track, over the die's height. Both routers then leave the track out::
 Trial
 -----
 
-On a copy of the rebuilt top's tree database (r23, commit 8f6714c's flow with this change), the
-global and detailed routes were run with ``do-5_1_grt`` and ``do-5_2_route`` on four threads.
+On a copy of the rebuilt top's tree database (r23), the
+global and detailed routes were run with ``do-5_1_grt`` and ``do-5_2_route`` on four threads, with
+the flow of commit 1623e1d and this change.
 
 .. list-table::
    :header-rows: 1
