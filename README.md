@@ -19,11 +19,12 @@ in run r17, and its rebuild by `make signoff` from a clean checkout (run r23, co
 ended SIGNOFF PASS too, also under `--release`. The top is routed on layout r15 (layout r19),
 mended by its ECO stage (run r22), and its full sign-off with `--record`, DRC and LVS included,
 ends SIGNOFF OPEN: 6 slew pins up to 1.127 ns and the 1,168 port buffers are open, hold and setup
-are met. In run r23 the rebuilt top's ECO stage stopped twice (an output port among its hold
-endpoints, then a TopMetal1 track grid that the router could not use), and a fourth invocation was
-running when these figures were written. Release 1.0 is not cut (see below). Figures below come
-from the runs named beside them (runs/runs.rst gives each run's commit) and stand as of commit
-f11ed3e.
+are met. In run r23 the top was rebuilt too: its ECO stage ran through on the fourth invocation,
+with flat timing, the skew through the hierarchy and scan shift passing, but its routes kept 31
+TopMetal1 shorts on tracks that lie too close to the supply straps; closing those tracks for both
+routers (commit cc85fcd) routed the same database clean in 5 passes (run r25), and the top has not
+been rebuilt with it yet. Release 1.0 is not cut (see below). Figures below come from the runs
+named beside them (runs/runs.rst gives each run's commit) and stand as of commit e100d05.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -65,11 +66,11 @@ Open, each in signoff/pending with its figure: 6 slew pins of the top (up to 1.1
 overflowed); the trunk rule at both levels (mostly the strip's delay chains); `make handoff` from
 a clean checkout (h03 built the folder from the final databases with all 23 checks passing, but
 with the flows left alone); and the top from a clean checkout. `make signoff` from a clean
-checkout ran end to end in run r23: it rebuilt and signed off the partition, and the rebuilt top's
-first detailed route kept TopMetal1 shorts on tracks that lie too close to the supply straps
-(tracks.tcl), which its ECO stage, still running, is expected to keep. Release 1.0 waits for
-those. The offset fault after a pointer reload, once listed here, cannot occur (design review row
-23, `make unit-rx`).
+checkout ran end to end in run r23: it rebuilt and signed off the partition, and rebuilt the top,
+whose routes kept 31 TopMetal1 shorts, so its DRC and LVS fail; the cause, tracks too close to the
+supply straps, is mended in the flow since cc85fcd (run r25) and waits for the next rebuild.
+Release 1.0 waits for those. The offset fault after a pointer reload, once listed here, cannot
+occur (design review row 23, `make unit-rx`).
 
 ## Using the repository
 
