@@ -164,5 +164,41 @@ The own checks that read the rebuilt top, run beside its sign-off:
 *The rebuilt top's TopMetal1 over u_link0 at x = 2,400 to 2,560 um after the ECO: the strip's
 wires (cyan) and the jogs between tracks where the 31 shorts are reported.*
 
-The top's sign-off was running when this record was last written; its first groups had ended
-with slack, clocks, power, IR and the bench passing, and routing and LVS failing on the shorts.
+The fourth invocation ended at 09:31 UTC::
+
+  PASS views-top 4381 s
+  PASS latency 8 s
+  PASS xcheck 41 s
+  PASS xcheck-netlist 60 s
+  PASS scan-shift-link 41 s
+  PASS scan-shift-top 245 s
+  PASS utilization-link 6 s
+  FAIL check-trunk-link 7 s
+  FAIL trunk-report-top 10 s
+  PASS clock-report-top 337 s
+  PASS flat-timing 276 s
+  PASS checks-top-bad 6 s
+  PASS reports-bad 4 s
+  FAIL signoff-top 2597 s
+
+Its partition sign-off ended SIGNOFF PASS again (the same layout). The rebuilt top's sign-off::
+
+  OPEN  electrical   16 of 19 items passed
+        fail slew/func/slow_1p08V_125C: 13 pins over; worst eco_slew_38852/A 1.168 ns (at most 1), u_link3/sts_hdr_error[1] 1.166 ns (at most 1)
+        fail port_buffers: 1168 ports meet logic with no buffer or pad between
+  FAIL  routing      4 of 6 items passed
+        fail shorts: 6 shorts: active_param1[73] to net5662 on TopMetal1 at 2461.060 2058.000 um, ...
+  FAIL  lvs          9 of 10 items passed
+  PASS  drc          3 of 3 items passed
+  figures: ... power_mw=324.68 period_ns=7.5 setup_slack_ns=0.52503 hold_slack_ns=0.036112 ...
+  SIGNOFF FAIL coiba_jbr (not signed off): 26 passed; failed: routing, lvs; open: electrical
+
+Setup, hold, clocks, power, IR, DRC, the bench, coverage and mutants pass on the rebuilt top. It
+fails on the TopMetal1 shorts that run r25 traces to the track grid and mends in the flow since
+cc85fcd. The worst slew pin is the input of a buffer that the ECO put in the middle of a net's
+loads, which leaves the driver's long wire to it: the ECO's slew repair needs to look at the
+buffer's input net too. The sign-off runs' ``--record`` rows stayed in the clone, and the
+repository's runs/signoff.csv keeps the rows of layouts r15 (r17) and r22 (r22), the pair that is
+signed off as far as it goes. No hand-off folder was built from this run, since ``make handoff``
+reads the top's sign-off, and the top's release run was not made, since ``--release`` fails while
+anything is open.

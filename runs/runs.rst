@@ -389,7 +389,7 @@ reaches detailed routing.
    * - r23
      - 8f6714c, 366401b, ba5df1f, 1623e1d
      - both, a clean checkout
-     - make signoff end to end; partition signed off, top stopped in its ECO stage
+     - make signoff end to end; partition SIGNOFF PASS, rebuilt top SIGNOFF FAIL (31 TopMetal1 shorts)
      - +0.060 (jbr_link)
      - 0
      - +0.015 (jbr_link)
