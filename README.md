@@ -21,7 +21,8 @@ mended by its ECO stage (run r22), and its full sign-off with `--record`, DRC an
 ends SIGNOFF OPEN: 6 slew pins up to 1.127 ns and the 1,168 port buffers are open, hold and setup
 are met. In run r23 the top was rebuilt too: its ECO stage ran through on the fourth invocation,
 with flat timing, the skew through the hierarchy and scan shift passing, but its routes kept 31
-TopMetal1 shorts on tracks that lie too close to the supply straps; closing those tracks for both
+TopMetal1 shorts on tracks that lie too close to the supply straps, so its sign-off ends SIGNOFF
+FAIL on routing and LVS (26 checks pass, setup +0.525 ns, hold +0.036 ns); closing those tracks for both
 routers (commit cc85fcd) routed the same database clean in 5 passes (run r25), and the top has not
 been rebuilt with it yet. Release 1.0 is not cut (see below). Figures below come from the runs
 named beside them (runs/runs.rst gives each run's commit) and stand as of commit e100d05.
