@@ -56,6 +56,7 @@ the flow of commit 1623e1d and this change.
      - 17 after 20 passes (all TopMetal1 shorts)
      - 0 after 5 passes
 
-What was not run: the antenna rounds, the ECO stage and any sign-off check on this route, which
-was still in its first antenna round when this record was written. The change is in the flow
+The antenna rounds that follow in the same step found 61, then 1, then no antenna violations,
+and each reroute ended with 0 routing violations. What was not run: the fill, the ECO stage and
+any sign-off check on this route. The change is in the flow
 from commit cc85fcd, and the next ``make signoff`` reruns the top from its global route.
