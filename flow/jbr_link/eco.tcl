@@ -159,6 +159,14 @@ proc ::link_eco_iterm { pin } {
   set inst [sta::sta_to_db_inst [$pin instance]]
   return [$inst findITerm [get_property $pin lib_pin_name]]
 }
+# The net at an endpoint or a slew violator, which may be an output port
+proc ::link_eco_end_net { name } {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if { $bterm != "NULL" } {
+    return [$bterm getNet]
+  }
+  return [[::link_eco_iterm [get_pins $name]] getNet]
+}
 foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
                -slack_max $hold_margin] {
   lappend hold_ends [get_full_name [$end pin]]
@@ -169,8 +177,7 @@ foreach name [lsort -unique $hold_ends] {
   set bterm [$block findBTerm $name]
   if { $bterm == "NULL" } {
     set end [get_pins $name]
-    set iterm [::link_eco_iterm $end]
-    set box [$iterm getBBox]
+    set box [[::link_eco_iterm $end] getBBox]
   } else {
     set end [get_ports $name]
     set box [$bterm getBBox]
@@ -181,11 +188,7 @@ foreach name [lsort -unique $hold_ends] {
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins $end \
     -buffer_name eco_hold_$index -net_name eco_hold_net_$index -location [list $x $y]
-  if { $bterm == "NULL" } {
-    set cell [[::link_driver [$iterm getNet]] getInst]
-  } else {
-    set cell [[::link_driver [$bterm getNet]] getInst]
-  }
+  set cell [[::link_driver [::link_eco_end_net $name]] getInst]
   set chosen NULL
   foreach master $hold_cells {
     if { [[$cell getMaster] getName] != $master } {
@@ -251,12 +254,7 @@ proc ::link_eco_slew_over { threshold } {
 set slew_target $::env(LINK_ECO_SLEW_TARGET)
 set slew_nets {}
 foreach entry [::link_eco_slew_violators] {
-  set name [lindex $entry 0]
-  if { [$block findBTerm $name] != "NULL" } {
-    set net [[$block findBTerm $name] getNet]
-  } else {
-    set net [[::link_eco_iterm [get_pins $name]] getNet]
-  }
+  set net [::link_eco_end_net [lindex $entry 0]]
   if { $net != "NULL" } {
     lappend slew_nets [$net getName]
   }
