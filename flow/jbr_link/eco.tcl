@@ -211,8 +211,14 @@ foreach name [lsort -unique $hold_ends] {
 
 # Slew
 # The driver of each net over the limit grows until the net's slews are below
-# the target. Where that is not enough, a buffer at the middle of the loads
-# takes them over.
+# the target. Where that is not enough (a partition's output cannot grow), a
+# buffer takes the loads over. It stands at the middle of the loads when the
+# driver is near them. When the driver is further than LINK_ECO_SLEW_NEAR from
+# that middle, the wire is most of the load, and a buffer at the loads would
+# leave the driver that wire: on the rebuilt top of r23 a partition's status
+# output drove 540 um to such a buffer beside its two loads and read 1.17 ns at
+# sign-off. There the buffer stands LINK_ECO_SLEW_STEP from the driver's pin
+# towards the loads, so that it, not the driver, drives the long wire.
 proc ::link_eco_net_slew { net } {
   set worst 0.0
   foreach iterm [$net getITerms] {
@@ -248,6 +254,25 @@ proc ::link_eco_slew_over { threshold } {
     }
   }
   return $pins
+}
+
+# Where a slew buffer stands: at the loads' middle (x, y in um), or beside a
+# driver that is far from it. Returns x, y and which of the two.
+proc ::link_eco_slew_place { driver x y } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$driver getAvgXY] found px py
+  if { !$found } {
+    return [list $x $y "at the loads"]
+  }
+  set px [expr {$px / double($dbu)}]
+  set py [expr {$py / double($dbu)}]
+  set distance [expr {hypot($x - $px, $y - $py)}]
+  if { $distance <= $::env(LINK_ECO_SLEW_NEAR) } {
+    return [list $x $y "at the loads"]
+  }
+  set step [expr {$::env(LINK_ECO_SLEW_STEP) / $distance}]
+  return [list [expr {$px + ($x - $px) * $step}] [expr {$py + ($y - $py) * $step}] \
+    [format "beside its driver, %.0f um from the loads" $distance]]
 }
 
 # A port over the limit (an output's load) counts for its net.
@@ -298,10 +323,13 @@ foreach name [lsort -unique $slew_nets] {
     }
     set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
     set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+    lassign [::link_eco_slew_place $driver $x $y] x y place
     insert_buffer -buffer_cell $::env(LINK_ECO_SLEW_BUFFER) -load_pins $loads \
       -buffer_name eco_slew_$index -net_name eco_slew_net_$index -location [list $x $y]
+    utl::info FLW 986 [format "Slew %s: buffer eco_slew_%d %s at (%.1f, %.1f) um." $name $index $place $x $y]
     incr index
   }
+  # The slew after a buffer is the timer's estimate without the new wires.
   utl::info FLW 988 [format "Slew %s: driver %s to %s, %.4f to %.4f ns." $name $original \
     [[$inst getMaster] getName] $slew [::link_eco_net_slew $net]]
 }
