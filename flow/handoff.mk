@@ -35,6 +35,7 @@ HANDOFF_VOLTAGE_typ  := 1.20
 HANDOFF_VOLTAGE_fast := 1.32
 HANDOFF_RCX_RULES    := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 HANDOFF_STRICT       := $(HANDOFF_ROOT)/flow/jbr_link/strict_sdc.tcl
+HANDOFF_EXTRACT      := $(HANDOFF_ROOT)/flow/jbr_link/extract.tcl
 
 HANDOFF_OPENROAD = openroad -exit -no_init -no_splash -threads 2
 
@@ -111,12 +112,13 @@ $(HANDOFF_DIR)/verilog/coiba_jbr.v $(HANDOFF_DIR)/verilog/coiba_jbr_supply.v $(H
 
 # The top's parasitics and timing models, one session a corner, on the partition's models
 $(HANDOFF_DIR)/lib/coiba_jbr_%.lib $(HANDOFF_DIR)/spef/coiba_jbr_%.spef: $(HANDOFF_TOP_ODB) \
-  $(HANDOFF_TOP_RESULTS)/6_final.sdc $(HANDOFF_DIR)/lib/jbr_link_%.lib $(HANDOFF_SCRIPTS)/timing_views.tcl
+  $(HANDOFF_TOP_RESULTS)/6_final.sdc $(HANDOFF_DIR)/lib/jbr_link_%.lib $(HANDOFF_SCRIPTS)/timing_views.tcl \
+  $(HANDOFF_EXTRACT)
 	@mkdir -p $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/spef
 	$(call handoff_session,timing_coiba_jbr_$*,HANDOFF_DESIGN=coiba_jbr HANDOFF_CORNER=$* \
 	  HANDOFF_LIBERTY="$(HANDOFF_LIBERTY_$*) $(HANDOFF_DIR)/lib/jbr_link_$*.lib" HANDOFF_ODB=$(HANDOFF_TOP_ODB) \
 	  HANDOFF_FLOW_SDC=$(HANDOFF_TOP_RESULTS)/6_final.sdc HANDOFF_RCX_RULES=$(HANDOFF_RCX_RULES) \
-	  HANDOFF_STRICT=$(HANDOFF_STRICT) HANDOFF_OUT=$(HANDOFF_DIR) \
+	  HANDOFF_STRICT=$(HANDOFF_STRICT) HANDOFF_EXTRACT=$(HANDOFF_EXTRACT) HANDOFF_OUT=$(HANDOFF_DIR) \
 	  $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/timing_views.tcl)
 
 # Constraints by mode and corner, from the project's SDC on the final database

@@ -106,8 +106,8 @@ LINK_CTS_INPUTS    = $(addprefix $(LINK_FLOW)/,backend.mk cts.mk parasitics.tcl 
 LINK_ROUTE_INPUTS  = $(addprefix $(LINK_FLOW)/,route.mk global_route.tcl global_route_repair.tcl hold_repair.tcl \
                        trunk_guides.tcl clock_nets.tcl)
 LINK_FINISH_INPUTS = $(addprefix $(LINK_FLOW)/,finish.mk)
-LINK_ECO_INPUTS    = $(addprefix $(LINK_FLOW)/,eco.mk eco.tcl clock_nets.tcl trunk_guides.tcl)
-LINK_VIEWS_INPUTS  = $(addprefix $(LINK_FLOW)/,views.tcl abstract_lef.tcl)
+LINK_ECO_INPUTS    = $(addprefix $(LINK_FLOW)/,eco.mk eco.tcl extract.tcl clock_nets.tcl trunk_guides.tcl)
+LINK_VIEWS_INPUTS  = $(addprefix $(LINK_FLOW)/,views.tcl abstract_lef.tcl extract.tcl)
 
 $(LINK_WORK)/cts.hash: link-hash-force
 	$(call link_hash,$@,$(LINK_CTS_INPUTS))

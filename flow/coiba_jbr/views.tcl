@@ -10,11 +10,11 @@ set views $::env(TOP_VIEWS_DIR)
 file mkdir $views
 load_design 6_final.odb 6_final.sdc
 
-# The partition's views extract every corner with the platform's rules, and
-# the top's wires are extracted the same way, so that both levels agree.
+# The top's wires are extracted as the partition's views are, and as sign-off
+# extracts them (flow/jbr_link/extract.tcl), so that both levels agree.
 # The extractor leaves a file in the working folder, so it runs in the flow's own.
+source [file dirname [info script]]/../jbr_link/extract.tcl
 cd $::env(OBJECTS_DIR)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $views/$::env(DESIGN_NAME)_$corner.spef
+::link_extract_nominal $::env(RCX_RULES) $::env(OBJECTS_DIR)/views_${corner}_nominal.spef
+::link_extract_scaled $::env(OBJECTS_DIR)/views_${corner}_nominal.spef $views/$::env(DESIGN_NAME)_$corner.spef $corner
 utl::info FLW 994 "Wrote the $corner parasitics in $views."

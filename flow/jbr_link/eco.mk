@@ -1,10 +1,6 @@
 # jbr_link ECO on the routed database, included by backend.mk
 
-# Extraction as at sign-off: the kit's pattern rules, its via resistances (ohms
-# a cut) and the capacitance scaled by corner
-export LINK_ECO_RCX_RULES  = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
-export LINK_ECO_VIA_OHMS   = Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
-export LINK_ECO_CAP_SCALE  = slow 1.12 fast 0.88
+# Extraction as at sign-off (extract.tcl)
 
 # The ECO times the layout as sign-off does, so its margins are small. The
 # hold cells are tried from the shortest up.

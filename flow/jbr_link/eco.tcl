@@ -5,7 +5,9 @@
 # routing (LINK_ECO_GRT_TCL, LINK_ECO_PRE_DRT_TCL).
 
 source $::env(SCRIPTS_DIR)/load.tcl
-source [file dirname [info script]]/clock_nets.tcl
+set ::link_eco_dir [file dirname [file normalize [info script]]]
+source $::link_eco_dir/clock_nets.tcl
+source $::link_eco_dir/extract.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(LINK_ECO_SOURCE)
@@ -31,34 +33,20 @@ proc ::link_eco_extract { odb label } {
   set script $::env(OBJECTS_DIR)/eco_extract_${label}.tcl
   set out [open $script w]
   puts $out [list cd $::env(OBJECTS_DIR)]
+  puts $out [list source $::link_eco_dir/extract.tcl]
   puts $out [list read_db $odb]
-  puts $out {set tech [[ord::get_db] getTech]}
-  foreach {layer ohms} $::env(LINK_ECO_VIA_OHMS) {
-    puts $out "\[\$tech findLayer $layer\] setResistance $ohms"
-  }
-  puts $out "define_process_corner -ext_model_index 0 X"
-  puts $out [list extract_parasitics -ext_model_file $::env(LINK_ECO_RCX_RULES)]
-  puts $out [list write_spef $nominal]
+  puts $out [list ::link_extract_nominal $::env(RCX_RULES) $nominal]
   close $out
   exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) $script \
     >& $::env(LOG_DIR)/6_0_eco_extract_${label}.log
 
-  foreach {corner scale} $::env(LINK_ECO_CAP_SCALE) {
-    set in [open $nominal]
-    set out [open $::env(OBJECTS_DIR)/eco_${label}_$corner.spef w]
-    while { [gets $in line] >= 0 } {
-      if { [string match {\*C_UNIT *} $line] } {
-        set line "*C_UNIT $scale PF"
-      }
-      puts $out $line
-    }
-    close $in
-    close $out
+  foreach corner $::env(CORNERS) {
+    ::link_extract_scaled $nominal $::env(OBJECTS_DIR)/eco_${label}_$corner.spef $corner
   }
 }
 
 proc ::link_eco_read_spef { label } {
-  foreach {corner scale} $::env(LINK_ECO_CAP_SCALE) {
+  foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(OBJECTS_DIR)/eco_${label}_$corner.spef
   }
 }
@@ -88,7 +76,7 @@ proc ::link_eco_slew_violators { } {
 
 proc ::link_eco_report { label } {
   set report [open $::env(REPORTS_DIR)/6_eco.rpt a]
-  foreach {corner scale} $::env(LINK_ECO_CAP_SCALE) {
+  foreach corner $::env(CORNERS) {
     foreach {side check} {max setup min hold} {
       set ends [find_timing_paths -path_delay $side -scenes $corner -group_path_count 100000 \
         -endpoint_path_count 1 -slack_max 0]

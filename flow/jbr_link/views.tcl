@@ -21,12 +21,12 @@ close $stream
 load_design 6_final.odb 6_views.sdc
 set_propagated_clock [all_clocks]
 
-# Parasitics of this corner
+# Parasitics of this corner, as sign-off extracts them (extract.tcl)
 # The extractor leaves a file in the working folder, so it runs in the flow's own.
+source [file dirname [info script]]/extract.tcl
 cd $::env(OBJECTS_DIR)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $views/jbr_link_$corner.spef
+::link_extract_nominal $::env(RCX_RULES) $::env(OBJECTS_DIR)/views_${corner}_nominal.spef
+::link_extract_scaled $::env(OBJECTS_DIR)/views_${corner}_nominal.spef $views/jbr_link_$corner.spef $corner
 read_spef $views/jbr_link_$corner.spef
 
 # Timing model

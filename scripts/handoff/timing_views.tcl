@@ -23,11 +23,12 @@ source $::env(HANDOFF_STRICT)
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-# Parasitics, with the platform's rules at every corner as the flows extract them
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(HANDOFF_RCX_RULES)
+# Parasitics as the flows' views and sign-off extract them, with this corner's
+# capacitance scale (flow/jbr_link/extract.tcl)
+source $::env(HANDOFF_EXTRACT)
+::link_extract_nominal $::env(HANDOFF_RCX_RULES) [file join [pwd] ${design}_${corner}_nominal.spef]
 set spef $::env(HANDOFF_OUT)/spef/${design}_$corner.spef
-write_spef $spef
+::link_extract_scaled [file join [pwd] ${design}_${corner}_nominal.spef] $spef $corner
 read_spef $spef
 
 # Timing model
