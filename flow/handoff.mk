@@ -17,10 +17,13 @@ HANDOFF_LINK_VIEWS    = $(HANDOFF_LINK_WORK)/views
 HANDOFF_LINK_ODB      = $(HANDOFF_LINK_RESULTS)/6_final.odb
 HANDOFF_TOP_ODB       = $(HANDOFF_TOP_RESULTS)/6_final.odb
 
-# The flows' final targets, with the ECO when the hand-off reads its variant
+# The flows' final targets, with the ECO when the hand-off reads its variant.
+# They run as `make signoff` runs them (flow/signoff.mk): the top on the copy
+# of the partition's routed views. Given as prerequisites, views-top would take
+# the partition's early views by default and build the top again from them.
 HANDOFF_FLOWS = $(if $(filter $(HANDOFF_ROOT)/build/flow_link,$(HANDOFF_LINK_WORK)),\
                   views-link $(if $(filter eco,$(HANDOFF_LINK_VARIANT)),eco-link)) \
-                $(if $(filter $(HANDOFF_ROOT)/build/flow_top,$(HANDOFF_TOP_WORK)),views-top)
+                $(if $(filter $(HANDOFF_ROOT)/build/flow_top,$(HANDOFF_TOP_WORK)),top-link-views views-top)
 
 # Corners
 HANDOFF_CORNERS := slow typ fast
@@ -66,7 +69,8 @@ HANDOFF_FILES = \
 # of the databases that they left. The folder is made afresh each time, so that
 # no view of an earlier database stays in it. Its sessions run one at a time, on
 # two threads each.
-handoff: $(HANDOFF_FLOWS) sdc
+handoff: sdc
+	$(if $(strip $(HANDOFF_FLOWS)),$(MAKE) --no-print-directory $(HANDOFF_FLOWS) TOP_VIEWS=$(SIGNOFF_TOP_VIEWS))
 	rm -rf $(HANDOFF_DIR)
 	$(MAKE) -j1 --no-print-directory handoff-views
 	status=0; $(MAKE) --no-print-directory handoff-check || status=1; \
