@@ -2,6 +2,14 @@
 
 SHELL := /bin/bash
 
+# The installed flow and kit, which every level's build reads (README, Using the repository)
+ifeq ($(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/config.mk),)
+$(error FLOW_HOME must name the flow folder of OpenROAD-flow-scripts, the one that holds platforms/ihp-sg13g2, for example /opt/orfs/flow)
+endif
+ifeq ($(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref),)
+$(error PDK_ROOT must name the folder that holds the IHP SG13G2 kit as ihp-sg13g2, for example /opt/pdk)
+endif
+
 SYNTH_DIR := build/synth
 GRADE_DIR := $(SYNTH_DIR)/grade
 
