@@ -46,8 +46,9 @@ interface does not allow. The 204B lanes now reset to /K/.
        delay cells. Any later lead is derived with the derates at both corners.
      - Sign-off hold at slow and fast on the routed partition (run r13 on layout r11): every SRAM
        pin meets hold at both corners, and the only hold misses are 17 north-pin input registers
-       at fast (-0.101 ns, pending). The Liberty derivation in the specification is done
-       (``scripts/sram_timing.py``).
+       at fast (-0.101 ns, then pending). The Liberty derivation in the specification is done
+       (``scripts/sram_timing.py``). Since layout r15 the partition meets hold at both corners:
+       +0.015 ns at fast in sign-off of release 1.0 (run r26), every SRAM pin included.
    * - 3
      - ``link_rst_n``, ``scan_en`` and ``scan_mode`` were registered at the partition's north pins.
        In shift the registered enable lags one edge, so the first shift edge captures and the last
@@ -76,7 +77,8 @@ interface does not allow. The 204B lanes now reset to /K/.
      - Flat timing across the hierarchy at slow and fast (``make flat-timing`` on r11 and r12):
        setup -0.168 ns at slow on one path from the top's ``scan_in[33]`` into a partition's
        chain, timed under the functional constraints, and hold -0.018 ns at fast on 14 paths
-       inside the strip (pending).
+       inside the strip (then pending). On release 1.0 flat timing passes: setup +0.469 ns at
+       slow and hold +0.027 ns at fast, 0 failing endpoints (run r26).
    * - 5
      - The deskew buffer was addressed as eight multiblocks, but the 204C stream gives a block's
        position only within the extended multiblock (0 to 32E - 1). If the lanes lock two
@@ -125,8 +127,10 @@ interface does not allow. The 204B lanes now reset to /K/.
      - The lead is gone (finding 2). The skew figure covers registers, and the SRAM clock pins are
        reported beside it.
      - The project's skew and insertion script in hierarchy mode (r11 and r12): skew 1.114 ns at
-       slow (target 0.7, pending) and 0.645 ns at fast, insertion 3.062 ns, SRAM clock pins
-       -0.010 to +0.116 ns from the mean, reported beside.
+       slow (target 0.7, then pending) and 0.645 ns at fast, insertion 3.062 ns, SRAM clock pins
+       -0.010 to +0.116 ns from the mean, reported beside. On release 1.0: skew 0.327 ns at slow
+       and 0.265 ns at fast, insertion at most 2.792 ns, SRAM clock pins -0.048 to +0.065 ns from
+       the mean at slow and -0.023 to +0.056 ns at fast, reported beside (run r26, passes).
    * - 10
      - Found while writing the RTL. The release window allowed a read in cycle t + 32E + 3, where
        t is the cycle in which the block was on the west pins. In that cycle the SRAM writes the
@@ -437,7 +441,8 @@ reading what had landed, and row 23 from reading the RTL while its benches were 
        The partition's sign-off slack passes on layout r15 with these constraints (run r17).
        Flat setup at slow passes in run r16 (+0.079 ns). Flat hold at fast misses by 0.016 ns on
        8 paths between ``u_param_commit`` and ``u_err_counters``, which are not scan paths
-       (open, in signoff/pending).
+       (then open). On release 1.0 flat setup at slow passes at +0.469 ns and flat hold at fast
+       at +0.027 ns (run r26).
    * - 23
      - After a pointer reload the offset fault was thought to lag by one period. ``release_ctrl``
        takes a lane's wait at its block 0, and a block 0 in the cycle of a reload is timed against

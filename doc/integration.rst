@@ -9,15 +9,15 @@ top's own logic. Link k uses 204C lanes 2k and 2k+1 and 204B lanes 4k to 4k+3. T
 framing and registers are specified in *Interface*, and the floorplan, clocking and budgets
 between the levels in *Specification*.
 
-**The block is not signed off.** The partition passes the sign-off command on its layout r15,
-built from the current RTL (commit cb9ddb7), in run r17, while the trunk rule, which the
-project's own script checks, is still open there. The top is routed on that partition and mended
-by its ECO stage (layout r22), and went through the full sign-off command, DRC and LVS included
-(run r22): six data pins exceed the slew limit, and the west and east ports have no port buffers
-in the top. The current RTL differs from the frozen RTL of commit eb5b203 in the lane's
-write side and in the offset fault of the link sequencer, which leaves the pins, the budgets and
-the register map as they were. The figures in these notes come from the runs named beside them,
-and every miss stands in ``signoff/pending`` (see `Measured figures`_).
+**Release 1.0.** Both levels were built from a clean checkout by ``make signoff`` (run r26, layout
+r26 of each level) and their views by ``make handoff`` (record h04). The partition passes the
+sign-off command, also at the release bars. The top passes every check of the command but one:
+its west and east ports have no port buffer in the top, so it ends SIGNOFF OPEN, and SIGNOFF FAIL
+at the release bars. The trunk rule, which the project's own report checks, misses at both
+levels. The current RTL differs from the frozen RTL of commit eb5b203 in the lane's write side
+and in the offset fault of the link sequencer, which leaves the pins, the budgets and the
+register map as they were. The figures in these notes come from the runs named beside them, and
+every miss stands in ``signoff/pending`` (see `Measured figures`_).
 
 
 Outline and pins
@@ -128,22 +128,22 @@ and 0.7 ns of skew over every register of both levels at the slow corner.
      - Slow
      - Fast
      - Run
-   * - Registers of both levels, flat
-     - insertion at most 2.891 ns, skew 0.452 ns
-     - insertion at most 1.399 ns, skew 0.346 ns
-     - clock report on r22
-   * - Mean arrival at the top's own registers (the reference of the SDC budgets)
-     - 2.594 ns after the tree was built, 2.456 ns in sign-off's timing of layout r22
-     - 1.095 ns after the tree was built, 1.018 ns in sign-off's timing
-     - r19, r22
-   * - Partition registers, from the partition's ``link_clk`` pin
-     - 1.599 to 1.826 ns, mean 1.581 ns in sign-off's timing
-     - 0.741 to 0.886 ns
-     - r15, r17
+   * - Registers of both levels, flat (14,944)
+     - 2.465 to 2.792 ns, mean 2.664 ns, skew 0.327 ns
+     - 1.014 to 1.279 ns, mean 1.183 ns, skew 0.265 ns
+     - clock report on r26
+   * - Mean arrival at the top's port registers (sign-off's port skew)
+     - ``link_clk`` 2.379 ns, ``apb_clk`` 2.317 ns
+     - ``link_clk`` 0.995 ns, ``apb_clk`` 0.932 ns
+     - r26
+   * - Partition port registers, from the partition's ``link_clk`` pin (sign-off's port skew)
+     - mean 1.591 ns, port skew 0.069 ns
+     - mean 0.711 ns, port skew 0.041 ns
+     - r26
 
-The insertion, at most 2.891 ns at slow, is within 5.1 ns, and the skew meets 0.7 ns at both
+The insertion, at most 2.792 ns at slow, is within 5.1 ns, and the skew meets 0.7 ns at both
 corners, since the strip's leaves are balanced to the partitions' insertion at slow and fast
-together (r19, r22). On layout r12 the skew at slow was 1.114 ns. The mean that the budgets count from is taken over the top's own registers,
+together (r19, r26). On layout r12 the skew at slow was 1.114 ns. The mean that the budgets count from is taken over the top's own registers,
 while the registers behind the west and east pins sit in the partitions and are clocked later.
 The top's timing reaches them through the partitions' models against that same mean, so the chip
 needs only the one mean arrival per corner that the delivered SDC gives (see `Hand-off views`_).
@@ -279,8 +279,8 @@ Scan
 
 The block has 40 scan chains of ``sg13g2_sdfrbpq`` flops. Chains 0 to 7 are the top's own and
 chains 8 + 8k to 15 + 8k are those of ``u_linkk``, on ``scan_in[39:0]`` and ``scan_out[39:0]``.
-Each partition has 2,894 scan flops in its 8 chains (r17), and the block has 15,272 in its 40
-chains (r19). No chain mixes ``link_clk`` and
+Each partition has 2,894 scan flops in its 8 chains, and the block has 15,272 in its 40
+chains (r26). No chain mixes ``link_clk`` and
 ``apb_clk`` registers, and no chain ends on the first stage of a synchronizer, so no lockup latch
 is needed.
 
@@ -308,9 +308,9 @@ The static IR drop limit of 2% per rail (24 mV at 1.2 V) is counted from the Top
 specification shares it out between the levels, because their drops add. Each partition may
 drop 1.2% (14.4 mV) from its TopMetal1 pins, and the top grid 0.8% (9.6 mV) from its TopMetal2
 pins. The whole 2% is therefore taken by the block, and any drop in the chip's grid ahead of the
-TopMetal2 pins must be budgeted by the chip on its own. The top's drop was 0.243% in run r22,
-with 325.8 mW for the whole block at the typical corner under the bench's workload run. The
-partition's is 0.136% at 77.6 mW (run r17).
+TopMetal2 pins must be budgeted by the chip on its own. The top's drop was 0.252% in run r26,
+with 324.6 mW for the whole block at the typical corner under the bench's workload run. The
+partition's is 0.154% at 77.6 mW (run r26).
 
 
 Hand-off views
@@ -320,8 +320,9 @@ Hand-off views
 It runs the flows' final stages first, so in a fresh checkout it builds both levels from the
 committed files and the installed tools, which takes hours. In a checkout whose flows have
 already run, ``make handoff HANDOFF_FLOWS=`` takes the databases as they are. The folder is made
-afresh every time, so it never holds a view of an earlier database. Run h03 built it from the
-final databases (layouts r15 and r22) with all 23 checks passing (h02 did so on layout r19).
+afresh every time, so it never holds a view of an earlier database. Record h04 built it after
+``make signoff`` in a clean checkout (run r26), from the release 1.0 databases, with all 23 checks
+passing.
 
 .. list-table::
    :header-rows: 1
@@ -346,7 +347,9 @@ final databases (layouts r15 and r22) with all 23 checks passing (h02 did so on 
        the SPEF routes wires through their pins, and fillers and decaps are left out.
    * - ``spef``
      - ``LEVEL_CORNER.spef``
-     - Parasitics at each corner. The top's file holds the top's own wires only.
+     - Parasitics at each corner, extracted with the kit's rules and via resistances as sign-off
+       extracts, the capacitance scaled by 1.12 at slow and 0.88 at fast. The top's file holds
+       the top's own wires only.
    * - ``sdc``
      - ``LEVEL_MODE_CORNER.sdc``
      - Constraints for ``func`` and ``shift`` at each corner, standing alone.
@@ -375,9 +378,10 @@ the mean clock arrival. A delivered SDC has no such reference. Its port delays c
 ideal clock edge at the clock pin and already include the clock arrival at that register at the
 file's corner (the late arrival for a maximum delay and the early one for a minimum), so the files
 differ from corner to corner and time the ports exactly as the project's SDC does. The header of
-each file lists those arrivals and each clock's mean arrival. With the register at 2.466 ns, for
-example, the west inputs' 2.7 ns becomes an input delay of 5.166 ns and the east outputs' 2.7 ns
-an output delay of 0.234 ns. To time the block in the chip, read the top's model at each
+each file lists those arrivals and each clock's mean arrival. In ``coiba_jbr_func_slow.sdc`` of
+record h04, for example, the ``link_clk`` register's late arrival is 2.5885 ns, so the west
+inputs' 2.7 ns becomes an input delay of 5.2885 ns and the east outputs' 2.7 ns an output delay
+of 0.1115 ns. To time the block in the chip, read the top's model at each
 corner. For a flat analysis, read both netlists, link ``coiba_jbr``, and read the top's SPEF and
 the partition's SPEF once for each of ``u_link0`` to ``u_link3``.
 
@@ -386,10 +390,9 @@ Measured figures
 ----------------
 
 The table gives the figures against the specification's targets, each with the run that made it.
-The partition's figures come from its layout r15, built from the current RTL, and its recorded
-sign-off run r17. The top's come from its layout r22 (layout r19, built on layout r15, mended by
-the ECO stage) and its recorded sign-off run r22. "Both levels" means the two timed together from
-their netlists and parasitics by the project's own scripts, on layout r22.
+Both levels' figures come from release 1.0: layout r26 of each level, built by ``make signoff``
+from a clean checkout, and the recorded sign-off runs of that build (run r26). "Both levels"
+means the two timed together from their netlists and parasitics by the project's own scripts.
 
 .. list-table::
    :header-rows: 1
@@ -399,65 +402,68 @@ their netlists and parasitics by the project's own scripts, on layout r22.
      - ``coiba_jbr``
      - Both levels
    * - Setup at slow, aged, 7.5 ns
-     - +0.061 ns (r17)
-     - +0.412 ns (r22)
-     - +0.492 ns (r22)
+     - +0.060 ns (r26)
+     - +0.647 ns (r26)
+     - +0.469 ns (r26)
    * - Hold at slow and fast
-     - +0.006 ns at fast (r17)
-     - +0.041 ns at fast (r22)
-     - +0.041 ns at fast (r22)
+     - +0.015 ns at fast (r26)
+     - +0.044 ns at fast (r26)
+     - +0.027 ns at fast (r26)
    * - Skew 0.7 ns and insertion 5.1 ns through the hierarchy
-     - 0.227 ns, mean insertion 1.581 ns at slow, from the partition's pin (r17)
+     - port skew 0.069 ns, mean 1.591 ns at slow, from the partition's pin (r26)
      -
-     - 0.452 ns at slow, 0.346 ns at fast, insertion at most 2.891 ns (r22)
+     - 0.327 ns at slow, 0.265 ns at fast, insertion at most 2.792 ns (r26)
    * - Port skew 0.5 ns
-     - 0.148 ns (r17)
-     - 0.120 ns on ``link_clk``, 0.126 ns on ``apb_clk`` (r22)
+     - 0.069 ns (r26)
+     - 0.143 ns on ``link_clk``, 0.154 ns on ``apb_clk`` (r26)
      -
    * - Maximum transition 1.0 ns on data, 0.5 ns on clocks, fanout 8
-     - met (r17)
-     - 6 data pins up to 1.127 ns at slow, fanout met (r22)
+     - met (r26)
+     - met; 15 data pins up to 1.125 ns before the ECO stage, none after (r26)
+     -
+   * - Port buffer on every west and east port
+     - met (r26)
+     - 1,168 ports without one in the top (r26, pending)
      -
    * - Clock nets above the leaves on Metal4 and Metal5 at twice width and spacing
-     - 18 of 122 nets have short runs on Metal2 or Metal3 (r17)
-     - 893 of 1,756 ``link_clk`` nets and 68 of 161 ``apb_clk`` nets, most of them delay-chain
-       nets of the strip's balance; the spine meets the rule down the corridor (r22)
+     - 22 of 122 nets have short runs on Metal2 or Metal3 (r26)
+     - 740 of 1,582 ``link_clk`` nets and 63 of 157 ``apb_clk`` nets, most of them delay-chain
+       nets of the strip's balance; the spine meets the rule down the corridor (r26)
      -
    * - Static IR drop, 1.2% in the partition and 0.8% in the top
-     - 0.136% (r17)
-     - 0.243% (r22)
+     - 0.154% (r26)
+     - 0.252% (r26)
      -
    * - Power, bench workload at typical
-     - 77.6 mW (r17)
-     - 325.8 mW with the partitions (r22)
+     - 77.6 mW (r26)
+     - 324.6 mW with the partitions (r26)
      -
    * - DRC with the kit's deck, and LVS
-     - pass (r17)
-     - pass, partitions from their own GDS, SRAMs as the kit's black boxes (r22)
+     - pass (r26)
+     - pass, partitions from their own GDS, SRAMs as the kit's black boxes (r26)
      -
    * - Partition utilization 53% within two points
-     - 52.11% (r17)
+     - 52.10% (r26)
      -
      -
    * - Outline about 1.3 times as wide as tall, channels at most 30 um
      -
-     - 3,066.72 x 2,373.84 um (1.29), channels 18.90 um (r22)
+     - 3,066.72 x 2,373.84 um (1.29), channels 18.90 um (r26)
      -
    * - Scan shift through every chain
-     - 8 chains, 2,894 flops, pass (r17)
-     - 40 chains, 15,272 flops, pass (r22)
+     - 8 chains, 2,894 flops, pass (r26)
+     - 40 chains, 15,272 flops, pass (r26)
      -
    * - Sign-off command
-     - SIGNOFF PASS, 29 checks (r17)
-     - SIGNOFF OPEN, 29 checks pass; slew and port buffers open (r22)
+     - SIGNOFF PASS, 28 checks; PASS at the release bars (r26)
+     - SIGNOFF OPEN, 28 checks pass, port buffers open; FAIL at the release bars on that item (r26)
      -
 
-The partition passes every check of the sign-off command, and its figures are the ``jbr_link``
-rows of ``runs/signoff.csv``. What keeps it from being signed off is the trunk rule, which 18 of
-its 122 clock nets above the leaves still miss. The top, routed on that partition and mended by
-its ECO stage (layout r22), passes 29 of the command's checks, setup, hold, DRC, LVS and the
-levels check among them, and its figures are the ``coiba_jbr`` rows of ``runs/signoff.csv`` (run
-r22). Open there: 6 data pins over the slew limit (up to 1.127 ns) and the west and east ports,
-which have no port buffer in the top (the PHYs abut, and each port meets a partition pin with its
-own port buffer behind it). The trunk rule misses on most of the strip's delay chains. Every open item
-stands in ``signoff/pending`` with its figure and cause.
+The partition passes every check of the sign-off command, at the recorded and at the release
+bars, and its figures are the ``jbr_link`` rows of ``runs/signoff.csv``. The top passes 28 of the
+command's checks, setup, hold, slew, DRC, LVS, IR and the levels check among them, and its figures
+are the ``coiba_jbr`` rows of ``runs/signoff.csv``. Open there: the west and east ports, which have
+no port buffer in the top (the PHYs abut, and each port meets a partition pin with its own port
+buffer behind it, so a PHY sees the partition's buffer behind 10 um of Metal3). The trunk rule
+misses at both levels, on most of the strip's delay chains in the top. Every open item stands in
+``signoff/pending`` with its figure and cause.

@@ -419,3 +419,25 @@ reaches detailed routing.
      - 0 after 5 passes (r23: 17 after 20)
      - -
      - `r25 <r25_topmetal1_tracks.rst>`__
+   * - r26
+     - 4077c8c (build), 714ab01 (top's record and release runs)
+     - both, a clean checkout: release 1.0
+     - make signoff end to end; partition SIGNOFF PASS and PASS at --release; top SIGNOFF OPEN (port buffers), FAIL at --release on that item
+     - +0.060 (jbr_link), +0.647 (coiba_jbr)
+     - 0
+     - +0.015 (jbr_link), +0.044 (coiba_jbr)
+     - 0 (top global route)
+     - 0 at both levels
+     - 52.10% (jbr_link)
+     - `r26 <r26_release.rst>`__
+   * - h04
+     - 714ab01 (runs/signoff.csv as written by r26)
+     - jbr_link r26, coiba_jbr r26
+     - make handoff after make signoff in the clean checkout of r26; its flows had nothing to do
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 23 of 23 hand-off checks pass, 40 files
+     - `h04 <h04_handoff_release.rst>`__
