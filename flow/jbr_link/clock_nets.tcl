@@ -24,6 +24,21 @@ proc ::link_is_hold_cell { inst } {
   return [regexp {^sg13g2_dlygate} [[$inst getMaster] getName]]
 }
 
+# Instances once each, in the order of their names. A list of database handles
+# sorted as strings follows their memory addresses, which differ from run to run,
+# and a choice between equals then depends on them.
+proc ::link_sorted_insts { insts } {
+  set by_name [dict create]
+  foreach inst $insts {
+    dict set by_name [$inst getName] $inst
+  }
+  set sorted {}
+  foreach name [lsort [dict keys $by_name]] {
+    lappend sorted [dict get $by_name $name]
+  }
+  return $sorted
+}
+
 # The register behind an input pin, and the buffers on the way
 proc ::link_register_behind { iterm } {
   set chain {}
@@ -70,7 +85,7 @@ proc ::link_registers_ahead { iterm } {
       }
     }
   }
-  return [lsort -unique $found]
+  return [::link_sorted_insts $found]
 }
 
 # The registers that each SRAM clock pin meets: write registers at port A's
@@ -88,7 +103,7 @@ proc ::link_sram_registers { inst pin_name } {
       lappend registers {*}[::link_registers_ahead $iterm]
     }
   }
-  return [lsort -unique $registers]
+  return [::link_sorted_insts $registers]
 }
 
 # The net above a register's leaf buffer

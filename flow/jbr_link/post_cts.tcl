@@ -42,8 +42,10 @@ foreach entry $::link_sram_clock_pins {
       dict incr counts [$parent getName]
     }
   }
+  # The most registers first and, between nets with as many, the first by name
   set chosen NULL
-  foreach {name count} [lsort -stride 2 -index 1 -integer -decreasing $counts] {
+  set by_name [lsort -stride 2 -index 0 -dictionary $counts]
+  foreach {name count} [lsort -stride 2 -index 1 -integer -decreasing $by_name] {
     set net [$block findNet $name]
     if { [::link_load_count $net] < 8 } {
       set chosen $net
