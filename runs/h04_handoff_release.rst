@@ -41,7 +41,10 @@ each level), since the views extract as sign-off does, with the corner's capacit
 (75811b0); record h03's were the same at every corner. Reading each SPEF on the delivered netlist,
 OpenSTA finds 162 drivers in the partition and 223 in the top with no parasitics. In the
 partition's slow file these are the SRAMs' unused port-A data outputs (128), the outputs of the
-tree's dummy loads (33) and ``scan_mode``, all pins with no wire; the top's 223 were not listed.
+tree's dummy loads (33) and ``scan_mode``; in the top's slow file the outputs of the trees' dummy
+loads (212) and 11 APB inputs that no cell reads (``apb_paddr[1:0]``, the byte offset, and 9
+``apb_pwdata`` bits, 13 to 15, 21 to 23 and 29 to 31). Each is a pin with no wire (``sta``,
+``report_parasitic_annotation -report_unannotated`` on the delivered files).
 
 The trunk-rule reports in the folder (``trunk/``), totals::
 

@@ -441,3 +441,14 @@ reaches detailed routing.
      - -
      - 23 of 23 hand-off checks pass, 40 files
      - `h04 <h04_handoff_release.rst>`__
+   * - r27
+     - 222e9c4 (the README's commands), 0463387 (fix, rebuild)
+     - both, clean checkouts: the README's sequence as a new user, then the builds again at the fix
+     - at 222e9c4 the partition's tree broke a tie by memory address and the top's global route overflowed; at 0463387 the databases are r26's again
+     - +0.025 (jbr_link at 222e9c4)
+     - -
+     - +0.015 (jbr_link at 222e9c4)
+     - 241 (top at 222e9c4)
+     - -
+     - -
+     - `r27 <r27_new_user.rst>`__

@@ -16,8 +16,12 @@ north edge, the four partition bands below it, and the clock corridor down the m
 
 **Release 1.0, with one sign-off item and the trunk rule open.** Release 1.0 is the commit that brings this
 README, tagged `release-1.0`. Its layouts were built by `make signoff` from a clean checkout with an empty
-build folder (run r26, commit 4077c8c; the commits after it change no input of any stage), and
-its hand-off folder by `make handoff` in the same checkout (record h04, 23 of 23 checks pass).
+build folder (run r26, commit 4077c8c), and its hand-off folder by `make handoff` in the same
+checkout (record h04, 23 of 23 checks pass). A new user's run of the commands below at the first
+release candidate built another partition, since a tie in its clock tree went by memory address,
+and the top's global route on that partition overflowed (run r27). Commit 0463387 breaks the tie
+by name; at 0463387 a fresh clone builds the partition identical to release 1.0's, byte for byte
+(r27), and the later commits change no input of any stage.
 `jbr_link` is signed off: SIGNOFF PASS with `--record` and under `--release`. `coiba_jbr` ends
 SIGNOFF OPEN with `--record`, and so SIGNOFF FAIL under `--release`, on one item: its 1,168 west
 and east ports have no port buffer in the top (each runs straight to a partition pin, behind which
@@ -76,7 +80,9 @@ Open, each in signoff/pending with its figure and what limits it:
   chains. Spreading those cells made global routing overflow (r19).
 
 Also open, with no check failing on it: the partition's ECO stage (`make eco-link`) is not in its
-chain, since the routed partition meets hold and slew without it (r15, r26).
+chain, since the routed partition meets hold and slew without it (r15, r26). A weakness: the top's
+global route has little margin against a change in the partition's timing views; on the partition
+that the tie built the other way it overflowed on Metal4 and Metal5 (241, r27).
 
 ## Using the repository
 
