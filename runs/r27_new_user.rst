@@ -81,7 +81,14 @@ folder (synth-link, synth-top, views-link, top-link-views and views-top, with ``
   jbr_link   6_final.odb                      ce0e1ce1e5...  (r26: ce0e1ce1e5..., the same)
   jbr_link   views: .lef, three .lib, .v      the same as r26's; the .spef differ only in their *DATE line
   coiba_jbr  3_place, 4_cts, 5_1_grt .odb     the same as r26's
-  coiba_jbr  detailed route, ECO and views    being rebuilt when this record was written
+  coiba_jbr  5_2_route, 5_route, 6_final .odb  the same as r26's (before the ECO)
+  coiba_jbr  ECO stage                         log and report the same as r26's, times and folder names aside
+  coiba_jbr  eco/6_final.def, eco/6_final.v    the same as r26's
+  coiba_jbr  eco/6_final.gds                   the same as r26's but for the 243 date records (BGNLIB, BGNSTR)
+  coiba_jbr  eco/6_final.odb                   differs from r26's (10979d39... against 9d05ca96...)
+
+What differs in the top's final database while its DEF, netlist and GDS are the same was not
+traced. The run took 95 minutes (16:34 to 18:09 UTC).
 The sign-off runs were not repeated at 0463387: on databases identical to r26's they judge the
 same files.
 

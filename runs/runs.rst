@@ -444,7 +444,7 @@ reaches detailed routing.
    * - r27
      - 222e9c4 (the README's commands), 0463387 (fix, rebuild)
      - both, clean checkouts: the README's sequence as a new user, then the builds again at the fix
-     - at 222e9c4 the partition's tree broke a tie by memory address and the top's global route overflowed; at 0463387 the databases are r26's again
+     - at 222e9c4 the partition's tree broke a tie by memory address and the top's global route overflowed; at 0463387 the partition's database and the top's DEF, netlist and GDS are r26's again
      - +0.025 (jbr_link at 222e9c4)
      - -
      - +0.015 (jbr_link at 222e9c4)

@@ -20,8 +20,9 @@ build folder (run r26, commit 4077c8c), and its hand-off folder by `make handoff
 checkout (record h04, 23 of 23 checks pass). A new user's run of the commands below at the first
 release candidate built another partition, since a tie in its clock tree went by memory address,
 and the top's global route on that partition overflowed (run r27). Commit 0463387 breaks the tie
-by name; at 0463387 a fresh clone builds the partition identical to release 1.0's, byte for byte
-(r27), and the later commits change no input of any stage.
+by name; at 0463387 a fresh clone builds the partition's database identical to release 1.0's, and
+the top's final DEF, netlist and GDS (dates aside) the same as release 1.0's (r27). The later
+commits change no input of any stage.
 `jbr_link` is signed off: SIGNOFF PASS with `--record` and under `--release`. `coiba_jbr` ends
 SIGNOFF OPEN with `--record`, and so SIGNOFF FAIL under `--release`, on one item: its 1,168 west
 and east ports have no port buffer in the top (each runs straight to a partition pin, behind which
