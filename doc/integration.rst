@@ -448,7 +448,7 @@ means the two timed together from their netlists and parasitics by the project's
      -
    * - Outline about 1.3 times as wide as tall, channels at most 30 um
      -
-     - 3,066.72 x 2,373.84 um (1.29), channels 18.90 um (r26)
+     - 3,066.72 x 2,373.84 um (1.29) (r26), channels 18.90 um (r19, not measured again on r26)
      -
    * - Scan shift through every chain
      - 8 chains, 2,894 flops, pass (r26)

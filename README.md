@@ -40,7 +40,7 @@ checks, misses at both levels. Figures below come from run r26 unless the row na
 | Buffer read to east pins at most 12 cycles (longest path) | 11 | r26 |
 | Partition utilization 53% within two points, routed | 52.10% | r26 |
 | Outline at 53% utilization (goal) | jbr_link 3,046.56 x 506.52 um, 1,543,144 um2 (at most 1,566,000); coiba_jbr 3,066.72 x 2,373.84 um, 7,279,903 um2 (at most 7,390,000) | r26 |
-| Channels at most 30 um | 18.90 um | r26 |
+| Channels at most 30 um | 18.90 um (measured on layout r19, not measured again on r26) | r19 |
 | Skew 0.7 ns, insertion delay 5.1 ns through the hierarchy | 0.327 ns at slow and 0.265 ns at fast, insertion at most 2.792 ns | r26 |
 | Port skew 0.5 ns | jbr_link 0.069 ns; coiba_jbr 0.143 ns on `link_clk`, 0.154 ns on `apb_clk` (at most 0.6) | r26 |
 | Maximum transition 1.0 ns data, 0.5 ns clock, fanout 8 | none over at either level (15 top pins up to 1.125 ns before the top's ECO stage) | r26 |
