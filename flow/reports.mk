@@ -32,7 +32,22 @@ REPORT_TRUNK_RULE  ?= clock_trunk
 # A trunk net may leave Metal4 and Metal5 only this close to one of its pins (um)
 REPORT_TRUNK_PIN_ACCESS_UM ?= 2.0
 
-.PHONY: clock-report-link trunk-report-link utilization-link flat-timing reports-bad
+.PHONY: clock-report-link trunk-report-link utilization-link flat-timing reports-bad antenna-strict
+
+# Antenna ratios of both levels' final GDS with the kit's deck made strict:
+# only a diode on a gate's net protects it (scripts/antenna_strict.py). The
+# top's GDS holds the partitions, so its run also judges the top's wires into
+# them. About 5 minutes for the partition and 12 for the top on 4 threads.
+ANTENNA_LINK_GDS ?= $(REPORTS_ROOT)/build/flow_link/results/ihp-sg13g2/jbr_link/base/6_final.gds
+ANTENNA_TOP_GDS  ?= $(REPORTS_ROOT)/build/flow_top/results/ihp-sg13g2/coiba_jbr/eco/6_final.gds
+ANTENNA_CASES    := $(REPORTS_ROOT)/tests/cases/antenna
+antenna-strict:
+	@status=0; \
+	python3 $(REPORTS_ROOT)/scripts/antenna_strict.py --gds $(ANTENNA_LINK_GDS) --top jbr_link \
+	  --out $(REPORTS_WORK)/antenna --threads 4 || status=1; \
+	python3 $(REPORTS_ROOT)/scripts/antenna_strict.py --gds $(ANTENNA_TOP_GDS) --top coiba_jbr \
+	  --out $(REPORTS_WORK)/antenna --threads 4 || status=1; \
+	exit $$status
 
 # $(call clock_report,ODB,CORNER,SDC,SPEF,FOLDER): one corner's session, its log kept
 # The session runs in FOLDER because the extractor leaves a file in the working folder.
@@ -154,4 +169,12 @@ reports-bad: $(REPORTS_BAD_TREE)
 	  $(REPORTS_FLAT_CASE)/pair_top.spef,$(REPORTS_FLAT_CASE)/pair_link_short.spef,u_link0 u_link1,\
 	  $(REPORTS_FLAT_CASE)/pair_top.sdc $(REPORTS_ROOT)/build/synth/grade/grade.sdc,$(REPORTS_WORK)/cases/flat),\
 	  FLAT FAIL: 2 driven nets have no parasitics,$(REPORTS_WORK)/cases/flat.log)
+	@mkdir -p $(REPORTS_WORK)/cases/antenna
+	$(call reports_must_fail,python3 $(REPORTS_ROOT)/scripts/antenna_strict.py --report $(ANTENNA_CASES)/marker.lyrdb,\
+	  ANTENNA-STRICT FAIL,$(REPORTS_WORK)/cases/antenna/marker.log)
+	$(call reports_must_fail,python3 $(REPORTS_ROOT)/scripts/antenna_strict.py --report $(ANTENNA_CASES)/truncated.lyrdb,\
+	  does not parse,$(REPORTS_WORK)/cases/antenna/truncated.log)
+	$(call reports_must_fail,python3 $(REPORTS_ROOT)/scripts/antenna_strict.py --deck $(ANTENNA_CASES)/other_deck.drc \
+	  --out $(REPORTS_WORK)/cases/antenna,expected 1,$(REPORTS_WORK)/cases/antenna/deck.log)
+	python3 $(REPORTS_ROOT)/scripts/antenna_strict.py --report $(ANTENNA_CASES)/clean.lyrdb
 	@echo "reports-bad: every check failed on its bad case"
