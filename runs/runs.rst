@@ -452,3 +452,14 @@ reaches detailed routing.
      - -
      - -
      - `r27 <r27_new_user.rst>`__
+   * - r28
+     - 4077c8c (r26's layouts), b737b7e (antenna-strict)
+     - both, release 1.0 layouts; scratch clone for the trial
+     - the kit's antenna deck made strict on both GDS: 2 gates in the partition's south SRAMs over 200 (219.6, 228.8); trunk trial with finer routing cells for the detailed router, not merged
+     - -
+     - -
+     - -
+     - -
+     - partition 0; top 2 shorts at 3.6 um cells
+     - -
+     - `r28 <r28_antenna_strict_trunk_cells.rst>`__
