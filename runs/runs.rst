@@ -463,3 +463,14 @@ reaches detailed routing.
      - partition 0; top 2 shorts at 3.6 um cells
      - -
      - `r28 <r28_antenna_strict_trunk_cells.rst>`__
+   * - r29
+     - 7efc704 (sram-diodes, not merged alone)
+     - both, a clean checkout: one diode a net beside the SRAMs
+     - partition SIGNOFF PASS, strict antenna deck 3 gates over 200 (200.8 to 223.1); top global route overflowed, stopped
+     - +0.041 (jbr_link)
+     - 0
+     - +0.016 (jbr_link)
+     - 224 (top global route: Metal4 214)
+     - 0 (jbr_link)
+     - -
+     - `r29 <r29_sram_diodes_one_a_net.rst>`__
