@@ -39,7 +39,67 @@ foreach bterm [$block getBTerms] {
   [$inst findITerm A] connect $net
   incr count
 }
+utl::info FLW 970 "Placed $count diodes at the partition's inputs."
+
+# SRAM diodes
+# The kit's antenna deck, run with a gate counted as protected only where a
+# diode stands on its net, found two gates inside the south SRAMs over its
+# ratio of 200 on layout r26 (219.6 and 228.8), on read-address nets of 200 to
+# 400 um that reach both SRAMs of a lane (run r28). The flow's check_antennas
+# and the kit's deck as installed pass both. Each SRAM input net whose pins
+# span more than LINK_SRAM_DIODE_SPAN um (width plus height of their box) gets
+# one diode, beside its first SRAM pin by name, just outside the pin edge.
+set span_limit [expr {round($::env(LINK_SRAM_DIODE_SPAN) * [$block getDbUnitsPerMicron])}]
+set height [[$diode getSite] getHeight]
+set sram_count 0
+set seen [dict create]
+set srams {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend srams [$inst getName]
+  }
+}
+foreach name [lsort $srams] {
+  set sram [$block findInst $name]
+  set macro [$sram getBBox]
+  set pins {}
+  foreach iterm [$sram getITerms] {
+    lappend pins [list [[$iterm getMTerm] getName] $iterm]
+  }
+  foreach pair [lsort -index 0 $pins] {
+    set iterm [lindex $pair 1]
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net getSigType] != "SIGNAL" || [$iterm getIoType] != "INPUT"
+         || [dict exists $seen [$net getName]] } {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set xs {}
+    set ys {}
+    foreach other [$net getITerms] {
+      set box [$other getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if { $span <= $span_limit } {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if { [$pin yMax] >= [$macro yMax] } {
+      set y [expr {[$macro yMax] + $height}]
+    } else {
+      set y [expr {[$macro yMin] - 2 * $height}]
+    }
+    set inst [odb::dbInst_create $block $diode sram_diode_$sram_count]
+    $inst setLocation [$pin xMin] $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    incr sram_count
+  }
+}
+utl::info FLW 916 "Placed $sram_count diodes beside SRAM pins on nets that span more than $::env(LINK_SRAM_DIODE_SPAN) um."
 global_connect
 detailed_placement
 check_placement -verbose
-utl::info FLW 970 "Placed $count diodes at the partition's inputs."

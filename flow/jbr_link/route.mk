@@ -17,6 +17,9 @@ export CAP_MARGIN  = 20
 
 # Input diodes at the partition's pins, for the top's wires that reach them
 export LINK_PIN_DIODE = sg13g2_antennanp
+# and beside SRAM pins on input nets whose pins span more than this (um,
+# width plus height of their box; global_route.tcl)
+export LINK_SRAM_DIODE_SPAN = 150
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
