@@ -48,11 +48,14 @@ utl::info FLW 970 "Placed $count diodes at the partition's inputs."
 # 400 um that reach both SRAMs of a lane (run r28). The flow's check_antennas
 # and the kit's deck as installed pass both. Each SRAM input net whose pins
 # span more than LINK_SRAM_DIODE_SPAN um (width plus height of their box) gets
-# one diode, beside its first SRAM pin by name, just outside the pin edge.
+# a diode beside each of its SRAM pins, just outside the pin edge. One diode a
+# net, beside the north SRAM's pin, left three gates in a south SRAM over 200
+# (200.8 to 223.1, run r29): the Metal2 down to the south pin met that diode
+# and the driver only on a higher metal.
 set span_limit [expr {round($::env(LINK_SRAM_DIODE_SPAN) * [$block getDbUnitsPerMicron])}]
 set height [[$diode getSite] getHeight]
 set sram_count 0
-set seen [dict create]
+set spans [dict create]
 set srams {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
@@ -69,21 +72,21 @@ foreach name [lsort $srams] {
   foreach pair [lsort -index 0 $pins] {
     set iterm [lindex $pair 1]
     set net [$iterm getNet]
-    if { $net == "NULL" || [$net getSigType] != "SIGNAL" || [$iterm getIoType] != "INPUT"
-         || [dict exists $seen [$net getName]] } {
+    if { $net == "NULL" || [$net getSigType] != "SIGNAL" || [$iterm getIoType] != "INPUT" } {
       continue
     }
-    dict set seen [$net getName] 1
-    set xs {}
-    set ys {}
-    foreach other [$net getITerms] {
-      set box [$other getBBox]
-      lappend xs [$box xMin] [$box xMax]
-      lappend ys [$box yMin] [$box yMax]
+    if { ![dict exists $spans [$net getName]] } {
+      set xs {}
+      set ys {}
+      foreach other [$net getITerms] {
+        set box [$other getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+      }
+      dict set spans [$net getName] [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                                           + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     }
-    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if { $span <= $span_limit } {
+    if { [dict get $spans [$net getName]] <= $span_limit } {
       continue
     }
     set pin [$iterm getBBox]
@@ -99,7 +102,7 @@ foreach name [lsort $srams] {
     incr sram_count
   }
 }
-utl::info FLW 916 "Placed $sram_count diodes beside SRAM pins on nets that span more than $::env(LINK_SRAM_DIODE_SPAN) um."
+utl::info FLW 916 "Placed $sram_count diodes beside SRAM pins, one for each SRAM pin of a net that spans more than $::env(LINK_SRAM_DIODE_SPAN) um."
 global_connect
 detailed_placement
 check_placement -verbose
