@@ -9,12 +9,15 @@ top's own logic. Link k uses 204C lanes 2k and 2k+1 and 204B lanes 4k to 4k+3. T
 framing and registers are specified in *Interface*, and the floorplan, clocking and budgets
 between the levels in *Specification*.
 
-**Release 1.0.** Both levels were built from a clean checkout by ``make signoff`` (run r26, layout
-r26 of each level) and their views by ``make handoff`` (record h04). The partition passes the
+**Release 1.1.** Both levels were built from a clean checkout by ``make signoff`` (run r30, layout
+r30 of each level) and their views by ``make handoff`` (record h05). The partition passes the
 sign-off command, also at the release bars. The top passes every check of the command but one:
 its west and east ports have no port buffer in the top, so it ends SIGNOFF OPEN, and SIGNOFF FAIL
 at the release bars. The trunk rule, which the project's own report checks, misses at both
-levels. The current RTL differs from the frozen RTL of commit eb5b203 in the lane's write side
+levels, and the kit's antenna deck made strict (only a diode protects a gate), the project's
+``make antenna-strict``, finds one gate of the top's strip at a ratio of 201.4 against 200; the
+partition has none since release 1.1 puts a diode beside each SRAM pin of its long SRAM input
+nets (release 1.0: two gates inside the south SRAMs, 219.6 and 228.8, run r28). The current RTL differs from the frozen RTL of commit eb5b203 in the lane's write side
 and in the offset fault of the link sequencer, which leaves the pins, the budgets and the
 register map as they were. The figures in these notes come from the runs named beside them, and
 every miss stands in ``signoff/pending`` (see `Measured figures`_).
@@ -129,21 +132,21 @@ and 0.7 ns of skew over every register of both levels at the slow corner.
      - Fast
      - Run
    * - Registers of both levels, flat (14,944)
-     - 2.465 to 2.792 ns, mean 2.664 ns, skew 0.327 ns
-     - 1.014 to 1.279 ns, mean 1.183 ns, skew 0.265 ns
-     - clock report on r26
+     - 2.542 to 2.885 ns, mean 2.690 ns, skew 0.343 ns
+     - 1.055 to 1.312 ns, mean 1.198 ns, skew 0.257 ns
+     - clock report on r30
    * - Mean arrival at the top's port registers (sign-off's port skew)
-     - ``link_clk`` 2.379 ns, ``apb_clk`` 2.317 ns
-     - ``link_clk`` 0.995 ns, ``apb_clk`` 0.932 ns
-     - r26
+     - ``link_clk`` 2.462 ns, ``apb_clk`` 2.345 ns
+     - ``link_clk`` 1.032 ns, ``apb_clk`` 0.940 ns
+     - r30
    * - Partition port registers, from the partition's ``link_clk`` pin (sign-off's port skew)
-     - mean 1.591 ns, port skew 0.069 ns
-     - mean 0.711 ns, port skew 0.041 ns
-     - r26
+     - mean 1.589 ns, port skew 0.106 ns
+     - mean 0.710 ns, port skew 0.064 ns
+     - r30
 
-The insertion, at most 2.792 ns at slow, is within 5.1 ns, and the skew meets 0.7 ns at both
+The insertion, at most 2.885 ns at slow, is within 5.1 ns, and the skew meets 0.7 ns at both
 corners, since the strip's leaves are balanced to the partitions' insertion at slow and fast
-together (r19, r26). On layout r12 the skew at slow was 1.114 ns. The mean that the budgets count from is taken over the top's own registers,
+together (r19, r30). On layout r12 the skew at slow was 1.114 ns. The mean that the budgets count from is taken over the top's own registers,
 while the registers behind the west and east pins sit in the partitions and are clocked later.
 The top's timing reaches them through the partitions' models against that same mean, so the chip
 needs only the one mean arrival per corner that the delivered SDC gives (see `Hand-off views`_).
@@ -280,7 +283,7 @@ Scan
 The block has 40 scan chains of ``sg13g2_sdfrbpq`` flops. Chains 0 to 7 are the top's own and
 chains 8 + 8k to 15 + 8k are those of ``u_linkk``, on ``scan_in[39:0]`` and ``scan_out[39:0]``.
 Each partition has 2,894 scan flops in its 8 chains, and the block has 15,272 in its 40
-chains (r26). No chain mixes ``link_clk`` and
+chains (r30). No chain mixes ``link_clk`` and
 ``apb_clk`` registers, and no chain ends on the first stage of a synchronizer, so no lockup latch
 is needed.
 
@@ -308,9 +311,9 @@ The static IR drop limit of 2% per rail (24 mV at 1.2 V) is counted from the Top
 specification shares it out between the levels, because their drops add. Each partition may
 drop 1.2% (14.4 mV) from its TopMetal1 pins, and the top grid 0.8% (9.6 mV) from its TopMetal2
 pins. The whole 2% is therefore taken by the block, and any drop in the chip's grid ahead of the
-TopMetal2 pins must be budgeted by the chip on its own. The top's drop was 0.252% in run r26,
-with 324.6 mW for the whole block at the typical corner under the bench's workload run. The
-partition's is 0.154% at 77.6 mW (run r26).
+TopMetal2 pins must be budgeted by the chip on its own. The top's drop was 0.254% in run r30,
+with 324.8 mW for the whole block at the typical corner under the bench's workload run. The
+partition's is 0.155% at 77.6 mW (run r30).
 
 
 Hand-off views
@@ -320,8 +323,8 @@ Hand-off views
 It runs the flows' final stages first, so in a fresh checkout it builds both levels from the
 committed files and the installed tools, which takes hours. In a checkout whose flows have
 already run, ``make handoff HANDOFF_FLOWS=`` takes the databases as they are. The folder is made
-afresh every time, so it never holds a view of an earlier database. Record h04 built it after
-``make signoff`` in a clean checkout (run r26), from the release 1.0 databases, with all 23 checks
+afresh every time, so it never holds a view of an earlier database. Record h05 built it after
+``make signoff`` in a clean checkout (run r30), from the release 1.1 databases, with all its checks
 passing.
 
 .. list-table::
@@ -379,9 +382,9 @@ ideal clock edge at the clock pin and already include the clock arrival at that 
 file's corner (the late arrival for a maximum delay and the early one for a minimum), so the files
 differ from corner to corner and time the ports exactly as the project's SDC does. The header of
 each file lists those arrivals and each clock's mean arrival. In ``coiba_jbr_func_slow.sdc`` of
-record h04, for example, the ``link_clk`` register's late arrival is 2.5885 ns, so the west
-inputs' 2.7 ns becomes an input delay of 5.2885 ns and the east outputs' 2.7 ns an output delay
-of 0.1115 ns. To time the block in the chip, read the top's model at each
+record h05, for example, the ``link_clk`` register's late arrival is 2.6797 ns, so the west
+inputs' 2.7 ns becomes an input delay of 5.3797 ns and the east outputs' 2.7 ns an output delay
+of 0.0203 ns. To time the block in the chip, read the top's model at each
 corner. For a flat analysis, read both netlists, link ``coiba_jbr``, and read the top's SPEF and
 the partition's SPEF once for each of ``u_link0`` to ``u_link3``.
 
@@ -390,8 +393,8 @@ Measured figures
 ----------------
 
 The table gives the figures against the specification's targets, each with the run that made it.
-Both levels' figures come from release 1.0: layout r26 of each level, built by ``make signoff``
-from a clean checkout, and the recorded sign-off runs of that build (run r26). "Both levels"
+Both levels' figures come from release 1.1: layout r30 of each level, built by ``make signoff``
+from a clean checkout, and the recorded sign-off runs of that build (run r30). "Both levels"
 means the two timed together from their netlists and parasitics by the project's own scripts.
 
 .. list-table::
@@ -402,57 +405,61 @@ means the two timed together from their netlists and parasitics by the project's
      - ``coiba_jbr``
      - Both levels
    * - Setup at slow, aged, 7.5 ns
-     - +0.060 ns (r26)
-     - +0.647 ns (r26)
-     - +0.469 ns (r26)
+     - +0.047 ns (r30)
+     - +0.519 ns (r30)
+     - +0.464 ns (r30)
    * - Hold at slow and fast
-     - +0.015 ns at fast (r26)
-     - +0.044 ns at fast (r26)
-     - +0.027 ns at fast (r26)
+     - +0.015 ns at fast (r30)
+     - +0.038 ns at fast (r30)
+     - +0.038 ns at fast (r30)
    * - Skew 0.7 ns and insertion 5.1 ns through the hierarchy
-     - port skew 0.069 ns, mean 1.591 ns at slow, from the partition's pin (r26)
+     - port skew 0.106 ns, mean 1.589 ns at slow, from the partition's pin (r30)
      -
-     - 0.327 ns at slow, 0.265 ns at fast, insertion at most 2.792 ns (r26)
+     - 0.343 ns at slow, 0.257 ns at fast, insertion at most 2.885 ns (r30)
    * - Port skew 0.5 ns
-     - 0.069 ns (r26)
-     - 0.143 ns on ``link_clk``, 0.154 ns on ``apb_clk`` (r26)
+     - 0.106 ns (r30)
+     - 0.175 ns on ``link_clk``, 0.133 ns on ``apb_clk`` (r30)
      -
    * - Maximum transition 1.0 ns on data, 0.5 ns on clocks, fanout 8
-     - met (r26)
-     - met; 15 data pins up to 1.125 ns before the ECO stage, none after (r26)
+     - met (r30)
+     - met; 10 data pins up to 1.102 ns before the ECO stage, none after (r30)
      -
    * - Port buffer on every west and east port
-     - met (r26)
-     - 1,168 ports without one in the top (r26, pending)
+     - met (r30)
+     - 1,168 ports without one in the top (r30, pending)
      -
    * - Clock nets above the leaves on Metal4 and Metal5 at twice width and spacing
-     - 22 of 122 nets have short runs on Metal2 or Metal3 (r26)
-     - 740 of 1,582 ``link_clk`` nets and 63 of 157 ``apb_clk`` nets, most of them delay-chain
-       nets of the strip's balance; the spine meets the rule down the corridor (r26)
+     - 19 of 122 nets have short runs on Metal2 or Metal3 (r30)
+     - 797 of 1,625 ``link_clk`` nets and 56 of 146 ``apb_clk`` nets, most of them delay-chain
+       nets of the strip's balance; the spine meets the rule down the corridor (r30)
      -
    * - Static IR drop, 1.2% in the partition and 0.8% in the top
-     - 0.154% (r26)
-     - 0.252% (r26)
+     - 0.155% (r30)
+     - 0.254% (r30)
+     -
+   * - Antenna ratio 200 with only a diode protecting a gate (``make antenna-strict``)
+     - no marker (r30); release 1.0: 2 gates, 219.6 and 228.8 (r28)
+     - 1 gate at 201.4 in the strip (r30, pending)
      -
    * - Power, bench workload at typical
-     - 77.6 mW (r26)
-     - 324.6 mW with the partitions (r26)
+     - 77.6 mW (r30)
+     - 324.8 mW with the partitions (r30)
      -
    * - DRC with the kit's deck, and LVS
-     - pass (r26)
-     - pass, partitions from their own GDS, SRAMs as the kit's black boxes (r26)
+     - pass (r30)
+     - pass, partitions from their own GDS, SRAMs as the kit's black boxes (r30)
      -
    * - Partition utilization 53% within two points
-     - 52.10% (r26)
+     - 52.13% (r30)
      -
      -
    * - Outline about 1.3 times as wide as tall, channels at most 30 um
      -
-     - 3,066.72 x 2,373.84 um (1.29) (r26), channels 18.90 um (r19, not measured again on r26)
+     - 3,066.72 x 2,373.84 um (1.29) (r30), channels 18.90 um (r19, not measured again since)
      -
    * - Scan shift through every chain
-     - 8 chains, 2,894 flops, pass (r26)
-     - 40 chains, 15,272 flops, pass (r26)
+     - 8 chains, 2,894 flops, pass (r30)
+     - 40 chains, 15,272 flops, pass (r30)
      -
    * - Sign-off command
      - SIGNOFF PASS, 28 checks; PASS at the release bars (r26)
@@ -465,5 +472,6 @@ command's checks, setup, hold, slew, DRC, LVS, IR and the levels check among the
 are the ``coiba_jbr`` rows of ``runs/signoff.csv``. Open there: the west and east ports, which have
 no port buffer in the top (the PHYs abut, and each port meets a partition pin with its own port
 buffer behind it, so a PHY sees the partition's buffer behind 10 um of Metal3). The trunk rule
-misses at both levels, on most of the strip's delay chains in the top. Every open item stands in
+misses at both levels, on most of the strip's delay chains in the top, and the strict antenna
+deck finds one gate of the top's strip at 201.4 against 200. Every open item stands in
 ``signoff/pending`` with its figure and cause.

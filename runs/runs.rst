@@ -474,3 +474,14 @@ reaches detailed routing.
      - 0 (jbr_link)
      - -
      - `r29 <r29_sram_diodes_one_a_net.rst>`__
+   * - r30
+     - 5778426 (build), 127fd12 (main with the records)
+     - both, a clean checkout: release 1.1
+     - make signoff end to end with a diode beside each SRAM pin of the long SRAM input nets; partition SIGNOFF PASS and no strict-antenna marker; top SIGNOFF OPEN (port buffers), one strict-antenna gate at 201.4
+     - +0.047 (jbr_link), +0.519 (coiba_jbr)
+     - 0
+     - +0.015 (jbr_link), +0.038 (coiba_jbr)
+     - 0 (top global route)
+     - 0 at both levels
+     - 52.13% (jbr_link)
+     - `r30 <r30_release_1_1.rst>`__

@@ -1,28 +1,28 @@
 name,figure,value
 coiba_jbr,bench_payload_bits_per_cycle,128
-coiba_jbr,cell_area_um2,442215
+coiba_jbr,cell_area_um2,447097
 coiba_jbr,core_area_um2,7.16295e+06
 coiba_jbr,die_area_um2,7.2799e+06
 coiba_jbr,excepted_endpoints,1276
 coiba_jbr,exceptions,10
-coiba_jbr,hold_slack_ns,0.044245
+coiba_jbr,hold_slack_ns,0.0381
 coiba_jbr,max_delays_ns,7.5
 coiba_jbr,period_ns,7.5
-coiba_jbr,power_mw,324.625
-coiba_jbr,setup_slack_ns,0.646772
+coiba_jbr,power_mw,324.784
+coiba_jbr,setup_slack_ns,0.518526
 coiba_jbr,synth_cells,14325
 coiba_jbr,timed_endpoints,19382
-coiba_jbr,wire_length_um,1.78967e+06
+coiba_jbr,wire_length_um,1.79272e+06
 jbr_link,bench_payload_bits_per_cycle,128
-jbr_link,cell_area_um2,405985
+jbr_link,cell_area_um2,406377
 jbr_link,core_area_um2,1.5182e+06
 jbr_link,die_area_um2,1.54314e+06
 jbr_link,excepted_endpoints,16
 jbr_link,exceptions,4
-jbr_link,hold_slack_ns,0.015406
+jbr_link,hold_slack_ns,0.015254
 jbr_link,period_ns,7.5
-jbr_link,power_mw,77.5926
-jbr_link,setup_slack_ns,0.06002
+jbr_link,power_mw,77.5892
+jbr_link,setup_slack_ns,0.046895
 jbr_link,synth_cells,18267
 jbr_link,timed_endpoints,13806
-jbr_link,wire_length_um,1.31032e+06
+jbr_link,wire_length_um,1.30927e+06

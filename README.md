@@ -9,50 +9,52 @@ the east edge, 128 payload bits per cycle each way. One hardened partition, `jbr
 `coiba_jbr`, which holds the APB3 register file, SYSREF capture, LEMC/LMFC generation,
 SYNC~ handling and the error counters.
 
-<img src="runs/images/r26_coiba_jbr_routed.png" width="480" alt="coiba_jbr routed, run r26">
+<img src="runs/images/r30_coiba_jbr_routed.png" width="480" alt="coiba_jbr routed, run r30">
 
-*The routed top of release 1.0 after its ECO stage (run r26): the strip of top logic along the
+*The routed top of release 1.1 after its ECO stage (run r30): the strip of top logic along the
 north edge, the four partition bands below it, and the clock corridor down the middle.*
 
-**Release 1.0, with one sign-off item and the trunk rule open.** Release 1.0 is the commit that brings this
-README, tagged `release-1.0`. Its layouts were built by `make signoff` from a clean checkout with an empty
-build folder (run r26, commit 4077c8c), and its hand-off folder by `make handoff` in the same
-checkout (record h04, 23 of 23 checks pass). A new user's run of the commands below at the first
-release candidate built another partition, since a tie in its clock tree went by memory address,
-and the top's global route on that partition overflowed (run r27). Commit 0463387 breaks the tie
-by name; at 0463387 a fresh clone builds the partition's database identical to release 1.0's, and
-the top's final DEF, netlist and GDS (dates aside) the same as release 1.0's (r27). The later
-commits change no input of any stage.
+**Release 1.1, with one sign-off item, the trunk rule and one top antenna gate open.** Release 1.1
+is the commit that brings this README, tagged `release-1.1`. Its layouts were built by `make
+signoff` from a clean checkout with an empty build folder (run r30, commit 5778426), and its
+hand-off folder by `make handoff` in the same checkout (record h05). Over release 1.0 (run r26,
+tag `release-1.0`) it adds the project's check `make antenna-strict`, the kit's antenna deck with
+only a diode protecting a gate, and a diode beside each SRAM pin of the partition's SRAM input nets
+that span more than 150 um. On release 1.0 that deck found two gates inside the partition's south
+SRAMs at ratios of 219.6 and 228.8 against 200 (run r28); on release 1.1 the partition has none,
+and the top one, at 201.4, in the strip (run r30). The later commits change no input of any stage.
 `jbr_link` is signed off: SIGNOFF PASS with `--record` and under `--release`. `coiba_jbr` ends
 SIGNOFF OPEN with `--record`, and so SIGNOFF FAIL under `--release`, on one item: its 1,168 west
 and east ports have no port buffer in the top (each runs straight to a partition pin, behind which
 the partition has its own port buffer). Every other check of the top passes, setup, hold, slew,
-DRC, LVS, IR and the levels check among them. The trunk rule, which the project's own report
-checks, misses at both levels. Figures below come from run r26 unless the row names another run
-(runs/runs.rst gives each run's commit), and stand as of the release commit.
+DRC, LVS, IR and the levels check among them. The trunk rule and the strict antenna deck, which
+are the project's own checks, miss as said above and below. Figures below come from run r30 unless
+the row names another run (runs/runs.rst gives each run's commit), and stand as of the release
+commit.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| 128 payload bits per cycle per link, no stalls | 128 on the lowest link | r26 |
-| Link clock 133.33 MHz at slow, aged (setup, sign-off extraction) | jbr_link +0.060 ns; coiba_jbr +0.647 ns; flat across the levels +0.469 ns | r26 |
-| Hold at slow and fast | jbr_link +0.015 ns at fast; coiba_jbr +0.044 ns at fast; flat +0.027 ns at fast | r26 |
-| Pins to buffer write at most 4 cycles (longest path) | 4 for the block's own bits; the descrambler seed's paths (5) are printed and left out, with the reason in the specification | r26 |
-| Buffer read to east pins at most 12 cycles (longest path) | 11 | r26 |
-| Partition utilization 53% within two points, routed | 52.10% | r26 |
-| Outline at 53% utilization (goal) | jbr_link 3,046.56 x 506.52 um, 1,543,144 um2 (at most 1,566,000); coiba_jbr 3,066.72 x 2,373.84 um, 7,279,903 um2 (at most 7,390,000) | r26 |
-| Channels at most 30 um | 18.90 um (measured on layout r19, not measured again on r26) | r19 |
-| Skew 0.7 ns, insertion delay 5.1 ns through the hierarchy | 0.327 ns at slow and 0.265 ns at fast, insertion at most 2.792 ns | r26 |
-| Port skew 0.5 ns | jbr_link 0.069 ns; coiba_jbr 0.143 ns on `link_clk`, 0.154 ns on `apb_clk` (at most 0.6) | r26 |
-| Maximum transition 1.0 ns data, 0.5 ns clock, fanout 8 | none over at either level (15 top pins up to 1.125 ns before the top's ECO stage) | r26 |
-| Port buffer on every west and east port | jbr_link: every port; coiba_jbr: none (1,168 ports, pending) | r26 |
-| Clock nets above the leaves on Metal4/Metal5 at twice width and spacing | jbr_link: 22 of 122 nets with short Metal2/Metal3 runs; top: 740 of 1,582 `link_clk` and 63 of 157 `apb_clk` nets (pending); the spine down the corridor on Metal4 | r26 |
-| Static IR drop 2% (1.2% partition, 0.8% top) | jbr_link 0.154%; coiba_jbr 0.252% | r26 |
-| jbr_link about 17,000 cells | 18,267 synthesized, 25,450 in the routed layout with scan, tree, repair and diodes | r26 |
-| coiba_jbr about 10,000 own cells | 14,325 synthesized, 23,327 in the routed layout with the ECO's cells | r26 |
-| Bench coverage 90% of lines and branches | partition bench 100% and 100%; top 99.79% and 98.87% | r26 |
-| Mutants 26 of 30 and 14 of 20 caught | jbr_link 30 of 30 and 18 of 20; coiba_jbr 29 of 30 and 20 of 20; the 3 survivors are killed by unit benches, one also proved equal at the partition ports | r26, b07 |
-| DRC (kit deck) and LVS | pass at both levels (SRAMs as the kit's black boxes) | r26 |
-| Scan shift through every chain | jbr_link 8 chains, 2,894 flops; coiba_jbr 40 chains, 15,272 flops | r26 |
+| 128 payload bits per cycle per link, no stalls | 128 on the lowest link | r30 |
+| Link clock 133.33 MHz at slow, aged (setup, sign-off extraction) | jbr_link +0.047 ns; coiba_jbr +0.519 ns; flat across the levels +0.464 ns | r30 |
+| Hold at slow and fast | jbr_link +0.015 ns at fast; coiba_jbr +0.038 ns at fast; flat +0.038 ns at fast | r30 |
+| Pins to buffer write at most 4 cycles (longest path) | 4 for the block's own bits; the descrambler seed's paths (5) are printed and left out, with the reason in the specification | r30 |
+| Buffer read to east pins at most 12 cycles (longest path) | 11 | r30 |
+| Partition utilization 53% within two points, routed | 52.13% | r30 |
+| Outline at 53% utilization (goal) | jbr_link 3,046.56 x 506.52 um, 1,543,144 um2 (at most 1,566,000); coiba_jbr 3,066.72 x 2,373.84 um, 7,279,903 um2 (at most 7,390,000) | r30 |
+| Channels at most 30 um | 18.90 um (measured on layout r19; the floorplan has not changed since, not measured again on r30) | r19 |
+| Skew 0.7 ns, insertion delay 5.1 ns through the hierarchy | 0.343 ns at slow and 0.257 ns at fast, insertion at most 2.885 ns | r30 |
+| Port skew 0.5 ns | jbr_link 0.106 ns; coiba_jbr 0.175 ns on `link_clk`, 0.133 ns on `apb_clk` (at most 0.6) | r30 |
+| Maximum transition 1.0 ns data, 0.5 ns clock, fanout 8 | none over at either level (10 top pins up to 1.102 ns before the top's ECO stage) | r30 |
+| Port buffer on every west and east port | jbr_link: every port; coiba_jbr: none (1,168 ports, pending) | r30 |
+| Clock nets above the leaves on Metal4/Metal5 at twice width and spacing | jbr_link: 19 of 122 nets with short Metal2/Metal3 runs; top: 797 of 1,625 `link_clk` and 56 of 146 `apb_clk` nets (pending); the spine down the corridor on Metal4 | r30 |
+| Antenna ratio 200 with only a diode protecting a gate (the kit's deck made strict, `make antenna-strict`) | jbr_link: no marker (release 1.0: 2 gates, 219.6 and 228.8, r28); coiba_jbr: 1 gate at 201.4 in the strip (pending) | r30 |
+| Static IR drop 2% (1.2% partition, 0.8% top) | jbr_link 0.155%; coiba_jbr 0.254% | r30 |
+| jbr_link about 17,000 cells | 18,267 synthesized, 25,514 in the routed layout with scan, tree, repair and diodes | r30 |
+| coiba_jbr about 10,000 own cells | 14,325 synthesized, 23,550 in the routed layout with the ECO's cells | r30 |
+| Bench coverage 90% of lines and branches | partition bench 100% and 100%; top 99.79% and 98.87% | r30 |
+| Mutants 26 of 30 and 14 of 20 caught | jbr_link 30 of 30 and 18 of 20; coiba_jbr 29 of 30 and 20 of 20; the 3 survivors are killed by unit benches, one also proved equal at the partition ports | r30, b07 |
+| DRC (kit deck) and LVS | pass at both levels (SRAMs as the kit's black boxes) | r30 |
+| Scan shift through every chain | jbr_link 8 chains, 2,894 flops; coiba_jbr 40 chains, 15,272 flops | r30 |
 | Sign-off at both levels | jbr_link SIGNOFF PASS, 28 checks, and PASS under `--release`; coiba_jbr SIGNOFF OPEN, 28 checks pass, open: electrical (port buffers), and FAIL under `--release` on that item | r26 |
 
 ## What is closed and what is open
@@ -64,26 +66,37 @@ fault holds the link in CGS); doc/design_review.rst gives the reasons and the te
 Closed: the specification and interface, the reference model, the RTL with the review's rows 1
 to 20, the self-checking bench (12 runs) with coverage and mutants above their bars, the
 mutant proofs (`make proofs`), the latency bounds by the longest path, constraints by mode with
-scan data settled for func, `make signoff` from a clean checkout end to end (r26), the partition
+scan data settled for func, `make signoff` from a clean checkout end to end (r30), the partition
 signed off at the recorded and the release bars, the top passing every sign-off check but the port
 buffers, the project's own checks on both final databases (flat timing at slow and fast, skew and
 insertion through the hierarchy at both corners, utilization, scan shift at both levels, latency,
-the four-state reset check), and `make handoff` from that clean checkout with every view of both
-levels, SPEF extracted at each corner as sign-off extracts, and its 23 checks passing (h04).
+the four-state reset check, the strict antenna deck on the partition), and `make handoff` from
+that clean checkout with every view of both levels, SPEF extracted at each corner as sign-off
+extracts, and its checks passing (h05).
 
 Open, each in signoff/pending with its figure and what limits it:
 
 - The top's port buffers (1,168 west and east ports). The floorplan's 10 um margins hold no rows,
   since the PHYs abut; a trial with rows and supply straps in the margins buffered every port
   but its global route overflowed in three attempts (run r24).
-- The trunk rule at both levels (22 of 122 partition nets; 740 of 1,582 and 63 of 157 top nets),
+- The trunk rule at both levels (19 of 122 partition nets; 797 of 1,625 and 56 of 146 top nets),
   mostly short Metal3 runs that the router lays between neighbouring cells of the strip's delay
-  chains. Spreading those cells made global routing overflow (r19).
+  chains. Four attempts have not closed it: replaced guides (r12), trunk cells clear of the via
+  columns (r15), spread chain cells, which made global routing overflow (r19), and finer routing
+  cells for the detailed router, which raised the counts (r28).
+- One gate of the top over the strict antenna deck's ratio of 200: 201.4, from Metal2 up, inside a
+  scan flop of the strip (`u_param_commit/g_link[2].staged_param2[5]`, r30). The flow's antenna
+  check and the kit's deck as installed pass it. The partition's gates over 200 were closed by
+  diodes beside the SRAM pins (r29, r30); the top's own nets have no such step yet, and a diode on
+  that net needs another ECO round and sign-off run of the top, which were not run.
 
 Also open, with no check failing on it: the partition's ECO stage (`make eco-link`) is not in its
-chain, since the routed partition meets hold and slew without it (r15, r26). A weakness: the top's
-global route has little margin against a change in the partition's timing views; on the partition
-that the tie built the other way it overflowed on Metal4 and Metal5 (241, r27).
+chain, since the routed partition meets hold and slew without it (r15, r30). A weakness: the top's
+global route has little margin against a change in the partition's timing views. On the partition
+that the tie built the other way it overflowed on Metal4 and Metal5 (241, r27), and on the
+partition with one SRAM diode a net on Metal4 (214 of 224, r29), where the strip's gated clock
+trees crowd Metal4 in its north-east: up to 16 clock nets had a Metal4 guide in one routing cell
+there, against 14 on release 1.1's views, which routed with no overflow (r29, r30).
 
 ## Using the repository
 
@@ -94,11 +107,12 @@ kit. Two variables must name the installed flow and kit, and `make` stops with a
 when either does not: `FLOW_HOME`, the flow folder of OpenROAD-flow-scripts (the one with
 `platforms/ihp-sg13g2`), and `PDK_ROOT`, the folder that holds `ihp-sg13g2`.
 
-From a fresh clone to the hand-off folder (times from run r26, on 15 cores):
+From a fresh clone to the hand-off folder (times from runs r26 and r30, on 15 cores):
 
 1. `make ci`: the test command, 33 minutes in run r26; it ends with a passed/failed count.
 2. `make signoff`: builds both levels to GDS from the committed files, runs `signoff run
-   --record` on each and the project's own checks, 1 hour 58 minutes in run r26. Each step's log is in
+   --record` on each and the project's own checks, 1 hour 58 minutes in run r26 (3 hours 33 minutes
+   in run r30, which shared the machine with other runs for its first 80 minutes). Each step's log is in
    build/signoff_all, with a summary in build/signoff_all/summary.txt; the sign-off reports
    are in build/signoff/jbr_link and build/signoff/coiba_jbr, and runs/signoff.csv gets the
    figures of each level.
@@ -131,6 +145,7 @@ fresh clone run step 2 first.
 | `make scan-shift-link`, `make scan-shift-top` | scan shift through every chain |
 | `make utilization-link`, `make check-trunk-link`, `make trunk-report-top` | utilization and trunk rule reports |
 | `make clock-report-top`, `make flat-timing` | skew and insertion through the hierarchy, flat timing at slow and fast |
+| `make antenna-strict` | the kit's antenna deck with only a diode protecting a gate, on both levels' final GDS (about 30 minutes) |
 | `make unit` | unit benches of the partition's units and of the top's units |
 | `python3 -m unittest discover -s tests/model` | the reference model's self-tests |
 
