@@ -324,7 +324,7 @@ It runs the flows' final stages first, so in a fresh checkout it builds both lev
 committed files and the installed tools, which takes hours. In a checkout whose flows have
 already run, ``make handoff HANDOFF_FLOWS=`` takes the databases as they are. The folder is made
 afresh every time, so it never holds a view of an earlier database. Record h05 built it after
-``make signoff`` in a clean checkout (run r30), from the release 1.1 databases, with all its checks
+``make signoff`` in a clean checkout (run r30), from the release 1.1 databases, with all 23 checks
 passing.
 
 .. list-table::

@@ -485,3 +485,14 @@ reaches detailed routing.
      - 0 at both levels
      - 52.13% (jbr_link)
      - `r30 <r30_release_1_1.rst>`__
+   * - h05
+     - 5778426 (runs/signoff.csv as written by r30)
+     - jbr_link r30, coiba_jbr r30
+     - make handoff after make signoff in the clean checkout of r30; its flows had nothing to do
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 23 of 23 hand-off checks pass, 40 files
+     - `h05 <h05_handoff_release_1_1.rst>`__

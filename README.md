@@ -72,7 +72,7 @@ buffers, the project's own checks on both final databases (flat timing at slow a
 insertion through the hierarchy at both corners, utilization, scan shift at both levels, latency,
 the four-state reset check, the strict antenna deck on the partition), and `make handoff` from
 that clean checkout with every view of both levels, SPEF extracted at each corner as sign-off
-extracts, and its checks passing (h05).
+extracts, and its 23 checks passing (h05).
 
 Open, each in signoff/pending with its figure and what limits it:
 
