@@ -462,8 +462,8 @@ means the two timed together from their netlists and parasitics by the project's
      - 40 chains, 15,272 flops, pass (r30)
      -
    * - Sign-off command
-     - SIGNOFF PASS, 28 checks; PASS at the release bars (r26)
-     - SIGNOFF OPEN, 28 checks pass, port buffers open; FAIL at the release bars on that item (r26)
+     - SIGNOFF PASS, 28 checks; PASS at the release bars (r30)
+     - SIGNOFF OPEN, 28 checks pass, port buffers open; FAIL at the release bars on that item (r30)
      -
 
 The partition passes every check of the sign-off command, at the recorded and at the release

@@ -154,3 +154,30 @@ The trunk rule fails at both levels (``signoff/pending``, trunk-rule)::
   jbr_link   link_clk: 122 trunk nets, 380 leaf nets, 19 trunk nets in violation     (r26: 22)
   coiba_jbr  link_clk: 1625 trunk nets, 633 leaf nets, 797 trunk nets in violation  (r26: 740 of 1582)
   coiba_jbr  apb_clk:  146 trunk nets, 64 leaf nets, 56 trunk nets in violation     (r26: 63 of 157)
+
+The release bars
+~~~~~~~~~~~~~~~~
+
+``signoff run signoff/NAME.toml --release`` on both levels in r30's clone, each with its own
+``--out`` folder under build/signoff_release and 4 threads, started at 00:13 UTC beside
+``make handoff`` (record h05). The partition's ended at 00:34::
+
+  figures: ... power_mw=77.589 period_ns=7.5 setup_slack_ns=0.046895 hold_slack_ns=0.015254 timed_endpoints=13806 ...
+  SIGNOFF PASS jbr_link: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The top's ended at 00:42, on the one item that is open at the recorded bars::
+
+  FAIL  electrical   18 of 19 items passed, 911 s
+        fail port_buffers: 1168 ports meet logic with no buffer or pad between: rxc_l0_block[0], ... [open: ...]
+  figures: ... power_mw=324.78 period_ns=7.5 setup_slack_ns=0.51853 hold_slack_ns=0.0381 timed_endpoints=19382 ...
+  SIGNOFF FAIL coiba_jbr (not signed off): 29 passed; failed: electrical; not applicable: lock, frozen, rebuilt, faults
+
+What this run shows
+-------------------
+
+- The diodes beside the SRAM pins close the partition's antenna gates that the strict deck found
+  in release 1.0, without a cost at sign-off: the partition passes at both bars, with setup
+  0.013 ns below r26's and hold the same.
+- The top on these views routed with no overflow, where the views of r27 and r29 did not; the
+  margin of the top's global route is still not in the flow's hands (README, weakness).
+- One gate of the top's strip is over the strict deck's ratio, by 1.4, and stays open.

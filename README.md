@@ -22,7 +22,9 @@ tag `release-1.0`) it adds the project's check `make antenna-strict`, the kit's 
 only a diode protecting a gate, and a diode beside each SRAM pin of the partition's SRAM input nets
 that span more than 150 um. On release 1.0 that deck found two gates inside the partition's south
 SRAMs at ratios of 219.6 and 228.8 against 200 (run r28); on release 1.1 the partition has none,
-and the top one, at 201.4, in the strip (run r30). The later commits change no input of any stage.
+and the top one, at 201.4, in the strip (run r30). The later commits change no input of any build
+stage; they reword two rows of signoff/pending and add the `antenna-strict` row, a key that the
+sign-off command leaves to the project.
 `jbr_link` is signed off: SIGNOFF PASS with `--record` and under `--release`. `coiba_jbr` ends
 SIGNOFF OPEN with `--record`, and so SIGNOFF FAIL under `--release`, on one item: its 1,168 west
 and east ports have no port buffer in the top (each runs straight to a partition pin, behind which
@@ -55,7 +57,7 @@ commit.
 | Mutants 26 of 30 and 14 of 20 caught | jbr_link 30 of 30 and 18 of 20; coiba_jbr 29 of 30 and 20 of 20; the 3 survivors are killed by unit benches, one also proved equal at the partition ports | r30, b07 |
 | DRC (kit deck) and LVS | pass at both levels (SRAMs as the kit's black boxes) | r30 |
 | Scan shift through every chain | jbr_link 8 chains, 2,894 flops; coiba_jbr 40 chains, 15,272 flops | r30 |
-| Sign-off at both levels | jbr_link SIGNOFF PASS, 28 checks, and PASS under `--release`; coiba_jbr SIGNOFF OPEN, 28 checks pass, open: electrical (port buffers), and FAIL under `--release` on that item | r26 |
+| Sign-off at both levels | jbr_link SIGNOFF PASS, 28 checks, and PASS under `--release` (29); coiba_jbr SIGNOFF OPEN, 28 checks pass, open: electrical (port buffers), and FAIL under `--release` on that item (29 pass) | r30 |
 
 ## What is closed and what is open
 
