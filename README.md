@@ -22,7 +22,7 @@ tag `release-1.0`) it adds the project's check `make antenna-strict`, the kit's 
 only a diode protecting a gate, and a diode beside each SRAM pin of the partition's SRAM input nets
 that span more than 150 um. On release 1.0 that deck found two gates inside the partition's south
 SRAMs at ratios of 219.6 and 228.8 against 200 (run r28); on release 1.1 the partition has none,
-and the top one, at 201.4, in the strip (run r30). The later commits change no input of any build
+and the top has one, at 201.4, in the strip (run r30). The later commits change no input of any build
 stage; they reword two rows of signoff/pending and add the `antenna-strict` row, a key that the
 sign-off command leaves to the project.
 `jbr_link` is signed off: SIGNOFF PASS with `--record` and under `--release`. `coiba_jbr` ends
