@@ -177,4 +177,12 @@ reports-bad: $(REPORTS_BAD_TREE)
 	$(call reports_must_fail,python3 $(REPORTS_ROOT)/scripts/antenna_strict.py --deck $(ANTENNA_CASES)/other_deck.drc \
 	  --out $(REPORTS_WORK)/cases/antenna,expected 1,$(REPORTS_WORK)/cases/antenna/deck.log)
 	python3 $(REPORTS_ROOT)/scripts/antenna_strict.py --report $(ANTENNA_CASES)/clean.lyrdb
+	$(call reports_must_fail,NEAR_REPORT=$(ANTENNA_CASES)/near_unknown_line.rpt $(REPORTS_OPENROAD) $(ANTENNA_CASES)/near_parse.tcl,\
+	  FLW-0939,$(REPORTS_WORK)/cases/antenna/near_unknown_line.log)
+	$(call reports_must_fail,NEAR_REPORT=$(ANTENNA_CASES)/near_no_limit.rpt $(REPORTS_OPENROAD) $(ANTENNA_CASES)/near_parse.tcl,\
+	  FLW-0941,$(REPORTS_WORK)/cases/antenna/near_no_limit.log)
+	$(call reports_must_fail,NEAR_REPORT=$(ANTENNA_CASES)/near_no_ratio.rpt $(REPORTS_OPENROAD) $(ANTENNA_CASES)/near_parse.tcl,\
+	  FLW-0940,$(REPORTS_WORK)/cases/antenna/near_no_ratio.log)
+	NEAR_REPORT=$(ANTENNA_CASES)/near_good.rpt $(REPORTS_OPENROAD) $(ANTENNA_CASES)/near_parse.tcl | tee $(REPORTS_WORK)/cases/antenna/near_good.log
+	grep -qF 'ANTENNA-NEAR 1: u_reg/CLK' $(REPORTS_WORK)/cases/antenna/near_good.log
 	@echo "reports-bad: every check failed on its bad case"

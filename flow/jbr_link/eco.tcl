@@ -2,7 +2,8 @@
 # Reads LINK_ECO_SOURCE (a routed 6_final.odb) and writes 6_1_fill.odb and 6_1_fill.sdc
 # to this variant's results. jbr_link runs it with eco.mk, coiba_jbr with
 # flow/coiba_jbr/eco.mk, which adds its own steps before global and detailed
-# routing (LINK_ECO_GRT_TCL, LINK_ECO_PRE_DRT_TCL).
+# routing and after detailed routing (LINK_ECO_GRT_TCL, LINK_ECO_PRE_DRT_TCL,
+# LINK_ECO_POST_DRT_TCL).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::link_eco_dir [file dirname [file normalize [info script]]]
@@ -439,6 +440,14 @@ while { [check_antennas] && $iteration < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } 
   repair_antennas
   detailed_route {*}$route_args
   incr iteration
+}
+# The level's own step after detailed routing, if it names one (LINK_ECO_POST_DRT_TCL).
+# It runs in this session, whose detailed router then routes only the nets that
+# it changes: a fresh session's router began 522 violations on the top's routed
+# ECO database for 14 new diodes and held 413 after three passes, where this
+# session's antenna round above cleared 332 in four (run r31).
+if { [env_var_exists_and_non_empty LINK_ECO_POST_DRT_TCL] } {
+  source $::env(LINK_ECO_POST_DRT_TCL)
 }
 if { ![design_is_routed] } {
   utl::error FLW 985 "The ECO left unrouted nets."

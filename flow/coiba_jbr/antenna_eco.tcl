@@ -1,0 +1,83 @@
+# coiba_jbr ECO after detailed routing: diodes beside the gates near the antenna limit
+# Sourced by flow/jbr_link/eco.tcl (LINK_ECO_POST_DRT_TCL) after its detailed
+# route and antenna rounds, in the same session, with its $block, $route_args and
+# ::link_eco_legalize.
+#
+# The flow's antenna check (check_antennas) compares each gate's cumulative
+# metal ratio with the kit's limit of 200, and its repair stops just below it.
+# The kit's deck adds the gate's Metal1 to that sum, which the flow's check
+# leaves out: on release 1.1 (run r30) the flow read 199.83 at Metal2 on
+# u_param_commit/g_link[2].staged_param2[5]/CLK, a clock leaf with 247 um of
+# Metal2 to its driver, and the deck, without the driver's diffusion, 201.38, of
+# which 1.55 from Metal1. In that database 14 gates stood between 180 and 200 by
+# the flow's count, 7 of them above 190 (run r31).
+#
+# A diode therefore goes beside each gate whose cumulative ratio on any layer is
+# above TOP_ANTENNA_SHARE of the limit that the flow's check applies to it there
+# (200 where no diffusion reaches the gate on that layer, more where one does).
+# The nets with a new diode lose their wires, get guides from an incremental
+# global route, and are routed again; every other wire stays.
+
+set ::top_antenna_share $::env(TOP_ANTENNA_SHARE)
+
+source [file join [file dirname [file normalize [info script]]] antenna_parse.tcl]
+
+proc ::top_antenna_near { report share } {
+  check_antennas -verbose -report_file $report
+  return [::top_antenna_parse $report $share]
+}
+
+set near [::top_antenna_near $::env(REPORTS_DIR)/6_antenna_before.rpt $::top_antenna_share]
+::top_antenna_write $::env(REPORTS_DIR)/6_antenna_eco.rpt $near "After the ECO's route" w $::top_antenna_share
+utl::info FLW 942 "[dict size $near] gates above $::top_antenna_share of the flow's cumulative antenna limit."
+
+if { [dict size $near] } {
+  global_route -start_incremental
+  # Every cell there is now stays where it is through legalization.
+  set placed [dict create]
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  set diode [[ord::get_db] findMaster $::env(TOP_LINK_DIODE)]
+  set touched {}
+  set count 0
+  dict for {pin entry} $near {
+    set net [$block findNet [lindex $entry 0]]
+    set iterm [$block findITerm $pin]
+    if { $net == "NULL" || $iterm == "NULL" } {
+      utl::error FLW 943 "Antenna pin $pin or its net [lindex $entry 0] is not in the database."
+    }
+    set box [$iterm getBBox]
+    set inst [odb::dbInst_create $block $diode top_antenna_$count]
+    $inst setLocation [$box xMin] [$box yMin]
+    $inst setPlacementStatus PLACED
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    [$inst findITerm A] connect $net
+    $net setDoNotTouch $kept
+    lappend touched $net
+    incr count
+  }
+  global_connect
+  ::link_eco_legalize $placed
+  check_placement -verbose
+  set touched [lsort -unique $touched]
+  foreach net $touched {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_antenna.rpt
+  utl::info FLW 944 "Placed $count diodes; [llength $touched] nets are routed again."
+
+  detailed_route {*}$route_args
+  set iteration 0
+  while { [check_antennas] && $iteration < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr iteration
+  }
+  set after [::top_antenna_near $::env(REPORTS_DIR)/6_antenna_after.rpt $::top_antenna_share]
+  ::top_antenna_write $::env(REPORTS_DIR)/6_antenna_eco.rpt $after "After the diodes and their route" a $::top_antenna_share
+  utl::info FLW 946 "[dict size $after] gates above $::top_antenna_share after the diodes."
+}
