@@ -21,6 +21,7 @@
 set ::top_antenna_share $::env(TOP_ANTENNA_SHARE)
 
 source [file join [file dirname [file normalize [info script]]] antenna_parse.tcl]
+source [file join [file dirname [file normalize [info script]]] .. jbr_link diode.tcl]
 
 proc ::top_antenna_near { report share } {
   check_antennas -verbose -report_file $report
@@ -48,13 +49,7 @@ if { [dict size $near] } {
       utl::error FLW 943 "Antenna pin $pin or its net [lindex $entry 0] is not in the database."
     }
     set box [$iterm getBBox]
-    set inst [odb::dbInst_create $block $diode top_antenna_$count]
-    $inst setLocation [$box xMin] [$box yMin]
-    $inst setPlacementStatus PLACED
-    set kept [$net isDoNotTouch]
-    $net setDoNotTouch 0
-    [$inst findITerm A] connect $net
-    $net setDoNotTouch $kept
+    ::link_add_diode $block $diode top_antenna_$count $net [$box xMin] [$box yMin]
     lappend touched $net
     incr count
   }

@@ -111,16 +111,7 @@ source $::env(TOP_PARASITICS)
 # drives, and beside each top gate that a partition drives.
 set diode [[ord::get_db] findMaster $::env(TOP_LINK_DIODE)]
 set count 0
-proc add_diode { block diode net x y count } {
-  set inst [odb::dbInst_create $block $diode link_diode_$count]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  # The feed nets are dont_touch, which odb also applies to new connections.
-  set held [$net isDoNotTouch]
-  $net setDoNotTouch 0
-  [$inst findITerm A] connect $net
-  $net setDoNotTouch $held
-}
+source [file join [file dirname [file normalize [info script]]] .. jbr_link diode.tcl]
 foreach link [$block getInsts] {
   if { ![[$link getMaster] isBlock] } {
     continue
@@ -139,13 +130,13 @@ foreach link [$block getInsts] {
       }
       if { $driven } {
         set box [$iterm getBBox]
-        add_diode $block $diode $net [$box xMin] [expr {[$box yMax] + 2000}] $count
+        ::link_add_diode $block $diode link_diode_$count $net [$box xMin] [expr {[$box yMax] + 2000}]
         incr count
       }
     } elseif { [$iterm getIoType] == "OUTPUT" } {
       foreach other [$net getITerms] {
         if { [$other getIoType] == "INPUT" && ![[[$other getInst] getMaster] isBlock] } {
-          add_diode $block $diode $net {*}[[$other getInst] getLocation] $count
+          ::link_add_diode $block $diode link_diode_$count $net {*}[[$other getInst] getLocation]
           incr count
         }
       }

@@ -15,6 +15,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # The partition's abstract carries no antenna values, so the top's router
 # cannot see what its wires add to the gates behind the pins. A diode on every
 # input, beside its first load, protects those gates.
+source [file join [file dirname [file normalize [info script]]] diode.tcl]
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster $::env(LINK_PIN_DIODE)]
 set count 0
@@ -33,10 +34,7 @@ foreach bterm [$block getBTerms] {
   if { $load == "NULL" } {
     continue
   }
-  set inst [odb::dbInst_create $block $diode pin_diode_$count]
-  $inst setLocation {*}[$load getLocation]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $net
+  ::link_add_diode $block $diode pin_diode_$count $net {*}[$load getLocation]
   incr count
 }
 utl::info FLW 970 "Placed $count diodes at the partition's inputs."
@@ -95,10 +93,7 @@ foreach name [lsort $srams] {
     } else {
       set y [expr {[$macro yMin] - 2 * $height}]
     }
-    set inst [odb::dbInst_create $block $diode sram_diode_$sram_count]
-    $inst setLocation [$pin xMin] $y
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $net
+    ::link_add_diode $block $diode sram_diode_$sram_count $net [$pin xMin] $y
     incr sram_count
   }
 }
