@@ -64,6 +64,10 @@ class Checks:
                         {"HANDOFF_LIBERTY": path, "HANDOFF_CELL": level,
                          "HANDOFF_VOLTAGE": self.args.voltage[corner]})
 
+    def corners(self, level, slow, typ, fast):
+        return self.run(f"liberty_corners_{level}", [sys.executable, os.path.join(self.scripts, "check_liberty_corners.py"),
+                                                      "--slow", slow, "--typ", typ, "--fast", fast])
+
     def sdc(self, level, mode, corner, path, folder):
         """Strict reading of a delivered SDC, whose port slacks must then equal the project SDC's"""
         liberty = self.args.liberty[corner]
@@ -107,6 +111,9 @@ class Checks:
         for level in LEVELS:
             for corner in CORNERS:
                 self.record(f"liberty_{level}_{corner}", *self.liberty(level, corner, f"{folder}/lib/{level}_{corner}.lib"))
+        for level in LEVELS:
+            self.record(f"liberty_corners_{level}", *self.corners(level, *(f"{folder}/lib/{level}_{corner}.lib"
+                                                                           for corner in CORNERS)))
         for level in LEVELS:
             for mode in MODES:
                 for corner in CORNERS:
@@ -184,6 +191,10 @@ class Checks:
             ("abstract changed", self.abstract(changed), "ABSTRACT FAIL", "differs from"),
             ("liberty syntax", self.liberty("jbr_link", "slow", syntax), "LIBERTY FAIL", "syntax error"),
             ("liberty corner", self.liberty("coiba_jbr", "fast", corner), "LIBERTY FAIL", "nom_voltage 1.08 V"),
+            ("liberty corners, slow model as fast", self.corners("jbr_link", f"{folder}/lib/jbr_link_slow.lib",
+                                                                 f"{folder}/lib/jbr_link_typ.lib",
+                                                                 f"{folder}/lib/jbr_link_slow.lib"),
+             "LIBERTY-CORNERS FAIL", "are not faster"),
             ("sdc unmatched", self.sdc("jbr_link", "func", "slow", unmatched, folder), "SDC FAIL", "no_such_port"),
             ("sdc reference pin", self.sdc("coiba_jbr", "func", "slow", reference, folder), "SDC FAIL", "uses -reference_pin"),
             ("sdc shifted delays", self.sdc("jbr_link", "func", "slow", shifted, folder), "SDC FAIL",
