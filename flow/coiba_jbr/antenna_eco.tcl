@@ -15,8 +15,15 @@
 # A diode therefore goes beside each gate whose cumulative ratio on any layer is
 # above TOP_ANTENNA_SHARE of the limit that the flow's check applies to it there
 # (200 where no diffusion reaches the gate on that layer, more where one does).
-# The nets with a new diode lose their wires, get guides from an incremental
-# global route, and are routed again; every other wire stays.
+# As in the flow's own antenna repair above it, every wire stays, and the
+# detailed router joins each diode to its net beside the gate. A first version
+# took the wires of the 14 nets and routed them again from an incremental global
+# route, by then with its range set back to end at TopMetal1 for detailed routing
+# (detail_route.tcl; fastroute.tcl gives why TopMetal1 then closes over the
+# partitions): two nets that had crossed the partitions on TopMetal1 came back
+# on Metal2 and Metal3 at 2,040 and 2,563 um, and the ECO's own timing after its
+# route found 2 pins over the slew limit, worst 1.216 ns at place5812/A (run r31).
+# That the range was the cause was not tested.
 
 set ::top_antenna_share $::env(TOP_ANTENNA_SHARE)
 
@@ -33,7 +40,6 @@ set near [::top_antenna_near $::env(REPORTS_DIR)/6_antenna_before.rpt $::top_ant
 utl::info FLW 942 "[dict size $near] gates above $::top_antenna_share of the flow's cumulative antenna limit."
 
 if { [dict size $near] } {
-  global_route -start_incremental
   # Every cell there is now stays where it is through legalization.
   set placed [dict create]
   foreach inst [$block getInsts] {
@@ -56,14 +62,7 @@ if { [dict size $near] } {
   global_connect
   ::link_eco_legalize $placed
   check_placement -verbose
-  set touched [lsort -unique $touched]
-  foreach net $touched {
-    if { [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_antenna.rpt
-  utl::info FLW 944 "Placed $count diodes; [llength $touched] nets are routed again."
+  utl::info FLW 944 "Placed $count diodes on [llength [lsort -unique $touched]] nets."
 
   detailed_route {*}$route_args
   set iteration 0
