@@ -30,8 +30,12 @@ set ::top_antenna_share $::env(TOP_ANTENNA_SHARE)
 source [file join [file dirname [file normalize [info script]]] antenna_parse.tcl]
 source [file join [file dirname [file normalize [info script]]] .. jbr_link diode.tcl]
 
+# The checker keeps its report file, and each later check_antennas writes it
+# again, so the verbose report is kept under its own name.
 proc ::top_antenna_near { report share } {
-  check_antennas -verbose -report_file $report
+  set working $::env(REPORTS_DIR)/6_antenna_check.rpt
+  check_antennas -verbose -report_file $working
+  file copy -force $working $report
   return [::top_antenna_parse $report $share]
 }
 
