@@ -496,3 +496,25 @@ reaches detailed routing.
      - -
      - 23 of 23 hand-off checks pass, 40 files
      - `h05 <h05_handoff_release_1_1.rst>`__
+   * - r31
+     - 664ae09 to e14d630, on a copy of r30's top
+     - coiba_jbr, ECO stage
+     - the strict-antenna gate's cause (the gate's Metal1, which the flow's check leaves out) and a diode step after the ECO's route; logs lost with the machine
+     - +0.519 (r31a, after the step)
+     - -
+     - +0.038 at fast (r31a)
+     - -
+     - 0 (r31a); 2 slew pins, 1.216 ns, from two nets routed again
+     - 14 gates above 0.9 of the limit, 0 after
+     - `r31 <r31_top_antenna_eco.rst>`__
+   * - b08
+     - 3ecce48
+     - both
+     - make ci in a fresh clone with an empty HOME
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 16 passed, 0 failed
+     - `b08 <b08_ci_clone.rst>`__
