@@ -371,6 +371,9 @@ holds the results of the hand-off checks:
 * each level's LEF read back against its GDS (outline and pins),
 * the partition's abstract compared byte for byte with the one that the top's flow read,
 * every Liberty file read by OpenSTA,
+* each level's timing models in corner order: every clock-to-output arc faster at ``typ`` than
+  at ``slow`` and at ``fast`` than at ``typ``, at the first point of its table (a model written with
+  several corners loaded gets the slow delays at fast and would hide hold misses at the top),
 * every SDC read on the delivered netlist and SPEF with no unmatched name, giving the same port
   slacks as the project's SDC on the final database,
 * the netlists against the layout, by the LVS and equivalence verdicts of the level's sign-off

@@ -15,15 +15,23 @@
 # A diode therefore goes beside each gate whose cumulative ratio on any layer is
 # above TOP_ANTENNA_SHARE of the limit that the flow's check applies to it there
 # (200 where no diffusion reaches the gate on that layer, more where one does).
-# As in the flow's own antenna repair above it, every wire stays, and the
-# detailed router joins each diode to its net beside the gate. A first version
-# took the wires of the 14 nets and routed them again from an incremental global
-# route, by then with its range set back to end at TopMetal1 for detailed routing
-# (detail_route.tcl; fastroute.tcl gives why TopMetal1 then closes over the
-# partitions): two nets that had crossed the partitions on TopMetal1 came back
-# on Metal2 and Metal3 at 2,040 and 2,563 um, and the ECO's own timing after its
-# route found 2 pins over the slew limit, worst 1.216 ns at place5812/A (run r31).
-# That the range was the cause was not tested.
+# Each such net is routed again by the detailed router on its own guides, which
+# stay as the ECO's global route and detail_route.tcl left them (TopMetal1 for
+# the nets across the partitions, Metal4 and Metal5 for the trunk nets), with a
+# stack of guides on Metal1 to Metal3 over its gate and the new diode.
+#
+# Two earlier forms failed (run r31, run r33). The first took the nets' wires
+# and routed them again from an incremental global route, by then with its
+# range set back to end at TopMetal1 for detailed routing (detail_route.tcl;
+# fastroute.tcl gives why TopMetal1 then closes over the partitions): two nets
+# that had crossed the partitions on TopMetal1 came back on Metal2 and Metal3
+# at 2,040 and 2,563 um, and the ECO's own timing after its route found 2 pins
+# over the slew limit, worst 1.216 ns at place5812/A (r31); that the range was
+# the cause was not tested. The second kept every wire and left the diodes to
+# the detailed router, which routes only nets without a wire or with a
+# violation: it routed none of them, the 14 diodes' pins stayed open and the 14
+# gates stayed where they were (r33). The step now stops (FLW-0947) if a gate
+# that got a diode is still above the share after the route.
 
 set ::top_antenna_share $::env(TOP_ANTENNA_SHARE)
 
@@ -51,6 +59,7 @@ if { [dict size $near] } {
   }
   set diode [[ord::get_db] findMaster $::env(TOP_LINK_DIODE)]
   set touched {}
+  set joined {}
   set count 0
   dict for {pin entry} $near {
     set net [$block findNet [lindex $entry 0]]
@@ -59,7 +68,8 @@ if { [dict size $near] } {
       utl::error FLW 943 "Antenna pin $pin or its net [lindex $entry 0] is not in the database."
     }
     set box [$iterm getBBox]
-    ::link_add_diode $block $diode top_antenna_$count $net [$box xMin] [$box yMin]
+    set inst [::link_add_diode $block $diode top_antenna_$count $net [$box xMin] [$box yMin]]
+    lappend joined $net $iterm $inst
     lappend touched $net
     incr count
   }
@@ -67,6 +77,33 @@ if { [dict size $near] } {
   ::link_eco_legalize $placed
   check_placement -verbose
   utl::info FLW 944 "Placed $count diodes on [llength [lsort -unique $touched]] nets."
+
+  # Guides over each gate and its diode, on Metal1 to Metal3, and the net's
+  # wire taken, so that the detailed router routes the net again on its guides.
+  set tech [[ord::get_db] getTech]
+  set margin [expr {round($::env(TOP_ANTENNA_GUIDE_MARGIN) * [$block getDbUnitsPerMicron])}]
+  set stack [lmap name {Metal1 Metal2 Metal3 Metal4} {$tech findLayer $name}]
+  set guides 0
+  foreach {net gate diode} $joined {
+    set g [$gate getBBox]
+    set d [[$diode findITerm A] getBBox]
+    set rect [odb::Rect]
+    $rect init [expr {min([$g xMin], [$d xMin]) - $margin}] [expr {min([$g yMin], [$d yMin]) - $margin}] \
+               [expr {max([$g xMax], [$d xMax]) + $margin}] [expr {max([$g yMax], [$d yMax]) + $margin}]
+    foreach layer [lrange $stack 0 2] above [lrange $stack 1 3] {
+      set guide [odb::dbGuide_create $net $layer $above $rect 0]
+      $guide setIsConnectedToTerm [expr {[$layer getRoutingLevel] == 1}]
+      incr guides
+    }
+  }
+  set rerouted 0
+  foreach net [lsort -unique $touched] {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  utl::info FLW 945 "$guides guides added; $rerouted nets are routed again on their guides."
 
   detailed_route {*}$route_args
   set iteration 0
@@ -78,4 +115,5 @@ if { [dict size $near] } {
   set after [::top_antenna_near $::env(REPORTS_DIR)/6_antenna_after.rpt $::top_antenna_share]
   ::top_antenna_write $::env(REPORTS_DIR)/6_antenna_eco.rpt $after "After the diodes and their route" a $::top_antenna_share
   utl::info FLW 946 "[dict size $after] gates above $::top_antenna_share after the diodes."
+  ::top_antenna_left $near $after
 }

@@ -2,7 +2,8 @@
 # (check_antennas -verbose), for antenna_eco.tcl. A report that cannot be read
 # in full stops the step: no report, a line of a form not known here, no
 # cumulative limit, or a limit without its pin and ratio. tests/cases/antenna
-# holds a bad report for each of the last three and a good one (make reports-bad).
+# holds a bad report for each of the last three and a good one, and a report
+# after the route that still holds a gate with a diode (make reports-bad).
 
 # Gates above the share, from the flow's own report: a dict of pin name to
 # {net layer fraction ratio limit}, the layer where the fraction is highest.
@@ -64,4 +65,18 @@ proc ::top_antenna_write { file near title mode share } {
     puts $out [format "  %-66s %-9s %8.2f of %8.2f  net %s" $pin $layer $ratio $limit $net]
   }
   close $out
+}
+
+# A gate that got a diode and is still above the share after the route means
+# that the diode was not joined to its net by wire: the step stops.
+proc ::top_antenna_left { near after } {
+  set left {}
+  foreach pin [dict keys $near] {
+    if { [dict exists $after $pin] } {
+      lappend left $pin
+    }
+  }
+  if { [llength $left] } {
+    utl::error FLW 947 "[llength $left] gates with a diode are still above the share after the route: [join $left {, }]"
+  }
 }

@@ -45,6 +45,10 @@ export LINK_ECO_GRT_TCL    = $(TOP_FLOW_DIR)/fastroute.tcl
 # After the ECO's detailed route, a diode beside each gate above nine tenths of
 # the flow's cumulative antenna limit, and those nets routed again
 # (antenna_eco.tcl): the kit's deck, which adds the gate's Metal1 to the sum,
-# found one gate at 201.4 where the flow's check read 199.8 (run r30).
+# found one gate at 201.4 where the flow's check read 199.8 (run r30). The
+# nets are routed again on their own guides (antenna_eco.tcl gives why).
 export LINK_ECO_POST_DRT_TCL = $(TOP_FLOW_DIR)/antenna_eco.tcl
 export TOP_ANTENNA_SHARE     = 0.9
+# The guides over each such gate and its diode reach this far beyond both pins,
+# in um: the trunk rule's allowance at a pin.
+export TOP_ANTENNA_GUIDE_MARGIN = 2.0
