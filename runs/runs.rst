@@ -518,3 +518,14 @@ reaches detailed routing.
      - -
      - 16 passed, 0 failed
      - `b08 <b08_ci_clone.rst>`__
+   * - r33
+     - 3ecce48
+     - both, a clean checkout
+     - make signoff and make handoff; the top's antenna step kept every wire and left its 14 diodes' pins open; partition SIGNOFF PASS as r30, top SIGNOFF FAIL (routing, LVS, parasitics: 14 opens)
+     - +0.047 (jbr_link), +0.519 (coiba_jbr)
+     - 0
+     - +0.015 (jbr_link), +0.038 (coiba_jbr)
+     - 0 (top global route)
+     - 0 at both levels; 14 open nets in the top
+     - 52.13% (jbr_link)
+     - `r33 <r33_make_signoff_open_diodes.rst>`__
