@@ -9,15 +9,19 @@ top's own logic. Link k uses 204C lanes 2k and 2k+1 and 204B lanes 4k to 4k+3. T
 framing and registers are specified in *Interface*, and the floorplan, clocking and budgets
 between the levels in *Specification*.
 
-**Release 1.1.** Both levels were built from a clean checkout by ``make signoff`` (run r30, layout
-r30 of each level) and their views by ``make handoff`` (record h05). The partition passes the
+**Release 1.2.** The partition and the top up to its routed GDS were built from a clean checkout
+by ``make signoff`` (run r33); the top's ECO stage, with its antenna step, its views and the
+sign-off runs of both levels by ``make signoff`` in the same checkout at the next commit (run r34,
+layout r34 of the top); and the views by ``make handoff`` (record h06). The partition passes the
 sign-off command, also at the release bars. The top passes every check of the command but one:
 its west and east ports have no port buffer in the top, so it ends SIGNOFF OPEN, and SIGNOFF FAIL
 at the release bars. The trunk rule, which the project's own report checks, misses at both
-levels, and the kit's antenna deck made strict (only a diode protects a gate), the project's
-``make antenna-strict``, finds one gate of the top's strip at a ratio of 201.4 against 200; the
-partition has none since release 1.1 puts a diode beside each SRAM pin of its long SRAM input
-nets (release 1.0: two gates inside the south SRAMs, 219.6 and 228.8, run r28). The current RTL differs from the frozen RTL of commit eb5b203 in the lane's write side
+levels. The kit's antenna deck made strict (only a diode protects a gate), the project's ``make
+antenna-strict``, finds no gate at either level: the partition has a diode beside each SRAM pin of
+its long SRAM input nets (release 1.0: two gates inside the south SRAMs, 219.6 and 228.8, run
+r28), and the top's ECO stage ends with a diode beside each gate above nine tenths of the flow's
+cumulative limit (release 1.1: one gate of the strip at 201.4, run r30).
+The current RTL differs from the frozen RTL of commit eb5b203 in the lane's write side
 and in the offset fault of the link sequencer, which leaves the pins, the budgets and the
 register map as they were. The figures in these notes come from the runs named beside them, and
 every miss stands in ``signoff/pending`` (see `Measured figures`_).
@@ -323,8 +327,8 @@ Hand-off views
 It runs the flows' final stages first, so in a fresh checkout it builds both levels from the
 committed files and the installed tools, which takes hours. In a checkout whose flows have
 already run, ``make handoff HANDOFF_FLOWS=`` takes the databases as they are. The folder is made
-afresh every time, so it never holds a view of an earlier database. Record h05 built it after
-``make signoff`` in a clean checkout (run r30), from the release 1.1 databases, with all 23 checks
+afresh every time, so it never holds a view of an earlier database. Record h06 built it after
+``make signoff`` (runs r33 and r34), from the release 1.2 databases, with all 25 checks
 passing.
 
 .. list-table::
@@ -396,8 +400,9 @@ Measured figures
 ----------------
 
 The table gives the figures against the specification's targets, each with the run that made it.
-Both levels' figures come from release 1.1: layout r30 of each level, built by ``make signoff``
-from a clean checkout, and the recorded sign-off runs of that build (run r30). "Both levels"
+Both levels' figures come from release 1.2: the partition's layout of run r33, built by ``make
+signoff`` from a clean checkout, the top's layout r34, and the recorded sign-off runs of run r34.
+The partition's sign-off figures of r34 are those of release 1.1 (r30) to the last digit. "Both levels"
 means the two timed together from their netlists and parasitics by the project's own scripts.
 
 .. list-table::
@@ -408,65 +413,65 @@ means the two timed together from their netlists and parasitics by the project's
      - ``coiba_jbr``
      - Both levels
    * - Setup at slow, aged, 7.5 ns
-     - +0.047 ns (r30)
-     - +0.519 ns (r30)
-     - +0.464 ns (r30)
+     - +0.047 ns (r34)
+     - +0.519 ns (r34)
+     - +0.464 ns (r34)
    * - Hold at slow and fast
-     - +0.015 ns at fast (r30)
-     - +0.038 ns at fast (r30)
-     - +0.038 ns at fast (r30)
+     - +0.015 ns at fast (r34)
+     - +0.038 ns at fast (r34)
+     - +0.038 ns at fast (r34)
    * - Skew 0.7 ns and insertion 5.1 ns through the hierarchy
-     - port skew 0.106 ns, mean 1.589 ns at slow, from the partition's pin (r30)
+     - port skew 0.106 ns, mean 1.589 ns at slow, from the partition's pin (r34)
      -
-     - 0.343 ns at slow, 0.257 ns at fast, insertion at most 2.885 ns (r30)
+     - 0.344 ns at slow, 0.257 ns at fast, insertion at most 2.884 ns (r34)
    * - Port skew 0.5 ns
-     - 0.106 ns (r30)
-     - 0.175 ns on ``link_clk``, 0.133 ns on ``apb_clk`` (r30)
+     - 0.106 ns (r34)
+     - 0.175 ns on ``link_clk``, 0.133 ns on ``apb_clk`` (r34)
      -
    * - Maximum transition 1.0 ns on data, 0.5 ns on clocks, fanout 8
-     - met (r30)
-     - met; 10 data pins up to 1.102 ns before the ECO stage, none after (r30)
+     - met (r34)
+     - met; 10 data pins up to 1.102 ns before the ECO stage, none after (r34)
      -
    * - Port buffer on every west and east port
-     - met (r30)
-     - 1,168 ports without one in the top (r30, pending)
+     - met (r34)
+     - 1,168 ports without one in the top (r34, pending)
      -
    * - Clock nets above the leaves on Metal4 and Metal5 at twice width and spacing
-     - 19 of 122 nets have short runs on Metal2 or Metal3 (r30)
-     - 797 of 1,625 ``link_clk`` nets and 56 of 146 ``apb_clk`` nets, most of them delay-chain
-       nets of the strip's balance; the spine meets the rule down the corridor (r30)
+     - 19 of 122 nets have short runs on Metal2 or Metal3 (r34)
+     - 800 of 1,625 ``link_clk`` nets and 56 of 146 ``apb_clk`` nets, most of them delay-chain
+       nets of the strip's balance; the spine meets the rule down the corridor (r34)
      -
    * - Static IR drop, 1.2% in the partition and 0.8% in the top
-     - 0.155% (r30)
-     - 0.254% (r30)
+     - 0.155% (r34)
+     - 0.254% (r34)
      -
    * - Antenna ratio 200 with only a diode protecting a gate (``make antenna-strict``)
-     - no marker (r30); release 1.0: 2 gates, 219.6 and 228.8 (r28)
-     - 1 gate at 201.4 in the strip (r30, pending)
+     - no marker (r34); release 1.0: 2 gates, 219.6 and 228.8 (r28)
+     - no marker (r34); release 1.1: 1 gate at 201.4 in the strip (r30)
      -
    * - Power, bench workload at typical
-     - 77.6 mW (r30)
-     - 324.8 mW with the partitions (r30)
+     - 77.6 mW (r34)
+     - 324.8 mW with the partitions (r34)
      -
    * - DRC with the kit's deck, and LVS
-     - pass (r30)
-     - pass, partitions from their own GDS, SRAMs as the kit's black boxes (r30)
+     - pass (r34)
+     - pass, partitions from their own GDS, SRAMs as the kit's black boxes (r34)
      -
    * - Partition utilization 53% within two points
-     - 52.13% (r30)
+     - 52.13% (r34)
      -
      -
    * - Outline about 1.3 times as wide as tall, channels at most 30 um
      -
-     - 3,066.72 x 2,373.84 um (1.29) (r30), channels 18.90 um (r19, not measured again since)
+     - 3,066.72 x 2,373.84 um (1.29) (r34), channels 18.90 um (r19, not measured again since)
      -
    * - Scan shift through every chain
-     - 8 chains, 2,894 flops, pass (r30)
-     - 40 chains, 15,272 flops, pass (r30)
+     - 8 chains, 2,894 flops, pass (r34)
+     - 40 chains, 15,272 flops, pass (r34)
      -
    * - Sign-off command
-     - SIGNOFF PASS, 28 checks; PASS at the release bars (r30)
-     - SIGNOFF OPEN, 28 checks pass, port buffers open; FAIL at the release bars on that item (r30)
+     - SIGNOFF PASS, 28 checks; PASS at the release bars (r34)
+     - SIGNOFF OPEN, 28 checks pass, port buffers open; FAIL at the release bars on that item (r34)
      -
 
 The partition passes every check of the sign-off command, at the recorded and at the release
@@ -475,6 +480,5 @@ command's checks, setup, hold, slew, DRC, LVS, IR and the levels check among the
 are the ``coiba_jbr`` rows of ``runs/signoff.csv``. Open there: the west and east ports, which have
 no port buffer in the top (the PHYs abut, and each port meets a partition pin with its own port
 buffer behind it, so a PHY sees the partition's buffer behind 10 um of Metal3). The trunk rule
-misses at both levels, on most of the strip's delay chains in the top, and the strict antenna
-deck finds one gate of the top's strip at 201.4 against 200. Every open item stands in
+misses at both levels, on most of the strip's delay chains in the top. Every open item stands in
 ``signoff/pending`` with its figure and cause.

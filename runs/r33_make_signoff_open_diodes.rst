@@ -1,5 +1,5 @@
 r33: make signoff from a clean checkout at 3ecce48; the top's antenna step left its diodes open
-==============================================================================================
+===============================================================================================
 
 ``make signoff`` was run in a fresh clone of commit 3ecce48 with an empty build folder, on 15
 cores, from 12:42 to 14:04 UTC (1 hour 22 minutes), beside run b08 (make ci) for its first 23

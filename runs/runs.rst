@@ -529,3 +529,25 @@ reaches detailed routing.
      - 0 at both levels; 14 open nets in the top
      - 52.13% (jbr_link)
      - `r33 <r33_make_signoff_open_diodes.rst>`__
+   * - r34
+     - e176d19 (on r33's stages before the top's ECO)
+     - both
+     - make signoff: the top's antenna diodes routed on their own guides; partition SIGNOFF PASS, top SIGNOFF OPEN (port buffers) with 0 opens; no strict-antenna marker at either level
+     - +0.047 (jbr_link), +0.519 (coiba_jbr)
+     - 0
+     - +0.015 (jbr_link), +0.038 (coiba_jbr)
+     - 0 (top global route, r33)
+     - 0 at both levels
+     - 52.13% (jbr_link)
+     - `r34 <r34_top_antenna_diodes.rst>`__
+   * - h06
+     - e176d19 (runs/signoff.csv as written by r34)
+     - jbr_link r33, coiba_jbr r34
+     - make handoff HANDOFF_FLOWS= after r34, and make handoff-bad
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 25 of 25 hand-off checks pass, 40 files; 13 of 13 bad cases fail
+     - `h06 <h06_handoff_r34.rst>`__

@@ -9,55 +9,60 @@ the east edge, 128 payload bits per cycle each way. One hardened partition, `jbr
 `coiba_jbr`, which holds the APB3 register file, SYSREF capture, LEMC/LMFC generation,
 SYNC~ handling and the error counters.
 
-<img src="runs/images/r30_coiba_jbr_routed.png" width="480" alt="coiba_jbr routed, run r30">
+<img src="runs/images/r34_coiba_jbr_routed.png" width="480" alt="coiba_jbr routed, run r34">
 
-*The routed top of release 1.1 after its ECO stage (run r30): the strip of top logic along the
-north edge, the four partition bands below it, and the clock corridor down the middle.*
+*The routed top of release 1.2 after its ECO stage and antenna step (run r34): the strip of top
+logic along the north edge, the four partition bands below it, and the clock corridor down the
+middle.*
 
-**Release 1.1, with one sign-off item, the trunk rule and one top antenna gate open.** Release 1.1
-is the commit that brings this README, tagged `release-1.1`. Its layouts were built by `make
-signoff` from a clean checkout with an empty build folder (run r30, commit 5778426), and its
-hand-off folder by `make handoff` in the same checkout (record h05). Over release 1.0 (run r26,
-tag `release-1.0`) it adds the project's check `make antenna-strict`, the kit's antenna deck with
-only a diode protecting a gate, and a diode beside each SRAM pin of the partition's SRAM input nets
-that span more than 150 um. On release 1.0 that deck found two gates inside the partition's south
-SRAMs at ratios of 219.6 and 228.8 against 200 (run r28); on release 1.1 the partition has none,
-and the top has one, at 201.4, in the strip (run r30). The later commits change no input of any build
-stage; they reword two rows of signoff/pending and add the `antenna-strict` row, a key that the
-sign-off command leaves to the project.
+**Release 1.2, with one sign-off item and the trunk rule open.** Release 1.2 is the commit that
+brings this README, tagged `release-1.2`. Its partition and the top up to its routed GDS were built
+by `make signoff` from a clean checkout with an empty build folder (run r33, commit 3ecce48); the
+top's ECO stage, its views and every sign-off run and check by `make signoff` at commit e176d19 in
+the same checkout (run r34), which reran only the stages whose inputs that commit changed; and the
+hand-off folder by `make handoff` there (record h06). Over release 1.1 (run r30, tag
+`release-1.1`) it adds a step at the end of the top's ECO stage: a diode beside each gate above
+nine tenths of the flow's cumulative antenna limit, its net routed again on its own guides. The
+kit's deck adds the gate's Metal1 to the cumulative ratio, which the flow's check leaves out, and
+on release 1.1 found one gate of the top at 201.4 against 200 where the flow read 199.83 (run
+r31); on release 1.2 the strict deck finds no gate at either level (run r34). It also adds a
+hand-off check that each level's timing models are in corner order (25 checks, h06). The step's
+first form, in r33, kept every wire and left the 14 diodes' pins open; the sign-off run and the
+project's own checks found it, and r34 runs the fixed form. The later commits change no input of
+any build stage.
 `jbr_link` is signed off: SIGNOFF PASS with `--record` and under `--release`. `coiba_jbr` ends
 SIGNOFF OPEN with `--record`, and so SIGNOFF FAIL under `--release`, on one item: its 1,168 west
 and east ports have no port buffer in the top (each runs straight to a partition pin, behind which
 the partition has its own port buffer). Every other check of the top passes, setup, hold, slew,
-DRC, LVS, IR and the levels check among them. The trunk rule and the strict antenna deck, which
-are the project's own checks, miss as said above and below. Figures below come from run r30 unless
-the row names another run (runs/runs.rst gives each run's commit), and stand as of the release
-commit.
+DRC, LVS, IR and the levels check among them. The trunk rule, which is the project's own check,
+misses as said below. Figures below come from run r34 unless the row names another run
+(runs/runs.rst gives each run's commit); the partition's sign-off figures of r33 and r34 are those of r30
+to the last digit.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| 128 payload bits per cycle per link, no stalls | 128 on the lowest link | r30 |
-| Link clock 133.33 MHz at slow, aged (setup, sign-off extraction) | jbr_link +0.047 ns; coiba_jbr +0.519 ns; flat across the levels +0.464 ns | r30 |
-| Hold at slow and fast | jbr_link +0.015 ns at fast; coiba_jbr +0.038 ns at fast; flat +0.038 ns at fast | r30 |
-| Pins to buffer write at most 4 cycles (longest path) | 4 for the block's own bits; the descrambler seed's paths (5) are printed and left out, with the reason in the specification | r30 |
-| Buffer read to east pins at most 12 cycles (longest path) | 11 | r30 |
-| Partition utilization 53% within two points, routed | 52.13% | r30 |
-| Outline at 53% utilization (goal) | jbr_link 3,046.56 x 506.52 um, 1,543,144 um2 (at most 1,566,000); coiba_jbr 3,066.72 x 2,373.84 um, 7,279,903 um2 (at most 7,390,000) | r30 |
-| Channels at most 30 um | 18.90 um (measured on layout r19; the floorplan has not changed since, not measured again on r30) | r19 |
-| Skew 0.7 ns, insertion delay 5.1 ns through the hierarchy | 0.343 ns at slow and 0.257 ns at fast, insertion at most 2.885 ns | r30 |
-| Port skew 0.5 ns | jbr_link 0.106 ns; coiba_jbr 0.175 ns on `link_clk`, 0.133 ns on `apb_clk` (at most 0.6) | r30 |
-| Maximum transition 1.0 ns data, 0.5 ns clock, fanout 8 | none over at either level (10 top pins up to 1.102 ns before the top's ECO stage) | r30 |
-| Port buffer on every west and east port | jbr_link: every port; coiba_jbr: none (1,168 ports, pending) | r30 |
-| Clock nets above the leaves on Metal4/Metal5 at twice width and spacing | jbr_link: 19 of 122 nets with short Metal2/Metal3 runs; top: 797 of 1,625 `link_clk` and 56 of 146 `apb_clk` nets (pending); the spine down the corridor on Metal4 | r30 |
-| Antenna ratio 200 with only a diode protecting a gate (the kit's deck made strict, `make antenna-strict`) | jbr_link: no marker (release 1.0: 2 gates, 219.6 and 228.8, r28); coiba_jbr: 1 gate at 201.4 in the strip (pending) | r30 |
-| Static IR drop 2% (1.2% partition, 0.8% top) | jbr_link 0.155%; coiba_jbr 0.254% | r30 |
-| jbr_link about 17,000 cells | 18,267 synthesized, 25,514 in the routed layout with scan, tree, repair and diodes | r30 |
-| coiba_jbr about 10,000 own cells | 14,325 synthesized, 23,550 in the routed layout with the ECO's cells | r30 |
-| Bench coverage 90% of lines and branches | partition bench 100% and 100%; top 99.79% and 98.87% | r30 |
-| Mutants 26 of 30 and 14 of 20 caught | jbr_link 30 of 30 and 18 of 20; coiba_jbr 29 of 30 and 20 of 20; the 3 survivors are killed by unit benches, one also proved equal at the partition ports | r30, b07 |
-| DRC (kit deck) and LVS | pass at both levels (SRAMs as the kit's black boxes) | r30 |
-| Scan shift through every chain | jbr_link 8 chains, 2,894 flops; coiba_jbr 40 chains, 15,272 flops | r30 |
-| Sign-off at both levels | jbr_link SIGNOFF PASS, 28 checks, and PASS under `--release` (29); coiba_jbr SIGNOFF OPEN, 28 checks pass, open: electrical (port buffers), and FAIL under `--release` on that item (29 pass) | r30 |
+| 128 payload bits per cycle per link, no stalls | 128 on the lowest link | r34 |
+| Link clock 133.33 MHz at slow, aged (setup, sign-off extraction) | jbr_link +0.047 ns; coiba_jbr +0.519 ns; flat across the levels +0.464 ns | r34 |
+| Hold at slow and fast | jbr_link +0.015 ns at fast; coiba_jbr +0.038 ns at fast; flat +0.038 ns at fast | r34 |
+| Pins to buffer write at most 4 cycles (longest path) | 4 for the block's own bits; the descrambler seed's paths (5) are printed and left out, with the reason in the specification | r34 |
+| Buffer read to east pins at most 12 cycles (longest path) | 11 | r34 |
+| Partition utilization 53% within two points, routed | 52.13% | r34 |
+| Outline at 53% utilization (goal) | jbr_link 3,046.56 x 506.52 um, 1,543,144 um2 (at most 1,566,000); coiba_jbr 3,066.72 x 2,373.84 um, 7,279,903 um2 (at most 7,390,000) | r34 |
+| Channels at most 30 um | 18.90 um (measured on layout r19; the floorplan has not changed since, not measured again on r34) | r19 |
+| Skew 0.7 ns, insertion delay 5.1 ns through the hierarchy | 0.344 ns at slow and 0.257 ns at fast, insertion at most 2.884 ns | r34 |
+| Port skew 0.5 ns | jbr_link 0.106 ns; coiba_jbr 0.175 ns on `link_clk`, 0.133 ns on `apb_clk` (at most 0.6) | r34 |
+| Maximum transition 1.0 ns data, 0.5 ns clock, fanout 8 | none over at either level (10 top pins up to 1.102 ns before the top's ECO stage) | r34 |
+| Port buffer on every west and east port | jbr_link: every port; coiba_jbr: none (1,168 ports, pending) | r34 |
+| Clock nets above the leaves on Metal4/Metal5 at twice width and spacing | jbr_link: 19 of 122 nets with short Metal2/Metal3 runs; top: 800 of 1,625 `link_clk` and 56 of 146 `apb_clk` nets (pending); the spine down the corridor on Metal4 | r34 |
+| Antenna ratio 200 with only a diode protecting a gate (the kit's deck made strict, `make antenna-strict`) | no marker at either level (release 1.1: 1 top gate at 201.4, r30; release 1.0: 2 partition gates, 219.6 and 228.8, r28) | r34 |
+| Static IR drop 2% (1.2% partition, 0.8% top) | jbr_link 0.155%; coiba_jbr 0.254% | r34 |
+| jbr_link about 17,000 cells | 18,267 synthesized, 25,514 in the routed layout with scan, tree, repair and diodes | r30 (not counted again on r33, whose partition has the same sign-off figures) |
+| coiba_jbr about 10,000 own cells | 14,325 synthesized, 23,550 in the routed layout with the ECO's cells (r30), to which r34's step adds 14 diodes (not counted again) | r30, r34 |
+| Bench coverage 90% of lines and branches | partition bench 100% and 100%; top 99.79% and 98.87% | r34 |
+| Mutants 26 of 30 and 14 of 20 caught | jbr_link 30 of 30 and 18 of 20; coiba_jbr 29 of 30 and 20 of 20; the 3 survivors are killed by unit benches, one also proved equal at the partition ports | r34, b07 |
+| DRC (kit deck) and LVS | pass at both levels (SRAMs as the kit's black boxes) | r34 |
+| Scan shift through every chain | jbr_link 8 chains, 2,894 flops; coiba_jbr 40 chains, 15,272 flops | r34 |
+| Sign-off at both levels | jbr_link SIGNOFF PASS, 28 checks, and PASS under `--release` (29); coiba_jbr SIGNOFF OPEN, 28 checks pass, open: electrical (port buffers), and FAIL under `--release` on that item (29 pass) | r34 |
 
 ## What is closed and what is open
 
@@ -68,29 +73,25 @@ fault holds the link in CGS); doc/design_review.rst gives the reasons and the te
 Closed: the specification and interface, the reference model, the RTL with the review's rows 1
 to 20, the self-checking bench (12 runs) with coverage and mutants above their bars, the
 mutant proofs (`make proofs`), the latency bounds by the longest path, constraints by mode with
-scan data settled for func, `make signoff` from a clean checkout end to end (r30), the partition
+scan data settled for func, `make signoff` from a clean checkout end to end (r30, and r33, whose
+top r34 finished at e176d19), the partition
 signed off at the recorded and the release bars, the top passing every sign-off check but the port
 buffers, the project's own checks on both final databases (flat timing at slow and fast, skew and
 insertion through the hierarchy at both corners, utilization, scan shift at both levels, latency,
-the four-state reset check, the strict antenna deck on the partition), and `make handoff` from
-that clean checkout with every view of both levels, SPEF extracted at each corner as sign-off
-extracts, and its 23 checks passing (h05).
+the four-state reset check, the strict antenna deck at both levels), and `make handoff` from
+that checkout with every view of both levels, SPEF extracted at each corner as sign-off
+extracts, and its 25 checks passing (h06).
 
 Open, each in signoff/pending with its figure and what limits it:
 
 - The top's port buffers (1,168 west and east ports). The floorplan's 10 um margins hold no rows,
   since the PHYs abut; a trial with rows and supply straps in the margins buffered every port
   but its global route overflowed in three attempts (run r24).
-- The trunk rule at both levels (19 of 122 partition nets; 797 of 1,625 and 56 of 146 top nets),
+- The trunk rule at both levels (19 of 122 partition nets; 800 of 1,625 and 56 of 146 top nets),
   mostly short Metal3 runs that the router lays between neighbouring cells of the strip's delay
   chains. Four attempts have not closed it: replaced guides (r12), trunk cells clear of the via
   columns (r15), spread chain cells, which made global routing overflow (r19), and finer routing
   cells for the detailed router, which raised the counts (r28).
-- One gate of the top over the strict antenna deck's ratio of 200: 201.4, from Metal2 up, inside a
-  scan flop of the strip (`u_param_commit/g_link[2].staged_param2[5]`, r30). The flow's antenna
-  check and the kit's deck as installed pass it. The partition's gates over 200 were closed by
-  diodes beside the SRAM pins (r29, r30); the top's own nets have no such step yet, and a diode on
-  that net needs another ECO round and sign-off run of the top, which were not run.
 
 Also open, with no check failing on it: the partition's ECO stage (`make eco-link`) is not in its
 chain, since the routed partition meets hold and slew without it (r15, r30). A weakness: the top's
@@ -98,7 +99,13 @@ global route has little margin against a change in the partition's timing views.
 that the tie built the other way it overflowed on Metal4 and Metal5 (241, r27), and on the
 partition with one SRAM diode a net on Metal4 (214 of 224, r29), where the strip's gated clock
 trees crowd Metal4 in its north-east: up to 16 clock nets had a Metal4 guide in one routing cell
-there, against 14 on release 1.1's views, which routed with no overflow (r29, r30).
+there, against 14 on release 1.1's views, which routed with no overflow (r29, r30, r33). Another:
+the top's antenna step routes each diode's net again on its own guides; on the six trunk nets
+among the 14 this added 3 top `link_clk` nets to the trunk rule's misses (800 against 797, r34).
+The step's route loop repeats six lines of the ECO stage's own (flow/jbr_link/eco.tcl), and is
+left so. The top's commands after `make signoff` must be given its `TOP_VIEWS`
+(`TOP_VIEWS=build/flow_top/link_views`); without it the top's flow sees its inputs changed and
+builds again from synthesis (record r34).
 
 ## Using the repository
 
@@ -109,12 +116,13 @@ kit. Two variables must name the installed flow and kit, and `make` stops with a
 when either does not: `FLOW_HOME`, the flow folder of OpenROAD-flow-scripts (the one with
 `platforms/ihp-sg13g2`), and `PDK_ROOT`, the folder that holds `ihp-sg13g2`.
 
-From a fresh clone to the hand-off folder (times from runs r26 and r30, on 15 cores):
+From a fresh clone to the hand-off folder (times from runs r26, r30, r33 and b08, on 15 cores):
 
-1. `make ci`: the test command, 33 minutes in run r26; it ends with a passed/failed count.
+1. `make ci`: the test command, 33 minutes in run r26 and 23 minutes in b08; it ends with a passed/failed count.
 2. `make signoff`: builds both levels to GDS from the committed files, runs `signoff run
-   --record` on each and the project's own checks, 1 hour 58 minutes in run r26 (3 hours 33 minutes
-   in run r30, which shared the machine with other runs for its first 80 minutes). Each step's log is in
+   --record` on each and the project's own checks, 1 hour 58 minutes in run r26 and 1 hour 22 minutes
+   in run r33 (3 hours 33 minutes in run r30, which shared the machine with other runs for its first
+   80 minutes). Each step's log is in
    build/signoff_all, with a summary in build/signoff_all/summary.txt; the sign-off reports
    are in build/signoff/jbr_link and build/signoff/coiba_jbr, and runs/signoff.csv gets the
    figures of each level.
@@ -139,7 +147,7 @@ fresh clone run step 2 first.
 | `make place-link`, `make views-link` | the partition to placement, and on to GDS and hand-off views |
 | `make views-top TOP_VIEWS=FOLDER` | the top to GDS, its ECO stage and views, on a copy of the partition's views |
 | `make eco-link`, `make eco-top` | each level's ECO stage on its routed database (the top's is in its chain, the partition's is not) |
-| `make images-routed-link`, `make images-routed-top` | pictures of each routed level |
+| `make images-routed-link`, `make images-routed-top TOP_VIEWS=build/flow_top/link_views` | pictures of each routed level (the top's with the `TOP_VIEWS` that `make signoff` gives) |
 | `make proofs` | the mutant proofs and the unit benches that kill the surviving mutants |
 | `make check-floorplan` | holds the placed partition to the floorplan and scan targets |
 | `make latency` | the two latency bounds on the elaborated partition, by the longest register path |
