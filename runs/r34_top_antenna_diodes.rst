@@ -142,6 +142,23 @@ The trunk rule, pending as before::
 Six of the 14 diode nets are trunk nets (clock_trunk rule); routing them again on their guides
 added 3 top ``link_clk`` nets in violation. Which three, and on which layer, was not read.
 
+The release bars
+----------------
+
+``signoff run signoff/NAME.toml --release`` on both levels in the same checkout, each with its own
+``--out`` folder under build/signoff_release and 4 threads, started at 15:34 UTC, beside ``make
+handoff-bad`` and, from 15:40, ``make ci`` in another clone (run b09). The
+partition's::
+
+  figures: ... power_mw=77.589 period_ns=7.5 setup_slack_ns=0.046895 hold_slack_ns=0.015254 timed_endpoints=13806 ...
+  SIGNOFF PASS jbr_link: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The top's, on the one item that is open at the recorded bars::
+
+  FAIL  electrical   18 of 19 items passed, 639 s
+  figures: ... power_mw=324.78 period_ns=7.5 setup_slack_ns=0.51883 hold_slack_ns=0.037945 ...
+  SIGNOFF FAIL coiba_jbr (not signed off): 29 passed; failed: electrical; not applicable: lock, frozen, rebuilt, faults
+
 What this run shows
 -------------------
 
