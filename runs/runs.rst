@@ -551,3 +551,14 @@ reaches detailed routing.
      - -
      - 25 of 25 hand-off checks pass, 40 files; 13 of 13 bad cases fail
      - `h06 <h06_handoff_r34.rst>`__
+   * - b09
+     - 4cc3482
+     - both
+     - make ci in a fresh clone with an empty HOME, after r34
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 16 passed, 0 failed
+     - `b09 <b09_ci_clone.rst>`__
