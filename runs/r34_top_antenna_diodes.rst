@@ -140,7 +140,18 @@ The trunk rule, pending as before::
   coiba_jbr  apb_clk:  146 trunk nets, 64 leaf nets, 56 trunk nets in violation    (r30: 56)
 
 Six of the 14 diode nets are trunk nets (clock_trunk rule); routing them again on their guides
-added 3 top ``link_clk`` nets in violation. Which three, and on which layer, was not read.
+added 3 top ``link_clk`` nets in violation, read by comparing r33's and r34's reports line by line::
+
+  clknet_2_1__leaf_u_err_counters\/g_link\[2\].bank_clk_copy2  ...  VIOLATION 2.3 um on Metal2; 4.5 um on Metal3
+  clknet_4_5__leaf_u_err_counters\/g_link\[2\].bank_clk        ...  VIOLATION 2.6 um on Metal3
+  clknet_4_9__leaf_u_err_counters\/g_link\[2\].bank_clk_copy1  ...  VIOLATION 4.5 um on Metal3
+
+and lengthened the Metal3 of three that were already in violation (``word_clk[1]`` 1.2 to 4.2 um,
+``g_link[3].bank_clk`` 5.5 to 8.1 um, ``clknet_leaf_90_link_clk_strip_regs`` 3.6 to 12.9 um). All
+six are diode nets: the step's guide stack on Metal1 to Metal3 spans the gate and its diode, and
+the router joins the diode there on Metal2 and Metal3, where the trunk guides of
+detail_route.tcl give a trunk net's pins a stack up to Metal5 over each pin alone. A stack of that
+kind at each diode of a trunk net was not tried.
 
 The release bars
 ----------------

@@ -101,7 +101,9 @@ partition with one SRAM diode a net on Metal4 (214 of 224, r29), where the strip
 trees crowd Metal4 in its north-east: up to 16 clock nets had a Metal4 guide in one routing cell
 there, against 14 on release 1.1's views, which routed with no overflow (r29, r30, r33). Another:
 the top's antenna step routes each diode's net again on its own guides; on the six trunk nets
-among the 14 this added 3 top `link_clk` nets to the trunk rule's misses (800 against 797, r34).
+among the 14 this added 3 top `link_clk` nets to the trunk rule's misses (800 against 797, r34),
+since the router joins each diode on Metal2 and Metal3 inside the step's guide stack; a stack at
+the diode alone up to Metal5, as the trunk guides give a trunk net's pins, was not tried.
 The step's route loop repeats six lines of the ECO stage's own (flow/jbr_link/eco.tcl), and is
 left so. The top's commands after `make signoff` must be given its `TOP_VIEWS`
 (`TOP_VIEWS=build/flow_top/link_views`); without it the top's flow sees its inputs changed and
