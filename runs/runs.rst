@@ -562,3 +562,14 @@ reaches detailed routing.
      - -
      - 16 passed, 0 failed
      - `b09 <b09_ci_clone.rst>`__
+   * - r35
+     - c8dc7ea (build inputs of e176d19)
+     - both, a clean checkout: release 1.2
+     - make signoff and make handoff end to end; repeats r34 (top DEF and netlist byte for byte); partition SIGNOFF PASS, top SIGNOFF OPEN (port buffers); no strict-antenna marker
+     - +0.047 (jbr_link), +0.519 (coiba_jbr)
+     - 0
+     - +0.015 (jbr_link), +0.038 (coiba_jbr)
+     - 0 (top global route)
+     - 0 at both levels
+     - 52.13% (jbr_link)
+     - `r35 <r35_make_signoff_release_1_2.rst>`__

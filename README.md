@@ -20,7 +20,10 @@ brings this README, tagged `release-1.2`. Its partition and the top up to its ro
 by `make signoff` from a clean checkout with an empty build folder (run r33, commit 3ecce48); the
 top's ECO stage, its views and every sign-off run and check by `make signoff` at commit e176d19 in
 the same checkout (run r34), which reran only the stages whose inputs that commit changed; and the
-hand-off folder by `make handoff` there (record h06). Over release 1.1 (run r30, tag
+hand-off folder by `make handoff` there (record h06). Run r35, `make signoff` and `make handoff`
+from a clean checkout at commit c8dc7ea, whose build inputs are those of e176d19, built both
+levels end to end and repeated r34: the top's final DEF and netlist byte for byte, the same
+sign-off figures and checks, no strict-antenna marker, and 25 hand-off checks. Over release 1.1 (run r30, tag
 `release-1.1`) it adds a step at the end of the top's ECO stage: a diode beside each gate above
 nine tenths of the flow's cumulative antenna limit, its net routed again on its own guides. The
 kit's deck adds the gate's Metal1 to the cumulative ratio, which the flow's check leaves out, and
@@ -73,8 +76,8 @@ fault holds the link in CGS); doc/design_review.rst gives the reasons and the te
 Closed: the specification and interface, the reference model, the RTL with the review's rows 1
 to 20, the self-checking bench (12 runs) with coverage and mutants above their bars, the
 mutant proofs (`make proofs`), the latency bounds by the longest path, constraints by mode with
-scan data settled for func, `make signoff` from a clean checkout end to end (r30, and r33, whose
-top r34 finished at e176d19), the partition
+scan data settled for func, `make signoff` from a clean checkout end to end (r30, and r35 at
+release 1.2's inputs), the partition
 signed off at the recorded and the release bars, the top passing every sign-off check but the port
 buffers, the project's own checks on both final databases (flat timing at slow and fast, skew and
 insertion through the hierarchy at both corners, utilization, scan shift at both levels, latency,
@@ -118,12 +121,12 @@ kit. Two variables must name the installed flow and kit, and `make` stops with a
 when either does not: `FLOW_HOME`, the flow folder of OpenROAD-flow-scripts (the one with
 `platforms/ihp-sg13g2`), and `PDK_ROOT`, the folder that holds `ihp-sg13g2`.
 
-From a fresh clone to the hand-off folder (times from runs r26, r30, r33 and b08, on 15 cores):
+From a fresh clone to the hand-off folder (times from runs r26, r30, r33, r35 and b08, on 15 cores):
 
 1. `make ci`: the test command, 33 minutes in run r26 and 23 minutes in b08; it ends with a passed/failed count.
 2. `make signoff`: builds both levels to GDS from the committed files, runs `signoff run
-   --record` on each and the project's own checks, 1 hour 58 minutes in run r26 and 1 hour 22 minutes
-   in run r33 (3 hours 33 minutes in run r30, which shared the machine with other runs for its first
+   --record` on each and the project's own checks, 1 hour 58 minutes in run r26, 1 hour 22 minutes
+   in run r33 and 1 hour 46 minutes in r35 (3 hours 33 minutes in run r30, which shared the machine with other runs for its first
    80 minutes). Each step's log is in
    build/signoff_all, with a summary in build/signoff_all/summary.txt; the sign-off reports
    are in build/signoff/jbr_link and build/signoff/coiba_jbr, and runs/signoff.csv gets the
