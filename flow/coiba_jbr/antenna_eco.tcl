@@ -1,7 +1,8 @@
 # coiba_jbr ECO after detailed routing: diodes beside the gates near the antenna limit
 # Sourced by flow/jbr_link/eco.tcl (LINK_ECO_POST_DRT_TCL) after its detailed
-# route and antenna rounds, in the same session, with its $block, $route_args and
-# ::link_eco_legalize.
+# route and antenna rounds, in the same session, with its $block,
+# ::link_eco_legalize and ::link_eco_route, and with add_guide from
+# detail_route.tcl (LINK_ECO_PRE_DRT_TCL).
 #
 # The flow's antenna check (check_antennas) compares each gate's cumulative
 # metal ratio with the kit's limit of 200, and its repair stops just below it.
@@ -18,7 +19,11 @@
 # Each such net is routed again by the detailed router on its own guides, which
 # stay as the ECO's global route and detail_route.tcl left them (TopMetal1 for
 # the nets across the partitions, Metal4 and Metal5 for the trunk nets), with a
-# stack of guides on Metal1 to Metal3 over its gate and the new diode.
+# stack of guides on Metal1 to Metal3 over its gate and the new diode. A trunk
+# net's diode gets instead a stack of its own up to the top trunk layer, as
+# detail_route.tcl gives every pin of a trunk net: a Metal1 to Metal3 box over
+# gate and diode let the router join six trunk diodes on Metal2 and Metal3, and
+# three of those nets broke the trunk rule that had kept it before (run r34).
 #
 # Two earlier forms failed (run r31, run r33). The first took the nets' wires
 # and routed them again from an incremental global route, by then with its
@@ -39,15 +44,17 @@ source [file join [file dirname [file normalize [info script]]] antenna_parse.tc
 source [file join [file dirname [file normalize [info script]]] .. jbr_link diode.tcl]
 
 # The checker keeps its report file, and each later check_antennas writes it
-# again, so the verbose report is kept under its own name.
-proc ::top_antenna_near { report share } {
+# again. The verbose report (about 60 MB on the top) is read once and removed:
+# what the step uses from it is written to 6_antenna_eco.rpt.
+proc ::top_antenna_near { share } {
   set working $::env(REPORTS_DIR)/6_antenna_check.rpt
   check_antennas -verbose -report_file $working
-  file copy -force $working $report
-  return [::top_antenna_parse $report $share]
+  set near [::top_antenna_parse $working $share]
+  file delete $working
+  return $near
 }
 
-set near [::top_antenna_near $::env(REPORTS_DIR)/6_antenna_before.rpt $::top_antenna_share]
+set near [::top_antenna_near $::top_antenna_share]
 ::top_antenna_write $::env(REPORTS_DIR)/6_antenna_eco.rpt $near "After the ECO's route" w $::top_antenna_share
 utl::info FLW 942 "[dict size $near] gates above $::top_antenna_share of the flow's cumulative antenna limit."
 
@@ -58,7 +65,7 @@ if { [dict size $near] } {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   set diode [[ord::get_db] findMaster $::env(TOP_LINK_DIODE)]
-  set touched {}
+  # Net, gate and diode of each pin above the share
   set joined {}
   set count 0
   dict for {pin entry} $near {
@@ -70,49 +77,72 @@ if { [dict size $near] } {
     set box [$iterm getBBox]
     set inst [::link_add_diode $block $diode top_antenna_$count $net [$box xMin] [$box yMin]]
     lappend joined $net $iterm $inst
-    lappend touched $net
     incr count
   }
+  set nets [lsort -unique [lmap {net gate inst} $joined {set net}]]
   global_connect
   ::link_eco_legalize $placed
   check_placement -verbose
-  utl::info FLW 944 "Placed $count diodes on [llength [lsort -unique $touched]] nets."
+  utl::info FLW 944 "Placed $count diodes on [llength $nets] nets."
 
-  # Guides over each gate and its diode, on Metal1 to Metal3, and the net's
-  # wire taken, so that the detailed router routes the net again on its guides.
+  # Guides for each diode, and the net's wire taken, so that the detailed
+  # router routes the net again on its guides: on a trunk net a stack at the
+  # diode up to the top trunk layer, within the trunk rule's pin margin; on any
+  # other net Metal1 to Metal3 over gate and diode.
   set tech [[ord::get_db] getTech]
-  set margin [expr {round($::env(TOP_ANTENNA_GUIDE_MARGIN) * [$block getDbUnitsPerMicron])}]
-  set stack [lmap name {Metal1 Metal2 Metal3 Metal4} {$tech findLayer $name}]
+  set dbu [$block getDbUnitsPerMicron]
+  set rule [$block findNonDefaultRule clock_trunk]
+  set top [[$tech findLayer [lindex [split $::env(TOP_TRUNK_LAYERS) -] 1]] getRoutingLevel]
+  set trunk_stack {}
+  foreach layer [$tech getLayers] {
+    if { [$layer getType] == "ROUTING" && [$layer getRoutingLevel] <= $top } {
+      lappend trunk_stack $layer
+    }
+  }
+  # Pairs of a guide's layer and the layer of its via up: Metal1 to Metal3 for
+  # the box, every layer up to the top trunk layer for the trunk stack, whose
+  # top guide has no layer above it, as in detail_route.tcl.
+  set low_stack {}
+  foreach layer [lrange $trunk_stack 0 2] above [lrange $trunk_stack 1 3] {
+    lappend low_stack $layer $above
+  }
+  set high_stack {}
+  foreach layer $trunk_stack above [concat [lrange $trunk_stack 1 end] [lindex $trunk_stack end]] {
+    lappend high_stack $layer $above
+  }
+  set trunk_margin [expr {round($::env(TOP_TRUNK_PIN_MARGIN) * $dbu)}]
+  set margin [expr {round($::env(TOP_ANTENNA_GUIDE_MARGIN) * $dbu)}]
   set guides 0
-  foreach {net gate diode} $joined {
-    set g [$gate getBBox]
-    set d [[$diode findITerm A] getBBox]
-    set rect [odb::Rect]
-    $rect init [expr {min([$g xMin], [$d xMin]) - $margin}] [expr {min([$g yMin], [$d yMin]) - $margin}] \
-               [expr {max([$g xMax], [$d xMax]) + $margin}] [expr {max([$g yMax], [$d yMax]) + $margin}]
-    foreach layer [lrange $stack 0 2] above [lrange $stack 1 3] {
-      set guide [odb::dbGuide_create $net $layer $above $rect 0]
-      $guide setIsConnectedToTerm [expr {[$layer getRoutingLevel] == 1}]
+  set trunk_diodes 0
+  foreach {net gate inst} $joined {
+    set d [[$inst findITerm A] getBBox]
+    if { $rule != "NULL" && [$net getNonDefaultRule] == $rule } {
+      set box [list [expr {[$d xMin] - $trunk_margin}] [expr {[$d yMin] - $trunk_margin}] \
+                    [expr {[$d xMax] + $trunk_margin}] [expr {[$d yMax] + $trunk_margin}]]
+      set stack $high_stack
+      incr trunk_diodes
+    } else {
+      set g [$gate getBBox]
+      set box [list [expr {min([$g xMin], [$d xMin]) - $margin}] [expr {min([$g yMin], [$d yMin]) - $margin}] \
+                    [expr {max([$g xMax], [$d xMax]) + $margin}] [expr {max([$g yMax], [$d yMax]) + $margin}]]
+      set stack $low_stack
+    }
+    foreach {layer above} $stack {
+      add_guide $net $layer $above $box [expr {[$layer getRoutingLevel] == 1}]
       incr guides
     }
   }
   set rerouted 0
-  foreach net [lsort -unique $touched] {
+  foreach net $nets {
     if { [$net getWire] != "NULL" } {
       odb::dbWire_destroy [$net getWire]
       incr rerouted
     }
   }
-  utl::info FLW 945 "$guides guides added; $rerouted nets are routed again on their guides."
+  utl::info FLW 945 "$guides guides added ($trunk_diodes diodes on trunk nets); $rerouted nets are routed again on their guides."
 
-  detailed_route {*}$route_args
-  set iteration 0
-  while { [check_antennas] && $iteration < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
-    repair_antennas
-    detailed_route {*}$route_args
-    incr iteration
-  }
-  set after [::top_antenna_near $::env(REPORTS_DIR)/6_antenna_after.rpt $::top_antenna_share]
+  ::link_eco_route
+  set after [::top_antenna_near $::top_antenna_share]
   ::top_antenna_write $::env(REPORTS_DIR)/6_antenna_eco.rpt $after "After the diodes and their route" a $::top_antenna_share
   utl::info FLW 946 "[dict size $after] gates above $::top_antenna_share after the diodes."
   ::top_antenna_left $near $after

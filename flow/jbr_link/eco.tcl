@@ -429,18 +429,23 @@ if { [env_var_exists_and_non_empty LINK_ECO_PRE_DRT_TCL] } {
   source $::env(LINK_ECO_PRE_DRT_TCL)
 }
 
-# Detailed route, then antennas
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
-if { [env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-detailed_route {*}$route_args
-set iteration 0
-while { [check_antennas] && $iteration < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
-  repair_antennas
+# Detailed route, then antenna rounds: a diode where check_antennas finds a
+# violation and a route again, at most MAX_REPAIR_ANTENNAS_ITER_DRT times. The
+# level's step after detailed routing routes its own changes the same way.
+proc ::link_eco_route { } {
+  set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
+  if { [env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
+    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  }
   detailed_route {*}$route_args
-  incr iteration
+  set iteration 0
+  while { [check_antennas] && $iteration < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr iteration
+  }
 }
+::link_eco_route
 # The level's own step after detailed routing, if it names one (LINK_ECO_POST_DRT_TCL).
 # It runs in this session, whose detailed router then routes only the nets that
 # it changes: a fresh session's router began 522 violations on the top's routed
