@@ -573,3 +573,25 @@ reaches detailed routing.
      - 0 at both levels
      - 52.13% (jbr_link)
      - `r35 <r35_make_signoff_release_1_2.rst>`__
+   * - r36
+     - cd079c7 (on r35's stages before the top's ECO)
+     - both
+     - make signoff: the top's antenna step on the ECO's route procedure, trunk diodes with a stack of their own; same 14 diodes, partition SIGNOFF PASS, top SIGNOFF OPEN (port buffers); trunk rule unchanged (800); no strict-antenna marker
+     - +0.047 (jbr_link), +0.519 (coiba_jbr)
+     - 0
+     - +0.015 (jbr_link), +0.038 (coiba_jbr)
+     - 0 (top global route, r35)
+     - 0 at both levels
+     - 52.13% (jbr_link)
+     - `r36 <r36_antenna_step_tidy.rst>`__
+   * - h07
+     - cd079c7 (runs/signoff.csv as written by r36)
+     - jbr_link r35, coiba_jbr r36
+     - make handoff after r36
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 25 of 25 hand-off checks pass, 40 files
+     - `h07 <h07_handoff_r36.rst>`__

@@ -5,10 +5,10 @@ coiba_jbr,core_area_um2,7.16295e+06
 coiba_jbr,die_area_um2,7.2799e+06
 coiba_jbr,excepted_endpoints,1276
 coiba_jbr,exceptions,10
-coiba_jbr,hold_slack_ns,0.037945
+coiba_jbr,hold_slack_ns,0.037953
 coiba_jbr,max_delays_ns,7.5
 coiba_jbr,period_ns,7.5
-coiba_jbr,power_mw,324.785
+coiba_jbr,power_mw,324.784
 coiba_jbr,setup_slack_ns,0.518829
 coiba_jbr,synth_cells,14325
 coiba_jbr,timed_endpoints,19382

@@ -31,8 +31,14 @@ on release 1.1 found one gate of the top at 201.4 against 200 where the flow rea
 r31); on release 1.2 the strict deck finds no gate at either level (run r34). It also adds a
 hand-off check that each level's timing models are in corner order (25 checks, h06). The step's
 first form, in r33, kept every wire and left the 14 diodes' pins open; the sign-off run and the
-project's own checks found it, and r34 runs the fixed form. The later commits change no input of
-any build stage.
+project's own checks found it, and r34 runs the fixed form.
+After release 1.2, commit cd079c7 changed the top's ECO stage and nothing before it: the antenna
+step now routes through the ECO's own route-and-antenna procedure, makes its guides through the
+top's detailed-route script and removes the verbose antenna reports once read, and a diode on a
+trunk net gets a stack of guides up to Metal5 of its own. `make signoff` at that commit in run
+r35's checkout (run r36, on r35's stages before the top's ECO) and `make handoff` there (h07, 25
+of 25) repeat release 1.2's sign-off and check results; the top's hold moved by 8 fs, and the trunk
+rule's count did not move (800).
 `jbr_link` is signed off: SIGNOFF PASS with `--record` and under `--release`. `coiba_jbr` ends
 SIGNOFF OPEN with `--record`, and so SIGNOFF FAIL under `--release`, on one item: its 1,168 west
 and east ports have no port buffer in the top (each runs straight to a partition pin, behind which
@@ -40,7 +46,8 @@ the partition has its own port buffer). Every other check of the top passes, set
 DRC, LVS, IR and the levels check among them. The trunk rule, which is the project's own check,
 misses as said below. Figures below come from run r34 unless the row names another run
 (runs/runs.rst gives each run's commit); the partition's sign-off figures of r33 and r34 are those of r30
-to the last digit.
+to the last digit, and run r36, at commit cd079c7, repeats every figure below (the top's hold
++0.037953 ns against r34's +0.037945 ns).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -105,10 +112,11 @@ trees crowd Metal4 in its north-east: up to 16 clock nets had a Metal4 guide in 
 there, against 14 on release 1.1's views, which routed with no overflow (r29, r30, r33). Another:
 the top's antenna step routes each diode's net again on its own guides; on the six trunk nets
 among the 14 this added 3 top `link_clk` nets to the trunk rule's misses (800 against 797, r34),
-since the router joins each diode on Metal2 and Metal3 inside the step's guide stack; a stack at
-the diode alone up to Metal5, as the trunk guides give a trunk net's pins, was not tried.
-The step's route loop repeats six lines of the ECO stage's own (flow/jbr_link/eco.tcl), and is
-left so. The top's commands after `make signoff` must be given its `TOP_VIEWS`
+since the router joins each diode to its gate on Metal3 (two of them by a piece of 2.6 um, 0.3 um
+past the rule's allowance at each pin). A stack of guides at each such diode up to Metal5, as the trunk
+guides give a trunk net's pins, left the count at 800 (r36): the detailed router takes guides by
+whole routing cells of 7.2 um, so the diode still finds Metal3 beside its gate; a diode placed
+within about 1.7 um of its gate was not tried. The top's commands after `make signoff` must be given its `TOP_VIEWS`
 (`TOP_VIEWS=build/flow_top/link_views`); without it the top's flow sees its inputs changed and
 builds again from synthesis (record r34).
 
