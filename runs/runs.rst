@@ -595,3 +595,36 @@ reaches detailed routing.
      - -
      - 25 of 25 hand-off checks pass, 40 files
      - `h07 <h07_handoff_r36.rst>`__
+   * - b10
+     - bff3558
+     - both
+     - make ci in a fresh clone with an empty HOME, on a rebuilt machine
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 16 passed, 0 failed
+     - `b10 <b10_ci_clone.rst>`__
+   * - r37
+     - bff3558 (build inputs of cd079c7)
+     - both, a clean checkout: release 1.3
+     - make signoff and make handoff end to end on a rebuilt machine; repeats r36 (runs/signoff.csv unchanged, routed top's picture byte for byte); partition SIGNOFF PASS, top SIGNOFF OPEN (port buffers); no strict-antenna marker; trunk rule 19, 800 and 56; 25 of 25 hand-off checks
+     - +0.047 (jbr_link), +0.519 (coiba_jbr)
+     - 0
+     - +0.015 (jbr_link), +0.038 (coiba_jbr)
+     - 0 (top global route, after 11 extra passes)
+     - 0 at both levels
+     - 52.13% (jbr_link)
+     - `r37 <r37_make_signoff_release_1_3.rst>`__
+   * - r38
+     - bff3558 with runs/r38_chain_rows.patch (trial)
+     - coiba_jbr
+     - clock tree and global route on copies of r37's placed top: each delay chain laid against its load; 932 to 1,172 of 1,210 chain nets within 1.5 um (80 in r37); not routed in detail
+     - -
+     - -
+     - -
+     - 2 at best (Metal5, west edge), after the spine and the chains' two-pin nets were left out of global routing (210 to 246 before)
+     - -
+     - -
+     - `r38 <r38_chain_rows_trial.rst>`__

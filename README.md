@@ -11,43 +11,40 @@ SYNC~ handling and the error counters.
 
 <img src="runs/images/r34_coiba_jbr_routed.png" width="480" alt="coiba_jbr routed, run r34">
 
-*The routed top of release 1.2 after its ECO stage and antenna step (run r34): the strip of top
+*The routed top of releases 1.2 and 1.3 after its ECO stage and antenna step (run r34; r36 and
+r37 draw the same picture at this scale, record r37): the strip of top
 logic along the north edge, the four partition bands below it, and the clock corridor down the
 middle.*
 
-**Release 1.2, with one sign-off item and the trunk rule open.** Release 1.2 is the commit that
-brings this README, tagged `release-1.2`. Its partition and the top up to its routed GDS were built
-by `make signoff` from a clean checkout with an empty build folder (run r33, commit 3ecce48); the
-top's ECO stage, its views and every sign-off run and check by `make signoff` at commit e176d19 in
-the same checkout (run r34), which reran only the stages whose inputs that commit changed; and the
-hand-off folder by `make handoff` there (record h06). Run r35, `make signoff` and `make handoff`
-from a clean checkout at commit c8dc7ea, whose build inputs are those of e176d19, built both
-levels end to end and repeated r34: the top's final DEF and netlist byte for byte, the same
-sign-off figures and checks, no strict-antenna marker, and 25 hand-off checks. Over release 1.1 (run r30, tag
-`release-1.1`) it adds a step at the end of the top's ECO stage: a diode beside each gate above
-nine tenths of the flow's cumulative antenna limit, its net routed again on its own guides. The
-kit's deck adds the gate's Metal1 to the cumulative ratio, which the flow's check leaves out, and
-on release 1.1 found one gate of the top at 201.4 against 200 where the flow read 199.83 (run
-r31); on release 1.2 the strict deck finds no gate at either level (run r34). It also adds a
-hand-off check that each level's timing models are in corner order (25 checks, h06). The step's
-first form, in r33, kept every wire and left the 14 diodes' pins open; the sign-off run and the
-project's own checks found it, and r34 runs the fixed form.
-After release 1.2, commit cd079c7 changed the top's ECO stage and nothing before it: the antenna
-step now routes through the ECO's own route-and-antenna procedure, makes its guides through the
-top's detailed-route script and removes the verbose antenna reports once read, and a diode on a
-trunk net gets a stack of guides up to Metal5 of its own. `make signoff` at that commit in run
-r35's checkout (run r36, on r35's stages before the top's ECO) and `make handoff` there (h07, 25
-of 25) repeat release 1.2's sign-off and check results; the top's hold moved by 8 fs, and the trunk
-rule's count did not move (800).
-`jbr_link` is signed off: SIGNOFF PASS with `--record` and under `--release`. `coiba_jbr` ends
+**Release 1.3, with one sign-off item and the trunk rule open.** Release 1.3 is the commit that
+brings this README, tagged `release-1.3`. Both levels were built end to end, and every sign-off
+run and check made, by `make signoff` from a clean checkout with an empty build folder at commit
+bff3558 on a machine rebuilt since the last release (run r37, 1 hour 41 minutes), and the hand-off
+folder by `make handoff` there (25 of 25 checks, 40 files). Over release 1.2 (runs r34 and r35,
+tag `release-1.2`) it changes the top's ECO stage only, at commit cd079c7: the antenna step at its
+end routes through the ECO's own route-and-antenna procedure, makes its guides through the top's
+detailed-route script and removes the verbose antenna reports once read (4.8 MB of reports for
+177 MB), and a diode on a trunk net gets a stack of guides up to Metal5 of its own. Run r36 first
+ran that stage on release 1.2's build; r37 repeats r36: the top's routed database before its ECO
+has the checksum of r33 and r35, the same 14 diodes go in, both sign-off runs write
+runs/signoff.csv as r36 did, and the routed top's picture is r36's byte for byte. Release 1.2 had
+added the antenna step itself: a diode beside each gate above nine tenths of the flow's cumulative
+antenna limit, its net routed again on its own guides, since the kit's deck adds the gate's Metal1
+to the cumulative ratio, which the flow's check leaves out (one top gate at 201.4 against 200 on
+release 1.1, run r31; no gate at either level since r34). `make ci` in a fresh clone of bff3558
+with an empty HOME passes its 16 steps (run b10).
+`jbr_link` is signed off: SIGNOFF PASS with `--record` (r37) and under `--release` (r34). `coiba_jbr` ends
 SIGNOFF OPEN with `--record`, and so SIGNOFF FAIL under `--release`, on one item: its 1,168 west
 and east ports have no port buffer in the top (each runs straight to a partition pin, behind which
 the partition has its own port buffer). Every other check of the top passes, setup, hold, slew,
 DRC, LVS, IR and the levels check among them. The trunk rule, which is the project's own check,
-misses as said below. Figures below come from run r34 unless the row names another run
-(runs/runs.rst gives each run's commit); the partition's sign-off figures of r33 and r34 are those of r30
-to the last digit, and run r36, at commit cd079c7, repeats every figure below (the top's hold
-+0.037953 ns against r34's +0.037945 ns).
+misses as said below. Each row of the table names the run that gave its figure, r34 (commit
+e176d19) for most; runs/runs.rst gives each run's commit. Release 1.3's run r37 (commit bff3558)
+gave the same values wherever they were read from its reports: the sign-off figures (its sign-off
+runs wrote runs/signoff.csv unchanged from r36, which differs from r34 only in the top's hold,
++0.037953 ns against +0.037945 ns), IR drop and port skew, flat timing, skew and insertion,
+utilization, latency, scan shift, the trunk counts and the antenna deck; the rows' other figures
+were not read again on r37. The partition's sign-off figures are those of r30 to the last digit.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -63,7 +60,7 @@ to the last digit, and run r36, at commit cd079c7, repeats every figure below (t
 | Port skew 0.5 ns | jbr_link 0.106 ns; coiba_jbr 0.175 ns on `link_clk`, 0.133 ns on `apb_clk` (at most 0.6) | r34 |
 | Maximum transition 1.0 ns data, 0.5 ns clock, fanout 8 | none over at either level (10 top pins up to 1.102 ns before the top's ECO stage) | r34 |
 | Port buffer on every west and east port | jbr_link: every port; coiba_jbr: none (1,168 ports, pending) | r34 |
-| Clock nets above the leaves on Metal4/Metal5 at twice width and spacing | jbr_link: 19 of 122 nets with short Metal2/Metal3 runs; top: 800 of 1,625 `link_clk` and 56 of 146 `apb_clk` nets (pending); the spine down the corridor on Metal4 | r34 |
+| Clock nets above the leaves on Metal4/Metal5 at twice width and spacing | jbr_link: 19 of 122 nets with short Metal2/Metal3 runs; top: 800 of 1,625 `link_clk` and 56 of 146 `apb_clk` nets (pending); the spine down the corridor on Metal4 | r34, r37 |
 | Antenna ratio 200 with only a diode protecting a gate (the kit's deck made strict, `make antenna-strict`) | no marker at either level (release 1.1: 1 top gate at 201.4, r30; release 1.0: 2 partition gates, 219.6 and 228.8, r28) | r34 |
 | Static IR drop 2% (1.2% partition, 0.8% top) | jbr_link 0.155%; coiba_jbr 0.254% | r34 |
 | jbr_link about 17,000 cells | 18,267 synthesized, 25,514 in the routed layout with scan, tree, repair and diodes | r30 (not counted again on r33, whose partition has the same sign-off figures) |
@@ -83,14 +80,14 @@ fault holds the link in CGS); doc/design_review.rst gives the reasons and the te
 Closed: the specification and interface, the reference model, the RTL with the review's rows 1
 to 20, the self-checking bench (12 runs) with coverage and mutants above their bars, the
 mutant proofs (`make proofs`), the latency bounds by the longest path, constraints by mode with
-scan data settled for func, `make signoff` from a clean checkout end to end (r30, and r35 at
-release 1.2's inputs), the partition
+scan data settled for func, `make signoff` from a clean checkout end to end (r30, r35 at
+release 1.2's inputs, and r37 at release 1.3's), the partition
 signed off at the recorded and the release bars, the top passing every sign-off check but the port
 buffers, the project's own checks on both final databases (flat timing at slow and fast, skew and
 insertion through the hierarchy at both corners, utilization, scan shift at both levels, latency,
 the four-state reset check, the strict antenna deck at both levels), and `make handoff` from
 that checkout with every view of both levels, SPEF extracted at each corner as sign-off
-extracts, and its 25 checks passing (h06).
+extracts, and its 25 checks passing (h06, and r37 for release 1.3).
 
 Open, each in signoff/pending with its figure and what limits it:
 
@@ -98,10 +95,15 @@ Open, each in signoff/pending with its figure and what limits it:
   since the PHYs abut; a trial with rows and supply straps in the margins buffered every port
   but its global route overflowed in three attempts (run r24).
 - The trunk rule at both levels (19 of 122 partition nets; 800 of 1,625 and 56 of 146 top nets),
-  mostly short Metal3 runs that the router lays between neighbouring cells of the strip's delay
-  chains. Four attempts have not closed it: replaced guides (r12), trunk cells clear of the via
-  columns (r15), spread chain cells, which made global routing overflow (r19), and finer routing
-  cells for the detailed router, which raised the counts (r28).
+  mostly short Metal2 and Metal3 runs that the router lays between neighbouring cells of the
+  strip's delay chains (568 of the 800 `link_clk` nets, r37). Six attempts have not closed it:
+  replaced guides (r12), trunk cells clear of the via columns (r15), spread chain cells, which
+  made global routing overflow (r19), finer routing cells for the detailed router, which raised
+  the counts (r28), a stack of guides at each trunk net's diode (r36, no change), and each delay
+  chain laid against its load with its outputs facing the inputs that they drive (r38): that put
+  932 to 1,172 of the 1,210 chain nets' pins within 1.5 um, against 80, but global routing kept an
+  overflow of 2 at the west edge where the status nets enter the strip, so the trial stopped
+  there and is kept as runs/r38_chain_rows.patch.
 
 Also open, with no check failing on it: the partition's ECO stage (`make eco-link`) is not in its
 chain, since the routed partition meets hold and slew without it (r15, r30). A weakness: the top's
@@ -116,7 +118,12 @@ since the router joins each diode to its gate on Metal3 (two of them by a piece 
 past the rule's allowance at each pin). A stack of guides at each such diode up to Metal5, as the trunk
 guides give a trunk net's pins, left the count at 800 (r36): the detailed router takes guides by
 whole routing cells of 7.2 um, so the diode still finds Metal3 beside its gate; a diode placed
-within about 1.7 um of its gate was not tried. The top's commands after `make signoff` must be given its `TOP_VIEWS`
+within about 1.7 um of its gate was not tried. A third, from r38: the spine's global route goes down the clock corridor on TopMetal1 in r37,
+but where the router took Metal4 there instead, in the trial, it overflowed by one in each cell
+along the corridor (210), since the router's 7.2 um cells see no room beside the partitions'
+Metal4 obstruction. The spine's global route serves only the repair's wire estimate after global
+routing and is replaced by guides down the corridor before detailed routing, so that overflow
+says nothing of the route, yet the flow stops on it. The top's commands after `make signoff` must be given its `TOP_VIEWS`
 (`TOP_VIEWS=build/flow_top/link_views`); without it the top's flow sees its inputs changed and
 builds again from synthesis (record r34).
 
@@ -129,12 +136,12 @@ kit. Two variables must name the installed flow and kit, and `make` stops with a
 when either does not: `FLOW_HOME`, the flow folder of OpenROAD-flow-scripts (the one with
 `platforms/ihp-sg13g2`), and `PDK_ROOT`, the folder that holds `ihp-sg13g2`.
 
-From a fresh clone to the hand-off folder (times from runs r26, r30, r33, r35 and b08, on 15 cores):
+From a fresh clone to the hand-off folder (times from runs r26, r30, r33, r35, r37, b08 and b10, on 15 cores):
 
-1. `make ci`: the test command, 33 minutes in run r26 and 23 minutes in b08; it ends with a passed/failed count.
+1. `make ci`: the test command, 33 minutes in run r26, 23 minutes in b08 and 26 minutes in b10; it ends with a passed/failed count.
 2. `make signoff`: builds both levels to GDS from the committed files, runs `signoff run
    --record` on each and the project's own checks, 1 hour 58 minutes in run r26, 1 hour 22 minutes
-   in run r33 and 1 hour 46 minutes in r35 (3 hours 33 minutes in run r30, which shared the machine with other runs for its first
+   in run r33, 1 hour 46 minutes in r35 and 1 hour 41 minutes in r37 (3 hours 33 minutes in run r30, which shared the machine with other runs for its first
    80 minutes). Each step's log is in
    build/signoff_all, with a summary in build/signoff_all/summary.txt; the sign-off reports
    are in build/signoff/jbr_link and build/signoff/coiba_jbr, and runs/signoff.csv gets the
