@@ -75,10 +75,7 @@ link_clk and 18 apb_clk leaf delay nets and 40 and 9 branch delay nets of the ba
 nets of the tree builder (``clknet_*``), 3 of the fanout split and 19 and 6 others. Run r38 starts
 from this count.
 
-The release bars (``signoff run --release``) were not run again on this build; r34's release runs
-read the same top, and this run's ``--record`` runs give the same figures.
-
-``make handoff`` in the same checkout after it (22:28 to 22:34 UTC); its flows had nothing to do::
+``make handoff`` in the same checkout after ``make signoff`` (22:28 to 22:34 UTC); its flows had nothing to do::
 
   handoff-check: 25 of 25 passed
   MANIFEST: partition from .../jbr_link/base/6_final.odb of 2026-12-22 21:05 UTC; top from .../coiba_jbr/eco/6_final.odb of 2026-12-22 22:04 UTC
@@ -86,3 +83,20 @@ read the same top, and this run's ``--record`` runs give the same figures.
 
 ``make handoff-bad`` was not run: its checks and cases are those of record h06, where each of the
 13 bad cases failed, and no commit since has changed them.
+
+The release bars
+----------------
+
+``signoff run signoff/NAME.toml -j 4 --release`` on both levels in the same checkout after ``make
+handoff``, each with its own ``--out`` folder under build/signoff_release, from 22:45 to 23:03 UTC,
+on the checkout brought to f9ce3d4 (which adds only records and notes, so no stage's input
+changed). The partition's::
+
+  figures: ... power_mw=77.589 period_ns=7.5 setup_slack_ns=0.046895 hold_slack_ns=0.015254 timed_endpoints=13806 ...
+  SIGNOFF PASS jbr_link: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The top's, on the one item that is open at the recorded bars::
+
+  FAIL  electrical   18 of 19 items passed, 248 s
+  figures: ... power_mw=324.78 period_ns=7.5 setup_slack_ns=0.51883 hold_slack_ns=0.037953 timed_endpoints=19382 ...
+  SIGNOFF FAIL coiba_jbr (not signed off): 29 passed; failed: electrical; not applicable: lock, frozen, rebuilt, faults

@@ -609,7 +609,7 @@ reaches detailed routing.
    * - r37
      - bff3558 (build inputs of cd079c7)
      - both, a clean checkout: release 1.3
-     - make signoff and make handoff end to end on a rebuilt machine; repeats r36 (runs/signoff.csv unchanged, routed top's picture byte for byte); partition SIGNOFF PASS, top SIGNOFF OPEN (port buffers); no strict-antenna marker; trunk rule 19, 800 and 56; 25 of 25 hand-off checks
+     - make signoff and make handoff end to end on a rebuilt machine; repeats r36 (runs/signoff.csv unchanged, routed top's picture byte for byte); partition SIGNOFF PASS, top SIGNOFF OPEN (port buffers); no strict-antenna marker; trunk rule 19, 800 and 56; 25 of 25 hand-off checks; release bars: partition PASS (29), top FAIL on port buffers only (29 pass)
      - +0.047 (jbr_link), +0.519 (coiba_jbr)
      - 0
      - +0.015 (jbr_link), +0.038 (coiba_jbr)

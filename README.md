@@ -33,8 +33,8 @@ antenna limit, its net routed again on its own guides, since the kit's deck adds
 to the cumulative ratio, which the flow's check leaves out (one top gate at 201.4 against 200 on
 release 1.1, run r31; no gate at either level since r34). `make ci` in a fresh clone of bff3558
 with an empty HOME passes its 16 steps (run b10).
-`jbr_link` is signed off: SIGNOFF PASS with `--record` (r37) and under `--release` (r34). `coiba_jbr` ends
-SIGNOFF OPEN with `--record`, and so SIGNOFF FAIL under `--release`, on one item: its 1,168 west
+`jbr_link` is signed off: SIGNOFF PASS with `--record` and under `--release` (r37). `coiba_jbr` ends
+SIGNOFF OPEN with `--record`, and so SIGNOFF FAIL under `--release` (r37), on one item: its 1,168 west
 and east ports have no port buffer in the top (each runs straight to a partition pin, behind which
 the partition has its own port buffer). Every other check of the top passes, setup, hold, slew,
 DRC, LVS, IR and the levels check among them. The trunk rule, which is the project's own check,
@@ -69,7 +69,7 @@ were not read again on r37. The partition's sign-off figures are those of r30 to
 | Mutants 26 of 30 and 14 of 20 caught | jbr_link 30 of 30 and 18 of 20; coiba_jbr 29 of 30 and 20 of 20; the 3 survivors are killed by unit benches, one also proved equal at the partition ports | r34, b07 |
 | DRC (kit deck) and LVS | pass at both levels (SRAMs as the kit's black boxes) | r34 |
 | Scan shift through every chain | jbr_link 8 chains, 2,894 flops; coiba_jbr 40 chains, 15,272 flops | r34 |
-| Sign-off at both levels | jbr_link SIGNOFF PASS, 28 checks, and PASS under `--release` (29); coiba_jbr SIGNOFF OPEN, 28 checks pass, open: electrical (port buffers), and FAIL under `--release` on that item (29 pass) | r34 |
+| Sign-off at both levels | jbr_link SIGNOFF PASS, 28 checks, and PASS under `--release` (29); coiba_jbr SIGNOFF OPEN, 28 checks pass, open: electrical (port buffers), and FAIL under `--release` on that item (29 pass) | r34, r37 |
 
 ## What is closed and what is open
 
