@@ -713,8 +713,11 @@ foreach name $spine_nets {
 # of the load's clock input where that row has room, and otherwise in the
 # nearest free place in that row or the two rows either side, its last cell
 # toward the load. Every cell that is not in a chain holds its place, so the
-# legalizer moves nothing else. The chains are held (FIRM) until the timing
-# repair below has placed its cells.
+# legalizer moves nothing else. The chain cells stay held (FIRM) to the end of
+# the flow: the legalizer turns every cell that it may move back to its row's
+# orientation, and the global route stage's legalizer turned all 426 cells that
+# were turned here (run r39), which left their pins up to 2 um apart. Their
+# loads are held only until the timing repair below has placed its cells.
 proc chain_cell { inst } {
   return [expr {[string match *_leaf_delay* [$inst getName]] || [string match *_branch_delay* [$inst getName]]}]
 }
@@ -810,7 +813,6 @@ proc lay_cells { cells x y flow } {
     }
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
-    lappend ::held $inst
     incr x [$master getWidth]
   }
 }
@@ -855,7 +857,7 @@ foreach blockage [$block getBlockages] {
   }
 }
 
-set ::held {}
+set ::held_loads {}
 set abutted 0
 set moved 0
 set unplaced 0
@@ -877,7 +879,7 @@ foreach chain $chains {
       lay_cells $cells $x0 $y 1
       take_span $y $x0 [$box xMin]
       $load setPlacementStatus FIRM
-      lappend ::held $load
+      lappend ::held_loads $load
       incr abutted
       continue
     }
@@ -887,7 +889,7 @@ foreach chain $chains {
       lay_cells [lreverse $cells] [$box xMax] $y -1
       take_span $y [$box xMax] $x1
       $load setPlacementStatus FIRM
-      lappend ::held $load
+      lappend ::held_loads $load
       incr abutted
       continue
     }
@@ -954,7 +956,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
-foreach inst $::held {
+foreach inst $::held_loads {
   $inst setPlacementStatus PLACED
 }
 
