@@ -712,12 +712,13 @@ foreach name $spine_nets {
 # rule's 2 um allowance at a pin. The chain goes against its load on the side
 # of the load's clock input where that row has room, and otherwise in the
 # nearest free place in that row or the two rows either side, its last cell
-# toward the load. Every cell that is not in a chain holds its place, so the
-# legalizer moves nothing else. The chain cells stay held (FIRM) to the end of
-# the flow: the legalizer turns every cell that it may move back to its row's
-# orientation, and the global route stage's legalizer turned all 426 cells that
-# were turned here (run r39), which left their pins up to 2 um apart. Their
-# loads are held only until the timing repair below has placed its cells.
+# toward the load. Fixed cells, the spine's cells, the loads and the chains
+# already laid hold their places; the legalizer moves other cells out of the
+# chains' way. The chain cells stay held (FIRM) to the end of the flow: the
+# global route stage legalizes again, and there all 426 cells that were turned
+# here came back to their rows' orientation (run r39), which left their pins up
+# to 2 um apart. Their loads are held only until the timing repair below has
+# placed its cells.
 proc chain_cell { inst } {
   return [expr {[string match *_leaf_delay* [$inst getName]] || [string match *_branch_delay* [$inst getName]]}]
 }
@@ -771,8 +772,8 @@ proc natural_flow { master } {
   return [expr {[[$input getBBox] xCenter] < [[$output getBBox] xCenter] ? 1 : -1}]
 }
 
-# Occupied spans of each row, {x0 x1 owner}
-proc row_free { y x0 x1 { owner "" } } {
+# Whether x0 to x1 of row y lies in a row and clear of the spans taken there
+proc row_free { y x0 x1 } {
   if { ![dict exists $::chain_rows $y] } {
     return 0
   }
@@ -788,8 +789,8 @@ proc row_free { y x0 x1 { owner "" } } {
   }
   if { [dict exists $::chain_taken $y] } {
     foreach span [dict get $::chain_taken $y] {
-      lassign $span low high who
-      if { $x0 < $high && $x1 > $low && $who != $owner } {
+      lassign $span low high
+      if { $x0 < $high && $x1 > $low } {
         return 0
       }
     }
@@ -797,8 +798,8 @@ proc row_free { y x0 x1 { owner "" } } {
   return 1
 }
 
-proc take_span { y x0 x1 { owner "" } } {
-  dict lappend ::chain_taken $y [list $x0 $x1 $owner]
+proc take_span { y x0 x1 } {
+  dict lappend ::chain_taken $y [list $x0 $x1]
 }
 
 # Cells laid from x in row y, in the order given, the signal running in flow
@@ -835,7 +836,7 @@ foreach chain $chains {
   }
   dict set chain_loads [[lindex $chain end] getName] 1
 }
-# Every other cell and the blockages hold their places
+# Fixed cells, blockages, the spine's cells and the loads hold their places
 set ::chain_taken [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -843,9 +844,12 @@ foreach inst [$block getInsts] {
     continue
   }
   set load [dict exists $chain_loads $name]
+  if { ![$inst isFixed] && !$load && ![string match link_clk_* $name] && ![string match apb_clk_* $name] } {
+    continue
+  }
   set box [$inst getBBox]
   for { set y [$box yMin] } { $y < [$box yMax] } { incr y $row_height } {
-    take_span $y [$box xMin] [$box xMax] [expr {$load ? $name : ""}]
+    take_span $y [$box xMin] [$box xMax]
   }
 }
 foreach blockage [$block getBlockages] {
