@@ -1,10 +1,14 @@
-r38: delay chains laid against their loads, judged at global route (trial, not carried on)
-==========================================================================================
+r38: delay chains laid against their loads, judged at global route
+==================================================================
 
-A fourth attempt at the trunk rule in the top, judged at the global route and stopped there,
-since the global route kept an overflow. Nothing of it is in the flow; the change, as last run, is
-kept in runs/r38_chain_rows.patch (against commit bff3558; its comments were brought to the last
-form after the runs, and one procedure that the last form no longer called was taken out).
+A fourth attempt at the trunk rule in the top, judged at the global route on copies of r37's
+placed top, outside make. Its last form went into the flow at commit 42e66bd, with the global
+router's passes against overflow raised from 30 to 60 (below); run r39 routed the top on it, run
+r40 routed it again with the chain cells held and a mended check of a place, and its ECO stopped on
+one antenna gate, so the change was taken out of the flow again and is kept as
+runs/r40_chain_rows.patch (records r39 and r40). The scripts as committed were the ones that ran
+last here, with their comments brought up to date and one procedure that the last form no longer
+called taken out.
 
 Cause
 -----
@@ -48,8 +52,14 @@ trial scripts) on a copy of r37's placed top (3_place.odb), with four threads, o
   3: the load stays; else the chain in the        529   254 (up to 12 um)   0        932 of 1210       565
      nearest free place, rows +-2
 
-In form 3 the places against the loads were free of every other cell once the chains' own cells
-were lifted, so form 3 moves no other cell. The right-hand picture shows form 3.
+Forms 2 and 3 were meant to lay a chain only where no fixed cell, spine cell, load or chain
+already laid stands (form 3 was also run with every other cell held, and gave the same figures).
+Their check of a place let pass every span taken without an owner, which is every span but a
+load's, so both laid chains over other cells, which the legalizer then moved, and over other
+chains, which it could not move while they were held. That is why the two runs of form 3 agree.
+Form 1's check had no owners and is not affected. The fault came out in run r40 (record r39) and is
+mended at commit 9754d1e; the figures of forms 2 and 3 above are those of the faulty check. The
+right-hand picture shows form 3.
 
 .. image:: images/r38_chains_r37_cts.png
    :width: 45%
@@ -72,6 +82,7 @@ form::
   form 2, spine and two-pin nets left out   4 (Metal3 1, Metal4 2, Metal5 1)
   form 3                                  236 (Metal4 210, Metal5 25, Metal3 1)
   form 3, spine and two-pin nets left out   2 (Metal5 2)
+  the same with 60 passes                   0 after 53 passes
 
 The overflow's places came from the router's congestion map, dumped from global routes of form 3
 and of form 2 with the spine left out in ``openroad -gui`` (heat maps on the router's own grid),
@@ -96,8 +107,12 @@ and from each net's guides:
   The nets that differ are the error counters' nets and nets of buffers that the timing repairs
   inserted; most chains lie along the north edge, about 750 um north of these cells.
 
-The trial was not carried into detailed routing, since the flow routes in detail only with no
-overflow. Its trunk count after routing is therefore not measured.
+With 30 passes the trial stopped there, since the flow routes in detail only with no overflow.
+The overflow had fallen from 236 to 2 as the spine and the chains' nets were left out, and the
+router was still working the last two cells at pass 30; with 60 passes (``GLOBAL_ROUTE_ARGS``) it
+met no overflow after 53, and the repair after global routing and its incremental routes kept it
+at none (529 s, Metal5 60,534 of 270,315). The router stops at the first pass with none (r37
+stopped after 11), so a top that converges sooner routes the same under either limit.
 
 What limits it
 --------------
@@ -106,6 +121,6 @@ The top's global route meets no overflow in r37 only after 11 extra passes, and 
 are at their limit: the corridor's Metal4, which the router's cells cannot see; Metal5 along the
 strip's north edge, where the trees' trunks run at double width; and the west edge where the
 status nets enter the strip, which the port-buffer trial of r24 also overflowed. A change in the
-strip's clock tree moves the router's choices in all three. A next attempt would keep the chains'
-nets out of the router (as here) and relieve the west edge at its cause, in the placement of the
-error counters' cells, before laying the chains.
+strip's clock tree moves the router's choices in all three. The west edge holds the repeaters that placement put on the
+status nets in the channel between u_link0 and u_link1 (``place*`` buffers at y 1573 to 1582 um);
+relieving it there, in the placement of the error counters' repeaters, was not tried.

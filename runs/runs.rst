@@ -618,13 +618,35 @@ reaches detailed routing.
      - 52.13% (jbr_link)
      - `r37 <r37_make_signoff_release_1_3.rst>`__
    * - r38
-     - bff3558 with runs/r38_chain_rows.patch (trial)
+     - before 42e66bd
      - coiba_jbr
-     - clock tree and global route on copies of r37's placed top: each delay chain laid against its load; 932 to 1,172 of 1,210 chain nets within 1.5 um (80 in r37); not routed in detail
+     - clock tree and global route on copies of r37's placed top, outside make: each delay chain laid against its load; 932 to 1,172 of 1,210 chain nets within 1.5 um (80 in r37); routed in r39 and r40
      - -
      - -
      - -
-     - 2 at best (Metal5, west edge), after the spine and the chains' two-pin nets were left out of global routing (210 to 246 before)
+     - 210 to 246 at first; 2 after 30 passes with the spine and the chains' two-pin nets left out of global routing; 0 after 53 of 60 passes
      - -
      - -
      - `r38 <r38_chain_rows_trial.rst>`__
+   * - r39
+     - 42e66bd (on r37's stages before the top's clock tree)
+     - coiba_jbr
+     - make signoff, stopped in the top's ECO: delay chains in rows, the spine and two-pin clock nets left out of global routing, 60 passes; trunk 748 and 46 before the ECO; chain cells turned back by the global route stage, chains over each other
+     - +0.747 (global route)
+     - 0
+     - +0.045 at fast (global route)
+     - 0 after 53 passes
+     - 0
+     - -
+     - `r39 <r39_chain_rows_route.rst>`__
+   * - r40
+     - 9754d1e (on r37's stages before the top's clock tree)
+     - both
+     - make signoff with the chain cells held and the check of a place mended: trunk 303 and 40 before the ECO (r37 800 and 56); the top's ECO stopped on one antenna gate (a leaf clock pin above 0.9 after its diode); partition SIGNOFF PASS; the change taken out of the flow again (runs/r40_chain_rows.patch)
+     - +0.745 (global route)
+     - 0
+     - +0.038 at fast (global route); -0.126 on 16 endpoints before the ECO
+     - 0 after 38 passes
+     - 0 (before the ECO)
+     - -
+     - `r40 <r40_chain_rows_signoff.rst>`__

@@ -32,7 +32,10 @@ added the antenna step itself: a diode beside each gate above nine tenths of the
 antenna limit, its net routed again on its own guides, since the kit's deck adds the gate's Metal1
 to the cumulative ratio, which the flow's check leaves out (one top gate at 201.4 against 200 on
 release 1.1, run r31; no gate at either level since r34). `make ci` in a fresh clone of bff3558
-with an empty HOME passes its 16 steps (run b10).
+with an empty HOME passes its 16 steps (run b10). Between r37 and release 1.3, commits 42e66bd,
+e315faa and 9754d1e changed the top's clock tree and global route stages for the trunk rule (runs
+r39 and r40, below), and the commit after them took that change out again, so release 1.3's flow
+is bff3558's, file for file.
 `jbr_link` is signed off: SIGNOFF PASS with `--record` and under `--release` (r37). `coiba_jbr` ends
 SIGNOFF OPEN with `--record`, and so SIGNOFF FAIL under `--release` (r37), on one item: its 1,168 west
 and east ports have no port buffer in the top (each runs straight to a partition pin, behind which
@@ -100,10 +103,14 @@ Open, each in signoff/pending with its figure and what limits it:
   replaced guides (r12), trunk cells clear of the via columns (r15), spread chain cells, which
   made global routing overflow (r19), finer routing cells for the detailed router, which raised
   the counts (r28), a stack of guides at each trunk net's diode (r36, no change), and each delay
-  chain laid against its load with its outputs facing the inputs that they drive (r38): that put
-  932 to 1,172 of the 1,210 chain nets' pins within 1.5 um, against 80, but global routing kept an
-  overflow of 2 at the west edge where the status nets enter the strip, so the trial stopped
-  there and is kept as runs/r38_chain_rows.patch.
+  chain laid against its load with its outputs facing the inputs that they drive (r38 to r40).
+  The last one came closest: with the chain cells held to the end of the flow, the spine and the
+  chains' two-pin nets left out of global routing (whose guides the detailed-route script
+  replaces) and 60 passes against overflow, the top routed with no overflow and no violation and
+  its trunk report gave 303 of 1,625 and 40 of 146 before the ECO stage (r40). But the ECO's
+  antenna step then stopped the stage on one register clock pin still above its share after its
+  diode; that was not mended, so the change was taken out of the flow again and is kept as
+  runs/r40_chain_rows.patch; the flow and the figures above are release 1.3's.
 
 Also open, with no check failing on it: the partition's ECO stage (`make eco-link`) is not in its
 chain, since the routed partition meets hold and slew without it (r15, r30). A weakness: the top's
