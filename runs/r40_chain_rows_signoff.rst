@@ -27,6 +27,12 @@ by the cells that drive them: 82 and 4 leaf delay nets (r37: 528 and 18), 33 and
 nets (40 and 9), 172 and 24 of the tree builder (210 and 23), 1 of the fanout split and 15 and 3
 others.
 
+.. image:: images/r40_chains_routed.png
+   :width: 60%
+
+*The routed top before its ECO (base/6_final.odb), x 2290 to 2350 um, y 2320 to 2374 um, the area
+of record r38's pictures, drawn by flow/jbr_link/layout_image.tcl without make.*
+
 The top's ECO stage on sign-off's extraction (eco/6_eco.rpt), before its repairs::
 
   before   setup slow  worst   0.3969 ns at u_param_commit/g_link[2].u_active_gate/u_cell_copy2/GATE, 0 endpoints below 0
