@@ -19,8 +19,10 @@
 # Each such net is routed again by the detailed router on its own guides, which
 # stay as the ECO's global route and detail_route.tcl left them (TopMetal1 for
 # the nets across the partitions, Metal4 and Metal5 for the trunk nets), with a
-# stack of guides on Metal1 to Metal3 over its gate and the new diode. A trunk
-# net's diode gets instead a stack of its own up to the top trunk layer, as
+# stack of guides on Metal1 to Metal3 over its gate and the new diode, or only
+# up to Metal2 where that is the layer of the gate's ratio, whose diode then
+# goes under the gate's own Metal2 where a site is free. A trunk net's diode
+# gets instead a stack of its own up to the top trunk layer, as
 # detail_route.tcl gives every pin of a trunk net: a Metal1 to Metal3 box over
 # gate and diode let the router join six trunk diodes on Metal2 and Metal3, and
 # three of those nets broke the trunk rule that had kept it before (run r34).
@@ -54,6 +56,131 @@ proc ::top_antenna_near { share } {
   return $near
 }
 
+# A free place for a diode under the gate's own wire on the antenna's layer,
+# nearest the gate, as x, y and orientation, or nothing where there is none
+proc ::top_antenna_under_wire { block diode net gate layer } {
+  set wire [$net getWire]
+  if { $wire == "NULL" } {
+    return {}
+  }
+  set segments {}
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set step [odb::dbWirePathShape]
+  while { [$paths getNextPath $path] } {
+    while { [$paths getNextShape $step] } {
+      set shape [$step cget -shape]
+      if { [$shape isSegment] && [[$shape getTechLayer] getName] == $layer } {
+        lappend segments [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+
+  # Segments joined to the gate on that layer alone
+  set pin [$gate getBBox]
+  set reach [list [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]]
+  set component {}
+  set grown 1
+  while { $grown } {
+    set grown 0
+    set rest {}
+    foreach segment $segments {
+      lassign $segment x0 y0 x1 y1
+      set touches 0
+      foreach box $reach {
+        lassign $box bx0 by0 bx1 by1
+        if { $x0 <= $bx1 && $bx0 <= $x1 && $y0 <= $by1 && $by0 <= $y1 } {
+          set touches 1
+          break
+        }
+      }
+      if { $touches } {
+        lappend component $segment
+        lappend reach $segment
+        set grown 1
+      } else {
+        lappend rest $segment
+      }
+    }
+    set segments $rest
+  }
+  if { ![llength $component] } {
+    return {}
+  }
+
+  # Cells and blockages near those segments
+  set width [$diode getWidth]
+  set height [$diode getHeight]
+  set wx0 [expr {[tcl::mathfunc::min {*}[lmap segment $component {lindex $segment 0}]] - $width}]
+  set wy0 [expr {[tcl::mathfunc::min {*}[lmap segment $component {lindex $segment 1}]] - $height}]
+  set wx1 [expr {[tcl::mathfunc::max {*}[lmap segment $component {lindex $segment 2}]] + $width}]
+  set wy1 [expr {[tcl::mathfunc::max {*}[lmap segment $component {lindex $segment 3}]] + $height}]
+  set taken {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if { [$box xMax] > $wx0 && [$box xMin] < $wx1 && [$box yMax] > $wy0 && [$box yMin] < $wy1 } {
+      lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+
+  # Sites whose diode pin lies under a segment, nearest the gate first
+  set term [[$diode findMTerm A] getBBox]
+  set gate_x [$pin xCenter]
+  set gate_y [$pin yCenter]
+  set best {}
+  foreach row [$block getRows] {
+    set rbox [$row getBBox]
+    set ry [$rbox yMin]
+    if { $ry + $height <= $wy0 || $ry >= $wy1 } {
+      continue
+    }
+    set orient [$row getOrient]
+    if { $orient == "R0" } {
+      set py0 [expr {$ry + [$term yMin]}]
+      set py1 [expr {$ry + [$term yMax]}]
+    } else {
+      set py0 [expr {$ry + $height - [$term yMax]}]
+      set py1 [expr {$ry + $height - [$term yMin]}]
+    }
+    set site [[$row getSite] getWidth]
+    foreach segment $component {
+      lassign $segment x0 y0 x1 y1
+      if { $y0 > $py1 || $y1 < $py0 } {
+        continue
+      }
+      set first [expr {int(ceil(double($x0 - [$term xMax] - [$rbox xMin]) / $site))}]
+      set last [expr {int(floor(double($x1 - [$term xMin] - [$rbox xMin]) / $site))}]
+      for { set k $first } { $k <= $last } { incr k } {
+        set x [expr {[$rbox xMin] + $k * $site}]
+        if { $x < [$rbox xMin] || $x + $width > [$rbox xMax] } {
+          continue
+        }
+        set free 1
+        foreach box $taken {
+          lassign $box bx0 by0 bx1 by1
+          if { $x < $bx1 && $bx0 < $x + $width && $ry < $by1 && $by0 < $ry + $height } {
+            set free 0
+            break
+          }
+        }
+        if { !$free } {
+          continue
+        }
+        set cost [expr {abs(($py0 + $py1) / 2 - $gate_y) + abs($x + ([$term xMin] + [$term xMax]) / 2 - $gate_x)}]
+        if { ![llength $best] || $cost < [lindex $best 0] } {
+          set best [list $cost $x $ry $orient]
+        }
+      }
+    }
+  }
+  return [lrange $best 1 end]
+}
+
 set near [::top_antenna_near $::top_antenna_share]
 ::top_antenna_write $::env(REPORTS_DIR)/6_antenna_eco.rpt $near "After the ECO's route" w $::top_antenna_share
 utl::info FLW 942 "[dict size $near] gates above $::top_antenna_share of the flow's cumulative antenna limit."
@@ -65,33 +192,51 @@ if { [dict size $near] } {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   set diode [[ord::get_db] findMaster $::env(TOP_LINK_DIODE)]
-  # Net, gate and diode of each pin above the share
+  set tech [[ord::get_db] getTech]
+  set rule [$block findNonDefaultRule clock_trunk]
+  # Net, gate, diode and antenna layer of each pin above the share
+  # A diode beside a gate whose ratio lies on Metal2 can be joined to it only
+  # by a strap on Metal3 (run r40: 5.4 um east of the clock pin, with the
+  # pin's 225 um of Metal2 running north), and Metal2's ratio then stays as it
+  # was. Such a diode therefore goes under the gate's own Metal2 where a place
+  # is free there, and beside the gate otherwise.
   set joined {}
   set count 0
+  set under 0
   dict for {pin entry} $near {
     set net [$block findNet [lindex $entry 0]]
     set iterm [$block findITerm $pin]
     if { $net == "NULL" || $iterm == "NULL" } {
       utl::error FLW 943 "Antenna pin $pin or its net [lindex $entry 0] is not in the database."
     }
+    set layer [lindex $entry 1]
+    set place {}
+    if { [[$tech findLayer $layer] getRoutingLevel] < 3 && ($rule == "NULL" || [$net getNonDefaultRule] != $rule) } {
+      set place [::top_antenna_under_wire $block $diode $net $iterm $layer]
+    }
     set box [$iterm getBBox]
     set inst [::link_add_diode $block $diode top_antenna_$count $net [$box xMin] [$box yMin]]
-    lappend joined $net $iterm $inst
+    if { [llength $place] } {
+      lassign $place x y orient
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      incr under
+    }
+    lappend joined $net $iterm $inst $layer
     incr count
   }
-  set nets [lsort -unique [lmap {net gate inst} $joined {set net}]]
+  set nets [lsort -unique [lmap {net gate inst layer} $joined {set net}]]
   global_connect
   ::link_eco_legalize $placed
   check_placement -verbose
-  utl::info FLW 944 "Placed $count diodes on [llength $nets] nets."
+  utl::info FLW 944 "Placed $count diodes on [llength $nets] nets, $under of them under the gate's own wire."
 
   # Guides for each diode, and the net's wire taken, so that the detailed
   # router routes the net again on its guides: on a trunk net a stack at the
   # diode up to the top trunk layer, within the trunk rule's pin margin; on any
-  # other net Metal1 to Metal3 over gate and diode.
-  set tech [[ord::get_db] getTech]
+  # other net Metal1 to Metal3 over gate and diode, or up to the antenna's
+  # layer where that is lower.
   set dbu [$block getDbUnitsPerMicron]
-  set rule [$block findNonDefaultRule clock_trunk]
   set top [[$tech findLayer [lindex [split $::env(TOP_TRUNK_LAYERS) -] 1]] getRoutingLevel]
   set trunk_stack {}
   foreach layer [$tech getLayers] {
@@ -114,7 +259,7 @@ if { [dict size $near] } {
   set margin [expr {round($::env(TOP_ANTENNA_GUIDE_MARGIN) * $dbu)}]
   set guides 0
   set trunk_diodes 0
-  foreach {net gate inst} $joined {
+  foreach {net gate inst layer} $joined {
     set d [[$inst findITerm A] getBBox]
     if { $rule != "NULL" && [$net getNonDefaultRule] == $rule } {
       set box [list [expr {[$d xMin] - $trunk_margin}] [expr {[$d yMin] - $trunk_margin}] \
@@ -126,6 +271,19 @@ if { [dict size $near] } {
       set box [list [expr {min([$g xMin], [$d xMin]) - $margin}] [expr {min([$g yMin], [$d yMin]) - $margin}] \
                     [expr {max([$g xMax], [$d xMax]) + $margin}] [expr {max([$g yMax], [$d yMax]) + $margin}]]
       set stack $low_stack
+      # A diode joined above the antenna's layer leaves that layer's ratio as
+      # it was, so the box stops at that layer where it lies below Metal3.
+      set level [[$tech findLayer $layer] getRoutingLevel]
+      if { $level < 3 } {
+        set stack {}
+        foreach {guide above} $low_stack {
+          if { [$guide getRoutingLevel] == $level } {
+            lappend stack $guide $guide
+            break
+          }
+          lappend stack $guide $above
+        }
+      }
     }
     foreach {layer above} $stack {
       add_guide $net $layer $above $box [expr {[$layer getRoutingLevel] == 1}]

@@ -698,6 +698,248 @@ foreach name $spine_nets {
   [$block findNet $name] setDoNotTouch 1
 }
 
+# Delay chains in a row
+# The balance leaves each leaf and branch delay cell where the legalizer put
+# it, in rows of delay cells apart from the leaf buffers: at the clock tree
+# stage of run r37, 882 of the 1,210 chain cells' outputs lie more than 4 um
+# from the input that they drive, and 108 within 2 um. The router joins such
+# neighbours by Metal2 and Metal3 pieces, which the trunk rule counts (runs r36
+# and r37: 528 of 800 link_clk nets in violation are leaf delay nets, 40 branch
+# delay nets). Each chain, from the first delay cell to the clock cell
+# that it feeds, is laid here cell against cell in one row, each cell turned so
+# that its output faces the next one's input: from the kit's cell views, an
+# output pin then lies within 1.5 um of the input that it drives, inside the
+# rule's 2 um allowance at a pin. The chain goes against its load on the side
+# of the load's clock input where that row has room, and otherwise in the
+# nearest free place in that row or the two rows either side, its last cell
+# toward the load. Fixed cells, the spine's cells, the loads and the chains
+# already laid hold their places; the legalizer moves other cells out of the
+# chains' way. The chain cells stay held (FIRM) to the end of the flow: the
+# global route stage legalizes again, and there all 426 cells that were turned
+# here came back to their rows' orientation (run r39), which left their pins up
+# to 2 um apart. Their loads are held only until the timing repair below has
+# placed its cells.
+proc chain_cell { inst } {
+  return [expr {[string match *_leaf_delay* [$inst getName]] || [string match *_branch_delay* [$inst getName]]}]
+}
+
+proc clock_input { inst } {
+  set input [$inst findITerm A]
+  if { $input == "NULL" } {
+    set input [$inst findITerm CLK]
+  }
+  return $input
+}
+
+# Chains {first ... last load}, in signal order
+proc delay_chains { } {
+  set chains {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![chain_cell $inst] } {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    set loads [tree_loads $output]
+    if { [llength $loads] != 1 || [chain_cell [[lindex $loads 0] getInst]] } {
+      continue
+    }
+    set chain [list $inst [[lindex $loads 0] getInst]]
+    set cell $inst
+    while { 1 } {
+      set net [[$cell findITerm A] getNet]
+      set driver [$net getFirstOutput]
+      if { $driver == "NULL" || ![chain_cell [$driver getInst]] || [llength [tree_loads $net]] != 1 } {
+        break
+      }
+      set cell [$driver getInst]
+      set chain [linsert $chain 0 $cell]
+    }
+    lappend chains $chain
+  }
+  return $chains
+}
+
+# 1 where a master's clock input lies left of its output, -1 otherwise
+proc natural_flow { master } {
+  set input [$master findMTerm A]
+  if { $input == "NULL" } {
+    set input [$master findMTerm CLK]
+  }
+  set output [$master findMTerm X]
+  if { $output == "NULL" } {
+    set output [$master findMTerm GCLK]
+  }
+  return [expr {[[$input getBBox] xCenter] < [[$output getBBox] xCenter] ? 1 : -1}]
+}
+
+# Whether x0 to x1 of row y lies in a row and clear of the spans taken there
+proc row_free { y x0 x1 } {
+  if { ![dict exists $::chain_rows $y] } {
+    return 0
+  }
+  set inside 0
+  foreach extent [dict get $::chain_rows $y] {
+    lassign $extent low high
+    if { $x0 >= $low && $x1 <= $high } {
+      set inside 1
+    }
+  }
+  if { !$inside } {
+    return 0
+  }
+  if { [dict exists $::chain_taken $y] } {
+    foreach span [dict get $::chain_taken $y] {
+      lassign $span low high
+      if { $x0 < $high && $x1 > $low } {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+proc take_span { y x0 x1 } {
+  dict lappend ::chain_taken $y [list $x0 $x1]
+}
+
+# Cells laid from x in row y, in the order given, the signal running in flow
+proc lay_cells { cells x y flow } {
+  foreach inst $cells {
+    set master [$inst getMaster]
+    set turn [expr {[natural_flow $master] != $flow}]
+    if { [dict get $::row_orient $y] == "R0" } {
+      $inst setOrient [expr {$turn ? "MY" : "R0"}]
+    } else {
+      $inst setOrient [expr {$turn ? "R180" : "MX"}]
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    incr x [$master getWidth]
+  }
+}
+
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set ::chain_rows [dict create]
+set ::row_orient [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend ::chain_rows [$box yMin] [list [$box xMin] [$box xMax]]
+  dict set ::row_orient [$box yMin] [$row getOrient]
+}
+set chains [delay_chains]
+set chain_members [dict create]
+set chain_loads [dict create]
+foreach chain $chains {
+  foreach inst [lrange $chain 0 end-1] {
+    dict set chain_members [$inst getName] 1
+  }
+  dict set chain_loads [[lindex $chain end] getName] 1
+}
+# Fixed cells, blockages, the spine's cells and the loads hold their places
+set ::chain_taken [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $chain_members $name] } {
+    continue
+  }
+  set load [dict exists $chain_loads $name]
+  if { ![$inst isFixed] && !$load && ![string match link_clk_* $name] && ![string match apb_clk_* $name] } {
+    continue
+  }
+  set box [$inst getBBox]
+  for { set y [$box yMin] } { $y < [$box yMax] } { incr y $row_height } {
+    take_span $y [$box xMin] [$box xMax]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  foreach y [dict keys $::chain_rows] {
+    if { $y + $row_height > [$box yMin] && $y < [$box yMax] } {
+      take_span $y [$box xMin] [$box xMax]
+    }
+  }
+}
+
+set ::held_loads {}
+set abutted 0
+set moved 0
+set unplaced 0
+set moves {}
+foreach chain $chains {
+  set load [lindex $chain end]
+  set cells [lrange $chain 0 end-1]
+  set width 0
+  foreach inst $cells {
+    incr width [[$inst getMaster] getWidth]
+  }
+  set box [$load getBBox]
+  set y [$box yMin]
+  set input [[clock_input $load] getBBox]
+  # Against the load where it stands
+  if { 2 * [$input xCenter] < [$box xMin] + [$box xMax] } {
+    set x0 [expr {[$box xMin] - $width}]
+    if { [row_free $y $x0 [$box xMin]] } {
+      lay_cells $cells $x0 $y 1
+      take_span $y $x0 [$box xMin]
+      $load setPlacementStatus FIRM
+      lappend ::held_loads $load
+      incr abutted
+      continue
+    }
+  } else {
+    set x1 [expr {[$box xMax] + $width}]
+    if { [row_free $y [$box xMax] $x1] } {
+      lay_cells [lreverse $cells] [$box xMax] $y -1
+      take_span $y [$box xMax] $x1
+      $load setPlacementStatus FIRM
+      lappend ::held_loads $load
+      incr abutted
+      continue
+    }
+  }
+  # The chain alone near the load, its last cell toward the load
+  set candidates {}
+  foreach rows {0 -1 1 -2 2} {
+    for { set step 0 } { $step <= 80 } { incr step } {
+      foreach side {left right} {
+        set cost [expr {$step * $site_width + abs($rows) * $row_height}]
+        if { $side == "left" } {
+          set x0 [expr {[$box xMin] - $step * $site_width - $width}]
+        } else {
+          set x0 [expr {[$box xMax] + $step * $site_width}]
+        }
+        lappend candidates [list $cost [expr {$y + $rows * $row_height}] $x0 $side]
+      }
+    }
+  }
+  set placed 0
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate cost row x0 side
+    if { ![row_free $row $x0 [expr {$x0 + $width}]] } {
+      continue
+    }
+    if { $side == "left" } {
+      lay_cells $cells $x0 $row 1
+    } else {
+      lay_cells [lreverse $cells] $x0 $row -1
+    }
+    take_span $row $x0 [expr {$x0 + $width}]
+    lappend moves $cost
+    incr moved
+    set placed 1
+    break
+  }
+  if { !$placed } {
+    incr unplaced
+  }
+}
+set farthest [expr {[llength $moves] ? [tcl::mathfunc::max {*}$moves] / double($dbu) : 0.0}]
+utl::info FLW 976 [format "%d delay chains laid in a row: %d against their load, %d near it\
+  (at most %.1f um away), %d left to the legalizer." [llength $chains] $abutted $moved $farthest $unplaced]
+detailed_placement
+estimate_parasitics -placement
+
 # Enables after the tree
 # Clock cells moved while the trees were built and balanced: an APB register
 # bank's gate ended 850 um from the logic that drives its GATE pin, with 2.4 ns
@@ -718,6 +960,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+foreach inst $::held_loads {
+  $inst setPlacementStatus PLACED
+}
 
 set trunks [trunk_rule]
 utl::info FLW 946 "Trunk rule added on $trunks more clock nets above the leaves."

@@ -20,9 +20,12 @@ export LINK_ECO_HOLD_MARGIN  = 0.06
 
 # The full reroute took 6 pins from below the limit to up to 1.127 ns at
 # sign-off (run r22), on long nets between the strip and the partitions' north
-# pins, so nets are taken from 0.85 ns and repaired to 0.8 ns.
-export LINK_ECO_SLEW_SELECT  = 0.85
-export LINK_ECO_SLEW_TARGET  = 0.8
+# pins, so nets are taken from 0.85 ns and repaired to 0.8 ns. With the delay
+# chains laid against their loads, a partition status net that the ECO had not
+# taken came to 1.04 ns at sign-off after the reroute, so nets are now taken
+# from 0.8 ns and repaired to 0.75 ns.
+export LINK_ECO_SLEW_SELECT  = 0.8
+export LINK_ECO_SLEW_TARGET  = 0.75
 
 # Every signal wire is routed again, as in the partition's ECO: routing only
 # the nets at new, resized or moved cells left 146 clock nets partly open at

@@ -97,6 +97,55 @@ foreach name $::env(TOP_SPINE_NETS) {
   $net setNonDefaultRule NULL
 }
 
+# Nets whose global route is thrown away
+# detail_route.tcl replaces the global route of two kinds of clock net, so
+# the global router is not given them; they are special nets while it runs,
+# which it leaves out, and ordinary nets again before the database is written
+# (global_route_repair.tcl). The first kind is the spine: its guides are
+# rebuilt down the corridor, where the router's 7.2 um cells see no Metal4
+# (see above), and after the chains below were laid in rows the router ran
+# the spine down that Metal4 column and overflowed there (210 of 212 on
+# Metal4). The second kind is a clock net whose two pins lie within 1.5 um of
+# each other, as the balance lays each delay chain (clock_balance.tcl): its
+# lower guides go, and the stacks of guides that each of its pins gets reach
+# the other pin, inside the trunk rule's 2 um allowance. The router reserved
+# such nets on the trunk layers at double width wherever two such pins sat in
+# neighbouring cells, and with the chains laid along rows that put 4,200
+# more on Metal5 and overflowed it along the strip's north edge (27).
+# Neither kind has wire parasitics in the repair after global routing; the
+# spine's cells are dont_touch, and the repair after the detailed route reads
+# extracted wires.
+proc pin_gap { a b } {
+  set dx [expr {max(0, max([$a xMin], [$b xMin]) - min([$a xMax], [$b xMax]))}]
+  set dy [expr {max(0, max([$a yMin], [$b yMin]) - min([$a yMax], [$b yMax]))}]
+  return [expr {$dx + $dy}]
+}
+set ::unrouted_nets {}
+foreach name $::env(TOP_SPINE_NETS) {
+  lappend ::unrouted_nets [$block findNet $name]
+}
+set limit [expr {int(1.5 * [$block getDbUnitsPerMicron])}]
+set local 0
+foreach net [$block getNets] {
+  if { [$net getSigType] != "CLOCK" || [$net getNonDefaultRule] == "NULL" || [llength [$net getBTerms]] > 0 } {
+    continue
+  }
+  set iterms [$net getITerms]
+  if { [llength $iterms] != 2 } {
+    continue
+  }
+  lassign $iterms first second
+  if { [pin_gap [$first getBBox] [$second getBBox]] <= $limit } {
+    lappend ::unrouted_nets $net
+    incr local
+  }
+}
+foreach net $::unrouted_nets {
+  $net setSpecial
+}
+utl::info FLW 977 "The spine's [llength $::env(TOP_SPINE_NETS)] nets and $local clock nets with their two pins\
+  within 1.5 um are left out of global routing."
+
 # Wire parasitics for the repair after global routing
 # The partition's per-layer values, fitted to sign-off's extraction
 # (parasitics.tcl), which brought the partition's repair in line with sign-off

@@ -5,6 +5,11 @@
 # state): repair_design fails once the router's incremental session and the
 # antenna repair have run, which the flow does ahead of this hook.
 unset_case_analysis [get_ports {scan_en scan_mode}]
+
+# The nets that global_route.tcl left out of global routing
+foreach net $::unrouted_nets {
+  $net clearSpecial
+}
 estimate_parasitics -global_routing
 report_tns
 report_wns

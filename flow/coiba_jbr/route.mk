@@ -30,7 +30,12 @@ export LINK_VIA_OHMS         = Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4
 # corridor before detailed routing. After 30 passes the router drops the rule
 # on the most congested nets (GRT-0273), which keep it in the database, so the
 # detailed router routes them at double width.
-export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose
+# With the delay chains laid against their loads (clock_balance.tcl) the router
+# still had an overflow of 2 after 30 passes, at the west edge where the
+# partitions' status nets enter the strip, and none after 53 (run r38); the
+# passes after the first that meets no overflow are not run, so a route that
+# converges sooner is the same under either limit.
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
 
 # The stock repair after global routing runs in the functional mode: the flow's
 # constraints leave scan_en and scan_mode free with the pad budget, where they
