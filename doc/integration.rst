@@ -9,14 +9,13 @@ top's own logic. Link k uses 204C lanes 2k and 2k+1 and 204B lanes 4k to 4k+3. T
 framing and registers are specified in *Interface*, and the floorplan, clocking and budgets
 between the levels in *Specification*.
 
-**Release 1.2.** The partition and the top up to its routed GDS were built from a clean checkout
-by ``make signoff`` (run r33); the top's ECO stage, with its antenna step, its views and the
-sign-off runs of both levels by ``make signoff`` in the same checkout at the next commit (run r34,
-layout r34 of the top); and the views by ``make handoff`` (record h06). The partition passes the
-sign-off command, also at the release bars. The top passes every check of the command but one:
-its west and east ports have no port buffer in the top, so it ends SIGNOFF OPEN, and SIGNOFF FAIL
-at the release bars. The trunk rule, which the project's own report checks, misses at both
-levels. The kit's antenna deck made strict (only a diode protects a gate), the project's ``make
+**Release 1.4.** Both levels, their views and the sign-off runs were built by ``make signoff``
+from a clean checkout (run r42), and the hand-off folder by ``make handoff`` in the same
+checkout. The partition passes the sign-off command, also at the release bars. The top passes
+every check of the command but one: its west and east ports have no port buffer in the top, so it
+ends SIGNOFF OPEN, and SIGNOFF FAIL at the release bars. The trunk rule, which the project's own
+report checks, misses at both levels. Since release 1.4 the strip's delay chains are laid against
+their loads, which took the top's count from 800 and 56 nets (release 1.3) to 300 and 43. The kit's antenna deck made strict (only a diode protects a gate), the project's ``make
 antenna-strict``, finds no gate at either level: the partition has a diode beside each SRAM pin of
 its long SRAM input nets (release 1.0: two gates inside the south SRAMs, 219.6 and 228.8, run
 r28), and the top's ECO stage ends with a diode beside each gate above nine tenths of the flow's
@@ -400,9 +399,9 @@ Measured figures
 ----------------
 
 The table gives the figures against the specification's targets, each with the run that made it.
-Both levels' figures come from release 1.2: the partition's layout of run r33, built by ``make
-signoff`` from a clean checkout, the top's layout r34, and the recorded sign-off runs of run r34.
-The partition's sign-off figures of r34 are those of release 1.1 (r30) to the last digit. "Both levels"
+Both levels' figures come from release 1.4: the layouts and the recorded sign-off runs of run r42,
+built by ``make signoff`` from a clean checkout. The partition's sign-off figures of r42 are those
+of release 1.1 (r30) to the last digit. "Both levels"
 means the two timed together from their netlists and parasitics by the project's own scripts.
 
 .. list-table::
@@ -413,52 +412,53 @@ means the two timed together from their netlists and parasitics by the project's
      - ``coiba_jbr``
      - Both levels
    * - Setup at slow, aged, 7.5 ns
-     - +0.047 ns (r34)
-     - +0.519 ns (r34)
-     - +0.464 ns (r34)
+     - +0.047 ns (r42)
+     - +0.364 ns (r42)
+     - +0.364 ns (r42)
    * - Hold at slow and fast
-     - +0.015 ns at fast (r34)
-     - +0.038 ns at fast (r34)
-     - +0.038 ns at fast (r34)
+     - +0.015 ns at fast (r42)
+     - +0.038 ns at fast (r42)
+     - +0.038 ns at fast (r42)
    * - Skew 0.7 ns and insertion 5.1 ns through the hierarchy
      - port skew 0.106 ns, mean 1.589 ns at slow, from the partition's pin (r34)
      -
-     - 0.344 ns at slow, 0.257 ns at fast, insertion at most 2.884 ns (r34)
+     - 0.331 ns at slow, 0.290 ns at fast, insertion at most 2.831 ns (r42)
    * - Port skew 0.5 ns
-     - 0.106 ns (r34)
-     - 0.175 ns on ``link_clk``, 0.133 ns on ``apb_clk`` (r34)
+     - 0.106 ns (r42)
+     - 0.150 ns, the larger of ``link_clk`` and ``apb_clk`` (r42)
      -
    * - Maximum transition 1.0 ns on data, 0.5 ns on clocks, fanout 8
-     - met (r34)
-     - met; 10 data pins up to 1.102 ns before the ECO stage, none after (r34)
+     - met (r42)
+     - met; 27 data pins up to 1.254 ns before the ECO stage, none after (r42)
      -
    * - Port buffer on every west and east port
-     - met (r34)
-     - 1,168 ports without one in the top (r34, pending)
+     - met (r42)
+     - 1,168 ports without one in the top (r42, pending)
      -
    * - Clock nets above the leaves on Metal4 and Metal5 at twice width and spacing
-     - 19 of 122 nets have short runs on Metal2 or Metal3 (r34)
-     - 800 of 1,625 ``link_clk`` nets and 56 of 146 ``apb_clk`` nets, most of them delay-chain
-       nets of the strip's balance; the spine meets the rule down the corridor (r34)
+     - 19 of 122 nets have short runs on Metal2 or Metal3 (r42)
+     - 300 of 1,625 ``link_clk`` nets and 43 of 146 ``apb_clk`` nets, 202 of them the tree
+       builder's and 122 delay nets of the strip's balance; the spine meets the rule down the
+       corridor (r42)
      -
    * - Static IR drop, 1.2% in the partition and 0.8% in the top
-     - 0.155% (r34)
-     - 0.254% (r34)
+     - 0.155% (r42)
+     - 0.217% (r42)
      -
    * - Antenna ratio 200 with only a diode protecting a gate (``make antenna-strict``)
-     - no marker (r34); release 1.0: 2 gates, 219.6 and 228.8 (r28)
-     - no marker (r34); release 1.1: 1 gate at 201.4 in the strip (r30)
+     - no marker (r42); release 1.0: 2 gates, 219.6 and 228.8 (r28)
+     - no marker (r42); release 1.1: 1 gate at 201.4 in the strip (r30)
      -
    * - Power, bench workload at typical
-     - 77.6 mW (r34)
-     - 324.8 mW with the partitions (r34)
+     - 77.6 mW (r42)
+     - 324.7 mW with the partitions (r42)
      -
    * - DRC with the kit's deck, and LVS
-     - pass (r34)
-     - pass, partitions from their own GDS, SRAMs as the kit's black boxes (r34)
+     - pass (r42)
+     - pass, partitions from their own GDS, SRAMs as the kit's black boxes (r42)
      -
    * - Partition utilization 53% within two points
-     - 52.13% (r34)
+     - 52.13% (r42)
      -
      -
    * - Outline about 1.3 times as wide as tall, channels at most 30 um
@@ -466,12 +466,12 @@ means the two timed together from their netlists and parasitics by the project's
      - 3,066.72 x 2,373.84 um (1.29) (r34), channels 18.90 um (r19, not measured again since)
      -
    * - Scan shift through every chain
-     - 8 chains, 2,894 flops, pass (r34)
-     - 40 chains, 15,272 flops, pass (r34)
+     - 8 chains, 2,894 flops, pass (r42)
+     - 40 chains, 15,272 flops, pass (r42)
      -
    * - Sign-off command
-     - SIGNOFF PASS, 28 checks; PASS at the release bars (r34)
-     - SIGNOFF OPEN, 28 checks pass, port buffers open; FAIL at the release bars on that item (r34)
+     - SIGNOFF PASS, 28 checks; PASS at the release bars (r42)
+     - SIGNOFF OPEN, 28 checks pass, port buffers open; FAIL at the release bars on that item (r42)
      -
 
 The partition passes every check of the sign-off command, at the recorded and at the release

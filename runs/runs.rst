@@ -650,3 +650,36 @@ reaches detailed routing.
      - 0 (before the ECO)
      - -
      - `r40 <r40_chain_rows_signoff.rst>`__
+   * - r41
+     - 5a9a3bf with runs/r41_port_columns.patch (on release 1.3's inputs, outside make)
+     - coiba_jbr
+     - port buffers in 10.08 um columns of rows beside the partitions, the margins kept for routing (die 3,086.88 x 2,373.84 um); every port buffered, at most 14.3 um from its partition pin; ten global routes, none free of overflow; not in the flow (runs/r41_port_columns.patch)
+     - +1.84 on the west ports, +3.20 on the east ones (clock tree, placement parasitics)
+     - -
+     - +0.17 at fast on the ports
+     - 589 at first, best 12 after 60 passes (Metal2 closed in the margins, Metal4 in the columns)
+     - -
+     - -
+     - `r41 <r41_port_buffer_columns.rst>`__
+   * - r42
+     - 3d89051
+     - both, a clean checkout: release 1.4
+     - make signoff and make handoff end to end: delay chains laid against their loads (r38 to r40) with the ECO's antenna step mended (a diode under the gate's own Metal2) and its slew selection at 0.8 ns; partition SIGNOFF PASS, top SIGNOFF OPEN (port buffers); no strict-antenna marker; trunk rule 19, 300 and 43; 25 of 25 hand-off checks
+     - +0.047 (jbr_link), +0.364 (coiba_jbr)
+     - 0
+     - +0.015 (jbr_link), +0.038 (coiba_jbr)
+     - 0 (top global route, after 38 passes)
+     - 0 at both levels
+     - 52.13% (jbr_link)
+     - `r42 <r42_make_signoff_release_1_4.rst>`__
+   * - b11
+     - 3d89051
+     - both
+     - make ci in a fresh clone with an empty HOME
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 16 passed, 0 failed
+     - `b11 <b11_ci_clone.rst>`__

@@ -9,70 +9,61 @@ the east edge, 128 payload bits per cycle each way. One hardened partition, `jbr
 `coiba_jbr`, which holds the APB3 register file, SYSREF capture, LEMC/LMFC generation,
 SYNC~ handling and the error counters.
 
-<img src="runs/images/r34_coiba_jbr_routed.png" width="480" alt="coiba_jbr routed, run r34">
+<img src="runs/images/r42_coiba_jbr_routed.png" width="480" alt="coiba_jbr routed, run r42">
 
-*The routed top of releases 1.2 and 1.3 after its ECO stage and antenna step (run r34; r36 and
-r37 draw the same picture at this scale, record r37): the strip of top
+*The routed top of release 1.4 after its ECO stage and antenna step (run r42): the strip of top
 logic along the north edge, the four partition bands below it, and the clock corridor down the
 middle.*
 
-**Release 1.3, with one sign-off item and the trunk rule open.** Release 1.3 is the commit that
-brings this README, tagged `release-1.3`. Both levels were built end to end, and every sign-off
-run and check made, by `make signoff` from a clean checkout with an empty build folder at commit
-bff3558 on a machine rebuilt since the last release (run r37, 1 hour 41 minutes), and the hand-off
-folder by `make handoff` there (25 of 25 checks, 40 files). Over release 1.2 (runs r34 and r35,
-tag `release-1.2`) it changes the top's ECO stage only, at commit cd079c7: the antenna step at its
-end routes through the ECO's own route-and-antenna procedure, makes its guides through the top's
-detailed-route script and removes the verbose antenna reports once read (4.8 MB of reports for
-177 MB), and a diode on a trunk net gets a stack of guides up to Metal5 of its own. Run r36 first
-ran that stage on release 1.2's build; r37 repeats r36: the top's routed database before its ECO
-has the checksum of r33 and r35, the same 14 diodes go in, both sign-off runs write
-runs/signoff.csv as r36 did, and the routed top's picture is r36's byte for byte. Release 1.2 had
-added the antenna step itself: a diode beside each gate above nine tenths of the flow's cumulative
-antenna limit, its net routed again on its own guides, since the kit's deck adds the gate's Metal1
-to the cumulative ratio, which the flow's check leaves out (one top gate at 201.4 against 200 on
-release 1.1, run r31; no gate at either level since r34). `make ci` in a fresh clone of bff3558
-with an empty HOME passes its 16 steps (run b10). Between r37 and release 1.3, commits 42e66bd,
-e315faa and 9754d1e changed the top's clock tree and global route stages for the trunk rule (runs
-r39 and r40, below), and the commit after them took that change out again, so release 1.3's flow
-is bff3558's, file for file.
-`jbr_link` is signed off: SIGNOFF PASS with `--record` and under `--release` (r37). `coiba_jbr` ends
-SIGNOFF OPEN with `--record`, and so SIGNOFF FAIL under `--release` (r37), on one item: its 1,168 west
+**Release 1.4, with one sign-off item and the trunk rule open.** Release 1.4 is the commit that
+brings this README. Both levels were built end to end, and every sign-off run and check made, by
+`make signoff` from a clean checkout with an empty build folder at commit 3d89051 (run r42,
+1 hour 39 minutes), and the hand-off folder by `make handoff` there (25 of 25 checks, 40 files). Over release 1.3 (run r37
+at commit bff3558, tag `release-1.3`) it changes the top's clock tree, global route and ECO stages
+for the trunk rule. Each delay chain of the clock balance is laid cell against cell against its
+load, with its outputs facing the inputs that they drive, and its cells are held to the end of the
+flow. The spine and the chains' two-pin clock nets are left out of global routing, since the
+detailed-route script replaces their guides, and the global router gets 60 passes against
+overflow. The ECO's antenna step puts the diode of a gate whose ratio lies on Metal2 under that
+gate's own Metal2, and the ECO takes nets from 0.8 ns of slew and repairs them to 0.75 ns. The
+top's trunk nets in violation fell from 800 to 300 of 1,625 on `link_clk` and from 56 to 43 of 146
+on `apb_clk`, and its setup slack at sign-off from +0.519 to +0.364 ns. `make ci` in a fresh clone of 3d89051
+with an empty HOME passes its 16 steps (run b11).
+`jbr_link` is signed off: SIGNOFF PASS with `--record` and under `--release` (r42). `coiba_jbr` ends
+SIGNOFF OPEN with `--record`, and so SIGNOFF FAIL under `--release` (r42), on one item: its 1,168 west
 and east ports have no port buffer in the top (each runs straight to a partition pin, behind which
 the partition has its own port buffer). Every other check of the top passes, setup, hold, slew,
 DRC, LVS, IR and the levels check among them. The trunk rule, which is the project's own check,
-misses as said below. Each row of the table names the run that gave its figure, r34 (commit
-e176d19) for most; runs/runs.rst gives each run's commit. Release 1.3's run r37 (commit bff3558)
-gave the same values wherever they were read from its reports: the sign-off figures (its sign-off
-runs wrote runs/signoff.csv unchanged from r36, which differs from r34 only in the top's hold,
-+0.037953 ns against +0.037945 ns), IR drop and port skew, flat timing, skew and insertion,
-utilization, latency, scan shift, the trunk counts and the antenna deck; the rows' other figures
-were not read again on r37. The partition's sign-off figures are those of r30 to the last digit.
+misses as said below. Each row of the table names the run that gave its figure: r42 (commit
+3d89051) for every row that it measured, and r34 (commit e176d19) or earlier for the others, whose
+parts of the build (the RTL, the benches and the synthesized cells) r42 did not change;
+runs/runs.rst gives each run's commit. The partition's sign-off figures are those of r30 to the
+last digit.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| 128 payload bits per cycle per link, no stalls | 128 on the lowest link | r34 |
-| Link clock 133.33 MHz at slow, aged (setup, sign-off extraction) | jbr_link +0.047 ns; coiba_jbr +0.519 ns; flat across the levels +0.464 ns | r34 |
-| Hold at slow and fast | jbr_link +0.015 ns at fast; coiba_jbr +0.038 ns at fast; flat +0.038 ns at fast | r34 |
-| Pins to buffer write at most 4 cycles (longest path) | 4 for the block's own bits; the descrambler seed's paths (5) are printed and left out, with the reason in the specification | r34 |
-| Buffer read to east pins at most 12 cycles (longest path) | 11 | r34 |
-| Partition utilization 53% within two points, routed | 52.13% | r34 |
+| 128 payload bits per cycle per link, no stalls | 128 on the lowest link | r42 |
+| Link clock 133.33 MHz at slow, aged (setup, sign-off extraction) | jbr_link +0.047 ns; coiba_jbr +0.364 ns; flat across the levels +0.364 ns | r42 |
+| Hold at slow and fast | jbr_link +0.015 ns at fast; coiba_jbr +0.038 ns at fast; flat +0.038 ns at fast | r42 |
+| Pins to buffer write at most 4 cycles (longest path) | 4 for the block's own bits; the descrambler seed's paths (5) are printed and left out, with the reason in the specification | r42 |
+| Buffer read to east pins at most 12 cycles (longest path) | 11 | r42 |
+| Partition utilization 53% within two points, routed | 52.13% | r42 |
 | Outline at 53% utilization (goal) | jbr_link 3,046.56 x 506.52 um, 1,543,144 um2 (at most 1,566,000); coiba_jbr 3,066.72 x 2,373.84 um, 7,279,903 um2 (at most 7,390,000) | r34 |
 | Channels at most 30 um | 18.90 um (measured on layout r19; the floorplan has not changed since, not measured again on r34) | r19 |
-| Skew 0.7 ns, insertion delay 5.1 ns through the hierarchy | 0.344 ns at slow and 0.257 ns at fast, insertion at most 2.884 ns | r34 |
-| Port skew 0.5 ns | jbr_link 0.106 ns; coiba_jbr 0.175 ns on `link_clk`, 0.133 ns on `apb_clk` (at most 0.6) | r34 |
-| Maximum transition 1.0 ns data, 0.5 ns clock, fanout 8 | none over at either level (10 top pins up to 1.102 ns before the top's ECO stage) | r34 |
-| Port buffer on every west and east port | jbr_link: every port; coiba_jbr: none (1,168 ports, pending) | r34 |
-| Clock nets above the leaves on Metal4/Metal5 at twice width and spacing | jbr_link: 19 of 122 nets with short Metal2/Metal3 runs; top: 800 of 1,625 `link_clk` and 56 of 146 `apb_clk` nets (pending); the spine down the corridor on Metal4 | r34, r37 |
-| Antenna ratio 200 with only a diode protecting a gate (the kit's deck made strict, `make antenna-strict`) | no marker at either level (release 1.1: 1 top gate at 201.4, r30; release 1.0: 2 partition gates, 219.6 and 228.8, r28) | r34 |
-| Static IR drop 2% (1.2% partition, 0.8% top) | jbr_link 0.155%; coiba_jbr 0.254% | r34 |
+| Skew 0.7 ns, insertion delay 5.1 ns through the hierarchy | 0.331 ns at slow and 0.290 ns at fast, insertion at most 2.831 ns | r42 |
+| Port skew 0.5 ns | jbr_link 0.106 ns; coiba_jbr 0.150 ns, the larger of its two clocks (at most 0.6; per clock not read on r42) | r42 |
+| Maximum transition 1.0 ns data, 0.5 ns clock, fanout 8 | none over at either level (27 top pins up to 1.254 ns before the top's ECO stage) | r42 |
+| Port buffer on every west and east port | jbr_link: every port; coiba_jbr: none (1,168 ports, pending) | r42 |
+| Clock nets above the leaves on Metal4/Metal5 at twice width and spacing | jbr_link: 19 of 122 nets with short Metal2/Metal3 runs; top: 300 of 1,625 `link_clk` and 43 of 146 `apb_clk` nets (pending); the spine down the corridor on Metal4 | r42 |
+| Antenna ratio 200 with only a diode protecting a gate (the kit's deck made strict, `make antenna-strict`) | no marker at either level (release 1.1: 1 top gate at 201.4, r30; release 1.0: 2 partition gates, 219.6 and 228.8, r28) | r42 |
+| Static IR drop 2% (1.2% partition, 0.8% top) | jbr_link 0.155%; coiba_jbr 0.217% | r42 |
 | jbr_link about 17,000 cells | 18,267 synthesized, 25,514 in the routed layout with scan, tree, repair and diodes | r30 (not counted again on r33, whose partition has the same sign-off figures) |
 | coiba_jbr about 10,000 own cells | 14,325 synthesized, 23,550 in the routed layout with the ECO's cells (r30), to which r34's step adds 14 diodes (not counted again) | r30, r34 |
 | Bench coverage 90% of lines and branches | partition bench 100% and 100%; top 99.79% and 98.87% | r34 |
 | Mutants 26 of 30 and 14 of 20 caught | jbr_link 30 of 30 and 18 of 20; coiba_jbr 29 of 30 and 20 of 20; the 3 survivors are killed by unit benches, one also proved equal at the partition ports | r34, b07 |
-| DRC (kit deck) and LVS | pass at both levels (SRAMs as the kit's black boxes) | r34 |
-| Scan shift through every chain | jbr_link 8 chains, 2,894 flops; coiba_jbr 40 chains, 15,272 flops | r34 |
-| Sign-off at both levels | jbr_link SIGNOFF PASS, 28 checks, and PASS under `--release` (29); coiba_jbr SIGNOFF OPEN, 28 checks pass, open: electrical (port buffers), and FAIL under `--release` on that item (29 pass) | r34, r37 |
+| DRC (kit deck) and LVS | pass at both levels (SRAMs as the kit's black boxes) | r42 |
+| Scan shift through every chain | jbr_link 8 chains, 2,894 flops; coiba_jbr 40 chains, 15,272 flops | r42 |
+| Sign-off at both levels | jbr_link SIGNOFF PASS, 28 checks, and PASS under `--release` (29); coiba_jbr SIGNOFF OPEN, 28 checks pass, open: electrical (port buffers), and FAIL under `--release` on that item (29 pass) | r42 |
 
 ## What is closed and what is open
 
@@ -84,33 +75,34 @@ Closed: the specification and interface, the reference model, the RTL with the r
 to 20, the self-checking bench (12 runs) with coverage and mutants above their bars, the
 mutant proofs (`make proofs`), the latency bounds by the longest path, constraints by mode with
 scan data settled for func, `make signoff` from a clean checkout end to end (r30, r35 at
-release 1.2's inputs, and r37 at release 1.3's), the partition
+release 1.2's inputs, r37 at release 1.3's and r42 at release 1.4's), the partition
 signed off at the recorded and the release bars, the top passing every sign-off check but the port
 buffers, the project's own checks on both final databases (flat timing at slow and fast, skew and
 insertion through the hierarchy at both corners, utilization, scan shift at both levels, latency,
 the four-state reset check, the strict antenna deck at both levels), and `make handoff` from
 that checkout with every view of both levels, SPEF extracted at each corner as sign-off
-extracts, and its 25 checks passing (h06, and r37 for release 1.3).
+extracts, and its 25 checks passing (h06, r37 for release 1.3 and r42 for release 1.4).
 
 Open, each in signoff/pending with its figure and what limits it:
 
 - The top's port buffers (1,168 west and east ports). The floorplan's 10 um margins hold no rows,
-  since the PHYs abut; a trial with rows and supply straps in the margins buffered every port
-  but its global route overflowed in three attempts (run r24).
-- The trunk rule at both levels (19 of 122 partition nets; 800 of 1,625 and 56 of 146 top nets),
-  mostly short Metal2 and Metal3 runs that the router lays between neighbouring cells of the
-  strip's delay chains (568 of the 800 `link_clk` nets, r37). Six attempts have not closed it:
-  replaced guides (r12), trunk cells clear of the via columns (r15), spread chain cells, which
-  made global routing overflow (r19), finer routing cells for the detailed router, which raised
-  the counts (r28), a stack of guides at each trunk net's diode (r36, no change), and each delay
-  chain laid against its load with its outputs facing the inputs that they drive (r38 to r40).
-  The last one came closest: with the chain cells held to the end of the flow, the spine and the
-  chains' two-pin nets left out of global routing (whose guides the detailed-route script
-  replaces) and 60 passes against overflow, the top routed with no overflow and no violation and
-  its trunk report gave 303 of 1,625 and 40 of 146 before the ECO stage (r40). But the ECO's
-  antenna step then stopped the stage on one register clock pin still above its share after its
-  diode; that was not mended, so the change was taken out of the flow again and is kept as
-  runs/r40_chain_rows.patch; the flow and the figures above are release 1.3's.
+  since the PHYs abut. A trial with rows and supply straps in the margins buffered every port but
+  its global route overflowed in three attempts (run r24). A fourth trial kept the margins for
+  routing and put the buffers in 10.08 um columns of rows beside the partitions, which widens the
+  die to 3,086.88 um (run r41): every port had its buffer within 14.3 um of its partition pin, but
+  none of ten global routes ended without overflow (best 12), at the west end, where the
+  partitions' status nets cross the bands to the counters in the strip, and at the strip's gated
+  clock roots in its north-east. The change is kept as runs/r41_port_columns.patch.
+- The trunk rule at both levels (19 of 122 partition nets; 300 of 1,625 and 43 of 146 top nets,
+  r42). Since release 1.4 each delay chain of the balance is laid against its load, which took the
+  top from 800 and 56 (release 1.3) to these counts. By net name, 202 of the 343 left are the
+  tree builder's nets (`clknet_*`) and 122 the balance's delay nets (release 1.3: 233 and 595).
+  Earlier attempts that did not close it: replaced guides (r12), trunk cells clear
+  of the via columns (r15), spread chain cells, which made global routing overflow (r19), finer
+  routing cells for the detailed router, which raised the counts (r28), and a stack of guides at
+  each trunk net's diode (r36, no change). The chain rows were tried in runs r38 to r40, where the
+  ECO's antenna step stopped on one clock pin whose diode was joined above its Metal2, and are in
+  the flow since that step was mended (r42).
 
 Also open, with no check failing on it: the partition's ECO stage (`make eco-link`) is not in its
 chain, since the routed partition meets hold and slew without it (r15, r30). A weakness: the top's
@@ -125,12 +117,12 @@ since the router joins each diode to its gate on Metal3 (two of them by a piece 
 past the rule's allowance at each pin). A stack of guides at each such diode up to Metal5, as the trunk
 guides give a trunk net's pins, left the count at 800 (r36): the detailed router takes guides by
 whole routing cells of 7.2 um, so the diode still finds Metal3 beside its gate; a diode placed
-within about 1.7 um of its gate was not tried. A third, from r38: the spine's global route goes down the clock corridor on TopMetal1 in r37,
-but where the router took Metal4 there instead, in the trial, it overflowed by one in each cell
-along the corridor (210), since the router's 7.2 um cells see no room beside the partitions'
-Metal4 obstruction. The spine's global route serves only the repair's wire estimate after global
-routing and is replaced by guides down the corridor before detailed routing, so that overflow
-says nothing of the route, yet the flow stops on it. The top's commands after `make signoff` must be given its `TOP_VIEWS`
+within about 1.7 um of its gate was not tried. Since release 1.4 the spine is left out of global routing, whose route down the corridor
+overflowed when the router took Metal4 there (r38, r41), so the repair after global routing has no
+wire estimate for the spine's nets (its cells are dont_touch). Two things seen on r40's layout
+were not followed up: a leaf buffer of a gated tree in the strip 225 um from its four registers,
+whose Metal2 run was the antenna step's stop, and the antenna step's fallback, which places a
+diode beside its gate where no site under the gate's Metal2 is free, has not been met by a run. The top's commands after `make signoff` must be given its `TOP_VIEWS`
 (`TOP_VIEWS=build/flow_top/link_views`); without it the top's flow sees its inputs changed and
 builds again from synthesis (record r34).
 
@@ -143,12 +135,12 @@ kit. Two variables must name the installed flow and kit, and `make` stops with a
 when either does not: `FLOW_HOME`, the flow folder of OpenROAD-flow-scripts (the one with
 `platforms/ihp-sg13g2`), and `PDK_ROOT`, the folder that holds `ihp-sg13g2`.
 
-From a fresh clone to the hand-off folder (times from runs r26, r30, r33, r35, r37, b08 and b10, on 15 cores):
+From a fresh clone to the hand-off folder (times from runs r26, r30, r33, r35, r37, r42, b08, b10 and b11, on 15 cores):
 
-1. `make ci`: the test command, 33 minutes in run r26, 23 minutes in b08 and 26 minutes in b10; it ends with a passed/failed count.
+1. `make ci`: the test command, 33 minutes in run r26, 23 minutes in b08, 26 minutes in b10 and 27 minutes in b11; it ends with a passed/failed count.
 2. `make signoff`: builds both levels to GDS from the committed files, runs `signoff run
    --record` on each and the project's own checks, 1 hour 58 minutes in run r26, 1 hour 22 minutes
-   in run r33, 1 hour 46 minutes in r35 and 1 hour 41 minutes in r37 (3 hours 33 minutes in run r30, which shared the machine with other runs for its first
+   in run r33, 1 hour 46 minutes in r35, 1 hour 41 minutes in r37 and 1 hour 39 minutes in r42 (3 hours 33 minutes in run r30, which shared the machine with other runs for its first
    80 minutes). Each step's log is in
    build/signoff_all, with a summary in build/signoff_all/summary.txt; the sign-off reports
    are in build/signoff/jbr_link and build/signoff/coiba_jbr, and runs/signoff.csv gets the
