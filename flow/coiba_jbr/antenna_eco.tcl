@@ -59,21 +59,10 @@ proc ::top_antenna_near { share } {
 # A free place for a diode under the gate's own wire on the antenna's layer,
 # nearest the gate, as x, y and orientation, or nothing where there is none
 proc ::top_antenna_under_wire { block diode net gate layer } {
-  set wire [$net getWire]
-  if { $wire == "NULL" } {
-    return {}
-  }
   set segments {}
-  set paths [odb::dbWirePathItr]
-  $paths begin $wire
-  set path [odb::dbWirePath]
-  set step [odb::dbWirePathShape]
-  while { [$paths getNextPath $path] } {
-    while { [$paths getNextShape $step] } {
-      set shape [$step cget -shape]
-      if { [$shape isSegment] && [[$shape getTechLayer] getName] == $layer } {
-        lappend segments [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      }
+  foreach segment [::link_wire_segments $net] {
+    if { [[lindex $segment 0] getName] == $layer } {
+      lappend segments [lrange $segment 1 end]
     }
   }
 

@@ -147,12 +147,18 @@ proc new_clock_cell { name master x y net output_name } {
   return [list $cell $output]
 }
 
+# Clock input of a clock buffer or gate
+proc clock_input { inst } {
+  set input [$inst findITerm A]
+  if { $input == "NULL" } {
+    set input [$inst findITerm CLK]
+  }
+  return $input
+}
+
 # A delay cell at the clock input of a clock buffer or gate
 proc insert_delay { root name master } {
-  set input [$root findITerm A]
-  if { $input == "NULL" } {
-    set input [$root findITerm CLK]
-  }
+  set input [clock_input $root]
   set net [$input getNet]
   lassign [new_clock_cell $name $master {*}[$root getLocation] $net $name] cell delayed
   $input disconnect
@@ -490,11 +496,7 @@ proc best_delay { short delays { overshoot 1e3 } } {
 # shortfall that every leaf below it shares, less what its ancestors got
 # already. The rounds after that mend each leaf alone.
 proc parent_cell { inst } {
-  set input [$inst findITerm A]
-  if { $input == "NULL" } {
-    set input [$inst findITerm CLK]
-  }
-  set net [$input getNet]
+  set net [[clock_input $inst] getNet]
   if { $net == "NULL" || [$net getFirstOutput] == "NULL" } {
     return "NULL"
   }
@@ -723,14 +725,6 @@ proc chain_cell { inst } {
   return [expr {[string match *_leaf_delay* [$inst getName]] || [string match *_branch_delay* [$inst getName]]}]
 }
 
-proc clock_input { inst } {
-  set input [$inst findITerm A]
-  if { $input == "NULL" } {
-    set input [$inst findITerm CLK]
-  }
-  return $input
-}
-
 # Chains {first ... last load}, in signal order
 proc delay_chains { } {
   set chains {}
@@ -865,7 +859,7 @@ set ::held_loads {}
 set abutted 0
 set moved 0
 set unplaced 0
-set moves {}
+set farthest 0
 foreach chain $chains {
   set load [lindex $chain end]
   set cells [lrange $chain 0 end-1]
@@ -925,7 +919,7 @@ foreach chain $chains {
       lay_cells [lreverse $cells] $x0 $row -1
     }
     take_span $row $x0 [expr {$x0 + $width}]
-    lappend moves $cost
+    set farthest [expr {max($farthest, $cost)}]
     incr moved
     set placed 1
     break
@@ -934,9 +928,9 @@ foreach chain $chains {
     incr unplaced
   }
 }
-set farthest [expr {[llength $moves] ? [tcl::mathfunc::max {*}$moves] / double($dbu) : 0.0}]
 utl::info FLW 976 [format "%d delay chains laid in a row: %d against their load, %d near it\
-  (at most %.1f um away), %d left to the legalizer." [llength $chains] $abutted $moved $farthest $unplaced]
+  (at most %.1f um away), %d left to the legalizer." [llength $chains] $abutted $moved \
+  [expr {$farthest / double($dbu)}] $unplaced]
 detailed_placement
 estimate_parasitics -placement
 

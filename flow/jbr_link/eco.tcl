@@ -347,17 +347,12 @@ foreach inst [$block getInsts] {
 # A trunk net with Metal2 or Metal3 further than LINK_TRUNK_CHECK_ACCESS from
 # its pins loses its wire, and its lower guides are cut to the pins again, so
 # that it is routed afresh on Metal4 and Metal5.
-proc ::link_eco_low_trunk { net lowest margin } {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [$iterm getBBox]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getBBox]
-  }
+# Wire segments of a net, each as layer, x0, y0, x1 and y1
+proc ::link_wire_segments { net } {
+  set segments {}
   set wire [$net getWire]
   if { $wire == "NULL" } {
-    return 0
+    return $segments
   }
   set paths [odb::dbWirePathItr]
   $paths begin $wire
@@ -366,20 +361,37 @@ proc ::link_eco_low_trunk { net lowest margin } {
   while { [$paths getNextPath $path] } {
     while { [$paths getNextShape $step] } {
       set shape [$step cget -shape]
-      if { ![$shape isSegment] || [[$shape getTechLayer] getRoutingLevel] >= $lowest } {
-        continue
+      if { [$shape isSegment] } {
+        lappend segments [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
       }
-      set near 0
-      foreach pin $pins {
-        if { [$shape xMin] >= [$pin xMin] - $margin && [$shape xMax] <= [$pin xMax] + $margin
-             && [$shape yMin] >= [$pin yMin] - $margin && [$shape yMax] <= [$pin yMax] + $margin } {
-          set near 1
-          break
-        }
+    }
+  }
+  return $segments
+}
+
+proc ::link_eco_low_trunk { net lowest margin } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [$iterm getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getBBox]
+  }
+  foreach segment [::link_wire_segments $net] {
+    lassign $segment layer x0 y0 x1 y1
+    if { [$layer getRoutingLevel] >= $lowest } {
+      continue
+    }
+    set near 0
+    foreach pin $pins {
+      if { $x0 >= [$pin xMin] - $margin && $x1 <= [$pin xMax] + $margin
+           && $y0 >= [$pin yMin] - $margin && $y1 <= [$pin yMax] + $margin } {
+        set near 1
+        break
       }
-      if { !$near } {
-        return 1
-      }
+    }
+    if { !$near } {
+      return 1
     }
   }
   return 0
