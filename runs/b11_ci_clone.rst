@@ -26,6 +26,7 @@ Every step passed::
   16 passed, 0 failed
 
 The function lanes' sign-off runs end SIGNOFF PARTIAL, as they must: CI runs the function items
-only (coiba_jbr 4 passed, jbr_link 1 passed, the rest not run). The landing commit after 3d89051
-changes only records, the README, doc/integration.rst and signoff/pending, and make ci was not run
-on it.
+only (coiba_jbr 4 passed, jbr_link 1 passed, the rest not run).
+
+The same, in a fresh clone of 8687a01 (the shared wire walk and clock-input lookup, record r42),
+from 07:07 to 07:33 UTC: 16 passed, 0 failed.

@@ -174,6 +174,16 @@ The top's hold before its ECO is worse than r37's (16 endpoints to -0.126 ns aga
 ns), which the ECO mended; why the chain rows cost that hold was not traced. The antenna step's
 fallback, a diode beside its gate where no site under the gate's Metal2 is free, did not occur in
 this run. The leaf buffer 225 um from its four registers, whose Metal2 run stopped r40's ECO, was
-not looked into. The new procedure in antenna_eco.tcl walks a net's wire as ``link_eco_route`` in
-flow/jbr_link/eco.tcl does (7 lines alike), and the chain code in clock_balance.tcl looks up a
-cell's clock input (A, else CLK) in three places; neither was merged.
+not looked into.
+
+Commit 8687a01, after this run, merges code that 3d89051 had repeated: the antenna step's walk
+over a net's wire segments and the one in ``link_eco_low_trunk`` (flow/jbr_link/eco.tcl) now share
+``::link_wire_segments``, and clock_balance.tcl looks up a clock cell's input in one procedure. It
+is meant to change no result. On a copy of this run's databases in a clone of 8687a01, outside
+make and at eight threads, the top's clock tree stage wrote a database with this run's checksum
+(``4_1_cts.odb``, sha1 ae545535dce2563af53d...), and the ECO wrote the same log as this run's but
+for times and paths (20 diodes, 5 under their gate's wire, 0 gates above 0.9 after) and a
+``6_1_fill.odb`` whose DEF is byte for byte this run's. The two .odb files themselves differ, in
+bytes that the DEF does not carry; that difference was not traced. Sign-off was not run again on
+8687a01. The partition's ECO (``make eco-link``), which also calls ``link_eco_low_trunk``, was not
+run.

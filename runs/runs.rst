@@ -673,7 +673,7 @@ reaches detailed routing.
      - 52.13% (jbr_link)
      - `r42 <r42_make_signoff_release_1_4.rst>`__
    * - b11
-     - 3d89051
+     - 3d89051, 8687a01
      - both
      - make ci in a fresh clone with an empty HOME
      - -

@@ -28,7 +28,9 @@ overflow. The ECO's antenna step puts the diode of a gate whose ratio lies on Me
 gate's own Metal2, and the ECO takes nets from 0.8 ns of slew and repairs them to 0.75 ns. The
 top's trunk nets in violation fell from 800 to 300 of 1,625 on `link_clk` and from 56 to 43 of 146
 on `apb_clk`, and its setup slack at sign-off from +0.519 to +0.364 ns. `make ci` in a fresh clone of 3d89051
-with an empty HOME passes its 16 steps (run b11).
+with an empty HOME passes its 16 steps (run b11). Commit 8687a01 after it merges code that 3d89051
+had repeated in the top flow; the top's clock tree stage and ECO run again from r42's databases
+gave the same layout (record r42), and sign-off was not run on it again.
 `jbr_link` is signed off: SIGNOFF PASS with `--record` and under `--release` (r42). `coiba_jbr` ends
 SIGNOFF OPEN with `--record`, and so SIGNOFF FAIL under `--release` (r42), on one item: its 1,168 west
 and east ports have no port buffer in the top (each runs straight to a partition pin, behind which
