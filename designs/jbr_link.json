@@ -54,7 +54,9 @@
       "+test=frames",
       "+test=align",
       "+test=lane_loss",
-      "+test=phase"
+      "+test=phase",
+      "+test=frame_end_replacement",
+      "+test=snapshot_phase"
     ]
   },
   "spec": "doc/specification.rst",

@@ -528,7 +528,9 @@ carry configuration octets 0 to 13. Every other ILAS octet is the data octet u m
    * - 11, 12
      - 0
    * - 13
-     - FCHK, the sum of octets 0 to 12 modulo 256
+     - FCHK, the sum modulo 256 of the field values DID, BID, LID, SCR, L - 1, F - 1, K - 1,
+       M - 1, CS, N - 1, SUBCLASSV (1), N' - 1, JESDV (1), S - 1 and HD, each taken as a number
+       (ADJCNT, ADJDIR, PHADJ and CF are 0)
 
 Scrambling and character replacement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -544,9 +546,12 @@ Character replacement applies in DATA only, to the octet after scrambling:
   octet keeps its value, because 0xFC and 0x7C are the octets of K28.7 and K28.3, and only its K
   flag is set.
 * With scrambling off, a frame's last octet equal to the previous frame's last octet (the data
-  value, before any replacement) becomes /F/, or /A/ when it is the last octet of a multiframe.
-  The previous frame's last octet is carried from word to word and forgotten outside DATA, so the
-  first frame of DATA is never replaced.
+  value, before any replacement) becomes /A/ when it is the last octet of a multiframe. At the end
+  of any other frame it becomes /F/, unless the previous frame's last octet was itself sent as /F/
+  or /A/, in which case it is sent as data. The previous frame's last octet and whether it was
+  replaced are carried from word to word and forgotten outside DATA, so the first frame of DATA
+  is never replaced. With a constant payload, for example, the ends of frames within a
+  multiframe alternate between /F/ and the data octet, and every multiframe ends in /A/.
 
 A receiver restores /F/ as 0xFC and /A/ as 0x7C and then descrambles when scrambling is on, and
 restores either as the previous frame's last octet when it is off.

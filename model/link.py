@@ -77,18 +77,20 @@ class BlockLock:
         self.valid_count = 0
         self.block_count = 0
         self.invalid_count = 0
-        self.after_slip = False
+        # The block of the first cycle is formed from W0's reset value, so it is skipped
+        # like the block after a slip, and the count starts at the word captured in r0.
+        self.skip = True
 
     def step(self, header):
         """Return (slip, hdr_error) for the header of the aligned block."""
         valid = header in VALID_HEADERS
-        if self.after_slip:
-            self.after_slip = False
+        if self.skip:
+            self.skip = False
             return False, False
         if not self.locked:
             if not valid:
                 self.valid_count = 0
-                self.after_slip = True
+                self.skip = True
                 return True, False
             self.valid_count += 1
             if self.valid_count == LOCK_HEADERS:
@@ -103,7 +105,7 @@ class BlockLock:
             self.locked = False
             self.block_count = 0
             self.invalid_count = 0
-            self.after_slip = True
+            self.skip = True
             return True, True
         if self.block_count == LOCK_WINDOW:
             self.block_count = 0
@@ -318,24 +320,46 @@ def crossbar(params, window_blocks, position, window=DEFAULT_WINDOW):
     return lanes
 
 
-def config_octets(params, lane):
+# link configuration fields of the ILAS: (name, octet, lowest bit, width)
+CONFIG_FIELDS = (
+    ("DID", 0, 0, 8),
+    ("ADJCNT", 1, 4, 4),
+    ("BID", 1, 0, 4),
+    ("ADJDIR", 2, 6, 1),
+    ("PHADJ", 2, 5, 1),
+    ("LID", 2, 0, 5),
+    ("SCR", 3, 7, 1),
+    ("L-1", 3, 0, 5),
+    ("F-1", 4, 0, 8),
+    ("K-1", 5, 0, 5),
+    ("M-1", 6, 0, 8),
+    ("CS", 7, 6, 2),
+    ("N-1", 7, 0, 5),
+    ("SUBCLASSV", 8, 5, 3),
+    ("N'-1", 8, 0, 5),
+    ("JESDV", 9, 5, 3),
+    ("S-1", 9, 0, 5),
+    ("HD", 10, 7, 1),
+    ("CF", 10, 0, 5),
+)
+
+
+def config_fields(params, lane):
     p = params
-    octets = [
-        p.did & 0xFF,
-        p.bid & 0x0F,
-        lane & 0x1F,
-        (p.scr << 7) | 3,
-        (p.f - 1) & 0xFF,
-        (p.k - 1) & 0x1F,
-        (p.m - 1) & 0xFF,
-        (p.cs << 6) | ((p.n - 1) & 0x1F),
-        0x20 | ((p.n_prime - 1) & 0x1F),
-        0x20 | ((p.s - 1) & 0x1F),
-        p.hd << 7,
-        0,
-        0,
-    ]
-    octets.append(sum(octets) & 0xFF)
+    return {
+        "DID": p.did, "ADJCNT": 0, "BID": p.bid, "ADJDIR": 0, "PHADJ": 0, "LID": lane, "SCR": p.scr,
+        "L-1": 3, "F-1": p.f - 1, "K-1": p.k - 1, "M-1": p.m - 1, "CS": p.cs, "N-1": p.n - 1,
+        "SUBCLASSV": 1, "N'-1": p.n_prime - 1, "JESDV": 1, "S-1": p.s - 1, "HD": p.hd, "CF": 0,
+    }
+
+
+def config_octets(params, lane):
+    """Octets 0 to 13 of the configuration; FCHK is the sum of the field values, not of the octets."""
+    fields = config_fields(params, lane)
+    octets = [0] * 13
+    for name, octet, low, width in CONFIG_FIELDS:
+        octets[octet] |= (fields[name] & ((1 << width) - 1)) << low
+    octets.append(sum(fields.values()) & 0xFF)
     return octets
 
 
@@ -394,6 +418,7 @@ class LaneTransmitter:
         self.lane = lane
         self.history = 0
         self.previous_last = None
+        self.previous_control = False
         self.rd = 0
 
     def step(self, state, position, ilas_multiframe, octets, params):
@@ -403,6 +428,7 @@ class LaneTransmitter:
         if state != DATA:
             self.history = 0
             self.previous_last = None
+            self.previous_control = False
         out = []
         for slot in range(4):
             u = 4 * position + slot
@@ -440,9 +466,13 @@ class LaneTransmitter:
                 return coding.K28_7, True
             return value, False
 
+        # The comparison is with the previous frame's original octet. /F/ is not sent after a
+        # frame that ended in /F/ or /A/, while /A/ is sent whatever the previous frame ended in.
         if frame_end:
             previous, self.previous_last = self.previous_last, octet
-            if previous is not None and octet == previous:
+            replace = previous is not None and octet == previous and (mf_end or not self.previous_control)
+            self.previous_control = replace
+            if replace:
                 return (coding.K28_3 if mf_end else coding.K28_7), True
         return octet, False
 

@@ -100,7 +100,8 @@ def force_repeats(scenario):
     """Frames whose last octet repeats the previous frame's, for replacement without scrambling.
 
     The first data frame repeats the frame before it, which the receiver never saw, and must
-    stay data. Frames 5 to 7 repeat twice in a row, and frame K-1 ends a multiframe.
+    stay data. Frames 4 to 7 end alike, so 5 and 7 become /F/ and 6 stays data. Frames K-3 to K
+    end alike too, giving /F/, /A/ at the multiframe end, then data.
     """
     p = scenario.params
     first = run(scenario)
@@ -114,7 +115,7 @@ def force_repeats(scenario):
     frames = Frames(p, seed=scenario.seed)
     for lane in range(4):
         offset = lane * p.f + p.f - 1
-        for frame in (0, 5, 6, 7, p.k - 1, p.k + 2 + lane):
+        for frame in (0, 5, 6, 7, p.k - 2, p.k - 1, p.k, p.k + 2 + lane):
             absolute = first_frame + frame
             frames.overrides[(absolute, offset)] = frames.octets(absolute - 1)[offset]
     return frames

@@ -3,7 +3,7 @@
 from dataclasses import dataclass, field
 
 from . import coding
-from .link import config_octets
+from .link import CONFIG_FIELDS, config_octets
 
 
 @dataclass
@@ -114,8 +114,8 @@ def receive(lane_words, f, scr, first_cycle=0):
             result.errors.append(f"lane {lane}: no /Q/ in the second multiframe")
         config = [c.octet for c in second[2:16]]
         result.config.append(config)
-        if sum(config[:13]) & 0xFF != config[13]:
-            result.errors.append(f"lane {lane}: FCHK mismatch")
+        if config_checksum(config) != config[13]:
+            result.errors.append(f"lane {lane}: FCHK {config[13]:#04x}, the fields sum to {config_checksum(config):#04x}")
         if config[2] != lane or config[4] + 1 != f or (config[3] >> 7) != scr:
             result.errors.append(f"lane {lane}: ILAS configuration {config} does not match F={f} SCR={scr}")
         if kf != (config[5] + 1) * f:
@@ -139,9 +139,15 @@ def receive(lane_words, f, scr, first_cycle=0):
     return result
 
 
+def config_checksum(config):
+    """FCHK of octets 0 to 12: the sum of the field values modulo 256."""
+    return sum((config[octet] >> low) & ((1 << width) - 1) for _, octet, low, width in CONFIG_FIELDS) & 0xFF
+
+
 def _restore(stream, f, kf, scr, lane, errors):
     history = 0
     previous_last = None
+    previous_control = False
     out = []
     for u, character in enumerate(stream):
         frame_end = (u + 1) % f == 0
@@ -149,6 +155,9 @@ def _restore(stream, f, kf, scr, lane, errors):
         value = character.octet
         if character.control:
             if _is(character, coding.K28_7) and frame_end and not mf_end:
+                if not scr and previous_control:
+                    errors.append(f"lane {lane}: /F/ after a frame that ended in a control character "
+                                  f"at data octet {u} (cycle {character.cycle})")
                 value = 0xFC if scr else previous_last
             elif _is(character, coding.K28_3) and mf_end:
                 value = 0x7C if scr else previous_last
@@ -165,7 +174,11 @@ def _restore(stream, f, kf, scr, lane, errors):
                 value |= (bit ^ ((history >> 13) & 1) ^ ((history >> 14) & 1)) << i
                 history = ((history << 1) | bit) & 0x7FFF
         if frame_end:
+            if not scr and not character.control and value == previous_last and (mf_end or not previous_control):
+                errors.append(f"lane {lane}: data octet {u} (cycle {character.cycle}) repeats the previous "
+                              f"frame's last octet without replacement")
             previous_last = value
+            previous_control = character.control
         out.append(value)
     return out
 

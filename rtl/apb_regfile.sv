@@ -376,6 +376,9 @@ module apb_regfile #(
   end
 
   // SYSREF control and the arm handshake
+  // An ARM written while a handshake is under way waits in arm_pending, which
+  // clears as its own request is raised, so the acknowledge of the earlier
+  // request never takes it.
   logic arm_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -389,7 +392,7 @@ module apb_regfile #(
       end
       if (setup && control_write && write_two) begin
         arm_pending <= 1'b1;
-      end else if (arm_req && arm_ack) begin
+      end else if (arm_pending && !arm_req && !arm_ack) begin
         arm_pending <= 1'b0;
       end
       if (arm_req && arm_ack) begin

@@ -137,37 +137,28 @@ module err_counters #(
     // the same EMB inside the window exactly when the early lane's slack is at
     // most 32E - 2 and exceeds the late lane's by their phase distance, which
     // is at most 16E. At a distance of exactly 16E lane 0 counts as early.
+    // The check has no register, so that a bank copy takes the fault of the
+    // phases, VALID and active R that it copies.
     logic [7:0] offset_early;
     logic [7:0] slack [2];
-    logic       slack_valid;
     logic [7:0] lead01;
     logic [7:0] lead10;
     logic       lane0_early;
     logic       offset_good;
     logic       offset_fault;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        offset_early <= '0;
-        slack[0]     <= '0;
-        slack[1]     <= '0;
-        slack_valid  <= 1'b0;
-        offset_fault <= 1'b0;
+    always_comb begin
+      if (active_release[k][7:0] >= 8'd1) begin
+        offset_early = active_release[k][7:0] - 8'd1;
       end else begin
-        if (active_release[k][7:0] >= 8'd1) begin
-          offset_early <= active_release[k][7:0] - 8'd1;
+        offset_early = 8'(9'(active_release[k][7:0]) + emb_cycles - 9'd1);
+      end
+      for (int i = 0; i < 2; i++) begin
+        if (offset_early >= phase[i]) begin
+          slack[i] = offset_early - phase[i];
         end else begin
-          offset_early <= 8'(9'(active_release[k][7:0]) + emb_cycles - 9'd1);
+          slack[i] = 8'(9'(offset_early) + emb_cycles - 9'(phase[i]));
         end
-        for (int i = 0; i < 2; i++) begin
-          if (offset_early >= phase[i]) begin
-            slack[i] <= offset_early - phase[i];
-          end else begin
-            slack[i] <= 8'(9'(offset_early) + emb_cycles - 9'(phase[i]));
-          end
-        end
-        slack_valid  <= &phase_valid;
-        offset_fault <= slack_valid && !offset_good;
       end
     end
 
@@ -182,6 +173,8 @@ module err_counters #(
         offset_good = lead10 < half_emb && slack[1] <= last_read;
       end
     end
+
+    assign offset_fault = &phase_valid && !offset_good;
 
     // snapshot handshake
     sync_cell u_request_sync (

@@ -125,7 +125,8 @@ module rxc_lane (
 
   // Block lock on the aligned header: 64 valid headers in a row to lock, 16
   // invalid in a window of 64 blocks to lose it. The block after a slip is
-  // already cut at the new offset but is not counted.
+  // already cut at the new offset but is not counted, and neither is the one
+  // formed in the first cycle after reset from the reset value of W0.
   logic       header_bad;
   logic       blk_lock_q;
   logic       skip_q;
@@ -145,7 +146,7 @@ module rxc_lane (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       blk_lock_q <= 1'b0;
-      skip_q <= 1'b0;
+      skip_q <= 1'b1;
       slip_q <= '0;
       block_count_q <= '0;
       invalid_count_q <= '0;

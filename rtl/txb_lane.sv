@@ -78,12 +78,17 @@ module txb_lane #(
   end
 
   // R6 character replacement
+  // Without scrambling a frame end repeats the previous frame's last octet as
+  // /F/ only when that octet left as data, and as /A/ at a multiframe end
+  // whatever it left as, so the flag of a replaced octet is kept beside it.
   logic [7:0] last_octet;
   logic last_valid;
+  logic last_control;
   logic [31:0] octet_replaced;
   logic [3:0] k_replaced;
   logic [7:0] prior_octet;
   logic prior_valid;
+  logic prior_control;
   logic [7:0] current;
   logic frame_last;
   logic multiframe_last;
@@ -93,6 +98,7 @@ module txb_lane #(
     k_replaced = k_r5;
     prior_octet = last_octet;
     prior_valid = last_valid;
+    prior_control = last_control;
     for (int s = 3; s >= 0; s--) begin
       current = octet_r5[8*s +: 8];
       frame_last = data_r5 && frame_end_r5[s];
@@ -105,13 +111,14 @@ module txb_lane #(
         if (multiframe_last && current == K28_3) begin
           k_replaced[s] = 1'b1;
         end
-      end else if (frame_last && prior_valid && current == prior_octet) begin
+      end else if (frame_last && prior_valid && current == prior_octet && (multiframe_last || !prior_control)) begin
         octet_replaced[8*s +: 8] = multiframe_last ? K28_3 : K28_7;
         k_replaced[s] = 1'b1;
       end
       if (frame_last) begin
         prior_octet = current;
         prior_valid = 1'b1;
+        prior_control = k_replaced[s];
       end
     end
   end
@@ -123,12 +130,14 @@ module txb_lane #(
     if (!rst_n) begin
       last_octet <= '0;
       last_valid <= 1'b0;
+      last_control <= 1'b0;
       // reset to /K/ so the first words after reset are CGS, not D0.0
       octet_r6 <= {4{K28_5}};
       k_r6 <= 4'b1111;
     end else begin
       last_octet <= prior_octet;
       last_valid <= data_r5 && prior_valid;
+      last_control <= data_r5 && prior_control;
       octet_r6 <= octet_replaced;
       k_r6 <= k_replaced;
     end

@@ -165,11 +165,12 @@ module txb_link_fsm
     config_octet[11] = 8'd0;
     config_octet[12] = 8'd0;
     config_octet[13] = 8'd0;
-    checksum = 8'd0;
-    for (int i = 0; i < 13; i++) begin
-      checksum = checksum + config_octet[i];
-    end
   end
+
+  // FCHK sums the fields as numbers, not the octets that carry them. L - 1 = 3,
+  // SUBCLASSV = 1 and JESDV = 1 are constants, and the lane adds its LID.
+  assign checksum = did + 8'(bid) + 8'(scr) + 8'd5 + 8'(f_minus1) + 8'(k_minus1) + m_minus1
+                  + 8'(cs) + 8'(n_minus1) + 8'(np_minus1) + 8'(s_minus1) + 8'(hd);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

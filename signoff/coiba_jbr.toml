@@ -146,7 +146,7 @@ reason = "the shadow set is copied into the staged set in the cycle in which the
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regfile.snap_clear"]
-reason = "the clear bit is held with the snapshot request and sampled only when the synchronized request has been seen for three cycles"
+reason = "the APB side sets the clear bit at the setup edge of a SNAPSHOT write, at least one apb_clk cycle before it raises the snapshot request, and changes it only when the next snapshot of that link starts, which is after the link domain has seen the request drop; the link domain samples it in the first link_clk cycle in which it sees the synchronized request high, so the bit is stable for two link_clk edges or more by then. An APB reset clears the bit and drops the request together, and a value sampled then is never used, because the copy and the clear wait until the request has been seen for three more cycles"
 
 [[crossing]]
 scheme = "qualified"

@@ -170,6 +170,8 @@ module coiba_jbr_tb;
 
   // Frame store
   logic [7:0] frame_store [longint];
+  bit constant_payload [4];
+  logic [7:0] constant_octet [4];
   longint generated_frames [int];
   logic [63:0] random_state [4];
   bit target_on [4];
@@ -202,6 +204,7 @@ module coiba_jbr_tb;
   logic [14:0] rx_descrambler [16];
   logic [7:0] rx_previous_end [16];
   bit rx_previous_valid [16];
+  bit rx_previous_control [16];
   logic [7:0] rx_frame_got [4][48];
   logic [7:0] rx_frame_expected [4][48];
   bit rx_frame_known [4];
@@ -230,6 +233,11 @@ module coiba_jbr_tb;
   int kept_7c [4];
   int code_errors [4];
   longint masked_octets [4];
+  logic [7:0] ilas_fchk [16];
+  // Frame ends of the current multiframe of a constant payload: seen in user data, and sent as /F/
+  logic [31:0] frame_end_seen [16];
+  logic [31:0] frame_end_f [16];
+  int multiframes_checked [16];
 
   // 204C lane receiver model, for the EMB lock that gates the release
   localparam int UNLOCK_SLOTS = 16;
@@ -257,6 +265,7 @@ module coiba_jbr_tb;
   int blk_lock_gains [8];
   int blk_lock_losses [8];
   longint blk_lock_first [8];
+  longint emb_lock_gained [8];
   longint unlock_from [8][UNLOCK_SLOTS];
   longint unlock_to [8][UNLOCK_SLOTS];
   int unlock_count [8];
@@ -299,6 +308,8 @@ module coiba_jbr_tb;
   logic sysref_previous = 0;
   int break_expectation = 0;
   real watchdog_us = 150.0;
+  // Grid phase of the first SYSREF event of bring_up
+  longint bring_up_offset = 0;
 
   function automatic int settle_cycles(int link);
     int e;
@@ -358,6 +369,10 @@ module coiba_jbr_tb;
     f = epoch_f[link * 64 + epoch];
     e = epoch_e[link * 64 + epoch];
     position = floor_mod(frame, 128 * e / f);
+    if (constant_payload[link]) begin
+      for (int o = 0; o < 4 * f; o++) frame_store[frame_key(link, epoch, frame, o)] = constant_octet[link];
+      return;
+    end
     for (int o = 0; o < 4 * f; o++) frame_store[frame_key(link, epoch, frame, o)] = next_random(link);
 
     // Repeated frame ends, replaced when scrambling is off
@@ -563,6 +578,7 @@ module coiba_jbr_tb;
     end else if (lock && unlock_count[lane] > 0 && unlock_to[lane][last] == NEVER) begin
       unlock_to[lane][last] = at;
     end
+    if (lock && !model_emb_lock[lane]) emb_lock_gained[lane] = at;
     model_emb_lock[lane] = lock;
   endfunction
 
@@ -578,8 +594,9 @@ module coiba_jbr_tb;
     model_blk_lock[lane] = 0;
     model_slip[lane] = 0;
     model_skip[lane] = 0;
-    // W0 resets to a valid header, which is judged in r0 before the word of r0
-    model_blk_count[lane] = 1;
+    // The block formed in r0 from the reset value of W0 is not counted, so the count
+    // starts with the word of r0
+    model_blk_count[lane] = 0;
     model_bad_count[lane] = 0;
     model_prev_word[lane] = 0;
     model_e[lane / 2] = 1;
@@ -752,13 +769,17 @@ module coiba_jbr_tb;
   // below 32E - 1, a read on the write edge. The lanes' skew is taken modulo 32E, lane 0 early
   // up to 16E, which is how the design sees it.
   function automatic bit offset_fault_expected(int link);
+    return offset_fault_on_grid(link, grid_origin[link]);
+  endfunction
+
+  function automatic bit offset_fault_on_grid(int link, longint origin);
     int period;
     int phase [2];
     int lead;
     int early;
     int slack;
     period = 32 * active_set[link].e;
-    for (int side = 0; side < 2; side++) phase[side] = int'(floor_mod(lane_t0[2 * link + side] - grid_origin[link], period));
+    for (int side = 0; side < 2; side++) phase[side] = int'(floor_mod(lane_t0[2 * link + side] - origin, period));
     lead = int'(floor_mod(phase[1] - phase[0], period));
     early = 0;
     if (lead > 16 * active_set[link].e) begin
@@ -1004,6 +1025,7 @@ module coiba_jbr_tb;
         end else if (index == 1 && u >= 2 && u <= 15) begin
           want = ilas_config_octet(rx_set[link], l, u - 2);
         end
+        if (index == 1 && u == 15) ilas_fchk[4 * link + l] = octet[l][k];
         if (control[l][k] != want_control || octet[l][k] != want)
           fail($sformatf("link %0d lane %0d: ILAS multiframe %0d octet %0d is %s%02h, expected %s%02h", link, l,
                          index, u, control[l][k] ? "K" : "D", octet[l][k], want_control ? "K" : "D", want));
@@ -1014,6 +1036,9 @@ module coiba_jbr_tb;
       for (int l = 0; l < 4; l++) begin
         rx_descrambler[4 * link + l] = 0;
         rx_previous_valid[4 * link + l] = 0;
+        rx_previous_control[4 * link + l] = 0;
+        frame_end_seen[4 * link + l] = 0;
+        frame_end_f[4 * link + l] = 0;
       end
       rx_frame_known[link] = 1;
     end
@@ -1041,6 +1066,14 @@ module coiba_jbr_tb;
       if (((got >> (384 - width * (s + 1))) & mask) == ((want >> (384 - width * (s + 1))) & mask)) samples_good[link]++;
       else samples_bad[link]++;
     end
+  endfunction
+
+  // Frames 1, 3, 5 and so on up to K - 2 of a multiframe
+  function automatic logic [31:0] alternate_frame_ends(int k);
+    logic [31:0] mask;
+    mask = 0;
+    for (int i = 1; i < k - 1; i += 2) mask[i] = 1;
+    return mask;
   endfunction
 
   function automatic void check_data_word(int link, logic [7:0] octet [4][4], bit control [4][4]);
@@ -1093,6 +1126,9 @@ module coiba_jbr_tb;
           if (!set.scr) begin
             if (!rx_previous_valid[lane])
               fail($sformatf("link %0d lane %0d: replacement in the first frame of user data", link, l));
+            else if (octet[l][k] == K28_7 && rx_previous_control[lane])
+              fail($sformatf("link %0d lane %0d: /F/ at octet %0d after a frame that ended in a control character",
+                             link, l, u));
             value = rx_previous_end[lane];
           end
         end else if (set.scr) begin
@@ -1102,7 +1138,8 @@ module coiba_jbr_tb;
             fail($sformatf("link %0d lane %0d: scrambled 0x7C at a multiframe end was not replaced", link, l));
           if (multiframe_end && value == 8'hFC) kept_fc[link]++;
           if (frame_end && !multiframe_end && value == 8'h7C) kept_7c[link]++;
-        end else if (frame_end && rx_previous_valid[lane] && value == rx_previous_end[lane]) begin
+        end else if (frame_end && rx_previous_valid[lane] && value == rx_previous_end[lane] &&
+                     (multiframe_end || !rx_previous_control[lane])) begin
           fail($sformatf("link %0d lane %0d: repeated frame end %02h was not replaced", link, l, value));
         end
         if (set.scr) begin
@@ -1113,6 +1150,25 @@ module coiba_jbr_tb;
         if (frame_end) begin
           rx_previous_end[lane] = value;
           rx_previous_valid[lane] = 1;
+          rx_previous_control[lane] = control[l][k];
+        end
+
+        // Constant payload: every frame end repeats the last one, so /F/ and data alternate
+        // from the first frame of each multiframe, which follows an /A/, and /A/ ends it
+        if (constant_payload[link] && !set.scr && frame_end && checking) begin
+          frame_end_seen[lane][u / f] = 1;
+          frame_end_f[lane][u / f] = control[l][k] && octet[l][k] == K28_7;
+          if (multiframe_end) begin
+            if (frame_end_seen[lane] == 32'((33'(1) << set.k) - 1)) begin
+              multiframes_checked[lane]++;
+              if (frame_end_f[lane] != alternate_frame_ends(set.k) || !control[l][k] || octet[l][k] != K28_3)
+                fail($sformatf("link %0d lane %0d: frame ends of a constant multiframe sent as /F/ at %b and %s at its end, expected /F/ at %b and /A/",
+                               link, l, frame_end_f[lane], control[l][k] ? $sformatf("K%02h", octet[l][k]) : "data",
+                               alternate_frame_ends(set.k)));
+            end
+            frame_end_seen[lane] = 0;
+            frame_end_f[lane] = 0;
+          end
         end
 
         // Payload
@@ -1519,7 +1575,6 @@ module coiba_jbr_tb;
       commit_waits_sysref[link] = 1;
       commit_tx_follow[link] = tx_follow;
       commit_set[link] = shadow_set[link];
-      armed[link] = 1;
     end else begin
       load = next_load_cycle(link, cycle + 14);
       if (load == cycle + 14) $display("cycle %0d: link %0d commit is ready at a load cycle", cycle, link);
@@ -1555,6 +1610,78 @@ module coiba_jbr_tb;
       fail($sformatf("SNAPSHOT of link %0d: pslverr %0d, expected %0d", link, error, expect_error));
     if (!error && (apb_wait_states < 5 || apb_wait_states > 7))
       fail($sformatf("SNAPSHOT of link %0d held pready low for %0d cycles, expected 5 to 7", link, apb_wait_states));
+  endtask
+
+  // Link edges from the running clock: edge n starts cycle n
+  function automatic realtime edge_time(longint n);
+    return cycle_time + (n - cycle) * link_period_ns;
+  endfunction
+
+  function automatic longint cycle_at(realtime t);
+    return cycle + longint'($floor((t - cycle_time) / link_period_ns));
+  endfunction
+
+  // Cycle of the bank copy of a SNAPSHOT whose transfer raises psel at time start. snap_req
+  // rises at the edge that ends the setup phase plus one apb_clk cycle, the link domain sees it
+  // from the second link_clk edge after that, and the copy is made at the end of the third
+  // cycle after that one.
+  function automatic longint snapshot_copy_cycle(realtime start);
+    return cycle_at(start + 1.5 * APB_PERIOD_NS) + 5;
+  endfunction
+
+  // SNAPSHOT timed so that its copy is made at the end of cycle copy. timed stays 0, and no
+  // SNAPSHOT is written, when the phase of the two clocks does not allow that cycle.
+  task automatic snapshot_at(int link, longint copy, output bit timed);
+    realtime start;
+    timed = 0;
+    while (apb_busy) @(negedge apb_clk);
+    forever begin
+      @(posedge apb_clk);
+      #1;
+      start = $realtime - 1.0 + APB_PERIOD_NS / 2.0;
+      if (snapshot_copy_cycle(start) >= copy) break;
+    end
+    if (snapshot_copy_cycle(start) != copy) return;
+    timed = 1;
+    snapshot(link, 0, 0);
+  endtask
+
+  // OFFSET_FAULT by its rule from the phases and VALID of a copy and the R and E it holds
+  function automatic bit copy_offset_fault(logic [31:0] phase_word, logic [31:0] release_copy, logic [31:0] param0);
+    int period;
+    int lead;
+    int early;
+    int slack;
+    period = 32 * (int'(param0[18:16]) + 1);
+    if (phase_word[17:16] != 2'b11) return 0;
+    lead = int'(floor_mod(int'(phase_word[15:8]) - int'(phase_word[7:0]), period));
+    early = phase_word[7:0];
+    if (lead > period / 2) begin
+      lead = period - lead;
+      early = phase_word[15:8];
+    end
+    slack = int'(floor_mod(int'(release_copy[7:0]) - 1 - early, period));
+    return !(lead <= slack && slack <= period - 2);
+  endfunction
+
+  // SNAP_PHASE of the last copy against an expected value under a mask, SNAP_PARAM0 and
+  // SNAP_RELEASE against a set, and the fault bit against the phases, VALID and set of the copy
+  task automatic check_phase_copy(int link, string name, logic [31:0] want, logic [31:0] mask, link_set_t set,
+                                  output logic [31:0] phase_word);
+    logic [31:0] release_copy;
+    logic [31:0] param0;
+    bit error;
+    apb_read(link_base(link) + REG_SNAP_PHASE, phase_word, error);
+    apb_read(link_base(link) + REG_SNAP_RELEASE, release_copy, error);
+    apb_read(link_base(link) + REG_SNAP_PARAM0, param0, error);
+    if ((phase_word & mask) != (want & mask))
+      fail($sformatf("link %0d: %s: SNAP_PHASE %08h, expected %08h (mask %08h)", link, name, phase_word, want, mask));
+    if (param0 != param0_word(set) || release_copy != release_word(set))
+      fail($sformatf("link %0d: %s: SNAP_PARAM0 %08h and SNAP_RELEASE %08h, expected %08h and %08h", link, name,
+                     param0, release_copy, param0_word(set), release_word(set)));
+    if (phase_word[24] != copy_offset_fault(phase_word, release_copy, param0))
+      fail($sformatf("link %0d: %s: OFFSET_FAULT %0d in a copy whose phases, VALID and R give %0d", link, name,
+                     phase_word[24], copy_offset_fault(phase_word, release_copy, param0)));
   endtask
 
   task automatic read_counters(int link, output int counts [8]);
@@ -1598,14 +1725,32 @@ module coiba_jbr_tb;
   // Status of a locked link, in user data or held in CGS by an offset fault
   task automatic check_snapshot_status(int link);
     logic [31:0] want;
+    logic [31:0] phase_word;
     want = {21'b0, 2'b11, 1'b1, 2'b11, (rx_state[link] == RX_DATA) ? 2'd2 : 2'd0, 2'b11, 2'b11};
     snapshot(link, 0, 0);
     apb_check(link_base(link) + REG_SNAP_STATUS, want, 32'h7FF, 0);
-    apb_check(link_base(link) + REG_SNAP_PHASE, expected_phase_word(link), 32'h0103_FFFF, 0);
-    apb_check(link_base(link) + REG_SNAP_PARAM0, param0_word(active_set[link]), 32'hFFFF_FFFF, 0);
     apb_check(link_base(link) + REG_SNAP_PARAM1, param1_word(active_set[link]), 32'hFFFF_FFFF, 0);
     apb_check(link_base(link) + REG_SNAP_PARAM2, param2_word(active_set[link]), 32'hFFFF_FFFF, 0);
-    apb_check(link_base(link) + REG_SNAP_RELEASE, release_word(active_set[link]), 32'hFFFF_FFFF, 0);
+    check_phase_copy(link, "status check", expected_phase_word(link), 32'h0103_FFFF, active_set[link], phase_word);
+  endtask
+
+  // ILAS octet 13 of the reset set on lane l: 3 + 3 + 31 + 7 + 15 + 1 + 15 + 1 + l
+  function automatic void check_reset_set_fchk(int link);
+    if (rx_set[link] != reset_set() || rx_ilas_count[link] == 0) begin
+      fail($sformatf("link %0d: no ILAS of the reset set to check FCHK on", link));
+      return;
+    end
+    for (int l = 0; l < 4; l++)
+      if (ilas_fchk[4 * link + l] != 8'h4C + 8'(l))
+        fail($sformatf("link %0d lane %0d: FCHK of the reset set is %02h, expected %02h", link, l,
+                       ilas_fchk[4 * link + l], 8'h4C + 8'(l)));
+  endfunction
+
+  // ARM in one-shot mode; every ARM write reaches the link domain, so the bench arms every link
+  task automatic arm_links();
+    apb_write(REG_SYSREF_CTRL, 3, 0);
+    sysref_oneshot = 1;
+    for (int link = 0; link < 4; link++) armed[link] = 1;
   endtask
 
   task automatic clear_counters_all();
@@ -1695,7 +1840,7 @@ module coiba_jbr_tb;
         commit(link, 0);
       end
     end
-    schedule_sysref(next_sysref(cycle + 24, 0));
+    schedule_sysref(next_sysref(cycle + 24, bring_up_offset));
     wait_all_data(6000);
     for (int link = 0; link < 4; link++) wait_commit_clear(link, 20);
   endtask
@@ -1905,12 +2050,14 @@ module coiba_jbr_tb;
     bit error;
     int phase [2];
     int ilas_count;
+    longint r0;
     configure(0, reset_set(), 1, 0, 1);
     configure(1, make_set(4, 32, 1, 1, 20, 16, 8, 1), 1, 1, 0);
     configure(2, reset_set(), 0, 2, 2);
     configure(3, reset_set(), 1, 0, 4);
     bring_up(1);
     wait_cycles(300);
+    for (int link = 0; link < 4; link++) if (link != 1) check_reset_set_fchk(link);
 
     // Link 3's receiver releases SYNC~ without waiting for SYSREF, so only the offset fault
     // can keep it from sending the reset set's R = 16 as user data
@@ -2024,11 +2171,18 @@ module coiba_jbr_tb;
     rx_free[3] = 0;
     rx_quick[3] = 0;
 
-    // Link reset while link_clk is stopped
+    // Link reset while link_clk is stopped. Links 0 and 2 come back with their blocks aligned
+    // to the words, and both lanes of link 0 get an invalid header in the word of r0 + 63 and
+    // both of link 2 in that of r0 + 64, so 63 valid headers from r0 must not give block lock
+    // and 64 must.
     link_clock_on = 0;
     #(3 * link_period_ns);
     link_rst_n = 0;
     model_link_reset();
+    for (int side = 0; side < 2; side++) begin
+      lane_offset[side] = 0;
+      lane_offset[4 + side] = 0;
+    end
     #2;
     for (int l = 0; l < 16; l++)
       if (txb_data[l] != 0) fail($sformatf("txb lane %0d is %010h in link reset without a clock", l, txb_data[l]));
@@ -2041,10 +2195,41 @@ module coiba_jbr_tb;
     link_clock_on = 1;
     wait_cycles(8);
     link_rst_n = 1;
+    r0 = cycle + 2;
+    for (int side = 0; side < 2; side++) begin
+      inject(side, r0 + 63, 1);
+      inject(4 + side, r0 + 64, 1);
+    end
     for (int link = 0; link < 4; link++) rx_hold_until[link] = cycle + settle_cycles(link) + 64;
     schedule_sysref(next_sysref(cycle + 40, 0));
+    check_block_lock_count(r0, model_hdr_errors[4], model_hdr_errors[5]);
     wait_all_data(5000);
     wait_cycles(300);
+    for (int link = 0; link < 4; link++) check_reset_set_fchk(link);
+  endtask
+
+  // Block lock after the link reset of r0: none on link 0, whose lanes had 63 valid headers
+  // before the invalid one, and lock with one header error per lane on link 2, which had 64.
+  // Link 0 slips through the other 65 offsets before it locks again, which takes far longer
+  // than these snapshots.
+  task automatic check_block_lock_count(longint r0, int errors4, int errors5);
+    logic [31:0] rdata;
+    bit error;
+    wait_link_out_of_reset();
+    if (r0_cycle != r0) fail($sformatf("bench: r0 is %0d, the injection planned %0d", r0_cycle, r0));
+    if (cycle < r0 + 70) wait_cycles(int'(r0 + 70 - cycle));
+    check_counters(0, 0, 0, -1, -1, -1, -1, -1, -1);
+    apb_read(link_base(0) + REG_SNAP_STATUS, rdata, error);
+    if (rdata[10:9] != 2'b00)
+      fail($sformatf("link 0: block lock %b in %0d after 63 valid headers from r0 and an invalid one, expected 00",
+                     rdata[10:9], cycle));
+    check_counters(2, 1, 1, -1, -1, -1, -1, -1, -1);
+    apb_read(link_base(2) + REG_SNAP_STATUS, rdata, error);
+    if (rdata[10:9] != 2'b11)
+      fail($sformatf("link 2: block lock %b in %0d after 64 valid headers from r0, expected 11", rdata[10:9], cycle));
+    if (model_blk_lock[0] || model_blk_lock[1] || !model_blk_lock[4] || !model_blk_lock[5] ||
+        model_hdr_errors[4] != errors4 + 1 || model_hdr_errors[5] != errors5 + 1)
+      fail("bench: the lock model does not follow the block lock case after the reset");
   endtask
 
   task automatic test_apb_reset();
@@ -2502,16 +2687,91 @@ module coiba_jbr_tb;
     wait_cycles(200);
     sysref_pulse(24);
     wait_cycles(400);
-    apb_write(REG_SYSREF_CTRL, 3, 0);
+    arm_links();
     apb_check(REG_SYSREF_CTRL, 1, 32'hFFFF_FFFF, 0);
-    for (int link = 0; link < 4; link++) armed[link] = 1;
     wait_cycles(10);
     sysref_pulse(24);
     wait_all_data(4000);
     sysref_pulse(40);
     wait_cycles(600);
     for (int link = 0; link < 4; link++) check_snapshot_status(link);
+
+    // A second ARM during the handshake of the first, with no idle apb_clk cycle between the
+    // writes and then with one
+    for (int gap = 0; gap < 2; gap++) second_arm_after_event(gap);
+    wait_cycles(200);
+    for (int link = 0; link < 4; link++) check_snapshot_status(link);
   endtask
+
+  function automatic bit on_every_grid(longint ts);
+    for (int link = 0; link < 4; link++)
+      if (floor_mod(ts + 6 - grid_origin[link], 32 * active_set[link].e) != 0) return 0;
+    return 1;
+  endfunction
+
+  // ARM1, an event X on the running grid two to four cycles after ARM1 completes, ARM2 with gap
+  // idle apb_clk cycles after ARM1, and an event Y off the grid about 60 cycles later. X may or
+  // may not use ARM1, which the link domain sees from two edges after the write, and it changes
+  // nothing either way. ARM2 begins after X is sampled, so Y must align every link: /K/ on the
+  // east pins from t_s + 10, seven cycles after its cfg_load, and ILAS on the new grid.
+  task automatic second_arm_after_event(int gap);
+    realtime start;
+    realtime done;
+    longint written;
+    longint event_x;
+    longint event_y;
+    bit found;
+    wait_all_data(4000);
+
+    // ARM1 placed so that X is on every grid and, without an idle cycle, sampled before the
+    // edge that ends ARM2's setup phase
+    found = 0;
+    while (apb_busy) @(negedge apb_clk);
+    for (int i = 0; i < 600 && !found; i++) begin
+      @(posedge apb_clk);
+      #1;
+      start = $realtime - 1.0 + APB_PERIOD_NS / 2.0;
+      done = start + 1.5 * APB_PERIOD_NS;
+      written = cycle_at(done + 1.0);
+      for (int after = 2; after <= 4 && !found; after++) begin
+        event_x = written + after;
+        found = on_every_grid(event_x) && edge_time(event_x + 1) < done + APB_PERIOD_NS * (gap + 1);
+      end
+    end
+    if (!found) begin
+      fail("bench: no apb_clk phase puts X on the grid");
+      return;
+    end
+    arm_links();
+    if (cycle != written) fail($sformatf("bench: ARM1 completed in cycle %0d, planned %0d", cycle, written));
+    schedule_sysref(event_x);
+    repeat (gap) @(posedge apb_clk);
+    arm_links();
+    $display("cycle %0d: ARM1 done in %0d, X in %0d, ARM2 done after %0d idle apb_clk cycles", cycle, written,
+             event_x, gap);
+
+    // Y off every grid and with no offset fault on its own
+    event_y = cycle + 60;
+    while (on_any_grid(event_y) || !fault_free_grid(event_y + 6)) event_y++;
+    schedule_sysref(event_y);
+    wait_cycles(int'(event_y + 12 - cycle));
+    for (int link = 0; link < 4; link++)
+      if (rx_last_cgs_entry[link] != event_y + 10)
+        fail($sformatf("link %0d: SYSREF event Y in %0d after the second ARM: last /K/ from %0d, expected from %0d",
+                       link, event_y, rx_last_cgs_entry[link], event_y + 10));
+    wait_all_data(4000);
+  endtask
+
+  function automatic bit on_any_grid(longint ts);
+    for (int link = 0; link < 4; link++)
+      if (floor_mod(ts + 6 - grid_origin[link], 32 * active_set[link].e) == 0) return 1;
+    return 0;
+  endfunction
+
+  function automatic bit fault_free_grid(longint origin);
+    for (int link = 0; link < 4; link++) if (offset_fault_on_grid(link, origin)) return 0;
+    return 1;
+  endfunction
 
   // Frame sizes that need E = 5, 7 or 3 and the wide window, with F = 7 on link 2
   task automatic test_frames();
@@ -2815,6 +3075,99 @@ module coiba_jbr_tb;
     check_snapshot_status(2);
     check_snapshot_status(3);
   endtask
+
+  // Character replacement without scrambling on a payload of one octet, so that every frame
+  // ends in the octet that ended the one before: F = 2 and K = 16 on link 0, four frame ends in
+  // every word on link 1 (F = 1), frame ends that move through the words on link 2 (F = 3) and
+  // the reset set on link 3. The octets of links 1 and 2 are the values of /F/ and /A/.
+  task automatic test_frame_end_replacement();
+    configure(0, make_set(2, 16, 1, 0, 16, 16, 4, 1), 1, 0, 1);
+    configure(1, make_set(1, 32, 1, 0, 16, 16, 2, 1), 1, 1, 0);
+    configure(2, make_set(3, 32, 3, 0, 16, 12, 8, 1), 1, 0, 1);
+    configure(3, reset_set(), 1, 0, 1);
+    constant_octet = '{8'h5A, 8'hFC, 8'h7C, 8'h00};
+    for (int link = 0; link < 4; link++) constant_payload[link] = 1;
+    bring_up(1);
+    wait_cycles(400);
+    for (int link = 0; link < 4; link++) begin
+      for (int l = 0; l < 4; l++)
+        if (multiframes_checked[4 * link + l] < 8)
+          fail($sformatf("link %0d lane %0d: only %0d whole multiframes of user data checked", link, l,
+                         multiframes_checked[4 * link + l]));
+      if (samples_good[link] == 0 || samples_bad[link] != 0)
+        fail($sformatf("link %0d: samples good %0d bad %0d", link, samples_good[link], samples_bad[link]));
+      check_snapshot_status(link);
+    end
+  endtask
+
+  // SNAP_PHASE of link 0 with its lanes at phases 13 and 17 (E = 1), where the reset set's
+  // R = 16 reads lane 1 from the EMB before lane 0's (safe range 18 to 31 and 0 to 12), so the
+  // link is held in CGS. Commits that keep E, F and K drop EMB lock and lock it again, and
+  // each copy below is timed to a cycle in which VALID or R has just changed. The bring-up
+  // event puts the grid two cycles later than the other tests do, so that the phase of the
+  // two clocks allows copies in exactly those cycles.
+  task automatic test_snapshot_phase();
+    link_set_t set;
+    longint load;
+    longint block0;
+    bit timed;
+    logic [31:0] phase_word;
+    configure(0, reset_set(), 15, 0, 4);
+    for (int link = 1; link < 4; link++) configure(link, reset_set(), 3, 0, 1);
+    bring_up_offset = 2;
+    rx_held[0] = 1;
+    bring_up(1);
+    wait_cycles(100);
+    check_snapshot_status(0);
+    if (expected_phase_word(0) != 32'h0103_110D) fail("bench: link 0 not at phases 13 and 17 with a fault");
+
+    // First cycle in which lane 1's phase shows valid again: cfg_load in load + 1, the search for
+    // EoEMB from the block after it, lock at block 31, VALID five cycles after block 0
+    set = active_set[0];
+    write_shadow(0, set, 0);
+    commit(0, 0);
+    load = commit_applied_at[0];
+    block0 = lane_cycle_at(1, load + 2, 22) + 10;
+    snapshot_at(0, block0 + 5, timed);
+    if (!timed) fail("bench: no SNAPSHOT can copy in the first cycle with lane 1 valid");
+    check_phase_copy(0, "first cycle with both phases valid", 32'h0103_110D, 32'hFFFF_FFFF, set, phase_word);
+    $display("cycle %0d: SNAP_PHASE %08h copied in %0d, the first cycle with lane 1 valid", cycle, phase_word, block0 + 5);
+    if (emb_lock_gained[1] != block0 + 1)
+      fail($sformatf("bench: lane 1 locked for a block 0 in %0d, the copy was planned for %0d", emb_lock_gained[1] - 1,
+                     block0));
+    wait_commit_clear(0, 20);
+
+    // EMB lock is lost at the end of load + 2, sts_emb_lock shows it from load + 4 and VALID
+    // from load + 6. The phase of the clocks allows a copy in load + 7, the second cycle with
+    // VALID clear.
+    write_shadow(0, set, 0);
+    commit(0, 0);
+    load = commit_applied_at[0];
+    snapshot_at(0, load + 7, timed);
+    if (!timed) fail("bench: no SNAPSHOT can copy in the second cycle with VALID clear");
+    check_phase_copy(0, "VALID cleared", 32'h0000_0000, 32'h0103_0000, set, phase_word);
+    $display("cycle %0d: SNAP_PHASE %08h copied in %0d, after the loss of EMB lock", cycle, phase_word, load + 7);
+    wait_commit_clear(0, 20);
+    wait_cycles(100);
+
+    // A commit of R = 20, which is safe, copied in the second cycle with the new R and VALID still set
+    set.r = 20;
+    write_shadow(0, set, 0);
+    commit(0, 0);
+    load = commit_applied_at[0];
+    snapshot_at(0, load + 2, timed);
+    if (!timed) fail("bench: no SNAPSHOT can copy in the second cycle of the new R");
+    check_phase_copy(0, "new R", 32'h0003_110D, 32'hFFFF_FFFF, set, phase_word);
+    $display("cycle %0d: SNAP_PHASE %08h copied in %0d with R = 20", cycle, phase_word, load + 2);
+    rx_held[0] = 0;
+    wait_commit_clear(0, 20);
+    wait_link_data(0, 3000);
+    wait_cycles(100);
+    for (int link = 0; link < 4; link++) check_snapshot_status(link);
+    if (samples_good[0] == 0 || samples_bad[0] != 0)
+      fail($sformatf("link 0: samples good %0d bad %0d", samples_good[0], samples_bad[0]));
+  endtask
+
   //--------------------------------------------------------------------------
   // Start-up and watchdog
 
@@ -2893,6 +3246,8 @@ module coiba_jbr_tb;
       lane_loss_entries[link] = 0;
       commit_applied_at[link] = -1;
       sync_pin_low_last[link] = 0;
+      constant_payload[link] = 0;
+      constant_octet[link] = 0;
     end
     for (int lane = 0; lane < 8; lane++) begin
       unlock_count[lane] = 0;
@@ -2903,6 +3258,7 @@ module coiba_jbr_tb;
       blk_lock_gains[lane] = 0;
       blk_lock_losses[lane] = 0;
       blk_lock_first[lane] = -1;
+      emb_lock_gained[lane] = -1;
       lane_offset[lane] = DEFAULT_OFFSET[lane];
       lane_block[lane] = 0;
       lane_idle_from[lane] = -1;
@@ -2920,7 +3276,12 @@ module coiba_jbr_tb;
       rx_descrambler[lane] = 0;
       rx_previous_end[lane] = 0;
       rx_previous_valid[lane] = 0;
+      rx_previous_control[lane] = 0;
       target_history[lane] = 0;
+      ilas_fchk[lane] = 0;
+      frame_end_seen[lane] = 0;
+      frame_end_f[lane] = 0;
+      multiframes_checked[lane] = 0;
     end
     $display("test %s", test_name);
     case (test_name)
@@ -2936,6 +3297,8 @@ module coiba_jbr_tb;
       "align": test_align();
       "lane_loss": test_lane_loss();
       "phase": test_phase();
+      "frame_end_replacement": test_frame_end_replacement();
+      "snapshot_phase": test_snapshot_phase();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish();

@@ -138,8 +138,11 @@ package coiba_jbr_tb_pkg;
     octet[10] = {set.hd, 7'b0};
     octet[11] = 0;
     octet[12] = 0;
-    sum = 0;
-    for (int j = 0; j < 13; j++) sum = sum + octet[j];
+
+    // FCHK adds the fields as numbers: L - 1 = 3, SUBCLASSV = 1 and JESDV = 1, the
+    // adjustment fields and CF are 0
+    sum = set.did + 8'(set.bid) + 8'(lane) + 8'(set.scr) + 8'd3 + 8'(set.f - 1) + 8'(set.k - 1) + 8'(set.m - 1) +
+          8'(set.cs) + 8'(set.n - 1) + 8'd1 + 8'(set.np - 1) + 8'd1 + 8'(set.s - 1) + 8'(set.hd);
     octet[13] = sum;
     return octet[index];
   endfunction

@@ -26,13 +26,36 @@ class BlockLockTest(unittest.TestCase):
             phy_words(blocks, 66)
 
     def test_lock_from_reset_aligned(self):
-        # W0 resets to a valid header, so the words of cycles 0 to 62 complete the 64
+        # the block formed from W0's reset value is not counted, so the words of cycles 0 to 63 give the 64
         result = run(Scenario(cycles=450))
         for lane in range(2):
-            self.assertEqual(rises(result.pins_out, "blk_lock", lane), [65])
+            self.assertEqual(rises(result.pins_out, "blk_lock", lane), [66])
             self.assertEqual(result.pins_out[-1].slip[lane], 0)
         _, problems = check_frames(result)
         self.assertEqual(problems, [])
+
+    def test_invalid_header_in_r0_plus_63(self):
+        # 63 valid headers from r0, then 2'b00: a slip and no lock, and the search finds offset 0 again
+        first = run(Scenario(cycles=10)).first_block
+        errors = tuple({first[lane] + 63: {"header00"}} for lane in range(2))
+        out = run(Scenario(cycles=700, errors=errors)).pins_out
+        for lane in range(2):
+            self.assertEqual([c for c, o in enumerate(out) if o.hdr_error[lane]], [])
+            self.assertEqual((out[63].slip[lane], out[64].slip[lane]), (0, 1))
+            locks = rises(out, "blk_lock", lane)
+            self.assertEqual(len(locks), 1)
+            self.assertGreater(locks[0], 64 + 66 + 64)
+            self.assertEqual(out[-1].slip[lane], 0)
+
+    def test_invalid_header_in_r0_plus_64(self):
+        # 64 valid headers from r0 lock in r0 + 66, so the 2'b00 of r0 + 64 is a header error of a locked lane
+        first = run(Scenario(cycles=10)).first_block
+        errors = tuple({first[lane] + 64: {"header00"}} for lane in range(2))
+        out = run(Scenario(cycles=200, errors=errors)).pins_out
+        for lane in range(2):
+            self.assertEqual(rises(out, "blk_lock", lane), [66])
+            self.assertEqual([c for c, o in enumerate(out) if o.hdr_error[lane]], [64 + 3])
+            self.assertEqual(out[-1].slip[lane], 0)
 
     def test_lock_from_offsets(self):
         result = run(Scenario(cycles=900, word_offset=(17, 65), sync_low=((0, 150),)))
@@ -58,11 +81,11 @@ class BlockLockTest(unittest.TestCase):
         for lane in range(2):
             self.assertFalse(any(o.hdr_error[lane] for o in outputs))
             self.assertFalse(any(o.blk_lock[lane] for o in outputs))
-        # the reset block counts as valid, then every other cycle slips (200 slips)
+        # the reset block is skipped, then every other cycle slips (200 slips)
         self.assertEqual(outputs[-1].slip, [200 % 66] * 2)
 
     def test_loss_after_sixteen_invalid(self):
-        lock = 65
+        lock = 66
         # the first block-locked block is on the pins in cycle lock - 2; a window is 64 blocks
         window = lock - 2
         first = run(Scenario(cycles=10)).first_block
@@ -91,7 +114,7 @@ class BlockLockTest(unittest.TestCase):
 
     def test_window_clears_after_64_blocks(self):
         # eight invalid headers at the end of one window and eight at the start of the next
-        window = 65 - 2
+        window = 66 - 2
         first = run(Scenario(cycles=10)).first_block
         end = window + 3 * 64
         split = {first[0] + end - 8 + i: {"header00"} for i in range(16)}

@@ -191,6 +191,7 @@ module link_read_valid_proof (
     `SAME(lane.mf_end_r5) \
     `SAME(lane.last_octet) \
     `SAME(lane.last_valid) \
+    `SAME(lane.last_control) \
     `SAME(lane.octet_r6) \
     `SAME(lane.k_r6) \
     `SAME(lane.code_negative) \

@@ -111,12 +111,13 @@ module rxc_lane_tb;
   int   block_locks = 0;
 
   // Reference of the block lock search, on the aligned header rebuilt from
-  // the words sent. The first functional edge ends cycle -1 and counts the W0
-  // reset header. Up to ref_reset_end the header in W0 is a valid one that the
-  // bench did not send (the reset value, or the idle block of cycle -1).
+  // the words sent. The first functional edge ends cycle -1 and skips the
+  // block formed from the W0 reset value, as after a slip. Up to ref_reset_end
+  // the header in W0 is a valid one that the bench did not send (the reset
+  // value, or the idle block of cycle -1).
   int         ref_reset_end = 0;
   int         ref_offset = 0;
-  int         ref_count = 1;
+  int         ref_count = 0;
   int         ref_invalid = 0;
   logic       ref_lock = 1'b0;
   logic       ref_skip = 1'b0;
@@ -229,7 +230,7 @@ module rxc_lane_tb;
       ref_count = 0;
       ref_invalid = 0;
       ref_lock = 1'b0;
-      ref_skip = 1'b0;
+      ref_skip = 1'b1;
       return;
     end
     if (cycle <= ref_reset_end) begin
@@ -511,14 +512,15 @@ module rxc_lane_tb;
     rst_n = 1'b1;
     cycle = 0;
 
-    // Block lock at offset 0: the W0 header comes out of reset valid and the
-    // idle block is on the pins before step 0 and again in step 0, so the
-    // 64th valid header is evaluated in cycle 62. Header and EMB lock are
-    // predicted when block lock is seen.
+    // Block lock at offset 0: the idle block on the pins before step 0 is the
+    // first word captured, and with the words of steps 0 to 62 it gives the 64
+    // valid headers, the last evaluated in cycle 63. The block formed from the
+    // W0 reset value is not counted. Header and EMB lock are predicted when
+    // block lock is seen.
     if ($test$plusargs("early_block_lock")) begin
-      exp_blk_change[62] = 1'b1;
-    end else begin
       exp_blk_change[63] = 1'b1;
+    end else begin
+      exp_blk_change[64] = 1'b1;
     end
     run_to(0);
     run_to(0);
@@ -672,12 +674,45 @@ module rxc_lane_tb;
     exp_blk_change[at + 1] = 1'b1;
     exp_hdr_change[at + 1] = 1'b1;
     exp_emb_change[at + 1] = 1'b1;
-    exp_blk_change[at + 3 + 64] = 1'b1;
-    repeat (32 * 5) begin
+    exp_blk_change[at + 3 + 65] = 1'b1;
+    repeat (32 * 6) begin
       step();
     end
     if (emb_lock !== 1'b1) begin
       $display("FAIL no relock after the reset");
+      errors++;
+    end
+
+    // Reset, then 63 valid headers from the first word captured (the block
+    // made in step at + 2) and 2'b00 in the next: the count clears and the
+    // boundary slips, so there is no lock and no header error, and the search
+    // comes round to offset 0
+    at = cycle;
+    for (int c = at; c < at + 3; c++) begin
+      drive_rst_n[c] = 1'b0;
+    end
+    in_reset[at + 1] = 1'b1;
+    exp_blk_change[at + 1] = 1'b1;
+    exp_hdr_change[at + 1] = 1'b1;
+    exp_emb_change[at + 1] = 1'b1;
+    while (cycle < at + 2 + 63) begin
+      step();
+    end
+    inject_header = 2'b00;
+    inject_header_on = 1'b1;
+    step();
+    inject_header_on = 1'b0;
+    repeat (3) begin
+      step();
+    end
+    if (blk_lock !== 1'b0 || dut.slip_q !== 7'd1) begin
+      $display("FAIL cycle %0d: blk_lock %b at slip %0d after 63 valid headers from reset and one 2'b00", cycle,
+               blk_lock, dut.slip_q);
+      errors++;
+    end
+    wait_for_lock();
+    if (dut.slip_q !== 7'd0) begin
+      $display("FAIL cycle %0d: locked at slip %0d, the stream is at 0", cycle, dut.slip_q);
       errors++;
     end
 

@@ -161,6 +161,21 @@ module top_units_tb;
     force dut.blk_lock = {6'd0, bench_blk_lock};
   end
 
+  // Bank copies of link 0 in the first two cycles after VALID becomes 11 and after it leaves 11,
+  // counted to show that the sweeps below reach them
+  logic [1:0] valid_history [2] = '{2'b00, 2'b00};
+  int         copies_after_rise = 0;
+  int         copies_after_fall = 0;
+
+  always @(negedge link_clk) begin
+    if (dut.u_err_counters.g_link[0].capture === 1'b1) begin
+      if (dut.u_err_counters.g_link[0].phase_valid == 2'b11 && valid_history[1] != 2'b11) copies_after_rise++;
+      if (dut.u_err_counters.g_link[0].phase_valid != 2'b11 && valid_history[1] == 2'b11) copies_after_fall++;
+    end
+    valid_history[1] = valid_history[0];
+    valid_history[0] = dut.u_err_counters.g_link[0].phase_valid;
+  end
+
   // every pulse in [from, to) must be on the grid base + n*period, and every grid point present
   task automatic check_grid(input int kind, input int from, input int to, input int base, input int period, input string name);
     int expected;
@@ -221,6 +236,36 @@ module top_units_tb;
     return {7'd0, fault, 6'd0, valid, 8'(phase1), 8'(phase0)};
   endfunction
 
+  // OFFSET_FAULT of a copy from the phases, VALID and R that it holds (interface, Write phase)
+  function automatic bit fault_rule(input int e, input int offset, input logic [31:0] copy);
+    int period;
+    int distance;
+    int early;
+    int slack;
+    period = 32 * e;
+    if (copy[17:16] != 2'b11) return 1'b0;
+    distance = ((int'(copy[15:8]) - int'(copy[7:0])) % period + period) % period;
+    early = int'(copy[7:0]);
+    if (distance > 16 * e) begin
+      early = int'(copy[15:8]);
+      distance = period - distance;
+    end
+    slack = ((offset - 1 - early) % period + period) % period;
+    return !(distance <= slack && slack <= period - 2);
+  endfunction
+
+  // snapshot of link 0, then SNAP_PHASE and the R of the same copy
+  task automatic check_copy(input string what);
+    logic [31:0] phase_value;
+    logic [31:0] release_value;
+    apb_write(12'h114, 32'h1, 1'b0);
+    apb_read(12'h134, phase_value, 1'b0);
+    apb_read(12'h130, release_value, 1'b0);
+    check(phase_value[24] == fault_rule(1, int'(release_value[7:0]), phase_value),
+          $sformatf("%s: SNAP_PHASE %08h with SNAP_RELEASE %0d, OFFSET_FAULT must be %0d", what, phase_value,
+                    release_value[7:0], fault_rule(1, int'(release_value[7:0]), phase_value)));
+  endtask
+
   logic [31:0] data;
   int          release_cycle;
   int          t_s;
@@ -230,6 +275,9 @@ module top_units_tb;
   bit          error;
   int          waits;
   int          mismatches;
+  int          t_x;
+  int          t_y;
+  int          arm_taken;
 
   initial begin
     bad_case = $test$plusargs("bad_case");
@@ -351,6 +399,52 @@ module top_units_tb;
     link_cycles(40);
     read_phase(data);
     check(data[17:16] == 2'b11, $sformatf("SNAP_PHASE %08h after lane 1 pulses again", data));
+
+    // Every copy takes OFFSET_FAULT from the phases, VALID and R that it holds. With R = 16, lane 0
+    // at phase 13 and lane 1 at 17 the offset faults, so SNAP_PHASE reads 0x0103_110D. Lane 1
+    // then regains EMB lock at a LEMC boundary at phases 17 to 24, and the SNAPSHOT write starts
+    // at each apb_clk edge of the next LEMC period, so that some copies fall in the first cycles
+    // in which its phase shows valid.
+    commit_release(16);
+    bench_phase = '{13, 17};
+    bench_emb_lock = 2'b11;
+    link_cycles(40);
+    read_phase(data);
+    check(data == 32'h0103_110D, $sformatf("SNAP_PHASE %08h at phases 13 and 17, R = 16", data));
+    for (int phase = 17; phase <= 24; phase++) begin
+      for (int edges = 0; edges < 12; edges++) begin
+        bench_emb_lock = 2'b01;
+        bench_phase[1] = phase;
+        link_cycles(4);
+        while (((cycle - c_l) % 32 + 32) % 32 != 0) begin
+          @(negedge link_clk);
+        end
+        bench_emb_lock = 2'b11;
+        repeat (edges) @(posedge apb_clk);
+        check_copy($sformatf("lane 1 at %0d, locked %0d apb_clk edges before the SNAPSHOT write", phase, edges));
+      end
+    end
+
+    // lane 1 loses EMB lock 0 to 20 cycles after the LEMC boundary at which the SNAPSHOT write starts
+    bench_phase = '{13, 17};
+    for (int delay = 0; delay <= 20; delay++) begin
+      bench_emb_lock = 2'b11;
+      link_cycles(40);
+      while (((cycle - c_l) % 32 + 32) % 32 != 0) begin
+        @(negedge link_clk);
+      end
+      fork
+        check_copy($sformatf("lane 1 unlocked %0d cycles after the boundary that starts the SNAPSHOT write", delay));
+        begin
+          link_cycles(delay);
+          bench_emb_lock = 2'b01;
+        end
+      join
+    end
+    check(copies_after_rise >= 2 && copies_after_fall >= 2,
+          $sformatf("bench: %0d copies in the two cycles after VALID became 11 and %0d after it cleared",
+                    copies_after_rise, copies_after_fall));
+    $display("copies after VALID became 11: %0d, after it cleared: %0d", copies_after_rise, copies_after_fall);
     bench_pulses = 1'b0;
     bench_emb_lock = 2'b00;
     bench_blk_lock = 2'b00;
@@ -614,6 +708,65 @@ module top_units_tb;
     apb_write(12'h10C, 32'd32, 1'b0);
     repeat (2) @(posedge apb_clk);
     check(dut.u_apb_regfile.g_link[0].supported_link === 1'b0, "R = 32 at E = 1");
+
+    // Back to one-shot mode, and an event off the grid, which leaves no link armed
+    apb_write(12'h004, 32'h1, 1'b0);
+    link_cycles(10);
+    while (((cycle + 1 + 6 - c_l) % 32 + 32) % 32 != 16) begin
+      @(negedge link_clk);
+    end
+    load_cycles.delete();
+    sysref_pulse(t_s);
+    link_cycles(40);
+    if (load_cycles.size() > 0) c_l = t_s + 6;
+
+    // Two ARM writes one idle apb_clk cycle apart, and an event X 1 to 6 cycles after the first
+    // completes. The second ARM reaches the link domain after X, so the next event Y aligns
+    // whether X took the first ARM or not, and the event after Y is ignored.
+    arm_taken = 0;
+    for (int delay = 0; delay < 6; delay++) begin
+      while (((cycle - c_l) % 32 + 32) % 32 != 8) begin
+        @(negedge link_clk);
+      end
+      load_cycles.delete();
+      apb_write(12'h004, 32'h3, 1'b0);
+      fork
+        apb_write(12'h004, 32'h3, 1'b0);
+        begin
+          link_cycles(delay);
+          sysref_pulse(t_x);
+        end
+      join
+      link_cycles(20);
+      check(load_cycles.size() == 0 || (load_cycles.size() == 1 && load_cycles[0] == t_x + 3),
+            $sformatf("event X %0d cycles after the first ARM: %0d cfg_load", delay, load_cycles.size()));
+      if (load_cycles.size() == 1) begin
+        arm_taken++;
+        c_l = t_x + 6;
+      end
+      link_cycles(30);
+      while (((cycle + 1 + 6 - c_l) % 32 + 32) % 32 != 16) begin
+        @(negedge link_clk);
+      end
+      load_cycles.delete();
+      sysref_pulse(t_y);
+      link_cycles(60);
+      check(load_cycles.size() == 1 && load_cycles[0] == t_y + 3,
+            $sformatf("event Y after two ARM writes and X %0d cycles after the first (X %0s): %0d cfg_load", delay,
+                      c_l == t_x + 6 ? "aligned" : "ignored", load_cycles.size()));
+      check_grid(LEMC, t_y + 3, t_y + 60, t_y + 6, 32, "LEMC after event Y");
+      if (load_cycles.size() > 0) c_l = t_y + 6;
+      while (((cycle + 1 + 6 - c_l) % 32 + 32) % 32 != 16) begin
+        @(negedge link_clk);
+      end
+      load_cycles.delete();
+      sysref_pulse(t_s);
+      link_cycles(40);
+      check(load_cycles.size() == 0, $sformatf("event after Y aligned, X %0d cycles after the first ARM", delay));
+      if (load_cycles.size() > 0) c_l = t_s + 6;
+    end
+    check(arm_taken > 0, "bench: no event X took the first ARM");
+    $display("events X that took the first ARM: %0d of 6", arm_taken);
 
     if (errors == 0) begin
       $display("PASS top_units_tb");

@@ -103,7 +103,12 @@ module txb_lane_tb;
   logic [14:0] history = '0;
   logic [7:0] previous_end;
   bit previous_valid;
-  logic [8:0] expected [$];
+  bit previous_control;
+  // bit 9 marks a frame end of the constant payload run
+  logic [9:0] expected [$];
+  bit constant_payload = 1'b0;
+  int constant_frame_ends = 0;
+  int constant_errors = 0;
   int frame_octets;
   int multiframe_octets;
   int position;
@@ -136,16 +141,19 @@ module txb_lane_tb;
   task automatic drive(logic [1:0] state, bit scramble_on, int count);
     logic [7:0] value;
     logic [7:0] sent;
+    logic [8:0] pattern;
     bit last;
     bit mf_last;
     bit k;
     int pick;
+    int frame;
     for (int c = 0; c < count; c++) begin
       @(negedge clk);
       tx_state = state;
       scr = scramble_on;
       if (state != TX_DATA) history = '0;
       if (state != TX_DATA) previous_valid = 1'b0;
+      if (state != TX_DATA) previous_control = 1'b0;
       for (int s = 3; s >= 0; s--) begin
         last = (position % frame_octets) == frame_octets - 1;
         mf_last = (position % multiframe_octets) == multiframe_octets - 1;
@@ -156,6 +164,7 @@ module txb_lane_tb;
         k = 1'b0;
         if (state == TX_DATA && scramble_on && last && pick < 3) value = unscramble(pick == 0 ? 8'hFC : 8'h7C);
         if (state == TX_DATA && !scramble_on && pick < 5) value = (pick < 3) ? 8'hFC : 8'h7C;
+        if (constant_payload) value = 8'h5A;
         data[8*s +: 8] = value;
         ilas_data[8*s +: 8] = 8'($urandom);
         ilas_k[s] = 1'($urandom);
@@ -164,13 +173,14 @@ module txb_lane_tb;
           sent = scramble_on ? scramble(value, 1'b1) : value;
           if (scramble_on) begin
             k = last && ((!mf_last && sent == 8'hFC) || (mf_last && sent == 8'h7C));
-          end else if (last && previous_valid && sent == previous_end) begin
+          end else if (last && previous_valid && sent == previous_end && (mf_last || !previous_control)) begin
             k = 1'b1;
             sent = mf_last ? 8'h7C : 8'hFC;
           end
           if (last) begin
             previous_end = value;
             previous_valid = 1'b1;
+            previous_control = k;
           end
         end else if (state == TX_ILAS) begin
           sent = ilas_data[8*s +: 8];
@@ -180,7 +190,20 @@ module txb_lane_tb;
           k = 1'b1;
         end
         if (BAD_CASE && state == TX_DATA && c == 5 && s == 1) sent = sent ^ 8'h01;
-        expected.push_back({k, sent});
+        // Constant payload from a multiframe start: /A/ ends every multiframe, and
+        // /F/ the odd frames within it, because the frame after /F/ or /A/ is data
+        if (constant_payload && state == TX_DATA && last) begin
+          frame = (position % multiframe_octets) / frame_octets;
+          if (mf_last) pattern = {1'b1, 8'h7C};
+          else if (frame % 2 == 1) pattern = {1'b1, 8'hFC};
+          else pattern = {1'b0, 8'h5A};
+          if (pattern != {k, sent}) begin
+            $display("FAIL bench: serial model gives %h at frame %0d of the constant payload, the pattern %h",
+                     {k, sent}, frame, pattern);
+            errors++;
+          end
+        end
+        expected.push_back({constant_payload && state == TX_DATA && last, k, sent});
         position++;
       end
     end
@@ -188,7 +211,7 @@ module txb_lane_tb;
 
   // checker: four cycles from the inputs to the pins
   logic running = 1'b0;
-  logic [8:0] want;
+  logic [9:0] want;
   logic [9:0] got;
 
   always @(posedge clk) begin
@@ -197,15 +220,32 @@ module txb_lane_tb;
       for (int s = 3; s >= 0; s--) begin
         want = expected.pop_front();
         got = decode_table[running][code[10*s +: 10]];
-        if (!got[9] || got[8:0] != want) begin
+        if (!got[9] || got[8:0] != want[8:0]) begin
           errors++;
-          if (errors < 10) $display("slot %0d: code %b decodes %h, expected %h", 3 - s, code[10*s +: 10], got, want);
+          if (errors < 10) $display("slot %0d: code %b decodes %h, expected %h", 3 - s, code[10*s +: 10], got, want[8:0]);
+        end
+        if (want[9]) begin
+          constant_frame_ends++;
+          if (!got[9] || got[8:0] != want[8:0]) begin
+            constant_errors++;
+            if (constant_errors < 6) begin
+              $display("FAIL constant payload F = 2, K = 16: frame end %0d sent %s, expected %s", constant_frame_ends,
+                       character_name(got[8:0]), character_name(want[8:0]));
+            end
+          end
         end
         if (ones(code[10*s +: 10]) != 5) running = ~running;
         checked++;
       end
     end
   end
+
+  function automatic string character_name(logic [8:0] character);
+    if (character == {1'b1, 8'hFC}) return "/F/";
+    if (character == {1'b1, 8'h7C}) return "/A/";
+    if (character[8]) return $sformatf("K%h", character[7:0]);
+    return $sformatf("%h", character[7:0]);
+  endfunction
 
   initial begin
     check_tables();
@@ -231,7 +271,16 @@ module txb_lane_tb;
     drive(TX_DATA, 1'b1, 300);
     drive(TX_DATA, 1'b0, 300);
     drive(TX_CGS, 1'b0, 8);
-    $display("txb_lane: %0d octets checked, %0d errors", checked, errors);
+    position = 0;
+    frame_octets = 2;
+    multiframe_octets = 32;
+    constant_payload = 1'b1;
+    drive(TX_DATA, 1'b0, 8 * 6);
+    constant_payload = 1'b0;
+    drive(TX_CGS, 1'b0, 8);
+    $display("txb_lane: %0d octets checked, %0d errors; %0d frame ends of constant payload, %0d wrong", checked,
+             errors, constant_frame_ends, constant_errors);
+    if (constant_frame_ends != 16 * 6) errors++;
     if (errors == 0 && checked > 3000) $display("1 passed, 0 failed");
     else $fatal(1, "0 passed, 1 failed");
     $finish;

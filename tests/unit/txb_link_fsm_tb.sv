@@ -82,6 +82,18 @@ module txb_link_fsm_tb;
   int   ilas_mf = 0;
   logic grid_known = 1'b0;
 
+  // FCHK: the fields as numbers, L - 1 = 3, SUBCLASSV = 1 and JESDV = 1, and 0 for ADJCNT, ADJDIR,
+  // PHADJ and CF
+  function automatic logic [7:0] field_checksum(input logic [7:0] did_value, input logic [3:0] bid_value,
+                                                input int lane, input logic scr_value, input logic [4:0] f_value,
+                                                input logic [4:0] k_value, input logic [7:0] m_value,
+                                                input logic [1:0] cs_value, input logic [4:0] n_value,
+                                                input logic [4:0] np_value, input logic [4:0] s_value,
+                                                input logic hd_value);
+    return did_value + 8'(bid_value) + 8'(lane) + 8'(scr_value) + 8'd3 + 8'(f_value) + 8'(k_value) + m_value
+         + 8'(cs_value) + 8'(n_value) + 8'd1 + 8'(np_value) + 8'd1 + 8'(s_value) + 8'(hd_value);
+  endfunction
+
   function automatic logic [7:0] config_octet(input int index, input int lane);
     logic [7:0] octet [14];
     logic [7:0] sum;
@@ -98,10 +110,7 @@ module txb_link_fsm_tb;
     octet[10] = {hd, 7'd0};
     octet[11] = 8'd0;
     octet[12] = 8'd0;
-    sum = 8'd0;
-    for (int i = 0; i < 13; i++) begin
-      sum = sum + octet[i];
-    end
+    sum = field_checksum(did, bid, lane, scr, f_minus1, k_minus1, m_minus1, cs, n_minus1, np_minus1, s_minus1, hd);
     if ($test$plusargs("wrong_checksum")) begin
       sum = sum + 8'd1;
     end
@@ -211,7 +220,11 @@ module txb_link_fsm_tb;
       for (int l = 0; l < 4; l++) begin
         for (int k = 0; k < 4; k++) begin
           expect_octet(l, k, octet, control);
-          if (ilas_data[32 * l + 31 - 8 * k -: 8] !== octet || ilas_k[4 * l + 3 - k] !== control) begin
+          if (ilas_mf == 1 && 4 * word + k == 15 && ilas_data[32 * l + 31 - 8 * k -: 8] !== octet) begin
+            $display("FAIL cycle %0d: FCHK of lane %0d is %h, the fields sum to %h", cycle, l,
+                     ilas_data[32 * l + 31 - 8 * k -: 8], octet);
+            errors++;
+          end else if (ilas_data[32 * l + 31 - 8 * k -: 8] !== octet || ilas_k[4 * l + 3 - k] !== control) begin
             $display("FAIL cycle %0d: ILAS lane %0d slot %0d multiframe %0d word %0d: %h/%b, expected %h/%b",
                      cycle, l, k, ilas_mf, word, ilas_data[32 * l + 31 - 8 * k -: 8], ilas_k[4 * l + 3 - k],
                      octet, control);
@@ -250,6 +263,16 @@ module txb_link_fsm_tb;
   endtask
 
   initial begin
+    // the reset set gives 0x4C + LID, and the first set of this bench 0xB2 + LID
+    for (int l = 0; l < 4; l++) begin
+      if (field_checksum(8'd0, 4'd0, l, 1'b0, 5'd3, 5'd31, 8'd7, 2'd0, 5'd15, 5'd15, 5'd0, 1'b0) !== 8'(8'h4C + l)
+          || field_checksum(did, bid, l, scr, f_minus1, k_minus1, m_minus1, cs, n_minus1, np_minus1, s_minus1, hd)
+          !== 8'(8'hB2 + l)) begin
+        $display("FAIL bench: FCHK reference for lane %0d", l);
+        errors++;
+      end
+    end
+
     for (int c = 0; c < CYCLES; c++) begin
       drive_lmfc[c] = 1'b0;
       drive_sync_n[c] = 1'b1;
