@@ -357,7 +357,8 @@ Header and EMB lock
 
 A block-locked lane that is not header-locked checks the fixed sync bits of a multiblock on the 32 sync bits
 that end with the current block (1 at b = 3, 7, 11, 15, 19, 23 and 31, and 0 at b = 16, 17, 18,
-20, 21 and 24 to 30). The first match is taken as block 31, and the check is repeated exactly 32
+20, 21 and 24 to 30). The sync bit of every block formed, block-locked or not, enters this
+32-bit history. The first match is taken as block 31, and the check is repeated exactly 32
 blocks later. Matches in between are ignored. If the second check passes, the lane is
 header-locked (``sts_hdr_lock``) and the next block is block 0. If it fails, the candidate is
 dropped and the search resumes with the next block.
@@ -473,7 +474,8 @@ The partition's offset fault applies the rule of OFFSET_FAULT (see Write phase) 
 its own pins. For each lane it notes, at every block written at EMB position 0, the slack
 (R - 1 - PHASE) mod 32E, which it takes from the release pointer rather than from a phase. A
 lane's slack is valid from its first block 0 after it gains EMB lock until it loses EMB lock or
-a ``cfg_load`` arrives. With both slacks valid, the fault is decided in the cycle in which the
+a ``cfg_load`` arrives. A lane's slack becomes invalid at the edge at which its ``lane_valid``
+clears, and the fault clears one cycle later, so the link is not ready in between. With both slacks valid, the fault is decided in the cycle in which the
 lane's ``sts_emb_start`` pulses (t+3 for a block 0 on the west pins in t), and it is 0 while
 either slack is not valid. A lane is released no earlier than 32E cycles after it gains EMB lock,
 so a bad R holds the link in CGS before any of its octets can leave as user data. This holds for
@@ -490,8 +492,9 @@ ready in cycle z during ILAS or DATA, ``sts_tx_state`` shows CGS from z+4 and th
 /K/ from z+7. A lane whose ``lane_valid`` clears in cycle a (the first masked read) thus gives /K/
 from a+6, while the first zero octets of that read would reach the east pins in a+9. A
 ``cfg_load`` pulse in cycle x does the same from x+4 and x+7, and it also clears the record that
-``sync_n`` has been 0. It drops the ``lmfc_start`` pulses of the
-five cycles before it, while a pulse in its own cycle counts.
+``sync_n`` has been 0. The words on the east pins in x + 2 to x + 6 are valid code groups at the
+running disparity, and their content is not specified. The pulse drops the ``lmfc_start`` pulses
+of the five cycles before it, while a pulse in its own cycle counts.
 
 In ILAS, octet position u (0 to K·F - 1) of each multiframe on each lane is /R/ (K28.0) at u = 0
 and /A/ (K28.3) at u = K·F - 1. In the second multiframe u = 1 is /Q/ (K28.4) and u = 2 to 15
@@ -562,7 +565,7 @@ LEMC, LMFC and SYSREF
 
 ``sysref_capture`` samples the ``sysref`` pin every cycle. A SYSREF event is a 0-to-1 change
 between two consecutive samples, and its cycle t_s is the cycle in which the pin is 1 after a
-cycle at 0.
+cycle at 0. The samples are 0 in reset, so a pin that is high in r0 is an event with t_s = r0.
 
 A new grid or a new parameter set starts with a load in cycle A of the link's LEMC and LMFC
 generator. The new LEMC boundaries are c_L = A + 4 + n·32E (``lemc_start`` high at the partition
@@ -583,7 +586,9 @@ a multiple of every link's LEMC period. In one-shot mode, which is the reset val
 aligns only the links that are armed. Every link is armed by a link reset and by a write of
 ``ARM``, and an ``ARM`` written while the link domain is in reset takes effect once it is ready. A
 commit that changes E, F or K, and any commit while the link is not yet aligned, keeps its link
-armed from the moment its staged set is ready until it is applied. Aligning disarms a link.
+armed from the moment its staged set is ready until it is applied. Aligning disarms a link. An
+event is decided in cycle t_s + 1 with the mode and the armed state that the link domain holds in
+that cycle. An ARM that arrives in that cycle arms the link for the next event.
 
 After a link reset the grid free-runs on the reset set, with ``lemc_start`` high in
 r0 + 6 + 32n and ``lmfc_start`` in r0 + 22 + 32m, where r0 is the first cycle in which the
@@ -605,6 +610,8 @@ SYNC~
 ``sync_ctrl`` registers each ``sync_n`` pin once, without a synchronizer, because the pin is a
 timed input. For a link with frame size F let T = ceil((5F + 9) / 4) cycles (8 cycles for
 F = 4). F is taken from the active set, and T follows a new active set one cycle after it changes.
+A low under way is judged against the T of each cycle, so it becomes a request in the first cycle
+in which its length reaches that cycle's T.
 
 The partition's ``sync_n`` is 0 in cycle x exactly when the pin was low in every cycle from
 x - T - 1 to x - 2. For a low level at the pin from cycle a to cycle b - 1:
@@ -727,7 +734,11 @@ Fields
      - 1
      - ARM
      - Writing 1 arms every link for one event. Reads 0. Every write to SYSREF_CTRL also writes
-       ONESHOT.
+       ONESHOT. ONESHOT takes the written value at the edge that ends the setup phase, and the
+       ARM request leaves at the edge that completes the write. While the handshake of an
+       earlier ARM is under way, it leaves instead at the end of the first ``apb_clk`` cycle in
+       which the APB side sees that handshake's acknowledge back at 0. Each
+       reaches the link domain 2 or 3 ``link_clk`` edges later.
    * - STATUS
      - 0
      - LINK_IN_RESET
@@ -833,12 +844,18 @@ since the reset.
 
 A SNAPSHOT write with CAPTURE holds ``apb_pready`` low for 5 to 7 ``apb_clk`` cycles, depending
 on the phase of the two clocks, until the link domain has copied status, active set and counters
-into the bank. The link domain sees the request through a two-stage synchronizer and makes the
+into the bank. The request is raised at the edge that ends the first cycle of the access phase.
+The link domain sees the request through a two-stage synchronizer and makes the
 copy at the end of the third cycle after the one in which it first sees it. With CLEAR, the
 counters are cleared at the same edge. The status inputs are registered once in the top, so a
 copy made at the end of cycle X holds the partition's ``sts_*`` of cycle X - 1 and counts the error
 pulses up to cycle X - 2. A pulse in cycle X - 1 counts after the copy, into the cleared counter
-when CLEAR is set. If the link domain is in reset when the write starts, the write completes at
+when CLEAR is set. ``SNAP_STATUS`` bit 8 is that of cycle X - 1. SNAP_PHASE holds the phases and
+VALID measured from ``sts_emb_start`` and ``sts_emb_lock`` up to cycle X - 2, and its OFFSET_FAULT
+is that of these phases and VALID with the active R and E of cycle X, which the same copy holds
+in SNAP_PARAM0 and SNAP_RELEASE. CNT_RESYNC counts a request as a pulse of the cycle in which the
+partition's ``sync_n`` falls (a + T + 1), and CNT_SYNCERR counts an error report as a pulse of
+cycle b + 2. If the link domain is in reset when the write starts, the write completes at
 once with ``apb_pslverr``, and if it enters reset while the write waits, the write completes with
 ``apb_pslverr`` as soon as the APB side sees the reset.
 
@@ -927,7 +944,9 @@ falls until 2 or 3 ``apb_clk`` edges after cycle r0 + 32, because the link domai
 flag low for 32 cycles after every release, however short the reset was. STATUS bit 0 reads 1 in
 that time. Link bank reads return 0 with ``apb_pslverr``, COMMIT and SNAPSHOT writes with bit 0 set
 are refused with ``apb_pslverr``, a pending commit is cancelled (PENDING clears and DROPPED becomes
-1), and a waiting SNAPSHOT write completes with ``apb_pslverr``. Reads whose setup phase ends at
+1), and a waiting SNAPSHOT write completes with ``apb_pslverr``. PENDING clears and DROPPED becomes
+1 one ``apb_clk`` edge after STATUS bit 0 rises, so one read of STATUS may show bit 0 with PENDING
+still set. Reads whose setup phase ends at
 one of the first two ``apb_clk`` edges after ``link_rst_n`` falls (three, if the synchronizer
 resolves late) still return the old bank contents without an error.
 
@@ -949,7 +968,8 @@ While the APB domain is in reset (raw or synchronized reset asserted), ``apb_pre
 ``apb_pslverr`` and ``apb_prdata`` are 0, so no transfer completes. The shadows and SYSREF_CTRL
 return to their reset values and DROPPED to 0. ONESHOT returns to 1, so SYSREF capture is in
 one-shot mode once the link domain sees it through its synchronizer, and which links are armed
-does not change.
+does not change. An APB reset cancels an ARM whose request the link domain has not yet sampled,
+which is up to one ``link_clk`` cycle after the request leaves (see SYSREF_CTRL under Fields).
 
 A pending commit is cancelled unless the link domain applies it first. The link domain sees the
 request through a two-stage synchronizer, so a commit whose load cycle is A still applies when the
@@ -960,7 +980,10 @@ it makes neither.
 
 The link domain keeps running with its active set. Traffic, LEMC, LMFC, SYNC~ handling and the
 counters are not disturbed. A transfer whose setup phase falls in the first ``apb_clk`` cycle
-after the synchronized release completes normally, with zero wait states.
+after the synchronized release completes with zero wait states. The APB side sees the link domain
+ready from the second ``apb_clk`` edge after the synchronized release, so a transfer set up in the
+first cycle reads STATUS bit 0 as 1 and has COMMIT, SNAPSHOT and bank reads refused with
+``apb_pslverr``.
 
 
 Requests that meet
@@ -1052,7 +1075,8 @@ that their order is free.
        start at which the link is ready.
    * - Commit that keeps E, F and K before the first SYSREF event after a link reset
      - It waits for an aligning event and applies in its load cycle, as a commit that changes E,
-       F or K does.
+       F or K does. If it is not ready then, it applies as a commit after alignment does, in the
+       next load cycle that finds it ready.
    * - SRAM write of a block and read of the same address on one edge (read in cycle
        t + 32E + 2)
      - Not defined by the macro. The release offset must keep every read within the window of
