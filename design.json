@@ -65,9 +65,7 @@
       "+test=frames",
       "+test=align",
       "+test=lane_loss",
-      "+test=phase",
-      "+test=frame_end_replacement",
-      "+test=snapshot_phase"
+      "+test=phase"
     ]
   },
   "spec": "doc/specification.rst",

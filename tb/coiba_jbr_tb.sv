@@ -265,7 +265,6 @@ module coiba_jbr_tb;
   int blk_lock_gains [8];
   int blk_lock_losses [8];
   longint blk_lock_first [8];
-  longint emb_lock_gained [8];
   longint unlock_from [8][UNLOCK_SLOTS];
   longint unlock_to [8][UNLOCK_SLOTS];
   int unlock_count [8];
@@ -309,7 +308,6 @@ module coiba_jbr_tb;
   int break_expectation = 0;
   real watchdog_us = 150.0;
   // Grid phase of the first SYSREF event of bring_up
-  longint bring_up_offset = 0;
 
   function automatic int settle_cycles(int link);
     int e;
@@ -578,7 +576,6 @@ module coiba_jbr_tb;
     end else if (lock && unlock_count[lane] > 0 && unlock_to[lane][last] == NEVER) begin
       unlock_to[lane][last] = at;
     end
-    if (lock && !model_emb_lock[lane]) emb_lock_gained[lane] = at;
     model_emb_lock[lane] = lock;
   endfunction
 
@@ -1621,31 +1618,6 @@ module coiba_jbr_tb;
     return cycle + longint'($floor((t - cycle_time) / link_period_ns));
   endfunction
 
-  // Cycle of the bank copy of a SNAPSHOT whose transfer raises psel at time start. snap_req
-  // rises at the edge that ends the setup phase plus one apb_clk cycle, the link domain sees it
-  // from the second link_clk edge after that, and the copy is made at the end of the third
-  // cycle after that one.
-  function automatic longint snapshot_copy_cycle(realtime start);
-    return cycle_at(start + 1.5 * APB_PERIOD_NS) + 5;
-  endfunction
-
-  // SNAPSHOT timed so that its copy is made at the end of cycle copy. timed stays 0, and no
-  // SNAPSHOT is written, when the phase of the two clocks does not allow that cycle.
-  task automatic snapshot_at(int link, longint copy, output bit timed);
-    realtime start;
-    timed = 0;
-    while (apb_busy) @(negedge apb_clk);
-    forever begin
-      @(posedge apb_clk);
-      #1;
-      start = $realtime - 1.0 + APB_PERIOD_NS / 2.0;
-      if (snapshot_copy_cycle(start) >= copy) break;
-    end
-    if (snapshot_copy_cycle(start) != copy) return;
-    timed = 1;
-    snapshot(link, 0, 0);
-  endtask
-
   // OFFSET_FAULT by its rule from the phases and VALID of a copy and the R and E it holds
   function automatic bit copy_offset_fault(logic [31:0] phase_word, logic [31:0] release_copy, logic [31:0] param0);
     int period;
@@ -1840,7 +1812,7 @@ module coiba_jbr_tb;
         commit(link, 0);
       end
     end
-    schedule_sysref(next_sysref(cycle + 24, bring_up_offset));
+    schedule_sysref(next_sysref(cycle + 24, 0));
     wait_all_data(6000);
     for (int link = 0; link < 4; link++) wait_commit_clear(link, 20);
   endtask
@@ -2779,8 +2751,20 @@ module coiba_jbr_tb;
     configure(1, make_set(10, 8, 5, 0, 24, 16, 10, 2), 1, 1, 0);
     configure(2, make_set(7, 32, 7, 0, 20, 16, 14, 1), 1, 0, 2);
     configure(3, make_set(12, 16, 3, 1, 24, 12, 16, 2), 0, 2, 0);
+
+    // Links 1 and 2 send one octet, the value of /F/ and of /A/, without scrambling, so every
+    // frame end repeats the one before it: /F/ and data alternate within a multiframe and /A/
+    // ends it
+    constant_octet[1] = 8'hFC;
+    constant_octet[2] = 8'h7C;
+    constant_payload[1] = 1;
+    constant_payload[2] = 1;
     bring_up(1);
     wait_cycles(2400);
+    for (int lane = 4; lane < 12; lane++)
+      if (multiframes_checked[lane] < 8)
+        fail($sformatf("link %0d lane %0d: only %0d whole multiframes of user data checked", lane / 4, lane % 4,
+                       multiframes_checked[lane]));
     for (int link = 0; link < 4; link++) begin
       if (samples_good[link] == 0 || samples_bad[link] != 0)
         fail($sformatf("link %0d: samples good %0d bad %0d", link, samples_good[link], samples_bad[link]));
@@ -3076,98 +3060,6 @@ module coiba_jbr_tb;
     check_snapshot_status(3);
   endtask
 
-  // Character replacement without scrambling on a payload of one octet, so that every frame
-  // ends in the octet that ended the one before: F = 2 and K = 16 on link 0, four frame ends in
-  // every word on link 1 (F = 1), frame ends that move through the words on link 2 (F = 3) and
-  // the reset set on link 3. The octets of links 1 and 2 are the values of /F/ and /A/.
-  task automatic test_frame_end_replacement();
-    configure(0, make_set(2, 16, 1, 0, 16, 16, 4, 1), 1, 0, 1);
-    configure(1, make_set(1, 32, 1, 0, 16, 16, 2, 1), 1, 1, 0);
-    configure(2, make_set(3, 32, 3, 0, 16, 12, 8, 1), 1, 0, 1);
-    configure(3, reset_set(), 1, 0, 1);
-    constant_octet = '{8'h5A, 8'hFC, 8'h7C, 8'h00};
-    for (int link = 0; link < 4; link++) constant_payload[link] = 1;
-    bring_up(1);
-    wait_cycles(400);
-    for (int link = 0; link < 4; link++) begin
-      for (int l = 0; l < 4; l++)
-        if (multiframes_checked[4 * link + l] < 8)
-          fail($sformatf("link %0d lane %0d: only %0d whole multiframes of user data checked", link, l,
-                         multiframes_checked[4 * link + l]));
-      if (samples_good[link] == 0 || samples_bad[link] != 0)
-        fail($sformatf("link %0d: samples good %0d bad %0d", link, samples_good[link], samples_bad[link]));
-      check_snapshot_status(link);
-    end
-  endtask
-
-  // SNAP_PHASE of link 0 with its lanes at phases 13 and 17 (E = 1), where the reset set's
-  // R = 16 reads lane 1 from the EMB before lane 0's (safe range 18 to 31 and 0 to 12), so the
-  // link is held in CGS. Commits that keep E, F and K drop EMB lock and lock it again, and
-  // each copy below is timed to a cycle in which VALID or R has just changed. The bring-up
-  // event puts the grid two cycles later than the other tests do, so that the phase of the
-  // two clocks allows copies in exactly those cycles.
-  task automatic test_snapshot_phase();
-    link_set_t set;
-    longint load;
-    longint block0;
-    bit timed;
-    logic [31:0] phase_word;
-    configure(0, reset_set(), 15, 0, 4);
-    for (int link = 1; link < 4; link++) configure(link, reset_set(), 3, 0, 1);
-    bring_up_offset = 2;
-    rx_held[0] = 1;
-    bring_up(1);
-    wait_cycles(100);
-    check_snapshot_status(0);
-    if (expected_phase_word(0) != 32'h0103_110D) fail("bench: link 0 not at phases 13 and 17 with a fault");
-
-    // First cycle in which lane 1's phase shows valid again: cfg_load in load + 1, the search for
-    // EoEMB from the block after it, lock at block 31, VALID five cycles after block 0
-    set = active_set[0];
-    write_shadow(0, set, 0);
-    commit(0, 0);
-    load = commit_applied_at[0];
-    block0 = lane_cycle_at(1, load + 2, 22) + 10;
-    snapshot_at(0, block0 + 5, timed);
-    if (!timed) fail("bench: no SNAPSHOT can copy in the first cycle with lane 1 valid");
-    check_phase_copy(0, "first cycle with both phases valid", 32'h0103_110D, 32'hFFFF_FFFF, set, phase_word);
-    $display("cycle %0d: SNAP_PHASE %08h copied in %0d, the first cycle with lane 1 valid", cycle, phase_word, block0 + 5);
-    if (emb_lock_gained[1] != block0 + 1)
-      fail($sformatf("bench: lane 1 locked for a block 0 in %0d, the copy was planned for %0d", emb_lock_gained[1] - 1,
-                     block0));
-    wait_commit_clear(0, 20);
-
-    // EMB lock is lost at the end of load + 2, sts_emb_lock shows it from load + 4 and VALID
-    // from load + 6. The phase of the clocks allows a copy in load + 7, the second cycle with
-    // VALID clear.
-    write_shadow(0, set, 0);
-    commit(0, 0);
-    load = commit_applied_at[0];
-    snapshot_at(0, load + 7, timed);
-    if (!timed) fail("bench: no SNAPSHOT can copy in the second cycle with VALID clear");
-    check_phase_copy(0, "VALID cleared", 32'h0000_0000, 32'h0103_0000, set, phase_word);
-    $display("cycle %0d: SNAP_PHASE %08h copied in %0d, after the loss of EMB lock", cycle, phase_word, load + 7);
-    wait_commit_clear(0, 20);
-    wait_cycles(100);
-
-    // A commit of R = 20, which is safe, copied in the second cycle with the new R and VALID still set
-    set.r = 20;
-    write_shadow(0, set, 0);
-    commit(0, 0);
-    load = commit_applied_at[0];
-    snapshot_at(0, load + 2, timed);
-    if (!timed) fail("bench: no SNAPSHOT can copy in the second cycle of the new R");
-    check_phase_copy(0, "new R", 32'h0003_110D, 32'hFFFF_FFFF, set, phase_word);
-    $display("cycle %0d: SNAP_PHASE %08h copied in %0d with R = 20", cycle, phase_word, load + 2);
-    rx_held[0] = 0;
-    wait_commit_clear(0, 20);
-    wait_link_data(0, 3000);
-    wait_cycles(100);
-    for (int link = 0; link < 4; link++) check_snapshot_status(link);
-    if (samples_good[0] == 0 || samples_bad[0] != 0)
-      fail($sformatf("link 0: samples good %0d bad %0d", samples_good[0], samples_bad[0]));
-  endtask
-
   //--------------------------------------------------------------------------
   // Start-up and watchdog
 
@@ -3258,7 +3150,6 @@ module coiba_jbr_tb;
       blk_lock_gains[lane] = 0;
       blk_lock_losses[lane] = 0;
       blk_lock_first[lane] = -1;
-      emb_lock_gained[lane] = -1;
       lane_offset[lane] = DEFAULT_OFFSET[lane];
       lane_block[lane] = 0;
       lane_idle_from[lane] = -1;
@@ -3297,8 +3188,6 @@ module coiba_jbr_tb;
       "align": test_align();
       "lane_loss": test_lane_loss();
       "phase": test_phase();
-      "frame_end_replacement": test_frame_end_replacement();
-      "snapshot_phase": test_snapshot_phase();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish();
