@@ -683,3 +683,25 @@ reaches detailed routing.
      - -
      - 16 passed, 0 failed
      - `b11 <b11_ci_clone.rst>`__
+   * - r43
+     - 91a543f to d9f3fd2 (RTL of 91a543f, partition flow of 31d0995)
+     - both, a fresh clone
+     - the five port defects mended: partition laid out again with one more repair_design after global route (SRAM read enable at 0.6927 ns before it), SIGNOFF PASS and PASS under --release; top's global route overflowed at the west end of the channel under u_link0 in four builds on the new views (60 and 150 passes, six channel rows, placement not timing-driven), none kept; top not laid out on the new RTL
+     - +0.002 (jbr_link)
+     - 0
+     - +0.027 (jbr_link)
+     - 179 (top, 60 passes), 165 (150 passes)
+     - 0 (jbr_link)
+     - 52.16% (jbr_link)
+     - `r43 <r43_relayout_port_defects.rst>`__
+   * - b12
+     - 9a76e40, d9f3fd2
+     - both
+     - make ci in fresh clones with an empty HOME: at 9a76e40 the design check failed on a bench of 14 runs (at most 12); at d9f3fd2 every step passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 14 passed, 2 failed; then 16 passed, 0 failed
+     - `b12 <b12_ci_clone.rst>`__

@@ -14,15 +14,15 @@ coiba_jbr,synth_cells,14325
 coiba_jbr,timed_endpoints,19382
 coiba_jbr,wire_length_um,1.8114e+06
 jbr_link,bench_payload_bits_per_cycle,128
-jbr_link,cell_area_um2,406377
+jbr_link,cell_area_um2,406890
 jbr_link,core_area_um2,1.5182e+06
 jbr_link,die_area_um2,1.54314e+06
 jbr_link,excepted_endpoints,16
 jbr_link,exceptions,4
-jbr_link,hold_slack_ns,0.015254
+jbr_link,hold_slack_ns,0.027325
 jbr_link,period_ns,7.5
-jbr_link,power_mw,77.5892
-jbr_link,setup_slack_ns,0.046895
-jbr_link,synth_cells,18267
-jbr_link,timed_endpoints,13806
-jbr_link,wire_length_um,1.30927e+06
+jbr_link,power_mw,77.6571
+jbr_link,setup_slack_ns,0.002252
+jbr_link,synth_cells,18340
+jbr_link,timed_endpoints,13826
+jbr_link,wire_length_um,1.31386e+06

@@ -15,63 +15,83 @@ SYNC~ handling and the error counters.
 logic along the north edge, the four partition bands below it, and the clock corridor down the
 middle.*
 
-**Release 1.4, with one sign-off item and the trunk rule open.** Release 1.4 is the commit that
-brings this README. Both levels were built end to end, and every sign-off run and check made, by
-`make signoff` from a clean checkout with an empty build folder at commit 3d89051 (run r42,
-1 hour 39 minutes), and the hand-off folder by `make handoff` there (25 of 25 checks, 40 files). Over release 1.3 (run r37
-at commit bff3558, tag `release-1.3`) it changes the top's clock tree, global route and ECO stages
-for the trunk rule. Each delay chain of the clock balance is laid cell against cell against its
-load, with its outputs facing the inputs that they drive, and its cells are held to the end of the
-flow. The spine and the chains' two-pin clock nets are left out of global routing, since the
-detailed-route script replaces their guides, and the global router gets 60 passes against
-overflow. The ECO's antenna step puts the diode of a gate whose ratio lies on Metal2 under that
-gate's own Metal2, and the ECO takes nets from 0.8 ns of slew and repairs them to 0.75 ns. The
-top's trunk nets in violation fell from 800 to 300 of 1,625 on `link_clk` and from 56 to 43 of 146
-on `apb_clk`, and its setup slack at sign-off from +0.519 to +0.364 ns. `make ci` in a fresh clone of 3d89051
-with an empty HOME passes its 16 steps (run b11). Commit 8687a01 after it merges code that 3d89051
-had repeated in the top flow; the top's clock tree stage and ECO run again from r42's databases
-gave the same layout (record r42), and sign-off was not run on it again.
-`jbr_link` is signed off: SIGNOFF PASS with `--record` and under `--release` (r42). `coiba_jbr` ends
-SIGNOFF OPEN with `--record`, and so SIGNOFF FAIL under `--release` (r42), on one item: its 1,168 west
-and east ports have no port buffer in the top (each runs straight to a partition pin, behind which
-the partition has its own port buffer). Every other check of the top passes, setup, hold, slew,
-DRC, LVS, IR and the levels check among them. The trunk rule, which is the project's own check,
-misses as said below. Each row of the table names the run that gave its figure: r42 (commit
-3d89051) for every row that it measured, and r34 (commit e176d19) or earlier for the others, whose
-parts of the build (the RTL, the benches and the synthesized cells) r42 did not change;
-runs/runs.rst gives each run's commit. The partition's sign-off figures are those of r30 to the
-last digit.
+**The RTL changed after release 1.4, and only the partition has been laid out on it.** Commit
+91a543f mends five defects at the ports (block lock counted one header high after a link reset,
+/F/ sent after a frame that had ended in /F/, FCHK summed over octets instead of fields,
+OFFSET_FAULT two cycles behind the phases in a snapshot, and a second ARM lost) with a test for
+each, and d9f3fd2 keeps the bench at the twelve runs that sign-off allows. `make ci` in a fresh
+clone of d9f3fd2 passes its 16 steps (run b12). Run r43 built both levels on that RTL with the
+committed flows, in a fresh clone:
+
+- `jbr_link` is laid out again and signed off: SIGNOFF PASS with `--record`, 28 checks (r43, the
+  flow of 31d0995, which repairs slews once more after global route). Setup +0.002 ns at slow,
+  hold +0.027 ns at fast, 77.66 mW, IR drop 0.145%, port skew 0.178 ns, utilization 52.16%,
+  mutants 30 of 30 and 18 of 20. Its own checks on the routed partition: latency 4 and 11 cycles,
+  scan shift through 8 chains, the four-state reset check on RTL, utilization, all pass; the
+  trunk rule has 22 of 122 nets in violation. Under `--release` it passes as well (29 checks).
+- `coiba_jbr` is not laid out on the new RTL. Its global route overflowed in four builds on the
+  new partition's views, at the west end of the channel under `u_link0`, where the partitions'
+  status nets climb to the strip. The committed flow ended with an overflow of 179 and a trial
+  with 150 passes with 165. Trials with six rows in each channel and with placement that is not
+  timing-driven were stopped with overflow. None of these trials is in the flow. The build on the
+  partition's first layout, whose views differ only in their timing arcs, had routed with no
+  overflow. Record r43 gives the figures.
+
+So the top's rows of the table below, and every figure of both levels that r43 does not give, are
+release 1.4's on the RTL before 91a543f. Release 1.4 is commit d587fe8 (tag `release-1.4`). Both
+levels were built end to end, and every sign-off run and check made, by `make signoff` from a clean
+checkout with an empty build folder at commit 3d89051 (run r42, 1 hour 39 minutes), and the
+hand-off folder by `make handoff` there (25 of 25 checks, 40 files). At release 1.4 `jbr_link` was
+signed off (SIGNOFF PASS with `--record` and under `--release`), and `coiba_jbr` ended SIGNOFF
+OPEN with `--record`, and so SIGNOFF FAIL under `--release`, on one item: its 1,168 west and east
+ports have no port buffer in the top (each runs straight to a partition pin, behind which the
+partition has its own port buffer). Every other check of the top passed, setup, hold, slew, DRC,
+LVS, IR and the levels check among them. The trunk rule, which is the project's own check, misses
+as said below. Each row of the table names the run that gave its figure: r42 (commit 3d89051) for
+every row that it measured, and r34 (commit e176d19) or earlier for the others; runs/runs.rst
+gives each run's commit.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
 | 128 payload bits per cycle per link, no stalls | 128 on the lowest link | r42 |
-| Link clock 133.33 MHz at slow, aged (setup, sign-off extraction) | jbr_link +0.047 ns; coiba_jbr +0.364 ns; flat across the levels +0.364 ns | r42 |
-| Hold at slow and fast | jbr_link +0.015 ns at fast; coiba_jbr +0.038 ns at fast; flat +0.038 ns at fast | r42 |
-| Pins to buffer write at most 4 cycles (longest path) | 4 for the block's own bits; the descrambler seed's paths (5) are printed and left out, with the reason in the specification | r42 |
-| Buffer read to east pins at most 12 cycles (longest path) | 11 | r42 |
-| Partition utilization 53% within two points, routed | 52.13% | r42 |
+| Link clock 133.33 MHz at slow, aged (setup, sign-off extraction) | jbr_link +0.002 ns (r43); coiba_jbr +0.364 ns; flat across the levels +0.364 ns (r42) | r43, r42 |
+| Hold at slow and fast | jbr_link +0.027 ns at fast (r43); coiba_jbr +0.038 ns at fast; flat +0.038 ns at fast (r42) | r43, r42 |
+| Pins to buffer write at most 4 cycles (longest path) | 4 for the block's own bits; the descrambler seed's paths (5) are printed and left out, with the reason in the specification | r43 |
+| Buffer read to east pins at most 12 cycles (longest path) | 11 | r43 |
+| Partition utilization 53% within two points, routed | 52.16% | r43 |
 | Outline at 53% utilization (goal) | jbr_link 3,046.56 x 506.52 um, 1,543,144 um2 (at most 1,566,000); coiba_jbr 3,066.72 x 2,373.84 um, 7,279,903 um2 (at most 7,390,000) | r34 |
 | Channels at most 30 um | 18.90 um (measured on layout r19; the floorplan has not changed since, not measured again on r34) | r19 |
 | Skew 0.7 ns, insertion delay 5.1 ns through the hierarchy | 0.331 ns at slow and 0.290 ns at fast, insertion at most 2.831 ns | r42 |
-| Port skew 0.5 ns | jbr_link 0.106 ns; coiba_jbr 0.150 ns, the larger of its two clocks (at most 0.6; per clock not read on r42) | r42 |
+| Port skew 0.5 ns | jbr_link 0.178 ns (r43); coiba_jbr 0.150 ns, the larger of its two clocks (at most 0.6; per clock not read on r42) | r43, r42 |
 | Maximum transition 1.0 ns data, 0.5 ns clock, fanout 8 | none over at either level (27 top pins up to 1.254 ns before the top's ECO stage) | r42 |
 | Port buffer on every west and east port | jbr_link: every port; coiba_jbr: none (1,168 ports, pending) | r42 |
-| Clock nets above the leaves on Metal4/Metal5 at twice width and spacing | jbr_link: 19 of 122 nets with short Metal2/Metal3 runs; top: 300 of 1,625 `link_clk` and 43 of 146 `apb_clk` nets (pending); the spine down the corridor on Metal4 | r42 |
+| Clock nets above the leaves on Metal4/Metal5 at twice width and spacing | jbr_link: 22 of 122 nets with short Metal2/Metal3 runs (r43); top: 300 of 1,625 `link_clk` and 43 of 146 `apb_clk` nets (pending); the spine down the corridor on Metal4 (r42) | r43, r42 |
 | Antenna ratio 200 with only a diode protecting a gate (the kit's deck made strict, `make antenna-strict`) | no marker at either level (release 1.1: 1 top gate at 201.4, r30; release 1.0: 2 partition gates, 219.6 and 228.8, r28) | r42 |
-| Static IR drop 2% (1.2% partition, 0.8% top) | jbr_link 0.155%; coiba_jbr 0.217% | r42 |
-| jbr_link about 17,000 cells | 18,267 synthesized, 25,514 in the routed layout with scan, tree, repair and diodes | r30 (not counted again on r33, whose partition has the same sign-off figures) |
+| Static IR drop 2% (1.2% partition, 0.8% top) | jbr_link 0.145% (r43); coiba_jbr 0.217% (r42) | r43, r42 |
+| jbr_link about 17,000 cells | 18,340 synthesized (r43); 25,514 in the routed layout with scan, tree, repair and diodes (r30, not counted on r43) | r43, r30 |
 | coiba_jbr about 10,000 own cells | 14,325 synthesized, 23,550 in the routed layout with the ECO's cells (r30), to which r34's step adds 14 diodes (not counted again) | r30, r34 |
-| Bench coverage 90% of lines and branches | partition bench 100% and 100%; top 99.79% and 98.87% | r34 |
-| Mutants 26 of 30 and 14 of 20 caught | jbr_link 30 of 30 and 18 of 20; coiba_jbr 29 of 30 and 20 of 20; the 3 survivors are killed by unit benches, one also proved equal at the partition ports | r34, b07 |
-| DRC (kit deck) and LVS | pass at both levels (SRAMs as the kit's black boxes) | r42 |
-| Scan shift through every chain | jbr_link 8 chains, 2,894 flops; coiba_jbr 40 chains, 15,272 flops | r42 |
-| Sign-off at both levels | jbr_link SIGNOFF PASS, 28 checks, and PASS under `--release` (29); coiba_jbr SIGNOFF OPEN, 28 checks pass, open: electrical (port buffers), and FAIL under `--release` on that item (29 pass) | r42 |
+| Bench coverage 90% of lines and branches | partition bench 100% and 100% (r43); top 99.79% and 98.86% (CI at d9f3fd2, b12) | r43, b12 |
+| Mutants 26 of 30 and 14 of 20 caught | jbr_link 30 of 30 and 18 of 20 (r43); coiba_jbr 29 of 30 and 20 of 20 (b12); the 3 survivors are killed by unit benches and proofs (`make proofs`), one also proved equal at the partition ports | r43, b12, b07 |
+| DRC (kit deck) and LVS | pass at both levels (SRAMs as the kit's black boxes); the partition again on r43 | r42, r43 |
+| Scan shift through every chain | jbr_link 8 chains, 2,898 flops (r43); coiba_jbr 40 chains, 15,272 flops (r42) | r43, r42 |
+| Sign-off at both levels | jbr_link SIGNOFF PASS, 28 checks, and PASS under `--release` (29) (r43); coiba_jbr on the RTL before 91a543f: SIGNOFF OPEN, 28 checks pass, open: electrical (port buffers), and FAIL under `--release` on that item (29 pass, r42); not run on the new RTL | r43, r42 |
 
 ## What is closed and what is open
 
-RTL freeze was declared at eb5b203. The RTL changed once since, at cb9ddb7, for the design
-review's rows 17 (every bit of an unaligned block written within 4 edges) and 18 (an offset
-fault holds the link in CGS); doc/design_review.rst gives the reasons and the tests.
+RTL freeze was declared at eb5b203. The RTL changed twice since. At cb9ddb7 it took the design
+review's rows 17 (every bit of an unaligned block written within 4 edges) and 18 (an offset fault
+holds the link in CGS), and doc/design_review.rst gives the reasons and the tests. At 91a543f it
+took the mends of five defects at the ports, each with a test that fails on the RTL before it: in
+the top bench (runs link_reset, frames and sysref) for block lock, FCHK, replacement and the second
+ARM, and in the unit benches (rxc_lane_tb, txb_lane_tb, txb_link_fsm_tb, top_units_tb) for all
+five. The top bench's timed SNAPSHOT run for OFFSET_FAULT was taken out again to keep twelve runs
+(d9f3fd2), so that defect is tested by top_units_tb and by the fault check of every snapshot in
+the top bench.
+
+Open since 91a543f: the top's layout on the new RTL, whose global route overflowed (r43), and
+with it the top's sign-off, its own checks (flat timing, skew through the hierarchy, scan shift
+of the top, strict antenna deck, trunk report) and the hand-off folder on the new RTL. The
+release 1.4 figures below are of the RTL before 91a543f.
 
 Closed: the specification and interface, the reference model, the RTL with the review's rows 1
 to 20, the self-checking bench (12 runs) with coverage and mutants above their bars, the
@@ -94,9 +114,10 @@ Open, each in signoff/pending with its figure and what limits it:
   die to 3,086.88 um (run r41): every port had its buffer within 14.3 um of its partition pin, but
   none of ten global routes ended without overflow (best 12), at the west end, where the
   partitions' status nets cross the bands to the counters in the strip, and at the strip's gated
-  clock roots in its north-east. The change is kept as runs/r41_port_columns.patch.
-- The trunk rule at both levels (19 of 122 partition nets; 300 of 1,625 and 43 of 146 top nets,
-  r42). Since release 1.4 each delay chain of the balance is laid against its load, which took the
+  clock roots in its north-east. The change is kept as runs/r41_port_columns.patch, which applies
+  to commit 5a9a3bf, outside the build and CI.
+- The trunk rule at both levels (22 of 122 partition nets, r43; 300 of 1,625 and 43 of 146 top
+  nets, r42). Since release 1.4 each delay chain of the balance is laid against its load, which took the
   top from 800 and 56 (release 1.3) to these counts. By net name, 202 of the 343 left are the
   tree builder's nets (`clknet_*`) and 122 the balance's delay nets (release 1.3: 233 and 595).
   Earlier attempts that did not close it: replaced guides (r12), trunk cells clear
@@ -104,11 +125,14 @@ Open, each in signoff/pending with its figure and what limits it:
   routing cells for the detailed router, which raised the counts (r28), and a stack of guides at
   each trunk net's diode (r36, no change). The chain rows were tried in runs r38 to r40, where the
   ECO's antenna step stopped on one clock pin whose diode was joined above its Metal2, and are in
-  the flow since that step was mended (r42).
+  the flow since that step was mended (r42). runs/r40_chain_rows.patch, the change as r40 ran it,
+  applies to commit 5a9a3bf.
 
 Also open, with no check failing on it: the partition's ECO stage (`make eco-link`) is not in its
-chain, since the routed partition meets hold and slew without it (r15, r30). A weakness: the top's
+chain, since the routed partition meets hold and slew without it (r15, r30, r43). A weakness: the top's
 global route has little margin against a change in the partition's timing views. On the partition
+of r43 it overflowed at the west end of the channel under `u_link0` (165 at best), while on that
+partition's first layout, with other timing arcs and the same pins, it had routed. On the partition
 that the tie built the other way it overflowed on Metal4 and Metal5 (241, r27), and on the
 partition with one SRAM diode a net on Metal4 (214 of 224, r29), where the strip's gated clock
 trees crowd Metal4 in its north-east: up to 16 clock nets had a Metal4 guide in one routing cell
