@@ -177,5 +177,14 @@ structure and rtl checks need the routed top, and a run of them in this clone st
 So the sign-off command has not judged the top's crossings on the new RTL, including the
 ``snap_clear`` entry whose reason 91a543f rewrote.
 
-The partition's setup slack fell from +0.047 to +0.002 ns. Its worst paths were not read, and
-which change in the layout took the slack was not traced.
+The partition's setup slack fell from +0.047 to +0.002 ns. Sign-off's worst setup path at slow
+(timing/func/slow_1p08V_125C/setup.rpt) runs from the north input ``cfg_np_minus1[0]`` (5.0 ns
+after the mean clock arrival, as the north budget gives) to ``np_minus1_q[0]``, through two
+``sg13g2_dlygate4sd3_1`` cells that the hold repair put on it (0.671 and 0.695 ns)::
+
+  0.0023 cfg_np_minus1[0] -> np_minus1_q[0]
+  0.0644 cfg_np_minus1[4] -> np_minus1_q[4]
+  0.0673 cfg_n_minus1[1]  -> n_minus1_q[1]
+
+Why the hold repair chose two long cells on this input, where release 1.4's layout had more
+setup slack, was not traced.
