@@ -444,6 +444,17 @@ module rxc_lane_tb;
     return evaluated;
   endfunction
 
+  // reset for three cycles from cycle at; every lock drops in at + 1
+  task automatic schedule_reset(input int at);
+    for (int c = at; c < at + 3; c++) begin
+      drive_rst_n[c] = 1'b0;
+    end
+    in_reset[at + 1] = 1'b1;
+    exp_blk_change[at + 1] = 1'b1;
+    exp_hdr_change[at + 1] = 1'b1;
+    exp_emb_change[at + 1] = 1'b1;
+  endtask
+
   // wait for a block lock found from the data, then for EMB lock and three EMBs of writes
   task automatic wait_for_lock();
     int locks;
@@ -667,13 +678,7 @@ module rxc_lane_tb;
     // lock drops at once and the lane locks again as after the first reset
     run_to(30);
     at = cycle;
-    for (int c = at; c < at + 3; c++) begin
-      drive_rst_n[c] = 1'b0;
-    end
-    in_reset[at + 1] = 1'b1;
-    exp_blk_change[at + 1] = 1'b1;
-    exp_hdr_change[at + 1] = 1'b1;
-    exp_emb_change[at + 1] = 1'b1;
+    schedule_reset(at);
     exp_blk_change[at + 3 + 65] = 1'b1;
     repeat (32 * 6) begin
       step();
@@ -688,13 +693,7 @@ module rxc_lane_tb;
     // boundary slips, so there is no lock and no header error, and the search
     // comes round to offset 0
     at = cycle;
-    for (int c = at; c < at + 3; c++) begin
-      drive_rst_n[c] = 1'b0;
-    end
-    in_reset[at + 1] = 1'b1;
-    exp_blk_change[at + 1] = 1'b1;
-    exp_hdr_change[at + 1] = 1'b1;
-    exp_emb_change[at + 1] = 1'b1;
+    schedule_reset(at);
     while (cycle < at + 2 + 63) begin
       step();
     end
@@ -720,13 +719,7 @@ module rxc_lane_tb;
     // on and never reports a header error. Then the stream comes at offset 17
     // and the lane must find it.
     at = cycle;
-    for (int c = at; c < at + 3; c++) begin
-      drive_rst_n[c] = 1'b0;
-    end
-    in_reset[at + 1] = 1'b1;
-    exp_blk_change[at + 1] = 1'b1;
-    exp_hdr_change[at + 1] = 1'b1;
-    exp_emb_change[at + 1] = 1'b1;
+    schedule_reset(at);
     idle_words = 1'b1;
     repeat (300) begin
       step();
@@ -763,13 +756,7 @@ module rxc_lane_tb;
 
     // offset 65 from reset
     at = cycle;
-    for (int c = at; c < at + 3; c++) begin
-      drive_rst_n[c] = 1'b0;
-    end
-    in_reset[at + 1] = 1'b1;
-    exp_blk_change[at + 1] = 1'b1;
-    exp_hdr_change[at + 1] = 1'b1;
-    exp_emb_change[at + 1] = 1'b1;
+    schedule_reset(at);
     tx_offset = 65;
     repeat (4) begin
       step();

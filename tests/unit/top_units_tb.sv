@@ -266,6 +266,15 @@ module top_units_tb;
                     release_value[7:0], fault_rule(1, int'(release_value[7:0]), phase_value)));
   endtask
 
+  // SYSREF event whose t_s + 6 lies 16 cycles off the grid with boundary c_l
+  task automatic sysref_off_grid(input int grid, output int t_s);
+    while (((cycle + 1 + 6 - grid) % 32 + 32) % 32 != 16) begin
+      @(negedge link_clk);
+    end
+    load_cycles.delete();
+    sysref_pulse(t_s);
+  endtask
+
   logic [31:0] data;
   int          release_cycle;
   int          t_s;
@@ -712,11 +721,7 @@ module top_units_tb;
     // Back to one-shot mode, and an event off the grid, which leaves no link armed
     apb_write(12'h004, 32'h1, 1'b0);
     link_cycles(10);
-    while (((cycle + 1 + 6 - c_l) % 32 + 32) % 32 != 16) begin
-      @(negedge link_clk);
-    end
-    load_cycles.delete();
-    sysref_pulse(t_s);
+    sysref_off_grid(c_l, t_s);
     link_cycles(40);
     if (load_cycles.size() > 0) c_l = t_s + 6;
 
@@ -745,22 +750,14 @@ module top_units_tb;
         c_l = t_x + 6;
       end
       link_cycles(30);
-      while (((cycle + 1 + 6 - c_l) % 32 + 32) % 32 != 16) begin
-        @(negedge link_clk);
-      end
-      load_cycles.delete();
-      sysref_pulse(t_y);
+      sysref_off_grid(c_l, t_y);
       link_cycles(60);
       check(load_cycles.size() == 1 && load_cycles[0] == t_y + 3,
             $sformatf("event Y after two ARM writes and X %0d cycles after the first (X %0s): %0d cfg_load", delay,
                       c_l == t_x + 6 ? "aligned" : "ignored", load_cycles.size()));
       check_grid(LEMC, t_y + 3, t_y + 60, t_y + 6, 32, "LEMC after event Y");
       if (load_cycles.size() > 0) c_l = t_y + 6;
-      while (((cycle + 1 + 6 - c_l) % 32 + 32) % 32 != 16) begin
-        @(negedge link_clk);
-      end
-      load_cycles.delete();
-      sysref_pulse(t_s);
+      sysref_off_grid(c_l, t_s);
       link_cycles(40);
       check(load_cycles.size() == 0, $sformatf("event after Y aligned, X %0d cycles after the first ARM", delay));
       if (load_cycles.size() > 0) c_l = t_s + 6;
