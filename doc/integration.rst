@@ -21,9 +21,13 @@ its long SRAM input nets (release 1.0: two gates inside the south SRAMs, 219.6 a
 r28), and the top's ECO stage ends with a diode beside each gate above nine tenths of the flow's
 cumulative limit (release 1.1: one gate of the strip at 201.4, run r30).
 The current RTL differs from the frozen RTL of commit eb5b203 in the lane's write side
-and in the offset fault of the link sequencer, which leaves the pins, the budgets and the
-register map as they were. The figures in these notes come from the runs named beside them, and
-every miss stands in ``signoff/pending`` (see `Measured figures`_).
+and in the offset fault of the link sequencer, and since release 1.4 in five mends at the ports
+(block lock, character replacement, FCHK, the snapshot's OFFSET_FAULT and a second ARM, commit
+91a543f). These leave the pins, the budgets and the register map as they were. The hand-off
+folder and the figures in these notes are release 1.4's, on the RTL before 91a543f. On the new
+RTL only the partition has been laid out and signed off (run r43), and the top has not. The
+figures come from the runs named beside them, and every miss stands in ``signoff/pending`` (see
+`Measured figures`_).
 
 
 Outline and pins
