@@ -158,8 +158,23 @@ end were full (23 of 23). In builds 4 and 5 the cells over capacity lay at x bel
 from 1,400 to 2,200 um, the same west end. This is the weakness that the README lists for the
 top's global route, met this time through a change in the partition's views. It is the same
 crossing that stopped the port-buffer trials (r24, r41). Neither six rows in each channel nor a
-placement that ignores the partition's arcs relieved it. The demand of the status nets on
-TopMetal1 at the west end was not counted.
+placement that ignores the partition's arcs relieved it.
+
+To give the demand a number, runs/r43_band_crossings.tcl (``ODB=... openroad -exit``) read the
+pins of every signal net from the clock tree stage's database of builds 2 and 5. Build 2 was run again to that stage for this, from 01:32 UTC, and its
+placement and clock tree databases have build 2's checksum prefixes (``3_5_place_dp
+76b122e6c3cd0cf96e2d``, ``4_1_cts f0693fd2fb0122b60267``). A net crosses a band when it has pins
+both north and south of that band, outside the partition itself::
+
+  build 2   u_link0: 311 nets cross the band; 33 with a pin at x < 250 um; 24 wholly at x < 250 um
+            u_link1: 199 nets cross the band; 32 with a pin at x < 250 um; 18 wholly at x < 250 um
+            u_link2: 101 nets cross the band; 18 with a pin at x < 250 um;  9 wholly at x < 250 um
+  build 5   u_link0: 316 nets cross the band; 50 with a pin at x < 250 um; 42 wholly at x < 250 um
+
+The timing-driven placement keeps fewer crossings at the west end than the other one, yet both
+overflowed there. The capacity of TopMetal1 and of the channels at the west end was not counted,
+so how far the demand exceeds it is not known. That count comes before any further change of the
+top's floorplan or pins.
 
 Not checked, and open
 ---------------------
