@@ -153,8 +153,7 @@ Every overflowing routing cell lies between x = 50 and 200 um. Those cells are i
 between u_link1 (up to y = 1,568.70 um) and u_link0 (from y = 1,587.60 um), or over the edges of
 the two partitions, whose Metal4 and Metal5 have no capacity there. The status pins of u_link1 to
 u_link3 sit at x = 12 to 199 um. Their nets run along the channels and climb to the strip on
-TopMetal1, which has few free tracks over a partition. The channel's horizontal tracks at its west
-end were full (23 of 23). In builds 4 and 5 the cells over capacity lay at x below 200 um and y
+TopMetal1. The channel's horizontal tracks at its west end were full (23 of 23). In builds 4 and 5 the cells over capacity lay at x below 200 um and y
 from 1,400 to 2,200 um, the same west end. This is the weakness that the README lists for the
 top's global route, met this time through a change in the partition's views. It is the same
 crossing that stopped the port-buffer trials (r24, r41). Neither six rows in each channel nor a
@@ -172,9 +171,21 @@ both north and south of that band, outside the partition itself::
   build 5   u_link0: 316 nets cross the band; 50 with a pin at x < 250 um; 42 wholly at x < 250 um
 
 The timing-driven placement keeps fewer crossings at the west end than the other one, yet both
-overflowed there. The capacity of TopMetal1 and of the channels at the west end was not counted,
-so how far the demand exceeds it is not known. That count comes before any further change of the
-top's floorplan or pins.
+overflowed there. runs/r43_topmetal1_tracks.tcl counted the TopMetal1 tracks over each band that
+no partition obstruction or supply wire blocks, on build 2's clock tree database::
+
+  TopMetal1 direction VERTICAL, pitch 2.28 um, width 1.64, spacing 1.64; x tracks 935
+  u_link0: x < 250 um: 53 of 76 TopMetal1 tracks free over the band
+  u_link0: x < 400 um: 87 of 122 TopMetal1 tracks free over the band
+
+The pitch printed is the LEF's; the flow's tracks are 3.28 um apart (FLW-0971). The global route
+stage closes more TopMetal1 tracks beside the supply straps (FLW-0906, 222 of
+935 over the die), which this count leaves out. Even so, 24 to 33 crossing nets against about 40
+to 53 tracks do not make TopMetal1 over u_link0 the limit, and no TopMetal1 cell appears in the
+congestion reports. The overflow lay in the channel's horizontal tracks at its west end (23 of
+23) and on Metal4 and Metal5 just inside the partitions' edges, where they have no capacity, that
+is, on the way from the status pins along the channel to the climb. The channel's capacity per
+layer was not counted.
 
 Not checked, and open
 ---------------------
