@@ -46,5 +46,5 @@ At d9f3fd2, from 23:37 to 00:02 UTC (25 minutes), every step passed::
   PASS  coverage     3 of 3 items passed, 78 s
   PASS  mutants      2 of 2 items passed, 580 s
 
-The commits after d9f3fd2 change documents, run records and the top's flow settings, which CI
-does not run. CI was not run again on them.
+At dd6199a, after the unit benches' shared tasks (2dfabab), from 01:41 to 02:04 UTC (23 minutes),
+every step passed again: 16 passed, 0 failed. The commits after dd6199a change only run records.

@@ -162,7 +162,8 @@ placement that ignores the partition's arcs relieved it.
 To give the demand a number, runs/r43_band_crossings.tcl (``ODB=... openroad -exit``) read the
 pins of every signal net from the clock tree stage's database of builds 2 and 5. Build 2 was run again to that stage for this, from 01:32 UTC, and its
 placement and clock tree databases have build 2's checksum prefixes (``3_5_place_dp
-76b122e6c3cd0cf96e2d``, ``4_1_cts f0693fd2fb0122b60267``). A net crosses a band when it has pins
+76b122e6c3cd0cf96e2d``, ``4_1_cts f0693fd2fb0122b60267``), and its global route ended as build
+2's had, with an overflow of 179 (Metal4 140, Metal5 34, Metal3 5). A net crosses a band when it has pins
 both north and south of that band, outside the partition itself::
 
   build 2   u_link0: 311 nets cross the band; 33 with a pin at x < 250 um; 24 wholly at x < 250 um

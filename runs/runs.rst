@@ -695,7 +695,7 @@ reaches detailed routing.
      - 52.16% (jbr_link)
      - `r43 <r43_relayout_port_defects.rst>`__
    * - b12
-     - 9a76e40, d9f3fd2
+     - 9a76e40, d9f3fd2, dd6199a
      - both
      - make ci in fresh clones with an empty HOME: at 9a76e40 the design check failed on a bench of 14 runs (at most 12); at d9f3fd2 every step passed
      - -
@@ -703,5 +703,5 @@ reaches detailed routing.
      - -
      - -
      - -
-     - 14 passed, 2 failed; then 16 passed, 0 failed
+     - 14 passed, 2 failed; then 16 passed, 0 failed (d9f3fd2 and dd6199a)
      - `b12 <b12_ci_clone.rst>`__

@@ -19,8 +19,8 @@ middle.*
 91a543f mends five defects at the ports (block lock counted one header high after a link reset,
 /F/ sent after a frame that had ended in /F/, FCHK summed over octets instead of fields,
 OFFSET_FAULT two cycles behind the phases in a snapshot, and a second ARM lost) with a test for
-each, and d9f3fd2 keeps the bench at the twelve runs that sign-off allows. `make ci` in a fresh
-clone of d9f3fd2 passes its 16 steps (run b12). Run r43 built both levels on that RTL with the
+each, and d9f3fd2 keeps the bench at the twelve runs that sign-off allows. `make ci` in fresh
+clones of d9f3fd2 and dd6199a passes its 16 steps (run b12). Run r43 built both levels on that RTL with the
 committed flows, in a fresh clone:
 
 - `jbr_link` is laid out again and signed off: SIGNOFF PASS with `--record`, 28 checks (r43, the
