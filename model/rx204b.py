@@ -114,8 +114,9 @@ def receive(lane_words, f, scr, first_cycle=0):
             result.errors.append(f"lane {lane}: no /Q/ in the second multiframe")
         config = [c.octet for c in second[2:16]]
         result.config.append(config)
-        if config_checksum(config) != config[13]:
-            result.errors.append(f"lane {lane}: FCHK {config[13]:#04x}, the fields sum to {config_checksum(config):#04x}")
+        checksum = config_checksum(config)
+        if checksum != config[13]:
+            result.errors.append(f"lane {lane}: FCHK {config[13]:#04x}, the fields sum to {checksum:#04x}")
         if config[2] != lane or config[4] + 1 != f or (config[3] >> 7) != scr:
             result.errors.append(f"lane {lane}: ILAS configuration {config} does not match F={f} SCR={scr}")
         if kf != (config[5] + 1) * f:

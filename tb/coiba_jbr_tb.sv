@@ -307,7 +307,6 @@ module coiba_jbr_tb;
   logic sysref_previous = 0;
   int break_expectation = 0;
   real watchdog_us = 150.0;
-  // Grid phase of the first SYSREF event of bring_up
 
   function automatic int settle_cycles(int link);
     int e;
@@ -772,18 +771,23 @@ module coiba_jbr_tb;
   function automatic bit offset_fault_on_grid(int link, longint origin);
     int period;
     int phase [2];
+    period = 32 * active_set[link].e;
+    for (int side = 0; side < 2; side++) phase[side] = int'(floor_mod(lane_t0[2 * link + side] - origin, period));
+    return offset_rule_fault(phase[0], phase[1], active_set[link].r, period);
+  endfunction
+
+  // The offset rule on two lane phases, R and the LEMC period 32E
+  function automatic bit offset_rule_fault(int phase0, int phase1, int r, int period);
     int lead;
     int early;
     int slack;
-    period = 32 * active_set[link].e;
-    for (int side = 0; side < 2; side++) phase[side] = int'(floor_mod(lane_t0[2 * link + side] - origin, period));
-    lead = int'(floor_mod(phase[1] - phase[0], period));
-    early = 0;
-    if (lead > 16 * active_set[link].e) begin
-      early = 1;
+    lead = int'(floor_mod(phase1 - phase0, period));
+    early = phase0;
+    if (lead > period / 2) begin
+      early = phase1;
       lead = period - lead;
     end
-    slack = int'(floor_mod(int'(active_set[link].r) - 1 - phase[early], period));
+    slack = int'(floor_mod(r - 1 - early, period));
     return !(lead <= slack && slack <= period - 2);
   endfunction
 
@@ -1620,20 +1624,9 @@ module coiba_jbr_tb;
 
   // OFFSET_FAULT by its rule from the phases and VALID of a copy and the R and E it holds
   function automatic bit copy_offset_fault(logic [31:0] phase_word, logic [31:0] release_copy, logic [31:0] param0);
-    int period;
-    int lead;
-    int early;
-    int slack;
-    period = 32 * (int'(param0[18:16]) + 1);
     if (phase_word[17:16] != 2'b11) return 0;
-    lead = int'(floor_mod(int'(phase_word[15:8]) - int'(phase_word[7:0]), period));
-    early = phase_word[7:0];
-    if (lead > period / 2) begin
-      lead = period - lead;
-      early = phase_word[15:8];
-    end
-    slack = int'(floor_mod(int'(release_copy[7:0]) - 1 - early, period));
-    return !(lead <= slack && slack <= period - 2);
+    return offset_rule_fault(int'(phase_word[7:0]), int'(phase_word[15:8]), int'(release_copy[7:0]),
+                             32 * (int'(param0[18:16]) + 1));
   endfunction
 
   // SNAP_PHASE of the last copy against an expected value under a mask, SNAP_PARAM0 and
@@ -1643,6 +1636,7 @@ module coiba_jbr_tb;
     logic [31:0] release_copy;
     logic [31:0] param0;
     bit error;
+    bit fault;
     apb_read(link_base(link) + REG_SNAP_PHASE, phase_word, error);
     apb_read(link_base(link) + REG_SNAP_RELEASE, release_copy, error);
     apb_read(link_base(link) + REG_SNAP_PARAM0, param0, error);
@@ -1651,9 +1645,10 @@ module coiba_jbr_tb;
     if (param0 != param0_word(set) || release_copy != release_word(set))
       fail($sformatf("link %0d: %s: SNAP_PARAM0 %08h and SNAP_RELEASE %08h, expected %08h and %08h", link, name,
                      param0, release_copy, param0_word(set), release_word(set)));
-    if (phase_word[24] != copy_offset_fault(phase_word, release_copy, param0))
+    fault = copy_offset_fault(phase_word, release_copy, param0);
+    if (phase_word[24] != fault)
       fail($sformatf("link %0d: %s: OFFSET_FAULT %0d in a copy whose phases, VALID and R give %0d", link, name,
-                     phase_word[24], copy_offset_fault(phase_word, release_copy, param0)));
+                     phase_word[24], fault));
   endtask
 
   task automatic read_counters(int link, output int counts [8]);
