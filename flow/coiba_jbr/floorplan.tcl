@@ -51,6 +51,21 @@ foreach name [lrange $links 1 end] {
                                 [expr {$corridor_x + $half_width}] [expr {$channel_bottom + $channel}]]
 }
 
+# Channels
+# The strip holds the top's logic, and the channels carry the drops from
+# TopMetal1 to the partitions' north pins, the taps and the spine's repeaters.
+# Without a blockage the timing-driven placer drew the registers that capture
+# a partition's status, and the read multiplexers and clock leaves behind them,
+# down to that partition's pins, and the west end of the channel under u_link0
+# overflowed in global route. A soft blockage over each channel keeps global
+# placement out of it; the resizer may still put a buffer there.
+foreach name [lrange $links 1 end] {
+  set box [[$block findInst $name] getBBox]
+  set blockage [odb::dbBlockage_create $block [$core xMin] [$box yMax] [$core xMax] \
+                  [expr {[$box yMax] + round($channel * $dbu)}]]
+  $blockage setSoft
+}
+
 # Partition pins on the net of a port
 proc partition_pins { bterm } {
   set found {}

@@ -2,6 +2,37 @@
 # branch of each partition feed, then the checks that stop the flow
 
 set link_flow $::env(PROJECT_ROOT)/flow/jbr_link
+
+# The top's logic into the strip
+# Global placement ends with some overlap, and it leaves cells over the
+# partitions, most of them drawn towards the north pins of u_link1 to u_link3.
+# Detailed placement would put each in the nearest rows, which are a channel
+# for the cells over a partition's southern half. The strip holds the top's
+# logic, and the channels are for the drops, the taps and the spine's
+# repeaters, so each cell that global placement left south of the strip is
+# moved straight north onto the strip's first row, where detailed placement
+# spreads it. Only synthesized cells are placed here: the buffers that repair
+# adds later may still sit in a channel, on the drop that they drive.
+set block [ord::get_db_block]
+set strip_bottom 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set strip_bottom [expr {max($strip_bottom, [[$inst getBBox] yMax])}]
+  }
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] != "PLACED" || [[$inst getMaster] isBlock] } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if { $y < $strip_bottom } {
+    $inst setLocation $x $strip_bottom
+    incr moved
+  }
+}
+utl::info FLW 979 "$moved cells moved from south of the strip onto its first row."
+
 source $link_flow/scan_stitch.tcl
 source $::env(PROJECT_ROOT)/flow/coiba_jbr/scan_tail.tcl
 
