@@ -254,6 +254,21 @@ if { [dict size $near] } {
       set box [list [expr {[$d xMin] - $trunk_margin}] [expr {[$d yMin] - $trunk_margin}] \
                     [expr {[$d xMax] + $trunk_margin}] [expr {[$d yMax] + $trunk_margin}]]
       set stack $high_stack
+      # A diode joined above the antenna's layer leaves that layer's ratio as
+      # it was: on r44 a trunk net's diode with the whole stack left its gate
+      # at 182.28 on Metal4. The stack stops at the antenna's layer where that
+      # lies below the top trunk layer.
+      set level [[$tech findLayer $layer] getRoutingLevel]
+      if { $level < $top } {
+        set stack {}
+        foreach {guide above} $high_stack {
+          if { [$guide getRoutingLevel] == $level } {
+            lappend stack $guide $guide
+            break
+          }
+          lappend stack $guide $above
+        }
+      }
       incr trunk_diodes
     } else {
       set g [$gate getBBox]

@@ -1,0 +1,133 @@
+# coiba_jbr ECO after detailed routing: nets left in a violation, routed again on wider guides
+# Sourced by post_route_eco.tcl in the ECO session (flow/jbr_link/eco.tcl), after
+# its detailed route and antenna rounds, with its $block and ::link_eco_route.
+#
+# The detailed router reroutes a net in violation only inside its guides. Over
+# the partitions a signal has only TopMetal1, and the global router gives each
+# such net one column of routing cells, which holds two TopMetal1 tracks. On
+# the layout of r44 two nets shared the column at x = 2,131.2 to 2,138.4 um over
+# u_link0; one of them stepped to the other track 50 um below the strip, and the
+# other was then left with a TopMetal1 jog across two more nets' tracks. Its 19
+# shorts and spacing markers stayed from the base route's 8th pass to the end
+# of the ECO's last route, while the TopMetal1 tracks of the next column were
+# free.
+#
+# Each net in a marker of the last route, and each net with a guide on the
+# marker's layer within TOP_SHORT_ECO_MARGIN um of it, gets every guide on that
+# layer widened by one routing cell on either side, across the layer's
+# direction, and loses its wire, so that the router routes it again with the
+# neighbouring tracks open to it. This repeats up to TOP_SHORT_ECO_ROUNDS times
+# while markers remain.
+
+# Markers of the last route: a list of {layer xmin ymin xmax ymax {nets}}
+proc ::top_short_markers { report } {
+  set markers {}
+  if { ![file exists $report] } {
+    utl::error FLW 913 "No report of the detailed route at $report."
+  }
+  set stream [open $report]
+  set nets {}
+  while { [gets $stream line] >= 0 } {
+    if { [regexp {^violation type:} $line] } {
+      set nets {}
+    } elseif { [regexp {^\s*srcs:\s*(.*)$} $line -> sources] } {
+      foreach source $sources {
+        if { [regexp {^net:(.+)$} $source -> name] } {
+          lappend nets $name
+        }
+      }
+    } elseif { [regexp {^\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} \
+                  $line -> x0 y0 x1 y1 layer] } {
+      lappend markers [list $layer $x0 $y0 $x1 $y1 $nets]
+    } elseif { [regexp {^\s*(comment|type|bbox)} $line] } {
+      continue
+    } elseif { [string trim $line] != "" } {
+      close $stream
+      utl::error FLW 914 "Unparsed line in $report: $line"
+    }
+  }
+  close $stream
+  return $markers
+}
+
+# One repair: markers read, guides widened, wires taken and the route run,
+# up to TOP_SHORT_ECO_ROUNDS times while markers remain
+proc ::top_short_repair { report } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set tech [[ord::get_db] getTech]
+  set grid [$block getGCellGrid]
+  set widen [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]
+  set margin [expr {round($::env(TOP_SHORT_ECO_MARGIN) * $dbu)}]
+
+  for {set round 1} {$round <= $::env(TOP_SHORT_ECO_ROUNDS)} {incr round} {
+    set markers [::top_short_markers $report]
+    if { [llength $markers] == 0 } {
+      break
+    }
+    # Nets named by a marker, and nets with a guide on its layer near it
+    set chosen [dict create]
+    set windows {}
+    foreach marker $markers {
+      lassign $marker layer x0 y0 x1 y1 names
+      foreach name $names {
+        set net [$block findNet $name]
+        if { $net == "NULL" } {
+          utl::error FLW 915 "Net $name of a routing marker is not in the database."
+        }
+        dict lappend chosen [$net getName] $layer
+      }
+      lappend windows [list $layer [expr {round($x0 * $dbu) - $margin}] [expr {round($y0 * $dbu) - $margin}] \
+                                   [expr {round($x1 * $dbu) + $margin}] [expr {round($y1 * $dbu) + $margin}]]
+    }
+    foreach net [$block getNets] {
+      if { [$net isSpecial] } {
+        continue
+      }
+      foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set name [[$guide getLayer] getName]
+        foreach window $windows {
+          lassign $window layer x0 y0 x1 y1
+          if { $name == $layer && [$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1 } {
+            dict lappend chosen [$net getName] $layer
+          }
+        }
+      }
+    }
+    # Wider guides on each marker's layer, and the wires taken
+    set die [$block getDieArea]
+    set added 0
+    dict for {name layers} $chosen {
+      set net [$block findNet $name]
+      set layers [lsort -unique $layers]
+      foreach guide [$net getGuides] {
+        set layer [$guide getLayer]
+        if { [lsearch -exact $layers [$layer getName]] < 0 } {
+          continue
+        }
+        set box [$guide getBox]
+        set rect [odb::Rect]
+        if { [$layer getDirection] == "VERTICAL" } {
+          $rect init [expr {max([$die xMin], [$box xMin] - $widen)}] [$box yMin] \
+                     [expr {min([$die xMax], [$box xMax] + $widen)}] [$box yMax]
+        } else {
+          $rect init [$box xMin] [expr {max([$die yMin], [$box yMin] - $widen)}] \
+                     [$box xMax] [expr {min([$die yMax], [$box yMax] + $widen)}]
+        }
+        odb::dbGuide_create $net $layer [$guide getViaLayer] $rect 0
+        incr added
+      }
+      if { [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    utl::info FLW 917 "Round $round: [llength $markers] routing markers; [dict size $chosen] nets routed again\
+      with $added guides widened by [expr {$widen / double($dbu)}] um."
+    ::link_eco_route
+  }
+  set left [llength [::top_short_markers $report]]
+  utl::info FLW 918 "$left routing markers left after the short repair."
+}
+
+::top_short_repair $::env(REPORTS_DIR)/6_eco_drc.rpt
