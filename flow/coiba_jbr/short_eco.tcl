@@ -13,11 +13,14 @@
 # free.
 #
 # Each net in a marker of the last route, and each net with a guide on the
-# marker's layer within TOP_SHORT_ECO_MARGIN um of it, gets every guide on that
-# layer widened by one routing cell on either side, across the layer's
-# direction, and loses its wire, so that the router routes it again with the
-# neighbouring tracks open to it. This repeats up to TOP_SHORT_ECO_ROUNDS times
-# while markers remain.
+# marker's layer within TOP_SHORT_ECO_MARGIN um of it, gets every guide, on
+# every layer, widened by one routing cell on each side, and loses its wire,
+# so that the router routes it again with the neighbouring tracks and the
+# neighbouring via sites at its ends open to it. Widening only the marker's
+# layer, across its direction, left the same markers after two rounds on r44,
+# with the nets' guides on the other layers, at their ends in the strip and the
+# channel among them, as they were. This repeats up to TOP_SHORT_ECO_ROUNDS
+# times while markers remain.
 
 # Markers of the last route: a list of {layer xmin ymin xmax ymax {nets}}
 proc ::top_short_markers { report } {
@@ -95,27 +98,18 @@ proc ::top_short_repair { report } {
         }
       }
     }
-    # Wider guides on each marker's layer, and the wires taken
+    # Wider guides on every layer, and the wires taken
     set die [$block getDieArea]
     set added 0
     dict for {name layers} $chosen {
       set net [$block findNet $name]
-      set layers [lsort -unique $layers]
       foreach guide [$net getGuides] {
-        set layer [$guide getLayer]
-        if { [lsearch -exact $layers [$layer getName]] < 0 } {
-          continue
-        }
         set box [$guide getBox]
         set rect [odb::Rect]
-        if { [$layer getDirection] == "VERTICAL" } {
-          $rect init [expr {max([$die xMin], [$box xMin] - $widen)}] [$box yMin] \
-                     [expr {min([$die xMax], [$box xMax] + $widen)}] [$box yMax]
-        } else {
-          $rect init [$box xMin] [expr {max([$die yMin], [$box yMin] - $widen)}] \
-                     [$box xMax] [expr {min([$die yMax], [$box yMax] + $widen)}]
-        }
-        odb::dbGuide_create $net $layer [$guide getViaLayer] $rect 0
+        $rect init [expr {max([$die xMin], [$box xMin] - $widen)}] [expr {max([$die yMin], [$box yMin] - $widen)}] \
+                   [expr {min([$die xMax], [$box xMax] + $widen)}] [expr {min([$die yMax], [$box yMax] + $widen)}]
+        set wide [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] $rect 0]
+        $wide setIsConnectedToTerm [$guide isConnectedToTerm]
         incr added
       }
       if { [$net getWire] != "NULL" } {
