@@ -35,7 +35,7 @@ TOP_ROUTE_INPUTS     = $(addprefix $(TOP_FLOW)/,route.mk global_route.tcl global
                        $(addprefix $(TOP_ROOT)/flow/jbr_link/,parasitics.tcl diode.tcl)
 TOP_FINISH_INPUTS    = $(addprefix $(TOP_FLOW)/,finish.mk gds_check.py net_names.tcl) $(TOP_LINK_GDS)
 TOP_VIEWS_INPUTS     = $(TOP_FLOW)/views.tcl $(TOP_ROOT)/flow/jbr_link/extract.tcl
-TOP_ECO_INPUTS       = $(addprefix $(TOP_FLOW)/,eco.mk detail_route.tcl post_route_eco.tcl short_eco.tcl antenna_eco.tcl \
+TOP_ECO_INPUTS       = $(addprefix $(TOP_FLOW)/,eco.mk detail_route.tcl post_route_eco.tcl short_eco.tcl short_fix.tcl antenna_eco.tcl \
                          antenna_parse.tcl fastroute.tcl) $(addprefix $(TOP_ROOT)/flow/jbr_link/,eco.mk eco.tcl extract.tcl clock_nets.tcl diode.tcl)
 
 # $(call top_hash,FILE,INPUTS)
@@ -139,6 +139,8 @@ $(TOP_WORK)/gds.done: $(TOP_WORK)/route.done $(TOP_WORK)/finish.hash
 $(TOP_WORK)/eco.done: $(TOP_WORK)/gds.done $(TOP_WORK)/eco.hash
 	rm -rf $(addsuffix /ihp-sg13g2/coiba_jbr/eco,$(addprefix $(TOP_WORK)/,results logs reports objects))
 	$(TOP_ECO) run RUN_SCRIPT=$(TOP_ROOT)/flow/jbr_link/eco.tcl RUN_LOG_NAME_STEM=6_0_eco LINK_ECO_SOURCE=$(TOP_RESULTS)/6_final.odb
+	# Nets that the ECO's route left in a violation, routed again in a session of their own
+	$(TOP_ECO) run RUN_SCRIPT=$(TOP_FLOW)/short_fix.tcl RUN_LOG_NAME_STEM=6_0_short
 	# The ECO's session wrote the functional mode's constraints; the final SDC stays the flow's.
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL)/6_final.sdc
 	$(TOP_ECO) do-6_report
