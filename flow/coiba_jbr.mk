@@ -35,7 +35,7 @@ TOP_ROUTE_INPUTS     = $(addprefix $(TOP_FLOW)/,route.mk global_route.tcl global
                        $(addprefix $(TOP_ROOT)/flow/jbr_link/,parasitics.tcl diode.tcl)
 TOP_FINISH_INPUTS    = $(addprefix $(TOP_FLOW)/,finish.mk gds_check.py net_names.tcl) $(TOP_LINK_GDS)
 TOP_VIEWS_INPUTS     = $(TOP_FLOW)/views.tcl $(TOP_ROOT)/flow/jbr_link/extract.tcl
-TOP_ECO_INPUTS       = $(addprefix $(TOP_FLOW)/,eco.mk detail_route.tcl post_route_eco.tcl short_eco.tcl short_fix.tcl antenna_eco.tcl \
+TOP_ECO_INPUTS       = $(addprefix $(TOP_FLOW)/,eco.mk detail_route.tcl short_eco.tcl short_fix.tcl antenna_eco.tcl \
                          antenna_parse.tcl fastroute.tcl) $(addprefix $(TOP_ROOT)/flow/jbr_link/,eco.mk eco.tcl extract.tcl clock_nets.tcl diode.tcl)
 
 # $(call top_hash,FILE,INPUTS)

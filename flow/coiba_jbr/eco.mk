@@ -50,15 +50,16 @@ export LINK_ECO_GRT_TCL    = $(TOP_FLOW_DIR)/fastroute.tcl
 # (antenna_eco.tcl): the kit's deck, which adds the gate's Metal1 to the sum,
 # found one gate at 201.4 where the flow's check read 199.8 (run r30). The
 # nets are routed again on their own guides (antenna_eco.tcl gives why).
-export LINK_ECO_POST_DRT_TCL = $(TOP_FLOW_DIR)/post_route_eco.tcl
+export LINK_ECO_POST_DRT_TCL = $(TOP_FLOW_DIR)/antenna_eco.tcl
 export TOP_ANTENNA_SHARE     = 0.9
 # The guides over each such gate and its diode reach this far beyond both pins,
 # in um: the trunk rule's allowance at a pin.
 export TOP_ANTENNA_GUIDE_MARGIN = 2.0
 
-# Nets left in a routing violation after the ECO's route (short_eco.tcl gives
-# why): those in each marker and those with a guide on its layer within this
-# many um of it are routed again on guides one routing cell wider, for at most
-# this many rounds.
+# Nets left in a routing violation after the ECO's route, routed again in a
+# session of its own after the ECO's (short_fix.tcl, short_eco.tcl): those in
+# each marker and those with a guide on its layer within this many um of it
+# are routed again on guides one routing cell wider, for at most this many
+# rounds.
 export TOP_SHORT_ECO_MARGIN = 10
 export TOP_SHORT_ECO_ROUNDS = 2

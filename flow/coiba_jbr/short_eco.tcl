@@ -1,6 +1,6 @@
-# coiba_jbr ECO after detailed routing: nets left in a violation, routed again on wider guides
-# Sourced by post_route_eco.tcl in the ECO session (flow/jbr_link/eco.tcl), after
-# its detailed route and antenna rounds, with its $block and ::link_eco_route.
+# coiba_jbr ECO, last step: nets left in a routing violation, routed again on wider guides
+# Sourced by short_fix.tcl, in a session of its own after the ECO's, with its
+# ::link_eco_route; sourcing it runs the repair.
 #
 # The detailed router reroutes a net in violation only inside its guides. Over
 # the partitions a signal has only TopMetal1, and the global router gives each
@@ -16,11 +16,14 @@
 # marker's layer within TOP_SHORT_ECO_MARGIN um of it, gets every guide, on
 # every layer, widened by one routing cell on each side, and loses its wire,
 # so that the router routes it again with the neighbouring tracks and the
-# neighbouring via sites at its ends open to it. Widening only the marker's
-# layer, across its direction, left the same markers after two rounds on r44,
-# with the nets' guides on the other layers, at their ends in the strip and the
-# channel among them, as they were. This repeats up to TOP_SHORT_ECO_ROUNDS
-# times while markers remain.
+# neighbouring via sites at its ends open to it. This repeats up to
+# TOP_SHORT_ECO_ROUNDS times while markers remain.
+#
+# Inside the ECO's own session this repair did not clear them on r44: two
+# rounds that widened only the TopMetal1 guides, and then one that widened
+# every guide, each left the same 7 markers, and the router's next round with
+# the guides widened twice had not ended after 15 minutes. In a session of its
+# own it cleared them (short_fix.tcl).
 
 # Markers of the last route: a list of {layer xmin ymin xmax ymax {nets}}
 proc ::top_short_markers { report } {
