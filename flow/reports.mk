@@ -185,8 +185,12 @@ reports-bad: $(REPORTS_BAD_TREE)
 	  FLW-0940,$(REPORTS_WORK)/cases/antenna/near_no_ratio.log)
 	NEAR_REPORT=$(ANTENNA_CASES)/near_good.rpt $(REPORTS_OPENROAD) $(ANTENNA_CASES)/near_parse.tcl | tee $(REPORTS_WORK)/cases/antenna/near_good.log
 	grep -qF 'ANTENNA-NEAR 1: u_reg/CLK' $(REPORTS_WORK)/cases/antenna/near_good.log
-	$(call reports_must_fail,NEAR_REPORT=$(ANTENNA_CASES)/near_good.rpt NEAR_AFTER=$(ANTENNA_CASES)/near_good.rpt \
-	  $(REPORTS_OPENROAD) $(ANTENNA_CASES)/near_parse.tcl,FLW-0947,$(REPORTS_WORK)/cases/antenna/near_left.log)
+	$(call reports_must_fail,NEAR_REPORT=$(ANTENNA_CASES)/near_good.rpt NEAR_AFTER=$(ANTENNA_CASES)/near_over.rpt \
+	  $(REPORTS_OPENROAD) $(ANTENNA_CASES)/near_parse.tcl,FLW-0947,$(REPORTS_WORK)/cases/antenna/near_over.log)
+	NEAR_REPORT=$(ANTENNA_CASES)/near_good.rpt NEAR_AFTER=$(ANTENNA_CASES)/near_good.rpt \
+	  $(REPORTS_OPENROAD) $(ANTENNA_CASES)/near_parse.tcl 2>&1 | tee $(REPORTS_WORK)/cases/antenna/near_left.log
+	grep -qF 'FLW-0981' $(REPORTS_WORK)/cases/antenna/near_left.log
+	grep -qF 'ANTENNA-LEFT 0' $(REPORTS_WORK)/cases/antenna/near_left.log
 	NEAR_REPORT=$(ANTENNA_CASES)/near_good.rpt NEAR_AFTER=$(ANTENNA_CASES)/near_after_good.rpt \
 	  $(REPORTS_OPENROAD) $(ANTENNA_CASES)/near_parse.tcl | tee $(REPORTS_WORK)/cases/antenna/near_after.log
 	grep -qF 'ANTENNA-LEFT 0' $(REPORTS_WORK)/cases/antenna/near_after.log

@@ -30,7 +30,7 @@ proc ::top_antenna_parse { report share } {
       set ratio ""
     } elseif { [regexp {^Cumulative area ratio:\s+([-0-9.eE+]+)$} $line -> ratio] } {
       continue
-    } elseif { [regexp {^Required ratio:\s+([-0-9.eE+]+)\s+\(Cumulative area\)$} $line -> limit] } {
+    } elseif { [regexp {^Required ratio:\s+([-0-9.eE+]+)\s+\(Cumulative area\)(\s+\(VIOLATED\))?$} $line -> limit] } {
       if { $ratio == "" || $pin == "" } {
         close $stream
         utl::error FLW 940 "Antenna report $report: a limit without its pin or ratio at line $lines."
