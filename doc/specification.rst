@@ -834,7 +834,11 @@ rows (268.38 um).
 * Height: 11.34 + 4 x 506.52 + 3 x 18.90 + 268.38 + 11.34 = 2,373.84 um, aspect 1.29
 
 Rows that touch a partition are cut, so each channel keeps three rows for taps, feed buffers and
-repeaters. The strip was 42% full after placement and 48% after its clock tree and repair (run
+repeaters. A soft blockage over each channel keeps global placement out of it, and each
+synthesized cell that global placement still leaves south of the strip (over a partition, from
+its residual overlap) is moved straight north onto the strip's first row before repair and
+legalization. The channels then hold only the corridor's cells and the buffers that repair puts
+on the drops (run r44). The strip was 42% full after placement and 48% after its clock tree and repair (run
 r07). It holds the APB register file, SYSREF and SYNC~ capture at their pins, the four LEMC and
 LMFC generators and the counters. The tap buffers of ``u_link1`` to ``u_link3`` sit in the
 channels over the corridor.

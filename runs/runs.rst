@@ -705,3 +705,25 @@ reaches detailed routing.
      - -
      - 14 passed, 2 failed; then 16 passed, 0 failed (d9f3fd2 and dd6199a)
      - `b12 <b12_ci_clone.rst>`__
+   * - r44
+     - afdf943 to a3774d5 (top flow from 34db117), on r43's partition
+     - coiba_jbr, r43's clone
+     - the top's logic kept in the strip (soft blockage over the channels, synthesized cells south of the strip moved onto its first row): global route with no overflow in 2 minutes (r43: 179); detailed route left 19 TopMetal1 markers over u_link0; the ECO kept them and stopped on its antenna guard twice; a short repair in a session of its own and a guard that stops only at the limit went in; ECO built again
+     - +0.482 (5_1_grt, flow's report)
+     - 0
+     - +0.050 (5_1_grt)
+     - 0
+     - 19 (base route)
+     - 52.0% (strip)
+     - `r44 <r44_top_strip_logic.rst>`__
+   * - b15, b16
+     - 34db117, 24ad7a2
+     - both
+     - make ci in fresh clones with an empty HOME
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 16 passed, 0 failed (both)
+     - `b15 and b16 <b15_b16_ci_clone.rst>`__

@@ -15,13 +15,15 @@ SYNC~ handling and the error counters.
 logic along the north edge, the four partition bands below it, and the clock corridor down the
 middle.*
 
-**The RTL changed after release 1.4, and only the partition has been laid out on it.** Commit
+**The RTL changed after release 1.4, and only the partition has been signed off on it.** Commit
 91a543f mends five defects at the ports (block lock counted one header high after a link reset,
 /F/ sent after a frame that had ended in /F/, FCHK summed over octets instead of fields,
 OFFSET_FAULT two cycles behind the phases in a snapshot, and a second ARM lost) with a test for
-each, and d9f3fd2 keeps the bench at the twelve runs that sign-off allows. `make ci` in fresh
-clones of d9f3fd2 and dd6199a passes its 16 steps (run b12). Run r43 built both levels on that RTL with the
-committed flows, in a fresh clone:
+each, and d9f3fd2 keeps the bench at the twelve runs that sign-off allows. `make ci` passes its 16
+steps in fresh clones of d9f3fd2 and dd6199a (run b12) and of 34db117 and 24ad7a2 (runs b15 and
+b16). Both levels were built on that RTL with the committed flows in one clone, one level after
+the other, as the steps of `make signoff` name them (runs r43 and r44); `make signoff` itself has
+not run end to end on the new RTL.
 
 - `jbr_link` is laid out again and signed off: SIGNOFF PASS with `--record`, 28 checks (r43, the
   flow of 31d0995, which repairs slews once more after global route). Setup +0.002 ns at slow,
@@ -29,13 +31,20 @@ committed flows, in a fresh clone:
   mutants 30 of 30 and 18 of 20. Its own checks on the routed partition: latency 4 and 11 cycles,
   scan shift through 8 chains, the four-state reset check on RTL, utilization, all pass; the
   trunk rule has 22 of 122 nets in violation. Under `--release` it passes as well (29 checks).
-- `coiba_jbr` is not laid out on the new RTL. Its global route overflowed in four builds on the
-  new partition's views, at the west end of the channel under `u_link0`, where the partitions'
-  status nets climb to the strip. The committed flow ended with an overflow of 179 and a trial
-  with 150 passes with 165. Trials with six rows in each channel and with placement that is not
-  timing-driven were stopped with overflow. None of these trials is in the flow. The build on the
-  partition's first layout, whose views differ only in their timing arcs, had routed with no
-  overflow. Record r43 gives the figures.
+- `coiba_jbr`: global route now ends with no overflow (r44). In every build of r43 it had
+  overflowed at the west end of the channel under `u_link0`, where the timing-driven placer had
+  drawn the registers that capture the partitions' status, with their read multiplexers and clock
+  leaves, into the channel. The flow now keeps the top's logic in the strip (34db117): a soft
+  blockage over each channel, and each synthesized cell that global placement leaves south of the
+  strip moved onto the strip's first row. Global route then took 2 minutes with no overflow, and
+  setup +0.482 ns and hold +0.050 ns at that stage. Its detailed route left 19 TopMetal1 markers at
+  one place over `u_link0`, which the ECO stage's own routes kept, and the ECO stopped twice on its
+  antenna guard at a clock gate (182.28 of 200 on Metal4) whose diode left the ratio as it was.
+  The ECO stage now ends with a step that routes the nets in markers again in a session of its
+  own (short_fix.tcl, which cleared the 19 on the base route's database in a trial), and the guard
+  stops only at the limit and lists the gates between the share and the limit. The ECO stage of
+  r44 is being built again on these; the top's sign-off, its own checks and the hand-off folder
+  have not run on the new RTL. Record r44 gives the figures.
 
 So the top's rows of the table below, and every figure of both levels that r43 does not give, are
 release 1.4's on the RTL before 91a543f. Release 1.4 is commit d587fe8 (tag `release-1.4`). Both
@@ -88,7 +97,8 @@ five. The top bench's timed SNAPSHOT run for OFFSET_FAULT was taken out again to
 (d9f3fd2), so that defect is tested by top_units_tb and by the fault check of every snapshot in
 the top bench.
 
-Open since 91a543f: the top's layout on the new RTL, whose global route overflowed (r43), and
+Open since 91a543f: the top's routed layout on the new RTL (r44 reached global route with no
+overflow and a detailed route with 19 TopMetal1 markers; its ECO stage is being built again), and
 with it the top's sign-off, its own checks (flat timing, skew through the hierarchy, scan shift
 of the top, strict antenna deck, trunk report) and the hand-off folder on the new RTL. The
 release 1.4 figures below are of the RTL before 91a543f.
@@ -130,9 +140,10 @@ Open, each in signoff/pending with its figure and what limits it:
 
 Also open, with no check failing on it: the partition's ECO stage (`make eco-link`) is not in its
 chain, since the routed partition meets hold and slew without it (r15, r30, r43). A weakness: the top's
-global route has little margin against a change in the partition's timing views. On the partition
+global route had little margin against a change in the partition's timing views. On the partition
 of r43 it overflowed at the west end of the channel under `u_link0` (165 at best), while on that
-partition's first layout, with other timing arcs and the same pins, it had routed. On the partition
+partition's first layout, with other timing arcs and the same pins, it had routed; the cause was
+the top's logic placed in that channel, which the flow keeps out since 34db117 (r44). On the partition
 that the tie built the other way it overflowed on Metal4 and Metal5 (241, r27), and on the
 partition with one SRAM diode a net on Metal4 (214 of 224, r29), where the strip's gated clock
 trees crowd Metal4 in its north-east: up to 16 clock nets had a Metal4 guide in one routing cell
