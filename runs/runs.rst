@@ -716,8 +716,8 @@ reaches detailed routing.
      - 19 (base route)
      - 52.0% (strip)
      - `r44 <r44_top_strip_logic.rst>`__
-   * - b15, b16
-     - 34db117, 24ad7a2
+   * - b15 to b17
+     - 34db117, 24ad7a2, cd82469
      - both
      - make ci in fresh clones with an empty HOME
      - -
@@ -725,5 +725,5 @@ reaches detailed routing.
      - -
      - -
      - -
-     - 16 passed, 0 failed (both)
-     - `b15 and b16 <b15_b16_ci_clone.rst>`__
+     - 16 passed, 0 failed (each)
+     - `b15 to b17 <b15_b17_ci_clone.rst>`__

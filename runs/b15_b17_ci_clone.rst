@@ -1,5 +1,5 @@
-b15 and b16: make ci in fresh clones of the top's new placement and ECO steps
-=============================================================================
+b15 to b17: make ci in fresh clones of the top's new placement and ECO steps
+============================================================================
 
 ``bash .ci/run`` in a fresh clone of 34db117 with ``env -i``, an empty HOME and only ``PATH`` set
 (``.ci/run`` gives ``FLOW_HOME`` and ``PDK_ROOT`` their defaults), from 03:09 to 03:35 UTC (1,587
@@ -38,6 +38,8 @@ diodes' stacks, which CI does not run), from 05:54 to 06:22 UTC (1,660 s), besid
 another clone. Every step passed again (16 passed, 0 failed), with the same figures for the top:
 99.79% of lines, 98.86% of branches, mutants 29 of 30 and 20 of 20. The commits after 24ad7a2
 change the top's ECO stage, which CI does not run, the antenna guard and its bad cases in ``make
-reports-bad`` (a3774d5; that step alone was run in r44's clone at a3774d5 and passed, with the
-new case stopping the guard, ``FLW-0947``), and documents. No CI run has been made after
-24ad7a2.
+reports-bad`` (a3774d5), and documents.
+
+b17: the same in a fresh clone of cd82469, from 08:07 to 08:32 UTC (1,499 s), beside r44's ECO
+in another clone: 16 passed, 0 failed, with ``reports-bad`` holding the antenna guard's new bad
+case.

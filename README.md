@@ -20,8 +20,8 @@ middle.*
 /F/ sent after a frame that had ended in /F/, FCHK summed over octets instead of fields,
 OFFSET_FAULT two cycles behind the phases in a snapshot, and a second ARM lost) with a test for
 each, and d9f3fd2 keeps the bench at the twelve runs that sign-off allows. `make ci` passes its 16
-steps in fresh clones of d9f3fd2 and dd6199a (run b12) and of 34db117 and 24ad7a2 (runs b15 and
-b16). Both levels were built on that RTL with the committed flows in one clone, one level after
+steps in fresh clones of d9f3fd2 and dd6199a (run b12) and of 34db117, 24ad7a2 and cd82469 (runs
+b15 to b17). Both levels were built on that RTL with the committed flows in one clone, one level after
 the other, as the steps of `make signoff` name them (runs r43 and r44); `make signoff` itself has
 not run end to end on the new RTL.
 
