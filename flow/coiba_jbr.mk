@@ -21,6 +21,7 @@ TOP_ORFS_ARGS = WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES) TOP_NETLIST=$(abspa
                 LINK_VIEWS=$(abspath $(TOP_VIEWS)) LINK_GDS=$(abspath $(TOP_LINK_GDS))
 TOP_ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW)/config.mk $(TOP_ORFS_ARGS)
 TOP_ECO      = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW)/eco.mk FLOW_VARIANT=eco $(TOP_ORFS_ARGS)
+TOP_FIX      = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW)/open_fix.mk FLOW_VARIANT=eco $(TOP_ORFS_ARGS)
 
 TOP_SYNTH_INPUTS     = $(TOP_NETLIST) $(TOP_SDC) $(TOP_GRADE) $(wildcard $(TOP_ROOT)/constraints/coiba_jbr/*) \
                        $(addprefix $(TOP_VIEWS)/,jbr_link.lef jbr_link_slow.lib jbr_link_fast.lib)
@@ -37,6 +38,7 @@ TOP_FINISH_INPUTS    = $(addprefix $(TOP_FLOW)/,finish.mk gds_check.py net_names
 TOP_VIEWS_INPUTS     = $(TOP_FLOW)/views.tcl $(TOP_ROOT)/flow/jbr_link/extract.tcl
 TOP_ECO_INPUTS       = $(addprefix $(TOP_FLOW)/,eco.mk detail_route.tcl short_eco.tcl short_fix.tcl antenna_eco.tcl \
                          antenna_parse.tcl fastroute.tcl) $(addprefix $(TOP_ROOT)/flow/jbr_link/,eco.mk eco.tcl extract.tcl clock_nets.tcl diode.tcl)
+TOP_FIX_INPUTS       = $(addprefix $(TOP_FLOW)/,open_fix.mk open_fix.tcl fastroute.tcl) $(TOP_ROOT)/flow/jbr_link/extract.tcl
 
 # $(call top_hash,FILE,INPUTS)
 define top_hash
@@ -73,6 +75,9 @@ $(TOP_WORK)/views.hash: top-hash-force
 
 $(TOP_WORK)/eco.hash: top-hash-force
 	$(call top_hash,$@,$(TOP_ECO_INPUTS))
+
+$(TOP_WORK)/fix.hash: top-hash-force
+	$(call top_hash,$@,$(TOP_FIX_INPUTS))
 
 $(TOP_WORK)/synth.done: $(TOP_WORK)/synth.hash
 	$(TOP_ORFS) clean_synth
@@ -141,6 +146,14 @@ $(TOP_WORK)/eco.done: $(TOP_WORK)/gds.done $(TOP_WORK)/eco.hash
 	$(TOP_ECO) run RUN_SCRIPT=$(TOP_ROOT)/flow/jbr_link/eco.tcl RUN_LOG_NAME_STEM=6_0_eco LINK_ECO_SOURCE=$(TOP_RESULTS)/6_final.odb
 	# Nets that the ECO's route left in a violation, routed again in a session of their own
 	$(TOP_ECO) run RUN_SCRIPT=$(TOP_FLOW)/short_fix.tcl RUN_LOG_NAME_STEM=6_0_short
+	# Kept as the open-net and setup repair's input (fix.done), which rewrites 6_1_fill.odb
+	cp $(TOP_FINAL)/6_1_fill.odb $(TOP_FINAL)/6_1_short.odb
+	touch $@
+
+# Open nets and setup on sign-off's extraction (open_fix.tcl), on the ECO's
+# result, then the final report and GDS, which the views and checks below read
+$(TOP_WORK)/fix.done: $(TOP_WORK)/eco.done $(TOP_WORK)/fix.hash
+	$(TOP_FIX) run RUN_SCRIPT=$(TOP_FLOW)/open_fix.tcl RUN_LOG_NAME_STEM=6_0_open
 	# The ECO's session wrote the functional mode's constraints; the final SDC stays the flow's.
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL)/6_final.sdc
 	$(TOP_ECO) do-6_report
@@ -149,7 +162,7 @@ $(TOP_WORK)/eco.done: $(TOP_WORK)/gds.done $(TOP_WORK)/eco.hash
 	touch $@
 
 # Netlist, constraints and parasitics of the routed top, one corner a session
-$(TOP_WORK)/views.done: $(TOP_WORK)/eco.done $(TOP_WORK)/views.hash
+$(TOP_WORK)/views.done: $(TOP_WORK)/fix.done $(TOP_WORK)/views.hash
 	rm -f $(addprefix $(TOP_WORK)/views/coiba_jbr,.v .sdc _slow.spef _fast.spef)
 	$(TOP_ECO) run RUN_SCRIPT=$(TOP_FLOW)/views.tcl RUN_LOG_NAME_STEM=6_views_slow CORNERS=slow
 	$(TOP_ECO) run RUN_SCRIPT=$(TOP_FLOW)/views.tcl RUN_LOG_NAME_STEM=6_views_fast CORNERS=fast
@@ -158,7 +171,7 @@ $(TOP_WORK)/views.done: $(TOP_WORK)/eco.done $(TOP_WORK)/views.hash
 	touch $@
 
 .PHONY: place-top cts-top grt-top route-top gds-top eco-top views-top
-eco-top: $(TOP_WORK)/eco.done
+eco-top: $(TOP_WORK)/fix.done
 place-top: $(TOP_WORK)/place_report.done
 cts-top: $(TOP_WORK)/cts_report.done
 grt-top: $(TOP_WORK)/grt.done
@@ -173,7 +186,7 @@ FLAT_TOP_NETLIST   ?= $(TOP_WORK)/views/coiba_jbr.v
 FLAT_TOP_SPEF_slow ?= $(TOP_WORK)/views/coiba_jbr_slow.spef
 FLAT_TOP_SPEF_fast ?= $(TOP_WORK)/views/coiba_jbr_fast.spef
 flat-timing: $(TOP_WORK)/views.done
-scan-shift-top: $(TOP_WORK)/eco.done
+scan-shift-top: $(TOP_WORK)/fix.done
 
 TOP_LINK_HANDOFF ?= $(TOP_ROOT)/build/flow_link/views
 TOP_CHECKS        = $(TOP_WORK)/checks
@@ -212,7 +225,7 @@ clock-report-top: $(TOP_WORK)/views.done
 	exit $$status
 
 # Trunk rule on the top's own clock nets above the leaves (scripts/trunk_report.py)
-trunk-report-top: $(TOP_WORK)/eco.done
+trunk-report-top: $(TOP_WORK)/fix.done
 	@mkdir -p $(TOP_CHECKS)
 	@status=0; for clock in link_clk apb_clk; do \
 	  openroad -exit -no_splash -no_init -threads 4 -python $(TOP_ROOT)/scripts/trunk_report.py \
@@ -246,7 +259,7 @@ images-top: $(TOP_WORK)/place.done
 
 # Pictures of the routed top and of its clock corridor, outside CI
 .PHONY: images-routed-top
-images-routed-top: $(TOP_WORK)/eco.done
+images-routed-top: $(TOP_WORK)/fix.done
 	LAYOUT_ODB=$(TOP_FINAL)/6_final.odb LAYOUT_PNG=$(TOP_WORK)/coiba_jbr_routed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit $(TOP_ROOT)/flow/jbr_link/layout_image.tcl
 	LAYOUT_ODB=$(TOP_FINAL)/6_final.odb LAYOUT_PNG=$(TOP_WORK)/coiba_jbr_corridor_routed.png \
