@@ -25,7 +25,9 @@ and in the offset fault of the link sequencer, and since release 1.4 in five men
 (block lock, character replacement, FCHK, the snapshot's OFFSET_FAULT and a second ARM, commit
 91a543f). These leave the pins, the budgets and the register map as they were. The hand-off
 folder and the figures in these notes are release 1.4's, on the RTL before 91a543f. On the new
-RTL only the partition has been laid out and signed off (run r43), and the top has not. The
+RTL both levels have been laid out and signed off again (run r45: the partition SIGNOFF PASS,
+the top SIGNOFF OPEN on its pending port buffers only), and the hand-off folder has not been
+made. The
 figures come from the runs named beside them, and every miss stands in ``signoff/pending`` (see
 `Measured figures`_).
 

@@ -118,12 +118,14 @@ reports-bad`` now holds the guard to a gate at 201.20 of 200 after its diode (it
 ``FLW-0947``) and one at 199.83 (it warns, ``FLW-0981``, and goes on) (a3774d5). The ECO stage
 was started again from the start on a3774d5 at 08:06 UTC.
 
-When this record was written that build had not ended.
+That build stopped with its machine before it ended, and its folder was lost. Run r45 built both
+levels again from a clean checkout of 6618b0b and gives the ECO's outcome.
 
 Sign-off
 --------
 
-Not run: the top's sign-off, its own checks and ``make handoff`` wait for that build.
+Not run in this record: the top's sign-off, its own checks and ``make handoff``. Run r45 gives
+the top's sign-off and own checks on this flow.
 
 .. image:: images/r44_west_channel_grt.png
 

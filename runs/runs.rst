@@ -727,3 +727,14 @@ reaches detailed routing.
      - -
      - 16 passed, 0 failed (each)
      - `b15 to b17 <b15_b17_ci_clone.rst>`__
+   * - r45
+     - 6618b0b, then fcefd2f's open_fix stage (top)
+     - both, clean checkout
+     - make signoff end to end on the mended RTL: partition as r43 (SIGNOFF PASS); top failed on 2 clock nets left open by the short repair and setup -0.003 ns; a stage after the ECO routes open nets again and repairs setup on sign-off's extraction (1 cell sized up); top's trunk report regressed to 736 and 100 nets (default-width trunk wires after the short repair)
+     - +0.427 (top, sign-off)
+     - 0
+     - +0.041 (top, fast)
+     - 0
+     - 0
+     - -
+     - `r45 <r45_make_signoff_open_fix.rst>`__

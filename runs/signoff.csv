@@ -1,18 +1,18 @@
 name,figure,value
 coiba_jbr,bench_payload_bits_per_cycle,128
-coiba_jbr,cell_area_um2,446417
+coiba_jbr,cell_area_um2,436194
 coiba_jbr,core_area_um2,7.16295e+06
 coiba_jbr,die_area_um2,7.2799e+06
 coiba_jbr,excepted_endpoints,1276
 coiba_jbr,exceptions,10
-coiba_jbr,hold_slack_ns,0.038127
+coiba_jbr,hold_slack_ns,0.040663
 coiba_jbr,max_delays_ns,7.5
 coiba_jbr,period_ns,7.5
-coiba_jbr,power_mw,324.674
-coiba_jbr,setup_slack_ns,0.364306
-coiba_jbr,synth_cells,14325
-coiba_jbr,timed_endpoints,19382
-coiba_jbr,wire_length_um,1.8114e+06
+coiba_jbr,power_mw,323.999
+coiba_jbr,setup_slack_ns,0.426726
+coiba_jbr,synth_cells,14362
+coiba_jbr,timed_endpoints,18862
+coiba_jbr,wire_length_um,1.74643e+06
 jbr_link,bench_payload_bits_per_cycle,128
 jbr_link,cell_area_um2,406890
 jbr_link,core_area_um2,1.5182e+06

@@ -9,81 +9,77 @@ the east edge, 128 payload bits per cycle each way. One hardened partition, `jbr
 `coiba_jbr`, which holds the APB3 register file, SYSREF capture, LEMC/LMFC generation,
 SYNC~ handling and the error counters.
 
-<img src="runs/images/r42_coiba_jbr_routed.png" width="480" alt="coiba_jbr routed, run r42">
+<img src="runs/images/r45_coiba_jbr_routed.png" width="480" alt="coiba_jbr routed, run r45">
 
-*The routed top of release 1.4 after its ECO stage and antenna step (run r42): the strip of top
-logic along the north edge, the four partition bands below it, and the clock corridor down the
-middle.*
+*The routed top on the current RTL after its ECO stages (run r45, drawn by flow/jbr_link/layout_image.tcl
+through `make images-routed-top`): the strip of top logic along the north edge, the four
+partition bands below it, and the clock corridor down the middle.*
 
-**The RTL changed after release 1.4, and only the partition has been signed off on it.** Commit
-91a543f mends five defects at the ports (block lock counted one header high after a link reset,
-/F/ sent after a frame that had ended in /F/, FCHK summed over octets instead of fields,
-OFFSET_FAULT two cycles behind the phases in a snapshot, and a second ARM lost) with a test for
-each, and d9f3fd2 keeps the bench at the twelve runs that sign-off allows. `make ci` passes its 16
-steps in fresh clones of d9f3fd2 and dd6199a (run b12) and of 34db117, 24ad7a2 and cd82469 (runs
-b15 to b17). Both levels were built on that RTL with the committed flows in one clone, one level after
-the other, as the steps of `make signoff` name them (runs r43 and r44); `make signoff` itself has
-not run end to end on the new RTL.
+**The RTL changed after release 1.4, and both levels have been built and run through sign-off
+on it again (run r45): `jbr_link` is signed off, and `coiba_jbr` is SIGNOFF OPEN on its pending
+port buffers only.** Commit 91a543f mends five defects at the ports (block lock counted one header high
+after a link reset, /F/ sent after a frame that had ended in /F/, FCHK summed over octets instead
+of fields, OFFSET_FAULT two cycles behind the phases in a snapshot, and a second ARM lost) with a
+test for each, and d9f3fd2 keeps the bench at the twelve runs that sign-off allows. `make ci`
+passes its 16 steps in fresh clones of d9f3fd2 and dd6199a (run b12) and of 34db117, 24ad7a2 and
+cd82469 (runs b15 to b17). `make signoff` ran end to end from a clean checkout of 6618b0b on that
+RTL (run r45); the top's sign-off failed there on two open clock nets and a setup miss of
+0.003 ns, which a new stage after the top's ECO repairs (fcefd2f), and the top's sign-off and
+own checks then ran again on that stage's result. The figures below come from run r45 (the
+layouts of 6618b0b's flows, the top's with fcefd2f's last stage) unless a row names another run.
 
-- `jbr_link` is laid out again and signed off: SIGNOFF PASS with `--record`, 28 checks (r43, the
-  flow of 31d0995, which repairs slews once more after global route). Setup +0.002 ns at slow,
-  hold +0.027 ns at fast, 77.66 mW, IR drop 0.145%, port skew 0.178 ns, utilization 52.16%,
-  mutants 30 of 30 and 18 of 20. Its own checks on the routed partition: latency 4 and 11 cycles,
-  scan shift through 8 chains, the four-state reset check on RTL, utilization, all pass; the
-  trunk rule has 22 of 122 nets in violation. Under `--release` it passes as well (29 checks).
-- `coiba_jbr`: global route now ends with no overflow (r44). In every build of r43 it had
-  overflowed at the west end of the channel under `u_link0`, where the timing-driven placer had
-  drawn the registers that capture the partitions' status, with their read multiplexers and clock
-  leaves, into the channel. The flow now keeps the top's logic in the strip (34db117): a soft
-  blockage over each channel, and each synthesized cell that global placement leaves south of the
-  strip moved onto the strip's first row. Global route then took 2 minutes with no overflow, and
-  setup +0.482 ns and hold +0.050 ns at that stage. Its detailed route left 19 TopMetal1 markers at
-  one place over `u_link0`, which the ECO stage's own routes kept, and the ECO stopped twice on its
-  antenna guard at a clock gate (182.28 of 200 on Metal4) whose diode left the ratio as it was.
-  The ECO stage now ends with a step that routes the nets in markers again in a session of its
-  own (short_fix.tcl, which cleared the 19 on the base route's database in a trial), and the guard
-  stops only at the limit and lists the gates between the share and the limit. The ECO stage of
-  r44 is being built again on these; the top's sign-off, its own checks and the hand-off folder
-  have not run on the new RTL. Record r44 gives the figures.
+- `jbr_link`: SIGNOFF PASS with `--record`, 29 checks (r45, the same figures as r43). Setup
+  +0.002 ns at slow, hold +0.027 ns at fast, 77.66 mW, IR drop 0.145%, port skew 0.178 ns,
+  utilization 52.16%, mutants 30 of 30 and 18 of 20. Its own checks on the routed partition:
+  latency 4 and 11 cycles, scan shift through 8 chains, the four-state reset check on RTL,
+  utilization, all pass; the trunk rule has 22 of 122 nets in violation.
+- `coiba_jbr`: SIGNOFF OPEN with `--record`, 29 checks pass and one item is open, the port
+  buffers, which signoff/pending has listed since release 1.0 (r45, after open_fix.tcl). Setup
+  +0.427 ns at slow, hold +0.041 ns at fast, 324 mW, IR drop 0.206%, DRC and LVS clean, coverage
+  99.79% and 98.86%, mutants 29 of 30 and 20 of 20.
+  The top's logic is held in the strip (34db117), which took its global route to no overflow
+  (r44). After its ECO a repair routes the nets left in markers again in a session of its own
+  (short_fix.tcl), and a last stage (open_fix.tcl) routes again the nets that sign-off's
+  extraction finds open and repairs setup below +0.05 ns on that extraction. Its own checks: flat
+  timing at slow (setup +0.280 ns, hold +0.193 ns) and fast (hold +0.041 ns), skew 0.450 ns at
+  slow and 0.346 ns at fast with insertion at most 2.815 ns, scan shift through 40 chains, the
+  strict antenna deck (0 markers at both levels). The trunk rule regressed: 736 of 1,368 `link_clk` and 100
+  of 157 `apb_clk` trunk nets (release 1.4: 300 and 43), 754 of them with Metal4 or Metal5 at the
+  default width, since the short repair's route takes the clock nets' non-default rule off and
+  its router rewrote their trunk wires. The hand-off folder and `--release` runs have not been
+  made on the new RTL.
 
-So the top's rows of the table below, and every figure of both levels that r43 does not give, are
-release 1.4's on the RTL before 91a543f. Release 1.4 is commit d587fe8 (tag `release-1.4`). Both
-levels were built end to end, and every sign-off run and check made, by `make signoff` from a clean
-checkout with an empty build folder at commit 3d89051 (run r42, 1 hour 39 minutes), and the
-hand-off folder by `make handoff` there (25 of 25 checks, 40 files). At release 1.4 `jbr_link` was
-signed off (SIGNOFF PASS with `--record` and under `--release`), and `coiba_jbr` ended SIGNOFF
-OPEN with `--record`, and so SIGNOFF FAIL under `--release`, on one item: its 1,168 west and east
-ports have no port buffer in the top (each runs straight to a partition pin, behind which the
-partition has its own port buffer). Every other check of the top passed, setup, hold, slew, DRC,
-LVS, IR and the levels check among them. The trunk rule, which is the project's own check, misses
-as said below. Each row of the table names the run that gave its figure: r42 (commit 3d89051) for
-every row that it measured, and r34 (commit e176d19) or earlier for the others; runs/runs.rst
-gives each run's commit.
+Release 1.4 is commit d587fe8 (tag `release-1.4`), on the RTL before 91a543f: there `jbr_link`
+was signed off (SIGNOFF PASS with `--record` and under `--release`), and `coiba_jbr` ended SIGNOFF
+OPEN with `--record`, and so SIGNOFF FAIL under `--release`, on its port buffers (run r42, with
+`make handoff`, 25 of 25 checks, 40 files). Each row of the table names the run that gave its
+figure: r45 for every row that it measured, and r43, r42, r34 or earlier for the others;
+runs/runs.rst gives each run's commit.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
 | 128 payload bits per cycle per link, no stalls | 128 on the lowest link | r42 |
-| Link clock 133.33 MHz at slow, aged (setup, sign-off extraction) | jbr_link +0.002 ns (r43); coiba_jbr +0.364 ns; flat across the levels +0.364 ns (r42) | r43, r42 |
-| Hold at slow and fast | jbr_link +0.027 ns at fast (r43); coiba_jbr +0.038 ns at fast; flat +0.038 ns at fast (r42) | r43, r42 |
+| Link clock 133.33 MHz at slow, aged (setup, sign-off extraction) | jbr_link +0.002 ns; coiba_jbr +0.427 ns; flat across the levels +0.280 ns | r45 |
+| Hold at slow and fast | jbr_link +0.027 ns at fast; coiba_jbr +0.041 ns at fast; flat +0.041 ns at fast | r45 |
 | Pins to buffer write at most 4 cycles (longest path) | 4 for the block's own bits; the descrambler seed's paths (5) are printed and left out, with the reason in the specification | r43 |
 | Buffer read to east pins at most 12 cycles (longest path) | 11 | r43 |
 | Partition utilization 53% within two points, routed | 52.16% | r43 |
 | Outline at 53% utilization (goal) | jbr_link 3,046.56 x 506.52 um, 1,543,144 um2 (at most 1,566,000); coiba_jbr 3,066.72 x 2,373.84 um, 7,279,903 um2 (at most 7,390,000) | r34 |
 | Channels at most 30 um | 18.90 um (measured on layout r19; the floorplan has not changed since, not measured again on r34) | r19 |
-| Skew 0.7 ns, insertion delay 5.1 ns through the hierarchy | 0.331 ns at slow and 0.290 ns at fast, insertion at most 2.831 ns | r42 |
-| Port skew 0.5 ns | jbr_link 0.178 ns (r43); coiba_jbr 0.150 ns, the larger of its two clocks (at most 0.6; per clock not read on r42) | r43, r42 |
-| Maximum transition 1.0 ns data, 0.5 ns clock, fanout 8 | none over at either level (27 top pins up to 1.254 ns before the top's ECO stage) | r42 |
-| Port buffer on every west and east port | jbr_link: every port; coiba_jbr: none (1,168 ports, pending) | r42 |
-| Clock nets above the leaves on Metal4/Metal5 at twice width and spacing | jbr_link: 22 of 122 nets with short Metal2/Metal3 runs (r43); top: 300 of 1,625 `link_clk` and 43 of 146 `apb_clk` nets (pending); the spine down the corridor on Metal4 (r42) | r43, r42 |
-| Antenna ratio 200 with only a diode protecting a gate (the kit's deck made strict, `make antenna-strict`) | no marker at either level (release 1.1: 1 top gate at 201.4, r30; release 1.0: 2 partition gates, 219.6 and 228.8, r28) | r42 |
-| Static IR drop 2% (1.2% partition, 0.8% top) | jbr_link 0.145% (r43); coiba_jbr 0.217% (r42) | r43, r42 |
+| Skew 0.7 ns, insertion delay 5.1 ns through the hierarchy | 0.450 ns at slow and 0.346 ns at fast, insertion at most 2.815 ns | r45 |
+| Port skew 0.5 ns | jbr_link 0.178 ns (r45); coiba_jbr 0.150 ns, the larger of its two clocks (at most 0.6; per clock not read on r42 or r45) | r45, r42 |
+| Maximum transition 1.0 ns data, 0.5 ns clock, fanout 8 | none over at either level (sign-off's electrical check; 12 top pins up to 1.177 ns before the top's ECO stage) | r45 |
+| Port buffer on every west and east port | jbr_link: every port; coiba_jbr: none (1,168 ports, pending) | r45 |
+| Clock nets above the leaves on Metal4/Metal5 at twice width and spacing | jbr_link: 22 of 122 nets with short Metal2/Metal3 runs; top: 736 of 1,368 `link_clk` and 100 of 157 `apb_clk` nets, 754 of them with default-width Metal4 or Metal5 after the short repair (base route: 303 and 30; release 1.4, r42: 300 and 43) (pending) | r45, r42 |
+| Antenna ratio 200 with only a diode protecting a gate (the kit's deck made strict, `make antenna-strict`) | no marker at either level (release 1.1: 1 top gate at 201.4, r30; release 1.0: 2 partition gates, 219.6 and 228.8, r28) | r45 |
+| Static IR drop 2% (1.2% partition, 0.8% top) | jbr_link 0.145%; coiba_jbr 0.206% | r45 |
 | jbr_link about 17,000 cells | 18,340 synthesized (r43); 25,514 in the routed layout with scan, tree, repair and diodes (r30, not counted on r43) | r43, r30 |
-| coiba_jbr about 10,000 own cells | 14,325 synthesized, 23,550 in the routed layout with the ECO's cells (r30), to which r34's step adds 14 diodes (not counted again) | r30, r34 |
+| coiba_jbr about 10,000 own cells | 14,362 synthesized (r45); 23,550 in the routed layout with the ECO's cells (r30), to which r34's step adds 14 diodes (not counted again) | r45, r30, r34 |
 | Bench coverage 90% of lines and branches | partition bench 100% and 100% (r43); top 99.79% and 98.86% (CI at d9f3fd2, b12) | r43, b12 |
-| Mutants 26 of 30 and 14 of 20 caught | jbr_link 30 of 30 and 18 of 20 (r43); coiba_jbr 29 of 30 and 20 of 20 (b12); the 3 survivors are killed by unit benches and proofs (`make proofs`), one also proved equal at the partition ports | r43, b12, b07 |
-| DRC (kit deck) and LVS | pass at both levels (SRAMs as the kit's black boxes); the partition again on r43 | r42, r43 |
-| Scan shift through every chain | jbr_link 8 chains, 2,898 flops (r43); coiba_jbr 40 chains, 15,272 flops (r42) | r43, r42 |
-| Sign-off at both levels | jbr_link SIGNOFF PASS, 28 checks, and PASS under `--release` (29) (r43); coiba_jbr on the RTL before 91a543f: SIGNOFF OPEN, 28 checks pass, open: electrical (port buffers), and FAIL under `--release` on that item (29 pass, r42); not run on the new RTL | r43, r42 |
+| Mutants 26 of 30 and 14 of 20 caught | jbr_link 30 of 30 and 18 of 20 (r43); coiba_jbr 29 of 30 and 20 of 20 (r45); the 3 survivors are killed by unit benches and proofs (`make proofs`), one also proved equal at the partition ports | r43, r45, b07 |
+| DRC (kit deck) and LVS | pass at both levels (SRAMs as the kit's black boxes) | r45 |
+| Scan shift through every chain | jbr_link 8 chains, 2,898 flops; coiba_jbr 40 chains, 15,184 flops | r45 |
+| Sign-off at both levels | jbr_link SIGNOFF PASS, 29 checks (r45), and PASS under `--release` (29, r43); coiba_jbr SIGNOFF OPEN, 29 checks pass, open: electrical (port buffers, pending) (r45); `--release` not run on the new RTL (release 1.4: FAIL on that item, r42) | r45, r43 |
 
 ## What is closed and what is open
 
@@ -97,17 +93,16 @@ five. The top bench's timed SNAPSHOT run for OFFSET_FAULT was taken out again to
 (d9f3fd2), so that defect is tested by top_units_tb and by the fault check of every snapshot in
 the top bench.
 
-Open since 91a543f: the top's routed layout on the new RTL (r44 reached global route with no
-overflow and a detailed route with 19 TopMetal1 markers; its ECO stage is being built again), and
-with it the top's sign-off, its own checks (flat timing, skew through the hierarchy, scan shift
-of the top, strict antenna deck, trunk report) and the hand-off folder on the new RTL. The
-release 1.4 figures below are of the RTL before 91a543f.
+Open since 91a543f: `make handoff` and the `--release` runs on the new RTL, and `make signoff`
+end to end on the commit that adds the top's last ECO stage (r45 ran it at 6618b0b and then that
+stage alone on its ECO's result). The release 1.4 figures named in the table are of the RTL
+before 91a543f.
 
 Closed: the specification and interface, the reference model, the RTL with the review's rows 1
 to 20, the self-checking bench (12 runs) with coverage and mutants above their bars, the
 mutant proofs (`make proofs`), the latency bounds by the longest path, constraints by mode with
 scan data settled for func, `make signoff` from a clean checkout end to end (r30, r35 at
-release 1.2's inputs, r37 at release 1.3's and r42 at release 1.4's), the partition
+release 1.2's inputs, r37 at release 1.3's, r42 at release 1.4's and r45 on the new RTL), the partition
 signed off at the recorded and the release bars, the top passing every sign-off check but the port
 buffers, the project's own checks on both final databases (flat timing at slow and fast, skew and
 insertion through the hierarchy at both corners, utilization, scan shift at both levels, latency,
@@ -126,9 +121,13 @@ Open, each in signoff/pending with its figure and what limits it:
   partitions' status nets cross the bands to the counters in the strip, and at the strip's gated
   clock roots in its north-east. The change is kept as runs/r41_port_columns.patch, which applies
   to commit 5a9a3bf, outside the build and CI.
-- The trunk rule at both levels (22 of 122 partition nets, r43; 300 of 1,625 and 43 of 146 top
-  nets, r42). Since release 1.4 each delay chain of the balance is laid against its load, which took the
-  top from 800 and 56 (release 1.3) to these counts. By net name, 202 of the 343 left are the
+- The trunk rule at both levels (22 of 122 partition nets; 736 of 1,368 and 100 of 157 top
+  nets, r45). On r45 the top's count regressed from its base route's 303 and 30: the ECO's short
+  repair routes with the clock nets' non-default rule taken off (with it on, a trial began with
+  372 spacing markers and left 11 antenna violations, r44), and its router rewrote 754 nets' trunk
+  wires on Metal4 and Metal5 at the default width. Release 1.4 had 300 of 1,625 and 43 of 146 (r42).
+  Since release 1.4 each delay chain of the balance is laid against its load, which took the
+  top from 800 and 56 (release 1.3) to 300 and 43. By net name, 202 of the 343 left at release 1.4 are the
   tree builder's nets (`clknet_*`) and 122 the balance's delay nets (release 1.3: 233 and 595).
   Earlier attempts that did not close it: replaced guides (r12), trunk cells clear
   of the via columns (r15), spread chain cells, which made global routing overflow (r19), finer
