@@ -26,8 +26,8 @@ and in the offset fault of the link sequencer, and since release 1.4 in five men
 91a543f). These leave the pins, the budgets and the register map as they were. The hand-off
 folder and the figures in these notes are release 1.4's, on the RTL before 91a543f. On the new
 RTL both levels have been laid out and signed off again (run r45: the partition SIGNOFF PASS,
-the top SIGNOFF OPEN on its pending port buffers only), and the hand-off folder has not been
-made. The
+the top SIGNOFF OPEN on its pending port buffers only), and ``make handoff`` on those
+databases passed its 25 checks; the figures in these notes were not brought to that run. The
 figures come from the runs named beside them, and every miss stands in ``signoff/pending`` (see
 `Measured figures`_).
 

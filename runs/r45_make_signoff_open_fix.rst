@@ -152,8 +152,17 @@ inferred from the ECO script's earlier finding, not traced on this run's databas
 Not run
 -------
 
-``make handoff`` and ``--release`` runs, and ``make signoff`` end to end on the commit that adds
-open_fix.tcl: the top was built from the ECO's result by its new stage only.
+The ``--release`` runs, and ``make signoff`` end to end on the commit that adds open_fix.tcl: the
+top was built from the ECO's result by its new stage only.
+
+The hand-off
+------------
+
+``make handoff`` in the same checkout at b9917c5 (clean) from 14:41 UTC, on these databases
+without building again::
+
+  MANIFEST: 40 files; checkout b9917c5bb77351f8ccbf24fbaecf68b439b5da84 (clean)
+  25 of 25 checks PASS (build/handoff/CHECKS.txt)
 
 .. image:: images/r45_coiba_jbr_routed.png
 

@@ -46,8 +46,8 @@ layouts of 6618b0b's flows, the top's with fcefd2f's last stage) unless a row na
   strict antenna deck (0 markers at both levels). The trunk rule regressed: 736 of 1,368 `link_clk` and 100
   of 157 `apb_clk` trunk nets (release 1.4: 300 and 43), 754 of them with Metal4 or Metal5 at the
   default width, since the short repair's route takes the clock nets' non-default rule off and
-  its router rewrote their trunk wires. The hand-off folder and `--release` runs have not been
-  made on the new RTL.
+  its router rewrote their trunk wires. `make handoff` on these databases passed its 25 checks
+  (40 files, r45); the `--release` runs have not been made on the new RTL.
 
 Release 1.4 is commit d587fe8 (tag `release-1.4`), on the RTL before 91a543f: there `jbr_link`
 was signed off (SIGNOFF PASS with `--record` and under `--release`), and `coiba_jbr` ended SIGNOFF
@@ -93,8 +93,8 @@ five. The top bench's timed SNAPSHOT run for OFFSET_FAULT was taken out again to
 (d9f3fd2), so that defect is tested by top_units_tb and by the fault check of every snapshot in
 the top bench.
 
-Open since 91a543f: `make handoff` and the `--release` runs on the new RTL, and `make signoff`
-end to end on the commit that adds the top's last ECO stage (r45 ran it at 6618b0b and then that
+Open since 91a543f: the `--release` runs on the new RTL, and `make signoff` end to end on the
+commit that adds the top's last ECO stage (r45 ran it at 6618b0b and then that
 stage alone on its ECO's result). The release 1.4 figures named in the table are of the RTL
 before 91a543f.
 
