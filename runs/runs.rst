@@ -738,3 +738,14 @@ reaches detailed routing.
      - 0
      - -
      - `r45 <r45_make_signoff_open_fix.rst>`__
+   * - b18
+     - fcefd2f
+     - both
+     - make ci in a fresh clone with an empty HOME
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 16 passed, 0 failed
+     - `b18 <b18_ci_clone.rst>`__

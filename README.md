@@ -22,7 +22,7 @@ after a link reset, /F/ sent after a frame that had ended in /F/, FCHK summed ov
 of fields, OFFSET_FAULT two cycles behind the phases in a snapshot, and a second ARM lost) with a
 test for each, and d9f3fd2 keeps the bench at the twelve runs that sign-off allows. `make ci`
 passes its 16 steps in fresh clones of d9f3fd2 and dd6199a (run b12) and of 34db117, 24ad7a2 and
-cd82469 (runs b15 to b17). `make signoff` ran end to end from a clean checkout of 6618b0b on that
+cd82469 (runs b15 to b17) and of fcefd2f (run b18). `make signoff` ran end to end from a clean checkout of 6618b0b on that
 RTL (run r45); the top's sign-off failed there on two open clock nets and a setup miss of
 0.003 ns, which a new stage after the top's ECO repairs (fcefd2f), and the top's sign-off and
 own checks then ran again on that stage's result. The figures below come from run r45 (the
