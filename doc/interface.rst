@@ -736,9 +736,9 @@ Fields
      - Writing 1 arms every link for one event. Reads 0. Every write to SYSREF_CTRL also writes
        ONESHOT. ONESHOT takes the written value at the edge that ends the setup phase, and the
        ARM request leaves at the edge that completes the write. While the handshake of an
-       earlier ARM is under way, it leaves instead at the end of the first ``apb_clk`` cycle in
-       which the APB side sees that handshake's acknowledge back at 0. Each
-       reaches the link domain 2 or 3 ``link_clk`` edges later.
+       earlier ARM is under way, it leaves instead when that handshake ends, 6 to 10
+       ``apb_clk`` cycles after the earlier request left, with the link domain ready and at the
+       rated clocks. Each reaches the link domain 2 or 3 ``link_clk`` edges later.
    * - STATUS
      - 0
      - LINK_IN_RESET
