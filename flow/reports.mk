@@ -32,7 +32,7 @@ REPORT_TRUNK_RULE  ?= clock_trunk
 # A trunk net may leave Metal4 and Metal5 only this close to one of its pins (um)
 REPORT_TRUNK_PIN_ACCESS_UM ?= 2.0
 
-.PHONY: clock-report-link trunk-report-link utilization-link flat-timing reports-bad antenna-strict
+.PHONY: clock-report-link trunk-report-link check-trunk-guard utilization-link flat-timing reports-bad antenna-strict
 
 # Antenna ratios of both levels' final GDS with the kit's deck made strict:
 # only a diode on a gate's net protects it (scripts/antenna_strict.py). The
@@ -75,6 +75,31 @@ trunk-report-link:
 	  --clock link_clk --rule $(REPORT_TRUNK_RULE) --layers Metal4 Metal5 --factor 2 \
 	  --pin-access $(REPORT_TRUNK_PIN_ACCESS_UM) 2>&1 | grep -v "ORD-00" | tee $(REPORTS_WORK)/trunk.log; exit $${PIPESTATUS[0]}
 
+# Trunk rule's miss held at its listed figures
+# A run fails on more trunk nets in violation than listed, or on any trunk wire on
+# Metal4 or Metal5 narrower than the rule.
+# Figures at which the trunk rule's miss is listed in signoff/pending (release 1.4, run r42)
+TRUNK_LISTED_LINK         := 19
+TRUNK_LISTED_TOP_link_clk := 300
+TRUNK_LISTED_TOP_apb_clk  := 43
+TRUNK_GUARD_TOP_ODB ?= $(REPORTS_ROOT)/build/flow_top/results/ihp-sg13g2/coiba_jbr/eco/6_final.odb
+
+# $(call trunk_guard,ODB,CLOCK,LISTED,LOG)
+define trunk_guard
+( $(REPORTS_OPENROAD) -python $(REPORTS_ROOT)/scripts/trunk_report.py --odb $1 --clock $2 \
+  --rule $(REPORT_TRUNK_RULE) --layers Metal4 Metal5 --factor 2 --pin-access $(REPORT_TRUNK_PIN_ACCESS_UM) \
+  --listed $3 2>&1 | grep -v "ORD-00" > $4; status=$${PIPESTATUS[0]}; \
+  if grep -q "^TRUNK LISTED" $4; then grep "trunk nets\|^TRUNK" $4; else tail -5 $4; fi; exit $$status )
+endef
+
+check-trunk-guard:
+	@mkdir -p $(REPORTS_WORK)
+	@status=0; \
+	$(call trunk_guard,$(REPORT_LINK_ODB),link_clk,$(TRUNK_LISTED_LINK),$(REPORTS_WORK)/trunk_guard_link.log) || status=1; \
+	$(foreach clock,link_clk apb_clk,$(call trunk_guard,$(TRUNK_GUARD_TOP_ODB),$(clock),$(TRUNK_LISTED_TOP_$(clock)),\
+	  $(REPORTS_WORK)/trunk_guard_top_$(clock).log) || status=1;) \
+	exit $$status
+
 # Standard cells and SRAMs over the core of the routed partition
 utilization-link:
 	@mkdir -p $(REPORTS_WORK)
@@ -85,8 +110,10 @@ utilization-link:
 # Bad cases
 # bad_tree has a trunk net on Metal2 without the rule, a register that link_clk
 # never reaches and a core at about 20%; each check must fail on it for its own reason.
-# The clock report also fails on a SPEF that leaves nets out.
+# The clock report also fails on a SPEF that leaves nets out. narrow_trunk keeps both
+# trunk nets on the rule and on Metal4, but one tapers to the default width there.
 REPORTS_BAD_TREE := $(REPORTS_WORK)/cases/bad_tree.odb
+REPORTS_NARROW_TRUNK := $(REPORTS_WORK)/cases/narrow_trunk.odb
 
 # $(call reports_must_fail,COMMAND,MESSAGE,LOG)
 define reports_must_fail
@@ -98,6 +125,11 @@ $(REPORTS_BAD_TREE): $(REPORTS_CASES)/bad_tree.def $(REPORTS_CASES)/bad_tree.tcl
 	@mkdir -p $(@D)
 	BAD_TREE_ODB=$@ $(REPORTS_OPENROAD) $(REPORTS_CASES)/bad_tree.tcl > $(@D)/bad_tree.log 2>&1 \
 	  || { tail -5 $(@D)/bad_tree.log; exit 1; }
+
+$(REPORTS_NARROW_TRUNK): $(REPORTS_CASES)/narrow_trunk.def $(REPORTS_CASES)/narrow_trunk.tcl
+	@mkdir -p $(@D)
+	NARROW_TRUNK_ODB=$@ $(REPORTS_OPENROAD) $(REPORTS_CASES)/narrow_trunk.tcl > $(@D)/narrow_trunk.log 2>&1 \
+	  || { tail -5 $(@D)/narrow_trunk.log; exit 1; }
 
 # Flat timing across the hierarchy: every level's final netlist and SPEF, the top
 # linked, each partition copy annotated with read_spef -path
@@ -150,7 +182,7 @@ flat-timing:
 # Bad case of flat timing: one partition net without parasitics
 REPORTS_FLAT_CASE := $(REPORTS_ROOT)/tests/cases/flat_timing
 
-reports-bad: $(REPORTS_BAD_TREE)
+reports-bad: $(REPORTS_BAD_TREE) $(REPORTS_NARROW_TRUNK)
 	$(call reports_must_fail,$(call clock_report,$(REPORTS_BAD_TREE),slow,$(REPORTS_CASES)/bad_tree.sdc,\
 	  $(REPORTS_CASES)/bad_tree.spef,$(REPORTS_WORK)/cases),\
 	  does not reach 1 clock pins,$(REPORTS_WORK)/cases/clock.log)
@@ -161,6 +193,14 @@ reports-bad: $(REPORTS_BAD_TREE)
 	  --clock link_clk --rule $(REPORT_TRUNK_RULE) --layers Metal4 Metal5 --factor 2 \
 	  --pin-access $(REPORT_TRUNK_PIN_ACCESS_UM),\
 	  VIOLATION rule default; 4.2 um on Metal2,$(REPORTS_WORK)/cases/trunk.log)
+	$(call reports_must_fail,$(REPORTS_OPENROAD) -python $(REPORTS_ROOT)/scripts/trunk_report.py --odb $(REPORTS_BAD_TREE) \
+	  --clock link_clk --rule $(REPORT_TRUNK_RULE) --layers Metal4 Metal5 --factor 2 \
+	  --pin-access $(REPORT_TRUNK_PIN_ACCESS_UM) --listed 1,\
+	  TRUNK LISTED FAIL: 2 of 2 trunk nets in violation,$(REPORTS_WORK)/cases/trunk_listed.log)
+	$(call reports_must_fail,$(REPORTS_OPENROAD) -python $(REPORTS_ROOT)/scripts/trunk_report.py --odb $(REPORTS_NARROW_TRUNK) \
+	  --clock link_clk --rule $(REPORT_TRUNK_RULE) --layers Metal4 Metal5 --factor 2 \
+	  --pin-access $(REPORT_TRUNK_PIN_ACCESS_UM) --listed 1,\
+	  TRUNK WIDTH FAIL: 1 trunk nets with Metal4 or Metal5 wires narrower,$(REPORTS_WORK)/cases/trunk_width.log)
 	$(call reports_must_fail,$(REPORTS_OPENROAD) -python $(REPORTS_ROOT)/scripts/utilization.py --odb $(REPORTS_BAD_TREE) \
 	  --target $(LINK_UTILIZATION_PCT) --window $(LINK_UTILIZATION_WINDOW) --srams 0,\
 	  utilization 21.00% is outside 51% to 55%,$(REPORTS_WORK)/cases/utilization.log)

@@ -20,7 +20,7 @@ SIGNOFF_SCAN := SCAN_LINK_ODB=$(abspath build/flow_link/results/ihp-sg13g2/jbr_l
 SIGNOFF_LINK_STEPS := synth-link synth-top views-link top-link-views
 SIGNOFF_TOP_STEPS  := views-top
 SIGNOFF_OWN_STEPS  := latency xcheck xcheck-netlist scan-shift-link scan-shift-top utilization-link \
-                      check-trunk-link trunk-report-top clock-report-top flat-timing antenna-strict checks-top-bad \
+                      check-trunk-link trunk-report-top check-trunk-guard clock-report-top flat-timing antenna-strict checks-top-bad \
                       reports-bad
 
 .PHONY: signoff signoff-link signoff-top top-link-views

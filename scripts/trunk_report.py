@@ -1,8 +1,12 @@
 #!/usr/bin/env python3
-"""Trunk rule of the link_clk tree: every net above the leaf buffers on the trunk layers with the trunk rule.
+"""Trunk rule of a clock tree: every net above the leaf buffers on the trunk layers with the trunk rule.
+
+With --listed N the exit status guards the listed miss instead of the rule: it is 0 only
+when the database is routed, no trunk net has a trunk-layer wire narrower than the rule
+and at most N trunk nets are in violation.
 
 Run inside OpenROAD:
-    openroad -exit -no_init -python scripts/trunk_report.py --odb 4_cts.odb
+    openroad -exit -no_init -python scripts/trunk_report.py --odb 6_final.odb --listed 19
 """
 
 import argparse
@@ -137,7 +141,11 @@ def main():
     parser.add_argument("--factor", type=float, default=2.0)
     parser.add_argument("--pin-access", type=float, default=2.0,
                         help="distance from a pin within which a segment may leave the trunk layers (um)")
+    parser.add_argument("--listed", type=int,
+                        help="trunk nets in violation at which the miss is listed; the exit status then guards it")
     args = parser.parse_args()
+    if args.listed is not None and args.listed < 0:
+        fail(f"--listed {args.listed} is negative")
 
     if not os.path.isfile(args.odb):
         fail(f"cannot read {args.odb}")
@@ -183,9 +191,13 @@ def main():
 
     print(f"{'net':40} {'loads':>24} {'rule':>12}  wires")
     violations = 0
+    narrow = 0
+    off_layers_only = 0
     for name in sorted(trunk):
         net, loads = trunk[name]
         problems = []
+        off_layers = []
+        narrow_layers = []
         rule_name = net.getNonDefaultRule().getName() if net.getNonDefaultRule() else "default"
         if rule_name != args.rule:
             problems.append(f"rule {rule_name}")
@@ -199,9 +211,13 @@ def main():
                 if layer == "pin access":
                     continue
                 if layer not in args.layers:
-                    problems.append(f"{length:.1f} um on {layer}")
+                    off_layers.append(f"{length:.1f} um on {layer}")
                 elif narrowest < widths[layer] - 0.5 / units:
-                    problems.append(f"{narrowest:.3f} um wide on {layer}")
+                    narrow_layers.append(f"{narrowest:.3f} um wide on {layer}")
+            if off_layers and not problems and not narrow_layers:
+                off_layers_only += 1
+            problems += off_layers + narrow_layers
+            narrow += bool(narrow_layers)
             wires = " ".join(f"{layer} {length:.1f}" for layer, (length, _) in sorted(layers.items()))
         else:
             wires = "not routed"
@@ -210,13 +226,36 @@ def main():
         print(f"{name:40} {counts:>24} {rule_name:>12}  {wires}  {verdict}")
         violations += bool(problems)
 
+    trunk_layers = " or ".join(args.layers)
     print(f"{len(trunk)} trunk nets, {leaves} leaf nets, {violations} trunk nets in violation")
     if routed:
+        print(f"{narrow} trunk nets with {trunk_layers} wires narrower than the rule's width")
+        print(f"{off_layers_only} trunk nets in violation only for runs off {' and '.join(args.layers)}")
         print(f"segments below {args.layers[0]} within {args.pin_access:g} um of a pin of the net count as pin access")
     else:
         print("wires not checked yet: the database is not routed, so only the rule assignment is checked")
     print(f"TRUNK {'PASS' if not violations else 'FAIL'} {args.odb}")
-    sys.exit(1 if violations else 0)
+
+    # Width of the trunk wires
+    if not routed:
+        width_failure = "the database is not routed, so the wire widths cannot be checked"
+    elif narrow:
+        width_failure = f"{narrow} trunk nets with {trunk_layers} wires narrower than the rule's width"
+    else:
+        width_failure = None
+    print(f"TRUNK WIDTH FAIL: {width_failure}" if width_failure else "TRUNK WIDTH PASS")
+
+    if args.listed is None:
+        sys.exit(1 if violations else 0)
+
+    # Guard of the listed miss
+    bound = "at most" if violations <= args.listed else "more than"
+    listed = f"{violations} of {len(trunk)} trunk nets in violation, {bound} {args.listed} listed"
+    if violations > args.listed or width_failure:
+        print(f"TRUNK LISTED FAIL: {listed}" + (f"; {width_failure}" if width_failure else ""))
+        sys.exit(1)
+    print(f"TRUNK LISTED PASS: {listed}")
+    sys.exit(0)
 
 
 main()
