@@ -37,8 +37,10 @@ TOP_ROUTE_INPUTS     = $(addprefix $(TOP_FLOW)/,route.mk global_route.tcl global
 TOP_FINISH_INPUTS    = $(addprefix $(TOP_FLOW)/,finish.mk gds_check.py net_names.tcl) $(TOP_LINK_GDS)
 TOP_VIEWS_INPUTS     = $(TOP_FLOW)/views.tcl $(TOP_ROOT)/flow/jbr_link/extract.tcl
 TOP_ECO_INPUTS       = $(addprefix $(TOP_FLOW)/,eco.mk detail_route.tcl short_eco.tcl short_fix.tcl antenna_eco.tcl \
-                         antenna_parse.tcl fastroute.tcl) $(addprefix $(TOP_ROOT)/flow/jbr_link/,eco.mk eco.tcl extract.tcl clock_nets.tcl diode.tcl)
-TOP_FIX_INPUTS       = $(addprefix $(TOP_FLOW)/,open_fix.mk open_fix.tcl fastroute.tcl) $(TOP_ROOT)/flow/jbr_link/extract.tcl
+                         antenna_parse.tcl fastroute.tcl) $(addprefix $(TOP_ROOT)/flow/jbr_link/,eco.mk eco.tcl extract.tcl clock_nets.tcl diode.tcl \
+                         trunk_round.tcl)
+TOP_FIX_INPUTS       = $(addprefix $(TOP_FLOW)/,open_fix.mk open_fix.tcl fastroute.tcl eco.mk) \
+                       $(addprefix $(TOP_ROOT)/flow/jbr_link/,extract.tcl trunk_round.tcl)
 
 # $(call top_hash,FILE,INPUTS)
 define top_hash

@@ -104,9 +104,9 @@ LINK_CTS_INPUTS    = $(addprefix $(LINK_FLOW)/,backend.mk cts.mk parasitics.tcl 
                        hold_repair.tcl report_stage.tcl) \
                      $(LINK_ROOT)/build/synth/grade/clock_ndr.tcl
 LINK_ROUTE_INPUTS  = $(addprefix $(LINK_FLOW)/,route.mk global_route.tcl global_route_repair.tcl hold_repair.tcl \
-                       trunk_guides.tcl clock_nets.tcl diode.tcl)
+                       trunk_guides.tcl clock_nets.tcl diode.tcl trunk_round.tcl trunk_post_route.tcl eco.mk)
 LINK_FINISH_INPUTS = $(addprefix $(LINK_FLOW)/,finish.mk)
-LINK_ECO_INPUTS    = $(addprefix $(LINK_FLOW)/,eco.mk eco.tcl extract.tcl clock_nets.tcl trunk_guides.tcl)
+LINK_ECO_INPUTS    = $(addprefix $(LINK_FLOW)/,eco.mk eco.tcl extract.tcl clock_nets.tcl trunk_guides.tcl trunk_round.tcl)
 LINK_VIEWS_INPUTS  = $(addprefix $(LINK_FLOW)/,views.tcl abstract_lef.tcl extract.tcl)
 
 $(LINK_WORK)/cts.hash: link-hash-force

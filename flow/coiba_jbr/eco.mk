@@ -63,3 +63,10 @@ export TOP_ANTENNA_GUIDE_MARGIN = 2.0
 # rounds.
 export TOP_SHORT_ECO_MARGIN = 10
 export TOP_SHORT_ECO_ROUNDS = 2
+
+# After the short repair's route and after the last stage's first route, the
+# trunk nets whose wire still leaves Metal4 and Metal5 further than
+# LINK_TRUNK_CHECK_ACCESS from their pins are routed again, their lower guides
+# cut to each pin plus this margin (um), for this many rounds (trunk_round.tcl).
+export LINK_TRUNK_ROUND_MARGIN = 0.4
+export LINK_TRUNK_ROUNDS       = 1

@@ -2,25 +2,17 @@
 # Reads 6_1_short.odb (the ECO stage's result, kept by coiba_jbr.mk) and writes
 # 6_1_fill.odb to the ECO variant's results.
 #
-# On run r45 the short repair's session (short_fix.tcl) left two clock nets of
-# the strip open (clknet_5_20_0_link_clk_strip_regs at link_clk_leaf_delay4/A,
-# clknet_2_0_0_u_param_commit/g_link[2].active_clk_copy1 at
-# link_clk_leaf_delay411/A), each with a Metal4 or Metal5 piece below minimum
-# area: a detailed router in a new session rips up kept clock trunk wires on
-# Metal4 and Metal5 (eco.tcl gives the same for an incremental route) and here
-# left two of them short of a pin. Sign-off's extraction of that layout also
-# gave one setup miss of 0.003 ns at slow (u_param_commit/active_param0[48] to
-# g_link[1].u_lemc_lmfc/lmfc_start), a path that the ECO's reroute had taken
-# from +0.011 ns to -0.022 ns on the ECO's own extraction.
-#
 # 1. Setup: the layout is extracted as sign-off extracts it, and repair_timing
 #    mends the setup paths below TOP_OPEN_FIX_SETUP_MARGIN with the cells
 #    that are not changed locked in place; the nets at every new, resized or
-#    moved cell lose their wires.
+#    moved cell lose their wires. (Sign-off's extraction of r45's first ECO
+#    result gave a setup miss of 0.003 ns on a path that the ECO's own
+#    extraction had at -0.022 ns.)
 # 2. Each net that the extraction finds partly unconnected (a load that its
 #    wires do not reach) loses its wire as well, and the router routes these
 #    nets in this session. The extraction and the open nets' route repeat up to
 #    TOP_OPEN_FIX_ROUNDS times; a net still open after them stops the stage.
+# With no edited cell and no open net, nothing is routed again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::top_fix_dir [file dirname [file normalize [info script]]]
@@ -170,24 +162,42 @@ foreach inst [$block getInsts] {
   }
 }
 set rerouted [lsort -unique $rerouted]
-foreach net $rerouted {
-  if { [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
 utl::info FLW 1004 "[llength $open_before] open nets and [expr {[llength $rerouted] - [llength $open_before]}] or more nets at edited cells are routed again."
 global_route -end_incremental
 
-# The clock nets' non-default rule is taken off for the routes and put back
-# after them, as in short_fix.tcl, which gives why.
-set ruled {}
-foreach net [$block getNets] {
-  if { [$net getNonDefaultRule] != "NULL" } {
-    lappend ruled $net [$net getNonDefaultRule]
-    $net setNonDefaultRule NULL
+# Nets that lose their wires and are routed in this session. The session's
+# first route also routes every net with a non-default rule again in full,
+# with the rule in force, and then the trunk nets with lower-layer runs from
+# their pins, since a router in a new session repairs other sessions' trunk
+# wires off their guides (short_fix.tcl gives why).
+source $::top_fix_dir/../jbr_link/trunk_round.tcl
+set ::top_fix_routed 0
+proc ::top_fix_route_again { nets } {
+  if { !$::top_fix_routed } {
+    foreach net [[ord::get_db_block] getNets] {
+      if { [$net getNonDefaultRule] != "NULL" } {
+        lappend nets $net
+      }
+    }
+  }
+  foreach net [lsort -unique $nets] {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  ::top_fix_route
+  if { !$::top_fix_routed } {
+    set ::top_fix_routed 1
+    for {set round 1} {$round <= $::env(LINK_TRUNK_ROUNDS)} {incr round} {
+      if { [::link_trunk_round ::top_fix_route] == 0 } {
+        break
+      }
+    }
   }
 }
-::top_fix_route
+if { [llength $rerouted] } {
+  ::top_fix_route_again $rerouted
+}
 
 # 2. Open nets, found on the extraction, routed again
 set round 0
@@ -202,15 +212,7 @@ while 1 {
     utl::error FLW 1005 "[llength $open] nets are still open after $::env(TOP_OPEN_FIX_ROUNDS) rounds: [lmap n $open {$n getName}]"
   }
   utl::info FLW 1006 "Round $round: [llength $open] open nets routed again: [lmap n $open {$n getName}]"
-  foreach net $open {
-    if { [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  ::top_fix_route
-}
-foreach {net rule} $ruled {
-  $net setNonDefaultRule $rule
+  ::top_fix_route_again $open
 }
 ::top_fix_worst after
 if { [check_antennas] } {

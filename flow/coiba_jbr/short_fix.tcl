@@ -1,9 +1,10 @@
 # coiba_jbr ECO, last step: nets left in a routing violation, routed again in a session of their own
 # Run after the ECO's session (flow/jbr_link/eco.tcl) on its 6_1_fill.odb, and
-# before its final report and GDS (coiba_jbr.mk). It reads the markers of the
-# ECO's last route (6_eco_drc.rpt) and, if there are any, routes the nets in
-# them again with short_eco.tcl's repair, in this new session, and writes
-# 6_1_fill.odb again.
+# before the open-net and setup repair (open_fix.tcl). It routes every net with
+# a non-default rule again, repairs the markers of the ECO's last route
+# (6_eco_drc.rpt) with short_eco.tcl's repair, routes the trunk nets with
+# lower-layer runs again from their pins (trunk_round.tcl), all in this new
+# session, and writes 6_1_fill.odb again.
 #
 # On r44 the same 7 TopMetal1 markers over u_link0 stayed through every round
 # of that repair inside the ECO's session (FLW-0917), where the router kept
@@ -33,25 +34,37 @@ proc ::link_eco_route { } {
   }
 }
 
-# The clock nets' non-default rule (twice the spacing on Metal4 and Metal5) is
-# taken off for the route and put back after it. With it, the router of a new
-# session began with 372 spacing markers on Metal4 and Metal5, which the ECO's
-# session had not reported, and routed those clock nets again: 11 of them then
-# broke the antenna rule (a trial on the base route's database of r44).
+# Every net with a non-default rule loses its wire and is routed again in this
+# session, from its trunk guides and with the rule in force. A router in a new
+# session reads the Metal4 and Metal5 jogs of the wires that another session's
+# router laid with the rule as spacing markers within one net, and routes those
+# pieces again off their guides. In trials on the base route of r45 (run r46)
+# it found 372 such markers, where that route's own session had found none,
+# and its repair left 11 antenna violations and 75 more link_clk trunk nets with
+# lower-layer runs. With their wires gone, the nets are routed in full, as in
+# the ECO's own route.
 set block [ord::get_db_block]
-set ruled {}
+set cleared 0
 foreach net [$block getNets] {
-  if { [$net getNonDefaultRule] != "NULL" } {
-    lappend ruled $net [$net getNonDefaultRule]
-    $net setNonDefaultRule NULL
+  if { [$net getNonDefaultRule] != "NULL" && [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
   }
 }
-# short_eco.tcl runs its repair once sourced.
+utl::info FLW 929 "$cleared nets with a non-default rule are routed again with it."
+# short_eco.tcl runs its repair once sourced; with no marker to repair, the
+# route runs once on its own.
 source [file join [file dirname [file normalize [info script]]] short_eco.tcl]
-foreach {net rule} $ruled {
-  $net setNonDefaultRule $rule
+if { ![design_is_routed] } {
+  ::link_eco_route
 }
-utl::info FLW 929 "[expr {[llength $ruled] / 2}] nets routed around with their non-default rule taken off, and given it back."
+# Trunk nets with lower-layer runs, routed again from their pins (trunk_round.tcl)
+source [file join [file dirname [file normalize [info script]]] ../jbr_link/trunk_round.tcl]
+for {set round 1} {$round <= $::env(LINK_TRUNK_ROUNDS)} {incr round} {
+  if { [::link_trunk_round ::link_eco_route] == 0 } {
+    break
+  }
+}
 set markers [::top_short_markers $report]
 if { [llength $markers] } {
   utl::warn FLW 919 "[llength $markers] routing markers are left after the ECO."

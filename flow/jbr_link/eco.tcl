@@ -346,56 +346,9 @@ foreach inst [$block getInsts] {
 # Trunk nets
 # A trunk net with Metal2 or Metal3 further than LINK_TRUNK_CHECK_ACCESS from
 # its pins loses its wire, and its lower guides are cut to the pins again, so
-# that it is routed afresh on Metal4 and Metal5.
-# Wire segments of a net, each as layer, x0, y0, x1 and y1
-proc ::link_wire_segments { net } {
-  set segments {}
-  set wire [$net getWire]
-  if { $wire == "NULL" } {
-    return $segments
-  }
-  set paths [odb::dbWirePathItr]
-  $paths begin $wire
-  set path [odb::dbWirePath]
-  set step [odb::dbWirePathShape]
-  while { [$paths getNextPath $path] } {
-    while { [$paths getNextShape $step] } {
-      set shape [$step cget -shape]
-      if { [$shape isSegment] } {
-        lappend segments [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      }
-    }
-  }
-  return $segments
-}
-
-proc ::link_eco_low_trunk { net lowest margin } {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [$iterm getBBox]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getBBox]
-  }
-  foreach segment [::link_wire_segments $net] {
-    lassign $segment layer x0 y0 x1 y1
-    if { [$layer getRoutingLevel] >= $lowest } {
-      continue
-    }
-    set near 0
-    foreach pin $pins {
-      if { $x0 >= [$pin xMin] - $margin && $x1 <= [$pin xMax] + $margin
-           && $y0 >= [$pin yMin] - $margin && $y1 <= [$pin yMax] + $margin } {
-        set near 1
-        break
-      }
-    }
-    if { !$near } {
-      return 1
-    }
-  }
-  return 0
-}
+# that it is routed afresh on Metal4 and Metal5 (::link_eco_low_trunk,
+# trunk_round.tcl).
+source $::link_eco_dir/trunk_round.tcl
 
 set lowest [[[[ord::get_db] getTech] findLayer [lindex [split $::env(LINK_TRUNK_LAYERS) -] 0]] getRoutingLevel]
 set margin [expr {round($::env(LINK_TRUNK_CHECK_ACCESS) * $dbu)}]

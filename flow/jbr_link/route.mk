@@ -9,6 +9,15 @@ export POST_GLOBAL_ROUTE_TCL = $(LINK_FLOW_DIR)/global_route_repair.tcl
 export PRE_DETAIL_ROUTE_TCL  = $(LINK_FLOW_DIR)/trunk_guides.tcl
 export LINK_TRUNK_PIN_ACCESS = 1.2
 
+# After detailed routing, the trunk nets whose wire still leaves Metal4 and
+# Metal5 further than LINK_TRUNK_CHECK_ACCESS (eco.mk) from their pins are
+# routed again, their lower guides cut to each pin plus this margin (um), for
+# this many rounds (trunk_post_route.tcl). On the RTL of run r45 one round took
+# 22 such nets to 15 and a second left 15 (run r46).
+export POST_DETAIL_ROUTE_TCL   = $(LINK_FLOW_DIR)/trunk_post_route.tcl
+export LINK_TRUNK_ROUND_MARGIN = 0.4
+export LINK_TRUNK_ROUNDS       = 1
+
 # Slews repaired at global route to 1.0 ns reached 1.19 ns at sign-off, whose
 # extraction gives 1.12 times the flow's capacitance at slow, so repair aims 30%
 # below the slew limit and 20% below the capacitance limits.
