@@ -40,7 +40,7 @@ TOP_ECO_INPUTS       = $(addprefix $(TOP_FLOW)/,eco.mk detail_route.tcl short_ec
                          antenna_parse.tcl fastroute.tcl) $(addprefix $(TOP_ROOT)/flow/jbr_link/,eco.mk eco.tcl extract.tcl clock_nets.tcl diode.tcl \
                          trunk_round.tcl)
 TOP_FIX_INPUTS       = $(addprefix $(TOP_FLOW)/,open_fix.mk open_fix.tcl fastroute.tcl eco.mk) \
-                       $(addprefix $(TOP_ROOT)/flow/jbr_link/,extract.tcl trunk_round.tcl)
+                       $(TOP_ROOT)/flow/jbr_link/extract.tcl
 
 # $(call top_hash,FILE,INPUTS)
 define top_hash

@@ -64,9 +64,11 @@ export TOP_ANTENNA_GUIDE_MARGIN = 2.0
 export TOP_SHORT_ECO_MARGIN = 10
 export TOP_SHORT_ECO_ROUNDS = 2
 
-# After the short repair's route and after the last stage's first route, the
-# trunk nets whose wire still leaves Metal4 and Metal5 further than
-# LINK_TRUNK_CHECK_ACCESS from their pins are routed again, their lower guides
-# cut to each pin plus this margin (um), for this many rounds (trunk_round.tcl).
+# After the short repair's route, the trunk nets whose wire still leaves
+# Metal4 and Metal5 further than LINK_TRUNK_CHECK_ACCESS from their pins are
+# routed again, their lower guides cut to each pin plus this margin (um), for
+# this many rounds (trunk_round.tcl). The spine keeps its guides down the
+# corridor (detail_route.tcl).
 export LINK_TRUNK_ROUND_MARGIN = 0.4
 export LINK_TRUNK_ROUNDS       = 1
+export LINK_TRUNK_ROUND_SKIP   = $(TOP_SPINE_NETS)

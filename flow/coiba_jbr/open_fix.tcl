@@ -167,10 +167,11 @@ global_route -end_incremental
 
 # Nets that lose their wires and are routed in this session. The session's
 # first route also routes every net with a non-default rule again in full,
-# with the rule in force, and then the trunk nets with lower-layer runs from
-# their pins, since a router in a new session repairs other sessions' trunk
-# wires off their guides (short_fix.tcl gives why).
-source $::top_fix_dir/../jbr_link/trunk_round.tcl
+# with the rule in force, since a router in a new session repairs other
+# sessions' trunk wires off their guides (short_fix.tcl gives why). They keep
+# the guides that the short repair's trunk round cut to their pins. A trunk
+# round here stopped the router on the spine's guides after this stage's
+# incremental global route (DRT-0218, a trial on r45's ECO result, run r46).
 set ::top_fix_routed 0
 proc ::top_fix_route_again { nets } {
   if { !$::top_fix_routed } {
@@ -186,14 +187,7 @@ proc ::top_fix_route_again { nets } {
     }
   }
   ::top_fix_route
-  if { !$::top_fix_routed } {
-    set ::top_fix_routed 1
-    for {set round 1} {$round <= $::env(LINK_TRUNK_ROUNDS)} {incr round} {
-      if { [::link_trunk_round ::top_fix_route] == 0 } {
-        break
-      }
-    }
-  }
+  set ::top_fix_routed 1
 }
 if { [llength $rerouted] } {
   ::top_fix_route_again $rerouted

@@ -1,6 +1,7 @@
 # Trunk nets with wire below the trunk layers, routed again from their pins
 # Defines ::link_trunk_round, which the partition's route (trunk_post_route.tcl)
-# and the top's ECO stages call after a detailed route, in the same session.
+# and the top's short repair (short_fix.tcl) call after a detailed route, in the
+# same session.
 #
 # A net with the trunk rule whose wire has a segment below the trunk layers
 # (LINK_TRUNK_LAYERS) further than LINK_TRUNK_CHECK_ACCESS um from each of its
@@ -44,6 +45,16 @@ proc ::link_net_pins { net } {
   return $pins
 }
 
+# Name of the instance that drives the net, or "" (a net may be named after its driver)
+proc ::link_net_driver_name { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
 # 1 if a segment of the net below routing level lowest lies further than margin
 # (database units) from every pin of the net
 proc ::link_eco_low_trunk { net lowest margin } {
@@ -68,14 +79,24 @@ proc ::link_eco_low_trunk { net lowest margin } {
   return 0
 }
 
-# Nets with a non-default rule whose wire leaves the trunk layers away from their pins
+# Nets with a non-default rule whose wire leaves the trunk layers away from their
+# pins, except those named in LINK_TRUNK_ROUND_SKIP, whose guides the level
+# lays itself
 proc ::link_low_trunk_nets { } {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set lowest [[$tech findLayer [lindex [split $::env(LINK_TRUNK_LAYERS) -] 0]] getRoutingLevel]
   set margin [expr {round($::env(LINK_TRUNK_CHECK_ACCESS) * [$block getDbUnitsPerMicron])}]
+  set skip {}
+  if { [env_var_exists_and_non_empty LINK_TRUNK_ROUND_SKIP] } {
+    set skip $::env(LINK_TRUNK_ROUND_SKIP)
+  }
   set low {}
   foreach net [$block getNets] {
+    set driver [::link_net_driver_name $net]
+    if { [lsearch -exact $skip [$net getName]] >= 0 || [lsearch -exact $skip $driver] >= 0 } {
+      continue
+    }
     if { [$net getNonDefaultRule] != "NULL" && [::link_eco_low_trunk $net $lowest $margin] } {
       lappend low $net
     }
