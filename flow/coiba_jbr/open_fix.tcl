@@ -138,6 +138,25 @@ proc ::top_fix_legalize { before } {
 remove_fillers
 ::top_fix_legalize $before
 source $::top_fix_dir/fastroute.tcl
+# The incremental global route below writes new guides for the nets with a
+# non-default rule too, in place of their trunk guides (detail_route.tcl) and of
+# those that the short repair's trunk round cut to their pins: a full route on
+# them gave 357 link_clk trunk nets with lower-layer runs where the short
+# repair's result had 225 (a trial on r45's ECO result, run r46). Their guides
+# are kept here and given back after it, except on nets at edited cells.
+set ::top_fix_guides [dict create]
+foreach net [$block getNets] {
+  if { [$net getNonDefaultRule] == "NULL" } {
+    continue
+  }
+  set kept {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend kept [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                    [$guide isConnectedToTerm]]
+  }
+  dict set ::top_fix_guides [$net getName] $kept
+}
 global_route -start_incremental
 estimate_parasitics -global_routing
 foreach corner $::env(CORNERS) {
@@ -164,14 +183,31 @@ foreach inst [$block getInsts] {
 set rerouted [lsort -unique $rerouted]
 utl::info FLW 1004 "[llength $open_before] open nets and [expr {[llength $rerouted] - [llength $open_before]}] or more nets at edited cells are routed again."
 global_route -end_incremental
+set given 0
+dict for {name kept} $::top_fix_guides {
+  set net [$block findNet $name]
+  if { $net == "NULL" || [lsearch -exact $rerouted $net] >= 0 } {
+    continue
+  }
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  foreach item $kept {
+    lassign $item layer via_layer x0 y0 x1 y1 to_term
+    set rect [odb::Rect]
+    $rect init $x0 $y0 $x1 $y1
+    set guide [odb::dbGuide_create $net $layer $via_layer $rect 0]
+    $guide setIsConnectedToTerm $to_term
+  }
+  incr given
+}
+utl::info FLW 1009 "$given nets with a non-default rule get their guides back after the incremental global route."
 
 # Nets that lose their wires and are routed in this session. The session's
 # first route also routes every net with a non-default rule again in full,
 # with the rule in force, since a router in a new session repairs other
-# sessions' trunk wires off their guides (short_fix.tcl gives why). They keep
-# the guides that the short repair's trunk round cut to their pins. A trunk
-# round here stopped the router on the spine's guides after this stage's
-# incremental global route (DRT-0218, a trial on r45's ECO result, run r46).
+# sessions' trunk wires off their guides (short_fix.tcl gives why), on the
+# guides given back above.
 set ::top_fix_routed 0
 proc ::top_fix_route_again { nets } {
   if { !$::top_fix_routed } {
