@@ -25,9 +25,10 @@ and in the offset fault of the link sequencer, and since release 1.4 in five men
 (block lock, character replacement, FCHK, the snapshot's OFFSET_FAULT and a second ARM, commit
 91a543f). These leave the pins, the budgets and the register map as they were. The hand-off
 folder and the figures in these notes are release 1.4's, on the RTL before 91a543f. On the new
-RTL both levels have been laid out and signed off again (run r45: the partition SIGNOFF PASS,
-the top SIGNOFF OPEN on its pending port buffers only), and ``make handoff`` on those
-databases passed its 25 checks; the figures in these notes were not brought to that run. The
+RTL both levels have been laid out and signed off again by one ``make signoff`` from a clean
+checkout (run r46: the partition SIGNOFF PASS, the top SIGNOFF OPEN on its pending port buffers
+only; the trunk rule misses at 15 partition nets and 211 and 27 top nets, none at the default
+width); the figures in these notes were not brought to that run. The
 figures come from the runs named beside them, and every miss stands in ``signoff/pending`` (see
 `Measured figures`_).
 

@@ -749,3 +749,14 @@ reaches detailed routing.
      - -
      - 16 passed, 0 failed
      - `b18 <b18_ci_clone.rst>`__
+   * - r46
+     - 84e5768
+     - both, clean checkout
+     - make signoff end to end: the top's repairs after its ECO route every net with the clock rule again with the rule in force, and a trunk round at both levels routes trunk nets with lower-layer runs again from their pins; trunk rule 15 of 122 (partition), 211 of 1,621 and 27 of 139 (top), none at the default width; partition SIGNOFF PASS, top SIGNOFF OPEN on its port buffers only
+     - +0.536 (top, sign-off); +0.002 (partition)
+     - 0
+     - +0.041 (top, fast); +0.026 (partition)
+     - 0
+     - 0
+     - -
+     - `r46 <r46_make_signoff_trunk_rule.rst>`__

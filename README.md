@@ -9,77 +9,77 @@ the east edge, 128 payload bits per cycle each way. One hardened partition, `jbr
 `coiba_jbr`, which holds the APB3 register file, SYSREF capture, LEMC/LMFC generation,
 SYNC~ handling and the error counters.
 
-<img src="runs/images/r45_coiba_jbr_routed.png" width="480" alt="coiba_jbr routed, run r45">
+<img src="runs/images/r46_coiba_jbr_routed.png" width="480" alt="coiba_jbr routed, run r46">
 
-*The routed top on the current RTL after its ECO stages (run r45, drawn by flow/jbr_link/layout_image.tcl
+*The routed top on the current RTL after its ECO stages (run r46, drawn by flow/jbr_link/layout_image.tcl
 through `make images-routed-top`): the strip of top logic along the north edge, the four
 partition bands below it, and the clock corridor down the middle.*
 
 **The RTL changed after release 1.4, and both levels have been built and run through sign-off
-on it again (run r45): `jbr_link` is signed off, and `coiba_jbr` is SIGNOFF OPEN on its pending
-port buffers only.** Commit 91a543f mends five defects at the ports (block lock counted one header high
-after a link reset, /F/ sent after a frame that had ended in /F/, FCHK summed over octets instead
-of fields, OFFSET_FAULT two cycles behind the phases in a snapshot, and a second ARM lost) with a
-test for each, and d9f3fd2 keeps the bench at the twelve runs that sign-off allows. `make ci`
-passes its 16 steps in fresh clones of d9f3fd2 and dd6199a (run b12) and of 34db117, 24ad7a2 and
-cd82469 (runs b15 to b17) and of fcefd2f (run b18). `make signoff` ran end to end from a clean checkout of 6618b0b on that
-RTL (run r45); the top's sign-off failed there on two open clock nets and a setup miss of
-0.003 ns, which a new stage after the top's ECO repairs (fcefd2f), and the top's sign-off and
-own checks then ran again on that stage's result. The figures below come from run r45 (the
-layouts of 6618b0b's flows, the top's with fcefd2f's last stage) unless a row names another run.
+on it again by one `make signoff` from a clean checkout of 84e5768 (run r46): `jbr_link` is
+signed off, and `coiba_jbr` is SIGNOFF OPEN on its pending port buffers only.** Commit 91a543f
+mends five defects at the ports (block lock counted one header high after a link reset, /F/ sent
+after a frame that had ended in /F/, FCHK summed over octets instead of fields, OFFSET_FAULT two
+cycles behind the phases in a snapshot, and a second ARM lost) with a test for each, and d9f3fd2
+keeps the bench at the twelve runs that sign-off allows. `make ci` passes its 16 steps in fresh
+clones of d9f3fd2 and dd6199a (run b12), of 34db117, 24ad7a2 and cd82469 (runs b15 to b17) and of
+fcefd2f (run b18); it has not been run by hand on 84e5768. The figures below come from run r46
+(commit 84e5768) unless a row names another run.
 
-- `jbr_link`: SIGNOFF PASS with `--record`, 29 checks (r45, the same figures as r43). Setup
-  +0.002 ns at slow, hold +0.027 ns at fast, 77.66 mW, IR drop 0.145%, port skew 0.178 ns,
-  utilization 52.16%, mutants 30 of 30 and 18 of 20. Its own checks on the routed partition:
-  latency 4 and 11 cycles, scan shift through 8 chains, the four-state reset check on RTL,
-  utilization, all pass; the trunk rule has 22 of 122 nets in violation.
-- `coiba_jbr`: SIGNOFF OPEN with `--record`, 29 checks pass and one item is open, the port
-  buffers, which signoff/pending has listed since release 1.0 (r45, after open_fix.tcl). Setup
-  +0.427 ns at slow, hold +0.041 ns at fast, 324 mW, IR drop 0.206%, DRC and LVS clean, coverage
-  99.79% and 98.86%, mutants 29 of 30 and 20 of 20.
+- `jbr_link`: SIGNOFF PASS with `--record`, 28 checks pass, the lock check is not applicable in
+  the clone and passes in the working checkout of the same commit (r46). Setup +0.002 ns at slow,
+  hold +0.026 ns at fast, 77.66 mW, IR drop 0.145%, port skew 0.178 ns, utilization 52.16%,
+  mutants 30 of 30 and 18 of 20. Its own checks on the routed partition: latency 4 and 11 cycles,
+  scan shift through 8 chains, the four-state reset check on RTL, utilization, all pass; the
+  trunk rule has 15 of 122 nets in violation (release 1.4: 19), none at the default width.
+- `coiba_jbr`: SIGNOFF OPEN with `--record`, 28 checks pass (lock as above) and one item is open,
+  the port buffers, which signoff/pending has listed since release 1.0 (r46). Setup +0.536 ns at
+  slow, hold +0.041 ns at fast, 324 mW, IR drop 0.223%, DRC and LVS clean, coverage 99.79% and
+  98.86%, mutants 29 of 30 and 20 of 20.
   The top's logic is held in the strip (34db117), which took its global route to no overflow
-  (r44). After its ECO a repair routes the nets left in markers again in a session of its own
-  (short_fix.tcl), and a last stage (open_fix.tcl) routes again the nets that sign-off's
-  extraction finds open and repairs setup below +0.05 ns on that extraction. Its own checks: flat
-  timing at slow (setup +0.280 ns, hold +0.193 ns) and fast (hold +0.041 ns), skew 0.450 ns at
-  slow and 0.346 ns at fast with insertion at most 2.815 ns, scan shift through 40 chains, the
-  strict antenna deck (0 markers at both levels). The trunk rule regressed: 736 of 1,368 `link_clk` and 100
-  of 157 `apb_clk` trunk nets (release 1.4: 300 and 43), 754 of them with Metal4 or Metal5 at the
-  default width, since the short repair's route takes the clock nets' non-default rule off and
-  its router rewrote their trunk wires. `make handoff` on these databases passed its 25 checks
-  (40 files, r45); the `--release` runs have not been made on the new RTL.
+  (r44). After its ECO a repair in a session of its own (short_fix.tcl) routes every net with the
+  clock trunk rule again with the rule in force, repairs the nets left in markers, and routes the
+  trunk nets with lower-layer runs again from their pins; a last stage (open_fix.tcl) routes again
+  the nets that sign-off's extraction finds open and repairs setup below +0.05 ns on that
+  extraction (in r46 it found neither). Its own checks: flat timing at slow (setup +0.286 ns, hold
+  +0.169 ns) and fast (hold +0.041 ns), skew 0.346 ns at slow and 0.313 ns at fast with insertion
+  at most 2.809 ns, scan shift through 40 chains, the strict antenna deck (0 markers at both
+  levels). The trunk rule has 211 of 1,621 `link_clk` and 27 of 139 `apb_clk` trunk nets in
+  violation (release 1.4: 300 and 43), none at the default width; `make check-trunk-guard` holds
+  both levels to the listed figures and passes. `make handoff` on r45's databases passed its 25
+  checks (40 files); the `--release` runs have not been made on the new RTL.
 
 Release 1.4 is commit d587fe8 (tag `release-1.4`), on the RTL before 91a543f: there `jbr_link`
 was signed off (SIGNOFF PASS with `--record` and under `--release`), and `coiba_jbr` ended SIGNOFF
 OPEN with `--record`, and so SIGNOFF FAIL under `--release`, on its port buffers (run r42, with
 `make handoff`, 25 of 25 checks, 40 files). Each row of the table names the run that gave its
-figure: r45 for every row that it measured, and r43, r42, r34 or earlier for the others;
+figure: r46 for every row that it measured, and r45, r43, r42, r34 or earlier for the others;
 runs/runs.rst gives each run's commit.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
 | 128 payload bits per cycle per link, no stalls | 128 on the lowest link | r42 |
-| Link clock 133.33 MHz at slow, aged (setup, sign-off extraction) | jbr_link +0.002 ns; coiba_jbr +0.427 ns; flat across the levels +0.280 ns | r45 |
-| Hold at slow and fast | jbr_link +0.027 ns at fast; coiba_jbr +0.041 ns at fast; flat +0.041 ns at fast | r45 |
+| Link clock 133.33 MHz at slow, aged (setup, sign-off extraction) | jbr_link +0.002 ns; coiba_jbr +0.536 ns; flat across the levels +0.286 ns | r46 |
+| Hold at slow and fast | jbr_link +0.026 ns at fast; coiba_jbr +0.041 ns at fast; flat +0.041 ns at fast | r46 |
 | Pins to buffer write at most 4 cycles (longest path) | 4 for the block's own bits; the descrambler seed's paths (5) are printed and left out, with the reason in the specification | r43 |
 | Buffer read to east pins at most 12 cycles (longest path) | 11 | r43 |
-| Partition utilization 53% within two points, routed | 52.16% | r43 |
+| Partition utilization 53% within two points, routed | 52.16% | r46 |
 | Outline at 53% utilization (goal) | jbr_link 3,046.56 x 506.52 um, 1,543,144 um2 (at most 1,566,000); coiba_jbr 3,066.72 x 2,373.84 um, 7,279,903 um2 (at most 7,390,000) | r34 |
 | Channels at most 30 um | 18.90 um (measured on layout r19; the floorplan has not changed since, not measured again on r34) | r19 |
-| Skew 0.7 ns, insertion delay 5.1 ns through the hierarchy | 0.450 ns at slow and 0.346 ns at fast, insertion at most 2.815 ns | r45 |
-| Port skew 0.5 ns | jbr_link 0.178 ns (r45); coiba_jbr 0.150 ns, the larger of its two clocks (at most 0.6; per clock not read on r42 or r45) | r45, r42 |
-| Maximum transition 1.0 ns data, 0.5 ns clock, fanout 8 | none over at either level (sign-off's electrical check; 12 top pins up to 1.177 ns before the top's ECO stage) | r45 |
-| Port buffer on every west and east port | jbr_link: every port; coiba_jbr: none (1,168 ports, pending) | r45 |
-| Clock nets above the leaves on Metal4/Metal5 at twice width and spacing | jbr_link: 22 of 122 nets with short Metal2/Metal3 runs; top: 736 of 1,368 `link_clk` and 100 of 157 `apb_clk` nets, 754 of them with default-width Metal4 or Metal5 after the short repair (base route: 303 and 30; release 1.4, r42: 300 and 43) (pending) | r45, r42 |
-| Antenna ratio 200 with only a diode protecting a gate (the kit's deck made strict, `make antenna-strict`) | no marker at either level (release 1.1: 1 top gate at 201.4, r30; release 1.0: 2 partition gates, 219.6 and 228.8, r28) | r45 |
-| Static IR drop 2% (1.2% partition, 0.8% top) | jbr_link 0.145%; coiba_jbr 0.206% | r45 |
+| Skew 0.7 ns, insertion delay 5.1 ns through the hierarchy | 0.346 ns at slow and 0.313 ns at fast, insertion at most 2.809 ns | r46 |
+| Port skew 0.5 ns | jbr_link 0.178 ns; coiba_jbr 0.180 ns (sign-off's figure, at most 0.6; per clock not read since r42, where the larger of the two was 0.150 ns) | r46, r42 |
+| Maximum transition 1.0 ns data, 0.5 ns clock, fanout 8 | none over at either level (sign-off's electrical check; 12 top pins up to 1.177 ns before the top's ECO stage) | r46 |
+| Port buffer on every west and east port | jbr_link: every port; coiba_jbr: none (1,168 ports, pending) | r46 |
+| Clock nets above the leaves on Metal4/Metal5 at twice width and spacing | jbr_link: 15 of 122 nets with short Metal2/Metal3 runs; top: 211 of 1,621 `link_clk` and 27 of 139 `apb_clk` nets; none at the default width at either level (release 1.4, r42: 19, and 300 and 43; r45: 754 top nets at the default width) (pending) | r46, r42 |
+| Antenna ratio 200 with only a diode protecting a gate (the kit's deck made strict, `make antenna-strict`) | no marker at either level (release 1.1: 1 top gate at 201.4, r30; release 1.0: 2 partition gates, 219.6 and 228.8, r28) | r46 |
+| Static IR drop 2% (1.2% partition, 0.8% top) | jbr_link 0.145%; coiba_jbr 0.223% | r46 |
 | jbr_link about 17,000 cells | 18,340 synthesized (r43); 25,514 in the routed layout with scan, tree, repair and diodes (r30, not counted on r43) | r43, r30 |
 | coiba_jbr about 10,000 own cells | 14,362 synthesized (r45); 23,550 in the routed layout with the ECO's cells (r30), to which r34's step adds 14 diodes (not counted again) | r45, r30, r34 |
 | Bench coverage 90% of lines and branches | partition bench 100% and 100% (r43); top 99.79% and 98.86% (CI at d9f3fd2, b12) | r43, b12 |
-| Mutants 26 of 30 and 14 of 20 caught | jbr_link 30 of 30 and 18 of 20 (r43); coiba_jbr 29 of 30 and 20 of 20 (r45); the 3 survivors are killed by unit benches and proofs (`make proofs`), one also proved equal at the partition ports | r43, r45, b07 |
-| DRC (kit deck) and LVS | pass at both levels (SRAMs as the kit's black boxes) | r45 |
-| Scan shift through every chain | jbr_link 8 chains, 2,898 flops; coiba_jbr 40 chains, 15,184 flops | r45 |
-| Sign-off at both levels | jbr_link SIGNOFF PASS, 29 checks (r45), and PASS under `--release` (29, r43); coiba_jbr SIGNOFF OPEN, 29 checks pass, open: electrical (port buffers, pending) (r45); `--release` not run on the new RTL (release 1.4: FAIL on that item, r42) | r45, r43 |
+| Mutants 26 of 30 and 14 of 20 caught | jbr_link 30 of 30 and 18 of 20; coiba_jbr 29 of 30 and 20 of 20; the 3 survivors are killed by unit benches and proofs (`make proofs`), one also proved equal at the partition ports | r46, b07 |
+| DRC (kit deck) and LVS | pass at both levels (SRAMs as the kit's black boxes) | r46 |
+| Scan shift through every chain | jbr_link 8 chains, 2,898 flops; coiba_jbr 40 chains, 15,184 flops | r46 |
+| Sign-off at both levels | jbr_link SIGNOFF PASS, 28 checks and the lock (r46), and PASS under `--release` (29, r43); coiba_jbr SIGNOFF OPEN, 28 checks and the lock pass, open: electrical (port buffers, pending) (r46); `--release` not run on the new RTL (release 1.4: FAIL on that item, r42) | r46, r43 |
 
 ## What is closed and what is open
 
@@ -93,16 +93,14 @@ five. The top bench's timed SNAPSHOT run for OFFSET_FAULT was taken out again to
 (d9f3fd2), so that defect is tested by top_units_tb and by the fault check of every snapshot in
 the top bench.
 
-Open since 91a543f: the `--release` runs on the new RTL, and `make signoff` end to end on the
-commit that adds the top's last ECO stage (r45 ran it at 6618b0b and then that
-stage alone on its ECO's result). The release 1.4 figures named in the table are of the RTL
-before 91a543f.
+Open since 91a543f: the `--release` runs on the new RTL. The release 1.4 figures named in the
+table are of the RTL before 91a543f.
 
 Closed: the specification and interface, the reference model, the RTL with the review's rows 1
 to 20, the self-checking bench (12 runs) with coverage and mutants above their bars, the
 mutant proofs (`make proofs`), the latency bounds by the longest path, constraints by mode with
 scan data settled for func, `make signoff` from a clean checkout end to end (r30, r35 at
-release 1.2's inputs, r37 at release 1.3's, r42 at release 1.4's and r45 on the new RTL), the partition
+release 1.2's inputs, r37 at release 1.3's, r42 at release 1.4's, and r45 and r46 on the new RTL), the partition
 signed off at the recorded and the release bars, the top passing every sign-off check but the port
 buffers, the project's own checks on both final databases (flat timing at slow and fast, skew and
 insertion through the hierarchy at both corners, utilization, scan shift at both levels, latency,
@@ -121,11 +119,15 @@ Open, each in signoff/pending with its figure and what limits it:
   partitions' status nets cross the bands to the counters in the strip, and at the strip's gated
   clock roots in its north-east. The change is kept as runs/r41_port_columns.patch, which applies
   to commit 5a9a3bf, outside the build and CI.
-- The trunk rule at both levels (22 of 122 partition nets; 736 of 1,368 and 100 of 157 top
-  nets, r45). On r45 the top's count regressed from its base route's 303 and 30: the ECO's short
-  repair routes with the clock nets' non-default rule taken off (with it on, a trial began with
-  372 spacing markers and left 11 antenna violations, r44), and its router rewrote 754 nets' trunk
-  wires on Metal4 and Metal5 at the default width. Release 1.4 had 300 of 1,625 and 43 of 146 (r42).
+- The trunk rule at both levels (15 of 122 partition nets; 211 of 1,621 and 27 of 139 top nets,
+  r46), none at the default width; `make check-trunk-guard` fails if either level has more nets in
+  violation than listed at release 1.4 (19; 300 and 43) or any trunk wire narrower than the rule.
+  The nets left carry Metal2 or Metal3 more than 2 um from a pin, which a round after each level's
+  detailed route, with their lower guides cut to their pins, did not take away (r46; it took the
+  partition from 22 to 15 and the top from 328 to 236 nets with the rule). The top's repairs after
+  its ECO route every net with the rule again in full with the rule in force, since a router in a
+  new session repairs another session's trunk jogs off their guides (r46); on r45 they took the
+  rule off and left 754 nets at the default width.
   Since release 1.4 each delay chain of the balance is laid against its load, which took the
   top from 800 and 56 (release 1.3) to 300 and 43. By net name, 202 of the 343 left at release 1.4 are the
   tree builder's nets (`clknet_*`) and 122 the balance's delay nets (release 1.3: 233 and 595).
@@ -171,12 +173,12 @@ kit. Two variables must name the installed flow and kit, and `make` stops with a
 when either does not: `FLOW_HOME`, the flow folder of OpenROAD-flow-scripts (the one with
 `platforms/ihp-sg13g2`), and `PDK_ROOT`, the folder that holds `ihp-sg13g2`.
 
-From a fresh clone to the hand-off folder (times from runs r26, r30, r33, r35, r37, r42, b08, b10 and b11, on 15 cores):
+From a fresh clone to the hand-off folder (times from runs r26, r30, r33, r35, r37, r42, r46, b08, b10 and b11, on 15 cores):
 
 1. `make ci`: the test command, 33 minutes in run r26, 23 minutes in b08, 26 minutes in b10 and 27 minutes in b11; it ends with a passed/failed count.
 2. `make signoff`: builds both levels to GDS from the committed files, runs `signoff run
    --record` on each and the project's own checks, 1 hour 58 minutes in run r26, 1 hour 22 minutes
-   in run r33, 1 hour 46 minutes in r35, 1 hour 41 minutes in r37 and 1 hour 39 minutes in r42 (3 hours 33 minutes in run r30, which shared the machine with other runs for its first
+   in run r33, 1 hour 46 minutes in r35, 1 hour 41 minutes in r37, 1 hour 39 minutes in r42 and 1 hour 58 minutes in r46 (3 hours 33 minutes in run r30, which shared the machine with other runs for its first
    80 minutes). Each step's log is in
    build/signoff_all, with a summary in build/signoff_all/summary.txt; the sign-off reports
    are in build/signoff/jbr_link and build/signoff/coiba_jbr, and runs/signoff.csv gets the
@@ -209,6 +211,7 @@ fresh clone run step 2 first.
 | `make xcheck`, `make xcheck-netlist` | four-state reset check on the RTL and on the netlists |
 | `make scan-shift-link`, `make scan-shift-top` | scan shift through every chain |
 | `make utilization-link`, `make check-trunk-link`, `make trunk-report-top` | utilization and trunk rule reports |
+| `make check-trunk-guard` | both levels' trunk rule held to the figures listed in signoff/pending, with no trunk wire narrower than the rule |
 | `make clock-report-top`, `make flat-timing` | skew and insertion through the hierarchy, flat timing at slow and fast |
 | `make antenna-strict` | the kit's antenna deck with only a diode protecting a gate, on both levels' final GDS (about 30 minutes) |
 | `make unit` | unit benches of the partition's units and of the top's units |
