@@ -171,6 +171,17 @@ final database of that variant through ``signoff run --only timing``, with the p
 configuration pointed at it: parasitics, corners, electrical and slack pass; setup +0.002094 ns
 at slow (r45: +0.002252), hold +0.026297 ns at fast (r45: +0.027325).
 
+The hand-off
+------------
+
+``make handoff TOP_VIEWS=build/flow_top/link_views`` in the same clone after the run, on these
+databases without building again (about 10 minutes)::
+
+  MANIFEST: 40 files; checkout 84e576865a6b6827c45c61b683abd9f5c3b9da80 (1 tracked files modified)
+  Hand-off checks: 25 of 25 passed
+
+The modified file is runs/signoff.csv, which the run's two ``--record`` runs wrote.
+
 The trial of open_fix.tcl
 -------------------------
 

@@ -46,8 +46,8 @@ fcefd2f (run b18); it has not been run by hand on 84e5768. The figures below com
   at most 2.809 ns, scan shift through 40 chains, the strict antenna deck (0 markers at both
   levels). The trunk rule has 211 of 1,621 `link_clk` and 27 of 139 `apb_clk` trunk nets in
   violation (release 1.4: 300 and 43), none at the default width; `make check-trunk-guard` holds
-  both levels to the listed figures and passes. `make handoff` on r45's databases passed its 25
-  checks (40 files); the `--release` runs have not been made on the new RTL.
+  both levels to the listed figures and passes. `make handoff` in the same clone after
+  the run passed its 25 checks (40 files, r46); the `--release` runs have not been made on the new RTL.
 
 Release 1.4 is commit d587fe8 (tag `release-1.4`), on the RTL before 91a543f: there `jbr_link`
 was signed off (SIGNOFF PASS with `--record` and under `--release`), and `coiba_jbr` ended SIGNOFF
