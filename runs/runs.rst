@@ -760,3 +760,14 @@ reaches detailed routing.
      - 0
      - -
      - `r46 <r46_make_signoff_trunk_rule.rst>`__
+   * - b19
+     - 71027d5
+     - both
+     - make ci in a fresh clone with an empty HOME
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 16 passed, 0 failed
+     - `b19 <b19_ci_clone.rst>`__
