@@ -22,9 +22,4 @@ command's lock item is not applicable there, as it says. Every step passed::
   PASS function-link 3 s
   PASS early-top 42 s
   PASS proofs-bad 865 s
-  PASS  design       14 of 14 items passed, 3 s
-  PASS  bench        16 of 16 items passed, 75 s
-  PASS  coverage     3 of 3 items passed, 83 s
-  PASS  mutants      2 of 2 items passed, 593 s
-  PASS  design       14 of 14 items passed, 2 s
   16 passed, 0 failed
