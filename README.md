@@ -23,7 +23,7 @@ after a frame that had ended in /F/, FCHK summed over octets instead of fields, 
 cycles behind the phases in a snapshot, and a second ARM lost) with a test for each, and d9f3fd2
 keeps the bench at the twelve runs that sign-off allows. `make ci` passes its 16 steps in fresh
 clones of d9f3fd2 and dd6199a (run b12), of 34db117, 24ad7a2 and cd82469 (runs b15 to b17) and of
-fcefd2f (run b18) and of 71027d5, which holds 84e5768's flow (run b19). The figures below come from run r46
+fcefd2f (run b18), and of 71027d5, which holds 84e5768's flow (run b19). The figures below come from run r46
 (commit 84e5768) unless a row names another run.
 
 - `jbr_link`: SIGNOFF PASS with `--record`, 28 checks pass, the lock check is not applicable in
