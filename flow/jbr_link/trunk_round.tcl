@@ -13,6 +13,8 @@
 # The route is then run again: the router of the same session routes only the
 # nets without a wire. Returns the number of such nets left.
 
+source [file dirname [file normalize [info script]]]/clock_nets.tcl
+
 proc ::link_wire_segments { net } {
   set segments {}
   set wire [$net getWire]
@@ -43,16 +45,6 @@ proc ::link_net_pins { net } {
     lappend pins [$bterm getBBox]
   }
   return $pins
-}
-
-# Name of the instance that drives the net, or "" (a net may be named after its driver)
-proc ::link_net_driver_name { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return [[$iterm getInst] getName]
-    }
-  }
-  return ""
 }
 
 # 1 if a segment of the net below routing level lowest lies further than margin
@@ -93,11 +85,18 @@ proc ::link_low_trunk_nets { } {
   }
   set low {}
   foreach net [$block getNets] {
-    set driver [::link_net_driver_name $net]
-    if { [lsearch -exact $skip [$net getName]] >= 0 || [lsearch -exact $skip $driver] >= 0 } {
+    if { [$net getNonDefaultRule] == "NULL" } {
       continue
     }
-    if { [$net getNonDefaultRule] != "NULL" && [::link_eco_low_trunk $net $lowest $margin] } {
+    # A net may be named after its driver (the top's net_names.tcl)
+    if { [llength $skip] } {
+      set driver [::link_driver $net]
+      if { [lsearch -exact $skip [$net getName]] >= 0
+           || ($driver != "NULL" && [lsearch -exact $skip [[$driver getInst] getName]] >= 0) } {
+        continue
+      }
+    }
+    if { [::link_eco_low_trunk $net $lowest $margin] } {
       lappend low $net
     }
   }
