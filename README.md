@@ -24,7 +24,9 @@ cycles behind the phases in a snapshot, and a second ARM lost) with a test for e
 keeps the bench at the twelve runs that sign-off allows. `make ci` passes its 16 steps in fresh
 clones of d9f3fd2 and dd6199a (run b12), of 34db117, 24ad7a2 and cd82469 (runs b15 to b17) and of
 fcefd2f (run b18), and of 71027d5, which holds 84e5768's flow (run b19). The figures below come from run r46
-(commit 84e5768) unless a row names another run.
+(commit 84e5768) unless a row names another run. Commit b76f2f5 later changes how the trunk round
+(flow/jbr_link/trunk_round.tcl) looks for its nets; it chose the same nets on r46's databases, and
+no layout has been run at it.
 
 - `jbr_link`: SIGNOFF PASS with `--record`, 28 checks pass, the lock check is not applicable in
   the clone and passes in the working checkout of the same commit (r46). Setup +0.002 ns at slow,
